@@ -1,0 +1,735 @@
+DCOH interface
+==============
+
+The gateway has four interfaces: the host link (north edge), the L2 fabric
+port (south edge), the AHB-Lite configuration port and the clock, reset and
+test pins (west edge). Every port except the AHB port runs on ``clk``. Every
+input is captured in a register next to its pin and every output is driven
+from a register, so a port's timing never depends on the logic behind it.
+
+This document gives what a model of the host, the L2 or an AHB master needs
+to drive the gateway and check it. The parameter ``TRACKER_ENTRIES`` (N,
+64 in this design) sets the number of request credits and tracker entries;
+``BLOCKED_ENTRIES`` is N/2.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 0.886 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - main reset, active low, asynchronous assertion
+   * - ``lnk_rx_hdr_valid``
+     - in
+     - 1
+     - a header is in ``lnk_rx_hdr`` this cycle
+   * - ``lnk_rx_hdr_vc``
+     - in
+     - 2
+     - virtual channel of that header
+   * - ``lnk_rx_hdr``
+     - in
+     - 128
+     - header, host to gateway
+   * - ``lnk_rx_data_valid``
+     - in
+     - 1
+     - a line is in ``lnk_rx_data`` this cycle
+   * - ``lnk_rx_data``
+     - in
+     - 512
+     - line data, host to gateway
+   * - ``lnk_rx_credit_snp``, ``_rsp``, ``_dat``
+     - out
+     - 1 each
+     - one-cycle pulse returns one credit of that host-to-gateway channel
+   * - ``lnk_tx_hdr_valid``
+     - out
+     - 1
+     - a header is in ``lnk_tx_hdr`` this cycle
+   * - ``lnk_tx_hdr_vc``
+     - out
+     - 2
+     - virtual channel of that header
+   * - ``lnk_tx_hdr``
+     - out
+     - 128
+     - header, gateway to host
+   * - ``lnk_tx_data_valid``
+     - out
+     - 1
+     - a line is in ``lnk_tx_data`` this cycle
+   * - ``lnk_tx_data``
+     - out
+     - 512
+     - line data, gateway to host
+   * - ``lnk_tx_credit_req``, ``_rsp``, ``_dat``
+     - in
+     - 1 each
+     - one-cycle pulse gives the gateway one credit of that gateway-to-host channel
+   * - ``l2_rx_valid``, ``l2_rx_ready``
+     - in, out
+     - 1, 1
+     - handshake, L2 to gateway
+   * - ``l2_rx_hdr``
+     - in
+     - 128
+     - header, L2 to gateway
+   * - ``l2_rx_data``
+     - in
+     - 512
+     - line data, L2 to gateway
+   * - ``l2_tx_valid``, ``l2_tx_ready``
+     - out, in
+     - 1, 1
+     - handshake, gateway to L2
+   * - ``l2_tx_hdr``
+     - out
+     - 128
+     - header, gateway to L2
+   * - ``l2_tx_data``
+     - out
+     - 512
+     - line data, gateway to L2
+   * - ``l2_req_credit``
+     - out
+     - 1
+     - one-cycle pulse returns one L2 request credit
+   * - ``hclk``
+     - in
+     - 1
+     - AHB clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB reset, active low, asynchronous assertion
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - out
+     - 1, 32, 1
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan shift enable, scan test mode (both 0 in functional operation)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chain ends; ``scan_out`` is 0 until the chains are stitched
+
+Headers
+-------
+
+Link and fabric headers share one layout. Fields that a message does not use
+are sent as zero and ignored on receipt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - ``opcode``
+     - message type, per direction (tables below)
+   * - 11:4
+     - ``tag``
+     - transaction tag (see each message)
+   * - 57:12
+     - ``addr``
+     - line address, 46 bits (byte address bits 51:6)
+   * - 58
+     - ``dirty``
+     - fabric only: the message carries a dirty line in its data slot
+   * - 59
+     - ``shared``
+     - fabric only: the L2 keeps a shared copy after a snoop
+   * - 127:60
+     - reserved
+     - zero
+
+The filter splits the line address into bank (bit 0), set (bits 8:1) and tag
+(bits 45:9).
+
+Host link
+---------
+
+The link has four virtual channels, given in ``lnk_*_hdr_vc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vc
+     - name
+     - host to gateway
+     - gateway to host
+   * - 0
+     - ``SNP``
+     - snoops
+     - never used
+   * - 1
+     - ``REQ``
+     - never used
+     - reads and upgrades
+   * - 2
+     - ``RSP``
+     - grants and writeback completions
+     - snoop responses without data
+   * - 3
+     - ``DAT``
+     - read data with its grant
+     - writebacks and snoop responses with data
+
+A message is one header. A message on the ``DAT`` channel also carries its
+line in the data slot of the same cycle: ``*_data_valid`` is high exactly
+when ``*_hdr_valid`` is high with ``*_hdr_vc`` = 3. The link is ordered:
+every message arrives in the order it was sent, across all channels, and it
+is never refused or retried.
+
+Host to gateway
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - vc
+     - tag
+     - meaning
+   * - 1
+     - ``SNP_INV``
+     - SNP
+     - host snoop id
+     - the host wants the line exclusive: the GPU gives it up and returns dirty data
+   * - 2
+     - ``SNP_DATA``
+     - SNP
+     - host snoop id
+     - the host wants a shared copy: the GPU keeps at most a shared copy and returns dirty data
+   * - 3
+     - ``GO_E``
+     - RSP
+     - tracker entry
+     - an ``UPGRADE`` is granted; the GPU now owns the line
+   * - 4
+     - ``WB_ACK``
+     - RSP
+     - tracker entry
+     - a ``WB`` is complete
+   * - 5
+     - ``DATA_S``
+     - DAT
+     - tracker entry
+     - read data, granted shared (answers ``RD_SHARED``)
+   * - 6
+     - ``DATA_E``
+     - DAT
+     - tracker entry
+     - read data, granted exclusive (answers ``RD_SHARED`` or ``RD_OWN``)
+
+Gateway to host
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - vc
+     - tag
+     - meaning
+   * - 1
+     - ``RD_SHARED``
+     - REQ
+     - tracker entry
+     - read the line for a shared copy; answered by ``DATA_S`` or ``DATA_E``
+   * - 2
+     - ``RD_OWN``
+     - REQ
+     - tracker entry
+     - read the line for ownership; answered by ``DATA_E``
+   * - 3
+     - ``UPGRADE``
+     - REQ
+     - tracker entry
+     - ownership of a line the GPU holds shared; answered by ``GO_E``
+   * - 4
+     - ``WB``
+     - DAT
+     - tracker entry
+     - dirty line leaving the GPU; answered by ``WB_ACK``
+   * - 5
+     - ``RSP_I``
+     - RSP
+     - host snoop id
+     - snoop answer: the GPU holds no copy
+   * - 6
+     - ``RSP_S``
+     - RSP
+     - host snoop id
+     - snoop answer: the GPU keeps a shared copy
+   * - 7
+     - ``RSP_I_DATA``
+     - DAT
+     - host snoop id
+     - snoop answer with the dirty line: the GPU holds no copy
+   * - 8
+     - ``RSP_S_DATA``
+     - DAT
+     - host snoop id
+     - snoop answer with the dirty line: the GPU keeps a shared copy
+
+Each snoop gets exactly one answer, with the snoop's address. The answer to
+``SNP_INV`` is ``RSP_I`` or ``RSP_I_DATA``; the answer to ``SNP_DATA`` is any
+of the four.
+
+The host must keep these rules, which the gateway relies on:
+
+* It sends a message only with a credit of that channel, and sends no header
+  on ``REQ`` and no line without a ``DAT`` header.
+* It answers each request exactly once and never waits for a snoop answer
+  before it sends the answer to a request. It may hold a writeback's
+  ``WB_ACK`` until its own snoop to that line is answered.
+* A ``WB`` that reaches the host while its own snoop to the same line is
+  outstanding carries the line's value. That snoop's answer can then be
+  ``RSP_I``, because the writeback was sent first.
+* It sends at most one snoop to a line until that snoop is answered, and it
+  orders snoops and requests to one line as they arrive on the link.
+
+Credits
+~~~~~~~
+
+Each channel has its own credit count. A pulse on a credit output returns one
+credit; a channel never carries more messages than it holds credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - credits
+     - returned by the gateway when
+   * - host to gateway ``SNP``
+     - 8
+     - the snoop leaves the snoop queue for the filter pipeline
+   * - host to gateway ``RSP``
+     - 4
+     - the message is taken, one cycle after it arrives
+   * - host to gateway ``DAT``
+     - 4
+     - the line is written to the fill buffer, one cycle after it arrives
+   * - gateway to host ``REQ``, ``RSP``, ``DAT``
+     - set by the host
+     - (the gateway counts up to 63 credits on each)
+
+After ``rst_n`` the gateway clears its filter (the sweep, 256 cycles) and then
+returns its full credit count on each host-to-gateway channel, one pulse per
+cycle on each output. The link layer must not send its own first credit on
+``lnk_tx_credit_*`` until it has seen the gateway's first credit on
+``lnk_rx_credit_*``, so that no credit reaches the gateway while its counters
+are still held in reset. The gateway starts every gateway-to-host count at
+zero.
+
+Host messages that the gateway does not expect (a ``REQ`` header, a response
+with a tag that has no request outstanding, an unknown opcode) are dropped
+and counted in the event counter ``proto_error``. Their credit is returned.
+
+L2 fabric port
+--------------
+
+Each direction is one valid/ready channel: a beat moves when ``valid`` and
+``ready`` are both high at a clock edge, and carries one header and its data
+slot. ``l2_rx_data`` is read only for a message with ``dirty`` = 1;
+``l2_tx_data`` is valid only for fills. The gateway holds ``l2_tx_valid`` and
+the beat stable until it is taken. ``l2_rx_ready`` is low only in reset and
+during the sweep: the gateway never refuses a snoop answer or a
+back-invalidate answer, and requests are paced by credits.
+
+L2 to gateway
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - tag
+     - credit
+     - meaning
+   * - 1
+     - ``RD_SHARED``
+     - L2 request id
+     - yes
+     - the L2 holds no copy and wants a readable one
+   * - 2
+     - ``RD_OWN``
+     - L2 request id
+     - yes
+     - the L2 holds no copy and wants an owned one
+   * - 3
+     - ``UPGRADE``
+     - L2 request id
+     - yes
+     - the L2 holds a shared copy and wants ownership
+   * - 4
+     - ``EVICT``
+     - L2 request id
+     - yes
+     - the L2 gives up its copy; ``dirty`` = 1 says that the copy is dirty
+       and the L2 keeps it until it is pulled (see below)
+   * - 5
+     - ``SNP_RSP``
+     - forwarded-snoop tag
+     - no
+     - answer to a forwarded snoop; ``dirty`` = 1 with the line, ``shared`` = 1 if the L2 keeps a shared copy
+   * - 6
+     - ``BINV_ACK``
+     - back-invalidate tag
+     - no
+     - answer to a back-invalidate; ``dirty`` = 1 with the line; the L2 no longer holds the line
+
+Each request uses one credit. The L2 starts with no credits; after the sweep
+the gateway pulses ``l2_req_credit`` N times, and then once each time a
+tracker entry retires. The L2 can therefore keep N requests in flight. The
+L2 sends no second request with the same request id before the first is
+answered, and answers every forwarded snoop and back-invalidate without
+waiting for its own requests.
+
+The request id is returned in the answer. An ``EVICT`` has no answer beyond
+its credit.
+
+Gateway to L2
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - tag
+     - meaning
+   * - 1
+     - ``FILL_S``
+     - L2 request id
+     - read data, shared (answers ``RD_SHARED``)
+   * - 2
+     - ``FILL_E``
+     - L2 request id
+     - read data, owned (answers any read, or an ``UPGRADE`` whose shared copy was taken by a snoop)
+   * - 3
+     - ``GRANT_E``
+     - L2 request id
+     - ownership without data (answers ``UPGRADE``)
+   * - 4
+     - ``SNP_INV``
+     - forwarded-snoop tag
+     - give up the line, with dirty data
+   * - 5
+     - ``SNP_DATA``
+     - forwarded-snoop tag
+     - keep at most a shared copy, with dirty data
+   * - 6
+     - ``BINV``
+     - back-invalidate tag
+     - give up the line, with dirty data
+
+An ``UPGRADE`` is answered by ``GRANT_E`` when the L2 still holds its shared
+copy when the gateway sends the request to the host, and by ``FILL_E``
+otherwise: a snoop that took the copy turns the upgrade into a read for
+ownership. The L2 must accept either.
+
+A dirty ``EVICT`` ends at the first ``BINV`` or forwarded snoop of that line
+that the L2 receives after sending it: the L2 answers that message with the
+line (``dirty`` = 1) and then holds no copy. A later ``BINV`` of the line is
+answered with ``dirty`` = 0. A clean ``EVICT`` drops the copy at once.
+
+Normal operation
+----------------
+
+Snoops
+~~~~~~
+
+A snoop goes from the ingress register through the snoop queue (8 entries,
+bypassed when empty) to the filter pipeline. If the filter shows that the L2
+holds no copy, the gateway answers at once with ``RSP_I``; it is then on the
+link six cycles after the clock edge that loaded it into the ingress
+register. A ``SNP_DATA`` to a line that the L2 holds shared is answered
+``RSP_S`` at once. Every other hit is forwarded to the L2, and the gateway
+answers the host when the L2 answers, with the L2's data if it was dirty.
+
+Requests
+~~~~~~~~
+
+Each L2 request takes a tracker entry (the entry index is the link tag) and
+a filter lookup. The lookup decides the host request and reserves a way for
+the line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - L2 request
+     - filter shows the line
+     - host request
+     - L2 answer
+   * - ``RD_SHARED``
+     - not held
+     - ``RD_SHARED``
+     - ``FILL_S`` or ``FILL_E`` as granted
+   * - ``RD_OWN``
+     - not held
+     - ``RD_OWN``
+     - ``FILL_E``
+   * - ``UPGRADE``
+     - held shared
+     - ``UPGRADE``
+     - ``GRANT_E``
+   * - ``UPGRADE``
+     - not held
+     - ``RD_OWN``
+     - ``FILL_E``
+   * - ``EVICT``
+     - held
+     - ``WB`` if dirty, else none
+     - none
+
+When the host's answer arrives, the gateway delivers the fill or grant to
+the L2, marks the line in the filter with its new state, replays any snoops
+that waited for the entry, and returns the request credit.
+
+Where the reserved way's set is full, the gateway picks a victim way (per
+bank round robin) and sends ``BINV`` for it before the request goes to the
+host. A dirty victim is written back to the host with ``WB``. An ``EVICT``
+is handled the same way: the gateway pulls a dirty line with ``BINV`` and
+writes it back.
+
+Meeting on one line
+-------------------
+
+These outcomes hold wherever two messages meet on one line or one resource.
+Where an order is not given, it is free, and a checker must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - snoop and L2 request to one line in the same cycle
+     - the snoop is ordered first; the request sees the filter as the snoop
+       leaves it
+   * - snoop to a line whose request is allocated but not yet sent to the host
+     - the snoop is handled at once from the filter; the request is sent only
+       after the snoop has left the filter pipeline, and an ``UPGRADE`` whose
+       shared copy the snoop removed is sent as ``RD_OWN``
+   * - snoop to a line whose request has been sent, or is completing
+     - the snoop waits in the blocked-snoop queue; when the request completes
+       (fill or grant taken by the L2, new state written to the filter) the
+       waiting snoops replay in arrival order, ahead of any later request to
+       the line, and are handled from the filter as new snoops are
+   * - snoop that arrived before a request to its line was allocated
+     - the request is not sent to the host until that snoop has been answered
+       or has joined the blocked-snoop queue
+   * - two L2 requests to one line
+     - the second takes its own entry and waits until the first has retired
+   * - snoop to a victim or evicted line before its data is written back
+     - the snoop waits until the writeback has left on the link (a clean
+       line: until the L2 has answered the ``BINV``) and is then answered
+       ``RSP_I``
+   * - L2 request to a victim or evicted line
+     - the request waits until the entry that holds the victim has retired
+   * - set conflict with every way of the set reserved by other requests
+     - the request waits and looks up again when one of those entries retires
+   * - blocked-snoop queue full
+     - new snoops wait in the snoop queue, which holds back the host's snoop
+       credits; replays always go ahead
+   * - no host ``RSP`` or ``DAT`` credit, ``l2_tx_ready`` low, forwarded-snoop
+       table or snoop-response lines used up
+     - new snoops wait in the snoop queue; nothing already in the filter
+       pipeline waits
+   * - no host ``REQ`` credit
+     - requests wait in the tracker; snoops go on
+   * - L2 uses all N request credits
+     - it can send no further request until an entry retires
+
+Snoops to different lines and requests to different lines are answered in
+any order. Host answers and data are always taken when they arrive.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+Every filter entry carries (64,57) SEC-DED check bits. A single-bit error is
+corrected on use and the corrected word is written back with the next update
+of that set. A way with a two-bit error is never taken as a miss: a snoop to
+its set that would be answered ``RSP_I`` or ``RSP_S`` is forwarded to the L2
+instead, and the bad half of the word is written back unchanged. Each
+corrected or uncorrectable error is counted, and the first one since the log
+was cleared is logged with bank, set and way.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses; ``haddr[1:0]`` and
+``hsize`` are ignored, so every access reads or writes the whole word. An
+address that holds no register reads as zero and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44434F48
+     - block identifier
+   * - 0x004
+     - ``PARAMS``
+     - RO
+     - N, N/2, 8
+     - [7:0] tracker entries, [15:8] blocked-snoop entries, [23:16] snoop queue depth
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] sweep done, [1] ECC log valid
+   * - 0x00C
+     - ``CTRL``
+     - RW
+     - 1
+     - [0] event counters count
+   * - 0x010
+     - ``ECC_LOG``
+     - RO
+     - 0
+     - [0] valid, [1] uncorrectable, [2] bank, [10:3] set, [13:11] way
+   * - 0x014
+     - ``ECC_CLEAR``
+     - WO
+     - -
+     - writing 1 to [0] clears ``ECC_LOG``
+   * - 0x018
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - [0] armed, [1] two bits, [2] bank; the next filter write to that bank
+       flips bit 0 (and bit 1) of the way it updates, and [0] then clears
+   * - 0x01C
+     - ``CNT_CLEAR``
+     - WO
+     - -
+     - writing 1 to bit k clears event counter k
+   * - 0x040 + 4k
+     - ``CNT[k]``
+     - RO
+     - 0
+     - event counter k, k = 0 to 15, 32 bits, wraps
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - counts
+   * - 0
+     - snoops received
+   * - 1
+     - snoops answered from the filter
+   * - 2
+     - snoops forwarded to the L2
+   * - 3
+     - snoops that joined the blocked-snoop queue
+   * - 4
+     - L2 requests received
+   * - 5
+     - reads sent to the host
+   * - 6
+     - upgrades sent to the host
+   * - 7
+     - upgrades sent as ``RD_OWN``
+   * - 8
+     - fills and grants delivered to the L2
+   * - 9
+     - writebacks sent
+   * - 10
+     - back-invalidates sent
+   * - 11
+     - set conflicts
+   * - 12
+     - corrected ECC errors
+   * - 13
+     - uncorrectable ECC errors
+   * - 14
+     - cycles in which the filter stalled a lookup
+   * - 15
+     - ``proto_error``: unexpected host messages
+
+Transfers are zero wait state but for the crossing into the main domain: a
+read or write of any register takes the handshake through two-flop
+synchronizers, so ``hreadyout`` is low for about four ``hclk`` cycles.
+A transfer answers with ``hresp`` = ERROR (two cycles, the first with
+``hreadyout`` low) while the AHB side sees the main domain in reset, as
+described below. An IDLE or BUSY transfer gets a zero-wait OKAY.
+
+Resets
+------
+
+Both resets assert asynchronously and release through two-flop reset
+synchronizers. ``scan_mode`` = 1 bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum low time
+   * - ``rst_n``
+     - tracker, blocked-snoop queue, snoop control, filter (then swept),
+       link and fabric ports, registers and counters, and the main side of
+       the AHB crossing
+     - the AHB side's state
+     - 4 ``hclk`` cycles (10 ns), and at least 12 ``clk`` cycles
+   * - ``hresetn``
+     - the AHB slave and the AHB side of the crossing
+     - all main-domain state, traffic and register contents
+     - 3 ``hclk`` cycles (7.5 ns)
+
+``rst_n`` is also the reset of the link layer's credit state and of the L2
+agent, which are reset together with the gateway; work in flight is dropped
+on all three sides. From the clock edge at which ``rst_n`` is seen low, the
+credit outputs, ``l2_rx_ready``, ``l2_tx_valid``, ``lnk_tx_hdr_valid`` and
+``lnk_tx_data_valid`` are low (they clear asynchronously), so no port
+accepts or offers a transfer in reset. After release, the gateway sweeps the
+filter for 256 cycles and then raises ``l2_rx_ready``, returns the host
+credits and pulses ``l2_req_credit`` N times. ``STATUS[0]`` then reads 1.
+
+AHB error window: the AHB side holds a flag, main-in-reset, that sets at the
+first ``hclk`` edge after ``rst_n`` asserts and clears at the second
+``hclk`` edge after the main domain's reset synchronizer releases. A
+transfer whose data phase meets the flag set ends with ERROR. A transfer
+already in the crossing when ``rst_n`` asserts also ends with ERROR, and its
+write may or may not have been done. A transfer whose data phase starts
+after the flag clears is done normally.
+
+``hresetn`` alone ends any AHB transfer. A write that was already in the
+crossing is done exactly as issued or not at all, because the crossing's
+address and data registers have no reset and load only when the crossing is
+idle. After ``hresetn`` releases, the slave accepts a new transfer once the
+crossing's handshake is back at rest.
