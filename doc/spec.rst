@@ -1,6 +1,405 @@
 DCOH specification
 ==================
 
+DCOH is the host snoop gateway of one coherent host link of the GPU. It sits
+between the GPU's L2 and the link layer, keeps a snoop filter of the host
+lines that the L2 holds, answers host snoops from it, forwards the snoops
+that hit to the L2, tracks the GPU's own reads and upgrades to the host, and
+holds any snoop to a line whose request is still out at the host until that
+request completes. The GPU carries two gateways, one per link, so the block
+is hardened once and placed twice. It is one flat level in ASAP7, closed at
+1.13 GHz (0.886 ns) at the slow corner.
+
+The port protocol is in the DCOH interface document. This document gives the
+design behind it: units, pipelines, ordering rules, memories, clocking,
+floorplan and the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``dcoh_link_rx``
+     - link ingress registers, channel decode, 8-entry snoop queue, host
+       answers to the tracker, read data into the fill buffer, credit return
+   * - ``dcoh_link_tx``
+     - request and answer queues, header arbiter, host credit counters,
+       data from the snoop-response buffer, output registers
+   * - ``dcoh_l2_rx``
+     - fabric input register (R0), decode of requests, snoop answers and
+       back-invalidate answers, L2 data into the snoop-response buffer
+   * - ``dcoh_l2_tx``
+     - fabric output register and skid, fills and grants, forwarded snoops,
+       back-invalidates, request credit return
+   * - ``dcoh_tracker``
+     - N entries in flops, match-and-allocate, entry state machines, issue
+       to the host, victims and writebacks
+   * - ``dcoh_blocked_queue``
+     - N/2 slots linked per tracker entry, replay in arrival order
+   * - ``dcoh_filter``
+     - two banks of four SRAMs, bank arbiter, read-modify-write pipeline,
+       SEC-DED, victim choice, reset sweep
+   * - ``dcoh_snoop_ctrl``
+     - S1 admission with reservations, snoop decisions at F4,
+       forwarded-snoop table, snoop answers
+   * - ``dcoh_line_buffer``
+     - two instances: the fill buffer (line k belongs to tracker entry k)
+       and the snoop-response buffer (lines from a free list)
+   * - ``dcoh_csr``, ``dcoh_ahb_bridge``
+     - AHB-Lite slave, handshake crossing into the main domain, registers,
+       ECC log and 16 event counters
+   * - ``dcoh_sram_256x128``, ``dcoh_rf_64x64``, ``dcoh_clock_gate``,
+       ``dcoh_sync``, ``dcoh_reset_sync``
+     - wrappers, the only modules that name kit cells or macros
+
+The sizing parameter is ``TRACKER_ENTRIES`` (N). The requirements accept 16
+to 80; this design uses 64, the largest value that the fill buffer allows,
+because line k of the fill buffer belongs to entry k and the 64x64 register
+files hold 64 lines. ``BLOCKED_ENTRIES`` is N/2.
+
+Pipelines
+---------
+
+The snoop path has one stage per cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - S0
+     - link ingress register; the snoop queue is bypassed when it is empty
+   * - S1 (F1)
+     - the registered snoop and the registered request (R1) are matched
+       against all N tracker entries; a snoop and a request to one line are
+       ordered snoop first; entries are allocated or updated; each filter
+       bank grants its port and the SRAM read is launched
+   * - F2
+     - SRAM access, read word registered at the end of the cycle
+   * - F3
+     - correct and check the eight ways (SEC-DED), compare tags
+   * - F4
+     - decide (answer, forward, block or update) and prepare the write-back
+       word
+   * - egress
+     - one cycle in the link egress queue and one in its output register
+
+A snoop that misses the filter is therefore on the link six cycles after
+the edge that loaded it into S0, one inside the requirement of seven.
+
+Each filter bank is four single-port SRAMs read together, so a bank does one
+read or one write per cycle. The SRAM has no write mask and a word holds two
+ways, so every update is a read-modify-write through F1 to F4, and the write
+goes back in a later F1 with priority over everything else. A lookup whose
+bank and set match an operation in F2 to F4 that will write stalls in F1.
+That is the only stall. A stalled S1 matches the tracker again every cycle
+and acts only in the cycle in which it advances.
+
+After write-backs, each bank alternates between the snoop class (an entry's
+install, then replays, then new snoops) and request lookups (oldest first),
+so neither class waits more than one grant while the other has work.
+
+Sustained filter rates
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two banks give two accesses per cycle. A snoop that misses costs one
+access, and a snoop hit that updates, a request lookup (read and its
+pending-way write) and an install cost two each. S1 takes one new snoop per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - sustained rate
+   * - snoop misses spread over both banks, no requests
+     - 1 per cycle (the S1 limit)
+   * - snoop misses to one bank, no requests
+     - 1 per cycle
+   * - snoop hits that update, spread over both banks
+     - 1 per cycle
+   * - snoop hits that update, all to one bank
+     - 0.5 per cycle
+   * - requests, each a lookup and an install (4 accesses)
+     - 0.5 per cycle over both banks, 0.25 per bank
+   * - requests to one bank during a snoop flood of that bank
+     - at least 0.125 per cycle (every second grant, 4 accesses each)
+
+The fill workload needs about 0.14 requests per cycle (10 GB/s of 64-byte
+lines at 1.13 GHz), well inside these rates, so a flood of one bank cannot
+stop the other bank's fills and still leaves the flooded bank 0.125 requests
+per cycle.
+
+Filter entries
+~~~~~~~~~~~~~~
+
+The line address splits into bank (bit 0), set (bits 8:1) and tag (bits
+45:9). A 64-bit entry holds 57 data bits and 7 check bits of a (64,57)
+SEC-DED code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - tag
+     - 37
+     - line address bits 45:9
+   * - state
+     - 3
+     - ``I``, ``S`` (L2 holds it shared), ``E`` (L2 owns it, perhaps dirty),
+       ``PEND`` (way reserved for an entry's line), ``EVICT`` (way holds a
+       victim that an entry is evicting)
+   * - entry
+     - 7
+     - the tracker entry that a ``PEND`` or ``EVICT`` way belongs to
+   * - spare
+     - 10
+     - zero
+
+After every ``rst_n`` a sweep writes zero, a valid codeword with state
+``I``, to all 256 words of every filter SRAM. The SRAM contents are random
+after power-up, so the gateway takes no snoop or request until the sweep is
+done.
+
+Ordering and flow control
+-------------------------
+
+These rules keep the host's order and make every wait finite.
+
+#. A snoop that matches an entry already sent to the host, or one that is
+   completing, joins that entry's list in the blocked-snoop queue. A snoop
+   that matches an entry not yet sent goes on and holds that entry's issue
+   until the snoop leaves F4. If the snoop removed the line from the L2, an
+   upgrade in that entry is sent as a read for ownership.
+#. An entry is sent to the host only after every snoop that arrived on the
+   link before the entry was allocated has left F4 or joined the
+   blocked-snoop queue. Each entry records the snoop arrival count when it is
+   allocated, and snoop control counts snoops in order as they leave F4.
+#. A request that matches a live entry gets an entry of its own, which waits
+   until the older entry retires.
+#. A new snoop enters S1 only with a blocked-snoop slot, a link egress answer
+   slot and a snoop-response line reserved for it. The snoop-response line's
+   index is also the snoop's forwarded-snoop table entry and its tag at the
+   L2, so the 64-entry table needs no reservation of its own. F4 returns
+   what the snoop did not use. A replay already owns its slot and needs the
+   other two. A snoop without its reservations waits before S1, so a full
+   blocked-snoop queue never occupies S1 and replays can always pass.
+#. An entry completes when its host answer (and data, for a read) has
+   arrived and its fill or grant has been taken by the fabric egress. Its
+   install (the pending way made valid) then goes through the filter first,
+   at replay priority, followed by its blocked snoops in arrival order. A
+   replayed snoop does not block on its own entry. The entry retires after
+   its last replay has left F4, and never in a cycle in which a snoop joins
+   its list.
+#. The fabric ingress never refuses a snoop answer or a back-invalidate
+   answer, because each forwarded snoop and each back-invalidate holds a
+   snoop-response line. Requests are paced by the L2's N credits.
+#. Host answers and data are taken without waiting for anything on the
+   snoop path, and their credits are returned as they are taken. Only the
+   snoop channel ever backs up.
+#. A set conflict holds the allocating entry, not the pipeline, while the L2
+   gives up the victim. The victim way goes to ``EVICT`` naming the entry,
+   the entry takes a snoop-response line and sends ``BINV``. A clean answer
+   resolves the victim. A dirty answer puts the line in that snoop-response
+   line, the entry sends it to the host as ``WB``, and the victim is resolved
+   when the ``WB`` is on the link. Only then does the way become ``PEND``
+   for the entry's own line and the entry's own request go to the host. The
+   entry retires only after its ``WB_ACK``. An L2 ``EVICT`` uses an entry in
+   the same way, without a request of its own.
+#. A snoop that finds a victim way (``EVICT`` at F4), or matches an
+   evicting entry in S1 before its writeback has left, joins that entry's
+   list and replays when the victim is resolved. It then finds the line no
+   longer held and is answered ``RSP_I``. It never waits for ``WB_ACK``,
+   because the host may hold ``WB_ACK`` until its own snoop to the line is
+   answered. A request that finds a victim way waits until the owning entry
+   retires and then looks up again.
+
+Rules 8 and 9 settle the question that the plan left to the message model:
+the snoop to a victim waits only for the writeback to leave, not for its
+completion, so a host that holds a writeback behind its own snoop cannot
+deadlock the gateway. The host learns the line's value from the writeback,
+which the ordered link delivers before the snoop's answer.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+F3 corrects a single-bit error in any way and flags a two-bit error. A way
+with a two-bit error is never taken as a miss: if the addressed set holds
+one, a snoop that would be answered directly is forwarded to the L2 instead,
+F4 writes that half of the word back unchanged, and the error log records
+bank, set and way. A corrected word is written back with the next update of
+its set.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - arrangement
+   * - snoop filter
+     - ``fakeram_256x128``
+     - 8
+     - 2 banks of 4; one word holds two ways
+   * - fill buffer
+     - ``fakeregfile_64x64``
+     - 8
+     - line k belongs to tracker entry k; written from the link, read to the
+       fabric
+   * - snoop-response buffer
+     - ``fakeregfile_64x64``
+     - 8
+     - 64 lines from a free list; written from the fabric, read to the link
+
+The kit's simulation model of ``fakeregfile_64x64`` has the wrong ports and
+its ``fakeram_256x128`` model ORs writes, so the project has its own models
+of both in ``models/``. Both macros have typical-only Liberty (an abstract
+view), so their timing carries a 10% derate, and every figure that rests on
+them is an estimate. At the slow corner, with the derate, a macro's
+clock-to-output is 240 ps and its input setup 55 ps, which leaves the F2
+read-to-register path about 500 ps of slack and the S1 logic that drives
+the SRAM inputs about 760 ps after the launching flop.
+
+Clocks, resets and test
+-----------------------
+
+Every port runs on ``clk`` except the AHB port on ``hclk``, which is
+asynchronous to it. The AHB bridge crosses by a four-phase request and
+acknowledge through two-flop synchronizers, with address and data held
+stable while the request is up. The crossing's address, write-data and
+read-data registers have no reset and load only when the handshake is at
+rest, so a capture near either reset edge always takes stable bits.
+
+Both resets assert asynchronously and release through two-flop reset
+synchronizers. Internal logic resets synchronously, so that every flop can
+be a scan flop. The port flops that grant transfers (credit returns,
+``l2_rx_ready``, ``l2_req_credit``) and the valid outputs clear
+asynchronously, so no port accepts or offers a transfer in the cycle that
+reset asserts. These and the reset synchronizers are the only flops outside
+the scan chains.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The minimum low time of ``rst_n`` follows from what it must clear. The main
+domain resets at the first ``clk`` edge, because every internal reset is
+synchronous to the synchronizer's output, which asserts at once. The AHB
+side must see the main domain in reset before ``rst_n`` releases, so that it
+ends a transfer already in the crossing; its flag takes two ``hclk`` edges
+through its synchronizer, and the bridge's request must then fall. Three
+``hclk`` cycles (7.5 ns) are enough; we specify 4 ``hclk`` cycles (10 ns),
+which is also more than 11 ``clk`` cycles, so the requirement is at least
+10 ns and 12 ``clk`` cycles.
+
+``hresetn`` must clear the AHB slave and the AHB side of the crossing. Its
+synchronizer takes two ``hclk`` edges, and every AHB-side flop then resets
+at the next edge, so its minimum low time is 3 ``hclk`` cycles (7.5 ns).
+
+Scan
+~~~~
+
+Sixteen chains, fifteen on ``clk`` and one on ``hclk``, so that no chain
+crosses clocks and no lockup latch is needed. They are balanced by length
+and stitched by location after the first global placement. ``scan_mode``
+bypasses the reset synchronizers. The clock gates are ICG cells whose test
+enable is ``scan_en``. ASAP7 scan flops have only an inverted output, so the
+chains invert. No chain ends on a synchronizer's first stage.
+
+Interface timing budgets
+------------------------
+
+Every input lands in a flop near its pin and every output comes from a flop.
+The budgets below are what is left inside the block, from the clock's mean
+arrival at the port registers, after the outside delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - period (ps)
+     - outside delay (ps)
+     - uncertainty (ps)
+     - inside (ps)
+   * - link (``lnk_*``)
+     - ``clk``
+     - 886
+     - 355
+     - 27
+     - 504
+   * - L2 fabric (``l2_*``)
+     - ``clk``
+     - 886
+     - 445
+     - 27
+     - 414
+   * - AHB (``h*``)
+     - ``hclk``
+     - 2500
+     - 1250
+     - 75
+     - 1175
+   * - test, and every port in shift
+     - both
+     - 886, 2500 or 10000
+     - 20% of the period
+     - 27 or 75
+     - about 80% of the period
+
+The port registers must sit within 44 ps (5% of the period) of the clock's
+mean arrival, so the clock tree is balanced for them first.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.25:1 (width to height). Utilization is the
+standard-cell area of the netlist handed to placement (synthesized, scan
+flops swapped in, before buffering, tree or taps) over the core area outside
+the macro footprints. The base netlist at 61% fixes the outline at RTL
+freeze.
+
+The core is shorter than two 84 um filter SRAMs, so the eight filter SRAMs
+stand in one row as four facing pairs (MY and R0), each pair's bank logic in
+the channel between them. Bank 0 is the west half. The row sits low, above a
+south band of about 15 um that holds the fabric port registers and the
+request ingress. The register files stand in two blocks of two rows of
+facing pairs at the north corners: the snoop-response buffer in the
+north-west under the ``lnk_tx`` data pins, the fill buffer in the north-east
+under the ``lnk_rx`` data pins, each with a strip of link data registers
+between it and its pins. The fabric side of each 512-bit path runs down over
+the filter row's outer pairs to its pins in the south-west (``l2_rx``) or
+south-east (``l2_tx``), so the two paths never cross.
+
+Routing uses M1 to M7; M8 and M9 carry power alone.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps shared with
+signals, and a wide, dense M8 and M9 mesh for power alone. Each macro gets
+M5 straps over its M4 supply pins. The 24 macros draw 3 mW each, 72 mW in
+all, so the static drop is computed with the package's bumps as the only
+sources: bump sites 40 um apart per rail, each fed over its pad's footprint
+on the M9 straps, and a bump pair over each register-file block (the bump
+map is in the integration notes).
+
+The static drop limit is 3% of the supply on each rail. Until the first power
+figure is measured, we plan 1.5% for the M8 and M9 mesh and 1.5% for the
+layers below it; the split is set from the measured figure.
+
+Flat timing across a hierarchy is not needed: the block is one flat level.
+
 Unit interfaces
 ---------------
 

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and a second reading of the plan added three cases (R2-1 to R2-3). Each row
+gives the failing case, its severity, the fix in the design and the test or
+run that covers it. Bench runs are named by their ``+test`` plusarg; the
+protocol models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A full blocked-snoop queue with a further snoop stalled in S1 leaves
+       no way for the replays through S1.
+     - serious
+     - A new snoop enters S1 only with its blocked-queue slot reserved
+       (ordering rule 4).
+     - pipeline model with one slot; bench ``blocked``
+   * - DR-2
+     - A request to a line overtakes an older snoop to it that is still
+       waiting in the snoop queue.
+     - serious
+     - Each entry stamps the snoop arrival count and is sent only when
+       every earlier snoop has left F4 (rule 2).
+     - message model; bench ``collide``
+   * - DR-3
+     - An upgrade is sent after a snoop has taken its line, and the host
+       grants ownership without data.
+     - serious
+     - A snoop holds an unsent entry's issue until it leaves F4; the upgrade
+       becomes a read for ownership (rule 1).
+     - pipeline model; bench ``collide``
+   * - DR-4
+     - A dirty victim between its back-invalidate and its writeback is in no
+       table, so a snoop to it is answered not-held.
+     - serious
+     - The victim stays matchable until its writeback has left; a snoop to
+       it waits for that, never for the completion (rules 8 and 9).
+     - message model; bench ``victim``
+   * - DR-5
+     - A snoop joins an entry's list in the cycle the entry retires and is
+       never answered.
+     - serious
+     - An entry never retires in a cycle in which a snoop joins it (rule 5).
+     - pipeline model; bench ``collide``
+   * - DR-6
+     - With a credit pool empty, decisions leaving F4 have nowhere to go.
+     - serious
+     - S1 admission reserves an answer slot and a snoop-response line; F2 to
+       F4 never stall (rule 4).
+     - pipeline model; bench ``credits``
+   * - DR-7
+     - ``rst_n`` alone in mid-traffic loses credits and transactions, and a
+       port accepts a transfer while in reset.
+     - serious
+     - ``rst_n`` also resets the link layer's credit state and the L2 agent;
+       granting port flops and valid outputs clear asynchronously; credits
+       are returned after the sweep.
+     - bench ``reset_main``
+   * - DR-8
+     - The filter row does not fit with the register files at its ends.
+     - serious
+     - Register files in two blocks at the north corners; channels sized
+       from their contents.
+     - first placement: density, congestion and pin escape (runs/)
+   * - DR-9
+     - A centred filter row leaves the north band far above the utilization.
+     - serious
+     - The row sits low above a 15 um south band; units placed by region.
+     - first placement: density per region (runs/)
+   * - DR-10
+     - Static IR drop cannot meet 3% with point feeds 50 um apart.
+     - serious
+     - Bumps 40 um apart per rail over their pad footprint, a bump pair over
+       each register-file block, a dense M8 and M9 mesh.
+     - the sign-off drop check with the bump map as sources; drop map in
+       runs/
+   * - DR-11
+     - A stream of snoop hits to one bank starves its request lookups.
+     - serious
+     - After write-backs each bank alternates between the snoop class and
+       request lookups.
+     - bench ``bank_flood``
+   * - DR-12
+     - An entry's install rides behind its replays and marks valid a line
+       that a replay has just invalidated.
+     - serious
+     - The install goes first in the entry's replay sequence (rule 5).
+     - pipeline model; bench ``collide``
+   * - DR-13
+     - A two-bit error answers a held line as a miss, and the partner way's
+       write-back hides it.
+     - minor
+     - An uncorrectable way turns a direct answer into a forward, its half
+       is written back unchanged, and the log records it.
+     - bench ``ecc``
+   * - DR-14
+     - The AHB error window around ``rst_n`` was stated wrongly.
+     - minor
+     - The interface document states it in ``hclk`` cycles.
+     - bench ``reset_both``
+   * - DR-15
+     - The utilization basis was ambiguous.
+     - minor
+     - Defined on the netlist handed to placement over the core outside the
+       macros.
+     - the project's utilization check in CI
+   * - DR-16
+     - Snoop control was under-counted.
+     - minor
+     - 7,000 cells planned.
+     - cells per unit of the first synthesis (runs/)
+   * - R2-1
+     - The L2 cannot give up a line itself, so a later read of a replaced
+       line is sent as an upgrade and gets no data, and a dirty replaced
+       line is lost.
+     - serious
+     - A credited ``EVICT`` request (clean or dirty) takes a tracker entry;
+       a dirty line is pulled with ``BINV`` into a snoop-response line and
+       written back; an upgrade is sent only when both the L2's request and
+       the filter show the line held.
+     - message model; bench ``victim``
+   * - R2-2
+     - The link layer leaves reset before the gateway and sends its first
+       credit while the gateway's counter is still in reset.
+     - serious
+     - The link layer sends its first credit only after the gateway's first
+       credit, which follows the sweep.
+     - bench ``reset_main`` with reset releases skewed both ways
+   * - R2-3
+     - ``hresetn`` during an AHB write lets the main domain capture cleared
+       or changing address and data bits.
+     - serious
+     - The crossing's address and data registers have no reset and load
+       only when the handshake is at rest.
+     - bench ``reset_ahb``
