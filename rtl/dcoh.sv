@@ -320,6 +320,7 @@ module dcoh
   );
 
   // fill buffer, one line per tracker entry
+  // verilator lint_off PINCONNECTEMPTY
   dcoh_line_buffer #(.LINES(TRACKER_ENTRIES), .ALLOCATE(0)) u_fill_buf (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -343,6 +344,7 @@ module dcoh
     .free_c_line     ('0),
     .lines_free      ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // snoop-response buffer, lines from a free list
   dcoh_line_buffer #(.LINES(RSP_LINES), .ALLOCATE(1)) u_rsp_buf (

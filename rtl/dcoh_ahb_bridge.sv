@@ -1,0 +1,212 @@
+// AHB-Lite slave on hclk and the crossing into the main domain. Each
+// register access takes one four-phase handshake: the AHB side loads the
+// crossing's address and data registers and raises the request, the main
+// side makes one register access and raises the acknowledge with the read
+// data, and both return to zero. The AHB side ends the transfer when it sees
+// the acknowledge, and it answers ERROR while it sees the main domain in
+// reset, including a transfer caught in the crossing by that reset.
+module dcoh_ahb_bridge (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        clk,
+  // The main reset is also the asynchronous reset of the flag synchronizer.
+  // verilator lint_off SYNCASYNCNET
+  input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
+
+  // AHB-Lite slave
+  input  logic        hsel,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        hwrite,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [2:0]  hsize,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+
+  // register access on clk
+  output logic        csr_req,
+  output logic        csr_write,
+  output logic [9:0]  csr_addr,
+  output logic [31:0] csr_wdata,
+  input  logic [31:0] csr_rdata,
+  input  logic        csr_ack
+);
+
+  // main domain reset as seen on hclk
+  logic main_running;
+  logic main_in_reset;
+
+  // The flag is data to the AHB side, not a reset, so the synchronizer's
+  // scan bypass stays off.
+  dcoh_reset_sync u_main_reset_flag (
+    .clk       (hclk),
+    .rst_n     (rst_n),
+    .scan_mode (1'b0),
+    .rst_out_n (main_running)
+  );
+
+  assign main_in_reset = !main_running;
+
+  // handshake synchronizers
+  logic request;
+  logic request_seen;
+  logic acknowledge;
+  logic acknowledge_seen;
+
+  dcoh_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  dcoh_sync u_acknowledge_sync (
+    .clk (hclk),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  // AHB side
+  typedef enum logic [1:0] {
+    AHB_IDLE,
+    AHB_WAIT,
+    AHB_CROSS,
+    AHB_ERROR
+  } ahb_state_t;
+
+  ahb_state_t  ahb_state;
+  logic        transfer_start;
+  logic [9:0]  phase_addr;
+  logic        phase_write;
+  logic [9:0]  cross_addr;
+  logic        cross_write;
+  logic [31:0] cross_wdata;
+  logic [31:0] cross_rdata;
+  logic        cross_load;
+
+  assign transfer_start = hsel && hready && htrans[1];
+
+  // address phase
+  always_ff @(posedge hclk) begin
+    if (ahb_state == AHB_IDLE && transfer_start) begin
+      phase_addr <= haddr[11:2];
+      phase_write <= hwrite;
+    end
+  end
+
+  // The crossing registers have no reset and load only with the handshake
+  // at rest, so the main side never samples them while they change, even
+  // across a reset of either side.
+  assign cross_load = ahb_state == AHB_WAIT && !main_in_reset && !acknowledge_seen;
+
+  always_ff @(posedge hclk) begin
+    if (cross_load) begin
+      cross_addr <= phase_addr;
+      cross_write <= phase_write;
+      cross_wdata <= hwdata;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      ahb_state <= AHB_IDLE;
+      request <= 1'b0;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+      hrdata <= '0;
+    end else begin
+      case (ahb_state)
+        AHB_IDLE: begin
+          hreadyout <= !transfer_start;
+          hresp <= transfer_start && main_in_reset;
+          if (transfer_start) begin
+            ahb_state <= main_in_reset ? AHB_ERROR : AHB_WAIT;
+          end
+        end
+        AHB_WAIT: begin
+          if (main_in_reset) begin
+            hresp <= 1'b1;
+            ahb_state <= AHB_ERROR;
+          end else if (!acknowledge_seen) begin
+            request <= 1'b1;
+            ahb_state <= AHB_CROSS;
+          end
+        end
+        AHB_CROSS: begin
+          if (main_in_reset) begin
+            request <= 1'b0;
+            hresp <= 1'b1;
+            ahb_state <= AHB_ERROR;
+          end else if (acknowledge_seen) begin
+            request <= 1'b0;
+            hreadyout <= 1'b1;
+            hrdata <= cross_rdata;
+            ahb_state <= AHB_IDLE;
+          end
+        end
+        default: begin
+          // second cycle of the error response
+          hreadyout <= 1'b1;
+          ahb_state <= AHB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // main side
+  typedef enum logic [1:0] {
+    MAIN_IDLE,
+    MAIN_ACCESS,
+    MAIN_DONE
+  } main_state_t;
+
+  main_state_t main_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_state <= MAIN_IDLE;
+      csr_req <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      csr_req <= 1'b0;
+      case (main_state)
+        MAIN_IDLE: begin
+          if (request_seen) begin
+            csr_req <= 1'b1;
+            main_state <= MAIN_ACCESS;
+          end
+        end
+        MAIN_ACCESS: begin
+          if (csr_ack) begin
+            acknowledge <= 1'b1;
+            main_state <= MAIN_DONE;
+          end
+        end
+        default: begin
+          if (!request_seen) begin
+            acknowledge <= 1'b0;
+            main_state <= MAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // read data, loaded while the request is up and the acknowledge not yet
+  always_ff @(posedge clk) begin
+    if (main_state == MAIN_ACCESS && csr_ack) begin
+      cross_rdata <= csr_rdata;
+    end
+  end
+
+  assign csr_write = cross_write;
+  assign csr_addr = cross_addr;
+  assign csr_wdata = cross_wdata;
+
+endmodule
