@@ -1,0 +1,1071 @@
+// Transient-state tracker. Every L2 request takes an entry in R1, and every
+// entry's line address is matched in one cycle against the snoop in S1 (to
+// block or hold it) and the request in R1 (to chain a second request to the
+// same line behind the first). Each entry then walks its own state machine:
+// filter lookup, back-invalidate of a victim, host request, fill to the L2,
+// install and replay of its blocked snoops, then retire. Outgoing ports are
+// loaded from registered per-entry state through find-first picks, so none of
+// them sits behind the S1 match.
+module dcoh_tracker
+  import dcoh_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 64,
+  localparam int ENTRY_W = $clog2(TRACKER_ENTRIES)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // L2 requests from the fabric input register
+  input  logic                    lreq_valid,
+  input  logic [3:0]              lreq_opcode,
+  input  logic [TAG_W-1:0]        lreq_tag,
+  input  logic [ADDR_W-1:0]       lreq_addr,
+  input  logic                    lreq_dirty,
+
+  // snoop order counts
+  input  logic                    snp_arrived,
+  input  logic                    snoop_departed,
+
+  // S1 match
+  input  logic                    s1_snoop,
+  input  logic                    s1_replay,
+  input  logic [ENTRY_W-1:0]      s1_entry,
+  input  logic [ADDR_W-1:0]       s1_addr,
+  input  logic                    s1_advance,
+  output logic                    s1_blocked,
+  output logic [ENTRY_W-1:0]      s1_block_entry,
+
+  // filter lookups
+  output logic                    lookup_valid,
+  output logic [ENTRY_W-1:0]      lookup_entry,
+  output logic [ADDR_W-1:0]       lookup_addr,
+  output logic                    lookup_upgrade,
+  output logic                    lookup_evict,
+  input  logic                    lookup_take,
+
+  // lookup results from F4
+  input  logic                    lres_valid,
+  input  logic [ENTRY_W-1:0]      lres_entry,
+  input  logic                    lres_reserve,
+  input  logic                    lres_shared,
+  input  logic                    lres_conflict,
+  input  logic                    lres_full,
+  input  logic                    lres_wait,
+  input  logic                    lres_found,
+  input  logic [2:0]              lres_way,
+  input  logic [FILTER_TAG_W-1:0] lres_tag,
+  input  logic [ENTRY_W-1:0]      lres_owner,
+  input  logic                    lost_shared_valid,
+  input  logic [ENTRY_W-1:0]      lost_shared_entry,
+
+  // installs and claims, through the snoop-class S1 slot
+  output logic                    update_valid,
+  output logic [ENTRY_W-1:0]      update_entry,
+  output logic [ADDR_W-1:0]       update_addr,
+  output logic [2:0]              update_way,
+  output logic                    update_claim,
+  output logic                    update_exclusive,
+  input  logic                    update_take,
+  input  logic                    s1_update_pending,
+
+  // replay of an entry's blocked snoops
+  output logic                    replay_enable,
+  output logic [ENTRY_W-1:0]      replay_list,
+  input  logic                    replay_pending,
+  input  logic                    replay_busy,
+
+  // host answers
+  input  logic                    hrsp_valid,
+  input  logic [3:0]              hrsp_opcode,
+  input  logic [ENTRY_W-1:0]      hrsp_entry,
+
+  // requests and writebacks to the host
+  output logic                    treq_valid,
+  input  logic                    treq_ready,
+  output logic [3:0]              treq_opcode,
+  output logic [ENTRY_W-1:0]      treq_entry,
+  output logic [ADDR_W-1:0]       treq_addr,
+  output logic [RSP_LINE_W-1:0]   treq_line,
+  input  logic                    wb_sent_valid,
+  input  logic [ENTRY_W-1:0]      wb_sent_entry,
+
+  // fills and grants to the L2
+  output logic                    fill_valid,
+  input  logic                    fill_ready,
+  output logic [3:0]              fill_opcode,
+  output logic [TAG_W-1:0]        fill_tag,
+  output logic [ENTRY_W-1:0]      fill_entry,
+
+  // back-invalidates
+  output logic                    binv_valid,
+  input  logic                    binv_ready,
+  output logic [RSP_LINE_W-1:0]   binv_line,
+  output logic [ADDR_W-1:0]       binv_addr,
+  input  logic                    binv_ack_valid,
+  input  logic [RSP_LINE_W-1:0]   binv_ack_line,
+  input  logic                    binv_ack_dirty,
+
+  output logic                    credit_return,
+
+  // snoop-response lines for back-invalidates
+  output logic                    trk_line_req,
+  input  logic                    trk_line_gnt,
+  input  logic [RSP_LINE_W-1:0]   trk_line,
+  output logic                    trk_line_free,
+  output logic [RSP_LINE_W-1:0]   trk_line_free_index,
+
+  output logic [EVENTS-1:0]       events
+);
+
+  localparam int N = TRACKER_ENTRIES;
+  localparam int ORDER_W = 5;
+  localparam int SET_BITS = 9;
+
+  typedef enum logic [4:0] {
+    ST_FREE,
+    ST_WAIT_ENTRY,
+    ST_WAIT_ANY,
+    ST_LOOKUP,
+    ST_RELOOKUP,
+    ST_LOOKING,
+    ST_BINV,
+    ST_BINV_WAIT,
+    ST_WB,
+    ST_WB_WAIT,
+    ST_CLAIM,
+    ST_READY,
+    ST_SENT,
+    ST_FILL,
+    ST_FILL_WAIT,
+    ST_COMPLETE,
+    ST_ACK_WAIT,
+    ST_RETIRE
+  } entry_state_e;
+
+  // L2 request kinds
+  localparam logic [1:0] KIND_READ_SHARED = 2'd0;
+  localparam logic [1:0] KIND_READ_OWN = 2'd1;
+  localparam logic [1:0] KIND_UPGRADE = 2'd2;
+  localparam logic [1:0] KIND_EVICT = 2'd3;
+
+  // host answer kinds, held until the fill goes out
+  localparam logic [1:0] ANSWER_FILL_S = 2'd0;
+  localparam logic [1:0] ANSWER_FILL_E = 2'd1;
+  localparam logic [1:0] ANSWER_GRANT_E = 2'd2;
+
+  function automatic logic [N-1:0] first_one(input logic [N-1:0] vector);
+    logic [N-1:0] below;
+    below = {vector[N-2:0], 1'b0};
+    for (int step = 1; step < N; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] encode(input logic [N-1:0] onehot);
+    logic [ENTRY_W-1:0] index;
+    index = '0;
+    for (int k = 0; k < N; k++) begin
+      index = index | ({ENTRY_W{onehot[k]}} & ENTRY_W'(k));
+    end
+    return index;
+  endfunction
+
+  function automatic logic [N-1:0] decode(input logic [ENTRY_W-1:0] index);
+    logic [N-1:0] onehot;
+    onehot = '0;
+    onehot[index] = 1'b1;
+    return onehot;
+  endfunction
+
+  // per-entry state
+  entry_state_e         state_q [N];
+  logic [N-1:0]         valid_q;
+  logic [N-1:0]         blocks_q;
+  logic [N-1:0]         tail_q;
+  logic [N-1:0]         order_ok_q;
+  logic [N-1:0]         upgrade_ok_q;
+  logic [N-1:0]         wb_ack_pending_q;
+  logic [ENTRY_W-1:0]   pred_q [N];
+  logic [2:0]           way_q [N];
+  logic [RSP_LINE_W-1:0] line_q [N];
+  logic [1:0]           host_op_q [N];
+  logic [1:0]           answer_q [N];
+
+  // per-entry fields behind clock gates
+  logic [ADDR_W-1:0]       entry_addr [N];
+  logic [TAG_W-1:0]        entry_tag [N];
+  logic [1:0]              entry_kind [N];
+  logic                    entry_dirty [N];
+  logic [ORDER_W-1:0]      entry_stamp [N];
+  logic [FILTER_TAG_W-1:0] entry_victim [N];
+
+  // R1, the registered L2 request
+  logic              r1_valid;
+  logic [1:0]        r1_kind;
+  logic [TAG_W-1:0]  r1_tag;
+  logic [ADDR_W-1:0] r1_addr;
+  logic              r1_dirty;
+  logic [1:0]        lreq_kind;
+
+  always_comb begin
+    unique case (lreq_opcode)
+      L_RD_OWN: lreq_kind = KIND_READ_OWN;
+      L_UPGRADE: lreq_kind = KIND_UPGRADE;
+      L_EVICT: lreq_kind = KIND_EVICT;
+      default: lreq_kind = KIND_READ_SHARED;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_valid <= 1'b0;
+    end else begin
+      r1_valid <= lreq_valid;
+    end
+  end
+
+  // the fabric register holds its fields with the strobe, so these need no enable
+  always_ff @(posedge clk) begin
+    r1_kind <= lreq_kind;
+    r1_tag <= lreq_tag;
+    r1_addr <= lreq_addr;
+    r1_dirty <= lreq_dirty;
+  end
+
+  // snoop arrival and departure counts
+  logic [ORDER_W-1:0] arrived_count;
+  logic [ORDER_W-1:0] departed_count;
+  logic [ORDER_W-1:0] stamp_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_count <= '0;
+      departed_count <= '0;
+    end else begin
+      arrived_count <= arrived_count + ORDER_W'(snp_arrived);
+      departed_count <= departed_count + ORDER_W'(snoop_departed);
+    end
+  end
+
+  // a snoop in S0 this cycle is counted as ahead of the request
+  assign stamp_now = arrived_count + ORDER_W'(snp_arrived);
+
+  // address match, one comparator per entry for each of S1 and R1
+  logic [N-1:0] snoop_match;
+  logic [N-1:0] request_match;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      snoop_match[k] = valid_q[k] && entry_addr[k] == s1_addr;
+      request_match[k] = valid_q[k] && entry_addr[k] == r1_addr;
+    end
+  end
+
+  // state decode
+  logic [N-1:0] is_ready;
+  logic [N-1:0] is_relookup;
+  logic [N-1:0] is_binv;
+  logic [N-1:0] is_wb;
+  logic [N-1:0] is_fill;
+  logic [N-1:0] is_sequence;
+  logic [N-1:0] needs_update;
+  logic [N-1:0] retires_after;
+  logic [N-1:0] is_evict;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      is_evict[k] = entry_kind[k] == KIND_EVICT;
+      is_ready[k] = state_q[k] == ST_READY;
+      is_relookup[k] = state_q[k] == ST_RELOOKUP;
+      is_binv[k] = state_q[k] == ST_BINV;
+      is_wb[k] = state_q[k] == ST_WB;
+      is_fill[k] = state_q[k] == ST_FILL;
+      is_sequence[k] = state_q[k] == ST_CLAIM || state_q[k] == ST_COMPLETE || state_q[k] == ST_RETIRE;
+      needs_update[k] = state_q[k] == ST_CLAIM || (state_q[k] == ST_COMPLETE && !is_evict[k]);
+      retires_after[k] = state_q[k] == ST_RETIRE || (state_q[k] == ST_COMPLETE && !wb_ack_pending_q[k]);
+    end
+  end
+
+  // completion sequencer: one entry at a time runs its install or claim and then its replays
+  logic               seq_running;
+  logic [ENTRY_W-1:0] seq_entry;
+  logic [N-1:0]       seq_onehot;
+  logic [N-1:0]       seq_pick;
+  logic               seq_start;
+  logic               seq_start_update;
+  logic               seq_done;
+  logic               seq_finish;
+  logic               retire_now;
+  logic [N-1:0]       retire_onehot;
+  logic               update_valid_q;
+
+  assign seq_pick = first_one(is_sequence);
+  assign seq_start = !seq_running && |is_sequence;
+  assign seq_start_update = seq_start && |(seq_pick & needs_update);
+
+  assign seq_done = !update_valid_q && !s1_update_pending && !replay_pending && !replay_busy;
+  assign seq_finish = seq_running && seq_done;
+  assign retire_now = seq_finish && |(seq_onehot & retires_after);
+  assign retire_onehot = retire_now ? seq_onehot : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_running <= 1'b0;
+    end else if (seq_start) begin
+      seq_running <= 1'b1;
+    end else if (seq_finish) begin
+      seq_running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_start) begin
+      seq_entry <= encode(seq_pick);
+      seq_onehot <= seq_pick;
+    end
+  end
+
+  assign replay_enable = seq_running;
+  assign replay_list = seq_entry;
+
+  // snoop holds from S1 to F4
+  logic [N-1:0] hold_f2;
+  logic [N-1:0] hold_f3;
+  logic [N-1:0] hold_f4;
+  logic [N-1:0] held;
+
+  assign held = hold_f2 | hold_f3 | hold_f4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_f2 <= '0;
+      hold_f3 <= '0;
+      hold_f4 <= '0;
+    end else begin
+      hold_f2 <= (s1_snoop && s1_advance) ? snoop_match & ~blocks_q : '0;
+      hold_f3 <= hold_f2;
+      hold_f4 <= hold_f3;
+    end
+  end
+
+  // host request pick
+  logic         treq_valid_q;
+  logic         treq_load;
+  logic [N-1:0] own_eligible;
+  logic [N-1:0] own_pick;
+  logic         own_go;
+
+  assign own_eligible = is_ready & order_ok_q & ~held;
+  assign treq_load = !treq_valid_q || treq_ready;
+  assign own_pick = treq_load ? first_one(own_eligible) : '0;
+  assign own_go = |own_pick;
+
+  // S1 blocking. An entry picked for the host in this cycle counts as sent,
+  // and one that retires in this cycle no longer blocks, so a snoop is never
+  // appended to an entry in its retiring cycle.
+  logic [N-1:0] replay_own;
+  logic [N-1:0] block_vector;
+
+  assign replay_own = s1_replay ? decode(s1_entry) : '0;
+  assign block_vector = snoop_match & ((blocks_q & ~retire_onehot) | own_pick) & ~replay_own;
+  assign s1_blocked = s1_snoop && |block_vector;
+  assign s1_block_entry = encode(block_vector);
+
+  // R1 allocation
+  logic [N-1:0]       alloc;
+  logic [N-1:0]       r1_tail_match;
+  logic               r1_waits;
+  logic [ENTRY_W-1:0] r1_pred;
+  logic               r1_blocks;
+
+  assign alloc = r1_valid ? first_one(~valid_q) : '0;
+  assign r1_tail_match = request_match & tail_q;
+  assign r1_waits = |(r1_tail_match & ~retire_onehot);
+  assign r1_pred = encode(r1_tail_match);
+  assign r1_blocks = r1_kind == KIND_EVICT && !r1_waits;
+
+  // first lookups in allocation order
+  logic [ENTRY_W-1:0] lookup_fifo [N];
+  logic [ENTRY_W:0]   fifo_head;
+  logic [ENTRY_W:0]   fifo_tail;
+  logic               fifo_empty;
+  logic               fifo_push;
+  logic               fifo_pop;
+  logic [N-1:0]       fifo_onehot;
+
+  assign fifo_empty = fifo_head == fifo_tail;
+  assign fifo_push = r1_valid && !r1_waits;
+  assign fifo_onehot = fifo_empty ? '0 : decode(lookup_fifo[fifo_head[ENTRY_W-1:0]]);
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      lookup_fifo[fifo_tail[ENTRY_W-1:0]] <= encode(alloc);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+    end else begin
+      if (fifo_push) begin
+        fifo_tail <= fifo_tail + 1'b1;
+      end
+      if (fifo_pop) begin
+        fifo_head <= fifo_head + 1'b1;
+      end
+    end
+  end
+
+  // lookup pick: woken entries first, then new ones oldest first
+  logic         lookup_valid_q;
+  logic [N-1:0] lookup_candidate;
+  logic         lookup_go;
+  logic [N-1:0] lookup_pick;
+
+  assign lookup_candidate = |is_relookup ? first_one(is_relookup) : fifo_onehot;
+  assign lookup_go = (!lookup_valid_q || lookup_take) && !seq_start_update && |lookup_candidate;
+  assign lookup_pick = lookup_go ? lookup_candidate : '0;
+  assign fifo_pop = lookup_go && !(|is_relookup);
+
+  // one address mux serves both lookups and installs
+  logic [N-1:0]        filter_select;
+  logic [ADDR_W-1:0]   filter_addr;
+  logic [1:0]          filter_kind;
+  logic [2:0]          filter_way;
+  logic                filter_claim;
+  logic                filter_exclusive;
+
+  assign filter_select = seq_start_update ? seq_pick : lookup_candidate;
+
+  always_comb begin
+    filter_addr = '0;
+    filter_kind = '0;
+    filter_way = '0;
+    filter_claim = 1'b0;
+    filter_exclusive = 1'b0;
+    for (int k = 0; k < N; k++) begin
+      filter_addr = filter_addr | ({ADDR_W{filter_select[k]}} & entry_addr[k]);
+      filter_kind = filter_kind | ({2{filter_select[k]}} & entry_kind[k]);
+      filter_way = filter_way | ({3{filter_select[k]}} & way_q[k]);
+      filter_claim = filter_claim | (filter_select[k] && state_q[k] == ST_CLAIM);
+      filter_exclusive = filter_exclusive | (filter_select[k] && answer_q[k] != ANSWER_FILL_S);
+    end
+  end
+
+  logic [ENTRY_W-1:0] lookup_entry_q;
+  logic [ADDR_W-1:0]  lookup_addr_q;
+  logic               lookup_upgrade_q;
+  logic               lookup_evict_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid_q <= 1'b0;
+    end else if (lookup_go) begin
+      lookup_valid_q <= 1'b1;
+    end else if (lookup_take) begin
+      lookup_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_go) begin
+      lookup_entry_q <= encode(lookup_candidate);
+      lookup_addr_q <= filter_addr;
+      lookup_upgrade_q <= filter_kind == KIND_UPGRADE;
+      lookup_evict_q <= filter_kind == KIND_EVICT;
+    end
+  end
+
+  assign lookup_valid = lookup_valid_q;
+  assign lookup_entry = lookup_entry_q;
+  assign lookup_addr = lookup_addr_q;
+  assign lookup_upgrade = lookup_upgrade_q;
+  assign lookup_evict = lookup_evict_q;
+
+  logic [ENTRY_W-1:0] update_entry_q;
+  logic [ADDR_W-1:0]  update_addr_q;
+  logic [2:0]         update_way_q;
+  logic               update_claim_q;
+  logic               update_exclusive_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid_q <= 1'b0;
+    end else if (seq_start_update) begin
+      update_valid_q <= 1'b1;
+    end else if (update_take) begin
+      update_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_start_update) begin
+      update_entry_q <= encode(seq_pick);
+      update_addr_q <= filter_addr;
+      update_way_q <= filter_way;
+      update_claim_q <= filter_claim;
+      update_exclusive_q <= filter_exclusive;
+    end
+  end
+
+  assign update_valid = update_valid_q;
+  assign update_entry = update_entry_q;
+  assign update_addr = update_addr_q;
+  assign update_way = update_way_q;
+  assign update_claim = update_claim_q;
+  assign update_exclusive = update_exclusive_q;
+
+  // spare snoop-response line for the next back-invalidate
+  logic                  spare_line_valid;
+  logic [RSP_LINE_W-1:0] spare_line;
+
+  assign trk_line_req = !spare_line_valid;
+
+  // back-invalidate and writeback picks share the victim address mux
+  logic         binv_valid_q;
+  logic         binv_load;
+  logic [N-1:0] binv_candidate;
+  logic         binv_go;
+  logic [N-1:0] binv_pick;
+  logic [N-1:0] wb_candidate;
+  logic         wb_go;
+  logic [N-1:0] wb_pick;
+  logic [N-1:0] victim_select;
+
+  assign binv_load = !binv_valid_q || binv_ready;
+  assign binv_candidate = first_one(is_binv);
+  assign binv_go = |binv_candidate && spare_line_valid && binv_load;
+  assign binv_pick = binv_go ? binv_candidate : '0;
+
+  // a writeback goes only when no host request wants the port
+  assign wb_candidate = first_one(is_wb);
+  assign wb_go = |wb_candidate && treq_load && !own_go && !binv_go;
+  assign wb_pick = wb_go ? wb_candidate : '0;
+
+  assign victim_select = binv_go ? binv_candidate : wb_candidate;
+
+  logic [ADDR_W-1:0]     victim_addr;
+  logic [RSP_LINE_W-1:0] victim_line;
+
+  always_comb begin
+    victim_addr = '0;
+    victim_line = '0;
+    for (int k = 0; k < N; k++) begin
+      victim_addr = victim_addr
+                    | ({ADDR_W{victim_select[k]}} & {entry_victim[k], entry_addr[k][SET_BITS-1:0]});
+      victim_line = victim_line | ({RSP_LINE_W{victim_select[k]}} & line_q[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_line_valid <= 1'b0;
+    end else if (trk_line_gnt && trk_line_req) begin
+      spare_line_valid <= 1'b1;
+    end else if (binv_go) begin
+      spare_line_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trk_line_gnt && trk_line_req) begin
+      spare_line <= trk_line;
+    end
+  end
+
+  logic [RSP_LINE_W-1:0] binv_line_q;
+  logic [ADDR_W-1:0]     binv_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      binv_valid_q <= 1'b0;
+    end else if (binv_go) begin
+      binv_valid_q <= 1'b1;
+    end else if (binv_ready) begin
+      binv_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (binv_go) begin
+      binv_line_q <= spare_line;
+      binv_addr_q <= victim_addr;
+    end
+  end
+
+  assign binv_valid = binv_valid_q;
+  assign binv_line = binv_line_q;
+  assign binv_addr = binv_addr_q;
+
+  // host request register
+  logic [ADDR_W-1:0] own_addr;
+  logic [1:0]        own_kind;
+  logic              own_upgrade_ok;
+  logic [3:0]        own_opcode;
+
+  always_comb begin
+    own_addr = '0;
+    own_kind = '0;
+    own_upgrade_ok = 1'b0;
+    for (int k = 0; k < N; k++) begin
+      own_addr = own_addr | ({ADDR_W{own_pick[k]}} & entry_addr[k]);
+      own_kind = own_kind | ({2{own_pick[k]}} & entry_kind[k]);
+      own_upgrade_ok = own_upgrade_ok | (own_pick[k] && upgrade_ok_q[k]);
+    end
+  end
+
+  always_comb begin
+    unique case (own_kind)
+      KIND_READ_SHARED: own_opcode = G_RD_SHARED;
+      KIND_UPGRADE: own_opcode = own_upgrade_ok ? G_UPGRADE : G_RD_OWN;
+      default: own_opcode = G_RD_OWN;
+    endcase
+  end
+
+  logic [3:0]            treq_opcode_q;
+  logic [ENTRY_W-1:0]    treq_entry_q;
+  logic [ADDR_W-1:0]     treq_addr_q;
+  logic [RSP_LINE_W-1:0] treq_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      treq_valid_q <= 1'b0;
+    end else if (own_go || wb_go) begin
+      treq_valid_q <= 1'b1;
+    end else if (treq_ready) begin
+      treq_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_go) begin
+      treq_opcode_q <= own_opcode;
+      treq_entry_q <= encode(own_pick);
+      treq_addr_q <= own_addr;
+      treq_line_q <= '0;
+    end else if (wb_go) begin
+      treq_opcode_q <= G_WB;
+      treq_entry_q <= encode(wb_pick);
+      treq_addr_q <= victim_addr;
+      treq_line_q <= victim_line;
+    end
+  end
+
+  assign treq_valid = treq_valid_q;
+  assign treq_opcode = treq_opcode_q;
+  assign treq_entry = treq_entry_q;
+  assign treq_addr = treq_addr_q;
+  assign treq_line = treq_line_q;
+
+  // fill register
+  logic               fill_valid_q;
+  logic               fill_load;
+  logic [N-1:0]       fill_candidate;
+  logic               fill_go;
+  logic [N-1:0]       fill_taken;
+  logic [TAG_W-1:0]   fill_tag_mux;
+  logic [1:0]         fill_answer_mux;
+  logic [3:0]         fill_opcode_q;
+  logic [TAG_W-1:0]   fill_tag_q;
+  logic [ENTRY_W-1:0] fill_entry_q;
+
+  assign fill_load = !fill_valid_q || fill_ready;
+  assign fill_candidate = first_one(is_fill);
+  assign fill_go = |fill_candidate && fill_load;
+  assign fill_taken = (fill_valid_q && fill_ready) ? decode(fill_entry_q) : '0;
+
+  always_comb begin
+    fill_tag_mux = '0;
+    fill_answer_mux = '0;
+    for (int k = 0; k < N; k++) begin
+      fill_tag_mux = fill_tag_mux | ({TAG_W{fill_candidate[k]}} & entry_tag[k]);
+      fill_answer_mux = fill_answer_mux | ({2{fill_candidate[k]}} & answer_q[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid_q <= 1'b0;
+    end else if (fill_go) begin
+      fill_valid_q <= 1'b1;
+    end else if (fill_ready) begin
+      fill_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_go) begin
+      unique case (fill_answer_mux)
+        ANSWER_FILL_S: fill_opcode_q <= F_FILL_S;
+        ANSWER_GRANT_E: fill_opcode_q <= F_GRANT_E;
+        default: fill_opcode_q <= F_FILL_E;
+      endcase
+      fill_tag_q <= fill_tag_mux;
+      fill_entry_q <= encode(fill_candidate);
+    end
+  end
+
+  assign fill_valid = fill_valid_q;
+  assign fill_opcode = fill_opcode_q;
+  assign fill_tag = fill_tag_q;
+  assign fill_entry = fill_entry_q;
+
+  // events on each entry
+  logic [N-1:0] hrsp_onehot;
+  logic [N-1:0] lres_onehot;
+  logic [N-1:0] lost_onehot;
+  logic [N-1:0] wb_sent_onehot;
+  logic [N-1:0] ack_match;
+  logic [N-1:0] answer_ok;
+  logic [N-1:0] wb_ack_ok;
+  logic [N-1:0] pred_retiring;
+  logic         owner_retiring;
+
+  assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
+  assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
+  assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
+  assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
+  assign owner_retiring = retire_now && lres_owner == seq_entry;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      ack_match[k] = binv_ack_valid && state_q[k] == ST_BINV_WAIT && line_q[k] == binv_ack_line;
+      answer_ok[k] = hrsp_onehot[k] && state_q[k] == ST_SENT
+                     && ((hrsp_opcode == H_GO_E && host_op_q[k] == KIND_UPGRADE)
+                         || (hrsp_opcode == H_DATA_S && host_op_q[k] == KIND_READ_SHARED)
+                         || (hrsp_opcode == H_DATA_E && host_op_q[k] != KIND_UPGRADE));
+      wb_ack_ok[k] = hrsp_onehot[k] && wb_ack_pending_q[k] && hrsp_opcode == H_WB_ACK;
+      pred_retiring[k] = retire_now && pred_q[k] == seq_entry;
+    end
+  end
+
+  // entry state machines
+  entry_state_e          state_d [N];
+  logic [N-1:0]          valid_d;
+  logic [N-1:0]          blocks_d;
+  logic [N-1:0]          tail_d;
+  logic [N-1:0]          order_ok_d;
+  logic [N-1:0]          upgrade_ok_d;
+  logic [N-1:0]          wb_ack_pending_d;
+  logic [ENTRY_W-1:0]    pred_d [N];
+  logic [2:0]            way_d [N];
+  logic [RSP_LINE_W-1:0] line_d [N];
+  logic [1:0]            host_op_d [N];
+  logic [1:0]            answer_d [N];
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      state_d[k] = state_q[k];
+      valid_d[k] = valid_q[k];
+      blocks_d[k] = blocks_q[k];
+      tail_d[k] = tail_q[k] && !(r1_valid && request_match[k]);
+      order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
+      upgrade_ok_d[k] = upgrade_ok_q[k] && !lost_onehot[k];
+      wb_ack_pending_d[k] = wb_ack_pending_q[k] && !wb_ack_ok[k];
+      pred_d[k] = pred_q[k];
+      way_d[k] = way_q[k];
+      line_d[k] = line_q[k];
+      host_op_d[k] = host_op_q[k];
+      answer_d[k] = answer_q[k];
+
+      unique case (state_q[k])
+        ST_FREE: begin
+          if (alloc[k]) begin
+            state_d[k] = r1_waits ? ST_WAIT_ENTRY : ST_LOOKUP;
+            valid_d[k] = 1'b1;
+            blocks_d[k] = r1_blocks;
+            tail_d[k] = 1'b1;
+            order_ok_d[k] = 1'b0;
+            upgrade_ok_d[k] = 1'b0;
+            wb_ack_pending_d[k] = 1'b0;
+            pred_d[k] = r1_pred;
+          end
+        end
+
+        ST_WAIT_ENTRY: begin
+          if (pred_retiring[k]) begin
+            state_d[k] = ST_RELOOKUP;
+            blocks_d[k] = is_evict[k];
+          end
+        end
+
+        ST_WAIT_ANY: begin
+          if (retire_now) begin
+            state_d[k] = ST_RELOOKUP;
+          end
+        end
+
+        ST_LOOKUP, ST_RELOOKUP: begin
+          if (lookup_pick[k]) begin
+            state_d[k] = ST_LOOKING;
+          end
+        end
+
+        ST_LOOKING: begin
+          if (lres_onehot[k]) begin
+            if (lres_reserve) begin
+              state_d[k] = ST_READY;
+              way_d[k] = lres_way;
+              upgrade_ok_d[k] = lres_shared;
+            end else if (lres_conflict) begin
+              state_d[k] = ST_BINV;
+              way_d[k] = lres_way;
+            end else if (lres_full) begin
+              state_d[k] = retire_now ? ST_RELOOKUP : ST_WAIT_ANY;
+            end else if (lres_wait) begin
+              state_d[k] = owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
+              pred_d[k] = lres_owner;
+            end else if (lres_found && entry_dirty[k]) begin
+              state_d[k] = ST_BINV;
+            end else begin
+              state_d[k] = ST_COMPLETE;
+              blocks_d[k] = 1'b0;
+            end
+          end
+        end
+
+        ST_BINV: begin
+          if (binv_pick[k]) begin
+            state_d[k] = ST_BINV_WAIT;
+            line_d[k] = spare_line;
+          end
+        end
+
+        ST_BINV_WAIT: begin
+          if (ack_match[k]) begin
+            if (binv_ack_dirty) begin
+              state_d[k] = ST_WB;
+            end else if (is_evict[k]) begin
+              state_d[k] = ST_COMPLETE;
+              blocks_d[k] = 1'b0;
+            end else begin
+              state_d[k] = ST_CLAIM;
+            end
+          end
+        end
+
+        ST_WB: begin
+          if (wb_pick[k]) begin
+            state_d[k] = ST_WB_WAIT;
+            wb_ack_pending_d[k] = 1'b1;
+          end
+        end
+
+        ST_WB_WAIT: begin
+          if (wb_sent_onehot[k]) begin
+            if (is_evict[k]) begin
+              state_d[k] = ST_COMPLETE;
+              blocks_d[k] = 1'b0;
+            end else begin
+              state_d[k] = ST_CLAIM;
+            end
+          end
+        end
+
+        ST_CLAIM: begin
+          if (seq_finish && seq_onehot[k]) begin
+            state_d[k] = ST_READY;
+          end
+        end
+
+        ST_READY: begin
+          if (own_pick[k]) begin
+            state_d[k] = ST_SENT;
+            blocks_d[k] = 1'b1;
+            if (entry_kind[k] == KIND_UPGRADE && upgrade_ok_q[k]) begin
+              host_op_d[k] = KIND_UPGRADE;
+            end else if (entry_kind[k] == KIND_READ_SHARED) begin
+              host_op_d[k] = KIND_READ_SHARED;
+            end else begin
+              host_op_d[k] = KIND_READ_OWN;
+            end
+          end
+        end
+
+        ST_SENT: begin
+          if (answer_ok[k]) begin
+            state_d[k] = ST_FILL;
+            if (hrsp_opcode == H_GO_E) begin
+              answer_d[k] = ANSWER_GRANT_E;
+            end else if (hrsp_opcode == H_DATA_S) begin
+              answer_d[k] = ANSWER_FILL_S;
+            end else begin
+              answer_d[k] = ANSWER_FILL_E;
+            end
+          end
+        end
+
+        ST_FILL: begin
+          if (fill_go && fill_candidate[k]) begin
+            state_d[k] = ST_FILL_WAIT;
+          end
+        end
+
+        ST_FILL_WAIT: begin
+          if (fill_taken[k]) begin
+            state_d[k] = ST_COMPLETE;
+          end
+        end
+
+        ST_COMPLETE: begin
+          if (seq_finish && seq_onehot[k]) begin
+            state_d[k] = wb_ack_pending_q[k] ? ST_ACK_WAIT : ST_FREE;
+          end
+        end
+
+        ST_ACK_WAIT: begin
+          if (!wb_ack_pending_q[k]) begin
+            state_d[k] = ST_RETIRE;
+          end
+        end
+
+        ST_RETIRE: begin
+          if (seq_finish && seq_onehot[k]) begin
+            state_d[k] = ST_FREE;
+          end
+        end
+
+        default: begin
+          state_d[k] = ST_FREE;
+        end
+      endcase
+
+      if (retire_onehot[k]) begin
+        valid_d[k] = 1'b0;
+        blocks_d[k] = 1'b0;
+        tail_d[k] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < N; k++) begin
+        state_q[k] <= ST_FREE;
+      end
+      valid_q <= '0;
+      blocks_q <= '0;
+      tail_q <= '0;
+      wb_ack_pending_q <= '0;
+    end else begin
+      for (int k = 0; k < N; k++) begin
+        state_q[k] <= state_d[k];
+      end
+      valid_q <= valid_d;
+      blocks_q <= blocks_d;
+      tail_q <= tail_d;
+      wb_ack_pending_q <= wb_ack_pending_d;
+    end
+  end
+
+  // fields that only matter while their state says so need no reset
+  always_ff @(posedge clk) begin
+    order_ok_q <= order_ok_d;
+    upgrade_ok_q <= upgrade_ok_d;
+    for (int k = 0; k < N; k++) begin
+      pred_q[k] <= pred_d[k];
+      way_q[k] <= way_d[k];
+      line_q[k] <= line_d[k];
+      host_op_q[k] <= host_op_d[k];
+      answer_q[k] <= answer_d[k];
+    end
+  end
+
+  // Address, tag, kind and stamp load once per allocation, and the victim
+  // tag once per lookup, so each group sits behind its own clock gate.
+  for (genvar k = 0; k < N; k++) begin : g_entry
+    logic                    request_clk;
+    logic                    victim_clk;
+    logic                    victim_load;
+    logic [ADDR_W-1:0]       addr_q;
+    logic [TAG_W-1:0]        tag_q;
+    logic [1:0]              kind_q;
+    logic                    dirty_q;
+    logic [ORDER_W-1:0]      stamp_q;
+    logic [FILTER_TAG_W-1:0] victim_q;
+
+    assign victim_load = lres_onehot[k] && (lres_conflict || lres_found);
+
+    dcoh_clock_gate u_request_gate (
+      .clk     (clk),
+      .en      (alloc[k]),
+      .test_en (scan_en),
+      .gclk    (request_clk)
+    );
+
+    dcoh_clock_gate u_victim_gate (
+      .clk     (clk),
+      .en      (victim_load),
+      .test_en (scan_en),
+      .gclk    (victim_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      addr_q <= r1_addr;
+      tag_q <= r1_tag;
+      kind_q <= r1_kind;
+      dirty_q <= r1_dirty;
+      stamp_q <= stamp_now;
+    end
+
+    always_ff @(posedge victim_clk) begin
+      victim_q <= lres_tag;
+    end
+
+    assign entry_addr[k] = addr_q;
+    assign entry_tag[k] = tag_q;
+    assign entry_kind[k] = kind_q;
+    assign entry_dirty[k] = dirty_q;
+    assign entry_stamp[k] = stamp_q;
+    assign entry_victim[k] = victim_q;
+  end
+
+  // retire and line release
+  logic free_line_q;
+  logic [RSP_LINE_W-1:0] free_line_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+      free_line_q <= 1'b0;
+    end else begin
+      credit_return <= retire_now;
+      free_line_q <= |ack_match && !binv_ack_dirty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_line_index_q <= binv_ack_line;
+  end
+
+  assign trk_line_free = free_line_q;
+  assign trk_line_free_index = free_line_index_q;
+
+  // event strobes
+  logic [EVENTS-1:0] events_d;
+
+  always_comb begin
+    events_d = '0;
+    events_d[EV_L2_REQUEST] = r1_valid;
+    events_d[EV_READ_SENT] = own_go && own_opcode != G_UPGRADE;
+    events_d[EV_UPGRADE_SENT] = own_go && own_opcode == G_UPGRADE;
+    events_d[EV_UPGRADE_AS_READ] = own_go && own_kind == KIND_UPGRADE && own_opcode == G_RD_OWN;
+    events_d[EV_FILL] = |fill_taken;
+    events_d[EV_WRITEBACK] = wb_go;
+    events_d[EV_BINV] = binv_valid_q && binv_ready;
+    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict;
+    events_d[EV_PROTO_ERROR] = hrsp_valid && !(|answer_ok) && !(|wb_ack_ok);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else begin
+      events <= events_d;
+    end
+  end
+
+endmodule
