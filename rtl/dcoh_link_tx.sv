@@ -259,12 +259,11 @@ module dcoh_link_tx
     end
   end
 
+  // loaded every cycle and read only while data_pending is high
   always_ff @(posedge clk) begin
-    if (rsp_buf_ren) begin
-      pending_opcode <= chosen_opcode;
-      pending_tag <= chosen_tag;
-      pending_addr <= chosen_addr;
-    end
+    pending_opcode <= chosen_opcode;
+    pending_tag <= chosen_tag;
+    pending_addr <= chosen_addr;
   end
 
   // output registers
@@ -320,12 +319,8 @@ module dcoh_link_tx
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_buf_ren) begin
-      line_free_index <= chosen_line;
-    end
-    if (data_pending) begin
-      wb_sent_entry <= pending_tag[ENTRY_W-1:0];
-    end
+    line_free_index <= chosen_line;
+    wb_sent_entry <= pending_tag[ENTRY_W-1:0];
   end
 
 endmodule
