@@ -682,7 +682,8 @@ address that holds no register reads as zero and ignores writes.
 
 Transfers are zero wait state but for the crossing into the main domain: a
 read or write of any register takes the handshake through two-flop
-synchronizers, so ``hreadyout`` is low for about four ``hclk`` cycles.
+synchronizers, so ``hreadyout`` is low for about five ``hclk`` cycles. A
+master must not rely on the exact count.
 A transfer answers with ``hresp`` = ERROR (two cycles, the first with
 ``hreadyout`` low) while the AHB side sees the main domain in reset, as
 described below. An IDLE or BUSY transfer gets a zero-wait OKAY.
