@@ -428,5 +428,328 @@ module dcoh
 
   // core units: dcoh_tracker, dcoh_blocked_queue, dcoh_snoop_ctrl, dcoh_filter
   // (edge-facing nets above; core-internal nets are declared with the instances)
+  localparam int SLOT_W = $clog2(BLOCKED_ENTRIES);
+
+  // S1 slot
+  logic                    s1_valid;
+  logic                    s1_update;
+  logic                    s1_snoop;
+  logic                    s1_replay;
+  logic [ADDR_W-1:0]       s1_addr;
+  logic                    s1_snp_inv;
+  logic [ENTRY_W-1:0]      s1_entry;
+  logic [2:0]              s1_way;
+  logic                    s1_claim;
+  logic                    s1_exclusive;
+  logic [SLOT_W-1:0]       s1_slot;
+  logic                    s1_advance;
+  logic                    s1_blocked;
+  logic [ENTRY_W-1:0]      s1_block_entry;
+  logic                    s1_update_pending;
+
+  // installs and claims
+  logic                    update_valid;
+  logic [ENTRY_W-1:0]      update_entry;
+  logic [ADDR_W-1:0]       update_addr;
+  logic [2:0]              update_way;
+  logic                    update_claim;
+  logic                    update_exclusive;
+  logic                    update_take;
+
+  // request lookups and their results
+  logic                    lookup_valid;
+  logic [ENTRY_W-1:0]      lookup_entry;
+  logic [ADDR_W-1:0]       lookup_addr;
+  logic                    lookup_upgrade;
+  logic                    lookup_evict;
+  logic                    lookup_take;
+  logic                    lres_valid;
+  logic [ENTRY_W-1:0]      lres_entry;
+  logic                    lres_reserve;
+  logic                    lres_shared;
+  logic                    lres_conflict;
+  logic                    lres_full;
+  logic                    lres_wait;
+  logic                    lres_found;
+  logic [2:0]              lres_way;
+  logic [FILTER_TAG_W-1:0] lres_tag;
+  logic [ENTRY_W-1:0]      lres_owner;
+  logic                    lost_shared_valid;
+  logic [ENTRY_W-1:0]      lost_shared_entry;
+
+  // snoop results
+  logic                    sres_blocked;
+  logic                    sres_answer;
+  logic                    sres_shared;
+  logic                    sres_forward;
+  logic                    sres_join;
+  logic [ENTRY_W-1:0]      sres_owner;
+  logic                    snoop_departed;
+
+  // blocked-snoop slots and replays
+  logic                    slot_valid;
+  logic [SLOT_W-1:0]       slot_index;
+  logic                    slot_take;
+  logic                    slot_free;
+  logic [SLOT_W-1:0]       slot_free_index;
+  logic                    join_valid;
+  logic [ENTRY_W-1:0]      join_entry;
+  logic [SLOT_W-1:0]       join_slot;
+  logic                    replay_enable;
+  logic [ENTRY_W-1:0]      replay_list;
+  logic                    replay_pending;
+  logic                    replay_busy;
+  logic                    replay_valid;
+  logic [SLOT_W-1:0]       replay_slot;
+  logic [ENTRY_W-1:0]      replay_entry;
+  logic                    replay_snp_inv;
+  logic [TAG_W-1:0]        replay_tag;
+  logic [ADDR_W-1:0]       replay_addr;
+  logic                    replay_take;
+
+  logic [EVENTS-1:0]       tracker_events;
+  logic [EVENTS-1:0]       snoop_events;
+  logic [EVENTS-1:0]       filter_events;
+
+  assign core_events = tracker_events | snoop_events | filter_events;
+
+  dcoh_tracker #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_tracker (
+    .clk                 (clk),
+    .rst_n               (rst_sync_n),
+    .scan_en             (scan_en),
+    .lreq_valid          (lreq_valid),
+    .lreq_opcode         (lreq_opcode),
+    .lreq_tag            (lreq_tag),
+    .lreq_addr           (lreq_addr),
+    .lreq_dirty          (lreq_dirty),
+    .snp_arrived         (snp_arrived),
+    .snoop_departed      (snoop_departed),
+    .s1_snoop            (s1_snoop),
+    .s1_replay           (s1_replay),
+    .s1_entry            (s1_entry),
+    .s1_addr             (s1_addr),
+    .s1_advance          (s1_advance),
+    .s1_blocked          (s1_blocked),
+    .s1_block_entry      (s1_block_entry),
+    .lookup_valid        (lookup_valid),
+    .lookup_entry        (lookup_entry),
+    .lookup_addr         (lookup_addr),
+    .lookup_upgrade      (lookup_upgrade),
+    .lookup_evict        (lookup_evict),
+    .lookup_take         (lookup_take),
+    .lres_valid          (lres_valid),
+    .lres_entry          (lres_entry),
+    .lres_reserve        (lres_reserve),
+    .lres_shared         (lres_shared),
+    .lres_conflict       (lres_conflict),
+    .lres_full           (lres_full),
+    .lres_wait           (lres_wait),
+    .lres_found          (lres_found),
+    .lres_way            (lres_way),
+    .lres_tag            (lres_tag),
+    .lres_owner          (lres_owner),
+    .lost_shared_valid   (lost_shared_valid),
+    .lost_shared_entry   (lost_shared_entry),
+    .update_valid        (update_valid),
+    .update_entry        (update_entry),
+    .update_addr         (update_addr),
+    .update_way          (update_way),
+    .update_claim        (update_claim),
+    .update_exclusive    (update_exclusive),
+    .update_take         (update_take),
+    .s1_update_pending   (s1_update_pending),
+    .replay_enable       (replay_enable),
+    .replay_list         (replay_list),
+    .replay_pending      (replay_pending),
+    .replay_busy         (replay_busy),
+    .hrsp_valid          (hrsp_valid),
+    .hrsp_opcode         (hrsp_opcode),
+    .hrsp_entry          (hrsp_entry),
+    .treq_valid          (treq_valid),
+    .treq_ready          (treq_ready),
+    .treq_opcode         (treq_opcode),
+    .treq_entry          (treq_entry),
+    .treq_addr           (treq_addr),
+    .treq_line           (treq_line),
+    .wb_sent_valid       (wb_sent_valid),
+    .wb_sent_entry       (wb_sent_entry),
+    .fill_valid          (fill_valid),
+    .fill_ready          (fill_ready),
+    .fill_opcode         (fill_opcode),
+    .fill_tag            (fill_tag),
+    .fill_entry          (fill_entry),
+    .binv_valid          (binv_valid),
+    .binv_ready          (binv_ready),
+    .binv_line           (binv_line),
+    .binv_addr           (binv_addr),
+    .binv_ack_valid      (binv_ack_valid),
+    .binv_ack_line       (binv_ack_line),
+    .binv_ack_dirty      (binv_ack_dirty),
+    .credit_return       (credit_return),
+    .trk_line_req        (trk_line_req),
+    .trk_line_gnt        (trk_line_gnt),
+    .trk_line            (trk_line),
+    .trk_line_free       (trk_line_free),
+    .trk_line_free_index (trk_line_free_index),
+    .events              (tracker_events)
+  );
+
+  dcoh_blocked_queue #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_blocked_queue (
+    .clk             (clk),
+    .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
+    .slot_valid      (slot_valid),
+    .slot_index      (slot_index),
+    .slot_take       (slot_take),
+    .snp_opcode      (snp_opcode),
+    .snp_tag         (snp_tag),
+    .snp_addr        (snp_addr),
+    .s1_advance      (s1_advance),
+    .s1_blocked      (s1_blocked),
+    .s1_block_entry  (s1_block_entry),
+    .s1_slot         (s1_slot),
+    .join_valid      (join_valid),
+    .join_entry      (join_entry),
+    .join_slot       (join_slot),
+    .slot_free       (slot_free),
+    .slot_free_index (slot_free_index),
+    .replay_enable   (replay_enable),
+    .replay_list     (replay_list),
+    .replay_pending  (replay_pending),
+    .replay_valid    (replay_valid),
+    .replay_slot     (replay_slot),
+    .replay_entry    (replay_entry),
+    .replay_snp_inv  (replay_snp_inv),
+    .replay_tag      (replay_tag),
+    .replay_addr     (replay_addr),
+    .replay_take     (replay_take)
+  );
+
+  dcoh_snoop_ctrl #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_snoop_ctrl (
+    .clk                 (clk),
+    .rst_n               (rst_sync_n),
+    .scan_en             (scan_en),
+    .sweep_done          (sweep_done),
+    .snp_valid           (snp_valid),
+    .snp_ready           (snp_ready),
+    .snp_opcode          (snp_opcode),
+    .snp_tag             (snp_tag),
+    .snp_addr            (snp_addr),
+    .s1_valid            (s1_valid),
+    .s1_update           (s1_update),
+    .s1_snoop            (s1_snoop),
+    .s1_replay           (s1_replay),
+    .s1_addr             (s1_addr),
+    .s1_snp_inv          (s1_snp_inv),
+    .s1_entry            (s1_entry),
+    .s1_way              (s1_way),
+    .s1_claim            (s1_claim),
+    .s1_exclusive        (s1_exclusive),
+    .s1_slot             (s1_slot),
+    .s1_advance          (s1_advance),
+    .s1_update_pending   (s1_update_pending),
+    .update_valid        (update_valid),
+    .update_entry        (update_entry),
+    .update_addr         (update_addr),
+    .update_way          (update_way),
+    .update_claim        (update_claim),
+    .update_exclusive    (update_exclusive),
+    .update_take         (update_take),
+    .slot_valid          (slot_valid),
+    .slot_index          (slot_index),
+    .slot_take           (slot_take),
+    .replay_valid        (replay_valid),
+    .replay_slot         (replay_slot),
+    .replay_entry        (replay_entry),
+    .replay_snp_inv      (replay_snp_inv),
+    .replay_tag          (replay_tag),
+    .replay_addr         (replay_addr),
+    .replay_take         (replay_take),
+    .slot_free           (slot_free),
+    .slot_free_index     (slot_free_index),
+    .join_valid          (join_valid),
+    .join_entry          (join_entry),
+    .join_slot           (join_slot),
+    .sres_blocked        (sres_blocked),
+    .sres_answer         (sres_answer),
+    .sres_shared         (sres_shared),
+    .sres_forward        (sres_forward),
+    .sres_join           (sres_join),
+    .sres_owner          (sres_owner),
+    .snoop_departed      (snoop_departed),
+    .replay_busy         (replay_busy),
+    .srsp_valid          (srsp_valid),
+    .srsp_opcode         (srsp_opcode),
+    .srsp_tag            (srsp_tag),
+    .srsp_addr           (srsp_addr),
+    .srsp_line           (srsp_line),
+    .rsp_slot_free       (rsp_slot_free),
+    .fsnp_valid          (fsnp_valid),
+    .fsnp_ready          (fsnp_ready),
+    .fsnp_opcode         (fsnp_opcode),
+    .fsnp_line           (fsnp_line),
+    .fsnp_addr           (fsnp_addr),
+    .fsnp_rsp_valid      (fsnp_rsp_valid),
+    .fsnp_rsp_line       (fsnp_rsp_line),
+    .fsnp_rsp_dirty      (fsnp_rsp_dirty),
+    .fsnp_rsp_shared     (fsnp_rsp_shared),
+    .snp_line_req        (snp_line_req),
+    .snp_line_gnt        (snp_line_gnt),
+    .snp_line            (snp_line),
+    .snp_line_free       (snp_line_free),
+    .snp_line_free_index (snp_line_free_index),
+    .events              (snoop_events)
+  );
+
+  dcoh_filter #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_filter (
+    .clk                   (clk),
+    .rst_n                 (rst_sync_n),
+    .sweep_done            (sweep_done),
+    .s1_valid              (s1_valid),
+    .s1_update             (s1_update),
+    .s1_addr               (s1_addr),
+    .s1_snp_inv            (s1_snp_inv),
+    .s1_entry              (s1_entry),
+    .s1_way                (s1_way),
+    .s1_claim              (s1_claim),
+    .s1_exclusive          (s1_exclusive),
+    .s1_blocked            (s1_blocked),
+    .s1_advance            (s1_advance),
+    .lookup_valid          (lookup_valid),
+    .lookup_entry          (lookup_entry),
+    .lookup_addr           (lookup_addr),
+    .lookup_upgrade        (lookup_upgrade),
+    .lookup_evict          (lookup_evict),
+    .lookup_take           (lookup_take),
+    .sres_blocked          (sres_blocked),
+    .sres_answer           (sres_answer),
+    .sres_shared           (sres_shared),
+    .sres_forward          (sres_forward),
+    .sres_join             (sres_join),
+    .sres_owner            (sres_owner),
+    .lost_shared_valid     (lost_shared_valid),
+    .lost_shared_entry     (lost_shared_entry),
+    .lres_valid            (lres_valid),
+    .lres_entry            (lres_entry),
+    .lres_reserve          (lres_reserve),
+    .lres_shared           (lres_shared),
+    .lres_conflict         (lres_conflict),
+    .lres_full             (lres_full),
+    .lres_wait             (lres_wait),
+    .lres_found            (lres_found),
+    .lres_way              (lres_way),
+    .lres_tag              (lres_tag),
+    .lres_owner            (lres_owner),
+    .ecc_log_valid         (ecc_log_valid),
+    .ecc_log_uncorrectable (ecc_log_uncorrectable),
+    .ecc_log_bank          (ecc_log_bank),
+    .ecc_log_set           (ecc_log_set),
+    .ecc_log_way           (ecc_log_way),
+    .ecc_inject_armed      (ecc_inject_armed),
+    .ecc_inject_double     (ecc_inject_double),
+    .ecc_inject_bank       (ecc_inject_bank),
+    .ecc_inject_done       (ecc_inject_done),
+    .events                (filter_events)
+  );
 
 endmodule

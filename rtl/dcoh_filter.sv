@@ -79,7 +79,7 @@ module dcoh_filter
   localparam int CODE_W = 64;
   localparam int DATA_W = 57;
   localparam int CHECK_W = 7;
-  localparam int SET_W = 8;
+  localparam int SET_W = $clog2(FILTER_SETS);
 
   // way entry fields inside the 57 data bits
   localparam int STATE_LSB = FILTER_TAG_W;

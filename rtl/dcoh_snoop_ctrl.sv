@@ -107,6 +107,7 @@ module dcoh_snoop_ctrl
 );
 
   localparam int LINES = RSP_LINES;
+  localparam int TABLE_ENTRIES = FWD_ENTRIES;
   localparam int SLOT_COUNT_W = $clog2(EGRESS_RSP_SLOTS + 1);
   localparam int FORWARD_PTR_W = $clog2(EGRESS_RSP_SLOTS);
 
@@ -316,13 +317,13 @@ module dcoh_snoop_ctrl
   assign slot_free_index = f_slot[2];
 
   // forwarded-snoop table, indexed by snoop-response line
-  logic [LINES-1:0] table_waiting;
-  logic [LINES-1:0] table_ready;
-  logic [LINES-1:0] table_inv;
-  logic [LINES-1:0] table_data;
-  logic [LINES-1:0] table_shared;
-  logic [TAG_W-1:0] table_tag [LINES];
-  logic [ADDR_W-1:0] table_addr [LINES];
+  logic [TABLE_ENTRIES-1:0] table_waiting;
+  logic [TABLE_ENTRIES-1:0] table_ready;
+  logic [TABLE_ENTRIES-1:0] table_inv;
+  logic [TABLE_ENTRIES-1:0] table_data;
+  logic [TABLE_ENTRIES-1:0] table_shared;
+  logic [TAG_W-1:0] table_tag [TABLE_ENTRIES];
+  logic [ADDR_W-1:0] table_addr [TABLE_ENTRIES];
   logic             table_any;
   logic             park;
   logic             bypass;
