@@ -429,6 +429,7 @@ module dcoh
   // core units: dcoh_tracker, dcoh_blocked_queue, dcoh_snoop_ctrl, dcoh_filter
   // (edge-facing nets above; core-internal nets are declared with the instances)
   localparam int SLOT_W = $clog2(BLOCKED_ENTRIES);
+  localparam int MATCH_COPIES = 4;
 
   // S1 slot
   logic                    s1_valid;
@@ -436,6 +437,7 @@ module dcoh
   logic                    s1_snoop;
   logic                    s1_replay;
   logic [ADDR_W-1:0]       s1_addr;
+  logic [MATCH_COPIES-1:0][ADDR_W-1:0] s1_match_addr;
   logic                    s1_snp_inv;
   logic [ENTRY_W-1:0]      s1_entry;
   logic [2:0]              s1_way;
@@ -513,7 +515,10 @@ module dcoh
 
   assign core_events = tracker_events | snoop_events | filter_events;
 
-  dcoh_tracker #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_tracker (
+  dcoh_tracker #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES),
+    .MATCH_COPIES    (MATCH_COPIES)
+  ) u_tracker (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .scan_en             (scan_en),
@@ -527,7 +532,7 @@ module dcoh
     .s1_snoop            (s1_snoop),
     .s1_replay           (s1_replay),
     .s1_entry            (s1_entry),
-    .s1_addr             (s1_addr),
+    .s1_match_addr       (s1_match_addr),
     .s1_advance          (s1_advance),
     .s1_blocked          (s1_blocked),
     .s1_block_entry      (s1_block_entry),
@@ -625,7 +630,10 @@ module dcoh
     .replay_take     (replay_take)
   );
 
-  dcoh_snoop_ctrl #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_snoop_ctrl (
+  dcoh_snoop_ctrl #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES),
+    .MATCH_COPIES    (MATCH_COPIES)
+  ) u_snoop_ctrl (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .scan_en             (scan_en),
@@ -640,6 +648,7 @@ module dcoh
     .s1_snoop            (s1_snoop),
     .s1_replay           (s1_replay),
     .s1_addr             (s1_addr),
+    .s1_match_addr       (s1_match_addr),
     .s1_snp_inv          (s1_snp_inv),
     .s1_entry            (s1_entry),
     .s1_way              (s1_way),

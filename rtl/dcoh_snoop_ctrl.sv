@@ -9,6 +9,7 @@ module dcoh_snoop_ctrl
   import dcoh_pkg::*;
 #(
   parameter int TRACKER_ENTRIES = 64,
+  parameter int MATCH_COPIES = 4,
   localparam int ENTRY_W = $clog2(TRACKER_ENTRIES),
   localparam int SLOT_W = $clog2(TRACKER_ENTRIES / 2)
 ) (
@@ -30,6 +31,7 @@ module dcoh_snoop_ctrl
   output logic                  s1_snoop,
   output logic                  s1_replay,
   output logic [ADDR_W-1:0]     s1_addr,
+  output logic [MATCH_COPIES-1:0][ADDR_W-1:0] s1_match_addr,
   output logic                  s1_snp_inv,
   output logic [ENTRY_W-1:0]    s1_entry,
   output logic [2:0]            s1_way,
@@ -200,6 +202,8 @@ module dcoh_snoop_ctrl
   assign slot_take = take_new;
 
   logic [ADDR_W-1:0]     s1_addr_q;
+  logic [MATCH_COPIES-1:0][ADDR_W-1:0] s1_match_addr_q;
+  logic [ADDR_W-1:0]     s1_load_addr;
   logic                  s1_inv_q;
   logic [TAG_W-1:0]      s1_tag_q;
   logic [SLOT_W-1:0]     s1_slot_q;
@@ -220,7 +224,6 @@ module dcoh_snoop_ctrl
   always_ff @(posedge clk) begin
     if (take_update) begin
       s1_kind <= OP_UPDATE;
-      s1_addr_q <= update_addr;
       s1_inv_q <= 1'b0;
       s1_entry_q <= update_entry;
       s1_way_q <= update_way;
@@ -228,7 +231,6 @@ module dcoh_snoop_ctrl
       s1_exclusive_q <= update_exclusive;
     end else if (take_replay) begin
       s1_kind <= OP_REPLAY;
-      s1_addr_q <= replay_addr;
       s1_inv_q <= replay_snp_inv;
       s1_tag_q <= replay_tag;
       s1_slot_q <= replay_slot;
@@ -236,7 +238,6 @@ module dcoh_snoop_ctrl
       s1_entry_q <= replay_entry;
     end else if (take_new) begin
       s1_kind <= OP_NEW;
-      s1_addr_q <= snp_addr;
       s1_inv_q <= snp_opcode == H_SNP_INV;
       s1_tag_q <= snp_tag;
       s1_slot_q <= slot_index;
@@ -244,6 +245,29 @@ module dcoh_snoop_ctrl
     end
   end
 
+  // The tracker's comparators take the address from copies of the S1
+  // register, each copy loading a share of the entries, which keeps the
+  // fan-out off the match path.
+  always_comb begin
+    if (take_update) begin
+      s1_load_addr = update_addr;
+    end else if (take_replay) begin
+      s1_load_addr = replay_addr;
+    end else begin
+      s1_load_addr = snp_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_update || take_replay || take_new) begin
+      s1_addr_q <= s1_load_addr;
+      for (int copy = 0; copy < MATCH_COPIES; copy++) begin
+        s1_match_addr_q[copy] <= s1_load_addr;
+      end
+    end
+  end
+
+  assign s1_match_addr = s1_match_addr_q;
   assign s1_valid = s1_valid_q;
   assign s1_update = s1_kind == OP_UPDATE;
   assign s1_snoop = s1_valid_q && s1_kind != OP_UPDATE;

@@ -10,6 +10,7 @@ module dcoh_tracker
   import dcoh_pkg::*;
 #(
   parameter int TRACKER_ENTRIES = 64,
+  parameter int MATCH_COPIES = 4,
   localparam int ENTRY_W = $clog2(TRACKER_ENTRIES)
 ) (
   input  logic                    clk,
@@ -31,7 +32,7 @@ module dcoh_tracker
   input  logic                    s1_snoop,
   input  logic                    s1_replay,
   input  logic [ENTRY_W-1:0]      s1_entry,
-  input  logic [ADDR_W-1:0]       s1_addr,
+  input  logic [MATCH_COPIES-1:0][ADDR_W-1:0] s1_match_addr,
   input  logic                    s1_advance,
   output logic                    s1_blocked,
   output logic [ENTRY_W-1:0]      s1_block_entry,
@@ -121,6 +122,7 @@ module dcoh_tracker
   localparam int N = TRACKER_ENTRIES;
   localparam int ORDER_W = 5;
   localparam int SET_BITS = 9;
+  localparam int COPY_SHARE = (TRACKER_ENTRIES + MATCH_COPIES - 1) / MATCH_COPIES;
 
   typedef enum logic [4:0] {
     ST_FREE,
@@ -205,7 +207,7 @@ module dcoh_tracker
   logic              r1_valid;
   logic [1:0]        r1_kind;
   logic [TAG_W-1:0]  r1_tag;
-  logic [ADDR_W-1:0] r1_addr;
+  logic [MATCH_COPIES-1:0][ADDR_W-1:0] r1_addr;
   logic              r1_dirty;
   logic [1:0]        lreq_kind;
 
@@ -230,7 +232,9 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     r1_kind <= lreq_kind;
     r1_tag <= lreq_tag;
-    r1_addr <= lreq_addr;
+    for (int copy = 0; copy < MATCH_COPIES; copy++) begin
+      r1_addr[copy] <= lreq_addr;
+    end
     r1_dirty <= lreq_dirty;
   end
 
@@ -252,14 +256,16 @@ module dcoh_tracker
   // a snoop in S0 this cycle is counted as ahead of the request
   assign stamp_now = arrived_count + ORDER_W'(snp_arrived);
 
-  // address match, one comparator per entry for each of S1 and R1
+  // Address match, one comparator per entry for each of S1 and R1. Both
+  // addresses come from register copies, each serving a share of the
+  // entries, so that no single flop drives all of them.
   logic [N-1:0] snoop_match;
   logic [N-1:0] request_match;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
-      snoop_match[k] = valid_q[k] && entry_addr[k] == s1_addr;
-      request_match[k] = valid_q[k] && entry_addr[k] == r1_addr;
+      snoop_match[k] = valid_q[k] && entry_addr[k] == s1_match_addr[k / COPY_SHARE];
+      request_match[k] = valid_q[k] && entry_addr[k] == r1_addr[k / COPY_SHARE];
     end
   end
 
@@ -305,8 +311,21 @@ module dcoh_tracker
   assign seq_start = !seq_running && |is_sequence;
   assign seq_start_update = seq_start && |(seq_pick & needs_update);
 
+  // The sequence ends a cycle after it is seen drained, if no snoop has
+  // joined the list since. Nothing else can start in between, because a
+  // replay or an install needs the list or the update register.
+  logic seq_drained;
+
   assign seq_done = !update_valid_q && !s1_update_pending && !replay_pending && !replay_busy;
-  assign seq_finish = seq_running && seq_done;
+  assign seq_finish = seq_running && seq_drained && !replay_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_drained <= 1'b0;
+    end else begin
+      seq_drained <= seq_running && !seq_finish && seq_done;
+    end
+  end
   assign retire_now = seq_finish && |(seq_onehot & retires_after);
   assign retire_onehot = retire_now ? seq_onehot : '0;
 
@@ -1004,7 +1023,7 @@ module dcoh_tracker
     );
 
     always_ff @(posedge request_clk) begin
-      addr_q <= r1_addr;
+      addr_q <= r1_addr[k / COPY_SHARE];
       tag_q <= r1_tag;
       kind_q <= r1_kind;
       dirty_q <= r1_dirty;
