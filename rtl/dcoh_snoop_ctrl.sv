@@ -349,13 +349,15 @@ module dcoh_snoop_ctrl
   logic [TAG_W-1:0] table_tag [TABLE_ENTRIES];
   logic [ADDR_W-1:0] table_addr [TABLE_ENTRIES];
   logic             table_any;
+  logic             answer_valid_q;
   logic             park;
   logic             bypass;
 
-  // a direct answer waits in the table only while older answers are there
+  // A direct answer goes straight to the link unless the answer register
+  // holds one from the table, and then waits in the table itself.
   assign table_any = |table_ready;
-  assign park = f4_answer && table_any;
-  assign bypass = f4_answer && !table_any;
+  assign park = f4_answer && answer_valid_q;
+  assign bypass = f4_answer && !answer_valid_q;
 
   // round-robin pick of a ready answer
   logic [RSP_LINE_W-1:0] answer_pointer;
@@ -451,23 +453,46 @@ module dcoh_snoop_ctrl
     assign table_addr[line] = addr_q;
   end
 
+  // answer register, loaded from the table and sent in the next cycle
+  logic [3:0]            answer_opcode_q;
+  logic [TAG_W-1:0]      answer_tag_q;
+  logic [ADDR_W-1:0]     answer_addr_q;
+  logic [RSP_LINE_W-1:0] answer_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid_q <= 1'b0;
+    end else begin
+      answer_valid_q <= table_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_any) begin
+      if (picked_data) begin
+        answer_opcode_q <= picked_shared ? G_RSP_S_DATA : G_RSP_I_DATA;
+      end else begin
+        answer_opcode_q <= picked_shared ? G_RSP_S : G_RSP_I;
+      end
+      answer_tag_q <= picked_tag;
+      answer_addr_q <= picked_addr;
+      answer_line_q <= answer_index;
+    end
+  end
+
   // answers to the link
   always_comb begin
-    srsp_valid = table_any || bypass;
-    if (table_any) begin
-      srsp_tag = picked_tag;
-      srsp_addr = picked_addr;
-      srsp_line = answer_index;
-      if (picked_data) begin
-        srsp_opcode = picked_shared ? G_RSP_S_DATA : G_RSP_I_DATA;
-      end else begin
-        srsp_opcode = picked_shared ? G_RSP_S : G_RSP_I;
-      end
+    srsp_valid = answer_valid_q || bypass;
+    if (answer_valid_q) begin
+      srsp_opcode = answer_opcode_q;
+      srsp_tag = answer_tag_q;
+      srsp_addr = answer_addr_q;
+      srsp_line = answer_line_q;
     end else begin
+      srsp_opcode = sres_shared ? G_RSP_S : G_RSP_I;
       srsp_tag = f_tag[2];
       srsp_addr = f_addr[2];
       srsp_line = f_line[2];
-      srsp_opcode = sres_shared ? G_RSP_S : G_RSP_I;
     end
   end
 

@@ -406,7 +406,9 @@ module dcoh_tracker
   assign r1_blocks = r1_kind == KIND_EVICT && !r1_waits;
 
   // first lookups in allocation order
-  logic [ENTRY_W-1:0] lookup_fifo [N];
+  localparam int FIFO_DEPTH = 1 << ENTRY_W;
+
+  logic [ENTRY_W-1:0] lookup_fifo [FIFO_DEPTH];
   logic [ENTRY_W:0]   fifo_head;
   logic [ENTRY_W:0]   fifo_tail;
   logic               fifo_empty;
