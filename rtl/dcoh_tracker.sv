@@ -195,6 +195,8 @@ module dcoh_tracker
   logic [1:0]           host_op_q [N];
   logic [1:0]           answer_q [N];
 
+  // host_op_q holds the request sent to the host, coded as the L2 kinds
+
   // per-entry fields behind clock gates
   logic [ADDR_W-1:0]       entry_addr [N];
   logic [TAG_W-1:0]        entry_tag [N];
@@ -326,6 +328,7 @@ module dcoh_tracker
       seq_drained <= seq_running && !seq_finish && seq_done;
     end
   end
+
   assign retire_now = seq_finish && |(seq_onehot & retires_after);
   assign retire_onehot = retire_now ? seq_onehot : '0;
 
