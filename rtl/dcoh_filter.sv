@@ -84,7 +84,8 @@ module dcoh_filter
   // way entry fields inside the 57 data bits
   localparam int STATE_LSB = FILTER_TAG_W;
   localparam int ENTRY_LSB = FILTER_TAG_W + 3;
-  localparam int FIELD_W = FILTER_TAG_W + 3 + ENTRY_W;
+  localparam int ENTRY_FIELD_W = 7;
+  localparam int FIELD_W = FILTER_TAG_W + 3 + ENTRY_FIELD_W;
 
   // way states; PEND_S is a pending upgrade of a line that the L2 still holds shared
   localparam logic [2:0] ST_I = 3'd0;
@@ -155,7 +156,7 @@ module dcoh_filter
 
   function automatic logic [FIELD_W-1:0] make_fields(input logic [FILTER_TAG_W-1:0] tag, input logic [2:0] state,
                                                      input logic [ENTRY_W-1:0] entry);
-    return {entry, state, tag};
+    return {ENTRY_FIELD_W'(entry), state, tag};
   endfunction
 
   function automatic logic [WAYS-1:0] first_way(input logic [WAYS-1:0] vector);
