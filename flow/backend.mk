@@ -1,0 +1,172 @@
+# dcoh back end: clock tree, routing, finishing, ECO and GDS, from the saved placement
+
+include tools/layout.mk
+
+LAYOUT := $(BUILD)/layout
+REPORTS := $(ORFS_WORK)/reports/asap7/dcoh/base
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/dcoh/eco
+ECO_REPORTS := $(ORFS_WORK)/reports/asap7/dcoh/eco
+PLATFORM_LEF := $(PLATFORM_DIR)/lef
+
+# Settings of each stage, handed to the flow on its command line. Every stage from the tree on times
+# both corners, with the macros' typical views in each.
+corner_settings := CORNERS='slow fast' \
+  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  SETUP_SLACK_MARGIN=0 \
+  HOLD_SLACK_MARGIN=15
+
+# clock tree
+cts_settings := $(corner_settings) \
+  PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl \
+  POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}' \
+  CTS_WIRE_LAYER=M5 \
+  CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L \
+  SCAN_ENABLE_MAX_FANOUT=64
+
+# global and detailed routing, filler cells
+route_settings := $(corner_settings) \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+  MIN_CLK_ROUTING_LAYER=M4 \
+  ROUTE_LAYER_ADJUSTMENTS='M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15' \
+  DETAILED_ROUTE_END_ITERATION=64
+
+# final reports and the drop fed from the bumps
+# The flow's stock drop analysis feeds the grid from an even spread of sources, so it is replaced by
+# one fed from the package bumps.
+final_settings := $(corner_settings) \
+  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl \
+  POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl \
+  PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+  SUPPLY_VOLTAGE=0.63 \
+  MACRO_POWER_W=0.003 \
+  DCOH_BUMPS=$(abspath $(LAYOUT))/bumps.tsv
+
+# ECO on the routed design, timed on the flow's extraction unless ECO_SPEF_DIR names a folder of
+# CORNER.spef files from the same layout
+ECO_SPEF_DIR ?=
+eco_settings := $(route_settings) \
+  ECO_INPUT_DB=$(RESULTS)/6_final.odb \
+  ECO_INPUT_SDC=$(RESULTS)/6_final.sdc \
+  ECO_SPEF=$(RESULTS)/6_final.spef \
+  ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+
+# A stage's settings are part of its inputs: each list is kept, as written here, in a file that
+# changes only with it.
+$(shell mkdir -p $(OUT)/sums)
+define settings_file
+$(OUT)/sums/$(1).settings: FORCE
+	$$(file >$$@.new,$$(foreach name,$(2),$$(value $$(name))))
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call settings_file,cts,cts_settings))
+$(eval $(call settings_file,route,route_settings))
+$(eval $(call settings_file,final,final_settings))
+$(eval $(call settings_file,eco,eco_settings final_settings))
+
+.PHONY: cts grt route finish eco gds bumps views layout-picture
+
+# clock tree
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/reports.tcl
+$(eval $(call content_sum,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS) \
+  $(OUT)/sums/cts.settings tools/tools.mk tools/layout.mk))
+
+$(RESULTS)/4_cts.odb: $(OUT)/sums/cts.sum
+	$(orfs) $(cts_settings) do-cts
+	$(call write_def,$@,$(RESULTS)/4_cts.def)
+
+$(LAYOUT)/4_cts_clock_report.txt: $(RESULTS)/4_cts.odb scripts/clock_report
+	@mkdir -p $(@D)
+	scripts/clock_report $(REPORTS)/4_cts_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
+
+cts: $(LAYOUT)/4_cts_clock_report.txt
+
+# Global routing is judged on its own (overflow, congestion, slack) before detailed routing starts.
+$(eval $(call content_sum,grt,$(RESULTS)/4_cts.odb flow/route.tcl $(OUT)/sums/route.settings tools/tools.mk))
+
+$(RESULTS)/5_1_grt.odb: $(OUT)/sums/grt.sum
+	$(orfs) $(route_settings) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(eval $(call content_sum,route,$(RESULTS)/5_1_grt.odb $(OUT)/sums/route.settings tools/tools.mk))
+
+$(RESULTS)/5_route.odb: $(OUT)/sums/route.sum
+	$(orfs) $(route_settings) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$@,$(RESULTS)/5_route.def)
+
+route: $(RESULTS)/5_route.odb
+
+# package bumps, from the floorplan's die, register files and M9 straps
+BUMP_SOURCES := signoff/dcoh.power.toml
+$(LAYOUT)/bumps.tsv: $(RESULTS)/2_floorplan.def scripts/bumps
+	@mkdir -p $(@D)
+	scripts/bumps --toml=$(BUMP_SOURCES) --list=$@ $< $(PLATFORM_LEF)/fakeregfile_64x64.lef
+
+bumps: $(LAYOUT)/bumps.tsv
+
+# final reports: extraction, timing by corner, clock arrivals, drop
+FINAL_SCRIPTS := flow/final_rc.tcl flow/final_report.tcl flow/reports.tcl
+$(eval $(call content_sum,finish,$(RESULTS)/5_route.odb $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv \
+  $(OUT)/sums/final.settings tools/tools.mk))
+
+$(RESULTS)/6_final.odb: $(OUT)/sums/finish.sum
+	$(orfs) $(final_settings) do-finish
+
+finish: $(RESULTS)/6_final.odb
+
+# ECO on the routed database, then its own final reports
+$(eval $(call content_sum,eco,$(RESULTS)/6_final.odb flow/eco.tcl $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv \
+  $(OUT)/sums/eco.settings tools/tools.mk))
+
+$(ECO_RESULTS)/6_final.odb: $(OUT)/sums/eco.sum
+	$(orfs) $(eco_settings) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
+	$(orfs) $(final_settings) FLOW_VARIANT=eco do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(LAYOUT)/6_final_clock_report.txt: $(ECO_RESULTS)/6_final.odb scripts/clock_report
+	@mkdir -p $(@D)
+	scripts/clock_report $(ECO_REPORTS)/6_final_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+	cat $@
+
+eco: $(LAYOUT)/6_final_clock_report.txt
+
+# GDS streamed from the ECO's own results folder, where the technology file finds its LEFs
+$(LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	$(orfs) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT)/final.v
+	cp $(ECO_RESULTS)/6_final.spef $(LAYOUT)/final.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT)/final.sdc
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+gds: $(LAYOUT)/final.gds
+
+# Abstract and timing views of the final layout for the level above, each corner in a session of its
+# own: with both loaded, the fast view takes the slow corner's clock-to-output. The views' constraints
+# drop set_driving_cell, which would count the clock port's driver into every arc.
+VIEWS_RESULTS := $(ORFS_WORK)/results/asap7/dcoh/views
+$(LAYOUT)/dcoh.lef: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS_RESULTS) $(@D)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	$(orfs) FLOW_VARIANT=views CORNERS=slow SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+	$(orfs) FLOW_VARIANT=views CORNERS=fast FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+	cp $(VIEWS_RESULTS)/dcoh_slow.lib $(VIEWS_RESULTS)/dcoh_fast.lib $(@D)/
+	cp $(VIEWS_RESULTS)/dcoh.lef $@
+
+views: $(LAYOUT)/dcoh.lef
+
+# routed layout picture, without the supply mesh
+$(LAYOUT)/final.png: $(LAYOUT)/final.gds flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=900 \
+	PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $@.log 2>&1
+
+layout-picture: $(LAYOUT)/final.png
