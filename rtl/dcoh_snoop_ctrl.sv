@@ -269,9 +269,9 @@ module dcoh_snoop_ctrl
 
   assign s1_match_addr = s1_match_addr_q;
   assign s1_valid = s1_valid_q;
-  assign s1_update = s1_kind == OP_UPDATE;
+  assign s1_update = s1_valid_q && s1_kind == OP_UPDATE;
   assign s1_snoop = s1_valid_q && s1_kind != OP_UPDATE;
-  assign s1_replay = s1_kind == OP_REPLAY;
+  assign s1_replay = s1_valid_q && s1_kind == OP_REPLAY;
   assign s1_addr = s1_addr_q;
   assign s1_snp_inv = s1_inv_q;
   assign s1_entry = s1_entry_q;
