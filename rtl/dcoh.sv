@@ -487,6 +487,8 @@ module dcoh
   logic                    sres_join;
   logic [ENTRY_W-1:0]      sres_owner;
   logic                    snoop_departed;
+  logic                    forward_queued;
+  logic                    forward_taken;
 
   // blocked-snoop slots and replays
   logic                    slot_valid;
@@ -529,6 +531,8 @@ module dcoh
     .lreq_dirty          (lreq_dirty),
     .snp_arrived         (snp_arrived),
     .snoop_departed      (snoop_departed),
+    .forward_queued      (forward_queued),
+    .forward_taken       (forward_taken),
     .s1_snoop            (s1_snoop),
     .s1_replay           (s1_replay),
     .s1_entry            (s1_entry),
@@ -687,6 +691,8 @@ module dcoh
     .sres_owner          (sres_owner),
     .snoop_departed      (snoop_departed),
     .replay_busy         (replay_busy),
+    .forward_queued      (forward_queued),
+    .forward_taken       (forward_taken),
     .srsp_valid          (srsp_valid),
     .srsp_opcode         (srsp_opcode),
     .srsp_tag            (srsp_tag),

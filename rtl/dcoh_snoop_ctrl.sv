@@ -78,6 +78,8 @@ module dcoh_snoop_ctrl
   // to the tracker
   output logic                  snoop_departed,
   output logic                  replay_busy,
+  output logic                  forward_queued,
+  output logic                  forward_taken,
 
   // snoop answers to the link
   output logic                  srsp_valid,
@@ -539,6 +541,8 @@ module dcoh_snoop_ctrl
   assign fsnp_line = forward_line[forward_head[FORWARD_PTR_W-1:0]];
   assign fsnp_addr = forward_addr[forward_head[FORWARD_PTR_W-1:0]];
   assign fsnp_opcode = forward_inv[forward_head[FORWARD_PTR_W-1:0]] ? F_SNP_INV : F_SNP_DATA;
+  assign forward_queued = f4_forward;
+  assign forward_taken = forward_pop;
 
   always_ff @(posedge clk) begin
     if (f4_forward) begin

@@ -27,6 +27,8 @@ module dcoh_tracker
   // snoop order counts
   input  logic                    snp_arrived,
   input  logic                    snoop_departed,
+  input  logic                    forward_queued,
+  input  logic                    forward_taken,
 
   // S1 match
   input  logic                    s1_snoop,
@@ -121,6 +123,7 @@ module dcoh_tracker
 
   localparam int N = TRACKER_ENTRIES;
   localparam int ORDER_W = 5;
+  localparam int FORWARD_W = $clog2(EGRESS_RSP_SLOTS) + 1;
   localparam int SET_BITS = 9;
   localparam int COPY_SHARE = (TRACKER_ENTRIES + MATCH_COPIES - 1) / MATCH_COPIES;
 
@@ -189,6 +192,8 @@ module dcoh_tracker
   logic [N-1:0]         order_ok_q;
   logic [N-1:0]         upgrade_ok_q;
   logic [N-1:0]         wb_ack_pending_q;
+  logic [N-1:0]         forwards_ok_q;
+  logic [FORWARD_W-1:0] forward_stamp_q [N];
   logic [ENTRY_W-1:0]   pred_q [N];
   logic [2:0]           way_q [N];
   logic [RSP_LINE_W-1:0] line_q [N];
@@ -257,6 +262,27 @@ module dcoh_tracker
 
   // a snoop in S0 this cycle is counted as ahead of the request
   assign stamp_now = arrived_count + ORDER_W'(snp_arrived);
+
+  // Forwarded snoops wait in snoop control for the fabric egress, which
+  // keeps one order from the moment it takes a message. A fill or a
+  // back-invalidate is offered only once every forward queued before the
+  // entry's request or lookup has been taken, so none overtakes a forward
+  // to its line. At most EGRESS_RSP_SLOTS forwards wait at a time.
+  logic [FORWARD_W-1:0] forwards_queued;
+  logic [FORWARD_W-1:0] forwards_taken;
+  logic [FORWARD_W-1:0] forward_stamp_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forwards_queued <= '0;
+      forwards_taken <= '0;
+    end else begin
+      forwards_queued <= forwards_queued + FORWARD_W'(forward_queued);
+      forwards_taken <= forwards_taken + FORWARD_W'(forward_taken);
+    end
+  end
+
+  assign forward_stamp_now = forwards_queued + FORWARD_W'(forward_queued);
 
   // Address match, one comparator per entry for each of S1 and R1. Both
   // addresses come from register copies, each serving a share of the
@@ -560,7 +586,7 @@ module dcoh_tracker
   logic [N-1:0] victim_select;
 
   assign binv_load = !binv_valid_q || binv_ready;
-  assign binv_candidate = first_one(is_binv);
+  assign binv_candidate = first_one(is_binv & forwards_ok_q);
   assign binv_go = |binv_candidate && spare_line_valid && binv_load;
   assign binv_pick = binv_go ? binv_candidate : '0;
 
@@ -697,7 +723,7 @@ module dcoh_tracker
   logic [ENTRY_W-1:0] fill_entry_q;
 
   assign fill_load = !fill_valid_q || fill_ready;
-  assign fill_candidate = first_one(is_fill);
+  assign fill_candidate = first_one(is_fill & forwards_ok_q);
   assign fill_go = |fill_candidate && fill_load;
   assign fill_taken = (fill_valid_q && fill_ready) ? decode(fill_entry_q) : '0;
 
@@ -774,6 +800,8 @@ module dcoh_tracker
   logic [N-1:0]          order_ok_d;
   logic [N-1:0]          upgrade_ok_d;
   logic [N-1:0]          wb_ack_pending_d;
+  logic [N-1:0]          forwards_ok_d;
+  logic [FORWARD_W-1:0]  forward_stamp_d [N];
   logic [ENTRY_W-1:0]    pred_d [N];
   logic [2:0]            way_d [N];
   logic [RSP_LINE_W-1:0] line_d [N];
@@ -789,6 +817,8 @@ module dcoh_tracker
       order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
       upgrade_ok_d[k] = upgrade_ok_q[k] && !lost_onehot[k];
       wb_ack_pending_d[k] = wb_ack_pending_q[k] && !wb_ack_ok[k];
+      forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
+      forward_stamp_d[k] = forward_stamp_q[k];
       pred_d[k] = pred_q[k];
       way_d[k] = way_q[k];
       line_d[k] = line_q[k];
@@ -830,6 +860,8 @@ module dcoh_tracker
 
         ST_LOOKING: begin
           if (lres_onehot[k]) begin
+            forwards_ok_d[k] = 1'b0;
+            forward_stamp_d[k] = forward_stamp_now;
             if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -899,6 +931,8 @@ module dcoh_tracker
           if (own_pick[k]) begin
             state_d[k] = ST_SENT;
             blocks_d[k] = 1'b1;
+            forwards_ok_d[k] = 1'b0;
+            forward_stamp_d[k] = forward_stamp_now;
             if (entry_kind[k] == KIND_UPGRADE && upgrade_ok_q[k]) begin
               host_op_d[k] = KIND_UPGRADE;
             end else if (entry_kind[k] == KIND_READ_SHARED) begin
@@ -989,7 +1023,9 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     order_ok_q <= order_ok_d;
     upgrade_ok_q <= upgrade_ok_d;
+    forwards_ok_q <= forwards_ok_d;
     for (int k = 0; k < N; k++) begin
+      forward_stamp_q[k] <= forward_stamp_d[k];
       pred_q[k] <= pred_d[k];
       way_q[k] <= way_d[k];
       line_q[k] <= line_d[k];
