@@ -1,0 +1,1459 @@
+-- DCOH message model: host, gateway and L2 exchanging the link and fabric messages
+
+const
+  -- seeded fault, 0 for the real design (see the Makefile)
+  FAULT : 0;
+
+  LINES : 2;
+  ENTRIES : 2;
+  WAYS : 1;
+  SNOOP_CREDITS : 2;
+  BLOCKED_SLOTS : 1;
+  ANSWER_SLOTS : 1;
+  RSP_LINES : 2;
+  REQ_CREDITS : 1;
+  RSP_CREDITS : 1;
+  DAT_CREDITS : 1;
+  WIRE_DEPTH : 4;
+
+  -- Every run has at most this many L2 requests and host snoops, so every run
+  -- ends, and a run that ends with work outstanding is a deadlock.
+  REQUEST_BUDGET : 4;
+  SNOOP_BUDGET : 3;
+  QUEUE_DEPTH : 4;
+
+type
+  Line : scalarset(LINES);
+  Entry : scalarset(ENTRIES);
+  Way : 0..WAYS-1;
+  Buffer : 0..RSP_LINES-1;
+
+  Copy : enum { COPY_I, COPY_S, COPY_E };
+  L2Copy : enum { L2_I, L2_S, L2_E, L2_EVICTING };
+  L2Pending : enum { L2_NONE, L2_RD_SHARED, L2_RD_OWN, L2_UPGRADE };
+  HostSnoop : enum { NO_SNOOP, WANT_E, WANT_S };
+  SnoopKind : enum { SNOOP_INV, SNOOP_DATA };
+
+  -- host to gateway
+  HostOp : enum { H_SNP_INV, H_SNP_DATA, H_GO_E, H_WB_ACK, H_DATA_S, H_DATA_E };
+  HostMsg : record
+    op : HostOp;
+    line : Line;
+    entry : Entry;
+    fresh : boolean;
+  end;
+  HostWire : record
+    count : 0..WIRE_DEPTH;
+    slot : array [0..WIRE_DEPTH-1] of HostMsg;
+  end;
+
+  -- gateway to host
+  GwOp : enum { G_RD_SHARED, G_RD_OWN, G_UPGRADE, G_WB, G_RSP_I, G_RSP_S, G_RSP_I_DATA, G_RSP_S_DATA };
+  GwMsg : record
+    op : GwOp;
+    line : Line;
+    entry : Entry;
+    buffer : Buffer;
+    fresh : boolean;
+  end;
+  GwQueue : record
+    count : 0..WIRE_DEPTH;
+    slot : array [0..WIRE_DEPTH-1] of GwMsg;
+  end;
+
+  -- gateway to L2
+  DownOp : enum { F_FILL_S, F_FILL_E, F_GRANT_E, F_SNP_INV, F_SNP_DATA, F_BINV };
+  DownMsg : record
+    op : DownOp;
+    line : Line;
+    buffer : Buffer;
+    fresh : boolean;
+  end;
+  DownQueue : record
+    count : 0..QUEUE_DEPTH;
+    slot : array [0..QUEUE_DEPTH-1] of DownMsg;
+  end;
+
+  -- L2 to gateway
+  UpOp : enum { L_RD_SHARED, L_RD_OWN, L_UPGRADE, L_EVICT, L_SNP_RSP, L_BINV_ACK };
+  UpMsg : record
+    op : UpOp;
+    line : Line;
+    dirty : boolean;
+    shared : boolean;
+    buffer : Buffer;
+    fresh : boolean;
+  end;
+  UpQueue : record
+    count : 0..QUEUE_DEPTH;
+    slot : array [0..QUEUE_DEPTH-1] of UpMsg;
+  end;
+
+  EntrySet : array [Entry] of boolean;
+
+  Snoop : record
+    kind : SnoopKind;
+    line : Line;
+  end;
+  SnoopQueue : record
+    count : 0..SNOOP_CREDITS;
+    slot : array [0..SNOOP_CREDITS-1] of Snoop;
+  end;
+
+  -- filter and tracker
+  FilterState : enum { F_INVALID, F_SHARED, F_EXCL, F_PEND, F_EVICT };
+  FilterWay : record
+    state : FilterState;
+    line : Line;
+    owner : Entry;
+  end;
+
+  EntryKind : enum { K_RD_SHARED, K_RD_OWN, K_UPGRADE, K_EVICT };
+  Phase : enum { P_FREE, P_WAIT, P_LOOKUP, P_VICTIM, P_READY, P_SENT, P_FILL, P_INSTALL, P_REPLAY };
+  Writeback : enum { WB_IDLE, WB_BINV, WB_PENDING, WB_QUEUED, WB_ACK_WAIT };
+
+  TrackerEntry : record
+    phase : Phase;
+    kind : EntryKind;
+    line : Line;
+    dirty : boolean;
+    wait_for : Entry;
+    looked_upgrade : boolean;
+    held : boolean;
+    ahead : 0..SNOOP_CREDITS;
+    answers_ahead : 0..ANSWER_SLOTS;
+    older_snoop : boolean;
+    request : GwOp;
+    victim : Line;
+    buffer : Buffer;
+    writeback : Writeback;
+    wb_fresh : boolean;
+    resolved : boolean;
+    installed : boolean;
+    grant : Copy;
+    fill_fresh : boolean;
+    blocked_count : 0..BLOCKED_SLOTS;
+    blocked : array [0..BLOCKED_SLOTS-1] of Snoop;
+  end;
+
+var
+  -- host: its own caches, memory and its view of the GPU
+  host_copy : array [Line] of Copy;
+  host_fresh : array [Line] of boolean;
+  host_dirty : array [Line] of boolean;
+  host_dir : array [Line] of Copy;
+  host_snoop : array [Line] of HostSnoop;
+  host_conflict : array [Line] of boolean;
+  memory_fresh : array [Line] of boolean;
+  snoop_credits : 0..SNOOP_CREDITS;
+  snoop_budget : 0..SNOOP_BUDGET;
+  ack_due : array [Entry] of boolean;
+  ack_line : array [Entry] of Line;
+  ack_hold : array [Entry] of boolean;
+  deferred_valid : array [Line] of boolean;
+  deferred : array [Line] of GwMsg;
+
+  -- L2
+  l2_copy : array [Line] of L2Copy;
+  l2_fresh : array [Line] of boolean;
+  l2_dirty : array [Line] of boolean;
+  l2_pending : array [Line] of L2Pending;
+  l2_credits : 0..ENTRIES;
+  request_budget : 0..REQUEST_BUDGET;
+
+  -- gateway
+  way : array [Way] of FilterWay;
+  tracker : array [Entry] of TrackerEntry;
+  snoop_queue : SnoopQueue;
+  blocked_used : 0..BLOCKED_SLOTS;
+  answer_used : 0..ANSWER_SLOTS;
+  buffer_used : array [Buffer] of boolean;
+  forward_valid : array [Buffer] of boolean;
+  forward : array [Buffer] of Snoop;
+
+  -- channels
+  host_wire : HostWire;
+  request_queue : GwQueue;
+  answer_queue : GwQueue;
+  gw_wire : GwQueue;
+  down : DownQueue;
+  up : UpQueue;
+
+-- queues
+
+procedure push_host(var q : HostWire; m : HostMsg);
+begin
+  assert q.count < WIRE_DEPTH "host wire overflow";
+  q.slot[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure pop_host(var q : HostWire);
+begin
+  for i := 0 to WIRE_DEPTH-2 do
+    if i + 1 < q.count then
+      q.slot[i] := q.slot[i+1];
+    end;
+  end;
+  q.count := q.count - 1;
+  undefine q.slot[q.count];
+end;
+
+procedure push_gw(var q : GwQueue; m : GwMsg);
+begin
+  assert q.count < WIRE_DEPTH "gateway queue overflow";
+  q.slot[q.count] := m;
+  q.count := q.count + 1;
+end;
+
+procedure pop_gw(var q : GwQueue);
+begin
+  for i := 0 to WIRE_DEPTH-2 do
+    if i + 1 < q.count then
+      q.slot[i] := q.slot[i+1];
+    end;
+  end;
+  q.count := q.count - 1;
+  undefine q.slot[q.count];
+end;
+
+procedure push_down(m : DownMsg);
+begin
+  assert down.count < QUEUE_DEPTH "fabric egress overflow";
+  down.slot[down.count] := m;
+  down.count := down.count + 1;
+end;
+
+procedure pop_down();
+begin
+  for i := 0 to QUEUE_DEPTH-2 do
+    if i + 1 < down.count then
+      down.slot[i] := down.slot[i+1];
+    end;
+  end;
+  down.count := down.count - 1;
+  undefine down.slot[down.count];
+end;
+
+procedure push_up(m : UpMsg);
+begin
+  assert up.count < QUEUE_DEPTH "fabric ingress overflow";
+  up.slot[up.count] := m;
+  up.count := up.count + 1;
+end;
+
+procedure pop_up();
+begin
+  for i := 0 to QUEUE_DEPTH-2 do
+    if i + 1 < up.count then
+      up.slot[i] := up.slot[i+1];
+    end;
+  end;
+  up.count := up.count - 1;
+  undefine up.slot[up.count];
+end;
+
+-- message builders
+
+procedure send_host(op : HostOp; line : Line; entry : Entry; fresh : boolean; with_data : boolean);
+var m : HostMsg;
+begin
+  undefine m;
+  m.op := op;
+  m.line := line;
+  m.entry := entry;
+  if with_data then m.fresh := fresh; end;
+  push_host(host_wire, m);
+end;
+
+procedure send_snoop(op : HostOp; line : Line);
+var m : HostMsg;
+begin
+  undefine m;
+  m.op := op;
+  m.line := line;
+  push_host(host_wire, m);
+end;
+
+procedure send_down(op : DownOp; line : Line; buffer : Buffer; fresh : boolean; with_buffer : boolean; with_data : boolean);
+var m : DownMsg;
+begin
+  undefine m;
+  m.op := op;
+  m.line := line;
+  if with_buffer then m.buffer := buffer; end;
+  if with_data then m.fresh := fresh; end;
+  push_down(m);
+end;
+
+procedure send_up(op : UpOp; line : Line; dirty : boolean; shared : boolean; buffer : Buffer; fresh : boolean; with_buffer : boolean);
+var m : UpMsg;
+begin
+  undefine m;
+  m.op := op;
+  m.line := line;
+  m.dirty := dirty;
+  m.shared := shared;
+  if with_buffer then m.buffer := buffer; end;
+  if dirty & op != L_EVICT then m.fresh := fresh; end;
+  push_up(m);
+end;
+
+function is_data(op : GwOp) : boolean;
+begin
+  return op = G_WB | op = G_RSP_I_DATA | op = G_RSP_S_DATA;
+end;
+
+function is_request(op : GwOp) : boolean;
+begin
+  return op = G_RD_SHARED | op = G_RD_OWN | op = G_UPGRADE;
+end;
+
+function channel(op : GwOp) : 1..3;
+begin
+  if is_request(op) then return 1; end;
+  if is_data(op) then return 3; end;
+  return 2;
+end;
+
+-- A message may enter the link only while its channel has a credit. The host
+-- returns the credit when it takes the message off the link.
+function has_credit(op : GwOp) : boolean;
+var n : 0..WIRE_DEPTH;
+begin
+  n := 0;
+  for i := 0 to WIRE_DEPTH-1 do
+    if i < gw_wire.count then
+      if channel(gw_wire.slot[i].op) = channel(op) then
+        n := n + 1;
+      end;
+    end;
+  end;
+  switch channel(op)
+  case 1: return n < REQ_CREDITS;
+  case 3: return n < DAT_CREDITS;
+  else return n < RSP_CREDITS;
+  end;
+end;
+
+-- data versions
+
+function live(e : Entry) : boolean;
+begin
+  return tracker[e].phase != P_FREE;
+end;
+
+-- A store makes every other copy of the line stale, wherever it is.
+procedure store(x : Line);
+begin
+  memory_fresh[x] := false;
+  if host_copy[x] != COPY_I then host_fresh[x] := false; end;
+  if l2_copy[x] != L2_I then l2_fresh[x] := false; end;
+  for i := 0 to WIRE_DEPTH-1 do
+    if i < host_wire.count then
+      if host_wire.slot[i].line = x & (host_wire.slot[i].op = H_DATA_S | host_wire.slot[i].op = H_DATA_E) then
+        host_wire.slot[i].fresh := false;
+      end;
+    end;
+    if i < request_queue.count then
+      if request_queue.slot[i].line = x & is_data(request_queue.slot[i].op) then
+        request_queue.slot[i].fresh := false;
+      end;
+    end;
+    if i < answer_queue.count then
+      if answer_queue.slot[i].line = x & is_data(answer_queue.slot[i].op) then
+        answer_queue.slot[i].fresh := false;
+      end;
+    end;
+    if i < gw_wire.count then
+      if gw_wire.slot[i].line = x & is_data(gw_wire.slot[i].op) then
+        gw_wire.slot[i].fresh := false;
+      end;
+    end;
+  end;
+  for i := 0 to QUEUE_DEPTH-1 do
+    if i < down.count then
+      if down.slot[i].line = x & (down.slot[i].op = F_FILL_S | down.slot[i].op = F_FILL_E) then
+        down.slot[i].fresh := false;
+      end;
+    end;
+    if i < up.count then
+      if up.slot[i].line = x & up.slot[i].dirty & up.slot[i].op != L_EVICT then
+        up.slot[i].fresh := false;
+      end;
+    end;
+  end;
+  for e : Entry do
+    if tracker[e].phase = P_FILL & tracker[e].line = x & !isundefined(tracker[e].fill_fresh) then
+      tracker[e].fill_fresh := false;
+    end;
+    if live(e) & tracker[e].writeback = WB_PENDING & tracker[e].victim = x then
+      tracker[e].wb_fresh := false;
+    end;
+  end;
+end;
+
+-- gateway helpers
+
+function buffer_free() : boolean;
+begin
+  return exists b : Buffer do !buffer_used[b] end;
+end;
+
+function first_free_buffer() : Buffer;
+begin
+  for b : Buffer do
+    if !buffer_used[b] then return b; end;
+  end;
+  error "no free snoop-response line";
+end;
+
+-- A snoop that matches this entry in S1 joins its blocked list.
+function blocks_snoops(e : Entry) : boolean;
+begin
+  if tracker[e].phase = P_FREE then return false; end;
+  -- Before its lookup an EVICT leaves the line in the filter, and a snoop is
+  -- forwarded to the L2, which answers with the data. Blocking it there
+  -- would hold the snoop behind a rule 3 wait or a victim's WB_ACK.
+  if tracker[e].kind = K_EVICT then
+    if FAULT = 9 then
+      return !tracker[e].resolved;
+    end;
+    return tracker[e].phase = P_VICTIM;
+  end;
+  return tracker[e].phase = P_SENT | tracker[e].phase = P_FILL
+       | tracker[e].phase = P_INSTALL | tracker[e].phase = P_REPLAY;
+end;
+
+procedure append_blocked(e : Entry; s : Snoop);
+begin
+  assert tracker[e].blocked_count < BLOCKED_SLOTS "blocked list overflow";
+  tracker[e].blocked[tracker[e].blocked_count] := s;
+  tracker[e].blocked_count := tracker[e].blocked_count + 1;
+end;
+
+procedure answer(op : GwOp; x : Line; b : Buffer; fresh : boolean; with_data : boolean);
+var m : GwMsg;
+begin
+  undefine m;
+  m.op := op;
+  m.line := x;
+  if with_data then
+    m.buffer := b;
+    m.fresh := fresh;
+  end;
+  push_gw(answer_queue, m);
+end;
+
+-- Handle one snoop from S1 to F4. The caller holds a blocked slot, an answer
+-- slot and snoop-response line b; whatever is not used goes back.
+procedure handle_snoop(s : Snoop; b : Buffer; skip : EntrySet);
+var target : Entry;
+    found : boolean;
+    w : Way;
+    hit : boolean;
+begin
+  -- tracker match, an entry that is not waiting first
+  found := false;
+  for e : Entry do
+    if !found & live(e) & tracker[e].line = s.line & blocks_snoops(e)
+       & tracker[e].phase != P_WAIT & !skip[e] then
+      found := true;
+      target := e;
+    end;
+  end;
+  for e : Entry do
+    if !found & live(e) & tracker[e].line = s.line & blocks_snoops(e)
+       & !skip[e] then
+      found := true;
+      target := e;
+    end;
+  end;
+  if found then
+    append_blocked(target, s);
+    answer_used := answer_used - 1;
+    buffer_used[b] := false;
+    return;
+  end;
+
+  -- filter
+  hit := false;
+  for v : Way do
+    if !hit & way[v].state != F_INVALID then
+      if way[v].line = s.line then
+        hit := true;
+        w := v;
+      end;
+    end;
+  end;
+
+  if hit & way[w].state = F_EVICT then
+    -- the victim is still on its way out
+    append_blocked(way[w].owner, s);
+    answer_used := answer_used - 1;
+    buffer_used[b] := false;
+    return;
+  end;
+
+  blocked_used := blocked_used - 1;
+
+  if !hit then
+    answer(G_RSP_I, s.line, b, false, false);
+    buffer_used[b] := false;
+    return;
+  end;
+
+  switch way[w].state
+  case F_PEND:
+    -- The way of an upgrade that has looked up is still held shared by the L2.
+    if tracker[way[w].owner].kind = K_UPGRADE & tracker[way[w].owner].held & FAULT != 4 then
+      if s.kind = SNOOP_DATA then
+        answer(G_RSP_S, s.line, b, false, false);
+        buffer_used[b] := false;
+      else
+        tracker[way[w].owner].held := false;
+        forward_valid[b] := true;
+        forward[b] := s;
+        send_down(F_SNP_INV, s.line, b, false, true, false);
+      end;
+    else
+      answer(G_RSP_I, s.line, b, false, false);
+      buffer_used[b] := false;
+    end;
+  case F_SHARED:
+    if s.kind = SNOOP_DATA then
+      answer(G_RSP_S, s.line, b, false, false);
+      buffer_used[b] := false;
+    else
+      way[w].state := F_INVALID;
+      undefine way[w].line;
+      forward_valid[b] := true;
+      forward[b] := s;
+      send_down(F_SNP_INV, s.line, b, false, true, false);
+    end;
+  case F_EXCL:
+    forward_valid[b] := true;
+    forward[b] := s;
+    if s.kind = SNOOP_DATA then
+      way[w].state := F_SHARED;
+      send_down(F_SNP_DATA, s.line, b, false, true, false);
+    else
+      way[w].state := F_INVALID;
+      undefine way[w].line;
+      send_down(F_SNP_INV, s.line, b, false, true, false);
+    end;
+  else
+    error "snoop met an unexpected filter state";
+  end;
+end;
+
+procedure retire(e : Entry);
+begin
+  undefine tracker[e];
+  tracker[e].phase := P_FREE;
+  l2_credits := l2_credits + 1;
+  for f : Entry do
+    if tracker[f].phase = P_WAIT then
+      if isundefined(tracker[f].wait_for) then
+        tracker[f].phase := P_LOOKUP;
+        undefine tracker[f].wait_for;
+      elsif tracker[f].wait_for = e then
+        tracker[f].phase := P_LOOKUP;
+        undefine tracker[f].wait_for;
+      end;
+    end;
+  end;
+end;
+
+-- The victim (or the evicted line) has left: the way is free for the entry's own line.
+procedure resolve(e : Entry);
+begin
+  tracker[e].resolved := true;
+  if tracker[e].kind = K_EVICT then
+    tracker[e].phase := P_REPLAY;
+  else
+    for v : Way do
+      if way[v].state = F_EVICT then
+        if way[v].owner = e then
+          way[v].state := F_PEND;
+          way[v].line := tracker[e].line;
+        end;
+      end;
+    end;
+    tracker[e].phase := P_READY;
+  end;
+  undefine tracker[e].victim;
+end;
+
+function entry_of_buffer(b : Buffer) : Entry;
+begin
+  for e : Entry do
+    if live(e) & tracker[e].writeback = WB_BINV then
+      if tracker[e].buffer = b then return e; end;
+    end;
+  end;
+  error "back-invalidate answer with no owner";
+end;
+
+-- A dirty EVICT and a set conflict each send a BINV, which holds a snoop-response line.
+function lookup_needs_buffer(e : Entry) : boolean;
+var hit : boolean;
+    evicting : boolean;
+begin
+  hit := false;
+  evicting := false;
+  for u : Way do
+    if way[u].state != F_INVALID then
+      if way[u].line = tracker[e].line then
+        hit := true;
+        evicting := way[u].state = F_EVICT;
+      end;
+    end;
+  end;
+  if evicting then return false; end;
+  if tracker[e].kind = K_EVICT then return tracker[e].dirty; end;
+  if hit then return false; end;
+  if exists u : Way do way[u].state = F_INVALID end then return false; end;
+  return exists u : Way do way[u].state = F_SHARED | way[u].state = F_EXCL end;
+end;
+
+startstate
+begin
+  undefine host_fresh;
+  undefine host_dirty;
+  undefine ack_line;
+  undefine ack_hold;
+  undefine deferred;
+  undefine l2_fresh;
+  undefine l2_dirty;
+  undefine way;
+  undefine tracker;
+  undefine forward;
+  undefine host_wire;
+  undefine request_queue;
+  undefine answer_queue;
+  undefine gw_wire;
+  undefine down;
+  undefine up;
+  undefine snoop_queue;
+  for x : Line do
+    host_copy[x] := COPY_I;
+    host_dir[x] := COPY_I;
+    host_snoop[x] := NO_SNOOP;
+    host_conflict[x] := false;
+    memory_fresh[x] := true;
+    deferred_valid[x] := false;
+    l2_copy[x] := L2_I;
+    l2_pending[x] := L2_NONE;
+  end;
+  for e : Entry do
+    ack_due[e] := false;
+    tracker[e].phase := P_FREE;
+  end;
+  for v : Way do
+    way[v].state := F_INVALID;
+  end;
+  for b : Buffer do
+    buffer_used[b] := false;
+    forward_valid[b] := false;
+  end;
+  snoop_credits := SNOOP_CREDITS;
+  snoop_budget := SNOOP_BUDGET;
+  l2_credits := ENTRIES;
+  request_budget := REQUEST_BUDGET;
+  blocked_used := 0;
+  answer_used := 0;
+  host_wire.count := 0;
+  request_queue.count := 0;
+  answer_queue.count := 0;
+  gw_wire.count := 0;
+  down.count := 0;
+  up.count := 0;
+  snoop_queue.count := 0;
+end;
+
+-- host cores
+
+ruleset x : Line do
+
+  rule "host reads"
+    host_snoop[x] = NO_SNOOP & host_copy[x] = COPY_I & !deferred_valid[x]
+    & (host_dir[x] != COPY_E | (snoop_credits > 0 & snoop_budget > 0 & host_wire.count < WIRE_DEPTH))
+  ==>
+  begin
+    if host_dir[x] = COPY_E then
+      host_snoop[x] := WANT_S;
+      snoop_credits := snoop_credits - 1;
+      snoop_budget := snoop_budget - 1;
+      send_snoop(H_SNP_DATA, x);
+    else
+      host_copy[x] := COPY_S;
+      host_fresh[x] := memory_fresh[x];
+      host_dirty[x] := false;
+    end;
+  end;
+
+  rule "host takes ownership"
+    host_snoop[x] = NO_SNOOP & host_copy[x] != COPY_E & !deferred_valid[x]
+    & (host_dir[x] = COPY_I | (snoop_credits > 0 & snoop_budget > 0 & host_wire.count < WIRE_DEPTH))
+  ==>
+  begin
+    if host_dir[x] != COPY_I then
+      host_snoop[x] := WANT_E;
+      snoop_credits := snoop_credits - 1;
+      snoop_budget := snoop_budget - 1;
+      send_snoop(H_SNP_INV, x);
+    else
+      if host_copy[x] = COPY_I then
+        host_fresh[x] := memory_fresh[x];
+      end;
+      host_copy[x] := COPY_E;
+      host_dirty[x] := false;
+    end;
+  end;
+
+  rule "host stores"
+    host_copy[x] = COPY_E & !(host_fresh[x] & host_dirty[x])
+  ==>
+  begin
+    store(x);
+    host_fresh[x] := true;
+    host_dirty[x] := true;
+  end;
+
+end;
+
+-- host home agent
+
+procedure host_writes_back_own(x : Line);
+begin
+  if host_copy[x] = COPY_E & host_dirty[x] then
+    memory_fresh[x] := host_fresh[x];
+  end;
+end;
+
+procedure host_answers(m : GwMsg; exclusive : boolean);
+begin
+  if host_snoop[m.line] != NO_SNOOP then
+    host_conflict[m.line] := true;
+  end;
+  switch m.op
+  case G_RD_SHARED:
+    host_writes_back_own(m.line);
+    if host_copy[m.line] = COPY_E then
+      host_copy[m.line] := COPY_S;
+      host_dirty[m.line] := false;
+    end;
+    if exclusive & host_copy[m.line] = COPY_I then
+      host_dir[m.line] := COPY_E;
+      send_host(H_DATA_E, m.line, m.entry, memory_fresh[m.line], true);
+    else
+      host_dir[m.line] := COPY_S;
+      send_host(H_DATA_S, m.line, m.entry, memory_fresh[m.line], true);
+    end;
+  case G_RD_OWN:
+    host_writes_back_own(m.line);
+    host_copy[m.line] := COPY_I;
+    undefine host_fresh[m.line];
+    undefine host_dirty[m.line];
+    host_dir[m.line] := COPY_E;
+    send_host(H_DATA_E, m.line, m.entry, memory_fresh[m.line], true);
+  case G_UPGRADE:
+    host_writes_back_own(m.line);
+    host_copy[m.line] := COPY_I;
+    undefine host_fresh[m.line];
+    undefine host_dirty[m.line];
+    host_dir[m.line] := COPY_E;
+    send_host(H_GO_E, m.line, m.entry, false, false);
+  else
+    error "host asked to answer a message that is not a request";
+  end;
+end;
+
+-- The choice grants DATA_E to a RD_SHARED, or holds a writeback's WB_ACK
+-- until the host's own snoop to the line is answered.
+ruleset choice : boolean do
+  rule "host takes a message from the link"
+    gw_wire.count > 0 & host_wire.count < WIRE_DEPTH
+    & (choice -> (gw_wire.slot[0].op = G_RD_SHARED
+                  | (gw_wire.slot[0].op = G_WB & host_snoop[gw_wire.slot[0].line] != NO_SNOOP)))
+  ==>
+  var m : GwMsg;
+      x : Line;
+  begin
+    m := gw_wire.slot[0];
+    x := m.line;
+    pop_gw(gw_wire);
+    switch m.op
+    case G_RD_SHARED, G_RD_OWN, G_UPGRADE:
+      -- Seeded fault 6 is a host that holds a request behind its own snoop.
+      if FAULT = 6 & host_snoop[x] != NO_SNOOP then
+        assert !deferred_valid[x] "second request deferred";
+        deferred_valid[x] := true;
+        deferred[x] := m;
+      else
+        host_answers(m, choice);
+      end;
+    case G_WB:
+      memory_fresh[x] := m.fresh;
+      host_dir[x] := COPY_I;
+      assert !ack_due[m.entry] "second writeback from one entry";
+      ack_due[m.entry] := true;
+      ack_line[m.entry] := x;
+      ack_hold[m.entry] := choice;
+    case G_RSP_I, G_RSP_S, G_RSP_I_DATA, G_RSP_S_DATA:
+      if host_snoop[x] = NO_SNOOP then
+        error "snoop answer with no snoop outstanding";
+      end;
+      if host_snoop[x] = WANT_E & (m.op = G_RSP_S | m.op = G_RSP_S_DATA) then
+        error "SNP_INV answered with a shared copy kept";
+      end;
+      if is_data(m.op) then
+        memory_fresh[x] := m.fresh;
+      end;
+      if host_conflict[x] then
+        -- A request of the GPU came in while the snoop was out, so the answer
+        -- may predate the grant. The host keeps the grant's view and asks again.
+        host_conflict[x] := false;
+      else
+        if m.op = G_RSP_S | m.op = G_RSP_S_DATA then
+          host_dir[x] := COPY_S;
+        else
+          host_dir[x] := COPY_I;
+        end;
+        if host_copy[x] = COPY_I then
+          host_fresh[x] := memory_fresh[x];
+        end;
+        if host_snoop[x] = WANT_E then
+          host_copy[x] := COPY_E;
+        else
+          host_copy[x] := COPY_S;
+        end;
+        host_dirty[x] := false;
+      end;
+      host_snoop[x] := NO_SNOOP;
+    end;
+  end;
+end;
+
+ruleset x : Line do
+  rule "host answers a deferred request"
+    deferred_valid[x] & host_snoop[x] = NO_SNOOP & host_wire.count < WIRE_DEPTH
+  ==>
+  begin
+    host_answers(deferred[x], false);
+    deferred_valid[x] := false;
+    undefine deferred[x];
+  end;
+end;
+
+-- The host may hold WB_ACK until its own snoop to the line is answered.
+ruleset e : Entry do
+  rule "host acknowledges a writeback"
+    ack_due[e] & host_wire.count < WIRE_DEPTH
+    & (!ack_hold[e] | host_snoop[ack_line[e]] = NO_SNOOP)
+  ==>
+  begin
+    send_host(H_WB_ACK, ack_line[e], e, false, false);
+    ack_due[e] := false;
+    undefine ack_line[e];
+    undefine ack_hold[e];
+  end;
+end;
+
+-- L2
+
+ruleset x : Line do
+
+  rule "L2 reads shared"
+    l2_credits > 0 & request_budget > 0 & up.count < QUEUE_DEPTH & l2_pending[x] = L2_NONE
+    & (l2_copy[x] = L2_I | l2_copy[x] = L2_EVICTING)
+  ==>
+  begin
+    l2_credits := l2_credits - 1;
+    request_budget := request_budget - 1;
+    l2_pending[x] := L2_RD_SHARED;
+    send_up(L_RD_SHARED, x, false, false, 0, false, false);
+  end;
+
+  rule "L2 reads for ownership"
+    l2_credits > 0 & request_budget > 0 & up.count < QUEUE_DEPTH & l2_pending[x] = L2_NONE
+    & (l2_copy[x] = L2_I | l2_copy[x] = L2_EVICTING)
+  ==>
+  begin
+    l2_credits := l2_credits - 1;
+    request_budget := request_budget - 1;
+    l2_pending[x] := L2_RD_OWN;
+    send_up(L_RD_OWN, x, false, false, 0, false, false);
+  end;
+
+  rule "L2 upgrades"
+    l2_credits > 0 & request_budget > 0 & up.count < QUEUE_DEPTH & l2_pending[x] = L2_NONE & l2_copy[x] = L2_S
+  ==>
+  begin
+    l2_credits := l2_credits - 1;
+    request_budget := request_budget - 1;
+    l2_pending[x] := L2_UPGRADE;
+    send_up(L_UPGRADE, x, false, false, 0, false, false);
+  end;
+
+  rule "L2 evicts"
+    l2_credits > 0 & request_budget > 0 & up.count < QUEUE_DEPTH & l2_pending[x] = L2_NONE
+    & (l2_copy[x] = L2_S | l2_copy[x] = L2_E)
+  ==>
+  begin
+    l2_credits := l2_credits - 1;
+    request_budget := request_budget - 1;
+    if l2_dirty[x] then
+      -- a dirty EVICT keeps the line until a BINV or forwarded snoop pulls it
+      l2_copy[x] := L2_EVICTING;
+      send_up(L_EVICT, x, true, false, 0, false, false);
+    else
+      l2_copy[x] := L2_I;
+      undefine l2_fresh[x];
+      undefine l2_dirty[x];
+      send_up(L_EVICT, x, false, false, 0, false, false);
+    end;
+  end;
+
+  rule "L2 stores"
+    l2_copy[x] = L2_E & !(l2_fresh[x] & l2_dirty[x])
+  ==>
+  begin
+    store(x);
+    l2_fresh[x] := true;
+    l2_dirty[x] := true;
+  end;
+
+end;
+
+rule "L2 takes a message from the fabric"
+  down.count > 0 & up.count < QUEUE_DEPTH
+==>
+var m : DownMsg;
+    x : Line;
+    dirty : boolean;
+    fresh : boolean;
+begin
+  m := down.slot[0];
+  x := m.line;
+  pop_down();
+  switch m.op
+  case F_FILL_S, F_FILL_E:
+    if l2_pending[x] = L2_NONE then
+      error "fill with no read outstanding";
+    end;
+    if m.op = F_FILL_S & l2_pending[x] != L2_RD_SHARED then
+      error "FILL_S for an ownership request";
+    end;
+    if l2_copy[x] = L2_EVICTING then
+      error "fill while the L2 still holds a dirty EVICT";
+    end;
+    if l2_copy[x] = L2_E then
+      error "fill of a line the L2 owns";
+    end;
+    l2_pending[x] := L2_NONE;
+    l2_copy[x] := (m.op = F_FILL_S) ? L2_S : L2_E;
+    l2_fresh[x] := m.fresh;
+    l2_dirty[x] := false;
+  case F_GRANT_E:
+    if l2_pending[x] != L2_UPGRADE | l2_copy[x] != L2_S then
+      error "GRANT_E without the shared copy it upgrades";
+    end;
+    l2_pending[x] := L2_NONE;
+    l2_copy[x] := L2_E;
+  case F_SNP_INV, F_SNP_DATA, F_BINV:
+    dirty := (l2_copy[x] = L2_E | l2_copy[x] = L2_EVICTING) & l2_dirty[x];
+    if !dirty then
+      fresh := false;
+    else
+      fresh := l2_fresh[x];
+    end;
+    if m.op = F_SNP_DATA & (l2_copy[x] = L2_S | l2_copy[x] = L2_E) then
+      send_up(L_SNP_RSP, x, dirty, true, m.buffer, fresh, true);
+      l2_copy[x] := L2_S;
+      l2_dirty[x] := false;
+    else
+      if m.op = F_BINV then
+        send_up(L_BINV_ACK, x, dirty, false, m.buffer, fresh, true);
+      else
+        send_up(L_SNP_RSP, x, dirty, false, m.buffer, fresh, true);
+      end;
+      l2_copy[x] := L2_I;
+      undefine l2_fresh[x];
+      undefine l2_dirty[x];
+    end;
+  end;
+end;
+
+-- gateway: link ingress
+
+rule "gateway takes a message from the link"
+  host_wire.count > 0
+==>
+var m : HostMsg;
+    s : Snoop;
+begin
+  m := host_wire.slot[0];
+  pop_host(host_wire);
+  switch m.op
+  case H_SNP_INV, H_SNP_DATA:
+    assert snoop_queue.count < SNOOP_CREDITS "snoop without a credit";
+    s.kind := (m.op = H_SNP_INV) ? SNOOP_INV : SNOOP_DATA;
+    s.line := m.line;
+    snoop_queue.slot[snoop_queue.count] := s;
+    snoop_queue.count := snoop_queue.count + 1;
+  case H_GO_E, H_DATA_S, H_DATA_E:
+    alias t : tracker[m.entry] do
+      if t.phase != P_SENT then
+        error "host answer for an entry that has no request out";
+      end;
+      if (m.op = H_GO_E) != (t.request = G_UPGRADE) then
+        error "host answer does not match the request";
+      end;
+      if m.op = H_DATA_S & t.request != G_RD_SHARED then
+        error "DATA_S for an ownership request";
+      end;
+      if m.line != t.line then
+        error "host answer for another line";
+      end;
+      t.phase := P_FILL;
+      t.grant := (m.op = H_DATA_S) ? COPY_S : COPY_E;
+      if m.op != H_GO_E then
+        t.fill_fresh := m.fresh;
+      end;
+    end;
+  case H_WB_ACK:
+    if tracker[m.entry].phase = P_FREE then
+      error "WB_ACK for a free entry";
+    end;
+    if tracker[m.entry].writeback != WB_ACK_WAIT then
+      error "WB_ACK with no writeback on the link";
+    end;
+    tracker[m.entry].writeback := WB_IDLE;
+    if FAULT = 1 & !tracker[m.entry].resolved then
+      resolve(m.entry);
+    end;
+  end;
+end;
+
+-- gateway: snoop admission and the filter pipeline
+
+rule "snoop enters the pipeline"
+  snoop_queue.count > 0 & blocked_used < BLOCKED_SLOTS & answer_used < ANSWER_SLOTS & buffer_free()
+==>
+var s : Snoop;
+    b : Buffer;
+    skip : EntrySet;
+begin
+  s := snoop_queue.slot[0];
+  for i := 0 to SNOOP_CREDITS-2 do
+    if i + 1 < snoop_queue.count then
+      snoop_queue.slot[i] := snoop_queue.slot[i+1];
+    end;
+  end;
+  snoop_queue.count := snoop_queue.count - 1;
+  undefine snoop_queue.slot[snoop_queue.count];
+  snoop_credits := snoop_credits + 1;
+
+  -- arrival stamps
+  for e : Entry do
+    if live(e) then
+      if tracker[e].ahead > 0 then
+        tracker[e].ahead := tracker[e].ahead - 1;
+      end;
+      if tracker[e].line = s.line then
+        tracker[e].older_snoop := false;
+      end;
+    end;
+  end;
+
+  blocked_used := blocked_used + 1;
+  answer_used := answer_used + 1;
+  b := first_free_buffer();
+  buffer_used[b] := true;
+  for f : Entry do skip[f] := false; end;
+  handle_snoop(s, b, skip);
+end;
+
+ruleset e : Entry do
+  rule "blocked snoop replays"
+    (tracker[e].phase = P_REPLAY | tracker[e].phase = P_READY)
+    & tracker[e].blocked_count > 0 & answer_used < ANSWER_SLOTS & buffer_free()
+  ==>
+  var s : Snoop;
+      b : Buffer;
+      skip : EntrySet;
+  begin
+    s := tracker[e].blocked[0];
+    for i : 0..BLOCKED_SLOTS-1 do
+      if i + 1 < tracker[e].blocked_count then
+        tracker[e].blocked[i] := tracker[e].blocked[i+1];
+      end;
+    end;
+    tracker[e].blocked_count := tracker[e].blocked_count - 1;
+    undefine tracker[e].blocked[tracker[e].blocked_count];
+    answer_used := answer_used + 1;
+    b := first_free_buffer();
+    buffer_used[b] := true;
+    for f : Entry do skip[f] := (f = e); end;
+    handle_snoop(s, b, skip);
+  end;
+end;
+
+-- gateway: fabric ingress
+
+rule "gateway takes a message from the L2"
+  up.count > 0
+==>
+var m : UpMsg;
+    e : Entry;
+    found : boolean;
+    op : GwOp;
+begin
+  m := up.slot[0];
+  pop_up();
+  switch m.op
+  case L_RD_SHARED, L_RD_OWN, L_UPGRADE, L_EVICT:
+    found := false;
+    for f : Entry do
+      if !found & tracker[f].phase = P_FREE then
+        found := true;
+        e := f;
+      end;
+    end;
+    assert found "request without a credit";
+    alias t : tracker[e] do
+      undefine t;
+      switch m.op
+      case L_RD_SHARED: t.kind := K_RD_SHARED;
+      case L_RD_OWN: t.kind := K_RD_OWN;
+      case L_UPGRADE: t.kind := K_UPGRADE;
+      else t.kind := K_EVICT;
+      end;
+      t.line := m.line;
+      if m.op = L_EVICT then
+        t.dirty := m.dirty;
+      end;
+      t.ahead := snoop_queue.count;
+      t.older_snoop := exists i : 0..SNOOP_CREDITS-1 do
+        i < snoop_queue.count & snoop_queue.slot[i].line = m.line end;
+      t.writeback := WB_IDLE;
+      t.resolved := false;
+      t.installed := false;
+      t.blocked_count := 0;
+      t.phase := P_LOOKUP;
+      for f : Entry do
+        if f != e & live(f) & tracker[f].line = m.line then
+          t.phase := P_WAIT;
+          t.wait_for := f;
+        end;
+      end;
+    end;
+  case L_SNP_RSP:
+    if !forward_valid[m.buffer] then
+      error "snoop answer from the L2 with no forwarded snoop";
+    end;
+    if forward[m.buffer].line != m.line then
+      error "snoop answer from the L2 for another line";
+    end;
+    if forward[m.buffer].kind = SNOOP_INV then
+      if m.shared then
+        error "L2 kept a copy after SNP_INV";
+      end;
+      op := m.dirty ? G_RSP_I_DATA : G_RSP_I;
+    else
+      if m.dirty then
+        op := m.shared ? G_RSP_S_DATA : G_RSP_I_DATA;
+      else
+        op := m.shared ? G_RSP_S : G_RSP_I;
+      end;
+    end;
+    forward_valid[m.buffer] := false;
+    undefine forward[m.buffer];
+    answer(op, m.line, m.buffer, m.fresh, m.dirty);
+    if !m.dirty then
+      buffer_used[m.buffer] := false;
+    end;
+  case L_BINV_ACK:
+    e := entry_of_buffer(m.buffer);
+    alias t : tracker[e] do
+      if m.line != t.victim then
+        error "back-invalidate answer for another line";
+      end;
+      if m.dirty then
+        t.writeback := WB_PENDING;
+        t.wb_fresh := m.fresh;
+        if FAULT = 5 then
+          resolve(e);
+          t.victim := m.line;
+        end;
+      else
+        t.writeback := WB_IDLE;
+        buffer_used[t.buffer] := false;
+        undefine t.buffer;
+        resolve(e);
+      end;
+    end;
+  end;
+end;
+
+-- gateway: tracker
+
+ruleset e : Entry do
+
+  rule "entry looks up the filter"
+    tracker[e].phase = P_LOOKUP & (buffer_free() | !lookup_needs_buffer(e))
+  ==>
+  var hit : boolean;
+      w : Way;
+      free : boolean;
+      victim_found : boolean;
+      v : Way;
+  begin
+    alias t : tracker[e] do
+      -- answer stamp: a snoop answer already queued may carry this line's dirty data
+      t.answers_ahead := answer_queue.count;
+      hit := false;
+      for u : Way do
+        if !hit & way[u].state != F_INVALID then
+          if way[u].line = t.line then
+            hit := true;
+            w := u;
+          end;
+        end;
+      end;
+
+      if hit & way[w].state = F_EVICT then
+        -- the line is another entry's victim
+        t.phase := P_WAIT;
+        t.wait_for := way[w].owner;
+      elsif hit & way[w].state = F_PEND then
+        error "two entries reserved one line";
+      elsif t.kind = K_EVICT then
+        if hit then
+          way[w].state := F_INVALID;
+          undefine way[w].line;
+          undefine way[w].owner;
+        end;
+        if !t.dirty then
+          t.resolved := true;
+          t.phase := P_REPLAY;
+        else
+          t.buffer := first_free_buffer();
+          buffer_used[t.buffer] := true;
+          t.victim := t.line;
+          t.writeback := WB_BINV;
+          t.phase := P_VICTIM;
+          send_down(F_BINV, t.line, t.buffer, false, true, false);
+        end;
+      elsif hit then
+        if t.kind = K_UPGRADE & way[w].state = F_EXCL then
+          error "upgrade of a line the filter shows exclusive";
+        end;
+        if t.kind = K_UPGRADE & way[w].state = F_SHARED then
+          t.looked_upgrade := true;
+          t.held := true;
+        else
+          t.looked_upgrade := false;
+          t.held := false;
+        end;
+        way[w].state := F_PEND;
+        way[w].owner := e;
+        t.phase := P_READY;
+      else
+        t.looked_upgrade := false;
+        t.held := false;
+        free := false;
+        for u : Way do
+          if !free & way[u].state = F_INVALID then
+            free := true;
+            w := u;
+          end;
+        end;
+        victim_found := false;
+        for u : Way do
+          if !victim_found & (way[u].state = F_SHARED | way[u].state = F_EXCL) then
+            victim_found := true;
+            v := u;
+          end;
+        end;
+        if free then
+          way[w].state := F_PEND;
+          way[w].line := t.line;
+          way[w].owner := e;
+          t.phase := P_READY;
+        elsif victim_found then
+          -- set conflict
+          t.victim := way[v].line;
+          way[v].state := F_EVICT;
+          way[v].owner := e;
+          t.buffer := first_free_buffer();
+          buffer_used[t.buffer] := true;
+          t.writeback := WB_BINV;
+          t.phase := P_VICTIM;
+          send_down(F_BINV, t.victim, t.buffer, false, true, false);
+        elsif !victim_found then
+          t.phase := P_WAIT;
+          undefine t.wait_for;
+        end;
+      end;
+    end;
+  end;
+
+  rule "entry queues its writeback"
+    live(e) & tracker[e].writeback = WB_PENDING & request_queue.count < WIRE_DEPTH
+  ==>
+  var m : GwMsg;
+  begin
+    undefine m;
+    m.op := G_WB;
+    m.line := tracker[e].victim;
+    m.entry := e;
+    m.buffer := tracker[e].buffer;
+    m.fresh := tracker[e].wb_fresh;
+    undefine tracker[e].wb_fresh;
+    push_gw(request_queue, m);
+    tracker[e].writeback := WB_QUEUED;
+  end;
+
+  rule "entry is sent to the host"
+    tracker[e].phase = P_READY & tracker[e].kind != K_EVICT
+    & (tracker[e].ahead = 0 | FAULT = 2)
+    & (tracker[e].answers_ahead = 0 | FAULT = 8)
+    & tracker[e].blocked_count = 0 & request_queue.count < WIRE_DEPTH
+  ==>
+  var m : GwMsg;
+  begin
+    alias t : tracker[e] do
+      assert !t.older_snoop "request sent ahead of an older snoop to its line";
+      undefine m;
+      switch t.kind
+      case K_RD_SHARED: m.op := G_RD_SHARED;
+      case K_RD_OWN: m.op := G_RD_OWN;
+      else
+        m.op := (t.looked_upgrade & (t.held | FAULT = 3)) ? G_UPGRADE : G_RD_OWN;
+      end;
+      m.line := t.line;
+      m.entry := e;
+      t.request := m.op;
+      push_gw(request_queue, m);
+      t.phase := P_SENT;
+    end;
+  end;
+
+  rule "fill or grant goes to the L2"
+    tracker[e].phase = P_FILL & down.count < QUEUE_DEPTH
+  ==>
+  begin
+    alias t : tracker[e] do
+      if t.request = G_UPGRADE then
+        send_down(F_GRANT_E, t.line, 0, false, false, false);
+      elsif t.grant = COPY_S then
+        send_down(F_FILL_S, t.line, 0, t.fill_fresh, false, true);
+      else
+        send_down(F_FILL_E, t.line, 0, t.fill_fresh, false, true);
+      end;
+      undefine t.fill_fresh;
+      t.phase := (FAULT = 7) ? P_REPLAY : P_INSTALL;
+    end;
+  end;
+
+  rule "entry installs its line"
+    (tracker[e].phase = P_INSTALL | (FAULT = 7 & tracker[e].phase = P_REPLAY & tracker[e].blocked_count = 0))
+    & !tracker[e].installed & tracker[e].kind != K_EVICT
+  ==>
+  var found : boolean;
+  begin
+    found := false;
+    for v : Way do
+      if way[v].state = F_PEND then
+        if way[v].owner = e then
+          found := true;
+          way[v].state := (tracker[e].grant = COPY_S) ? F_SHARED : F_EXCL;
+          undefine way[v].owner;
+        end;
+      end;
+    end;
+    assert found "install without a pending way";
+    tracker[e].installed := true;
+    tracker[e].phase := P_REPLAY;
+  end;
+
+  rule "entry retires"
+    tracker[e].phase = P_REPLAY & tracker[e].blocked_count = 0 & tracker[e].writeback = WB_IDLE
+    & (tracker[e].installed | tracker[e].kind = K_EVICT)
+  ==>
+  begin
+    retire(e);
+  end;
+
+end;
+
+-- gateway: link egress
+
+rule "request or writeback leaves on the link"
+  request_queue.count > 0 & gw_wire.count < WIRE_DEPTH & has_credit(request_queue.slot[0].op)
+==>
+var m : GwMsg;
+begin
+  m := request_queue.slot[0];
+  pop_gw(request_queue);
+  push_gw(gw_wire, m);
+  if m.op = G_WB then
+    alias t : tracker[m.entry] do
+      buffer_used[m.buffer] := false;
+      undefine t.buffer;
+      t.writeback := WB_ACK_WAIT;
+      if FAULT != 1 & FAULT != 5 then
+        resolve(m.entry);
+      end;
+    end;
+  end;
+end;
+
+rule "snoop answer leaves on the link"
+  answer_queue.count > 0 & gw_wire.count < WIRE_DEPTH & has_credit(answer_queue.slot[0].op)
+==>
+var m : GwMsg;
+begin
+  m := answer_queue.slot[0];
+  pop_gw(answer_queue);
+  push_gw(gw_wire, m);
+  answer_used := answer_used - 1;
+  for e : Entry do
+    if live(e) & !isundefined(tracker[e].answers_ahead) then
+      if tracker[e].answers_ahead > 0 then
+        tracker[e].answers_ahead := tracker[e].answers_ahead - 1;
+      end;
+    end;
+  end;
+  if is_data(m.op) then
+    buffer_used[m.buffer] := false;
+  end;
+end;
+
+-- properties
+
+invariant "single writer, multiple readers"
+  forall x : Line do
+    (l2_copy[x] = L2_E -> host_copy[x] = COPY_I)
+    & (host_copy[x] = COPY_E -> (l2_copy[x] = L2_I | l2_copy[x] = L2_EVICTING))
+  end;
+
+invariant "every copy holds the latest data"
+  forall x : Line do
+    ((l2_copy[x] = L2_S | l2_copy[x] = L2_E) -> l2_fresh[x])
+    & (host_copy[x] != COPY_I -> host_fresh[x])
+  end;
+
+-- The checker is run with deadlock detection on stuck states, so a run that
+-- stops anywhere but here is a deadlock.
+rule "every snoop and request is answered"
+  forall x : Line do
+    host_snoop[x] = NO_SNOOP & l2_pending[x] = L2_NONE & l2_copy[x] != L2_EVICTING
+  end
+  & forall e : Entry do tracker[e].phase = P_FREE & !ack_due[e] end
+==>
+begin
+end;

@@ -1,0 +1,900 @@
+-- DCOH pipeline model: snoops and request lookups from S1 to F4, cycle by cycle
+
+const
+  -- seeded fault, 0 for the real design (see the Makefile)
+  FAULT : 0;
+
+  LINES : 2;
+  ENTRIES : 2;
+  WAYS : 2;
+  SNOOP_QUEUE : 2;
+  BLOCKED_SLOTS : 1;
+  ANSWER_SLOTS : 1;
+  RSP_LINES : 1;
+  REQUEST_BUDGET : 3;
+  SNOOP_BUDGET : 3;
+
+type
+  Line : 0..LINES-1;
+  Entry : 0..ENTRIES-1;
+  Way : 0..WAYS-1;
+
+  Copy : enum { COPY_I, COPY_S, COPY_E };
+  SnoopKind : enum { SNOOP_INV, SNOOP_DATA };
+  RequestKind : enum { REQ_RD_SHARED, REQ_RD_OWN, REQ_UPGRADE };
+
+  -- one bank, one set: both lines meet in every filter access
+  FilterState : enum { F_INVALID, F_SHARED, F_EXCL, F_PEND };
+  FilterWay : record
+    state : FilterState;
+    line : Line;
+    owner : Entry;
+  end;
+  Word : array [Way] of FilterWay;
+
+  Snoop : record
+    kind : SnoopKind;
+    line : Line;
+  end;
+
+  OpKind : enum { OP_SNOOP, OP_BLOCKED, OP_LOOKUP, OP_INSTALL };
+  Op : record
+    kind : OpKind;
+    line : Line;
+    snoop : SnoopKind;
+    replay : boolean;
+    entry : Entry;
+    slot : boolean;
+    holds : boolean;
+    held : Entry;
+    word : Word;
+  end;
+  Stage : record
+    valid : boolean;
+    op : Op;
+  end;
+
+  Phase : enum { P_FREE, P_WAIT, P_LOOKUP, P_LOOKING, P_READY, P_SENT, P_ANSWERED, P_FILLED,
+                 P_INSTALLING, P_REPLAY };
+  TrackerEntry : record
+    phase : Phase;
+    kind : RequestKind;
+    line : Line;
+    wait_for : Entry;
+    looked_upgrade : boolean;
+    held : boolean;
+    ahead : 0..SNOOP_QUEUE+4;
+    older_snoop : boolean;
+    request : RequestKind;
+    grant : Copy;
+    installed : boolean;
+    blocked_count : 0..BLOCKED_SLOTS;
+    blocked : array [0..BLOCKED_SLOTS-1] of Snoop;
+  end;
+
+  State : record
+    -- L2 and host
+    l2_copy : array [Line] of Copy;
+    l2_pending : array [Line] of boolean;
+    l2_credits : 0..ENTRIES;
+    request_budget : 0..REQUEST_BUDGET;
+    host_snoop : array [Line] of boolean;
+    snoop_budget : 0..SNOOP_BUDGET;
+
+    -- snoop queue before S1, R1, the stages and the write-back register
+    queue_count : 0..SNOOP_QUEUE;
+    queue : array [0..SNOOP_QUEUE-1] of Snoop;
+    r1_valid : boolean;
+    r1_line : Line;
+    r1_kind : RequestKind;
+    s1 : Stage;
+    f2 : Stage;
+    f3 : Stage;
+    f4 : Stage;
+    wb_valid : boolean;
+    wb_word : Word;
+    snoop_class_last : boolean;
+
+    -- tables
+    filter : Word;
+    tracker : array [Entry] of TrackerEntry;
+
+    -- reservations of rule 4
+    blocked_used : 0..BLOCKED_SLOTS;
+    answer_used : 0..ANSWER_SLOTS;
+    lines_used : 0..RSP_LINES;
+
+    -- forwarded snoops at the L2, and answers in the link egress
+    forward_count : 0..RSP_LINES;
+    forward : array [0..RSP_LINES-1] of Line;
+    answer_count : 0..ANSWER_SLOTS;
+    answer : array [0..ANSWER_SLOTS-1] of Line;
+    answer_line : array [0..ANSWER_SLOTS-1] of boolean;
+  end;
+
+var
+  st : State;
+
+-- helpers
+
+function live(s : State; e : Entry) : boolean;
+begin
+  return s.tracker[e].phase != P_FREE;
+end;
+
+function sent(s : State; e : Entry) : boolean;
+begin
+  switch s.tracker[e].phase
+  case P_SENT, P_ANSWERED, P_FILLED, P_INSTALLING, P_REPLAY:
+    return true;
+  else
+    return false;
+  end;
+end;
+
+function new_snoop(g : Stage) : boolean;
+begin
+  return g.valid & (g.op.kind = OP_SNOOP | g.op.kind = OP_BLOCKED) & !g.op.replay;
+end;
+
+-- new snoops ahead of a request allocated now, for the arrival stamp
+function snoops_in_flight(s : State) : 0..SNOOP_QUEUE+4;
+var n : 0..SNOOP_QUEUE+4;
+begin
+  n := s.queue_count;
+  if new_snoop(s.s1) then n := n + 1; end;
+  if new_snoop(s.f2) then n := n + 1; end;
+  if new_snoop(s.f3) then n := n + 1; end;
+  if new_snoop(s.f4) then n := n + 1; end;
+  return n;
+end;
+
+function older_snoop_to(s : State; x : Line) : boolean;
+begin
+  if exists i : 0..SNOOP_QUEUE-1 do i < s.queue_count & s.queue[i].line = x end then
+    return true;
+  end;
+  return (new_snoop(s.s1) & s.s1.op.line = x)
+       | (s.f2.valid & s.f2.op.kind = OP_SNOOP & !s.f2.op.replay & s.f2.op.line = x)
+       | (s.f3.valid & s.f3.op.kind = OP_SNOOP & !s.f3.op.replay & s.f3.op.line = x)
+       | (s.f4.valid & s.f4.op.kind = OP_SNOOP & !s.f4.op.replay & s.f4.op.line = x);
+end;
+
+function holds_entry(g : Stage; e : Entry) : boolean;
+begin
+  return g.valid & g.op.kind = OP_SNOOP & g.op.holds & g.op.held = e;
+end;
+
+function own_op(g : Stage; e : Entry) : boolean;
+begin
+  return g.valid & (g.op.replay | g.op.kind = OP_INSTALL) & g.op.entry = e;
+end;
+
+-- An op in F2 has not compared its tags yet, so it may write. In F3 and F4
+-- the outcome is known.
+function will_write(s : State; g : Stage) : boolean;
+var hit : boolean;
+    w : Way;
+begin
+  if !g.valid then return false; end;
+  switch g.op.kind
+  case OP_BLOCKED:
+    return false;
+  case OP_LOOKUP, OP_INSTALL:
+    return true;
+  else
+    hit := false;
+    for v : Way do
+      if !hit & g.op.word[v].state != F_INVALID then
+        if g.op.word[v].line = g.op.line then
+          hit := true;
+          w := v;
+        end;
+      end;
+    end;
+    if !hit then return false; end;
+    switch g.op.word[w].state
+    case F_SHARED:
+      return g.op.snoop = SNOOP_INV;
+    case F_EXCL:
+      return true;
+    else
+      return false;
+    end;
+  end;
+end;
+
+function set_busy(s : State) : boolean;
+begin
+  if FAULT = 17 then return false; end;
+  return (s.f2.valid & s.f2.op.kind != OP_BLOCKED) | will_write(s, s.f3) | will_write(s, s.f4);
+end;
+
+procedure push_answer(var s : State; x : Line; with_line : boolean);
+begin
+  if s.answer_count >= ANSWER_SLOTS then
+    error "F4 has no answer slot for a snoop answer";
+  end;
+  s.answer[s.answer_count] := x;
+  s.answer_line[s.answer_count] := with_line;
+  s.answer_count := s.answer_count + 1;
+end;
+
+procedure append_blocked(var s : State; e : Entry; n : Snoop);
+begin
+  assert s.tracker[e].blocked_count < BLOCKED_SLOTS "blocked list overflow";
+  s.tracker[e].blocked[s.tracker[e].blocked_count] := n;
+  s.tracker[e].blocked_count := s.tracker[e].blocked_count + 1;
+end;
+
+-- F4
+
+procedure decide_snoop(var s : State; op : Op);
+var hit : boolean;
+    w : Way;
+    o : Entry;
+    word : Word;
+    forward : boolean;
+begin
+  word := op.word;
+  hit := false;
+  for v : Way do
+    if !hit & word[v].state != F_INVALID then
+      if word[v].line = op.line then
+        hit := true;
+        w := v;
+      end;
+    end;
+  end;
+
+  forward := false;
+  if !hit then
+    if s.l2_copy[op.line] != COPY_I then
+      error "RSP_I while the L2 holds the line";
+    end;
+    push_answer(s, op.line, false);
+  else
+    switch word[w].state
+    case F_PEND:
+      o := word[w].owner;
+      if s.tracker[o].phase != P_FREE & s.tracker[o].kind = REQ_UPGRADE & s.tracker[o].held then
+        if op.snoop = SNOOP_DATA then
+          push_answer(s, op.line, false);
+        else
+          s.tracker[o].held := false;
+          forward := true;
+        end;
+      else
+        if s.l2_copy[op.line] != COPY_I then
+          error "RSP_I while the L2 holds the line";
+        end;
+        push_answer(s, op.line, false);
+      end;
+    case F_SHARED:
+      if op.snoop = SNOOP_DATA then
+        if s.l2_copy[op.line] = COPY_E then
+          error "RSP_S while the L2 owns the line";
+        end;
+        push_answer(s, op.line, false);
+      else
+        word[w].state := F_INVALID;
+        undefine word[w].line;
+        forward := true;
+      end;
+    case F_EXCL:
+      if op.snoop = SNOOP_DATA then
+        word[w].state := F_SHARED;
+      else
+        word[w].state := F_INVALID;
+        undefine word[w].line;
+      end;
+      forward := true;
+    end;
+  end;
+
+  if forward then
+    if s.forward_count >= RSP_LINES then
+      error "F4 has no snoop-response line for a forwarded snoop";
+    end;
+    s.forward[s.forward_count] := op.line;
+    s.forward_count := s.forward_count + 1;
+    -- the L2 takes the forwarded snoop after any fill already taken
+    if op.snoop = SNOOP_INV then
+      s.l2_copy[op.line] := COPY_I;
+    elsif s.l2_copy[op.line] = COPY_E then
+      s.l2_copy[op.line] := COPY_S;
+    end;
+  else
+    if FAULT != 12 then
+      s.lines_used := s.lines_used - 1;
+    end;
+  end;
+
+  if word != op.word then
+    s.wb_valid := true;
+    s.wb_word := word;
+  end;
+end;
+
+procedure decide_lookup(var s : State; op : Op);
+var hit : boolean;
+    w : Way;
+    free : boolean;
+    word : Word;
+begin
+  word := op.word;
+  alias t : s.tracker[op.entry] do
+    hit := false;
+    for v : Way do
+      if !hit & word[v].state != F_INVALID then
+        if word[v].line = t.line then
+          hit := true;
+          w := v;
+        end;
+      end;
+    end;
+    if hit then
+      if word[w].state = F_PEND then
+        error "two entries reserved one line";
+      end;
+      t.looked_upgrade := t.kind = REQ_UPGRADE & word[w].state = F_SHARED;
+      t.held := t.looked_upgrade;
+    else
+      t.looked_upgrade := false;
+      t.held := false;
+      free := false;
+      for v : Way do
+        if !free & word[v].state = F_INVALID then
+          free := true;
+          w := v;
+        end;
+      end;
+      assert free "no free way for two lines in two ways";
+      word[w].line := t.line;
+    end;
+    word[w].state := F_PEND;
+    word[w].owner := op.entry;
+    t.phase := P_READY;
+  end;
+  s.wb_valid := true;
+  s.wb_word := word;
+end;
+
+procedure decide_install(var s : State; op : Op);
+var found : boolean;
+    word : Word;
+begin
+  word := op.word;
+  found := false;
+  for v : Way do
+    if word[v].state = F_PEND then
+      if word[v].owner = op.entry then
+        found := true;
+        word[v].state := (s.tracker[op.entry].grant = COPY_S) ? F_SHARED : F_EXCL;
+        undefine word[v].owner;
+      end;
+    end;
+  end;
+  if !found then
+    error "install found no pending way";
+  end;
+  s.tracker[op.entry].installed := true;
+  s.tracker[op.entry].phase := P_REPLAY;
+  s.wb_valid := true;
+  s.wb_word := word;
+end;
+
+-- one clock cycle of the gateway
+procedure clock(var s : State);
+var old : State;
+    op : Op;
+    target : Entry;
+    found : boolean;
+    e : Entry;
+    s1_moves : boolean;
+    s1_wants_port : boolean;
+    install_wants : boolean;
+    install_entry : Entry;
+    lookup_wants : boolean;
+    lookup_entry : Entry;
+    grant_snoop_class : boolean;
+    appended : array [Entry] of boolean;
+    s1_hold : boolean;
+    s1_held : Entry;
+    slot_ok : boolean;
+    s1_blocks : boolean;
+    blocked : Snoop;
+begin
+  old := s;
+  s1_blocks := false;
+  for f : Entry do appended[f] := false; end;
+
+  -- F1: a pending write-back takes the port first
+  if s.wb_valid then
+    s.filter := s.wb_word;
+    s.wb_valid := false;
+    undefine s.wb_word;
+  end;
+
+  -- F4
+  if s.f4.valid then
+    op := s.f4.op;
+    switch op.kind
+    case OP_SNOOP:
+      decide_snoop(s, op);
+      if op.slot then
+        s.blocked_used := s.blocked_used - 1;
+      end;
+    case OP_BLOCKED:
+      if FAULT != 12 then
+        s.answer_used := s.answer_used - 1;
+        s.lines_used := s.lines_used - 1;
+      end;
+    case OP_LOOKUP:
+      decide_lookup(s, op);
+    case OP_INSTALL:
+      decide_install(s, op);
+    end;
+    if new_snoop(s.f4) then
+      for f : Entry do
+        if live(s, f) & s.tracker[f].ahead > 0 then
+          s.tracker[f].ahead := s.tracker[f].ahead - 1;
+        end;
+        if live(s, f) & op.kind = OP_SNOOP then
+          if s.tracker[f].line = op.line then
+            s.tracker[f].older_snoop := false;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- F3 to F4, F2 to F3
+  s.f4 := s.f3;
+  s.f3 := s.f2;
+  undefine s.f2;
+  s.f2.valid := false;
+
+  -- S1: match the registered snoop against the tracker as it was at the clock edge
+  s1_moves := false;
+  s1_wants_port := false;
+  s1_hold := false;
+  if old.s1.valid then
+    op := old.s1.op;
+    found := false;
+    for f : Entry do
+      if !found & live(old, f) & old.tracker[f].line = op.line & sent(old, f)
+         & !(op.replay & op.entry = f) then
+        found := true;
+        target := f;
+      end;
+    end;
+    if found then
+      -- rule 1: join the list of an entry already sent or completing
+      slot_ok := op.slot;
+      if !slot_ok & s.blocked_used < BLOCKED_SLOTS then
+        slot_ok := true;
+        s.blocked_used := s.blocked_used + 1;
+      end;
+      if slot_ok then
+        blocked.kind := op.snoop;
+        blocked.line := op.line;
+        append_blocked(s, target, blocked);
+        appended[target] := true;
+        if !op.replay then
+          for f : Entry do
+            if live(s, f) & s.tracker[f].line = op.line then
+              s.tracker[f].older_snoop := false;
+            end;
+          end;
+        end;
+        op.kind := OP_BLOCKED;
+        op.slot := false;
+        s.f2.valid := true;
+        s.f2.op := op;
+        s1_moves := true;
+        s1_blocks := true;
+      end;
+    else
+      -- an entry not yet sent keeps its issue until this snoop leaves F4
+      for f : Entry do
+        if live(old, f) & old.tracker[f].line = op.line & !sent(old, f)
+           & !(op.replay & op.entry = f) then
+          s1_hold := true;
+          s1_held := f;
+        end;
+      end;
+      s1_wants_port := true;
+    end;
+  end;
+
+  -- F1 arbitration: snoop class (install, then S1) against request lookups
+  install_wants := false;
+  lookup_wants := false;
+  for f : Entry do
+    if old.tracker[f].phase = P_FILLED & !install_wants then
+      install_wants := true;
+      install_entry := f;
+    end;
+    if old.tracker[f].phase = P_LOOKUP & !lookup_wants then
+      lookup_wants := true;
+      lookup_entry := f;
+    end;
+  end;
+  if FAULT = 15 & install_wants then
+    -- the install rides as a request lookup
+    if !lookup_wants then
+      lookup_wants := true;
+      lookup_entry := install_entry;
+    end;
+    install_wants := false;
+  end;
+
+  -- a blocked snoop takes the F2 slot as a no-access op
+  if !s1_blocks & !old.wb_valid & !set_busy(old) & (s1_wants_port | install_wants | lookup_wants) then
+    if (s1_wants_port | install_wants) & lookup_wants then
+      grant_snoop_class := !old.snoop_class_last;
+    else
+      grant_snoop_class := s1_wants_port | install_wants;
+    end;
+    s.snoop_class_last := grant_snoop_class;
+    undefine op;
+    op.word := old.filter;
+    if grant_snoop_class & install_wants then
+      op.kind := OP_INSTALL;
+      op.entry := install_entry;
+      op.line := old.tracker[install_entry].line;
+      op.replay := false;
+      s.tracker[install_entry].phase := P_INSTALLING;
+      s.f2.valid := true;
+      s.f2.op := op;
+    elsif grant_snoop_class then
+      op := old.s1.op;
+      op.word := old.filter;
+      op.holds := s1_hold;
+      if s1_hold then op.held := s1_held; else undefine op.held; end;
+      s.f2.valid := true;
+      s.f2.op := op;
+      s1_moves := true;
+    else
+      op.kind := OP_LOOKUP;
+      op.entry := lookup_entry;
+      op.line := old.tracker[lookup_entry].line;
+      op.replay := false;
+      if s.tracker[lookup_entry].phase = P_FILLED then
+        s.tracker[lookup_entry].phase := P_INSTALLING;
+        op.kind := OP_INSTALL;
+      else
+        s.tracker[lookup_entry].phase := P_LOOKING;
+      end;
+      s.f2.valid := true;
+      s.f2.op := op;
+    end;
+  end;
+
+  -- S1 load: replays first, then a new snoop with its reservations
+  if !old.s1.valid | s1_moves then
+    undefine s.s1;
+    s.s1.valid := false;
+    found := false;
+    for f : Entry do
+      if !found & live(s, f) & s.tracker[f].blocked_count > 0
+         & (s.tracker[f].phase = P_INSTALLING | s.tracker[f].phase = P_REPLAY
+            | (FAULT = 15 & s.tracker[f].phase = P_FILLED))
+         & s.answer_used < ANSWER_SLOTS & s.lines_used < RSP_LINES then
+        found := true;
+        e := f;
+      end;
+    end;
+    if found then
+      undefine op;
+      op.kind := OP_SNOOP;
+      op.snoop := s.tracker[e].blocked[0].kind;
+      op.line := s.tracker[e].blocked[0].line;
+      op.replay := true;
+      op.entry := e;
+      for i : 0..BLOCKED_SLOTS-1 do
+        if i + 1 < s.tracker[e].blocked_count then
+          s.tracker[e].blocked[i] := s.tracker[e].blocked[i+1];
+        end;
+      end;
+      s.tracker[e].blocked_count := s.tracker[e].blocked_count - 1;
+      undefine s.tracker[e].blocked[s.tracker[e].blocked_count];
+      op.slot := true;
+      if FAULT != 12 then
+        s.answer_used := s.answer_used + 1;
+        s.lines_used := s.lines_used + 1;
+      end;
+      s.s1.valid := true;
+      s.s1.op := op;
+    elsif s.queue_count > 0
+          & (FAULT = 11 | s.blocked_used < BLOCKED_SLOTS)
+          & (FAULT = 12 | (s.answer_used < ANSWER_SLOTS & s.lines_used < RSP_LINES)) then
+      undefine op;
+      op.kind := OP_SNOOP;
+      op.snoop := s.queue[0].kind;
+      op.line := s.queue[0].line;
+      op.replay := false;
+      for i : 0..SNOOP_QUEUE-1 do
+        if i + 1 < s.queue_count then
+          s.queue[i] := s.queue[i+1];
+        end;
+      end;
+      s.queue_count := s.queue_count - 1;
+      undefine s.queue[s.queue_count];
+      op.slot := FAULT != 11;
+      if op.slot then
+        s.blocked_used := s.blocked_used + 1;
+      end;
+      if FAULT != 12 then
+        s.answer_used := s.answer_used + 1;
+        s.lines_used := s.lines_used + 1;
+      end;
+      s.s1.valid := true;
+      s.s1.op := op;
+    end;
+  end;
+
+  -- issue: rule 2 stamp, rule 1 hold (S1 included, same cycle)
+  for f : Entry do
+    if old.tracker[f].phase = P_READY
+       & (old.tracker[f].ahead = 0 | FAULT = 16)
+       & (FAULT = 18 | !((FAULT != 13 & s1_hold & s1_held = f)
+                         | holds_entry(old.f2, f) | holds_entry(old.f3, f) | holds_entry(old.f4, f))) then
+      alias t : s.tracker[f] do
+        assert !t.older_snoop "request sent ahead of an older snoop to its line";
+        if t.kind = REQ_UPGRADE then
+          t.request := (t.looked_upgrade & t.held) ? REQ_UPGRADE : REQ_RD_OWN;
+        else
+          t.request := t.kind;
+        end;
+        t.phase := P_SENT;
+      end;
+    end;
+  end;
+
+  -- retire after the install and the last replay, never in a cycle with an append
+  for f : Entry do
+    if old.tracker[f].phase = P_REPLAY & old.tracker[f].blocked_count = 0
+       & !own_op(s.s1, f) & !own_op(s.f2, f) & !own_op(s.f3, f) & !own_op(s.f4, f)
+       & (FAULT = 14 | !appended[f]) then
+      if appended[f] then
+        s.blocked_used := s.blocked_used - s.tracker[f].blocked_count;
+      end;
+      undefine s.tracker[f];
+      s.tracker[f].phase := P_FREE;
+      s.l2_credits := s.l2_credits + 1;
+      for g : Entry do
+        if s.tracker[g].phase = P_WAIT then
+          if s.tracker[g].wait_for = f then
+            s.tracker[g].phase := P_LOOKUP;
+            undefine s.tracker[g].wait_for;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- R1: the request is allocated after the snoop of the same cycle
+  if old.r1_valid then
+    found := false;
+    for f : Entry do
+      if !found & s.tracker[f].phase = P_FREE then
+        found := true;
+        e := f;
+      end;
+    end;
+    assert found "request without a credit";
+    alias t : s.tracker[e] do
+      undefine t;
+      t.kind := old.r1_kind;
+      t.line := old.r1_line;
+      t.ahead := snoops_in_flight(s);
+      t.older_snoop := older_snoop_to(s, t.line);
+      t.installed := false;
+      t.blocked_count := 0;
+      t.phase := P_LOOKUP;
+      for f : Entry do
+        if f != e & live(s, f) & s.tracker[f].line = t.line then
+          t.phase := P_WAIT;
+          t.wait_for := f;
+        end;
+      end;
+    end;
+    s.r1_valid := false;
+    undefine s.r1_line;
+    undefine s.r1_kind;
+  end;
+end;
+
+function quiescent(s : State) : boolean;
+begin
+  return !s.r1_valid & s.queue_count = 0 & !s.s1.valid & !s.f2.valid & !s.f3.valid & !s.f4.valid
+       & !s.wb_valid & s.forward_count = 0 & s.answer_count = 0
+       & forall e : Entry do s.tracker[e].phase = P_FREE end
+       & forall x : Line do !s.host_snoop[x] & !s.l2_pending[x] end;
+end;
+
+function clock_moves(s : State) : boolean;
+var t : State;
+begin
+  t := s;
+  clock(t);
+  return t != s;
+end;
+
+-- Each host snoop must be in the gateway somewhere until its answer leaves.
+function snoop_tracked(s : State; x : Line) : boolean;
+begin
+  return (exists i : 0..SNOOP_QUEUE-1 do i < s.queue_count & s.queue[i].line = x end)
+       | (s.s1.valid & s.s1.op.line = x)
+       | (s.f2.valid & s.f2.op.line = x & (s.f2.op.kind = OP_SNOOP))
+       | (s.f3.valid & s.f3.op.line = x & (s.f3.op.kind = OP_SNOOP))
+       | (s.f4.valid & s.f4.op.line = x & (s.f4.op.kind = OP_SNOOP))
+       | (exists e : Entry do exists i : 0..BLOCKED_SLOTS-1 do
+            live(s, e) & i < s.tracker[e].blocked_count & s.tracker[e].blocked[i].line = x end end)
+       | (exists i : 0..RSP_LINES-1 do i < s.forward_count & s.forward[i] = x end)
+       | (exists i : 0..ANSWER_SLOTS-1 do i < s.answer_count & s.answer[i] = x end);
+end;
+
+startstate
+begin
+  undefine st;
+  for x : Line do
+    st.l2_copy[x] := COPY_I;
+    st.l2_pending[x] := false;
+    st.host_snoop[x] := false;
+  end;
+  st.l2_credits := ENTRIES;
+  st.request_budget := REQUEST_BUDGET;
+  st.snoop_budget := SNOOP_BUDGET;
+  st.queue_count := 0;
+  st.r1_valid := false;
+  st.s1.valid := false;
+  st.f2.valid := false;
+  st.f3.valid := false;
+  st.f4.valid := false;
+  st.wb_valid := false;
+  st.snoop_class_last := false;
+  for v : Way do
+    st.filter[v].state := F_INVALID;
+  end;
+  for e : Entry do
+    st.tracker[e].phase := P_FREE;
+  end;
+  st.blocked_used := 0;
+  st.answer_used := 0;
+  st.lines_used := 0;
+  st.forward_count := 0;
+  st.answer_count := 0;
+end;
+
+rule "clock"
+  clock_moves(st)
+==>
+begin
+  clock(st);
+end;
+
+-- host
+
+ruleset x : Line; kind : SnoopKind do
+  rule "host sends a snoop"
+    !st.host_snoop[x] & st.queue_count < SNOOP_QUEUE & st.snoop_budget > 0
+  ==>
+  begin
+    st.host_snoop[x] := true;
+    st.snoop_budget := st.snoop_budget - 1;
+    st.queue[st.queue_count].kind := kind;
+    st.queue[st.queue_count].line := x;
+    st.queue_count := st.queue_count + 1;
+  end;
+end;
+
+ruleset e : Entry; exclusive : boolean do
+  rule "host answers a request"
+    st.tracker[e].phase = P_SENT & (exclusive -> st.tracker[e].request = REQ_RD_SHARED)
+  ==>
+  begin
+    st.tracker[e].phase := P_ANSWERED;
+    st.tracker[e].grant := (st.tracker[e].request = REQ_RD_SHARED & !exclusive) ? COPY_S : COPY_E;
+  end;
+end;
+
+rule "snoop answer leaves on the link"
+  st.answer_count > 0
+==>
+var x : Line;
+begin
+  x := st.answer[0];
+  if st.answer_line[0] & FAULT != 12 then
+    st.lines_used := st.lines_used - 1;
+  end;
+  for i : 0..ANSWER_SLOTS-1 do
+    if i + 1 < st.answer_count then
+      st.answer[i] := st.answer[i+1];
+      st.answer_line[i] := st.answer_line[i+1];
+    end;
+  end;
+  st.answer_count := st.answer_count - 1;
+  undefine st.answer[st.answer_count];
+  undefine st.answer_line[st.answer_count];
+  if FAULT != 12 then
+    st.answer_used := st.answer_used - 1;
+  end;
+  st.host_snoop[x] := false;
+end;
+
+-- L2
+
+ruleset x : Line; kind : RequestKind do
+  rule "L2 sends a request"
+    !st.r1_valid & st.l2_credits > 0 & st.request_budget > 0 & !st.l2_pending[x]
+    & (kind = REQ_UPGRADE -> st.l2_copy[x] = COPY_S)
+    & (kind != REQ_UPGRADE -> st.l2_copy[x] = COPY_I)
+  ==>
+  begin
+    st.l2_credits := st.l2_credits - 1;
+    st.request_budget := st.request_budget - 1;
+    st.l2_pending[x] := true;
+    st.r1_valid := true;
+    st.r1_line := x;
+    st.r1_kind := kind;
+  end;
+end;
+
+ruleset e : Entry do
+  rule "fabric egress takes a fill or grant"
+    st.tracker[e].phase = P_ANSWERED
+  ==>
+  var x : Line;
+  begin
+    x := st.tracker[e].line;
+    if st.tracker[e].request = REQ_UPGRADE then
+      if st.l2_copy[x] != COPY_S then
+        error "GRANT_E without the shared copy it upgrades";
+      end;
+    elsif st.l2_copy[x] = COPY_E then
+      error "fill of a line the L2 owns";
+    end;
+    st.l2_copy[x] := st.tracker[e].grant;
+    st.l2_pending[x] := false;
+    st.tracker[e].phase := P_FILLED;
+  end;
+end;
+
+rule "L2 answers a forwarded snoop"
+  st.forward_count > 0 & st.answer_count < ANSWER_SLOTS
+==>
+var x : Line;
+begin
+  x := st.forward[0];
+  for i : 0..RSP_LINES-1 do
+    if i + 1 < st.forward_count then
+      st.forward[i] := st.forward[i+1];
+    end;
+  end;
+  st.forward_count := st.forward_count - 1;
+  undefine st.forward[st.forward_count];
+  push_answer(st, x, true);
+end;
+
+rule "every snoop and request is answered"
+  quiescent(st)
+==>
+begin
+end;
+
+-- properties
+
+invariant "every host snoop is held somewhere in the gateway"
+  forall x : Line do st.host_snoop[x] -> snoop_tracked(st, x) end;
+
+invariant "the filter covers every L2 copy"
+  forall x : Line do
+    st.l2_copy[x] != COPY_I
+    -> exists v : Way do
+         (st.filter[v].state != F_INVALID & st.filter[v].line = x)
+         | (st.wb_valid & st.wb_word[v].state != F_INVALID & st.wb_word[v].line = x)
+       end
+  end;
