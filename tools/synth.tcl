@@ -34,7 +34,6 @@ set_keep_hierarchy -all -across -min_size 0
 
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
-if {[info exists ::env(SYNTH_STOP)]} { exit 0 }
 
 synthesize -effort $::env(SYNTH_EFFORT)
 
