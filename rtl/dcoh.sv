@@ -2,7 +2,7 @@
 module dcoh
   import dcoh_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 50
 ) (
   input  logic               clk,
   input  logic               rst_n,
