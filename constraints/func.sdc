@@ -21,7 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls are held off in functional mode. The layout flow sets DCOH_SCAN_FREE so that scan_en
 # stays free there and the shift paths get hold repair. The shift mode holds it on.
-if {![info exists ::env(DCOH_SCAN_FREE)] || !$::env(DCOH_SCAN_FREE)} {
+set scan_free [expr {[info exists ::env(DCOH_SCAN_FREE)] && $::env(DCOH_SCAN_FREE)}]
+if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 # scan_mode bypasses the reset synchronizers and is 0 in every functional use
@@ -85,6 +86,11 @@ set_input_delay {*}$hclk_outside -max [expr {0.2 * $hclk_period}] -add_delay [ge
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$hclk_outside -max [expr {0.2 * $hclk_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[15]}]
+# Where the flow leaves scan_en free, it does so for the hold repair of the shift paths. Their setup
+# belongs to the shift mode's 10 ns period, so scan_en is not held to the functional clock there.
+if {$scan_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # AHB bridge crossing
 # The request and acknowledge of the four-phase handshake each enter a two-flop synchronizer. Their paths
