@@ -66,7 +66,7 @@ $(RESULTS)/2_floorplan.odb: $(OUT)/sums/floorplan.sum
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(eval $(call content_sum,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scan_stitch.tcl tools/tools.mk))
+$(eval $(call content_sum,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl tools/tools.mk))
 
 $(RESULTS)/3_place.odb: $(OUT)/sums/place.sum
 	$(orfs) do-place

@@ -29,8 +29,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # Core 1.25:1 from the first netlist at 61% utilization; die edge 1.08 um outside the core for the pins.
-export DIE_AREA = 0 0 229.338 183.87
-export CORE_AREA = 1.08 1.08 228.258 182.79
+export DIE_AREA = 0 0 220.914 177.12
+export CORE_AREA = 1.08 1.08 219.834 176.04
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -52,6 +52,8 @@ export TAP_PITCH = 40.0
 # placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 export SCAN_CHAINS_CLK = 15
 export SCAN_CHAINS_HCLK = 1
 
