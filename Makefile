@@ -18,7 +18,7 @@ FLOW_CONFIG := flow/config.mk
 # list is repeated because its config overwrites DONT_USE_CELLS.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-.PHONY: all synth floorplan place check clean FORCE
+.PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE
 all: place
 
 # Each stage's inputs by content: a .sum file is rewritten only when the bytes it covers change,
@@ -74,6 +74,50 @@ $(RESULTS)/3_place.odb: $(OUT)/sums/place.sum
 	cp $(RESULTS)/3_place.def $(LAYOUT)/placed.def
 
 place: $(RESULTS)/3_place.odb
+
+# placement review: slack, density by region, congestion and pin escape
+ROUTE_ADJUSTMENTS := $(shell sed -n 's/^export ROUTE_LAYER_ADJUSTMENTS *= *//p' $(FLOW_CONFIG))
+$(LAYOUT)/place_report.txt: $(RESULTS)/3_place.odb flow/place_report.tcl $(FUNC_SDC)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$< DCOH_SDC=$(FUNC_SDC) REPORT_FILE=$@ \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
+	$(pnr_run) flow/place_report.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+
+place-report: $(LAYOUT)/place_report.txt
+
+# checks of the placed design and of the checks themselves
+check-floorplan: $(RESULTS)/3_place.odb
+	scripts/check_floorplan $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
+	scripts/slvt_share $(LAYOUT)/placed.def
+
+# Each bad input must fail its check with the line that names it.
+CASE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+check-cases: $(RESULTS)/3_place.odb
+	@set -e; for case in macro_turned:"filter row" pin_wrong_edge:"lnk_rx_" chain_cut:"chains" \
+	  cell_in_halo:"halo" supply_open:"supply pin" macros_overlap:"macros inside"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if scripts/check_floorplan $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def tests/cases/$$name.tcl \
+	    > $(LAYOUT)/case_$$name.txt 2>&1; then echo "FAIL: $$name passed"; exit 1; fi; \
+	  grep "^FAIL: .*$$expected" $(LAYOUT)/case_$$name.txt > /dev/null || \
+	    { echo "FAIL: $$name did not fail on $$expected"; cat $(LAYOUT)/case_$$name.txt; exit 1; }; \
+	  echo "PASS: $$name fails on $$expected"; done
+	@! scripts/utilization tests/cases/utilization_crowded.def $(CASE_LEFS) > /dev/null && \
+	  echo "PASS: utilization_crowded fails"
+	@! scripts/slvt_share tests/cases/slvt_heavy.v > /dev/null && echo "PASS: slvt_heavy fails"
+
+# constraints and taps of the placed design, by the sign-off command
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/dcoh.toml --early $(LAYOUT)/placed.def --out $(BUILD)/signoff_early
+
+# Placement picture for runs/. Cells show only when drawn large, so the picture is drawn at 2400
+# pixels and then scaled down.
+place-picture: $(RESULTS)/3_place.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT)/placed.def PICTURE_FILE=$(LAYOUT)/placed_large.png \
+	PICTURE_WIDTH=2400 PICTURE_LAYERS="M1" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/place_picture.log 2>&1
+	convert $(LAYOUT)/placed_large.png -resize 600x -colors 32 PNG8:runs/dcoh_placed.png
+
+# CI's share of the layout: the flow to placement, its checks and the early sign-off run
+ci: check-floorplan check-cases early
 
 include flow/backend.mk
 

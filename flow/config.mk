@@ -57,6 +57,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_finish.tcl
 export SCAN_CHAINS_CLK = 15
 export SCAN_CHAINS_HCLK = 1
 
-# routing layers
+# routing layers, and the global router's share of each layer kept back for detailed routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15

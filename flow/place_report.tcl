@@ -129,25 +129,46 @@ foreach {region rects} $regions {
   say [format "%-34s %9.0f %9.0f %7.1f%%  %s" $region $free $used [expr {$free > 0 ? 100 * $used / $free : 0}] $listed]
 }
 
-# global route of the placement: overflow and congestion
+# Global route of the placement, with the routing stage's layer adjustments and then with a fifth of
+# each layer's tracks taken away besides, so that the places that would crowd first show up.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -allow_congestion -congestion_report_file $::env(REPORT_FILE).congestion
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
 say ""
-say "global route: see the log for overflow; congested boxes in $::env(REPORT_FILE).congestion"
+say "global route at the routing stage's adjustments: see GRT-9010 in the log"
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer [expr {min(0.95, $adjustment + 0.2)}]
+}
+global_route -allow_congestion -congestion_report_file $::env(REPORT_FILE).congestion
 
 # Pin escape: the congested boxes that touch the strip beside each macro's pin edge.
 set boxes {}
 if {[file exists $::env(REPORT_FILE).congestion]} {
   set channel [open $::env(REPORT_FILE).congestion]
   while {[gets $channel line] >= 0} {
-    if {[regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*,?\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> a b c d]} {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> a b c d]} {
       lappend boxes [list $a $b $c $d]
     }
   }
   close $channel
 }
-say [format "congested boxes: %d" [llength $boxes]]
+say [format "congested boxes with a fifth fewer tracks: %d" [llength $boxes]]
+say ""
+say [format "%-34s %s" region "congested boxes"]
+foreach {region rects} $regions {
+  set hits 0
+  foreach congested $boxes {
+    foreach rect $rects {
+      if {[overlap $rect $congested] > 0} {
+        incr hits
+        break
+      }
+    }
+  }
+  say [format "%-34s %d" $region $hits]
+}
 say ""
 say [format "%-48s %6s %6s %10s" macro edge pins congested]
 foreach inst [$block getInsts] {
