@@ -9,7 +9,7 @@ from a register, so a port's timing never depends on the logic behind it.
 
 This document gives what a model of the host, the L2 or an AHB master needs
 to drive the gateway and check it. The parameter ``TRACKER_ENTRIES`` (N,
-64 in this design) sets the number of request credits and tracker entries;
+50 in this design) sets the number of request credits and tracker entries;
 ``BLOCKED_ENTRIES`` is N/2.
 
 Ports

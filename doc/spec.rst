@@ -57,9 +57,12 @@ Units
      - wrappers, the only modules that name kit cells or macros
 
 The sizing parameter is ``TRACKER_ENTRIES`` (N). The requirements accept 16
-to 80; this design uses 64, the largest value that the fill buffer allows,
-because line k of the fill buffer belongs to entry k and the 64x64 register
-files hold 64 lines. ``BLOCKED_ENTRIES`` is N/2.
+to 80, and the plan caps it at 64 because line k of the fill buffer belongs
+to entry k and the 64x64 register files hold 64 lines. The first synthesis
+of the complete RTL gave 94,050 cells at N = 64, above the planned 82,000,
+so N was set to the value that comes nearest: 50, with 82,446 cells
+(``BLOCKED_ENTRIES`` = 25). The fill bandwidth scales with N (see the run
+record of the first count).
 
 Pipelines
 ---------
@@ -399,6 +402,308 @@ figure is measured, we plan 1.5% for the M8 and M9 mesh and 1.5% for the
 layers below it; the split is set from the measured figure.
 
 Flat timing across a hierarchy is not needed: the block is one flat level.
+
+Protocol models
+---------------
+
+We checked the protocol with two Murphi models.
+The message model has the host, the gateway and the L2 as processes that
+exchange the messages of the interface specification over ordered channels.
+The pipeline model runs S1 to F4 cycle by cycle with the tracker, the
+blocked-snoop queue and the filter word, and only the F1 set-conflict stall
+and the rule 4 reservations as stalls. Both run under rumur: ``make model``
+generates, compiles (``-O2 -mcx16``) and runs them, and writes the C, the
+checkers and the logs to a build folder (``make -C model BUILD=dir``). ``make -C model faults`` runs every seeded fault
+below and fails if one is not found.
+
+Each model is small enough to be explored completely. A run is bounded by a
+budget of L2 requests and host snoops, so every run ends, and the checker
+reports any run that stops with a snoop, a request, a writeback or an
+acknowledgement still outstanding. That is our deadlock check: every snoop
+and every request is answered within the budget. A message that a state does
+not expect is an error.
+
+Message model
+~~~~~~~~~~~~~
+
+The host is a home agent with its own cache, memory and a record of what it
+has granted to the GPU. Its cores read, take ownership and write, and it
+snoops the GPU when its record says the GPU may hold the line. It answers
+every request at once, as the interface requires, and may hold a
+writeback's ``WB_ACK`` until its own snoop to that line is answered. The
+model chooses, per writeback, whether the host holds it. When a grant to the
+GPU is sent while the host's own snoop to the line is out, the host cannot
+tell whether the gateway applied the snoop before or after the grant, so it
+keeps the grant in its record and snoops again.
+
+The L2 reads, upgrades, writes lines it owns, and evicts clean and dirty
+lines. A dirty ``EVICT`` keeps the line until the first ``BINV`` or
+forwarded snoop, as the interface specification states, and the L2 may ask
+for the line again before that.
+
+The gateway has the snoop queue, the tracker with ordering rules 1 to 5, the
+arrival stamp, the blocked-snoop lists, the filter, the rule 4 reservations,
+set conflicts with ``BINV`` and ``WB``, the L2's ``EVICT``, and the link and
+fabric egress queues. A snoop goes from admission to its decision in one
+step, so the model has no pipeline timing.
+
+.. list-table:: Message model sizes
+   :header-rows: 1
+
+   * - item
+     - size
+   * - lines, all in one filter set
+     - 2
+   * - ways in that set
+     - 1 (every second line is a set conflict)
+   * - tracker entries and L2 request credits
+     - 2
+   * - host snoop credits and snoop queue
+     - 2
+   * - blocked-snoop slots, egress answer slots
+     - 1, 1
+   * - snoop-response lines (forwarded-snoop table)
+     - 2
+   * - credits on each gateway-to-host channel
+     - 1
+   * - budget: L2 requests, host snoops
+     - 4, 3
+
+The model checks four properties:
+
+* Ownership: the L2 and the host never hold a line with one of them
+  exclusive and the other holding any copy.
+* Data: every copy held by the L2 or the host is the latest written. Each
+  data message and copy carries one bit, set when it holds the latest write
+  and cleared for every other copy of the line at each write, which is a
+  version number compared with the latest.
+* Order: an entry is never sent to the host while a snoop to its line that
+  arrived before the entry's allocation is still in the snoop queue.
+* Deadlock, as described above.
+
+It leaves out the pipeline timing, the second filter bank, ECC, the reset
+and the sweep, and the final drop's victim buffer. Credits that the gateway
+returns to the host and to the L2 are counted, but their pulses are not
+modelled, and runs longer than the budget are not explored.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+One rule is one clock cycle. In each cycle the write-back register takes the
+bank port first, F4 decides, the stages shift, S1 matches its snoop against
+the tracker as it stood at the clock edge, F1 grants the port (install, then
+the S1 snoop, alternating with request lookups), S1 loads a replay or a new
+snoop with its reservations, entries are sent and retired, and R1 allocates
+an entry after the snoop of the same cycle. A blocked snoop travels S1 to F4
+as a no-access op so that the in-order count for the arrival stamp holds.
+The host, the fabric egress and the L2's answers act between cycles at any
+time.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - item
+     - size
+   * - lines, all in one bank and set
+     - 2
+   * - ways in that set
+     - 2 (no set conflicts)
+   * - tracker entries
+     - 2
+   * - snoop queue
+     - 2
+   * - blocked-snoop slots
+     - 1
+   * - egress answer slots, snoop-response lines
+     - 1, 1 (2, 2 in the wide run)
+   * - budget: L2 requests, host snoops
+     - 3, 3
+
+It checks that a direct answer tells the truth about the L2 at F4 (``RSP_I``
+only if the L2 holds no copy, ``RSP_S`` only if it does not own the line),
+that ``GRANT_E`` finds the L2's shared copy, that the filter covers every
+copy in the L2, that every host snoop is held somewhere in the gateway until
+its answer leaves, that F4 always finds the answer slot and line it needs,
+the order assertion of the message model, and deadlock. It leaves out set
+conflicts, victims and ``EVICT`` (the message model covers them), data
+values, the second bank, ECC, and host ``REQ`` credits. Request lookups are
+granted lowest entry first rather than oldest first, which matters for
+starvation only.
+
+Results
+~~~~~~~
+
+The run times are for two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+     - result
+   * - message model
+     - 11,230,493
+     - 101 s
+     - no error
+   * - pipeline model
+     - 1,777,044
+     - 23 s
+     - no error
+   * - pipeline model, two answer slots and lines (``make -C model wide``)
+     - 2,569,606
+     - 34 s
+     - no error
+
+Every seeded fault is found, except fault 11 (see the findings). The make
+variable ``FAULT`` selects one, and 0 is the real design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - fault
+     - change
+     - found
+   * - 1
+     - a snoop to a victim waits for ``WB_ACK`` (the alternative of rule 8)
+     - deadlock
+   * - 2
+     - no arrival stamp (DR-2)
+     - order assertion
+   * - 3
+     - an upgrade is never turned into ``RD_OWN`` (DR-3)
+     - ``GRANT_E`` to an L2 without the copy
+   * - 4
+     - a snoop treats an upgrade's pending way as not held
+     - ownership
+   * - 5
+     - a dirty victim is released at ``BINV_ACK`` (DR-4)
+     - data
+   * - 6
+     - the host holds a request's answer behind its own snoop
+     - deadlock
+   * - 7
+     - replays go before the install (DR-12)
+     - ownership
+   * - 8
+     - no answer stamp (finding 1)
+     - data
+   * - 9
+     - an ``EVICT`` blocks snoops from its allocation (finding 2)
+     - deadlock
+   * - 11
+     - a new snoop enters S1 without a blocked-queue slot (DR-1)
+     - not found
+   * - 12
+     - no answer slot or line reserved before S1 (DR-6)
+     - F4 finds no answer slot
+   * - 13
+     - the issue hold leaves out the snoop in S1 (wide run)
+     - ``RSP_I`` while the L2 holds the line
+   * - 14
+     - an entry may retire in a cycle with an append (DR-5)
+     - a host snoop is lost
+   * - 15
+     - the install rides as a request lookup behind the replays (DR-12)
+     - ``RSP_I`` while the L2 holds the line
+   * - 16
+     - no arrival stamp, cycle level (DR-2)
+     - order assertion
+   * - 17
+     - no F1 set-conflict stall
+     - the filter drops an L2 copy
+   * - 18
+     - no issue hold at all (DR-3, wide run)
+     - ``RSP_I`` while the L2 holds the line
+
+Findings
+~~~~~~~~
+
+Two faults were found in the ordering rules as first written, and the models
+carry the fixes. The RTL must follow them.
+
+1. A read can overtake a dirty snoop answer. The L2 answers a forwarded
+   ``SNP_INV`` with its dirty line and at once asks for the line again. The
+   new entry has no older snoop, so ordering rule 2 lets it go, and with no
+   ``DAT`` credit its ``RD_SHARED`` leaves on the link ahead of
+   ``RSP_I_DATA``. The host answers from memory, which is stale. We added an
+   answer stamp: at its lookup an entry records how many snoop answers are
+   waiting in the link egress (counted from the cycle the L2's answer is
+   taken), and it is sent only after that many have left. The link egress
+   keeps its answers in order, so the count is enough. Ordering the link
+   egress so that no request passes an older answer would also work.
+
+2. A dirty ``EVICT`` of a line that is already a victim deadlocks. The
+   ``EVICT`` entry waits for the victim's entry to retire, that entry waits
+   for ``WB_ACK``, the host holds ``WB_ACK`` until its snoop to the line is
+   answered, and the snoop waits on the ``EVICT`` entry. A second form runs
+   through the blocked-queue slot: a replay joins an ``EVICT`` entry that is
+   waiting under rule 3 and takes the last slot, while the snoop that would
+   release a held ``WB_ACK`` waits for a slot. We changed the rule: an
+   ``EVICT`` entry blocks snoops only from its lookup (which writes the way
+   invalid) until its writeback has left on the link. Before its lookup the
+   filter still shows the line, so a snoop is forwarded and the L2 answers
+   with the data, which ends the ``EVICT``. A clean ``EVICT`` never blocks.
+
+The model also settles the open question of ordering rule 8. A snoop to a
+victim or an evicted line waits until the writeback has left on the link (a
+clean line: until the L2 has answered the ``BINV``) and is then answered
+``RSP_I``. It never waits for ``WB_ACK``. Keeping the victim matchable until
+``WB_ACK`` deadlocks against a host that holds ``WB_ACK`` behind its own
+snoop (fault 1), so that alternative is rejected. The writeback is on the
+link ahead of the ``RSP_I``, and the link is ordered, so the host has the
+data first.
+
+A snoop that finds the pending way of an ``UPGRADE`` entry must treat it as a
+shared copy: ``SNP_DATA`` is answered ``RSP_S``, and ``SNP_INV`` is
+forwarded to the L2 and turns the upgrade into ``RD_OWN``. Answering
+``RSP_I`` lets the host write the line while the L2 still holds it
+(fault 4). The filter entry names the owning entry, so F4 can tell.
+
+A host that holds a request's answer until its own earlier snoop is answered
+deadlocks with ordering rule 1 in the race where the snoop and the request
+cross on the link (fault 6). The interface specification already forbids
+this host, and the bench host must keep to it. DR-2 is therefore checked as
+an order property rather than through such a host.
+
+The fault of DR-1 (a snoop holding S1 while it waits for a blocked-queue
+slot) was not found at this size. With one snoop per line from the host,
+the snoop in S1 waits on an entry that holds no blocked snoop, and that
+entry retires without S1. The deadlock needs a target entry that cannot
+retire without S1, such as one that waits for a ``WB_ACK`` the host holds,
+and the pipeline model has no victims. The reservation stays, and the bench
+case of DR-1 should combine a full blocked queue with a held ``WB_ACK``.
+
+The issue hold of rule 1 must include the snoop in S1 in the same cycle, and
+F2 to F4. With one egress answer slot the race cannot happen, because the
+snoop that would hold the entry cannot be in flight when the entry becomes
+ready, so faults 13 and 18 are run with two answer slots and two lines.
+
+Decisions in the models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These choices were made where the plan and the interface specification leave
+room. The RTL and the bench should make the same ones.
+
+* A set-conflict entry sends its own request only after the snoops blocked
+  on its victim have replayed, so that no later snoop to its own line can be
+  appended behind them and replay early.
+* A dirty ``EVICT`` always sends ``BINV``, even when its lookup finds the
+  line gone, and writes back only if the ``BINV_ACK`` is dirty.
+* After a forwarded ``SNP_DATA`` the filter shows the line shared even when
+  the L2 answers that it kept no copy. A read that finds such a stale way
+  reuses it.
+* The arrival stamp counts every new snoop that has arrived, including
+  snoops to other lines, and a blocked snoop counts when its no-access op
+  leaves F4.
+* A snoop's reservations come back at F4. A replay keeps its blocked-queue
+  slot until it leaves F4, and a replay that blocks on another entry keeps
+  it.
+* In F1 an op in F2 may write (its tags are not compared yet), while ops in
+  F3 and F4 write only if their decision does.
+* A forwarded snoop reaches the L2 after any fill that the fabric egress
+  took before it, because that egress is in order.
 
 Unit interfaces
 ---------------
