@@ -11,7 +11,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
 FLOW_CONFIG := flow/config.mk
 
 # Plain flops with no scan twin and scan flops stay out of synthesis and repair; the platform's own
@@ -76,10 +75,11 @@ $(RESULTS)/3_place.odb: $(OUT)/sums/place.sum
 place: $(RESULTS)/3_place.odb
 
 # placement review: slack, density by region, congestion and pin escape
-ROUTE_ADJUSTMENTS := $(shell sed -n 's/^export ROUTE_LAYER_ADJUSTMENTS *= *//p' $(FLOW_CONFIG))
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
 $(LAYOUT)/place_report.txt: $(RESULTS)/3_place.odb flow/place_report.tcl $(FUNC_SDC)
 	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$< DCOH_SDC=$(FUNC_SDC) REPORT_FILE=$@ \
-	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
+	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	ROUTE_LAYER_ADJUSTMENTS="$(call flow_setting,ROUTE_LAYER_ADJUSTMENTS)" \
 	$(pnr_run) flow/place_report.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
 place-report: $(LAYOUT)/place_report.txt
@@ -100,9 +100,10 @@ check-cases: $(RESULTS)/3_place.odb
 	  grep "^FAIL: .*$$expected" $(LAYOUT)/case_$$name.txt > /dev/null || \
 	    { echo "FAIL: $$name did not fail on $$expected"; cat $(LAYOUT)/case_$$name.txt; exit 1; }; \
 	  echo "PASS: $$name fails on $$expected"; done
-	@! scripts/utilization tests/cases/utilization_crowded.def $(CASE_LEFS) > /dev/null && \
-	  echo "PASS: utilization_crowded fails"
-	@! scripts/slvt_share tests/cases/slvt_heavy.v > /dev/null && echo "PASS: slvt_heavy fails"
+	@scripts/utilization tests/cases/utilization_crowded.def $(CASE_LEFS) | grep -q "^FAIL: utilization" && \
+	  echo "PASS: utilization_crowded fails on utilization"
+	@scripts/slvt_share tests/cases/slvt_heavy.v | grep -q "^FAIL: SLVT share" && \
+	  echo "PASS: slvt_heavy fails on the SLVT share"
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(RESULTS)/3_place.odb
