@@ -546,10 +546,17 @@ Where an order is not given, it is free, and a checker must accept either.
        or has joined the blocked-snoop queue
    * - two L2 requests to one line
      - the second takes its own entry and waits until the first has retired
-   * - snoop to a victim or evicted line before its data is written back
+   * - snoop to a line of an L2 ``EVICT`` that has not yet been looked up
+     - the snoop is handled from the filter like any snoop; if it is
+       forwarded, the L2's answer carries a dirty line and ends the ``EVICT``
+   * - snoop to a victim, or to an evicted line after its lookup, before
+       its data is written back
      - the snoop waits until the writeback has left on the link (a clean
        line: until the L2 has answered the ``BINV``) and is then answered
-       ``RSP_I``
+       ``RSP_I``; a clean ``EVICT`` never holds a snoop
+   * - L2 request to a line whose snoop answer from the L2 has not yet left
+       on the link
+     - the request leaves on the link after that answer
    * - L2 request to a victim or evicted line
      - the request waits until the entry that holds the victim has retired
    * - set conflict with every way of the set reserved by other requests
