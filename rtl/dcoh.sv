@@ -489,6 +489,7 @@ module dcoh
   logic                    snoop_departed;
   logic                    forward_queued;
   logic                    forward_taken;
+  logic [1:0]              answer_counted;
 
   // blocked-snoop slots and replays
   logic                    slot_valid;
@@ -533,6 +534,8 @@ module dcoh
     .snoop_departed      (snoop_departed),
     .forward_queued      (forward_queued),
     .forward_taken       (forward_taken),
+    .answer_counted      (answer_counted),
+    .answer_sent         (rsp_slot_free),
     .s1_snoop            (s1_snoop),
     .s1_replay           (s1_replay),
     .s1_entry            (s1_entry),
@@ -693,6 +696,7 @@ module dcoh
     .replay_busy         (replay_busy),
     .forward_queued      (forward_queued),
     .forward_taken       (forward_taken),
+    .answer_counted      (answer_counted),
     .srsp_valid          (srsp_valid),
     .srsp_opcode         (srsp_opcode),
     .srsp_tag            (srsp_tag),

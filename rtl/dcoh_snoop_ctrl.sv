@@ -80,6 +80,7 @@ module dcoh_snoop_ctrl
   output logic                  replay_busy,
   output logic                  forward_queued,
   output logic                  forward_taken,
+  output logic [1:0]            answer_counted,
 
   // snoop answers to the link
   output logic                  srsp_valid,
@@ -344,45 +345,73 @@ module dcoh_snoop_ctrl
 
   // forwarded-snoop table, indexed by snoop-response line
   logic [TABLE_ENTRIES-1:0] table_waiting;
-  logic [TABLE_ENTRIES-1:0] table_ready;
   logic [TABLE_ENTRIES-1:0] table_inv;
   logic [TABLE_ENTRIES-1:0] table_data;
   logic [TABLE_ENTRIES-1:0] table_shared;
   logic [TAG_W-1:0] table_tag [TABLE_ENTRIES];
   logic [ADDR_W-1:0] table_addr [TABLE_ENTRIES];
-  logic             table_any;
   logic             answer_valid_q;
+  logic             order_empty;
   logic             park;
   logic             bypass;
+  logic             l2_answer;
 
-  // A direct answer goes straight to the link unless the answer register
-  // holds one from the table, and then waits in the table itself.
-  assign table_any = |table_ready;
-  assign park = f4_answer && answer_valid_q;
-  assign bypass = f4_answer && !answer_valid_q;
+  // A direct answer goes straight to the link only when no older answer is
+  // waiting, and otherwise parks in the table behind them.
+  assign bypass = f4_answer && !answer_valid_q && order_empty;
+  assign park = f4_answer && !bypass;
+  assign l2_answer = fsnp_rsp_valid && table_waiting[fsnp_rsp_line];
 
-  // round-robin pick of a ready answer
-  logic [RSP_LINE_W-1:0] answer_pointer;
-  logic [LINES-1:0]      answer_upper;
-  logic [LINES-1:0]      answer_pick;
-  logic [RSP_LINE_W-1:0] answer_index;
+  // Answers reach the link in the order they were counted: an L2 answer when
+  // it is taken from the fabric, a direct answer at F4. The tracker's answer
+  // stamp relies on this order. Every queued answer holds an egress slot, so
+  // the queue never holds more than EGRESS_RSP_SLOTS.
+  logic [RSP_LINE_W-1:0]  order_line [EGRESS_RSP_SLOTS];
+  logic [FORWARD_PTR_W:0] order_head;
+  logic [FORWARD_PTR_W:0] order_tail;
+  logic [FORWARD_PTR_W-1:0] order_second;
+  logic [RSP_LINE_W-1:0]  answer_index;
 
-  assign answer_upper = table_ready & ~((LINES'(1) << answer_pointer) - LINES'(1));
-  assign answer_pick = |answer_upper ? first_one(answer_upper) : first_one(table_ready);
-  assign answer_index = encode(answer_pick);
+  assign order_empty = order_head == order_tail;
+  assign order_second = order_tail[FORWARD_PTR_W-1:0] + 1'b1;
+  assign answer_index = order_line[order_head[FORWARD_PTR_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (l2_answer) begin
+      order_line[order_tail[FORWARD_PTR_W-1:0]] <= fsnp_rsp_line;
+    end
+    if (park && l2_answer) begin
+      order_line[order_second] <= f_line[2];
+    end else if (park) begin
+      order_line[order_tail[FORWARD_PTR_W-1:0]] <= f_line[2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      answer_pointer <= '0;
-    end else if (table_any) begin
-      answer_pointer <= answer_index + 1'b1;
+      order_head <= '0;
+      order_tail <= '0;
+    end else begin
+      if (!order_empty) begin
+        order_head <= order_head + 1'b1;
+      end
+      order_tail <= order_tail + (FORWARD_PTR_W + 1)'(l2_answer) + (FORWARD_PTR_W + 1)'(park);
     end
   end
+
+  assign answer_counted = 2'(l2_answer) + 2'(f4_answer);
 
   logic [TAG_W-1:0]  picked_tag;
   logic [ADDR_W-1:0] picked_addr;
   logic              picked_data;
   logic              picked_shared;
+  logic [LINES-1:0]  answer_pick;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      answer_pick[line] = !order_empty && answer_index == RSP_LINE_W'(line);
+    end
+  end
 
   always_comb begin
     picked_tag = '0;
@@ -404,7 +433,7 @@ module dcoh_snoop_ctrl
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       f4_line_onehot[line] = f_line[2] == RSP_LINE_W'(line);
-      rsp_onehot[line] = fsnp_rsp_valid && fsnp_rsp_line == RSP_LINE_W'(line) && table_waiting[line];
+      rsp_onehot[line] = l2_answer && fsnp_rsp_line == RSP_LINE_W'(line);
     end
   end
 
@@ -413,10 +442,8 @@ module dcoh_snoop_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_waiting <= '0;
-      table_ready <= '0;
     end else begin
       table_waiting <= (table_waiting & ~rsp_onehot) | (f4_forward ? f4_line_onehot : '0);
-      table_ready <= (table_ready & ~(table_any ? answer_pick : '0)) | rsp_onehot | (park ? f4_line_onehot : '0);
     end
   end
 
@@ -465,12 +492,12 @@ module dcoh_snoop_ctrl
     if (!rst_n) begin
       answer_valid_q <= 1'b0;
     end else begin
-      answer_valid_q <= table_any;
+      answer_valid_q <= !order_empty;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (table_any) begin
+    if (!order_empty) begin
       if (picked_data) begin
         answer_opcode_q <= picked_shared ? G_RSP_S_DATA : G_RSP_I_DATA;
       end else begin
@@ -511,7 +538,7 @@ module dcoh_snoop_ctrl
     end else begin
       release_pending <= (release_pending & ~release_pick)
                          | ((f4_returns || bypass) ? f4_line_onehot : '0)
-                         | ((table_any && !picked_data) ? answer_pick : '0);
+                         | (!picked_data ? answer_pick : '0);
     end
   end
 

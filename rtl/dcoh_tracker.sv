@@ -29,6 +29,8 @@ module dcoh_tracker
   input  logic                    snoop_departed,
   input  logic                    forward_queued,
   input  logic                    forward_taken,
+  input  logic [1:0]              answer_counted,
+  input  logic                    answer_sent,
 
   // S1 match
   input  logic                    s1_snoop,
@@ -194,6 +196,8 @@ module dcoh_tracker
   logic [N-1:0]         wb_ack_pending_q;
   logic [N-1:0]         forwards_ok_q;
   logic [FORWARD_W-1:0] forward_stamp_q [N];
+  logic [N-1:0]         answers_ok_q;
+  logic [FORWARD_W-1:0] answer_stamp_q [N];
   logic [ENTRY_W-1:0]   pred_q [N];
   logic [2:0]           way_q [N];
   logic [RSP_LINE_W-1:0] line_q [N];
@@ -283,6 +287,24 @@ module dcoh_tracker
   end
 
   assign forward_stamp_now = forwards_queued + FORWARD_W'(forward_queued);
+
+  // Snoop answers owed to the link. A dirty answer from the L2 can still be
+  // waiting for a DAT credit when the L2 asks for the line again, so an entry
+  // records at its lookup how many answers have been counted and goes to the
+  // host only once that many have left. Snoop control counts them in the
+  // order they leave, and at most EGRESS_RSP_SLOTS are owed at a time.
+  logic [FORWARD_W-1:0] answers_counted;
+  logic [FORWARD_W-1:0] answers_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answers_counted <= '0;
+      answers_sent <= '0;
+    end else begin
+      answers_counted <= answers_counted + FORWARD_W'(answer_counted);
+      answers_sent <= answers_sent + FORWARD_W'(answer_sent);
+    end
+  end
 
   // Address match, one comparator per entry for each of S1 and R1. Both
   // addresses come from register copies, each serving a share of the
@@ -405,7 +427,7 @@ module dcoh_tracker
   logic [N-1:0] own_pick;
   logic         own_go;
 
-  assign own_eligible = is_ready & order_ok_q & ~held;
+  assign own_eligible = is_ready & order_ok_q & answers_ok_q & ~held;
   assign treq_load = !treq_valid_q || treq_ready;
   assign own_pick = treq_load ? first_one(own_eligible) : '0;
   assign own_go = |own_pick;
@@ -802,6 +824,8 @@ module dcoh_tracker
   logic [N-1:0]          wb_ack_pending_d;
   logic [N-1:0]          forwards_ok_d;
   logic [FORWARD_W-1:0]  forward_stamp_d [N];
+  logic [N-1:0]          answers_ok_d;
+  logic [FORWARD_W-1:0]  answer_stamp_d [N];
   logic [ENTRY_W-1:0]    pred_d [N];
   logic [2:0]            way_d [N];
   logic [RSP_LINE_W-1:0] line_d [N];
@@ -819,6 +843,8 @@ module dcoh_tracker
       wb_ack_pending_d[k] = wb_ack_pending_q[k] && !wb_ack_ok[k];
       forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
       forward_stamp_d[k] = forward_stamp_q[k];
+      answers_ok_d[k] = answers_ok_q[k] || answers_sent == answer_stamp_q[k];
+      answer_stamp_d[k] = answer_stamp_q[k];
       pred_d[k] = pred_q[k];
       way_d[k] = way_q[k];
       line_d[k] = line_q[k];
@@ -862,6 +888,8 @@ module dcoh_tracker
           if (lres_onehot[k]) begin
             forwards_ok_d[k] = 1'b0;
             forward_stamp_d[k] = forward_stamp_now;
+            answers_ok_d[k] = 1'b0;
+            answer_stamp_d[k] = answers_counted;
             if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -1024,8 +1052,10 @@ module dcoh_tracker
     order_ok_q <= order_ok_d;
     upgrade_ok_q <= upgrade_ok_d;
     forwards_ok_q <= forwards_ok_d;
+    answers_ok_q <= answers_ok_d;
     for (int k = 0; k < N; k++) begin
       forward_stamp_q[k] <= forward_stamp_d[k];
+      answer_stamp_q[k] <= answer_stamp_d[k];
       pred_q[k] <= pred_d[k];
       way_q[k] <= way_d[k];
       line_q[k] <= line_d[k];
