@@ -472,7 +472,6 @@ module dcoh
   logic                    lres_conflict;
   logic                    lres_full;
   logic                    lres_wait;
-  logic                    lres_found;
   logic [2:0]              lres_way;
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
@@ -556,7 +555,6 @@ module dcoh
     .lres_conflict       (lres_conflict),
     .lres_full           (lres_full),
     .lres_wait           (lres_wait),
-    .lres_found          (lres_found),
     .lres_way            (lres_way),
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
@@ -755,7 +753,6 @@ module dcoh
     .lres_conflict         (lres_conflict),
     .lres_full             (lres_full),
     .lres_wait             (lres_wait),
-    .lres_found            (lres_found),
     .lres_way              (lres_way),
     .lres_tag              (lres_tag),
     .lres_owner            (lres_owner),

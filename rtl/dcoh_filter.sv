@@ -53,7 +53,6 @@ module dcoh_filter
   output logic                    lres_conflict,
   output logic                    lres_full,
   output logic                    lres_wait,
-  output logic                    lres_found,
   output logic [2:0]              lres_way,
   output logic [FILTER_TAG_W-1:0] lres_tag,
   output logic [ENTRY_W-1:0]      lres_owner,
@@ -233,7 +232,6 @@ module dcoh_filter
   logic [BANKS-1:0]       f4_conflict;
   logic [BANKS-1:0]       f4_full;
   logic [BANKS-1:0]       f4_wait;
-  logic [BANKS-1:0]       f4_found;
   logic [ENTRY_W-1:0]     f4_entry [BANKS];
   logic [ENTRY_W-1:0]     f4_owner [BANKS];
   logic [2:0]             f4_way [BANKS];
@@ -558,7 +556,6 @@ module dcoh_filter
     logic             d_conflict;
     logic             d_full;
     logic             d_wait;
-    logic             d_found;
     logic             d_write;
     logic [WAYS-1:0]  d_target;
     logic [2:0]       d_state;
@@ -578,7 +575,6 @@ module dcoh_filter
       d_conflict = 1'b0;
       d_full = 1'b0;
       d_wait = 1'b0;
-      d_found = 1'b0;
       d_write = 1'b0;
       d_target = hit_onehot;
       d_state = ST_I;
@@ -623,7 +619,6 @@ module dcoh_filter
         if (hit_any && hit_pending) begin
           d_wait = 1'b1;
         end else if (hit_any) begin
-          d_found = 1'b1;
           d_write = 1'b1;
           d_state = ST_I;
         end
@@ -715,7 +710,6 @@ module dcoh_filter
       f4_conflict[b] <= d_conflict;
       f4_full[b] <= d_full;
       f4_wait[b] <= d_wait;
-      f4_found[b] <= d_found;
       f4_entry[b] <= f3_entry;
       f4_owner[b] <= hit_entry;
       f4_way[b] <= way_index(d_target);
@@ -785,7 +779,6 @@ module dcoh_filter
   assign lres_conflict = f4_conflict[lookup_bank];
   assign lres_full = f4_full[lookup_bank];
   assign lres_wait = f4_wait[lookup_bank];
-  assign lres_found = f4_found[lookup_bank];
   assign lres_way = f4_way[lookup_bank];
   assign lres_tag = f4_victim_tag[lookup_bank];
   assign lres_owner = f4_owner[lookup_bank];

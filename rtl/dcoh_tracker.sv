@@ -57,7 +57,6 @@ module dcoh_tracker
   input  logic                    lres_conflict,
   input  logic                    lres_full,
   input  logic                    lres_wait,
-  input  logic                    lres_found,
   input  logic [2:0]              lres_way,
   input  logic [FILTER_TAG_W-1:0] lres_tag,
   input  logic [ENTRY_W-1:0]      lres_owner,
@@ -448,13 +447,11 @@ module dcoh_tracker
   logic [N-1:0]       r1_tail_match;
   logic               r1_waits;
   logic [ENTRY_W-1:0] r1_pred;
-  logic               r1_blocks;
 
   assign alloc = r1_valid ? first_one(~valid_q) : '0;
   assign r1_tail_match = request_match & tail_q;
   assign r1_waits = |(r1_tail_match & ~retire_onehot);
   assign r1_pred = encode(r1_tail_match);
-  assign r1_blocks = r1_kind == KIND_EVICT && !r1_waits;
 
   // first lookups in allocation order
   localparam int FIFO_DEPTH = 1 << ENTRY_W;
@@ -856,7 +853,7 @@ module dcoh_tracker
           if (alloc[k]) begin
             state_d[k] = r1_waits ? ST_WAIT_ENTRY : ST_LOOKUP;
             valid_d[k] = 1'b1;
-            blocks_d[k] = r1_blocks;
+            blocks_d[k] = 1'b0;
             tail_d[k] = 1'b1;
             order_ok_d[k] = 1'b0;
             upgrade_ok_d[k] = 1'b0;
@@ -868,7 +865,6 @@ module dcoh_tracker
         ST_WAIT_ENTRY: begin
           if (pred_retiring[k]) begin
             state_d[k] = ST_RELOOKUP;
-            blocks_d[k] = is_evict[k];
           end
         end
 
@@ -902,8 +898,9 @@ module dcoh_tracker
             end else if (lres_wait) begin
               state_d[k] = owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = lres_owner;
-            end else if (lres_found && entry_dirty[k]) begin
+            end else if (entry_dirty[k]) begin
               state_d[k] = ST_BINV;
+              blocks_d[k] = 1'b1;
             end else begin
               state_d[k] = ST_COMPLETE;
               blocks_d[k] = 1'b0;
@@ -1077,7 +1074,7 @@ module dcoh_tracker
     logic [ORDER_W-1:0]      stamp_q;
     logic [FILTER_TAG_W-1:0] victim_q;
 
-    assign victim_load = lres_onehot[k] && (lres_conflict || lres_found);
+    assign victim_load = lres_onehot[k] && (lres_conflict || is_evict[k]);
 
     dcoh_clock_gate u_request_gate (
       .clk     (clk),
