@@ -104,6 +104,7 @@ module dcoh
   // requests and writebacks to the host
   logic                 treq_valid;
   logic                 treq_ready;
+  logic                 treq_credit;
   logic [3:0]           treq_opcode;
   logic [ENTRY_W-1:0]   treq_entry;
   logic [ADDR_W-1:0]    treq_addr;
@@ -244,6 +245,7 @@ module dcoh
     .lnk_tx_credit_dat (lnk_tx_credit_dat),
     .treq_valid        (treq_valid),
     .treq_ready        (treq_ready),
+    .treq_credit       (treq_credit),
     .treq_opcode       (treq_opcode),
     .treq_entry        (treq_entry),
     .treq_addr         (treq_addr),
@@ -577,6 +579,7 @@ module dcoh
     .hrsp_entry          (hrsp_entry),
     .treq_valid          (treq_valid),
     .treq_ready          (treq_ready),
+    .treq_credit         (treq_credit),
     .treq_opcode         (treq_opcode),
     .treq_entry          (treq_entry),
     .treq_addr           (treq_addr),

@@ -26,6 +26,7 @@ module dcoh_link_tx
   // requests and writebacks from the tracker
   input  logic                  treq_valid,
   output logic                  treq_ready,
+  output logic                  treq_credit,
   input  logic [3:0]            treq_opcode,
   input  logic [ENTRY_W-1:0]    treq_entry,
   input  logic [ADDR_W-1:0]     treq_addr,
@@ -164,6 +165,22 @@ module dcoh_link_tx
       credits_req <= credits_req + (credit_req_in && live) - use_req;
       credits_rsp <= credits_rsp + (credit_rsp_in && live) - use_rsp;
       credits_dat <= credits_dat + (credit_dat_in && live) - use_dat;
+    end
+  end
+
+  // REQ credits not yet promised to a request in the queue or in the
+  // tracker's output register
+  logic [REQUEST_PTR_W:0] requests_promised;
+  logic                   request_offered;
+
+  assign request_offered = treq_valid && treq_opcode != G_WB;
+  assign treq_credit = credits_req > TX_CREDIT_W'(requests_promised) + TX_CREDIT_W'(request_offered);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requests_promised <= '0;
+    end else begin
+      requests_promised <= requests_promised + (request_push && request_offered) - use_req;
     end
   end
 

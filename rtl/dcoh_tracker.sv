@@ -87,6 +87,7 @@ module dcoh_tracker
   // requests and writebacks to the host
   output logic                    treq_valid,
   input  logic                    treq_ready,
+  input  logic                    treq_credit,
   output logic [3:0]              treq_opcode,
   output logic [ENTRY_W-1:0]      treq_entry,
   output logic [ADDR_W-1:0]       treq_addr,
@@ -423,22 +424,28 @@ module dcoh_tracker
   logic         treq_valid_q;
   logic         treq_load;
   logic [N-1:0] own_eligible;
+  logic [N-1:0] own_first;
   logic [N-1:0] own_pick;
   logic         own_go;
 
+  // A snoop in S1 that matches the first eligible entry holds it in this
+  // cycle as well, so the entry never leaves ahead of a snoop that the host
+  // sent first. The tracker takes a request only with a REQ credit that
+  // link egress has not promised to another, so a request never waits
+  // there as sent while a snoop to its line blocks behind it.
   assign own_eligible = is_ready & order_ok_q & answers_ok_q & ~held;
   assign treq_load = !treq_valid_q || treq_ready;
-  assign own_pick = treq_load ? first_one(own_eligible) : '0;
-  assign own_go = |own_pick;
+  assign own_first = first_one(own_eligible);
+  assign own_go = treq_load && treq_credit && |own_first && !(s1_snoop && |(own_first & snoop_match));
+  assign own_pick = own_go ? own_first : '0;
 
-  // S1 blocking. An entry picked for the host in this cycle counts as sent,
-  // and one that retires in this cycle no longer blocks, so a snoop is never
-  // appended to an entry in its retiring cycle.
+  // S1 blocking. An entry that retires in this cycle no longer blocks, so a
+  // snoop is never appended to an entry in its retiring cycle.
   logic [N-1:0] replay_own;
   logic [N-1:0] block_vector;
 
   assign replay_own = s1_replay ? decode(s1_entry) : '0;
-  assign block_vector = snoop_match & ((blocks_q & ~retire_onehot) | own_pick) & ~replay_own;
+  assign block_vector = snoop_match & blocks_q & ~retire_onehot & ~replay_own;
   assign s1_blocked = s1_snoop && |block_vector;
   assign s1_block_entry = encode(block_vector);
 
@@ -680,9 +687,9 @@ module dcoh_tracker
     own_kind = '0;
     own_upgrade_ok = 1'b0;
     for (int k = 0; k < N; k++) begin
-      own_addr = own_addr | ({ADDR_W{own_pick[k]}} & entry_addr[k]);
-      own_kind = own_kind | ({2{own_pick[k]}} & entry_kind[k]);
-      own_upgrade_ok = own_upgrade_ok | (own_pick[k] && upgrade_ok_q[k]);
+      own_addr = own_addr | ({ADDR_W{own_first[k]}} & entry_addr[k]);
+      own_kind = own_kind | ({2{own_first[k]}} & entry_kind[k]);
+      own_upgrade_ok = own_upgrade_ok | (own_first[k] && upgrade_ok_q[k]);
     end
   end
 
@@ -712,7 +719,7 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     if (own_go) begin
       treq_opcode_q <= own_opcode;
-      treq_entry_q <= encode(own_pick);
+      treq_entry_q <= encode(own_first);
       treq_addr_q <= own_addr;
       treq_line_q <= '0;
     end else if (wb_go) begin
