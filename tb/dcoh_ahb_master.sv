@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // AHB-Lite master for the register port, on hclk
 module dcoh_ahb_master
   import dcoh_tb_pkg::*;
@@ -62,15 +63,26 @@ module dcoh_ahb_master
 
     while (done.size() < count) begin
       bit ready_now;
+      bit resp_now;
+      bit reset_now;
+      logic [31:0] rdata_now;
       bit cancel = 0;
-      @(posedge hclk);
-      ready_now = hreadyout;
 
-      if (!hresetn) begin
+      // the slave's outputs are sampled mid-cycle, where they hold what the next rising edge takes
+      @(negedge hclk);
+      ready_now = hreadyout;
+      resp_now = hresp;
+      rdata_now = hrdata;
+      reset_now = hresetn;
+      @(posedge hclk);
+      if (!hresetn)
+        reset_now = 0;
+
+      if (!reset_now) begin
         for (int i = 0; i < count; i++)
           if (i >= done.size()) begin
             queue[i].aborted = 1;
-            queue[i].end_ns = $realtime / 1000.0;
+            queue[i].end_ns = $realtime;
           end
         for (int i = done.size(); i < count; i++)
           done.push_back(queue[i]);
@@ -80,17 +92,21 @@ module dcoh_ahb_master
       // data phase
       if (in_data >= 0) begin
         if (ready_now) begin
-          queue[in_data].rdata = hrdata;
-          queue[in_data].error = hresp;
-          queue[in_data].end_ns = $realtime / 1000.0;
-          if (hresp != error_started)
+          queue[in_data].rdata = rdata_now;
+          queue[in_data].error = resp_now;
+          queue[in_data].end_ns = $realtime;
+          if (resp_now != error_started)
             queue[in_data].error_form_bad = 1;
+          if (trace)
+            $display("[%0t ps] AHB done: write %0d addr %03h wdata %08h rdata %08h error %0d after %0d wait states",
+                     $realtime, queue[in_data].write, queue[in_data].addr, queue[in_data].wdata, rdata_now,
+                     resp_now, queue[in_data].wait_states);
           done.push_back(queue[in_data]);
           in_data = -1;
           error_started = 0;
         end else begin
           queue[in_data].wait_states++;
-          if (hresp) begin
+          if (resp_now) begin
             error_started = 1;
             cancel = 1;
           end
@@ -107,7 +123,7 @@ module dcoh_ahb_master
       if (on_bus >= 0 && ready_now) begin
         in_data = on_bus;
         on_bus = -1;
-        queue[in_data].address_ns = $realtime / 1000.0;
+        queue[in_data].address_ns = $realtime;
         hwdata <= queue[in_data].write ? queue[in_data].wdata : 32'h0;
       end
 
@@ -165,9 +181,18 @@ module dcoh_ahb_master
     @(posedge hclk);
     hsel <= 1'b0;
     htrans <= IDLE;
-    @(posedge hclk);
+    @(negedge hclk);
     okay = hreadyout && !hresp;
   endtask
+
+  // +ahb_trace prints every busy bus cycle
+  bit trace = 0;
+  initial trace = $test$plusargs("ahb_trace");
+
+  always @(negedge hclk)
+    if (trace && (hsel || !hreadyout || hresp))
+      $display("[%0t ps] AHB hsel %b htrans %b hwrite %b haddr %03h hwdata %08h, hreadyout %b hresp %b hrdata %08h",
+               $realtime, hsel, htrans, hwrite, haddr, hwdata, hreadyout, hresp, hrdata);
 
   always @(negedge hresetn) begin
     hsel <= 1'b0;

@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // Host side of the coherent link: credits, memory, directory, snoops and answers
 module dcoh_host_link
   import dcoh_pkg::*;
@@ -90,7 +91,7 @@ module dcoh_host_link
   dcoh_random random;
 
   initial begin
-    random = new(dcoh_tb_pkg::seed, 32'h4057);
+    random = new(1, 32'h4057);
     lnk_rx_hdr_valid = 1'b0;
     lnk_rx_hdr_vc = '0;
     lnk_rx_hdr = '0;
@@ -100,6 +101,10 @@ module dcoh_host_link
     lnk_tx_credit_rsp = 1'b0;
     lnk_tx_credit_dat = 1'b0;
   end
+
+  function automatic void reseed(int unsigned value);
+    random = new(value, 32'h4057);
+  endfunction
 
   function automatic int unsigned memory_of(line_addr_t addr);
     return memory.exists(addr) ? memory[addr] : 0;
@@ -341,6 +346,11 @@ module dcoh_host_link
       return;
     end
     directory[message.addr] = (opcode == H_DATA_S) ? GPU_S : GPU_E;
+    if (snoop_out(message.addr)) begin
+      snoops[snoop_of_line[message.addr]].granted_meanwhile = 1;
+      if (opcode != H_DATA_S)
+        snoops[snoop_of_line[message.addr]].granted_owned_meanwhile = 1;
+    end
     reads_out.delete(tag);
   endfunction
 
@@ -361,7 +371,7 @@ module dcoh_host_link
     int id;
     line_addr_t addr;
     snoop_t new_snoop;
-    last_edge_ns = $realtime / 1000.0;
+    last_edge_ns = $realtime;
     lnk_rx_hdr_valid <= 1'b0;
     lnk_rx_data_valid <= 1'b0;
     lnk_rx_hdr_vc <= '0;
@@ -463,7 +473,7 @@ module dcoh_host_link
           message.hdr[HDR_TAG_LSB +: TAG_W] = TAG_W'(id);
           new_snoop.addr = message.addr;
           new_snoop.opcode = hdr_opcode(message.hdr);
-          new_snoop.owned_when_sent = (directory_of(message.addr) == GPU_E);
+          new_snoop.owned_when_sent = (directory_of(message.addr) == GPU_E) || read_out_for(message.addr);
           new_snoop.granted_meanwhile = 0;
           new_snoop.granted_owned_meanwhile = 0;
           new_snoop.drive_cycle = cycle;

@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // GPU L2 agent on the fabric port: cache states, request credits, snoop and back-invalidate answers
 module dcoh_l2_model
   import dcoh_pkg::*;
@@ -53,6 +54,10 @@ module dcoh_l2_model
   int unsigned fills_received = 0;
   int unsigned grants_received = 0;
   int inflight_peak = 0;
+  int held = 0;
+  bit evicting_now = 0;
+  longint unsigned inflight_sum = 0;
+  longint unsigned inflight_samples = 0;
   bit enable_random = 0;
   bit upgrade_after_fill = 0;
   line_addr_t last_binv_addr = '0;
@@ -62,12 +67,16 @@ module dcoh_l2_model
   dcoh_random random;
 
   initial begin
-    random = new(dcoh_tb_pkg::seed, 32'h12C0);
+    random = new(1, 32'h12C0);
     l2_rx_valid = 1'b0;
     l2_rx_hdr = '0;
     l2_rx_data = '0;
     l2_tx_ready = 1'b0;
   end
+
+  function automatic void reseed(int unsigned value);
+    random = new(value, 32'h12C0);
+  endfunction
 
   function automatic cache_line_t line_of(line_addr_t addr);
     cache_line_t line;
@@ -109,6 +118,7 @@ module dcoh_l2_model
     credits_seen = 0;
     requests_sent = 0;
     inflight = 0;
+    held = 0;
   endfunction
 
   function automatic int free_id();
@@ -141,7 +151,9 @@ module dcoh_l2_model
     lines[addr] = line;
   endfunction
 
-  // a request as the cache state allows; the request's own state change is made here
+  // a request as the cache state allows; the request's own state change is made here. A random
+  // request (opcode 0) reads, upgrades or evicts: the L2 evicts when it holds its footprint or
+  // by the eviction percentage, and upgrades by the upgrade percentage.
   function automatic bit make_request(line_addr_t addr, logic [3:0] wanted, output beat_t item);
     cache_line_t line = line_of(addr);
     logic [3:0] opcode = wanted;
@@ -150,13 +162,12 @@ module dcoh_l2_model
     if (line.pending_id >= 0)
       return 0;
     if (opcode == 0) begin
-      case (line.state)
-        L2_I: opcode = random.percent(settings.l2_read_own_percent) ? L_RD_OWN : L_RD_SHARED;
-        L2_S: opcode = random.percent(settings.l2_upgrade_percent) ? L_UPGRADE
-                     : random.percent(settings.l2_evict_percent) ? L_EVICT : 4'd0;
-        L2_E, L2_M: opcode = random.percent(settings.l2_evict_percent) ? L_EVICT : 4'd0;
-        default: opcode = 4'd0;
-      endcase
+      if (evicting_now)
+        opcode = (line.state == L2_S || line.state == L2_E || line.state == L2_M) ? L_EVICT : 4'd0;
+      else if (line.state == L2_I)
+        opcode = random.percent(settings.l2_read_own_percent) ? L_RD_OWN : L_RD_SHARED;
+      else if (line.state == L2_S && random.percent(settings.l2_upgrade_percent))
+        opcode = L_UPGRADE;
       if (opcode == 0)
         return 0;
     end
@@ -172,6 +183,7 @@ module dcoh_l2_model
     if (opcode == L_EVICT) begin
       dirty = (line.state == L2_M);
       line.state = dirty ? L2_EVICTING : L2_I;
+      held--;
     end else begin
       line.pending_id = id;
       line.pending_opcode = opcode;
@@ -207,12 +219,15 @@ module dcoh_l2_model
         line.state = (opcode == F_FILL_S) ? L2_S : L2_E;
         line.version = ref_model.latest(line_addr);
         fills_received++;
+        held++;
       end
       F_GRANT_E: begin
         if (line.pending_opcode != L_UPGRADE)
           bench_error($sformatf("L2: GRANT_E answers opcode %0d of line 0x%012h", line.pending_opcode, line_addr));
         else if (line.state != L2_S)
           bench_error($sformatf("L2: GRANT_E for line 0x%012h, whose shared copy a snoop has taken", line_addr));
+        if (line.state == L2_I)
+          held++;
         line.state = L2_E;
         grants_received++;
       end
@@ -222,8 +237,11 @@ module dcoh_l2_model
     lines[line_addr] = line;
     if (upgrade_after_fill && opcode == F_FILL_S) begin
       beat_t item;
-      if (make_request(line_addr, L_UPGRADE, item))
-        directed.push_front(item);
+      item.due = 0;
+      item.addr = line_addr;
+      item.hdr = header(L_UPGRADE, 0, line_addr, 0, 0);
+      item.data = '0;
+      directed.push_front(item);
     end
   endfunction
 
@@ -246,6 +264,8 @@ module dcoh_l2_model
     if (opcode == F_SNP_DATA && line.state != L2_I && line.state != L2_EVICTING)
       shared = (line.state == L2_S) || random.percent(50);
     item.data = dirty ? line_data(addr, line.version) : '0;
+    if (!shared && line.state != L2_I && line.state != L2_EVICTING)
+      held--;
     line.state = shared ? L2_S : L2_I;
     lines[addr] = line;
     item.due = cycle + longint'(random.below(settings.l2_answer_delay + 1));
@@ -284,7 +304,7 @@ module dcoh_l2_model
       if (l2_req_credit) begin
         credits++;
         credits_seen++;
-        if (credits > settings.tracker_entries)
+        if (credits > settings.tracker_entries && settings.tracker_entries != 0)
           bench_error($sformatf("L2: holds %0d request credits, more than the %0d entries", credits,
                                 settings.tracker_entries));
       end
@@ -315,8 +335,12 @@ module dcoh_l2_model
                                      state_of(directed[0].addr).name()));
               void'(directed.pop_front());
             end
-          end else if (enable_random && pool.size() != 0 && random.permille(settings.l2_request_permille))
-            found = make_request(pool[random.below(pool.size())], 4'd0, item);
+          end else if (enable_random && pool.size() != 0 && random.permille(settings.l2_request_permille)) begin
+            // a busy L2 always finds some line to work on, so several lines are tried
+            evicting_now = (held >= settings.l2_footprint) || random.percent(settings.l2_evict_percent);
+            for (int tries = 0; tries < 16 && !found; tries++)
+              found = make_request(pool[random.below(pool.size())], 4'd0, item);
+          end
           if (found) begin
             beat = item;
             have_beat = 1;
@@ -329,6 +353,8 @@ module dcoh_l2_model
           end
         end
       end
+      inflight_sum += longint'(inflight);
+      inflight_samples++;
       l2_rx_valid <= have_beat;
       l2_rx_hdr <= have_beat ? beat.hdr : '0;
       l2_rx_data <= have_beat ? beat.data : '0;

@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // Bench-wide types, run settings, random numbers and line data
 package dcoh_tb_pkg;
   import dcoh_pkg::*;
@@ -59,7 +60,7 @@ package dcoh_tb_pkg;
     int l2_footprint = 2048;
 
     // scoreboard
-    real age_limit_ns = 40000.0;
+    real age_limit_ns = 10000.0;
   endclass
 
   // xorshift numbers, so that every simulator draws the same sequence
@@ -138,6 +139,14 @@ package dcoh_tb_pkg;
   int unsigned error_limit = 20;
   int unsigned seed = 1;
   longint unsigned injected_edges[$];
+
+  // +seed=N
+  function automatic int unsigned run_seed();
+    int unsigned given;
+    if ($value$plusargs("seed=%d", given))
+      return given;
+    return 1;
+  endfunction
 
   function automatic void bench_error(string message);
     error_count++;
