@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // Transaction-level reference model of the gateway, kept per line
 //
 // The model follows every message that crosses the gateway's ports and says
@@ -30,6 +31,7 @@ package dcoh_ref_model_pkg;
     real accepted_ns;
     real delivered_ns;
     bit must_read_own = 0;
+    bit reported = 0;
   endclass
 
   class snoop_record;
@@ -51,6 +53,7 @@ package dcoh_ref_model_pkg;
     bit window_frozen = 0;
     request_record later_requests[$];
     request_record sent_requests[$];
+    bit reported = 0;
   endclass
 
   class line_record;
@@ -62,7 +65,10 @@ package dcoh_ref_model_pkg;
     request_record requests[$];
     snoop_record snoop;
     int unsigned pulled[$];
+    bit pulled_for_evict[$];
+    bit evicted_dirty = 0;
     int writebacks_open = 0;
+    int evict_writebacks_open = 0;
     int binv_tag = -1;
   endclass
 
@@ -86,16 +92,19 @@ package dcoh_ref_model_pkg;
     request_record l2_live[int];
     request_record host_reads[int];
     line_record host_writebacks[int];
+    bit writeback_for_evict[int];
     snoop_record host_snoops[int];
     snoop_record forwards[int];
     line_record binvs[int];
     event_counts counts;
     int unsigned serial = 0;
+    int unsigned victims_read_before_ack = 0;
     longint unsigned latency_cycles[$];
 
     // fill bandwidth and waits, by bank
     int unsigned fills_by_bank[2];
     real longest_wait_ns[2];
+    real total_wait_ns = 0.0;
     real measure_from_ns = 0.0;
     bit measuring = 0;
 
@@ -145,7 +154,10 @@ package dcoh_ref_model_pkg;
         line.requests.delete();
         line.snoop = null;
         line.pulled.delete();
+        line.pulled_for_evict.delete();
+        line.evicted_dirty = 0;
         line.writebacks_open = 0;
+        line.evict_writebacks_open = 0;
         line.binv_tag = -1;
       end
       l2_live.delete();
@@ -202,10 +214,11 @@ package dcoh_ref_model_pkg;
       request.addr = addr;
       request.dirty = dirty;
       request.accepted = cycle;
-      request.accepted_ns = $realtime / 1000.0;
+      request.accepted_ns = $realtime;
       counts.l2_requests++;
       if (opcode == L_EVICT) begin
         set_hold(line, dirty ? HOLD_EVICTING : HOLD_I);
+        line.evicted_dirty = dirty;
         return "";
       end
       l2_live[id] = request;
@@ -228,7 +241,7 @@ package dcoh_ref_model_pkg;
       snoop.id = id;
       snoop.addr = addr;
       snoop.arrived = cycle;
-      snoop.arrived_ns = $realtime / 1000.0;
+      snoop.arrived_ns = $realtime;
       foreach (line.requests[i])
         if (line.requests[i].host_tag >= 0 && line.requests[i].sent + 1 <= cycle)
           snoop.sent_requests.push_back(line.requests[i]);
@@ -307,6 +320,8 @@ package dcoh_ref_model_pkg;
       snoop.l2_data = data;
       if (dirty && data !== line_data(snoop.addr, line.latest))
         return {"L2 answer: ", data_mismatch(snoop.addr, data, line_data(snoop.addr, line.latest))};
+      if (dirty)
+        line.evicted_dirty = 0;
       set_hold(line, shared ? HOLD_S : HOLD_I);
       return "";
     endfunction
@@ -364,6 +379,7 @@ package dcoh_ref_model_pkg;
       line_record line = line_of(addr);
       request_record request;
       logic [3:0] expected;
+      string problem = "";
       int position = -1;
       foreach (line.requests[i])
         if (position < 0 && line.requests[i].host_tag < 0)
@@ -372,15 +388,25 @@ package dcoh_ref_model_pkg;
         return $sformatf("request (opcode %0d, entry %0d) to %s that no L2 request asked for", opcode, tag,
                          describe(addr));
       request = line.requests[position];
-      if (position > 0)
-        return $sformatf("second request to %s sent before the first (L2 id %0d) had completed", describe(addr),
-                         line.requests[0].l2_id);
       if (tag >= tracker_entries)
         return $sformatf("request tag %0d is beyond the tracker", tag);
       if (host_reads.exists(tag))
-        return $sformatf("entry %0d sent a second request before the host answered the first", tag);
-      if (line.binv_tag >= 0 || line.pulled.size() != 0 || line.writebacks_open != 0 || line.hold == HOLD_EVICTING)
-        return $sformatf("request to %s sent while its back-invalidate or writeback was still open", describe(addr));
+        problem = $sformatf("entry %0d sent a second request before the host answered the first", tag);
+      else if (position > 0)
+        problem = $sformatf("second request to %s sent before the first (L2 id %0d) had completed", describe(addr),
+                            line.requests[0].l2_id);
+      else if (line.binv_tag >= 0 || line.pulled.size() != 0 || line.evict_writebacks_open != 0
+               || line.hold == HOLD_EVICTING)
+        problem = $sformatf("request to %s sent while the line was being given up (back-invalidate tag %0d, %0d writebacks unsent, %0d of an EVICT unacknowledged, %s)",
+                            describe(addr), line.binv_tag, line.pulled.size(), line.evict_writebacks_open,
+                            line.hold.name());
+      else if (line.snoop != null && line.snoop.l2_answered && line.snoop.l2_dirty)
+        problem = $sformatf("request to %s left before the answer to snoop id %0d, which carries the L2's dirty line",
+                            describe(addr), line.snoop.id);
+      // the interface lets a victim's line be read again only after its evicting entry retires, the
+      // specification once its writeback is on the link; the bench checks the second and counts the first
+      if (line.writebacks_open > line.evict_writebacks_open)
+        victims_read_before_ack++;
       request.host_tag = tag;
       request.host_opcode = opcode;
       request.sent = cycle;
@@ -403,10 +429,10 @@ package dcoh_ref_model_pkg;
         counts.reads_sent++;
       if (request.l2_opcode == L_UPGRADE && opcode == G_RD_OWN)
         counts.upgrades_as_read++;
-      if (opcode != expected)
-        return $sformatf("L2 request %0d to %s sent to the host as opcode %0d, expected %0d", request.l2_opcode,
-                         describe(addr), opcode, expected);
-      return "";
+      if (problem == "" && opcode != expected)
+        problem = $sformatf("L2 request %0d to %s sent to the host as opcode %0d, expected %0d", request.l2_opcode,
+                            describe(addr), opcode, expected);
+      return problem;
     endfunction
 
     // host to gateway: answers
@@ -418,6 +444,8 @@ package dcoh_ref_model_pkg;
         line = host_writebacks[tag];
         host_writebacks.delete(tag);
         line.writebacks_open--;
+        if (writeback_for_evict[tag])
+          line.evict_writebacks_open--;
         return "";
       end
       if (!host_reads.exists(tag))
@@ -457,10 +485,11 @@ package dcoh_ref_model_pkg;
         line.requests.delete(position);
       request.delivered = 1;
       request.delivered_cycle = cycle;
-      request.delivered_ns = $realtime / 1000.0;
+      request.delivered_ns = $realtime;
       counts.fills++;
       if (measuring && expected != F_GRANT_E) begin
         fills_by_bank[request.addr[0]]++;
+        total_wait_ns += request.delivered_ns - request.accepted_ns;
         if (request.delivered_ns - request.accepted_ns > longest_wait_ns[request.addr[0]])
           longest_wait_ns[request.addr[0]] = request.delivered_ns - request.accepted_ns;
       end
@@ -512,7 +541,9 @@ package dcoh_ref_model_pkg;
         if (data !== line_data(line.addr, line.latest))
           return {"L2 back-invalidate answer: ", data_mismatch(line.addr, data, line_data(line.addr, line.latest))};
         line.pulled.push_back(line.latest);
+        line.pulled_for_evict.push_back(line.evicted_dirty);
       end
+      line.evicted_dirty = 0;
       set_hold(line, HOLD_I);
       return "";
     endfunction
@@ -521,15 +552,20 @@ package dcoh_ref_model_pkg;
     function string gw_writeback(int tag, line_addr_t addr, line_t data);
       line_record line = line_of(addr);
       int unsigned version;
+      bit for_evict;
       if (line.pulled.size() == 0)
         return $sformatf("writeback of %s, whose dirty line was never pulled from the L2", describe(addr));
       version = line.pulled.pop_front();
+      for_evict = line.pulled_for_evict.pop_front();
       if (tag >= tracker_entries)
         return $sformatf("writeback tag %0d is beyond the tracker", tag);
       if (host_writebacks.exists(tag))
         return $sformatf("entry %0d sent a second writeback before the first was acknowledged", tag);
       host_writebacks[tag] = line;
+      writeback_for_evict[tag] = for_evict;
       line.writebacks_open++;
+      if (for_evict)
+        line.evict_writebacks_open++;
       line.memory = version;
       counts.writebacks++;
       if (data !== line_data(addr, version))
@@ -545,22 +581,26 @@ package dcoh_ref_model_pkg;
     // work that is still open, with its age
     function int open_items(bit print, real older_than_ns);
       int open = 0;
-      real now_ns = $realtime / 1000.0;
+      real now_ns = $realtime;
       foreach (host_snoops[id])
         if (now_ns - host_snoops[id].arrived_ns > older_than_ns) begin
           open++;
-          if (print)
+          if (print && (older_than_ns <= 0.0 || !host_snoops[id].reported)) begin
+            host_snoops[id].reported = 1;
             bench_error($sformatf("snoop id %0d to %s open since %.1f ns (forwarded %0d, L2 answered %0d)", id,
                                   describe(host_snoops[id].addr), host_snoops[id].arrived_ns,
                                   host_snoops[id].forwarded, host_snoops[id].l2_answered));
+          end
         end
       foreach (l2_live[id])
         if (now_ns - l2_live[id].accepted_ns > older_than_ns) begin
           open++;
-          if (print)
+          if (print && (older_than_ns <= 0.0 || !l2_live[id].reported)) begin
+            l2_live[id].reported = 1;
             bench_error($sformatf("L2 request id %0d (opcode %0d) to %s open since %.1f ns (entry %0d, answered %0d)",
                                   id, l2_live[id].l2_opcode, describe(l2_live[id].addr), l2_live[id].accepted_ns,
                                   l2_live[id].host_tag, l2_live[id].answered));
+          end
         end
       if (older_than_ns <= 0.0) begin
         foreach (binvs[tag]) begin

@@ -1,3 +1,4 @@
+`timescale 1ns/1ps
 // Port monitor: each message against the reference model, each port against its rules
 module dcoh_scoreboard
   import dcoh_pkg::*;
@@ -48,14 +49,34 @@ module dcoh_scoreboard
   bit burst_started[4] = '{0, 0, 0, 0};
   longint unsigned first_credit_delay = 0;
 
+  // N is learnt from the first l2_req_credit burst, which comes one pulse a cycle
+  bit entries_known = 0;
+  int burst_count = 0;
+
   // RSP and DAT messages whose credit is still owed
   longint unsigned rsp_owed[$];
   longint unsigned dat_owed[$];
+
+  // the first credit on each port after a reset, and the first access that used one
+  longint unsigned first_snoop_credit = 0;
+  longint unsigned first_l2_credit = 0;
+  longint unsigned first_snoop = 0;
+  longint unsigned first_request = 0;
 
   int unsigned l2_credits = 0;
   int unsigned l2_requests = 0;
   int unsigned proto_errors_sent = 0;
   int unsigned snoops_arrived = 0;
+
+  // +trace prints every message at the ports
+  bit trace = 0;
+  initial trace = $test$plusargs("trace");
+
+  function automatic void show(string port, header_t hdr);
+    if (trace)
+      bench_note($sformatf("%-6s opcode %0d tag %0d addr 0x%012h dirty %0d shared %0d", port, hdr_opcode(hdr),
+                           hdr_tag(hdr), hdr_addr(hdr), hdr[HDR_DIRTY_BIT], hdr[HDR_SHARED_BIT]));
+  endfunction
 
   // a gateway beat offered to the L2 and not yet taken
   bit tx_waiting = 0;
@@ -76,13 +97,25 @@ module dcoh_scoreboard
     ref_model.reset();
     ready_seen = 0;
     ready_dropped = 0;
-    initial_left = '{HOST_SNP_CREDITS, HOST_RSP_CREDITS, HOST_DAT_CREDITS, settings.tracker_entries};
+    initial_left = '{HOST_SNP_CREDITS, HOST_RSP_CREDITS, HOST_DAT_CREDITS,
+                     entries_known ? settings.tracker_entries : 255};
+    burst_count = 0;
     burst_started = '{0, 0, 0, 0};
     rsp_owed.delete();
     dat_owed.delete();
     l2_credits = 0;
     l2_requests = 0;
     tx_waiting = 0;
+    first_snoop_credit = 0;
+    first_l2_credit = 0;
+    first_snoop = 0;
+    first_request = 0;
+  endfunction
+
+  // every credit burst after the sweep has been returned
+  function automatic bit credits_returned();
+    return entries_known && ready_seen && initial_left[0] == 0 && initial_left[1] == 0 && initial_left[2] == 0
+           && initial_left[3] == 0;
   endfunction
 
   // L2 to gateway
@@ -92,6 +125,8 @@ module dcoh_scoreboard
       bench_error("L2 header with reserved bits set");
     case (opcode)
       L_RD_SHARED, L_RD_OWN, L_UPGRADE, L_EVICT: begin
+        if (l2_requests == 0)
+          first_request = cycle;
         l2_requests++;
         report(ref_model.l2_request(opcode, hdr_tag(hdr), hdr_addr(hdr), hdr[HDR_DIRTY_BIT]));
       end
@@ -122,6 +157,8 @@ module dcoh_scoreboard
       return;
     case (vc)
       VC_SNP: begin
+        if (first_snoop == 0)
+          first_snoop = cycle;
         snoops_arrived++;
         report(ref_model.host_snoop(opcode, hdr_tag(hdr), hdr_addr(hdr)));
       end
@@ -176,11 +213,17 @@ module dcoh_scoreboard
       return;
     if (!burst_started[output_index]) begin
       burst_started[output_index] = 1;
+      if (trace)
+        bench_note($sformatf("%s: first credit %0d cycles after rst_n released", name, cycle - release_cycle));
       if (cycle - release_cycle < SWEEP_CYCLES)
         bench_error($sformatf("%s returned %0d cycles after rst_n released, before the sweep could end", name,
                               cycle - release_cycle));
-      if (output_index == 0)
+      if (output_index == 0) begin
         first_credit_delay = cycle - release_cycle;
+        first_snoop_credit = cycle;
+      end
+      if (output_index == 3)
+        first_l2_credit = cycle;
     end else if (cycle != last_pulse[output_index] + 1)
       bench_error($sformatf("%s: gap in the credits returned after the sweep", name));
     last_pulse[output_index] = cycle;
@@ -213,21 +256,27 @@ module dcoh_scoreboard
       end
 
       // L2 to gateway; ready stays high once the sweep is over
-      if (l2_rx_valid && l2_rx_ready)
+      if (l2_rx_valid && l2_rx_ready) begin
+        show("l2_rx", l2_rx_hdr);
         l2_beat(l2_rx_hdr, l2_rx_data);
+      end
       if (ready_seen && !l2_rx_ready && !ready_dropped) begin
         ready_dropped = 1;
         bench_error("l2_rx_ready fell after the sweep");
       end
       if (l2_rx_ready && !ready_seen) begin
         ready_seen = 1;
+        if (trace)
+          bench_note($sformatf("l2_rx_ready rose %0d cycles after rst_n released", cycle - release_cycle));
         if (cycle - release_cycle < SWEEP_CYCLES)
           bench_error("l2_rx_ready rose before the sweep could end");
       end
 
       // host to gateway
-      if (lnk_rx_hdr_valid)
+      if (lnk_rx_hdr_valid) begin
+        show($sformatf("rx vc%0d", lnk_rx_hdr_vc), lnk_rx_hdr);
         host_message(lnk_rx_hdr_vc, lnk_rx_hdr, lnk_rx_data_valid, lnk_rx_data);
+      end
       else if (lnk_rx_data_valid)
         bench_error("host sent data without a header");
 
@@ -237,14 +286,18 @@ module dcoh_scoreboard
       tx_waiting = l2_tx_valid && !l2_tx_ready;
       tx_waiting_hdr = l2_tx_hdr;
       tx_waiting_data = l2_tx_data;
-      if (l2_tx_valid && l2_tx_ready)
+      if (l2_tx_valid && l2_tx_ready) begin
+        show("l2_tx", l2_tx_hdr);
         gateway_to_l2(l2_tx_hdr, l2_tx_data);
+      end
 
       // gateway to host
       if (lnk_tx_data_valid != (lnk_tx_hdr_valid && lnk_tx_hdr_vc == VC_DAT))
         bench_error("lnk_tx_data_valid does not match a DAT header");
-      if (lnk_tx_hdr_valid)
+      if (lnk_tx_hdr_valid) begin
+        show($sformatf("tx vc%0d", lnk_tx_hdr_vc), lnk_tx_hdr);
         gateway_to_host(lnk_tx_hdr_vc, lnk_tx_hdr, lnk_tx_data);
+      end
 
       // credits
       if (lnk_rx_credit_snp)
@@ -261,7 +314,19 @@ module dcoh_scoreboard
         bench_error($sformatf("RSP credit for the message of cycle %0d not returned", rsp_owed.pop_front()));
       if (dat_owed.size() != 0 && cycle > dat_owed[0] + 3)
         bench_error($sformatf("DAT credit for the message of cycle %0d not returned", dat_owed.pop_front()));
+      if (!entries_known && burst_started[3] && !l2_req_credit) begin
+        entries_known = 1;
+        initial_left[3] = 0;
+        settings.tracker_entries = burst_count;
+        settings.l2_inflight_limit = burst_count;
+        ref_model.tracker_entries = burst_count;
+        bench_note($sformatf("the gateway returned %0d request credits after its first sweep", burst_count));
+      end
+      if (l2_req_credit && initial_left[3] != 0)
+        burst_count++;
       if (l2_req_credit) begin
+        if (trace && initial_left[3] == 0)
+          bench_note("credit l2_req_credit");
         l2_credits++;
         credit_pulse(3, "l2_req_credit");
         if (l2_credits > l2_requests + settings.tracker_entries)
