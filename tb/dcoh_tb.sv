@@ -1,0 +1,1406 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the gateway
+module dcoh_tb;
+  import dcoh_pkg::*;
+  import dcoh_tb_pkg::*;
+  import dcoh_ref_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PARAMS = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CTRL = 12'h00C;
+  localparam logic [11:0] REG_ECC_LOG = 12'h010;
+  localparam logic [11:0] REG_ECC_CLEAR = 12'h014;
+  localparam logic [11:0] REG_ECC_INJECT = 12'h018;
+  localparam logic [11:0] REG_CNT_CLEAR = 12'h01C;
+  localparam logic [11:0] REG_CNT = 12'h040;
+
+  // minimum reset lengths: rst_n is the longer of 4 hclk and 12 clk cycles, hresetn 3 hclk
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real HCLK_PHASE_NS = 0.37;
+  localparam real HRESETN_MIN_NS = 3 * HCLK_PERIOD_NS;
+
+  real period_ns = 0.886;
+  real rst_min_ns;
+  string test_name = "workload";
+  real run_limit_ns = 200000.0;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic l2_rst_n = 1'b0;
+  logic monitor_on = 1'b0;
+
+  // ports
+  logic               lnk_rx_hdr_valid;
+  logic [1:0]         lnk_rx_hdr_vc;
+  header_t            lnk_rx_hdr;
+  logic               lnk_rx_data_valid;
+  line_t              lnk_rx_data;
+  logic               lnk_rx_credit_snp;
+  logic               lnk_rx_credit_rsp;
+  logic               lnk_rx_credit_dat;
+  logic               lnk_tx_hdr_valid;
+  logic [1:0]         lnk_tx_hdr_vc;
+  header_t            lnk_tx_hdr;
+  logic               lnk_tx_data_valid;
+  line_t              lnk_tx_data;
+  logic               lnk_tx_credit_req;
+  logic               lnk_tx_credit_rsp;
+  logic               lnk_tx_credit_dat;
+  logic               l2_rx_valid;
+  logic               l2_rx_ready;
+  header_t            l2_rx_hdr;
+  line_t              l2_rx_data;
+  logic               l2_tx_valid;
+  logic               l2_tx_ready;
+  header_t            l2_tx_hdr;
+  line_t              l2_tx_data;
+  logic               l2_req_credit;
+  logic               hsel;
+  logic [11:0]        haddr;
+  logic [1:0]         htrans;
+  logic               hwrite;
+  logic [2:0]         hsize;
+  logic [31:0]        hwdata;
+  logic               hready;
+  logic               hreadyout;
+  logic [31:0]        hrdata;
+  logic               hresp;
+  logic [15:0]        scan_out;
+
+  dcoh dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .lnk_rx_hdr_valid  (lnk_rx_hdr_valid),
+    .lnk_rx_hdr_vc     (lnk_rx_hdr_vc),
+    .lnk_rx_hdr        (lnk_rx_hdr),
+    .lnk_rx_data_valid (lnk_rx_data_valid),
+    .lnk_rx_data       (lnk_rx_data),
+    .lnk_rx_credit_snp (lnk_rx_credit_snp),
+    .lnk_rx_credit_rsp (lnk_rx_credit_rsp),
+    .lnk_rx_credit_dat (lnk_rx_credit_dat),
+    .lnk_tx_hdr_valid  (lnk_tx_hdr_valid),
+    .lnk_tx_hdr_vc     (lnk_tx_hdr_vc),
+    .lnk_tx_hdr        (lnk_tx_hdr),
+    .lnk_tx_data_valid (lnk_tx_data_valid),
+    .lnk_tx_data       (lnk_tx_data),
+    .lnk_tx_credit_req (lnk_tx_credit_req),
+    .lnk_tx_credit_rsp (lnk_tx_credit_rsp),
+    .lnk_tx_credit_dat (lnk_tx_credit_dat),
+    .l2_rx_valid       (l2_rx_valid),
+    .l2_rx_ready       (l2_rx_ready),
+    .l2_rx_hdr         (l2_rx_hdr),
+    .l2_rx_data        (l2_rx_data),
+    .l2_tx_valid       (l2_tx_valid),
+    .l2_tx_ready       (l2_tx_ready),
+    .l2_tx_hdr         (l2_tx_hdr),
+    .l2_tx_data        (l2_tx_data),
+    .l2_req_credit     (l2_req_credit),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
+    .hsize             (hsize),
+    .hwdata            (hwdata),
+    .hready            (hready),
+    .hreadyout         (hreadyout),
+    .hrdata            (hrdata),
+    .hresp             (hresp),
+    .scan_en           (1'b0),
+    .scan_mode         (1'b0),
+    .scan_in           (16'h0000),
+    .scan_out          (scan_out)
+  );
+
+  dcoh_host_link u_host (
+    .clk               (clk),
+    .link_rst_n        (link_rst_n),
+    .lnk_rx_hdr_valid  (lnk_rx_hdr_valid),
+    .lnk_rx_hdr_vc     (lnk_rx_hdr_vc),
+    .lnk_rx_hdr        (lnk_rx_hdr),
+    .lnk_rx_data_valid (lnk_rx_data_valid),
+    .lnk_rx_data       (lnk_rx_data),
+    .lnk_rx_credit_snp (lnk_rx_credit_snp),
+    .lnk_rx_credit_rsp (lnk_rx_credit_rsp),
+    .lnk_rx_credit_dat (lnk_rx_credit_dat),
+    .lnk_tx_hdr_valid  (lnk_tx_hdr_valid),
+    .lnk_tx_hdr_vc     (lnk_tx_hdr_vc),
+    .lnk_tx_hdr        (lnk_tx_hdr),
+    .lnk_tx_data_valid (lnk_tx_data_valid),
+    .lnk_tx_data       (lnk_tx_data),
+    .lnk_tx_credit_req (lnk_tx_credit_req),
+    .lnk_tx_credit_rsp (lnk_tx_credit_rsp),
+    .lnk_tx_credit_dat (lnk_tx_credit_dat)
+  );
+
+  dcoh_l2_model u_l2 (
+    .clk           (clk),
+    .rst_n         (l2_rst_n),
+    .l2_rx_valid   (l2_rx_valid),
+    .l2_rx_ready   (l2_rx_ready),
+    .l2_rx_hdr     (l2_rx_hdr),
+    .l2_rx_data    (l2_rx_data),
+    .l2_tx_valid   (l2_tx_valid),
+    .l2_tx_ready   (l2_tx_ready),
+    .l2_tx_hdr     (l2_tx_hdr),
+    .l2_tx_data    (l2_tx_data),
+    .l2_req_credit (l2_req_credit)
+  );
+
+  dcoh_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp)
+  );
+
+  dcoh_scoreboard u_scoreboard (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .active            (monitor_on),
+    .lnk_rx_hdr_valid  (lnk_rx_hdr_valid),
+    .lnk_rx_hdr_vc     (lnk_rx_hdr_vc),
+    .lnk_rx_hdr        (lnk_rx_hdr),
+    .lnk_rx_data_valid (lnk_rx_data_valid),
+    .lnk_rx_data       (lnk_rx_data),
+    .lnk_rx_credit_snp (lnk_rx_credit_snp),
+    .lnk_rx_credit_rsp (lnk_rx_credit_rsp),
+    .lnk_rx_credit_dat (lnk_rx_credit_dat),
+    .lnk_tx_hdr_valid  (lnk_tx_hdr_valid),
+    .lnk_tx_hdr_vc     (lnk_tx_hdr_vc),
+    .lnk_tx_hdr        (lnk_tx_hdr),
+    .lnk_tx_data_valid (lnk_tx_data_valid),
+    .lnk_tx_data       (lnk_tx_data),
+    .l2_rx_valid       (l2_rx_valid),
+    .l2_rx_ready       (l2_rx_ready),
+    .l2_rx_hdr         (l2_rx_hdr),
+    .l2_rx_data        (l2_rx_data),
+    .l2_tx_valid       (l2_tx_valid),
+    .l2_tx_ready       (l2_tx_ready),
+    .l2_tx_hdr         (l2_tx_hdr),
+    .l2_tx_data        (l2_tx_data),
+    .l2_req_credit     (l2_req_credit)
+  );
+
+  // bench clock count, read at rising edges
+  always @(negedge clk)
+    cycle++;
+
+  // AHB error window, from the times at which each side sees rst_n
+  real rst_fall_ns = -1.0;
+  real rst_rise_ns = -1.0;
+  real window_set_ns = -1.0;
+  real window_clear_ns = -1.0;
+
+  always @(negedge rst_n) begin
+    rst_fall_ns = $realtime;
+    window_clear_ns = -1.0;
+    @(posedge hclk);
+    window_set_ns = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_ns = $realtime;
+    repeat (2) @(posedge clk);
+    if (rst_n) begin
+      repeat (2) @(posedge hclk);
+      if (rst_n)
+        window_clear_ns = $realtime;
+    end
+  end
+
+  // end of a run
+  function automatic void end_bench();
+    if (error_count != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+      $error("run %s failed", test_name);
+    end else
+      $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  task automatic wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  // power-up from a random state, then both resets
+  int params_entries = 0;
+
+  task automatic start_gateway(input bit minimum);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    link_rst_n = 1'b0;
+    l2_rst_n = 1'b0;
+    monitor_on = 1'b0;
+    repeat (16) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #0.05;
+    monitor_on = 1'b1;
+    fork
+      begin
+        #(minimum ? HRESETN_MIN_NS : 4 * HRESETN_MIN_NS);
+        hresetn = 1'b1;
+      end
+      begin
+        #(minimum ? rst_min_ns - 0.05 : 40 * period_ns);
+        rst_n = 1'b1;
+        l2_rst_n = 1'b1;
+        link_rst_n = 1'b1;
+      end
+    join
+    wait_ready(2000.0);
+    repeat (4) @(posedge clk);
+    read_parameters();
+  endtask
+
+  // rst_n with the link layer and the L2 agent; a positive skew releases the link layer later
+  task automatic main_reset(input real low_ns, input int link_skew);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    l2_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    #(low_ns);
+    if (link_skew < 0) begin
+      link_rst_n = 1'b1;
+      repeat (-link_skew) @(posedge clk);
+      #(period_ns * 0.3);
+    end
+    rst_n = 1'b1;
+    l2_rst_n = 1'b1;
+    if (link_skew > 0) begin
+      repeat (link_skew) @(posedge clk);
+      #(period_ns * 0.3);
+    end
+    link_rst_n = 1'b1;
+  endtask
+
+  task automatic ahb_reset(input real low_ns);
+    @(posedge hclk);
+    #(HCLK_PERIOD_NS * 0.25);
+    hresetn = 1'b0;
+    #(low_ns);
+    hresetn = 1'b1;
+  endtask
+
+  // the gateway has swept its filter and returned every credit
+  task automatic wait_ready(input real timeout_ns);
+    real deadline = $realtime + timeout_ns;
+    while (!(u_scoreboard.credits_returned() && u_host.seen_gateway_credit)) begin
+      if ($realtime > deadline) begin
+        bench_error($sformatf("gateway not ready %.0f ns after reset (credits left to return: SNP %0d RSP %0d DAT %0d L2 %0d)",
+                              timeout_ns, u_scoreboard.initial_left[0], u_scoreboard.initial_left[1],
+                              u_scoreboard.initial_left[2], u_scoreboard.initial_left[3]));
+        end_bench();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // registers
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    u_ahb.read(addr, data, error);
+    if (error)
+      bench_error($sformatf("AHB read of 0x%03h ended with ERROR", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    bit error;
+    u_ahb.write(addr, data, error);
+    if (error)
+      bench_error($sformatf("AHB write of 0x%03h ended with ERROR", addr));
+  endtask
+
+  task automatic read_parameters();
+    logic [31:0] value;
+    int waited = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      waited++;
+    end while (value[0] !== 1'b1 && waited < 100);
+    if (value[0] !== 1'b1)
+      bench_error("STATUS[0] (sweep done) never read 1");
+    reg_read(REG_ID, value);
+    if (value !== 32'h4443_4F48)
+      bench_error($sformatf("ID reads 0x%08h", value));
+    reg_read(REG_PARAMS, value);
+    params_entries = int'(value[7:0]);
+    if (value[15:8] != value[7:0] / 2 || value[23:16] != SNOOP_QUEUE_DEPTH || value[31:24] != 0)
+      bench_error($sformatf("PARAMS reads 0x%08h", value));
+    if (params_entries != settings.tracker_entries)
+      bench_error($sformatf("PARAMS gives %0d tracker entries, the bench was built for %0d", params_entries,
+                            settings.tracker_entries));
+  endtask
+
+  task automatic read_counters(output logic [31:0] values[EVENTS]);
+    for (int k = 0; k < EVENTS; k++)
+      reg_read(REG_CNT + 12'(4 * k), values[k]);
+  endtask
+
+  // lines: each run takes fresh tags, so lines never meet by chance
+  int unsigned next_tag = 16;
+
+  function automatic line_addr_t fresh_line(int bank, int set);
+    next_tag++;
+    return make_line(FILTER_TAG_W'(next_tag * 37'd7919 + 37'h15_0000_0000), 8'(set), bank[0]);
+  endfunction
+
+  dcoh_random pool_random;
+
+  function automatic void fill_pool(int count, int bank);
+    if (pool_random == null)
+      pool_random = new(seed, 32'h9001);
+    u_l2.clear_pool();
+    for (int i = 0; i < count; i++) begin
+      int line_bank = (bank >= 0) ? bank : int'(pool_random.below(2));
+      u_l2.add_pool(fresh_line(line_bank, int'(pool_random.below(FILTER_SETS))));
+    end
+  endfunction
+
+  task automatic wait_state(input line_addr_t addr, input l2_state_e state, input real timeout_ns);
+    real deadline = $realtime + timeout_ns;
+    l2_state_e now_state = u_l2.state_of(addr);
+    while (now_state != state || u_l2.pending(addr)) begin
+      if ($realtime > deadline) begin
+        bench_error($sformatf("line 0x%012h did not reach L2 state %s (it is %s)", addr, state.name(),
+                              now_state.name()));
+        return;
+      end
+      @(posedge clk);
+      now_state = u_l2.state_of(addr);
+    end
+  endtask
+
+  task automatic wait_settled(input line_addr_t addr, input real timeout_ns);
+    real deadline = $realtime + timeout_ns;
+    while (u_l2.pending(addr) || u_l2.state_of(addr) == L2_EVICTING || u_l2.directed.size() != 0) begin
+      if ($realtime > deadline) begin
+        bench_error($sformatf("line 0x%012h still has a request out after %.0f ns", addr, timeout_ns));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_snoop_done(input line_addr_t addr, input real timeout_ns);
+    real deadline = $realtime + timeout_ns;
+    while (u_host.snoop_out(addr) || u_host.directed_snoops.size() != 0) begin
+      if ($realtime > deadline) begin
+        bench_error($sformatf("snoop to line 0x%012h not answered within %.0f ns", addr, timeout_ns));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // the L2 reads a line shared, or owns it, clean or dirty
+  task automatic make_shared(input line_addr_t addr);
+    int saved = settings.grant_exclusive_percent;
+    settings.grant_exclusive_percent = 0;
+    u_l2.request(L_RD_SHARED, addr);
+    wait_state(addr, L2_S, 5000.0);
+    settings.grant_exclusive_percent = saved;
+  endtask
+
+  task automatic make_owned(input line_addr_t addr, input bit dirty);
+    u_l2.request(L_RD_OWN, addr);
+    wait_state(addr, L2_E, 5000.0);
+    if (dirty)
+      u_l2.write(addr);
+  endtask
+
+  // several lines at once
+  task automatic make_lines(input line_addr_t addrs[$], input l2_state_e state);
+    int saved = settings.grant_exclusive_percent;
+    settings.grant_exclusive_percent = 0;
+    foreach (addrs[i])
+      u_l2.request((state == L2_S) ? L_RD_SHARED : L_RD_OWN, addrs[i]);
+    foreach (addrs[i])
+      wait_state(addrs[i], (state == L2_S) ? L2_S : L2_E, 10000.0);
+    if (state == L2_M)
+      foreach (addrs[i])
+        u_l2.write(addrs[i]);
+    settings.grant_exclusive_percent = saved;
+  endtask
+
+  function automatic bit everything_idle();
+    return u_host.open_work(0) == 0 && u_l2.open_work(0) == 0 && u_scoreboard.open_work(0) == 0
+           && u_host.snp_credits == HOST_SNP_CREDITS && u_host.rsp_credits == HOST_RSP_CREDITS
+           && u_host.dat_credits == HOST_DAT_CREDITS && u_l2.credits == settings.tracker_entries
+           && !l2_tx_valid;
+  endfunction
+
+  // stop new work and release every hold
+  function automatic void quiet();
+    u_l2.enable_random = 0;
+    u_l2.upgrade_after_fill = 0;
+    u_host.enable_random_snoops = 0;
+    settings.hold_req_credits = 0;
+    settings.hold_rsp_credits = 0;
+    settings.hold_dat_credits = 0;
+    settings.hold_l2_ready = 0;
+    settings.hold_l2_answers = 0;
+    settings.hold_wb_ack_for_snoop = 0;
+    settings.l2_ready_percent = 100;
+  endfunction
+
+  task automatic drain(input real timeout_ns);
+    real deadline = $realtime + timeout_ns;
+    quiet();
+    while (!everything_idle()) begin
+      if ($realtime > deadline) begin
+        bench_error($sformatf("work still open %.0f ns after the traffic stopped", timeout_ns));
+        void'(u_host.open_work(1));
+        void'(u_l2.open_work(1));
+        void'(u_scoreboard.open_work(1));
+        return;
+      end
+      repeat (16) @(posedge clk);
+    end
+  endtask
+
+  task automatic finish_run();
+    drain(30000.0);
+    void'(u_host.open_work(1));
+    void'(u_l2.open_work(1));
+    void'(u_scoreboard.open_work(1));
+    bench_note($sformatf("%0d snoops (%0d answered from the filter, %0d forwarded), %0d L2 requests, %0d fills",
+                         ref_model.counts.snoops_received, ref_model.counts.snoops_answered,
+                         ref_model.counts.snoops_forwarded, ref_model.counts.l2_requests, ref_model.counts.fills));
+    bench_note($sformatf("%0d reads, %0d upgrades (%0d sent as RD_OWN), %0d back-invalidates, %0d writebacks",
+                         ref_model.counts.reads_sent, ref_model.counts.upgrades_sent,
+                         ref_model.counts.upgrades_as_read, ref_model.counts.binvs, ref_model.counts.writebacks));
+    if (ref_model.victims_read_before_ack != 0)
+      bench_note($sformatf("note: %0d reads of a victim's line left before the victim's WB_ACK",
+                           ref_model.victims_read_before_ack));
+    end_bench();
+  endtask
+
+  // traffic of the workload's kind on a pool of lines
+  task automatic start_traffic(input int pool_size, input int bank, input int snoop_permille);
+    fill_pool(pool_size, bank);
+    settings.l2_request_permille = 1000;
+    settings.snoop_permille = snoop_permille;
+    u_l2.enable_random = 1;
+    u_host.enable_random_snoops = 1;
+  endtask
+
+  // AHB transfers against the error window of the last rst_n
+  function automatic void check_window(input ahb_transfer_t item, input logic [31:0] expected_data,
+                                       input string what);
+    real start_ns = item.address_ns;
+    real end_ns = item.end_ns;
+    real tolerance = HCLK_PERIOD_NS * 1.01;
+    bit must_error;
+    bit must_pass;
+    if (item.aborted)
+      return;
+    must_error = (start_ns >= window_set_ns + tolerance && start_ns < window_clear_ns - tolerance)
+                 || (start_ns < window_set_ns && end_ns > window_set_ns + 2 * tolerance);
+    must_pass = (end_ns < window_set_ns - tolerance) || (start_ns > window_clear_ns + tolerance);
+    if (item.error_form_bad)
+      bench_error($sformatf("%s: ERROR response without its first cycle with hreadyout low", what));
+    if (must_error && !item.error)
+      bench_error($sformatf("%s: transfer from %.2f to %.2f ns got OKAY inside the error window (%.2f to %.2f ns)",
+                            what, start_ns, end_ns, window_set_ns, window_clear_ns));
+    if (must_pass && item.error)
+      bench_error($sformatf("%s: transfer from %.2f to %.2f ns got ERROR outside the error window (%.2f to %.2f ns)",
+                            what, start_ns, end_ns, window_set_ns, window_clear_ns));
+    if (must_pass && !item.error && !item.write && item.rdata !== expected_data)
+      bench_error($sformatf("%s: read 0x%08h, expected 0x%08h", what, item.rdata, expected_data));
+  endfunction
+
+  // workload: 64 requests in flight, fills at the host's round trip, light snoop traffic
+  task automatic run_workload();
+    real start_ns;
+    real gbps;
+    int unsigned fills;
+    start_gateway(0);
+    settings.l2_read_own_percent = 20;
+    settings.l2_upgrade_percent = 2;
+    settings.l2_evict_percent = 0;
+    settings.l2_write_percent = 2;
+    settings.l2_footprint = 640;
+    settings.l2_ready_percent = 98;
+    settings.snoop_hit_percent = 60;
+    start_traffic(4096, -1, 8);
+    wait_ns(3000.0);
+    ref_model.fills_by_bank = '{0, 0};
+    ref_model.total_wait_ns = 0.0;
+    u_l2.inflight_sum = 0;
+    u_l2.inflight_samples = 0;
+    ref_model.measuring = 1;
+    start_ns = $realtime;
+    wait_ns(12000.0);
+    ref_model.measuring = 0;
+    fills = ref_model.fills_by_bank[0] + ref_model.fills_by_bank[1];
+    gbps = fills * (LINE_W / 8) / ($realtime - start_ns);
+    bench_note($sformatf("workload: %0d fills in %.0f ns, %.1f ns from request to fill on average, %.1f requests in flight on average",
+                         fills, $realtime - start_ns, ref_model.total_wait_ns / fills,
+                         real'(u_l2.inflight_sum) / u_l2.inflight_samples));
+    if (u_l2.inflight_peak < settings.tracker_entries)
+      bench_error($sformatf("the L2 never had %0d requests in flight", settings.tracker_entries));
+    $display("FIGURE fill_gbps %.3f", gbps);
+    $display("FIGURE tracker_entries %0d", params_entries);
+  endtask
+
+  // latency of a snoop that misses, with nothing else going on
+  task automatic run_latency();
+    longint unsigned worst = 0;
+    line_addr_t addr;
+    start_gateway(0);
+    for (int i = 0; i < 16; i++) begin
+      addr = fresh_line(i % 2, (i * 37) % FILTER_SETS);
+      u_host.snoop(addr, (i % 3 == 0) ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(addr, 2000.0);
+      repeat (8) @(posedge clk);
+    end
+    foreach (u_host.latencies[i])
+      if (u_host.latencies[i] > worst)
+        worst = u_host.latencies[i];
+    if (ref_model.counts.snoops_forwarded != 0 || u_host.latencies.size() != 16)
+      bench_error("a snoop that misses the filter was not answered from it");
+    bench_note($sformatf("snoop misses: %0d answers, the slowest %0d cycles", u_host.latencies.size(), worst));
+    $display("FIGURE snoop_miss_cycles %0d", worst);
+
+    // a SNP_DATA to a shared line is answered from the filter too
+    addr = fresh_line(1, 200);
+    make_shared(addr);
+    u_host.snoop(addr, H_SNP_DATA);
+    wait_snoop_done(addr, 2000.0);
+    if (ref_model.counts.snoops_forwarded != 0)
+      bench_error("SNP_DATA to a shared line was forwarded");
+    else
+      bench_note($sformatf("SNP_DATA to a shared line answered RSP_S in %0d cycles",
+                           u_host.latencies[u_host.latencies.size() - 1]));
+  endtask
+
+  // same-line meetings in each state of the tracker entry
+  task automatic collide_same_cycle(input int offset);
+    line_addr_t lines[$];
+    logic [3:0] l2_opcodes[7] = '{L_RD_SHARED, L_RD_OWN, L_UPGRADE, L_UPGRADE, L_EVICT, L_EVICT, L_EVICT};
+    logic [3:0] snoop_opcodes[7] = '{H_SNP_INV, H_SNP_DATA, H_SNP_INV, H_SNP_DATA, H_SNP_INV, H_SNP_DATA, H_SNP_INV};
+    l2_state_e states[7] = '{L2_I, L2_I, L2_S, L2_S, L2_S, L2_M, L2_M};
+    line_addr_t shared_lines[$];
+    line_addr_t dirty_lines[$];
+    for (int i = 0; i < 7; i++) begin
+      lines.push_back(fresh_line(i % 2, (offset * 7 + i * 11 + 40) % FILTER_SETS));
+      if (states[i] == L2_S)
+        shared_lines.push_back(lines[i]);
+      if (states[i] == L2_M)
+        dirty_lines.push_back(lines[i]);
+    end
+    make_lines(shared_lines, L2_S);
+    make_lines(dirty_lines, L2_M);
+    for (int i = 0; i < 7; i++) begin
+      @(negedge clk);
+      if (offset >= 0) begin
+        u_l2.request(l2_opcodes[i], lines[i]);
+        repeat (offset) @(negedge clk);
+        u_host.snoop(lines[i], snoop_opcodes[i]);
+      end else begin
+        u_host.snoop(lines[i], snoop_opcodes[i]);
+        repeat (-offset) @(negedge clk);
+        u_l2.request(l2_opcodes[i], lines[i]);
+      end
+      repeat (24) @(posedge clk);
+    end
+    foreach (lines[i])
+      wait_snoop_done(lines[i], 5000.0);
+  endtask
+
+  // a snoop some cycles after the request, or some cycles around the host's answer
+  task automatic collide_entry_state(input int offset, input bit around_answer, input logic [3:0] l2_opcode,
+                                     input logic [3:0] snoop_opcode);
+    line_addr_t addr = fresh_line(offset & 1, (offset * 13 + 90) % FILTER_SETS);
+    longint unsigned seen;
+    int latency_cycles = int'(settings.host_latency_ns / period_ns);
+    if (l2_opcode == L_UPGRADE)
+      make_shared(addr);
+    @(negedge clk);
+    u_l2.request(l2_opcode, addr);
+    if (around_answer) begin
+      while (!u_host.read_out_for(addr))
+        @(negedge clk);
+      seen = cycle;
+      while (cycle < seen + longint'(latency_cycles + offset))
+        @(negedge clk);
+    end else
+      repeat (offset) @(negedge clk);
+    u_host.snoop(addr, snoop_opcode);
+    wait_snoop_done(addr, 5000.0);
+    wait_settled(addr, 5000.0);
+  endtask
+
+  task automatic run_collide();
+    line_addr_t addr;
+    line_addr_t set_lines[$];
+    start_gateway(0);
+
+    // a snoop and a request to one line, from two cycles apart to the same cycle
+    for (int offset = -2; offset <= 3; offset++)
+      collide_same_cycle(offset);
+    bench_note("collide: same-cycle meetings done");
+
+    // a snoop against an entry not yet sent, sent, completing and replaying
+    fork
+      for (int offset = 1; offset <= 24; offset++) begin
+        collide_entry_state(offset, 0, (offset % 3 == 0) ? L_UPGRADE : L_RD_SHARED,
+                            (offset % 2 == 0) ? H_SNP_INV : H_SNP_DATA);
+      end
+      begin
+        repeat (7) @(posedge clk);
+        for (int offset = -4; offset <= 16; offset++)
+          collide_entry_state(offset, 1, (offset % 3 == 0) ? L_UPGRADE : L_RD_OWN,
+                              (offset % 2 == 0) ? H_SNP_DATA : H_SNP_INV);
+      end
+    join
+    bench_note("collide: entry-state meetings done");
+
+    // snoops back to back while the entry completes, with a second request behind it
+    u_l2.upgrade_after_fill = 1;
+    for (int round = 0; round < 4; round++) begin
+      addr = fresh_line(round % 2, 120 + round);
+      u_l2.request(L_RD_SHARED, addr);
+      while (!u_host.read_out_for(addr))
+        @(negedge clk);
+      for (int i = 0; i < 6; i++)
+        u_host.snoop(addr, (i % 3 == 2) ? H_SNP_INV : H_SNP_DATA);
+      wait_snoop_done(addr, 10000.0);
+    end
+    u_l2.upgrade_after_fill = 0;
+    bench_note("collide: replay meetings done");
+
+    // two requests to one line: an eviction and a read right behind it
+    for (int round = 0; round < 4; round++) begin
+      addr = fresh_line(round % 2, 140 + round);
+      if (round < 2)
+        make_shared(addr);
+      else
+        make_owned(addr, 1);
+      u_l2.request(L_EVICT, addr);
+      u_l2.request((round % 2 == 0) ? L_RD_SHARED : L_RD_OWN, addr);
+      if (round >= 2)
+        u_host.snoop(addr, H_SNP_INV);
+      repeat (4) @(posedge clk);
+      wait_settled(addr, 10000.0);
+      wait_snoop_done(addr, 10000.0);
+    end
+    bench_note("collide: evict and read again done");
+
+    // a set conflict: the victim is snooped and read again while it is being invalidated
+    for (int round = 0; round < 2; round++) begin
+      int unsigned binvs = u_l2.binvs_received;
+      line_addr_t victim;
+      set_lines.delete();
+      for (int way = 0; way < FILTER_WAYS; way++)
+        set_lines.push_back(fresh_line(round, 160 + round));
+      make_lines(set_lines, (round == 0) ? L2_S : L2_M);
+      settings.l2_answer_delay = 40;
+      u_l2.request(L_RD_SHARED, fresh_line(round, 160 + round));
+      while (u_l2.binvs_received == binvs)
+        @(negedge clk);
+      victim = u_l2.last_binv_addr;
+      u_host.snoop(victim, H_SNP_DATA);
+      u_l2.request(L_RD_SHARED, victim);
+      wait_snoop_done(victim, 10000.0);
+      wait_state(victim, L2_S, 10000.0);
+      settings.l2_answer_delay = 3;
+    end
+    bench_note("collide: victim meetings done");
+
+    // every way of a set reserved by requests that are still out
+    set_lines.delete();
+    for (int i = 0; i < FILTER_WAYS + 3; i++)
+      set_lines.push_back(fresh_line(1, 180));
+    foreach (set_lines[i])
+      u_l2.request(L_RD_SHARED, set_lines[i]);
+    foreach (set_lines[i])
+      wait_state(set_lines[i], L2_S, 20000.0);
+    bench_note("collide: full-set meeting done");
+  endtask
+
+  // the L2 evicts its own lines and reads them again; writebacks meet snoops
+  task automatic run_evict();
+    line_addr_t dirty_lines[$];
+    line_addr_t set_lines[$];
+    line_addr_t victim;
+    int unsigned binvs;
+    start_gateway(0);
+
+    // random traffic on a few crowded sets, with the host holding WB_ACK behind its snoops
+    u_l2.clear_pool();
+    for (int i = 0; i < 64; i++)
+      u_l2.add_pool(fresh_line(i % 2, 20 + (i / 2) % 3));
+    settings.l2_request_permille = 1000;
+    settings.l2_read_own_percent = 40;
+    settings.l2_upgrade_percent = 10;
+    settings.l2_evict_percent = 30;
+    settings.l2_write_percent = 50;
+    settings.l2_answer_delay = 8;
+    settings.snoop_permille = 60;
+    settings.snoop_hit_percent = 70;
+    settings.hold_wb_ack_for_snoop = 1;
+    u_l2.enable_random = 1;
+    u_host.enable_random_snoops = 1;
+    wait_ns(10000.0);
+    drain(20000.0);
+    bench_note($sformatf("evict: %0d back-invalidates and %0d writebacks under random traffic",
+                         ref_model.counts.binvs, ref_model.counts.writebacks));
+
+    // a snoop and the L2's dirty EVICT of one line a few cycles apart, either first, while the
+    // host holds WB_ACK behind its own snoop
+    settings.hold_wb_ack_for_snoop = 1;
+    for (int offset = -6; offset <= 12; offset++) begin
+      line_addr_t addr = fresh_line(offset & 1, 30 + offset + 6);
+      make_owned(addr, 1);
+      @(negedge clk);
+      if (offset >= 0) begin
+        u_host.snoop(addr, (offset % 3 == 0) ? H_SNP_DATA : H_SNP_INV);
+        repeat (offset) @(negedge clk);
+        u_l2.request(L_EVICT, addr);
+      end else begin
+        u_l2.request(L_EVICT, addr);
+        repeat (-offset) @(negedge clk);
+        u_host.snoop(addr, H_SNP_INV);
+      end
+      wait_snoop_done(addr, 5000.0);
+      wait_settled(addr, 5000.0);
+    end
+    bench_note("evict: snoops meeting dirty evictions done");
+
+    // a snoop to a dirty victim while the host has no DAT credit to give
+    for (int i = 0; i < 8; i++)
+      dirty_lines.push_back(fresh_line(0, 60 + i));
+    for (int way = 0; way < FILTER_WAYS; way++)
+      set_lines.push_back(fresh_line(1, 70));
+    make_lines(dirty_lines, L2_M);
+    make_lines(set_lines, L2_M);
+    settings.hold_dat_credits = 1;
+    settings.hold_wb_ack_for_snoop = 1;
+    foreach (dirty_lines[i])
+      u_l2.request(L_EVICT, dirty_lines[i]);
+    wait_ns(1500.0);
+    binvs = u_l2.binvs_received;
+    u_l2.request(L_RD_SHARED, fresh_line(1, 70));
+    while (u_l2.binvs_received == binvs)
+      @(negedge clk);
+    victim = u_l2.last_binv_addr;
+    repeat (60) @(posedge clk);
+    u_host.snoop(victim, H_SNP_INV);
+    wait_ns(2000.0);
+    if (!u_host.snoop_out(victim))
+      bench_error("snoop to a dirty victim answered while its writeback could not leave");
+    settings.hold_dat_credits = 0;
+    wait_snoop_done(victim, 10000.0);
+    settings.hold_wb_ack_for_snoop = 0;
+    bench_note("evict: dirty victim with no DAT credit done");
+  endtask
+
+  // the blocked-snoop queue fills up, then drains as the host answers
+  task automatic run_blocked();
+    line_addr_t lines[$];
+    int lowest_credits = HOST_SNP_CREDITS;
+    logic [31:0] blocked;
+    start_gateway(0);
+    settings.host_latency_ns = 3000.0;
+    for (int i = 0; i < settings.tracker_entries; i++) begin
+      lines.push_back(fresh_line(i % 2, (i * 5) % FILTER_SETS));
+      u_l2.request(L_RD_SHARED, lines[i]);
+    end
+    while (u_host.reads_out.size() < settings.tracker_entries)
+      @(posedge clk);
+    for (int i = 0; i < settings.tracker_entries * 3 / 4; i++)
+      u_host.snoop(lines[i], (i % 2 == 0) ? H_SNP_DATA : H_SNP_INV);
+    while (u_host.reads_out.size() != 0) begin
+      @(posedge clk);
+      if (u_host.snp_credits < lowest_credits)
+        lowest_credits = u_host.snp_credits;
+    end
+    bench_note($sformatf("blocked: the host's snoop credits fell to %0d while the queue was full", lowest_credits));
+    if (lowest_credits != 0)
+      bench_error("the snoop queue never held back the host's snoop credits");
+    foreach (lines[i])
+      wait_snoop_done(lines[i], 20000.0);
+    settings.host_latency_ns = 400.0;
+    reg_read(REG_CNT + 12'(4 * EV_SNP_BLOCKED), blocked);
+    bench_note($sformatf("blocked: CNT[%0d] reads %0d", EV_SNP_BLOCKED, blocked));
+    if (blocked < settings.tracker_entries / 2)
+      bench_error($sformatf("only %0d snoops joined the blocked-snoop queue", blocked));
+  endtask
+
+  // each credit pool held at zero for a long stretch
+  task automatic run_credits();
+    int unsigned answers_before;
+    int unsigned fills_before;
+    int unsigned host_before;
+    int peak;
+    int lowest;
+    line_addr_t set_lines[$];
+    settings.age_limit_ns = 20000.0;
+    start_gateway(0);
+    settings.l2_upgrade_percent = 5;
+    settings.snoop_hit_percent = 80;
+    start_traffic(512, -1, 40);
+    wait_ns(2000.0);
+
+    // host REQ credits: requests wait, snoops go on
+    settings.hold_req_credits = 1;
+    wait_ns(500.0);
+    answers_before = ref_model.counts.snoops_answered + ref_model.counts.snoops_forwarded;
+    wait_ns(3500.0);
+    if (ref_model.counts.snoops_answered + ref_model.counts.snoops_forwarded == answers_before)
+      bench_error("no snoop was handled while the host held its REQ credits");
+    settings.hold_req_credits = 0;
+    wait_ns(1500.0);
+
+    // host RSP credits, then DAT credits: the host's answers are still taken
+    settings.hold_rsp_credits = 1;
+    wait_ns(500.0);
+    fills_before = u_l2.fills_received;
+    wait_ns(3000.0);
+    if (u_l2.fills_received == fills_before)
+      bench_error("no fill reached the L2 while the host held its RSP credits");
+    settings.hold_rsp_credits = 0;
+    wait_ns(1500.0);
+    settings.hold_dat_credits = 1;
+    wait_ns(500.0);
+    fills_before = u_l2.fills_received;
+    wait_ns(3000.0);
+    if (u_l2.fills_received == fills_before)
+      bench_error("no fill reached the L2 while the host held its DAT credits");
+    settings.hold_dat_credits = 0;
+    wait_ns(1500.0);
+
+    // l2_tx_ready low: nothing reaches the L2, the host's data is still taken
+    settings.hold_l2_ready = 1;
+    wait_ns(500.0);
+    host_before = u_host.answers_sent;
+    wait_ns(3000.0);
+    if (u_host.answers_sent == host_before)
+      bench_error("the host could send no answer while l2_tx_ready was low");
+    settings.hold_l2_ready = 0;
+    wait_ns(1500.0);
+
+    // forwards that the L2 does not answer: each holds one of the egress answer slots, so new
+    // snoops wait in the snoop queue once those are gone
+    settings.l2_read_own_percent = 100;
+    settings.snoop_permille = 0;
+    wait_ns(2000.0);
+    settings.hold_l2_answers = 1;
+    settings.snoop_permille = 600;
+    settings.snoop_hit_percent = 100;
+    peak = 0;
+    lowest = HOST_SNP_CREDITS;
+    repeat (3000) begin
+      @(posedge clk);
+      if (ref_model.forwards.size() > peak)
+        peak = ref_model.forwards.size();
+      if (u_host.snp_credits < lowest)
+        lowest = u_host.snp_credits;
+    end
+    bench_note($sformatf("credits: %0d forwards waited on the L2 at most, the host's snoop credits fell to %0d",
+                         peak, lowest));
+    if (peak == 0 || lowest != 0)
+      bench_error("forwards that the L2 held did not hold back new snoops");
+    settings.snoop_permille = 0;
+    settings.hold_l2_answers = 0;
+    quiet();
+    drain(20000.0);
+
+    // snoop-response lines used up by back-invalidates and forwards that the L2 holds
+    set_lines.delete();
+    for (int set = 0; set < FILTER_WAYS; set++)
+      for (int way = 0; way < FILTER_WAYS; way++)
+        set_lines.push_back(fresh_line(set % 2, 200 + set));
+    make_lines(set_lines, L2_S);
+    settings.hold_l2_answers = 1;
+    for (int i = 0; i < settings.tracker_entries - 4; i++)
+      u_l2.request(L_RD_SHARED, fresh_line(i % 2, 200 + i % FILTER_WAYS));
+    wait_ns(1500.0);
+    for (int i = 0; i < 12; i++)
+      u_host.snoop(set_lines[i * 5], H_SNP_INV);
+    peak = 0;
+    lowest = HOST_SNP_CREDITS;
+    repeat (2000) begin
+      @(posedge clk);
+      if (ref_model.forwards.size() + ref_model.binvs.size() > peak)
+        peak = ref_model.forwards.size() + ref_model.binvs.size();
+      if (u_host.snp_credits < lowest)
+        lowest = u_host.snp_credits;
+    end
+    // with N + EGRESS_RSP_SLOTS below RSP_LINES the lines cannot all be taken; every
+    // back-invalidate asked for must still hold its own line
+    bench_note($sformatf("credits: %0d snoop-response lines held by back-invalidates and forwards at most (of %0d)",
+                         peak, RSP_LINES));
+    if (peak < settings.tracker_entries - 4)
+      bench_error($sformatf("only %0d snoop-response lines were in use", peak));
+    settings.hold_l2_answers = 0;
+  endtask
+
+  // one bank flooded with snoop hits while the other carries the fill workload
+  task automatic run_flood();
+    real start_ns;
+    real gbps;
+    real bound_ns = settings.host_latency_ns + 300.0;
+    line_addr_t flooded[$];
+    start_gateway(0);
+    for (int i = 0; i < 128; i++)
+      flooded.push_back(fresh_line(0, (i * 3) % FILTER_SETS));
+    make_lines(flooded, L2_S);
+    fill_pool(2048, 1);
+    foreach (flooded[i])
+      if (i % 4 == 0)
+        u_l2.add_pool(fresh_line(0, (i * 7 + 1) % FILTER_SETS));
+    settings.l2_read_own_percent = 20;
+    settings.l2_upgrade_percent = 0;
+    settings.l2_evict_percent = 15;
+    settings.l2_request_permille = 1000;
+    u_l2.enable_random = 1;
+    wait_ns(2000.0);
+    settings.snoop_bank = 0;
+    settings.snoop_hit_percent = 100;
+    settings.snoop_inv_percent = 5;
+    settings.snoop_permille = 1000;
+    u_host.enable_random_snoops = 1;
+    wait_ns(1000.0);
+    ref_model.fills_by_bank = '{0, 0};
+    ref_model.longest_wait_ns = '{0.0, 0.0};
+    ref_model.measuring = 1;
+    start_ns = $realtime;
+    wait_ns(8000.0);
+    ref_model.measuring = 0;
+    gbps = ref_model.fills_by_bank[1] * (LINE_W / 8) / ($realtime - start_ns);
+    bench_note($sformatf("flood: %0d snoops, bank 1 fills at %.3f GB/s, bank 0 requests waited at most %.1f ns (%0d fills)",
+                         ref_model.counts.snoops_received, gbps, ref_model.longest_wait_ns[0],
+                         ref_model.fills_by_bank[0]));
+    if (gbps < 0.9 * 0.15 * params_entries)
+      bench_error($sformatf("bank 1 fill rate %.3f GB/s is below 90%% of the workload goal", gbps));
+    if (ref_model.fills_by_bank[0] == 0 || ref_model.longest_wait_ns[0] > bound_ns)
+      bench_error($sformatf("requests on the flooded bank waited %.1f ns, beyond %.1f ns", ref_model.longest_wait_ns[0],
+                            bound_ns));
+    settings.snoop_bank = -1;
+  endtask
+
+  // single and double errors planted through ECC_INJECT
+  task automatic run_ecc();
+    logic [31:0] value;
+    logic [31:0] counters[EVENTS];
+    line_addr_t addr;
+    line_addr_t neighbour;
+    int unsigned forwards;
+    start_gateway(0);
+    reg_read(REG_ECC_LOG, value);
+    if (value != 0)
+      bench_error($sformatf("ECC_LOG reads 0x%08h after reset", value));
+
+    // single error: the way's next update flips one bit, the next read corrects it
+    addr = fresh_line(0, 77);
+    make_shared(addr);
+    reg_write(REG_ECC_INJECT, 32'h1);
+    reg_read(REG_ECC_INJECT, value);
+    if (value[2:0] != 3'b001)
+      bench_error($sformatf("ECC_INJECT reads 0x%08h after writing 0x1", value));
+    u_host.snoop(addr, H_SNP_INV);
+    wait_snoop_done(addr, 5000.0);
+    u_host.snoop(addr, H_SNP_DATA);
+    wait_snoop_done(addr, 5000.0);
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error("ECC_INJECT[0] did not clear after the injection");
+    reg_read(REG_ECC_LOG, value);
+    if (value[0] != 1'b1 || value[1] != 1'b0 || value[2] != 1'b0 || value[10:3] != 8'd77)
+      bench_error($sformatf("ECC_LOG reads 0x%08h after a single error in bank 0 set 77", value));
+    read_counters(counters);
+    if (counters[EV_ECC_CORRECTED] == 0 || counters[EV_ECC_UNCORRECTABLE] != 0)
+      bench_error($sformatf("ECC counters read %0d corrected, %0d uncorrectable after a single error",
+                            counters[EV_ECC_CORRECTED], counters[EV_ECC_UNCORRECTABLE]));
+    reg_read(REG_STATUS, value);
+    if (value[1] != 1'b1)
+      bench_error("STATUS[1] does not show the ECC log");
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    reg_read(REG_ECC_LOG, value);
+    if (value != 0)
+      bench_error($sformatf("ECC_LOG reads 0x%08h after ECC_CLEAR", value));
+
+    // double error: snoops to that set are forwarded, never answered as misses
+    addr = fresh_line(1, 99);
+    neighbour = fresh_line(1, 99);
+    make_shared(addr);
+    reg_write(REG_ECC_INJECT, 32'h7);
+    u_host.snoop(addr, H_SNP_INV);
+    wait_snoop_done(addr, 5000.0);
+    forwards = ref_model.counts.snoops_forwarded;
+    u_host.snoop(neighbour, H_SNP_DATA);
+    wait_snoop_done(neighbour, 5000.0);
+    if (ref_model.counts.snoops_forwarded != forwards + 1)
+      bench_error("a snoop to a set with an uncorrectable way was answered as a miss");
+    reg_read(REG_ECC_LOG, value);
+    if (value[0] != 1'b1 || value[1] != 1'b1 || value[2] != 1'b1 || value[10:3] != 8'd99)
+      bench_error($sformatf("ECC_LOG reads 0x%08h after a double error in bank 1 set 99", value));
+    read_counters(counters);
+    if (counters[EV_ECC_UNCORRECTABLE] == 0)
+      bench_error("uncorrectable ECC errors were not counted");
+    bench_note($sformatf("ecc: %0d corrected, %0d uncorrectable counted", counters[EV_ECC_CORRECTED],
+                         counters[EV_ECC_UNCORRECTABLE]));
+  endtask
+
+  // registers and event counters against the messages seen at the ports
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] counters[EVENTS];
+    logic [31:0] frozen[EVENTS];
+    logic [31:0] expected[EVENTS];
+    bit okay;
+    line_addr_t addr;
+    logic [11:0] empty[4] = '{12'h020, 12'h03C, 12'h080, 12'hFFC};
+    start_gateway(0);
+
+    // reset values, read-only and unmapped words
+    reg_read(REG_CTRL, value);
+    if (value != 32'h1)
+      bench_error($sformatf("CTRL reads 0x%08h after reset", value));
+    reg_read(REG_ECC_INJECT, value);
+    if (value != 32'h0)
+      bench_error($sformatf("ECC_INJECT reads 0x%08h after reset", value));
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_PARAMS, 32'h0);
+    reg_read(REG_ID, value);
+    if (value != 32'h4443_4F48)
+      bench_error("a write changed ID");
+    reg_read(REG_PARAMS, value);
+    if (value[7:0] != params_entries)
+      bench_error("a write changed PARAMS");
+    foreach (empty[i]) begin
+      reg_write(empty[i], 32'hA5A5_5A5A);
+      reg_read(empty[i], value);
+      if (value != 0)
+        bench_error($sformatf("unmapped address 0x%03h reads 0x%08h", empty[i], value));
+    end
+    reg_read(REG_ID | 12'h003, value);
+    if (value != 32'h4443_4F48)
+      bench_error("haddr[1:0] is not ignored");
+    u_ahb.idle_cycle(2'b00, okay);
+    if (!okay)
+      bench_error("an IDLE transfer did not get a zero-wait OKAY");
+    u_ahb.idle_cycle(2'b01, okay);
+    if (!okay)
+      bench_error("a BUSY transfer did not get a zero-wait OKAY");
+
+    // back-to-back transfers
+    u_ahb.add(0, REG_ID, 0);
+    u_ahb.add(0, REG_PARAMS, 0);
+    u_ahb.add(1, REG_CTRL, 32'h1);
+    u_ahb.add(0, REG_CTRL, 0);
+    u_ahb.run();
+    if (u_ahb.done[0].rdata != 32'h4443_4F48 || u_ahb.done[1].rdata[7:0] != params_entries
+        || u_ahb.done[3].rdata != 32'h1 || u_ahb.done[0].error || u_ahb.done[3].error)
+      bench_error("back-to-back AHB transfers read wrong values");
+
+    // counters follow known traffic, then protocol errors
+    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    read_counters(counters);
+    foreach (counters[k])
+      if (counters[k] != 0)
+        bench_error($sformatf("CNT[%0d] reads %0d after CNT_CLEAR", k, counters[k]));
+    ref_model.counts = new;
+    start_traffic(256, -1, 30);
+    settings.l2_evict_percent = 20;
+    wait_ns(4000.0);
+    drain(20000.0);
+    for (int i = 0; i < 4; i++) begin
+      addr = fresh_line(i % 2, 230 + i);
+      make_owned(addr, 1);
+      u_l2.request(L_EVICT, addr);
+    end
+    drain(20000.0);
+    u_host.inject(VC_RSP, 4'd9, 0);
+    u_host.inject(VC_RSP, H_GO_E, 5);
+    u_host.inject(VC_RSP, H_WB_ACK, 7);
+    u_host.inject(VC_DAT, H_DATA_S, 9);
+    drain(5000.0);
+    read_counters(counters);
+    expected = '{default: 32'h0};
+    expected[EV_SNP_RECEIVED] = ref_model.counts.snoops_received;
+    expected[EV_SNP_ANSWERED] = ref_model.counts.snoops_answered;
+    expected[EV_SNP_FORWARDED] = ref_model.counts.snoops_forwarded;
+    expected[EV_L2_REQUEST] = ref_model.counts.l2_requests;
+    expected[EV_UPGRADE_AS_READ] = ref_model.counts.upgrades_as_read;
+    expected[EV_FILL] = ref_model.counts.fills;
+    expected[EV_WRITEBACK] = ref_model.counts.writebacks;
+    expected[EV_BINV] = ref_model.counts.binvs;
+    expected[EV_PROTO_ERROR] = u_scoreboard.proto_errors_sent;
+    foreach (expected[k])
+      if (k != EV_SNP_BLOCKED && k != EV_READ_SENT && k != EV_UPGRADE_SENT && k != EV_SET_CONFLICT
+          && k != EV_FILTER_STALL && counters[k] != expected[k])
+        bench_error($sformatf("CNT[%0d] reads %0d, the ports saw %0d", k, counters[k], expected[k]));
+    // reads and upgrades: an upgrade sent as RD_OWN may count with either
+    if (!(counters[EV_READ_SENT] == ref_model.counts.reads_sent
+          && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent)
+        && !(counters[EV_READ_SENT] == ref_model.counts.reads_sent - ref_model.counts.upgrades_as_read
+             && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent + ref_model.counts.upgrades_as_read))
+      bench_error($sformatf("CNT[5], CNT[6] read %0d, %0d; the link saw %0d reads and %0d upgrades (%0d upgrades as reads)",
+                            counters[EV_READ_SENT], counters[EV_UPGRADE_SENT], ref_model.counts.reads_sent,
+                            ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
+    if (counters[EV_SET_CONFLICT] > counters[EV_BINV] || counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
+      bench_error("set conflicts or blocked snoops outnumber their parents");
+    bench_note($sformatf("registers: counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                         counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
+                         counters[7], counters[8], counters[9], counters[10], counters[11], counters[12],
+                         counters[13], counters[14], counters[15]));
+
+    // CTRL[0] = 0 stops the counters; CNT_CLEAR clears only the counters named
+    reg_write(REG_CTRL, 32'h0);
+    start_traffic(256, -1, 30);
+    wait_ns(1500.0);
+    drain(20000.0);
+    read_counters(frozen);
+    foreach (frozen[k])
+      if (frozen[k] != counters[k])
+        bench_error($sformatf("CNT[%0d] moved from %0d to %0d with CTRL[0] = 0", k, counters[k], frozen[k]));
+    reg_write(REG_CNT_CLEAR, 32'h0000_0505);
+    read_counters(frozen);
+    foreach (frozen[k])
+      if (frozen[k] != ((((32'h0505 >> k) & 1) != 0) ? 32'h0 : counters[k]))
+        bench_error($sformatf("CNT[%0d] reads %0d after clearing counters 0, 2, 8 and 10", k, frozen[k]));
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  // rst_n alone in mid-traffic, at its minimum length and longer, with AHB reads running across it
+  task automatic run_reset_main();
+    logic [31:0] value;
+    ahb_transfer_t results[$];
+    real lengths[3] = '{0.0, 2.0, 60.0};
+    start_gateway(1);
+    start_traffic(1024, -1, 20);
+    for (int round = 0; round < 3; round++) begin
+      wait_ns(2500.0 + 700.0 * round);
+      reg_write(REG_CTRL, 32'h0);
+      results.delete();
+      fork
+        // the first access on the link and fabric ports right after the sweep, queued in the sweep
+        begin
+          @(posedge rst_n);
+          repeat (4) @(posedge clk);
+          u_host.snoop(fresh_line(round % 2, 10 + round), H_SNP_INV);
+          u_l2.request(L_RD_OWN, fresh_line(1 - round % 2, 10 + round));
+        end
+        // AHB reads back to back until well after the error window
+        begin
+          real started_ns = $realtime;
+          while (!(rst_fall_ns > started_ns && window_clear_ns > rst_fall_ns
+                   && $realtime > window_clear_ns + 40.0)) begin
+            for (int i = 0; i < 4; i++)
+              u_ahb.add(0, REG_CTRL, 0);
+            u_ahb.run();
+            foreach (u_ahb.done[i])
+              results.push_back(u_ahb.done[i]);
+          end
+        end
+        begin
+          #(30.0 + 3.1 * round);
+          main_reset((round == 0) ? rst_min_ns : (lengths[round] * rst_min_ns + 5.0), 0);
+        end
+      join
+      bench_note($sformatf("reset_main: rst_n %0d, error window %.2f to %.2f ns, %0d AHB transfers across it",
+                           round, window_set_ns, window_clear_ns, results.size()));
+      // CTRL was written 0 before the reset; reads that pass after it give the reset value
+      foreach (results[i])
+        check_window(results[i], (results[i].address_ns > rst_fall_ns) ? 32'h1 : 32'h0,
+                     $sformatf("reset_main round %0d transfer %0d", round, i));
+      wait_ready(3000.0);
+      repeat (4) @(posedge clk);
+      bench_note($sformatf("reset_main: first snoop %0d cycles after the first SNP credit, first request %0d cycles after the first L2 credit",
+                           u_scoreboard.first_snoop - u_scoreboard.first_snoop_credit,
+                           u_scoreboard.first_request - u_scoreboard.first_l2_credit));
+      if (u_scoreboard.first_snoop - u_scoreboard.first_snoop_credit > 1
+          || u_scoreboard.first_request - u_scoreboard.first_l2_credit > 2)
+        bench_error("the first snoop or request after rst_n was not sent at the first cycle it could be");
+      reg_read(REG_CTRL, value);
+      if (value != 32'h1)
+        bench_error($sformatf("CTRL reads 0x%08h after rst_n", value));
+      reg_read(REG_CNT + 12'(4 * EV_SNP_RECEIVED), value);
+      if (value > 4)
+        bench_error($sformatf("CNT[0] reads %0d soon after rst_n", value));
+    end
+  endtask
+
+  // hresetn alone in mid-traffic and in every cycle of a transfer; rst_n in every cycle of a transfer
+  task automatic run_reset_ahb();
+    logic [31:0] counts_before[EVENTS];
+    logic [31:0] counts_after[EVENTS];
+    logic [31:0] value;
+    ahb_transfer_t result;
+    bit error;
+    start_gateway(0);
+    start_traffic(1024, -1, 20);
+    wait_ns(2000.0);
+
+    // hresetn across writes of CNT_CLEAR: the write is done exactly or not at all
+    for (int offset = 0; offset < 8; offset++) begin
+      int first = -1;
+      int second = -1;
+      logic [31:0] mask;
+      reg_write(REG_CTRL, 32'h1);
+      wait_ns(400.0);
+      reg_write(REG_CTRL, 32'h0);
+      read_counters(counts_before);
+      foreach (counts_before[k])
+        if (counts_before[k] != 0 && k != EV_FILTER_STALL) begin
+          if (first < 0)
+            first = k;
+          else if (second < 0 && (k + offset) % 2 == 0)
+            second = k;
+        end
+      if (second < 0) begin
+        bench_error("too few counters move under the traffic to test CNT_CLEAR");
+        break;
+      end
+      mask = (32'h1 << first) | (32'h1 << second);
+      fork
+        u_ahb.write(REG_CNT_CLEAR, mask, error);
+        begin
+          @(posedge hclk iff (hsel && htrans == 2'b10));
+          repeat (offset) @(posedge hclk);
+          ahb_reset(HRESETN_MIN_NS);
+        end
+      join
+      @(posedge hclk);
+      read_counters(counts_after);
+      if (!((counts_after[first] == 0 && counts_after[second] == 0) || (counts_after[first] == counts_before[first]
+                                                            && counts_after[second] == counts_before[second])))
+        bench_error($sformatf("CNT_CLEAR 0x%04h cut by hresetn at cycle %0d was done in part", mask, offset));
+      foreach (counts_after[k])
+        if (k != first && k != second && counts_after[k] != counts_before[k])
+          bench_error($sformatf("CNT[%0d] changed across hresetn at cycle %0d", k, offset));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    bench_note("reset_ahb: hresetn across writes done");
+
+    // hresetn across reads, then a read in the first cycle after it
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        u_ahb.read(REG_ID, value, error);
+        begin
+          @(posedge hclk iff (hsel && htrans == 2'b10));
+          repeat (offset) @(posedge hclk);
+          ahb_reset(HRESETN_MIN_NS);
+        end
+      join
+      u_ahb.read(REG_ID, value, error);
+      if (error || value != 32'h4443_4F48)
+        bench_error($sformatf("first read after hresetn at cycle %0d gave 0x%08h, error %0d", offset, value, error));
+    end
+    quiet();
+    drain(20000.0);
+
+    // rst_n in each cycle of a transfer across the clocks
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        begin
+          u_ahb.add(0, REG_ID, 0);
+          u_ahb.run();
+          result = u_ahb.done[0];
+        end
+        begin
+          @(posedge hclk iff (hsel && htrans == 2'b10));
+          #(offset * HCLK_PERIOD_NS / 2.0 + 0.2);
+          main_reset(rst_min_ns, 0);
+        end
+      join
+      wait_ready(3000.0);
+      check_window(result, 32'h4443_4F48, $sformatf("rst_n at half-cycle %0d of a read", offset));
+    end
+    bench_note("reset_ahb: rst_n across transfers done");
+  endtask
+
+  // both resets at their minimum length, the link layer released before or after the gateway
+  task automatic run_reset_skew();
+    int skews[8] = '{-150, -40, -5, -1, 1, 5, 40, 150};
+    start_gateway(1);
+    foreach (skews[i]) begin
+      fork
+        main_reset(rst_min_ns, skews[i]);
+        begin
+          #((i % 2 != 0) ? 0.0 : 1.3);
+          ahb_reset(HRESETN_MIN_NS + ((i % 3) * HCLK_PERIOD_NS));
+        end
+      join
+      wait_ready(3000.0);
+      start_traffic(512, -1, 30);
+      wait_ns(1200.0);
+      drain(10000.0);
+      bench_note($sformatf("reset_skew: link layer released %0d cycles after the gateway", skews[i]));
+    end
+  endtask
+
+  initial begin
+    real given;
+    settings = new;
+    if ($value$plusargs("period_ns=%f", given))
+      period_ns = given;
+    seed = run_seed();
+    u_host.reseed(seed);
+    u_l2.reseed(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    rst_min_ns = (12 * period_ns > 4 * HCLK_PERIOD_NS) ? 12 * period_ns : 4 * HCLK_PERIOD_NS;
+    ref_model = new(settings.tracker_entries);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(HCLK_PHASE_NS);
+        forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+      end
+    join_none
+    bench_note($sformatf("run %s, seed %0d, clk %.3f ns, hclk %.3f ns", test_name, seed, period_ns,
+                         HCLK_PERIOD_NS));
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "collide": run_collide();
+      "evict": run_evict();
+      "blocked": run_blocked();
+      "credits": run_credits();
+      "flood": run_flood();
+      "ecc": run_ecc();
+      "registers": run_registers();
+      "reset_main": run_reset_main();
+      "reset_ahb": run_reset_ahb();
+      "reset_skew": run_reset_skew();
+      default: bench_error($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog and error limit
+  initial begin
+    #(run_limit_ns);
+    bench_error($sformatf("watchdog: run %s still going after %.0f ns", test_name, run_limit_ns));
+    end_bench();
+  end
+
+  always @(negedge clk)
+    if (error_count >= error_limit) begin
+      bench_note("error limit reached");
+      end_bench();
+    end
+endmodule
