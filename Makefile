@@ -93,7 +93,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 CASE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 check-cases: $(RESULTS)/3_place.odb
 	@set -e; for case in macro_turned:"filter row" pin_wrong_edge:"lnk_rx_" chain_cut:"chains" \
-	  cell_in_halo:"halo" supply_open:"supply pin" macros_overlap:"macros inside"; do \
+	  cell_in_halo:"halo" supply_open:"supply pin" macros_overlap:"macros inside" grid_cut:"VDD grid"; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
 	  if scripts/check_floorplan $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def tests/cases/$$name.tcl \
 	    > $(LAYOUT)/case_$$name.txt 2>&1; then echo "FAIL: $$name passed"; exit 1; fi; \

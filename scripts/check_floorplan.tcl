@@ -105,6 +105,16 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $open] == 0}] "every supply pin on its net ([llength $open] open) [lrange $open 0 2]"
 
+# supply grid: every shape of each supply joined to its pins on M9
+# The platform gives M8 and M9 no resistance, which the grid check needs, so they get the extraction
+# rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+foreach net {VDD VSS} {
+  set joined [expr {![catch {check_power_grid -net $net} result] && $result == 1}]
+  verdict $joined "$net grid joined from its M9 pins to every rail and macro pin"
+}
+
 # pins: side, layer and bit order of each interface
 proc port_group {pattern} {
   set found {}
