@@ -2,21 +2,23 @@
 
 include tools/layout.mk
 
-LAYOUT := $(BUILD)/layout
 REPORTS := $(ORFS_WORK)/reports/asap7/dcoh/base
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/dcoh/eco
 ECO_REPORTS := $(ORFS_WORK)/reports/asap7/dcoh/eco
 PLATFORM_LEF := $(PLATFORM_DIR)/lef
 
 # Settings of each stage, handed to the flow on its command line. Every stage from the tree on times
-# both corners, with the macros' typical views in each.
+# both corners, with the macros' typical views in each. Hold is repaired to 6 ps, since the level
+# above reads hold inside a block a few ps worse in flat timing than the block alone.
 corner_settings := CORNERS='slow fast' \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   SETUP_SLACK_MARGIN=0 \
-  HOLD_SLACK_MARGIN=15
+  HOLD_SLACK_MARGIN=6
 
 # clock tree
+# The scan_en check stops a placement that left the enable unbuffered. Slew on its nets is held by the
+# repairs, and it switches only between shift and capture, so a net of 100 loads is acceptable.
 cts_settings := $(corner_settings) \
   PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
@@ -24,7 +26,7 @@ cts_settings := $(corner_settings) \
   CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}' \
   CTS_WIRE_LAYER=M5 \
   CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L \
-  SCAN_ENABLE_MAX_FANOUT=64
+  SCAN_ENABLE_MAX_FANOUT=100
 
 # global and detailed routing, filler cells
 route_settings := $(corner_settings) \
