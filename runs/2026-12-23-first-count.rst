@@ -14,7 +14,7 @@ that comes nearest 82,000.
    * - N
      - cells
      - registers
-     - cell area (um2)
+     - area with the 24 macros (um2)
      - worst slack, estimated wires (ps)
    * - 64
      - 94,050
@@ -85,12 +85,11 @@ Cells per unit:
      - 82,446
      - 75,000
 
-The cell area is far above the plan's estimate of 11,500 um2 (27,247 um2 at
-N = 50, before scan), because registers are kept and the tracker and
-snoop-control tables are larger than estimated. At 61% utilization the core
-outside the macros is then about 44,700 um2, so the outline grows from the
-plan's 206 x 165 um to about 256 x 205 um. The floorplan is sized from the
-netlist, so only its figures change.
+The standard-cell area at N = 50 is 12,570 um2 before scan (27,247 um2 with
+the 14,981 um2 of macros), near the plan's estimate of 11,500 um2. With
+scan flops and tie cells it is 14,216 um2, so at 61% utilization the core is
+218.75 x 174.96 um, close to the plan's 206 x 165 um (see the placement
+record).
 
 The estimated worst slack is before any repair and with wires by fan-out.
 The worst paths start in link egress's answer queue and reach the
