@@ -22,7 +22,7 @@ protocol models are run by ``make model``.
      - serious
      - A new snoop enters S1 only with its blocked-queue slot reserved
        (ordering rule 4).
-     - pipeline model with one slot; bench ``blocked``
+     - pipeline model with one slot (its seeded fault is not found at that size); bench ``blocked``
    * - DR-2
      - A request to a line overtakes an older snoop to it that is still
        waiting in the snoop queue.
@@ -43,7 +43,7 @@ protocol models are run by ``make model``.
      - serious
      - The victim stays matchable until its writeback has left; a snoop to
        it waits for that, never for the completion (rules 8 and 9).
-     - message model; bench ``victim``
+     - message model; bench ``evict``
    * - DR-5
      - A snoop joins an entry's list in the cycle the entry retires and is
        never answered.
@@ -87,7 +87,7 @@ protocol models are run by ``make model``.
      - serious
      - After write-backs each bank alternates between the snoop class and
        request lookups.
-     - bench ``bank_flood``
+     - bench ``flood``
    * - DR-12
      - An entry's install rides behind its replays and marks valid a line
        that a replay has just invalidated.
@@ -105,7 +105,7 @@ protocol models are run by ``make model``.
      - The AHB error window around ``rst_n`` was stated wrongly.
      - minor
      - The interface document states it in ``hclk`` cycles.
-     - bench ``reset_both``
+     - bench ``reset_main`` (AHB reads across ``rst_n``) and ``reset_ahb``
    * - DR-15
      - The utilization basis was ambiguous.
      - minor
@@ -126,14 +126,14 @@ protocol models are run by ``make model``.
        a dirty line is pulled with ``BINV`` into a snoop-response line and
        written back; an upgrade is sent only when both the L2's request and
        the filter show the line held.
-     - message model; bench ``victim``
+     - message model; bench ``evict``
    * - R2-2
      - The link layer leaves reset before the gateway and sends its first
        credit while the gateway's counter is still in reset.
      - serious
      - The link layer sends its first credit only after the gateway's first
        credit, which follows the sweep.
-     - bench ``reset_main`` with reset releases skewed both ways
+     - bench ``reset_skew`` (link layer released before and after the gateway)
    * - R2-3
      - ``hresetn`` during an AHB write lets the main domain capture cleared
        or changing address and data bits.
