@@ -85,15 +85,19 @@ The snoop path has one stage per cycle:
    * - F2
      - SRAM access, read word registered at the end of the cycle
    * - F3
-     - correct and check the eight ways (SEC-DED), compare tags
+     - correct and check the eight ways (SEC-DED), compare tags, and decide
+       (answer, forward, block, join or update)
    * - F4
-     - decide (answer, forward, block or update) and prepare the write-back
-       word
+     - the registered decision acts: the answer goes to link egress, the
+       forward to its queue, and the write-back word is encoded
    * - egress
      - one cycle in the link egress queue and one in its output register
 
 A snoop that misses the filter is therefore on the link six cycles after
-the edge that loaded it into S0, one inside the requirement of seven.
+the edge that loaded it into S0, one inside the requirement of seven. The
+decision is taken in F3 and registered, so F4 only acts on it. Whatever the
+rules below say happens "at F4" is seen by the tracker and snoop control in
+the F4 cycle.
 
 Each filter bank is four single-port SRAMs read together, so a bank does one
 read or one write per cycle. The SRAM has no write mask and a word holds two
@@ -157,8 +161,9 @@ SEC-DED code.
    * - state
      - 3
      - ``I``, ``S`` (L2 holds it shared), ``E`` (L2 owns it, perhaps dirty),
-       ``PEND`` (way reserved for an entry's line), ``EVICT`` (way holds a
-       victim that an entry is evicting)
+       ``PEND`` (way reserved for an entry's line), ``PEND_S`` (way reserved
+       for an upgrade whose line the L2 still holds shared), ``EVICT`` (way
+       holds a victim that an entry is evicting)
    * - entry
      - 7
      - the tracker entry that a ``PEND`` or ``EVICT`` way belongs to
@@ -179,8 +184,13 @@ These rules keep the host's order and make every wait finite.
 #. A snoop that matches an entry already sent to the host, or one that is
    completing, joins that entry's list in the blocked-snoop queue. A snoop
    that matches an entry not yet sent goes on and holds that entry's issue
-   until the snoop leaves F4. If the snoop removed the line from the L2, an
-   upgrade in that entry is sent as a read for ownership.
+   from its S1 cycle until it leaves F4. An entry counts as sent once link
+   egress has taken it, and it is taken only with a ``REQ`` credit that no
+   earlier request holds, so with no credit a request waits in the tracker
+   and snoops to its line go on. A snoop that finds a ``PEND_S`` way treats
+   it as a shared copy: ``SNP_DATA`` is answered ``RSP_S``, and ``SNP_INV``
+   is forwarded, the way becomes ``PEND`` and the upgrade is sent as a read
+   for ownership.
 #. An entry is sent to the host only after every snoop that arrived on the
    link before the entry was allocated has left F4 or joined the
    blocked-snoop queue. Each entry records the snoop arrival count when it is
@@ -214,17 +224,40 @@ These rules keep the host's order and make every wait finite.
    line, the entry sends it to the host as ``WB``, and the victim is resolved
    when the ``WB`` is on the link. Only then does the way become ``PEND``
    for the entry's own line and the entry's own request go to the host. The
-   entry retires only after its ``WB_ACK``. An L2 ``EVICT`` uses an entry in
-   the same way, without a request of its own.
-#. A snoop that finds a victim way (``EVICT`` at F4), or matches an
-   evicting entry in S1 before its writeback has left, joins that entry's
+   entry retires only after its ``WB_ACK``. The entry's own request goes
+   only after the snoops that joined it through the victim way have
+   replayed.
+#. An L2 ``EVICT`` takes an entry and looks up like a request. A clean
+   ``EVICT`` writes its way invalid and never blocks a snoop. A dirty
+   ``EVICT`` blocks snoops from its lookup, which writes the way invalid,
+   until its writeback has left on the link, and in between it sends
+   ``BINV`` as a victim does, also when the lookup finds the line gone,
+   because only the L2's answer tells whether it still holds the line. It
+   writes back only if that answer is dirty. Before the lookup a snoop to
+   the line is handled from the filter, so a forwarded snoop takes the
+   dirty line from the L2 and ends the ``EVICT`` there.
+#. A snoop that finds a victim way (``EVICT`` at F4), or matches a
+   blocking ``EVICT`` entry in S1, joins that entry's
    list and replays when the victim is resolved. It then finds the line no
    longer held and is answered ``RSP_I``. It never waits for ``WB_ACK``,
    because the host may hold ``WB_ACK`` until its own snoop to the line is
    answered. A request that finds a victim way waits until the owning entry
    retires and then looks up again.
 
-Rules 8 and 9 settle the question that the plan left to the message model:
+#. An entry records at its lookup how many snoop answers are owed to the
+   link (an L2 answer counts from the cycle the fabric ingress takes it, a
+   direct answer from F4) and is sent only after that many have left link
+   egress. Snoop control passes answers to link egress in the order they
+   were counted, so the count is exact. This keeps a read from overtaking
+   the dirty answer of a snoop that the L2 answered just before asking for
+   the line again, which would let the host answer from stale memory.
+#. A fill, grant or ``BINV`` is offered to the fabric egress only after
+   every forwarded snoop queued before the entry's host request (for a
+   ``BINV``, before its lookup) has been taken by it. The fabric egress is
+   in order, so the L2 always sees a forwarded snoop ahead of a later fill
+   or back-invalidate of the same line.
+
+Rules 8 to 10 settle the question that the plan left to the message model:
 the snoop to a victim waits only for the writeback to leave, not for its
 completion, so a host that holds a writeback behind its own snoop cannot
 deadlock the gateway. The host learns the line's value from the writeback,
@@ -632,7 +665,10 @@ carry the fixes. The RTL must follow them.
    waiting in the link egress (counted from the cycle the L2's answer is
    taken), and it is sent only after that many have left. The link egress
    keeps its answers in order, so the count is enough. Ordering the link
-   egress so that no request passes an older answer would also work.
+   egress so that no request passes an older answer would also work. The
+   RTL keeps the count (ordering rule 11) and also keeps the answers in
+   order while they wait in snoop control, where a round-robin pick over
+   the forwarded-snoop table would otherwise reorder them.
 
 2. A dirty ``EVICT`` of a line that is already a victim deadlocks. The
    ``EVICT`` entry waits for the victim's entry to retire, that entry waits
@@ -743,7 +779,9 @@ encodings of ``dcoh_pkg``.
      - valid/ready: a request (``RD_SHARED``, ``RD_OWN``, ``UPGRADE``) or a
        writeback (``WB``, data in snoop-response line ``treq_line``) for
        the host. link_tx sends them in the order taken. An entry counts as
-       sent from the edge at which it is taken.
+       sent from the edge at which it is taken. ``treq_credit`` is high
+       while a ``REQ`` credit is left after the requests already taken and
+       the one offered, and the tracker offers a request only then.
    * - ``wb_sent_*``
      - link_tx, tracker
      - strobe: the ``WB`` of entry ``wb_sent_entry`` is on the link this
@@ -757,6 +795,11 @@ encodings of ``dcoh_pkg``.
    * - ``rsp_slot_free``
      - link_tx, snoop_ctrl
      - strobe: an answer left link_tx's answer queue, so one slot is free.
+       The tracker counts these against the answer stamps of rule 11.
+   * - ``answer_counted``
+     - snoop_ctrl, tracker
+     - count (0 to 2) of snoop answers that joined the answer order this
+       cycle, for the answer stamps of rule 11.
    * - ``tx_line_free*``
      - link_tx, rsp_buf
      - strobe: a data message (snoop answer or writeback) has read its
