@@ -35,7 +35,13 @@ set_keep_hierarchy -all -across -min_size 0
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  file delete -force $::env(SYNTH_STAGES)
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt

@@ -12,3 +12,17 @@ ORFS_TOOL := OPENROAD_EXE=$(PNR_EXE)
 
 # one script in the place-and-route tool
 pnr_run = $(PNR_EXE) -threads $(THREADS) -exit
+
+# equivalence: tools/equiv WORK NETLIST STAGES [SCAN_PORT..], on the slow-corner Liberty that synthesis read
+EQUIV_LIBS = $(foreach vt,L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+equiv_run = EQUIV_ROOT=$(CURDIR) EQUIV_TOP=dcoh EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(EQUIV_LIBS)" \
+  EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv
+EQUIV_THREADS ?= 4
+
+# netlist of a saved layout database
+write_netlist = ODB_FILE=$(1) NETLIST_FILE=$(2) $(PNR_EXE) -threads $(THREADS) -exit tools/write_netlist.tcl > $(2).log 2>&1
+
+# four-state simulation of a file list and its top, for tests/xcheck
+sim_4state = poppy sim -f $(1) --top $(2) --seed 1

@@ -1,0 +1,3 @@
+# Verilog netlist of a saved database
+read_db $::env(ODB_FILE)
+write_verilog $::env(NETLIST_FILE)
