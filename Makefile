@@ -17,7 +17,8 @@ FLOW_CONFIG := flow/config.mk
 # list is repeated because its config overwrites DONT_USE_CELLS.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-.PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE
+.PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
+  equiv equiv-layout equiv-case ci-function xcheck
 all: place
 
 # Each stage's inputs by content: a .sum file is rewritten only when the bytes it covers change,
@@ -38,7 +39,7 @@ $(NETLIST): $(OUT)/sums/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=dcoh SYNTH_OUT=$@ SYNTH_REPORTS=$(SYNTH_DIR) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium SYNTH_MACROS="fakeram_256x128 fakeregfile_64x64" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	$(synth_run) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	scripts/slvt_share $@ | tee $(SYNTH_DIR)/slvt_share.txt
 
@@ -117,8 +118,57 @@ place-picture: $(RESULTS)/3_place.odb flow/picture.tcl
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/place_picture.log 2>&1
 	convert $(LAYOUT)/placed_large.png -resize 600x -colors 32 PNG8:runs/dcoh_placed.png
 
-# CI's share of the layout: the flow to placement, its checks and the early sign-off run
-ci: check-floorplan check-cases early
+# equivalence to the RTL: the synthesized netlist, and the placed one with its scan outputs left out
+EQUIV := $(OUT)/equiv
+equiv: $(NETLIST)
+	$(equiv_run) $(EQUIV)/synth $(NETLIST) $(SYNTH_DIR)/stages
+
+$(LAYOUT)/placed.v: $(RESULTS)/3_place.odb
+	$(call write_netlist,$<,$@)
+
+equiv-layout: $(LAYOUT)/placed.v
+	$(equiv_run) $(EQUIV)/layout $< $(SYNTH_DIR)/stages scan_out
+
+# A netlist with one gate changed must not be proved. The checker finds it different (exit 1) or, on a
+# fault this deep in free registers, ends without a proof (exit 2); a crash or a refused job fails here.
+equiv-case: $(NETLIST)
+	@mkdir -p $(EQUIV)/case
+	tests/cases/equiv_gate_changed $(NETLIST) $(EQUIV)/case/gate_changed.v
+	@$(equiv_run) $(EQUIV)/case $(EQUIV)/case/gate_changed.v $(SYNTH_DIR)/stages > $(EQUIV)/case.txt 2>&1; \
+	  status=$$?; cat $(EQUIV)/case.txt; \
+	  if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "FAIL: gate_changed ended with exit $$status"; exit 1; fi; \
+	  echo "PASS: gate_changed fails equivalence"
+
+# function: lock, design and bench by the sign-off command. OPEN (every miss in tb/pending) passes,
+# FAIL or any other verdict stops CI.
+CI_FUNCTION := $(BUILD)/ci_function
+ci-function:
+	@mkdir -p $(BUILD)
+	@signoff run signoff/dcoh.toml --only lock,design,bench --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1; \
+	  status=$$?; tail -25 $(BUILD)/ci_function.log; \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/ci_function.log | tail -1); \
+	  case "$$status:$$verdict" in \
+	    "0:SIGNOFF OPEN"*|"0:SIGNOFF PASS"*|"0:SIGNOFF PARTIAL"*) echo "function: $$verdict" ;; \
+	    *) echo "FAIL: function sign-off ended with exit $$status and '$$verdict'"; exit 1 ;; \
+	  esac
+
+# four-state check of the control outputs, where the testbench has it
+XCHECK := $(wildcard tests/xcheck/Makefile)
+xcheck:
+	$(if $(XCHECK),$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all,@echo "four-state check: none yet")
+
+# CI, in order: function, synthesis, equivalence and its failing case, the layout to placement with its
+# checks and the early sign-off run, then the four-state check. The back-end stages (cts, route and the
+# equivalence of the routed netlist) join CI_LAYOUT once they run in CI's time.
+CI_LAYOUT := check-floorplan check-cases early
+ci:
+	$(MAKE) ci-function
+	$(MAKE) synth
+	$(MAKE) equiv
+	$(MAKE) equiv-case
+	$(MAKE) $(CI_LAYOUT)
+	$(MAKE) equiv-layout
+	$(MAKE) xcheck
 
 include flow/backend.mk
 
