@@ -124,7 +124,7 @@ module dcoh_ahb_master
         in_data = on_bus;
         on_bus = -1;
         queue[in_data].address_ns = $realtime;
-        hwdata <= queue[in_data].write ? queue[in_data].wdata : 32'h0;
+        hwdata <= #(DRIVE_DELAY_NS) queue[in_data].write ? queue[in_data].wdata : 32'h0;
       end
 
       if (on_bus < 0 && next < count && !cancel) begin
@@ -132,22 +132,22 @@ module dcoh_ahb_master
         on_bus = next;
         next++;
       end else if (on_bus < 0) begin
-        hsel <= 1'b0;
-        htrans <= IDLE;
-        hwrite <= 1'b0;
+        hsel <= #(DRIVE_DELAY_NS) 1'b0;
+        htrans <= #(DRIVE_DELAY_NS) IDLE;
+        hwrite <= #(DRIVE_DELAY_NS) 1'b0;
       end
     end
-    hsel <= 1'b0;
-    htrans <= IDLE;
+    hsel <= #(DRIVE_DELAY_NS) 1'b0;
+    htrans <= #(DRIVE_DELAY_NS) IDLE;
     queue.delete();
   endtask
 
   task automatic drive_address(input ahb_transfer_t item);
-    hsel <= 1'b1;
-    haddr <= item.addr;
-    htrans <= NONSEQ;
-    hwrite <= item.write;
-    hsize <= 3'b010;
+    hsel <= #(DRIVE_DELAY_NS) 1'b1;
+    haddr <= #(DRIVE_DELAY_NS) item.addr;
+    htrans <= #(DRIVE_DELAY_NS) NONSEQ;
+    hwrite <= #(DRIVE_DELAY_NS) item.write;
+    hsize <= #(DRIVE_DELAY_NS) 3'b010;
   endtask
 
   task automatic add(input bit write, input logic [11:0] addr, input logic [31:0] data);
@@ -174,13 +174,13 @@ module dcoh_ahb_master
   // IDLE or BUSY with the slave selected: a zero-wait OKAY
   task automatic idle_cycle(input logic [1:0] kind, output bit okay);
     @(posedge hclk);
-    hsel <= 1'b1;
-    htrans <= kind;
-    hwrite <= 1'b0;
-    haddr <= 12'h000;
+    hsel <= #(DRIVE_DELAY_NS) 1'b1;
+    htrans <= #(DRIVE_DELAY_NS) kind;
+    hwrite <= #(DRIVE_DELAY_NS) 1'b0;
+    haddr <= #(DRIVE_DELAY_NS) 12'h000;
     @(posedge hclk);
-    hsel <= 1'b0;
-    htrans <= IDLE;
+    hsel <= #(DRIVE_DELAY_NS) 1'b0;
+    htrans <= #(DRIVE_DELAY_NS) IDLE;
     @(negedge hclk);
     okay = hreadyout && !hresp;
   endtask
@@ -195,7 +195,7 @@ module dcoh_ahb_master
                $realtime, hsel, htrans, hwrite, haddr, hwdata, hreadyout, hresp, hrdata);
 
   always @(negedge hresetn) begin
-    hsel <= 1'b0;
-    htrans <= IDLE;
+    hsel <= #(DRIVE_DELAY_NS) 1'b0;
+    htrans <= #(DRIVE_DELAY_NS) IDLE;
   end
 endmodule

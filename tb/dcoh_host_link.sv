@@ -372,14 +372,14 @@ module dcoh_host_link
     line_addr_t addr;
     snoop_t new_snoop;
     last_edge_ns = $realtime;
-    lnk_rx_hdr_valid <= 1'b0;
-    lnk_rx_data_valid <= 1'b0;
-    lnk_rx_hdr_vc <= '0;
-    lnk_rx_hdr <= '0;
-    lnk_rx_data <= '0;
-    lnk_tx_credit_req <= 1'b0;
-    lnk_tx_credit_rsp <= 1'b0;
-    lnk_tx_credit_dat <= 1'b0;
+    lnk_rx_hdr_valid <= #(DRIVE_DELAY_NS) 1'b0;
+    lnk_rx_data_valid <= #(DRIVE_DELAY_NS) 1'b0;
+    lnk_rx_hdr_vc <= #(DRIVE_DELAY_NS) '0;
+    lnk_rx_hdr <= #(DRIVE_DELAY_NS) '0;
+    lnk_rx_data <= #(DRIVE_DELAY_NS) '0;
+    lnk_tx_credit_req <= #(DRIVE_DELAY_NS) 1'b0;
+    lnk_tx_credit_rsp <= #(DRIVE_DELAY_NS) 1'b0;
+    lnk_tx_credit_dat <= #(DRIVE_DELAY_NS) 1'b0;
 
     if (!link_rst_n) begin
       drop_all();
@@ -424,9 +424,9 @@ module dcoh_host_link
         if (pulse) begin
           gateway_credits[vc]++;
           case (vc)
-            0: lnk_tx_credit_req <= 1'b1;
-            1: lnk_tx_credit_rsp <= 1'b1;
-            default: lnk_tx_credit_dat <= 1'b1;
+            0: lnk_tx_credit_req <= #(DRIVE_DELAY_NS) 1'b1;
+            1: lnk_tx_credit_rsp <= #(DRIVE_DELAY_NS) 1'b1;
+            default: lnk_tx_credit_dat <= #(DRIVE_DELAY_NS) 1'b1;
           endcase
         end
       end
@@ -489,11 +489,11 @@ module dcoh_host_link
           rsp_credits--;
         else
           dat_credits--;
-        lnk_rx_hdr_valid <= 1'b1;
-        lnk_rx_hdr_vc <= message.vc;
-        lnk_rx_hdr <= message.hdr;
-        lnk_rx_data_valid <= (message.vc == VC_DAT);
-        lnk_rx_data <= message.data;
+        lnk_rx_hdr_valid <= #(DRIVE_DELAY_NS) 1'b1;
+        lnk_rx_hdr_vc <= #(DRIVE_DELAY_NS) message.vc;
+        lnk_rx_hdr <= #(DRIVE_DELAY_NS) message.hdr;
+        lnk_rx_data_valid <= #(DRIVE_DELAY_NS) (message.vc == VC_DAT);
+        lnk_rx_data <= #(DRIVE_DELAY_NS) message.data;
       end
     end
   end

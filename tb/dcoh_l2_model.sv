@@ -288,8 +288,8 @@ module dcoh_l2_model
     bit found;
     if (!rst_n) begin
       drop_all();
-      l2_rx_valid <= 1'b0;
-      l2_tx_ready <= 1'b0;
+      l2_rx_valid <= #(DRIVE_DELAY_NS) 1'b0;
+      l2_tx_ready <= #(DRIVE_DELAY_NS) 1'b0;
     end else begin
       // the last beat offered, taken or not
       if (have_beat && l2_rx_valid && l2_rx_ready) begin
@@ -355,12 +355,12 @@ module dcoh_l2_model
       end
       inflight_sum += longint'(inflight);
       inflight_samples++;
-      l2_rx_valid <= have_beat;
-      l2_rx_hdr <= have_beat ? beat.hdr : '0;
-      l2_rx_data <= have_beat ? beat.data : '0;
+      l2_rx_valid <= #(DRIVE_DELAY_NS) have_beat;
+      l2_rx_hdr <= #(DRIVE_DELAY_NS) have_beat ? beat.hdr : '0;
+      l2_rx_data <= #(DRIVE_DELAY_NS) have_beat ? beat.data : '0;
 
       // readiness for the gateway's beats
-      l2_tx_ready <= !settings.hold_l2_ready && random.percent(settings.l2_ready_percent);
+      l2_tx_ready <= #(DRIVE_DELAY_NS) !settings.hold_l2_ready && random.percent(settings.l2_ready_percent);
     end
   end
 

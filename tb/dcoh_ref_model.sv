@@ -51,6 +51,7 @@ package dcoh_ref_model_pkg;
     bit saw_invalid;
     bit saw_shared;
     bit window_frozen = 0;
+    bit evicted_meanwhile = 0;
     request_record later_requests[$];
     request_record sent_requests[$];
     bit reported = 0;
@@ -217,6 +218,9 @@ package dcoh_ref_model_pkg;
       request.accepted_ns = $realtime;
       counts.l2_requests++;
       if (opcode == L_EVICT) begin
+        // the L2 may give up the copy that a forwarded snoop left it before that snoop's answer arrives
+        if (line.snoop != null && line.snoop.forwarded && !line.snoop.l2_answered)
+          line.snoop.evicted_meanwhile = 1;
         set_hold(line, dirty ? HOLD_EVICTING : HOLD_I);
         line.evicted_dirty = dirty;
         return "";
@@ -322,7 +326,8 @@ package dcoh_ref_model_pkg;
         return {"L2 answer: ", data_mismatch(snoop.addr, data, line_data(snoop.addr, line.latest))};
       if (dirty)
         line.evicted_dirty = 0;
-      set_hold(line, shared ? HOLD_S : HOLD_I);
+      if (!snoop.evicted_meanwhile)
+        set_hold(line, shared ? HOLD_S : HOLD_I);
       return "";
     endfunction
 

@@ -132,6 +132,10 @@ package dcoh_tb_pkg;
     return hdr[HDR_ADDR_LSB +: ADDR_W];
   endfunction
 
+  // models drive their outputs this long after the clock edge, so that a flop behind a gated
+  // clock, which fires a delta later in simulation, still takes the old value
+  localparam real DRIVE_DELAY_NS = 0.1;
+
   // shared state of the bench
   dcoh_tb_settings settings;
   longint unsigned cycle = 0;
