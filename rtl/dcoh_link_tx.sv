@@ -156,15 +156,53 @@ module dcoh_link_tx
   logic                   use_rsp;
   logic                   use_dat;
 
+  // The use strobes come late in the cycle from the pick, so each count's
+  // next values are formed from the flops and the strobe only selects one.
+  function automatic logic [TX_CREDIT_W-1:0] next_count(input logic [TX_CREDIT_W-1:0] count,
+                                                       input logic gained, input logic used);
+    logic [TX_CREDIT_W-1:0] kept;
+    logic [TX_CREDIT_W-1:0] spent;
+    kept = gained ? count + 1'b1 : count;
+    spent = gained ? count : count - 1'b1;
+    return used ? spent : kept;
+  endfunction
+
+  function automatic logic next_have(input logic [TX_CREDIT_W-1:0] count, input logic gained,
+                                     input logic used);
+    logic kept;
+    logic spent;
+    kept = gained || count != '0;
+    spent = gained ? count != '0 : count > TX_CREDIT_W'(1);
+    return used ? spent : kept;
+  endfunction
+
+  logic [TX_CREDIT_W-1:0] credits_req_d;
+  logic [TX_CREDIT_W-1:0] credits_rsp_d;
+  logic [TX_CREDIT_W-1:0] credits_dat_d;
+  logic                   have_req;
+  logic                   have_rsp;
+  logic                   have_dat;
+
+  assign credits_req_d = next_count(credits_req, credit_req_in && live, use_req);
+  assign credits_rsp_d = next_count(credits_rsp, credit_rsp_in && live, use_rsp);
+  assign credits_dat_d = next_count(credits_dat, credit_dat_in && live, use_dat);
+
+  // nonzero flags kept beside the counts, so the pick starts from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_req <= '0;
       credits_rsp <= '0;
       credits_dat <= '0;
+      have_req <= 1'b0;
+      have_rsp <= 1'b0;
+      have_dat <= 1'b0;
     end else begin
-      credits_req <= credits_req + (credit_req_in && live) - use_req;
-      credits_rsp <= credits_rsp + (credit_rsp_in && live) - use_rsp;
-      credits_dat <= credits_dat + (credit_dat_in && live) - use_dat;
+      credits_req <= credits_req_d;
+      credits_rsp <= credits_rsp_d;
+      credits_dat <= credits_dat_d;
+      have_req <= next_have(credits_req, credit_req_in && live, use_req);
+      have_rsp <= next_have(credits_rsp, credit_rsp_in && live, use_rsp);
+      have_dat <= next_have(credits_dat, credit_dat_in && live, use_dat);
     end
   end
 
@@ -184,23 +222,68 @@ module dcoh_link_tx
     end
   end
 
-  // queue heads
-  logic [3:0]            answer_head_opcode;
-  logic                  answer_ready;
-  logic                  answer_has_data;
-  logic [3:0]            request_head_opcode;
-  logic                  request_ready;
-  logic                  request_has_data;
+  // Queue heads, held in registers loaded from the next head slot (or from
+  // the message being written there), so that the pick and the line read
+  // start from flops rather than from the queue pointers.
+  logic [ANSWER_PTR_W-1:0]  answer_next;
+  logic                     answer_next_written;
+  logic [3:0]               answer_head_opcode;
+  logic                     answer_has_data;
+  logic [TAG_W-1:0]         answer_head_tag;
+  logic [ADDR_W-1:0]        answer_head_addr;
+  logic [RSP_LINE_W-1:0]    answer_head_line;
+  logic [REQUEST_PTR_W-1:0] request_next;
+  logic                     request_next_written;
+  logic [3:0]               request_head_opcode;
+  logic                     request_has_data;
+  logic [ENTRY_W-1:0]       request_head_entry;
+  logic [ADDR_W-1:0]        request_head_addr;
+  logic [RSP_LINE_W-1:0]    request_head_line;
+  logic                     answer_ready;
+  logic                     request_ready;
 
-  assign answer_head_opcode = answer_opcode[answer_head];
-  assign answer_has_data = answer_head_opcode == G_RSP_I_DATA || answer_head_opcode == G_RSP_S_DATA;
+  assign answer_next = answer_head + ANSWER_PTR_W'(answer_pop);
+  assign answer_next_written = srsp_valid && answer_tail == answer_next;
+  assign request_next = request_head + REQUEST_PTR_W'(request_pop);
+  assign request_next_written = request_push && request_tail == request_next;
+
+  always_ff @(posedge clk) begin
+    if (answer_next_written) begin
+      answer_head_opcode <= srsp_opcode;
+      answer_has_data <= srsp_opcode == G_RSP_I_DATA || srsp_opcode == G_RSP_S_DATA;
+      answer_head_tag <= srsp_tag;
+      answer_head_addr <= srsp_addr;
+      answer_head_line <= srsp_line;
+    end else begin
+      answer_head_opcode <= answer_opcode[answer_next];
+      answer_has_data <= answer_opcode[answer_next] == G_RSP_I_DATA || answer_opcode[answer_next] == G_RSP_S_DATA;
+      answer_head_tag <= answer_tag[answer_next];
+      answer_head_addr <= answer_addr[answer_next];
+      answer_head_line <= answer_line[answer_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_next_written) begin
+      request_head_opcode <= treq_opcode;
+      request_has_data <= treq_opcode == G_WB;
+      request_head_entry <= treq_entry;
+      request_head_addr <= treq_addr;
+      request_head_line <= treq_line;
+    end else begin
+      request_head_opcode <= request_opcode[request_next];
+      request_has_data <= request_opcode[request_next] == G_WB;
+      request_head_entry <= request_entry[request_next];
+      request_head_addr <= request_addr[request_next];
+      request_head_line <= request_line[request_next];
+    end
+  end
+
   assign answer_ready = answer_count != '0
-                        && (answer_has_data ? credits_dat != '0 : credits_rsp != '0);
+                        && (answer_has_data ? have_dat : have_rsp);
 
-  assign request_head_opcode = request_opcode[request_head];
-  assign request_has_data = request_head_opcode == G_WB;
   assign request_ready = request_count != '0
-                         && (request_has_data ? credits_dat != '0 : credits_req != '0);
+                         && (request_has_data ? have_dat : have_req);
 
   // Answers win over requests, except that a request which has been passed
   // over REQUEST_PATIENCE times in a row goes next. Answers then keep at
@@ -254,9 +337,9 @@ module dcoh_link_tx
   logic [1:0]            chosen_vc;
 
   assign chosen_opcode = pick_request ? request_head_opcode : answer_head_opcode;
-  assign chosen_tag = pick_request ? TAG_W'(request_entry[request_head]) : answer_tag[answer_head];
-  assign chosen_addr = pick_request ? request_addr[request_head] : answer_addr[answer_head];
-  assign chosen_line = pick_request ? request_line[request_head] : answer_line[answer_head];
+  assign chosen_tag = pick_request ? TAG_W'(request_head_entry) : answer_head_tag;
+  assign chosen_addr = pick_request ? request_head_addr : answer_head_addr;
+  assign chosen_line = pick_request ? request_head_line : answer_head_line;
   assign chosen_vc = pick_has_data ? VC_DAT : (pick_request ? VC_REQ : VC_RSP);
 
   // line read for a data message

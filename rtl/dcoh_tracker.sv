@@ -425,6 +425,7 @@ module dcoh_tracker
   logic         treq_load;
   logic [N-1:0] own_eligible;
   logic [N-1:0] own_first;
+  logic         own_load;
   logic [N-1:0] own_pick;
   logic         own_go;
 
@@ -432,12 +433,15 @@ module dcoh_tracker
   // cycle as well, so the entry never leaves ahead of a snoop that the host
   // sent first. The tracker takes a request only with a REQ credit that
   // link egress has not promised to another, so a request never waits
-  // there as sent while a snoop to its line blocks behind it.
+  // there as sent while a snoop to its line blocks behind it. The S1 match
+  // gates each entry's own pick bit and the valid flop alone, which keeps
+  // it off the request register's data and enable.
   assign own_eligible = is_ready & order_ok_q & answers_ok_q & ~held;
   assign treq_load = !treq_valid_q || treq_ready;
   assign own_first = first_one(own_eligible);
-  assign own_go = treq_load && treq_credit && |own_first && !(s1_snoop && |(own_first & snoop_match));
-  assign own_pick = own_go ? own_first : '0;
+  assign own_load = treq_load && treq_credit && |own_first;
+  assign own_pick = own_load ? own_first & ~(s1_snoop ? snoop_match : '0) : '0;
+  assign own_go = |own_pick;
 
   // S1 blocking. An entry that retires in this cycle no longer blocks, so a
   // snoop is never appended to an entry in its retiring cycle.
@@ -618,7 +622,7 @@ module dcoh_tracker
 
   // a writeback goes only when no host request wants the port
   assign wb_candidate = first_one(is_wb);
-  assign wb_go = |wb_candidate && treq_load && !own_go && !binv_go;
+  assign wb_go = |wb_candidate && treq_load && !own_load && !binv_go;
   assign wb_pick = wb_go ? wb_candidate : '0;
 
   assign victim_select = binv_go ? binv_candidate : wb_candidate;
@@ -717,7 +721,7 @@ module dcoh_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (own_go) begin
+    if (own_load) begin
       treq_opcode_q <= own_opcode;
       treq_entry_q <= encode(own_first);
       treq_addr_q <= own_addr;
