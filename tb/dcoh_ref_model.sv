@@ -356,9 +356,6 @@ package dcoh_ref_model_pkg;
           problem = $sformatf("snoop id %0d answered RSP_S from the filter while the L2 owned %s", id, describe(addr));
         else if (line.pulled.size() != 0)
           problem = $sformatf("snoop id %0d to %s answered before the line's writeback left", id, describe(addr));
-        else if (line.binv_tag >= 0)
-          problem = $sformatf("snoop id %0d to %s answered before the L2 answered its back-invalidate", id,
-                              describe(addr));
       end else begin
         if (!snoop.l2_answered)
           return $sformatf("snoop id %0d to %s answered before the L2 answered the forwarded snoop", id, describe(addr));

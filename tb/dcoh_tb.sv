@@ -747,9 +747,7 @@ module dcoh_tb;
     start_gateway(0);
 
     // random traffic on a few crowded sets, with the host holding WB_ACK behind its snoops
-    u_l2.clear_pool();
-    for (int i = 0; i < 64; i++)
-      u_l2.add_pool(fresh_line(i % 2, 20 + (i / 2) % 3));
+
     settings.l2_request_permille = 1000;
     settings.l2_read_own_percent = 40;
     settings.l2_upgrade_percent = 10;
@@ -759,7 +757,10 @@ module dcoh_tb;
     settings.snoop_permille = 60;
     settings.snoop_hit_percent = 70;
     settings.hold_wb_ack_for_snoop = 1;
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
+      u_l2.clear_pool();
+      for (int i = 0; i < 64; i++)
+        u_l2.add_pool(fresh_line(i % 2, 20 + (i / 2) % 3));
       u_host.reseed(seed + 3 * phase);
       u_l2.reseed(seed + 3 * phase);
       settings.hold_wb_ack_for_snoop = 1;
