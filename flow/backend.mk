@@ -17,15 +17,18 @@ corner_settings := CORNERS='slow fast' \
   HOLD_SLACK_MARGIN=6
 
 # clock tree
+# The tree is built of SLVT buffers. Every picosecond of insertion delay carries 5% of derate on the
+# branches that two registers do not share, and the port budgets count from the mean arrival, so the
+# reset's assertion bound loses all of it too. LVT buffers gave 348 ps at the slow corner, SLVT 275.
 # The scan_en check stops a placement that left the enable unbuffered. Slew on its nets is held by the
 # repairs, and it switches only between shift and capture, so a net of 100 loads is acceptable.
 cts_settings := $(corner_settings) \
   PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
   SKIP_CTS_REPAIR_TIMING=1 \
-  CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}' \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}' \
   CTS_WIRE_LAYER=M5 \
-  CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_L \
+  CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_SL \
   SCAN_ENABLE_MAX_FANOUT=100
 
 # global and detailed routing, filler cells
@@ -35,6 +38,9 @@ route_settings := $(corner_settings) \
   ROUTE_LAYER_ADJUSTMENTS='M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15' \
   DETAILED_ROUTE_END_ITERATION=64
 
+# Supply at the slow corner, where the drop is judged
+SUPPLY_VOLTAGE := 0.63
+
 # final reports and the drop fed from the bumps
 # The flow's stock drop analysis feeds the grid from an even spread of sources, so it is replaced by
 # one fed from the package bumps.
@@ -42,7 +48,7 @@ final_settings := $(corner_settings) \
   PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl \
   POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl \
   PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
-  SUPPLY_VOLTAGE=0.63 \
+  SUPPLY_VOLTAGE=$(SUPPLY_VOLTAGE) \
   MACRO_POWER_W=0.003 \
   DCOH_BUMPS=$(abspath $(LAYOUT))/bumps.tsv
 
@@ -68,7 +74,7 @@ $(eval $(call settings_file,route,route_settings))
 $(eval $(call settings_file,final,final_settings))
 $(eval $(call settings_file,eco,eco_settings final_settings))
 
-.PHONY: cts grt route finish eco gds bumps views layout-picture
+.PHONY: cts grt route finish eco gds bumps views layout-picture drop-maps
 
 # clock tree
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/reports.tcl
@@ -172,3 +178,10 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.gds flow/picture.tcl
 	openroad -no_init -no_splash -exit flow/picture.tcl > $@.log 2>&1
 
 layout-picture: $(LAYOUT)/final.png
+
+# static drop maps of the final layout, red at the specification's 3%
+DROP_MAPS := $(LAYOUT)/drop_VDD.png $(LAYOUT)/drop_VSS.png
+$(LAYOUT)/drop_%.png: $(ECO_RESULTS)/6_final.odb scripts/drop_map
+	scripts/drop_map $* $(SUPPLY_VOLTAGE) $(ECO_REPORTS)/6_final_$*.voltage.csv $(LAYOUT)/bumps.tsv $@
+
+drop-maps: $(DROP_MAPS)
