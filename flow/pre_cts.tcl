@@ -8,7 +8,8 @@ foreach bterm [$block getBTerms] {
   if {![string match {scan_out\[*\]} [$bterm getName]]} continue
   set net [$bterm getNet]
   set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  # Repair may drive a scan output through buffers or a pair of inverters.
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
     set net [[[$driver getInst] findITerm A] getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
   }
