@@ -139,18 +139,26 @@ equiv-case: $(NETLIST)
 	  if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "FAIL: gate_changed ended with exit $$status"; exit 1; fi; \
 	  echo "PASS: gate_changed fails equivalence"
 
-# function: lock, design and bench by the sign-off command. OPEN (every miss in tb/pending) passes,
-# FAIL or any other verdict stops CI.
-CI_FUNCTION := $(BUILD)/ci_function
-ci-function:
+# Parts of the sign-off run. A part passes CI on PASS, OPEN (every miss listed in tb/pending) or
+# PARTIAL; FAIL or any other verdict stops CI.
+comma := ,
+define signoff_part
 	@mkdir -p $(BUILD)
-	@signoff run signoff/dcoh.toml --only lock,design,bench --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1; \
-	  status=$$?; tail -25 $(BUILD)/ci_function.log; \
-	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/ci_function.log | tail -1); \
+	@signoff run signoff/dcoh.toml --only $(2) --out $(BUILD)/ci_$(1) > $(BUILD)/ci_$(1).log 2>&1; \
+	  status=$$?; tail -25 $(BUILD)/ci_$(1).log; \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/ci_$(1).log | tail -1); \
 	  case "$$status:$$verdict" in \
-	    "0:SIGNOFF OPEN"*|"0:SIGNOFF PASS"*|"0:SIGNOFF PARTIAL"*) echo "function: $$verdict" ;; \
-	    *) echo "FAIL: function sign-off ended with exit $$status and '$$verdict'"; exit 1 ;; \
+	    "0:SIGNOFF OPEN"*|"0:SIGNOFF PASS"*|"0:SIGNOFF PARTIAL"*) echo "$(1): $$verdict" ;; \
+	    *) echo "FAIL: $(1) sign-off ended with exit $$status and '$$verdict'"; exit 1 ;; \
 	  esac
+endef
+
+ci-function:
+	$(call signoff_part,function,lock$(comma)design$(comma)bench)
+
+# routed layout: router DRC, opens and shorts, and slack in every mode and corner
+ci-routed: gds
+	$(call signoff_part,routed,routing$(comma)slack)
 
 # four-state check of the control outputs, where the testbench has it
 XCHECK := $(wildcard tests/xcheck/Makefile)
@@ -160,7 +168,7 @@ xcheck:
 # CI, in order: function, synthesis, equivalence and its failing case, the layout to placement with its
 # checks and the early sign-off run, then the four-state check. The back-end stages (cts, route and the
 # equivalence of the routed netlist) join CI_LAYOUT once they run in CI's time.
-CI_LAYOUT := check-floorplan check-cases early
+CI_LAYOUT := check-floorplan check-cases early ci-routed
 ci:
 	$(MAKE) ci-function
 	$(MAKE) synth

@@ -365,7 +365,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$last ne ""} {
     # no chain ends on a flop whose data comes from the other clock
     set driver [source_of [[$last findITerm D] getNet]]
-    if {$driver ne "" && [$driver findITerm CLK] ne "NULL" && [clock_port [$driver findITerm CLK]] ni [list "" $wanted]} {
+    # A port register's data comes from a pin, not from a flop.
+    if {[string match *dbInst* $driver] && [$driver findITerm CLK] ne "NULL" && [clock_port [$driver findITerm CLK]] ni [list "" $wanted]} {
       lappend problems "chain $chain ends on synchronizer [$last getName]"
     }
   }
