@@ -4,3 +4,4 @@ place-5,2026-12-23,e5b20c6,place,0.0219,0.0,,0,,14839.5,2026-12-23-placement.rst
 route-1,2026-12-23,da1cb67,eco,-0.0252,-1.253,0.0063,0,0,16743.6,2026-12-23-route.rst
 grt-2,2026-12-23,dc10968,grt,-0.0719,-39.739,0.0060,0,,16559.0,2026-12-23-route.rst
 route-3,2026-12-23,c3ccedc,eco,0.0388,0.0,0.0061,0,0,16727.4,2026-12-23-route.rst
+signoff-1,2026-12-23,3b91443,signoff,0.0201,0.0,-0.1764,0,0,,2026-12-23-signoff.rst
