@@ -29,7 +29,8 @@ cts_settings := $(corner_settings) \
   CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}' \
   CTS_WIRE_LAYER=M5 \
   CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_SL \
-  SCAN_ENABLE_MAX_FANOUT=100
+  SCAN_ENABLE_MAX_FANOUT=100 \
+  PORT_BUFFER=BUFx2_ASAP7_75t_L
 
 # global and detailed routing, filler cells
 route_settings := $(corner_settings) \

@@ -62,6 +62,49 @@ if {$widest > $::env(SCAN_ENABLE_MAX_FANOUT)} {
   utl::error FLW 43 "cts: scan_en has a net with $widest loads, over $::env(SCAN_ENABLE_MAX_FANOUT)"
 }
 
+# port buffers
+# Stitching after placement puts each scan output straight on its last flop's output, which also
+# feeds logic, so the port has no buffer of its own. Every switching port without one gets a buffer
+# at its pin: an output alone moves behind it, and an input's loads move behind it. The repairs
+# would remove them again as buffers that gain nothing, so they are kept from being touched.
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms] || [llength [$net getBTerms]] != 1} continue
+  set masters [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
+  if {[llength $masters] == 1 && [regexp {^(BUF|TIE)} [lindex $masters 0]]} continue
+  if {[$net getSigType] eq "CLOCK" || [$bterm getName] in {clk hclk}} continue
+
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$added"]
+  set inner [odb::dbNet_create $block "port_net_$added"]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $bterm connect $inner
+  } else {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr added
+}
+global_connect
+puts "cts: $added port buffers added"
+
 # Clock wires are estimated on M5, which carries the tree's trunks, in place of the platform's
 # average of all layers (51 ohm/um against 19 on M5).
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
