@@ -5,3 +5,4 @@ route-1,2026-12-23,da1cb67,eco,-0.0252,-1.253,0.0063,0,0,16743.6,2026-12-23-rout
 grt-2,2026-12-23,dc10968,grt,-0.0719,-39.739,0.0060,0,,16559.0,2026-12-23-route.rst
 route-3,2026-12-23,c3ccedc,eco,0.0388,0.0,0.0061,0,0,16727.4,2026-12-23-route.rst
 signoff-1,2026-12-23,3b91443,signoff,0.0201,0.0,-0.1764,0,0,,2026-12-23-signoff.rst
+route-4,2026-12-23,aef98f4,eco,0.0281,0.0,0.0062,0,0,16575.2,2026-12-23-route.rst
