@@ -26,3 +26,6 @@ write_netlist = ODB_FILE=$(1) NETLIST_FILE=$(2) $(PNR_EXE) -threads $(THREADS) -
 
 # four-state simulation of a file list and its top, for tests/xcheck
 sim_4state = poppy sim -f $(1) --top $(2) --seed 1
+
+# zero-delay simulation of a gate-level netlist with the kit's cell models, for tests/scan
+sim_netlist = poppy sim -nospecify --threads 4 --build-threads 4 -f $(1) --top $(2) --seed 1
