@@ -18,7 +18,7 @@ FLOW_CONFIG := flow/config.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
-  equiv equiv-layout equiv-case ci-function xcheck
+  equiv equiv-layout equiv-case ci-function xcheck scan-flush
 all: place
 
 # Each stage's inputs by content: a .sum file is rewritten only when the bytes it covers change,
@@ -160,6 +160,10 @@ ci-function:
 ci-routed: gds
 	$(call signoff_part,routed,routing$(comma)slack)
 
+# scan shift through every chain of the routed netlist, and two broken copies that must fail
+scan-flush: gds
+	$(MAKE) -C tests/scan NETLIST=$(abspath $(LAYOUT))/final.v BUILD=$(abspath $(BUILD))/scan all
+
 # four-state check of the control outputs, where the testbench has it
 XCHECK := $(wildcard tests/xcheck/Makefile)
 xcheck:
@@ -168,7 +172,7 @@ xcheck:
 # CI, in order: function, synthesis, equivalence and its failing case, the layout to placement with its
 # checks and the early sign-off run, then the four-state check. The back-end stages (cts, route and the
 # equivalence of the routed netlist) join CI_LAYOUT once they run in CI's time.
-CI_LAYOUT := check-floorplan check-cases early ci-routed
+CI_LAYOUT := check-floorplan check-cases early ci-routed scan-flush
 ci:
 	$(MAKE) ci-function
 	$(MAKE) synth
