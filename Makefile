@@ -18,7 +18,7 @@ FLOW_CONFIG := flow/config.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
-  equiv equiv-layout equiv-case ci-function xcheck scan-flush
+  equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final
 all: place
 
 # Each stage's inputs by content: a .sum file is rewritten only when the bytes it covers change,
@@ -129,6 +129,10 @@ $(LAYOUT)/placed.v: $(RESULTS)/3_place.odb
 equiv-layout: $(LAYOUT)/placed.v
 	$(equiv_run) $(EQUIV)/layout $< $(SYNTH_DIR)/stages scan_out
 
+# the routed netlist after the ECO, the last netlist of the flow
+equiv-final: gds
+	$(equiv_run) $(EQUIV)/final $(LAYOUT)/final.v $(SYNTH_DIR)/stages scan_out
+
 # A netlist with one gate changed must not be proved. The checker finds it different (exit 1) or, on a
 # fault this deep in free registers, ends without a proof (exit 2); a crash or a refused job fails here.
 equiv-case: $(NETLIST)
@@ -169,9 +173,9 @@ XCHECK := $(wildcard tests/xcheck/Makefile)
 xcheck:
 	$(if $(XCHECK),$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all,@echo "four-state check: none yet")
 
-# CI, in order: function, synthesis, equivalence and its failing case, the layout to placement with its
-# checks and the early sign-off run, then the four-state check. The back-end stages (cts, route and the
-# equivalence of the routed netlist) join CI_LAYOUT once they run in CI's time.
+# CI, in order: function, synthesis, equivalence and its failing case, the layout to GDS with the
+# placement checks, the early sign-off run, routing and slack by the sign-off command and the scan shift,
+# equivalence of the routed netlist, then the four-state check.
 CI_LAYOUT := check-floorplan check-cases early ci-routed scan-flush
 ci:
 	$(MAKE) ci-function
@@ -179,7 +183,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 	$(MAKE) $(CI_LAYOUT)
-	$(MAKE) equiv-layout
+	$(MAKE) equiv-final
 	$(MAKE) xcheck
 
 include flow/backend.mk
