@@ -62,10 +62,26 @@ set_output_delay {*}$hclk_outside -min 0 $hclk_out
 set_input_delay {*}$hclk_outside -max $port_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 
+# AHB bridge crossing
+# No chain runs between clk and hclk, so the tester is free to pulse them at any phase, and the bridge's
+# handshake and held data still cross between them as in functional mode. Each crossing is bounded by
+# one shift period and has no hold check, as the two clocks have no fixed phase.
+set sync_first [get_cells -hier *meta* -filter "full_name =~ u_ahb_bridge?*_sync?meta*"]
+set sync_data [get_pins -of_objects $sync_first -filter "name == D"]
+set_max_delay $shift_period -ignore_clock_latency -to $sync_data
+set_false_path -hold -to $sync_data
+# Address, write data and read data are qualified by the handshake, and the main domain's released
+# reset enters the AHB side's flag synchronizer. Both are bounded alike.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
 # reset inputs
-# rst_n and hresetn assert asynchronously, and in shift rst_n also reaches every synchronous reset
-# through the scan bypass of the reset synchronizers. Their assertion is bounded by one period and
-# their release is not checked for hold, since the tester holds them still while it shifts.
+# In shift, scan_mode bypasses both reset synchronizers, so rst_n reaches every synchronous reset of
+# clk and the AHB side's flag synchronizer on hclk, and hresetn every synchronous reset of hclk. The
+# tester holds both high while it shifts, so each is bounded by one period and its release is not
+# checked for hold.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports hresetn]
