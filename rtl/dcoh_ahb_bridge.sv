@@ -113,11 +113,15 @@ module dcoh_ahb_bridge (
     end
   end
 
+  // HREADYOUT stays low until the synchronized hresetn has released. The
+  // master may start a transfer in the first cycle after the pin rises, two
+  // edges before this side leaves reset, and the wait state holds that
+  // address phase until it can be taken.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ahb_state <= AHB_IDLE;
       request <= 1'b0;
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp <= 1'b0;
       hrdata <= '0;
     end else begin
