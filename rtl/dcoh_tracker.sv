@@ -170,6 +170,22 @@ module dcoh_tracker
     return vector & ~below;
   endfunction
 
+  // first one above the last pick, else the first one; after_mask has the bits above that pick
+  function automatic logic [N-1:0] next_one(input logic [N-1:0] vector, input logic [N-1:0] after_mask);
+    logic [N-1:0] above;
+    above = vector & after_mask;
+    return |above ? first_one(above) : first_one(vector);
+  endfunction
+
+  function automatic logic [N-1:0] mask_above(input logic [N-1:0] onehot);
+    logic [N-1:0] upto;
+    upto = onehot;
+    for (int step = 1; step < N; step = step * 2) begin
+      upto = upto | (upto << step);
+    end
+    return upto & ~onehot;
+  endfunction
+
   function automatic logic [ENTRY_W-1:0] encode(input logic [N-1:0] onehot);
     logic [ENTRY_W-1:0] index;
     index = '0;
@@ -428,6 +444,7 @@ module dcoh_tracker
   logic         own_load;
   logic [N-1:0] own_pick;
   logic         own_go;
+  logic [N-1:0] own_after;
 
   // A snoop in S1 that matches the first eligible entry holds it in this
   // cycle as well, so the entry never leaves ahead of a snoop that the host
@@ -438,10 +455,20 @@ module dcoh_tracker
   // it off the request register's data and enable.
   assign own_eligible = is_ready & order_ok_q & answers_ok_q & ~held;
   assign treq_load = !treq_valid_q || treq_ready;
-  assign own_first = first_one(own_eligible);
+  assign own_first = next_one(own_eligible, own_after);
   assign own_load = treq_load && treq_credit && |own_first;
   assign own_pick = own_load ? own_first & ~(s1_snoop ? snoop_match : '0) : '0;
   assign own_go = |own_pick;
+
+  // Round robin from the last entry sent. With few REQ credits a fixed
+  // priority starves the highest entries while lower ones keep refilling.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_after <= '0;
+    end else if (own_go) begin
+      own_after <= mask_above(own_pick);
+    end
+  end
 
   // S1 blocking. An entry that retires in this cycle no longer blocks, so a
   // snoop is never appended to an entry in its retiring cycle.
