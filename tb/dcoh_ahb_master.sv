@@ -26,6 +26,7 @@ module dcoh_ahb_master
 
   ahb_transfer_t queue[$];
   ahb_transfer_t done[$];
+  logic [2:0] size = 3'b010;
 
   initial begin
     hsel = 1'b0;
@@ -147,7 +148,7 @@ module dcoh_ahb_master
     haddr <= #(DRIVE_DELAY_NS) item.addr;
     htrans <= #(DRIVE_DELAY_NS) NONSEQ;
     hwrite <= #(DRIVE_DELAY_NS) item.write;
-    hsize <= #(DRIVE_DELAY_NS) 3'b010;
+    hsize <= #(DRIVE_DELAY_NS) size;
   endtask
 
   task automatic add(input bit write, input logic [11:0] addr, input logic [31:0] data);

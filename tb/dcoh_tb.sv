@@ -72,6 +72,10 @@ module dcoh_tb;
   logic [31:0]        hrdata;
   logic               hresp;
   logic [15:0]        scan_out;
+  logic               scan_en = 1'b0;
+  logic               scan_mode = 1'b0;
+  logic [15:0]        scan_in = '0;
+  bit                 test_pins_in_reset = 0;
 
   dcoh dut (
     .clk               (clk),
@@ -113,9 +117,9 @@ module dcoh_tb;
     .hreadyout         (hreadyout),
     .hrdata            (hrdata),
     .hresp             (hresp),
-    .scan_en           (1'b0),
-    .scan_mode         (1'b0),
-    .scan_in           (16'h0000),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
 
@@ -258,6 +262,8 @@ module dcoh_tb;
         #(minimum ? HRESETN_MIN_NS : 4 * HRESETN_MIN_NS);
         hresetn = 1'b1;
       end
+      if (test_pins_in_reset && !minimum)
+        wiggle_test_pins();
       begin
         #(minimum ? rst_min_ns - 0.05 : 40 * period_ns);
         rst_n = 1'b1;
@@ -268,6 +274,23 @@ module dcoh_tb;
     wait_ready(2000.0);
     repeat (4) @(posedge clk);
     read_parameters();
+  endtask
+
+  // The scan pins move only while both resets are low and settle 24 clk cycles before the release, so
+  // every synchronous reset still sees its minimum length with the pins at their functional values.
+  task automatic wiggle_test_pins();
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 16'hA5C3;
+    repeat (3) @(posedge clk);
+    scan_in = 16'h5A3C;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.3);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
   endtask
 
   // rst_n with the link layer and the L2 agent; a positive skew releases the link layer later
@@ -358,9 +381,10 @@ module dcoh_tb;
   // lines: each run takes fresh tags, so lines never meet by chance
   int unsigned next_tag = 16;
 
+  // An odd multiplier is a bijection modulo 2^37, so tags stay unique and still reach every tag bit.
   function automatic line_addr_t fresh_line(int bank, int set);
     next_tag++;
-    return make_line(FILTER_TAG_W'(next_tag * 37'd7919 + 37'h15_0000_0000), 8'(set), bank[0]);
+    return make_line(FILTER_TAG_W'(FILTER_TAG_W'(next_tag) * 37'h0D_9E37_79B9), 8'(set), bank[0]);
   endfunction
 
   dcoh_random pool_random;
@@ -819,6 +843,43 @@ module dcoh_tb;
     wait_snoop_done(victim, 10000.0);
     settings.hold_wb_ack_for_snoop = 0;
     bench_note("evict: dirty victim with no DAT credit done");
+
+    // a snoop to the victim, then one to the line that displaced it as soon as its read is out
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t allocating = fresh_line(1, 72 + round);
+      real deadline;
+      dirty_lines.delete();
+      set_lines.delete();
+      for (int i = 0; i < 8; i++)
+        dirty_lines.push_back(fresh_line(0, 80 + 8 * round + i));
+      for (int way = 0; way < FILTER_WAYS; way++)
+        set_lines.push_back(fresh_line(1, 72 + round));
+      make_lines(dirty_lines, L2_M);
+      make_lines(set_lines, L2_M);
+      settings.hold_dat_credits = 1;
+      foreach (dirty_lines[i])
+        u_l2.request(L_EVICT, dirty_lines[i]);
+      wait_ns(1500.0);
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, allocating);
+      while (u_l2.binvs_received == binvs)
+        @(negedge clk);
+      victim = u_l2.last_binv_addr;
+      repeat (60) @(posedge clk);
+      u_host.snoop(victim, H_SNP_INV);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(victim))
+        bench_error("snoop to a dirty victim answered while its writeback could not leave");
+      settings.hold_dat_credits = 0;
+      deadline = $realtime + 5000.0;
+      while (!u_host.read_out_for(allocating) && $realtime < deadline)
+        @(negedge clk);
+      u_host.snoop(allocating, (round == 0) ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 10000.0);
+      wait_snoop_done(allocating, 10000.0);
+      wait_settled(allocating, 10000.0);
+    end
+    bench_note("evict: snoops to a victim and to the line that displaced it done");
   endtask
 
   // the blocked-snoop queue fills up, then drains as the host answers
@@ -861,6 +922,7 @@ module dcoh_tb;
     int peak;
     int lowest;
     line_addr_t set_lines[$];
+    line_addr_t other_lines[$];
     settings.age_limit_ns = 20000.0;
     start_gateway(0);
     settings.l2_upgrade_percent = 5;
@@ -934,16 +996,22 @@ module dcoh_tb;
 
     // snoop-response lines used up by back-invalidates and forwards that the L2 holds
     set_lines.delete();
+    other_lines.delete();
     for (int set = 0; set < FILTER_WAYS; set++)
       for (int way = 0; way < FILTER_WAYS; way++)
         set_lines.push_back(fresh_line(set % 2, 200 + set));
+    for (int i = 0; i < 2 * EGRESS_RSP_SLOTS; i++)
+      other_lines.push_back(fresh_line(i % 2, 220 + i));
     make_lines(set_lines, L2_S);
+    make_lines(other_lines, L2_S);
     settings.hold_l2_answers = 1;
     for (int i = 0; i < settings.tracker_entries - 4; i++)
       u_l2.request(L_RD_SHARED, fresh_line(i % 2, 200 + i % FILTER_WAYS));
     wait_ns(1500.0);
     for (int i = 0; i < 12; i++)
       u_host.snoop(set_lines[i * 5], H_SNP_INV);
+    foreach (other_lines[i])
+      u_host.snoop(other_lines[i], H_SNP_INV);
     peak = 0;
     lowest = HOST_SNP_CREDITS;
     repeat (2000) begin
@@ -957,7 +1025,7 @@ module dcoh_tb;
     // back-invalidate asked for must still hold its own line
     bench_note($sformatf("credits: %0d snoop-response lines held by back-invalidates and forwards at most (of %0d)",
                          peak, RSP_LINES));
-    if (peak < settings.tracker_entries - 4)
+    if (peak <= settings.tracker_entries - 4)
       bench_error($sformatf("only %0d snoop-response lines were in use", peak));
     settings.hold_l2_answers = 0;
   endtask
@@ -1012,6 +1080,8 @@ module dcoh_tb;
     logic [31:0] counters[EVENTS];
     line_addr_t addr;
     line_addr_t neighbour;
+    line_addr_t set_lines[$];
+    logic [FILTER_WAYS-1:0] ways_seen;
     int unsigned forwards;
     start_gateway(0);
     reg_read(REG_ECC_LOG, value);
@@ -1067,6 +1137,40 @@ module dcoh_tb;
       bench_error("uncorrectable ECC errors were not counted");
     bench_note($sformatf("ecc: %0d corrected, %0d uncorrectable counted", counters[EV_ECC_CORRECTED],
                          counters[EV_ECC_UNCORRECTABLE]));
+
+    // new lines in that set share words with the bad way, whose half must be written back unchanged
+    for (int i = 0; i < 2; i++)
+      make_shared(fresh_line(1, 99));
+    forwards = ref_model.counts.snoops_forwarded;
+    neighbour = fresh_line(1, 99);
+    u_host.snoop(neighbour, H_SNP_INV);
+    wait_snoop_done(neighbour, 5000.0);
+    if (ref_model.counts.snoops_forwarded != forwards + 1)
+      bench_error("an install beside an uncorrectable way cleared it: a snoop to the set was answered as a miss");
+
+    // a single error in each line of a full set is logged with that line's own way
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    for (int way = 0; way < FILTER_WAYS; way++)
+      set_lines.push_back(fresh_line(0, 150));
+    make_lines(set_lines, L2_S);
+    ways_seen = '0;
+    foreach (set_lines[i]) begin
+      reg_write(REG_ECC_INJECT, 32'h1);
+      u_host.snoop(set_lines[i], H_SNP_INV);
+      wait_snoop_done(set_lines[i], 5000.0);
+      addr = fresh_line(0, 150);
+      u_host.snoop(addr, H_SNP_DATA);
+      wait_snoop_done(addr, 5000.0);
+      reg_read(REG_ECC_LOG, value);
+      if (value[2:0] != 3'b001 || value[10:3] != 8'd150)
+        bench_error($sformatf("ECC_LOG reads 0x%08h after a single error in line %0d of bank 0 set 150", value, i));
+      ways_seen[value[13:11]] = 1'b1;
+      // the read for the new copy finds the error again before its write corrects it, so clear after it
+      make_shared(set_lines[i]);
+      reg_write(REG_ECC_CLEAR, 32'h1);
+    end
+    if (ways_seen != '1)
+      bench_error($sformatf("errors planted in the eight lines of a full set were logged in ways %b", ways_seen));
   endtask
 
   // registers and event counters against the messages seen at the ports
@@ -1078,7 +1182,9 @@ module dcoh_tb;
     bit okay;
     line_addr_t addr;
     logic [11:0] empty[4] = '{12'h020, 12'h03C, 12'h080, 12'hFFC};
+    test_pins_in_reset = 1;
     start_gateway(0);
+    test_pins_in_reset = 0;
 
     // reset values, read-only and unmapped words
     reg_read(REG_CTRL, value);
@@ -1104,6 +1210,22 @@ module dcoh_tb;
     reg_read(REG_ID | 12'h003, value);
     if (value != 32'h4443_4F48)
       bench_error("haddr[1:0] is not ignored");
+
+    // byte and halfword transfers still move the whole word
+    u_ahb.size = 3'b000;
+    reg_write(REG_CTRL, 32'h0);
+    reg_read(REG_ID, value);
+    if (value != 32'h4443_4F48)
+      bench_error($sformatf("byte read of ID gives 0x%08h", value));
+    u_ahb.size = 3'b001;
+    reg_read(REG_CTRL, value);
+    if (value != 32'h0)
+      bench_error($sformatf("CTRL reads 0x%08h after a byte write of 0", value));
+    reg_write(REG_CTRL, 32'h1);
+    u_ahb.size = 3'b010;
+    reg_read(REG_CTRL, value);
+    if (value != 32'h1)
+      bench_error($sformatf("CTRL reads 0x%08h after a halfword write of 1", value));
     u_ahb.idle_cycle(2'b00, okay);
     if (!okay)
       bench_error("an IDLE transfer did not get a zero-wait OKAY");
