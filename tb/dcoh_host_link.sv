@@ -78,7 +78,11 @@ module dcoh_host_link
   // credits granted to the gateway, per channel: REQ, RSP, DAT
   int initial_left[3] = '{0, 0, 0};
   int gateway_credits[3] = '{0, 0, 0};
-  longint unsigned returns_due[3][$];
+  // A ring per channel rather than an array of queues, whose push_back Verilator loses inside a function
+  localparam int DUE_SLOTS = 256;
+  longint unsigned returns_due[3][DUE_SLOTS];
+  int due_head[3] = '{0, 0, 0};
+  int due_count[3] = '{0, 0, 0};
   int returns_ready[3] = '{0, 0, 0};
 
   // figures
@@ -142,7 +146,8 @@ module dcoh_host_link
     for (int vc = 0; vc < 3; vc++) begin
       initial_left[vc] = 0;
       gateway_credits[vc] = 0;
-      returns_due[vc].delete();
+      due_head[vc] = 0;
+      due_count[vc] = 0;
       returns_ready[vc] = 0;
     end
     // the GPU's L2 is reset with the gateway, so it holds nothing afterwards
@@ -286,7 +291,13 @@ module dcoh_host_link
     if (gateway_credits[index] <= 0)
       bench_error($sformatf("host: gateway sent on channel %0d without a credit", vc));
     gateway_credits[index]--;
-    returns_due[index].push_back(cycle + longint'(settings.host_credit_delay));
+    if (due_count[index] == DUE_SLOTS)
+      bench_error($sformatf("host: more than %0d credits of channel %0d due", DUE_SLOTS, vc));
+    else begin
+      returns_due[index][(due_head[index] + due_count[index]) % DUE_SLOTS] =
+        cycle + longint'(settings.host_credit_delay);
+      due_count[index]++;
+    end
     case (vc)
       VC_REQ: begin
         if (opcode != G_RD_SHARED && opcode != G_RD_OWN && opcode != G_UPGRADE) begin
@@ -410,8 +421,9 @@ module dcoh_host_link
         hold = (vc == 0) ? settings.hold_req_credits : (vc == 1) ? settings.hold_rsp_credits
                                                                 : settings.hold_dat_credits;
         pulse = 0;
-        while (returns_due[vc].size() != 0 && returns_due[vc][0] <= cycle) begin
-          void'(returns_due[vc].pop_front());
+        while (due_count[vc] != 0 && returns_due[vc][due_head[vc]] <= cycle) begin
+          due_head[vc] = (due_head[vc] + 1) % DUE_SLOTS;
+          due_count[vc]--;
           returns_ready[vc]++;
         end
         if (initial_left[vc] > 0) begin
