@@ -19,7 +19,22 @@ module dcoh_reset_sync (
     end
   end
 
-  // scan test drives the reset straight from its pin
-  assign rst_out_n = scan_mode ? rst_n : held_n;
+  // Scan test drives the reset straight from its pin. The bypass is built of kept cells, because
+  // synthesis mapped the plain mux to one cell with a redundant (rst_n or held_n) term, through which
+  // the raw pin still reached every synchronous reset with scan_mode at 0.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_select_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (held_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

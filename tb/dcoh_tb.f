@@ -17,6 +17,8 @@ rtl/dcoh_sram_256x128.sv
 rtl/dcoh_sync.sv
 rtl/dcoh_tracker.sv
 models/ICGx2_ASAP7_75t_L.sv
+models/INVx1_ASAP7_75t_L.sv
+models/AO22x1_ASAP7_75t_L.sv
 models/fakeram_256x128.sv
 models/fakeregfile_64x64.sv
 tb/dcoh_tb_pkg.sv
