@@ -477,6 +477,7 @@ module dcoh
   logic [2:0]              lres_way;
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
+  logic                    lookup_hold;
   logic                    lost_shared_valid;
   logic [ENTRY_W-1:0]      lost_shared_entry;
 
@@ -560,6 +561,7 @@ module dcoh
     .lres_way            (lres_way),
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
+    .lookup_hold         (lookup_hold),
     .lost_shared_valid   (lost_shared_valid),
     .lost_shared_entry   (lost_shared_entry),
     .update_valid        (update_valid),
@@ -759,6 +761,7 @@ module dcoh
     .lres_way              (lres_way),
     .lres_tag              (lres_tag),
     .lres_owner            (lres_owner),
+    .lookup_hold           (lookup_hold),
     .ecc_log_valid         (ecc_log_valid),
     .ecc_log_uncorrectable (ecc_log_uncorrectable),
     .ecc_log_bank          (ecc_log_bank),

@@ -56,6 +56,7 @@ module dcoh_filter
   output logic [2:0]              lres_way,
   output logic [FILTER_TAG_W-1:0] lres_tag,
   output logic [ENTRY_W-1:0]      lres_owner,
+  input  logic                    lookup_hold,
 
   // error log and injection
   output logic                    ecc_log_valid,
@@ -724,12 +725,14 @@ module dcoh_filter
       f4_error_way[b] <= error_way;
     end
 
-    // F4: write-back word
+    // F4: write-back word, dropped for a lookup that the tracker holds
+    logic              write_back;
     logic [CODE_W-1:0] new_code;
     logic [CODE_W-1:0] partner_code;
     logic [CODE_W-1:0] inject_mask;
 
-    assign inject_apply[b] = f4_valid && f4_write && ecc_inject_armed && !inject_used
+    assign write_back = f4_valid && f4_write && !(f4_lookup_valid[b] && lookup_hold);
+    assign inject_apply[b] = write_back && ecc_inject_armed && !inject_used
                              && ecc_inject_bank == 1'(b);
     assign inject_mask = inject_apply[b] ? {62'd0, ecc_inject_double, 1'b1} : '0;
     assign new_code = encode(f4_new_fields) ^ inject_mask;
@@ -739,7 +742,7 @@ module dcoh_filter
       if (!rst_n) begin
         wb_valid <= 1'b0;
       end else begin
-        wb_valid <= f4_valid && f4_write;
+        wb_valid <= write_back;
       end
     end
 

@@ -62,6 +62,7 @@ module dcoh_tracker
   input  logic [ENTRY_W-1:0]      lres_owner,
   input  logic                    lost_shared_valid,
   input  logic [ENTRY_W-1:0]      lost_shared_entry,
+  output logic                    lookup_hold,
 
   // installs and claims, through the snoop-class S1 slot
   output logic                    update_valid,
@@ -592,6 +593,48 @@ module dcoh_tracker
   assign lookup_upgrade = lookup_upgrade_q;
   assign lookup_evict = lookup_evict_q;
 
+  // Once a dirty victim's writeback has left, its way is claimed for the
+  // entry's own line and nothing matches the victim any more. A lookup in
+  // the set of an entry still waiting for its WB_ACK is therefore held in
+  // F4, where the filter drops its write, and waits for that entry to
+  // retire. The victim always shares its entry's set, so bank and set are
+  // enough. The compare is taken in F3, after the set was read: a claim
+  // that comes later leaves the EVICT way for the filter to find, and an
+  // entry still owed its WB_ACK in F3 can retire in F4 at the earliest.
+  logic                victim_f2_valid;
+  logic [SET_BITS-1:0] victim_f2_set;
+  logic                victim_f3_valid;
+  logic [SET_BITS-1:0] victim_f3_set;
+  logic [N-1:0]        victim_set_match;
+  logic                victim_hold_q;
+  logic [ENTRY_W-1:0]  victim_owner_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_f2_valid <= 1'b0;
+      victim_f3_valid <= 1'b0;
+      victim_hold_q <= 1'b0;
+    end else begin
+      victim_f2_valid <= lookup_take;
+      victim_f3_valid <= victim_f2_valid;
+      victim_hold_q <= victim_f3_valid && |victim_set_match;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      victim_set_match[k] = wb_ack_pending_q[k] && entry_addr[k][SET_BITS-1:0] == victim_f3_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_f2_set <= lookup_addr_q[SET_BITS-1:0];
+    victim_f3_set <= victim_f2_set;
+    victim_owner_q <= encode(first_one(victim_set_match));
+  end
+
+  assign lookup_hold = victim_hold_q;
+
   logic [ENTRY_W-1:0] update_entry_q;
   logic [ADDR_W-1:0]  update_addr_q;
   logic [2:0]         update_way_q;
@@ -830,12 +873,14 @@ module dcoh_tracker
   logic [N-1:0] wb_ack_ok;
   logic [N-1:0] pred_retiring;
   logic         owner_retiring;
+  logic         victim_owner_retiring;
 
   assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
   assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
   assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
   assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
   assign owner_retiring = retire_now && lres_owner == seq_entry;
+  assign victim_owner_retiring = retire_now && victim_owner_q == seq_entry;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
@@ -924,7 +969,10 @@ module dcoh_tracker
             forward_stamp_d[k] = forward_stamp_now;
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
-            if (lres_reserve) begin
+            if (victim_hold_q) begin
+              state_d[k] = victim_owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
+              pred_d[k] = victim_owner_q;
+            end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
               upgrade_ok_d[k] = lres_shared;
@@ -1181,7 +1229,7 @@ module dcoh_tracker
     events_d[EV_FILL] = |fill_taken;
     events_d[EV_WRITEBACK] = wb_go;
     events_d[EV_BINV] = binv_valid_q && binv_ready;
-    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict;
+    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict && !victim_hold_q;
     events_d[EV_PROTO_ERROR] = hrsp_valid && !(|answer_ok) && !(|wb_ack_ok);
   end
 
