@@ -99,7 +99,6 @@ package dcoh_ref_model_pkg;
     line_record binvs[int];
     event_counts counts;
     int unsigned serial = 0;
-    int unsigned victims_read_before_ack = 0;
     longint unsigned latency_cycles[$];
 
     // fill bandwidth and waits, by bank
@@ -376,6 +375,15 @@ package dcoh_ref_model_pkg;
       return problem;
     endfunction
 
+    // A victim's line may be read again only after the entry that evicts it has retired, which is after
+    // the victim's WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
+    function int victim_entry(line_record line);
+      foreach (host_writebacks[tag])
+        if (host_writebacks[tag] == line && !writeback_for_evict[tag])
+          return tag;
+      return -1;
+    endfunction
+
     // gateway to host: reads and upgrades
     function string gw_host_request(logic [3:0] opcode, int tag, line_addr_t addr);
       line_record line = line_of(addr);
@@ -405,10 +413,9 @@ package dcoh_ref_model_pkg;
       else if (line.snoop != null && line.snoop.l2_answered && line.snoop.l2_dirty)
         problem = $sformatf("request to %s left before the answer to snoop id %0d, which carries the L2's dirty line",
                             describe(addr), line.snoop.id);
-      // the interface lets a victim's line be read again only after its evicting entry retires, the
-      // specification once its writeback is on the link; the bench checks the second and counts the first
-      if (line.writebacks_open > line.evict_writebacks_open)
-        victims_read_before_ack++;
+      else if (victim_entry(line) >= 0)
+        problem = $sformatf("request to %s (entry %0d) left before the WB_ACK of entry %0d, which holds it as a victim",
+                            describe(addr), tag, victim_entry(line));
       request.host_tag = tag;
       request.host_opcode = opcode;
       request.sent = cycle;

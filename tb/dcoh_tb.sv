@@ -512,9 +512,6 @@ module dcoh_tb;
     bench_note($sformatf("%0d reads, %0d upgrades (%0d sent as RD_OWN), %0d back-invalidates, %0d writebacks",
                          ref_model.counts.reads_sent, ref_model.counts.upgrades_sent,
                          ref_model.counts.upgrades_as_read, ref_model.counts.binvs, ref_model.counts.writebacks));
-    if (ref_model.victims_read_before_ack != 0)
-      bench_note($sformatf("note: %0d reads of a victim's line left before the victim's WB_ACK",
-                           ref_model.victims_read_before_ack));
     end_bench();
   endtask
 
