@@ -920,6 +920,7 @@ module dcoh_tb;
     int lowest;
     line_addr_t set_lines[$];
     line_addr_t other_lines[$];
+    line_addr_t dirty_set_lines[$];
     settings.age_limit_ns = 20000.0;
     start_gateway(0);
     settings.l2_upgrade_percent = 5;
@@ -999,8 +1000,15 @@ module dcoh_tb;
         set_lines.push_back(fresh_line(set % 2, 200 + set));
     for (int i = 0; i < 2 * EGRESS_RSP_SLOTS; i++)
       other_lines.push_back(fresh_line(i % 2, 220 + i));
+    // Half the sets are dirty, so the victims that take the lowest lines leave as writebacks
+    // queued behind each other when the L2 lets its answers go.
+    for (int i = 0; i < FILTER_WAYS * FILTER_WAYS / 2; i++)
+      dirty_set_lines.push_back(set_lines.pop_back());
     make_lines(set_lines, L2_S);
+    make_lines(dirty_set_lines, L2_M);
     make_lines(other_lines, L2_S);
+    foreach (dirty_set_lines[i])
+      set_lines.push_back(dirty_set_lines[i]);
     settings.hold_l2_answers = 1;
     for (int i = 0; i < settings.tracker_entries - 4; i++)
       u_l2.request(L_RD_SHARED, fresh_line(i % 2, 200 + i % FILTER_WAYS));
@@ -1178,6 +1186,7 @@ module dcoh_tb;
     logic [31:0] expected[EVENTS];
     bit okay;
     line_addr_t addr;
+    line_addr_t conflict_lines[$];
     logic [11:0] empty[4] = '{12'h020, 12'h03C, 12'h080, 12'hFFC};
     test_pins_in_reset = 1;
     start_gateway(0);
@@ -1223,6 +1232,17 @@ module dcoh_tb;
     reg_read(REG_CTRL, value);
     if (value != 32'h1)
       bench_error($sformatf("CTRL reads 0x%08h after a halfword write of 1", value));
+    // With scan_mode high and shift off, the resets come straight from their pins, so the registers
+    // answer as in functional operation.
+    @(negedge hclk);
+    scan_mode = 1'b1;
+    reg_read(REG_ID, value);
+    if (value != 32'h4443_4F48)
+      bench_error($sformatf("ID reads 0x%08h with scan_mode high", value));
+    @(negedge hclk);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge hclk);
+
     u_ahb.idle_cycle(2'b00, okay);
     if (!okay)
       bench_error("an IDLE transfer did not get a zero-wait OKAY");
@@ -1239,6 +1259,19 @@ module dcoh_tb;
     if (u_ahb.done[0].rdata != 32'h4443_4F48 || u_ahb.done[1].rdata[7:0] != params_entries
         || u_ahb.done[3].rdata != 32'h1 || u_ahb.done[0].error || u_ahb.done[3].error)
       bench_error("back-to-back AHB transfers read wrong values");
+
+    // one set conflict on a clean filter
+    for (int way = 0; way < FILTER_WAYS; way++)
+      conflict_lines.push_back(fresh_line(0, 240));
+    make_lines(conflict_lines, L2_S);
+    drain(5000.0);
+    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    make_shared(fresh_line(0, 240));
+    drain(5000.0);
+    read_counters(counters);
+    if (counters[EV_SET_CONFLICT] != 1 || counters[EV_BINV] != 1)
+      bench_error($sformatf("one read into a full set counted %0d set conflicts and %0d back-invalidates",
+                            counters[EV_SET_CONFLICT], counters[EV_BINV]));
 
     // counters follow known traffic, then protocol errors
     reg_write(REG_CNT_CLEAR, 32'hFFFF);
