@@ -877,6 +877,31 @@ module dcoh_tb;
       wait_settled(allocating, 10000.0);
     end
     bench_note("evict: snoops to a victim and to the line that displaced it done");
+
+    // a snoop to a line whose dirty EVICT has looked up, while its writeback has no DAT credit; eight
+    // dirty evictions first use up the credits that the gateway holds
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t addr = fresh_line(round % 2, 100 + round);
+      dirty_lines.delete();
+      for (int i = 0; i < 8; i++)
+        dirty_lines.push_back(fresh_line(1 - round % 2, 110 + 8 * round + i));
+      make_lines(dirty_lines, L2_M);
+      make_owned(addr, 1);
+      settings.hold_dat_credits = 1;
+      foreach (dirty_lines[i])
+        u_l2.request(L_EVICT, dirty_lines[i]);
+      wait_ns(1500.0);
+      u_l2.request(L_EVICT, addr);
+      wait_ns(150.0 + 100.0 * round);
+      u_host.snoop(addr, (round % 2 == 0) ? H_SNP_INV : H_SNP_DATA);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(addr))
+        bench_error("snoop to a line of a dirty EVICT answered while its writeback could not leave");
+      settings.hold_dat_credits = 0;
+      wait_snoop_done(addr, 10000.0);
+      wait_settled(addr, 10000.0);
+    end
+    bench_note("evict: snoops to dirty evictions held by the writeback done");
   endtask
 
   // the blocked-snoop queue fills up, then drains as the host answers
@@ -1032,7 +1057,12 @@ module dcoh_tb;
                          peak, RSP_LINES));
     if (peak <= settings.tracker_entries - 4)
       bench_error($sformatf("only %0d snoop-response lines were in use", peak));
+
+    // the answers go with no DAT credit, so the writebacks queue up in link egress
+    settings.hold_dat_credits = 1;
     settings.hold_l2_answers = 0;
+    wait_ns(1000.0);
+    settings.hold_dat_credits = 0;
   endtask
 
   // one bank flooded with snoop hits while the other carries the fill workload
