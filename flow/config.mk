@@ -28,9 +28,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# Core 1.25:1 from the first netlist at 61% utilization; die edge 1.08 um outside the core for the pins.
-export DIE_AREA = 0 0 220.914 177.12
-export CORE_AREA = 1.08 1.08 219.834 176.04
+# Outline fixed at RTL freeze: core 1.25:1 from the frozen base netlist at 61% utilization, 4080 sites
+# by 653 rows; die edge 1.08 um outside the core for the pins. The final drop keeps it unchanged.
+export DIE_AREA = 0 0 222.48 178.47
+export CORE_AREA = 1.08 1.08 221.40 177.39
 
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
