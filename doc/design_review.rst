@@ -42,8 +42,11 @@ protocol models are run by ``make model``.
        table, so a snoop to it is answered not-held.
      - serious
      - The victim stays matchable until its writeback has left; a snoop to
-       it waits for that, never for the completion (rules 8 and 9).
-     - message model; bench ``evict``
+       it waits for that, never for the completion. A new L2 request in the
+       victim's bank and set waits until the victim's entry has its
+       ``WB_ACK`` and retires (rules 8 and 9).
+     - message model; bench ``evict``, whose reference model fails any read
+       of a victim's line sent before that ``WB_ACK``
    * - DR-5
      - A snoop joins an entry's list in the cycle the entry retires and is
        never answered.
@@ -79,7 +82,8 @@ protocol models are run by ``make model``.
      - Static IR drop cannot meet 3% with point feeds 50 um apart.
      - serious
      - Bumps 40 um apart per rail over their pad footprint, a bump pair over
-       each register-file block, a dense M8 and M9 mesh.
+       each register-file block, a dense M8 and M9 mesh (2.0 um straps every
+       5 um per net, after 1.6 um every 8 um read 4.1% at sign-off).
      - the sign-off drop check with the bump map as sources; drop map in
        runs/
    * - DR-11
