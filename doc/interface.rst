@@ -558,7 +558,9 @@ Where an order is not given, it is free, and a checker must accept either.
        on the link
      - the request leaves on the link after that answer
    * - L2 request to a victim or evicted line
-     - the request waits until the entry that holds the victim has retired
+     - the request waits until the entry that holds the victim has retired,
+       which for a dirty victim is after the host's ``WB_ACK``; a request to
+       another line of the same bank and set may wait in the same way
    * - set conflict with every way of the set reserved by other requests
      - the request waits and looks up again when one of those entries retires
    * - blocked-snoop queue full
@@ -739,5 +741,9 @@ after the flag clears is done normally.
 ``hresetn`` alone ends any AHB transfer. A write that was already in the
 crossing is done exactly as issued or not at all, because the crossing's
 address and data registers have no reset and load only when the crossing is
-idle. After ``hresetn`` releases, the slave accepts a new transfer once the
-crossing's handshake is back at rest.
+idle. ``hreadyout`` is low while ``hresetn`` is low and until the AHB
+side's reset synchronizer has released, and rises in the first ``hclk``
+cycle after that. A transfer started in the first cycles after ``hresetn``
+rises therefore waits and is then done normally. Note that AMBA asks for
+``hreadyout`` high in reset; holding it low avoids an asynchronous flop on
+the port and is harmless, because a master in reset starts no transfer.

@@ -64,6 +64,13 @@ so N was set to the value that comes nearest: 50, with 82,446 cells
 (``BLOCKED_ENTRIES`` = 25). The fill bandwidth scales with N (see the run
 record of the first count).
 
+Entries ready for the host are picked round-robin from the last one sent.
+With a lowest-first pick the top entries starved whenever host ``REQ``
+credits ran short. The bench's workload then measures 7.21 GB/s, or 0.144
+GB/s per entry against the goal of 0.15. The limit is the completion
+sequencer, which serves one entry at a time, and clean ``EVICT``\ s also
+hold entries and sequencer slots.
+
 Pipelines
 ---------
 
@@ -224,7 +231,11 @@ These rules keep the host's order and make every wait finite.
    line, the entry sends it to the host as ``WB``, and the victim is resolved
    when the ``WB`` is on the link. Only then does the way become ``PEND``
    for the entry's own line and the entry's own request go to the host. The
-   entry retires only after its ``WB_ACK``. The entry's own request goes
+   entry retires only after its ``WB_ACK``. Until then every L2 request
+   (read, upgrade or ``EVICT``) whose lookup falls in the entry's bank and
+   set waits until the entry retires and then looks up again, because once
+   the way is ``PEND`` nothing names the victim line. The compare is made in
+   F3 against the sets of the entries owed a ``WB_ACK``, so S1 is untouched. The entry's own request goes
    only after the snoops that joined it through the victim way have
    replayed.
 #. An L2 ``EVICT`` takes an entry and looks up like a request. A clean
@@ -241,8 +252,11 @@ These rules keep the host's order and make every wait finite.
    list and replays when the victim is resolved. It then finds the line no
    longer held and is answered ``RSP_I``. It never waits for ``WB_ACK``,
    because the host may hold ``WB_ACK`` until its own snoop to the line is
-   answered. A request that finds a victim way waits until the owning entry
-   retires and then looks up again.
+   answered. A request that finds a victim way, or whose bank and set are
+   those of an entry still waiting for its ``WB_ACK``, waits until that
+   entry retires and then looks up again. Such a request has not been sent
+   to the host and holds no snoop, so a host that holds ``WB_ACK`` behind its
+   own snoop to the line cannot deadlock it.
 
 #. An entry records at its lookup how many snoop answers are owed to the
    link (an L2 answer counts from the cycle the fabric ingress takes it, a
@@ -351,6 +365,11 @@ bypasses the reset synchronizers. The clock gates are ICG cells whose test
 enable is ``scan_en``. ASAP7 scan flops have only an inverted output, so the
 chains invert. No chain ends on a synchronizer's first stage.
 
+The bypass in each reset synchronizer is an inverter and an AND-OR cell
+instantiated in the RTL and kept through synthesis. A plain mux was mapped to
+one cell with a redundant term, through which the raw ``rst_n`` still
+reached every synchronous reset with ``scan_mode`` at 0.
+
 Interface timing budgets
 ------------------------
 
@@ -404,6 +423,33 @@ standard-cell area of the netlist handed to placement (synthesized, scan
 flops swapped in, before buffering, tree or taps) over the core area outside
 the macro footprints. The base netlist at 61% fixes the outline at RTL
 freeze.
+
+The RTL was frozen at commit ``4e371ec``. Its netlist handed to placement
+has 85,647 cells of 14,545 um2, and the macros take 14,981 um2, so 61% asks
+for a core of 220.30 x 176.24 um. On the site grid (0.054 um) and rows
+(0.27 um) that is 4,080 sites by 653 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 220.320
+     - 176.310
+     - 38,844.6
+   * - die (core plus 1.08 um for the pins)
+     - 222.480
+     - 178.470
+     - 39,706.0
+
+Utilization in that core is 60.95%. The final drop must land in this
+outline with identical pins, so the floorplan, pin, macro and power grid
+scripts find everything by query and take either revision's netlist
+unchanged. From the freeze on, an RTL change needs a reason from a report,
+a review finding or a failing test.
 
 The core is shorter than two 84 um filter SRAMs, so the eight filter SRAMs
 stand in one row as four facing pairs (MY and R0), each pair's bank logic in
