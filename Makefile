@@ -148,7 +148,7 @@ equiv-case: $(NETLIST)
 comma := ,
 define signoff_part
 	@mkdir -p $(BUILD)
-	@signoff run signoff/dcoh.toml --only $(2) --out $(BUILD)/ci_$(1) > $(BUILD)/ci_$(1).log 2>&1; \
+	@signoff run signoff/dcoh.toml --only $(2) -j $(THREADS) --out $(BUILD)/ci_$(1) > $(BUILD)/ci_$(1).log 2>&1; \
 	  status=$$?; tail -25 $(BUILD)/ci_$(1).log; \
 	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/ci_$(1).log | tail -1); \
 	  case "$$status:$$verdict" in \
@@ -158,7 +158,7 @@ define signoff_part
 endef
 
 ci-function:
-	$(call signoff_part,function,lock$(comma)design$(comma)bench)
+	$(call signoff_part,function,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 # routed layout: router DRC, opens and shorts, and slack in every mode and corner
 ci-routed: gds
@@ -173,9 +173,9 @@ XCHECK := $(wildcard tests/xcheck/Makefile)
 xcheck:
 	$(if $(XCHECK),$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all,@echo "four-state check: none yet")
 
-# CI, in order: function, synthesis, equivalence and its failing case, the layout to GDS with the
-# placement checks, the early sign-off run, routing and slack by the sign-off command and the scan shift,
-# equivalence of the routed netlist, then the four-state check.
+# CI, in order: function (bench, coverage and mutants), synthesis, equivalence and its failing case,
+# the layout to GDS with the placement checks, the early sign-off run, routing and slack by the sign-off
+# command and the scan shift, equivalence of the routed netlist, then the four-state check.
 CI_LAYOUT := check-floorplan check-cases early ci-routed scan-flush
 ci:
 	$(MAKE) ci-function
