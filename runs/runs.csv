@@ -6,3 +6,8 @@ grt-2,2026-12-23,dc10968,grt,-0.0719,-39.739,0.0060,0,,16559.0,2026-12-23-route.
 route-3,2026-12-23,c3ccedc,eco,0.0388,0.0,0.0061,0,0,16727.4,2026-12-23-route.rst
 signoff-1,2026-12-23,3b91443,signoff,0.0201,0.0,-0.1764,0,0,,2026-12-23-signoff.rst
 route-4,2026-12-23,aef98f4,eco,0.0281,0.0,0.0062,0,0,16575.2,2026-12-23-route.rst
+signoff-2,2026-12-23,2149cbe,signoff,0.0195,0.0,0.0060,0,0,16736,2026-12-23-freeze.rst
+ir-1,2026-12-23,f3203b1,signoff-ir,,,,,,,2026-12-23-freeze.rst
+ir-4,2026-12-23,a8a2e28,signoff-ir,,,,,,,2026-12-23-freeze.rst
+place-6,2026-12-23,a8a2e28,place,0.0366,0.0,,0,,14545.4,2026-12-23-freeze.rst
+route-5,2026-12-23,a8a2e28,eco,0.0544,0.0,0.0066,0,0,,2026-12-23-freeze.rst
