@@ -52,6 +52,7 @@ package dcoh_ref_model_pkg;
     bit saw_shared;
     bit window_frozen = 0;
     bit evicted_meanwhile = 0;
+    bit arrived_giving_up = 0;
     request_record later_requests[$];
     request_record sent_requests[$];
     bit reported = 0;
@@ -245,6 +246,7 @@ package dcoh_ref_model_pkg;
       snoop.addr = addr;
       snoop.arrived = cycle;
       snoop.arrived_ns = $realtime;
+      snoop.arrived_giving_up = line.binv_tag >= 0 || line.pulled.size() != 0;
       foreach (line.requests[i])
         if (line.requests[i].host_tag >= 0 && line.requests[i].sent + 1 <= cycle)
           snoop.sent_requests.push_back(line.requests[i]);
@@ -298,6 +300,11 @@ package dcoh_ref_model_pkg;
       if (forwards.exists(tag) || binvs.exists(tag))
         return $sformatf("forwarded snoop tag %0d is still in use", tag);
       problem = decide(line, snoop, 1);
+      // The back-invalidate shows that the line's lookup is done, so the snoop has to wait for the
+      // writeback and be answered RSP_I, never forwarded.
+      if (snoop.arrived_giving_up)
+        problem = $sformatf("snoop id %0d to %s forwarded, though it arrived while the line was being given up",
+                            snoop.id, describe(addr));
       snoop.forward_tag = tag;
       forwards[tag] = snoop;
       counts.snoops_forwarded++;

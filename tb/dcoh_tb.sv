@@ -902,6 +902,44 @@ module dcoh_tb;
       wait_settled(addr, 10000.0);
     end
     bench_note("evict: snoops to dirty evictions held by the writeback done");
+
+    // a snoop to a line whose dirty EVICT has sent its back-invalidate, while the L2 holds every answer;
+    // slow host reads keep the lower tracker entries busy, so the EVICT lands at a different entry each round
+    for (int round = 0; round < 3; round++) begin
+      line_addr_t addr = fresh_line(round % 2, 130 + round);
+      line_addr_t reads[$];
+      real saved_latency = settings.host_latency_ns;
+      real deadline;
+      make_owned(addr, 1);
+      settings.host_latency_ns = 3000.0;
+      for (int i = 0; i < 19 * round; i++) begin
+        reads.push_back(fresh_line(i % 2, 140 + i));
+        u_l2.request(L_RD_SHARED, reads[i]);
+      end
+      deadline = $realtime + 3000.0;
+      while (u_host.reads_out.size() < reads.size() && $realtime < deadline)
+        @(negedge clk);
+      settings.hold_l2_answers = 1;
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_EVICT, addr);
+      deadline = $realtime + 3000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      if (u_l2.last_binv_addr != addr)
+        bench_error($sformatf("dirty EVICT of line 0x%012h sent no back-invalidate", addr));
+      repeat (20 + 20 * round) @(negedge clk);
+      u_host.snoop(addr, (round == 1) ? H_SNP_DATA : H_SNP_INV);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(addr))
+        bench_error("snoop to a line of a dirty EVICT answered before the L2 answered its back-invalidate");
+      settings.hold_l2_answers = 0;
+      settings.host_latency_ns = saved_latency;
+      wait_snoop_done(addr, 10000.0);
+      wait_settled(addr, 10000.0);
+      foreach (reads[i])
+        wait_settled(reads[i], 10000.0);
+    end
+    bench_note("evict: snoops to dirty evictions held by the back-invalidate done");
   endtask
 
   // the blocked-snoop queue fills up, then drains as the host answers
