@@ -476,9 +476,22 @@ sources: bump sites 40 um apart per rail, each fed over its pad's footprint
 on the M9 straps, and a bump pair over each register-file block (the bump
 map is in the integration notes).
 
-The static drop limit is 3% of the supply on each rail. Until the first power
-figure is measured, we plan 1.5% for the M8 and M9 mesh and 1.5% for the
-layers below it; the split is set from the measured figure.
+The static drop limit is 3% of the supply on each rail. The sign-off run on
+the frozen RTL (``signoff-3``) measured 227.7 mW on the workload at TT, most
+of it in the macros, and a worst drop of 1.86% on VDD and 2.25% on VSS,
+both at the north-east register files. At the worst VDD point the cells
+right under the nearest bump's feed already drop 6.3 mV (0.90%), which is
+the via stack and the layers below M8, and the other 6.7 mV (0.96%) is
+spread across the mesh. The budget is therefore split evenly: 1.5% for the
+M8 and M9 mesh and 1.5% for the layers below it, and each part has about a
+third of its share left. The split rests on instance voltages only, since
+the analysis reports no node voltages by layer.
+
+The grid in that run has M8 and M9 straps of 2.0 um every 6 um per net, M7
+straps every 5.4 um and macro M5 straps every 1.08 um. The first grid (M8
+and M9 straps of 1.6 um every 8 um, M7 every 10.8 um) dropped 4.07%,
+because an 8.36 um wide register file then had at most one M7 strap of each
+net above it.
 
 Flat timing across a hierarchy is not needed: the block is one flat level.
 

@@ -1,5 +1,92 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
+
+Run ``signoff-3`` on the frozen RTL
+-----------------------------------
+
+``signoff run signoff/dcoh.toml -j 12 --record`` ran at commit ``65ea751``
+(RTL frozen at ``4e371ec``, outline and power grid of ``a8a2e28``) on the
+layout that ``make gds`` built from it, in both modes at the slow, typical
+and fast corners with the command's own extraction. Paths that touch the
+SRAMs rest on their typical-only views and are estimates.
+
+The verdict is ``SIGNOFF OPEN dcoh (not signed off): 27 passed; open: goals``.
+The one open item is the goal ``fill_gbps_per_entry`` at 0.14422 against
+0.15, listed in ``tb/pending``. The run took 82 minutes with 12 cores, most
+of it in the clocks, sdc, constrained and exceptions audits, and wrote its
+figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, placement, structure, grid, macros, parasitics, corners, electrical
+     - pass
+   * - bench, gatesim
+     - pass (twelve runs on the RTL, and on both netlists from three random starts and all ones)
+   * - coverage
+     - pass: lines 99.6% (1557 of 1563), branches 98.8% (588 of 595)
+   * - mutants
+     - pass: 28 of 30 over all modules, 18 of 20 in control logic
+   * - crossings
+     - pass (7 of 7)
+   * - equiv, rtl
+     - pass
+   * - slack, clocks, sdc, constrained, exceptions
+     - pass; port registers at most 17.0 ps from the mean (limit 44.3)
+   * - routing, drc, lvs
+     - pass
+   * - power, ir
+     - pass: 227.7 mW, drop VDD 1.86%, VSS 2.25%
+   * - goals
+     - open: fill bandwidth per entry 0.144 against 0.15
+   * - frozen, antenna, rebuilt, levels, faults, record
+     - not applicable (record: first row written)
+
+Worst slack by mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +0.064
+     - +0.024
+   * - func
+     - TT
+     - +0.193
+     - +0.011
+   * - func
+     - FF
+     - +0.232
+     - +0.005
+   * - shift
+     - SS
+     - +6.886
+     - +0.024
+   * - shift
+     - TT
+     - +7.182
+     - +0.011
+   * - shift
+     - FF
+     - +7.343
+     - +0.005
+
+Static drop with the workload's power (TT, 0.7 V) and the bump map as the
+only sources: VDD 1.86%, VSS 2.25%, both at the north-east register files.
+Power on the workload is 227.7 mW, 196.8 mW of it in the macros. The macros take that much because the command
+adds the limits' 3 mW per macro to each macro's own Liberty power.
+
+The 3% drop budget is split from this figure in the specification.
+
+First run (``signoff-1``)
+-------------------------
 
 ``signoff run signoff/dcoh.toml`` ran on the routed layout built by ``make
 gds`` at commit ``3b91443`` (run ``signoff-1``), in the repository's own
