@@ -81,3 +81,9 @@ min = 0.15
 [[goal]]
 figure = "bench_snoop_miss_cycles"
 max = 7
+
+# Outline fixed at RTL freeze by the base netlist at 61% utilization
+# (die 222.480 x 178.470 um, core 220.320 x 176.310 um at 1.25:1)
+[[goal]]
+figure = "die_area_um2"
+max = 39707
