@@ -311,6 +311,34 @@ Memories
      - 8
      - 64 lines from a free list; written from the fabric, read to the link
 
+Snoop-response lines
+~~~~~~~~~~~~~~~~~~~~
+
+The snoop-response buffer's free list gives snoop control the lowest free
+line and the tracker the highest. Snoop control keeps two lines in hand and
+gives a new snoop or a replay one of them together with an egress answer slot.
+A forwarded or parked snoop keeps its line, which is also its
+forwarded-snoop table entry, until its answer leaves, and a line that comes
+back waits in a release queue that frees one line a cycle. The tracker holds
+at most one line per entry, for a back-invalidate and its writeback, and one
+spare, so N + 1 = 51 lines.
+
+The two ends therefore never meet. The tracker takes a line only when every
+line above it is in use, so while snoops keep below line 13 (64 - 51) the
+tracker never goes below it. A snoop takes line 13 only when the snoop side
+already holds all 13 lines below it, and that side holds two lines in hand,
+one per answer slot in use (eight at most) and the lines in its release queue
+whose slots have already gone back. A probe of the twelve bench runs saw at
+most two lines in that queue and 57 of the 64 lines in use. The highest line
+given to a snoop was 10 and the lowest back-invalidate tag 18, so
+forwarded-snoop table entries 13 to 63 are never used and no line above 12 is
+ever the lowest free one.
+
+The reference model checks that every forwarded snoop's tag is below 13 and
+every back-invalidate's tag is 13 or more. In every cycle it also checks that
+the forwards seen at the ports hold at most eight lines, and the
+back-invalidates with their unsent writebacks at most N.
+
 The kit's simulation model of ``fakeregfile_64x64`` has the wrong ports and
 its ``fakeram_256x128`` model ORs writes, so the project has its own models
 of both in ``models/``. Both macros have typical-only Liberty (an abstract

@@ -102,6 +102,11 @@ package dcoh_ref_model_pkg;
     int unsigned serial = 0;
     longint unsigned latency_cycles[$];
 
+    // snoop-response lines that the ports show in use: forwards up to their host answer, and
+    // back-invalidates up to their answer or writeback
+    int forwards_answered_open = 0;
+    int pulled_open = 0;
+
     // fill bandwidth and waits, by bank
     int unsigned fills_by_bank[2];
     real longest_wait_ns[2];
@@ -161,6 +166,8 @@ package dcoh_ref_model_pkg;
         line.evict_writebacks_open = 0;
         line.binv_tag = -1;
       end
+      forwards_answered_open = 0;
+      pulled_open = 0;
       l2_live.delete();
       host_reads.delete();
       host_writebacks.delete();
@@ -187,6 +194,13 @@ package dcoh_ref_model_pkg;
 
     function string describe(line_addr_t addr);
       return $sformatf("line 0x%012h (bank %0d set %0d)", addr, addr[0], addr[8:1]);
+    endfunction
+
+    // Snoops take the lowest free snoop-response line and back-invalidates the highest, and the tracker
+    // holds at most one line per entry and a spare. A snoop therefore reaches this line only when the
+    // snoop side holds every line below it, more than it ever has.
+    function int snoop_line_limit();
+      return RSP_LINES - tracker_entries - 1;
     endfunction
 
     // data that does not match says which version it holds, if any
@@ -299,6 +313,9 @@ package dcoh_ref_model_pkg;
         return $sformatf("forwarded snoop tag %0d is not a snoop-response line", tag);
       if (forwards.exists(tag) || binvs.exists(tag))
         return $sformatf("forwarded snoop tag %0d is still in use", tag);
+      if (tag >= snoop_line_limit())
+        return $sformatf("forwarded snoop to %s uses snoop-response line %0d, which snoops never reach (at most %0d)",
+                         describe(addr), tag, snoop_line_limit() - 1);
       problem = decide(line, snoop, 1);
       // The back-invalidate shows that the line's lookup is done, so the snoop has to wait for the
       // writeback and be answered RSP_I, never forwarded.
@@ -325,6 +342,7 @@ package dcoh_ref_model_pkg;
       forwards.delete(tag);
       line = line_of(snoop.addr);
       snoop.l2_answered = 1;
+      forwards_answered_open++;
       snoop.l2_dirty = dirty;
       snoop.l2_shared = shared;
       snoop.l2_data = data;
@@ -365,6 +383,7 @@ package dcoh_ref_model_pkg;
       end else begin
         if (!snoop.l2_answered)
           return $sformatf("snoop id %0d to %s answered before the L2 answered the forwarded snoop", id, describe(addr));
+        forwards_answered_open--;
         if (snoop.l2_dirty)
           expected = snoop.l2_shared ? G_RSP_S_DATA : G_RSP_I_DATA;
         else
@@ -538,6 +557,9 @@ package dcoh_ref_model_pkg;
         return $sformatf("back-invalidate tag %0d is still in use", tag);
       if (line.binv_tag >= 0)
         return $sformatf("second back-invalidate of %s before the L2 answered the first", describe(addr));
+      if (tag < snoop_line_limit())
+        return $sformatf("back-invalidate of %s uses snoop-response line %0d, below the tracker's lines (from %0d)",
+                         describe(addr), tag, snoop_line_limit());
       binvs[tag] = line;
       line.binv_tag = tag;
       counts.binvs++;
@@ -558,6 +580,7 @@ package dcoh_ref_model_pkg;
           return {"L2 back-invalidate answer: ", data_mismatch(line.addr, data, line_data(line.addr, line.latest))};
         line.pulled.push_back(line.latest);
         line.pulled_for_evict.push_back(line.evicted_dirty);
+        pulled_open++;
       end
       line.evicted_dirty = 0;
       set_hold(line, HOLD_I);
@@ -573,10 +596,16 @@ package dcoh_ref_model_pkg;
         return $sformatf("writeback of %s, whose dirty line was never pulled from the L2", describe(addr));
       version = line.pulled.pop_front();
       for_evict = line.pulled_for_evict.pop_front();
+      pulled_open--;
       if (tag >= tracker_entries)
         return $sformatf("writeback tag %0d is beyond the tracker", tag);
       if (host_writebacks.exists(tag))
         return $sformatf("entry %0d sent a second writeback before the first was acknowledged", tag);
+      // An entry sends its own request only after the line it gives up has been written back, so the
+      // snoops that wait for that line and those that wait for its own line never share its list.
+      if (host_reads.exists(tag))
+        return $sformatf("entry %0d wrote back %s while its own request for %s was out at the host", tag,
+                         describe(addr), describe(host_reads[tag].addr));
       host_writebacks[tag] = line;
       writeback_for_evict[tag] = for_evict;
       line.writebacks_open++;
@@ -592,6 +621,21 @@ package dcoh_ref_model_pkg;
     // the latency of an answer from the filter, from the ingress register to the link
     function void note_latency(longint unsigned cycles);
       latency_cycles.push_back(cycles);
+    endfunction
+
+    // Every forward that the ports show holds one of the egress answer slots until its answer leaves,
+    // and every back-invalidate or pulled line belongs to one tracker entry, so these lines number at
+    // most N + EGRESS_RSP_SLOTS, short of all RSP_LINES.
+    function string lines_in_use();
+      int snoop_side = forwards.size() + forwards_answered_open;
+      int tracker_side = binvs.size() + pulled_open;
+      if (snoop_side > EGRESS_RSP_SLOTS)
+        return $sformatf("%0d forwarded snoops hold snoop-response lines, more than the %0d egress answer slots",
+                         snoop_side, EGRESS_RSP_SLOTS);
+      if (tracker_side > tracker_entries)
+        return $sformatf("%0d back-invalidates and unsent writebacks hold snoop-response lines, more than the %0d tracker entries",
+                         tracker_side, tracker_entries);
+      return "";
     endfunction
 
     // work that is still open, with its age

@@ -137,7 +137,7 @@ module dcoh_scoreboard
   endfunction
 
   // host to gateway
-  function automatic void host_message(logic [1:0] vc, header_t hdr, bit data_valid, line_t data);
+  function automatic void host_message(logic [1:0] vc, header_t hdr, line_t data);
     logic [3:0] opcode = hdr_opcode(hdr);
     bit injected = 0;
     while (injected_edges.size() != 0 && injected_edges[0] < cycle)
@@ -147,8 +147,6 @@ module dcoh_scoreboard
       injected = 1;
       proto_errors_sent++;
     end
-    if (data_valid != (vc == VC_DAT))
-      bench_error("host sent data without a DAT header, or a DAT header without data");
     if (vc == VC_RSP)
       rsp_owed.push_back(cycle);
     if (vc == VC_DAT)
@@ -275,10 +273,8 @@ module dcoh_scoreboard
       // host to gateway
       if (lnk_rx_hdr_valid) begin
         show($sformatf("rx vc%0d", lnk_rx_hdr_vc), lnk_rx_hdr);
-        host_message(lnk_rx_hdr_vc, lnk_rx_hdr, lnk_rx_data_valid, lnk_rx_data);
+        host_message(lnk_rx_hdr_vc, lnk_rx_hdr, lnk_rx_data);
       end
-      else if (lnk_rx_data_valid)
-        bench_error("host sent data without a header");
 
       // gateway to L2, held stable until taken
       if (tx_waiting && (!l2_tx_valid || l2_tx_hdr !== tx_waiting_hdr || l2_tx_data !== tx_waiting_data))
@@ -333,11 +329,23 @@ module dcoh_scoreboard
           bench_error("l2_req_credit returned more credits than requests were taken");
       end
 
+      report(ref_model.lines_in_use());
+
       // work that waits too long
       if (cycle % 1024 == 0)
         void'(ref_model.open_items(1, settings.age_limit_ns));
     end
   end
+
+  // The interface gives a DAT header without its line no outcome, so the host must never send one,
+  // nor a line without a DAT header; checked at every edge, in reset too.
+  bit data_slot_reported = 0;
+
+  always @(posedge clk)
+    if (lnk_rx_data_valid !== (lnk_rx_hdr_valid === 1'b1 && lnk_rx_hdr_vc === VC_DAT) && !data_slot_reported) begin
+      data_slot_reported = 1;
+      bench_error($sformatf("host sent %s", lnk_rx_data_valid ? "a line without a DAT header" : "a DAT header without its line"));
+    end
 
   // the asynchronous clear of the transfer outputs
   always @(negedge rst_n) begin
