@@ -679,7 +679,7 @@ address that holds no register reads as zero and ignores writes.
    * - 10
      - back-invalidates sent
    * - 11
-     - set conflicts
+     - set conflicts: reads and upgrades that take a victim
    * - 12
      - corrected ECC errors
    * - 13
@@ -688,6 +688,14 @@ address that holds no register reads as zero and ignores writes.
      - cycles in which the filter stalled a lookup
    * - 15
      - ``proto_error``: unexpected host messages
+
+Counter 10 counts every back-invalidate and counter 11 only those that a set
+conflict sends. A read or upgrade whose set is full counts once in each when
+it takes its victim (a lookup that waits for a victim's entry and looks up
+again counts only then). A dirty ``EVICT`` always sends exactly one
+back-invalidate of its own line, and that counts in counter 10 alone, also
+when the line sits in a full set. So over any stretch of traffic, counter 11
+equals counter 10 less the dirty ``EVICT``\ s taken.
 
 Transfers are zero wait state but for the crossing into the main domain: a
 read or write of any register takes the handshake through two-flop
@@ -747,3 +755,15 @@ cycle after that. A transfer started in the first cycles after ``hresetn``
 rises therefore waits and is then done normally. Note that AMBA asks for
 ``hreadyout`` high in reset; holding it low avoids an asynchronous flop on
 the port and is harmless, because a master in reset starts no transfer.
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation, and
+``scan_mode`` changes only while ``rst_n`` and ``hresetn`` are both low,
+because the synchronizer bypass can glitch the internal resets as it
+switches. If ``scan_mode`` is left at 1 outside test, with ``scan_en`` at 0,
+the gateway works as in functional operation: traffic, registers and
+counters behave as described above, and each reset clears and keeps what the
+table says. The only change is that both resets skip their synchronizers.
+Each still asserts at once, but releases at the first edge of its clock after
+the pin rises, and that release is then not synchronized to the clock. The
+AHB error window still covers the main domain's reset, because the
+main-in-reset flag keeps its own synchronizer.

@@ -72,6 +72,7 @@ package dcoh_ref_model_pkg;
     int writebacks_open = 0;
     int evict_writebacks_open = 0;
     int binv_tag = -1;
+    int evict_binvs_owed = 0;
   endclass
 
   // message counts, compared with the event counters
@@ -86,6 +87,7 @@ package dcoh_ref_model_pkg;
     int unsigned fills;
     int unsigned writebacks;
     int unsigned binvs;
+    int unsigned set_conflicts;
   endclass
 
   class dcoh_ref_model;
@@ -165,6 +167,7 @@ package dcoh_ref_model_pkg;
         line.writebacks_open = 0;
         line.evict_writebacks_open = 0;
         line.binv_tag = -1;
+        line.evict_binvs_owed = 0;
       end
       forwards_answered_open = 0;
       pulled_open = 0;
@@ -237,6 +240,8 @@ package dcoh_ref_model_pkg;
           line.snoop.evicted_meanwhile = 1;
         set_hold(line, dirty ? HOLD_EVICTING : HOLD_I);
         line.evicted_dirty = dirty;
+        if (dirty)
+          line.evict_binvs_owed++;
         return "";
       end
       l2_live[id] = request;
@@ -563,6 +568,12 @@ package dcoh_ref_model_pkg;
       binvs[tag] = line;
       line.binv_tag = tag;
       counts.binvs++;
+      // Each dirty EVICT sends exactly one back-invalidate of its line; every other one is a set
+      // conflict's. When both are owed on one line the order does not change the count.
+      if (line.evict_binvs_owed > 0)
+        line.evict_binvs_owed--;
+      else
+        counts.set_conflicts++;
       set_hold(line, (line.hold == HOLD_I) ? HOLD_I : HOLD_PULLING);
       return "";
     endfunction
@@ -678,6 +689,11 @@ package dcoh_ref_model_pkg;
             open++;
             if (print)
               bench_error($sformatf("writeback of %s never acknowledged", describe(addr)));
+          end
+          if (lines[addr].evict_binvs_owed != 0) begin
+            open++;
+            if (print)
+              bench_error($sformatf("dirty EVICT of %s sent no back-invalidate", describe(addr)));
           end
         end
       end

@@ -1246,12 +1246,115 @@ module dcoh_tb;
       bench_error($sformatf("errors planted in the eight lines of a full set were logged in ways %b", ways_seen));
   endtask
 
+  // event counters against the messages that the ports saw since ref_model.counts was cleared
+  task automatic compare_counters(input string phase, output logic [31:0] counters[EVENTS]);
+    logic [31:0] expected[EVENTS];
+    read_counters(counters);
+    expected = '{default: 32'h0};
+    expected[EV_SNP_RECEIVED] = ref_model.counts.snoops_received;
+    expected[EV_SNP_ANSWERED] = ref_model.counts.snoops_answered;
+    expected[EV_SNP_FORWARDED] = ref_model.counts.snoops_forwarded;
+    expected[EV_L2_REQUEST] = ref_model.counts.l2_requests;
+    expected[EV_UPGRADE_AS_READ] = ref_model.counts.upgrades_as_read;
+    expected[EV_FILL] = ref_model.counts.fills;
+    expected[EV_WRITEBACK] = ref_model.counts.writebacks;
+    expected[EV_BINV] = ref_model.counts.binvs;
+    expected[EV_SET_CONFLICT] = ref_model.counts.set_conflicts;
+    expected[EV_PROTO_ERROR] = u_scoreboard.proto_errors_sent;
+    foreach (expected[k])
+      if (k != EV_SNP_BLOCKED && k != EV_READ_SENT && k != EV_UPGRADE_SENT && k != EV_FILTER_STALL
+          && counters[k] != expected[k])
+        bench_error($sformatf("%s: CNT[%0d] reads %0d, the ports saw %0d", phase, k, counters[k], expected[k]));
+    // reads and upgrades: an upgrade sent as RD_OWN may count with either
+    if (!(counters[EV_READ_SENT] == ref_model.counts.reads_sent
+          && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent)
+        && !(counters[EV_READ_SENT] == ref_model.counts.reads_sent - ref_model.counts.upgrades_as_read
+             && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent + ref_model.counts.upgrades_as_read))
+      bench_error($sformatf("%s: CNT[5], CNT[6] read %0d, %0d; the link saw %0d reads and %0d upgrades (%0d upgrades as reads)",
+                            phase, counters[EV_READ_SENT], counters[EV_UPGRADE_SENT], ref_model.counts.reads_sent,
+                            ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
+    if (counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
+      bench_error($sformatf("%s: more snoops blocked than received", phase));
+    bench_note($sformatf("%s: counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", phase,
+                         counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
+                         counters[7], counters[8], counters[9], counters[10], counters[11], counters[12],
+                         counters[13], counters[14], counters[15]));
+  endtask
+
+  // rst_n and hresetn low together, with scan_mode set to its new level in between; the pins keep
+  // their minimum lengths after the change
+  task automatic reset_for_scan_mode(input bit level);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    l2_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(HCLK_PERIOD_NS);
+    scan_mode = level;
+    #(rst_min_ns + HCLK_PERIOD_NS);
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    l2_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    wait_ready(3000.0);
+    repeat (4) @(posedge clk);
+    read_parameters();
+  endtask
+
+  // scan_mode left high outside test: registers, counters and both resets work as in functional
+  // operation, with the resets released straight from their pins
+  task automatic registers_scan_mode();
+    logic [31:0] value;
+    logic [31:0] counters[EVENTS];
+    reset_for_scan_mode(1'b1);
+    reg_read(REG_CTRL, value);
+    if (value != 32'h1)
+      bench_error($sformatf("CTRL reads 0x%08h after reset with scan_mode high", value));
+    reg_write(REG_ECC_INJECT, 32'h6);
+    reg_read(REG_ECC_INJECT, value);
+    if (value != 32'h6)
+      bench_error($sformatf("ECC_INJECT reads 0x%08h after writing 0x6 with scan_mode high", value));
+    reg_write(REG_ECC_INJECT, 32'h0);
+
+    // counters follow traffic
+    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    ref_model.counts = new;
+    u_scoreboard.proto_errors_sent = 0;
+    start_traffic(256, -1, 30);
+    settings.l2_evict_percent = 20;
+    wait_ns(3000.0);
+    drain(20000.0);
+    compare_counters("scan_mode high", counters);
+    if (counters[EV_SNP_RECEIVED] == 0 || counters[EV_FILL] == 0)
+      bench_error("counters did not move under traffic with scan_mode high");
+
+    // rst_n alone clears the registers, hresetn alone keeps them
+    reg_write(REG_CTRL, 32'h0);
+    main_reset(rst_min_ns, 0);
+    wait_ready(3000.0);
+    reg_read(REG_CTRL, value);
+    if (value != 32'h1)
+      bench_error($sformatf("CTRL reads 0x%08h after rst_n with scan_mode high", value));
+    reg_read(REG_CNT + 12'(4 * EV_FILL), value);
+    if (value != 0)
+      bench_error($sformatf("CNT[%0d] reads %0d after rst_n with scan_mode high", EV_FILL, value));
+    reg_write(REG_CTRL, 32'h0);
+    ahb_reset(HRESETN_MIN_NS);
+    reg_read(REG_CTRL, value);
+    if (value != 32'h0)
+      bench_error($sformatf("CTRL reads 0x%08h after hresetn with scan_mode high, the write of 0 was lost", value));
+    reg_write(REG_CTRL, 32'h1);
+
+    reset_for_scan_mode(1'b0);
+    bench_note("registers: scan_mode high outside test done");
+  endtask
+
   // registers and event counters against the messages seen at the ports
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] counters[EVENTS];
     logic [31:0] frozen[EVENTS];
-    logic [31:0] expected[EVENTS];
     bit okay;
     line_addr_t addr;
     line_addr_t conflict_lines[$];
@@ -1300,16 +1403,6 @@ module dcoh_tb;
     reg_read(REG_CTRL, value);
     if (value != 32'h1)
       bench_error($sformatf("CTRL reads 0x%08h after a halfword write of 1", value));
-    // With scan_mode high and shift off, the resets come straight from their pins, so the registers
-    // answer as in functional operation.
-    @(negedge hclk);
-    scan_mode = 1'b1;
-    reg_read(REG_ID, value);
-    if (value != 32'h4443_4F48)
-      bench_error($sformatf("ID reads 0x%08h with scan_mode high", value));
-    @(negedge hclk);
-    scan_mode = 1'b0;
-    repeat (4) @(posedge hclk);
 
     u_ahb.idle_cycle(2'b00, okay);
     if (!okay)
@@ -1341,6 +1434,22 @@ module dcoh_tb;
       bench_error($sformatf("one read into a full set counted %0d set conflicts and %0d back-invalidates",
                             counters[EV_SET_CONFLICT], counters[EV_BINV]));
 
+    // a dirty EVICT's back-invalidate is no set conflict, also in a full set
+    foreach (conflict_lines[i])
+      if (u_l2.state_of(conflict_lines[i]) == L2_S)
+        addr = conflict_lines[i];
+    u_l2.request(L_UPGRADE, addr);
+    wait_state(addr, L2_E, 5000.0);
+    u_l2.write(addr);
+    drain(5000.0);
+    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    u_l2.request(L_EVICT, addr);
+    drain(5000.0);
+    read_counters(counters);
+    if (counters[EV_SET_CONFLICT] != 0 || counters[EV_BINV] != 1 || counters[EV_WRITEBACK] != 1)
+      bench_error($sformatf("one dirty EVICT counted %0d set conflicts, %0d back-invalidates and %0d writebacks",
+                            counters[EV_SET_CONFLICT], counters[EV_BINV], counters[EV_WRITEBACK]));
+
     // counters follow known traffic, then protocol errors
     reg_write(REG_CNT_CLEAR, 32'hFFFF);
     read_counters(counters);
@@ -1363,35 +1472,7 @@ module dcoh_tb;
     u_host.inject(VC_RSP, H_WB_ACK, 7);
     u_host.inject(VC_DAT, H_DATA_S, 9);
     drain(5000.0);
-    read_counters(counters);
-    expected = '{default: 32'h0};
-    expected[EV_SNP_RECEIVED] = ref_model.counts.snoops_received;
-    expected[EV_SNP_ANSWERED] = ref_model.counts.snoops_answered;
-    expected[EV_SNP_FORWARDED] = ref_model.counts.snoops_forwarded;
-    expected[EV_L2_REQUEST] = ref_model.counts.l2_requests;
-    expected[EV_UPGRADE_AS_READ] = ref_model.counts.upgrades_as_read;
-    expected[EV_FILL] = ref_model.counts.fills;
-    expected[EV_WRITEBACK] = ref_model.counts.writebacks;
-    expected[EV_BINV] = ref_model.counts.binvs;
-    expected[EV_PROTO_ERROR] = u_scoreboard.proto_errors_sent;
-    foreach (expected[k])
-      if (k != EV_SNP_BLOCKED && k != EV_READ_SENT && k != EV_UPGRADE_SENT && k != EV_SET_CONFLICT
-          && k != EV_FILTER_STALL && counters[k] != expected[k])
-        bench_error($sformatf("CNT[%0d] reads %0d, the ports saw %0d", k, counters[k], expected[k]));
-    // reads and upgrades: an upgrade sent as RD_OWN may count with either
-    if (!(counters[EV_READ_SENT] == ref_model.counts.reads_sent
-          && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent)
-        && !(counters[EV_READ_SENT] == ref_model.counts.reads_sent - ref_model.counts.upgrades_as_read
-             && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent + ref_model.counts.upgrades_as_read))
-      bench_error($sformatf("CNT[5], CNT[6] read %0d, %0d; the link saw %0d reads and %0d upgrades (%0d upgrades as reads)",
-                            counters[EV_READ_SENT], counters[EV_UPGRADE_SENT], ref_model.counts.reads_sent,
-                            ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
-    if (counters[EV_SET_CONFLICT] > counters[EV_BINV] || counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
-      bench_error("set conflicts or blocked snoops outnumber their parents");
-    bench_note($sformatf("registers: counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
-                         counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
-                         counters[7], counters[8], counters[9], counters[10], counters[11], counters[12],
-                         counters[13], counters[14], counters[15]));
+    compare_counters("registers", counters);
 
     // CTRL[0] = 0 stops the counters; CNT_CLEAR clears only the counters named
     reg_write(REG_CTRL, 32'h0);
@@ -1408,6 +1489,8 @@ module dcoh_tb;
       if (frozen[k] != ((((32'h0505 >> k) & 1) != 0) ? 32'h0 : counters[k]))
         bench_error($sformatf("CNT[%0d] reads %0d after clearing counters 0, 2, 8 and 10", k, frozen[k]));
     reg_write(REG_CTRL, 32'h1);
+
+    registers_scan_mode();
   endtask
 
   // rst_n alone in mid-traffic, at its minimum length and longer, with AHB reads running across it
