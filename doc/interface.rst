@@ -744,17 +744,17 @@ first ``hclk`` edge after ``rst_n`` asserts and clears at the second
 transfer whose data phase meets the flag set ends with ERROR. A transfer
 already in the crossing when ``rst_n`` asserts also ends with ERROR, and its
 write may or may not have been done. A transfer whose data phase starts
-after the flag clears is done normally.
+after the flag clears is done normally. No transfer is accepted while the main
+domain is in reset: every other write that ends with ERROR is not done.
 
 ``hresetn`` alone ends any AHB transfer. A write that was already in the
 crossing is done exactly as issued or not at all, because the crossing's
 address and data registers have no reset and load only when the crossing is
-idle. ``hreadyout`` is low while ``hresetn`` is low and until the AHB
-side's reset synchronizer has released, and rises in the first ``hclk``
-cycle after that. A transfer started in the first cycles after ``hresetn``
-rises therefore waits and is then done normally. Note that AMBA asks for
-``hreadyout`` high in reset; holding it low avoids an asynchronous flop on
-the port and is harmless, because a master in reset starts no transfer.
+idle. ``hreadyout`` is high while ``hresetn`` is low, at the latest from the
+first ``hclk`` edge after it falls, as the AMBA 3 AHB-Lite Protocol
+Specification asks in its section on reset. A transfer started in the first
+cycles after ``hresetn`` rises is held with wait states until the AHB side's
+reset synchronizer has released, and is then done normally.
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation, and
 ``scan_mode`` changes only while ``rst_n`` and ``hresetn`` are both low,

@@ -228,6 +228,23 @@ module dcoh_tb;
     end
   end
 
+  // A slave holds HREADYOUT high in reset (AMBA 3 AHB-Lite Protocol Specification, section Reset). The
+  // first hclk edge after hresetn falls may still show it low, so the check starts at the second.
+  bit check_hreadyout_in_reset = 0;
+  bit hreadyout_reported = 0;
+  int hclk_edges_in_reset = 0;
+
+  always @(posedge hclk)
+    hclk_edges_in_reset = hresetn ? 0 : hclk_edges_in_reset + 1;
+
+  always @(negedge hclk)
+    if (check_hreadyout_in_reset && !hresetn && hclk_edges_in_reset > 0 && hreadyout !== 1'b1
+        && !hreadyout_reported) begin
+      hreadyout_reported = 1;
+      bench_error($sformatf("hreadyout is low while hresetn is low (%0d hclk edges into the reset)",
+                            hclk_edges_in_reset));
+    end
+
   // end of a run
   function automatic void end_bench();
     if (error_count != 0) begin
@@ -1558,7 +1575,9 @@ module dcoh_tb;
     logic [31:0] counts_after[EVENTS];
     logic [31:0] value;
     ahb_transfer_t result;
+    ahb_transfer_t results[$];
     bit error;
+    check_hreadyout_in_reset = 1;
     start_gateway(0);
     start_traffic(1024, -1, 20);
     wait_ns(2000.0);
@@ -1639,6 +1658,53 @@ module dcoh_tb;
       check_window(result, 32'h4443_4F48, $sformatf("rst_n at half-cycle %0d of a read", offset));
     end
     bench_note("reset_ahb: rst_n across transfers done");
+
+    // writes of 0 and reads of CTRL back to back across a long rst_n: none is accepted while the main
+    // domain is in reset, and a write that ends with ERROR is never done
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] model = 32'h1;
+      bit reset_seen = 0;
+      reg_write(REG_CTRL, 32'h1);
+      results.delete();
+      fork
+        begin
+          real started_ns = $realtime;
+          while (!(rst_fall_ns > started_ns && window_clear_ns > rst_fall_ns)) begin
+            u_ahb.add(1, REG_CTRL, 32'h0);
+            u_ahb.add(0, REG_CTRL, 0);
+            u_ahb.add(1, REG_CTRL, 32'h1);
+            u_ahb.run();
+            foreach (u_ahb.done[i])
+              results.push_back(u_ahb.done[i]);
+          end
+        end
+        begin
+          #(25.0 + 1.3 * round);
+          main_reset(16 * HCLK_PERIOD_NS + round * rst_min_ns, 0);
+        end
+      join
+      foreach (results[i]) begin
+        string what = $sformatf("long rst_n %0d transfer %0d", round, i);
+        if (!reset_seen && results[i].address_ns > rst_fall_ns) begin
+          reset_seen = 1;
+          model = 32'h1;
+        end
+        if (results[i].address_ns > rst_fall_ns && results[i].end_ns < rst_rise_ns && !results[i].error)
+          bench_error($sformatf("%s: transfer from %.2f to %.2f ns accepted while rst_n was low", what,
+                                results[i].address_ns, results[i].end_ns));
+        check_window(results[i], model, what);
+        if (results[i].write && !results[i].error && !results[i].aborted)
+          model = results[i].wdata;
+      end
+      bench_note($sformatf("reset_ahb: rst_n %0d low for %.1f ns, %0d AHB transfers across it", round,
+                           rst_rise_ns - rst_fall_ns, results.size()));
+      wait_ready(3000.0);
+      reg_read(REG_CTRL, value);
+      if (value != model)
+        bench_error($sformatf("long rst_n %0d: CTRL reads 0x%08h, the transfers that ended OKAY leave 0x%08h", round,
+                              value, model));
+    end
+    bench_note("reset_ahb: transfers across a long rst_n done");
   endtask
 
   // both resets at their minimum length, the link layer released before or after the gateway
