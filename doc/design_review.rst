@@ -2,9 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-and a second reading of the plan added three cases (R2-1 to R2-3). Each row
-gives the failing case, its severity, the fix in the design and the test or
-run that covers it. Bench runs are named by their ``+test`` plusarg; the
+and a second reading of the plan added three cases (R2-1 to R2-3). Closing
+the testbench on the frozen RTL added eight more (V-1 to V-8): four mutants
+that no test catches, the AHB-Lite reset rules, and two points that the
+interface had left open. Each row gives the failing case, its severity, the
+fix in the design or the reason for none, and the test or run that covers
+it. Bench runs are named by their ``+test`` plusarg; the
 protocol models are run by ``make model``.
 
 .. list-table::
@@ -145,3 +148,81 @@ protocol models are run by ``make model``.
      - The crossing's address and data registers have no reset and load
        only when the handshake is at rest.
      - bench ``reset_ahb``
+   * - V-1
+     - The clock gate of forwarded-snoop table entry 54 is enabled in every
+       cycle but its own write (a surviving mutant), so a snoop parked or
+       forwarded there answers the host with another snoop's id and address.
+     - minor
+     - None: a snoop takes line 54 only when lines 0 to 53 are all in use,
+       which needs a snoop past line 12 first, and none gets there
+       (specification, Snoop-response lines). The mutant stays a survivor.
+     - reference model, every run: each forwarded snoop's tag is below 13
+       and each back-invalidate's tag is 13 or more
+   * - V-2
+     - The free list drops line 21 whenever it is the lowest free line and
+       snoop control takes none (a surviving mutant); with 63 lines in use it
+       would then hand out a line twice.
+     - minor
+     - None: line 21 is never the lowest free line, for the reason of V-1,
+       and the most lines seen in use is 57. The mutant stays a survivor.
+     - reference model, every cycle of every run: forwards seen at the ports
+       hold at most 8 lines, back-invalidates and unsent writebacks at most N;
+       the tag checks of V-1
+   * - V-3
+     - Link ingress takes a ``DAT`` header without its line as read data
+       (``s0_data_valid`` stuck at 1, a surviving mutant).
+     - minor
+     - None: the interface forbids the host to send such a header and gives
+       it no outcome. The mutant stays a survivor.
+     - scoreboard, every edge of every run: the line slot is valid exactly
+       with a ``DAT`` header
+   * - V-4
+     - A second snoop appended to a non-empty blocked list is not linked
+       behind the first (a surviving mutant), so it is never replayed.
+     - minor
+     - None: a list holds one snoop at most. Each line has one host snoop,
+       and an entry's list takes snoops to two lines only if its victim and
+       its own line are waited on at once, which ordering rule 8 prevents by
+       sending the entry's request only after its victim is written back.
+       The mutant stays a survivor.
+     - reference model, every run: an entry that writes back a line has no
+       request of its own out at the host (victims that the L2 answers clean
+       are not covered)
+   * - V-5
+     - ``hreadyout`` is low while ``hresetn`` is low, where the AMBA 3
+       AHB-Lite Protocol Specification asks for it high in reset.
+     - minor
+     - ``hreadyout`` is high in reset (interface, Resets). The RTL does not
+       do this yet.
+     - bench ``reset_ahb``, which fails until it does (listed in
+       ``tb/pending``)
+   * - V-6
+     - A transfer issued while the main domain is in reset is held and done
+       after the release, so a register write lands that the master saw end
+       with ERROR.
+     - serious
+     - Every transfer whose data phase meets the main-in-reset flag ends with
+       ERROR, and such a write is not done (interface, Resets).
+     - bench ``reset_ahb``: writes and reads back to back across a long
+       ``rst_n``
+   * - V-7
+     - The interface did not say whether counter 11 counts the
+       back-invalidate of a dirty ``EVICT``, so software and the bench could
+       read the set-conflict count differently.
+     - minor
+     - Counter 11 counts only set conflicts of reads and upgrades; a dirty
+       ``EVICT``'s back-invalidate counts in counter 10 alone (interface,
+       Registers).
+     - bench ``registers``: one set conflict, one dirty ``EVICT`` in a full
+       set, and counter 11 against the reference model under random traffic
+   * - V-8
+     - The interface did not say what the gateway does with ``scan_mode``
+       left high outside test, and switching it in operation can glitch the
+       internal resets through the synchronizer bypass.
+     - minor
+     - With ``scan_mode`` high and ``scan_en`` low the gateway works as in
+       functional operation and the resets skip their synchronizers;
+       ``scan_mode`` changes only while both resets are low (interface,
+       Resets).
+     - bench ``registers``: registers, counters and each reset with
+       ``scan_mode`` high
