@@ -168,10 +168,9 @@ ci-routed: gds
 scan-flush: gds
 	$(MAKE) -C tests/scan NETLIST=$(abspath $(LAYOUT))/final.v BUILD=$(abspath $(BUILD))/scan all
 
-# four-state check of the control outputs, where the testbench has it
-XCHECK := $(wildcard tests/xcheck/Makefile)
+# four-state check of the control outputs after reset, and its unreset stand-in that must fail
 xcheck:
-	$(if $(XCHECK),$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all,@echo "four-state check: none yet")
+	$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all
 
 # CI, in order: function (bench, coverage and mutants), synthesis, equivalence and its failing case,
 # the layout to GDS with the placement checks, the early sign-off run, routing and slack by the sign-off
