@@ -18,7 +18,7 @@ FLOW_CONFIG := flow/config.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
-  equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final
+  equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final utilization slvt-share signoff
 all: place
 
 # Each stage's inputs by content: a .sum file is rewritten only when the bytes it covers change,
@@ -106,6 +106,16 @@ check-cases: $(RESULTS)/3_place.odb
 	@scripts/slvt_share tests/cases/slvt_heavy.v | grep -q "^FAIL: SLVT share" && \
 	  echo "PASS: slvt_heavy fails on the SLVT share"
 
+# utilization by the specification's definition, on the netlist handed to placement
+UTILIZATION_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeregfile_64x64.lef)
+utilization: $(RESULTS)/2_floorplan.odb
+	scripts/utilization $(LAYOUT)/floorplan.def $(UTILIZATION_LEFS)
+
+# SLVT share of the routed cells, clock tree and repair buffers included
+slvt-share: gds
+	scripts/slvt_share $(LAYOUT)/final.def
+
 # constraints and taps of the placed design, by the sign-off command
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/dcoh.toml --early $(LAYOUT)/placed.def --out $(BUILD)/signoff_early
@@ -186,6 +196,55 @@ ci:
 	$(MAKE) xcheck
 
 include flow/backend.mk
+
+# whole sign-off
+# Every configuration is built to GDS with its ECO, then judged by the sign-off command and by our own
+# checks. Each part runs even after another has failed, so one run shows every failure, and a part whose
+# build failed counts as failed. Only SIGNOFF PASS passes the command's part: an open item, which CI
+# accepts, fails here.
+SIGNOFF_CONFIGS := dcoh
+SIGNOFF_LOGS := $(BUILD)/signoff_all
+
+# what each configuration builds, and our checks of that build
+signoff_build.dcoh := gds bumps
+signoff_checks.dcoh := check-floorplan check-cases utilization slvt-share clock-report scan-flush equiv-final xcheck
+
+signoff_parts = $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix $(config)/,build signoff $(signoff_checks.$(config))))
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(addprefix $(SIGNOFF_LOGS)/,$(SIGNOFF_CONFIGS))
+	-@$(MAKE) --no-print-directory -k $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%/build.pass)
+	-@$(MAKE) --no-print-directory -k $(patsubst %,$(SIGNOFF_LOGS)/%.pass,$(filter-out %/build,$(signoff_parts)))
+	@echo "whole sign-off:"; failed=0; \
+	for part in $(signoff_parts); do \
+	  if [ -e $(SIGNOFF_LOGS)/$$part.pass ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-4s  %-22s  %s\n' $$verdict $$part "$$(cat $(SIGNOFF_LOGS)/$$part.note 2>/dev/null)"; \
+	done; \
+	exit $$failed
+
+$(SIGNOFF_LOGS)/%/build.pass:
+	@echo "$$(date +%T) $*: build ($(signoff_build.$*))"
+	@echo "log $(@D)/build.log" > $(@D)/build.note
+	@$(MAKE) $(signoff_build.$*) > $(@D)/build.log 2>&1
+	@touch $@
+
+$(SIGNOFF_LOGS)/%/signoff.pass:
+	@echo "$$(date +%T) $*: signoff run signoff/$*.toml"
+	@test -e $(@D)/build.pass || { echo "not run, the build failed" > $(@D)/signoff.note; exit 1; }
+	@signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record > $(@D)/signoff.log 2>&1; \
+	  status=$$?; \
+	  grep '^SIGNOFF ' $(@D)/signoff.log | tail -1 > $(@D)/signoff.note; \
+	  [ -s $(@D)/signoff.note ] || echo "no verdict, exit $$status" > $(@D)/signoff.note; \
+	  [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(@D)/signoff.note
+	@touch $@
+
+$(SIGNOFF_LOGS)/%.pass:
+	@echo "$$(date +%T) $(*D): $(*F)"
+	@test -e $(SIGNOFF_LOGS)/$(*D)/build.pass || { echo "not run, the build failed" > $(SIGNOFF_LOGS)/$*.note; exit 1; }
+	@echo "log $(SIGNOFF_LOGS)/$*.log" > $(SIGNOFF_LOGS)/$*.note
+	@$(MAKE) $(*F) > $(SIGNOFF_LOGS)/$*.log 2>&1
+	@touch $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(OUT)/sums

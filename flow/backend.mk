@@ -75,7 +75,7 @@ $(eval $(call settings_file,route,route_settings))
 $(eval $(call settings_file,final,final_settings))
 $(eval $(call settings_file,eco,eco_settings final_settings))
 
-.PHONY: cts grt route finish eco gds bumps views layout-picture drop-maps
+.PHONY: cts grt route finish eco clock-report gds bumps views layout-picture drop-maps
 
 # clock tree
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/reports.tcl
@@ -144,6 +144,10 @@ $(LAYOUT)/6_final_clock_report.txt: $(ECO_RESULTS)/6_final.odb scripts/clock_rep
 	cat $@
 
 eco: $(LAYOUT)/6_final_clock_report.txt
+
+# the same report, run afresh
+clock-report: $(ECO_RESULTS)/6_final.odb
+	scripts/clock_report $(ECO_REPORTS)/6_final_clock_arrivals.tsv
 
 # GDS streamed from the ECO's own results folder, where the technology file finds its LEFs
 $(LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.odb
