@@ -105,6 +105,10 @@ check-cases: $(RESULTS)/3_place.odb
 	  echo "PASS: utilization_crowded fails on utilization"
 	@scripts/slvt_share tests/cases/slvt_heavy.v | grep -q "^FAIL: SLVT share" && \
 	  echo "PASS: slvt_heavy fails on the SLVT share"
+	@if scripts/clock_report tests/cases/clock_arrivals_late_port.tsv > $(LAYOUT)/case_clock_late_port.txt; then \
+	  echo "FAIL: clock_arrivals_late_port passed"; exit 1; fi
+	@grep -q "worst port register l2_tx_valid" $(LAYOUT)/case_clock_late_port.txt && \
+	  echo "PASS: clock_arrivals_late_port fails on l2_tx_valid"
 
 # utilization by the specification's definition, on the netlist handed to placement
 UTILIZATION_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
