@@ -176,13 +176,16 @@ $(LAYOUT)/dcoh.lef: $(ECO_RESULTS)/6_final.odb
 
 views: $(LAYOUT)/dcoh.lef
 
-# routed layout picture, without the supply mesh
-$(LAYOUT)/final.png: $(LAYOUT)/final.gds flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=900 \
-	PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/picture.tcl > $@.log 2>&1
-
-layout-picture: $(LAYOUT)/final.png
+# Routed picture for runs/, named after its run (make layout-picture RUN=route-6): the signal layers M1
+# to M7 without the supply nets, drawn large and scaled down as the placement picture is.
+RUN ?=
+layout-picture: $(LAYOUT)/final.gds flow/picture.tcl
+	@test -n "$(RUN)" || { echo "layout-picture: give the run's name, as in RUN=route-6"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT)/final.def PICTURE_FILE=$(LAYOUT)/final_large.png \
+	PICTURE_WIDTH=2400 PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/layout_picture.log 2>&1 || \
+	  (tail -20 $(LAYOUT)/layout_picture.log; exit 1)
+	convert $(LAYOUT)/final_large.png -resize 600x -colors 32 PNG8:runs/$(RUN)-layout.png
 
 # static drop maps of the final layout, red at the specification's 3%
 DROP_MAPS := $(LAYOUT)/drop_VDD.png $(LAYOUT)/drop_VSS.png
