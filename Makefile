@@ -85,9 +85,10 @@ $(LAYOUT)/place_report.txt: $(RESULTS)/3_place.odb flow/place_report.tcl $(FUNC_
 
 place-report: $(LAYOUT)/place_report.txt
 
-# checks of the placed design and of the checks themselves
+# checks of the placed design and of the checks themselves, in the place-and-route tool
+check_floorplan = LAYOUT_TCL="$(pnr_run)" scripts/check_floorplan
 check-floorplan: $(RESULTS)/3_place.odb
-	scripts/check_floorplan $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
+	$(check_floorplan) $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 	scripts/slvt_share $(LAYOUT)/placed.def
 
 # Each bad input must fail its check with the line that names it.
@@ -96,7 +97,7 @@ check-cases: $(RESULTS)/3_place.odb
 	@set -e; for case in macro_turned:"filter row" pin_wrong_edge:"lnk_rx_" chain_cut:"chains" \
 	  cell_in_halo:"halo" supply_open:"supply pin" macros_overlap:"macros inside" grid_cut:"VDD grid"; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
-	  if scripts/check_floorplan $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def tests/cases/$$name.tcl \
+	  if $(check_floorplan) $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def tests/cases/$$name.tcl \
 	    > $(LAYOUT)/case_$$name.txt 2>&1; then echo "FAIL: $$name passed"; exit 1; fi; \
 	  grep "^FAIL: .*$$expected" $(LAYOUT)/case_$$name.txt > /dev/null || \
 	    { echo "FAIL: $$name did not fail on $$expected"; cat $(LAYOUT)/case_$$name.txt; exit 1; }; \
