@@ -49,7 +49,9 @@ synth: $(NETLIST)
 LAYOUT := $(BUILD)/layout
 ORFS_WORK := $(abspath $(LAYOUT))/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/dcoh/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+# The flow's stages are goals of one call with no order between them, so the call runs them one at a
+# time (-j1) even when make runs other parts beside the layout.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_WORK) $(ORFS_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(pnr_run) flow/write_def.tcl > $(2).log 2>&1
 
@@ -123,7 +125,7 @@ slvt-share: gds
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/dcoh.toml --early $(LAYOUT)/placed.def --out $(BUILD)/signoff_early
+	signoff run signoff/dcoh.toml --early $(LAYOUT)/placed.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Placement picture for runs/. Cells show only when drawn large, so the picture is drawn at 2400
 # pixels and then scaled down.
@@ -187,18 +189,16 @@ scan-flush: gds
 xcheck:
 	$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all
 
-# CI, in order: function (bench, coverage and mutants), synthesis, equivalence and its failing case,
-# the layout to GDS with the placement checks, the early sign-off run, routing and slack by the sign-off
-# command and the scan shift, equivalence of the routed netlist, then the four-state check.
-CI_LAYOUT := check-floorplan check-cases early ci-routed scan-flush
+# CI
+# The function part needs only the sources, so it runs beside synthesis and the layout, and equivalence
+# of the synthesized netlist beside the layout. Once the GDS is written, the routed part of the sign-off
+# command, the scan shift and equivalence of the routed netlist run side by side. Make starts the parts
+# in the order listed, so the layout, the longest chain after the function part, comes first. CI_JOBS
+# parts run at a time, each on THREADS threads, about 16 threads in all.
+CI_JOBS ?= $(shell expr 16 / $(THREADS) \| 1)
+CI_PARTS := ci-function ci-routed scan-flush equiv-final check-floorplan check-cases early equiv equiv-case xcheck
 ci:
-	$(MAKE) ci-function
-	$(MAKE) synth
-	$(MAKE) equiv
-	$(MAKE) equiv-case
-	$(MAKE) $(CI_LAYOUT)
-	$(MAKE) equiv-final
-	$(MAKE) xcheck
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 include flow/backend.mk
 
