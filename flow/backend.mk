@@ -112,9 +112,10 @@ route: $(RESULTS)/5_route.odb
 
 # package bumps, from the floorplan's die, register files and M9 straps
 BUMP_SOURCES := signoff/dcoh.power.toml
-$(LAYOUT)/bumps.tsv: $(RESULTS)/2_floorplan.def scripts/bumps
+# The floorplan's DEF is written by the rule of its database, so make waits on the database.
+$(LAYOUT)/bumps.tsv: $(RESULTS)/2_floorplan.odb scripts/bumps
 	@mkdir -p $(@D)
-	scripts/bumps --toml=$(BUMP_SOURCES) --list=$@ $< $(PLATFORM_LEF)/fakeregfile_64x64.lef
+	scripts/bumps --toml=$(BUMP_SOURCES) --list=$@ $(RESULTS)/2_floorplan.def $(PLATFORM_LEF)/fakeregfile_64x64.lef
 
 bumps: $(LAYOUT)/bumps.tsv
 
