@@ -102,7 +102,9 @@ set_max_delay $clk_period -ignore_clock_latency -to $sync_data
 set_false_path -hold -to $sync_data
 # Address, write data and read data are held stable from before the request toggles until after the
 # acknowledge returns, two synchronizer stages later. One clk period bounds them so they settle before
-# the synchronized request or acknowledge loads them.
+# the synchronized request or acknowledge loads them. The main domain's released reset, which enters
+# the AHB side's flag synchronizer, is bounded alike. The two clocks have no fixed phase, so none of
+# these crossings has a hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -71,7 +71,7 @@ set sync_data [get_pins -of_objects $sync_first -filter "name == D"]
 set_max_delay $shift_period -ignore_clock_latency -to $sync_data
 set_false_path -hold -to $sync_data
 # Address, write data and read data are qualified by the handshake, and the main domain's released
-# reset enters the AHB side's flag synchronizer. Both are bounded alike.
+# reset enters the AHB side's flag synchronizer. Both are bounded alike and have no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
