@@ -18,7 +18,7 @@ FLOW_CONFIG := flow/config.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
-  equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final
+  equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final utilization slvt-share signoff
 all: place
 
 # Each stage's inputs by content: a .sum file is rewritten only when the bytes it covers change,
@@ -49,7 +49,9 @@ synth: $(NETLIST)
 LAYOUT := $(BUILD)/layout
 ORFS_WORK := $(abspath $(LAYOUT))/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/dcoh/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+# The flow's stages are goals of one call with no order between them, so the call runs them one at a
+# time (-j1) even when make runs other parts beside the layout.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_WORK) $(ORFS_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(pnr_run) flow/write_def.tcl > $(2).log 2>&1
 
@@ -85,9 +87,10 @@ $(LAYOUT)/place_report.txt: $(RESULTS)/3_place.odb flow/place_report.tcl $(FUNC_
 
 place-report: $(LAYOUT)/place_report.txt
 
-# checks of the placed design and of the checks themselves
+# checks of the placed design and of the checks themselves, in the place-and-route tool
+check_floorplan = LAYOUT_TCL="$(pnr_run)" scripts/check_floorplan
 check-floorplan: $(RESULTS)/3_place.odb
-	scripts/check_floorplan $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
+	$(check_floorplan) $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 	scripts/slvt_share $(LAYOUT)/placed.def
 
 # Each bad input must fail its check with the line that names it.
@@ -96,7 +99,7 @@ check-cases: $(RESULTS)/3_place.odb
 	@set -e; for case in macro_turned:"filter row" pin_wrong_edge:"lnk_rx_" chain_cut:"chains" \
 	  cell_in_halo:"halo" supply_open:"supply pin" macros_overlap:"macros inside" grid_cut:"VDD grid"; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
-	  if scripts/check_floorplan $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def tests/cases/$$name.tcl \
+	  if $(check_floorplan) $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def tests/cases/$$name.tcl \
 	    > $(LAYOUT)/case_$$name.txt 2>&1; then echo "FAIL: $$name passed"; exit 1; fi; \
 	  grep "^FAIL: .*$$expected" $(LAYOUT)/case_$$name.txt > /dev/null || \
 	    { echo "FAIL: $$name did not fail on $$expected"; cat $(LAYOUT)/case_$$name.txt; exit 1; }; \
@@ -105,10 +108,24 @@ check-cases: $(RESULTS)/3_place.odb
 	  echo "PASS: utilization_crowded fails on utilization"
 	@scripts/slvt_share tests/cases/slvt_heavy.v | grep -q "^FAIL: SLVT share" && \
 	  echo "PASS: slvt_heavy fails on the SLVT share"
+	@if scripts/clock_report tests/cases/clock_arrivals_late_port.tsv > $(LAYOUT)/case_clock_late_port.txt; then \
+	  echo "FAIL: clock_arrivals_late_port passed"; exit 1; fi
+	@grep -q "worst port register l2_tx_valid" $(LAYOUT)/case_clock_late_port.txt && \
+	  echo "PASS: clock_arrivals_late_port fails on l2_tx_valid"
+
+# utilization by the specification's definition, on the netlist handed to placement
+UTILIZATION_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeregfile_64x64.lef)
+utilization: $(RESULTS)/2_floorplan.odb
+	scripts/utilization $(LAYOUT)/floorplan.def $(UTILIZATION_LEFS)
+
+# SLVT share of the routed cells, clock tree and repair buffers included
+slvt-share: gds
+	scripts/slvt_share $(LAYOUT)/final.def
 
 # constraints and taps of the placed design, by the sign-off command
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/dcoh.toml --early $(LAYOUT)/placed.def --out $(BUILD)/signoff_early
+	signoff run signoff/dcoh.toml --early $(LAYOUT)/placed.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Placement picture for runs/. Cells show only when drawn large, so the picture is drawn at 2400
 # pixels and then scaled down.
@@ -168,25 +185,71 @@ ci-routed: gds
 scan-flush: gds
 	$(MAKE) -C tests/scan NETLIST=$(abspath $(LAYOUT))/final.v BUILD=$(abspath $(BUILD))/scan all
 
-# four-state check of the control outputs, where the testbench has it
-XCHECK := $(wildcard tests/xcheck/Makefile)
+# four-state check of the control outputs after reset, and its unreset stand-in that must fail
 xcheck:
-	$(if $(XCHECK),$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all,@echo "four-state check: none yet")
+	$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all
 
-# CI, in order: function (bench, coverage and mutants), synthesis, equivalence and its failing case,
-# the layout to GDS with the placement checks, the early sign-off run, routing and slack by the sign-off
-# command and the scan shift, equivalence of the routed netlist, then the four-state check.
-CI_LAYOUT := check-floorplan check-cases early ci-routed scan-flush
+# CI
+# The function part needs only the sources, so it runs beside synthesis and the layout, and equivalence
+# of the synthesized netlist beside the layout. Once the GDS is written, the routed part of the sign-off
+# command, the scan shift and equivalence of the routed netlist run side by side. Make starts the parts
+# in the order listed, so the layout, the longest chain after the function part, comes first. CI_JOBS
+# parts run at a time, each on THREADS threads, about 16 threads in all.
+CI_JOBS ?= $(shell expr 16 / $(THREADS) \| 1)
+CI_PARTS := ci-function ci-routed scan-flush equiv-final check-floorplan check-cases early equiv equiv-case xcheck
 ci:
-	$(MAKE) ci-function
-	$(MAKE) synth
-	$(MAKE) equiv
-	$(MAKE) equiv-case
-	$(MAKE) $(CI_LAYOUT)
-	$(MAKE) equiv-final
-	$(MAKE) xcheck
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 include flow/backend.mk
+
+# whole sign-off
+# Every configuration is built to GDS with its ECO, then judged by the sign-off command and by our own
+# checks. Each part runs even after another has failed, so one run shows every failure, and a part whose
+# build failed counts as failed. Only SIGNOFF PASS passes the command's part: an open item, which CI
+# accepts, fails here.
+SIGNOFF_CONFIGS := dcoh
+SIGNOFF_LOGS := $(BUILD)/signoff_all
+
+# what each configuration builds, and our checks of that build
+signoff_build.dcoh := gds bumps
+signoff_checks.dcoh := check-floorplan check-cases utilization slvt-share clock-report scan-flush equiv-final xcheck
+
+signoff_parts = $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix $(config)/,build signoff $(signoff_checks.$(config))))
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(addprefix $(SIGNOFF_LOGS)/,$(SIGNOFF_CONFIGS))
+	-@$(MAKE) --no-print-directory -k $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%/build.pass)
+	-@$(MAKE) --no-print-directory -k $(patsubst %,$(SIGNOFF_LOGS)/%.pass,$(filter-out %/build,$(signoff_parts)))
+	@echo "whole sign-off:"; failed=0; \
+	for part in $(signoff_parts); do \
+	  if [ -e $(SIGNOFF_LOGS)/$$part.pass ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-4s  %-22s  %s\n' $$verdict $$part "$$(cat $(SIGNOFF_LOGS)/$$part.note 2>/dev/null)"; \
+	done; \
+	exit $$failed
+
+$(SIGNOFF_LOGS)/%/build.pass:
+	@echo "$$(date +%T) $*: build ($(signoff_build.$*))"
+	@echo "log $(@D)/build.log" > $(@D)/build.note
+	@$(MAKE) $(signoff_build.$*) > $(@D)/build.log 2>&1
+	@touch $@
+
+$(SIGNOFF_LOGS)/%/signoff.pass:
+	@echo "$$(date +%T) $*: signoff run signoff/$*.toml"
+	@test -e $(@D)/build.pass || { echo "not run, the build failed" > $(@D)/signoff.note; exit 1; }
+	@signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record > $(@D)/signoff.log 2>&1; \
+	  status=$$?; \
+	  grep '^SIGNOFF ' $(@D)/signoff.log | tail -1 > $(@D)/signoff.note; \
+	  [ -s $(@D)/signoff.note ] || echo "no verdict, exit $$status" > $(@D)/signoff.note; \
+	  [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(@D)/signoff.note
+	@touch $@
+
+$(SIGNOFF_LOGS)/%.pass:
+	@echo "$$(date +%T) $(*D): $(*F)"
+	@test -e $(SIGNOFF_LOGS)/$(*D)/build.pass || { echo "not run, the build failed" > $(SIGNOFF_LOGS)/$*.note; exit 1; }
+	@echo "log $(SIGNOFF_LOGS)/$*.log" > $(SIGNOFF_LOGS)/$*.note
+	@$(MAKE) $(*F) > $(SIGNOFF_LOGS)/$*.log 2>&1
+	@touch $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(OUT)/sums
