@@ -17,7 +17,9 @@ pnr_run = $(PNR_EXE) -threads $(THREADS) -exit
 EQUIV_LIBS = $(foreach vt,L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-equiv_run = EQUIV_ROOT=$(CURDIR) EQUIV_TOP=dcoh EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(EQUIV_LIBS)" \
+equiv_run = $(call equiv_rtl_run,$(RTL))
+# the same against another revision's RTL: $(call equiv_rtl_run,FILES) WORK NETLIST STAGES [SCAN_PORT..]
+equiv_rtl_run = EQUIV_ROOT=$(CURDIR) EQUIV_TOP=dcoh EQUIV_RTL="$(1)" EQUIV_LIBS="$(EQUIV_LIBS)" \
   EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv
 EQUIV_THREADS ?= 4
 
