@@ -187,6 +187,7 @@ ci:
 	$(MAKE) xcheck
 
 include flow/backend.mk
+include flow/final.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(OUT)/sums
