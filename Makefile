@@ -201,6 +201,7 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
 include flow/backend.mk
+include flow/final.mk
 
 # whole sign-off
 # Every configuration is built to GDS with its ECO, then judged by the sign-off command and by our own
