@@ -17,7 +17,7 @@ FLOW_CONFIG := flow/config.mk
 # list is repeated because its config overwrites DONT_USE_CELLS.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-.PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
+.PHONY: exceptions-table exceptions-case all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
   equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final utilization slvt-share signoff
 all: place
 
@@ -254,3 +254,16 @@ $(SIGNOFF_LOGS)/%.pass:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT) $(OUT)/sums
+
+# Table of the exceptions that a whole sign-off run audited, with the endpoints and written reason of
+# each, for the run record; the case is an exception with no comment, which must stop the table.
+CONFIG ?= dcoh
+exceptions-table:
+	scripts/exceptions_table $(BUILD)/signoff/$(CONFIG) > $(BUILD)/signoff/$(CONFIG)/exceptions.rst
+	@tail -1 $(BUILD)/signoff/$(CONFIG)/exceptions.rst
+
+exceptions-case:
+	@if scripts/exceptions_table tests/cases/exceptions_no_reason > /dev/null 2> $(BUILD)/exceptions_case.txt; then \
+	  echo "FAIL: the table passed an exception with no reason"; exit 1; fi
+	@grep -q "has no comment above it" $(BUILD)/exceptions_case.txt || { cat $(BUILD)/exceptions_case.txt; exit 1; }
+	@echo "exceptions table case: an exception with no reason stops the table"
