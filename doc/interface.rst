@@ -747,3 +747,150 @@ cycle after that. A transfer started in the first cycles after ``hresetn``
 rises therefore waits and is then done normally. Note that AMBA asks for
 ``hreadyout`` high in reset; holding it low avoids an asynchronous flop on
 the port and is harmless, because a master in reset starts no transfer.
+
+Final revision
+--------------
+
+The final revision adds a victim buffer of 16 entries, so that a set
+conflict no longer holds the L2 request that caused it while the victim is
+back-invalidated. The pins, their timing, the message formats, the credits
+and the resets are those of the base revision. What a model of the host, the
+L2 or an AHB master sees differently is listed here, and everything else
+above holds for both revisions.
+
+Host link
+~~~~~~~~~
+
+A ``WB`` of a victim entry carries the tag 64 plus the entry's index (64 to
+79), and the host returns that tag in its ``WB_ACK`` as for any writeback.
+The ``WB`` of a victim and the host request for the line that displaced it
+go to the host in either order. The host rules above are unchanged: it may
+still hold a ``WB_ACK`` until its own snoop to the line is answered, and
+that snoop is answered without waiting for the ``WB_ACK``.
+
+Back-invalidates at the L2 port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base revision, once the gateway has sent the ``BINV`` of a victim,
+the L2 sees nothing more of the victim's line, nor of the line that
+displaced it, until it has answered that ``BINV``. In the final revision a
+back-invalidate overlaps later traffic, and the L2 must accept exactly
+these orders:
+
+#. A fill or grant of the line that displaced a victim can reach the L2
+   before the victim's ``BINV``, or after it and before the L2 has answered
+   it. The two lines share a filter set, and the L2 then holds both for a
+   while.
+#. A forwarded ``SNP_INV`` or ``SNP_DATA`` of a victim's line can reach the
+   L2 before or after its ``BINV``. If the snoop comes first, the L2 answers
+   it as usual (with the line if dirty) and answers the ``BINV`` as for its
+   remaining copy, or with ``dirty`` = 0 if it has none. If the ``BINV``
+   comes first, the L2 answers it with the line if dirty, and then answers
+   the snoop as for a line it does not hold (``dirty`` = 0, ``shared`` = 0).
+   At most one forwarded snoop of a line is outstanding at a time, because
+   the host sends one snoop to a line at a time.
+#. An ``UPGRADE`` of a line whose shared copy the L2 gave up to a ``BINV``
+   is answered with ``FILL_E``, as after a snoop that took the copy.
+#. Back-invalidates of up to 16 victims are outstanding at once besides
+   those of tracker entries, and the L2 may answer them in any order. The
+   tags remain snoop-response line indices, so back-invalidates and
+   forwarded snoops together never exceed 64 outstanding.
+
+The L2 still answers every ``BINV`` and forwarded snoop without waiting for
+its own requests. An L2 request for a victim's line waits in the gateway, as
+below, so the L2 never receives a fill of a line before its answer to that
+line's ``BINV`` has reached the gateway.
+
+Meeting on one line
+~~~~~~~~~~~~~~~~~~~
+
+These rows replace the base revision's rows on victims, and the other rows
+stand. A victim is a line taken from the filter into a victim entry. A set
+conflict with no victim entry free keeps the base revision's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - snoop to a victim before the L2 has answered its ``BINV``
+     - the snoop is forwarded to the L2, in either order with the ``BINV``;
+       the answer to the host follows the L2's answer, and leaves only
+       after a clean ``BINV_ACK`` or after the victim's ``WB`` is on the link
+   * - snoop to a dirty victim whose ``WB`` is not yet on the link
+     - ``RSP_I`` after the ``WB`` is on the link
+   * - snoop to a victim whose ``WB`` is on the link
+     - ``RSP_I`` at once; it never waits for ``WB_ACK``
+   * - snoop to a victim's line that is also the line of a tracker entry
+       already sent or completing
+     - the snoop waits for that entry as in the base, and on replay is
+       handled by the rows above
+   * - L2 request (read, upgrade or ``EVICT``) to a victim's line
+     - waits until the victim entry frees: at a clean ``BINV_ACK``, or at
+       the host's ``WB_ACK`` for a dirty victim; it then looks up the filter
+       as a new request does, and an ``UPGRADE`` whose copy was taken is
+       sent as ``RD_OWN`` and answered ``FILL_E``
+   * - L2 request to another line in a victim's set
+     - not held by the victim
+   * - the request that displaced a victim, and that victim's ``BINV`` or
+       ``WB``
+     - free order, at the L2 port and on the link
+   * - set conflict with all 16 victim entries busy, or with
+       ``VICTIM_CTRL[0]`` = 0
+     - as in the base revision: the request waits while its victim is
+       back-invalidated, and requests in the victim's bank and set wait
+       until the host's ``WB_ACK``
+
+Registers
+~~~~~~~~~
+
+``PARAMS[31:24]`` reads 16 in the final revision (0 in the base). Two
+registers and four event counters are added, in the space that the base
+leaves empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x020
+     - ``VICTIM_STATUS``
+     - RO
+     - 0
+     - [4:0] victim entries busy now, [12:8] most entries busy at once since
+       reset or the last clear
+   * - 0x024
+     - ``VICTIM_CTRL``
+     - RW
+     - 1
+     - [0] enable: with 0 no new victim is taken and every set conflict
+       behaves as in the base revision, while busy entries complete; [1]
+       write 1 to clear the count in ``VICTIM_STATUS[12:8]``, reads 0
+   * - 0x040 + 4k
+     - ``CNT[k]``
+     - RO
+     - 0
+     - event counter k, now k = 0 to 19; ``CNT_CLEAR`` bits 16 to 19 clear
+       the new ones
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - counts
+   * - 16
+     - victims taken into the victim buffer
+   * - 17
+     - snoops that met a busy victim entry
+   * - 18
+     - L2 requests sent to wait on a victim entry, at R1 or at their lookup
+   * - 19
+     - cycles with all 16 victim entries busy
+
+Counter 11 counts every set conflict in both revisions, so counter 11 less
+counter 16 is the number that took the base path. Counters 9 and 10 include
+the victims' writebacks and back-invalidates.

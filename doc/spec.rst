@@ -923,3 +923,387 @@ encodings of ``dcoh_pkg``.
    * - ``sweep_done``
      - filter, all
      - level: the filter sweep after reset has finished.
+
+Final revision
+--------------
+
+The final revision adds a victim buffer of ``VICTIM_ENTRIES`` = 16 entries
+next to the tracker. In the base revision a set conflict holds the
+allocating entry while the L2 gives up the victim, which for a dirty victim
+takes a host round trip. In the final revision the victim's address moves
+from the filter into a victim entry at once, the way is reserved for the
+new line in the same write, and the allocating entry goes on as if it had
+found a free way. The back-invalidate and any writeback then run in the
+background. Everything in the sections above still holds, except where this
+section says otherwise. The outline, the pins and every port's timing stay
+as they are.
+
+The final revision is built from the base RTL with the patch in ``eco/``
+and signed off under its own configuration with the same limits. Its
+``[frozen]`` table keeps the outline and the pins, and the two LEF
+abstracts are compared.
+
+Victim entries
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - state
+     - 3
+     - see below
+   * - address
+     - 46
+     - line address of the victim (the way's tag with the lookup's bank
+       and set)
+   * - line
+     - 6
+     - snoop-response line that tags the ``BINV`` and then holds a dirty
+       victim's data
+   * - stamp
+     - 4
+     - forwarded snoops queued before the victim was taken (rule 12)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - state
+     - meaning
+     - left when
+   * - ``FREE``
+     - holds nothing
+     - a lookup takes the entry
+   * - ``BINV``
+     - taken from the filter; the ``BINV`` has not yet been taken by the
+       fabric egress
+     - the fabric egress takes the ``BINV``, which needs a snoop-response
+       line and the stamp's forwarded snoops gone
+   * - ``BINV_SENT``
+     - the L2 has not answered the ``BINV``
+     - ``BINV_ACK``: clean goes to ``FREE``, dirty to ``WB`` with the line
+       in the entry's snoop-response line
+   * - ``WB``
+     - the victim's only current copy is in the gateway
+     - the ``WB`` is on the link
+   * - ``WB_SENT``
+     - the host has the data but has not completed the writeback
+     - the host's ``WB_ACK``
+
+An entry is busy in every state but ``FREE``. We call it resolved in
+``WB_SENT`` and ``FREE``: the L2 no longer holds the line and the host has
+the line's value, or will have it before anything sent later on the link. A ``WB`` from a victim entry
+carries the link tag 64 plus the entry's index, so its ``WB_ACK`` comes back
+to the victim buffer and never to a tracker entry.
+
+Taking and freeing a victim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup in F3 that finds its set full picks the victim way by the bank's
+round-robin pointer, as in the base. If the bank has a victim entry ready,
+the filter writes the way ``PEND`` for the entry's own line, and at F4 the
+victim's address goes into the ready victim entry in state ``BINV`` with the
+current forwarded-snoop count as its stamp. The allocating entry goes to
+``READY`` with that way, exactly as after a free way. A victim entry is
+written at the end of the lookup's F4, one cycle before the filter word is
+written back. A snoop to the victim's set stalls in F1 during both cycles
+(the lookup in F4 will write, then the write-back has the port), so a snoop
+that leaves S1 finds the victim either in the filter or in the buffer, never
+in neither.
+
+Each bank has its own ready flag. The buffer counts the free entries less
+those promised to lookups already past F3, and raises bank 0's flag for one
+such entry and bank 1's for two, so two banks that take a victim in the
+same cycle never find one entry. A lookup that was promised an entry always
+gets one; the bench asserts this.
+
+An entry frees at the clean ``BINV_ACK`` or at the host's ``WB_ACK``. Until
+then its address is matched by every snoop, every request and every lookup
+(rule 13). This is ordering rule 8 and DR-4 for the final revision: the
+victim stays visible until the host has completed a dirty victim's
+writeback, and a clean one until the L2's answer.
+
+Full buffer
+~~~~~~~~~~~
+
+A set conflict in a bank whose ready flag is low takes the base path:
+ordering rule 8 applies unchanged, the way goes to ``EVICT`` naming the
+allocating entry, that entry sends the ``BINV`` and any ``WB``, and it
+waits. The F3 set compare against entries owed a ``WB_ACK`` also stays, for
+these entries. The two paths never share a line, because a line is taken as
+a victim only from the filter, and a victim line is not in the filter.
+Writing 0 to ``VICTIM_CTRL[0]`` lowers both ready flags, so every set
+conflict takes the base path while the busy entries drain. The bench uses
+it to reach the full-buffer path without first filling 16 entries.
+
+Ordering rules of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rules 1 to 12 stay. Rule 8 applies only when no victim entry is ready, and
+these rules are added.
+
+13. A busy victim entry's address is matched in S1 against the snoop and in
+    R1 against the request (the same one-cycle step as the tracker match),
+    and in F3 against each lookup. At most one entry holds a line, so the
+    match needs no priority among the entries.
+14. A snoop that meets a victim is handled by the entry's state in F3, as
+    the table below gives. A tracker entry that blocks snoops (rule 1)
+    comes first: the snoop joins its list, and meets the victim only when
+    it replays. An unsent tracker entry to the same line is held as in rule
+    1 as well. A victim hit is never an ECC case, because the line is in
+    the victim entry and not in the filter word.
+15. The answer to a snoop that met a victim leaves for the host only after
+    that victim has resolved. It waits in snoop control and joins the
+    answer order of rule 11 when it is released. It never waits for a
+    ``WB_ACK``. Snoop control watches the victim's resolution from the
+    snoop's F4 on, so an entry that resolves, frees and is taken again
+    before the L2 answers does not hold the answer any longer.
+16. A request that meets a busy victim, at R1 or in its lookup, waits until
+    the victim entry frees and then looks up again. The R1 match sends a
+    new entry straight to that wait. The lookup match catches an entry that
+    was allocated before its line became a victim: its write is dropped in
+    F4, as for the base's set compare. A waiting entry wakes whenever any
+    victim entry frees, and a lookup that still meets a victim waits again.
+17. A victim's ``BINV`` is offered to the fabric egress only after every
+    forwarded snoop queued before the victim was taken has been taken (rule
+    12 with the victim's stamp). A forwarded snoop queued after it may reach
+    the L2 before or after the ``BINV``.
+
+Snoops and requests that meet a victim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - victim state in F3
+     - snoop
+     - request or ``EVICT``
+   * - ``BINV``, ``BINV_SENT``
+     - forwarded to the L2 as if the filter had shown the line exclusive;
+       the L2's answer waits until the victim resolves, then goes to the
+       host as usual
+     - waits until the entry frees
+   * - ``WB``
+     - answered ``RSP_I``, released once the ``WB`` is on the link
+     - waits until the entry frees
+   * - ``WB_SENT``
+     - answered ``RSP_I`` at once
+     - waits until the entry frees
+   * - freed since S1
+     - handled from the filter word, which no longer shows the line, so
+       ``RSP_I``
+     - looks up as usual
+
+The forward in ``BINV`` and ``BINV_SENT`` is needed because the L2 still
+holds the line until it answers the ``BINV``. If the forward reaches the L2
+first, the L2 answers it with the line (when dirty) and then answers the
+``BINV`` clean. If the ``BINV`` comes first, the L2 answers the forward as
+for a line it does not hold, and the data leave with the victim's ``WB``.
+Either way the host sees the data before the snoop's answer, because the
+answer is held until the victim resolves (rule 15) and the link is ordered.
+
+Example: the L2 holds line A dirty and a read of B in A's set takes A as a
+victim. A host ``SNP_INV`` to A arrives while the ``BINV`` of A waits for
+the fabric egress. The snoop is forwarded. The L2 takes the ``BINV`` first
+and answers it with the data, so A's entry goes to ``WB``, and the L2
+answers the forward with no data. That ``RSP_I`` waits in snoop control
+until the ``WB`` of A is on the link, and then leaves. If the host holds the
+``WB_ACK`` until its snoop is answered, nothing waits for it: the entry sits
+in ``WB_SENT`` and later snoops to A are answered ``RSP_I`` at once.
+
+Changes by unit
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - change
+   * - ``dcoh_victim_buffer`` (new)
+     - 16 entries, the S1, R1 and lookup matches, the ready flags, the
+       ``BINV`` and ``WB`` sources, the release vector for snoop control
+   * - ``dcoh_filter``
+     - a set conflict with the bank's ready flag high writes the way
+       ``PEND`` and reports the victim's tag at F4; otherwise as in the base
+   * - ``dcoh_tracker``
+     - an R1 victim hit allocates the entry into a new wait that ends when
+       any victim entry frees; a lookup that meets a victim is held like
+       one that meets the set of an entry owed a ``WB_ACK``; a set conflict
+       that took a victim entry is a reserve
+   * - ``dcoh_snoop_ctrl``
+     - a fifth register copy of the S1 address for the victim match; the
+       victim's outcome replaces the filter's at F4; a wait list of
+       ``EGRESS_RSP_SLOTS`` entries for answers held by rule 15
+   * - ``dcoh_link_rx``, ``dcoh_link_tx``
+     - ``WB_ACK`` tags 64 to 79 go to the victim buffer; a second writeback
+       source, taken round-robin with the tracker's
+   * - ``dcoh_l2_tx``, ``dcoh_l2_rx``
+     - a second back-invalidate source; ``BINV_ACK`` goes to both the
+       tracker and the victim buffer, and the line index names one owner
+   * - ``dcoh_line_buffer``
+     - the snoop-response buffer's allocator takes a third requester
+   * - ``dcoh_csr``, ``dcoh_pkg``
+     - ``VICTIM_STATUS``, ``VICTIM_CTRL``, ``PARAMS[31:24]`` and event
+       counters 16 to 19; ``EVENTS`` = 20
+
+The victim buffer's match copies keep all added load off the tracker's own
+address copies, which carry the S1 and R1 critical paths.
+
+.. list-table:: New nets between units
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - nets
+     - from, to
+     - meaning
+   * - ``s1_victim_addr``
+     - snoop_ctrl, victim_buffer
+     - the S1 address copy for the victim match
+   * - ``victim_snoop_*``
+     - victim_buffer, snoop_ctrl
+     - at F4: the snoop met a victim, with the outcome (forward, held
+       ``RSP_I``, ``RSP_I``) and the entry index
+   * - ``victim_resolved``
+     - victim_buffer, snoop_ctrl
+     - level, one bit per entry: no answer needs to wait for it
+   * - ``r1_victim_addr``, ``r1_victim_hit``
+     - tracker, victim_buffer
+     - the R1 address copy and the same-cycle hit
+   * - ``victim_lookup_hold``, ``victim_freed``
+     - victim_buffer, tracker
+     - the lookup in F4 met a victim; strobe, an entry freed
+   * - ``victim_ready``
+     - victim_buffer, filter
+     - per bank: a lookup in F3 may take a victim entry
+   * - ``victim_take_*``
+     - filter, victim_buffer
+     - at F4: the victim's bank, set and tag
+   * - ``vbinv_*``, ``vwb_*``
+     - victim_buffer, l2_tx and link_tx
+     - valid/ready back-invalidate and writeback; ``vwb_sent`` strobes
+       when the ``WB`` is on the link
+   * - ``vack_*``, ``vic_line_*``
+     - link_rx and rsp_buf, victim_buffer
+     - victim ``WB_ACK``; snoop-response line allocation and release
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Sixteen entries carry dirty victims on about a quarter of all requests at
+the fill rate. A dirty entry lives for the ``BINV`` round trip, the wait for
+a ``DAT`` credit and the host round trip of 400 ns, about 490 cycles, so 16
+entries free about 0.033 per cycle, against 0.138 requests per cycle for
+10 GB/s of 64-byte lines at 1.13 GHz. A clean entry lives only for the L2's
+answer, so clean victims never fill the buffer at that rate. Set conflicts
+beyond that take the base path and hold their entries as before.
+
+The snoop-response lines are shared by snoop reservations (at most
+``EGRESS_RSP_SLOTS`` = 8 hold a line and an answer slot), tracker
+back-invalidates (at most N = 50) and victims (16), 74 in all against 64
+lines. A back-invalidate that finds no line waits in ``BINV``. Nothing that
+holds a line waits for another line, so this can only delay.
+
+Timing of the added matches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each match is 16 comparators of 46 bits, fed by the victim buffer's own
+copies of the S1, R1 and lookup addresses. No priority is needed among
+them. The S1 and lookup results are registered before they act (F3 and F4),
+so only the R1 hit joins an existing path, as one more term of the wait
+decision beside the tracker's own match.
+
+The base figures are from the placement of the frozen RTL (``make place``,
+slow corner, placement wires, ideal clocks, 27 ps uncertainty). The victim
+figures rest on a synthesis of a 16-entry array with three 46-bit compare
+ports, no wires, where a compare from its address flop to the result flop
+took 373 ps. All are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path
+     - base slack (ps)
+     - added (ps)
+     - budget
+   * - tracker S1 match to the issue pick (``own_after``)
+     - +50.3
+     - 0
+     - unchanged
+   * - tracker S1 match to its hold register (``hold_f2``)
+     - +268.1
+     - none, a parallel path
+     - victim hit flop at 600 ps or earlier (+230 slack)
+   * - R1 match to the entry state and the lookup FIFO
+     - +82.0
+     - 20, one more term beside ``r1_waits``
+     - +60 or better
+   * - F3 set compare to ``victim_hold_q``
+     - +222.7
+     - 20, the registered lookup hit ORed in
+     - +150 or better
+   * - F3 decision to ``f4_write``
+     - +47.5
+     - 0, the victim's outcome acts at F4 in snoop control
+     - unchanged
+   * - snoop control from the F2 to F4 valid flops
+     - +131.5
+     - 30, the victim's outcome selected over the filter's
+     - +100 or better
+
+The tracker's R1 match resolves about 454 ps after the clock and its wait
+decision about 540 ps after it. The victim hit is ready at about 500 ps
+(compare, then a 16-input OR), so it joins the wait decision before the
+tracker's own term arrives.
+
+Area
+~~~~
+
+The netlist handed to placement of the frozen RTL has 14,545 um2 of cells,
+and the core outside the macros is 23,864 um2, so 66% allows 15,750 um2, or
+1,205 um2 (8.3%) more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells (estimate)
+     - area (um2, with scan flops)
+   * - victim buffer: 16 entries of 59 flops, three compare ports, select
+       and copies
+     - 6,000
+     - 900
+   * - snoop control: wait list and outcome select
+     - 400
+     - 60
+   * - tracker: new wait state, R1 term, lookup hold
+     - 400
+     - 60
+   * - registers: four 32-bit counters, status and control
+     - 700
+     - 100
+   * - filter, link and fabric ports, line allocator
+     - 500
+     - 80
+   * - total
+     - 8,000
+     - 1,200
+
+The victim buffer's figure is from the synthesis above: 6,707 cells and
+924 um2 with load multiplexers and plain flops, plus 88 um2 for scan flops,
+less about 100 um2 when the address, line and stamp load behind one clock
+gate per entry as the tracker's fields do. The final netlist should then
+have about 92,400 synthesized cells and 15,745 um2, 66.0% in the base core.
+
+The victim buffer goes in the north centre beside the tracker, which it
+shares the S1 and R1 addresses with. In the placement of the frozen RTL the
+north centre holds 6,403 um2 of cells in 9,405 um2 (68.1%), so the buffer
+brings it to about 77.6%, the densest region. The rest of the drop sits with
+its units in the west end and the filter channels. The first placement of
+the final revision must show the north centre's density and congestion, and
+link egress's 546 um2 there is the first to move out if it crowds.
