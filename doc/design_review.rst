@@ -145,3 +145,182 @@ protocol models are run by ``make model``.
      - The crossing's address and data registers have no reset and load
        only when the handshake is at rest.
      - bench ``reset_ahb``
+
+Final revision
+--------------
+
+The final revision's plan (the victim buffer) was reviewed the same way, by
+three readings that worked cases of ordinary operation, of limits, errors
+and resets, and of the S1 timing and area. Findings raised more than once
+are listed once. Bench cases named here belong to the final revision's
+victim bench (run ``victim``) unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - A request that meets a busy victim at R1 or in its lookup starts to
+       wait in or just after the cycle the victim frees, misses the only
+       free strobe and waits for ever.
+     - serious
+     - The wait is on a level: the entry records the victim's index and
+       leaves the wait in any cycle, the first included, in which that entry
+       is ``FREE``. An entry stays ``FREE`` a cycle before it is taken again
+       (rule 16).
+     - pipeline model with a victim entry; bench case ``wake_race`` (the
+       last busy victim freed in the R1 cycle, and in the F3 and F4 cycles
+       of a lookup that meets it)
+   * - FR-2
+     - An ``UPGRADE`` that matches a live entry and a busy victim at R1
+       waits only for the victim, is sent ahead of a blocked snoop to its
+       line, and the snoop replays behind it.
+     - serious
+     - Rule 3 first: a request that follows a live entry waits for it and
+       meets the victims only at its lookup (rule 16).
+     - message model; bench case ``blocked_then_victim``
+   * - FR-3
+     - Three or four answers can join the answer order in one cycle, but
+       the count carries two, so a held answer is left out of a read's
+       stamp and the read overtakes dirty data.
+     - serious
+     - ``answer_counted`` carries 0 to 4: a direct answer, an L2 answer and
+       two releases (at most two victims resolve a cycle, each with one
+       held answer). A held answer joins by the cycle its victim is first
+       seen resolved (rule 15).
+     - pipeline model with the rule 15 release; bench case
+       ``answers_same_cycle``
+   * - FR-4
+     - The list of orders the L2 must accept leaves out forwarded snoops
+       and a ``BINV`` of the displacing line ahead of the victim's
+       ``BINV``, which the base had promised away.
+     - serious
+     - The list covers the victim's line, the displacing line and every
+       other line, and says that base-path ``BINV``\ s keep the promise.
+     - L2 model of the bench checks the list; bench case
+       ``displacing_snoop``
+   * - FR-5
+     - A lookup held in F4 still takes a victim, so a line is both in the
+       filter and in the buffer, or in two victim entries.
+     - serious
+     - A held lookup takes no entry, writes nothing and leaves the pointer;
+       its kept entry is free again the next cycle.
+     - bench assertions: every take finds a free entry, no two busy
+       entries share an address, no busy entry's line is valid in the
+       filter
+   * - FR-6
+     - Sixteen entries hold about 0.105 victims a cycle (about 7.6 GB/s of
+       fills), less than the requirements' 10 GB/s needs.
+     - moderate
+     - None: the requirements fix 16 entries. The plan states the rate that
+       16 entries hold and the base-path share above it.
+     - bench ``workload``: counter 19 and counter 11 less 16
+   * - FR-7
+     - Neither protocol model contains the victim buffer.
+     - moderate
+     - Both models gain one victim entry: the message model with an L2 that
+       can send ``UPGRADE`` or ``EVICT`` before it answers ``BINV``, the
+       pipeline model with the R1 and F3 matches, the level wake and the
+       rule 15 release, each with seeded faults for FR-1 to FR-3.
+     - ``make model``
+   * - FR-8
+     - The liveness argument for snoop-response lines was false, because a
+       forwarded snoop held on a victim holds a line while the victim waits
+       for one.
+     - minor
+     - The argument is restated (at most eight such snoops, every other
+       holder moves on), and port b alternates between the tracker and the
+       victim buffer.
+     - bench case ``lines_exhausted``
+   * - FR-9
+     - Counters 11, 17 and 18 and ``VICTIM_STATUS[12:8]`` had no exact
+       definition, and "11 less 16" counted retries.
+     - moderate
+     - Each counter is defined per event; 11 counts takes that are not
+       held; 18 counts cycles; a clear loads the busy count.
+     - bench ``registers``
+   * - FR-10
+     - A way with a two-bit error is picked as the victim, its address is
+       wrong, and the line the L2 holds dirty is lost.
+     - serious
+     - An uncorrectable way is never a hit, free way or victim, and every
+       write keeps its half; the entry's bit layout is given.
+     - bench ``ecc``: a two-bit way at the round-robin position of a full
+       set
+   * - FR-11
+     - Bank 1 needed two free entries, and the interface's base-path
+       condition did not match the flags.
+     - moderate
+     - One lookup is in F3 at a time, so one flag serves both banks; the
+       interface gives the exact condition and what a checker accepts.
+     - bench case ``bank1_conflicts``
+   * - FR-12
+     - With host ``DAT`` credits at zero, held answers fill every answer
+       slot and stop new snoops and replays.
+     - moderate
+     - None: it needs eight snoops to eight dirty victims in a credit
+       stall and ends with the credits; keeping snoops in victim entries
+       would add a second answer path.
+     - bench ``credits``
+   * - FR-13
+     - ``ECC_INJECT`` armed during the sweep could be spent on a sweep
+       word.
+     - moderate
+     - Sweep writes never take it; the register row says so.
+     - bench ``ecc`` (armed in the first cycle after ``rst_n``)
+   * - FR-14
+     - The two documents gave different times for the AHB side's
+       main-in-reset flag.
+     - moderate
+     - Both say that it sets with ``rst_n`` and is acted on at the next
+       ``hclk`` edge; a transfer whose acknowledge came earlier ends OKAY.
+     - bench ``reset_main``
+   * - FR-15
+     - The ``rst_n`` row did not list the victim buffer.
+     - minor
+     - The final revision's resets name it, and the loss of a dirty
+       victim's line.
+     - bench ``reset_main``
+   * - FR-16
+     - Two lookups in F3 in one cycle would need two compare ports.
+     - serious
+     - None needed: the tracker offers one lookup a cycle, so at most one
+       is in F3; the plan says so.
+     - bench assertion: at most one lookup in F3
+   * - FR-17
+     - The area budget left 5 um2 of margin and named no limit.
+     - moderate
+     - The floorplan check holds 66% within 1.5 points; the north centre
+       is budgeted at about 78%.
+     - first placement of the final revision (runs/)
+   * - FR-18
+     - The final cell count did not add up and named no base.
+     - minor
+     - Base and figure stated: 84,416 synthesized cells, about 91,000.
+     - ``make synth`` of the final revision (runs/)
+   * - FR-19
+     - The timing budgets were placement figures with no sign-off margin
+       and no limit on the victim hit.
+     - minor
+     - Budgets with 5% derate, and the R1 victim hit at 520 ps (560 ps at
+       most).
+     - first placement of the final revision: arrival of
+       ``r1_victim_hit``
+   * - FR-20
+     - The VSS part of the drop budget and the final revision's drop were
+       not estimated.
+     - minor
+     - The split is stated for VDD only, and the final revision's drop is
+       estimated at 1.88% and 2.27%.
+     - sign-off ``ir`` of the final revision
+   * - FR-21
+     - Identical outline and pins depended on how the scripts work.
+     - minor
+     - The plan states absolute die and core coordinates and pins placed
+       by name and bit index.
+     - LEF comparison of the two revisions

@@ -585,9 +585,12 @@ Every filter entry carries (64,57) SEC-DED check bits. A single-bit error is
 corrected on use and the corrected word is written back with the next update
 of that set. A way with a two-bit error is never taken as a miss: a snoop to
 its set that would be answered ``RSP_I`` or ``RSP_S`` is forwarded to the L2
-instead, and the bad half of the word is written back unchanged. Each
-corrected or uncorrectable error is counted, and the first one since the log
-was cleared is logged with bank, set and way.
+instead. Such a way is never a hit, a free way or a victim either, and
+every write to its word writes the bad half back unchanged, so it stays until
+the sweep after the next ``rst_n``. A request whose set holds only bad and
+reserved ways waits as when every way is reserved. Each corrected or
+uncorrectable error is counted, and the first one since the log was cleared
+is logged with bank, set and way.
 
 Registers
 ---------
@@ -638,8 +641,11 @@ address that holds no register reads as zero and ignores writes.
      - ``ECC_INJECT``
      - RW
      - 0
-     - [0] armed, [1] two bits, [2] bank; the next filter write to that bank
-       flips bit 0 (and bit 1) of the way it updates, and [0] then clears
+     - [0] armed, [1] two bits, [2] bank; the next write-back of a lookup,
+       install or snoop to that bank flips bit 0 (and bit 1) of the way
+       that it changes, which are tag bits 0 and 1, and [0] then clears. The
+       sweep's writes never take it, so an injection armed during the sweep
+       goes to the first write after it
    * - 0x01C
      - ``CNT_CLEAR``
      - WO
@@ -679,7 +685,8 @@ address that holds no register reads as zero and ignores writes.
    * - 10
      - back-invalidates sent
    * - 11
-     - set conflicts
+     - set conflicts: lookups that take a victim way, counted at F4 and
+       not when the lookup is held
    * - 12
      - corrected ECC errors
    * - 13
@@ -730,13 +737,15 @@ accepts or offers a transfer in reset. After release, the gateway sweeps the
 filter for 256 cycles and then raises ``l2_rx_ready``, returns the host
 credits and pulses ``l2_req_credit`` N times. ``STATUS[0]`` then reads 1.
 
-AHB error window: the AHB side holds a flag, main-in-reset, that sets at the
-first ``hclk`` edge after ``rst_n`` asserts and clears at the second
-``hclk`` edge after the main domain's reset synchronizer releases. A
-transfer whose data phase meets the flag set ends with ERROR. A transfer
-already in the crossing when ``rst_n`` asserts also ends with ERROR, and its
-write may or may not have been done. A transfer whose data phase starts
-after the flag clears is done normally.
+AHB error window: the AHB side holds a flag, main-in-reset, that sets as
+soon as ``rst_n`` asserts, so the first ``hclk`` edge after the assertion
+acts on it, and that clears at the second ``hclk`` edge after the main
+domain's reset synchronizer releases. A transfer whose data phase meets the
+flag set ends with ERROR. A transfer in the crossing ends OKAY, with its
+access done, if the AHB side saw its acknowledge at an ``hclk`` edge before
+the first one that acts on the flag; any other transfer in the crossing ends
+with ERROR, and its write may or may not have been done. A transfer whose
+data phase starts after the flag clears is done normally.
 
 ``hresetn`` alone ends any AHB transfer. A write that was already in the
 crossing is done exactly as issued or not at all, because the crossing's
@@ -773,22 +782,30 @@ Back-invalidates at the L2 port
 
 In the base revision, once the gateway has sent the ``BINV`` of a victim,
 the L2 sees nothing more of the victim's line, nor of the line that
-displaced it, until it has answered that ``BINV``. In the final revision a
-back-invalidate overlaps later traffic, and the L2 must accept exactly
-these orders:
+displaced it, until it has answered that ``BINV``. A ``BINV`` that a tracker
+entry sends on the base path (see the last row of the table below) keeps
+that promise in the final revision too. A victim entry's ``BINV`` overlaps
+later traffic, and from the moment its victim is taken until the L2's
+answer reaches the gateway, the L2 must accept exactly these orders:
 
-#. A fill or grant of the line that displaced a victim can reach the L2
-   before the victim's ``BINV``, or after it and before the L2 has answered
-   it. The two lines share a filter set, and the L2 then holds both for a
-   while.
-#. A forwarded ``SNP_INV`` or ``SNP_DATA`` of a victim's line can reach the
-   L2 before or after its ``BINV``. If the snoop comes first, the L2 answers
-   it as usual (with the line if dirty) and answers the ``BINV`` as for its
-   remaining copy, or with ``dirty`` = 0 if it has none. If the ``BINV``
-   comes first, the L2 answers it with the line if dirty, and then answers
-   the snoop as for a line it does not hold (``dirty`` = 0, ``shared`` = 0).
-   At most one forwarded snoop of a line is outstanding at a time, because
-   the host sends one snoop to a line at a time.
+#. Of the victim's own line, one forwarded ``SNP_INV`` or ``SNP_DATA`` can
+   reach the L2 before or after the ``BINV``. If the snoop comes first, the
+   L2 answers it as usual (with the line if dirty) and answers the ``BINV``
+   as for its remaining copy, or with ``dirty`` = 0 if it has none. If the
+   ``BINV`` comes first, the L2 answers it with the line if dirty, and then
+   answers the snoop as for a line it does not hold (``dirty`` = 0,
+   ``shared`` = 0). A forwarded snoop queued before the line became a victim
+   reaches the L2 ahead of the ``BINV``. Nothing else of the victim's line
+   reaches the L2 in this time: no fill, no grant and no second ``BINV``.
+#. Of the line that displaced the victim, the fill or grant can reach the
+   L2 before or after the ``BINV``. The two lines share a filter set, and
+   the L2 then holds both for a while. After that fill or grant, every
+   message of the displacing line can follow before the ``BINV`` or before
+   the L2 has answered it: forwarded snoops, and a ``BINV`` of its own (as
+   the victim of a later conflict, or for its dirty ``EVICT``).
+#. Every other line, including the other lines of the victim's set, is not
+   ordered against the victim's ``BINV`` at all: its fills, grants,
+   forwarded snoops and ``BINV``\ s come in any order with it.
 #. An ``UPGRADE`` of a line whose shared copy the L2 gave up to a ``BINV``
    is answered with ``FILL_E``, as after a snoop that took the copy.
 #. Back-invalidates of up to 16 victims are outstanding at once besides
@@ -805,8 +822,9 @@ Meeting on one line
 ~~~~~~~~~~~~~~~~~~~
 
 These rows replace the base revision's rows on victims, and the other rows
-stand. A victim is a line taken from the filter into a victim entry. A set
-conflict with no victim entry free keeps the base revision's rows.
+stand. A victim is a line taken from the filter into a victim entry, and the
+entry frees at a clean ``BINV_ACK`` or at the host's ``WB_ACK`` for a dirty
+victim.
 
 .. list-table::
    :header-rows: 1
@@ -827,20 +845,27 @@ conflict with no victim entry free keeps the base revision's rows.
      - the snoop waits for that entry as in the base, and on replay is
        handled by the rows above
    * - L2 request (read, upgrade or ``EVICT``) to a victim's line
-     - waits until the victim entry frees: at a clean ``BINV_ACK``, or at
-       the host's ``WB_ACK`` for a dirty victim; it then looks up the filter
-       as a new request does, and an ``UPGRADE`` whose copy was taken is
-       sent as ``RD_OWN`` and answered ``FILL_E``
+     - waits until the victim entry frees, and then looks up the filter as
+       a new request does; an ``UPGRADE`` whose copy was taken is sent as
+       ``RD_OWN`` and answered ``FILL_E``. If an older request to the line
+       is still live, the new one first waits for it to retire (the base
+       row on two requests to one line) and is then handled as here.
    * - L2 request to another line in a victim's set
      - not held by the victim
    * - the request that displaced a victim, and that victim's ``BINV`` or
        ``WB``
      - free order, at the L2 port and on the link
-   * - set conflict with all 16 victim entries busy, or with
-       ``VICTIM_CTRL[0]`` = 0
+   * - set conflict while the victim buffer is not ready
      - as in the base revision: the request waits while its victim is
        back-invalidated, and requests in the victim's bank and set wait
        until the host's ``WB_ACK``
+
+The buffer is not ready for a lookup when, at the start of the cycle in
+which the lookup is in F3, no victim entry is free, or exactly one is free
+while the lookup one stage ahead of it might take it, or ``VICTIM_CTRL[0]``
+= 0. A checker that does not model the pipeline must accept either path for
+a set conflict while 15 or more entries are busy, and only the base path
+while ``VICTIM_CTRL[0]`` = 0 or all 16 are busy.
 
 Registers
 ~~~~~~~~~
@@ -862,14 +887,15 @@ leaves empty.
      - RO
      - 0
      - [4:0] victim entries busy now, [12:8] most entries busy at once since
-       reset or the last clear
+       reset or the last clear; a clear loads the busy count of the cycle
+       it is written in, and the field then follows the count upward
    * - 0x024
      - ``VICTIM_CTRL``
      - RW
      - 1
      - [0] enable: with 0 no new victim is taken and every set conflict
        behaves as in the base revision, while busy entries complete; [1]
-       write 1 to clear the count in ``VICTIM_STATUS[12:8]``, reads 0
+       write 1 to clear ``VICTIM_STATUS[12:8]``, reads 0
    * - 0x040 + 4k
      - ``CNT[k]``
      - RO
@@ -885,12 +911,27 @@ leaves empty.
    * - 16
      - victims taken into the victim buffer
    * - 17
-     - snoops that met a busy victim entry
+     - snoops whose outcome came from a busy victim entry, once for each
+       pass through the filter pipeline (a replay that meets one again
+       counts again); a snoop that joins a tracker entry's list, or whose
+       victim freed before its decision, does not count
    * - 18
-     - L2 requests sent to wait on a victim entry, at R1 or at their lookup
+     - cycles in which at least one L2 request begins to wait on a victim
+       entry, at R1 or after its lookup; two can begin in one cycle, one
+       at each, and a request that meets a victim again after it wakes
+       counts again
    * - 19
      - cycles with all 16 victim entries busy
 
-Counter 11 counts every set conflict in both revisions, so counter 11 less
-counter 16 is the number that took the base path. Counters 9 and 10 include
-the victims' writebacks and back-invalidates.
+Counter 11 counts the lookups that take a victim way by either path and are
+not held, so counter 11 less counter 16 is the number that took the base
+path. Counters 9 and 10 include the victims' writebacks and
+back-invalidates, and a writeback counts when it is on the link.
+
+Resets
+~~~~~~
+
+``rst_n`` also clears the victim buffer and the held answers in snoop
+control, and ``hresetn`` keeps them. A dirty victim whose ``WB`` has not
+left is lost at ``rst_n``, as is a base-path writeback's line, together with
+the work that the link layer and the L2 agent drop at the same reset.

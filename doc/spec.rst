@@ -154,29 +154,33 @@ Filter entries
 
 The line address splits into bank (bit 0), set (bits 8:1) and tag (bits
 45:9). A 64-bit entry holds 57 data bits and 7 check bits of a (64,57)
-SEC-DED code.
+SEC-DED code. Way w sits in SRAM w/2 of its bank, in bits 63:0 of the word
+for an even way and 127:64 for an odd one.
 
 .. list-table::
    :header-rows: 1
 
    * - field
-     - bits
+     - entry bits
      - meaning
    * - tag
-     - 37
+     - 36:0
      - line address bits 45:9
    * - state
-     - 3
+     - 39:37
      - ``I``, ``S`` (L2 holds it shared), ``E`` (L2 owns it, perhaps dirty),
        ``PEND`` (way reserved for an entry's line), ``PEND_S`` (way reserved
        for an upgrade whose line the L2 still holds shared), ``EVICT`` (way
        holds a victim that an entry is evicting)
    * - entry
-     - 7
+     - 46:40
      - the tracker entry that a ``PEND`` or ``EVICT`` way belongs to
    * - spare
-     - 10
+     - 56:47
      - zero
+   * - check
+     - 63:57
+     - SEC-DED check bits
 
 After every ``rst_n`` a sweep writes zero, a valid codeword with state
 ``I``, to all 256 words of every filter SRAM. The SRAM contents are random
@@ -283,9 +287,12 @@ Error correction
 F3 corrects a single-bit error in any way and flags a two-bit error. A way
 with a two-bit error is never taken as a miss: if the addressed set holds
 one, a snoop that would be answered directly is forwarded to the L2 instead,
-F4 writes that half of the word back unchanged, and the error log records
-bank, set and way. A corrected word is written back with the next update of
-its set.
+and the error log records bank, set and way. Such a way is also never a hit,
+a free way or a victim, and every write to its word (an install, a lookup's
+reservation or victim, a snoop's update, an ``EVICT``) writes that half back
+unchanged, so only the sweep after the next ``rst_n`` clears it. A request
+whose set holds nothing but bad and reserved ways waits as when every way is
+reserved. A corrected word is written back with the next update of its set.
 
 Memories
 --------
@@ -345,11 +352,14 @@ The minimum low time of ``rst_n`` follows from what it must clear. The main
 domain resets at the first ``clk`` edge, because every internal reset is
 synchronous to the synchronizer's output, which asserts at once. The AHB
 side must see the main domain in reset before ``rst_n`` releases, so that it
-ends a transfer already in the crossing; its flag takes two ``hclk`` edges
-through its synchronizer, and the bridge's request must then fall. Three
-``hclk`` cycles (7.5 ns) are enough; we specify 4 ``hclk`` cycles (10 ns),
-which is also more than 11 ``clk`` cycles, so the requirement is at least
-10 ns and 12 ``clk`` cycles.
+ends a transfer already in the crossing. Its flag (main-in-reset) comes from
+a reset synchronizer on ``hclk`` that the main domain's synchronized reset
+clears, so the flag sets as soon as ``rst_n`` asserts and the first ``hclk``
+edge after that acts on it; it clears two ``hclk`` edges after the main
+domain's synchronizer releases. The bridge's request must then fall, which
+takes one more edge. Two ``hclk`` cycles are therefore enough, and we
+specify 4 ``hclk`` cycles (10 ns), which is also more than 11 ``clk``
+cycles, so the requirement is at least 10 ns and 12 ``clk`` cycles.
 
 ``hresetn`` must clear the AHB slave and the AHB side of the crossing. Its
 synchronizer takes two ``hclk`` edges, and every AHB-side flop then resets
@@ -483,8 +493,8 @@ both at the north-east register files. At the worst VDD point the cells
 right under the nearest bump's feed already drop 6.3 mV (0.90%), which is
 the via stack and the layers below M8, and the other 6.7 mV (0.96%) is
 spread across the mesh. The budget is therefore split evenly: 1.5% for the
-M8 and M9 mesh and 1.5% for the layers below it, and each part has about a
-third of its share left. The split rests on instance voltages only, since
+M8 and M9 mesh and 1.5% for the layers below it, and at the VDD point each
+part has about a third of its share left. The split rests on instance voltages only, since
 the analysis reports no node voltages by layer.
 
 The grid in that run has M8 and M9 straps of 2.0 um every 6 um per net, M7
@@ -941,7 +951,9 @@ as they are.
 The final revision is built from the base RTL with the patch in ``eco/``
 and signed off under its own configuration with the same limits. Its
 ``[frozen]`` table keeps the outline and the pins, and the two LEF
-abstracts are compared.
+abstracts are compared. Neither depends on the netlist: the flow's settings
+give the die and core as absolute coordinates (4,080 sites by 653 rows),
+and the pin script places each pin from its port name and bit index alone.
 
 Victim entries
 ~~~~~~~~~~~~~~
@@ -976,18 +988,19 @@ Victim entries
      - left when
    * - ``FREE``
      - holds nothing
-     - a lookup takes the entry
+     - a lookup takes the entry at its F4
    * - ``BINV``
-     - taken from the filter; the ``BINV`` has not yet been taken by the
-       fabric egress
-     - the fabric egress takes the ``BINV``, which needs a snoop-response
-       line and the stamp's forwarded snoops gone
+     - taken from the filter; the ``BINV`` has not left the victim buffer
+     - the ``BINV`` is loaded into the buffer's output register towards the
+       fabric egress, which needs a snoop-response line and the stamp's
+       forwarded snoops taken
    * - ``BINV_SENT``
      - the L2 has not answered the ``BINV``
      - ``BINV_ACK``: clean goes to ``FREE``, dirty to ``WB`` with the line
        in the entry's snoop-response line
    * - ``WB``
-     - the victim's only current copy is in the gateway
+     - the victim's only current copy is in the gateway; its ``WB`` may
+       already wait in link egress
      - the ``WB`` is on the link
    * - ``WB_SENT``
      - the host has the data but has not completed the writeback
@@ -995,82 +1008,140 @@ Victim entries
 
 An entry is busy in every state but ``FREE``. We call it resolved in
 ``WB_SENT`` and ``FREE``: the L2 no longer holds the line and the host has
-the line's value, or will have it before anything sent later on the link. A ``WB`` from a victim entry
-carries the link tag 64 plus the entry's index, so its ``WB_ACK`` comes back
-to the victim buffer and never to a tracker entry.
+the line's value, or will have it before anything sent later on the link.
+A ``WB`` from a victim entry carries the link tag 64 plus the entry's index,
+so its ``WB_ACK`` comes back to the victim buffer and never to a tracker
+entry.
 
 Taking and freeing a victim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup in F3 that finds its set full picks the victim way by the bank's
-round-robin pointer, as in the base. If the bank has a victim entry ready,
-the filter writes the way ``PEND`` for the entry's own line, and at F4 the
-victim's address goes into the ready victim entry in state ``BINV`` with the
-current forwarded-snoop count as its stamp. The allocating entry goes to
-``READY`` with that way, exactly as after a free way. A victim entry is
-written at the end of the lookup's F4, one cycle before the filter word is
-written back. A snoop to the victim's set stalls in F1 during both cycles
-(the lookup in F4 will write, then the write-back has the port), so a snoop
-that leaves S1 finds the victim either in the filter or in the buffer, never
-in neither.
+The tracker offers one request lookup per cycle, so at most one lookup is in
+F3, in either bank, and one lookup compare port and one ready flag serve
+both banks.
 
-Each bank has its own ready flag. The buffer counts the free entries less
-those promised to lookups already past F3, and raises bank 0's flag for one
-such entry and bank 1's for two, so two banks that take a victim in the
-same cycle never find one entry. A lookup that was promised an entry always
-gets one; the bench asserts this.
+A lookup in F3 that finds no free way picks the victim among the set's
+``S`` and ``E`` ways by the bank's round-robin pointer, as in the base. A
+way with an uncorrectable error is never a victim (see Error correction).
+If the victim buffer is ready, the filter writes the way ``PEND`` for the
+entry's own line, and at F4 the victim's address goes into the lowest
+``FREE`` victim entry in state ``BINV`` with the current forwarded-snoop
+count as its stamp. The allocating entry goes to ``READY`` with that way,
+as after a free way, and an upgrade that took a victim goes to the host as
+``RD_OWN``.
+
+A lookup that is held at F4, because its own line is a busy victim (rule
+16) or because the base's set compare finds an entry owed a ``WB_ACK`` in
+its set, takes no victim entry, writes nothing to the filter and leaves the
+round-robin pointer where it was. The pointer therefore moves at F4, once
+the write is known to go ahead.
+
+The ready flag is a register. It is high in a cycle when
+``VICTIM_CTRL[0]`` = 1 and at least one entry is ``FREE`` at the start of
+that cycle beyond one kept for the lookup in F4, if there is one. The kept
+entry is the lookup's promise: if the lookup is held or finds a free way,
+the entry counts as free again from the next cycle. The bench asserts that
+every take finds a ``FREE`` entry, that no two busy entries hold one
+address, and that no busy entry's address is valid in the filter.
+
+A victim entry is written at the end of the lookup's F4, one cycle before
+the filter word is written back. A snoop or lookup in the victim's set
+stalls in F1 during both cycles (the lookup in F4 will write, then the
+write-back has the port), so an op that leaves F1 finds the victim either
+in the filter or in the buffer, never in neither.
 
 An entry frees at the clean ``BINV_ACK`` or at the host's ``WB_ACK``. Until
 then its address is matched by every snoop, every request and every lookup
 (rule 13). This is ordering rule 8 and DR-4 for the final revision: the
 victim stays visible until the host has completed a dirty victim's
-writeback, and a clean one until the L2's answer.
+writeback, and a clean one until the L2's answer. A take at F4 picks from
+the entries that were ``FREE`` at the start of the cycle, so an entry stays
+``FREE`` for at least one cycle before it can be taken again.
 
 Full buffer
 ~~~~~~~~~~~
 
-A set conflict in a bank whose ready flag is low takes the base path:
-ordering rule 8 applies unchanged, the way goes to ``EVICT`` naming the
-allocating entry, that entry sends the ``BINV`` and any ``WB``, and it
+A set conflict whose lookup finds the ready flag low in F3 takes the base
+path: ordering rule 8 applies unchanged, the way goes to ``EVICT`` naming
+the allocating entry, that entry sends the ``BINV`` and any ``WB``, and it
 waits. The F3 set compare against entries owed a ``WB_ACK`` also stays, for
 these entries. The two paths never share a line, because a line is taken as
-a victim only from the filter, and a victim line is not in the filter.
-Writing 0 to ``VICTIM_CTRL[0]`` lowers both ready flags, so every set
-conflict takes the base path while the busy entries drain. The bench uses
-it to reach the full-buffer path without first filling 16 entries.
+a victim only from the filter, a victim line is not in the filter, and a
+held lookup takes nothing. Writing 0 to ``VICTIM_CTRL[0]`` lowers the flag,
+so every set conflict takes the base path while the busy entries drain.
+The bench uses it to reach the full-buffer path without first filling 16
+entries.
 
 Ordering rules of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Rules 1 to 12 stay. Rule 8 applies only when no victim entry is ready, and
+Rules 1 to 12 stay. Rule 8 applies only when the ready flag is low, and
 these rules are added.
 
 13. A busy victim entry's address is matched in S1 against the snoop and in
     R1 against the request (the same one-cycle step as the tracker match),
-    and in F3 against each lookup. At most one entry holds a line, so the
-    match needs no priority among the entries.
+    and against the lookup, whose match is registered into F3. At most one
+    entry holds a line, so the match needs no priority among the entries.
+    The S1 and lookup matches travel with their op to F3, and a match bit
+    drops in any cycle in which its entry is ``FREE``, so an entry that
+    frees and is taken again for another line is never taken for the one
+    that was matched.
 14. A snoop that meets a victim is handled by the entry's state in F3, as
-    the table below gives. A tracker entry that blocks snoops (rule 1)
-    comes first: the snoop joins its list, and meets the victim only when
-    it replays. An unsent tracker entry to the same line is held as in rule
-    1 as well. A victim hit is never an ECC case, because the line is in
-    the victim entry and not in the filter word.
-15. The answer to a snoop that met a victim leaves for the host only after
-    that victim has resolved. It waits in snoop control and joins the
-    answer order of rule 11 when it is released. It never waits for a
-    ``WB_ACK``. Snoop control watches the victim's resolution from the
-    snoop's F4 on, so an entry that resolves, frees and is taken again
-    before the L2 answers does not hold the answer any longer.
-16. A request that meets a busy victim, at R1 or in its lookup, waits until
-    the victim entry frees and then looks up again. The R1 match sends a
-    new entry straight to that wait. The lookup match catches an entry that
-    was allocated before its line became a victim: its write is dropped in
-    F4, as for the base's set compare. A waiting entry wakes whenever any
-    victim entry frees, and a lookup that still meets a victim waits again.
+    the table below gives, and that outcome replaces the filter's at F4.
+    A tracker entry that blocks snoops (rule 1) comes first: the snoop
+    joins its list, and meets the victim only when it replays. An unsent
+    tracker entry to the same line is held as in rule 1 as well. A victim
+    hit is never an ECC case, because the line is in the victim entry and
+    not in the filter word.
+15. The answer to a snoop that met a victim not yet resolved leaves for the
+    host only after that victim has resolved. F4 looks at the entry's state
+    again, so an answer whose victim has resolved by then is not held.
+    A held answer waits in snoop control, which latches the victim's
+    resolution from the snoop's F4 on, so an entry that resolves, frees and
+    is taken again before the L2 answers does not hold the answer any
+    longer. The held answer joins the answer order of rule 11 in the first
+    cycle in which its answer is present (a held ``RSP_I`` from F4, a
+    forward's answer when the fabric ingress takes it) and its victim is
+    seen resolved. It never waits for a ``WB_ACK``.
+16. A request that matches a live tracker entry at R1 waits for that entry
+    (rule 3) and is not tested against the victims there. Otherwise a
+    request that meets a busy victim at R1, or a lookup that meets one at
+    F3, waits on that victim entry, and its write is dropped in F4. The
+    tracker entry records the victim's index and leaves the wait in any
+    cycle in which that victim entry is ``FREE``, including the cycle in
+    which the wait begins (R1, or F4 for a lookup). It then looks up again,
+    and a lookup that still meets a victim waits again.
 17. A victim's ``BINV`` is offered to the fabric egress only after every
     forwarded snoop queued before the victim was taken has been taken (rule
     12 with the victim's stamp). A forwarded snoop queued after it may reach
     the L2 before or after the ``BINV``.
+
+The wait of rule 16 is on a level, the victim entry's state, and not on the
+event of its freeing. Because an entry stays ``FREE`` for a cycle before it
+can be taken again, a waiting entry always sees the free, and it tests the
+state in the cycle it starts waiting, so a free in the cycle of its R1
+match or its F4 is not lost. If the victim entry has already been taken
+again for another line, the request waits for that one too, which only
+delays it: a victim entry never waits on a tracker entry. The base
+revision's waits on a tracker entry (rules 3, 8 and 9) keep their strobe.
+Each tests the retire in the cycle it begins (R1 leaves out an entry that
+retires in the same cycle, and F4 compares the owner with the entry that
+retires in that cycle), and no owner can retire between the F3 read and F4,
+because its install or its ``WB_ACK`` comes later.
+
+Rule 16's order (rule 3 first) keeps a blocked snoop ahead of a later
+request to its line. Take a sent read E of line A with a host snoop S in
+its list, while A is also a busy victim. An ``UPGRADE`` of A from the L2
+takes entry E2, which waits for E to retire. E retires only after S has
+replayed, so E2 looks up after S has left F4, finds A gone and goes to the
+host as ``RD_OWN`` behind S's answer.
+
+Rule 15 keeps rule 11's count exact. A request to a victim's line waits
+until the victim entry is ``FREE``, and its lookup reaches F4 at least four
+cycles after that. A held answer has joined the answer order by the cycle in
+which its victim is first seen resolved, which is no later than the cycle in
+which it is first ``FREE``. The count therefore includes every held answer
+to the line before any request to the line records its stamp.
 
 Snoops and requests that meet a victim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1086,25 +1157,26 @@ Snoops and requests that meet a victim
      - forwarded to the L2 as if the filter had shown the line exclusive;
        the L2's answer waits until the victim resolves, then goes to the
        host as usual
-     - waits until the entry frees
+     - waits until the entry is ``FREE``
    * - ``WB``
      - answered ``RSP_I``, released once the ``WB`` is on the link
-     - waits until the entry frees
+     - waits until the entry is ``FREE``
    * - ``WB_SENT``
      - answered ``RSP_I`` at once
-     - waits until the entry frees
-   * - freed since S1
+     - waits until the entry is ``FREE``
+   * - ``FREE`` since the match
      - handled from the filter word, which no longer shows the line, so
-       ``RSP_I``
+       ``RSP_I`` (or a forward if the set holds an uncorrectable way)
      - looks up as usual
 
 The forward in ``BINV`` and ``BINV_SENT`` is needed because the L2 still
 holds the line until it answers the ``BINV``. If the forward reaches the L2
 first, the L2 answers it with the line (when dirty) and then answers the
-``BINV`` clean. If the ``BINV`` comes first, the L2 answers the forward as
-for a line it does not hold, and the data leave with the victim's ``WB``.
-Either way the host sees the data before the snoop's answer, because the
-answer is held until the victim resolves (rule 15) and the link is ordered.
+``BINV`` clean. If the ``BINV`` comes first, the L2 answers it with the data
+and then answers the forward as for a line it does not hold, and the data
+leave with the victim's ``WB``. Either way the host sees the data before the
+snoop's answer, because the answer is held until the victim resolves (rule
+15) and the link is ordered.
 
 Example: the L2 holds line A dirty and a read of B in A's set takes A as a
 victim. A host ``SNP_INV`` to A arrives while the ``BINV`` of A waits for
@@ -1114,6 +1186,21 @@ answers the forward with no data. That ``RSP_I`` waits in snoop control
 until the ``WB`` of A is on the link, and then leaves. If the host holds the
 ``WB_ACK`` until its snoop is answered, nothing waits for it: the entry sits
 in ``WB_SENT`` and later snoops to A are answered ``RSP_I`` at once.
+
+Answers per cycle
+~~~~~~~~~~~~~~~~~
+
+The answer count of rule 11 (``answer_counted``) carries 0 to 4 answers a
+cycle. In one cycle these can join: a direct answer at F4, an L2 answer taken
+by the fabric ingress (for a held forward whose victim has resolved, this
+is its release), and the answers of the victims that resolve in that cycle.
+At most two victims resolve in one cycle, one by a clean ``BINV_ACK`` from
+the fabric ingress and one by its ``WB`` on the link, and each holds at most
+one answer, because the host sends one snoop to a line at a time. Snoop
+control has two release ports, and the answer order takes four entries a
+cycle. A held answer also keeps its egress answer slot and snoop-response
+line, so at most ``EGRESS_RSP_SLOTS`` = 8 answers are held, and snoop
+control's wait list has that many entries.
 
 Changes by unit
 ~~~~~~~~~~~~~~~
@@ -1125,34 +1212,38 @@ Changes by unit
    * - module
      - change
    * - ``dcoh_victim_buffer`` (new)
-     - 16 entries, the S1, R1 and lookup matches, the ready flags, the
-       ``BINV`` and ``WB`` sources, the release vector for snoop control
+     - 16 entries, the S1, R1 and lookup matches, the ready flag, the
+       ``BINV`` and ``WB`` sources, the busy and resolved levels
    * - ``dcoh_filter``
-     - a set conflict with the bank's ready flag high writes the way
-       ``PEND`` and reports the victim's tag at F4; otherwise as in the base
+     - a set conflict with the ready flag high writes the way ``PEND`` and
+       reports the victim's tag at F4; a held lookup takes nothing; the
+       round-robin pointer moves at F4
    * - ``dcoh_tracker``
-     - an R1 victim hit allocates the entry into a new wait that ends when
-       any victim entry frees; a lookup that meets a victim is held like
-       one that meets the set of an entry owed a ``WB_ACK``; a set conflict
-       that took a victim entry is a reserve
+     - a wait on a victim entry (R1 after rule 3, or a held lookup) that
+       ends on the entry's state; a lookup that meets a victim is held like
+       one that meets the set of an entry owed a ``WB_ACK``
    * - ``dcoh_snoop_ctrl``
      - a fifth register copy of the S1 address for the victim match; the
        victim's outcome replaces the filter's at F4; a wait list of
-       ``EGRESS_RSP_SLOTS`` entries for answers held by rule 15
+       ``EGRESS_RSP_SLOTS`` entries for answers held by rule 15, with two
+       release ports, and an answer order that takes four a cycle
    * - ``dcoh_link_rx``, ``dcoh_link_tx``
      - ``WB_ACK`` tags 64 to 79 go to the victim buffer; a second writeback
        source, taken round-robin with the tracker's
-   * - ``dcoh_l2_tx``, ``dcoh_l2_rx``
-     - a second back-invalidate source; ``BINV_ACK`` goes to both the
-       tracker and the victim buffer, and the line index names one owner
+   * - ``dcoh_l2_tx``
+     - a second back-invalidate source, taken round-robin with the
+       tracker's; ``BINV_ACK`` goes to both the tracker and the victim
+       buffer, and the line index names one owner
    * - ``dcoh_line_buffer``
-     - the snoop-response buffer's allocator takes a third requester
+     - the snoop-response buffer's second allocation port alternates
+       between the tracker and the victim buffer
    * - ``dcoh_csr``, ``dcoh_pkg``
      - ``VICTIM_STATUS``, ``VICTIM_CTRL``, ``PARAMS[31:24]`` and event
        counters 16 to 19; ``EVENTS`` = 20
 
 The victim buffer's match copies keep all added load off the tracker's own
-address copies, which carry the S1 and R1 critical paths.
+address copies, which carry the S1 and R1 critical paths. Its R1 copy is
+loaded from the fabric ingress register, as the tracker's copies are.
 
 .. list-table:: New nets between units
    :header-rows: 1
@@ -1166,107 +1257,177 @@ address copies, which carry the S1 and R1 critical paths.
      - the S1 address copy for the victim match
    * - ``victim_snoop_*``
      - victim_buffer, snoop_ctrl
-     - at F4: the snoop met a victim, with the outcome (forward, held
-       ``RSP_I``, ``RSP_I``) and the entry index
+     - at F4: the snoop met a busy victim in F3, the outcome (forward or
+       ``RSP_I``), whether the answer is held, and the entry index
    * - ``victim_resolved``
      - victim_buffer, snoop_ctrl
-     - level, one bit per entry: no answer needs to wait for it
-   * - ``r1_victim_addr``, ``r1_victim_hit``
-     - tracker, victim_buffer
-     - the R1 address copy and the same-cycle hit
-   * - ``victim_lookup_hold``, ``victim_freed``
+     - level, one bit per entry: the entry is resolved
+   * - ``r1_victim_hit``, ``r1_victim_index``
      - victim_buffer, tracker
-     - the lookup in F4 met a victim; strobe, an entry freed
+     - the R1 request meets a busy victim, and which
+   * - ``victim_lookup_hold``, ``victim_lookup_index``
+     - victim_buffer, tracker
+     - at F4: the lookup met a busy victim in F3, and which
+   * - ``victim_busy``
+     - victim_buffer, tracker
+     - level, one bit per entry: the entry is not ``FREE``
    * - ``victim_ready``
      - victim_buffer, filter
-     - per bank: a lookup in F3 may take a victim entry
-   * - ``victim_take_*``
-     - filter, victim_buffer
-     - at F4: the victim's bank, set and tag
+     - the lookup in F3 may take a victim entry
+   * - ``victim_take_*``, ``lres_take``
+     - filter, victim_buffer and tracker
+     - at F4: the lookup takes a victim entry (already cleared for a held
+       lookup), with the victim's bank, set and tag
    * - ``vbinv_*``, ``vwb_*``
      - victim_buffer, l2_tx and link_tx
-     - valid/ready back-invalidate and writeback; ``vwb_sent`` strobes
+     - valid/ready back-invalidate and writeback; ``vwb_sent_*`` strobes
        when the ``WB`` is on the link
    * - ``vack_*``, ``vic_line_*``
      - link_rx and rsp_buf, victim_buffer
      - victim ``WB_ACK``; snoop-response line allocation and release
+   * - ``victim_enable``, ``victim_busy_count``
+     - csr and victim_buffer
+     - ``VICTIM_CTRL[0]``; the busy count for ``VICTIM_STATUS``
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-Sixteen entries carry dirty victims on about a quarter of all requests at
-the fill rate. A dirty entry lives for the ``BINV`` round trip, the wait for
-a ``DAT`` credit and the host round trip of 400 ns, about 490 cycles, so 16
-entries free about 0.033 per cycle, against 0.138 requests per cycle for
-10 GB/s of 64-byte lines at 1.13 GHz. A clean entry lives only for the L2's
-answer, so clean victims never fill the buffer at that rate. Set conflicts
-beyond that take the base path and hold their entries as before.
+Sixteen entries is the size that the requirements fix, and it holds the
+background back-invalidates up to about 7.6 GB/s of fills. A dirty victim
+lives for the ``BINV`` round trip, the wait for a ``DAT`` credit and the
+host round trip of 400 ns, about 490 cycles. A clean one lives for the
+``BINV`` round trip, about 40 cycles. With every fill displacing a victim
+and a quarter of the victims dirty, Little's law gives a mean occupancy of
+r x (0.25 x 490 + 0.75 x 40), about 152 r entries at r fills per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill rate
+     - fills per cycle
+     - mean demand (entries)
+     - share of set conflicts on the base path
+   * - 7.21 GB/s (measured, N = 50)
+     - 0.100
+     - 15.2
+     - small, from bursts only
+   * - 7.6 GB/s
+     - 0.105
+     - 16
+     - the limit
+   * - 10 GB/s (the requirements' figure)
+     - 0.138
+     - 21
+     - about a quarter
+
+These are upper bounds, because the L2's own ``EVICT``\ s make free ways
+and not every fill finds its set full. A conflict on the base path holds its
+tracker entry for the victim's whole life, as in the base revision. The
+bench's sustained workload reports counter 19 (cycles with the buffer full)
+and counter 11 less counter 16 (conflicts on the base path).
 
 The snoop-response lines are shared by snoop reservations (at most
-``EGRESS_RSP_SLOTS`` = 8 hold a line and an answer slot), tracker
-back-invalidates (at most N = 50) and victims (16), 74 in all against 64
-lines. A back-invalidate that finds no line waits in ``BINV``. Nothing that
-holds a line waits for another line, so this can only delay.
+``EGRESS_RSP_SLOTS`` = 8 hold a line and an answer slot, and snoop control
+keeps two more in reserve), tracker back-invalidates (at most N = 50, and a
+spare), and victims (16, and a spare), more than the 64 lines. A
+back-invalidate that finds no line waits in ``BINV``. A snoop forwarded to
+a victim in ``BINV`` holds a line while it waits for that victim, which may
+itself be waiting for a line, so the argument for liveness is this. At most
+8 such snoops exist, one per answer slot. Every other holder (a tracker
+entry or victim past its ``BINV``, a snoop not held) moves on without any
+snoop, because the L2 answers every ``BINV`` without waiting and the host
+returns ``DAT`` credits as it takes messages, and so it gives its line back.
+Snoops take lines through allocation port a into a pool of two, and port b
+alternates between the tracker and the victim buffer whenever both ask, so
+a freed line reaches a waiting victim within two grants.
+
+A held answer keeps its egress answer slot. While host ``DAT`` credits stay
+at zero, dirty victims wait in ``WB``, and up to 8 snoops to them can fill
+every answer slot, so new snoops and replays wait for the credits as well.
+The base revision keeps these snoops in the blocked-snoop queue instead. We
+accept the difference: it needs eight snoops to eight dirty victims during
+a credit stall, it ends when the host returns ``DAT`` credits, which it
+does without waiting for snoop answers, and keeping a snoop per victim
+entry would add a second path for answers into link egress.
 
 Timing of the added matches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each match is 16 comparators of 46 bits, fed by the victim buffer's own
 copies of the S1, R1 and lookup addresses. No priority is needed among
-them. The S1 and lookup results are registered before they act (F3 and F4),
+them. The S1 and lookup results are registered before they act (F2 and F3),
 so only the R1 hit joins an existing path, as one more term of the wait
-decision beside the tracker's own match.
+decision beside the tracker's own match. Without it the F3 match would still
+catch such a request, one wasted lookup later.
 
 The base figures are from the placement of the frozen RTL (``make place``,
 slow corner, placement wires, ideal clocks, 27 ps uncertainty). The victim
 figures rest on a synthesis of a 16-entry array with three 46-bit compare
 ports, no wires, where a compare from its address flop to the result flop
-took 373 ps. All are estimates.
+took 373 ps. Sign-off adds 5% late derate on cells and nets and a built
+clock tree. The setup time the placement figures imply is 29 ps, so the
+required time at a capture flop is 830 ps, and a path whose placement
+arrival is a keeps about 830 - 1.05 a at sign-off before the tree's own
+skew. All are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 14 14 16 20
 
    * - path
-     - base slack (ps)
+     - base slack at placement (ps)
      - added (ps)
-     - budget
+     - slack with 5% derate (ps)
+     - budget at placement
    * - tracker S1 match to the issue pick (``own_after``)
      - +50.3
      - 0
+     - +11
      - unchanged
-   * - tracker S1 match to its hold register (``hold_f2``)
-     - +268.1
-     - none, a parallel path
-     - victim hit flop at 600 ps or earlier (+230 slack)
+   * - victim S1 match to its F2 register
+     - new path
+     - parallel to ``hold_f2``
+     - +200 or more
+     - arrival 600 ps or earlier
    * - R1 match to the entry state and the lookup FIFO
      - +82.0
      - 20, one more term beside ``r1_waits``
-     - +60 or better
-   * - F3 set compare to ``victim_hold_q``
+     - +24 after the drop
+     - +60 or better; the victim hit arrives by 520 ps (560 ps at most)
+   * - F3 set compare to the lookup hold
      - +222.7
-     - 20, the registered lookup hit ORed in
+     - 20, the victim's registered hold ORed in
+     - +171
      - +150 or better
    * - F3 decision to ``f4_write``
      - +47.5
-     - 0, the victim's outcome acts at F4 in snoop control
+     - 0, the ready flag is a register and enters early
+     - +8
      - unchanged
    * - snoop control from the F2 to F4 valid flops
      - +131.5
      - 30, the victim's outcome selected over the filter's
+     - +65 after the drop
      - +100 or better
 
 The tracker's R1 match resolves about 454 ps after the clock and its wait
-decision about 540 ps after it. The victim hit is ready at about 500 ps
-(compare, then a 16-input OR), so it joins the wait decision before the
-tracker's own term arrives.
+decision about 540 ps after it, 208 ps before the R1 endpoint. The victim
+hit arrives at about 500 ps (compare, then a 16-input OR), so it joins the
+wait decision before the tracker's own term. It stays off the critical input
+while it arrives by 520 ps, and the R1 path keeps positive derated slack
+while (t + 20 + 208) x 1.05 is at most 830 ps, that is t up to 560 ps. The
+first placement of the final revision reports the arrival of
+``r1_victim_hit``.
 
 Area
 ~~~~
 
 The netlist handed to placement of the frozen RTL has 14,545 um2 of cells,
 and the core outside the macros is 23,864 um2, so 66% allows 15,750 um2, or
-1,205 um2 (8.3%) more.
+1,205 um2 (8.3%) more. The requirements give about 66% as the aim. The
+final revision's floorplan check holds it to 66% within 1.5 points (64.5 to
+67.5%), a margin of about 360 um2 that covers the spread of the estimates
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1277,11 +1438,11 @@ and the core outside the macros is 23,864 um2, so 66% allows 15,750 um2, or
    * - victim buffer: 16 entries of 59 flops, three compare ports, select
        and copies
      - 6,000
-     - 900
-   * - snoop control: wait list and outcome select
-     - 400
-     - 60
-   * - tracker: new wait state, R1 term, lookup hold
+     - 912
+   * - snoop control: wait list, release ports and outcome select
+     - 500
+     - 70
+   * - tracker: wait state, R1 term, lookup hold
      - 400
      - 60
    * - registers: four 32-bit counters, status and control
@@ -1291,19 +1452,38 @@ and the core outside the macros is 23,864 um2, so 66% allows 15,750 um2, or
      - 500
      - 80
    * - total
-     - 8,000
-     - 1,200
+     - 8,100
+     - 1,222
 
 The victim buffer's figure is from the synthesis above: 6,707 cells and
 924 um2 with load multiplexers and plain flops, plus 88 um2 for scan flops,
-less about 100 um2 when the address, line and stamp load behind one clock
-gate per entry as the tracker's fields do. The final netlist should then
-have about 92,400 synthesized cells and 15,745 um2, 66.0% in the base core.
+less about 100 um2 when the address and stamp load behind one clock gate per
+entry as the tracker's fields do. The final netlist should then have about
+15,770 um2, 66.1% in the base core. In cells, the base count is that of
+``make synth`` at the freeze, 84,416, and the final revision should come to
+about 91,000 (8% more). The requirements' 88,000 is 8% over their first
+estimate of 82,000, which the base itself exceeds by 3%.
 
 The victim buffer goes in the north centre beside the tracker, which it
 shares the S1 and R1 addresses with. In the placement of the frozen RTL the
-north centre holds 6,403 um2 of cells in 9,405 um2 (68.1%), so the buffer
-brings it to about 77.6%, the densest region. The rest of the drop sits with
-its units in the west end and the filter channels. The first placement of
-the final revision must show the north centre's density and congestion, and
-link egress's 546 um2 there is the first to move out if it crowds.
+north centre holds 6,403 um2 of cells in 9,405 um2 (68.1%). The buffer and
+the tracker's addition bring it to about 7,375 um2, 78.4%, the densest
+region. The rest of the drop sits with its units in the west end and the
+filter channels. Link egress (546 um2) stays in the north centre, because
+its queues sit beside the tracker's request register and the snoop
+answers; the first placement of the final revision shows the north centre's
+density and congestion, and link egress is the first to move if it crowds.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run on the frozen RTL measured 227.7 mW on the workload, of
+which 196.8 mW in the macros (their Liberty power plus the limits' 3 mW
+each), so the cells draw about 31 mW. The final revision's 8% more cell area
+adds about 2.5 mW, about 1% of the total, and scales the worst drops to
+about 1.88% (VDD) and 2.27% (VSS), both within 3%. The even split of the
+budget between the M8 and M9 mesh and the layers below rests on the VDD
+point alone (0.90% and 0.96%). The analysis gives no split for VSS: with
+2.25% in all, at least one of its parts is at 1.13% or more and keeps at
+most a quarter of its 1.5% share. The final revision's sign-off run
+measures both rails again.
