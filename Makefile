@@ -17,7 +17,7 @@ FLOW_CONFIG := flow/config.mk
 # list is repeated because its config overwrites DONT_USE_CELLS.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-.PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
+.PHONY: all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE model model-faults \
   equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final
 all: place
 
@@ -185,6 +185,15 @@ ci:
 	$(MAKE) $(CI_LAYOUT)
 	$(MAKE) equiv-final
 	$(MAKE) xcheck
+
+# protocol models and their seeded faults, outside CI (model/Makefile)
+MODEL_THREADS ?= 2
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model THREADS=$(MODEL_THREADS) all
+
+model-faults:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model faults
 
 include flow/backend.mk
 

@@ -3,6 +3,7 @@
 BUILD ?= /var/cache/dcoh/model
 THREADS ?= 2
 FAULT ?= 0
+CONFIG ?= base
 CONSTANTS ?=
 RUMUR ?= rumur
 CC ?= gcc
@@ -10,44 +11,77 @@ CFLAGS ?= -O2 -mcx16
 
 MODELS := dcoh_messages dcoh_pipeline
 
-# Seeded faults, each expected to be found. 1 to 9 belong to the message
-# model, 11 to 19 to the pipeline model. Faults 13 and 18 need two answer
-# slots and two snoop-response lines, since with one of each the snoop that
-# holds an issue can never be in flight when the entry becomes ready.
-MESSAGE_FAULTS := 1 2 3 4 5 6 7 8 9
+# Sizes of each run, as NAME=VALUE words over the models' own constants,
+# which are the base revision's. The final revision's runs meet a victim, a
+# snoop and a request on one line in one set of one way with one victim
+# entry; the full runs add a third line, so that a set conflict can find the
+# victim entry busy.
+WIDE := ANSWER_SLOTS=2 RSP_LINES=2
+VICTIM_MESSAGES := VICTIM_ENABLE=1 REQUEST_BUDGET=3
+FULL_MESSAGES := VICTIM_ENABLE=1 LINES=3 REQUEST_BUDGET=3 SNOOP_BUDGET=1
+VICTIM_PIPELINE := WAYS=1
+FULL_PIPELINE := WAYS=1 LINES=3 SNOOP_BUDGET=2
+
+# Seeded faults, each expected to be found. 1 to 10 belong to the message
+# model and 11 to 19 to the pipeline model (base revision), 21 to 29 to the
+# message model and 31 to 39 to the pipeline model (final revision). Faults
+# 13 and 18 need two answer slots and two snoop-response lines, since with
+# one of each the snoop that holds an issue can never be in flight when the
+# entry becomes ready. Fault 36 needs a busy victim entry at a set conflict.
+MESSAGE_FAULTS := 1 2 3 4 5 6 7 8 9 10
 PIPELINE_FAULTS := 12 14 15 16 17
 WIDE_FAULTS := 13 18
-WIDE := ANSWER_SLOTS=2 RSP_LINES=2
+VICTIM_MESSAGE_FAULTS := 21 22 23 24 25 26 27 28
+VICTIM_PIPELINE_FAULTS := 31 32 33 35
+FULL_PIPELINE_FAULTS := 36
 
 ifeq ($(FAULT),0)
-OUT := $(BUILD)$(if $(CONSTANTS),/wide)
+OUT := $(BUILD)/$(CONFIG)
 else
 OUT := $(BUILD)/fault$(FAULT)
 endif
 
-.PHONY: all messages pipeline faults wide clean
+.PHONY: all messages pipeline base wide victim full faults clean
 .SECONDARY:
 
-all: $(MODELS:%=$(OUT)/%.log)
+all: base wide victim full
 
 messages: $(OUT)/dcoh_messages.log
 
 pipeline: $(OUT)/dcoh_pipeline.log
 
+base:
+	$(MAKE) --no-print-directory CONFIG=base messages pipeline
+
+# the pipeline model again with two answer slots and two snoop-response lines
+wide:
+	$(MAKE) --no-print-directory CONFIG=wide CONSTANTS="$(WIDE)" pipeline
+
+victim:
+	$(MAKE) --no-print-directory CONFIG=victim CONSTANTS="$(VICTIM_MESSAGES)" messages
+	$(MAKE) --no-print-directory CONFIG=victim CONSTANTS="$(VICTIM_PIPELINE)" pipeline
+
+full:
+	$(MAKE) --no-print-directory CONFIG=full CONSTANTS="$(FULL_MESSAGES)" messages
+	$(MAKE) --no-print-directory CONFIG=full CONSTANTS="$(FULL_PIPELINE)" pipeline
+
 $(OUT):
 	mkdir -p $@
 
-# The fault switch is a constant in each model. The substitution is checked,
-# so a fault run never checks the real model by mistake.
-# CONSTANTS overrides sizes, as NAME=VALUE words.
-$(OUT)/%.m: %.m | $(OUT)
-	sed 's/^  FAULT : 0;/  FAULT : $(FAULT);/' $< > $@
-	grep -q '^  FAULT : $(FAULT);' $@
+# The fault switch is a constant in each model. Each substitution is
+# checked, so a run never checks other sizes or the real design by mistake.
+$(OUT)/%.m: %.m FORCE | $(OUT)
+	sed 's/^  FAULT : 0;/  FAULT : $(FAULT);/' $< > $@.new
+	grep -q '^  FAULT : $(FAULT);' $@.new
 	for pair in $(CONSTANTS); do \
 	  name=$${pair%%=*}; value=$${pair#*=}; \
-	  sed -i "s/^  $$name : [0-9]*;/  $$name : $$value;/" $@; \
-	  grep -q "^  $$name : $$value;" $@ || exit 1; \
+	  sed -i "s/^  $$name : [0-9]*;/  $$name : $$value;/" $@.new; \
+	  grep -q "^  $$name : $$value;" $@.new || exit 1; \
 	done
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 $(OUT)/%.c: $(OUT)/%.m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --colour off --output $@ $<
@@ -55,42 +89,34 @@ $(OUT)/%.c: $(OUT)/%.m
 $(OUT)/%: $(OUT)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
-# A model that reports an error fails the target, and its trace stays in the log.
+# A model that reports an error fails the target, and its trace stays in the
+# log. A run must also end with the checker's own verdict of no error.
 $(OUT)/%.log: $(OUT)/%
 	$< > $@.part 2>&1 || { mv $@.part $@.fail; tail -n 5 $@.fail; exit 1; }
+	grep -q 'No error found' $@.part || { mv $@.part $@.fail; echo "no verdict in $@.fail"; exit 1; }
 	mv $@.part $@
 	tail -n 4 $@
 
 # Every seeded fault must be found: a fault run that reports no error fails.
-faults:
-	@for fault in $(MESSAGE_FAULTS); do \
-	  rm -f $(BUILD)/fault$$fault/dcoh_messages.log*; \
-	  $(MAKE) --no-print-directory THREADS=1 FAULT=$$fault messages > /dev/null 2>&1; \
-	  grep -q 'error(s) found' $(BUILD)/fault$$fault/dcoh_messages.log.fail \
+# find MODEL FAULTS CONSTANTS
+define find
+	@for fault in $(2); do \
+	  rm -f $(BUILD)/fault$$fault/$(1).log*; \
+	  $(MAKE) --no-print-directory THREADS=1 FAULT=$$fault CONSTANTS="$(3)" $(subst dcoh_,,$(1)) > /dev/null 2>&1; \
+	  grep -q 'error(s) found' $(BUILD)/fault$$fault/$(1).log.fail \
 	    || { echo "fault $$fault not found"; exit 1; }; \
 	  printf 'fault %s: ' $$fault; \
-	  grep -m 1 -A 2 'error trace for the error' $(BUILD)/fault$$fault/dcoh_messages.log.fail | tail -n 1; \
+	  grep -m 1 -A 2 'error trace for the error' $(BUILD)/fault$$fault/$(1).log.fail | tail -n 1; \
 	done
-	@for fault in $(PIPELINE_FAULTS); do \
-	  rm -f $(BUILD)/fault$$fault/dcoh_pipeline.log*; \
-	  $(MAKE) --no-print-directory THREADS=1 FAULT=$$fault pipeline > /dev/null 2>&1; \
-	  grep -q 'error(s) found' $(BUILD)/fault$$fault/dcoh_pipeline.log.fail \
-	    || { echo "fault $$fault not found"; exit 1; }; \
-	  printf 'fault %s: ' $$fault; \
-	  grep -m 1 -A 2 'error trace for the error' $(BUILD)/fault$$fault/dcoh_pipeline.log.fail | tail -n 1; \
-	done
-	@for fault in $(WIDE_FAULTS); do \
-	  rm -f $(BUILD)/fault$$fault/dcoh_pipeline.log*; \
-	  $(MAKE) --no-print-directory THREADS=1 FAULT=$$fault CONSTANTS="$(WIDE)" pipeline > /dev/null 2>&1; \
-	  grep -q 'error(s) found' $(BUILD)/fault$$fault/dcoh_pipeline.log.fail \
-	    || { echo "fault $$fault not found"; exit 1; }; \
-	  printf 'fault %s: ' $$fault; \
-	  grep -m 1 -A 2 'error trace for the error' $(BUILD)/fault$$fault/dcoh_pipeline.log.fail | tail -n 1; \
-	done
+endef
 
-# The pipeline model again with two answer slots and two snoop-response lines
-wide:
-	$(MAKE) --no-print-directory CONSTANTS="$(WIDE)" pipeline
+faults:
+	$(call find,dcoh_messages,$(MESSAGE_FAULTS),)
+	$(call find,dcoh_pipeline,$(PIPELINE_FAULTS),)
+	$(call find,dcoh_pipeline,$(WIDE_FAULTS),$(WIDE))
+	$(call find,dcoh_messages,$(VICTIM_MESSAGE_FAULTS),$(VICTIM_MESSAGES))
+	$(call find,dcoh_pipeline,$(VICTIM_PIPELINE_FAULTS),$(VICTIM_PIPELINE))
+	$(call find,dcoh_pipeline,$(FULL_PIPELINE_FAULTS),$(FULL_PIPELINE))
 
 clean:
-	rm -rf $(BUILD)/dcoh_* $(BUILD)/fault*
+	rm -rf $(BUILD)/base $(BUILD)/wide $(BUILD)/victim $(BUILD)/full $(BUILD)/fault*

@@ -11,6 +11,10 @@ const
   BLOCKED_SLOTS : 1;
   ANSWER_SLOTS : 1;
   RSP_LINES : 2;
+  VICTIM_ENTRIES : 1;
+  -- VICTIM_CTRL[0] after reset, and whether software may write it (0 or 1)
+  VICTIM_ENABLE : 0;
+  VICTIM_TOGGLE : 0;
   REQ_CREDITS : 1;
   RSP_CREDITS : 1;
   DAT_CREDITS : 1;
@@ -27,6 +31,7 @@ type
   Entry : scalarset(ENTRIES);
   Way : 0..WAYS-1;
   Buffer : 0..RSP_LINES-1;
+  Victim : scalarset(VICTIM_ENTRIES);
 
   Copy : enum { COPY_I, COPY_S, COPY_E };
   L2Copy : enum { L2_I, L2_S, L2_E, L2_EVICTING };
@@ -35,11 +40,12 @@ type
   SnoopKind : enum { SNOOP_INV, SNOOP_DATA };
 
   -- host to gateway
-  HostOp : enum { H_SNP_INV, H_SNP_DATA, H_GO_E, H_WB_ACK, H_DATA_S, H_DATA_E };
+  HostOp : enum { H_SNP_INV, H_SNP_DATA, H_GO_E, H_WB_ACK, H_VWB_ACK, H_DATA_S, H_DATA_E };
   HostMsg : record
     op : HostOp;
     line : Line;
     entry : Entry;
+    victim : Victim;
     fresh : boolean;
   end;
   HostWire : record
@@ -47,14 +53,16 @@ type
     slot : array [0..WIRE_DEPTH-1] of HostMsg;
   end;
 
-  -- gateway to host
-  GwOp : enum { G_RD_SHARED, G_RD_OWN, G_UPGRADE, G_WB, G_RSP_I, G_RSP_S, G_RSP_I_DATA, G_RSP_S_DATA };
+  -- gateway to host; G_VWB is the writeback of a victim entry (link tag 64 plus its index)
+  GwOp : enum { G_RD_SHARED, G_RD_OWN, G_UPGRADE, G_WB, G_VWB, G_RSP_I, G_RSP_S, G_RSP_I_DATA, G_RSP_S_DATA };
   GwMsg : record
     op : GwOp;
     line : Line;
     entry : Entry;
+    victim : Victim;
     buffer : Buffer;
     fresh : boolean;
+    waits : boolean;
   end;
   GwQueue : record
     count : 0..WIRE_DEPTH;
@@ -109,7 +117,7 @@ type
   end;
 
   EntryKind : enum { K_RD_SHARED, K_RD_OWN, K_UPGRADE, K_EVICT };
-  Phase : enum { P_FREE, P_WAIT, P_LOOKUP, P_VICTIM, P_READY, P_SENT, P_FILL, P_INSTALL, P_REPLAY };
+  Phase : enum { P_FREE, P_WAIT, P_WAIT_VICTIM, P_LOOKUP, P_VICTIM, P_READY, P_SENT, P_FILL, P_INSTALL, P_REPLAY };
   Writeback : enum { WB_IDLE, WB_BINV, WB_PENDING, WB_QUEUED, WB_ACK_WAIT };
 
   TrackerEntry : record
@@ -136,6 +144,15 @@ type
     blocked : array [0..BLOCKED_SLOTS-1] of Snoop;
   end;
 
+  -- victim buffer of the final revision
+  VictimState : enum { V_FREE, V_BINV, V_BINV_SENT, V_WB, V_WB_QUEUED, V_WB_SENT };
+  VictimEntry : record
+    state : VictimState;
+    line : Line;
+    buffer : Buffer;
+    wb_fresh : boolean;
+  end;
+
 var
   -- host: its own caches, memory and its view of the GPU
   host_copy : array [Line] of Copy;
@@ -150,6 +167,9 @@ var
   ack_due : array [Entry] of boolean;
   ack_line : array [Entry] of Line;
   ack_hold : array [Entry] of boolean;
+  vack_due : array [Victim] of boolean;
+  vack_line : array [Victim] of Line;
+  vack_hold : array [Victim] of boolean;
   deferred_valid : array [Line] of boolean;
   deferred : array [Line] of GwMsg;
 
@@ -170,6 +190,16 @@ var
   buffer_used : array [Buffer] of boolean;
   forward_valid : array [Buffer] of boolean;
   forward : array [Buffer] of Snoop;
+  victim : array [Victim] of VictimEntry;
+  victim_enable : boolean;
+
+  -- forwarded snoops whose answers wait for their victim (rule 15)
+  wait_victim : array [Buffer] of boolean;
+  which_victim : array [Buffer] of Victim;
+
+  -- seeded fault 28: such answers are held aside and join the answer order only when released
+  held_valid : array [Buffer] of boolean;
+  held : array [Buffer] of GwMsg;
 
   -- channels
   host_wire : HostWire;
@@ -301,7 +331,7 @@ end;
 
 function is_data(op : GwOp) : boolean;
 begin
-  return op = G_WB | op = G_RSP_I_DATA | op = G_RSP_S_DATA;
+  return op = G_WB | op = G_VWB | op = G_RSP_I_DATA | op = G_RSP_S_DATA;
 end;
 
 function is_request(op : GwOp) : boolean;
@@ -391,6 +421,11 @@ begin
       tracker[e].wb_fresh := false;
     end;
   end;
+  for v : Victim do
+    if victim[v].state = V_WB & victim[v].line = x then
+      victim[v].wb_fresh := false;
+    end;
+  end;
 end;
 
 -- gateway helpers
@@ -432,7 +467,7 @@ begin
   tracker[e].blocked_count := tracker[e].blocked_count + 1;
 end;
 
-procedure answer(op : GwOp; x : Line; b : Buffer; fresh : boolean; with_data : boolean);
+function make_answer(op : GwOp; x : Line; b : Buffer; fresh : boolean; with_data : boolean) : GwMsg;
 var m : GwMsg;
 begin
   undefine m;
@@ -442,7 +477,127 @@ begin
     m.buffer := b;
     m.fresh := fresh;
   end;
+  m.waits := false;
+  return m;
+end;
+
+procedure answer(op : GwOp; x : Line; b : Buffer; fresh : boolean; with_data : boolean);
+begin
+  push_gw(answer_queue, make_answer(op, x, b, fresh, with_data));
+end;
+
+-- The answer takes its place in the answer order now and leaves only once
+-- victim v has resolved (rule 15).
+procedure answer_after(op : GwOp; x : Line; b : Buffer; fresh : boolean; with_data : boolean; v : Victim);
+var m : GwMsg;
+begin
+  m := make_answer(op, x, b, fresh, with_data);
+  -- the waiting answer keeps its snoop-response line, as the table entry does
+  m.buffer := b;
+  m.waits := true;
+  m.victim := v;
+  if FAULT = 28 then
+    held_valid[b] := true;
+    held[b] := m;
+    return;
+  end;
   push_gw(answer_queue, m);
+end;
+
+-- victim buffer
+
+function busy(v : Victim) : boolean;
+begin
+  return victim[v].state != V_FREE;
+end;
+
+-- The L2 no longer holds the line and the host has its value, or will have
+-- it before anything that the gateway sends later (rule 15).
+function resolved(v : Victim) : boolean;
+begin
+  if FAULT = 24 then
+    return victim[v].state = V_FREE;
+  end;
+  return victim[v].state = V_FREE | victim[v].state = V_WB_SENT;
+end;
+
+-- A request that meets this entry waits for it (rule 16).
+function holds_requests(v : Victim) : boolean;
+begin
+  if FAULT = 25 then
+    return busy(v) & !resolved(v);
+  end;
+  return busy(v);
+end;
+
+function victim_of(x : Line) : boolean;
+begin
+  return exists v : Victim do busy(v) & victim[v].line = x end;
+end;
+
+function request_victim(x : Line) : boolean;
+begin
+  return exists v : Victim do holds_requests(v) & victim[v].line = x end;
+end;
+
+-- Answers watch their victim from the snoop's F4 on.
+procedure release_waits(v : Victim);
+begin
+  for b : Buffer do
+    if wait_victim[b] then
+      if which_victim[b] = v then
+        wait_victim[b] := false;
+        undefine which_victim[b];
+      end;
+    end;
+  end;
+  for i := 0 to WIRE_DEPTH-1 do
+    if i < answer_queue.count then
+      if answer_queue.slot[i].waits then
+        if answer_queue.slot[i].victim = v then
+          answer_queue.slot[i].waits := false;
+          undefine answer_queue.slot[i].victim;
+        end;
+      end;
+    end;
+  end;
+  for b : Buffer do
+    if held_valid[b] then
+      if held[b].waits then
+        if held[b].victim = v then
+          held[b].waits := false;
+          undefine held[b].victim;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure wake_victim_waiters();
+begin
+  for f : Entry do
+    if tracker[f].phase = P_WAIT_VICTIM then
+      tracker[f].phase := P_LOOKUP;
+    end;
+  end;
+end;
+
+procedure victim_resolves(v : Victim);
+begin
+  if resolved(v) then
+    release_waits(v);
+  end;
+  if FAULT = 25 then
+    wake_victim_waiters();
+  end;
+end;
+
+procedure victim_frees(v : Victim);
+begin
+  undefine victim[v];
+  victim[v].state := V_FREE;
+  release_waits(v);
+  wake_victim_waiters();
 end;
 
 -- Handle one snoop from S1 to F4. The caller holds a blocked slot, an answer
@@ -452,6 +607,7 @@ var target : Entry;
     found : boolean;
     w : Way;
     hit : boolean;
+    hv : Victim;
 begin
   -- tracker match, an entry that is not waiting first
   found := false;
@@ -473,6 +629,55 @@ begin
     append_blocked(target, s);
     answer_used := answer_used - 1;
     buffer_used[b] := false;
+    return;
+  end;
+
+  -- victim buffer, rule 14
+  found := false;
+  for v : Victim do
+    if !found & busy(v) then
+      if victim[v].line = s.line then
+        found := true;
+        hv := v;
+      end;
+    end;
+  end;
+  if found then
+    blocked_used := blocked_used - 1;
+    switch victim[hv].state
+    case V_BINV, V_BINV_SENT:
+      if FAULT = 21 then
+        answer(G_RSP_I, s.line, b, false, false);
+        buffer_used[b] := false;
+        return;
+      end;
+      -- the L2 may still hold the line
+      forward_valid[b] := true;
+      forward[b] := s;
+      if FAULT != 22 then
+        wait_victim[b] := true;
+        which_victim[b] := hv;
+      end;
+      if s.kind = SNOOP_INV then
+        send_down(F_SNP_INV, s.line, b, false, true, false);
+      else
+        send_down(F_SNP_DATA, s.line, b, false, true, false);
+      end;
+    case V_WB, V_WB_QUEUED:
+      if FAULT = 23 then
+        answer(G_RSP_I, s.line, b, false, false);
+        buffer_used[b] := false;
+        return;
+      end;
+      answer_after(G_RSP_I, s.line, b, false, false, hv);
+    else
+      if resolved(hv) then
+        answer(G_RSP_I, s.line, b, false, false);
+        buffer_used[b] := false;
+      else
+        answer_after(G_RSP_I, s.line, b, false, false, hv);
+      end;
+    end;
     return;
   end;
 
@@ -595,7 +800,19 @@ begin
   error "back-invalidate answer with no owner";
 end;
 
--- A dirty EVICT and a set conflict each send a BINV, which holds a snoop-response line.
+function victim_ready() : boolean;
+begin
+  return victim_enable & exists v : Victim do !busy(v) end;
+end;
+
+-- entries owed a WB_ACK in the one set, for the base path's set wait
+function owes_ack(e : Entry) : boolean;
+begin
+  return exists f : Entry do f != e & live(f) & tracker[f].writeback = WB_ACK_WAIT end;
+end;
+
+-- A dirty EVICT and a set conflict of the base path each send a BINV at once, which holds a
+-- snoop-response line; a victim entry waits for its line after the lookup.
 function lookup_needs_buffer(e : Entry) : boolean;
 var hit : boolean;
     evicting : boolean;
@@ -611,9 +828,12 @@ begin
     end;
   end;
   if evicting then return false; end;
+  if request_victim(tracker[e].line) & FAULT != 27 then return false; end;
+  if owes_ack(e) & FAULT != 10 then return false; end;
   if tracker[e].kind = K_EVICT then return tracker[e].dirty; end;
   if hit then return false; end;
   if exists u : Way do way[u].state = F_INVALID end then return false; end;
+  if victim_ready() then return false; end;
   return exists u : Way do way[u].state = F_SHARED | way[u].state = F_EXCL end;
 end;
 
@@ -629,6 +849,11 @@ begin
   undefine way;
   undefine tracker;
   undefine forward;
+  undefine which_victim;
+  undefine held;
+  undefine vack_line;
+  undefine vack_hold;
+  undefine victim;
   undefine host_wire;
   undefine request_queue;
   undefine answer_queue;
@@ -656,7 +881,14 @@ begin
   for b : Buffer do
     buffer_used[b] := false;
     forward_valid[b] := false;
+    wait_victim[b] := false;
+    held_valid[b] := false;
   end;
+  for v : Victim do
+    victim[v].state := V_FREE;
+    vack_due[v] := false;
+  end;
+  victim_enable := VICTIM_ENABLE = 1;
   snoop_credits := SNOOP_CREDITS;
   snoop_budget := SNOOP_BUDGET;
   l2_credits := ENTRIES;
@@ -776,7 +1008,8 @@ ruleset choice : boolean do
   rule "host takes a message from the link"
     gw_wire.count > 0 & host_wire.count < WIRE_DEPTH
     & (choice -> (gw_wire.slot[0].op = G_RD_SHARED
-                  | (gw_wire.slot[0].op = G_WB & host_snoop[gw_wire.slot[0].line] != NO_SNOOP)))
+                  | ((gw_wire.slot[0].op = G_WB | gw_wire.slot[0].op = G_VWB)
+                     & host_snoop[gw_wire.slot[0].line] != NO_SNOOP)))
   ==>
   var m : GwMsg;
       x : Line;
@@ -786,6 +1019,11 @@ ruleset choice : boolean do
     pop_gw(gw_wire);
     switch m.op
     case G_RD_SHARED, G_RD_OWN, G_UPGRADE:
+      -- DR-4: no request for a line until the host has completed its writeback
+      if exists f : Entry do ack_due[f] & ack_line[f] = x end
+         | exists v : Victim do vack_due[v] & vack_line[v] = x end then
+        error "request for a line whose writeback the host has not completed";
+      end;
       -- Seeded fault 6 is a host that holds a request behind its own snoop.
       if FAULT = 6 & host_snoop[x] != NO_SNOOP then
         assert !deferred_valid[x] "second request deferred";
@@ -801,6 +1039,13 @@ ruleset choice : boolean do
       ack_due[m.entry] := true;
       ack_line[m.entry] := x;
       ack_hold[m.entry] := choice;
+    case G_VWB:
+      memory_fresh[x] := m.fresh;
+      host_dir[x] := COPY_I;
+      assert !vack_due[m.victim] "second writeback from one victim entry";
+      vack_due[m.victim] := true;
+      vack_line[m.victim] := x;
+      vack_hold[m.victim] := choice;
     case G_RSP_I, G_RSP_S, G_RSP_I_DATA, G_RSP_S_DATA:
       if host_snoop[x] = NO_SNOOP then
         error "snoop answer with no snoop outstanding";
@@ -858,6 +1103,24 @@ ruleset e : Entry do
     ack_due[e] := false;
     undefine ack_line[e];
     undefine ack_hold[e];
+  end;
+end;
+
+ruleset v : Victim do
+  rule "host acknowledges a victim writeback"
+    vack_due[v] & host_wire.count < WIRE_DEPTH
+    & (!vack_hold[v] | host_snoop[vack_line[v]] = NO_SNOOP)
+  ==>
+  var m : HostMsg;
+  begin
+    undefine m;
+    m.op := H_VWB_ACK;
+    m.line := vack_line[v];
+    m.victim := v;
+    push_host(host_wire, m);
+    vack_due[v] := false;
+    undefine vack_line[v];
+    undefine vack_hold[v];
   end;
 end;
 
@@ -943,6 +1206,7 @@ begin
     if l2_pending[x] = L2_NONE then
       error "fill with no read outstanding";
     end;
+
     if m.op = F_FILL_S & l2_pending[x] != L2_RD_SHARED then
       error "FILL_S for an ownership request";
     end;
@@ -960,6 +1224,7 @@ begin
     if l2_pending[x] != L2_UPGRADE | l2_copy[x] != L2_S then
       error "GRANT_E without the shared copy it upgrades";
     end;
+
     l2_pending[x] := L2_NONE;
     l2_copy[x] := L2_E;
   case F_SNP_INV, F_SNP_DATA, F_BINV:
@@ -1034,6 +1299,11 @@ begin
     if FAULT = 1 & !tracker[m.entry].resolved then
       resolve(m.entry);
     end;
+  case H_VWB_ACK:
+    if victim[m.victim].state != V_WB_SENT then
+      error "WB_ACK for a victim entry with no writeback on the link";
+    end;
+    victim_frees(m.victim);
   end;
 end;
 
@@ -1149,6 +1419,11 @@ begin
           t.wait_for := f;
         end;
       end;
+      -- rule 16: rule 3 first, and seeded fault 26 tests the victim first
+      if (t.phase = P_LOOKUP | FAULT = 26) & request_victim(m.line) then
+        t.phase := P_WAIT_VICTIM;
+        undefine t.wait_for;
+      end;
     end;
   case L_SNP_RSP:
     if !forward_valid[m.buffer] then
@@ -1171,11 +1446,36 @@ begin
     end;
     forward_valid[m.buffer] := false;
     undefine forward[m.buffer];
-    answer(op, m.line, m.buffer, m.fresh, m.dirty);
-    if !m.dirty then
-      buffer_used[m.buffer] := false;
+    if wait_victim[m.buffer] then
+      answer_after(op, m.line, m.buffer, m.fresh, m.dirty, which_victim[m.buffer]);
+      wait_victim[m.buffer] := false;
+      undefine which_victim[m.buffer];
+    else
+      answer(op, m.line, m.buffer, m.fresh, m.dirty);
+      if !m.dirty then
+        buffer_used[m.buffer] := false;
+      end;
     end;
   case L_BINV_ACK:
+    found := false;
+    for v : Victim do
+      if !found & victim[v].state = V_BINV_SENT then
+        if victim[v].buffer = m.buffer then
+          found := true;
+          if m.line != victim[v].line then
+            error "back-invalidate answer for another line";
+          end;
+          if m.dirty then
+            victim[v].state := V_WB;
+            victim[v].wb_fresh := m.fresh;
+          else
+            buffer_used[m.buffer] := false;
+            victim_frees(v);
+          end;
+        end;
+      end;
+    end;
+    if found then return; end;
     e := entry_of_buffer(m.buffer);
     alias t : tracker[e] do
       if m.line != t.victim then
@@ -1200,6 +1500,15 @@ end;
 
 -- gateway: tracker
 
+-- A BINV of the line is not yet queued, or not yet answered to the gateway.
+function binv_outstanding(x : Line) : boolean;
+begin
+  return exists v : Victim do
+           (victim[v].state = V_BINV | victim[v].state = V_BINV_SENT) & victim[v].line = x end
+       | exists e : Entry do
+           live(e) & tracker[e].writeback = WB_BINV & tracker[e].victim = x end;
+end;
+
 ruleset e : Entry do
 
   rule "entry looks up the filter"
@@ -1210,10 +1519,39 @@ ruleset e : Entry do
       free : boolean;
       victim_found : boolean;
       v : Way;
+      vfree : boolean;
   begin
     alias t : tracker[e] do
       -- answer stamp: a snoop answer already queued may carry this line's dirty data
       t.answers_ahead := answer_queue.count;
+      if FAULT = 28 then
+        -- an answer that waits for its victim is left out of the count
+        for i := 0 to WIRE_DEPTH-1 do
+          if i < answer_queue.count then
+            if answer_queue.slot[i].waits then
+              t.answers_ahead := t.answers_ahead - 1;
+            end;
+          end;
+        end;
+      end;
+
+      -- rule 16: the line is a victim still held in the victim buffer
+      if request_victim(t.line) & FAULT != 27 then
+        t.phase := P_WAIT_VICTIM;
+        return;
+      end;
+
+      -- rule 8: a victim of the base path is named by nothing once its way is claimed
+      if owes_ack(e) & FAULT != 10 then
+        for f : Entry do
+          if f != e & live(f) & tracker[f].writeback = WB_ACK_WAIT then
+            t.phase := P_WAIT;
+            t.wait_for := f;
+          end;
+        end;
+        return;
+      end;
+
       hit := false;
       for u : Way do
         if !hit & way[u].state != F_INVALID then
@@ -1283,8 +1621,23 @@ ruleset e : Entry do
           way[w].line := t.line;
           way[w].owner := e;
           t.phase := P_READY;
+        elsif victim_found & victim_ready() then
+          -- set conflict, victim buffer: the way is the entry's at once
+          vfree := false;
+          for u : Victim do
+            if !vfree & !busy(u) then
+              vfree := true;
+              undefine victim[u];
+              victim[u].state := V_BINV;
+              victim[u].line := way[v].line;
+            end;
+          end;
+          way[v].line := t.line;
+          way[v].state := F_PEND;
+          way[v].owner := e;
+          t.phase := P_READY;
         elsif victim_found then
-          -- set conflict
+          -- set conflict, base path
           t.victim := way[v].line;
           way[v].state := F_EVICT;
           way[v].owner := e;
@@ -1347,6 +1700,10 @@ ruleset e : Entry do
   ==>
   begin
     alias t : tracker[e] do
+      -- The L2 would give up the new copy to the older BINV.
+      if binv_outstanding(t.line) then
+        error "fill or grant queued behind an unanswered back-invalidate of its line";
+      end;
       if t.request = G_UPGRADE then
         send_down(F_GRANT_E, t.line, 0, false, false, false);
       elsif t.grant = COPY_S then
@@ -1390,6 +1747,59 @@ ruleset e : Entry do
 
 end;
 
+-- gateway: victim buffer
+
+ruleset v : Victim do
+
+  rule "victim sends its back-invalidate"
+    victim[v].state = V_BINV & buffer_free() & down.count < QUEUE_DEPTH
+  ==>
+  begin
+    victim[v].buffer := first_free_buffer();
+    buffer_used[victim[v].buffer] := true;
+    send_down(F_BINV, victim[v].line, victim[v].buffer, false, true, false);
+    victim[v].state := V_BINV_SENT;
+  end;
+
+  rule "victim queues its writeback"
+    victim[v].state = V_WB & request_queue.count < WIRE_DEPTH
+  ==>
+  var m : GwMsg;
+  begin
+    undefine m;
+    m.op := G_VWB;
+    m.line := victim[v].line;
+    m.victim := v;
+    m.buffer := victim[v].buffer;
+    m.fresh := victim[v].wb_fresh;
+    undefine victim[v].wb_fresh;
+    push_gw(request_queue, m);
+    victim[v].state := V_WB_QUEUED;
+  end;
+
+end;
+
+ruleset b : Buffer do
+  rule "held answer joins the answer order"
+    FAULT = 28 & held_valid[b]
+  ==>
+  begin
+    if !held[b].waits then
+      push_gw(answer_queue, held[b]);
+      held_valid[b] := false;
+      undefine held[b];
+    end;
+  end;
+end;
+
+-- Software may clear and set VICTIM_CTRL[0] at any time.
+rule "software writes the victim buffer enable"
+  VICTIM_TOGGLE = 1
+==>
+begin
+  victim_enable := !victim_enable;
+end;
+
 -- gateway: link egress
 
 rule "request or writeback leaves on the link"
@@ -1410,10 +1820,17 @@ begin
       end;
     end;
   end;
+  if m.op = G_VWB then
+    buffer_used[m.buffer] := false;
+    undefine victim[m.victim].buffer;
+    victim[m.victim].state := V_WB_SENT;
+    victim_resolves(m.victim);
+  end;
 end;
 
 rule "snoop answer leaves on the link"
   answer_queue.count > 0 & gw_wire.count < WIRE_DEPTH & has_credit(answer_queue.slot[0].op)
+  & !answer_queue.slot[0].waits
 ==>
 var m : GwMsg;
 begin
@@ -1428,7 +1845,7 @@ begin
       end;
     end;
   end;
-  if is_data(m.op) then
+  if !isundefined(m.buffer) then
     buffer_used[m.buffer] := false;
   end;
 end;
@@ -1447,6 +1864,14 @@ invariant "every copy holds the latest data"
     & (host_copy[x] != COPY_I -> host_fresh[x])
   end;
 
+-- rule 13: at most one place names a victim line
+invariant "a victim line is in no filter way and in one victim entry"
+  forall v : Victim do
+    busy(v) ->
+      (forall u : Way do way[u].state != F_INVALID -> way[u].line != victim[v].line end
+       & forall w : Victim do (w != v & busy(w)) -> victim[w].line != victim[v].line end)
+  end;
+
 -- The checker is run with deadlock detection on stuck states, so a run that
 -- stops anywhere but here is a deadlock.
 rule "every snoop and request is answered"
@@ -1454,6 +1879,9 @@ rule "every snoop and request is answered"
     host_snoop[x] = NO_SNOOP & l2_pending[x] = L2_NONE & l2_copy[x] != L2_EVICTING
   end
   & forall e : Entry do tracker[e].phase = P_FREE & !ack_due[e] end
+  & forall v : Victim do !busy(v) & !vack_due[v] end
+  & forall b : Buffer do !held_valid[b] end
+
 ==>
 begin
 end;

@@ -11,6 +11,8 @@ const
   BLOCKED_SLOTS : 1;
   ANSWER_SLOTS : 1;
   RSP_LINES : 1;
+  -- victim buffer of the final revision; with two ways there are no set conflicts
+  VICTIM_ENTRIES : 1;
   REQUEST_BUDGET : 3;
   SNOOP_BUDGET : 3;
 
@@ -18,13 +20,14 @@ type
   Line : 0..LINES-1;
   Entry : 0..ENTRIES-1;
   Way : 0..WAYS-1;
+  Victim : 0..VICTIM_ENTRIES-1;
 
   Copy : enum { COPY_I, COPY_S, COPY_E };
   SnoopKind : enum { SNOOP_INV, SNOOP_DATA };
   RequestKind : enum { REQ_RD_SHARED, REQ_RD_OWN, REQ_UPGRADE };
 
   -- one bank, one set: both lines meet in every filter access
-  FilterState : enum { F_INVALID, F_SHARED, F_EXCL, F_PEND };
+  FilterState : enum { F_INVALID, F_SHARED, F_EXCL, F_PEND, F_EVICT };
   FilterWay : record
     state : FilterState;
     line : Line;
@@ -37,7 +40,7 @@ type
     line : Line;
   end;
 
-  OpKind : enum { OP_SNOOP, OP_BLOCKED, OP_LOOKUP, OP_INSTALL };
+  OpKind : enum { OP_SNOOP, OP_BLOCKED, OP_LOOKUP, OP_INSTALL, OP_CLAIM };
   Op : record
     kind : OpKind;
     line : Line;
@@ -47,6 +50,8 @@ type
     slot : boolean;
     holds : boolean;
     held : Entry;
+    victim_hit : boolean;
+    victim : Victim;
     word : Word;
   end;
   Stage : record
@@ -54,8 +59,9 @@ type
     op : Op;
   end;
 
-  Phase : enum { P_FREE, P_WAIT, P_LOOKUP, P_LOOKING, P_READY, P_SENT, P_ANSWERED, P_FILLED,
-                 P_INSTALLING, P_REPLAY };
+  Phase : enum { P_FREE, P_WAIT, P_WAIT_VICTIM, P_LOOKUP, P_LOOKING, P_READY, P_SENT, P_ANSWERED,
+                 P_FILLED, P_INSTALLING, P_REPLAY,
+                 P_EVICTING, P_EVICT_WB, P_CLAIM, P_CLAIMING, P_CLAIM_REPLAY };
   TrackerEntry : record
     phase : Phase;
     kind : RequestKind;
@@ -68,8 +74,17 @@ type
     request : RequestKind;
     grant : Copy;
     installed : boolean;
+    victim_line : Line;
+    wait_victim : Victim;
+    owes_ack : boolean;
     blocked_count : 0..BLOCKED_SLOTS;
     blocked : array [0..BLOCKED_SLOTS-1] of Snoop;
+  end;
+
+  VictimState : enum { V_FREE, V_BINV, V_BINV_SENT, V_WB, V_WB_SENT };
+  VictimEntry : record
+    state : VictimState;
+    line : Line;
   end;
 
   State : record
@@ -104,12 +119,27 @@ type
     answer_used : 0..ANSWER_SLOTS;
     lines_used : 0..RSP_LINES;
 
-    -- forwarded snoops at the L2, and answers in the link egress
+    -- forwarded snoops at the L2, and answers in the link egress; an answer
+    -- that met a victim waits for it (rule 15)
     forward_count : 0..RSP_LINES;
     forward : array [0..RSP_LINES-1] of Line;
+    forward_waits : array [0..RSP_LINES-1] of boolean;
+    forward_victim : array [0..RSP_LINES-1] of Victim;
     answer_count : 0..ANSWER_SLOTS;
     answer : array [0..ANSWER_SLOTS-1] of Line;
     answer_line : array [0..ANSWER_SLOTS-1] of boolean;
+    answer_waits : array [0..ANSWER_SLOTS-1] of boolean;
+    answer_victim : array [0..ANSWER_SLOTS-1] of Victim;
+
+    -- victim buffer, and a victim written late (seeded fault 31)
+    victim : array [Victim] of VictimEntry;
+    late_valid : boolean;
+    late_line : Line;
+    late_age : 0..1;
+
+    -- seeded fault 33: a free seen only as a strobe, against matches made before it
+    freed : array [Victim] of boolean;
+    freed_line : array [Victim] of Line;
   end;
 
 var
@@ -167,7 +197,116 @@ end;
 
 function own_op(g : Stage; e : Entry) : boolean;
 begin
-  return g.valid & (g.op.replay | g.op.kind = OP_INSTALL) & g.op.entry = e;
+  return g.valid & (g.op.replay | g.op.kind = OP_INSTALL | g.op.kind = OP_CLAIM) & g.op.entry = e;
+end;
+
+-- victim buffer
+
+function busy(s : State; v : Victim) : boolean;
+begin
+  return s.victim[v].state != V_FREE;
+end;
+
+function resolved(s : State; v : Victim) : boolean;
+begin
+  return s.victim[v].state = V_FREE | s.victim[v].state = V_WB_SENT;
+end;
+
+function is_victim(s : State; x : Line) : boolean;
+begin
+  return exists v : Victim do busy(s, v) & s.victim[v].line = x end;
+end;
+
+-- The R1 or F3 match; under fault 33 it still shows a victim freed in this cycle.
+function meets_victim(s : State; x : Line) : boolean;
+begin
+  return is_victim(s, x) | (FAULT = 33 & exists v : Victim do s.freed[v] & s.freed_line[v] = x end);
+end;
+
+procedure wait_on_victim(s : State; var t : TrackerEntry);
+begin
+  for v : Victim do
+    if (busy(s, v) & s.victim[v].line = t.line) | (FAULT = 33 & s.freed[v] & s.freed_line[v] = t.line) then
+      t.phase := P_WAIT_VICTIM;
+      t.wait_victim := v;
+    end;
+  end;
+end;
+
+-- the BINV of a line is not yet answered by the L2
+function binv_outstanding(s : State; x : Line) : boolean;
+begin
+  return exists v : Victim do
+           (s.victim[v].state = V_BINV | s.victim[v].state = V_BINV_SENT) & s.victim[v].line = x end
+       | exists e : Entry do s.tracker[e].phase = P_EVICTING & s.tracker[e].victim_line = x end;
+end;
+
+procedure match_victim(s : State; var op : Op);
+begin
+  op.victim_hit := false;
+  undefine op.victim;
+  for v : Victim do
+    if busy(s, v) then
+      if s.victim[v].line = op.line then
+        op.victim_hit := true;
+        op.victim := v;
+      end;
+    end;
+  end;
+end;
+
+-- Answers watch their victim's resolution from the snoop's F4 on.
+procedure release_waits(var s : State; v : Victim);
+begin
+  for i : 0..RSP_LINES-1 do
+    if i < s.forward_count then
+      if s.forward_waits[i] then
+        if s.forward_victim[i] = v then
+          s.forward_waits[i] := false;
+          undefine s.forward_victim[i];
+        end;
+      end;
+    end;
+  end;
+  for i : 0..ANSWER_SLOTS-1 do
+    if i < s.answer_count then
+      if s.answer_waits[i] then
+        if s.answer_victim[i] = v then
+          s.answer_waits[i] := false;
+          undefine s.answer_victim[i];
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure drop_hit(var g : Stage; v : Victim);
+begin
+  if g.valid then
+    if g.op.kind = OP_SNOOP & g.op.victim_hit then
+      if g.op.victim = v then
+        g.op.victim_hit := false;
+        undefine g.op.victim;
+      end;
+    end;
+  end;
+end;
+
+procedure free_victim(var s : State; v : Victim);
+var old_line : Line;
+begin
+  old_line := s.victim[v].line;
+  undefine s.victim[v];
+  s.victim[v].state := V_FREE;
+  release_waits(s, v);
+  drop_hit(s.s1, v);
+  drop_hit(s.f2, v);
+  drop_hit(s.f3, v);
+  drop_hit(s.f4, v);
+  if FAULT = 33 then
+    s.freed[v] := true;
+    s.freed_line[v] := old_line;
+  end;
 end;
 
 -- An op in F2 has not compared its tags yet, so it may write. In F3 and F4
@@ -180,9 +319,10 @@ begin
   switch g.op.kind
   case OP_BLOCKED:
     return false;
-  case OP_LOOKUP, OP_INSTALL:
+  case OP_LOOKUP, OP_INSTALL, OP_CLAIM:
     return true;
   else
+    if g.op.victim_hit then return false; end;
     hit := false;
     for v : Way do
       if !hit & g.op.word[v].state != F_INVALID then
@@ -210,6 +350,20 @@ begin
   return (s.f2.valid & s.f2.op.kind != OP_BLOCKED) | will_write(s, s.f3) | will_write(s, s.f4);
 end;
 
+procedure push_answer_after(var s : State; x : Line; with_line : boolean; waits : boolean; v : Victim);
+begin
+  if s.answer_count >= ANSWER_SLOTS then
+    error "F4 has no answer slot for a snoop answer";
+  end;
+  s.answer[s.answer_count] := x;
+  s.answer_line[s.answer_count] := with_line;
+  s.answer_waits[s.answer_count] := waits;
+  if waits then
+    s.answer_victim[s.answer_count] := v;
+  end;
+  s.answer_count := s.answer_count + 1;
+end;
+
 procedure push_answer(var s : State; x : Line; with_line : boolean);
 begin
   if s.answer_count >= ANSWER_SLOTS then
@@ -217,6 +371,7 @@ begin
   end;
   s.answer[s.answer_count] := x;
   s.answer_line[s.answer_count] := with_line;
+  s.answer_waits[s.answer_count] := false;
   s.answer_count := s.answer_count + 1;
 end;
 
@@ -229,13 +384,47 @@ end;
 
 -- F4
 
-procedure decide_snoop(var s : State; op : Op);
+procedure decide_snoop(var s : State; op : Op; var joined : boolean);
 var hit : boolean;
     w : Way;
     o : Entry;
     word : Word;
     forward : boolean;
+    n : Snoop;
 begin
+  joined := false;
+
+  -- rule 14: the victim entry's state in F4 decides
+  if op.victim_hit then
+    switch s.victim[op.victim].state
+    case V_BINV, V_BINV_SENT:
+      if s.forward_count >= RSP_LINES then
+        error "F4 has no snoop-response line for a forwarded snoop";
+      end;
+      s.forward[s.forward_count] := op.line;
+      s.forward_waits[s.forward_count] := true;
+      s.forward_victim[s.forward_count] := op.victim;
+      s.forward_count := s.forward_count + 1;
+      if op.snoop = SNOOP_INV then
+        s.l2_copy[op.line] := COPY_I;
+      elsif s.l2_copy[op.line] = COPY_E then
+        s.l2_copy[op.line] := COPY_S;
+      end;
+    case V_WB:
+      if s.l2_copy[op.line] != COPY_I then
+        error "RSP_I while the L2 holds the line";
+      end;
+      push_answer_after(s, op.line, true, true, op.victim);
+    else
+      if s.l2_copy[op.line] != COPY_I then
+        error "RSP_I while the L2 holds the line";
+      end;
+      push_answer(s, op.line, false);
+      s.lines_used := s.lines_used - 1;
+    end;
+    return;
+  end;
+
   word := op.word;
   hit := false;
   for v : Way do
@@ -248,6 +437,16 @@ begin
   end;
 
   forward := false;
+  if hit & word[w].state = F_EVICT then
+    -- a victim of the base path: join the entry that evicts it
+    n.kind := op.snoop;
+    n.line := op.line;
+    append_blocked(s, word[w].owner, n);
+    s.answer_used := s.answer_used - 1;
+    s.lines_used := s.lines_used - 1;
+    joined := true;
+    return;
+  end;
   if !hit then
     if s.l2_copy[op.line] != COPY_I then
       error "RSP_I while the L2 holds the line";
@@ -297,6 +496,7 @@ begin
       error "F4 has no snoop-response line for a forwarded snoop";
     end;
     s.forward[s.forward_count] := op.line;
+    s.forward_waits[s.forward_count] := false;
     s.forward_count := s.forward_count + 1;
     -- the L2 takes the forwarded snoop after any fill already taken
     if op.snoop = SNOOP_INV then
@@ -320,10 +520,27 @@ procedure decide_lookup(var s : State; op : Op);
 var hit : boolean;
     w : Way;
     free : boolean;
+    candidate : boolean;
+    taken : boolean;
     word : Word;
 begin
   word := op.word;
   alias t : s.tracker[op.entry] do
+    -- rule 16: the lookup meets a victim, so its write is dropped and it waits
+    if meets_victim(s, t.line) & FAULT != 32 then
+      wait_on_victim(s, t);
+      return;
+    end;
+
+    -- rule 8: the set of an entry still owed its WB_ACK
+    for f : Entry do
+      if f != op.entry & s.tracker[f].phase != P_FREE & s.tracker[f].owes_ack then
+        t.phase := P_WAIT;
+        t.wait_for := f;
+      end;
+    end;
+    if t.phase = P_WAIT then return; end;
+
     hit := false;
     for v : Way do
       if !hit & word[v].state != F_INVALID then
@@ -337,6 +554,12 @@ begin
       if word[w].state = F_PEND then
         error "two entries reserved one line";
       end;
+      if word[w].state = F_EVICT then
+        -- another entry's victim of the base path
+        t.phase := P_WAIT;
+        t.wait_for := word[w].owner;
+        return;
+      end;
       t.looked_upgrade := t.kind = REQ_UPGRADE & word[w].state = F_SHARED;
       t.held := t.looked_upgrade;
     else
@@ -349,13 +572,78 @@ begin
           w := v;
         end;
       end;
-      assert free "no free way for two lines in two ways";
+      if !free then
+        candidate := false;
+        for v : Way do
+          if !candidate & (word[v].state = F_SHARED | word[v].state = F_EXCL) then
+            candidate := true;
+            w := v;
+          end;
+        end;
+        if !candidate then
+          -- every way reserved: wait for any entry to retire
+          t.phase := P_WAIT;
+          undefine t.wait_for;
+          return;
+        end;
+
+        -- set conflict: a victim entry if one is free, else the base path
+        taken := false;
+        for v : Victim do
+          if !taken & (!busy(s, v) | FAULT = 36) then
+            taken := true;
+            if FAULT = 31 then
+              s.late_valid := true;
+              s.late_line := word[w].line;
+              s.late_age := 0;
+            else
+              undefine s.victim[v];
+              s.victim[v].state := V_BINV;
+              s.victim[v].line := word[w].line;
+            end;
+          end;
+        end;
+        if !taken then
+          t.victim_line := word[w].line;
+          word[w].state := F_EVICT;
+          word[w].owner := op.entry;
+          t.phase := P_EVICTING;
+          s.wb_valid := true;
+          s.wb_word := word;
+          return;
+        end;
+      end;
       word[w].line := t.line;
     end;
     word[w].state := F_PEND;
     word[w].owner := op.entry;
     t.phase := P_READY;
   end;
+  s.wb_valid := true;
+  s.wb_word := word;
+end;
+
+-- The base path's victim has left: its way becomes the entry's own.
+procedure decide_claim(var s : State; op : Op);
+var found : boolean;
+    word : Word;
+begin
+  word := op.word;
+  found := false;
+  for v : Way do
+    if word[v].state = F_EVICT then
+      if word[v].owner = op.entry then
+        found := true;
+        word[v].state := F_PEND;
+        word[v].line := s.tracker[op.entry].line;
+      end;
+    end;
+  end;
+  if !found then
+    error "claim found no evicting way";
+  end;
+  -- the snoops that joined through the victim way replay first
+  s.tracker[op.entry].phase := P_CLAIM_REPLAY;
   s.wb_valid := true;
   s.wb_word := word;
 end;
@@ -404,8 +692,24 @@ var old : State;
     slot_ok : boolean;
     s1_blocks : boolean;
     blocked : Snoop;
+    joined : boolean;
+    claim : boolean;
 begin
   old := s;
+
+  -- seeded fault 31: the victim entry is written two cycles after F4
+  if s.late_valid then
+    if s.late_age = 0 then
+      s.late_age := 1;
+    else
+      undefine s.victim[0];
+      s.victim[0].state := V_BINV;
+      s.victim[0].line := s.late_line;
+      s.late_valid := false;
+      undefine s.late_line;
+      undefine s.late_age;
+    end;
+  end;
   s1_blocks := false;
   for f : Entry do appended[f] := false; end;
 
@@ -421,8 +725,8 @@ begin
     op := s.f4.op;
     switch op.kind
     case OP_SNOOP:
-      decide_snoop(s, op);
-      if op.slot then
+      decide_snoop(s, op, joined);
+      if op.slot & !joined then
         s.blocked_used := s.blocked_used - 1;
       end;
     case OP_BLOCKED:
@@ -434,6 +738,8 @@ begin
       decide_lookup(s, op);
     case OP_INSTALL:
       decide_install(s, op);
+    case OP_CLAIM:
+      decide_claim(s, op);
     end;
     if new_snoop(s.f4) then
       for f : Entry do
@@ -511,10 +817,12 @@ begin
   -- F1 arbitration: snoop class (install, then S1) against request lookups
   install_wants := false;
   lookup_wants := false;
+  claim := false;
   for f : Entry do
-    if old.tracker[f].phase = P_FILLED & !install_wants then
+    if (old.tracker[f].phase = P_FILLED | old.tracker[f].phase = P_CLAIM) & !install_wants then
       install_wants := true;
       install_entry := f;
+      claim := old.tracker[f].phase = P_CLAIM;
     end;
     if old.tracker[f].phase = P_LOOKUP & !lookup_wants then
       lookup_wants := true;
@@ -541,16 +849,20 @@ begin
     undefine op;
     op.word := old.filter;
     if grant_snoop_class & install_wants then
-      op.kind := OP_INSTALL;
+      op.kind := claim ? OP_CLAIM : OP_INSTALL;
       op.entry := install_entry;
       op.line := old.tracker[install_entry].line;
       op.replay := false;
-      s.tracker[install_entry].phase := P_INSTALLING;
+      s.tracker[install_entry].phase := claim ? P_CLAIMING : P_INSTALLING;
       s.f2.valid := true;
       s.f2.op := op;
     elsif grant_snoop_class then
       op := old.s1.op;
       op.word := old.filter;
+      -- the victim match is taken in the cycle the snoop leaves S1
+      if FAULT != 35 then
+        match_victim(old, op);
+      end;
       op.holds := s1_hold;
       if s1_hold then op.held := s1_held; else undefine op.held; end;
       s.f2.valid := true;
@@ -580,6 +892,7 @@ begin
     for f : Entry do
       if !found & live(s, f) & s.tracker[f].blocked_count > 0
          & (s.tracker[f].phase = P_INSTALLING | s.tracker[f].phase = P_REPLAY
+            | s.tracker[f].phase = P_CLAIM_REPLAY
             | (FAULT = 15 & s.tracker[f].phase = P_FILLED))
          & s.answer_used < ANSWER_SLOTS & s.lines_used < RSP_LINES then
         found := true;
@@ -601,6 +914,7 @@ begin
       s.tracker[e].blocked_count := s.tracker[e].blocked_count - 1;
       undefine s.tracker[e].blocked[s.tracker[e].blocked_count];
       op.slot := true;
+      match_victim(s, op);
       if FAULT != 12 then
         s.answer_used := s.answer_used + 1;
         s.lines_used := s.lines_used + 1;
@@ -623,6 +937,7 @@ begin
       s.queue_count := s.queue_count - 1;
       undefine s.queue[s.queue_count];
       op.slot := FAULT != 11;
+      match_victim(s, op);
       if op.slot then
         s.blocked_used := s.blocked_used + 1;
       end;
@@ -653,9 +968,34 @@ begin
     end;
   end;
 
+  -- a claimed entry goes to the host after its victim's snoops have replayed
+  for f : Entry do
+    if old.tracker[f].phase = P_CLAIM_REPLAY & old.tracker[f].blocked_count = 0
+       & s.tracker[f].phase = P_CLAIM_REPLAY
+       & !own_op(s.s1, f) & !own_op(s.f2, f) & !own_op(s.f3, f) & !own_op(s.f4, f) & !appended[f] then
+      s.tracker[f].phase := P_READY;
+    end;
+  end;
+
+  -- Rule 16 waits on a level, the victim entry being FREE. Fault 33 wakes on
+  -- the free strobe instead, so a wait that begins after it never ends.
+  for f : Entry do
+    if old.tracker[f].phase = P_WAIT_VICTIM & s.tracker[f].phase = P_WAIT_VICTIM then
+      if FAULT = 33 then
+        if old.freed[old.tracker[f].wait_victim] then
+          s.tracker[f].phase := P_LOOKUP;
+          undefine s.tracker[f].wait_victim;
+        end;
+      elsif !busy(old, old.tracker[f].wait_victim) then
+        s.tracker[f].phase := P_LOOKUP;
+        undefine s.tracker[f].wait_victim;
+      end;
+    end;
+  end;
+
   -- retire after the install and the last replay, never in a cycle with an append
   for f : Entry do
-    if old.tracker[f].phase = P_REPLAY & old.tracker[f].blocked_count = 0
+    if old.tracker[f].phase = P_REPLAY & old.tracker[f].blocked_count = 0 & !old.tracker[f].owes_ack
        & !own_op(s.s1, f) & !own_op(s.f2, f) & !own_op(s.f3, f) & !own_op(s.f4, f)
        & (FAULT = 14 | !appended[f]) then
       if appended[f] then
@@ -666,7 +1006,9 @@ begin
       s.l2_credits := s.l2_credits + 1;
       for g : Entry do
         if s.tracker[g].phase = P_WAIT then
-          if s.tracker[g].wait_for = f then
+          if isundefined(s.tracker[g].wait_for) then
+            s.tracker[g].phase := P_LOOKUP;
+          elsif s.tracker[g].wait_for = f then
             s.tracker[g].phase := P_LOOKUP;
             undefine s.tracker[g].wait_for;
           end;
@@ -692,6 +1034,7 @@ begin
       t.ahead := snoops_in_flight(s);
       t.older_snoop := older_snoop_to(s, t.line);
       t.installed := false;
+      t.owes_ack := false;
       t.blocked_count := 0;
       t.phase := P_LOOKUP;
       for f : Entry do
@@ -700,10 +1043,19 @@ begin
           t.wait_for := f;
         end;
       end;
+      if t.phase = P_LOOKUP & meets_victim(s, t.line) then
+        wait_on_victim(s, t);
+      end;
     end;
     s.r1_valid := false;
     undefine s.r1_line;
     undefine s.r1_kind;
+  end;
+
+  -- the strobes of fault 33 last one cycle
+  for v : Victim do
+    s.freed[v] := false;
+    undefine s.freed_line[v];
   end;
 end;
 
@@ -712,6 +1064,7 @@ begin
   return !s.r1_valid & s.queue_count = 0 & !s.s1.valid & !s.f2.valid & !s.f3.valid & !s.f4.valid
        & !s.wb_valid & s.forward_count = 0 & s.answer_count = 0
        & forall e : Entry do s.tracker[e].phase = P_FREE end
+       & forall v : Victim do !busy(s, v) end & !s.late_valid
        & forall x : Line do !s.host_snoop[x] & !s.l2_pending[x] end;
 end;
 
@@ -767,6 +1120,13 @@ begin
   st.lines_used := 0;
   st.forward_count := 0;
   st.answer_count := 0;
+  for v : Victim do
+    st.victim[v].state := V_FREE;
+  end;
+  st.late_valid := false;
+  for v : Victim do
+    st.freed[v] := false;
+  end;
 end;
 
 rule "clock"
@@ -802,7 +1162,7 @@ ruleset e : Entry; exclusive : boolean do
 end;
 
 rule "snoop answer leaves on the link"
-  st.answer_count > 0
+  st.answer_count > 0 & !st.answer_waits[0]
 ==>
 var x : Line;
 begin
@@ -814,11 +1174,19 @@ begin
     if i + 1 < st.answer_count then
       st.answer[i] := st.answer[i+1];
       st.answer_line[i] := st.answer_line[i+1];
+      st.answer_waits[i] := st.answer_waits[i+1];
+      if st.answer_waits[i+1] then
+        st.answer_victim[i] := st.answer_victim[i+1];
+      else
+        undefine st.answer_victim[i];
+      end;
     end;
   end;
   st.answer_count := st.answer_count - 1;
   undefine st.answer[st.answer_count];
   undefine st.answer_line[st.answer_count];
+  undefine st.answer_waits[st.answer_count];
+  undefine st.answer_victim[st.answer_count];
   if FAULT != 12 then
     st.answer_used := st.answer_used - 1;
   end;
@@ -850,6 +1218,9 @@ ruleset e : Entry do
   var x : Line;
   begin
     x := st.tracker[e].line;
+    if binv_outstanding(st, x) then
+      error "fill or grant behind an unanswered back-invalidate of its line";
+    end;
     if st.tracker[e].request = REQ_UPGRADE then
       if st.l2_copy[x] != COPY_S then
         error "GRANT_E without the shared copy it upgrades";
@@ -867,16 +1238,103 @@ rule "L2 answers a forwarded snoop"
   st.forward_count > 0 & st.answer_count < ANSWER_SLOTS
 ==>
 var x : Line;
+    waits : boolean;
+    v : Victim;
 begin
   x := st.forward[0];
+  waits := st.forward_waits[0];
+  if waits then
+    v := st.forward_victim[0];
+  end;
   for i : 0..RSP_LINES-1 do
     if i + 1 < st.forward_count then
       st.forward[i] := st.forward[i+1];
+      st.forward_waits[i] := st.forward_waits[i+1];
+      if st.forward_waits[i+1] then
+        st.forward_victim[i] := st.forward_victim[i+1];
+      else
+        undefine st.forward_victim[i];
+      end;
     end;
   end;
   st.forward_count := st.forward_count - 1;
   undefine st.forward[st.forward_count];
-  push_answer(st, x, true);
+  undefine st.forward_waits[st.forward_count];
+  undefine st.forward_victim[st.forward_count];
+  if waits then
+    push_answer_after(st, x, true, true, v);
+  else
+    push_answer(st, x, true);
+  end;
+end;
+
+-- victim buffer and the base path's back-invalidates
+
+ruleset v : Victim do
+  rule "victim's back-invalidate is taken by the fabric egress"
+    st.victim[v].state = V_BINV
+  ==>
+  begin
+    st.victim[v].state := V_BINV_SENT;
+  end;
+end;
+
+ruleset v : Victim; dirty : boolean do
+  rule "L2 answers a victim's back-invalidate"
+    st.victim[v].state = V_BINV_SENT & (dirty -> st.l2_copy[st.victim[v].line] = COPY_E)
+  ==>
+  begin
+    st.l2_copy[st.victim[v].line] := COPY_I;
+    if dirty then
+      st.victim[v].state := V_WB;
+    else
+      free_victim(st, v);
+    end;
+  end;
+end;
+
+ruleset v : Victim do
+  rule "victim's writeback leaves on the link"
+    st.victim[v].state = V_WB
+  ==>
+  begin
+    st.victim[v].state := V_WB_SENT;
+    release_waits(st, v);
+  end;
+
+  rule "host completes a victim's writeback"
+    st.victim[v].state = V_WB_SENT
+  ==>
+  begin
+    free_victim(st, v);
+  end;
+end;
+
+ruleset e : Entry; dirty : boolean do
+  rule "L2 answers an entry's back-invalidate"
+    st.tracker[e].phase = P_EVICTING & (dirty -> st.l2_copy[st.tracker[e].victim_line] = COPY_E)
+  ==>
+  begin
+    st.l2_copy[st.tracker[e].victim_line] := COPY_I;
+    st.tracker[e].phase := dirty ? P_EVICT_WB : P_CLAIM;
+  end;
+end;
+
+ruleset e : Entry do
+  rule "entry's writeback leaves on the link"
+    st.tracker[e].phase = P_EVICT_WB
+  ==>
+  begin
+    st.tracker[e].owes_ack := true;
+    st.tracker[e].phase := P_CLAIM;
+  end;
+
+  rule "host completes an entry's writeback"
+    st.tracker[e].phase != P_FREE & st.tracker[e].owes_ack
+  ==>
+  begin
+    st.tracker[e].owes_ack := false;
+  end;
 end;
 
 rule "every snoop and request is answered"
@@ -890,11 +1348,23 @@ end;
 invariant "every host snoop is held somewhere in the gateway"
   forall x : Line do st.host_snoop[x] -> snoop_tracked(st, x) end;
 
-invariant "the filter covers every L2 copy"
+invariant "the filter or the victim buffer covers every L2 copy"
   forall x : Line do
     st.l2_copy[x] != COPY_I
-    -> exists v : Way do
-         (st.filter[v].state != F_INVALID & st.filter[v].line = x)
-         | (st.wb_valid & st.wb_word[v].state != F_INVALID & st.wb_word[v].line = x)
+    -> (exists v : Way do
+          (st.filter[v].state != F_INVALID & st.filter[v].line = x)
+          | (st.wb_valid & st.wb_word[v].state != F_INVALID & st.wb_word[v].line = x)
+        end
+        | binv_outstanding(st, x))
+  end;
+
+-- The victim entry is written a cycle before the filter word, so the word
+-- waiting in the write-back register counts.
+invariant "a victim line is in no filter way"
+  forall v : Victim do
+    busy(st, v)
+    -> forall w : Way do
+         ((st.wb_valid & st.wb_word[w].state != F_INVALID) -> st.wb_word[w].line != st.victim[v].line)
+         & ((!st.wb_valid & st.filter[w].state != F_INVALID) -> st.filter[w].line != st.victim[v].line)
        end
   end;
