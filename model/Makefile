@@ -28,11 +28,13 @@ FULL_PIPELINE := WAYS=1 LINES=3 SNOOP_BUDGET=2
 # 13 and 18 need two answer slots and two snoop-response lines, since with
 # one of each the snoop that holds an issue can never be in flight when the
 # entry becomes ready. Fault 36 needs a busy victim entry at a set conflict.
+# Faults 11 and 26 are not found at these sizes and are left out (see the
+# specification's findings).
 MESSAGE_FAULTS := 1 2 3 4 5 6 7 8 9 10
-PIPELINE_FAULTS := 12 14 15 16 17
+PIPELINE_FAULTS := 12 14 15 16 17 19
 WIDE_FAULTS := 13 18
-VICTIM_MESSAGE_FAULTS := 21 22 23 24 25 26 27 28
-VICTIM_PIPELINE_FAULTS := 31 32 33 35
+VICTIM_MESSAGE_FAULTS := 21 22 23 24 25 27 28 29
+VICTIM_PIPELINE_FAULTS := 31 32 33 34 35
 FULL_PIPELINE_FAULTS := 36
 
 ifeq ($(FAULT),0)

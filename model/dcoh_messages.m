@@ -1611,7 +1611,9 @@ ruleset e : Entry do
         end;
         victim_found := false;
         for u : Way do
-          if !victim_found & (way[u].state = F_SHARED | way[u].state = F_EXCL) then
+          -- seeded fault 29 may also pick a way reserved for another entry's read
+          if !victim_found & (way[u].state = F_SHARED | way[u].state = F_EXCL
+                              | (FAULT = 29 & way[u].state = F_PEND & victim_ready())) then
             victim_found := true;
             v := u;
           end;

@@ -575,7 +575,9 @@ begin
       if !free then
         candidate := false;
         for v : Way do
-          if !candidate & (word[v].state = F_SHARED | word[v].state = F_EXCL) then
+          -- seeded fault 34 may also pick a way reserved for another entry's read
+          if !candidate & (word[v].state = F_SHARED | word[v].state = F_EXCL
+                           | (FAULT = 34 & word[v].state = F_PEND)) then
             candidate := true;
             w := v;
           end;
@@ -959,7 +961,7 @@ begin
       alias t : s.tracker[f] do
         assert !t.older_snoop "request sent ahead of an older snoop to its line";
         if t.kind = REQ_UPGRADE then
-          t.request := (t.looked_upgrade & t.held) ? REQ_UPGRADE : REQ_RD_OWN;
+          t.request := (t.looked_upgrade & (t.held | FAULT = 19)) ? REQ_UPGRADE : REQ_RD_OWN;
         else
           t.request := t.kind;
         end;
