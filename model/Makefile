@@ -15,15 +15,17 @@ MODELS := dcoh_messages dcoh_pipeline
 # which are the base revision's. The final revision's runs meet a victim, a
 # snoop and a request on one line in one set of one way with one victim
 # entry; the full runs add a third line, so that a set conflict can find the
-# victim entry busy.
+# victim entry busy. In the toggle run software may write VICTIM_CTRL[0]
+# at any time.
 WIDE := ANSWER_SLOTS=2 RSP_LINES=2
 VICTIM_MESSAGES := VICTIM_ENABLE=1 REQUEST_BUDGET=3
+TOGGLE_MESSAGES := VICTIM_ENABLE=1 VICTIM_TOGGLE=1 REQUEST_BUDGET=3
 FULL_MESSAGES := VICTIM_ENABLE=1 LINES=3 REQUEST_BUDGET=3 SNOOP_BUDGET=1
 VICTIM_PIPELINE := WAYS=1
 FULL_PIPELINE := WAYS=1 LINES=3 SNOOP_BUDGET=2
 
 # Seeded faults, each expected to be found. 1 to 10 belong to the message
-# model and 11 to 19 to the pipeline model (base revision), 21 to 29 to the
+# model and 11 to 20 to the pipeline model (base revision), 21 to 29 to the
 # message model and 31 to 39 to the pipeline model (final revision). Faults
 # 13 and 18 need two answer slots and two snoop-response lines, since with
 # one of each the snoop that holds an issue can never be in flight when the
@@ -31,7 +33,7 @@ FULL_PIPELINE := WAYS=1 LINES=3 SNOOP_BUDGET=2
 # Faults 11 and 26 are not found at these sizes and are left out (see the
 # specification's findings).
 MESSAGE_FAULTS := 1 2 3 4 5 6 7 8 9 10
-PIPELINE_FAULTS := 12 14 15 16 17 19
+PIPELINE_FAULTS := 12 14 15 16 17 19 20
 WIDE_FAULTS := 13 18
 VICTIM_MESSAGE_FAULTS := 21 22 23 24 25 27 28 29
 VICTIM_PIPELINE_FAULTS := 31 32 33 34 35
@@ -43,10 +45,10 @@ else
 OUT := $(BUILD)/fault$(FAULT)
 endif
 
-.PHONY: all messages pipeline base wide victim full faults clean
+.PHONY: all messages pipeline base wide victim full toggle faults clean
 .SECONDARY:
 
-all: base wide victim full
+all: base wide victim full toggle
 
 messages: $(OUT)/dcoh_messages.log
 
@@ -66,6 +68,9 @@ victim:
 full:
 	$(MAKE) --no-print-directory CONFIG=full CONSTANTS="$(FULL_MESSAGES)" messages
 	$(MAKE) --no-print-directory CONFIG=full CONSTANTS="$(FULL_PIPELINE)" pipeline
+
+toggle:
+	$(MAKE) --no-print-directory CONFIG=toggle CONSTANTS="$(TOGGLE_MESSAGES)" messages
 
 $(OUT):
 	mkdir -p $@
@@ -121,4 +126,4 @@ faults:
 	$(call find,dcoh_pipeline,$(FULL_PIPELINE_FAULTS),$(FULL_PIPELINE))
 
 clean:
-	rm -rf $(BUILD)/base $(BUILD)/wide $(BUILD)/victim $(BUILD)/full $(BUILD)/fault*
+	rm -rf $(BUILD)/base $(BUILD)/wide $(BUILD)/victim $(BUILD)/full $(BUILD)/toggle $(BUILD)/fault*

@@ -660,7 +660,7 @@ begin
     if word[v].state = F_PEND then
       if word[v].owner = op.entry then
         found := true;
-        word[v].state := (s.tracker[op.entry].grant = COPY_S) ? F_SHARED : F_EXCL;
+        word[v].state := (s.tracker[op.entry].grant = COPY_S | FAULT = 20) ? F_SHARED : F_EXCL;
         undefine word[v].owner;
       end;
     end;
