@@ -173,9 +173,9 @@ victim bench (run ``victim``) unless another run is named.
        leaves the wait in any cycle, the first included, in which that entry
        is ``FREE``. An entry stays ``FREE`` a cycle before it is taken again
        (rule 16).
-     - pipeline model with a victim entry; bench case ``wake_race`` (the
-       last busy victim freed in the R1 cycle, and in the F3 and F4 cycles
-       of a lookup that meets it)
+     - pipeline model with a victim entry (fault 33); bench case
+       ``wake_race`` (the last busy victim freed in the R1 cycle, and in
+       the F3 and F4 cycles of a lookup that meets it)
    * - FR-2
      - An ``UPGRADE`` that matches a live entry and a busy victim at R1
        waits only for the victim, is sent ahead of a blocked snoop to its
@@ -183,7 +183,8 @@ victim bench (run ``victim``) unless another run is named.
      - serious
      - Rule 3 first: a request that follows a live entry waits for it and
        meets the victims only at its lookup (rule 16).
-     - message model; bench case ``blocked_then_victim``
+     - bench case ``blocked_then_victim``; the message model cannot reach
+       the case with two tracker entries (fault 26 is not found)
    * - FR-3
      - Three or four answers can join the answer order in one cycle, but
        the count carries two, so a held answer is left out of a read's
@@ -193,8 +194,8 @@ victim bench (run ``victim``) unless another run is named.
        two releases (at most two victims resolve a cycle, each with one
        held answer). A held answer joins by the cycle its victim is first
        seen resolved (rule 15).
-     - pipeline model with the rule 15 release; bench case
-       ``answers_same_cycle``
+     - message model (fault 28; the pipeline model has no answer count);
+       bench case ``answers_same_cycle``
    * - FR-4
      - The list of orders the L2 must accept leaves out forwarded snoops
        and a ``BINV`` of the displacing line ahead of the victim's
@@ -227,7 +228,9 @@ victim bench (run ``victim``) unless another run is named.
        can send ``UPGRADE`` or ``EVICT`` before it answers ``BINV``, the
        pipeline model with the R1 and F3 matches, the level wake and the
        rule 15 release, each with seeded faults for FR-1 to FR-3.
-     - ``make model``
+     - ``make model`` and ``make model-faults``; the seeded fault of FR-2
+       is not reached at the models' size, and that of FR-3 is in the
+       message model
    * - FR-8
      - The liveness argument for snoop-response lines was false, because a
        forwarded snoop held on a victim holds a line while the victim waits

@@ -515,8 +515,11 @@ The pipeline model runs S1 to F4 cycle by cycle with the tracker, the
 blocked-snoop queue and the filter word, and only the F1 set-conflict stall
 and the rule 4 reservations as stalls. Both run under rumur: ``make model``
 generates, compiles (``-O2 -mcx16``) and runs them, and writes the C, the
-checkers and the logs to a build folder (``make -C model BUILD=dir``). ``make -C model faults`` runs every seeded fault
-below and fails if one is not found.
+checkers and the logs to a build folder (``make -C model BUILD=dir``).
+``make model-faults`` runs every seeded fault below and fails if one is not
+found. A run passes only when the checker ends with its own verdict of no
+error. Both models also hold the final revision's victim buffer, which is
+off in the runs below (see the final revision's protocol models).
 
 Each model is small enough to be explored completely. A run is bounded by a
 budget of L2 requests and host snoops, so every run ends, and the checker
@@ -545,7 +548,8 @@ for the line again before that.
 
 The gateway has the snoop queue, the tracker with ordering rules 1 to 5, the
 arrival stamp, the blocked-snoop lists, the filter, the rule 4 reservations,
-set conflicts with ``BINV`` and ``WB``, the L2's ``EVICT``, and the link and
+set conflicts with ``BINV`` and ``WB``, rule 8's set compare against entries
+owed a ``WB_ACK``, the L2's ``EVICT``, and the link and
 fabric egress queues. A snoop goes from admission to its decision in one
 step, so the model has no pipeline timing.
 
@@ -571,7 +575,7 @@ step, so the model has no pipeline timing.
    * - budget: L2 requests, host snoops
      - 4, 3
 
-The model checks four properties:
+The model checks five properties:
 
 * Ownership: the L2 and the host never hold a line with one of them
   exclusive and the other holding any copy.
@@ -581,11 +585,12 @@ The model checks four properties:
   version number compared with the latest.
 * Order: an entry is never sent to the host while a snoop to its line that
   arrived before the entry's allocation is still in the snoop queue.
+* Writeback: the host never receives a request for a line whose writeback
+  it has not yet acknowledged (DR-4).
 * Deadlock, as described above.
 
 It leaves out the pipeline timing, the second filter bank, ECC, the reset
-and the sweep, and the final drop's victim buffer. Credits that the gateway
-returns to the host and to the L2 are counted, but their pulses are not
+and the sweep. Credits that the gateway returns to the host and to the L2 are counted, but their pulses are not
 modelled, and runs longer than the budget are not explored.
 
 Pipeline model
@@ -626,8 +631,9 @@ only if the L2 holds no copy, ``RSP_S`` only if it does not own the line),
 that ``GRANT_E`` finds the L2's shared copy, that the filter covers every
 copy in the L2, that every host snoop is held somewhere in the gateway until
 its answer leaves, that F4 always finds the answer slot and line it needs,
-the order assertion of the message model, and deadlock. It leaves out set
-conflicts, victims and ``EVICT`` (the message model covers them), data
+the order assertion of the message model, and deadlock. In the base runs
+it leaves out set conflicts, victims and ``EVICT`` (the message model covers
+them), data
 values, the second bank, ECC, and host ``REQ`` credits. Request lookups are
 granted lowest entry first rather than oldest first, which matters for
 starvation only.
@@ -645,16 +651,16 @@ The run times are for two threads.
      - time
      - result
    * - message model
-     - 11,230,493
-     - 101 s
+     - 8,344,273
+     - 89 s
      - no error
    * - pipeline model
      - 1,777,044
-     - 23 s
+     - 29 s
      - no error
    * - pipeline model, two answer slots and lines (``make -C model wide``)
      - 2,569,606
-     - 34 s
+     - 51 s
      - no error
 
 Every seeded fault is found, except fault 11 (see the findings). The make
@@ -694,6 +700,9 @@ variable ``FAULT`` selects one, and 0 is the real design.
    * - 9
      - an ``EVICT`` blocks snoops from its allocation (finding 2)
      - deadlock
+   * - 10
+     - no set compare against entries owed a ``WB_ACK`` (rule 8)
+     - writeback
    * - 11
      - a new snoop enters S1 without a blocked-queue slot (DR-1)
      - not found
@@ -718,6 +727,12 @@ variable ``FAULT`` selects one, and 0 is the real design.
    * - 18
      - no issue hold at all (DR-3, wide run)
      - ``RSP_I`` while the L2 holds the line
+   * - 19
+     - an upgrade is never turned into ``RD_OWN``, cycle level (DR-3)
+     - ``GRANT_E`` to an L2 without the copy
+   * - 20
+     - an install writes an exclusive grant's way shared
+     - ``RSP_S`` while the L2 owns the line
 
 Findings
 ~~~~~~~~
@@ -777,7 +792,8 @@ slot) was not found at this size. With one snoop per line from the host,
 the snoop in S1 waits on an entry that holds no blocked snoop, and that
 entry retires without S1. The deadlock needs a target entry that cannot
 retire without S1, such as one that waits for a ``WB_ACK`` the host holds,
-and the pipeline model has no victims. The reservation stays, and the bench
+and the pipeline model's host never holds a ``WB_ACK`` back, even in the
+runs with victims. The reservation stays, and the bench
 case of DR-1 should combine a full blocked queue with a held ``WB_ACK``.
 
 The issue hold of rule 1 must include the snoop in S1 in the same cycle, and
@@ -1201,6 +1217,276 @@ control has two release ports, and the answer order takes four entries a
 cycle. A held answer also keeps its egress answer slot and snoop-response
 line, so at most ``EGRESS_RSP_SLOTS`` = 8 answers are held, and snoop
 control's wait list has that many entries.
+
+Protocol models of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both protocol models hold the victim buffer, switched by their own
+constants, so the base runs check the base revision as before. In the
+message model ``VICTIM_ENABLE`` (``VICTIM_CTRL[0]`` after reset) is 0 for
+the base runs, and the pipeline model's base runs have two ways in the set,
+so no lookup ever meets a set conflict. The final revision's runs have one
+filter way and one victim entry. That is the smallest size at which a
+victim, a snoop and a request meet on one line: the read of the second line
+takes the first as a victim, the host snoops the first line, and the L2
+asks for it again. The full runs add a third line, so that a set conflict
+can find the only victim entry busy and take the base path of rule 8. In
+the toggle run software may write ``VICTIM_CTRL[0]`` between any two steps,
+so set conflicts take either path while the victim drains.
+
+In the message model a victim entry goes through ``BINV``, ``BINV_SENT``,
+``WB`` and ``WB_SENT`` as in the entry table, its ``WB`` carries its own tag,
+and its ``WB_ACK`` frees it. The L2 may read, upgrade or evict the victim's
+line before it takes the ``BINV``, and answers the ``BINV`` and any
+forwarded snoop with whatever it holds at that moment. A snoop that meets a
+victim gets the outcome of rule 14's table. A held answer takes its place
+in the answer order when it is made and leaves once its victim has
+resolved. The cycle count behind rule 15 does not exist in this model, so
+this is the form in which the count of rule 11 stays exact here (fault 28
+shows what happens otherwise). A request tests rule 3 before the victims,
+and a request or lookup that meets a victim waits until the entry is
+``FREE``.
+
+In the pipeline model a victim entry is written at the F4 of the lookup
+that takes it, a cycle before the filter word. A snoop is matched against
+the victim as it leaves S1, and the match drops when the entry frees. A
+lookup that meets a victim at F4 writes nothing and waits, and so does a
+request at R1 after rule 3. Such a wait ends in any cycle that starts with
+the entry ``FREE``. The L2 answers a ``BINV`` clean or dirty at any time,
+and the ``WB`` and its ``WB_ACK`` come between cycles. The answer count of
+rule 11 is not in this model, which has no data values.
+
+.. list-table:: Sizes of the final revision's runs
+   :header-rows: 1
+
+   * - item
+     - message model
+     - pipeline model
+   * - lines, all in one filter set
+     - 2 (3 in the full run)
+     - 2 (3 in the full run)
+   * - ways in that set
+     - 1
+     - 1
+   * - victim entries
+     - 1
+     - 1
+   * - tracker entries, snoop queue
+     - 2, 2
+     - 2, 2
+   * - blocked-snoop slots, egress answer slots, snoop-response lines
+     - 1, 1, 2
+     - 1, 1, 1
+   * - budget: L2 requests, host snoops
+     - 3, 3 (3, 1 in the full run)
+     - 3, 3 (3, 2 in the full run)
+
+Both models add these checks to those of the base runs:
+
+* A busy victim's line is in no filter way, and in the message model in no
+  other victim entry. In the pipeline model a word waiting in the
+  write-back register counts instead of the filter word.
+* No fill or grant is queued for the L2 behind an unanswered ``BINV`` of
+  its line, because the L2 would give the new copy up to the older
+  ``BINV``.
+* In the pipeline model every L2 copy is covered by the filter, or by a
+  victim entry or base-path entry whose ``BINV`` the L2 has not answered.
+* In the message model the host's writeback check (DR-4) covers the
+  victim's writebacks as well.
+
+.. list-table:: Results of the final revision's runs (two threads)
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - message model, one victim entry (``make -C model victim``)
+     - 6,279,906
+     - 74 s
+     - no error
+   * - pipeline model, one victim entry
+     - 2,279,933
+     - 41 s
+     - no error
+   * - message model, three lines (``make -C model full``)
+     - 10,565,255
+     - 190 s
+     - no error
+   * - pipeline model, three lines
+     - 13,831,515
+     - 269 s
+     - no error
+   * - message model, one victim entry, ``VICTIM_CTRL[0]`` written at any
+       time (``make -C model toggle``, one thread)
+     - 17,393,144
+     - 449 s
+     - no error
+
+Every seeded fault of the final revision is found except fault 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - fault
+     - change
+     - found
+   * - 21
+     - a snoop to a victim in ``BINV`` or ``BINV_SENT`` is answered
+       ``RSP_I`` instead of forwarded
+     - ownership
+   * - 22
+     - the answer to a snoop forwarded to a victim is not held (rule 15)
+     - data
+   * - 23
+     - a snoop to a victim in ``WB`` is answered ``RSP_I`` at once
+     - data
+   * - 24
+     - a victim counts as resolved only when ``FREE``, so held answers wait
+       for ``WB_ACK``
+     - deadlock
+   * - 25
+     - a request waits only until the victim has resolved, not until it is
+       ``FREE``
+     - a victim line in a filter way
+   * - 26
+     - R1 tests the victims before rule 3 (FR-2)
+     - not found
+   * - 27
+     - a lookup is not tested against the victims (rule 16)
+     - a victim line in a filter way
+   * - 28
+     - a held answer joins the answer order only when it is released
+       (FR-3)
+     - data
+   * - 29
+     - the victim may be a way reserved for another entry's read
+     - a fill queued behind an unanswered ``BINV`` of its line
+   * - 31
+     - the victim entry is written two cycles after F4
+     - the filter and the victim buffer miss an L2 copy
+   * - 32
+     - the lookup at F4 is not tested against the victims
+     - a victim line in a filter way
+   * - 33
+     - a wait on a victim ends on the free strobe, not on the level (FR-1)
+     - deadlock
+   * - 34
+     - the victim may be a way reserved for another entry's read
+     - a fill queued behind an unanswered ``BINV`` of its line
+   * - 35
+     - the S1 snoop is not matched against the victims
+     - ``RSP_I`` while the L2 holds the line
+   * - 36
+     - a set conflict takes the victim entry even when it is busy (full
+       run)
+     - the filter and the victim buffer miss an L2 copy
+
+Fault 26 needs three tracker entries: the read whose list holds a host
+snoop, the lookup that takes the read's installed line as a victim while
+the snoop waits to replay, and the ``UPGRADE`` that meets both at R1. The
+message model has two, and its order property looks at the snoop queue
+only, while the snoop in this case waits in a blocked list. The rule stays
+as FR-2 gives it, and the bench case ``blocked_then_victim`` covers it.
+
+Fault 28 is the rule as first read. The held answer of a forwarded
+``SNP_DATA`` waits for a victim in ``BINV_SENT``, the L2 answers the
+``BINV`` clean, the victim frees, and a read of the line looks up at once
+with a stamp that leaves the held answer out. In the RTL the held answer
+joins the order in the cycle the victim is first seen resolved, and the
+lookup comes at least four cycles after the entry is ``FREE`` (rule 15), so
+the count holds. The bench case ``answers_same_cycle`` must reach exactly
+this order, with the read's lookup as early as the pipeline allows.
+
+The models also brought the base model into line with the plan. The base
+message model had left out rule 8's set compare against entries owed a
+``WB_ACK``, because nothing in it checked what the compare prevents. With
+the host's writeback check added, the model finds a read of a victim's
+line that reaches the host before the victim's ``WB_ACK`` (fault 10), and
+with the compare in place the base run passes with 8,344,273 states
+instead of 11,230,493. No change to the plan was needed.
+
+Bench scenarios
+~~~~~~~~~~~~~~~
+
+Each counterexample of the final revision's models is a bench case of the
+victim bench. The line that is taken as a victim is A, and the line whose
+read takes it is B, in the same set with every other way held. Every case
+passes when no check of the bench's reference model fires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - sequence
+     - expected
+   * - ``victim_snoop_binv``
+     - The L2 reads A and the host snoops A while the read is out, so the
+       snoop joins the read's list. The read installs, and the read of B
+       takes A as a victim before the snoop replays.
+     - the replay meets the victim in ``BINV`` and is forwarded; the host
+       sees no ``RSP_I`` while the L2 holds A (fault 21)
+   * - ``victim_snoop_forward_dirty``
+     - As above, but the host's snoop is an ``SNP_DATA`` from a host read
+       and the L2 writes A after its fill. The ``BINV`` of A reaches the L2
+       ahead of the forwarded snoop, so the ``BINV_ACK`` carries the data
+       and the snoop is answered ``RSP_I``.
+     - the ``RSP_I`` leaves after the victim's ``WB`` (fault 22)
+   * - ``victim_snoop_wb``
+     - As above, but the snoop replays after the dirty ``BINV_ACK`` has
+       been taken, with the victim in ``WB``.
+     - the ``RSP_I`` is held and leaves after the ``WB`` (fault 23)
+   * - ``victim_wb_ack_held``
+     - The L2 holds A dirty and evicts it just after the read of B takes
+       A as a victim. The host snoops A while the victim is in ``WB``,
+       and holds the victim's ``WB_ACK`` until its snoop is answered.
+     - the snoop's ``RSP_I`` leaves once the ``WB`` is on the link, then
+       the ``WB_ACK`` comes and the ``EVICT`` entry looks up and ends
+       (fault 24)
+   * - ``victim_reread``
+     - The L2 holds A dirty and the read of B takes A as a victim. Once
+       the L2 has answered the ``BINV``, it reads A again, and the host
+       holds the victim's ``WB_ACK`` for a while after the ``WB``.
+     - the read of A waits until the victim is ``FREE`` and reaches the
+       host only after the ``WB_ACK``; no busy victim's line is valid in
+       the filter (fault 25)
+   * - ``victim_upgrade_wait``
+     - The L2 holds A shared and sends ``UPGRADE`` of A just as the read
+       of B takes A as a victim, so the upgrade's lookup comes after the
+       take.
+     - the lookup meets the victim, writes nothing and waits; after the
+       clean ``BINV_ACK`` it looks up again, misses and goes to the host
+       as ``RD_OWN`` (fault 27)
+   * - ``victim_upgrade_release``
+     - The host reads A while the L2 holds it dirty, so its
+       ``SNP_DATA`` meets the victim in ``BINV`` and is forwarded. The L2
+       answers with the data and keeps A shared, then sends ``UPGRADE``
+       of A, then answers the ``BINV`` clean.
+     - the upgrade waits for the victim, goes to the host as ``RD_OWN``,
+       and leaves after the held ``RSP_S_DATA`` (fault 28, FR-3)
+   * - ``wake_race``
+     - The L2 holds A shared and the read of B takes A as a victim. The
+       L2 sends ``UPGRADE`` of A and then answers the ``BINV`` clean, so
+       that the upgrade's R1 falls in the cycle in which the victim entry
+       frees.
+     - the upgrade sees the entry ``FREE``, looks up and goes to the host
+       as ``RD_OWN``; with a wait on the free strobe it would wait for
+       ever (fault 33, FR-1)
+   * - ``victim_late_write``
+     - The host snoops A while the L2's read of A is out, so the snoop
+       joins the read's list. The read of B takes A as a victim, and the
+       replay is placed so that it sits in S1, and in turn in F1, in each
+       of the cycles around the lookup's F4.
+     - every such snoop finds A in the filter or in the buffer and is
+       forwarded; the FR-5 assertions hold (faults 31 and 35)
+   * - ``victim_pick_pending``
+     - The L2 reads A and B in one set whose other ways are held, and
+       B's lookup comes while A's way is still reserved.
+     - B's lookup picks no reserved way as its victim and waits for a way;
+       no fill is sent while a ``BINV`` of its line is unanswered (faults
+       29 and 34)
 
 Changes by unit
 ~~~~~~~~~~~~~~~
