@@ -652,7 +652,7 @@ The run times are for two threads.
      - result
    * - message model
      - 8,344,273
-     - 89 s
+     - 87 s
      - no error
    * - pipeline model
      - 1,777,044
@@ -1303,19 +1303,19 @@ Both models add these checks to those of the base runs:
      - result
    * - message model, one victim entry (``make -C model victim``)
      - 6,279,906
-     - 74 s
+     - 76 s
      - no error
    * - pipeline model, one victim entry
      - 2,279,933
-     - 41 s
+     - 37 s
      - no error
    * - message model, three lines (``make -C model full``)
      - 10,565,255
-     - 190 s
+     - 181 s
      - no error
    * - pipeline model, three lines
      - 13,831,515
-     - 269 s
+     - 253 s
      - no error
    * - message model, one victim entry, ``VICTIM_CTRL[0]`` written at any
        time (``make -C model toggle``, one thread)

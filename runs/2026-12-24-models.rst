@@ -20,7 +20,7 @@ are a guide only. The seeded faults ran one thread each.
      - message
      - 8,344,273
      - 30,272,099
-     - 89 s
+     - 87 s
      - no error
    * - base
      - pipeline
@@ -38,25 +38,25 @@ are a guide only. The seeded faults ran one thread each.
      - message
      - 6,279,906
      - 25,118,588
-     - 74 s
+     - 76 s
      - no error
    * - victim
      - pipeline
      - 2,279,933
      - 5,994,135
-     - 41 s
+     - 37 s
      - no error
    * - full
      - message
      - 10,565,255
      - 53,329,082
-     - 190 s
+     - 181 s
      - no error
    * - full
      - pipeline
      - 13,831,515
      - 42,210,321
-     - 269 s
+     - 253 s
      - no error
    * - toggle
      - message
@@ -65,8 +65,10 @@ are a guide only. The seeded faults ran one thread each.
      - 449 s
      - no error
 
-The whole ``make model`` took 15 min 41 s of wall time, most of it in
-compiling the seven checkers and in the two full runs.
+The last whole ``make model`` took 14 min 57 s of wall time, most of it in
+compiling the seven checkers and in the two full runs. Its toggle run was
+already up to date from a run with one thread, whose figures are given.
+Every run's log ends with the checker's verdict ``No error found``.
 
 Base revision
 -------------
@@ -156,6 +158,75 @@ lookup.
    * - 36
      - full, pipeline
      - the filter and the victim buffer miss an L2 copy
+
+Every check named in the specification has been seen to fail on at least
+one seeded fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - check
+     - faults
+   * - message
+     - ownership
+     - 4, 7, 21
+   * - message
+     - data
+     - 5, 8, 22, 23, 28
+   * - message
+     - order
+     - 2
+   * - message
+     - writeback (DR-4)
+     - 10
+   * - message
+     - a victim line in no filter way
+     - 25, 27
+   * - message
+     - no fill or grant behind an unanswered ``BINV``
+     - 29
+   * - message
+     - ``GRANT_E`` finds the shared copy
+     - 3
+   * - message
+     - deadlock
+     - 1, 6, 9, 24
+   * - pipeline
+     - ``RSP_I`` only if the L2 holds no copy
+     - 13, 15, 18, 35
+   * - pipeline
+     - ``RSP_S`` only if the L2 does not own the line
+     - 20
+   * - pipeline
+     - ``GRANT_E`` finds the shared copy
+     - 19
+   * - pipeline
+     - the filter or the victim buffer covers every L2 copy
+     - 17, 31, 36
+   * - pipeline
+     - every host snoop is held in the gateway
+     - 14
+   * - pipeline
+     - F4 finds its answer slot
+     - 12
+   * - pipeline
+     - order
+     - 16
+   * - pipeline
+     - a victim line in no filter way
+     - 32
+   * - pipeline
+     - no fill or grant behind an unanswered ``BINV``
+     - 34
+   * - pipeline
+     - deadlock
+     - 33
+
+Two parts of these checks were not seen to fail. A line in two victim
+entries needs two entries, which the models do not have. F4's check for a
+free snoop-response line has no fault of its own, and fault 12, which
+drops both reservations, trips the answer slot check first.
 
 Not checked
 -----------
