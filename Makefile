@@ -18,7 +18,7 @@ FLOW_CONFIG := flow/config.mk
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 .PHONY: exceptions-table exceptions-case all synth floorplan place place-report check-floorplan check-cases early place-picture ci clean FORCE \
-  equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final utilization slvt-share signoff
+  model model-faults equiv equiv-layout equiv-case ci-function xcheck scan-flush equiv-final utilization slvt-share signoff
 all: place
 
 # Each stage's inputs by content: a .sum file is rewritten only when the bytes it covers change,
@@ -199,6 +199,15 @@ CI_JOBS ?= $(shell expr 16 / $(THREADS) \| 1)
 CI_PARTS := ci-function ci-routed scan-flush equiv-final check-floorplan check-cases early equiv equiv-case xcheck
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
+
+# protocol models and their seeded faults, outside CI (model/Makefile)
+MODEL_THREADS ?= 2
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model THREADS=$(MODEL_THREADS) all
+
+model-faults:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model faults
 
 include flow/backend.mk
 include flow/final.mk
