@@ -28,3 +28,4 @@ tb/dcoh_l2_model.sv
 tb/dcoh_ahb_master.sv
 tb/dcoh_scoreboard.sv
 tb/dcoh_tb.sv
+tb/dcoh_lifetime_monitor.sv
