@@ -75,7 +75,7 @@ $(eval $(call settings_file,route,route_settings))
 $(eval $(call settings_file,final,final_settings))
 $(eval $(call settings_file,eco,eco_settings final_settings))
 
-.PHONY: cts grt route finish eco gds bumps views layout-picture drop-maps
+.PHONY: cts grt route finish eco clock-report gds bumps views layout-picture drop-maps
 
 # clock tree
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/reports.tcl
@@ -112,9 +112,10 @@ route: $(RESULTS)/5_route.odb
 
 # package bumps, from the floorplan's die, register files and M9 straps
 BUMP_SOURCES := signoff/dcoh.power.toml
-$(LAYOUT)/bumps.tsv: $(RESULTS)/2_floorplan.def scripts/bumps
+# The floorplan's DEF is written by the rule of its database, so make waits on the database.
+$(LAYOUT)/bumps.tsv: $(RESULTS)/2_floorplan.odb scripts/bumps
 	@mkdir -p $(@D)
-	scripts/bumps --toml=$(BUMP_SOURCES) --list=$@ $< $(PLATFORM_LEF)/fakeregfile_64x64.lef
+	scripts/bumps --toml=$(BUMP_SOURCES) --list=$@ $(RESULTS)/2_floorplan.def $(PLATFORM_LEF)/fakeregfile_64x64.lef
 
 bumps: $(LAYOUT)/bumps.tsv
 
@@ -145,6 +146,10 @@ $(LAYOUT)/6_final_clock_report.txt: $(ECO_RESULTS)/6_final.odb scripts/clock_rep
 
 eco: $(LAYOUT)/6_final_clock_report.txt
 
+# the same report, run afresh
+clock-report: $(ECO_RESULTS)/6_final.odb
+	scripts/clock_report $(ECO_REPORTS)/6_final_clock_arrivals.tsv
+
 # GDS streamed from the ECO's own results folder, where the technology file finds its LEFs
 $(LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
@@ -172,13 +177,16 @@ $(LAYOUT)/dcoh.lef: $(ECO_RESULTS)/6_final.odb
 
 views: $(LAYOUT)/dcoh.lef
 
-# routed layout picture, without the supply mesh
-$(LAYOUT)/final.png: $(LAYOUT)/final.gds flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=900 \
-	PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/picture.tcl > $@.log 2>&1
-
-layout-picture: $(LAYOUT)/final.png
+# Routed picture for runs/, named after its run (make layout-picture RUN=route-6): the signal layers M1
+# to M7 without the supply nets, drawn large and scaled down as the placement picture is.
+RUN ?=
+layout-picture: $(LAYOUT)/final.gds flow/picture.tcl
+	@test -n "$(RUN)" || { echo "layout-picture: give the run's name, as in RUN=route-6"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT)/final.def PICTURE_FILE=$(LAYOUT)/final_large.png \
+	PICTURE_WIDTH=2400 PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT)/layout_picture.log 2>&1 || \
+	  (tail -20 $(LAYOUT)/layout_picture.log; exit 1)
+	convert $(LAYOUT)/final_large.png -resize 600x -colors 32 PNG8:runs/$(RUN)-layout.png
 
 # static drop maps of the final layout, red at the specification's 3%
 DROP_MAPS := $(LAYOUT)/drop_VDD.png $(LAYOUT)/drop_VSS.png
