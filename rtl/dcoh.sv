@@ -513,6 +513,10 @@ module dcoh
   logic [TAG_W-1:0]        replay_tag;
   logic [ADDR_W-1:0]       replay_addr;
   logic                    replay_take;
+  logic [TRACKER_ENTRIES-1:0] list_waiting;
+  logic [EGRESS_RSP_SLOTS-1:0] forward_open;
+  logic [EGRESS_RSP_SLOTS-1:0][$clog2(FILTER_SETS):0] forward_open_set;
+  logic                    forward_answered;
 
   logic [EVENTS-1:0]       tracker_events;
   logic [EVENTS-1:0]       snoop_events;
@@ -576,6 +580,10 @@ module dcoh
     .replay_list         (replay_list),
     .replay_pending      (replay_pending),
     .replay_busy         (replay_busy),
+    .forward_open        (forward_open),
+    .forward_open_set    (forward_open_set),
+    .forward_answered    (forward_answered),
+    .list_waiting        (list_waiting),
     .hrsp_valid          (hrsp_valid),
     .hrsp_opcode         (hrsp_opcode),
     .hrsp_entry          (hrsp_entry),
@@ -637,7 +645,8 @@ module dcoh
     .replay_snp_inv  (replay_snp_inv),
     .replay_tag      (replay_tag),
     .replay_addr     (replay_addr),
-    .replay_take     (replay_take)
+    .replay_take     (replay_take),
+    .list_waiting    (list_waiting)
   );
 
   dcoh_snoop_ctrl #(
@@ -696,6 +705,9 @@ module dcoh
     .sres_join           (sres_join),
     .sres_owner          (sres_owner),
     .snoop_departed      (snoop_departed),
+    .forward_open        (forward_open),
+    .forward_open_set    (forward_open_set),
+    .forward_answered    (forward_answered),
     .replay_busy         (replay_busy),
     .forward_queued      (forward_queued),
     .forward_taken       (forward_taken),

@@ -48,7 +48,10 @@ module dcoh_blocked_queue
   output logic                 replay_snp_inv,
   output logic [TAG_W-1:0]     replay_tag,
   output logic [ADDR_W-1:0]    replay_addr,
-  input  logic                 replay_take
+  input  logic                 replay_take,
+
+  // lists that hold a snoop or take one at the next edge
+  output logic [TRACKER_ENTRIES-1:0] list_waiting
 );
 
   localparam int N = TRACKER_ENTRIES;
@@ -256,6 +259,12 @@ module dcoh_blocked_queue
   assign replay_snp_inv = slot_inv[replay_slot_q];
   assign replay_tag = slot_tag[replay_slot_q];
   assign replay_addr = slot_addr[replay_slot_q];
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      list_waiting[e] = nonempty_q[e] || (append_valid && append_entry == ENTRY_W'(e));
+    end
+  end
 
   assign replay_pending = (replay_enable && list_nonempty) || replay_valid_q
                           || (append_valid && append_entry == replay_list)

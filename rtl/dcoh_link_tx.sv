@@ -120,8 +120,14 @@ module dcoh_link_tx
   logic                     request_push;
   logic                     request_pop;
 
+  // A request offered while the queue is empty is picked straight from the
+  // tracker's register, and enters the queue only if it is not sent at once.
+  logic request_bypass;
+  logic bypass_sent;
+
   assign treq_ready = request_count < (REQUEST_PTR_W + 1)'(REQUEST_SLOTS);
-  assign request_push = treq_valid && treq_ready;
+  assign request_bypass = request_count == '0 && treq_valid;
+  assign request_push = treq_valid && treq_ready && !bypass_sent;
 
   always_ff @(posedge clk) begin
     if (request_push) begin
@@ -218,7 +224,7 @@ module dcoh_link_tx
     if (!rst_n) begin
       requests_promised <= '0;
     end else begin
-      requests_promised <= requests_promised + (request_push && request_offered) - use_req;
+      requests_promised <= requests_promised + ((request_push || bypass_sent) && request_offered) - use_req;
     end
   end
 
@@ -241,6 +247,11 @@ module dcoh_link_tx
   logic [RSP_LINE_W-1:0]    request_head_line;
   logic                     answer_ready;
   logic                     request_ready;
+  logic [3:0]               request_pick_opcode;
+  logic                     request_pick_data;
+  logic [ENTRY_W-1:0]       request_pick_entry;
+  logic [ADDR_W-1:0]        request_pick_addr;
+  logic [RSP_LINE_W-1:0]    request_pick_line;
 
   assign answer_next = answer_head + ANSWER_PTR_W'(answer_pop);
   assign answer_next_written = srsp_valid && answer_tail == answer_next;
@@ -282,8 +293,14 @@ module dcoh_link_tx
   assign answer_ready = answer_count != '0
                         && (answer_has_data ? have_dat : have_rsp);
 
-  assign request_ready = request_count != '0
-                         && (request_has_data ? have_dat : have_req);
+  assign request_pick_opcode = request_bypass ? treq_opcode : request_head_opcode;
+  assign request_pick_data = request_bypass ? treq_opcode == G_WB : request_has_data;
+  assign request_pick_entry = request_bypass ? treq_entry : request_head_entry;
+  assign request_pick_addr = request_bypass ? treq_addr : request_head_addr;
+  assign request_pick_line = request_bypass ? treq_line : request_head_line;
+
+  assign request_ready = (request_count != '0 || treq_valid)
+                         && (request_pick_data ? have_dat : have_req);
 
   // Answers win over requests, except that a request which has been passed
   // over REQUEST_PATIENCE times in a row goes next. Answers then keep at
@@ -304,7 +321,7 @@ module dcoh_link_tx
   assign request_turn = request_passed == 2'(REQUEST_PATIENCE);
   assign pick_request = request_ready && (request_turn || !answer_ready);
   assign pick_answer = answer_ready && !pick_request;
-  assign pick_has_data = pick_request ? request_has_data : answer_has_data;
+  assign pick_has_data = pick_request ? request_pick_data : answer_has_data;
 
   // A message without data waits one cycle behind a data message, whose
   // header takes the output registers at the next edge.
@@ -312,10 +329,11 @@ module dcoh_link_tx
   assign send_request = send && pick_request;
   assign send_answer = send && pick_answer;
 
-  assign request_pop = send_request;
+  assign request_pop = send_request && !request_bypass;
+  assign bypass_sent = send_request && request_bypass;
   assign answer_pop = send_answer;
 
-  assign use_req = send_request && !request_has_data;
+  assign use_req = send_request && !request_pick_data;
   assign use_rsp = send_answer && !answer_has_data;
   assign use_dat = send && pick_has_data;
 
@@ -336,10 +354,10 @@ module dcoh_link_tx
   logic [RSP_LINE_W-1:0] chosen_line;
   logic [1:0]            chosen_vc;
 
-  assign chosen_opcode = pick_request ? request_head_opcode : answer_head_opcode;
-  assign chosen_tag = pick_request ? TAG_W'(request_head_entry) : answer_head_tag;
-  assign chosen_addr = pick_request ? request_head_addr : answer_head_addr;
-  assign chosen_line = pick_request ? request_head_line : answer_head_line;
+  assign chosen_opcode = pick_request ? request_pick_opcode : answer_head_opcode;
+  assign chosen_tag = pick_request ? TAG_W'(request_pick_entry) : answer_head_tag;
+  assign chosen_addr = pick_request ? request_pick_addr : answer_head_addr;
+  assign chosen_line = pick_request ? request_pick_line : answer_head_line;
   assign chosen_vc = pick_has_data ? VC_DAT : (pick_request ? VC_REQ : VC_RSP);
 
   // line read for a data message

@@ -11,7 +11,8 @@ module dcoh_snoop_ctrl
   parameter int TRACKER_ENTRIES = 64,
   parameter int MATCH_COPIES = 4,
   localparam int ENTRY_W = $clog2(TRACKER_ENTRIES),
-  localparam int SLOT_W = $clog2(TRACKER_ENTRIES / 2)
+  localparam int SLOT_W = $clog2(TRACKER_ENTRIES / 2),
+  localparam int SET_BITS = $clog2(FILTER_SETS) + 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -81,6 +82,9 @@ module dcoh_snoop_ctrl
   output logic                  forward_queued,
   output logic                  forward_taken,
   output logic [1:0]            answer_counted,
+  output logic [EGRESS_RSP_SLOTS-1:0] forward_open,
+  output logic [EGRESS_RSP_SLOTS-1:0][SET_BITS-1:0] forward_open_set,
+  output logic                  forward_answered,
 
   // snoop answers to the link
   output logic                  srsp_valid,
@@ -592,6 +596,47 @@ module dcoh_snoop_ctrl
       end
     end
   end
+
+  // Forwards that the L2 has not answered, with their bank and set. Each
+  // holds an egress answer slot until its answer leaves, so there are never
+  // more than EGRESS_RSP_SLOTS.
+  logic [EGRESS_RSP_SLOTS-1:0]       open_free;
+  logic [EGRESS_RSP_SLOTS-1:0]       open_pick;
+  logic [EGRESS_RSP_SLOTS-1:0]       open_answered;
+  logic [RSP_LINE_W-1:0]             open_line [EGRESS_RSP_SLOTS];
+
+  assign open_free = ~forward_open;
+
+  always_comb begin
+    open_pick = '0;
+    for (int slot = EGRESS_RSP_SLOTS - 1; slot >= 0; slot--) begin
+      if (open_free[slot]) begin
+        open_pick = EGRESS_RSP_SLOTS'(1) << slot;
+      end
+    end
+    for (int slot = 0; slot < EGRESS_RSP_SLOTS; slot++) begin
+      open_answered[slot] = l2_answer && forward_open[slot] && open_line[slot] == fsnp_rsp_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_open <= '0;
+    end else begin
+      forward_open <= (forward_open & ~open_answered) | (f4_forward ? open_pick : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < EGRESS_RSP_SLOTS; slot++) begin
+      if (f4_forward && open_pick[slot]) begin
+        open_line[slot] <= f_line[2];
+        forward_open_set[slot] <= f_addr[2][SET_BITS-1:0];
+      end
+    end
+  end
+
+  assign forward_answered = l2_answer;
 
   // event strobes
   logic [EVENTS-1:0] events_d;

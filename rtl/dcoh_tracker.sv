@@ -3,15 +3,17 @@
 // block or hold it) and the request in R1 (to chain a second request to the
 // same line behind the first). Each entry then walks its own state machine:
 // filter lookup, back-invalidate of a victim, host request, fill to the L2,
-// install and replay of its blocked snoops, then retire. Outgoing ports are
-// loaded from registered per-entry state through find-first picks, so none of
-// them sits behind the S1 match.
+// install, replay of its blocked snoops, then retire. Installs and retires
+// overlap across entries, and only an entry with blocked snoops waits for the
+// one replay sequencer. Outgoing ports are loaded from registered per-entry
+// state through find-first picks, so none of them sits behind the S1 match.
 module dcoh_tracker
   import dcoh_pkg::*;
 #(
   parameter int TRACKER_ENTRIES = 64,
   parameter int MATCH_COPIES = 4,
-  localparam int ENTRY_W = $clog2(TRACKER_ENTRIES)
+  localparam int ENTRY_W = $clog2(TRACKER_ENTRIES),
+  localparam int SET_BITS = $clog2(FILTER_SETS) + 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -31,6 +33,9 @@ module dcoh_tracker
   input  logic                    forward_taken,
   input  logic [1:0]              answer_counted,
   input  logic                    answer_sent,
+  input  logic [EGRESS_RSP_SLOTS-1:0] forward_open,
+  input  logic [EGRESS_RSP_SLOTS-1:0][SET_BITS-1:0] forward_open_set,
+  input  logic                    forward_answered,
 
   // S1 match
   input  logic                    s1_snoop,
@@ -79,6 +84,7 @@ module dcoh_tracker
   output logic [ENTRY_W-1:0]      replay_list,
   input  logic                    replay_pending,
   input  logic                    replay_busy,
+  input  logic [TRACKER_ENTRIES-1:0] list_waiting,
 
   // host answers
   input  logic                    hrsp_valid,
@@ -127,7 +133,6 @@ module dcoh_tracker
   localparam int N = TRACKER_ENTRIES;
   localparam int ORDER_W = 5;
   localparam int FORWARD_W = $clog2(EGRESS_RSP_SLOTS) + 1;
-  localparam int SET_BITS = 9;
   localparam int COPY_SHARE = (TRACKER_ENTRIES + MATCH_COPIES - 1) / MATCH_COPIES;
 
   typedef enum logic [4:0] {
@@ -148,7 +153,11 @@ module dcoh_tracker
     ST_FILL_WAIT,
     ST_COMPLETE,
     ST_ACK_WAIT,
-    ST_RETIRE
+    ST_INSTALL,
+    ST_DRAIN,
+    ST_CLAIMING,
+    ST_CLAIMED,
+    ST_WAIT_FORWARD
   } entry_state_e;
 
   // L2 request kinds
@@ -342,10 +351,12 @@ module dcoh_tracker
   logic [N-1:0] is_binv;
   logic [N-1:0] is_wb;
   logic [N-1:0] is_fill;
-  logic [N-1:0] is_sequence;
-  logic [N-1:0] needs_update;
-  logic [N-1:0] retires_after;
   logic [N-1:0] is_evict;
+  logic [N-1:0] is_claim;
+  logic [N-1:0] is_claiming;
+  logic [N-1:0] is_complete;
+  logic [N-1:0] is_drain;
+  logic [N-1:0] is_draining;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
@@ -355,35 +366,57 @@ module dcoh_tracker
       is_binv[k] = state_q[k] == ST_BINV;
       is_wb[k] = state_q[k] == ST_WB;
       is_fill[k] = state_q[k] == ST_FILL;
-      is_sequence[k] = state_q[k] == ST_CLAIM || state_q[k] == ST_COMPLETE || state_q[k] == ST_RETIRE;
-      needs_update[k] = state_q[k] == ST_CLAIM || (state_q[k] == ST_COMPLETE && !is_evict[k]);
-      retires_after[k] = state_q[k] == ST_RETIRE || (state_q[k] == ST_COMPLETE && !wb_ack_pending_q[k]);
+      is_claim[k] = state_q[k] == ST_CLAIM;
+      is_claiming[k] = state_q[k] == ST_CLAIMING;
+      is_complete[k] = state_q[k] == ST_COMPLETE;
+      is_drain[k] = state_q[k] == ST_DRAIN;
+      is_draining[k] = state_q[k] == ST_DRAIN || state_q[k] == ST_CLAIMED;
     end
   end
 
-  // completion sequencer: one entry at a time runs its install or claim and then its replays
+  // Installs and claims go through the update register one entry at a time,
+  // the next as soon as the last has been taken into S1. They share the
+  // address mux with the lookups and take it only while the lookup register
+  // is busy or has nothing to load. An entry's install is done when S1
+  // advances it, and its replays may follow from then on. A claim starts
+  // the replay sequencer on its entry in the same cycle, because once the
+  // claim is written nothing names the victim line, and the snoops that
+  // joined through the victim way must replay before a later request to that
+  // line can look up. An install needs no such care: its entry still matches
+  // its own line in R1.
   logic               seq_running;
+  logic               update_valid_q;
+  logic               lookup_valid_q;
+  logic [N-1:0]       lookup_candidate;
+  logic [N-1:0]       needs_update;
+  logic [N-1:0]       install_pick;
+  logic               install_go;
+  logic [N-1:0]       install_done;
+  logic               claim_start;
+
+  assign needs_update = is_complete | (seq_running ? '0 : is_claim);
+  assign install_pick = first_one(needs_update);
+  assign install_go = !update_valid_q && |needs_update && (lookup_valid_q || !(|lookup_candidate));
+  assign install_done = (s1_update_pending && s1_advance) ? decode(s1_entry) : '0;
+  assign claim_start = install_go && |(install_pick & is_claim);
+
+  // replay sequencer: one entry at a time, a claim or an entry with snoops on its list
   logic [ENTRY_W-1:0] seq_entry;
   logic [N-1:0]       seq_onehot;
   logic [N-1:0]       seq_pick;
   logic               seq_start;
-  logic               seq_start_update;
   logic               seq_done;
   logic               seq_finish;
-  logic               retire_now;
-  logic [N-1:0]       retire_onehot;
-  logic               update_valid_q;
 
-  assign seq_pick = first_one(is_sequence);
-  assign seq_start = !seq_running && |is_sequence;
-  assign seq_start_update = seq_start && |(seq_pick & needs_update);
+  assign seq_pick = claim_start ? install_pick : first_one(is_draining & list_waiting);
+  assign seq_start = !seq_running && (claim_start || |(is_draining & list_waiting));
 
-  // The sequence ends a cycle after it is seen drained, if no snoop has
-  // joined the list since. Nothing else can start in between, because a
-  // replay or an install needs the list or the update register.
+  // The sequence ends a cycle after it is seen drained, and not before its
+  // claim has passed S1, if no snoop has joined the list since. Nothing else
+  // can start in between, because a replay needs the list.
   logic seq_drained;
 
-  assign seq_done = !update_valid_q && !s1_update_pending && !replay_pending && !replay_busy;
+  assign seq_done = !replay_pending && !replay_busy && !(|(seq_onehot & is_claiming));
   assign seq_finish = seq_running && seq_drained && !replay_pending;
 
   always_ff @(posedge clk) begin
@@ -394,8 +427,20 @@ module dcoh_tracker
     end
   end
 
-  assign retire_now = seq_finish && |(seq_onehot & retires_after);
-  assign retire_onehot = retire_now ? seq_onehot : '0;
+  // An entry leaves the drain with an empty list once the sequencer is done
+  // with it. Snoop control joins a snoop at F4 only to the owner of an EVICT
+  // way, and an entry owns none once its claim has passed S1, so the list and
+  // the append registered from S1 are all that can still grow. One entry
+  // retires a cycle, which keeps one credit pulse a cycle.
+  logic [N-1:0]       drain_done;
+  logic [N-1:0]       retire_onehot;
+  logic               retire_now;
+  logic [ENTRY_W-1:0] retire_entry;
+
+  assign drain_done = is_draining & ~list_waiting & ~(seq_running ? seq_onehot : '0);
+  assign retire_onehot = first_one(drain_done & is_drain & ~wb_ack_pending_q);
+  assign retire_now = |(drain_done & is_drain & ~wb_ack_pending_q);
+  assign retire_entry = encode(retire_onehot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -528,13 +573,11 @@ module dcoh_tracker
   end
 
   // lookup pick: woken entries first, then new ones oldest first
-  logic         lookup_valid_q;
-  logic [N-1:0] lookup_candidate;
   logic         lookup_go;
   logic [N-1:0] lookup_pick;
 
   assign lookup_candidate = |is_relookup ? first_one(is_relookup) : fifo_onehot;
-  assign lookup_go = (!lookup_valid_q || lookup_take) && !seq_start_update && |lookup_candidate;
+  assign lookup_go = (!lookup_valid_q || lookup_take) && !install_go && |lookup_candidate;
   assign lookup_pick = lookup_go ? lookup_candidate : '0;
   assign fifo_pop = lookup_go && !(|is_relookup);
 
@@ -546,7 +589,7 @@ module dcoh_tracker
   logic                filter_claim;
   logic                filter_exclusive;
 
-  assign filter_select = seq_start_update ? seq_pick : lookup_candidate;
+  assign filter_select = install_go ? install_pick : lookup_candidate;
 
   always_comb begin
     filter_addr = '0;
@@ -609,15 +652,36 @@ module dcoh_tracker
   logic                victim_hold_q;
   logic [ENTRY_W-1:0]  victim_owner_q;
 
+  // The L2 may ask for a line again while it still holds its answer to a
+  // forwarded snoop of that line, and that answer can carry the only dirty
+  // copy. A lookup in the bank and set of such a forward is held the same
+  // way and looks up again once the L2 has answered a forward, by which
+  // time the answer is counted in the entry's answer stamp.
+  logic                forward_set_match;
+  logic                forward_hold_q;
+  logic                forward_answered_q;
+
+  always_comb begin
+    forward_set_match = 1'b0;
+    for (int slot = 0; slot < EGRESS_RSP_SLOTS; slot++) begin
+      forward_set_match = forward_set_match
+                          || (forward_open[slot] && forward_open_set[slot] == victim_f3_set);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_f2_valid <= 1'b0;
       victim_f3_valid <= 1'b0;
       victim_hold_q <= 1'b0;
+      forward_hold_q <= 1'b0;
+      forward_answered_q <= 1'b0;
     end else begin
       victim_f2_valid <= lookup_take;
       victim_f3_valid <= victim_f2_valid;
       victim_hold_q <= victim_f3_valid && |victim_set_match;
+      forward_hold_q <= victim_f3_valid && forward_set_match;
+      forward_answered_q <= forward_answered;
     end
   end
 
@@ -633,7 +697,7 @@ module dcoh_tracker
     victim_owner_q <= encode(first_one(victim_set_match));
   end
 
-  assign lookup_hold = victim_hold_q;
+  assign lookup_hold = victim_hold_q || forward_hold_q;
 
   logic [ENTRY_W-1:0] update_entry_q;
   logic [ADDR_W-1:0]  update_addr_q;
@@ -644,7 +708,7 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid_q <= 1'b0;
-    end else if (seq_start_update) begin
+    end else if (install_go) begin
       update_valid_q <= 1'b1;
     end else if (update_take) begin
       update_valid_q <= 1'b0;
@@ -652,8 +716,8 @@ module dcoh_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (seq_start_update) begin
-      update_entry_q <= encode(seq_pick);
+    if (install_go) begin
+      update_entry_q <= encode(install_pick);
       update_addr_q <= filter_addr;
       update_way_q <= filter_way;
       update_claim_q <= filter_claim;
@@ -810,29 +874,72 @@ module dcoh_tracker
   assign treq_addr = treq_addr_q;
   assign treq_line = treq_line_q;
 
-  // fill register
+  // events on each entry
+  logic [N-1:0] hrsp_onehot;
+  logic [N-1:0] lres_onehot;
+  logic [N-1:0] lost_onehot;
+  logic [N-1:0] wb_sent_onehot;
+  logic [N-1:0] ack_match;
+  logic [N-1:0] answer_ok;
+  logic [N-1:0] wb_ack_ok;
+  logic [N-1:0] pred_retiring;
+  logic         owner_retiring;
+  logic         victim_owner_retiring;
+
+  assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
+  assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
+  assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
+  assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
+  assign owner_retiring = retire_now && lres_owner == retire_entry;
+  assign victim_owner_retiring = retire_now && victim_owner_q == retire_entry;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      ack_match[k] = binv_ack_valid && state_q[k] == ST_BINV_WAIT && line_q[k] == binv_ack_line;
+      answer_ok[k] = hrsp_onehot[k] && state_q[k] == ST_SENT
+                     && ((hrsp_opcode == H_GO_E && host_op_q[k] == KIND_UPGRADE)
+                         || (hrsp_opcode == H_DATA_S && host_op_q[k] == KIND_READ_SHARED)
+                         || (hrsp_opcode == H_DATA_E && host_op_q[k] != KIND_UPGRADE));
+      wb_ack_ok[k] = hrsp_onehot[k] && wb_ack_pending_q[k] && hrsp_opcode == H_WB_ACK;
+      pred_retiring[k] = retire_now && pred_q[k] == retire_entry;
+    end
+  end
+
+  // Fill register. A host answer whose entry may fill loads it at once when
+  // no earlier answer is waiting, so the common fill skips ST_FILL.
   logic               fill_valid_q;
   logic               fill_load;
+  logic [N-1:0]       fill_waiting;
   logic [N-1:0]       fill_candidate;
   logic               fill_go;
   logic [N-1:0]       fill_taken;
   logic [TAG_W-1:0]   fill_tag_mux;
   logic [1:0]         fill_answer_mux;
+  logic [1:0]         hrsp_answer;
   logic [3:0]         fill_opcode_q;
   logic [TAG_W-1:0]   fill_tag_q;
   logic [ENTRY_W-1:0] fill_entry_q;
 
+  always_comb begin
+    unique case (hrsp_opcode)
+      H_GO_E: hrsp_answer = ANSWER_GRANT_E;
+      H_DATA_S: hrsp_answer = ANSWER_FILL_S;
+      default: hrsp_answer = ANSWER_FILL_E;
+    endcase
+  end
+
   assign fill_load = !fill_valid_q || fill_ready;
-  assign fill_candidate = first_one(is_fill & forwards_ok_q);
+  assign fill_waiting = is_fill & forwards_ok_q;
+  assign fill_candidate = |fill_waiting ? first_one(fill_waiting) : answer_ok & forwards_ok_q;
   assign fill_go = |fill_candidate && fill_load;
   assign fill_taken = (fill_valid_q && fill_ready) ? decode(fill_entry_q) : '0;
 
   always_comb begin
     fill_tag_mux = '0;
-    fill_answer_mux = '0;
+    fill_answer_mux = |fill_waiting ? '0 : hrsp_answer;
     for (int k = 0; k < N; k++) begin
       fill_tag_mux = fill_tag_mux | ({TAG_W{fill_candidate[k]}} & entry_tag[k]);
-      fill_answer_mux = fill_answer_mux | ({2{fill_candidate[k]}} & answer_q[k]);
+      fill_answer_mux = fill_answer_mux | ({2{fill_waiting[k] && fill_candidate[k]}} & answer_q[k]);
     end
   end
 
@@ -862,37 +969,6 @@ module dcoh_tracker
   assign fill_opcode = fill_opcode_q;
   assign fill_tag = fill_tag_q;
   assign fill_entry = fill_entry_q;
-
-  // events on each entry
-  logic [N-1:0] hrsp_onehot;
-  logic [N-1:0] lres_onehot;
-  logic [N-1:0] lost_onehot;
-  logic [N-1:0] wb_sent_onehot;
-  logic [N-1:0] ack_match;
-  logic [N-1:0] answer_ok;
-  logic [N-1:0] wb_ack_ok;
-  logic [N-1:0] pred_retiring;
-  logic         owner_retiring;
-  logic         victim_owner_retiring;
-
-  assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
-  assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
-  assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
-  assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
-  assign owner_retiring = retire_now && lres_owner == seq_entry;
-  assign victim_owner_retiring = retire_now && victim_owner_q == seq_entry;
-
-  always_comb begin
-    for (int k = 0; k < N; k++) begin
-      ack_match[k] = binv_ack_valid && state_q[k] == ST_BINV_WAIT && line_q[k] == binv_ack_line;
-      answer_ok[k] = hrsp_onehot[k] && state_q[k] == ST_SENT
-                     && ((hrsp_opcode == H_GO_E && host_op_q[k] == KIND_UPGRADE)
-                         || (hrsp_opcode == H_DATA_S && host_op_q[k] == KIND_READ_SHARED)
-                         || (hrsp_opcode == H_DATA_E && host_op_q[k] != KIND_UPGRADE));
-      wb_ack_ok[k] = hrsp_onehot[k] && wb_ack_pending_q[k] && hrsp_opcode == H_WB_ACK;
-      pred_retiring[k] = retire_now && pred_q[k] == seq_entry;
-    end
-  end
 
   // entry state machines
   entry_state_e          state_d [N];
@@ -957,6 +1033,12 @@ module dcoh_tracker
           end
         end
 
+        ST_WAIT_FORWARD: begin
+          if (forward_answered) begin
+            state_d[k] = ST_RELOOKUP;
+          end
+        end
+
         ST_LOOKUP, ST_RELOOKUP: begin
           if (lookup_pick[k]) begin
             state_d[k] = ST_LOOKING;
@@ -967,11 +1049,13 @@ module dcoh_tracker
           if (lres_onehot[k]) begin
             forwards_ok_d[k] = 1'b0;
             forward_stamp_d[k] = forward_stamp_now;
-            answers_ok_d[k] = 1'b0;
+            answers_ok_d[k] = answers_sent == answers_counted;
             answer_stamp_d[k] = answers_counted;
             if (victim_hold_q) begin
               state_d[k] = victim_owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = victim_owner_q;
+            end else if (forward_hold_q) begin
+              state_d[k] = (forward_answered || forward_answered_q) ? ST_RELOOKUP : ST_WAIT_FORWARD;
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -988,7 +1072,7 @@ module dcoh_tracker
               state_d[k] = ST_BINV;
               blocks_d[k] = 1'b1;
             end else begin
-              state_d[k] = ST_COMPLETE;
+              state_d[k] = ST_DRAIN;
               blocks_d[k] = 1'b0;
             end
           end
@@ -1006,7 +1090,7 @@ module dcoh_tracker
             if (binv_ack_dirty) begin
               state_d[k] = ST_WB;
             end else if (is_evict[k]) begin
-              state_d[k] = ST_COMPLETE;
+              state_d[k] = ST_DRAIN;
               blocks_d[k] = 1'b0;
             end else begin
               state_d[k] = ST_CLAIM;
@@ -1024,7 +1108,7 @@ module dcoh_tracker
         ST_WB_WAIT: begin
           if (wb_sent_onehot[k]) begin
             if (is_evict[k]) begin
-              state_d[k] = ST_COMPLETE;
+              state_d[k] = ST_DRAIN;
               blocks_d[k] = 1'b0;
             end else begin
               state_d[k] = ST_CLAIM;
@@ -1033,7 +1117,19 @@ module dcoh_tracker
         end
 
         ST_CLAIM: begin
-          if (seq_finish && seq_onehot[k]) begin
+          if (install_go && install_pick[k]) begin
+            state_d[k] = ST_CLAIMING;
+          end
+        end
+
+        ST_CLAIMING: begin
+          if (install_done[k]) begin
+            state_d[k] = ST_CLAIMED;
+          end
+        end
+
+        ST_CLAIMED: begin
+          if (drain_done[k]) begin
             state_d[k] = ST_READY;
           end
         end
@@ -1056,14 +1152,8 @@ module dcoh_tracker
 
         ST_SENT: begin
           if (answer_ok[k]) begin
-            state_d[k] = ST_FILL;
-            if (hrsp_opcode == H_GO_E) begin
-              answer_d[k] = ANSWER_GRANT_E;
-            end else if (hrsp_opcode == H_DATA_S) begin
-              answer_d[k] = ANSWER_FILL_S;
-            end else begin
-              answer_d[k] = ANSWER_FILL_E;
-            end
+            state_d[k] = (fill_go && fill_candidate[k]) ? ST_FILL_WAIT : ST_FILL;
+            answer_d[k] = hrsp_answer;
           end
         end
 
@@ -1080,20 +1170,29 @@ module dcoh_tracker
         end
 
         ST_COMPLETE: begin
-          if (seq_finish && seq_onehot[k]) begin
-            state_d[k] = wb_ack_pending_q[k] ? ST_ACK_WAIT : ST_FREE;
+          if (install_go && install_pick[k]) begin
+            state_d[k] = ST_INSTALL;
           end
         end
 
+        ST_INSTALL: begin
+          if (install_done[k]) begin
+            state_d[k] = ST_DRAIN;
+          end
+        end
+
+        ST_DRAIN: begin
+          if (retire_onehot[k]) begin
+            state_d[k] = ST_FREE;
+          end else if (drain_done[k] && wb_ack_pending_q[k]) begin
+            state_d[k] = ST_ACK_WAIT;
+          end
+        end
+
+        // snoops that join meanwhile replay once the WB_ACK is in
         ST_ACK_WAIT: begin
           if (!wb_ack_pending_q[k]) begin
-            state_d[k] = ST_RETIRE;
-          end
-        end
-
-        ST_RETIRE: begin
-          if (seq_finish && seq_onehot[k]) begin
-            state_d[k] = ST_FREE;
+            state_d[k] = ST_DRAIN;
           end
         end
 
@@ -1202,13 +1301,13 @@ module dcoh_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_return <= 1'b0;
       free_line_q <= 1'b0;
     end else begin
-      credit_return <= retire_now;
       free_line_q <= |ack_match && !binv_ack_dirty;
     end
   end
+
+  assign credit_return = retire_now;
 
   always_ff @(posedge clk) begin
     free_line_index_q <= binv_ack_line;
@@ -1229,7 +1328,7 @@ module dcoh_tracker
     events_d[EV_FILL] = |fill_taken;
     events_d[EV_WRITEBACK] = wb_go;
     events_d[EV_BINV] = binv_valid_q && binv_ready;
-    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict && !victim_hold_q;
+    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict && !victim_hold_q && !forward_hold_q;
     events_d[EV_PROTO_ERROR] = hrsp_valid && !(|answer_ok) && !(|wb_ack_ok);
   end
 
