@@ -39,14 +39,14 @@ module dcoh_lifetime_monitor #(
   function automatic int phase_of(input logic [4:0] code);
     case (code)
       5'd0: return PH_FREE;
-      5'd1, 5'd2: return PH_WAIT;
+      5'd1, 5'd2, 5'd21: return PH_WAIT;
       5'd3, 5'd4: return PH_QUEUE;
       5'd5: return PH_LOOKUP;
-      5'd6, 5'd7, 5'd8, 5'd9, 5'd10: return PH_VICTIM;
+      5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd19, 5'd20: return PH_VICTIM;
       5'd11: return PH_ISSUE;
       5'd12: return PH_HOST;
       5'd13, 5'd14: return PH_FILL;
-      5'd15: return PH_COMPLETE;
+      5'd15, 5'd17, 5'd18: return PH_COMPLETE;
       default: return PH_RETIRE;
     endcase
   endfunction
@@ -57,7 +57,7 @@ module dcoh_lifetime_monitor #(
       PH_QUEUE: return "lookup wait";
       PH_LOOKUP: return "lookup";
       PH_WAIT: return "same line";
-      PH_VICTIM_SET: return "victim set";
+      PH_VICTIM_SET: return "set hold";
       PH_PENDING_WAY: return "pending way";
       PH_FULL_SET: return "full set";
       PH_VICTIM: return "victim";
