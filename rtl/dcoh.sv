@@ -467,6 +467,7 @@ module dcoh
   logic                    lookup_upgrade;
   logic                    lookup_evict;
   logic                    lookup_take;
+  logic [1:0]              lookup_busy;
   logic                    lres_valid;
   logic [ENTRY_W-1:0]      lres_entry;
   logic                    lres_reserve;
@@ -555,6 +556,7 @@ module dcoh
     .lookup_upgrade      (lookup_upgrade),
     .lookup_evict        (lookup_evict),
     .lookup_take         (lookup_take),
+    .lookup_busy         (lookup_busy),
     .lres_valid          (lres_valid),
     .lres_entry          (lres_entry),
     .lres_reserve        (lres_reserve),
@@ -755,6 +757,7 @@ module dcoh
     .lookup_upgrade        (lookup_upgrade),
     .lookup_evict          (lookup_evict),
     .lookup_take           (lookup_take),
+    .lookup_busy           (lookup_busy),
     .sres_blocked          (sres_blocked),
     .sres_answer           (sres_answer),
     .sres_shared           (sres_shared),

@@ -34,6 +34,7 @@ module dcoh_filter
   input  logic                    lookup_upgrade,
   input  logic                    lookup_evict,
   output logic                    lookup_take,
+  output logic [1:0]              lookup_busy,
 
   // snoop result at F4
   output logic                    sres_blocked,
@@ -732,6 +733,7 @@ module dcoh_filter
     logic [CODE_W-1:0] inject_mask;
 
     assign write_back = f4_valid && f4_write && !(f4_lookup_valid[b] && lookup_hold);
+    assign lookup_busy[b] = write_back;
     assign inject_apply[b] = write_back && ecc_inject_armed && !inject_used
                              && ecc_inject_bank == 1'(b);
     assign inject_mask = inject_apply[b] ? {62'd0, ecc_inject_double, 1'b1} : '0;

@@ -53,6 +53,7 @@ module dcoh_tracker
   output logic                    lookup_upgrade,
   output logic                    lookup_evict,
   input  logic                    lookup_take,
+  input  logic [1:0]              lookup_busy,
 
   // lookup results from F4
   input  logic                    lres_valid,
@@ -375,7 +376,9 @@ module dcoh_tracker
   end
 
   // Installs and claims go through the update register one entry at a time,
-  // the next as soon as the last has been taken into S1. They share the
+  // the next as soon as the last has been taken into S1. An install may load
+  // in the cycle that the fabric egress takes its fill, because it reaches F4
+  // only after the fill is queued ahead of any forward that it could cause. They share the
   // address mux with the lookups and take it only while the lookup register
   // is busy or has nothing to load. An entry's install is done when S1
   // advances it, and its replays may follow from then on. A claim starts
@@ -389,12 +392,13 @@ module dcoh_tracker
   logic               lookup_valid_q;
   logic [N-1:0]       lookup_candidate;
   logic [N-1:0]       needs_update;
+  logic [N-1:0]       fill_taken;
   logic [N-1:0]       install_pick;
   logic               install_go;
   logic [N-1:0]       install_done;
   logic               claim_start;
 
-  assign needs_update = is_complete | (seq_running ? '0 : is_claim);
+  assign needs_update = is_complete | fill_taken | (seq_running ? '0 : is_claim);
   assign install_pick = first_one(needs_update);
   assign install_go = !update_valid_q && |needs_update && (lookup_valid_q || !(|lookup_candidate));
   assign install_done = (s1_update_pending && s1_advance) ? decode(s1_entry) : '0;
@@ -537,49 +541,87 @@ module dcoh_tracker
   assign r1_waits = |(r1_tail_match & ~retire_onehot);
   assign r1_pred = encode(r1_tail_match);
 
-  // first lookups in allocation order
+  // First lookups in allocation order, one queue for each filter bank. A
+  // lookup is picked for a bank whose port is not taken by a write-back in
+  // the next cycle, so a lookup waiting on one bank does not hold up the
+  // other. Each queue can hold every entry.
   localparam int FIFO_DEPTH = 1 << ENTRY_W;
 
-  logic [ENTRY_W-1:0] lookup_fifo [FIFO_DEPTH];
-  logic [ENTRY_W:0]   fifo_head;
-  logic [ENTRY_W:0]   fifo_tail;
-  logic               fifo_empty;
-  logic               fifo_push;
-  logic               fifo_pop;
-  logic [N-1:0]       fifo_onehot;
+  logic               r1_bank;
+  logic [N-1:0]       in_bank1;
+  logic [N-1:0]       bank_candidate [2];
+  logic [1:0]         bank_waiting;
+  logic [1:0]         bank_free;
+  logic               pick_bank1;
+  logic               prefer_bank1;
+  logic               lookup_go;
+  logic [N-1:0]       lookup_pick;
 
-  assign fifo_empty = fifo_head == fifo_tail;
-  assign fifo_push = r1_valid && !r1_waits;
-  assign fifo_onehot = fifo_empty ? '0 : decode(lookup_fifo[fifo_head[ENTRY_W-1:0]]);
+  assign r1_bank = r1_addr[0][0];
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      lookup_fifo[fifo_tail[ENTRY_W-1:0]] <= encode(alloc);
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      in_bank1[k] = entry_addr[k][0];
     end
   end
 
+  for (genvar b = 0; b < 2; b++) begin : g_queue
+    logic [ENTRY_W-1:0] fifo [FIFO_DEPTH];
+    logic [ENTRY_W:0]   head;
+    logic [ENTRY_W:0]   tail;
+    logic               empty;
+    logic               push;
+    logic               pop;
+    logic [N-1:0]       relookup;
+
+    assign empty = head == tail;
+    assign push = r1_valid && !r1_waits && r1_bank == 1'(b);
+    assign relookup = is_relookup & (b == 1 ? in_bank1 : ~in_bank1);
+    assign bank_candidate[b] = |relookup ? first_one(relookup)
+                               : (empty ? '0 : decode(fifo[head[ENTRY_W-1:0]]));
+    assign bank_waiting[b] = |bank_candidate[b];
+    assign pop = lookup_go && pick_bank1 == 1'(b) && !(|relookup);
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        fifo[tail[ENTRY_W-1:0]] <= encode(alloc);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head <= '0;
+        tail <= '0;
+      end else begin
+        if (push) begin
+          tail <= tail + 1'b1;
+        end
+        if (pop) begin
+          head <= head + 1'b1;
+        end
+      end
+    end
+  end
+
+  // bank pick: a waiting bank that is free, taking turns when both are
+  assign bank_free = ~lookup_busy;
+  assign pick_bank1 = bank_waiting[1]
+                      && (!bank_waiting[0]
+                          || (bank_free[1] && !bank_free[0])
+                          || (bank_free[1] == bank_free[0] && prefer_bank1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_head <= '0;
-      fifo_tail <= '0;
-    end else begin
-      if (fifo_push) begin
-        fifo_tail <= fifo_tail + 1'b1;
-      end
-      if (fifo_pop) begin
-        fifo_head <= fifo_head + 1'b1;
-      end
+      prefer_bank1 <= 1'b0;
+    end else if (lookup_go) begin
+      prefer_bank1 <= !pick_bank1;
     end
   end
 
   // lookup pick: woken entries first, then new ones oldest first
-  logic         lookup_go;
-  logic [N-1:0] lookup_pick;
-
-  assign lookup_candidate = |is_relookup ? first_one(is_relookup) : fifo_onehot;
+  assign lookup_candidate = pick_bank1 ? bank_candidate[1] : bank_candidate[0];
   assign lookup_go = (!lookup_valid_q || lookup_take) && !install_go && |lookup_candidate;
   assign lookup_pick = lookup_go ? lookup_candidate : '0;
-  assign fifo_pop = lookup_go && !(|is_relookup);
 
   // one address mux serves both lookups and installs
   logic [N-1:0]        filter_select;
@@ -912,7 +954,6 @@ module dcoh_tracker
   logic [N-1:0]       fill_waiting;
   logic [N-1:0]       fill_candidate;
   logic               fill_go;
-  logic [N-1:0]       fill_taken;
   logic [TAG_W-1:0]   fill_tag_mux;
   logic [1:0]         fill_answer_mux;
   logic [1:0]         hrsp_answer;
@@ -1165,7 +1206,7 @@ module dcoh_tracker
 
         ST_FILL_WAIT: begin
           if (fill_taken[k]) begin
-            state_d[k] = ST_COMPLETE;
+            state_d[k] = (install_go && install_pick[k]) ? ST_INSTALL : ST_COMPLETE;
           end
         end
 
