@@ -442,9 +442,6 @@ module dcoh_tracker
   logic [ENTRY_W-1:0] retire_entry;
 
   assign drain_done = is_draining & ~list_waiting & ~(seq_running ? seq_onehot : '0);
-  assign retire_onehot = first_one(drain_done & is_drain & ~wb_ack_pending_q);
-  assign retire_now = |(drain_done & is_drain & ~wb_ack_pending_q);
-  assign retire_entry = encode(retire_onehot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -556,6 +553,7 @@ module dcoh_tracker
   logic               prefer_bank1;
   logic               lookup_go;
   logic [N-1:0]       lookup_pick;
+  logic               bypass_go;
 
   assign r1_bank = r1_addr[0][0];
 
@@ -575,7 +573,7 @@ module dcoh_tracker
     logic [N-1:0]       relookup;
 
     assign empty = head == tail;
-    assign push = r1_valid && !r1_waits && r1_bank == 1'(b);
+    assign push = r1_valid && !r1_waits && r1_bank == 1'(b) && !bypass_go;
     assign relookup = is_relookup & (b == 1 ? in_bank1 : ~in_bank1);
     assign bank_candidate[b] = |relookup ? first_one(relookup)
                                : (empty ? '0 : decode(fifo[head[ENTRY_W-1:0]]));
@@ -623,6 +621,12 @@ module dcoh_tracker
   assign lookup_go = (!lookup_valid_q || lookup_take) && !install_go && |lookup_candidate;
   assign lookup_pick = lookup_go ? lookup_candidate : '0;
 
+  // A new request that finds no lookup waiting loads the lookup register
+  // straight from R1 and skips its queue. The register loads whether or not
+  // the request must wait behind an older entry, and only its valid bit
+  // depends on the match, which keeps the match off the load enable.
+  assign bypass_go = r1_valid && !(|lookup_candidate) && (!lookup_valid_q || lookup_take) && !install_go;
+
   // one address mux serves both lookups and installs
   logic [N-1:0]        filter_select;
   logic [ADDR_W-1:0]   filter_addr;
@@ -656,8 +660,8 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid_q <= 1'b0;
-    end else if (lookup_go) begin
-      lookup_valid_q <= 1'b1;
+    end else if (lookup_go || bypass_go) begin
+      lookup_valid_q <= lookup_go || !r1_waits;
     end else if (lookup_take) begin
       lookup_valid_q <= 1'b0;
     end
@@ -669,6 +673,11 @@ module dcoh_tracker
       lookup_addr_q <= filter_addr;
       lookup_upgrade_q <= filter_kind == KIND_UPGRADE;
       lookup_evict_q <= filter_kind == KIND_EVICT;
+    end else if (bypass_go) begin
+      lookup_entry_q <= encode(alloc);
+      lookup_addr_q <= r1_addr[MATCH_COPIES-1];
+      lookup_upgrade_q <= r1_kind == KIND_UPGRADE;
+      lookup_evict_q <= r1_kind == KIND_EVICT;
     end
   end
 
@@ -919,6 +928,8 @@ module dcoh_tracker
   // events on each entry
   logic [N-1:0] hrsp_onehot;
   logic [N-1:0] lres_onehot;
+  logic [N-1:0] clean_evict;
+  logic         evict_done;
   logic [N-1:0] lost_onehot;
   logic [N-1:0] wb_sent_onehot;
   logic [N-1:0] ack_match;
@@ -932,6 +943,21 @@ module dcoh_tracker
   assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
   assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
   assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
+  // A clean EVICT whose lookup found nothing to wait for retires with its
+  // result, ahead of any drained entry, because nothing can have joined it.
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      clean_evict[k] = is_evict[k] && !entry_dirty[k] && state_q[k] == ST_LOOKING;
+    end
+  end
+
+  assign evict_done = |(lres_onehot & clean_evict & ~list_waiting)
+                      && !victim_hold_q && !forward_hold_q
+                      && !lres_reserve && !lres_conflict && !lres_full && !lres_wait;
+  assign retire_onehot = evict_done ? lres_onehot : first_one(drain_done & is_drain & ~wb_ack_pending_q);
+  assign retire_now = evict_done || |(drain_done & is_drain & ~wb_ack_pending_q);
+  assign retire_entry = encode(retire_onehot);
+
   assign owner_retiring = retire_now && lres_owner == retire_entry;
   assign victim_owner_retiring = retire_now && victim_owner_q == retire_entry;
 
@@ -1051,7 +1077,7 @@ module dcoh_tracker
       unique case (state_q[k])
         ST_FREE: begin
           if (alloc[k]) begin
-            state_d[k] = r1_waits ? ST_WAIT_ENTRY : ST_LOOKUP;
+            state_d[k] = r1_waits ? ST_WAIT_ENTRY : (bypass_go ? ST_LOOKING : ST_LOOKUP);
             valid_d[k] = 1'b1;
             blocks_d[k] = 1'b0;
             tail_d[k] = 1'b1;
@@ -1113,7 +1139,7 @@ module dcoh_tracker
               state_d[k] = ST_BINV;
               blocks_d[k] = 1'b1;
             end else begin
-              state_d[k] = ST_DRAIN;
+              state_d[k] = retire_onehot[k] ? ST_FREE : ST_DRAIN;
               blocks_d[k] = 1'b0;
             end
           end
