@@ -376,9 +376,7 @@ module dcoh_tracker
   end
 
   // Installs and claims go through the update register one entry at a time,
-  // the next as soon as the last has been taken into S1. An install may load
-  // in the cycle that the fabric egress takes its fill, because it reaches F4
-  // only after the fill is queued ahead of any forward that it could cause. They share the
+  // the next as soon as the last has been taken into S1. They share the
   // address mux with the lookups and take it only while the lookup register
   // is busy or has nothing to load. An entry's install is done when S1
   // advances it, and its replays may follow from then on. A claim starts
@@ -392,13 +390,12 @@ module dcoh_tracker
   logic               lookup_valid_q;
   logic [N-1:0]       lookup_candidate;
   logic [N-1:0]       needs_update;
-  logic [N-1:0]       fill_taken;
   logic [N-1:0]       install_pick;
   logic               install_go;
   logic [N-1:0]       install_done;
   logic               claim_start;
 
-  assign needs_update = is_complete | fill_taken | (seq_running ? '0 : is_claim);
+  assign needs_update = is_complete | (seq_running ? '0 : is_claim);
   assign install_pick = first_one(needs_update);
   assign install_go = !update_valid_q && |needs_update && (lookup_valid_q || !(|lookup_candidate));
   assign install_done = (s1_update_pending && s1_advance) ? decode(s1_entry) : '0;
@@ -538,14 +535,12 @@ module dcoh_tracker
   assign r1_waits = |(r1_tail_match & ~retire_onehot);
   assign r1_pred = encode(r1_tail_match);
 
-  // First lookups in allocation order, one queue for each filter bank. A
-  // lookup is picked for a bank whose port is not taken by a write-back in
+  // Lookups are picked for a bank whose port is not taken by a write-back in
   // the next cycle, so a lookup waiting on one bank does not hold up the
-  // other. Each queue can hold every entry.
-  localparam int FIFO_DEPTH = 1 << ENTRY_W;
-
-  logic               r1_bank;
+  // other. Within a bank, woken entries go first and new ones take turns
+  // from the last one picked.
   logic [N-1:0]       in_bank1;
+  logic [N-1:0]       is_lookup;
   logic [N-1:0]       bank_candidate [2];
   logic [1:0]         bank_waiting;
   logic [1:0]         bank_free;
@@ -553,50 +548,31 @@ module dcoh_tracker
   logic               prefer_bank1;
   logic               lookup_go;
   logic [N-1:0]       lookup_pick;
-  logic               bypass_go;
-
-  assign r1_bank = r1_addr[0][0];
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
       in_bank1[k] = entry_addr[k][0];
+      is_lookup[k] = state_q[k] == ST_LOOKUP;
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_queue
-    logic [ENTRY_W-1:0] fifo [FIFO_DEPTH];
-    logic [ENTRY_W:0]   head;
-    logic [ENTRY_W:0]   tail;
-    logic               empty;
-    logic               push;
-    logic               pop;
-    logic [N-1:0]       relookup;
+  for (genvar b = 0; b < 2; b++) begin : g_bank_pick
+    logic [N-1:0] here;
+    logic [N-1:0] relookup;
+    logic [N-1:0] fresh;
+    logic [N-1:0] fresh_after;
 
-    assign empty = head == tail;
-    assign push = r1_valid && !r1_waits && r1_bank == 1'(b) && !bypass_go;
-    assign relookup = is_relookup & (b == 1 ? in_bank1 : ~in_bank1);
-    assign bank_candidate[b] = |relookup ? first_one(relookup)
-                               : (empty ? '0 : decode(fifo[head[ENTRY_W-1:0]]));
+    assign here = b == 1 ? in_bank1 : ~in_bank1;
+    assign relookup = is_relookup & here;
+    assign fresh = is_lookup & here;
+    assign bank_candidate[b] = |relookup ? first_one(relookup) : next_one(fresh, fresh_after);
     assign bank_waiting[b] = |bank_candidate[b];
-    assign pop = lookup_go && pick_bank1 == 1'(b) && !(|relookup);
-
-    always_ff @(posedge clk) begin
-      if (push) begin
-        fifo[tail[ENTRY_W-1:0]] <= encode(alloc);
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head <= '0;
-        tail <= '0;
-      end else begin
-        if (push) begin
-          tail <= tail + 1'b1;
-        end
-        if (pop) begin
-          head <= head + 1'b1;
-        end
+        fresh_after <= '0;
+      end else if (lookup_go && pick_bank1 == 1'(b) && !(|relookup)) begin
+        fresh_after <= mask_above(bank_candidate[b]);
       end
     end
   end
@@ -616,16 +592,9 @@ module dcoh_tracker
     end
   end
 
-  // lookup pick: woken entries first, then new ones oldest first
   assign lookup_candidate = pick_bank1 ? bank_candidate[1] : bank_candidate[0];
   assign lookup_go = (!lookup_valid_q || lookup_take) && !install_go && |lookup_candidate;
   assign lookup_pick = lookup_go ? lookup_candidate : '0;
-
-  // A new request that finds no lookup waiting loads the lookup register
-  // straight from R1 and skips its queue. The register loads whether or not
-  // the request must wait behind an older entry, and only its valid bit
-  // depends on the match, which keeps the match off the load enable.
-  assign bypass_go = r1_valid && !(|lookup_candidate) && (!lookup_valid_q || lookup_take) && !install_go;
 
   // one address mux serves both lookups and installs
   logic [N-1:0]        filter_select;
@@ -660,8 +629,8 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid_q <= 1'b0;
-    end else if (lookup_go || bypass_go) begin
-      lookup_valid_q <= lookup_go || !r1_waits;
+    end else if (lookup_go) begin
+      lookup_valid_q <= 1'b1;
     end else if (lookup_take) begin
       lookup_valid_q <= 1'b0;
     end
@@ -673,11 +642,6 @@ module dcoh_tracker
       lookup_addr_q <= filter_addr;
       lookup_upgrade_q <= filter_kind == KIND_UPGRADE;
       lookup_evict_q <= filter_kind == KIND_EVICT;
-    end else if (bypass_go) begin
-      lookup_entry_q <= encode(alloc);
-      lookup_addr_q <= r1_addr[MATCH_COPIES-1];
-      lookup_upgrade_q <= r1_kind == KIND_UPGRADE;
-      lookup_evict_q <= r1_kind == KIND_EVICT;
     end
   end
 
@@ -958,8 +922,28 @@ module dcoh_tracker
   assign retire_now = evict_done || |(drain_done & is_drain & ~wb_ack_pending_q);
   assign retire_entry = encode(retire_onehot);
 
-  assign owner_retiring = retire_now && lres_owner == retire_entry;
-  assign victim_owner_retiring = retire_now && victim_owner_q == retire_entry;
+  // Entries chained behind an older one wake a cycle after it retires, so the
+  // retire pick stays off the compare in every entry. A lookup result that
+  // names an owner checks both the retire in this cycle and the last one.
+  logic               retired_q;
+  logic [ENTRY_W-1:0] retired_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retired_q <= 1'b0;
+    end else begin
+      retired_q <= retire_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retired_entry_q <= retire_entry;
+  end
+
+  assign owner_retiring = (retire_now && lres_owner == retire_entry)
+                          || (retired_q && lres_owner == retired_entry_q);
+  assign victim_owner_retiring = (retire_now && victim_owner_q == retire_entry)
+                                 || (retired_q && victim_owner_q == retired_entry_q);
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
@@ -969,7 +953,7 @@ module dcoh_tracker
                          || (hrsp_opcode == H_DATA_S && host_op_q[k] == KIND_READ_SHARED)
                          || (hrsp_opcode == H_DATA_E && host_op_q[k] != KIND_UPGRADE));
       wb_ack_ok[k] = hrsp_onehot[k] && wb_ack_pending_q[k] && hrsp_opcode == H_WB_ACK;
-      pred_retiring[k] = retire_now && pred_q[k] == retire_entry;
+      pred_retiring[k] = retired_q && pred_q[k] == retired_entry_q;
     end
   end
 
@@ -980,6 +964,7 @@ module dcoh_tracker
   logic [N-1:0]       fill_waiting;
   logic [N-1:0]       fill_candidate;
   logic               fill_go;
+  logic [N-1:0]       fill_taken;
   logic [TAG_W-1:0]   fill_tag_mux;
   logic [1:0]         fill_answer_mux;
   logic [1:0]         hrsp_answer;
@@ -1077,7 +1062,7 @@ module dcoh_tracker
       unique case (state_q[k])
         ST_FREE: begin
           if (alloc[k]) begin
-            state_d[k] = r1_waits ? ST_WAIT_ENTRY : (bypass_go ? ST_LOOKING : ST_LOOKUP);
+            state_d[k] = r1_waits ? ST_WAIT_ENTRY : ST_LOOKUP;
             valid_d[k] = 1'b1;
             blocks_d[k] = 1'b0;
             tail_d[k] = 1'b1;
@@ -1232,7 +1217,7 @@ module dcoh_tracker
 
         ST_FILL_WAIT: begin
           if (fill_taken[k]) begin
-            state_d[k] = (install_go && install_pick[k]) ? ST_INSTALL : ST_COMPLETE;
+            state_d[k] = ST_COMPLETE;
           end
         end
 
