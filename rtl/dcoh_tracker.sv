@@ -389,6 +389,7 @@ module dcoh_tracker
   logic               update_valid_q;
   logic               lookup_valid_q;
   logic [N-1:0]       lookup_candidate;
+  logic               lookup_waiting;
   logic [N-1:0]       needs_update;
   logic [N-1:0]       install_pick;
   logic               install_go;
@@ -397,7 +398,7 @@ module dcoh_tracker
 
   assign needs_update = is_complete | (seq_running ? '0 : is_claim);
   assign install_pick = first_one(needs_update);
-  assign install_go = !update_valid_q && |needs_update && (lookup_valid_q || !(|lookup_candidate));
+  assign install_go = !update_valid_q && |needs_update && (lookup_valid_q || !lookup_waiting);
   assign install_done = (s1_update_pending && s1_advance) ? decode(s1_entry) : '0;
   assign claim_start = install_go && |(install_pick & is_claim);
 
@@ -532,7 +533,7 @@ module dcoh_tracker
 
   assign alloc = r1_valid ? first_one(~valid_q) : '0;
   assign r1_tail_match = request_match & tail_q;
-  assign r1_waits = |(r1_tail_match & ~retire_onehot);
+  assign r1_waits = |r1_tail_match;
   assign r1_pred = encode(r1_tail_match);
 
   // Lookups are picked for a bank whose port is not taken by a write-back in
@@ -555,6 +556,9 @@ module dcoh_tracker
       is_lookup[k] = state_q[k] == ST_LOOKUP;
     end
   end
+
+  // some entry waits for a lookup, taken from the states and not the pick
+  assign lookup_waiting = |(is_lookup | is_relookup);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_pick
     logic [N-1:0] here;
@@ -593,7 +597,7 @@ module dcoh_tracker
   end
 
   assign lookup_candidate = pick_bank1 ? bank_candidate[1] : bank_candidate[0];
-  assign lookup_go = (!lookup_valid_q || lookup_take) && !install_go && |lookup_candidate;
+  assign lookup_go = (!lookup_valid_q || lookup_take) && !install_go && lookup_waiting;
   assign lookup_pick = lookup_go ? lookup_candidate : '0;
 
   // one address mux serves both lookups and installs
@@ -922,9 +926,11 @@ module dcoh_tracker
   assign retire_now = evict_done || |(drain_done & is_drain & ~wb_ack_pending_q);
   assign retire_entry = encode(retire_onehot);
 
-  // Entries chained behind an older one wake a cycle after it retires, so the
-  // retire pick stays off the compare in every entry. A lookup result that
-  // names an owner checks both the retire in this cycle and the last one.
+  // Waiting entries wake a cycle after a retire: those chained behind the
+  // retired entry (a request in R1 chains even behind an entry that retires
+  // in that cycle) and those waiting for a way in a full set. This keeps the
+  // retire pick off the allocation and off the compare in every entry. A
+  // lookup result that names an owner checks this cycle's retire and the last.
   logic               retired_q;
   logic [ENTRY_W-1:0] retired_entry_q;
 
@@ -957,11 +963,17 @@ module dcoh_tracker
     end
   end
 
-  // Fill register. A host answer whose entry may fill loads it at once when
-  // no earlier answer is waiting, so the common fill skips ST_FILL.
+  // Fill register. A host answer loads it at once when no earlier answer is
+  // waiting, so the common fill skips ST_FILL. The direct load is decided
+  // from the answer's opcode alone, and only the valid bit waits for the
+  // entry's own checks, which keeps the entry match off the state update.
   logic               fill_valid_q;
   logic               fill_load;
   logic [N-1:0]       fill_waiting;
+  logic [N-1:0]       fill_first;
+  logic               fill_from_wait;
+  logic               fill_direct;
+  logic               fill_direct_ok;
   logic [N-1:0]       fill_candidate;
   logic               fill_go;
   logic [N-1:0]       fill_taken;
@@ -982,8 +994,12 @@ module dcoh_tracker
 
   assign fill_load = !fill_valid_q || fill_ready;
   assign fill_waiting = is_fill & forwards_ok_q;
-  assign fill_candidate = |fill_waiting ? first_one(fill_waiting) : answer_ok & forwards_ok_q;
-  assign fill_go = |fill_candidate && fill_load;
+  assign fill_first = first_one(fill_waiting);
+  assign fill_from_wait = |fill_waiting && fill_load;
+  assign fill_direct = !(|fill_waiting) && fill_load && hrsp_valid && hrsp_opcode != H_WB_ACK;
+  assign fill_direct_ok = fill_direct && |(answer_ok & forwards_ok_q);
+  assign fill_candidate = |fill_waiting ? fill_first : hrsp_onehot;
+  assign fill_go = fill_from_wait || fill_direct;
   assign fill_taken = (fill_valid_q && fill_ready) ? decode(fill_entry_q) : '0;
 
   always_comb begin
@@ -998,7 +1014,7 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid_q <= 1'b0;
-    end else if (fill_go) begin
+    end else if (fill_from_wait || fill_direct_ok) begin
       fill_valid_q <= 1'b1;
     end else if (fill_ready) begin
       fill_valid_q <= 1'b0;
@@ -1013,7 +1029,7 @@ module dcoh_tracker
         default: fill_opcode_q <= F_FILL_E;
       endcase
       fill_tag_q <= fill_tag_mux;
-      fill_entry_q <= encode(fill_candidate);
+      fill_entry_q <= |fill_waiting ? encode(fill_first) : hrsp_entry;
     end
   end
 
@@ -1080,7 +1096,7 @@ module dcoh_tracker
         end
 
         ST_WAIT_ANY: begin
-          if (retire_now) begin
+          if (retired_q) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
@@ -1204,13 +1220,13 @@ module dcoh_tracker
 
         ST_SENT: begin
           if (answer_ok[k]) begin
-            state_d[k] = (fill_go && fill_candidate[k]) ? ST_FILL_WAIT : ST_FILL;
+            state_d[k] = (fill_direct && forwards_ok_q[k]) ? ST_FILL_WAIT : ST_FILL;
             answer_d[k] = hrsp_answer;
           end
         end
 
         ST_FILL: begin
-          if (fill_go && fill_candidate[k]) begin
+          if (fill_from_wait && fill_first[k]) begin
             state_d[k] = ST_FILL_WAIT;
           end
         end
