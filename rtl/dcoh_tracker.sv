@@ -930,7 +930,10 @@ module dcoh_tracker
   // retired entry (a request in R1 chains even behind an entry that retires
   // in that cycle) and those waiting for a way in a full set. This keeps the
   // retire pick off the allocation and off the compare in every entry. A
-  // lookup result that names an owner checks this cycle's retire and the last.
+  // lookup result that names an owner or finds its set full checks this
+  // cycle's retire and the last, because an entry can retire one cycle after
+  // its install passed F1 and before a lookup that read the set ahead of it
+  // reaches F4.
   logic               retired_q;
   logic [ENTRY_W-1:0] retired_entry_q;
 
@@ -1132,7 +1135,7 @@ module dcoh_tracker
               state_d[k] = ST_BINV;
               way_d[k] = lres_way;
             end else if (lres_full) begin
-              state_d[k] = retire_now ? ST_RELOOKUP : ST_WAIT_ANY;
+              state_d[k] = (retire_now || retired_q) ? ST_RELOOKUP : ST_WAIT_ANY;
             end else if (lres_wait) begin
               state_d[k] = owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = lres_owner;
