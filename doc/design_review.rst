@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began,
 and a second reading of the plan added three cases (R2-1 to R2-3). Closing
 the testbench on the frozen RTL added eight more (V-1 to V-8): four mutants
 that no test catches, the AHB-Lite reset rules, and two points that the
-interface had left open. Each row gives the failing case, its severity, the
+interface had left open. The work on fill bandwidth after freeze added five
+(F-1 to F-5). Each row gives the failing case, its severity, the
 fix in the design or the reason for none, and the test or run that covers
 it. Bench runs are named by their ``+test`` plusarg; the
 protocol models are run by ``make model``.
@@ -226,3 +227,55 @@ protocol models are run by ``make model``.
        Resets).
      - bench ``registers``: registers, counters and each reset with
        ``scan_mode`` high
+   * - F-1
+     - The workload fills at 0.144 GB/s per entry against 0.15. The
+       completion sequencer runs one entry's install, replays and retire at
+       a time (14.8 cycles a read), clean ``EVICT``\ s queue for it with
+       nothing to install, and the lookup register waits on a bank whose
+       port is taken by a write-back.
+     - serious
+     - Installs overlap through S1, the sequencer serves only claims and
+       entries with blocked snoops, a clean ``EVICT`` retires with its
+       lookup result, and lookups are picked per bank (specification,
+       Pipelines and ordering rule 5). The goal stays open at 0.147 GB/s
+       per entry and is listed in ``tb/pending``.
+     - bench ``workload`` and its lifetime monitor; the goals part of the
+       sign-off command
+   * - F-2
+     - A claim passes S1 while its replays wait for the sequencer, so a
+       later request to the victim line looks up ahead of the snoop that
+       joined through the victim way.
+     - serious
+     - A claim takes the replay sequencer in the cycle its update loads, so
+       the claim and its replays are one sequence (ordering rule 5).
+     - bench ``evict``, which failed on the first form of the change
+   * - F-3
+     - An entry retires one cycle after its install passes F1, so a lookup
+       that read the set just before can find the way pending or the set
+       full after the owner has gone, and wait for a retire that never comes
+       once traffic stops.
+     - serious
+     - A lookup result that names an owner or finds its set full also
+       counts the retire of the cycle before (ordering rule 5).
+     - none: found by reading the retire timing; no bench run has shown it
+   * - F-4
+     - Under a snoop flood of one bank, installs that take S1 back to back
+       hold back new snoops, entries wait in ``READY`` for ordering rule 2,
+       and the other bank fills at 6.41 and 6.60 GB/s on two of eight seeds
+       against the run's floor of 6.75 GB/s.
+     - serious
+     - None yet. Letting a waiting new snoop into S1 after each install
+       passes all eight seeds, but ``credits`` then fails at seed 1 because
+       the run expects a fresh line to stay in a set that the filter's
+       round-robin victim pick may evict from (run record Fill bandwidth
+       per tracker entry).
+     - bench ``flood`` (seed 1 passes; seeds 4 and 7 fail)
+   * - F-5
+     - A lookup in the bank and set of an entry owed a ``WB_ACK`` waits up
+       to a host round trip, also when it is for another line than the
+       victim.
+     - minor
+     - None: comparing the victim tag costs about 2,800 cells and moved the
+       workload figure by less than the spread between seeds. The final
+       drop's victim buffer takes the victim out of the set.
+     - bench ``workload``, lifetime monitor (``set hold``)

@@ -66,10 +66,13 @@ record of the first count).
 
 Entries ready for the host are picked round-robin from the last one sent.
 With a lowest-first pick the top entries starved whenever host ``REQ``
-credits ran short. The bench's workload then measures 7.21 GB/s, or 0.144
-GB/s per entry against the goal of 0.15. The limit is the completion
-sequencer, which serves one entry at a time, and clean ``EVICT``\ s also
-hold entries and sequencer slots.
+credits ran short. The bench's workload measures 7.35 GB/s, or 0.147 GB/s
+per entry against the goal of 0.15. An entry spends about 404 ns of each
+fill in the host round trip, and the goal leaves it 427 ns in all. Most of
+the rest goes to the four-cycle credit loop and the four-cycle lookup that
+every entry pays, ``EVICT``\ s included, and to queueing at the two
+single-port filter banks in the bursts that follow the host round trip
+(run record Fill bandwidth per tracker entry).
 
 Pipelines
 ---------
@@ -115,8 +118,14 @@ That is the only stall. A stalled S1 matches the tracker again every cycle
 and acts only in the cycle in which it advances.
 
 After write-backs, each bank alternates between the snoop class (an entry's
-install, then replays, then new snoops) and request lookups (oldest first),
-so neither class waits more than one grant while the other has work.
+install, then replays, then new snoops) and request lookups, so neither
+class waits more than one grant while the other has work.
+
+The tracker loads one lookup at a time. It picks a bank that has a lookup
+waiting and no write-back due in the next cycle, taking turns when both
+qualify, so a lookup held by one bank's write-back does not stop the other
+bank. Within a bank, entries woken to look up again go first, and new
+entries take turns from the last one picked.
 
 Sustained filter rates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -218,6 +227,20 @@ These rules keep the host's order and make every wait finite.
    replayed snoop does not block on its own entry. The entry retires after
    its last replay has left F4, and never in a cycle in which a snoop joins
    its list.
+
+   Installs of different entries follow one another through S1 without
+   waiting for each other's replays. Only an entry with snoops on its list,
+   or a claim (rule 8), takes the replay sequencer, which serves one entry
+   at a time. A claim takes it in the same cycle as its update, so that its
+   replays go before any later request to the victim line. An entry with an
+   empty list retires at the earliest in the cycle after its install passes
+   F1, one entry a cycle, and a clean ``EVICT`` whose lookup finds nothing
+   to wait for retires with its lookup result. An entry chained behind another (rule 3)
+   or waiting for a way in a full set looks up again a cycle after a
+   retire. Because an install can pass F1 one cycle before its entry
+   retires, a lookup that read the set earlier can still find the way
+   pending, so a lookup result that names an owner or finds its set full
+   also counts a retire in the cycle before.
 #. The fabric ingress never refuses a snoop answer or a back-invalidate
    answer, because each forwarded snoop and each back-invalidate holds a
    snoop-response line. Requests are paced by the L2's N credits.
@@ -264,7 +287,11 @@ These rules keep the host's order and make every wait finite.
    egress. Snoop control passes answers to link egress in the order they
    were counted, so the count is exact. This keeps a read from overtaking
    the dirty answer of a snoop that the L2 answered just before asking for
-   the line again, which would let the host answer from stale memory.
+   the line again, which would let the host answer from stale memory. The
+   L2 may also ask for the line while it still holds that answer, so a
+   lookup in the bank and set of a forward that the L2 has not answered yet
+   waits, as for a victim, and looks up again after the L2's next answer to
+   a forward.
 #. A fill, grant or ``BINV`` is offered to the fabric egress only after
    every forwarded snoop queued before the entry's host request (for a
    ``BINV``, before its lookup) has been taken by it. The fabric egress is
@@ -647,7 +674,7 @@ its answer leaves, that F4 always finds the answer slot and line it needs,
 the order assertion of the message model, and deadlock. It leaves out set
 conflicts, victims and ``EVICT`` (the message model covers them), data
 values, the second bank, ECC, and host ``REQ`` credits. Request lookups are
-granted lowest entry first rather than oldest first, which matters for
+granted lowest entry first rather than in turn, which matters for
 starvation only.
 
 Results
