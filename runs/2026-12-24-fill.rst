@@ -232,7 +232,13 @@ does not run. Equivalence of the synthesized netlist to the RTL passes
 (``make equiv``). The coverage and mutants parts refuse to run while
 ``reset_ahb`` fails. On a copy of the bench with only the ``hreadyout``
 check turned off, the coverage part reaches 99.6% of lines and 98.8% of
-branches, as on the frozen RTL.
+branches, as on the frozen RTL, and the mutants part catches 26 of 30
+mutants and 17 of 20 in control logic (28 and 18 on the frozen RTL), so
+both bars are met. Two new survivors sit in logic that this work added:
+bit 3 of snoop control's table of unanswered forwards stuck at 1 where the
+table picks a free slot, and bit 2 of an entry's answer stamp stuck at 1
+where the tracker decides that no snoop answer is owed. Both need better
+tests.
 
 Not run: layout, the routed sign-off parts and the power run on the new
 RTL. The outline was fixed at 61% utilization from 84,440 cells, so 87,902
