@@ -229,7 +229,8 @@ Checks
 Every bench run passes except ``reset_ahb``, which fails on ``hreadyout``
 in AHB reset as before. ``die_area_um2`` needs a layout, which this part
 does not run. Equivalence of the synthesized netlist to the RTL passes
-(``make equiv``). The coverage and mutants parts refuse to run while
+(``make equiv``), and so does the four-state check of the control outputs
+after reset (``make xcheck``). The coverage and mutants parts refuse to run while
 ``reset_ahb`` fails. On a copy of the bench with only the ``hreadyout``
 check turned off, the coverage part reaches 99.6% of lines and 98.8% of
 branches, as on the frozen RTL, and the mutants part catches 26 of 30
@@ -240,8 +241,8 @@ table picks a free slot, and bit 2 of an entry's answer stamp stuck at 1
 where the tracker decides that no snoop answer is owed. Both need better
 tests.
 
-Not run: layout, the routed sign-off parts and the power run on the new
-RTL. The outline was fixed at 61% utilization from 84,440 cells, so 87,902
+Not run: layout, the routed sign-off parts, the gate-level simulation and
+the power run on the new RTL. The outline was fixed at 61% utilization from 84,440 cells, so 87,902
 cells will sit near 64% in it, and the layout must be rebuilt and its
 timing and utilization checked before this RTL can hand off.
 
