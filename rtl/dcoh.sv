@@ -384,6 +384,7 @@ module dcoh
   dcoh_ahb_bridge u_ahb_bridge (
     .hclk          (hclk),
     .hresetn       (hrst_sync_n),
+    .hresetn_pin   (hresetn),
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .hsel          (hsel),

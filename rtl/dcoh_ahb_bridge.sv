@@ -8,6 +8,8 @@
 module dcoh_ahb_bridge (
   input  logic        hclk,
   input  logic        hresetn,
+  // raw pin, the asynchronous set of hreadyout
+  input  logic        hresetn_pin,
   input  logic        clk,
   // The main reset is also the asynchronous reset of the flag synchronizer.
   // verilator lint_off SYNCASYNCNET
@@ -113,21 +115,42 @@ module dcoh_ahb_bridge (
     end
   end
 
-  // HREADYOUT stays low until the synchronized hresetn has released. The
-  // master may start a transfer in the first cycle after the pin rises, two
-  // edges before this side leaves reset, and the wait state holds that
-  // address phase until it can be taken.
+  // HREADYOUT is set straight from the pin, so it is high in reset. Until the synchronized reset
+  // releases, the slave may take an address phase but holds its data phase in AHB_WAIT, and HREADYOUT
+  // low is what marks such a taken transfer. The set needs no synchronizer because a master starts no
+  // transfer before the edge that sees the pin high, so the flop loads 1 at that edge either way.
+  logic ready_next;
+
+  always_comb begin
+    if (!hresetn) begin
+      ready_next = hreadyout && !transfer_start;
+    end else begin
+      case (ahb_state)
+        AHB_IDLE: ready_next = !transfer_start;
+        AHB_CROSS: ready_next = acknowledge_seen && !main_in_reset;
+        AHB_ERROR: ready_next = 1'b1;
+        default: ready_next = hreadyout;
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk or negedge hresetn_pin) begin
+    if (!hresetn_pin) begin
+      hreadyout <= 1'b1;
+    end else begin
+      hreadyout <= ready_next;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      ahb_state <= AHB_IDLE;
+      ahb_state <= (transfer_start || !hreadyout) ? AHB_WAIT : AHB_IDLE;
       request <= 1'b0;
-      hreadyout <= 1'b0;
       hresp <= 1'b0;
       hrdata <= '0;
     end else begin
       case (ahb_state)
         AHB_IDLE: begin
-          hreadyout <= !transfer_start;
           hresp <= transfer_start && main_in_reset;
           if (transfer_start) begin
             ahb_state <= main_in_reset ? AHB_ERROR : AHB_WAIT;
@@ -149,14 +172,12 @@ module dcoh_ahb_bridge (
             ahb_state <= AHB_ERROR;
           end else if (acknowledge_seen) begin
             request <= 1'b0;
-            hreadyout <= 1'b1;
             hrdata <= cross_rdata;
             ahb_state <= AHB_IDLE;
           end
         end
         default: begin
           // second cycle of the error response
-          hreadyout <= 1'b1;
           ahb_state <= AHB_IDLE;
         end
       endcase
