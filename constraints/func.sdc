@@ -113,6 +113,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # reset inputs
 # rst_n and hresetn assert asynchronously and are released through reset synchronizers, so their
 # assertion is bounded by one period of their clock and their release is not checked for hold.
+# hresetn also sets the hreadyout port flop directly. Its release needs no hold check either, because a
+# master starts no transfer before the first hclk edge that sees the pin high, so the flop loads 1 at
+# that edge whether or not it has left its set; the reset_ahb bench run checks hreadyout after that edge.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]

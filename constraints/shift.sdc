@@ -79,9 +79,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # reset inputs
 # In shift, scan_mode bypasses both reset synchronizers, so rst_n reaches every synchronous reset of
-# clk and the AHB side's flag synchronizer on hclk, and hresetn every synchronous reset of hclk. The
-# tester holds both high while it shifts, so each is bounded by one period and its release is not
-# checked for hold.
+# clk and the AHB side's flag synchronizer on hclk, and hresetn every synchronous reset of hclk and the
+# asynchronous set of hreadyout. The tester holds both high while it shifts, so each is bounded by one
+# period and its release is not checked for hold.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports hresetn]

@@ -245,6 +245,22 @@ module dcoh_tb;
                             hclk_edges_in_reset));
     end
 
+  // The hresetn pin releases the set of hreadyout with no hold check. That is safe only while no transfer
+  // is sampled at the first hclk edge after the pin rises, and hreadyout then stays high past that edge.
+  bit hresetn_at_edge = 1'b1;
+  bit first_edge_after_hresetn = 1'b0;
+
+  always @(posedge hclk) begin
+    first_edge_after_hresetn = hresetn && !hresetn_at_edge;
+    hresetn_at_edge = hresetn;
+    if (check_hreadyout_in_reset && first_edge_after_hresetn && hsel && htrans[1])
+      bench_error("a transfer was sampled at the first hclk edge after hresetn rose");
+  end
+
+  always @(negedge hclk)
+    if (check_hreadyout_in_reset && first_edge_after_hresetn && hreadyout !== 1'b1)
+      bench_error("hreadyout fell at the first hclk edge after hresetn rose");
+
   // end of a run
   function automatic void end_bench();
     if (error_count != 0) begin
