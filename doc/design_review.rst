@@ -192,10 +192,12 @@ protocol models are run by ``make model``.
      - ``hreadyout`` is low while ``hresetn`` is low, where the AMBA 3
        AHB-Lite Protocol Specification asks for it high in reset.
      - minor
-     - ``hreadyout`` is high in reset (interface, Resets). The RTL does not
-       do this yet.
-     - bench ``reset_ahb``, which fails until it does (listed in
-       ``tb/pending``)
+     - The ``hresetn`` pin sets ``hreadyout`` asynchronously. An address
+       phase taken before the AHB side's synchronized reset releases is held
+       with wait states and then done normally (interface, Resets).
+     - bench ``reset_ahb``: ``hreadyout`` at every ``hclk`` edge in reset,
+       a read in the first cycle after each ``hresetn``, and no OKAY while
+       the main domain is in reset
    * - V-6
      - A transfer issued while the main domain is in reset is held and done
        after the release, so a register write lands that the master saw end

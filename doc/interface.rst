@@ -750,11 +750,17 @@ domain is in reset: every other write that ends with ERROR is not done.
 ``hresetn`` alone ends any AHB transfer. A write that was already in the
 crossing is done exactly as issued or not at all, because the crossing's
 address and data registers have no reset and load only when the crossing is
-idle. ``hreadyout`` is high while ``hresetn`` is low, at the latest from the
-first ``hclk`` edge after it falls, as the AMBA 3 AHB-Lite Protocol
-Specification asks in its section on reset. A transfer started in the first
-cycles after ``hresetn`` rises is held with wait states until the AHB side's
-reset synchronizer has released, and is then done normally.
+idle. ``hreadyout`` is high from the moment ``hresetn`` falls until it
+rises, because the pin sets it asynchronously, as the AMBA 3 AHB-Lite
+Protocol Specification asks in its section on reset. The AHB side leaves
+reset two ``hclk`` edges after ``hresetn`` rises. A transfer whose address
+phase falls before then is taken, and its data phase is held with
+``hreadyout`` low until the AHB side is out of reset. It is then done
+normally, which includes the ERROR response while the main domain is in
+reset. An IDLE transfer in that window still gets a zero-wait OKAY. For
+example, with ``hresetn`` rising between two ``hclk`` edges and a read whose
+address phase is sampled at the second edge after the rise, the read sees
+the same wait states as any other read and returns the register's value.
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation, and
 ``scan_mode`` changes only while ``rst_n`` and ``hresetn`` are both low,

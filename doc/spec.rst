@@ -363,8 +363,9 @@ synchronizers. Internal logic resets synchronously, so that every flop can
 be a scan flop. The port flops that grant transfers (credit returns,
 ``l2_rx_ready``, ``l2_req_credit``) and the valid outputs clear
 asynchronously, so no port accepts or offers a transfer in the cycle that
-reset asserts. These and the reset synchronizers are the only flops outside
-the scan chains.
+reset asserts. ``hreadyout`` is the one flop that the ``hresetn`` pin sets
+directly, because an AHB slave must drive it high in reset. These and the
+reset synchronizers are the only flops outside the scan chains.
 
 Reset lengths
 ~~~~~~~~~~~~~

@@ -112,7 +112,7 @@ module dcoh_xcheck_tb;
       note_unknown(7, l2_req_credit);
     end
 
-  // hreadyout and hresp reset synchronously, at the first hclk edge of hresetn
+  // hresp resets at the first hclk edge of hresetn, and the check of both outputs starts after it
   bit hclk_reset_seen = 0;
 
   always @(posedge hclk)
