@@ -111,6 +111,13 @@ reason = "no register has a writable field above bit 15 (CNT_CLEAR's 16 clear bi
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_bridge.hreadyout"]
+modes = ["func"]
+reason = "the pin sets the hreadyout port flop asynchronously, because an AHB-Lite slave drives HREADYOUT high in reset (AMBA 3 AHB-Lite Protocol Specification, section Reset); no synchronizer is needed because a master samples no transfer at the first hclk edge after the pin rises, so the flop loads 1 at that edge whether or not it has left its set (bench reset_ahb checks both at every release)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
