@@ -1,11 +1,12 @@
 `timescale 1ns/1ps
 // Tracker entry lifetimes by phase, printed at the end of the workload run; it checks nothing
 module dcoh_lifetime_monitor #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 64,
+  parameter type STATE = logic [4:0]
 ) (
   input logic       clk,
   input logic       rst_n,
-  input logic [4:0] state [ENTRIES],
+  input STATE       state [ENTRIES],
   input logic [1:0] kind [ENTRIES],
   input logic       lres_valid,
   input logic [$clog2(ENTRIES)-1:0] lres_entry,
@@ -207,7 +208,9 @@ module dcoh_lifetime_monitor #(
 
 endmodule
 
-bind dcoh_tracker dcoh_lifetime_monitor #(.ENTRIES(TRACKER_ENTRIES)) u_lifetime_monitor (
+// The state array keeps the tracker's own enum type, because the simulator
+// assigns no enum array to a plain logic array.
+bind dcoh_tracker dcoh_lifetime_monitor #(.ENTRIES(TRACKER_ENTRIES), .STATE(entry_state_e)) u_lifetime_monitor (
   .clk         (clk),
   .rst_n       (rst_n),
   .state       (state_q),
