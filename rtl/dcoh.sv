@@ -159,6 +159,28 @@ module dcoh
   // request credit return
   logic                 credit_return;
 
+  // victim buffer at the edge units
+  logic                 vack_valid;
+  logic [VICTIM_W-1:0]  vack_index;
+  logic                 vwb_valid;
+  logic                 vwb_ready;
+  logic [VICTIM_W-1:0]  vwb_index;
+  logic [ADDR_W-1:0]    vwb_addr;
+  logic [RSP_LINE_W-1:0] vwb_line;
+  logic                 vwb_sent_valid;
+  logic [VICTIM_W-1:0]  vwb_sent_index;
+  logic                 vbinv_valid;
+  logic                 vbinv_ready;
+  logic [RSP_LINE_W-1:0] vbinv_line;
+  logic [ADDR_W-1:0]    vbinv_addr;
+  logic                 vic_line_req;
+  logic                 vic_line_gnt;
+  logic [RSP_LINE_W-1:0] vic_line;
+  logic                 vic_line_free;
+  logic [RSP_LINE_W-1:0] vic_line_free_index;
+  logic                 victim_enable;
+  logic [VICTIM_W:0]    victim_busy_count;
+
   // fill buffer ports
   logic                 fill_buf_wen;
   logic [ENTRY_W-1:0]   fill_buf_waddr;
@@ -202,6 +224,7 @@ module dcoh
   logic                 ecc_inject_double;
   logic                 ecc_inject_bank;
   logic                 ecc_inject_done;
+  logic                 link_proto_error;
 
   // link ingress
   dcoh_link_rx #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_link_rx (
@@ -225,10 +248,12 @@ module dcoh
     .hrsp_valid        (hrsp_valid),
     .hrsp_opcode       (hrsp_opcode),
     .hrsp_entry        (hrsp_entry),
+    .vack_valid        (vack_valid),
+    .vack_index        (vack_index),
     .fill_buf_wen      (fill_buf_wen),
     .fill_buf_waddr    (fill_buf_waddr),
     .fill_buf_wdata    (fill_buf_wdata),
-    .proto_error       (edge_events[EV_PROTO_ERROR])
+    .proto_error       (link_proto_error)
   );
 
   // link egress
@@ -252,6 +277,13 @@ module dcoh
     .treq_line         (treq_line),
     .wb_sent_valid     (wb_sent_valid),
     .wb_sent_entry     (wb_sent_entry),
+    .vwb_valid         (vwb_valid),
+    .vwb_ready         (vwb_ready),
+    .vwb_index         (vwb_index),
+    .vwb_addr          (vwb_addr),
+    .vwb_line          (vwb_line),
+    .vwb_sent_valid    (vwb_sent_valid),
+    .vwb_sent_index    (vwb_sent_index),
     .srsp_valid        (srsp_valid),
     .srsp_opcode       (srsp_opcode),
     .srsp_tag          (srsp_tag),
@@ -310,6 +342,10 @@ module dcoh
     .binv_ready     (binv_ready),
     .binv_line      (binv_line),
     .binv_addr      (binv_addr),
+    .vbinv_valid    (vbinv_valid),
+    .vbinv_ready    (vbinv_ready),
+    .vbinv_line     (vbinv_line),
+    .vbinv_addr     (vbinv_addr),
     .fsnp_valid     (fsnp_valid),
     .fsnp_ready     (fsnp_ready),
     .fsnp_opcode    (fsnp_opcode),
@@ -338,6 +374,9 @@ module dcoh
     .alloc_b_req     (1'b0),
     .alloc_b_gnt     (),
     .alloc_b_line    (),
+    .alloc_c_req     (1'b0),
+    .alloc_c_gnt     (),
+    .alloc_c_line    (),
     .free_a          (1'b0),
     .free_a_line     ('0),
     .free_b          (1'b0),
@@ -347,6 +386,14 @@ module dcoh
     .lines_free      ()
   );
   // verilator lint_on PINCONNECTEMPTY
+
+  // A clean back-invalidate answer gives its line back from the tracker or
+  // the victim buffer, whichever owns it, so the two never free together.
+  logic                  back_line_free;
+  logic [RSP_LINE_W-1:0] back_line_free_index;
+
+  assign back_line_free = trk_line_free || vic_line_free;
+  assign back_line_free_index = trk_line_free ? trk_line_free_index : vic_line_free_index;
 
   // snoop-response buffer, lines from a free list
   dcoh_line_buffer #(.LINES(RSP_LINES), .ALLOCATE(1)) u_rsp_buf (
@@ -364,12 +411,15 @@ module dcoh
     .alloc_b_req     (trk_line_req),
     .alloc_b_gnt     (trk_line_gnt),
     .alloc_b_line    (trk_line),
+    .alloc_c_req     (vic_line_req),
+    .alloc_c_gnt     (vic_line_gnt),
+    .alloc_c_line    (vic_line),
     .free_a          (tx_line_free),
     .free_a_line     (tx_line_free_index),
     .free_b          (snp_line_free),
     .free_b_line     (snp_line_free_index),
-    .free_c          (trk_line_free),
-    .free_c_line     (trk_line_free_index),
+    .free_c          (back_line_free),
+    .free_c_line     (back_line_free_index),
     .lines_free      (rsp_lines_free)
   );
 
@@ -423,10 +473,17 @@ module dcoh
     .ecc_inject_armed      (ecc_inject_armed),
     .ecc_inject_double     (ecc_inject_double),
     .ecc_inject_bank       (ecc_inject_bank),
-    .ecc_inject_done       (ecc_inject_done)
+    .ecc_inject_done       (ecc_inject_done),
+    .victim_enable         (victim_enable),
+    .victim_busy_count     (victim_busy_count)
   );
 
-  assign edge_events[EV_PROTO_ERROR-1:0] = '0;
+  // writebacks count when they are on the link, from either source
+  always_comb begin
+    edge_events = '0;
+    edge_events[EV_WRITEBACK] = wb_sent_valid || vwb_sent_valid;
+    edge_events[EV_PROTO_ERROR] = link_proto_error;
+  end
 
   // core units: dcoh_tracker, dcoh_blocked_queue, dcoh_snoop_ctrl, dcoh_filter
   // (edge-facing nets above; core-internal nets are declared with the instances)
@@ -773,5 +830,18 @@ module dcoh
     .ecc_inject_done       (ecc_inject_done),
     .events                (filter_events)
   );
+
+  // victim buffer not yet in place
+  assign vwb_valid = 1'b0;
+  assign vwb_index = '0;
+  assign vwb_addr = '0;
+  assign vwb_line = '0;
+  assign vbinv_valid = 1'b0;
+  assign vbinv_line = '0;
+  assign vbinv_addr = '0;
+  assign vic_line_req = 1'b0;
+  assign vic_line_free = 1'b0;
+  assign vic_line_free_index = '0;
+  assign victim_busy_count = '0;
 
 endmodule

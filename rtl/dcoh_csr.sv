@@ -1,4 +1,4 @@
-// Configuration and status registers with the sixteen event counters, on the
+// Configuration and status registers with the twenty event counters, on the
 // main clock. The AHB bridge reaches them through a one-cycle request: it
 // raises csr_req for one cycle with csr_write, csr_addr (word address) and
 // csr_wdata, a write takes effect at the end of that cycle, and csr_ack is
@@ -35,7 +35,11 @@ module dcoh_csr
   output logic              ecc_inject_armed,
   output logic              ecc_inject_double,
   output logic              ecc_inject_bank,
-  input  logic              ecc_inject_done
+  input  logic              ecc_inject_done,
+
+  // victim buffer
+  output logic              victim_enable,
+  input  logic [VICTIM_W:0] victim_busy_count
 );
 
   // word addresses
@@ -47,21 +51,26 @@ module dcoh_csr
   localparam logic [9:0] ADDR_ECC_CLEAR = 10'h005;
   localparam logic [9:0] ADDR_ECC_INJECT = 10'h006;
   localparam logic [9:0] ADDR_CNT_CLEAR = 10'h007;
+  localparam logic [9:0] ADDR_VICTIM_STATUS = 10'h008;
+  localparam logic [9:0] ADDR_VICTIM_CTRL = 10'h009;
   localparam logic [9:0] ADDR_CNT_BASE = 10'h010;
 
   localparam logic [31:0] BLOCK_ID = 32'h44434F48;
-  localparam logic [31:0] PARAMS = {8'd0, 8'(SNOOP_QUEUE_DEPTH), 8'(TRACKER_ENTRIES / 2), 8'(TRACKER_ENTRIES)};
+  localparam logic [31:0] PARAMS = {8'(VICTIM_ENTRIES), 8'(SNOOP_QUEUE_DEPTH), 8'(TRACKER_ENTRIES / 2),
+                                    8'(TRACKER_ENTRIES)};
 
   // write decode
   logic write_ctrl;
   logic write_ecc_clear;
   logic write_ecc_inject;
   logic write_cnt_clear;
+  logic write_victim_ctrl;
 
   assign write_ctrl = csr_req && csr_write && csr_addr == ADDR_CTRL;
   assign write_ecc_clear = csr_req && csr_write && csr_addr == ADDR_ECC_CLEAR && csr_wdata[0];
   assign write_ecc_inject = csr_req && csr_write && csr_addr == ADDR_ECC_INJECT;
   assign write_cnt_clear = csr_req && csr_write && csr_addr == ADDR_CNT_CLEAR;
+  assign write_victim_ctrl = csr_req && csr_write && csr_addr == ADDR_VICTIM_CTRL;
 
   // control
   logic count_enable;
@@ -71,6 +80,25 @@ module dcoh_csr
       count_enable <= 1'b1;
     end else if (write_ctrl) begin
       count_enable <= csr_wdata[0];
+    end
+  end
+
+  // victim buffer enable, and the most entries busy at once since the last clear
+  logic [VICTIM_W:0] victim_most;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_enable <= 1'b1;
+    end else if (write_victim_ctrl) begin
+      victim_enable <= csr_wdata[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_most <= '0;
+    end else if ((write_victim_ctrl && csr_wdata[1]) || victim_busy_count > victim_most) begin
+      victim_most <= victim_busy_count;
     end
   end
 
@@ -173,14 +201,18 @@ module dcoh_csr
   end
 
   // read data
-  logic [31:0] read_word;
-  logic [3:0]  counter_index;
+  localparam int COUNTER_INDEX_W = $clog2(EVENTS);
 
-  assign counter_index = csr_addr[3:0];
+  logic [31:0]                read_word;
+  logic [9:0]                 counter_offset;
+  logic [COUNTER_INDEX_W-1:0] counter_index;
+
+  assign counter_offset = csr_addr - ADDR_CNT_BASE;
+  assign counter_index = counter_offset[COUNTER_INDEX_W-1:0];
 
   always_comb begin
     read_word = '0;
-    if (csr_addr[9:4] == ADDR_CNT_BASE[9:4]) begin
+    if (csr_addr >= ADDR_CNT_BASE && counter_offset < 10'(EVENTS)) begin
       read_word = counters[counter_index];
     end else begin
       case (csr_addr)
@@ -190,6 +222,8 @@ module dcoh_csr
         ADDR_CTRL: read_word = {31'd0, count_enable};
         ADDR_ECC_LOG: read_word = {18'd0, log_way, log_set, log_bank, log_uncorrectable, log_valid};
         ADDR_ECC_INJECT: read_word = {29'd0, ecc_inject_bank, ecc_inject_double, ecc_inject_armed};
+        ADDR_VICTIM_STATUS: read_word = {19'd0, victim_most, 3'd0, victim_busy_count};
+        ADDR_VICTIM_CTRL: read_word = {31'd0, victim_enable};
         default: read_word = '0;
       endcase
     end

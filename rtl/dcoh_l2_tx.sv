@@ -35,6 +35,12 @@ module dcoh_l2_tx
   input  logic [RSP_LINE_W-1:0] binv_line,
   input  logic [ADDR_W-1:0]     binv_addr,
 
+  // back-invalidates from the victim buffer
+  input  logic                  vbinv_valid,
+  output logic                  vbinv_ready,
+  input  logic [RSP_LINE_W-1:0] vbinv_line,
+  input  logic [ADDR_W-1:0]     vbinv_addr,
+
   // forwarded snoops from snoop control
   input  logic                  fsnp_valid,
   output logic                  fsnp_ready,
@@ -51,6 +57,19 @@ module dcoh_l2_tx
 );
 
   localparam int OWED_W = $clog2(TRACKER_ENTRIES + 1);
+
+  // The tracker's and the victim buffer's back-invalidates take turns for
+  // the one back-invalidate place in the round robin below.
+  logic                  victim_turn;
+  logic                  pick_victim;
+  logic                  any_binv;
+  logic [RSP_LINE_W-1:0] any_binv_line;
+  logic [ADDR_W-1:0]     any_binv_addr;
+
+  assign pick_victim = vbinv_valid && (victim_turn || !binv_valid);
+  assign any_binv = binv_valid || vbinv_valid;
+  assign any_binv_line = pick_victim ? vbinv_line : binv_line;
+  assign any_binv_addr = pick_victim ? vbinv_addr : binv_addr;
 
   // round robin over fill, back-invalidate and forwarded snoop
   localparam logic [1:0] SOURCE_FILL = 2'd0;
@@ -69,7 +88,7 @@ module dcoh_l2_tx
     grant_fsnp = 1'b0;
     case (last_source)
       SOURCE_FILL: begin
-        if (binv_valid) begin
+        if (any_binv) begin
           grant_binv = 1'b1;
         end else if (fsnp_valid) begin
           grant_fsnp = 1'b1;
@@ -83,13 +102,13 @@ module dcoh_l2_tx
         end else if (fill_valid) begin
           grant_fill = 1'b1;
         end else begin
-          grant_binv = binv_valid;
+          grant_binv = any_binv;
         end
       end
       default: begin
         if (fill_valid) begin
           grant_fill = 1'b1;
-        end else if (binv_valid) begin
+        end else if (any_binv) begin
           grant_binv = 1'b1;
         end else begin
           grant_fsnp = fsnp_valid;
@@ -99,7 +118,18 @@ module dcoh_l2_tx
   end
 
   assign fill_ready = accept && grant_fill;
-  assign binv_ready = accept && grant_binv;
+  assign binv_ready = accept && grant_binv && !pick_victim;
+  assign vbinv_ready = accept && grant_binv && pick_victim;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_turn <= 1'b0;
+    end else if (vbinv_ready) begin
+      victim_turn <= 1'b0;
+    end else if (binv_ready) begin
+      victim_turn <= 1'b1;
+    end
+  end
   assign fsnp_ready = accept && grant_fsnp;
 
   always_ff @(posedge clk) begin
@@ -107,7 +137,7 @@ module dcoh_l2_tx
       last_source <= SOURCE_FSNP;
     end else if (fill_ready) begin
       last_source <= SOURCE_FILL;
-    end else if (binv_ready) begin
+    end else if (binv_ready || vbinv_ready) begin
       last_source <= SOURCE_BINV;
     end else if (fsnp_ready) begin
       last_source <= SOURCE_FSNP;
@@ -120,7 +150,7 @@ module dcoh_l2_tx
   logic [TAG_W-1:0]  grant_tag;
   logic [ADDR_W-1:0] grant_addr;
 
-  assign grant = fill_ready || binv_ready || fsnp_ready;
+  assign grant = fill_ready || binv_ready || vbinv_ready || fsnp_ready;
 
   always_comb begin
     if (grant_fill) begin
@@ -129,8 +159,8 @@ module dcoh_l2_tx
       grant_addr = '0;
     end else if (grant_binv) begin
       grant_opcode = F_BINV;
-      grant_tag = TAG_W'(binv_line);
-      grant_addr = binv_addr;
+      grant_tag = TAG_W'(any_binv_line);
+      grant_addr = any_binv_addr;
     end else begin
       grant_opcode = fsnp_opcode;
       grant_tag = TAG_W'(fsnp_line);

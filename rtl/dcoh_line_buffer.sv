@@ -1,8 +1,9 @@
 // Line buffer of 512-bit lines in eight 64x64 register files side by side,
 // register file j holding bits 64j+63:64j of every line, so one line is
 // written and another read each cycle. With ALLOCATE set, a free list hands
-// out lines: port a takes the lowest free line and port b the highest, both
-// granted in the cycle they ask, and three ports give lines back.
+// out lines: port a takes the lowest free line and ports b and c, taking
+// turns, the highest, each granted in the cycle it asks, and three ports give
+// lines back.
 module dcoh_line_buffer #(
   parameter int LINES = 64,
   parameter bit ALLOCATE = 1'b0,
@@ -29,6 +30,9 @@ module dcoh_line_buffer #(
   input  logic               alloc_b_req,
   output logic               alloc_b_gnt,
   output logic [INDEX_W-1:0] alloc_b_line,
+  input  logic               alloc_c_req,
+  output logic               alloc_c_gnt,
+  output logic [INDEX_W-1:0] alloc_c_line,
   input  logic               free_a,
   input  logic [INDEX_W-1:0] free_a_line,
   input  logic               free_b,
@@ -94,10 +98,30 @@ module dcoh_line_buffer #(
     assign any_free = free_count != '0;
     assign two_free = free_count > (INDEX_W + 1)'(1);
 
+    // b and c share the highest free line and take turns when both ask
+    logic c_turn;
+    logic high_free;
+    logic b_wins;
+
+    assign high_free = alloc_a_req ? two_free : any_free;
+    assign b_wins = alloc_b_req && (!alloc_c_req || !c_turn);
+
     assign alloc_a_gnt = alloc_a_req && any_free;
     assign alloc_a_line = lowest_free;
-    assign alloc_b_gnt = alloc_b_req && (alloc_a_req ? two_free : any_free);
+    assign alloc_b_gnt = b_wins && high_free;
     assign alloc_b_line = highest_free;
+    assign alloc_c_gnt = alloc_c_req && !b_wins && high_free;
+    assign alloc_c_line = highest_free;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        c_turn <= 1'b0;
+      end else if (alloc_c_gnt) begin
+        c_turn <= 1'b0;
+      end else if (alloc_b_gnt) begin
+        c_turn <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -106,7 +130,7 @@ module dcoh_line_buffer #(
       end else begin
         for (int line = 0; line < LINES; line++) begin
           if ((alloc_a_gnt && lowest_free == INDEX_W'(line))
-              || (alloc_b_gnt && highest_free == INDEX_W'(line))) begin
+              || ((alloc_b_gnt || alloc_c_gnt) && highest_free == INDEX_W'(line))) begin
             free_lines[line] <= 1'b0;
           end
           if ((free_a && free_a_line == INDEX_W'(line))
@@ -115,7 +139,7 @@ module dcoh_line_buffer #(
             free_lines[line] <= 1'b1;
           end
         end
-        free_count <= free_count + free_a + free_b + free_c - alloc_a_gnt - alloc_b_gnt;
+        free_count <= free_count + free_a + free_b + free_c - alloc_a_gnt - alloc_b_gnt - alloc_c_gnt;
       end
     end
 
@@ -125,6 +149,8 @@ module dcoh_line_buffer #(
     assign alloc_a_line = '0;
     assign alloc_b_gnt = 1'b0;
     assign alloc_b_line = '0;
+    assign alloc_c_gnt = 1'b0;
+    assign alloc_c_line = '0;
     assign lines_free = '0;
   end
 

@@ -39,6 +39,10 @@ module dcoh_link_rx
   output logic [3:0]         hrsp_opcode,
   output logic [ENTRY_W-1:0] hrsp_entry,
 
+  // writeback completions of victim entries
+  output logic               vack_valid,
+  output logic [VICTIM_W-1:0] vack_index,
+
   // fill buffer write port
   output logic               fill_buf_wen,
   output logic [ENTRY_W-1:0] fill_buf_waddr,
@@ -88,6 +92,7 @@ module dcoh_link_rx
   logic s0_snoop;
   logic s0_grant;
   logic s0_read_data;
+  logic s0_victim_ack;
   logic s0_unexpected;
 
   assign s0_valid = s0_hdr_valid && live;
@@ -99,7 +104,9 @@ module dcoh_link_rx
                     && (s0_opcode == H_GO_E || s0_opcode == H_WB_ACK);
   assign s0_read_data = s0_valid && s0_vc == VC_DAT && tag_in_range && s0_data_valid
                         && (s0_opcode == H_DATA_S || s0_opcode == H_DATA_E);
-  assign s0_unexpected = s0_valid && !s0_snoop && !s0_grant && !s0_read_data;
+  assign s0_victim_ack = s0_valid && s0_vc == VC_RSP && s0_opcode == H_WB_ACK
+                         && s0_tag >= TAG_W'(VICTIM_TAG_BASE) && s0_tag < TAG_W'(VICTIM_TAG_BASE + VICTIM_ENTRIES);
+  assign s0_unexpected = s0_valid && !s0_snoop && !s0_grant && !s0_read_data && !s0_victim_ack;
 
   assign snp_arrived = s0_snoop;
   assign proto_error = s0_unexpected;
@@ -108,6 +115,9 @@ module dcoh_link_rx
   assign hrsp_valid = s0_grant || s0_read_data;
   assign hrsp_opcode = s0_opcode;
   assign hrsp_entry = s0_tag[ENTRY_W-1:0];
+
+  assign vack_valid = s0_victim_ack;
+  assign vack_index = s0_tag[VICTIM_W-1:0];
 
   assign fill_buf_wen = s0_read_data;
   assign fill_buf_waddr = s0_tag[ENTRY_W-1:0];

@@ -34,6 +34,15 @@ module dcoh_link_tx
   output logic                  wb_sent_valid,
   output logic [ENTRY_W-1:0]    wb_sent_entry,
 
+  // writebacks from the victim buffer
+  input  logic                  vwb_valid,
+  output logic                  vwb_ready,
+  input  logic [VICTIM_W-1:0]   vwb_index,
+  input  logic [ADDR_W-1:0]     vwb_addr,
+  input  logic [RSP_LINE_W-1:0] vwb_line,
+  output logic                  vwb_sent_valid,
+  output logic [VICTIM_W-1:0]   vwb_sent_index,
+
   // snoop answers from snoop control
   input  logic                  srsp_valid,
   input  logic [3:0]            srsp_opcode,
@@ -109,26 +118,62 @@ module dcoh_link_tx
     end
   end
 
-  // request queue
+  // Request queue, fed by the tracker and by the victim buffer's
+  // writebacks, which take turns when both offer. A victim's writeback
+  // carries the link tag VICTIM_TAG_BASE plus its index.
   logic [3:0]               request_opcode [REQUEST_SLOTS];
-  logic [ENTRY_W-1:0]       request_entry [REQUEST_SLOTS];
+  logic [TAG_W-1:0]         request_tag [REQUEST_SLOTS];
   logic [ADDR_W-1:0]        request_addr [REQUEST_SLOTS];
   logic [RSP_LINE_W-1:0]    request_line [REQUEST_SLOTS];
   logic [REQUEST_PTR_W-1:0] request_head;
   logic [REQUEST_PTR_W-1:0] request_tail;
   logic [REQUEST_PTR_W:0]   request_count;
+  logic                     request_room;
+  logic                     victim_turn;
+  logic                     tracker_push;
   logic                     request_push;
   logic                     request_pop;
+  logic [3:0]               push_opcode;
+  logic [TAG_W-1:0]         push_tag;
+  logic [ADDR_W-1:0]        push_addr;
+  logic [RSP_LINE_W-1:0]    push_line;
 
-  assign treq_ready = request_count < (REQUEST_PTR_W + 1)'(REQUEST_SLOTS);
-  assign request_push = treq_valid && treq_ready;
+  assign request_room = request_count < (REQUEST_PTR_W + 1)'(REQUEST_SLOTS);
+  assign vwb_ready = request_room && vwb_valid && (victim_turn || !treq_valid);
+  assign treq_ready = request_room && !vwb_ready;
+  assign tracker_push = treq_valid && treq_ready;
+  assign request_push = tracker_push || vwb_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_turn <= 1'b0;
+    end else if (vwb_ready) begin
+      victim_turn <= 1'b0;
+    end else if (tracker_push) begin
+      victim_turn <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (vwb_ready) begin
+      push_opcode = G_WB;
+      push_tag = TAG_W'(VICTIM_TAG_BASE) + TAG_W'(vwb_index);
+      push_addr = vwb_addr;
+      push_line = vwb_line;
+    end else begin
+      push_opcode = treq_opcode;
+      push_tag = TAG_W'(treq_entry);
+      push_addr = treq_addr;
+      push_line = treq_line;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (request_push) begin
-      request_opcode[request_tail] <= treq_opcode;
-      request_entry[request_tail] <= treq_entry;
-      request_addr[request_tail] <= treq_addr;
-      request_line[request_tail] <= treq_line;
+      request_opcode[request_tail] <= push_opcode;
+      request_tag[request_tail] <= push_tag;
+      request_addr[request_tail] <= push_addr;
+      request_line[request_tail] <= push_line;
     end
   end
 
@@ -218,7 +263,7 @@ module dcoh_link_tx
     if (!rst_n) begin
       requests_promised <= '0;
     end else begin
-      requests_promised <= requests_promised + (request_push && request_offered) - use_req;
+      requests_promised <= requests_promised + (tracker_push && request_offered) - use_req;
     end
   end
 
@@ -236,7 +281,7 @@ module dcoh_link_tx
   logic                     request_next_written;
   logic [3:0]               request_head_opcode;
   logic                     request_has_data;
-  logic [ENTRY_W-1:0]       request_head_entry;
+  logic [TAG_W-1:0]         request_head_tag;
   logic [ADDR_W-1:0]        request_head_addr;
   logic [RSP_LINE_W-1:0]    request_head_line;
   logic                     answer_ready;
@@ -265,15 +310,15 @@ module dcoh_link_tx
 
   always_ff @(posedge clk) begin
     if (request_next_written) begin
-      request_head_opcode <= treq_opcode;
-      request_has_data <= treq_opcode == G_WB;
-      request_head_entry <= treq_entry;
-      request_head_addr <= treq_addr;
-      request_head_line <= treq_line;
+      request_head_opcode <= push_opcode;
+      request_has_data <= push_opcode == G_WB;
+      request_head_tag <= push_tag;
+      request_head_addr <= push_addr;
+      request_head_line <= push_line;
     end else begin
       request_head_opcode <= request_opcode[request_next];
       request_has_data <= request_opcode[request_next] == G_WB;
-      request_head_entry <= request_entry[request_next];
+      request_head_tag <= request_tag[request_next];
       request_head_addr <= request_addr[request_next];
       request_head_line <= request_line[request_next];
     end
@@ -337,7 +382,7 @@ module dcoh_link_tx
   logic [1:0]            chosen_vc;
 
   assign chosen_opcode = pick_request ? request_head_opcode : answer_head_opcode;
-  assign chosen_tag = pick_request ? TAG_W'(request_head_entry) : answer_head_tag;
+  assign chosen_tag = pick_request ? request_head_tag : answer_head_tag;
   assign chosen_addr = pick_request ? request_head_addr : answer_head_addr;
   assign chosen_line = pick_request ? request_head_line : answer_head_line;
   assign chosen_vc = pick_has_data ? VC_DAT : (pick_request ? VC_REQ : VC_RSP);
@@ -411,16 +456,19 @@ module dcoh_link_tx
       rsp_slot_free <= 1'b0;
       line_free <= 1'b0;
       wb_sent_valid <= 1'b0;
+      vwb_sent_valid <= 1'b0;
     end else begin
       rsp_slot_free <= send_answer;
       line_free <= rsp_buf_ren;
-      wb_sent_valid <= data_pending && pending_opcode == G_WB;
+      wb_sent_valid <= data_pending && pending_opcode == G_WB && pending_tag < TAG_W'(VICTIM_TAG_BASE);
+      vwb_sent_valid <= data_pending && pending_opcode == G_WB && pending_tag >= TAG_W'(VICTIM_TAG_BASE);
     end
   end
 
   always_ff @(posedge clk) begin
     line_free_index <= chosen_line;
     wb_sent_entry <= pending_tag[ENTRY_W-1:0];
+    vwb_sent_index <= pending_tag[VICTIM_W-1:0];
   end
 
 endmodule

@@ -13,6 +13,8 @@ package dcoh_pkg;
   localparam int FILTER_SETS = 256;
   localparam int FILTER_WAYS = 8;
   localparam int FILTER_TAG_W = 37;
+  localparam int VICTIM_ENTRIES = 16;
+  localparam int VICTIM_W = $clog2(VICTIM_ENTRIES);
 
   // header fields
   localparam int HDR_OPCODE_LSB = 0;
@@ -67,8 +69,11 @@ package dcoh_pkg;
   localparam int HOST_DAT_CREDITS = 4;
   localparam int TX_CREDIT_W = 6;
 
+  // writebacks of victim entries carry link tags from here up
+  localparam int VICTIM_TAG_BASE = 64;
+
   // event counters
-  localparam int EVENTS = 16;
+  localparam int EVENTS = 20;
   localparam int EV_SNP_RECEIVED = 0;
   localparam int EV_SNP_ANSWERED = 1;
   localparam int EV_SNP_FORWARDED = 2;
@@ -85,6 +90,10 @@ package dcoh_pkg;
   localparam int EV_ECC_UNCORRECTABLE = 13;
   localparam int EV_FILTER_STALL = 14;
   localparam int EV_PROTO_ERROR = 15;
+  localparam int EV_VICTIM_TAKEN = 16;
+  localparam int EV_VICTIM_SNOOP = 17;
+  localparam int EV_VICTIM_WAIT = 18;
+  localparam int EV_VICTIM_FULL = 19;
 
   function automatic logic [HDR_W-1:0] make_hdr(input logic [3:0] opcode, input logic [TAG_W-1:0] tag,
                                                 input logic [ADDR_W-1:0] addr, input logic dirty,

@@ -1227,7 +1227,6 @@ module dcoh_tracker
     events_d[EV_UPGRADE_SENT] = own_go && own_opcode == G_UPGRADE;
     events_d[EV_UPGRADE_AS_READ] = own_go && own_kind == KIND_UPGRADE && own_opcode == G_RD_OWN;
     events_d[EV_FILL] = |fill_taken;
-    events_d[EV_WRITEBACK] = wb_go;
     events_d[EV_BINV] = binv_valid_q && binv_ready;
     events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict && !victim_hold_q;
     events_d[EV_PROTO_ERROR] = hrsp_valid && !(|answer_ok) && !(|wb_ack_ok);
