@@ -485,7 +485,7 @@ module dcoh
     edge_events[EV_PROTO_ERROR] = link_proto_error;
   end
 
-  // core units: dcoh_tracker, dcoh_blocked_queue, dcoh_snoop_ctrl, dcoh_filter
+  // core units: dcoh_tracker, dcoh_blocked_queue, dcoh_snoop_ctrl, dcoh_filter, dcoh_victim_buffer
   // (edge-facing nets above; core-internal nets are declared with the instances)
   localparam int SLOT_W = $clog2(BLOCKED_ENTRIES);
   localparam int MATCH_COPIES = 4;
@@ -535,6 +535,7 @@ module dcoh
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
   logic                    lookup_hold;
+  logic                    lres_take;
   logic                    lost_shared_valid;
   logic [ENTRY_W-1:0]      lost_shared_entry;
 
@@ -548,7 +549,7 @@ module dcoh
   logic                    snoop_departed;
   logic                    forward_queued;
   logic                    forward_taken;
-  logic [1:0]              answer_counted;
+  logic [2:0]              answer_counted;
 
   // blocked-snoop slots and replays
   logic                    slot_valid;
@@ -574,8 +575,27 @@ module dcoh
   logic [EVENTS-1:0]       tracker_events;
   logic [EVENTS-1:0]       snoop_events;
   logic [EVENTS-1:0]       filter_events;
+  logic [EVENTS-1:0]       victim_events;
 
-  assign core_events = tracker_events | snoop_events | filter_events;
+  // victim buffer matches and takes
+  logic [ADDR_W-1:0]         s1_victim_addr;
+  logic                      r1_victim_hit;
+  logic [VICTIM_W-1:0]       r1_victim_index;
+  logic                      victim_snoop_valid;
+  logic                      victim_snoop_forward;
+  logic                      victim_snoop_hold;
+  logic [VICTIM_W-1:0]       victim_snoop_index;
+  logic [VICTIM_ENTRIES-1:0] victim_resolved;
+  logic                      victim_lookup_hold;
+  logic [VICTIM_W-1:0]       victim_lookup_index;
+  logic [VICTIM_ENTRIES-1:0] victim_busy;
+  logic                      victim_ready;
+  logic                      victim_take_valid;
+  logic                      victim_take_bank;
+  logic [7:0]                victim_take_set;
+  logic [FILTER_TAG_W-1:0]   victim_take_tag;
+
+  assign core_events = tracker_events | snoop_events | filter_events | victim_events;
 
   dcoh_tracker #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES),
@@ -618,7 +638,13 @@ module dcoh
     .lres_way            (lres_way),
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
+    .lres_take           (lres_take),
     .lookup_hold         (lookup_hold),
+    .r1_victim_hit       (r1_victim_hit),
+    .r1_victim_index     (r1_victim_index),
+    .victim_lookup_hold  (victim_lookup_hold),
+    .victim_lookup_index (victim_lookup_index),
+    .victim_busy         (victim_busy),
     .lost_shared_valid   (lost_shared_valid),
     .lost_shared_entry   (lost_shared_entry),
     .update_valid        (update_valid),
@@ -716,6 +742,7 @@ module dcoh
     .s1_replay           (s1_replay),
     .s1_addr             (s1_addr),
     .s1_match_addr       (s1_match_addr),
+    .s1_victim_addr      (s1_victim_addr),
     .s1_snp_inv          (s1_snp_inv),
     .s1_entry            (s1_entry),
     .s1_way              (s1_way),
@@ -752,6 +779,11 @@ module dcoh
     .sres_forward        (sres_forward),
     .sres_join           (sres_join),
     .sres_owner          (sres_owner),
+    .victim_snoop_valid  (victim_snoop_valid),
+    .victim_snoop_forward (victim_snoop_forward),
+    .victim_snoop_hold   (victim_snoop_hold),
+    .victim_snoop_index  (victim_snoop_index),
+    .victim_resolved     (victim_resolved),
     .snoop_departed      (snoop_departed),
     .replay_busy         (replay_busy),
     .forward_queued      (forward_queued),
@@ -818,7 +850,13 @@ module dcoh
     .lres_way              (lres_way),
     .lres_tag              (lres_tag),
     .lres_owner            (lres_owner),
+    .lres_take             (lres_take),
     .lookup_hold           (lookup_hold),
+    .victim_ready          (victim_ready),
+    .victim_take_valid     (victim_take_valid),
+    .victim_take_bank      (victim_take_bank),
+    .victim_take_set       (victim_take_set),
+    .victim_take_tag       (victim_take_tag),
     .ecc_log_valid         (ecc_log_valid),
     .ecc_log_uncorrectable (ecc_log_uncorrectable),
     .ecc_log_bank          (ecc_log_bank),
@@ -831,17 +869,58 @@ module dcoh
     .events                (filter_events)
   );
 
-  // victim buffer not yet in place
-  assign vwb_valid = 1'b0;
-  assign vwb_index = '0;
-  assign vwb_addr = '0;
-  assign vwb_line = '0;
-  assign vbinv_valid = 1'b0;
-  assign vbinv_line = '0;
-  assign vbinv_addr = '0;
-  assign vic_line_req = 1'b0;
-  assign vic_line_free = 1'b0;
-  assign vic_line_free_index = '0;
-  assign victim_busy_count = '0;
+  dcoh_victim_buffer u_victim_buffer (
+    .clk                  (clk),
+    .rst_n                (rst_sync_n),
+    .scan_en              (scan_en),
+    .enable               (victim_enable),
+    .lreq_valid           (lreq_valid),
+    .lreq_addr            (lreq_addr),
+    .r1_victim_hit        (r1_victim_hit),
+    .r1_victim_index      (r1_victim_index),
+    .s1_snoop             (s1_snoop),
+    .s1_advance           (s1_advance),
+    .s1_victim_addr       (s1_victim_addr),
+    .victim_snoop_valid   (victim_snoop_valid),
+    .victim_snoop_forward (victim_snoop_forward),
+    .victim_snoop_hold    (victim_snoop_hold),
+    .victim_snoop_index   (victim_snoop_index),
+    .victim_resolved      (victim_resolved),
+    .lookup_take          (lookup_take),
+    .lookup_addr          (lookup_addr),
+    .victim_lookup_hold   (victim_lookup_hold),
+    .victim_lookup_index  (victim_lookup_index),
+    .victim_busy          (victim_busy),
+    .victim_ready         (victim_ready),
+    .victim_take_valid    (victim_take_valid),
+    .victim_take_bank     (victim_take_bank),
+    .victim_take_set      (victim_take_set),
+    .victim_take_tag      (victim_take_tag),
+    .forward_queued       (forward_queued),
+    .forward_taken        (forward_taken),
+    .vbinv_valid          (vbinv_valid),
+    .vbinv_ready          (vbinv_ready),
+    .vbinv_line           (vbinv_line),
+    .vbinv_addr           (vbinv_addr),
+    .binv_ack_valid       (binv_ack_valid),
+    .binv_ack_line        (binv_ack_line),
+    .binv_ack_dirty       (binv_ack_dirty),
+    .vwb_valid            (vwb_valid),
+    .vwb_ready            (vwb_ready),
+    .vwb_index            (vwb_index),
+    .vwb_addr             (vwb_addr),
+    .vwb_line             (vwb_line),
+    .vwb_sent_valid       (vwb_sent_valid),
+    .vwb_sent_index       (vwb_sent_index),
+    .vack_valid           (vack_valid),
+    .vack_index           (vack_index),
+    .vic_line_req         (vic_line_req),
+    .vic_line_gnt         (vic_line_gnt),
+    .vic_line             (vic_line),
+    .vic_line_free        (vic_line_free),
+    .vic_line_free_index  (vic_line_free_index),
+    .busy_count           (victim_busy_count),
+    .events               (victim_events)
+  );
 
 endmodule

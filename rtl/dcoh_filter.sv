@@ -56,7 +56,15 @@ module dcoh_filter
   output logic [2:0]              lres_way,
   output logic [FILTER_TAG_W-1:0] lres_tag,
   output logic [ENTRY_W-1:0]      lres_owner,
+  output logic                    lres_take,
   input  logic                    lookup_hold,
+
+  // victims taken into the victim buffer
+  input  logic                    victim_ready,
+  output logic                    victim_take_valid,
+  output logic                    victim_take_bank,
+  output logic [7:0]              victim_take_set,
+  output logic [FILTER_TAG_W-1:0] victim_take_tag,
 
   // error log and injection
   output logic                    ecc_log_valid,
@@ -231,6 +239,8 @@ module dcoh_filter
   logic [BANKS-1:0]       f4_lost;
   logic [BANKS-1:0]       f4_reserve;
   logic [BANKS-1:0]       f4_conflict;
+  logic [BANKS-1:0]       f4_take;
+  logic [FILTER_TAG_W-1:0] f4_take_tag [BANKS];
   logic [BANKS-1:0]       f4_full;
   logic [BANKS-1:0]       f4_wait;
   logic [ENTRY_W-1:0]     f4_entry [BANKS];
@@ -555,6 +565,7 @@ module dcoh_filter
     logic             d_lost;
     logic             d_reserve;
     logic             d_conflict;
+    logic             d_take;
     logic             d_full;
     logic             d_wait;
     logic             d_write;
@@ -574,6 +585,7 @@ module dcoh_filter
       d_lost = 1'b0;
       d_reserve = 1'b0;
       d_conflict = 1'b0;
+      d_take = 1'b0;
       d_full = 1'b0;
       d_wait = 1'b0;
       d_write = 1'b0;
@@ -639,6 +651,14 @@ module dcoh_filter
           d_target = invalid_onehot;
           d_state = ST_PEND;
           d_field_entry = f3_entry;
+        end else if (victim_any && victim_ready) begin
+          // the victim moves to the victim buffer and the way is the entry's at once
+          d_take = 1'b1;
+          d_reserve = 1'b1;
+          d_write = 1'b1;
+          d_target = victim_onehot;
+          d_state = ST_PEND;
+          d_field_entry = f3_entry;
         end else if (victim_any) begin
           d_conflict = 1'b1;
           d_write = 1'b1;
@@ -649,14 +669,6 @@ module dcoh_filter
         end else begin
           d_full = 1'b1;
         end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        victim_pointer <= '0;
-      end else if (f3_valid && d_conflict) begin
-        victim_pointer <= way_index(victim_onehot) + 1'b1;
       end
     end
 
@@ -709,6 +721,8 @@ module dcoh_filter
       f4_lost[b] <= d_lost;
       f4_reserve[b] <= d_reserve;
       f4_conflict[b] <= d_conflict;
+      f4_take[b] <= d_take;
+      f4_take_tag[b] <= victim_tag;
       f4_full[b] <= d_full;
       f4_wait[b] <= d_wait;
       f4_entry[b] <= f3_entry;
@@ -732,6 +746,16 @@ module dcoh_filter
     logic [CODE_W-1:0] inject_mask;
 
     assign write_back = f4_valid && f4_write && !(f4_lookup_valid[b] && lookup_hold);
+
+    // The round-robin pointer moves once the victim's write is known to go
+    // ahead, so a held lookup leaves it where it was.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        victim_pointer <= '0;
+      end else if (write_back && f4_lookup_valid[b] && (f4_conflict[b] || f4_take[b])) begin
+        victim_pointer <= f4_way[b] + 1'b1;
+      end
+    end
     assign inject_apply[b] = write_back && ecc_inject_armed && !inject_used
                              && ecc_inject_bank == 1'(b);
     assign inject_mask = inject_apply[b] ? {62'd0, ecc_inject_double, 1'b1} : '0;
@@ -785,6 +809,13 @@ module dcoh_filter
   assign lres_way = f4_way[lookup_bank];
   assign lres_tag = f4_victim_tag[lookup_bank];
   assign lres_owner = f4_owner[lookup_bank];
+  assign lres_take = f4_take[lookup_bank];
+
+  // a held lookup takes no victim
+  assign victim_take_valid = lres_valid && lres_take && !lookup_hold;
+  assign victim_take_bank = lookup_bank;
+  assign victim_take_set = f4_set[lookup_bank];
+  assign victim_take_tag = f4_take_tag[lookup_bank];
 
   // error log, bank 0 first when both see one
   logic log_bank;

@@ -32,6 +32,7 @@ module dcoh_snoop_ctrl
   output logic                  s1_replay,
   output logic [ADDR_W-1:0]     s1_addr,
   output logic [MATCH_COPIES-1:0][ADDR_W-1:0] s1_match_addr,
+  output logic [ADDR_W-1:0]     s1_victim_addr,
   output logic                  s1_snp_inv,
   output logic [ENTRY_W-1:0]    s1_entry,
   output logic [2:0]            s1_way,
@@ -75,12 +76,19 @@ module dcoh_snoop_ctrl
   input  logic                  sres_join,
   input  logic [ENTRY_W-1:0]    sres_owner,
 
+  // victim outcome at F4, and each victim entry's resolution
+  input  logic                  victim_snoop_valid,
+  input  logic                  victim_snoop_forward,
+  input  logic                  victim_snoop_hold,
+  input  logic [VICTIM_W-1:0]   victim_snoop_index,
+  input  logic [VICTIM_ENTRIES-1:0] victim_resolved,
+
   // to the tracker
   output logic                  snoop_departed,
   output logic                  replay_busy,
   output logic                  forward_queued,
   output logic                  forward_taken,
-  output logic [1:0]            answer_counted,
+  output logic [2:0]            answer_counted,
 
   // snoop answers to the link
   output logic                  srsp_valid,
@@ -206,6 +214,7 @@ module dcoh_snoop_ctrl
 
   logic [ADDR_W-1:0]     s1_addr_q;
   logic [MATCH_COPIES-1:0][ADDR_W-1:0] s1_match_addr_q;
+  logic [ADDR_W-1:0]     s1_victim_addr_q;
   logic [ADDR_W-1:0]     s1_load_addr;
   logic                  s1_inv_q;
   logic [TAG_W-1:0]      s1_tag_q;
@@ -267,10 +276,12 @@ module dcoh_snoop_ctrl
       for (int copy = 0; copy < MATCH_COPIES; copy++) begin
         s1_match_addr_q[copy] <= s1_load_addr;
       end
+      s1_victim_addr_q <= s1_load_addr;
     end
   end
 
   assign s1_match_addr = s1_match_addr_q;
+  assign s1_victim_addr = s1_victim_addr_q;
   assign s1_valid = s1_valid_q;
   assign s1_update = s1_valid_q && s1_kind == OP_UPDATE;
   assign s1_snoop = s1_valid_q && s1_kind != OP_UPDATE;
@@ -324,13 +335,26 @@ module dcoh_snoop_ctrl
 
   logic f4_snoop;
   logic f4_returns;
+  logic f4_victim;
+  logic f4_held;
+  logic f4_answer_any;
   logic f4_answer;
+  logic f4_held_answer;
   logic f4_forward;
+  logic f4_shared;
 
+  // A snoop that met a busy victim takes the victim's outcome, unless a
+  // tracker entry blocks it first. Its answer is held while the victim is
+  // not resolved.
   assign f4_snoop = f_valid[2] && f_kind[2] != OP_UPDATE;
   assign f4_returns = f4_snoop && (sres_blocked || sres_join);
-  assign f4_answer = f4_snoop && sres_answer;
-  assign f4_forward = f4_snoop && sres_forward;
+  assign f4_victim = victim_snoop_valid && !sres_blocked;
+  assign f4_held = f4_victim && victim_snoop_hold;
+  assign f4_answer_any = f4_snoop && (f4_victim ? !victim_snoop_forward : sres_answer);
+  assign f4_answer = f4_answer_any && !f4_held;
+  assign f4_held_answer = f4_answer_any && f4_held;
+  assign f4_forward = f4_snoop && (f4_victim ? victim_snoop_forward : sres_forward);
+  assign f4_shared = !f4_victim && sres_shared;
   assign egress_return = f4_returns;
 
   assign snoop_departed = f_valid[2] && f_kind[2] == OP_NEW;
@@ -340,7 +364,7 @@ module dcoh_snoop_ctrl
   assign join_valid = f4_snoop && sres_join;
   assign join_entry = sres_owner;
   assign join_slot = f_slot[2];
-  assign slot_free = f4_answer || f4_forward;
+  assign slot_free = f4_answer_any || f4_forward;
   assign slot_free_index = f_slot[2];
 
   // forwarded-snoop table, indexed by snoop-response line
@@ -362,28 +386,123 @@ module dcoh_snoop_ctrl
   assign park = f4_answer && !bypass;
   assign l2_answer = fsnp_rsp_valid && table_waiting[fsnp_rsp_line];
 
+  // Answers held on a victim (rule 15). Each keeps its egress slot, so
+  // EGRESS_RSP_SLOTS entries are enough. The victim's resolution is latched
+  // from F4 on, because the entry may free and be taken again before the
+  // L2 answers.
+  localparam int HELD = EGRESS_RSP_SLOTS;
+
+  function automatic logic [HELD-1:0] first_held(input logic [HELD-1:0] vector);
+    logic [HELD-1:0] below;
+    below = {vector[HELD-2:0], 1'b0};
+    for (int step = 1; step < HELD; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return vector & ~below;
+  endfunction
+
+  logic [HELD-1:0]       held_valid;
+  logic [HELD-1:0]       held_answered;
+  logic [HELD-1:0]       held_resolved;
+  logic [RSP_LINE_W-1:0] held_line [HELD];
+  logic [VICTIM_W-1:0]   held_victim [HELD];
+  logic [HELD-1:0]       held_seen;
+  logic [HELD-1:0]       held_l2;
+  logic [HELD-1:0]       held_alloc;
+  logic [HELD-1:0]       release_ready;
+  logic [HELD-1:0]       release_first;
+  logic [HELD-1:0]       release_second;
+  logic                  l2_held;
+  logic                  l2_release;
+  logic                  l2_join;
+
+  always_comb begin
+    for (int i = 0; i < HELD; i++) begin
+      held_seen[i] = held_resolved[i] || victim_resolved[held_victim[i]];
+      held_l2[i] = l2_answer && held_valid[i] && !held_answered[i] && held_line[i] == fsnp_rsp_line;
+      release_ready[i] = held_valid[i] && held_answered[i] && held_seen[i];
+    end
+  end
+
+  assign held_alloc = f4_held ? first_held(~held_valid) : '0;
+  assign l2_held = |held_l2;
+  assign l2_release = |(held_l2 & held_seen);
+  assign l2_join = l2_answer && (!l2_held || l2_release);
+
+  // At most two victims resolve in a cycle (a clean BINV_ACK and a WB on
+  // the link), each with one held answer, so two release ports carry them.
+  assign release_first = first_held(release_ready);
+  assign release_second = first_held(release_ready & ~release_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= (held_valid & ~release_first & ~release_second & ~(held_l2 & held_seen)) | held_alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HELD; i++) begin
+      if (held_alloc[i]) begin
+        held_answered[i] <= f4_held_answer;
+        held_resolved[i] <= 1'b0;
+        held_line[i] <= f_line[2];
+        held_victim[i] <= victim_snoop_index;
+      end else begin
+        held_answered[i] <= held_answered[i] || held_l2[i];
+        held_resolved[i] <= held_seen[i];
+      end
+    end
+  end
+
+  logic [RSP_LINE_W-1:0] release_first_line;
+  logic [RSP_LINE_W-1:0] release_second_line;
+
+  always_comb begin
+    release_first_line = '0;
+    release_second_line = '0;
+    for (int i = 0; i < HELD; i++) begin
+      release_first_line = release_first_line | ({RSP_LINE_W{release_first[i]}} & held_line[i]);
+      release_second_line = release_second_line | ({RSP_LINE_W{release_second[i]}} & held_line[i]);
+    end
+  end
+
   // Answers reach the link in the order they were counted: an L2 answer when
-  // it is taken from the fabric, a direct answer at F4. The tracker's answer
-  // stamp relies on this order. Every queued answer holds an egress slot, so
-  // the queue never holds more than EGRESS_RSP_SLOTS.
-  logic [RSP_LINE_W-1:0]  order_line [EGRESS_RSP_SLOTS];
-  logic [FORWARD_PTR_W:0] order_head;
-  logic [FORWARD_PTR_W:0] order_tail;
-  logic [FORWARD_PTR_W-1:0] order_second;
-  logic [RSP_LINE_W-1:0]  answer_index;
+  // it is taken from the fabric, a direct answer at F4, a held answer when it
+  // is released. Up to four join in one cycle. The tracker's answer stamp
+  // relies on this order. Every queued answer holds an egress slot, so the
+  // queue never holds more than EGRESS_RSP_SLOTS.
+  logic [RSP_LINE_W-1:0]    order_line [EGRESS_RSP_SLOTS];
+  logic [FORWARD_PTR_W:0]   order_head;
+  logic [FORWARD_PTR_W:0]   order_tail;
+  logic [FORWARD_PTR_W-1:0] park_position;
+  logic [FORWARD_PTR_W-1:0] first_position;
+  logic [FORWARD_PTR_W-1:0] second_position;
+  logic                     release_first_any;
+  logic                     release_second_any;
+  logic [RSP_LINE_W-1:0]    answer_index;
 
   assign order_empty = order_head == order_tail;
-  assign order_second = order_tail[FORWARD_PTR_W-1:0] + 1'b1;
+  assign release_first_any = |release_first;
+  assign release_second_any = |release_second;
+  assign park_position = order_tail[FORWARD_PTR_W-1:0] + FORWARD_PTR_W'(l2_join);
+  assign first_position = park_position + FORWARD_PTR_W'(park);
+  assign second_position = first_position + FORWARD_PTR_W'(release_first_any);
   assign answer_index = order_line[order_head[FORWARD_PTR_W-1:0]];
 
   always_ff @(posedge clk) begin
-    if (l2_answer) begin
+    if (l2_join) begin
       order_line[order_tail[FORWARD_PTR_W-1:0]] <= fsnp_rsp_line;
     end
-    if (park && l2_answer) begin
-      order_line[order_second] <= f_line[2];
-    end else if (park) begin
-      order_line[order_tail[FORWARD_PTR_W-1:0]] <= f_line[2];
+    if (park) begin
+      order_line[park_position] <= f_line[2];
+    end
+    if (release_first_any) begin
+      order_line[first_position] <= release_first_line;
+    end
+    if (release_second_any) begin
+      order_line[second_position] <= release_second_line;
     end
   end
 
@@ -395,11 +514,12 @@ module dcoh_snoop_ctrl
       if (!order_empty) begin
         order_head <= order_head + 1'b1;
       end
-      order_tail <= order_tail + (FORWARD_PTR_W + 1)'(l2_answer) + (FORWARD_PTR_W + 1)'(park);
+      order_tail <= order_tail + (FORWARD_PTR_W + 1)'(l2_join) + (FORWARD_PTR_W + 1)'(park)
+                    + (FORWARD_PTR_W + 1)'(release_first_any) + (FORWARD_PTR_W + 1)'(release_second_any);
     end
   end
 
-  assign answer_counted = 2'(l2_answer) + 2'(f4_answer);
+  assign answer_counted = 3'(l2_join) + 3'(f4_answer) + 3'(release_first_any) + 3'(release_second_any);
 
   logic [TAG_W-1:0]  picked_tag;
   logic [ADDR_W-1:0] picked_addr;
@@ -437,7 +557,7 @@ module dcoh_snoop_ctrl
     end
   end
 
-  assign table_write = (park || f4_forward) ? f4_line_onehot : '0;
+  assign table_write = (park || f4_forward || f4_held_answer) ? f4_line_onehot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -452,7 +572,7 @@ module dcoh_snoop_ctrl
       if (table_write[line]) begin
         table_inv[line] <= f_inv[2];
         table_data[line] <= 1'b0;
-        table_shared[line] <= sres_shared;
+        table_shared[line] <= f4_shared;
       end else if (rsp_onehot[line]) begin
         table_data[line] <= fsnp_rsp_dirty;
         table_shared[line] <= fsnp_rsp_shared && !table_inv[line];
@@ -518,7 +638,7 @@ module dcoh_snoop_ctrl
       srsp_addr = answer_addr_q;
       srsp_line = answer_line_q;
     end else begin
-      srsp_opcode = sres_shared ? G_RSP_S : G_RSP_I;
+      srsp_opcode = f4_shared ? G_RSP_S : G_RSP_I;
       srsp_tag = f_tag[2];
       srsp_addr = f_addr[2];
       srsp_line = f_line[2];
@@ -599,9 +719,10 @@ module dcoh_snoop_ctrl
   always_comb begin
     events_d = '0;
     events_d[EV_SNP_RECEIVED] = take_new;
-    events_d[EV_SNP_ANSWERED] = f4_answer;
+    events_d[EV_SNP_ANSWERED] = f4_answer_any;
     events_d[EV_SNP_FORWARDED] = f4_forward;
     events_d[EV_SNP_BLOCKED] = f4_returns;
+    events_d[EV_VICTIM_SNOOP] = f4_victim;
   end
 
   always_ff @(posedge clk) begin

@@ -29,7 +29,7 @@ module dcoh_tracker
   input  logic                    snoop_departed,
   input  logic                    forward_queued,
   input  logic                    forward_taken,
-  input  logic [1:0]              answer_counted,
+  input  logic [2:0]              answer_counted,
   input  logic                    answer_sent,
 
   // S1 match
@@ -60,9 +60,17 @@ module dcoh_tracker
   input  logic [2:0]              lres_way,
   input  logic [FILTER_TAG_W-1:0] lres_tag,
   input  logic [ENTRY_W-1:0]      lres_owner,
+  input  logic                    lres_take,
   input  logic                    lost_shared_valid,
   input  logic [ENTRY_W-1:0]      lost_shared_entry,
   output logic                    lookup_hold,
+
+  // waits on victim entries
+  input  logic                    r1_victim_hit,
+  input  logic [VICTIM_W-1:0]     r1_victim_index,
+  input  logic                    victim_lookup_hold,
+  input  logic [VICTIM_W-1:0]     victim_lookup_index,
+  input  logic [VICTIM_ENTRIES-1:0] victim_busy,
 
   // installs and claims, through the snoop-class S1 slot
   output logic                    update_valid,
@@ -134,6 +142,7 @@ module dcoh_tracker
     ST_FREE,
     ST_WAIT_ENTRY,
     ST_WAIT_ANY,
+    ST_WAIT_VICTIM,
     ST_LOOKUP,
     ST_RELOOKUP,
     ST_LOOKING,
@@ -486,11 +495,17 @@ module dcoh_tracker
   logic [N-1:0]       r1_tail_match;
   logic               r1_waits;
   logic [ENTRY_W-1:0] r1_pred;
+  logic               r1_victim_waits;
 
   assign alloc = r1_valid ? first_one(~valid_q) : '0;
   assign r1_tail_match = request_match & tail_q;
   assign r1_waits = |(r1_tail_match & ~retire_onehot);
   assign r1_pred = encode(r1_tail_match);
+
+  // A request that follows a live entry waits for it first and meets the
+  // victims only at its lookup, so it never passes a snoop blocked on that
+  // entry.
+  assign r1_victim_waits = r1_valid && !r1_waits && r1_victim_hit;
 
   // first lookups in allocation order
   localparam int FIFO_DEPTH = 1 << ENTRY_W;
@@ -504,7 +519,7 @@ module dcoh_tracker
   logic [N-1:0]       fifo_onehot;
 
   assign fifo_empty = fifo_head == fifo_tail;
-  assign fifo_push = r1_valid && !r1_waits;
+  assign fifo_push = r1_valid && !r1_waits && !r1_victim_hit;
   assign fifo_onehot = fifo_empty ? '0 : decode(lookup_fifo[fifo_head[ENTRY_W-1:0]]);
 
   always_ff @(posedge clk) begin
@@ -633,7 +648,7 @@ module dcoh_tracker
     victim_owner_q <= encode(first_one(victim_set_match));
   end
 
-  assign lookup_hold = victim_hold_q;
+  assign lookup_hold = victim_hold_q || victim_lookup_hold;
 
   logic [ENTRY_W-1:0] update_entry_q;
   logic [ADDR_W-1:0]  update_addr_q;
@@ -874,12 +889,14 @@ module dcoh_tracker
   logic [N-1:0] pred_retiring;
   logic         owner_retiring;
   logic         victim_owner_retiring;
+  logic         victim_lookup_busy;
 
   assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
   assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
   assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
   assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
   assign owner_retiring = retire_now && lres_owner == seq_entry;
+  assign victim_lookup_busy = victim_busy[victim_lookup_index];
   assign victim_owner_retiring = retire_now && victim_owner_q == seq_entry;
 
   always_comb begin
@@ -934,14 +951,14 @@ module dcoh_tracker
       unique case (state_q[k])
         ST_FREE: begin
           if (alloc[k]) begin
-            state_d[k] = r1_waits ? ST_WAIT_ENTRY : ST_LOOKUP;
+            state_d[k] = r1_waits ? ST_WAIT_ENTRY : (r1_victim_hit ? ST_WAIT_VICTIM : ST_LOOKUP);
             valid_d[k] = 1'b1;
             blocks_d[k] = 1'b0;
             tail_d[k] = 1'b1;
             order_ok_d[k] = 1'b0;
             upgrade_ok_d[k] = 1'b0;
             wb_ack_pending_d[k] = 1'b0;
-            pred_d[k] = r1_pred;
+            pred_d[k] = r1_waits ? r1_pred : ENTRY_W'(r1_victim_index);
           end
         end
 
@@ -953,6 +970,13 @@ module dcoh_tracker
 
         ST_WAIT_ANY: begin
           if (retire_now) begin
+            state_d[k] = ST_RELOOKUP;
+          end
+        end
+
+        // pred_q holds the victim entry's index; the wait ends on its state
+        ST_WAIT_VICTIM: begin
+          if (!victim_busy[pred_q[k][VICTIM_W-1:0]]) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
@@ -972,6 +996,9 @@ module dcoh_tracker
             if (victim_hold_q) begin
               state_d[k] = victim_owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = victim_owner_q;
+            end else if (victim_lookup_hold) begin
+              state_d[k] = victim_lookup_busy ? ST_WAIT_VICTIM : ST_RELOOKUP;
+              pred_d[k] = ENTRY_W'(victim_lookup_index);
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -1228,7 +1255,9 @@ module dcoh_tracker
     events_d[EV_UPGRADE_AS_READ] = own_go && own_kind == KIND_UPGRADE && own_opcode == G_RD_OWN;
     events_d[EV_FILL] = |fill_taken;
     events_d[EV_BINV] = binv_valid_q && binv_ready;
-    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict && !victim_hold_q;
+    events_d[EV_SET_CONFLICT] = lres_valid && (lres_conflict || lres_take) && !lookup_hold;
+    events_d[EV_VICTIM_WAIT] = r1_victim_waits
+                               || (lres_valid && !victim_hold_q && victim_lookup_hold && victim_lookup_busy);
     events_d[EV_PROTO_ERROR] = hrsp_valid && !(|answer_ok) && !(|wb_ack_ok);
   end
 
