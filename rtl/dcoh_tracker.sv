@@ -142,7 +142,6 @@ module dcoh_tracker
     ST_FREE,
     ST_WAIT_ENTRY,
     ST_WAIT_ANY,
-    ST_WAIT_VICTIM,
     ST_LOOKUP,
     ST_RELOOKUP,
     ST_LOOKING,
@@ -157,7 +156,8 @@ module dcoh_tracker
     ST_FILL_WAIT,
     ST_COMPLETE,
     ST_ACK_WAIT,
-    ST_RETIRE
+    ST_RETIRE,
+    ST_WAIT_VICTIM
   } entry_state_e;
 
   // L2 request kinds
@@ -911,6 +911,19 @@ module dcoh_tracker
     end
   end
 
+  // Each entry waiting on a victim watches that entry's state, whose index
+  // it keeps in pred_q.
+  logic [N-1:0] victim_free_at;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      victim_free_at[k] = 1'b0;
+      for (int v = 0; v < VICTIM_ENTRIES; v++) begin
+        victim_free_at[k] = victim_free_at[k] | (!victim_busy[v] && pred_q[k][VICTIM_W-1:0] == VICTIM_W'(v));
+      end
+    end
+  end
+
   // entry state machines
   entry_state_e          state_d [N];
   logic [N-1:0]          valid_d;
@@ -974,9 +987,8 @@ module dcoh_tracker
           end
         end
 
-        // pred_q holds the victim entry's index; the wait ends on its state
         ST_WAIT_VICTIM: begin
-          if (!victim_busy[pred_q[k][VICTIM_W-1:0]]) begin
+          if (victim_free_at[k]) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
