@@ -156,8 +156,7 @@ module dcoh_tracker
     ST_FILL_WAIT,
     ST_COMPLETE,
     ST_ACK_WAIT,
-    ST_RETIRE,
-    ST_WAIT_VICTIM
+    ST_RETIRE
   } entry_state_e;
 
   // L2 request kinds
@@ -220,6 +219,7 @@ module dcoh_tracker
   logic [N-1:0]         order_ok_q;
   logic [N-1:0]         upgrade_ok_q;
   logic [N-1:0]         wb_ack_pending_q;
+  logic [N-1:0]         on_victim_q;
   logic [N-1:0]         forwards_ok_q;
   logic [FORWARD_W-1:0] forward_stamp_q [N];
   logic [N-1:0]         answers_ok_q;
@@ -495,6 +495,7 @@ module dcoh_tracker
   logic [N-1:0]       r1_tail_match;
   logic               r1_waits;
   logic [ENTRY_W-1:0] r1_pred;
+  logic               r1_waits_any;
   logic               r1_victim_waits;
 
   assign alloc = r1_valid ? first_one(~valid_q) : '0;
@@ -505,6 +506,7 @@ module dcoh_tracker
   // A request that follows a live entry waits for it first and meets the
   // victims only at its lookup, so it never passes a snoop blocked on that
   // entry.
+  assign r1_waits_any = r1_waits || r1_victim_hit;
   assign r1_victim_waits = r1_valid && !r1_waits && r1_victim_hit;
 
   // first lookups in allocation order
@@ -519,7 +521,7 @@ module dcoh_tracker
   logic [N-1:0]       fifo_onehot;
 
   assign fifo_empty = fifo_head == fifo_tail;
-  assign fifo_push = r1_valid && !r1_waits && !r1_victim_hit;
+  assign fifo_push = r1_valid && !r1_waits_any;
   assign fifo_onehot = fifo_empty ? '0 : decode(lookup_fifo[fifo_head[ENTRY_W-1:0]]);
 
   always_ff @(posedge clk) begin
@@ -897,6 +899,12 @@ module dcoh_tracker
   assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
   assign owner_retiring = retire_now && lres_owner == seq_entry;
   assign victim_lookup_busy = victim_busy[victim_lookup_index];
+
+  // A held lookup waits for the entry owed a WB_ACK in its set, else for the
+  // victim entry that holds its line, and not at all if that one ends now.
+  logic hold_ends;
+
+  assign hold_ends = victim_hold_q ? victim_owner_retiring : !victim_lookup_busy;
   assign victim_owner_retiring = retire_now && victim_owner_q == seq_entry;
 
   always_comb begin
@@ -911,15 +919,17 @@ module dcoh_tracker
     end
   end
 
-  // Each entry waiting on a victim watches that entry's state, whose index
-  // it keeps in pred_q.
+  // Each entry waiting on a victim watches that entry's state. The index is
+  // kept in line_q, which holds no line until the entry sends a BINV, and is
+  // loaded at every allocation so that the late R1 wait decision selects
+  // nothing but the state and the flag.
   logic [N-1:0] victim_free_at;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
       victim_free_at[k] = 1'b0;
       for (int v = 0; v < VICTIM_ENTRIES; v++) begin
-        victim_free_at[k] = victim_free_at[k] | (!victim_busy[v] && pred_q[k][VICTIM_W-1:0] == VICTIM_W'(v));
+        victim_free_at[k] = victim_free_at[k] | (!victim_busy[v] && line_q[k][VICTIM_W-1:0] == VICTIM_W'(v));
       end
     end
   end
@@ -932,6 +942,7 @@ module dcoh_tracker
   logic [N-1:0]          order_ok_d;
   logic [N-1:0]          upgrade_ok_d;
   logic [N-1:0]          wb_ack_pending_d;
+  logic [N-1:0]          on_victim_d;
   logic [N-1:0]          forwards_ok_d;
   logic [FORWARD_W-1:0]  forward_stamp_d [N];
   logic [N-1:0]          answers_ok_d;
@@ -951,6 +962,7 @@ module dcoh_tracker
       order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
       upgrade_ok_d[k] = upgrade_ok_q[k] && !lost_onehot[k];
       wb_ack_pending_d[k] = wb_ack_pending_q[k] && !wb_ack_ok[k];
+      on_victim_d[k] = on_victim_q[k];
       forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
       forward_stamp_d[k] = forward_stamp_q[k];
       answers_ok_d[k] = answers_ok_q[k] || answers_sent == answer_stamp_q[k];
@@ -964,31 +976,28 @@ module dcoh_tracker
       unique case (state_q[k])
         ST_FREE: begin
           if (alloc[k]) begin
-            state_d[k] = r1_waits ? ST_WAIT_ENTRY : (r1_victim_hit ? ST_WAIT_VICTIM : ST_LOOKUP);
+            state_d[k] = r1_waits_any ? ST_WAIT_ENTRY : ST_LOOKUP;
+            on_victim_d[k] = !r1_waits;
             valid_d[k] = 1'b1;
             blocks_d[k] = 1'b0;
             tail_d[k] = 1'b1;
             order_ok_d[k] = 1'b0;
             upgrade_ok_d[k] = 1'b0;
             wb_ack_pending_d[k] = 1'b0;
-            pred_d[k] = r1_waits ? r1_pred : ENTRY_W'(r1_victim_index);
+            pred_d[k] = r1_pred;
+            line_d[k] = RSP_LINE_W'(r1_victim_index);
           end
         end
 
+        // on_victim_q selects a wait on a victim entry's state instead of a retire
         ST_WAIT_ENTRY: begin
-          if (pred_retiring[k]) begin
+          if (on_victim_q[k] ? victim_free_at[k] : pred_retiring[k]) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
 
         ST_WAIT_ANY: begin
           if (retire_now) begin
-            state_d[k] = ST_RELOOKUP;
-          end
-        end
-
-        ST_WAIT_VICTIM: begin
-          if (victim_free_at[k]) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
@@ -1005,12 +1014,11 @@ module dcoh_tracker
             forward_stamp_d[k] = forward_stamp_now;
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
-            if (victim_hold_q) begin
-              state_d[k] = victim_owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
+            if (lookup_hold) begin
+              state_d[k] = hold_ends ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = victim_owner_q;
-            end else if (victim_lookup_hold) begin
-              state_d[k] = victim_lookup_busy ? ST_WAIT_VICTIM : ST_RELOOKUP;
-              pred_d[k] = ENTRY_W'(victim_lookup_index);
+              line_d[k] = RSP_LINE_W'(victim_lookup_index);
+              on_victim_d[k] = !victim_hold_q;
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -1023,6 +1031,7 @@ module dcoh_tracker
             end else if (lres_wait) begin
               state_d[k] = owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = lres_owner;
+              on_victim_d[k] = 1'b0;
             end else if (entry_dirty[k]) begin
               state_d[k] = ST_BINV;
               blocks_d[k] = 1'b1;
@@ -1172,6 +1181,7 @@ module dcoh_tracker
   // fields that only matter while their state says so need no reset
   always_ff @(posedge clk) begin
     order_ok_q <= order_ok_d;
+    on_victim_q <= on_victim_d;
     upgrade_ok_q <= upgrade_ok_d;
     forwards_ok_q <= forwards_ok_d;
     answers_ok_q <= answers_ok_d;
