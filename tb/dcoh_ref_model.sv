@@ -85,11 +85,13 @@ package dcoh_ref_model_pkg;
     int unsigned upgrades_as_read;
     int unsigned fills;
     int unsigned writebacks;
+    int unsigned victim_writebacks;
     int unsigned binvs;
   endclass
 
   class dcoh_ref_model;
     int tracker_entries;
+    int victim_entries = 0;
     line_record lines[line_addr_t];
     request_record l2_live[int];
     request_record host_reads[int];
@@ -301,8 +303,8 @@ package dcoh_ref_model_pkg;
         return $sformatf("forwarded snoop tag %0d is still in use", tag);
       problem = decide(line, snoop, 1);
       // The back-invalidate shows that the line's lookup is done, so the snoop has to wait for the
-      // writeback and be answered RSP_I, never forwarded.
-      if (snoop.arrived_giving_up)
+      // writeback and be answered RSP_I, never forwarded. A victim entry forwards such a snoop instead.
+      if (snoop.arrived_giving_up && victim_entries == 0)
         problem = $sformatf("snoop id %0d to %s forwarded, though it arrived while the line was being given up",
                             snoop.id, describe(addr));
       snoop.forward_tag = tag;
@@ -374,6 +376,9 @@ package dcoh_ref_model_pkg;
                               describe(addr), opcode, expected);
         else if (snoop.l2_dirty && data !== snoop.l2_data)
           problem = {"snoop answer: ", data_mismatch(addr, data, snoop.l2_data)};
+        else if (!snoop.l2_dirty && line.pulled.size() != 0)
+          problem = $sformatf("snoop id %0d to %s answered without data while the L2's dirty line waits in the gateway for its writeback",
+                              id, describe(addr));
         if (snoop.l2_dirty)
           line.memory = line.latest;
       end
@@ -382,8 +387,14 @@ package dcoh_ref_model_pkg;
       return problem;
     endfunction
 
-    // A victim's line may be read again only after the entry that evicts it has retired, which is after
-    // the victim's WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
+    // A victim's line may be read again only after the tracker entry or victim entry that holds it has
+    // its WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
+    function string writer_name(int tag);
+      if (tag >= VICTIM_TAG_BASE)
+        return $sformatf("victim entry %0d", tag - VICTIM_TAG_BASE);
+      return $sformatf("entry %0d", tag);
+    endfunction
+
     function int victim_entry(line_record line);
       foreach (host_writebacks[tag])
         if (host_writebacks[tag] == line && !writeback_for_evict[tag])
@@ -421,8 +432,8 @@ package dcoh_ref_model_pkg;
         problem = $sformatf("request to %s left before the answer to snoop id %0d, which carries the L2's dirty line",
                             describe(addr), line.snoop.id);
       else if (victim_entry(line) >= 0)
-        problem = $sformatf("request to %s (entry %0d) left before the WB_ACK of entry %0d, which holds it as a victim",
-                            describe(addr), tag, victim_entry(line));
+        problem = $sformatf("request to %s (entry %0d) left before the WB_ACK of %s, which holds it as a victim",
+                            describe(addr), tag, writer_name(victim_entry(line)));
       request.host_tag = tag;
       request.host_opcode = opcode;
       request.sent = cycle;
@@ -456,7 +467,7 @@ package dcoh_ref_model_pkg;
       if (opcode == H_WB_ACK) begin
         line_record line;
         if (!host_writebacks.exists(tag))
-          return $sformatf("WB_ACK for entry %0d, which has no writeback out", tag);
+          return $sformatf("WB_ACK for %s, which has no writeback out", writer_name(tag));
         line = host_writebacks[tag];
         host_writebacks.delete(tag);
         line.writebacks_open--;
@@ -488,6 +499,9 @@ package dcoh_ref_model_pkg;
                          describe(request.addr));
       if (!request.answered)
         return $sformatf("fill for L2 id %0d (%s) before the host answered", id, describe(request.addr));
+      if (line.binv_tag >= 0)
+        return $sformatf("fill for L2 id %0d (%s) before the L2 answered the line's back-invalidate (tag %0d)", id,
+                         describe(request.addr), line.binv_tag);
       case (request.answer_opcode)
         H_DATA_S: expected = F_FILL_S;
         H_DATA_E: expected = F_FILL_E;
@@ -573,10 +587,12 @@ package dcoh_ref_model_pkg;
         return $sformatf("writeback of %s, whose dirty line was never pulled from the L2", describe(addr));
       version = line.pulled.pop_front();
       for_evict = line.pulled_for_evict.pop_front();
-      if (tag >= tracker_entries)
-        return $sformatf("writeback tag %0d is beyond the tracker", tag);
+      if (tag >= tracker_entries && (tag < VICTIM_TAG_BASE || tag >= VICTIM_TAG_BASE + victim_entries))
+        return $sformatf("writeback tag %0d is neither a tracker entry nor a victim entry", tag);
       if (host_writebacks.exists(tag))
-        return $sformatf("entry %0d sent a second writeback before the first was acknowledged", tag);
+        return $sformatf("%s sent a second writeback before the first was acknowledged", writer_name(tag));
+      if (tag >= VICTIM_TAG_BASE)
+        counts.victim_writebacks++;
       host_writebacks[tag] = line;
       writeback_for_evict[tag] = for_evict;
       line.writebacks_open++;

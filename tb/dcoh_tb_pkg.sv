@@ -25,8 +25,20 @@ package dcoh_tb_pkg;
   } ahb_transfer_t;
 
   // settings of one run, changed by the runs as they go
+  // final revision: victim writebacks carry link tags from 64 on, and four event counters are added
+  localparam int VICTIM_TAG_BASE = 64;
+  localparam int BASE_EVENTS = 16;
+  localparam int FINAL_EVENTS = 20;
+  localparam int EV_VICTIM_TAKEN = 16;
+  localparam int EV_VICTIM_SNOOP = 17;
+  localparam int EV_VICTIM_WAIT = 18;
+  localparam int EV_VICTIM_FULL = 19;
+
   class dcoh_tb_settings;
     int tracker_entries = 64;
+
+    // 0 for the base revision; read from PARAMS[31:24] at the first reset
+    int victim_entries = 0;
 
     // host link model
     real host_latency_ns = 400.0;
@@ -57,6 +69,7 @@ package dcoh_tb_pkg;
     bit hold_l2_ready = 0;
     int l2_answer_delay = 3;
     bit hold_l2_answers = 0;
+    int l2_answer_reorder_percent = 0;
     int l2_footprint = 2048;
 
     // scoreboard
