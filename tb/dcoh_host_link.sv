@@ -63,6 +63,17 @@ module dcoh_host_link
   line_addr_t writebacks_out[int];
   message_t held_wb_acks[$];
 
+  // WB_ACKs that a run holds back per line, and when messages of a line arrived
+  bit wb_ack_hold[line_addr_t];
+  message_t parked_wb_acks[$];
+  int unsigned reads_of[line_addr_t];
+  longint unsigned read_cycle[line_addr_t];
+  int unsigned writebacks_of[line_addr_t];
+  longint unsigned writeback_cycle[line_addr_t];
+  int writeback_tag[line_addr_t];
+  longint unsigned answer_cycle[line_addr_t];
+  logic [3:0] answer_opcode[line_addr_t];
+
   // messages to the gateway
   message_t answers[$];
   message_t directed_snoops[$];
@@ -136,6 +147,8 @@ module dcoh_host_link
     reads_out.delete();
     writebacks_out.delete();
     held_wb_acks.delete();
+    parked_wb_acks.delete();
+    wb_ack_hold.delete();
     answers.delete();
     directed_snoops.delete();
     injected.delete();
@@ -242,10 +255,40 @@ module dcoh_host_link
     message.data = '0;
     message.injected = 0;
     message.due_ns = sent_ns + settings.host_latency_ns;
-    if (settings.hold_wb_ack_for_snoop && snoop_out(addr))
+    if (wb_ack_hold.exists(addr))
+      parked_wb_acks.push_back(message);
+    else if (settings.hold_wb_ack_for_snoop && snoop_out(addr))
       held_wb_acks.push_back(message);
     else
       answers.push_back(message);
+  endfunction
+
+  // a run holds a line's WB_ACK, then lets it go at a given time
+  function automatic void hold_wb_ack(line_addr_t addr);
+    wb_ack_hold[addr] = 1;
+  endfunction
+
+  function automatic bit wb_ack_parked(line_addr_t addr);
+    foreach (parked_wb_acks[i])
+      if (parked_wb_acks[i].addr == addr)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void release_all_wb_acks(real at_ns);
+    wb_ack_hold.delete();
+    while (parked_wb_acks.size() != 0)
+      release_wb_ack(parked_wb_acks[0].addr, at_ns);
+  endfunction
+
+  function automatic void release_wb_ack(line_addr_t addr, real at_ns);
+    wb_ack_hold.delete(addr);
+    for (int i = parked_wb_acks.size() - 1; i >= 0; i--)
+      if (parked_wb_acks[i].addr == addr) begin
+        parked_wb_acks[i].due_ns = at_ns;
+        answers.push_back(parked_wb_acks[i]);
+        parked_wb_acks.delete(i);
+      end
   endfunction
 
   function automatic void release_wb_acks(line_addr_t addr);
@@ -309,6 +352,8 @@ module dcoh_host_link
         if (opcode == G_UPGRADE && directory_of(addr) == GPU_I && !snoop_out(addr))
           bench_error($sformatf("host: UPGRADE of line 0x%012h, which the GPU does not hold", addr));
         reads_out[tag] = addr;
+        reads_of[addr]++;
+        read_cycle[addr] = cycle;
         learn(addr);
         answer_request(opcode, tag, addr, last_edge_ns);
       end
@@ -322,6 +367,8 @@ module dcoh_host_link
           return;
         end
         latencies.push_back(cycle - snoops[tag].drive_cycle - 2);
+        answer_cycle[snoops[tag].addr] = cycle;
+        answer_opcode[snoops[tag].addr] = opcode;
         end_snoop(tag, opcode, 0);
       end
       default: begin
@@ -331,6 +378,9 @@ module dcoh_host_link
           if (writebacks_out.exists(tag))
             bench_error($sformatf("host: entry %0d sent a second writeback", tag));
           writebacks_out[tag] = addr;
+          writebacks_of[addr]++;
+          writeback_cycle[addr] = cycle;
+          writeback_tag[addr] = tag;
           if (data === line_data(addr, ref_model.latest(addr)))
             memory[addr] = ref_model.latest(addr);
           directory[addr] = GPU_I;
@@ -341,6 +391,8 @@ module dcoh_host_link
             return;
           end
           data_answers++;
+          answer_cycle[snoops[tag].addr] = cycle;
+          answer_opcode[snoops[tag].addr] = opcode;
           end_snoop(tag, opcode, 1);
         end else
           bench_error($sformatf("host: opcode %0d on the DAT channel", opcode));
@@ -513,11 +565,11 @@ module dcoh_host_link
   // the host is idle and holds every credit back
   function automatic int open_work(bit print);
     int open = snoops.size() + reads_out.size() + writebacks_out.size() + answers.size() + held_wb_acks.size()
-               + directed_snoops.size() + injected.size();
+               + parked_wb_acks.size() + directed_snoops.size() + injected.size();
     if (print && open != 0)
       bench_error($sformatf("host: %0d snoops, %0d reads, %0d writebacks and %0d answers still open",
                             snoops.size(), reads_out.size(), writebacks_out.size(),
-                            answers.size() + held_wb_acks.size()));
+                            answers.size() + held_wb_acks.size() + parked_wb_acks.size()));
     if (print && (snp_credits != HOST_SNP_CREDITS || rsp_credits != HOST_RSP_CREDITS || dat_credits != HOST_DAT_CREDITS))
       bench_error($sformatf("host: holds SNP %0d, RSP %0d, DAT %0d credits at the end, expected %0d, %0d, %0d",
                             snp_credits, rsp_credits, dat_credits, HOST_SNP_CREDITS, HOST_RSP_CREDITS,

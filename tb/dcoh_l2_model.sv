@@ -41,6 +41,7 @@ module dcoh_l2_model
 
   beat_t answers[$];
   beat_t directed[$];
+  beat_t timed[$];
   bit have_beat = 0;
   beat_t beat;
   bit beat_is_request = 0;
@@ -63,6 +64,16 @@ module dcoh_l2_model
   line_addr_t last_binv_addr = '0;
   int unsigned binvs_received = 0;
   int unsigned forwards_received = 0;
+
+  // per line: answers held back by a run, and when messages of the line crossed the port
+  bit held_lines[line_addr_t];
+  int unsigned binvs_of[line_addr_t];
+  int unsigned forwards_of[line_addr_t];
+  int unsigned fills_of[line_addr_t];
+  longint unsigned binv_cycle[line_addr_t];
+  longint unsigned binv_ack_cycle[line_addr_t];
+  longint unsigned forward_cycle[line_addr_t];
+  longint unsigned fill_cycle[line_addr_t];
 
   dcoh_random random;
 
@@ -113,6 +124,8 @@ module dcoh_l2_model
     forward_tags.delete();
     answers.delete();
     directed.delete();
+    timed.delete();
+    held_lines.delete();
     have_beat = 0;
     credits = 0;
     credits_seen = 0;
@@ -140,6 +153,69 @@ module dcoh_l2_model
     item.data = '0;
     directed.push_back(item);
   endtask
+
+  // a request sent at a given cycle, or as soon after it as a credit allows
+  task automatic request_at(input logic [3:0] opcode, input line_addr_t addr, input longint unsigned at_cycle);
+    beat_t item;
+    int place = timed.size();
+    item.due = at_cycle;
+    item.addr = addr;
+    item.hdr = header(opcode, 0, addr, 0, 0);
+    item.data = '0;
+    for (int i = timed.size() - 1; i >= 0; i--)
+      if (timed[i].due > at_cycle)
+        place = i;
+    timed.insert(place, item);
+  endtask
+
+  // answers to back-invalidates and forwarded snoops of a line wait until released; a release
+  // sends them from the given cycle on, in the order the L2 took the messages
+  function automatic void hold_line(line_addr_t addr);
+    held_lines[addr] = 1;
+  endfunction
+
+  function automatic void release_line(line_addr_t addr, longint unsigned at_cycle);
+    held_lines.delete(addr);
+    foreach (answers[i])
+      if (answers[i].addr == addr)
+        answers[i].due = at_cycle;
+  endfunction
+
+  function automatic void release_all(longint unsigned at_cycle);
+    line_addr_t addrs[$];
+    foreach (held_lines[addr])
+      addrs.push_back(addr);
+    foreach (addrs[i])
+      release_line(addrs[i], at_cycle);
+  endfunction
+
+  function automatic bit answer_waiting(line_addr_t addr);
+    foreach (answers[i])
+      if (answers[i].addr == addr)
+        return 1;
+    return have_beat && !beat_is_request && beat.addr == addr;
+  endfunction
+
+  // the next answer to send: the oldest one that is due, unless lines are held or the L2 answers out
+  // of order, in which case any due answer whose line has no older one waiting
+  function automatic int next_answer();
+    int picked[$];
+    bit older[line_addr_t];
+    if (answers.size() == 0 || settings.hold_l2_answers)
+      return -1;
+    if (held_lines.size() == 0 && settings.l2_answer_reorder_percent == 0)
+      return (answers[0].due <= cycle) ? 0 : -1;
+    foreach (answers[i]) begin
+      if (!older.exists(answers[i].addr) && !held_lines.exists(answers[i].addr) && answers[i].due <= cycle)
+        picked.push_back(i);
+      older[answers[i].addr] = 1;
+    end
+    if (picked.size() == 0)
+      return -1;
+    if (random.percent(settings.l2_answer_reorder_percent))
+      return picked[random.below(picked.size())];
+    return picked[0];
+  endfunction
 
   // the L2 writes a line that it owns
   function automatic void write(line_addr_t addr);
@@ -219,6 +295,8 @@ module dcoh_l2_model
         line.state = (opcode == F_FILL_S) ? L2_S : L2_E;
         line.version = ref_model.latest(line_addr);
         fills_received++;
+        fills_of[line_addr]++;
+        fill_cycle[line_addr] = cycle;
         held++;
       end
       F_GRANT_E: begin
@@ -256,8 +334,13 @@ module dcoh_l2_model
     if (opcode == F_BINV) begin
       last_binv_addr = addr;
       binvs_received++;
-    end else
+      binvs_of[addr]++;
+      binv_cycle[addr] = cycle;
+    end else begin
       forwards_received++;
+      forwards_of[addr]++;
+      forward_cycle[addr] = cycle;
+    end
     forward_tags[tag] = 1;
     if (line.state == L2_M || line.state == L2_EVICTING)
       dirty = 1;
@@ -286,6 +369,8 @@ module dcoh_l2_model
   always @(posedge clk) begin
     beat_t item;
     bit found;
+    int answer;
+    bit timed_due;
     if (!rst_n) begin
       drop_all();
       l2_rx_valid <= #(DRIVE_DELAY_NS) 1'b0;
@@ -296,8 +381,11 @@ module dcoh_l2_model
         have_beat = 0;
         if (beat_is_request) begin
           requests_sent++;
-        end else
+        end else begin
           forward_tags.delete(hdr_tag(beat.hdr));
+          if (hdr_opcode(beat.hdr) == L_BINV_ACK)
+            binv_ack_cycle[beat.addr] = cycle;
+        end
       end
 
       // credits
@@ -317,15 +405,24 @@ module dcoh_l2_model
       if (enable_random && pool.size() != 0 && random.percent(settings.l2_write_percent))
         write(pool[random.below(pool.size())]);
 
-      // next beat: answers first, then directed requests, then random ones
+      // next beat: requests due at a set cycle, then answers, then directed requests, then random ones
       if (!have_beat) begin
-        if (answers.size() != 0 && !settings.hold_l2_answers && answers[0].due <= cycle) begin
-          beat = answers.pop_front();
+        answer = next_answer();
+        timed_due = timed.size() != 0 && timed[0].due <= cycle && credits > 0 && inflight < settings.l2_inflight_limit;
+        if (answer >= 0 && !timed_due) begin
+          beat = answers[answer];
+          answers.delete(answer);
           have_beat = 1;
           beat_is_request = 0;
         end else if (credits > 0 && inflight < settings.l2_inflight_limit) begin
           found = 0;
-          if (directed.size() != 0) begin
+          if (timed_due) begin
+            found = make_request(timed[0].addr, hdr_opcode(timed[0].hdr), item);
+            if (!found)
+              bench_note($sformatf("L2: timed opcode %0d to line 0x%012h dropped in state %s",
+                                   hdr_opcode(timed[0].hdr), timed[0].addr, state_of(timed[0].addr).name()));
+            void'(timed.pop_front());
+          end else if (directed.size() != 0) begin
             // a directed request waits while its line has one out, and is dropped if the state forbids it
             if (!pending(directed[0].addr) && state_of(directed[0].addr) != L2_EVICTING) begin
               found = make_request(directed[0].addr, hdr_opcode(directed[0].hdr), item);
@@ -366,7 +463,7 @@ module dcoh_l2_model
 
   // every request answered and every credit back
   function automatic int open_work(bit print);
-    int open = id_line.size() + answers.size() + directed.size() + (have_beat ? 1 : 0);
+    int open = id_line.size() + answers.size() + directed.size() + timed.size() + (have_beat ? 1 : 0);
     int evicting = 0;
     foreach (lines[addr])
       if (lines[addr].state == L2_EVICTING)

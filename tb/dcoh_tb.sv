@@ -14,6 +14,8 @@ module dcoh_tb;
   localparam logic [11:0] REG_ECC_CLEAR = 12'h014;
   localparam logic [11:0] REG_ECC_INJECT = 12'h018;
   localparam logic [11:0] REG_CNT_CLEAR = 12'h01C;
+  localparam logic [11:0] REG_VICTIM_STATUS = 12'h020;
+  localparam logic [11:0] REG_VICTIM_CTRL = 12'h024;
   localparam logic [11:0] REG_CNT = 12'h040;
 
   // minimum reset lengths: rst_n is the longer of 4 hclk and 12 clk cycles, hresetn 3 hclk
@@ -244,6 +246,7 @@ module dcoh_tb;
 
   // power-up from a random state, then both resets
   int params_entries = 0;
+  int params_victims = -1;
 
   task automatic start_gateway(input bit minimum);
     rst_n = 1'b1;
@@ -366,17 +369,49 @@ module dcoh_tb;
       bench_error($sformatf("ID reads 0x%08h", value));
     reg_read(REG_PARAMS, value);
     params_entries = int'(value[7:0]);
-    if (value[15:8] != value[7:0] / 2 || value[23:16] != SNOOP_QUEUE_DEPTH || value[31:24] != 0)
+    if (value[15:8] != value[7:0] / 2 || value[23:16] != SNOOP_QUEUE_DEPTH)
       bench_error($sformatf("PARAMS reads 0x%08h", value));
     if (params_entries != settings.tracker_entries)
       bench_error($sformatf("PARAMS gives %0d tracker entries, the bench was built for %0d", params_entries,
                             settings.tracker_entries));
+    choose_revision(int'(value[31:24]));
   endtask
 
-  task automatic read_counters(output logic [31:0] values[EVENTS]);
-    for (int k = 0; k < EVENTS; k++)
+  // The revision is the RTL's VICTIM_ENTRIES as PARAMS[31:24] gives it: 0 is the base, 16 the final
+  // revision. +victim_entries=N pins it, so that a wrong PARAMS cannot switch the reference model.
+  function automatic void choose_revision(int victims);
+    int pinned;
+    if ($value$plusargs("victim_entries=%d", pinned) && victims != pinned)
+      bench_error($sformatf("PARAMS gives %0d victim entries, the run was started for %0d", victims, pinned));
+    if (victims != 0 && victims != 16)
+      bench_error($sformatf("PARAMS gives %0d victim entries, which is neither revision", victims));
+    if (params_victims < 0) begin
+      params_victims = victims;
+      settings.victim_entries = victims;
+      ref_model.victim_entries = victims;
+      bench_note((victims == 0) ? "base revision (no victim buffer)"
+                                : $sformatf("final revision, %0d victim entries", victims));
+    end else if (victims != params_victims)
+      bench_error($sformatf("PARAMS gives %0d victim entries after a reset, %0d before", victims, params_victims));
+  endfunction
+
+  function automatic bit final_revision();
+    return settings.victim_entries != 0;
+  endfunction
+
+  task automatic read_counters(output logic [31:0] values[FINAL_EVENTS]);
+    values = '{default: 32'h0};
+    for (int k = 0; k < event_count(); k++)
       reg_read(REG_CNT + 12'(4 * k), values[k]);
   endtask
+
+  function automatic int event_count();
+    return (settings.victim_entries != 0) ? FINAL_EVENTS : BASE_EVENTS;
+  endfunction
+
+  function automatic logic [31:0] all_counters();
+    return (32'h1 << event_count()) - 1;
+  endfunction
 
   // lines: each run takes fresh tags, so lines never meet by chance
   int unsigned next_tag = 16;
@@ -484,6 +519,9 @@ module dcoh_tb;
     settings.hold_l2_answers = 0;
     settings.hold_wb_ack_for_snoop = 0;
     settings.l2_ready_percent = 100;
+    settings.l2_answer_reorder_percent = 0;
+    u_l2.release_all(cycle);
+    u_host.release_all_wb_acks($realtime);
   endfunction
 
   task automatic drain(input real timeout_ns);
@@ -1150,7 +1188,7 @@ module dcoh_tb;
   // single and double errors planted through ECC_INJECT
   task automatic run_ecc();
     logic [31:0] value;
-    logic [31:0] counters[EVENTS];
+    logic [31:0] counters[FINAL_EVENTS];
     line_addr_t addr;
     line_addr_t neighbour;
     line_addr_t set_lines[$];
@@ -1249,16 +1287,20 @@ module dcoh_tb;
   // registers and event counters against the messages seen at the ports
   task automatic run_registers();
     logic [31:0] value;
-    logic [31:0] counters[EVENTS];
-    logic [31:0] frozen[EVENTS];
-    logic [31:0] expected[EVENTS];
+    logic [31:0] counters[FINAL_EVENTS];
+    logic [31:0] frozen[FINAL_EVENTS];
+    logic [31:0] expected[FINAL_EVENTS];
     bit okay;
     line_addr_t addr;
     line_addr_t conflict_lines[$];
-    logic [11:0] empty[4] = '{12'h020, 12'h03C, 12'h080, 12'hFFC};
+    logic [11:0] empty[4];
     test_pins_in_reset = 1;
     start_gateway(0);
     test_pins_in_reset = 0;
+    if (final_revision())
+      empty = '{12'h028, 12'h03C, 12'h090, 12'hFFC};
+    else
+      empty = '{12'h020, 12'h03C, 12'h080, 12'hFFC};
 
     // reset values, read-only and unmapped words
     reg_read(REG_CTRL, value);
@@ -1284,6 +1326,28 @@ module dcoh_tb;
     reg_read(REG_ID | 12'h003, value);
     if (value != 32'h4443_4F48)
       bench_error("haddr[1:0] is not ignored");
+
+    // victim buffer registers
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h1)
+        bench_error($sformatf("VICTIM_CTRL reads 0x%08h after reset", value));
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("VICTIM_STATUS reads 0x%08h after reset", value));
+      reg_write(REG_VICTIM_STATUS, 32'h0000_1F1F);
+      reg_write(REG_VICTIM_CTRL, 32'hFFFF_FFFE);
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h0)
+        bench_error($sformatf("VICTIM_CTRL reads 0x%08h after writing 0xFFFFFFFE", value));
+      reg_write(REG_VICTIM_CTRL, 32'h3);
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h1)
+        bench_error($sformatf("VICTIM_CTRL reads 0x%08h after writing 0x3", value));
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("VICTIM_STATUS reads 0x%08h after writes to it", value));
+    end
 
     // byte and halfword transfers still move the whole word
     u_ahb.size = 3'b000;
@@ -1333,16 +1397,21 @@ module dcoh_tb;
       conflict_lines.push_back(fresh_line(0, 240));
     make_lines(conflict_lines, L2_S);
     drain(5000.0);
-    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    reg_write(REG_CNT_CLEAR, all_counters());
     make_shared(fresh_line(0, 240));
     drain(5000.0);
     read_counters(counters);
     if (counters[EV_SET_CONFLICT] != 1 || counters[EV_BINV] != 1)
       bench_error($sformatf("one read into a full set counted %0d set conflicts and %0d back-invalidates",
                             counters[EV_SET_CONFLICT], counters[EV_BINV]));
+    if (final_revision() && (counters[EV_VICTIM_TAKEN] != 1 || counters[EV_VICTIM_SNOOP] != 0
+                             || counters[EV_VICTIM_WAIT] != 0 || counters[EV_VICTIM_FULL] != 0))
+      bench_error($sformatf("one read into a full set counted %0d, %0d, %0d, %0d in CNT[16] to CNT[19]",
+                            counters[EV_VICTIM_TAKEN], counters[EV_VICTIM_SNOOP], counters[EV_VICTIM_WAIT],
+                            counters[EV_VICTIM_FULL]));
 
     // counters follow known traffic, then protocol errors
-    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    reg_write(REG_CNT_CLEAR, all_counters());
     read_counters(counters);
     foreach (counters[k])
       if (counters[k] != 0)
@@ -1376,7 +1445,7 @@ module dcoh_tb;
     expected[EV_PROTO_ERROR] = u_scoreboard.proto_errors_sent;
     foreach (expected[k])
       if (k != EV_SNP_BLOCKED && k != EV_READ_SENT && k != EV_UPGRADE_SENT && k != EV_SET_CONFLICT
-          && k != EV_FILTER_STALL && counters[k] != expected[k])
+          && k != EV_FILTER_STALL && k < BASE_EVENTS && counters[k] != expected[k])
         bench_error($sformatf("CNT[%0d] reads %0d, the ports saw %0d", k, counters[k], expected[k]));
     // reads and upgrades: an upgrade sent as RD_OWN may count with either
     if (!(counters[EV_READ_SENT] == ref_model.counts.reads_sent
@@ -1388,6 +1457,12 @@ module dcoh_tb;
                             ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
     if (counters[EV_SET_CONFLICT] > counters[EV_BINV] || counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
       bench_error("set conflicts or blocked snoops outnumber their parents");
+    if (counters[EV_VICTIM_TAKEN] > counters[EV_SET_CONFLICT] || counters[EV_VICTIM_SNOOP] > counters[EV_SNP_RECEIVED]
+        || counters[EV_VICTIM_WAIT] > counters[EV_L2_REQUEST])
+      bench_error("victims taken, snoops that met a victim or requests that waited on one outnumber their parents");
+    if (final_revision())
+      bench_note($sformatf("registers: victim counters %0d %0d %0d %0d", counters[16], counters[17], counters[18],
+                           counters[19]));
     bench_note($sformatf("registers: counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                          counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
                          counters[7], counters[8], counters[9], counters[10], counters[11], counters[12],
@@ -1471,8 +1546,8 @@ module dcoh_tb;
 
   // hresetn alone in mid-traffic and in every cycle of a transfer; rst_n in every cycle of a transfer
   task automatic run_reset_ahb();
-    logic [31:0] counts_before[EVENTS];
-    logic [31:0] counts_after[EVENTS];
+    logic [31:0] counts_before[FINAL_EVENTS];
+    logic [31:0] counts_after[FINAL_EVENTS];
     logic [31:0] value;
     ahb_transfer_t result;
     bit error;
