@@ -390,8 +390,8 @@ package dcoh_ref_model_pkg;
     // A victim's line may be read again only after the tracker entry or victim entry that holds it has
     // its WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
     function string writer_name(int tag);
-      if (tag >= VICTIM_TAG_BASE)
-        return $sformatf("victim entry %0d", tag - VICTIM_TAG_BASE);
+      if (tag >= FIRST_VICTIM_TAG)
+        return $sformatf("victim entry %0d", tag - FIRST_VICTIM_TAG);
       return $sformatf("entry %0d", tag);
     endfunction
 
@@ -587,11 +587,11 @@ package dcoh_ref_model_pkg;
         return $sformatf("writeback of %s, whose dirty line was never pulled from the L2", describe(addr));
       version = line.pulled.pop_front();
       for_evict = line.pulled_for_evict.pop_front();
-      if (tag >= tracker_entries && (tag < VICTIM_TAG_BASE || tag >= VICTIM_TAG_BASE + victim_entries))
+      if (tag >= tracker_entries && (tag < FIRST_VICTIM_TAG || tag >= FIRST_VICTIM_TAG + victim_entries))
         return $sformatf("writeback tag %0d is neither a tracker entry nor a victim entry", tag);
       if (host_writebacks.exists(tag))
         return $sformatf("%s sent a second writeback before the first was acknowledged", writer_name(tag));
-      if (tag >= VICTIM_TAG_BASE)
+      if (tag >= FIRST_VICTIM_TAG)
         counts.victim_writebacks++;
       host_writebacks[tag] = line;
       writeback_for_evict[tag] = for_evict;

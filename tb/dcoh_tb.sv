@@ -1404,11 +1404,11 @@ module dcoh_tb;
     if (counters[EV_SET_CONFLICT] != 1 || counters[EV_BINV] != 1)
       bench_error($sformatf("one read into a full set counted %0d set conflicts and %0d back-invalidates",
                             counters[EV_SET_CONFLICT], counters[EV_BINV]));
-    if (final_revision() && (counters[EV_VICTIM_TAKEN] != 1 || counters[EV_VICTIM_SNOOP] != 0
-                             || counters[EV_VICTIM_WAIT] != 0 || counters[EV_VICTIM_FULL] != 0))
+    if (final_revision() && (counters[CNT_VICTIMS_TAKEN] != 1 || counters[CNT_VICTIM_SNOOPS] != 0
+                             || counters[CNT_VICTIM_WAITS] != 0 || counters[CNT_BUFFER_FULL] != 0))
       bench_error($sformatf("one read into a full set counted %0d, %0d, %0d, %0d in CNT[16] to CNT[19]",
-                            counters[EV_VICTIM_TAKEN], counters[EV_VICTIM_SNOOP], counters[EV_VICTIM_WAIT],
-                            counters[EV_VICTIM_FULL]));
+                            counters[CNT_VICTIMS_TAKEN], counters[CNT_VICTIM_SNOOPS], counters[CNT_VICTIM_WAITS],
+                            counters[CNT_BUFFER_FULL]));
 
     // counters follow known traffic, then protocol errors
     reg_write(REG_CNT_CLEAR, all_counters());
@@ -1457,8 +1457,8 @@ module dcoh_tb;
                             ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
     if (counters[EV_SET_CONFLICT] > counters[EV_BINV] || counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
       bench_error("set conflicts or blocked snoops outnumber their parents");
-    if (counters[EV_VICTIM_TAKEN] > counters[EV_SET_CONFLICT] || counters[EV_VICTIM_SNOOP] > counters[EV_SNP_RECEIVED]
-        || counters[EV_VICTIM_WAIT] > counters[EV_L2_REQUEST])
+    if (counters[CNT_VICTIMS_TAKEN] > counters[EV_SET_CONFLICT] || counters[CNT_VICTIM_SNOOPS] > counters[EV_SNP_RECEIVED]
+        || counters[CNT_VICTIM_WAITS] > counters[EV_L2_REQUEST])
       bench_error("victims taken, snoops that met a victim or requests that waited on one outnumber their parents");
     if (final_revision())
       bench_note($sformatf("registers: victim counters %0d %0d %0d %0d", counters[16], counters[17], counters[18],

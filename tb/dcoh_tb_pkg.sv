@@ -26,13 +26,13 @@ package dcoh_tb_pkg;
 
   // settings of one run, changed by the runs as they go
   // final revision: victim writebacks carry link tags from 64 on, and four event counters are added
-  localparam int VICTIM_TAG_BASE = 64;
+  localparam int FIRST_VICTIM_TAG = 64;
   localparam int BASE_EVENTS = 16;
   localparam int FINAL_EVENTS = 20;
-  localparam int EV_VICTIM_TAKEN = 16;
-  localparam int EV_VICTIM_SNOOP = 17;
-  localparam int EV_VICTIM_WAIT = 18;
-  localparam int EV_VICTIM_FULL = 19;
+  localparam int CNT_VICTIMS_TAKEN = 16;
+  localparam int CNT_VICTIM_SNOOPS = 17;
+  localparam int CNT_VICTIM_WAITS = 18;
+  localparam int CNT_BUFFER_FULL = 19;
 
   class dcoh_tb_settings;
     int tracker_entries = 64;
