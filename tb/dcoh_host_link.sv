@@ -96,6 +96,10 @@ module dcoh_host_link
   int due_count[3] = '{0, 0, 0};
   int returns_ready[3] = '{0, 0, 0};
 
+  // credits that go to the gateway at a set time even while the run holds the channel
+  int granted_while_held[3] = '{0, 0, 0};
+  real grant_due_ns[3] = '{0.0, 0.0, 0.0};
+
   // figures
   longint unsigned latencies[$];
   int unsigned data_answers = 0;
@@ -162,6 +166,7 @@ module dcoh_host_link
       due_head[vc] = 0;
       due_count[vc] = 0;
       returns_ready[vc] = 0;
+      granted_while_held[vc] = 0;
     end
     // the GPU's L2 is reset with the gateway, so it holds nothing afterwards
     directory.delete();
@@ -261,6 +266,12 @@ module dcoh_host_link
       held_wb_acks.push_back(message);
     else
       answers.push_back(message);
+  endfunction
+
+  // credits of a held channel that go to the gateway from a given time on
+  function automatic void grant_held(int vc_index, int count, real at_ns);
+    granted_while_held[vc_index] = count;
+    grant_due_ns[vc_index] = at_ns;
   endfunction
 
   // a run holds a line's WB_ACK, then lets it go at a given time
@@ -483,6 +494,10 @@ module dcoh_host_link
           pulse = 1;
         end else if (!hold && returns_ready[vc] > 0) begin
           returns_ready[vc]--;
+          pulse = 1;
+        end else if (hold && returns_ready[vc] > 0 && granted_while_held[vc] > 0 && last_edge_ns >= grant_due_ns[vc]) begin
+          returns_ready[vc]--;
+          granted_while_held[vc]--;
           pulse = 1;
         end
         if (pulse) begin

@@ -75,6 +75,12 @@ module dcoh_l2_model
   longint unsigned forward_cycle[line_addr_t];
   longint unsigned fill_cycle[line_addr_t];
 
+  // Back-invalidates taken and not yet answered, by line, with the forwarded snoops of the line that
+  // came after them. Until the answer reaches the gateway the L2 accepts no fill, grant or second
+  // BINV of the line, and one forwarded snoop only if the gateway has a victim buffer.
+  int binv_open[line_addr_t];
+  bit reread_after_snoop = 0;
+
   dcoh_random random;
 
   initial begin
@@ -126,6 +132,7 @@ module dcoh_l2_model
     directed.delete();
     timed.delete();
     held_lines.delete();
+    binv_open.delete();
     have_beat = 0;
     credits = 0;
     credits_seen = 0;
@@ -284,6 +291,9 @@ module dcoh_l2_model
     line_addr = id_line[id];
     line = line_of(line_addr);
     id_line.delete(id);
+    if (binv_open.exists(line_addr))
+      bench_error($sformatf("L2: opcode %0d for line 0x%012h before the L2's answer to its BINV reached the gateway",
+                            opcode, line_addr));
     inflight--;
     case (opcode)
       F_FILL_S, F_FILL_E: begin
@@ -332,11 +342,22 @@ module dcoh_l2_model
     if (forward_tags.exists(tag))
       bench_error($sformatf("L2: tag %0d forwarded again before the L2 answered it", tag));
     if (opcode == F_BINV) begin
+      if (binv_open.exists(addr))
+        bench_error($sformatf("L2: second BINV of line 0x%012h before its answer to the first reached the gateway", addr));
+      binv_open[addr] = 0;
       last_binv_addr = addr;
       binvs_received++;
       binvs_of[addr]++;
       binv_cycle[addr] = cycle;
     end else begin
+      if (binv_open.exists(addr)) begin
+        if (settings.victim_entries == 0)
+          bench_error($sformatf("L2: forwarded snoop of line 0x%012h after its BINV, before the answer reached the gateway",
+                                addr));
+        else if (binv_open[addr] != 0)
+          bench_error($sformatf("L2: second forwarded snoop of line 0x%012h while its BINV is unanswered", addr));
+        binv_open[addr]++;
+      end
       forwards_received++;
       forwards_of[addr]++;
       forward_cycle[addr] = cycle;
@@ -355,6 +376,15 @@ module dcoh_l2_model
     item.addr = addr;
     item.hdr = header((opcode == F_BINV) ? L_BINV_ACK : L_SNP_RSP, tag, '0, dirty, shared);
     answers.push_back(item);
+    // the L2 that gave up its dirty line to a snoop asks for it again at once
+    if (reread_after_snoop && opcode != F_BINV && dirty) begin
+      beat_t again;
+      again.due = 0;
+      again.addr = addr;
+      again.hdr = header(L_RD_OWN, 0, addr, 0, 0);
+      again.data = '0;
+      directed.push_front(again);
+    end
   endfunction
 
   function automatic void receive(header_t hdr, line_t data);
@@ -383,8 +413,10 @@ module dcoh_l2_model
           requests_sent++;
         end else begin
           forward_tags.delete(hdr_tag(beat.hdr));
-          if (hdr_opcode(beat.hdr) == L_BINV_ACK)
+          if (hdr_opcode(beat.hdr) == L_BINV_ACK) begin
             binv_ack_cycle[beat.addr] = cycle;
+            binv_open.delete(beat.addr);
+          end
         end
       end
 

@@ -521,7 +521,9 @@ module dcoh_tb;
     settings.l2_ready_percent = 100;
     settings.l2_answer_reorder_percent = 0;
     u_l2.release_all(cycle);
+    u_l2.reread_after_snoop = 0;
     u_host.release_all_wb_acks($realtime);
+    u_host.granted_while_held = '{0, 0, 0};
   endfunction
 
   task automatic drain(input real timeout_ns);
@@ -1485,6 +1487,820 @@ module dcoh_tb;
     reg_write(REG_CTRL, 32'h1);
   endtask
 
+  // Victim buffer: lines, sets and what the ports saw of them
+
+  int last_set[2] = '{0, 0};
+
+  function automatic int fresh_set(int bank);
+    last_set[bank] = (last_set[bank] + 7) % FILTER_SETS;
+    return last_set[bank];
+  endfunction
+
+  function automatic int unsigned host_reads(line_addr_t addr);
+    return u_host.reads_of.exists(addr) ? u_host.reads_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned host_writebacks(line_addr_t addr);
+    return u_host.writebacks_of.exists(addr) ? u_host.writebacks_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned l2_binvs(line_addr_t addr);
+    return u_l2.binvs_of.exists(addr) ? u_l2.binvs_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned l2_forwards(line_addr_t addr);
+    return u_l2.forwards_of.exists(addr) ? u_l2.forwards_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned l2_fills(line_addr_t addr);
+    return u_l2.fills_of.exists(addr) ? u_l2.fills_of[addr] : 0;
+  endfunction
+
+  task automatic wait_host_read(input line_addr_t addr, input int unsigned seen, input real timeout_ns);
+    real deadline = $realtime + timeout_ns;
+    while (host_reads(addr) == seen && $realtime < deadline)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_binv(input line_addr_t addr, input int unsigned seen, input real timeout_ns, input string what);
+    real deadline = $realtime + timeout_ns;
+    while (l2_binvs(addr) == seen && $realtime < deadline)
+      @(negedge clk);
+    if (l2_binvs(addr) == seen)
+      bench_error($sformatf("%s: no back-invalidate of line 0x%012h within %.0f ns", what, addr, timeout_ns));
+  endtask
+
+  task automatic wait_writeback(input line_addr_t addr, input int unsigned seen, input real timeout_ns,
+                                input string what);
+    real deadline = $realtime + timeout_ns;
+    while (host_writebacks(addr) == seen && $realtime < deadline)
+      @(negedge clk);
+    if (host_writebacks(addr) == seen)
+      bench_error($sformatf("%s: no writeback of line 0x%012h within %.0f ns", what, addr, timeout_ns));
+  endtask
+
+  // The victim is the set's only S or E way: seven other lines of its set have reads out at the host,
+  // so their ways are reserved and the next read into the set has to take the victim.
+  task automatic reserve_set(input line_addr_t victim, output line_addr_t pending[$]);
+    real deadline;
+    pending.delete();
+    for (int i = 0; i < FILTER_WAYS - 1; i++) begin
+      pending.push_back(fresh_line(victim[0], victim[8:1]));
+      u_l2.request(L_RD_SHARED, pending[i]);
+    end
+    deadline = $realtime + 3000.0;
+    foreach (pending[i])
+      while (host_reads(pending[i]) == 0 && $realtime < deadline)
+        @(negedge clk);
+    if ($realtime >= deadline)
+      bench_error($sformatf("the reads that reserve set %0d of bank %0d did not reach the host", victim[8:1], victim[0]));
+  endtask
+
+  // The read that displaces a victim goes to the host at once on the victim path, and only after the
+  // victim is resolved on the base path; the caller holds the victim's answer.
+  task automatic expect_path(input line_addr_t displacing, input bit victim_path, input string what);
+    wait_host_read(displacing, 0, 400.0);
+    if (victim_path && host_reads(displacing) == 0)
+      bench_error($sformatf("%s: the read of 0x%012h waited for its victim, as on the base path", what, displacing));
+    if (!victim_path && host_reads(displacing) != 0)
+      bench_error($sformatf("%s: the read of 0x%012h went to the host before its victim was resolved", what,
+                            displacing));
+  endtask
+
+  // an answer that the host must see after a given cycle of the port that resolved the victim
+  function automatic void expect_answer_after(line_addr_t addr, longint unsigned resolved, string resolved_by,
+                                              string what);
+    if (!u_host.answer_cycle.exists(addr))
+      bench_error($sformatf("%s: the snoop to 0x%012h was never answered", what, addr));
+    else if (u_host.answer_cycle[addr] <= resolved)
+      bench_error($sformatf("%s: the snoop to 0x%012h was answered in cycle %0d, not after %s in cycle %0d", what, addr,
+                            u_host.answer_cycle[addr], resolved_by, resolved));
+  endfunction
+
+  function automatic void expect_answer_resolved(line_addr_t addr, bit dirty, string what);
+    if (dirty && u_host.writeback_cycle.exists(addr))
+      expect_answer_after(addr, u_host.writeback_cycle[addr], "its writeback", what);
+    else if (!dirty && u_l2.binv_ack_cycle.exists(addr))
+      expect_answer_after(addr, u_l2.binv_ack_cycle[addr], "the clean BINV_ACK", what);
+    else
+      bench_error($sformatf("%s: line 0x%012h was never resolved", what, addr));
+  endfunction
+
+  task automatic settle_lines(input line_addr_t lines[$]);
+    foreach (lines[i])
+      wait_settled(lines[i], 5000.0);
+  endtask
+
+  // The gateway spends the DAT credits it holds on writebacks of eight dirty evictions, with the host
+  // holding its returns, so that the next writeback has to wait.
+  task automatic use_up_dat_credits();
+    line_addr_t dirty_lines[$];
+    real deadline;
+    for (int i = 0; i < 8; i++)
+      dirty_lines.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+    make_lines(dirty_lines, L2_M);
+    settings.hold_dat_credits = 1;
+    foreach (dirty_lines[i])
+      u_l2.request(L_EVICT, dirty_lines[i]);
+    deadline = $realtime + 3000.0;
+    while (u_host.gateway_credits[2] != 0 && $realtime < deadline)
+      @(negedge clk);
+    if (u_host.gateway_credits[2] != 0)
+      bench_error("the gateway still holds DAT credits after eight dirty evictions");
+  endtask
+
+  // snoops to a victim before the L2 has answered its back-invalidate
+  task automatic case_hit_before_ack();
+    for (int kind = 0; kind < 8; kind++) begin
+      bit dirty = kind[1];
+      bit binv_queued = kind[2];
+      logic [3:0] opcode = kind[0] ? H_SNP_INV : H_SNP_DATA;
+      int bank = kind % 2;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      int unsigned forwards;
+      string what = $sformatf("hit_before_ack %0d", kind);
+      if (dirty)
+        make_owned(victim, 1);
+      else
+        make_shared(victim);
+      reserve_set(victim, pending);
+      if (binv_queued) begin
+        // the BINV waits for the fabric egress, so the forward may reach the L2 first
+        settings.hold_l2_ready = 1;
+        u_l2.request(L_RD_SHARED, displacing);
+        if (final_revision())
+          expect_path(displacing, 1, what);
+        else
+          wait_ns(300.0);
+        forwards = l2_forwards(victim);
+        u_host.snoop(victim, opcode);
+        wait_ns(200.0);
+        if (!u_host.snoop_out(victim))
+          bench_error($sformatf("%s: snoop to a victim whose BINV has not left was answered", what));
+        settings.hold_l2_ready = 0;
+      end else begin
+        u_l2.hold_line(victim);
+        u_l2.request(L_RD_SHARED, displacing);
+        wait_binv(victim, 0, 1000.0, what);
+        expect_path(displacing, final_revision(), what);
+        forwards = l2_forwards(victim);
+        u_host.snoop(victim, opcode);
+        wait_ns(300.0);
+        if (final_revision() && l2_forwards(victim) == forwards)
+          bench_error($sformatf("%s: snoop to a victim in BINV_SENT was not forwarded", what));
+        if (!final_revision() && l2_forwards(victim) != forwards)
+          bench_error($sformatf("%s: snoop to a base-path victim was forwarded", what));
+        if (!u_host.snoop_out(victim))
+          bench_error($sformatf("%s: snoop to a victim answered before the L2 answered its BINV", what));
+        u_l2.release_line(victim, cycle + 1);
+      end
+      wait_snoop_done(victim, 5000.0);
+      expect_answer_resolved(victim, dirty, what);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim: snoops before the BINV_ACK done");
+  endtask
+
+  // snoops to a victim after the L2's answer: freed, waiting for DAT credits, and written back
+  task automatic case_hit_after_ack();
+    line_addr_t victim;
+    line_addr_t displacing;
+    line_addr_t pending[$];
+    int unsigned forwards;
+    int unsigned reads;
+    int bank;
+
+    // clean answer: the entry is free and the filter no longer has the line
+    for (int round = 0; round < 2; round++) begin
+      bank = round;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "hit_after_ack clean");
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      repeat (2 + 3 * round) @(negedge clk);
+      forwards = l2_forwards(victim);
+      u_host.snoop(victim, round ? H_SNP_INV : H_SNP_DATA);
+      wait_snoop_done(victim, 2000.0);
+      if (l2_forwards(victim) != forwards || u_host.answer_opcode[victim] != G_RSP_I)
+        bench_error("hit_after_ack: snoop to a victim freed by a clean BINV_ACK was not answered RSP_I from the filter");
+      // on the base path the ack starts the entry's own write to the set, which can stall the snoop in F1
+      if (final_revision() && u_host.latencies[u_host.latencies.size() - 1] > 8)
+        bench_error($sformatf("hit_after_ack: snoop to a freed victim took %0d cycles",
+                              u_host.latencies[u_host.latencies.size() - 1]));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+
+    // dirty answer with no DAT credit: the writeback waits, the displacing read goes on
+    victim = fresh_line(0, fresh_set(0));
+    displacing = fresh_line(0, victim[8:1]);
+    make_owned(victim, 1);
+    use_up_dat_credits();
+    reserve_set(victim, pending);
+    u_l2.request(L_RD_SHARED, displacing);
+    wait_binv(victim, 0, 1000.0, "hit_after_ack dirty");
+    if (final_revision()) begin
+      real deadline = $realtime + 2000.0;
+      while (l2_fills(displacing) == 0 && $realtime < deadline)
+        @(negedge clk);
+      if (l2_fills(displacing) == 0)
+        bench_error("hit_after_ack: the displacing read was not filled while its victim's writeback had no DAT credit");
+    end else
+      expect_path(displacing, 0, "hit_after_ack dirty");
+    if (host_writebacks(victim) != 0)
+      bench_error("hit_after_ack: a victim's writeback left with no DAT credit");
+    forwards = l2_forwards(victim);
+    u_host.snoop(victim, H_SNP_INV);
+    wait_ns(300.0);
+    if (!u_host.snoop_out(victim) || l2_forwards(victim) != forwards)
+      bench_error("hit_after_ack: snoop to a dirty victim was answered or forwarded before its writeback left");
+    settings.hold_dat_credits = 0;
+    wait_snoop_done(victim, 5000.0);
+    expect_answer_resolved(victim, 1, "hit_after_ack dirty");
+    wait_settled(displacing, 5000.0);
+    settle_lines(pending);
+    drain(10000.0);
+
+    // writeback on the link and WB_ACK held: the snoop is answered at once, a read waits for WB_ACK
+    for (int round = 0; round < 2; round++) begin
+      bank = round;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_writeback(victim, 0, 3000.0, "hit_after_ack WB_SENT");
+      repeat (10) @(negedge clk);
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 1000.0);
+      if (u_host.latencies[u_host.latencies.size() - 1] > 8)
+        bench_error($sformatf("hit_after_ack: snoop to a written-back victim took %0d cycles",
+                              u_host.latencies[u_host.latencies.size() - 1]));
+      if (!u_host.wb_ack_parked(victim))
+        bench_error("hit_after_ack: the host's held WB_ACK is gone");
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_ns(400.0);
+      if (host_reads(victim) != reads)
+        bench_error("hit_after_ack: a read of a victim's line went to the host before its WB_ACK");
+      u_host.release_wb_ack(victim, $realtime);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads)
+        bench_error("hit_after_ack: the read of a victim's line did not go after its WB_ACK");
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim: snoops after the BINV_ACK done");
+  endtask
+
+  // FR-1: the last busy victim frees in the cycle that a request to its line starts to wait
+  task automatic case_wake_race();
+    line_addr_t victim;
+    line_addr_t displacing;
+    line_addr_t pending[$];
+    longint unsigned at;
+    int unsigned binvs;
+    int saved_delay = settings.l2_answer_delay;
+
+    // the clean BINV_ACK from 4 cycles before the request's beat to 8 after it
+    for (int offset = -8; offset <= 4; offset++) begin
+      int bank = offset & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "wake_race");
+      repeat (4) @(negedge clk);
+      at = cycle + 4;
+      u_l2.request_at((offset % 3 == 0) ? L_RD_SHARED : L_RD_OWN, victim, at);
+      u_l2.release_line(victim, longint'(at) - longint'(offset));
+      wait_settled(victim, 5000.0);
+      if (l2_fills(victim) == 0)
+        bench_error($sformatf("wake_race: the read of a victim whose BINV_ACK came %0d cycles after it never completed",
+                              -offset));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("wake_race: clean frees around R1 done");
+
+    // the host's WB_ACK from 4 cycles before the request's beat to 8 after it
+    for (int offset = -8; offset <= 4; offset++) begin
+      int bank = offset & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_writeback(victim, 0, 3000.0, "wake_race");
+      repeat (4) @(negedge clk);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_OWN, victim, at);
+      // the host sends at the first edge at or after the time, and the gateway takes it one edge later
+      u_host.release_wb_ack(victim, $realtime + (4.5 - offset) * period_ns);
+      wait_settled(victim, 5000.0);
+      if (l2_fills(victim) == 0)
+        bench_error($sformatf("wake_race: the read of a victim whose WB_ACK came about %0d cycles after it never completed",
+                              -offset));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("wake_race: WB_ACK frees around R1 done");
+
+    // a request allocated before its line became a victim meets it in its lookup, and the L2's
+    // answer frees the victim from the cycle its BINV arrives to seven cycles later
+    settings.l2_answer_delay = 0;
+    for (int round = 0; round < 16; round++) begin
+      int bank = round & 1;
+      int delay = round / 2;
+      logic [3:0] opcode = (round % 4 < 2) ? L_UPGRADE : L_EVICT;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      @(negedge clk);
+      u_l2.request(L_RD_SHARED, displacing);
+      u_l2.request(opcode, victim);
+      wait_binv(victim, 0, 1000.0, "wake_race lookup");
+      u_l2.release_line(victim, cycle + delay);
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.l2_answer_delay = saved_delay;
+    bench_note("wake_race: frees around a lookup done");
+
+    // R1-1 of the review: the L2 sends UPGRADE of a shared victim, then takes its BINV and answers on the
+    // next beat, which the gateway holds back for 0 to 6 cycles after the UPGRADE
+    settings.l2_answer_delay = 0;
+    for (int delay = 0; delay <= 6; delay++) begin
+      int bank = delay & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      settings.hold_l2_ready = 1;
+      u_l2.request(L_RD_SHARED, displacing);
+      if (final_revision())
+        expect_path(displacing, 1, "wake_race upgrade");
+      else
+        wait_ns(300.0);
+      at = cycle + 2;
+      binvs = l2_binvs(victim);
+      u_l2.request_at(L_UPGRADE, victim, at);
+      while (cycle < at + delay)
+        @(negedge clk);
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, binvs, 1000.0, "wake_race upgrade");
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.l2_answer_delay = saved_delay;
+    bench_note("wake_race: UPGRADE beside the BINV_ACK done");
+  endtask
+
+  // FR-2: an UPGRADE behind a live entry whose line is also a busy victim waits for the entry, so the
+  // snoop blocked on that entry replays first
+  task automatic case_blocked_then_victim();
+    int saved_grant = settings.grant_exclusive_percent;
+    for (int round = 0; round < 2; round++) begin
+      int bank = round;
+      line_addr_t line = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, line[8:1]);
+      line_addr_t pending[$];
+      line_addr_t owned[$];
+      real deadline;
+      for (int i = 0; i < EGRESS_RSP_SLOTS; i++)
+        owned.push_back(fresh_line(1 - bank, fresh_set(1 - bank)));
+      make_lines(owned, L2_E);
+      settings.grant_exclusive_percent = 0;
+      u_l2.request(L_RD_SHARED, line);
+      wait_host_read(line, 0, 2000.0);
+      repeat (20) @(negedge clk);
+      u_host.snoop(line, round ? H_SNP_INV : H_SNP_DATA);
+      repeat (30) @(negedge clk);
+
+      // forwards that the L2 does not answer hold every answer slot, so the blocked snoop cannot replay
+      foreach (owned[i]) begin
+        u_l2.hold_line(owned[i]);
+        u_host.snoop(owned[i], H_SNP_INV);
+      end
+      deadline = $realtime + 3000.0;
+      while (l2_fills(line) == 0 && $realtime < deadline)
+        @(negedge clk);
+      if (l2_fills(line) == 0)
+        bench_error("blocked_then_victim: the read with a blocked snoop was never filled");
+
+      // the line becomes a victim while its entry completes, then the L2 asks to upgrade it
+      reserve_set(line, pending);
+      settings.hold_l2_ready = 1;
+      u_l2.request(L_RD_SHARED, displacing);
+      if (final_revision())
+        expect_path(displacing, 1, "blocked_then_victim");
+      else
+        wait_ns(300.0);
+      u_l2.request(L_UPGRADE, line);
+      wait_ns(100.0);
+      settings.hold_l2_ready = 0;
+      wait_ns(500.0);
+      if (!u_host.snoop_out(line))
+        bench_error("blocked_then_victim: the blocked snoop replayed with every answer slot held");
+      if (host_reads(line) > 1)
+        bench_error("blocked_then_victim: a later request went to the host ahead of the snoop blocked on its line");
+      foreach (owned[i])
+        u_l2.release_line(owned[i], cycle + 1);
+      wait_snoop_done(line, 10000.0);
+      wait_settled(line, 10000.0);
+      if (host_reads(line) < 2 || u_host.read_cycle[line] <= u_host.answer_cycle[line])
+        bench_error("blocked_then_victim: the UPGRADE did not go to the host after the blocked snoop's answer");
+      foreach (owned[i])
+        wait_snoop_done(owned[i], 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    bench_note("blocked_then_victim: done");
+  endtask
+
+  // FR-4: messages of the displacing line reach the L2 while the victim's BINV is unanswered
+  task automatic case_displacing_snoop();
+    int saved_grant = settings.grant_exclusive_percent;
+    settings.grant_exclusive_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      int bank = round;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      real deadline;
+      make_owned(victim, round);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "displacing_snoop");
+      if (final_revision()) begin
+        deadline = $realtime + 2000.0;
+        while (l2_fills(displacing) == 0 && $realtime < deadline)
+          @(negedge clk);
+        if (l2_fills(displacing) == 0)
+          bench_error("displacing_snoop: the displacing line was not filled while its victim's BINV was unanswered");
+        if (round == 0) begin
+          // a forwarded snoop of the displacing line
+          u_host.snoop(displacing, H_SNP_INV);
+          wait_snoop_done(displacing, 3000.0);
+          if (l2_forwards(displacing) == 0)
+            bench_error("displacing_snoop: snoop to an owned displacing line was not forwarded");
+        end else begin
+          // the displacing line's dirty EVICT, whose BINV the L2 takes first
+          u_l2.write(displacing);
+          u_l2.request(L_EVICT, displacing);
+          wait_binv(displacing, 0, 2000.0, "displacing_snoop");
+          wait_writeback(displacing, 0, 3000.0, "displacing_snoop");
+        end
+        if (!u_l2.binv_open.exists(victim))
+          bench_error("displacing_snoop: the victim's BINV was answered before the displacing line's messages");
+      end else begin
+        wait_ns(600.0);
+        if (l2_fills(displacing) != 0)
+          bench_error("displacing_snoop: a base-path conflict filled the displacing line before its victim's BINV_ACK");
+      end
+      u_l2.release_line(victim, cycle + 1);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    bench_note("displacing_snoop: done");
+  endtask
+
+  // FR-11 and the full buffer: serial set conflicts in bank 1 with every victim's answer held take
+  // victim entries until all are busy, then the base path; VICTIM_CTRL[0] = 0 forces the base path
+  task automatic case_bank1_conflicts();
+    int sets = final_revision() ? settings.victim_entries + 3 : 3;
+    int set_ids[$];
+    line_addr_t residents[$];
+    line_addr_t displacing[$];
+    line_addr_t victims[$];
+    logic [31:0] value;
+    logic [31:0] counters[FINAL_EVENTS];
+    int taken = 0;
+    int base_path = -1;
+    int unsigned binvs;
+    real deadline;
+    for (int i = 0; i < sets; i++) begin
+      set_ids.push_back(fresh_set(1));
+      for (int way = 0; way < FILTER_WAYS; way++)
+        residents.push_back(fresh_line(1, set_ids[i]));
+    end
+    make_lines(residents, L2_S);
+    foreach (residents[i])
+      u_l2.hold_line(residents[i]);
+    drain_holding();
+    reg_write(REG_CNT_CLEAR, all_counters());
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h3);
+
+    // one conflict at a time, each after the last one's back-invalidate
+    for (int i = 0; i < sets - 2; i++) begin
+      displacing.push_back(fresh_line(1, set_ids[i]));
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing[i]);
+      deadline = $realtime + 1000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      victims.push_back(u_l2.last_binv_addr);
+      wait_host_read(displacing[i], 0, 400.0);
+      if (host_reads(displacing[i]) != 0) begin
+        if (base_path >= 0)
+          bench_error($sformatf("bank1_conflicts: conflict %0d took a victim entry after conflict %0d took the base path",
+                                i, base_path));
+        else
+          taken++;
+      end else if (base_path < 0)
+        base_path = i;
+    end
+    bench_note($sformatf("bank1_conflicts: %0d conflicts in a row took victim entries, then the base path", taken));
+    if (taken != settings.victim_entries)
+      bench_error($sformatf("bank1_conflicts: %0d victim entries were taken, PARAMS gives %0d", taken,
+                            settings.victim_entries));
+    $display("FIGURE victim_entries %0d", taken);
+    if (!final_revision()) begin
+      quiet();
+      drain(20000.0);
+      return;
+    end
+
+    // registers with the buffer full
+    reg_read(REG_VICTIM_STATUS, value);
+    if (value[4:0] != 5'(taken) || value[12:8] != 5'(taken))
+      bench_error($sformatf("bank1_conflicts: VICTIM_STATUS reads 0x%08h with %0d entries busy", value, taken));
+    u_host.snoop(victims[0], H_SNP_DATA);
+    wait_ns(300.0);
+    read_counters(counters);
+    if (counters[CNT_VICTIMS_TAKEN] != taken || counters[EV_SET_CONFLICT] != taken + 1
+        || counters[CNT_VICTIM_SNOOPS] != 1 || counters[CNT_VICTIM_WAITS] != 0 || counters[CNT_BUFFER_FULL] == 0)
+      bench_error($sformatf("bank1_conflicts: counters 11, 16 to 19 read %0d, %0d, %0d, %0d, %0d", counters[11],
+                            counters[16], counters[17], counters[18], counters[19]));
+
+    // four victims free: the base-path conflict still waits for its own victim
+    for (int i = 0; i < 4; i++)
+      u_l2.release_line(victims[i], cycle + 1);
+    wait_snoop_done(victims[0], 3000.0);
+    expect_answer_resolved(victims[0], 0, "bank1_conflicts");
+    reg_read(REG_VICTIM_STATUS, value);
+    if (value[4:0] != 5'(taken - 4) || value[12:8] != 5'(taken))
+      bench_error($sformatf("bank1_conflicts: VICTIM_STATUS reads 0x%08h after four entries freed", value));
+    reg_write(REG_VICTIM_CTRL, 32'h3);
+    reg_read(REG_VICTIM_STATUS, value);
+    if (value[12:8] != 5'(taken - 4))
+      bench_error($sformatf("bank1_conflicts: VICTIM_STATUS reads 0x%08h after its clear", value));
+    if (host_reads(displacing[taken]) != 0)
+      bench_error("bank1_conflicts: the base-path conflict's read went before its own victim was resolved");
+    u_l2.release_line(victims[taken], cycle + 1);
+    wait_host_read(displacing[taken], 0, 2000.0);
+    if (host_reads(displacing[taken]) == 0)
+      bench_error("bank1_conflicts: the base-path conflict's read never went");
+
+    // VICTIM_CTRL[0] = 0: the base path with free entries; 1 again: a victim entry
+    for (int enable = 0; enable < 2; enable++) begin
+      int i = sets - 2 + enable;
+      reg_write(REG_VICTIM_CTRL, 32'(enable));
+      displacing.push_back(fresh_line(1, set_ids[i]));
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing[i]);
+      deadline = $realtime + 1000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      victims.push_back(u_l2.last_binv_addr);
+      expect_path(displacing[i], enable, $sformatf("bank1_conflicts with VICTIM_CTRL[0] = %0d", enable));
+    end
+    quiet();
+    drain(20000.0);
+    read_counters(counters);
+    if (counters[CNT_VICTIMS_TAKEN] != taken + 1 || counters[EV_SET_CONFLICT] != taken + 3)
+      bench_error($sformatf("bank1_conflicts: counters 11 and 16 read %0d and %0d at the end", counters[11],
+                            counters[16]));
+    bench_note("bank1_conflicts: done");
+  endtask
+
+  // FR-3: answers join the order from every source in the same cycles (a direct answer, an L2 answer
+  // that releases a held one, a writeback that releases another), then a read of a line whose dirty
+  // answer waits for a DAT credit must stay behind that answer
+  task automatic case_answers_same_cycle();
+    for (int offset = -2; offset <= 3; offset++) begin
+      line_addr_t written = fresh_line(0, fresh_set(0));
+      line_addr_t written_displacing = fresh_line(0, written[8:1]);
+      line_addr_t held = fresh_line(1, fresh_set(1));
+      line_addr_t held_displacing = fresh_line(1, held[8:1]);
+      line_addr_t again = fresh_line(1, fresh_set(1));
+      line_addr_t pending[$];
+      line_addr_t more[$];
+      line_addr_t misses[$];
+      longint unsigned at;
+      make_owned(written, 1);
+      make_owned(again, 1);
+      make_shared(held);
+
+      // Both victims are taken while the L2 holds their answers. The dirty answer comes after both
+      // sets are reserved, because its writeback then waits at the head of link egress's request queue
+      // for a DAT credit and every later read waits behind it.
+      use_up_dat_credits();
+      reserve_set(written, pending);
+      u_l2.hold_line(written);
+      u_l2.request(L_RD_SHARED, written_displacing);
+      wait_binv(written, 0, 1000.0, "answers_same_cycle");
+      reserve_set(held, more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(held);
+      u_l2.request(L_RD_SHARED, held_displacing);
+      wait_binv(held, 0, 1000.0, "answers_same_cycle");
+
+      // a dirty victim whose writeback has no DAT credit, and a snoop whose RSP_I waits for it
+      u_l2.release_line(written, cycle + 1);
+      while (!u_l2.binv_ack_cycle.exists(written))
+        @(negedge clk);
+      repeat (20) @(negedge clk);
+      u_host.snoop(written, H_SNP_INV);
+
+      // a clean victim whose BINV_ACK and forwarded snoop's answer the L2 holds
+      u_host.snoop(held, H_SNP_DATA);
+
+      // a dirty line that the L2 gives up to a forwarded snoop and asks for again at once
+      u_l2.hold_line(again);
+      u_host.snoop(again, H_SNP_INV);
+      wait_ns(200.0);
+      if (!u_host.snoop_out(written) || host_writebacks(written) != 0)
+        bench_error($sformatf("answers_same_cycle %0d: the dirty victim's writeback or its snoop's answer left with no DAT credit",
+                              offset));
+
+      // the releases, with snoop misses answered at F4 around them
+      at = cycle + 12;
+      for (int i = 0; i < 12; i++) begin
+        misses.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+        u_host.snoop(misses[i], H_SNP_DATA);
+      end
+      u_l2.reread_after_snoop = 1;
+      u_host.grant_held(2, 1, $realtime + (12.5 + offset) * period_ns);
+      u_l2.release_line(held, at);
+      u_l2.release_line(again, at + 2);
+      wait_ns(600.0);
+      u_l2.reread_after_snoop = 0;
+      if (final_revision() && host_reads(again) > 1 && u_host.snoop_out(again))
+        bench_error($sformatf("answers_same_cycle %0d: the L2's read of a line left ahead of the dirty answer of its snoop",
+                              offset));
+      settings.hold_dat_credits = 0;
+      wait_snoop_done(written, 5000.0);
+      wait_snoop_done(held, 5000.0);
+      wait_snoop_done(again, 5000.0);
+      expect_answer_resolved(written, 1, $sformatf("answers_same_cycle %0d", offset));
+      expect_answer_resolved(held, 0, $sformatf("answers_same_cycle %0d", offset));
+      foreach (misses[i])
+        wait_snoop_done(misses[i], 5000.0);
+      wait_settled(again, 5000.0);
+      wait_settled(written_displacing, 5000.0);
+      wait_settled(held_displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("answers_same_cycle: done");
+  endtask
+
+  // FR-8: victims, base-path entries and forwards held by the L2 take every snoop-response line; a
+  // victim then waits in BINV for a line while a snoop forwarded to it holds one, and all completes
+  // once the L2 answers
+  task automatic case_lines_exhausted();
+    line_addr_t victim_sets[$];
+    line_addr_t base_sets[$];
+    line_addr_t last_set_lines[$];
+    line_addr_t displacing[$];
+    int victim_set_ids[2];
+    int base_set_ids[6];
+    int last_set_id = fresh_set(0);
+    int unsigned binvs;
+    int unsigned stalled_at;
+    real quiet_since;
+    line_addr_t freed;
+    line_addr_t victim;
+    for (int i = 0; i < 2; i++) begin
+      victim_set_ids[i] = fresh_set(0);
+      for (int way = 0; way < FILTER_WAYS; way++)
+        victim_sets.push_back(fresh_line(0, victim_set_ids[i]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      base_set_ids[i] = fresh_set(1);
+      for (int way = 0; way < FILTER_WAYS; way++)
+        base_sets.push_back(fresh_line(1, base_set_ids[i]));
+    end
+    for (int way = 0; way < FILTER_WAYS; way++)
+      last_set_lines.push_back(fresh_line(0, last_set_id));
+    make_lines(victim_sets, L2_S);
+    make_lines(base_sets, L2_S);
+    make_lines(last_set_lines, L2_M);
+    foreach (victim_sets[i])
+      u_l2.hold_line(victim_sets[i]);
+    foreach (base_sets[i])
+      u_l2.hold_line(base_sets[i]);
+
+    // sixteen victims, then base-path conflicts until no further back-invalidate finds a line
+    binvs = u_l2.binvs_received;
+    for (int i = 0; i < 2 * FILTER_WAYS; i++) begin
+      displacing.push_back(fresh_line(0, victim_set_ids[i / FILTER_WAYS]));
+      u_l2.request(L_RD_SHARED, displacing[i]);
+    end
+    wait_ns(600.0);
+    for (int i = 0; i < 6 * FILTER_WAYS; i++)
+      u_l2.request(L_RD_SHARED, fresh_line(1, base_set_ids[i / FILTER_WAYS]));
+    quiet_since = $realtime;
+    stalled_at = u_l2.binvs_received;
+    while ($realtime < quiet_since + 400.0) begin
+      @(negedge clk);
+      if (u_l2.binvs_received != stalled_at) begin
+        stalled_at = u_l2.binvs_received;
+        quiet_since = $realtime;
+      end
+    end
+    bench_note($sformatf("lines_exhausted: %0d back-invalidates wait on the L2, %0d conflicts asked", stalled_at - binvs,
+                         8 * FILTER_WAYS));
+
+    // free one victim entry; its line goes to a waiting entry, so the next victim waits for a line
+    freed = victim_sets[0];
+    foreach (victim_sets[i])
+      if (l2_binvs(victim_sets[i]) != 0)
+        freed = victim_sets[i];
+    u_l2.release_line(freed, cycle + 1);
+    wait_ns(100.0);
+    binvs = u_l2.binvs_received;
+    u_l2.request(L_RD_SHARED, fresh_line(0, last_set_id));
+    wait_ns(300.0);
+    if (u_l2.binvs_received != binvs)
+      bench_note("lines_exhausted: the last conflict's back-invalidate found a line at once");
+
+    // snoops to every line of its set: one of them meets the victim and is forwarded
+    foreach (last_set_lines[i])
+      u_host.snoop(last_set_lines[i], H_SNP_INV);
+    wait_ns(300.0);
+
+    // the L2 answers one held line every 20 cycles
+    foreach (base_sets[i]) begin
+      u_l2.release_line(base_sets[i], cycle + 1);
+      repeat (20) @(negedge clk);
+    end
+    quiet();
+    foreach (last_set_lines[i])
+      wait_snoop_done(last_set_lines[i], 10000.0);
+    victim = last_set_lines[0];
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) != 0)
+        victim = last_set_lines[i];
+    if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)
+        && u_l2.forward_cycle[victim] < u_l2.binv_cycle[victim])
+      expect_answer_resolved(victim, 0, "lines_exhausted");
+    drain(30000.0);
+    bench_note("lines_exhausted: done");
+  endtask
+
+  // wait until nothing is open but the answers that the L2 holds
+  task automatic drain_holding();
+    real deadline = $realtime + 10000.0;
+    while ((u_l2.id_line.size() != 0 || u_host.snoops.size() != 0 || u_host.reads_out.size() != 0)
+           && $realtime < deadline)
+      repeat (8) @(posedge clk);
+  endtask
+
+  task automatic run_victim();
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+    settings.age_limit_ns = 20000.0;
+    start_gateway(0);
+    if (only == "" || only == "hit_before_ack")
+      case_hit_before_ack();
+    if (only == "" || only == "hit_after_ack")
+      case_hit_after_ack();
+    if (only == "" || only == "wake_race")
+      case_wake_race();
+    if (only == "" || only == "blocked_then_victim")
+      case_blocked_then_victim();
+    if (only == "" || only == "displacing_snoop")
+      case_displacing_snoop();
+    if (only == "" || only == "answers_same_cycle")
+      case_answers_same_cycle();
+    if (only == "" || only == "lines_exhausted")
+      case_lines_exhausted();
+    if (only == "" || only == "bank1_conflicts")
+      case_bank1_conflicts();
+  endtask
+
   // rst_n alone in mid-traffic, at its minimum length and longer, with AHB reads running across it
   task automatic run_reset_main();
     logic [31:0] value;
@@ -1690,6 +2506,7 @@ module dcoh_tb;
       "reset_main": run_reset_main();
       "reset_ahb": run_reset_ahb();
       "reset_skew": run_reset_skew();
+      "victim": run_victim();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
