@@ -230,6 +230,23 @@ module dcoh_tb;
     end
   end
 
+  // A slave holds HREADYOUT high in reset (AMBA 3 AHB-Lite Protocol Specification, section Reset). The
+  // first hclk edge after hresetn falls may still show it low, so the check starts at the second.
+  bit check_hreadyout_in_reset = 0;
+  bit hreadyout_reported = 0;
+  int hclk_edges_in_reset = 0;
+
+  always @(posedge hclk)
+    hclk_edges_in_reset = hresetn ? 0 : hclk_edges_in_reset + 1;
+
+  always @(negedge hclk)
+    if (check_hreadyout_in_reset && !hresetn && hclk_edges_in_reset > 0 && hreadyout !== 1'b1
+        && !hreadyout_reported) begin
+      hreadyout_reported = 1;
+      bench_error($sformatf("hreadyout is low while hresetn is low (%0d hclk edges into the reset)",
+                            hclk_edges_in_reset));
+    end
+
   // end of a run
   function automatic void end_bench();
     if (error_count != 0) begin
@@ -1286,12 +1303,124 @@ module dcoh_tb;
       bench_error($sformatf("errors planted in the eight lines of a full set were logged in ways %b", ways_seen));
   endtask
 
+  // event counters against the messages that the ports saw since ref_model.counts was cleared
+  task automatic compare_counters(input string phase, output logic [31:0] counters[FINAL_EVENTS]);
+    logic [31:0] expected[FINAL_EVENTS];
+    read_counters(counters);
+    expected = '{default: 32'h0};
+    expected[EV_SNP_RECEIVED] = ref_model.counts.snoops_received;
+    expected[EV_SNP_ANSWERED] = ref_model.counts.snoops_answered;
+    expected[EV_SNP_FORWARDED] = ref_model.counts.snoops_forwarded;
+    expected[EV_L2_REQUEST] = ref_model.counts.l2_requests;
+    expected[EV_UPGRADE_AS_READ] = ref_model.counts.upgrades_as_read;
+    expected[EV_FILL] = ref_model.counts.fills;
+    expected[EV_WRITEBACK] = ref_model.counts.writebacks;
+    expected[EV_BINV] = ref_model.counts.binvs;
+    expected[EV_SET_CONFLICT] = ref_model.counts.set_conflicts;
+    expected[EV_PROTO_ERROR] = u_scoreboard.proto_errors_sent;
+    foreach (expected[k])
+      if (k != EV_SNP_BLOCKED && k != EV_READ_SENT && k != EV_UPGRADE_SENT && k != EV_FILTER_STALL
+          && k < BASE_EVENTS && counters[k] != expected[k])
+        bench_error($sformatf("%s: CNT[%0d] reads %0d, the ports saw %0d", phase, k, counters[k], expected[k]));
+    // reads and upgrades: an upgrade sent as RD_OWN may count with either
+    if (!(counters[EV_READ_SENT] == ref_model.counts.reads_sent
+          && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent)
+        && !(counters[EV_READ_SENT] == ref_model.counts.reads_sent - ref_model.counts.upgrades_as_read
+             && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent + ref_model.counts.upgrades_as_read))
+      bench_error($sformatf("%s: CNT[5], CNT[6] read %0d, %0d; the link saw %0d reads and %0d upgrades (%0d upgrades as reads)",
+                            phase, counters[EV_READ_SENT], counters[EV_UPGRADE_SENT], ref_model.counts.reads_sent,
+                            ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
+    if (counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
+      bench_error($sformatf("%s: more snoops blocked than received", phase));
+
+    // victim counters, which the ports bound but do not give exactly
+    if (counters[CNT_VICTIMS_TAKEN] > counters[EV_SET_CONFLICT] || counters[CNT_VICTIM_SNOOPS] > counters[EV_SNP_RECEIVED]
+        || counters[CNT_VICTIM_WAITS] > counters[EV_L2_REQUEST])
+      bench_error($sformatf("%s: victims taken, snoops that met a victim or requests that waited on one outnumber their parents",
+                            phase));
+    if (final_revision())
+      bench_note($sformatf("%s: victim counters %0d %0d %0d %0d", phase, counters[16], counters[17], counters[18],
+                           counters[19]));
+    bench_note($sformatf("%s: counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", phase,
+                         counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
+                         counters[7], counters[8], counters[9], counters[10], counters[11], counters[12],
+                         counters[13], counters[14], counters[15]));
+  endtask
+
+  // rst_n and hresetn low together, with scan_mode set to its new level in between; the pins keep
+  // their minimum lengths after the change
+  task automatic reset_for_scan_mode(input bit level);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    l2_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(HCLK_PERIOD_NS);
+    scan_mode = level;
+    #(rst_min_ns + HCLK_PERIOD_NS);
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    l2_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    wait_ready(3000.0);
+    repeat (4) @(posedge clk);
+    read_parameters();
+  endtask
+
+  // scan_mode left high outside test: registers, counters and both resets work as in functional
+  // operation, with the resets released straight from their pins
+  task automatic registers_scan_mode();
+    logic [31:0] value;
+    logic [31:0] counters[FINAL_EVENTS];
+    reset_for_scan_mode(1'b1);
+    reg_read(REG_CTRL, value);
+    if (value != 32'h1)
+      bench_error($sformatf("CTRL reads 0x%08h after reset with scan_mode high", value));
+    reg_write(REG_ECC_INJECT, 32'h6);
+    reg_read(REG_ECC_INJECT, value);
+    if (value != 32'h6)
+      bench_error($sformatf("ECC_INJECT reads 0x%08h after writing 0x6 with scan_mode high", value));
+    reg_write(REG_ECC_INJECT, 32'h0);
+
+    // counters follow traffic
+    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    ref_model.counts = new;
+    u_scoreboard.proto_errors_sent = 0;
+    start_traffic(256, -1, 30);
+    settings.l2_evict_percent = 20;
+    wait_ns(3000.0);
+    drain(20000.0);
+    compare_counters("scan_mode high", counters);
+    if (counters[EV_SNP_RECEIVED] == 0 || counters[EV_FILL] == 0)
+      bench_error("counters did not move under traffic with scan_mode high");
+
+    // rst_n alone clears the registers, hresetn alone keeps them
+    reg_write(REG_CTRL, 32'h0);
+    main_reset(rst_min_ns, 0);
+    wait_ready(3000.0);
+    reg_read(REG_CTRL, value);
+    if (value != 32'h1)
+      bench_error($sformatf("CTRL reads 0x%08h after rst_n with scan_mode high", value));
+    reg_read(REG_CNT + 12'(4 * EV_FILL), value);
+    if (value != 0)
+      bench_error($sformatf("CNT[%0d] reads %0d after rst_n with scan_mode high", EV_FILL, value));
+    reg_write(REG_CTRL, 32'h0);
+    ahb_reset(HRESETN_MIN_NS);
+    reg_read(REG_CTRL, value);
+    if (value != 32'h0)
+      bench_error($sformatf("CTRL reads 0x%08h after hresetn with scan_mode high, the write of 0 was lost", value));
+    reg_write(REG_CTRL, 32'h1);
+
+    reset_for_scan_mode(1'b0);
+    bench_note("registers: scan_mode high outside test done");
+  endtask
+
   // registers and event counters against the messages seen at the ports
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] counters[FINAL_EVENTS];
     logic [31:0] frozen[FINAL_EVENTS];
-    logic [31:0] expected[FINAL_EVENTS];
     bit okay;
     line_addr_t addr;
     line_addr_t conflict_lines[$];
@@ -1366,16 +1495,6 @@ module dcoh_tb;
     reg_read(REG_CTRL, value);
     if (value != 32'h1)
       bench_error($sformatf("CTRL reads 0x%08h after a halfword write of 1", value));
-    // With scan_mode high and shift off, the resets come straight from their pins, so the registers
-    // answer as in functional operation.
-    @(negedge hclk);
-    scan_mode = 1'b1;
-    reg_read(REG_ID, value);
-    if (value != 32'h4443_4F48)
-      bench_error($sformatf("ID reads 0x%08h with scan_mode high", value));
-    @(negedge hclk);
-    scan_mode = 1'b0;
-    repeat (4) @(posedge hclk);
 
     u_ahb.idle_cycle(2'b00, okay);
     if (!okay)
@@ -1412,6 +1531,22 @@ module dcoh_tb;
                             counters[CNT_VICTIMS_TAKEN], counters[CNT_VICTIM_SNOOPS], counters[CNT_VICTIM_WAITS],
                             counters[CNT_BUFFER_FULL]));
 
+    // a dirty EVICT's back-invalidate is no set conflict, also in a full set
+    foreach (conflict_lines[i])
+      if (u_l2.state_of(conflict_lines[i]) == L2_S)
+        addr = conflict_lines[i];
+    u_l2.request(L_UPGRADE, addr);
+    wait_state(addr, L2_E, 5000.0);
+    u_l2.write(addr);
+    drain(5000.0);
+    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    u_l2.request(L_EVICT, addr);
+    drain(5000.0);
+    read_counters(counters);
+    if (counters[EV_SET_CONFLICT] != 0 || counters[EV_BINV] != 1 || counters[EV_WRITEBACK] != 1)
+      bench_error($sformatf("one dirty EVICT counted %0d set conflicts, %0d back-invalidates and %0d writebacks",
+                            counters[EV_SET_CONFLICT], counters[EV_BINV], counters[EV_WRITEBACK]));
+
     // counters follow known traffic, then protocol errors
     reg_write(REG_CNT_CLEAR, all_counters());
     read_counters(counters);
@@ -1434,41 +1569,7 @@ module dcoh_tb;
     u_host.inject(VC_RSP, H_WB_ACK, 7);
     u_host.inject(VC_DAT, H_DATA_S, 9);
     drain(5000.0);
-    read_counters(counters);
-    expected = '{default: 32'h0};
-    expected[EV_SNP_RECEIVED] = ref_model.counts.snoops_received;
-    expected[EV_SNP_ANSWERED] = ref_model.counts.snoops_answered;
-    expected[EV_SNP_FORWARDED] = ref_model.counts.snoops_forwarded;
-    expected[EV_L2_REQUEST] = ref_model.counts.l2_requests;
-    expected[EV_UPGRADE_AS_READ] = ref_model.counts.upgrades_as_read;
-    expected[EV_FILL] = ref_model.counts.fills;
-    expected[EV_WRITEBACK] = ref_model.counts.writebacks;
-    expected[EV_BINV] = ref_model.counts.binvs;
-    expected[EV_PROTO_ERROR] = u_scoreboard.proto_errors_sent;
-    foreach (expected[k])
-      if (k != EV_SNP_BLOCKED && k != EV_READ_SENT && k != EV_UPGRADE_SENT && k != EV_SET_CONFLICT
-          && k != EV_FILTER_STALL && k < BASE_EVENTS && counters[k] != expected[k])
-        bench_error($sformatf("CNT[%0d] reads %0d, the ports saw %0d", k, counters[k], expected[k]));
-    // reads and upgrades: an upgrade sent as RD_OWN may count with either
-    if (!(counters[EV_READ_SENT] == ref_model.counts.reads_sent
-          && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent)
-        && !(counters[EV_READ_SENT] == ref_model.counts.reads_sent - ref_model.counts.upgrades_as_read
-             && counters[EV_UPGRADE_SENT] == ref_model.counts.upgrades_sent + ref_model.counts.upgrades_as_read))
-      bench_error($sformatf("CNT[5], CNT[6] read %0d, %0d; the link saw %0d reads and %0d upgrades (%0d upgrades as reads)",
-                            counters[EV_READ_SENT], counters[EV_UPGRADE_SENT], ref_model.counts.reads_sent,
-                            ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
-    if (counters[EV_SET_CONFLICT] > counters[EV_BINV] || counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
-      bench_error("set conflicts or blocked snoops outnumber their parents");
-    if (counters[CNT_VICTIMS_TAKEN] > counters[EV_SET_CONFLICT] || counters[CNT_VICTIM_SNOOPS] > counters[EV_SNP_RECEIVED]
-        || counters[CNT_VICTIM_WAITS] > counters[EV_L2_REQUEST])
-      bench_error("victims taken, snoops that met a victim or requests that waited on one outnumber their parents");
-    if (final_revision())
-      bench_note($sformatf("registers: victim counters %0d %0d %0d %0d", counters[16], counters[17], counters[18],
-                           counters[19]));
-    bench_note($sformatf("registers: counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
-                         counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
-                         counters[7], counters[8], counters[9], counters[10], counters[11], counters[12],
-                         counters[13], counters[14], counters[15]));
+    compare_counters("registers", counters);
 
     // CTRL[0] = 0 stops the counters; CNT_CLEAR clears only the counters named
     reg_write(REG_CTRL, 32'h0);
@@ -1485,6 +1586,8 @@ module dcoh_tb;
       if (frozen[k] != ((((32'h0505 >> k) & 1) != 0) ? 32'h0 : counters[k]))
         bench_error($sformatf("CNT[%0d] reads %0d after clearing counters 0, 2, 8 and 10", k, frozen[k]));
     reg_write(REG_CTRL, 32'h1);
+
+    registers_scan_mode();
   endtask
 
   // Victim buffer: lines, sets and what the ports saw of them
@@ -2366,7 +2469,9 @@ module dcoh_tb;
     logic [31:0] counts_after[FINAL_EVENTS];
     logic [31:0] value;
     ahb_transfer_t result;
+    ahb_transfer_t results[$];
     bit error;
+    check_hreadyout_in_reset = 1;
     start_gateway(0);
     start_traffic(1024, -1, 20);
     wait_ns(2000.0);
@@ -2447,6 +2552,53 @@ module dcoh_tb;
       check_window(result, 32'h4443_4F48, $sformatf("rst_n at half-cycle %0d of a read", offset));
     end
     bench_note("reset_ahb: rst_n across transfers done");
+
+    // writes of 0 and reads of CTRL back to back across a long rst_n: none is accepted while the main
+    // domain is in reset, and a write that ends with ERROR is never done
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] model = 32'h1;
+      bit reset_seen = 0;
+      reg_write(REG_CTRL, 32'h1);
+      results.delete();
+      fork
+        begin
+          real started_ns = $realtime;
+          while (!(rst_fall_ns > started_ns && window_clear_ns > rst_fall_ns)) begin
+            u_ahb.add(1, REG_CTRL, 32'h0);
+            u_ahb.add(0, REG_CTRL, 0);
+            u_ahb.add(1, REG_CTRL, 32'h1);
+            u_ahb.run();
+            foreach (u_ahb.done[i])
+              results.push_back(u_ahb.done[i]);
+          end
+        end
+        begin
+          #(25.0 + 1.3 * round);
+          main_reset(16 * HCLK_PERIOD_NS + round * rst_min_ns, 0);
+        end
+      join
+      foreach (results[i]) begin
+        string what = $sformatf("long rst_n %0d transfer %0d", round, i);
+        if (!reset_seen && results[i].address_ns > rst_fall_ns) begin
+          reset_seen = 1;
+          model = 32'h1;
+        end
+        if (results[i].address_ns > rst_fall_ns && results[i].end_ns < rst_rise_ns && !results[i].error)
+          bench_error($sformatf("%s: transfer from %.2f to %.2f ns accepted while rst_n was low", what,
+                                results[i].address_ns, results[i].end_ns));
+        check_window(results[i], model, what);
+        if (results[i].write && !results[i].error && !results[i].aborted)
+          model = results[i].wdata;
+      end
+      bench_note($sformatf("reset_ahb: rst_n %0d low for %.1f ns, %0d AHB transfers across it", round,
+                           rst_rise_ns - rst_fall_ns, results.size()));
+      wait_ready(3000.0);
+      reg_read(REG_CTRL, value);
+      if (value != model)
+        bench_error($sformatf("long rst_n %0d: CTRL reads 0x%08h, the transfers that ended OKAY leave 0x%08h", round,
+                              value, model));
+    end
+    bench_note("reset_ahb: transfers across a long rst_n done");
   endtask
 
   // both resets at their minimum length, the link layer released before or after the gateway
