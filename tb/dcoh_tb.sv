@@ -997,6 +997,11 @@ module dcoh_tb;
         wait_settled(reads[i], 10000.0);
     end
     bench_note("evict: snoops to dirty evictions held by the back-invalidate done");
+    drain(20000.0);
+
+    // the victim cases want empty sets, so the filter and the L2 start again
+    start_gateway(0);
+    victim_cases();
   endtask
 
   // the blocked-snoop queue fills up, then drains as the host answers
@@ -2381,11 +2386,18 @@ module dcoh_tb;
       repeat (8) @(posedge clk);
   endtask
 
+  // The victim cases end the evict run, which keeps the bench at twelve runs. They run in the base
+  // revision too, where every set conflict takes the base path. +test=victim runs them alone, and
+  // +case=NAME picks one.
   task automatic run_victim();
+    start_gateway(0);
+    victim_cases();
+  endtask
+
+  task automatic victim_cases();
     string only = "";
     void'($value$plusargs("case=%s", only));
     settings.age_limit_ns = 20000.0;
-    start_gateway(0);
     if (only == "" || only == "hit_before_ack")
       case_hit_before_ack();
     if (only == "" || only == "hit_after_ack")
