@@ -2473,6 +2473,144 @@ module dcoh_tb;
       if (value > 4)
         bench_error($sformatf("CNT[0] reads %0d soon after rst_n", value));
     end
+    reset_with_victims();
+  endtask
+
+  // Victims in BINV_SENT (with a forwarded snoop that the L2 holds), in WB (with a held RSP_I) and in
+  // WB_SENT, each with its displacing read, all at once. On the base path the displacing reads wait.
+  task automatic hold_three_victims(output line_addr_t victims[3], output line_addr_t displacing[3],
+                                    output line_addr_t pending[$]);
+    line_addr_t more[$];
+    pending.delete();
+    for (int i = 0; i < 3; i++) begin
+      int bank = (i == 1) ? 1 : 0;
+      victims[i] = fresh_line(bank, fresh_set(bank));
+      displacing[i] = fresh_line(bank, victims[i][8:1]);
+    end
+    make_shared(victims[0]);
+    make_owned(victims[1], 1);
+    make_owned(victims[2], 1);
+
+    // WB_SENT: the host holds the WB_ACK
+    u_host.hold_wb_ack(victims[2]);
+    reserve_set(victims[2], more);
+    pending = more;
+    u_l2.request(L_RD_SHARED, displacing[2]);
+    wait_writeback(victims[2], 0, 3000.0, "held victims");
+
+    // WB: the dirty answer comes once the DAT credits are used up and the other set is reserved
+    use_up_dat_credits();
+    reserve_set(victims[1], more);
+    foreach (more[i])
+      pending.push_back(more[i]);
+    u_l2.hold_line(victims[1]);
+    u_l2.request(L_RD_SHARED, displacing[1]);
+    wait_binv(victims[1], 0, 1000.0, "held victims");
+
+    // BINV_SENT: the L2 holds its answers to the line
+    reserve_set(victims[0], more);
+    foreach (more[i])
+      pending.push_back(more[i]);
+    u_l2.hold_line(victims[0]);
+    u_l2.request(L_RD_SHARED, displacing[0]);
+    wait_binv(victims[0], 0, 1000.0, "held victims");
+    u_l2.release_line(victims[1], cycle + 1);
+    while (!u_l2.binv_ack_cycle.exists(victims[1]))
+      @(negedge clk);
+    repeat (10) @(negedge clk);
+    u_host.snoop(victims[0], H_SNP_DATA);
+    u_host.snoop(victims[1], H_SNP_INV);
+    wait_ns(300.0);
+    if (!u_host.snoop_out(victims[0]) || !u_host.snoop_out(victims[1]))
+      bench_error("held victims: a snoop to a victim that is not resolved was answered");
+  endtask
+
+  // FR-15: rst_n with victims in every busy state clears the buffer and its held answers, and the
+  // lines then behave as new; hresetn alone keeps victims and answers
+  task automatic reset_with_victims();
+    line_addr_t victims[3];
+    line_addr_t displacing[3];
+    line_addr_t pending[$];
+    logic [31:0] value;
+    logic [31:0] counters[FINAL_EVENTS];
+    line_addr_t victim;
+    line_addr_t other;
+    line_addr_t more[$];
+    quiet();
+    drain(20000.0);
+    reg_write(REG_CNT_CLEAR, all_counters());
+    hold_three_victims(victims, displacing, pending);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value[4:0] != 5'd3 || value[12:8] != 5'd3)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h with three victims held", value));
+      reg_read(REG_CNT + 12'(4 * CNT_VICTIMS_TAKEN), value);
+      if (value != 3)
+        bench_error($sformatf("reset_main: CNT[16] reads %0d with three victims taken", value));
+      reg_write(REG_VICTIM_CTRL, 32'h0);
+    end
+
+    // rst_n at its minimum length, the L2 agent and the link layer with it
+    main_reset(rst_min_ns, 0);
+    quiet();
+    wait_ready(3000.0);
+    read_counters(counters);
+    foreach (counters[k])
+      if (k < event_count() && counters[k] > 2)
+        bench_error($sformatf("reset_main: CNT[%0d] reads %0d just after rst_n with victims held", k, counters[k]));
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after rst_n with victims held", value));
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h1)
+        bench_error($sformatf("reset_main: VICTIM_CTRL reads 0x%08h after rst_n", value));
+    end
+
+    // the old victims' lines are new lines: snoops miss, reads go at once and displace nothing
+    foreach (victims[i]) begin
+      u_host.snoop(victims[i], (i == 1) ? H_SNP_INV : H_SNP_DATA);
+      wait_snoop_done(victims[i], 2000.0);
+      if (u_host.answer_opcode[victims[i]] != G_RSP_I || u_host.latencies[u_host.latencies.size() - 1] > 8)
+        bench_error($sformatf("reset_main: snoop to an old victim's line after rst_n got opcode %0d after %0d cycles",
+                              u_host.answer_opcode[victims[i]], u_host.latencies[u_host.latencies.size() - 1]));
+      u_l2.request(L_RD_OWN, victims[i]);
+      wait_host_read(victims[i], host_reads(victims[i]), 300.0);
+      wait_settled(victims[i], 3000.0);
+    end
+    drain(10000.0);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after reads of the old victims' lines", value));
+    end
+
+    // hresetn alone: the victims, the forwarded snoop and the held RSP_I all complete
+    hold_three_victims(victims, displacing, pending);
+    ahb_reset(HRESETN_MIN_NS);
+    repeat (8) @(posedge hclk);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value[4:0] != 5'd3)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after hresetn with three victims held", value));
+    end
+    settings.hold_dat_credits = 0;
+    u_l2.release_line(victims[0], cycle + 1);
+    wait_snoop_done(victims[0], 5000.0);
+    wait_snoop_done(victims[1], 5000.0);
+    expect_answer_resolved(victims[0], 0, "reset_main after hresetn");
+    expect_answer_resolved(victims[1], 1, "reset_main after hresetn");
+    u_host.release_wb_ack(victims[2], $realtime);
+    foreach (displacing[i])
+      wait_settled(displacing[i], 5000.0);
+    settle_lines(pending);
+    drain(10000.0);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value[4:0] != 5'd0)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after the held victims completed", value));
+    end
+    bench_note("reset_main: rst_n and hresetn with victims held done");
   endtask
 
   // hresetn alone in mid-traffic and in every cycle of a transfer; rst_n in every cycle of a transfer
