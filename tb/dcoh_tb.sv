@@ -638,6 +638,15 @@ module dcoh_tb;
       bench_error($sformatf("the L2 never had %0d requests in flight", settings.tracker_entries));
     $display("FIGURE fill_gbps %.3f", gbps);
     $display("FIGURE tracker_entries %0d", params_entries);
+
+    // how often the victim buffer was full, and how many conflicts took the base path
+    if (final_revision()) begin
+      logic [31:0] counters[FINAL_EVENTS];
+      read_counters(counters);
+      bench_note($sformatf("workload: %0d victims taken, %0d of %0d set conflicts on the base path, %0d cycles with the victim buffer full",
+                           counters[CNT_VICTIMS_TAKEN], counters[EV_SET_CONFLICT] - counters[CNT_VICTIMS_TAKEN],
+                           counters[EV_SET_CONFLICT], counters[CNT_BUFFER_FULL]));
+    end
   endtask
 
   // latency of a snoop that misses, with nothing else going on
@@ -1847,6 +1856,7 @@ module dcoh_tb;
       u_l2.request(L_RD_SHARED, displacing);
       wait_writeback(victim, 0, 3000.0, "hit_after_ack WB_SENT");
       repeat (10) @(negedge clk);
+      reg_write(REG_CNT_CLEAR, all_counters() & 32'hF_0000);
       u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
       wait_snoop_done(victim, 1000.0);
       if (u_host.latencies[u_host.latencies.size() - 1] > 8)
@@ -1859,6 +1869,15 @@ module dcoh_tb;
       wait_ns(400.0);
       if (host_reads(victim) != reads)
         bench_error("hit_after_ack: a read of a victim's line went to the host before its WB_ACK");
+
+      // counter 17 counts the snoop that met the victim, and 18 the one cycle the read began to wait
+      if (final_revision()) begin
+        logic [31:0] counters[FINAL_EVENTS];
+        read_counters(counters);
+        if (counters[CNT_VICTIM_SNOOPS] != 1 || counters[CNT_VICTIM_WAITS] != 1 || counters[CNT_BUFFER_FULL] != 0)
+          bench_error($sformatf("hit_after_ack: CNT[17] to CNT[19] read %0d, %0d, %0d after one snoop and one read met a victim",
+                                counters[17], counters[18], counters[19]));
+      end
       u_host.release_wb_ack(victim, $realtime);
       wait_settled(victim, 5000.0);
       if (host_reads(victim) == reads)
