@@ -1172,6 +1172,75 @@ module dcoh_tb;
     settings.hold_l2_answers = 0;
     wait_ns(1000.0);
     settings.hold_dat_credits = 0;
+    drain(20000.0);
+    start_gateway(0);
+    answer_slots_held();
+  endtask
+
+  // FR-12: with no DAT credit, snoops to eight dirty victims in WB hold every egress answer slot in the
+  // final revision, so a further snoop waits; all of it ends when the host returns DAT credits. On the
+  // base path the eight snoops wait in the blocked-snoop queue instead, and the ninth is answered.
+  task automatic answer_slots_held();
+    line_addr_t full_sets[$];
+    line_addr_t victims[$];
+    line_addr_t displacing[$];
+    line_addr_t miss;
+    int unsigned binvs;
+    real deadline;
+    for (int set = 0; set < EGRESS_RSP_SLOTS; set++) begin
+      int set_id = fresh_set(set % 2);
+      for (int way = 0; way < FILTER_WAYS; way++)
+        full_sets.push_back(fresh_line(set % 2, set_id));
+      displacing.push_back(fresh_line(set % 2, set_id));
+    end
+    make_lines(full_sets, L2_M);
+    use_up_dat_credits();
+    foreach (full_sets[i])
+      u_l2.hold_line(full_sets[i]);
+
+    // eight conflicts, one at a time so that each victim is known by its back-invalidate
+    foreach (displacing[i]) begin
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing[i]);
+      deadline = $realtime + 1000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      if (u_l2.binvs_received == binvs) begin
+        bench_error("answer_slots_held: a read into a full set sent no back-invalidate");
+        return;
+      end
+      victims.push_back(u_l2.last_binv_addr);
+    end
+
+    // the dirty answers, then a snoop to each victim and one more that misses
+    foreach (victims[i])
+      u_l2.release_line(victims[i], cycle + 1 + i);
+    wait_ns(300.0);
+    foreach (victims[i])
+      u_host.snoop(victims[i], (i % 2 != 0) ? H_SNP_DATA : H_SNP_INV);
+    wait_ns(300.0);
+    miss = fresh_line(0, fresh_set(0));
+    u_host.snoop(miss, H_SNP_DATA);
+    wait_ns(600.0);
+    foreach (victims[i])
+      if (!u_host.snoop_out(victims[i]) || host_writebacks(victims[i]) != 0)
+        bench_error($sformatf("answer_slots_held: victim %0d was written back or its snoop answered with no DAT credit", i));
+    if (final_revision() && !u_host.snoop_out(miss))
+      bench_error("answer_slots_held: a new snoop was answered while held answers had every egress answer slot");
+    if (!final_revision() && u_host.snoop_out(miss))
+      bench_error("answer_slots_held: a snoop that misses waited behind snoops blocked on base-path victims");
+
+    // the host returns its DAT credits, and every answer follows its victim's writeback
+    settings.hold_dat_credits = 0;
+    foreach (victims[i])
+      wait_snoop_done(victims[i], 5000.0);
+    wait_snoop_done(miss, 5000.0);
+    foreach (victims[i])
+      expect_answer_resolved(victims[i], 1, $sformatf("answer_slots_held victim %0d", i));
+    foreach (displacing[i])
+      wait_settled(displacing[i], 5000.0);
+    drain(20000.0);
+    bench_note("credits: answer slots held by snoops to dirty victims done");
   endtask
 
   // one bank flooded with snoop hits while the other carries the fill workload
