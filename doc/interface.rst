@@ -696,6 +696,14 @@ address that holds no register reads as zero and ignores writes.
    * - 15
      - ``proto_error``: unexpected host messages
 
+Counter 10 counts every back-invalidate and counter 11 only those that a set
+conflict sends. A read or upgrade whose set is full counts once in each when
+it takes its victim (a lookup that waits for a victim's entry and looks up
+again counts only then). A dirty ``EVICT`` always sends exactly one
+back-invalidate of its own line, and that counts in counter 10 alone, also
+when the line sits in a full set. So over any stretch of traffic, counter 11
+equals counter 10 less the dirty ``EVICT``\ s taken.
+
 Transfers are zero wait state but for the crossing into the main domain: a
 read or write of any register takes the handshake through two-flop
 synchronizers, so ``hreadyout`` is low for about five ``hclk`` cycles. A
@@ -737,25 +745,35 @@ accepts or offers a transfer in reset. After release, the gateway sweeps the
 filter for 256 cycles and then raises ``l2_rx_ready``, returns the host
 credits and pulses ``l2_req_credit`` N times. ``STATUS[0]`` then reads 1.
 
-AHB error window: the AHB side holds a flag, main-in-reset, that sets as
-soon as ``rst_n`` asserts, so the first ``hclk`` edge after the assertion
-acts on it, and that clears at the second ``hclk`` edge after the main
-domain's reset synchronizer releases. A transfer whose data phase meets the
-flag set ends with ERROR. A transfer in the crossing ends OKAY, with its
-access done, if the AHB side saw its acknowledge at an ``hclk`` edge before
-the first one that acts on the flag; any other transfer in the crossing ends
-with ERROR, and its write may or may not have been done. A transfer whose
-data phase starts after the flag clears is done normally.
+AHB error window: the AHB side holds a flag, main-in-reset, that sets at the
+first ``hclk`` edge after ``rst_n`` asserts and clears at the second
+``hclk`` edge after the main domain's reset synchronizer releases. A
+transfer whose data phase meets the flag set ends with ERROR. A transfer
+already in the crossing when ``rst_n`` asserts also ends with ERROR, and its
+write may or may not have been done. A transfer whose data phase starts
+after the flag clears is done normally. No transfer is accepted while the main
+domain is in reset: every other write that ends with ERROR is not done.
 
 ``hresetn`` alone ends any AHB transfer. A write that was already in the
 crossing is done exactly as issued or not at all, because the crossing's
 address and data registers have no reset and load only when the crossing is
-idle. ``hreadyout`` is low while ``hresetn`` is low and until the AHB
-side's reset synchronizer has released, and rises in the first ``hclk``
-cycle after that. A transfer started in the first cycles after ``hresetn``
-rises therefore waits and is then done normally. Note that AMBA asks for
-``hreadyout`` high in reset; holding it low avoids an asynchronous flop on
-the port and is harmless, because a master in reset starts no transfer.
+idle. ``hreadyout`` is high while ``hresetn`` is low, at the latest from the
+first ``hclk`` edge after it falls, as the AMBA 3 AHB-Lite Protocol
+Specification asks in its section on reset. A transfer started in the first
+cycles after ``hresetn`` rises is held with wait states until the AHB side's
+reset synchronizer has released, and is then done normally.
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation, and
+``scan_mode`` changes only while ``rst_n`` and ``hresetn`` are both low,
+because the synchronizer bypass can glitch the internal resets as it
+switches. If ``scan_mode`` is left at 1 outside test, with ``scan_en`` at 0,
+the gateway works as in functional operation: traffic, registers and
+counters behave as described above, and each reset clears and keeps what the
+table says. The only change is that both resets skip their synchronizers.
+Each still asserts at once, but releases at the first edge of its clock after
+the pin rises, and that release is then not synchronized to the clock. The
+AHB error window still covers the main domain's reset, because the
+main-in-reset flag keeps its own synchronizer.
 
 Final revision
 --------------

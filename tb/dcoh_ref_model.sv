@@ -72,6 +72,7 @@ package dcoh_ref_model_pkg;
     int writebacks_open = 0;
     int evict_writebacks_open = 0;
     int binv_tag = -1;
+    int evict_binvs_owed = 0;
   endclass
 
   // message counts, compared with the event counters
@@ -85,11 +86,14 @@ package dcoh_ref_model_pkg;
     int unsigned upgrades_as_read;
     int unsigned fills;
     int unsigned writebacks;
+    int unsigned victim_writebacks;
     int unsigned binvs;
+    int unsigned set_conflicts;
   endclass
 
   class dcoh_ref_model;
     int tracker_entries;
+    int victim_entries = 0;
     line_record lines[line_addr_t];
     request_record l2_live[int];
     request_record host_reads[int];
@@ -101,6 +105,11 @@ package dcoh_ref_model_pkg;
     event_counts counts;
     int unsigned serial = 0;
     longint unsigned latency_cycles[$];
+
+    // snoop-response lines that the ports show in use: forwards up to their host answer, and
+    // back-invalidates up to their answer or writeback
+    int forwards_answered_open = 0;
+    int pulled_open = 0;
 
     // fill bandwidth and waits, by bank
     int unsigned fills_by_bank[2];
@@ -160,7 +169,10 @@ package dcoh_ref_model_pkg;
         line.writebacks_open = 0;
         line.evict_writebacks_open = 0;
         line.binv_tag = -1;
+        line.evict_binvs_owed = 0;
       end
+      forwards_answered_open = 0;
+      pulled_open = 0;
       l2_live.delete();
       host_reads.delete();
       host_writebacks.delete();
@@ -187,6 +199,14 @@ package dcoh_ref_model_pkg;
 
     function string describe(line_addr_t addr);
       return $sformatf("line 0x%012h (bank %0d set %0d)", addr, addr[0], addr[8:1]);
+    endfunction
+
+    // Snoops take the lowest free snoop-response line and back-invalidates the highest, and the tracker
+    // holds at most one line per entry and a spare. A snoop therefore reaches this line only when the
+    // snoop side holds every line below it, more than it ever has. With a victim buffer the two sides
+    // together can ask for more than the 64 lines, so the split holds only in the base revision.
+    function int snoop_line_limit();
+      return (victim_entries == 0) ? RSP_LINES - tracker_entries - 1 : RSP_LINES;
     endfunction
 
     // data that does not match says which version it holds, if any
@@ -223,6 +243,8 @@ package dcoh_ref_model_pkg;
           line.snoop.evicted_meanwhile = 1;
         set_hold(line, dirty ? HOLD_EVICTING : HOLD_I);
         line.evicted_dirty = dirty;
+        if (dirty)
+          line.evict_binvs_owed++;
         return "";
       end
       l2_live[id] = request;
@@ -299,10 +321,13 @@ package dcoh_ref_model_pkg;
         return $sformatf("forwarded snoop tag %0d is not a snoop-response line", tag);
       if (forwards.exists(tag) || binvs.exists(tag))
         return $sformatf("forwarded snoop tag %0d is still in use", tag);
+      if (tag >= snoop_line_limit())
+        return $sformatf("forwarded snoop to %s uses snoop-response line %0d, which snoops never reach (at most %0d)",
+                         describe(addr), tag, snoop_line_limit() - 1);
       problem = decide(line, snoop, 1);
       // The back-invalidate shows that the line's lookup is done, so the snoop has to wait for the
-      // writeback and be answered RSP_I, never forwarded.
-      if (snoop.arrived_giving_up)
+      // writeback and be answered RSP_I, never forwarded. A victim entry forwards such a snoop instead.
+      if (snoop.arrived_giving_up && victim_entries == 0)
         problem = $sformatf("snoop id %0d to %s forwarded, though it arrived while the line was being given up",
                             snoop.id, describe(addr));
       snoop.forward_tag = tag;
@@ -325,6 +350,7 @@ package dcoh_ref_model_pkg;
       forwards.delete(tag);
       line = line_of(snoop.addr);
       snoop.l2_answered = 1;
+      forwards_answered_open++;
       snoop.l2_dirty = dirty;
       snoop.l2_shared = shared;
       snoop.l2_data = data;
@@ -365,6 +391,7 @@ package dcoh_ref_model_pkg;
       end else begin
         if (!snoop.l2_answered)
           return $sformatf("snoop id %0d to %s answered before the L2 answered the forwarded snoop", id, describe(addr));
+        forwards_answered_open--;
         if (snoop.l2_dirty)
           expected = snoop.l2_shared ? G_RSP_S_DATA : G_RSP_I_DATA;
         else
@@ -374,6 +401,9 @@ package dcoh_ref_model_pkg;
                               describe(addr), opcode, expected);
         else if (snoop.l2_dirty && data !== snoop.l2_data)
           problem = {"snoop answer: ", data_mismatch(addr, data, snoop.l2_data)};
+        else if (!snoop.l2_dirty && line.pulled.size() != 0)
+          problem = $sformatf("snoop id %0d to %s answered without data while the L2's dirty line waits in the gateway for its writeback",
+                              id, describe(addr));
         if (snoop.l2_dirty)
           line.memory = line.latest;
       end
@@ -382,8 +412,14 @@ package dcoh_ref_model_pkg;
       return problem;
     endfunction
 
-    // A victim's line may be read again only after the entry that evicts it has retired, which is after
-    // the victim's WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
+    // A victim's line may be read again only after the tracker entry or victim entry that holds it has
+    // its WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
+    function string writer_name(int tag);
+      if (tag >= FIRST_VICTIM_TAG)
+        return $sformatf("victim entry %0d", tag - FIRST_VICTIM_TAG);
+      return $sformatf("entry %0d", tag);
+    endfunction
+
     function int victim_entry(line_record line);
       foreach (host_writebacks[tag])
         if (host_writebacks[tag] == line && !writeback_for_evict[tag])
@@ -421,8 +457,8 @@ package dcoh_ref_model_pkg;
         problem = $sformatf("request to %s left before the answer to snoop id %0d, which carries the L2's dirty line",
                             describe(addr), line.snoop.id);
       else if (victim_entry(line) >= 0)
-        problem = $sformatf("request to %s (entry %0d) left before the WB_ACK of entry %0d, which holds it as a victim",
-                            describe(addr), tag, victim_entry(line));
+        problem = $sformatf("request to %s (entry %0d) left before the WB_ACK of %s, which holds it as a victim",
+                            describe(addr), tag, writer_name(victim_entry(line)));
       request.host_tag = tag;
       request.host_opcode = opcode;
       request.sent = cycle;
@@ -456,7 +492,7 @@ package dcoh_ref_model_pkg;
       if (opcode == H_WB_ACK) begin
         line_record line;
         if (!host_writebacks.exists(tag))
-          return $sformatf("WB_ACK for entry %0d, which has no writeback out", tag);
+          return $sformatf("WB_ACK for %s, which has no writeback out", writer_name(tag));
         line = host_writebacks[tag];
         host_writebacks.delete(tag);
         line.writebacks_open--;
@@ -488,6 +524,9 @@ package dcoh_ref_model_pkg;
                          describe(request.addr));
       if (!request.answered)
         return $sformatf("fill for L2 id %0d (%s) before the host answered", id, describe(request.addr));
+      if (line.binv_tag >= 0)
+        return $sformatf("fill for L2 id %0d (%s) before the L2 answered the line's back-invalidate (tag %0d)", id,
+                         describe(request.addr), line.binv_tag);
       case (request.answer_opcode)
         H_DATA_S: expected = F_FILL_S;
         H_DATA_E: expected = F_FILL_E;
@@ -538,9 +577,18 @@ package dcoh_ref_model_pkg;
         return $sformatf("back-invalidate tag %0d is still in use", tag);
       if (line.binv_tag >= 0)
         return $sformatf("second back-invalidate of %s before the L2 answered the first", describe(addr));
+      if (victim_entries == 0 && tag < snoop_line_limit())
+        return $sformatf("back-invalidate of %s uses snoop-response line %0d, below the tracker's lines (from %0d)",
+                         describe(addr), tag, snoop_line_limit());
       binvs[tag] = line;
       line.binv_tag = tag;
       counts.binvs++;
+      // Each dirty EVICT sends exactly one back-invalidate of its line; every other one is a set
+      // conflict's. When both are owed on one line the order does not change the count.
+      if (line.evict_binvs_owed > 0)
+        line.evict_binvs_owed--;
+      else
+        counts.set_conflicts++;
       set_hold(line, (line.hold == HOLD_I) ? HOLD_I : HOLD_PULLING);
       return "";
     endfunction
@@ -558,6 +606,7 @@ package dcoh_ref_model_pkg;
           return {"L2 back-invalidate answer: ", data_mismatch(line.addr, data, line_data(line.addr, line.latest))};
         line.pulled.push_back(line.latest);
         line.pulled_for_evict.push_back(line.evicted_dirty);
+        pulled_open++;
       end
       line.evicted_dirty = 0;
       set_hold(line, HOLD_I);
@@ -573,10 +622,18 @@ package dcoh_ref_model_pkg;
         return $sformatf("writeback of %s, whose dirty line was never pulled from the L2", describe(addr));
       version = line.pulled.pop_front();
       for_evict = line.pulled_for_evict.pop_front();
-      if (tag >= tracker_entries)
-        return $sformatf("writeback tag %0d is beyond the tracker", tag);
+      pulled_open--;
+      if (tag >= tracker_entries && (tag < FIRST_VICTIM_TAG || tag >= FIRST_VICTIM_TAG + victim_entries))
+        return $sformatf("writeback tag %0d is neither a tracker entry nor a victim entry", tag);
       if (host_writebacks.exists(tag))
-        return $sformatf("entry %0d sent a second writeback before the first was acknowledged", tag);
+        return $sformatf("%s sent a second writeback before the first was acknowledged", writer_name(tag));
+      if (tag >= FIRST_VICTIM_TAG)
+        counts.victim_writebacks++;
+      // An entry sends its own request only after the line it gives up has been written back, so the
+      // snoops that wait for that line and those that wait for its own line never share its list.
+      if (tag < tracker_entries && host_reads.exists(tag))
+        return $sformatf("entry %0d wrote back %s while its own request for %s was out at the host", tag,
+                         describe(addr), describe(host_reads[tag].addr));
       host_writebacks[tag] = line;
       writeback_for_evict[tag] = for_evict;
       line.writebacks_open++;
@@ -592,6 +649,23 @@ package dcoh_ref_model_pkg;
     // the latency of an answer from the filter, from the ingress register to the link
     function void note_latency(longint unsigned cycles);
       latency_cycles.push_back(cycles);
+    endfunction
+
+    // Every forward that the ports show holds one of the egress answer slots until its answer leaves,
+    // and every back-invalidate or pulled line belongs to one tracker or victim entry. In the base
+    // revision these number at most N + EGRESS_RSP_SLOTS, short of all RSP_LINES.
+    function string lines_in_use();
+      int snoop_side = forwards.size() + forwards_answered_open;
+      int tracker_side = binvs.size() + pulled_open;
+      if (snoop_side > EGRESS_RSP_SLOTS)
+        return $sformatf("%0d forwarded snoops hold snoop-response lines, more than the %0d egress answer slots",
+                         snoop_side, EGRESS_RSP_SLOTS);
+      if (tracker_side > tracker_entries + victim_entries)
+        return $sformatf("%0d back-invalidates and unsent writebacks hold snoop-response lines, more than the %0d tracker and victim entries",
+                         tracker_side, tracker_entries + victim_entries);
+      if (snoop_side + tracker_side > RSP_LINES)
+        return $sformatf("%0d snoop-response lines in use", snoop_side + tracker_side);
+      return "";
     endfunction
 
     // work that is still open, with its age
@@ -634,6 +708,11 @@ package dcoh_ref_model_pkg;
             open++;
             if (print)
               bench_error($sformatf("writeback of %s never acknowledged", describe(addr)));
+          end
+          if (lines[addr].evict_binvs_owed != 0) begin
+            open++;
+            if (print)
+              bench_error($sformatf("dirty EVICT of %s sent no back-invalidate", describe(addr)));
           end
         end
       end
