@@ -146,21 +146,21 @@ Synthesis
      - +8,100
 
 The drop adds 2,345 cells more than the plan's 8,100, so the final count is
-about 94,900 against the 91,000 in the specification's Area section. Synthesis moves
-logic across the kept units, and part of the victim buffer's R1 comparators
-is counted in the tracker, so the two are best read together: 7,207 cells
-against 6,400 planned. The cells between the units follow the register
-count and were not planned. The area grows by 1,419 um2, against 1,222 um2
-planned with scan flops.
+about 94,900 against the 91,000 in the specification's Area section.
+Synthesis moves logic across the kept units, and part of the victim buffer's
+R1 comparators is counted in the tracker, so the two are best read together:
+7,207 cells against 6,400 planned. The cells between the units follow the
+register count and were not planned. The area grows by 1,419 um2, against
+1,222 um2 planned with scan flops.
 
 With the scan flops and tie cells that the base's placement added to its
 synthesized cells (1,683.5 um2 of LEF area, 0.075 um2 a register), the final
 netlist would hand about 16,100 um2 to placement, 67.5% of the 23,864 um2 of
 core outside the macros. That is the top of the 64.5 to 67.5% that the
-specification's Area section allows. Note that ``make final-check-floorplan`` runs
-the utilization check at 66% with its default tolerance of one point, so on
-this estimate it would fail. This is an estimate: the final netlist was not
-placed here.
+specification's Area section allows. Note that ``make
+final-check-floorplan`` runs the utilization check at 66% with its default
+tolerance of one point, so on this estimate it would fail. This is an
+estimate: the final netlist was not placed here.
 
 Timing
 ------
