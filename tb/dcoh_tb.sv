@@ -1384,6 +1384,69 @@ module dcoh_tb;
     end
     if (ways_seen != '1)
       bench_error($sformatf("errors planted in the eight lines of a full set were logged in ways %b", ways_seen));
+    bad_way_never_victim();
+  endtask
+
+  // FR-10: a full set whose last line was installed with a two-bit error takes eight conflicts in a
+  // row, so the round-robin pointer passes the bad way at least once; every back-invalidate must name a
+  // line that a good way holds, which the bad way's flipped tag never is
+  task automatic bad_way_never_victim();
+    line_addr_t set_lines[$];
+    line_addr_t held[$];
+    line_addr_t bad;
+    line_addr_t displacing;
+    logic [31:0] value;
+    int set_id = fresh_set(1);
+    int unsigned binvs;
+    int saved_grant = settings.grant_exclusive_percent;
+    real deadline;
+    bit known;
+    for (int way = 0; way < FILTER_WAYS - 1; way++)
+      held.push_back(fresh_line(1, set_id));
+    make_lines(held, L2_S);
+
+    // the injection is armed after the lookup, so the install takes it
+    bad = fresh_line(1, set_id);
+    settings.grant_exclusive_percent = 0;
+    u_l2.request(L_RD_SHARED, bad);
+    wait_host_read(bad, 0, 2000.0);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    reg_write(REG_ECC_INJECT, 32'h7);
+    wait_state(bad, L2_S, 5000.0);
+    settings.grant_exclusive_percent = saved_grant;
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error("ecc: the injection armed for an install was not taken");
+
+    for (int i = 0; i < FILTER_WAYS; i++) begin
+      displacing = fresh_line(1, set_id);
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing);
+      deadline = $realtime + 2000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      if (u_l2.binvs_received == binvs) begin
+        bench_error($sformatf("ecc: conflict %0d in a set with an uncorrectable way sent no back-invalidate", i));
+        break;
+      end
+      known = 0;
+      foreach (held[k])
+        if (held[k] == u_l2.last_binv_addr) begin
+          known = 1;
+          held.delete(k);
+          break;
+        end
+      if (!known)
+        bench_error($sformatf("ecc: conflict %0d back-invalidated 0x%012h, which no good way of the set holds", i,
+                              u_l2.last_binv_addr));
+      wait_settled(displacing, 5000.0);
+      held.push_back(displacing);
+    end
+    reg_read(REG_ECC_LOG, value);
+    if (value[1:0] != 2'b11 || value[10:3] != 8'(set_id))
+      bench_error($sformatf("ecc: ECC_LOG reads 0x%08h after conflicts in a set with an uncorrectable way", value));
+    drain(10000.0);
+    bench_note("ecc: eight conflicts beside an uncorrectable way done");
   endtask
 
   // event counters against the messages that the ports saw since ref_model.counts was cleared
