@@ -2435,6 +2435,95 @@ module dcoh_tb;
     bench_note("answers_same_cycle: done");
   endtask
 
+  // FR-3, two releases in one cycle: a clean victim whose forwarded snoop the L2 answered before its
+  // BINV, and a dirty victim with a held RSP_I, resolve together when the BINV_ACK and the writeback's
+  // DAT credit are timed to meet
+  task automatic case_two_releases();
+    for (int offset = -10; offset <= 2; offset++) begin
+      line_addr_t written = fresh_line(0, fresh_set(0));
+      line_addr_t written_displacing = fresh_line(0, written[8:1]);
+      line_addr_t misses[$];
+      line_addr_t clean = fresh_line(1, fresh_set(1));
+      line_addr_t clean_displacing = fresh_line(1, clean[8:1]);
+      line_addr_t owned[2];
+      line_addr_t evicted = fresh_line(0, fresh_set(0));
+      line_addr_t pending[$];
+      line_addr_t more[$];
+      longint unsigned at;
+      string what = $sformatf("two_releases %0d", offset);
+      foreach (owned[i]) begin
+        owned[i] = fresh_line(i, fresh_set(i));
+        make_owned(owned[i], 0);
+      end
+      make_owned(evicted, 1);
+      make_owned(written, 1);
+      make_shared(clean);
+
+      // The fabric egress stalls with two forwards and then a back-invalidate in it, so its round
+      // robin offers the clean victim's forwarded snoop ahead of the victim's own BINV.
+      reserve_set(clean, pending);
+      u_l2.hold_line(clean);
+      settings.hold_l2_ready = 1;
+      foreach (owned[i])
+        u_host.snoop(owned[i], H_SNP_DATA);
+      wait_ns(100.0);
+      u_l2.request(L_EVICT, evicted);
+      wait_ns(100.0);
+      u_l2.request(L_RD_SHARED, clean_displacing);
+      if (final_revision())
+        expect_path(clean_displacing, 1, what);
+      else
+        wait_ns(300.0);
+      u_host.snoop(clean, H_SNP_DATA);
+      wait_ns(100.0);
+      settings.hold_l2_ready = 0;
+      wait_binv(clean, 0, 1000.0, what);
+      if (final_revision() && !(u_l2.forward_cycle.exists(clean) && u_l2.forward_cycle[clean] < u_l2.binv_cycle[clean]))
+        bench_error($sformatf("%s: the clean victim's forwarded snoop did not reach the L2 ahead of its BINV", what));
+      foreach (owned[i])
+        wait_snoop_done(owned[i], 3000.0);
+      wait_settled(evicted, 5000.0);
+
+      // the dirty victim, its answer held by the L2 until the DAT credits are used up
+      use_up_dat_credits();
+      reserve_set(written, more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(written);
+      u_l2.request(L_RD_SHARED, written_displacing);
+      wait_binv(written, 0, 1000.0, what);
+      u_l2.release_line(written, cycle + 1);
+      while (!u_l2.binv_ack_cycle.exists(written))
+        @(negedge clk);
+      repeat (10) @(negedge clk);
+      u_host.snoop(written, H_SNP_INV);
+      wait_ns(100.0);
+
+      // the clean victim's two answers and one DAT credit around the same cycle, with snoop misses
+      // answered at F4 around them
+      at = cycle + 10;
+      u_l2.release_line(clean, at);
+      u_host.grant_held(2, 1, $realtime + (11.5 + offset) * period_ns);
+      for (int i = 0; i < 8; i++) begin
+        misses.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+        u_host.snoop(misses[i], H_SNP_DATA);
+      end
+      wait_ns(300.0);
+      settings.hold_dat_credits = 0;
+      foreach (misses[i])
+        wait_snoop_done(misses[i], 5000.0);
+      wait_snoop_done(written, 5000.0);
+      wait_snoop_done(clean, 5000.0);
+      expect_answer_resolved(written, 1, what);
+      expect_answer_resolved(clean, 0, what);
+      wait_settled(written_displacing, 5000.0);
+      wait_settled(clean_displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("two_releases: done");
+  endtask
+
   // FR-8: victims, base-path entries and forwards held by the L2 take every snoop-response line; a
   // victim then waits in BINV for a line while a snoop forwarded to it holds one, and all completes
   // once the L2 answers
@@ -2561,6 +2650,8 @@ module dcoh_tb;
       case_displacing_snoop();
     if (only == "" || only == "answers_same_cycle")
       case_answers_same_cycle();
+    if (only == "" || only == "two_releases")
+      case_two_releases();
     if (only == "" || only == "lines_exhausted")
       case_lines_exhausted();
     if (only == "" || only == "bank1_conflicts")
