@@ -2439,7 +2439,8 @@ module dcoh_tb;
   // BINV, and a dirty victim with a held RSP_I, resolve together when the BINV_ACK and the writeback's
   // DAT credit are timed to meet
   task automatic case_two_releases();
-    for (int offset = -10; offset <= 2; offset++) begin
+    // the base path has no held answers, so one round is enough there
+    for (int offset = final_revision() ? -10 : 0; offset <= 2; offset++) begin
       line_addr_t written = fresh_line(0, fresh_set(0));
       line_addr_t written_displacing = fresh_line(0, written[8:1]);
       line_addr_t misses[$];
@@ -3056,9 +3057,12 @@ module dcoh_tb;
     finish_run();
   end
 
-  // watchdog and error limit
+  // watchdog and error limit; the evict run carries the victim cases, so it gets twice as long
   initial begin
-    #(run_limit_ns);
+    #1.0;
+    if (test_name == "evict" || test_name == "victim")
+      run_limit_ns = 2.0 * run_limit_ns;
+    #(run_limit_ns - 1.0);
     bench_error($sformatf("watchdog: run %s still going after %.0f ns", test_name, run_limit_ns));
     end_bench();
   end
