@@ -2525,6 +2525,75 @@ module dcoh_tb;
     bench_note("two_releases: done");
   endtask
 
+  // The base path inside the final revision, with VICTIM_CTRL[0] = 0: a request to a victim way waits
+  // for the entry that evicts it, and a request into the set of an entry owed a WB_ACK waits for that
+  // entry. The WB_ACK is swept across the request's lookup, so that the lookup sees the entry owed it
+  // in the last rounds that can and no longer in the next ones.
+  task automatic case_base_path_waits();
+    line_addr_t victim;
+    line_addr_t displacing;
+    line_addr_t neighbour;
+    line_addr_t pending[$];
+    int unsigned reads;
+    longint unsigned at;
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h0);
+
+    // a read of the victim's own line while the L2 holds its answer
+    for (int round = 0; round < 2; round++) begin
+      victim = fresh_line(round, fresh_set(round));
+      displacing = fresh_line(round, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "base_path_waits");
+      expect_path(displacing, 0, "base_path_waits");
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_ns(300.0);
+      if (host_reads(victim) != reads)
+        bench_error("base_path_waits: a request to a line being evicted went to the host before the eviction");
+      u_l2.release_line(victim, cycle + 1);
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+
+    // a read in the set of a dirty victim whose WB_ACK the host holds
+    for (int offset = -2; offset <= 4; offset++) begin
+      int bank = offset & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      neighbour = fresh_line(bank, victim[8:1]);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_writeback(victim, 0, 3000.0, "base_path_waits");
+
+      // the owner's own fill is done first, so that the WB_ACK alone sets its retire
+      while (l2_fills(displacing) == 0 && u_l2.pending(displacing))
+        @(negedge clk);
+      repeat (20) @(negedge clk);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_SHARED, neighbour, at);
+      u_host.release_wb_ack(victim, $realtime + (10.5 - offset) * period_ns);
+      while (cycle <= at)
+        @(negedge clk);
+      wait_settled(neighbour, 5000.0);
+      if (l2_fills(neighbour) == 0)
+        bench_error($sformatf("base_path_waits: the read beside a victim owed its WB_ACK never completed (offset %0d)",
+                              offset));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h1);
+    drain(10000.0);
+    bench_note("base_path_waits: done");
+  endtask
+
   // FR-8: victims, base-path entries and forwards held by the L2 take every snoop-response line; a
   // victim then waits in BINV for a line while a snoop forwarded to it holds one, and all completes
   // once the L2 answers
@@ -2653,6 +2722,8 @@ module dcoh_tb;
       case_answers_same_cycle();
     if (only == "" || only == "two_releases")
       case_two_releases();
+    if (only == "" || only == "base_path_waits")
+      case_base_path_waits();
     if (only == "" || only == "lines_exhausted")
       case_lines_exhausted();
     if (only == "" || only == "bank1_conflicts")
