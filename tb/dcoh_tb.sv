@@ -2604,11 +2604,12 @@ module dcoh_tb;
     line_addr_t displacing[$];
     int victim_set_ids[2];
     int base_set_ids[6];
+    line_addr_t last_displacing;
+    int waiting;
     int last_set_id = fresh_set(0);
     int unsigned binvs;
     int unsigned stalled_at;
     real quiet_since;
-    line_addr_t freed;
     line_addr_t victim;
     for (int i = 0; i < 2; i++) begin
       victim_set_ids[i] = fresh_set(0);
@@ -2630,13 +2631,15 @@ module dcoh_tb;
     foreach (base_sets[i])
       u_l2.hold_line(base_sets[i]);
 
-    // sixteen victims, then base-path conflicts until no further back-invalidate finds a line
+    // fourteen victims, then base-path conflicts until no further back-invalidate finds a line
     binvs = u_l2.binvs_received;
-    for (int i = 0; i < 2 * FILTER_WAYS; i++) begin
+    for (int i = 0; i < 2 * FILTER_WAYS - 2; i++) begin
       displacing.push_back(fresh_line(0, victim_set_ids[i / FILTER_WAYS]));
       u_l2.request(L_RD_SHARED, displacing[i]);
     end
     wait_ns(600.0);
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h0);
     for (int i = 0; i < 6 * FILTER_WAYS; i++)
       u_l2.request(L_RD_SHARED, fresh_line(1, base_set_ids[i / FILTER_WAYS]));
     quiet_since = $realtime;
@@ -2649,25 +2652,31 @@ module dcoh_tb;
       end
     end
     bench_note($sformatf("lines_exhausted: %0d back-invalidates wait on the L2, %0d conflicts asked", stalled_at - binvs,
-                         8 * FILTER_WAYS));
+                         8 * FILTER_WAYS - 2));
 
-    // free one victim entry; its line goes to a waiting entry, so the next victim waits for a line
-    freed = victim_sets[0];
-    foreach (victim_sets[i])
-      if (l2_binvs(victim_sets[i]) != 0)
-        freed = victim_sets[i];
-    u_l2.release_line(freed, cycle + 1);
-    wait_ns(100.0);
-    binvs = u_l2.binvs_received;
-    u_l2.request(L_RD_SHARED, fresh_line(0, last_set_id));
-    wait_ns(300.0);
-    if (u_l2.binvs_received != binvs)
-      bench_note("lines_exhausted: the last conflict's back-invalidate found a line at once");
+    // Two more victims. The first takes the line that the victim buffer keeps ready, and the second
+    // waits in BINV for a line.
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h1);
+    for (int i = 0; i < 2; i++) begin
+      last_displacing = fresh_line(0, last_set_id);
+      u_l2.request(L_RD_SHARED, last_displacing);
+      if (final_revision() && i == 0)
+        wait_host_read(last_displacing, 0, 1000.0);
+      else
+        repeat (12) @(negedge clk);
+    end
 
-    // snoops to every line of its set: one of them meets the victim and is forwarded
+    // snoops to every line of the set at once: the one to the waiting victim is forwarded
     foreach (last_set_lines[i])
       u_host.snoop(last_set_lines[i], H_SNP_INV);
     wait_ns(300.0);
+    waiting = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) == 0)
+        waiting++;
+    bench_note($sformatf("lines_exhausted: %0d back-invalidates of the last set reached the L2 within 300 ns",
+                         FILTER_WAYS - waiting));
 
     // the L2 answers one held line every 20 cycles
     foreach (base_sets[i]) begin
@@ -2677,13 +2686,19 @@ module dcoh_tb;
     quiet();
     foreach (last_set_lines[i])
       wait_snoop_done(last_set_lines[i], 10000.0);
-    victim = last_set_lines[0];
-    foreach (last_set_lines[i])
-      if (l2_binvs(last_set_lines[i]) != 0)
-        victim = last_set_lines[i];
-    if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)
-        && u_l2.forward_cycle[victim] < u_l2.binv_cycle[victim])
-      expect_answer_resolved(victim, 0, "lines_exhausted");
+    // Each victim's answer follows its resolution: the L2 answers the BINV clean if the forward
+    // reached it first, and with the data if not.
+    foreach (last_set_lines[i]) begin
+      victim = last_set_lines[i];
+      if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)) begin
+        bench_note($sformatf("lines_exhausted: victim 0x%012h forwarded %0d cycles %s its BINV", victim,
+                             (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim])
+                               ? u_l2.forward_cycle[victim] - u_l2.binv_cycle[victim]
+                               : u_l2.binv_cycle[victim] - u_l2.forward_cycle[victim],
+                             (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim]) ? "after" : "before"));
+        expect_answer_resolved(victim, u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim], "lines_exhausted");
+      end
+    end
     drain(30000.0);
     bench_note("lines_exhausted: done");
   endtask
