@@ -2100,8 +2100,8 @@ module dcoh_tb;
     settings.l2_answer_delay = saved_delay;
     bench_note("wake_race: frees around a lookup done");
 
-    // R1-1 of the review: the L2 sends UPGRADE of a shared victim, then takes its BINV and answers on the
-    // next beat, which the gateway holds back for 0 to 6 cycles after the UPGRADE
+    // the L2 sends UPGRADE of a shared victim, then takes its BINV and answers on the next beat, which
+    // the gateway holds back for 0 to 6 cycles after the UPGRADE
     settings.l2_answer_delay = 0;
     for (int delay = 0; delay <= 6; delay++) begin
       int bank = delay & 1;
@@ -2594,9 +2594,10 @@ module dcoh_tb;
     bench_note("base_path_waits: done");
   endtask
 
-  // FR-8: victims, base-path entries and forwards held by the L2 take every snoop-response line; a
-  // victim then waits in BINV for a line while a snoop forwarded to it holds one, and all completes
-  // once the L2 answers
+  // FR-8: victims and base-path entries whose answers the L2 holds take every snoop-response line,
+  // two more victims and snoops to their set follow, and all completes once the L2 answers. Whether
+  // the last victim waits in BINV while its forward holds a line depends on the lines that the victim
+  // buffer keeps ready and that snoop control returns, so the run reports it.
   task automatic case_lines_exhausted();
     line_addr_t victim_sets[$];
     line_addr_t base_sets[$];
@@ -2654,8 +2655,7 @@ module dcoh_tb;
     bench_note($sformatf("lines_exhausted: %0d back-invalidates wait on the L2, %0d conflicts asked", stalled_at - binvs,
                          8 * FILTER_WAYS - 2));
 
-    // Two more victims. The first takes the line that the victim buffer keeps ready, and the second
-    // waits in BINV for a line.
+    // two more victims, with every line in use
     if (final_revision())
       reg_write(REG_VICTIM_CTRL, 32'h1);
     for (int i = 0; i < 2; i++) begin
@@ -2667,7 +2667,7 @@ module dcoh_tb;
         repeat (12) @(negedge clk);
     end
 
-    // snoops to every line of the set at once: the one to the waiting victim is forwarded
+    // snoops to every line of the set at once
     foreach (last_set_lines[i])
       u_host.snoop(last_set_lines[i], H_SNP_INV);
     wait_ns(300.0);
