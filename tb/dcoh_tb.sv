@@ -1384,6 +1384,69 @@ module dcoh_tb;
     end
     if (ways_seen != '1)
       bench_error($sformatf("errors planted in the eight lines of a full set were logged in ways %b", ways_seen));
+    bad_way_never_victim();
+  endtask
+
+  // FR-10: a full set whose last line was installed with a two-bit error takes eight conflicts in a
+  // row, so the round-robin pointer passes the bad way at least once; every back-invalidate must name a
+  // line that a good way holds, which the bad way's flipped tag never is
+  task automatic bad_way_never_victim();
+    line_addr_t set_lines[$];
+    line_addr_t held[$];
+    line_addr_t bad;
+    line_addr_t displacing;
+    logic [31:0] value;
+    int set_id = fresh_set(1);
+    int unsigned binvs;
+    int saved_grant = settings.grant_exclusive_percent;
+    real deadline;
+    bit known;
+    for (int way = 0; way < FILTER_WAYS - 1; way++)
+      held.push_back(fresh_line(1, set_id));
+    make_lines(held, L2_S);
+
+    // the injection is armed after the lookup, so the install takes it
+    bad = fresh_line(1, set_id);
+    settings.grant_exclusive_percent = 0;
+    u_l2.request(L_RD_SHARED, bad);
+    wait_host_read(bad, 0, 2000.0);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    reg_write(REG_ECC_INJECT, 32'h7);
+    wait_state(bad, L2_S, 5000.0);
+    settings.grant_exclusive_percent = saved_grant;
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error("ecc: the injection armed for an install was not taken");
+
+    for (int i = 0; i < FILTER_WAYS; i++) begin
+      displacing = fresh_line(1, set_id);
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing);
+      deadline = $realtime + 2000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      if (u_l2.binvs_received == binvs) begin
+        bench_error($sformatf("ecc: conflict %0d in a set with an uncorrectable way sent no back-invalidate", i));
+        break;
+      end
+      known = 0;
+      foreach (held[k])
+        if (held[k] == u_l2.last_binv_addr) begin
+          known = 1;
+          held.delete(k);
+          break;
+        end
+      if (!known)
+        bench_error($sformatf("ecc: conflict %0d back-invalidated 0x%012h, which no good way of the set holds", i,
+                              u_l2.last_binv_addr));
+      wait_settled(displacing, 5000.0);
+      held.push_back(displacing);
+    end
+    reg_read(REG_ECC_LOG, value);
+    if (value[1:0] != 2'b11 || value[10:3] != 8'(set_id))
+      bench_error($sformatf("ecc: ECC_LOG reads 0x%08h after conflicts in a set with an uncorrectable way", value));
+    drain(10000.0);
+    bench_note("ecc: eight conflicts beside an uncorrectable way done");
   endtask
 
   // event counters against the messages that the ports saw since ref_model.counts was cleared
@@ -2037,8 +2100,8 @@ module dcoh_tb;
     settings.l2_answer_delay = saved_delay;
     bench_note("wake_race: frees around a lookup done");
 
-    // R1-1 of the review: the L2 sends UPGRADE of a shared victim, then takes its BINV and answers on the
-    // next beat, which the gateway holds back for 0 to 6 cycles after the UPGRADE
+    // the L2 sends UPGRADE of a shared victim, then takes its BINV and answers on the next beat, which
+    // the gateway holds back for 0 to 6 cycles after the UPGRADE
     settings.l2_answer_delay = 0;
     for (int delay = 0; delay <= 6; delay++) begin
       int bank = delay & 1;
@@ -2372,9 +2435,169 @@ module dcoh_tb;
     bench_note("answers_same_cycle: done");
   endtask
 
-  // FR-8: victims, base-path entries and forwards held by the L2 take every snoop-response line; a
-  // victim then waits in BINV for a line while a snoop forwarded to it holds one, and all completes
-  // once the L2 answers
+  // FR-3, two releases in one cycle: a clean victim whose forwarded snoop the L2 answered before its
+  // BINV, and a dirty victim with a held RSP_I, resolve together when the BINV_ACK and the writeback's
+  // DAT credit are timed to meet
+  task automatic case_two_releases();
+    // the base path has no held answers, so one round is enough there
+    for (int offset = final_revision() ? -10 : 0; offset <= 2; offset++) begin
+      line_addr_t written = fresh_line(0, fresh_set(0));
+      line_addr_t written_displacing = fresh_line(0, written[8:1]);
+      line_addr_t misses[$];
+      line_addr_t clean = fresh_line(1, fresh_set(1));
+      line_addr_t clean_displacing = fresh_line(1, clean[8:1]);
+      line_addr_t owned[2];
+      line_addr_t evicted = fresh_line(0, fresh_set(0));
+      line_addr_t pending[$];
+      line_addr_t more[$];
+      longint unsigned at;
+      string what = $sformatf("two_releases %0d", offset);
+      foreach (owned[i]) begin
+        owned[i] = fresh_line(i, fresh_set(i));
+        make_owned(owned[i], 0);
+      end
+      make_owned(evicted, 1);
+      make_owned(written, 1);
+      make_shared(clean);
+
+      // The fabric egress stalls with two forwards and then a back-invalidate in it, so its round
+      // robin offers the clean victim's forwarded snoop ahead of the victim's own BINV.
+      reserve_set(clean, pending);
+      u_l2.hold_line(clean);
+      settings.hold_l2_ready = 1;
+      foreach (owned[i])
+        u_host.snoop(owned[i], H_SNP_DATA);
+      wait_ns(100.0);
+      u_l2.request(L_EVICT, evicted);
+      wait_ns(100.0);
+      u_l2.request(L_RD_SHARED, clean_displacing);
+      if (final_revision())
+        expect_path(clean_displacing, 1, what);
+      else
+        wait_ns(300.0);
+      u_host.snoop(clean, H_SNP_DATA);
+      wait_ns(100.0);
+      settings.hold_l2_ready = 0;
+      wait_binv(clean, 0, 1000.0, what);
+      if (final_revision() && !(u_l2.forward_cycle.exists(clean) && u_l2.forward_cycle[clean] < u_l2.binv_cycle[clean]))
+        bench_error($sformatf("%s: the clean victim's forwarded snoop did not reach the L2 ahead of its BINV", what));
+      foreach (owned[i])
+        wait_snoop_done(owned[i], 3000.0);
+      wait_settled(evicted, 5000.0);
+
+      // the dirty victim, its answer held by the L2 until the DAT credits are used up
+      use_up_dat_credits();
+      reserve_set(written, more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(written);
+      u_l2.request(L_RD_SHARED, written_displacing);
+      wait_binv(written, 0, 1000.0, what);
+      u_l2.release_line(written, cycle + 1);
+      while (!u_l2.binv_ack_cycle.exists(written))
+        @(negedge clk);
+      repeat (10) @(negedge clk);
+      u_host.snoop(written, H_SNP_INV);
+      wait_ns(100.0);
+
+      // the clean victim's two answers and one DAT credit around the same cycle, with snoop misses
+      // answered at F4 around them
+      at = cycle + 10;
+      u_l2.release_line(clean, at);
+      u_host.grant_held(2, 1, $realtime + (11.5 + offset) * period_ns);
+      for (int i = 0; i < 8; i++) begin
+        misses.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+        u_host.snoop(misses[i], H_SNP_DATA);
+      end
+      wait_ns(300.0);
+      settings.hold_dat_credits = 0;
+      foreach (misses[i])
+        wait_snoop_done(misses[i], 5000.0);
+      wait_snoop_done(written, 5000.0);
+      wait_snoop_done(clean, 5000.0);
+      expect_answer_resolved(written, 1, what);
+      expect_answer_resolved(clean, 0, what);
+      wait_settled(written_displacing, 5000.0);
+      wait_settled(clean_displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("two_releases: done");
+  endtask
+
+  // The base path inside the final revision, with VICTIM_CTRL[0] = 0: a request to a victim way waits
+  // for the entry that evicts it, and a request into the set of an entry owed a WB_ACK waits for that
+  // entry. The WB_ACK is swept across the request's lookup, so that the lookup sees the entry owed it
+  // in the last rounds that can and no longer in the next ones.
+  task automatic case_base_path_waits();
+    line_addr_t victim;
+    line_addr_t displacing;
+    line_addr_t neighbour;
+    line_addr_t pending[$];
+    int unsigned reads;
+    longint unsigned at;
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h0);
+
+    // a read of the victim's own line while the L2 holds its answer
+    for (int round = 0; round < 2; round++) begin
+      victim = fresh_line(round, fresh_set(round));
+      displacing = fresh_line(round, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "base_path_waits");
+      expect_path(displacing, 0, "base_path_waits");
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_ns(300.0);
+      if (host_reads(victim) != reads)
+        bench_error("base_path_waits: a request to a line being evicted went to the host before the eviction");
+      u_l2.release_line(victim, cycle + 1);
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+
+    // a read in the set of a dirty victim whose WB_ACK the host holds
+    for (int offset = -2; offset <= 4; offset++) begin
+      int bank = offset & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      neighbour = fresh_line(bank, victim[8:1]);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_writeback(victim, 0, 3000.0, "base_path_waits");
+
+      // the owner's own fill is done first, so that the WB_ACK alone sets its retire
+      while (l2_fills(displacing) == 0 && u_l2.pending(displacing))
+        @(negedge clk);
+      repeat (20) @(negedge clk);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_SHARED, neighbour, at);
+      u_host.release_wb_ack(victim, $realtime + (10.5 - offset) * period_ns);
+      while (cycle <= at)
+        @(negedge clk);
+      wait_settled(neighbour, 5000.0);
+      if (l2_fills(neighbour) == 0)
+        bench_error($sformatf("base_path_waits: the read beside a victim owed its WB_ACK never completed (offset %0d)",
+                              offset));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h1);
+    drain(10000.0);
+    bench_note("base_path_waits: done");
+  endtask
+
+  // FR-8: victims and base-path entries whose answers the L2 holds take every snoop-response line,
+  // two more victims and snoops to their set follow, and all completes once the L2 answers. Whether
+  // the last victim waits in BINV while its forward holds a line depends on the lines that the victim
+  // buffer keeps ready and that snoop control returns, so the run reports it.
   task automatic case_lines_exhausted();
     line_addr_t victim_sets[$];
     line_addr_t base_sets[$];
@@ -2382,11 +2605,12 @@ module dcoh_tb;
     line_addr_t displacing[$];
     int victim_set_ids[2];
     int base_set_ids[6];
+    line_addr_t last_displacing;
+    int waiting;
     int last_set_id = fresh_set(0);
     int unsigned binvs;
     int unsigned stalled_at;
     real quiet_since;
-    line_addr_t freed;
     line_addr_t victim;
     for (int i = 0; i < 2; i++) begin
       victim_set_ids[i] = fresh_set(0);
@@ -2408,13 +2632,15 @@ module dcoh_tb;
     foreach (base_sets[i])
       u_l2.hold_line(base_sets[i]);
 
-    // sixteen victims, then base-path conflicts until no further back-invalidate finds a line
+    // fourteen victims, then base-path conflicts until no further back-invalidate finds a line
     binvs = u_l2.binvs_received;
-    for (int i = 0; i < 2 * FILTER_WAYS; i++) begin
+    for (int i = 0; i < 2 * FILTER_WAYS - 2; i++) begin
       displacing.push_back(fresh_line(0, victim_set_ids[i / FILTER_WAYS]));
       u_l2.request(L_RD_SHARED, displacing[i]);
     end
     wait_ns(600.0);
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h0);
     for (int i = 0; i < 6 * FILTER_WAYS; i++)
       u_l2.request(L_RD_SHARED, fresh_line(1, base_set_ids[i / FILTER_WAYS]));
     quiet_since = $realtime;
@@ -2427,25 +2653,30 @@ module dcoh_tb;
       end
     end
     bench_note($sformatf("lines_exhausted: %0d back-invalidates wait on the L2, %0d conflicts asked", stalled_at - binvs,
-                         8 * FILTER_WAYS));
+                         8 * FILTER_WAYS - 2));
 
-    // free one victim entry; its line goes to a waiting entry, so the next victim waits for a line
-    freed = victim_sets[0];
-    foreach (victim_sets[i])
-      if (l2_binvs(victim_sets[i]) != 0)
-        freed = victim_sets[i];
-    u_l2.release_line(freed, cycle + 1);
-    wait_ns(100.0);
-    binvs = u_l2.binvs_received;
-    u_l2.request(L_RD_SHARED, fresh_line(0, last_set_id));
-    wait_ns(300.0);
-    if (u_l2.binvs_received != binvs)
-      bench_note("lines_exhausted: the last conflict's back-invalidate found a line at once");
+    // two more victims, with every line in use
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h1);
+    for (int i = 0; i < 2; i++) begin
+      last_displacing = fresh_line(0, last_set_id);
+      u_l2.request(L_RD_SHARED, last_displacing);
+      if (final_revision() && i == 0)
+        wait_host_read(last_displacing, 0, 1000.0);
+      else
+        repeat (12) @(negedge clk);
+    end
 
-    // snoops to every line of its set: one of them meets the victim and is forwarded
+    // snoops to every line of the set at once
     foreach (last_set_lines[i])
       u_host.snoop(last_set_lines[i], H_SNP_INV);
     wait_ns(300.0);
+    waiting = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) == 0)
+        waiting++;
+    bench_note($sformatf("lines_exhausted: %0d back-invalidates of the last set reached the L2 within 300 ns",
+                         FILTER_WAYS - waiting));
 
     // the L2 answers one held line every 20 cycles
     foreach (base_sets[i]) begin
@@ -2455,13 +2686,19 @@ module dcoh_tb;
     quiet();
     foreach (last_set_lines[i])
       wait_snoop_done(last_set_lines[i], 10000.0);
-    victim = last_set_lines[0];
-    foreach (last_set_lines[i])
-      if (l2_binvs(last_set_lines[i]) != 0)
-        victim = last_set_lines[i];
-    if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)
-        && u_l2.forward_cycle[victim] < u_l2.binv_cycle[victim])
-      expect_answer_resolved(victim, 0, "lines_exhausted");
+    // Each victim's answer follows its resolution: the L2 answers the BINV clean if the forward
+    // reached it first, and with the data if not.
+    foreach (last_set_lines[i]) begin
+      victim = last_set_lines[i];
+      if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)) begin
+        bench_note($sformatf("lines_exhausted: victim 0x%012h forwarded %0d cycles %s its BINV", victim,
+                             (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim])
+                               ? u_l2.forward_cycle[victim] - u_l2.binv_cycle[victim]
+                               : u_l2.binv_cycle[victim] - u_l2.forward_cycle[victim],
+                             (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim]) ? "after" : "before"));
+        expect_answer_resolved(victim, u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim], "lines_exhausted");
+      end
+    end
     drain(30000.0);
     bench_note("lines_exhausted: done");
   endtask
@@ -2498,6 +2735,10 @@ module dcoh_tb;
       case_displacing_snoop();
     if (only == "" || only == "answers_same_cycle")
       case_answers_same_cycle();
+    if (only == "" || only == "two_releases")
+      case_two_releases();
+    if (only == "" || only == "base_path_waits")
+      case_base_path_waits();
     if (only == "" || only == "lines_exhausted")
       case_lines_exhausted();
     if (only == "" || only == "bank1_conflicts")
@@ -2902,9 +3143,12 @@ module dcoh_tb;
     finish_run();
   end
 
-  // watchdog and error limit
+  // watchdog and error limit; the evict run carries the victim cases, so it gets twice as long
   initial begin
-    #(run_limit_ns);
+    #1.0;
+    if (test_name == "evict" || test_name == "victim")
+      run_limit_ns = 2.0 * run_limit_ns;
+    #(run_limit_ns - 1.0);
     bench_error($sformatf("watchdog: run %s still going after %.0f ns", test_name, run_limit_ns));
     end_bench();
   end
