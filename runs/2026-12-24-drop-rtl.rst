@@ -32,7 +32,7 @@ line, against rule 15.
 Bench
 -----
 
-The bench is the final revision's at commit 1bce717, merged here. In the
+The bench is the final revision's at commit c503c40, merged here. In the
 simulator every run passes but ``reset_ahb``, and so does ``+test=victim``
 alone. ``reset_ahb`` fails on the base revision's ``hreadyout`` in
 ``hresetn``, which tb/pending lists until the AHB bridge is fixed. The
@@ -52,6 +52,10 @@ sign-off bench (``signoff run --only design,bench``) gives the same result,
      - 6
    * - ``bench_victim_entries``
      - 16
+
+The gate-level bench (at the bench's commit 1bce717) on the synthesized
+netlist, from three random starts and from all ones, passes the same eleven
+runs and fails ``reset_ahb`` the same way.
 
 Synthesis
 ---------
@@ -230,6 +234,6 @@ Not run
 -------
 
 Placement and the sign-off timing of the final revision, so none of the
-specification's placement budgets is measured yet. Coverage, mutants and the
-gate-level bench. The final flow (``make final-*``) and its utilization
-check.
+specification's placement budgets is measured yet. Coverage and mutants,
+which need every run to pass. The final flow (``make final-*``) and its
+utilization check.
