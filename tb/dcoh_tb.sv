@@ -400,7 +400,7 @@ module dcoh_tb;
     int pinned;
     if ($value$plusargs("victim_entries=%d", pinned) && victims != pinned)
       bench_error($sformatf("PARAMS gives %0d victim entries, the run was started for %0d", victims, pinned));
-    if (victims != 0 && victims != 16)
+    if (victims != 0 && victims != FINAL_VICTIM_ENTRIES)
       bench_error($sformatf("PARAMS gives %0d victim entries, which is neither revision", victims));
     if (params_victims < 0) begin
       params_victims = victims;
@@ -2130,6 +2130,56 @@ module dcoh_tb;
     bench_note("wake_race: UPGRADE beside the BINV_ACK done");
   endtask
 
+  // A lookup meets a busy victim in every one of the 16 entries in turn: each UPGRADE, allocated just
+  // behind the read that takes its line as a victim, begins to wait exactly once (counter 18), on its
+  // own victim. The victims are then freed from the last one down, and each UPGRADE must complete
+  // while the entries below its victim are still busy.
+  task automatic case_lookup_waits();
+    line_addr_t victims[$];
+    line_addr_t displacing[$];
+    line_addr_t pending[$];
+    line_addr_t more[$];
+    logic [31:0] value;
+    int saved_delay = settings.l2_answer_delay;
+    settings.l2_answer_delay = 0;
+    for (int k = 0; k < FINAL_VICTIM_ENTRIES; k++) begin
+      victims.push_back(fresh_line(k % 2, fresh_set(k % 2)));
+      displacing.push_back(fresh_line(k % 2, victims[k][8:1]));
+    end
+    make_lines(victims, L2_S);
+    foreach (victims[k]) begin
+      reserve_set(victims[k], more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(victims[k]);
+      reg_write(REG_CNT_CLEAR, all_counters() & 32'h4_0000);
+      @(negedge clk);
+      u_l2.request(L_RD_SHARED, displacing[k]);
+      u_l2.request(L_UPGRADE, victims[k]);
+      wait_binv(victims[k], 0, 1000.0, "lookup_waits");
+      wait_ns(200.0);
+      if (host_reads(victims[k]) != 1)
+        bench_error($sformatf("lookup_waits: the UPGRADE of victim %0d went to the host before the victim resolved", k));
+      if (final_revision()) begin
+        reg_read(REG_CNT + 12'(4 * CNT_VICTIM_WAITS), value);
+        if (value != 1)
+          bench_error($sformatf("lookup_waits: CNT[18] reads %0d after one lookup met victim entry %0d", value, k));
+      end
+    end
+    for (int k = FINAL_VICTIM_ENTRIES - 1; k >= 0; k--) begin
+      u_l2.release_line(victims[k], cycle + 1);
+      wait_settled(victims[k], 3000.0);
+      if (host_reads(victims[k]) != 2)
+        bench_error($sformatf("lookup_waits: the UPGRADE of victim %0d did not go once its victim freed", k));
+    end
+    foreach (displacing[k])
+      wait_settled(displacing[k], 5000.0);
+    settle_lines(pending);
+    settings.l2_answer_delay = saved_delay;
+    drain(10000.0);
+    bench_note("lookup_waits: done");
+  endtask
+
   // FR-2: an UPGRADE behind a live entry whose line is also a busy victim waits for the entry, so the
   // snoop blocked on that entry replays first
   task automatic case_blocked_then_victim();
@@ -2729,6 +2779,8 @@ module dcoh_tb;
       case_hit_after_ack();
     if (only == "" || only == "wake_race")
       case_wake_race();
+    if (only == "" || only == "lookup_waits")
+      case_lookup_waits();
     if (only == "" || only == "blocked_then_victim")
       case_blocked_then_victim();
     if (only == "" || only == "displacing_snoop")

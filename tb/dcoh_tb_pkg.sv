@@ -24,8 +24,9 @@ package dcoh_tb_pkg;
     int wait_states;
   } ahb_transfer_t;
 
-  // settings of one run, changed by the runs as they go
-  // final revision: victim writebacks carry link tags from 64 on, and four event counters are added
+  // final revision: 16 victim entries, whose writebacks carry link tags from 64 on, and four event
+  // counters more
+  localparam int FINAL_VICTIM_ENTRIES = 16;
   localparam int FIRST_VICTIM_TAG = 64;
   localparam int BASE_EVENTS = 16;
   localparam int FINAL_EVENTS = 20;
@@ -33,6 +34,8 @@ package dcoh_tb_pkg;
   localparam int CNT_VICTIM_SNOOPS = 17;
   localparam int CNT_VICTIM_WAITS = 18;
   localparam int CNT_BUFFER_FULL = 19;
+
+  // settings of one run, changed by the runs as they go
 
   class dcoh_tb_settings;
     int tracker_entries = 64;
