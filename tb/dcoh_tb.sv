@@ -2657,6 +2657,11 @@ module dcoh_tb;
     int base_set_ids[6];
     line_addr_t last_displacing;
     int waiting;
+    int base_before;
+    int base_after;
+    int victims_before;
+    int victims_after;
+    int freeing;
     int last_set_id = fresh_set(0);
     int unsigned binvs;
     int unsigned stalled_at;
@@ -2682,9 +2687,9 @@ module dcoh_tb;
     foreach (base_sets[i])
       u_l2.hold_line(base_sets[i]);
 
-    // fourteen victims, then base-path conflicts until no further back-invalidate finds a line
+    // thirteen victims, then base-path conflicts until no further back-invalidate finds a line
     binvs = u_l2.binvs_received;
-    for (int i = 0; i < 2 * FILTER_WAYS - 2; i++) begin
+    for (int i = 0; i < 2 * FILTER_WAYS - 3; i++) begin
       displacing.push_back(fresh_line(0, victim_set_ids[i / FILTER_WAYS]));
       u_l2.request(L_RD_SHARED, displacing[i]);
     end
@@ -2703,19 +2708,54 @@ module dcoh_tb;
       end
     end
     bench_note($sformatf("lines_exhausted: %0d back-invalidates wait on the L2, %0d conflicts asked", stalled_at - binvs,
-                         8 * FILTER_WAYS - 2));
+                         8 * FILTER_WAYS - 3));
 
-    // two more victims, with every line in use
+    // three more victims, with every line in use and their answers held
     if (final_revision())
       reg_write(REG_VICTIM_CTRL, 32'h1);
-    for (int i = 0; i < 2; i++) begin
+    foreach (last_set_lines[i])
+      u_l2.hold_line(last_set_lines[i]);
+    for (int i = 0; i < 3; i++) begin
       last_displacing = fresh_line(0, last_set_id);
       u_l2.request(L_RD_SHARED, last_displacing);
-      if (final_revision() && i == 0)
+      if (final_revision())
         wait_host_read(last_displacing, 0, 1000.0);
       else
         repeat (12) @(negedge clk);
     end
+    wait_ns(100.0);
+
+    // Two lines free, one at a time. The tracker and the victim buffer both ask for a line (the tracker
+    // for its spare, the victim buffer for two waiting back-invalidates), so the line allocator gives
+    // one to each and one more victim's back-invalidate goes.
+    base_before = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0)
+        base_before++;
+    victims_before = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) != 0)
+        victims_before++;
+    freeing = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0 && freeing < 2) begin
+        u_l2.release_line(base_sets[i], cycle + 1);
+        freeing++;
+        repeat (60) @(negedge clk);
+      end
+    base_after = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0)
+        base_after++;
+    victims_after = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) != 0)
+        victims_after++;
+    bench_note($sformatf("lines_exhausted: two freed lines gave %0d base-path and %0d victim back-invalidates",
+                         base_after - base_before, victims_after - victims_before));
+    if (final_revision() && (base_after != base_before || victims_after - victims_before != 1))
+      bench_error($sformatf("lines_exhausted: two freed lines gave %0d base-path and %0d victim back-invalidates, not 0 and 1",
+                            base_after - base_before, victims_after - victims_before));
 
     // snoops to every line of the set at once
     foreach (last_set_lines[i])
