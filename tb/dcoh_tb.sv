@@ -2645,9 +2645,8 @@ module dcoh_tb;
   endtask
 
   // FR-8: victims and base-path entries whose answers the L2 holds take every snoop-response line,
-  // two more victims and snoops to their set follow, and all completes once the L2 answers. Whether
-  // the last victim waits in BINV while its forward holds a line depends on the lines that the victim
-  // buffer keeps ready and that snoop control returns, so the run reports it.
+  // three more victims and snoops to their set follow, so that a victim waits in BINV for a line while
+  // the snoop forwarded to it holds one, and all completes once the L2 answers
   task automatic case_lines_exhausted();
     line_addr_t victim_sets[$];
     line_addr_t base_sets[$];
@@ -2778,6 +2777,7 @@ module dcoh_tb;
       wait_snoop_done(last_set_lines[i], 10000.0);
     // Each victim's answer follows its resolution: the L2 answers the BINV clean if the forward
     // reached it first, and with the data if not.
+    waiting = 0;
     foreach (last_set_lines[i]) begin
       victim = last_set_lines[i];
       if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)) begin
@@ -2787,8 +2787,12 @@ module dcoh_tb;
                                : u_l2.binv_cycle[victim] - u_l2.forward_cycle[victim],
                              (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim]) ? "after" : "before"));
         expect_answer_resolved(victim, u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim], "lines_exhausted");
+        if (u_l2.forward_cycle[victim] < u_l2.binv_cycle[victim])
+          waiting++;
       end
     end
+    if (final_revision() && waiting == 0)
+      bench_error("lines_exhausted: no victim's forwarded snoop reached the L2 while the victim waited for a line");
     drain(30000.0);
     bench_note("lines_exhausted: done");
   endtask
