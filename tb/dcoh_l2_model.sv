@@ -32,6 +32,7 @@ module dcoh_l2_model
     header_t hdr;
     line_t data;
     line_addr_t addr;
+    bit let_go;
   } beat_t;
 
   cache_line_t lines[line_addr_t];
@@ -80,6 +81,11 @@ module dcoh_l2_model
   // BINV of the line, and one forwarded snoop only if the gateway has a victim buffer.
   int binv_open[line_addr_t];
   bit reread_after_snoop = 0;
+
+  // lines whose owned copy a forwarded SNP_DATA always leaves shared, and lines whose forwarded snoop
+  // makes the L2 stop taking beats from the gateway
+  bit keep_shared[line_addr_t];
+  bit stop_after_forward[line_addr_t];
 
   dcoh_random random;
 
@@ -133,6 +139,8 @@ module dcoh_l2_model
     timed.delete();
     held_lines.delete();
     binv_open.delete();
+    keep_shared.delete();
+    stop_after_forward.delete();
     have_beat = 0;
     credits = 0;
     credits_seen = 0;
@@ -188,6 +196,16 @@ module dcoh_l2_model
         answers[i].due = at_cycle;
   endfunction
 
+  // the oldest held answer of a line goes from the given cycle on, and the line stays held
+  function automatic void release_oldest(line_addr_t addr, longint unsigned at_cycle);
+    foreach (answers[i])
+      if (answers[i].addr == addr) begin
+        answers[i].due = at_cycle;
+        answers[i].let_go = 1;
+        return;
+      end
+  endfunction
+
   function automatic void release_all(longint unsigned at_cycle);
     line_addr_t addrs[$];
     foreach (held_lines[addr])
@@ -213,7 +231,8 @@ module dcoh_l2_model
     if (held_lines.size() == 0 && settings.l2_answer_reorder_percent == 0)
       return (answers[0].due <= cycle) ? 0 : -1;
     foreach (answers[i]) begin
-      if (!older.exists(answers[i].addr) && !held_lines.exists(answers[i].addr) && answers[i].due <= cycle)
+      if (!older.exists(answers[i].addr) && (!held_lines.exists(answers[i].addr) || answers[i].let_go)
+          && answers[i].due <= cycle)
         picked.push_back(i);
       older[answers[i].addr] = 1;
     end
@@ -361,12 +380,16 @@ module dcoh_l2_model
       forwards_received++;
       forwards_of[addr]++;
       forward_cycle[addr] = cycle;
+      if (stop_after_forward.exists(addr)) begin
+        stop_after_forward.delete(addr);
+        settings.hold_l2_ready = 1;
+      end
     end
     forward_tags[tag] = 1;
     if (line.state == L2_M || line.state == L2_EVICTING)
       dirty = 1;
     if (opcode == F_SNP_DATA && line.state != L2_I && line.state != L2_EVICTING)
-      shared = (line.state == L2_S) || random.percent(50);
+      shared = (line.state == L2_S) || keep_shared.exists(addr) || random.percent(50);
     item.data = dirty ? line_data(addr, line.version) : '0;
     if (!shared && line.state != L2_I && line.state != L2_EVICTING)
       held--;

@@ -539,6 +539,8 @@ module dcoh_tb;
     settings.l2_answer_reorder_percent = 0;
     u_l2.release_all(cycle);
     u_l2.reread_after_snoop = 0;
+    u_l2.keep_shared.delete();
+    u_l2.stop_after_forward.delete();
     u_host.release_all_wb_acks($realtime);
     u_host.granted_while_held = '{0, 0, 0};
   endfunction
@@ -1840,22 +1842,26 @@ module dcoh_tb;
       wait_settled(lines[i], 5000.0);
   endtask
 
-  // The gateway spends the DAT credits it holds on writebacks of eight dirty evictions, with the host
-  // holding its returns, so that the next writeback has to wait.
+  // The gateway spends the DAT credits it holds on writebacks of dirty evictions, one for each credit,
+  // with the host holding its returns, so that the next writeback has to wait.
   task automatic use_up_dat_credits();
     line_addr_t dirty_lines[$];
+    int count;
     real deadline;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < settings.host_dat_credits; i++)
       dirty_lines.push_back(fresh_line(i % 2, fresh_set(i % 2)));
     make_lines(dirty_lines, L2_M);
     settings.hold_dat_credits = 1;
-    foreach (dirty_lines[i])
+    repeat (8) @(negedge clk);
+    count = u_host.gateway_credits[2];
+    for (int i = 0; i < count && i < dirty_lines.size(); i++)
       u_l2.request(L_EVICT, dirty_lines[i]);
     deadline = $realtime + 3000.0;
     while (u_host.gateway_credits[2] != 0 && $realtime < deadline)
       @(negedge clk);
     if (u_host.gateway_credits[2] != 0)
-      bench_error("the gateway still holds DAT credits after eight dirty evictions");
+      bench_error($sformatf("the gateway still holds %0d DAT credits after %0d dirty evictions", u_host.gateway_credits[2],
+                            count));
   endtask
 
   // snoops to a victim before the L2 has answered its back-invalidate
@@ -2485,6 +2491,41 @@ module dcoh_tb;
     bench_note("answers_same_cycle: done");
   endtask
 
+  // The fabric egress stalls with two forwards and then a back-invalidate in it, so its round robin
+  // offers the snoop forwarded to a new victim ahead of the victim's own BINV. The lines for the stall
+  // are made before the victim's set is reserved, and the caller lets the L2 take beats again and
+  // settles them.
+  task automatic make_stall_lines(output line_addr_t others[$]);
+    others.delete();
+    for (int i = 0; i < 3; i++) begin
+      others.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+      make_owned(others[i], i == 2);
+    end
+  endtask
+
+  task automatic stall_for_forward_first(input line_addr_t victim, input line_addr_t displacing,
+                                         input logic [3:0] opcode, input string what, input line_addr_t others[$]);
+    settings.hold_l2_ready = 1;
+    for (int i = 0; i < 2; i++)
+      u_host.snoop(others[i], H_SNP_DATA);
+    wait_ns(100.0);
+    u_l2.request(L_EVICT, others[2]);
+    wait_ns(100.0);
+    u_l2.request(L_RD_SHARED, displacing);
+    if (final_revision())
+      expect_path(displacing, 1, what);
+    else
+      wait_ns(300.0);
+    u_host.snoop(victim, opcode);
+    wait_ns(100.0);
+  endtask
+
+  task automatic settle_stalled(input line_addr_t others[$]);
+    for (int i = 0; i < 2; i++)
+      wait_snoop_done(others[i], 3000.0);
+    wait_settled(others[2], 5000.0);
+  endtask
+
   // FR-3, two releases in one cycle: a clean victim whose forwarded snoop the L2 answered before its
   // BINV, and a dirty victim with a held RSP_I, resolve together when the BINV_ACK and the writeback's
   // DAT credit are timed to meet
@@ -2496,44 +2537,24 @@ module dcoh_tb;
       line_addr_t misses[$];
       line_addr_t clean = fresh_line(1, fresh_set(1));
       line_addr_t clean_displacing = fresh_line(1, clean[8:1]);
-      line_addr_t owned[2];
-      line_addr_t evicted = fresh_line(0, fresh_set(0));
+      line_addr_t others[$];
       line_addr_t pending[$];
       line_addr_t more[$];
       longint unsigned at;
       string what = $sformatf("two_releases %0d", offset);
-      foreach (owned[i]) begin
-        owned[i] = fresh_line(i, fresh_set(i));
-        make_owned(owned[i], 0);
-      end
-      make_owned(evicted, 1);
+      make_stall_lines(others);
       make_owned(written, 1);
       make_shared(clean);
 
-      // The fabric egress stalls with two forwards and then a back-invalidate in it, so its round
-      // robin offers the clean victim's forwarded snoop ahead of the victim's own BINV.
+      // the clean victim, whose forwarded snoop reaches the L2 ahead of its BINV
       reserve_set(clean, pending);
       u_l2.hold_line(clean);
-      settings.hold_l2_ready = 1;
-      foreach (owned[i])
-        u_host.snoop(owned[i], H_SNP_DATA);
-      wait_ns(100.0);
-      u_l2.request(L_EVICT, evicted);
-      wait_ns(100.0);
-      u_l2.request(L_RD_SHARED, clean_displacing);
-      if (final_revision())
-        expect_path(clean_displacing, 1, what);
-      else
-        wait_ns(300.0);
-      u_host.snoop(clean, H_SNP_DATA);
-      wait_ns(100.0);
+      stall_for_forward_first(clean, clean_displacing, H_SNP_DATA, what, others);
       settings.hold_l2_ready = 0;
       wait_binv(clean, 0, 1000.0, what);
       if (final_revision() && !(u_l2.forward_cycle.exists(clean) && u_l2.forward_cycle[clean] < u_l2.binv_cycle[clean]))
         bench_error($sformatf("%s: the clean victim's forwarded snoop did not reach the L2 ahead of its BINV", what));
-      foreach (owned[i])
-        wait_snoop_done(owned[i], 3000.0);
-      wait_settled(evicted, 5000.0);
+      settle_stalled(others);
 
       // the dirty victim, its answer held by the L2 until the DAT credits are used up
       use_up_dat_credits();
@@ -2573,6 +2594,135 @@ module dcoh_tb;
       drain(10000.0);
     end
     bench_note("two_releases: done");
+  endtask
+
+  // Fault 28 of the message model: the L2 answers a snoop forwarded to victim A with the data and
+  // keeps A shared, sends UPGRADE of A, and only then answers the BINV clean. The UPGRADE waits for the
+  // victim, goes to the host as RD_OWN, and leaves after the held RSP_S_DATA.
+  task automatic case_victim_upgrade_release();
+    // the base path never forwards a snoop to a line being given up
+    if (!final_revision())
+      return;
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      line_addr_t others[$];
+      int unsigned reads;
+      int unsigned as_read;
+      real deadline;
+      string what = $sformatf("victim_upgrade_release %0d", round);
+      make_stall_lines(others);
+      make_owned(victim, 1);
+      u_l2.keep_shared[victim] = 1;
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.stop_after_forward[victim] = 1;
+      stall_for_forward_first(victim, displacing, H_SNP_DATA, what, others);
+      settings.hold_l2_ready = 0;
+
+      // the forward reaches the L2 and the L2 stops there, with the BINV still in the gateway
+      deadline = $realtime + 1000.0;
+      while (!u_l2.forward_cycle.exists(victim) && $realtime < deadline)
+        @(negedge clk);
+      if (!u_l2.forward_cycle.exists(victim) || l2_binvs(victim) != 0) begin
+        bench_error($sformatf("%s: the snoop to the victim did not reach the L2 ahead of its BINV", what));
+        u_l2.stop_after_forward.delete(victim);
+        settings.hold_l2_ready = 0;
+      end
+      u_l2.release_oldest(victim, cycle + 1);
+      wait_ns(50.0);
+      reads = host_reads(victim);
+      as_read = ref_model.counts.upgrades_as_read;
+      u_l2.request(L_UPGRADE, victim);
+      wait_ns(200.0);
+      if (host_reads(victim) != reads || !u_host.snoop_out(victim))
+        bench_error($sformatf("%s: the UPGRADE or the held answer left before the victim resolved", what));
+
+      // the BINV reaches the L2, which answers it clean
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, 0, 1000.0, what);
+      u_l2.release_line(victim, cycle + 1);
+      wait_snoop_done(victim, 3000.0);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads || u_host.read_cycle[victim] <= u_host.answer_cycle[victim])
+        bench_error($sformatf("%s: the UPGRADE did not go to the host after the held answer", what));
+      if (ref_model.counts.upgrades_as_read == as_read)
+        bench_error($sformatf("%s: the UPGRADE of a line the L2 gave up to a BINV was not sent as RD_OWN", what));
+      expect_answer_resolved(victim, 0, what);
+      settle_stalled(others);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim_upgrade_release: done");
+  endtask
+
+  // Fault 24 of the message model: the L2 evicts dirty A just after a read takes A as a victim, and
+  // the host holds the victim's WB_ACK until its own snoop to A is answered. The snoop's RSP_I leaves
+  // once the WB is on the link, then the WB_ACK comes and the EVICT entry looks up and ends.
+  task automatic case_victim_wb_ack_held();
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      string what = $sformatf("victim_wb_ack_held %0d", round);
+      make_owned(victim, 1);
+      use_up_dat_credits();
+      reserve_set(victim, pending);
+      settings.hold_l2_ready = 1;
+      u_l2.request(L_RD_SHARED, displacing);
+      if (final_revision())
+        expect_path(displacing, 1, what);
+      else
+        wait_ns(300.0);
+      u_l2.request(L_EVICT, victim);
+      wait_ns(100.0);
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, 0, 1000.0, what);
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      settings.hold_wb_ack_for_snoop = 1;
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(victim) || host_writebacks(victim) != 0)
+        bench_error($sformatf("%s: the victim's writeback or its snoop's answer left with no DAT credit", what));
+      settings.hold_dat_credits = 0;
+      wait_snoop_done(victim, 5000.0);
+      expect_answer_resolved(victim, 1, what);
+      wait_settled(victim, 5000.0);
+      settings.hold_wb_ack_for_snoop = 0;
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("victim_wb_ack_held: done");
+  endtask
+
+  // Fault 31 of the pipeline model: a snoop to A enters the pipeline in each cycle around the F4 of
+  // the lookup that takes A as a victim, and must find A in the filter or in the buffer
+  task automatic case_victim_late_write();
+    for (int offset = 0; offset < 16; offset++) begin
+      int bank = offset % 2;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      longint unsigned at;
+      if (offset % 4 < 2)
+        make_shared(victim);
+      else
+        make_owned(victim, offset % 4 == 3);
+      reserve_set(victim, pending);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_SHARED, displacing, at);
+      while (cycle < at + offset)
+        @(negedge clk);
+      u_host.snoop(victim, (offset % 3 == 0) ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    drain(10000.0);
+    bench_note("victim_late_write: done");
   endtask
 
   // The base path inside the final revision, with VICTIM_CTRL[0] = 0: a request to a victim way waits
@@ -2806,39 +2956,97 @@ module dcoh_tb;
   endtask
 
   // The victim cases end the evict run, which keeps the bench at twelve runs. They run in the base
-  // revision too, where every set conflict takes the base path. +test=victim runs them alone, and
-  // +case=NAME picks one.
+  // revision too, where every set conflict takes the base path. +test=victim runs them alone.
   task automatic run_victim();
     start_gateway(0);
     victim_cases();
   endtask
 
+  // +case=NAME,NAME picks cases by name
+  function automatic bit picked(string only, string name);
+    int start = 0;
+    if (only == "")
+      return 1;
+    for (int i = 0; i <= only.len(); i++)
+      if (i == only.len() || only[i] == ",") begin
+        if (only.substr(start, i - 1) == name)
+          return 1;
+        start = i + 1;
+      end
+    return 0;
+  endfunction
+
+  // Each case starts from an empty filter and L2, because later cases would otherwise find lines of
+  // earlier ones in sets that they take as their own. The caller has just started the gateway.
+  task automatic fresh_start(inout bit first);
+    if (!first) begin
+      drain(20000.0);
+      start_gateway(0);
+    end
+    first = 0;
+  endtask
+
   task automatic victim_cases();
     string only = "";
+    bit first = 1;
     void'($value$plusargs("case=%s", only));
     settings.age_limit_ns = 20000.0;
-    if (only == "" || only == "hit_before_ack")
+    if (picked(only, "hit_before_ack")) begin
+      fresh_start(first);
       case_hit_before_ack();
-    if (only == "" || only == "hit_after_ack")
+    end
+    if (picked(only, "hit_after_ack")) begin
+      fresh_start(first);
       case_hit_after_ack();
-    if (only == "" || only == "wake_race")
+    end
+    if (picked(only, "wake_race")) begin
+      fresh_start(first);
       case_wake_race();
-    if (only == "" || only == "lookup_waits")
+    end
+    if (picked(only, "lookup_waits")) begin
+      fresh_start(first);
       case_lookup_waits();
-    if (only == "" || only == "blocked_then_victim")
+    end
+    if (picked(only, "blocked_then_victim")) begin
+      fresh_start(first);
       case_blocked_then_victim();
-    if (only == "" || only == "displacing_snoop")
+    end
+    if (picked(only, "displacing_snoop")) begin
+      fresh_start(first);
       case_displacing_snoop();
-    if (only == "" || only == "answers_same_cycle")
+    end
+    if (picked(only, "answers_same_cycle")) begin
+      fresh_start(first);
       case_answers_same_cycle();
-    if (only == "" || only == "two_releases")
+    end
+    if (picked(only, "two_releases")) begin
+      fresh_start(first);
       case_two_releases();
-    if (only == "" || only == "base_path_waits")
+    end
+    if (picked(only, "victim_upgrade_release")) begin
+      fresh_start(first);
+      case_victim_upgrade_release();
+    end
+    if (picked(only, "victim_wb_ack_held")) begin
+      fresh_start(first);
+      case_victim_wb_ack_held();
+    end
+    if (picked(only, "victim_late_write")) begin
+      fresh_start(first);
+      case_victim_late_write();
+    end
+    if (picked(only, "base_path_waits")) begin
+      fresh_start(first);
       case_base_path_waits();
-    if (only == "" || only == "lines_exhausted")
+    end
+    if (picked(only, "lines_exhausted")) begin
+      fresh_start(first);
       case_lines_exhausted();
-    if (only == "" || only == "bank1_conflicts")
+    end
+    if (picked(only, "bank1_conflicts")) begin
+      fresh_start(first);
       case_bank1_conflicts();
+    end
   endtask
 
   // rst_n alone in mid-traffic, at its minimum length and longer, with AHB reads running across it
