@@ -2249,6 +2249,66 @@ module dcoh_tb;
     bench_note("blocked_then_victim: done");
   endtask
 
+  // Faults 21 and 22 of the message model: a host snoop waits in a read's list, the read installs, and
+  // a conflict takes the line as a victim before the snoop replays. The replay meets the victim in
+  // BINV_SENT and is forwarded; a dirty victim's data comes back with the BINV_ACK, so the snoop's
+  // RSP_I leaves after the victim's writeback.
+  task automatic case_victim_snoop_replay();
+    int saved_grant = settings.grant_exclusive_percent;
+    for (int round = 0; round < 4; round++) begin
+      int bank = round % 2;
+      bit dirty = round / 2;
+      line_addr_t line = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, line[8:1]);
+      line_addr_t pending[$];
+      line_addr_t owned[$];
+      int unsigned forwards;
+      string what = $sformatf("victim_snoop_replay %0d", round);
+      for (int i = 0; i < EGRESS_RSP_SLOTS; i++)
+        owned.push_back(fresh_line(1 - bank, fresh_set(1 - bank)));
+      make_lines(owned, L2_E);
+      settings.grant_exclusive_percent = dirty ? 100 : 0;
+      u_l2.request(dirty ? L_RD_OWN : L_RD_SHARED, line);
+      wait_host_read(line, 0, 2000.0);
+      repeat (20) @(negedge clk);
+      u_host.snoop(line, bank ? H_SNP_INV : H_SNP_DATA);
+      repeat (30) @(negedge clk);
+
+      // forwards that the L2 does not answer hold every answer slot, so the blocked snoop waits
+      foreach (owned[i]) begin
+        u_l2.hold_line(owned[i]);
+        u_host.snoop(owned[i], H_SNP_INV);
+      end
+      wait_state(line, dirty ? L2_E : L2_S, 3000.0);
+      if (dirty)
+        u_l2.write(line);
+
+      // the line is taken as a victim, and the L2 holds its answer to the BINV
+      reserve_set(line, pending);
+      u_l2.hold_line(line);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(line, 0, 1000.0, what);
+      forwards = l2_forwards(line);
+      foreach (owned[i])
+        u_l2.release_line(owned[i], cycle + 1);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(line))
+        bench_error($sformatf("%s: the replay was answered while the L2 held the victim's answer", what));
+      if (final_revision() && l2_forwards(line) == forwards)
+        bench_error($sformatf("%s: the replay that met a victim in BINV_SENT was not forwarded", what));
+      u_l2.release_line(line, cycle + 1);
+      wait_snoop_done(line, 5000.0);
+      expect_answer_resolved(line, dirty, what);
+      foreach (owned[i])
+        wait_snoop_done(owned[i], 5000.0);
+      wait_settled(line, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    bench_note("victim_snoop_replay: done");
+  endtask
+
   // FR-4: messages of the displacing line reach the L2 while the victim's BINV is unanswered
   task automatic case_displacing_snoop();
     int saved_grant = settings.grant_exclusive_percent;
@@ -3010,6 +3070,10 @@ module dcoh_tb;
     if (picked(only, "blocked_then_victim")) begin
       fresh_start(first);
       case_blocked_then_victim();
+    end
+    if (picked(only, "victim_snoop_replay")) begin
+      fresh_start(first);
+      case_victim_snoop_replay();
     end
     if (picked(only, "displacing_snoop")) begin
       fresh_start(first);
