@@ -1976,6 +1976,14 @@ module dcoh_tb;
     wait_ns(300.0);
     if (!u_host.snoop_out(victim) || l2_forwards(victim) != forwards)
       bench_error("hit_after_ack: snoop to a dirty victim was answered or forwarded before its writeback left");
+
+    // fault 25 of the message model: the L2 reads the line again, which the reference model fails if it
+    // reaches the host before the victim's WB_ACK
+    reads = host_reads(victim);
+    u_l2.request(L_RD_OWN, victim);
+    wait_ns(200.0);
+    if (host_reads(victim) != reads)
+      bench_error("hit_after_ack: a read of a dirty victim's line went to the host before its writeback");
     settings.hold_dat_credits = 0;
     wait_snoop_done(victim, 5000.0);
     expect_answer_resolved(victim, 1, "hit_after_ack dirty");
@@ -2249,15 +2257,17 @@ module dcoh_tb;
     bench_note("blocked_then_victim: done");
   endtask
 
-  // Faults 21 and 22 of the message model: a host snoop waits in a read's list, the read installs, and
+  // Faults 21 to 23 of the message model: a host snoop waits in a read's list, the read installs, and
   // a conflict takes the line as a victim before the snoop replays. The replay meets the victim in
-  // BINV_SENT and is forwarded; a dirty victim's data comes back with the BINV_ACK, so the snoop's
-  // RSP_I leaves after the victim's writeback.
+  // BINV_SENT and is forwarded, and a dirty victim's data comes back with the BINV_ACK, so the snoop's
+  // RSP_I leaves after the victim's writeback. In the last two rounds the L2 answers the BINV first and
+  // the writeback has no DAT credit, so the replay meets the victim in WB and its RSP_I waits.
   task automatic case_victim_snoop_replay();
     int saved_grant = settings.grant_exclusive_percent;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       int bank = round % 2;
-      bit dirty = round / 2;
+      bit dirty = round >= 2;
+      bit in_wb = round >= 4;
       line_addr_t line = fresh_line(bank, fresh_set(bank));
       line_addr_t displacing = fresh_line(bank, line[8:1]);
       line_addr_t pending[$];
@@ -2267,6 +2277,8 @@ module dcoh_tb;
       for (int i = 0; i < EGRESS_RSP_SLOTS; i++)
         owned.push_back(fresh_line(1 - bank, fresh_set(1 - bank)));
       make_lines(owned, L2_E);
+      if (in_wb)
+        use_up_dat_credits();
       settings.grant_exclusive_percent = dirty ? 100 : 0;
       u_l2.request(dirty ? L_RD_OWN : L_RD_SHARED, line);
       wait_host_read(line, 0, 2000.0);
@@ -2289,13 +2301,22 @@ module dcoh_tb;
       u_l2.request(L_RD_SHARED, displacing);
       wait_binv(line, 0, 1000.0, what);
       forwards = l2_forwards(line);
+      if (in_wb) begin
+        u_l2.release_line(line, cycle + 1);
+        while (!u_l2.binv_ack_cycle.exists(line))
+          @(negedge clk);
+        repeat (10) @(negedge clk);
+      end
       foreach (owned[i])
         u_l2.release_line(owned[i], cycle + 1);
       wait_ns(300.0);
       if (!u_host.snoop_out(line))
-        bench_error($sformatf("%s: the replay was answered while the L2 held the victim's answer", what));
-      if (final_revision() && l2_forwards(line) == forwards)
+        bench_error($sformatf("%s: the replay was answered before its victim resolved", what));
+      if (final_revision() && !in_wb && l2_forwards(line) == forwards)
         bench_error($sformatf("%s: the replay that met a victim in BINV_SENT was not forwarded", what));
+      if (in_wb && l2_forwards(line) != forwards)
+        bench_error($sformatf("%s: the replay that met a victim in WB was forwarded", what));
+      settings.hold_dat_credits = 0;
       u_l2.release_line(line, cycle + 1);
       wait_snoop_done(line, 5000.0);
       expect_answer_resolved(line, dirty, what);
