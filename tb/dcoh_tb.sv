@@ -2144,11 +2144,49 @@ module dcoh_tb;
     bench_note("wake_race: UPGRADE beside the BINV_ACK done");
   endtask
 
-  // A lookup meets a busy victim in every one of the 16 entries in turn: each UPGRADE, allocated just
-  // behind the read that takes its line as a victim, begins to wait exactly once (counter 18), on its
-  // own victim. The victims are then freed from the last one down, and each UPGRADE must complete
-  // while the entries below its victim are still busy.
-  task automatic case_lookup_waits();
+  // Fault 25 of the message model: the L2 reads a dirty victim's line again as soon as it has answered
+  // the BINV, and the host holds the victim's WB_ACK for a while. The read waits until the victim
+  // entry is FREE, and a snoop in between is answered RSP_I at once, since no filter way holds the line.
+  task automatic case_victim_reread();
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      int unsigned reads;
+      string what = $sformatf("victim_reread %0d", round);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, what);
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_writeback(victim, 0, 3000.0, what);
+      repeat (10) @(negedge clk);
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 1000.0);
+      if (u_host.answer_opcode[victim] != G_RSP_I)
+        bench_error($sformatf("%s: a snoop to a victim in WB_SENT got opcode %0d", what, u_host.answer_opcode[victim]));
+      wait_ns(300.0);
+      if (host_reads(victim) != reads)
+        bench_error($sformatf("%s: the read of a victim's line went to the host before its WB_ACK", what));
+      u_host.release_wb_ack(victim, $realtime);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads)
+        bench_error($sformatf("%s: the read of a victim's line did not go after its WB_ACK", what));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim_reread: done");
+  endtask
+
+  // Fault 27 of the message model, once for each victim entry: an UPGRADE, allocated just behind the
+  // read that takes its line as a victim, meets the victim at its lookup and begins to wait exactly
+  // once (counter 18), on its own victim. The victims are then freed from the last one down, and each
+  // UPGRADE must go to the host, as RD_OWN, while the entries below its victim are still busy.
+  task automatic case_victim_upgrade_wait();
     line_addr_t victims[$];
     line_addr_t displacing[$];
     line_addr_t pending[$];
@@ -2170,28 +2208,28 @@ module dcoh_tb;
       @(negedge clk);
       u_l2.request(L_RD_SHARED, displacing[k]);
       u_l2.request(L_UPGRADE, victims[k]);
-      wait_binv(victims[k], 0, 1000.0, "lookup_waits");
+      wait_binv(victims[k], 0, 1000.0, "victim_upgrade_wait");
       wait_ns(200.0);
       if (host_reads(victims[k]) != 1)
-        bench_error($sformatf("lookup_waits: the UPGRADE of victim %0d went to the host before the victim resolved", k));
+        bench_error($sformatf("victim_upgrade_wait: the UPGRADE of victim %0d went to the host before the victim resolved", k));
       if (final_revision()) begin
         reg_read(REG_CNT + 12'(4 * CNT_VICTIM_WAITS), value);
         if (value != 1)
-          bench_error($sformatf("lookup_waits: CNT[18] reads %0d after one lookup met victim entry %0d", value, k));
+          bench_error($sformatf("victim_upgrade_wait: CNT[18] reads %0d after one lookup met victim entry %0d", value, k));
       end
     end
     for (int k = FINAL_VICTIM_ENTRIES - 1; k >= 0; k--) begin
       u_l2.release_line(victims[k], cycle + 1);
       wait_settled(victims[k], 3000.0);
       if (host_reads(victims[k]) != 2)
-        bench_error($sformatf("lookup_waits: the UPGRADE of victim %0d did not go once its victim freed", k));
+        bench_error($sformatf("victim_upgrade_wait: the UPGRADE of victim %0d did not go once its victim freed", k));
     end
     foreach (displacing[k])
       wait_settled(displacing[k], 5000.0);
     settle_lines(pending);
     settings.l2_answer_delay = saved_delay;
     drain(10000.0);
-    bench_note("lookup_waits: done");
+    bench_note("victim_upgrade_wait: done");
   endtask
 
   // FR-2: an UPGRADE behind a live entry whose line is also a busy victim waits for the entry, so the
@@ -2262,9 +2300,9 @@ module dcoh_tb;
   // BINV_SENT and is forwarded, and a dirty victim's data comes back with the BINV_ACK, so the snoop's
   // RSP_I leaves after the victim's writeback. In the last two rounds the L2 answers the BINV first and
   // the writeback has no DAT credit, so the replay meets the victim in WB and its RSP_I waits.
-  task automatic case_victim_snoop_replay();
+  task automatic case_victim_snoop_replay(input int first_round, input int last_round, input string name);
     int saved_grant = settings.grant_exclusive_percent;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = first_round; round <= last_round; round++) begin
       int bank = round % 2;
       bit dirty = round >= 2;
       bit in_wb = round >= 4;
@@ -2273,7 +2311,7 @@ module dcoh_tb;
       line_addr_t pending[$];
       line_addr_t owned[$];
       int unsigned forwards;
-      string what = $sformatf("victim_snoop_replay %0d", round);
+      string what = $sformatf("%s %0d", name, round);
       for (int i = 0; i < EGRESS_RSP_SLOTS; i++)
         owned.push_back(fresh_line(1 - bank, fresh_set(1 - bank)));
       make_lines(owned, L2_E);
@@ -2327,7 +2365,7 @@ module dcoh_tb;
       settle_lines(pending);
     end
     settings.grant_exclusive_percent = saved_grant;
-    bench_note("victim_snoop_replay: done");
+    bench_note($sformatf("%s: done", name));
   endtask
 
   // FR-4: messages of the displacing line reach the L2 while the victim's BINV is unanswered
@@ -3084,17 +3122,29 @@ module dcoh_tb;
       fresh_start(first);
       case_wake_race();
     end
-    if (picked(only, "lookup_waits")) begin
+    if (picked(only, "victim_reread")) begin
       fresh_start(first);
-      case_lookup_waits();
+      case_victim_reread();
+    end
+    if (picked(only, "victim_upgrade_wait")) begin
+      fresh_start(first);
+      case_victim_upgrade_wait();
     end
     if (picked(only, "blocked_then_victim")) begin
       fresh_start(first);
       case_blocked_then_victim();
     end
-    if (picked(only, "victim_snoop_replay")) begin
+    if (picked(only, "victim_snoop_binv")) begin
       fresh_start(first);
-      case_victim_snoop_replay();
+      case_victim_snoop_replay(0, 1, "victim_snoop_binv");
+    end
+    if (picked(only, "victim_snoop_forward_dirty")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(2, 3, "victim_snoop_forward_dirty");
+    end
+    if (picked(only, "victim_snoop_wb")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(4, 5, "victim_snoop_wb");
     end
     if (picked(only, "displacing_snoop")) begin
       fresh_start(first);
