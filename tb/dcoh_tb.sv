@@ -400,7 +400,7 @@ module dcoh_tb;
     int pinned;
     if ($value$plusargs("victim_entries=%d", pinned) && victims != pinned)
       bench_error($sformatf("PARAMS gives %0d victim entries, the run was started for %0d", victims, pinned));
-    if (victims != 0 && victims != 16)
+    if (victims != 0 && victims != FINAL_VICTIM_ENTRIES)
       bench_error($sformatf("PARAMS gives %0d victim entries, which is neither revision", victims));
     if (params_victims < 0) begin
       params_victims = victims;
@@ -539,6 +539,8 @@ module dcoh_tb;
     settings.l2_answer_reorder_percent = 0;
     u_l2.release_all(cycle);
     u_l2.reread_after_snoop = 0;
+    u_l2.keep_shared.delete();
+    u_l2.stop_after_forward.delete();
     u_host.release_all_wb_acks($realtime);
     u_host.granted_while_held = '{0, 0, 0};
   endfunction
@@ -1840,22 +1842,26 @@ module dcoh_tb;
       wait_settled(lines[i], 5000.0);
   endtask
 
-  // The gateway spends the DAT credits it holds on writebacks of eight dirty evictions, with the host
-  // holding its returns, so that the next writeback has to wait.
+  // The gateway spends the DAT credits it holds on writebacks of dirty evictions, one for each credit,
+  // with the host holding its returns, so that the next writeback has to wait.
   task automatic use_up_dat_credits();
     line_addr_t dirty_lines[$];
+    int count;
     real deadline;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < settings.host_dat_credits; i++)
       dirty_lines.push_back(fresh_line(i % 2, fresh_set(i % 2)));
     make_lines(dirty_lines, L2_M);
     settings.hold_dat_credits = 1;
-    foreach (dirty_lines[i])
+    repeat (8) @(negedge clk);
+    count = u_host.gateway_credits[2];
+    for (int i = 0; i < count && i < dirty_lines.size(); i++)
       u_l2.request(L_EVICT, dirty_lines[i]);
     deadline = $realtime + 3000.0;
     while (u_host.gateway_credits[2] != 0 && $realtime < deadline)
       @(negedge clk);
     if (u_host.gateway_credits[2] != 0)
-      bench_error("the gateway still holds DAT credits after eight dirty evictions");
+      bench_error($sformatf("the gateway still holds %0d DAT credits after %0d dirty evictions", u_host.gateway_credits[2],
+                            count));
   endtask
 
   // snoops to a victim before the L2 has answered its back-invalidate
@@ -1970,6 +1976,14 @@ module dcoh_tb;
     wait_ns(300.0);
     if (!u_host.snoop_out(victim) || l2_forwards(victim) != forwards)
       bench_error("hit_after_ack: snoop to a dirty victim was answered or forwarded before its writeback left");
+
+    // fault 25 of the message model: the L2 reads the line again, which the reference model fails if it
+    // reaches the host before the victim's WB_ACK
+    reads = host_reads(victim);
+    u_l2.request(L_RD_OWN, victim);
+    wait_ns(200.0);
+    if (host_reads(victim) != reads)
+      bench_error("hit_after_ack: a read of a dirty victim's line went to the host before its writeback");
     settings.hold_dat_credits = 0;
     wait_snoop_done(victim, 5000.0);
     expect_answer_resolved(victim, 1, "hit_after_ack dirty");
@@ -2130,6 +2144,94 @@ module dcoh_tb;
     bench_note("wake_race: UPGRADE beside the BINV_ACK done");
   endtask
 
+  // Fault 25 of the message model: the L2 reads a dirty victim's line again as soon as it has answered
+  // the BINV, and the host holds the victim's WB_ACK for a while. The read waits until the victim
+  // entry is FREE, and a snoop in between is answered RSP_I at once, since no filter way holds the line.
+  task automatic case_victim_reread();
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      int unsigned reads;
+      string what = $sformatf("victim_reread %0d", round);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, what);
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_writeback(victim, 0, 3000.0, what);
+      repeat (10) @(negedge clk);
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 1000.0);
+      if (u_host.answer_opcode[victim] != G_RSP_I)
+        bench_error($sformatf("%s: a snoop to a victim in WB_SENT got opcode %0d", what, u_host.answer_opcode[victim]));
+      wait_ns(300.0);
+      if (host_reads(victim) != reads)
+        bench_error($sformatf("%s: the read of a victim's line went to the host before its WB_ACK", what));
+      u_host.release_wb_ack(victim, $realtime);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads)
+        bench_error($sformatf("%s: the read of a victim's line did not go after its WB_ACK", what));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim_reread: done");
+  endtask
+
+  // Fault 27 of the message model, once for each victim entry: an UPGRADE, allocated just behind the
+  // read that takes its line as a victim, meets the victim at its lookup and begins to wait exactly
+  // once (counter 18), on its own victim. The victims are then freed from the last one down, and each
+  // UPGRADE must go to the host, as RD_OWN, while the entries below its victim are still busy.
+  task automatic case_victim_upgrade_wait();
+    line_addr_t victims[$];
+    line_addr_t displacing[$];
+    line_addr_t pending[$];
+    line_addr_t more[$];
+    logic [31:0] value;
+    int saved_delay = settings.l2_answer_delay;
+    settings.l2_answer_delay = 0;
+    for (int k = 0; k < FINAL_VICTIM_ENTRIES; k++) begin
+      victims.push_back(fresh_line(k % 2, fresh_set(k % 2)));
+      displacing.push_back(fresh_line(k % 2, victims[k][8:1]));
+    end
+    make_lines(victims, L2_S);
+    foreach (victims[k]) begin
+      reserve_set(victims[k], more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(victims[k]);
+      reg_write(REG_CNT_CLEAR, all_counters() & 32'h4_0000);
+      @(negedge clk);
+      u_l2.request(L_RD_SHARED, displacing[k]);
+      u_l2.request(L_UPGRADE, victims[k]);
+      wait_binv(victims[k], 0, 1000.0, "victim_upgrade_wait");
+      wait_ns(200.0);
+      if (host_reads(victims[k]) != 1)
+        bench_error($sformatf("victim_upgrade_wait: the UPGRADE of victim %0d went to the host before the victim resolved", k));
+      if (final_revision()) begin
+        reg_read(REG_CNT + 12'(4 * CNT_VICTIM_WAITS), value);
+        if (value != 1)
+          bench_error($sformatf("victim_upgrade_wait: CNT[18] reads %0d after one lookup met victim entry %0d", value, k));
+      end
+    end
+    for (int k = FINAL_VICTIM_ENTRIES - 1; k >= 0; k--) begin
+      u_l2.release_line(victims[k], cycle + 1);
+      wait_settled(victims[k], 3000.0);
+      if (host_reads(victims[k]) != 2)
+        bench_error($sformatf("victim_upgrade_wait: the UPGRADE of victim %0d did not go once its victim freed", k));
+    end
+    foreach (displacing[k])
+      wait_settled(displacing[k], 5000.0);
+    settle_lines(pending);
+    settings.l2_answer_delay = saved_delay;
+    drain(10000.0);
+    bench_note("victim_upgrade_wait: done");
+  endtask
+
   // FR-2: an UPGRADE behind a live entry whose line is also a busy victim waits for the entry, so the
   // snoop blocked on that entry replays first
   task automatic case_blocked_then_victim();
@@ -2191,6 +2293,79 @@ module dcoh_tb;
     end
     settings.grant_exclusive_percent = saved_grant;
     bench_note("blocked_then_victim: done");
+  endtask
+
+  // Faults 21 to 23 of the message model: a host snoop waits in a read's list, the read installs, and
+  // a conflict takes the line as a victim before the snoop replays. The replay meets the victim in
+  // BINV_SENT and is forwarded, and a dirty victim's data comes back with the BINV_ACK, so the snoop's
+  // RSP_I leaves after the victim's writeback. In the last two rounds the L2 answers the BINV first and
+  // the writeback has no DAT credit, so the replay meets the victim in WB and its RSP_I waits.
+  task automatic case_victim_snoop_replay(input int first_round, input int last_round, input string name);
+    int saved_grant = settings.grant_exclusive_percent;
+    for (int round = first_round; round <= last_round; round++) begin
+      int bank = round % 2;
+      bit dirty = round >= 2;
+      bit in_wb = round >= 4;
+      line_addr_t line = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, line[8:1]);
+      line_addr_t pending[$];
+      line_addr_t owned[$];
+      int unsigned forwards;
+      string what = $sformatf("%s %0d", name, round);
+      for (int i = 0; i < EGRESS_RSP_SLOTS; i++)
+        owned.push_back(fresh_line(1 - bank, fresh_set(1 - bank)));
+      make_lines(owned, L2_E);
+      if (in_wb)
+        use_up_dat_credits();
+      settings.grant_exclusive_percent = dirty ? 100 : 0;
+      u_l2.request(dirty ? L_RD_OWN : L_RD_SHARED, line);
+      wait_host_read(line, 0, 2000.0);
+      repeat (20) @(negedge clk);
+      u_host.snoop(line, bank ? H_SNP_INV : H_SNP_DATA);
+      repeat (30) @(negedge clk);
+
+      // forwards that the L2 does not answer hold every answer slot, so the blocked snoop waits
+      foreach (owned[i]) begin
+        u_l2.hold_line(owned[i]);
+        u_host.snoop(owned[i], H_SNP_INV);
+      end
+      wait_state(line, dirty ? L2_E : L2_S, 3000.0);
+      if (dirty)
+        u_l2.write(line);
+
+      // the line is taken as a victim, and the L2 holds its answer to the BINV
+      reserve_set(line, pending);
+      u_l2.hold_line(line);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(line, 0, 1000.0, what);
+      forwards = l2_forwards(line);
+      if (in_wb) begin
+        u_l2.release_line(line, cycle + 1);
+        while (!u_l2.binv_ack_cycle.exists(line))
+          @(negedge clk);
+        repeat (10) @(negedge clk);
+      end
+      foreach (owned[i])
+        u_l2.release_line(owned[i], cycle + 1);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(line))
+        bench_error($sformatf("%s: the replay was answered before its victim resolved", what));
+      if (final_revision() && !in_wb && l2_forwards(line) == forwards)
+        bench_error($sformatf("%s: the replay that met a victim in BINV_SENT was not forwarded", what));
+      if (in_wb && l2_forwards(line) != forwards)
+        bench_error($sformatf("%s: the replay that met a victim in WB was forwarded", what));
+      settings.hold_dat_credits = 0;
+      u_l2.release_line(line, cycle + 1);
+      wait_snoop_done(line, 5000.0);
+      expect_answer_resolved(line, dirty, what);
+      foreach (owned[i])
+        wait_snoop_done(owned[i], 5000.0);
+      wait_settled(line, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    bench_note($sformatf("%s: done", name));
   endtask
 
   // FR-4: messages of the displacing line reach the L2 while the victim's BINV is unanswered
@@ -2435,6 +2610,41 @@ module dcoh_tb;
     bench_note("answers_same_cycle: done");
   endtask
 
+  // The fabric egress stalls with two forwards and then a back-invalidate in it, so its round robin
+  // offers the snoop forwarded to a new victim ahead of the victim's own BINV. The lines for the stall
+  // are made before the victim's set is reserved, and the caller lets the L2 take beats again and
+  // settles them.
+  task automatic make_stall_lines(output line_addr_t others[$]);
+    others.delete();
+    for (int i = 0; i < 3; i++) begin
+      others.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+      make_owned(others[i], i == 2);
+    end
+  endtask
+
+  task automatic stall_for_forward_first(input line_addr_t victim, input line_addr_t displacing,
+                                         input logic [3:0] opcode, input string what, input line_addr_t others[$]);
+    settings.hold_l2_ready = 1;
+    for (int i = 0; i < 2; i++)
+      u_host.snoop(others[i], H_SNP_DATA);
+    wait_ns(100.0);
+    u_l2.request(L_EVICT, others[2]);
+    wait_ns(100.0);
+    u_l2.request(L_RD_SHARED, displacing);
+    if (final_revision())
+      expect_path(displacing, 1, what);
+    else
+      wait_ns(300.0);
+    u_host.snoop(victim, opcode);
+    wait_ns(100.0);
+  endtask
+
+  task automatic settle_stalled(input line_addr_t others[$]);
+    for (int i = 0; i < 2; i++)
+      wait_snoop_done(others[i], 3000.0);
+    wait_settled(others[2], 5000.0);
+  endtask
+
   // FR-3, two releases in one cycle: a clean victim whose forwarded snoop the L2 answered before its
   // BINV, and a dirty victim with a held RSP_I, resolve together when the BINV_ACK and the writeback's
   // DAT credit are timed to meet
@@ -2446,44 +2656,24 @@ module dcoh_tb;
       line_addr_t misses[$];
       line_addr_t clean = fresh_line(1, fresh_set(1));
       line_addr_t clean_displacing = fresh_line(1, clean[8:1]);
-      line_addr_t owned[2];
-      line_addr_t evicted = fresh_line(0, fresh_set(0));
+      line_addr_t others[$];
       line_addr_t pending[$];
       line_addr_t more[$];
       longint unsigned at;
       string what = $sformatf("two_releases %0d", offset);
-      foreach (owned[i]) begin
-        owned[i] = fresh_line(i, fresh_set(i));
-        make_owned(owned[i], 0);
-      end
-      make_owned(evicted, 1);
+      make_stall_lines(others);
       make_owned(written, 1);
       make_shared(clean);
 
-      // The fabric egress stalls with two forwards and then a back-invalidate in it, so its round
-      // robin offers the clean victim's forwarded snoop ahead of the victim's own BINV.
+      // the clean victim, whose forwarded snoop reaches the L2 ahead of its BINV
       reserve_set(clean, pending);
       u_l2.hold_line(clean);
-      settings.hold_l2_ready = 1;
-      foreach (owned[i])
-        u_host.snoop(owned[i], H_SNP_DATA);
-      wait_ns(100.0);
-      u_l2.request(L_EVICT, evicted);
-      wait_ns(100.0);
-      u_l2.request(L_RD_SHARED, clean_displacing);
-      if (final_revision())
-        expect_path(clean_displacing, 1, what);
-      else
-        wait_ns(300.0);
-      u_host.snoop(clean, H_SNP_DATA);
-      wait_ns(100.0);
+      stall_for_forward_first(clean, clean_displacing, H_SNP_DATA, what, others);
       settings.hold_l2_ready = 0;
       wait_binv(clean, 0, 1000.0, what);
       if (final_revision() && !(u_l2.forward_cycle.exists(clean) && u_l2.forward_cycle[clean] < u_l2.binv_cycle[clean]))
         bench_error($sformatf("%s: the clean victim's forwarded snoop did not reach the L2 ahead of its BINV", what));
-      foreach (owned[i])
-        wait_snoop_done(owned[i], 3000.0);
-      wait_settled(evicted, 5000.0);
+      settle_stalled(others);
 
       // the dirty victim, its answer held by the L2 until the DAT credits are used up
       use_up_dat_credits();
@@ -2523,6 +2713,135 @@ module dcoh_tb;
       drain(10000.0);
     end
     bench_note("two_releases: done");
+  endtask
+
+  // Fault 28 of the message model: the L2 answers a snoop forwarded to victim A with the data and
+  // keeps A shared, sends UPGRADE of A, and only then answers the BINV clean. The UPGRADE waits for the
+  // victim, goes to the host as RD_OWN, and leaves after the held RSP_S_DATA.
+  task automatic case_victim_upgrade_release();
+    // the base path never forwards a snoop to a line being given up
+    if (!final_revision())
+      return;
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      line_addr_t others[$];
+      int unsigned reads;
+      int unsigned as_read;
+      real deadline;
+      string what = $sformatf("victim_upgrade_release %0d", round);
+      make_stall_lines(others);
+      make_owned(victim, 1);
+      u_l2.keep_shared[victim] = 1;
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.stop_after_forward[victim] = 1;
+      stall_for_forward_first(victim, displacing, H_SNP_DATA, what, others);
+      settings.hold_l2_ready = 0;
+
+      // the forward reaches the L2 and the L2 stops there, with the BINV still in the gateway
+      deadline = $realtime + 1000.0;
+      while (!u_l2.forward_cycle.exists(victim) && $realtime < deadline)
+        @(negedge clk);
+      if (!u_l2.forward_cycle.exists(victim) || l2_binvs(victim) != 0) begin
+        bench_error($sformatf("%s: the snoop to the victim did not reach the L2 ahead of its BINV", what));
+        u_l2.stop_after_forward.delete(victim);
+        settings.hold_l2_ready = 0;
+      end
+      u_l2.release_oldest(victim, cycle + 1);
+      wait_ns(50.0);
+      reads = host_reads(victim);
+      as_read = ref_model.counts.upgrades_as_read;
+      u_l2.request(L_UPGRADE, victim);
+      wait_ns(200.0);
+      if (host_reads(victim) != reads || !u_host.snoop_out(victim))
+        bench_error($sformatf("%s: the UPGRADE or the held answer left before the victim resolved", what));
+
+      // the BINV reaches the L2, which answers it clean
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, 0, 1000.0, what);
+      u_l2.release_line(victim, cycle + 1);
+      wait_snoop_done(victim, 3000.0);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads || u_host.read_cycle[victim] <= u_host.answer_cycle[victim])
+        bench_error($sformatf("%s: the UPGRADE did not go to the host after the held answer", what));
+      if (ref_model.counts.upgrades_as_read == as_read)
+        bench_error($sformatf("%s: the UPGRADE of a line the L2 gave up to a BINV was not sent as RD_OWN", what));
+      expect_answer_resolved(victim, 0, what);
+      settle_stalled(others);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim_upgrade_release: done");
+  endtask
+
+  // Fault 24 of the message model: the L2 evicts dirty A just after a read takes A as a victim, and
+  // the host holds the victim's WB_ACK until its own snoop to A is answered. The snoop's RSP_I leaves
+  // once the WB is on the link, then the WB_ACK comes and the EVICT entry looks up and ends.
+  task automatic case_victim_wb_ack_held();
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      string what = $sformatf("victim_wb_ack_held %0d", round);
+      make_owned(victim, 1);
+      use_up_dat_credits();
+      reserve_set(victim, pending);
+      settings.hold_l2_ready = 1;
+      u_l2.request(L_RD_SHARED, displacing);
+      if (final_revision())
+        expect_path(displacing, 1, what);
+      else
+        wait_ns(300.0);
+      u_l2.request(L_EVICT, victim);
+      wait_ns(100.0);
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, 0, 1000.0, what);
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      settings.hold_wb_ack_for_snoop = 1;
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(victim) || host_writebacks(victim) != 0)
+        bench_error($sformatf("%s: the victim's writeback or its snoop's answer left with no DAT credit", what));
+      settings.hold_dat_credits = 0;
+      wait_snoop_done(victim, 5000.0);
+      expect_answer_resolved(victim, 1, what);
+      wait_settled(victim, 5000.0);
+      settings.hold_wb_ack_for_snoop = 0;
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("victim_wb_ack_held: done");
+  endtask
+
+  // Fault 31 of the pipeline model: a snoop to A enters the pipeline in each cycle around the F4 of
+  // the lookup that takes A as a victim, and must find A in the filter or in the buffer
+  task automatic case_victim_late_write();
+    for (int offset = 0; offset < 16; offset++) begin
+      int bank = offset % 2;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      longint unsigned at;
+      if (offset % 4 < 2)
+        make_shared(victim);
+      else
+        make_owned(victim, offset % 4 == 3);
+      reserve_set(victim, pending);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_SHARED, displacing, at);
+      while (cycle < at + offset)
+        @(negedge clk);
+      u_host.snoop(victim, (offset % 3 == 0) ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    drain(10000.0);
+    bench_note("victim_late_write: done");
   endtask
 
   // The base path inside the final revision, with VICTIM_CTRL[0] = 0: a request to a victim way waits
@@ -2595,9 +2914,8 @@ module dcoh_tb;
   endtask
 
   // FR-8: victims and base-path entries whose answers the L2 holds take every snoop-response line,
-  // two more victims and snoops to their set follow, and all completes once the L2 answers. Whether
-  // the last victim waits in BINV while its forward holds a line depends on the lines that the victim
-  // buffer keeps ready and that snoop control returns, so the run reports it.
+  // three more victims and snoops to their set follow, so that a victim waits in BINV for a line while
+  // the snoop forwarded to it holds one, and all completes once the L2 answers
   task automatic case_lines_exhausted();
     line_addr_t victim_sets[$];
     line_addr_t base_sets[$];
@@ -2607,6 +2925,11 @@ module dcoh_tb;
     int base_set_ids[6];
     line_addr_t last_displacing;
     int waiting;
+    int base_before;
+    int base_after;
+    int victims_before;
+    int victims_after;
+    int freeing;
     int last_set_id = fresh_set(0);
     int unsigned binvs;
     int unsigned stalled_at;
@@ -2632,9 +2955,9 @@ module dcoh_tb;
     foreach (base_sets[i])
       u_l2.hold_line(base_sets[i]);
 
-    // fourteen victims, then base-path conflicts until no further back-invalidate finds a line
+    // thirteen victims, then base-path conflicts until no further back-invalidate finds a line
     binvs = u_l2.binvs_received;
-    for (int i = 0; i < 2 * FILTER_WAYS - 2; i++) begin
+    for (int i = 0; i < 2 * FILTER_WAYS - 3; i++) begin
       displacing.push_back(fresh_line(0, victim_set_ids[i / FILTER_WAYS]));
       u_l2.request(L_RD_SHARED, displacing[i]);
     end
@@ -2653,19 +2976,54 @@ module dcoh_tb;
       end
     end
     bench_note($sformatf("lines_exhausted: %0d back-invalidates wait on the L2, %0d conflicts asked", stalled_at - binvs,
-                         8 * FILTER_WAYS - 2));
+                         8 * FILTER_WAYS - 3));
 
-    // two more victims, with every line in use
+    // three more victims, with every line in use and their answers held
     if (final_revision())
       reg_write(REG_VICTIM_CTRL, 32'h1);
-    for (int i = 0; i < 2; i++) begin
+    foreach (last_set_lines[i])
+      u_l2.hold_line(last_set_lines[i]);
+    for (int i = 0; i < 3; i++) begin
       last_displacing = fresh_line(0, last_set_id);
       u_l2.request(L_RD_SHARED, last_displacing);
-      if (final_revision() && i == 0)
+      if (final_revision())
         wait_host_read(last_displacing, 0, 1000.0);
       else
         repeat (12) @(negedge clk);
     end
+    wait_ns(100.0);
+
+    // Two lines free, one at a time. The tracker and the victim buffer both ask for a line (the tracker
+    // for its spare, the victim buffer for two waiting back-invalidates), so the line allocator gives
+    // one to each and one more victim's back-invalidate goes.
+    base_before = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0)
+        base_before++;
+    victims_before = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) != 0)
+        victims_before++;
+    freeing = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0 && freeing < 2) begin
+        u_l2.release_line(base_sets[i], cycle + 1);
+        freeing++;
+        repeat (60) @(negedge clk);
+      end
+    base_after = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0)
+        base_after++;
+    victims_after = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) != 0)
+        victims_after++;
+    bench_note($sformatf("lines_exhausted: two freed lines gave %0d base-path and %0d victim back-invalidates",
+                         base_after - base_before, victims_after - victims_before));
+    if (final_revision() && (base_after != base_before || victims_after - victims_before != 1))
+      bench_error($sformatf("lines_exhausted: two freed lines gave %0d base-path and %0d victim back-invalidates, not 0 and 1",
+                            base_after - base_before, victims_after - victims_before));
 
     // snoops to every line of the set at once
     foreach (last_set_lines[i])
@@ -2688,6 +3046,7 @@ module dcoh_tb;
       wait_snoop_done(last_set_lines[i], 10000.0);
     // Each victim's answer follows its resolution: the L2 answers the BINV clean if the forward
     // reached it first, and with the data if not.
+    waiting = 0;
     foreach (last_set_lines[i]) begin
       victim = last_set_lines[i];
       if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)) begin
@@ -2697,8 +3056,12 @@ module dcoh_tb;
                                : u_l2.binv_cycle[victim] - u_l2.forward_cycle[victim],
                              (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim]) ? "after" : "before"));
         expect_answer_resolved(victim, u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim], "lines_exhausted");
+        if (u_l2.forward_cycle[victim] < u_l2.binv_cycle[victim])
+          waiting++;
       end
     end
+    if (final_revision() && waiting == 0)
+      bench_error("lines_exhausted: no victim's forwarded snoop reached the L2 while the victim waited for a line");
     drain(30000.0);
     bench_note("lines_exhausted: done");
   endtask
@@ -2712,37 +3075,113 @@ module dcoh_tb;
   endtask
 
   // The victim cases end the evict run, which keeps the bench at twelve runs. They run in the base
-  // revision too, where every set conflict takes the base path. +test=victim runs them alone, and
-  // +case=NAME picks one.
+  // revision too, where every set conflict takes the base path. +test=victim runs them alone.
   task automatic run_victim();
     start_gateway(0);
     victim_cases();
   endtask
 
+  // +case=NAME,NAME picks cases by name
+  function automatic bit picked(string only, string name);
+    int start = 0;
+    if (only == "")
+      return 1;
+    for (int i = 0; i <= only.len(); i++)
+      if (i == only.len() || only[i] == ",") begin
+        if (only.substr(start, i - 1) == name)
+          return 1;
+        start = i + 1;
+      end
+    return 0;
+  endfunction
+
+  // Each case starts from an empty filter and L2, because later cases would otherwise find lines of
+  // earlier ones in sets that they take as their own. The caller has just started the gateway.
+  task automatic fresh_start(inout bit first);
+    if (!first) begin
+      drain(20000.0);
+      start_gateway(0);
+    end
+    first = 0;
+  endtask
+
   task automatic victim_cases();
     string only = "";
+    bit first = 1;
     void'($value$plusargs("case=%s", only));
     settings.age_limit_ns = 20000.0;
-    if (only == "" || only == "hit_before_ack")
+    if (picked(only, "hit_before_ack")) begin
+      fresh_start(first);
       case_hit_before_ack();
-    if (only == "" || only == "hit_after_ack")
+    end
+    if (picked(only, "hit_after_ack")) begin
+      fresh_start(first);
       case_hit_after_ack();
-    if (only == "" || only == "wake_race")
+    end
+    if (picked(only, "wake_race")) begin
+      fresh_start(first);
       case_wake_race();
-    if (only == "" || only == "blocked_then_victim")
+    end
+    if (picked(only, "victim_reread")) begin
+      fresh_start(first);
+      case_victim_reread();
+    end
+    if (picked(only, "victim_upgrade_wait")) begin
+      fresh_start(first);
+      case_victim_upgrade_wait();
+    end
+    if (picked(only, "blocked_then_victim")) begin
+      fresh_start(first);
       case_blocked_then_victim();
-    if (only == "" || only == "displacing_snoop")
+    end
+    if (picked(only, "victim_snoop_binv")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(0, 1, "victim_snoop_binv");
+    end
+    if (picked(only, "victim_snoop_forward_dirty")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(2, 3, "victim_snoop_forward_dirty");
+    end
+    if (picked(only, "victim_snoop_wb")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(4, 5, "victim_snoop_wb");
+    end
+    if (picked(only, "displacing_snoop")) begin
+      fresh_start(first);
       case_displacing_snoop();
-    if (only == "" || only == "answers_same_cycle")
+    end
+    if (picked(only, "answers_same_cycle")) begin
+      fresh_start(first);
       case_answers_same_cycle();
-    if (only == "" || only == "two_releases")
+    end
+    if (picked(only, "two_releases")) begin
+      fresh_start(first);
       case_two_releases();
-    if (only == "" || only == "base_path_waits")
+    end
+    if (picked(only, "victim_upgrade_release")) begin
+      fresh_start(first);
+      case_victim_upgrade_release();
+    end
+    if (picked(only, "victim_wb_ack_held")) begin
+      fresh_start(first);
+      case_victim_wb_ack_held();
+    end
+    if (picked(only, "victim_late_write")) begin
+      fresh_start(first);
+      case_victim_late_write();
+    end
+    if (picked(only, "base_path_waits")) begin
+      fresh_start(first);
       case_base_path_waits();
-    if (only == "" || only == "lines_exhausted")
+    end
+    if (picked(only, "lines_exhausted")) begin
+      fresh_start(first);
       case_lines_exhausted();
-    if (only == "" || only == "bank1_conflicts")
+    end
+    if (picked(only, "bank1_conflicts")) begin
+      fresh_start(first);
       case_bank1_conflicts();
+    end
   endtask
 
   // rst_n alone in mid-traffic, at its minimum length and longer, with AHB reads running across it
