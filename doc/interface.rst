@@ -685,8 +685,8 @@ address that holds no register reads as zero and ignores writes.
    * - 10
      - back-invalidates sent
    * - 11
-     - set conflicts: lookups that take a victim way, counted at F4 and
-       not when the lookup is held
+     - set conflicts: reads and upgrades whose lookup takes a victim way,
+       counted at F4 and not when the lookup is held
    * - 12
      - corrected ECC errors
    * - 13
@@ -745,23 +745,32 @@ accepts or offers a transfer in reset. After release, the gateway sweeps the
 filter for 256 cycles and then raises ``l2_rx_ready``, returns the host
 credits and pulses ``l2_req_credit`` N times. ``STATUS[0]`` then reads 1.
 
-AHB error window: the AHB side holds a flag, main-in-reset, that sets at the
-first ``hclk`` edge after ``rst_n`` asserts and clears at the second
-``hclk`` edge after the main domain's reset synchronizer releases. A
-transfer whose data phase meets the flag set ends with ERROR. A transfer
-already in the crossing when ``rst_n`` asserts also ends with ERROR, and its
-write may or may not have been done. A transfer whose data phase starts
-after the flag clears is done normally. No transfer is accepted while the main
-domain is in reset: every other write that ends with ERROR is not done.
+AHB error window: the AHB side holds a flag, main-in-reset, that sets as
+soon as ``rst_n`` asserts, so the first ``hclk`` edge after the assertion
+acts on it, and that clears at the second ``hclk`` edge after the main
+domain's reset synchronizer releases. A transfer whose data phase meets the
+flag set ends with ERROR. A transfer in the crossing ends OKAY, with its
+access done, if the AHB side saw its acknowledge at an ``hclk`` edge before
+the first one that acts on the flag; any other transfer in the crossing ends
+with ERROR, and its write may or may not have been done. A transfer whose
+data phase starts after the flag clears is done normally.
+No transfer is accepted while the main domain is in reset, so every other
+write that ends with ERROR is not done.
 
 ``hresetn`` alone ends any AHB transfer. A write that was already in the
 crossing is done exactly as issued or not at all, because the crossing's
 address and data registers have no reset and load only when the crossing is
-idle. ``hreadyout`` is high while ``hresetn`` is low, at the latest from the
-first ``hclk`` edge after it falls, as the AMBA 3 AHB-Lite Protocol
-Specification asks in its section on reset. A transfer started in the first
-cycles after ``hresetn`` rises is held with wait states until the AHB side's
-reset synchronizer has released, and is then done normally.
+idle. ``hreadyout`` is high from the moment ``hresetn`` falls until it
+rises, because the pin sets it asynchronously, as the AMBA 3 AHB-Lite
+Protocol Specification asks in its section on reset. The AHB side leaves
+reset two ``hclk`` edges after ``hresetn`` rises. A transfer whose address
+phase falls before then is taken, and its data phase is held with
+``hreadyout`` low until the AHB side is out of reset. It is then done
+normally, which includes the ERROR response while the main domain is in
+reset. An IDLE transfer in that window still gets a zero-wait OKAY. For
+example, with ``hresetn`` rising between two ``hclk`` edges and a read whose
+address phase is sampled at the second edge after the rise, the read sees
+the same wait states as any other read and returns the register's value.
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation, and
 ``scan_mode`` changes only while ``rst_n`` and ``hresetn`` are both low,
