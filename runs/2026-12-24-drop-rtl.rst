@@ -230,10 +230,91 @@ The synthesized netlist is equivalent to the RTL (exit 0, 26 s on three
 threads), with registers free, ``scan_en`` and ``scan_mode`` held at 0, and
 glitches and crossings unchecked, as for the base.
 
+On the base RTL as closed
+-------------------------
+
+The base closure then landed on the main line. Its RTL change is the AHB
+bridge's ``hreadyout``, set from ``hresetn``; the fill-bandwidth attempts
+were not taken, so the tracker, blocked-snoop queue, link egress and snoop
+control are the frozen ones. We merged it (commit 38e6959) with no RTL
+conflict, and ran the bench, synthesis and equivalence again. Every one of
+the twelve runs passes, ``reset_ahb`` included, and so does ``+test=victim``
+alone. The sign-off command's design, bench, coverage and mutants parts all
+pass (``--only design,bench,coverage,mutants``, 22 minutes on three
+threads). The mutants left alive are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - place
+     - mutant
+   * - ``dcoh_tracker``, ``victim_free_at``
+     - bit 1 of the victim index constant inverted, so an entry waits on
+       the wrong victim entry and looks up again early
+   * - ``dcoh_clock_gate`` in snoop control's table
+     - enable of one table entry's gate inverted
+   * - ``dcoh_link_rx``, ``s0_data_valid``
+     - stuck at 1 (control logic)
+   * - ``dcoh_blocked_queue``, ``next_q``
+     - tail compare stuck at 0 (control logic)
+
+The first is the final revision's own. An entry waiting on victim entry i
+then watches entry i XOR 2, and when that one is free it looks up once too
+often and meets its victim again, which counter 18 counts a second time. A
+case that checks counter 18 exactly while the held lookup's victim entry is
+busy and its partner two entries away is free would catch it. The bench
+belongs to its own branch and was not changed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+     - change
+   * - cells (macros left out)
+     - 85,034
+     - 94,843
+     - +9,809 (+11.5%)
+   * - cell area, LEF (um2)
+     - 12,894.7
+     - 14,302.7
+     - +1,408.0
+   * - SLVT share
+     - 9.7%
+     - 10.0%
+     -
+   * - worst slack, wires by fan-out, no repair (ps)
+     - -179.5
+     - -156.7
+     - +22.8
+   * - total negative slack, same (ns)
+     - -86.3
+     - -65.1
+     -
+   * - worst slack in synthesis's estimate of the layout (ps)
+     - +1
+     - +9
+     - +8
+
+The base here is the main line's RTL synthesized the same way. It gives
+618 cells more than at the freeze for an AHB change of a few dozen cells,
+and its paths before repair move by up to 59 ps (R1 match to entry state,
+-1.9 ps at the freeze and -60.6 ps now). Differences of that size between
+two syntheses say little about the RTL, so we take the estimate of the
+layout as the synthesis figure: every path of the final revision meets the
+clock by it, the worst by 9 ps (victim buffer's ready flag, from snoop
+control's forwarded-snoop count). The victim's S1 match keeps +225 ps before
+repair (arrival 617 ps), and the victim's R1 compare +58 ps to the lookup
+FIFO. The utilization estimate is unchanged at about 67.5%.
+
+The netlist is again equivalent to the RTL (exit 0).
+
 Not run
 -------
 
 Placement and the sign-off timing of the final revision, so none of the
-specification's placement budgets is measured yet. Coverage and mutants,
-which need every run to pass. The final flow (``make final-*``) and its
-utilization check.
+specification's placement budgets is measured yet. The gate-level bench on
+the merged netlist (it ran only before the merge). The final flow (``make
+final-*``) and its utilization check.

@@ -15,3 +15,4 @@ signoff-3,2026-12-23,65ea751,signoff,0.0635,0.0,0.0055,0,0,16707.9,2026-12-23-si
 synth-fill,2026-12-24,dec603d,synth,-0.1318,-17.199,,,,13124.5,2026-12-24-fill.rst
 route-6,2026-12-24,ece496c,eco,0.0229,0.0,0.0062,,0,,2026-12-24-ahb-reset.rst
 synth-drop-1,2026-12-24,86a1040,synth,-0.1587,-75.285,,,,14281.2,2026-12-24-drop-rtl.rst
+synth-drop-2,2026-12-24,38e6959,synth,-0.1567,-65.092,,,,14302.7,2026-12-24-drop-rtl.rst
