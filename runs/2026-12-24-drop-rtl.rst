@@ -309,12 +309,13 @@ control's forwarded-snoop count). The victim's S1 match keeps +225 ps before
 repair (arrival 617 ps), and the victim's R1 compare +58 ps to the lookup
 FIFO. The utilization estimate is unchanged at about 67.5%.
 
-The netlist is again equivalent to the RTL (exit 0).
+The netlist is again equivalent to the RTL (exit 0), and the gate-level
+bench passes every run on it from three random starts and from all ones. The
+routed netlist's part of that check fails for want of a layout.
 
 Not run
 -------
 
 Placement and the sign-off timing of the final revision, so none of the
-specification's placement budgets is measured yet. The gate-level bench on
-the merged netlist (it ran only before the merge). The final flow (``make
+specification's placement budgets is measured yet. The final flow (``make
 final-*``) and its utilization check.
