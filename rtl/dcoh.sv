@@ -159,6 +159,28 @@ module dcoh
   // request credit return
   logic                 credit_return;
 
+  // victim buffer at the edge units
+  logic                 vack_valid;
+  logic [VICTIM_W-1:0]  vack_index;
+  logic                 vwb_valid;
+  logic                 vwb_ready;
+  logic [VICTIM_W-1:0]  vwb_index;
+  logic [ADDR_W-1:0]    vwb_addr;
+  logic [RSP_LINE_W-1:0] vwb_line;
+  logic                 vwb_sent_valid;
+  logic [VICTIM_W-1:0]  vwb_sent_index;
+  logic                 vbinv_valid;
+  logic                 vbinv_ready;
+  logic [RSP_LINE_W-1:0] vbinv_line;
+  logic [ADDR_W-1:0]    vbinv_addr;
+  logic                 vic_line_req;
+  logic                 vic_line_gnt;
+  logic [RSP_LINE_W-1:0] vic_line;
+  logic                 vic_line_free;
+  logic [RSP_LINE_W-1:0] vic_line_free_index;
+  logic                 victim_enable;
+  logic [VICTIM_W:0]    victim_busy_count;
+
   // fill buffer ports
   logic                 fill_buf_wen;
   logic [ENTRY_W-1:0]   fill_buf_waddr;
@@ -202,6 +224,7 @@ module dcoh
   logic                 ecc_inject_double;
   logic                 ecc_inject_bank;
   logic                 ecc_inject_done;
+  logic                 link_proto_error;
 
   // link ingress
   dcoh_link_rx #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_link_rx (
@@ -225,10 +248,12 @@ module dcoh
     .hrsp_valid        (hrsp_valid),
     .hrsp_opcode       (hrsp_opcode),
     .hrsp_entry        (hrsp_entry),
+    .vack_valid        (vack_valid),
+    .vack_index        (vack_index),
     .fill_buf_wen      (fill_buf_wen),
     .fill_buf_waddr    (fill_buf_waddr),
     .fill_buf_wdata    (fill_buf_wdata),
-    .proto_error       (edge_events[EV_PROTO_ERROR])
+    .proto_error       (link_proto_error)
   );
 
   // link egress
@@ -252,6 +277,13 @@ module dcoh
     .treq_line         (treq_line),
     .wb_sent_valid     (wb_sent_valid),
     .wb_sent_entry     (wb_sent_entry),
+    .vwb_valid         (vwb_valid),
+    .vwb_ready         (vwb_ready),
+    .vwb_index         (vwb_index),
+    .vwb_addr          (vwb_addr),
+    .vwb_line          (vwb_line),
+    .vwb_sent_valid    (vwb_sent_valid),
+    .vwb_sent_index    (vwb_sent_index),
     .srsp_valid        (srsp_valid),
     .srsp_opcode       (srsp_opcode),
     .srsp_tag          (srsp_tag),
@@ -310,6 +342,10 @@ module dcoh
     .binv_ready     (binv_ready),
     .binv_line      (binv_line),
     .binv_addr      (binv_addr),
+    .vbinv_valid    (vbinv_valid),
+    .vbinv_ready    (vbinv_ready),
+    .vbinv_line     (vbinv_line),
+    .vbinv_addr     (vbinv_addr),
     .fsnp_valid     (fsnp_valid),
     .fsnp_ready     (fsnp_ready),
     .fsnp_opcode    (fsnp_opcode),
@@ -338,6 +374,9 @@ module dcoh
     .alloc_b_req     (1'b0),
     .alloc_b_gnt     (),
     .alloc_b_line    (),
+    .alloc_c_req     (1'b0),
+    .alloc_c_gnt     (),
+    .alloc_c_line    (),
     .free_a          (1'b0),
     .free_a_line     ('0),
     .free_b          (1'b0),
@@ -347,6 +386,14 @@ module dcoh
     .lines_free      ()
   );
   // verilator lint_on PINCONNECTEMPTY
+
+  // A clean back-invalidate answer gives its line back from the tracker or
+  // the victim buffer, whichever owns it, so the two never free together.
+  logic                  back_line_free;
+  logic [RSP_LINE_W-1:0] back_line_free_index;
+
+  assign back_line_free = trk_line_free || vic_line_free;
+  assign back_line_free_index = trk_line_free ? trk_line_free_index : vic_line_free_index;
 
   // snoop-response buffer, lines from a free list
   dcoh_line_buffer #(.LINES(RSP_LINES), .ALLOCATE(1)) u_rsp_buf (
@@ -364,12 +411,15 @@ module dcoh
     .alloc_b_req     (trk_line_req),
     .alloc_b_gnt     (trk_line_gnt),
     .alloc_b_line    (trk_line),
+    .alloc_c_req     (vic_line_req),
+    .alloc_c_gnt     (vic_line_gnt),
+    .alloc_c_line    (vic_line),
     .free_a          (tx_line_free),
     .free_a_line     (tx_line_free_index),
     .free_b          (snp_line_free),
     .free_b_line     (snp_line_free_index),
-    .free_c          (trk_line_free),
-    .free_c_line     (trk_line_free_index),
+    .free_c          (back_line_free),
+    .free_c_line     (back_line_free_index),
     .lines_free      (rsp_lines_free)
   );
 
@@ -424,12 +474,19 @@ module dcoh
     .ecc_inject_armed      (ecc_inject_armed),
     .ecc_inject_double     (ecc_inject_double),
     .ecc_inject_bank       (ecc_inject_bank),
-    .ecc_inject_done       (ecc_inject_done)
+    .ecc_inject_done       (ecc_inject_done),
+    .victim_enable         (victim_enable),
+    .victim_busy_count     (victim_busy_count)
   );
 
-  assign edge_events[EV_PROTO_ERROR-1:0] = '0;
+  // writebacks count when they are on the link, from either source
+  always_comb begin
+    edge_events = '0;
+    edge_events[EV_WRITEBACK] = wb_sent_valid || vwb_sent_valid;
+    edge_events[EV_PROTO_ERROR] = link_proto_error;
+  end
 
-  // core units: dcoh_tracker, dcoh_blocked_queue, dcoh_snoop_ctrl, dcoh_filter
+  // core units: dcoh_tracker, dcoh_blocked_queue, dcoh_snoop_ctrl, dcoh_filter, dcoh_victim_buffer
   // (edge-facing nets above; core-internal nets are declared with the instances)
   localparam int SLOT_W = $clog2(BLOCKED_ENTRIES);
   localparam int MATCH_COPIES = 4;
@@ -479,6 +536,7 @@ module dcoh
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
   logic                    lookup_hold;
+  logic                    lres_take;
   logic                    lost_shared_valid;
   logic [ENTRY_W-1:0]      lost_shared_entry;
 
@@ -492,7 +550,7 @@ module dcoh
   logic                    snoop_departed;
   logic                    forward_queued;
   logic                    forward_taken;
-  logic [1:0]              answer_counted;
+  logic [2:0]              answer_counted;
 
   // blocked-snoop slots and replays
   logic                    slot_valid;
@@ -518,8 +576,27 @@ module dcoh
   logic [EVENTS-1:0]       tracker_events;
   logic [EVENTS-1:0]       snoop_events;
   logic [EVENTS-1:0]       filter_events;
+  logic [EVENTS-1:0]       victim_events;
 
-  assign core_events = tracker_events | snoop_events | filter_events;
+  // victim buffer matches and takes
+  logic [ADDR_W-1:0]         s1_victim_addr;
+  logic                      r1_victim_hit;
+  logic [VICTIM_W-1:0]       r1_victim_index;
+  logic                      victim_snoop_valid;
+  logic                      victim_snoop_forward;
+  logic                      victim_snoop_hold;
+  logic [VICTIM_W-1:0]       victim_snoop_index;
+  logic [VICTIM_ENTRIES-1:0] victim_resolved;
+  logic                      victim_lookup_hold;
+  logic [VICTIM_W-1:0]       victim_lookup_index;
+  logic [VICTIM_ENTRIES-1:0] victim_busy;
+  logic                      victim_ready;
+  logic                      victim_take_valid;
+  logic                      victim_take_bank;
+  logic [7:0]                victim_take_set;
+  logic [FILTER_TAG_W-1:0]   victim_take_tag;
+
+  assign core_events = tracker_events | snoop_events | filter_events | victim_events;
 
   dcoh_tracker #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES),
@@ -562,7 +639,13 @@ module dcoh
     .lres_way            (lres_way),
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
+    .lres_take           (lres_take),
     .lookup_hold         (lookup_hold),
+    .r1_victim_hit       (r1_victim_hit),
+    .r1_victim_index     (r1_victim_index),
+    .victim_lookup_hold  (victim_lookup_hold),
+    .victim_lookup_index (victim_lookup_index),
+    .victim_busy         (victim_busy),
     .lost_shared_valid   (lost_shared_valid),
     .lost_shared_entry   (lost_shared_entry),
     .update_valid        (update_valid),
@@ -660,6 +743,7 @@ module dcoh
     .s1_replay           (s1_replay),
     .s1_addr             (s1_addr),
     .s1_match_addr       (s1_match_addr),
+    .s1_victim_addr      (s1_victim_addr),
     .s1_snp_inv          (s1_snp_inv),
     .s1_entry            (s1_entry),
     .s1_way              (s1_way),
@@ -696,6 +780,11 @@ module dcoh
     .sres_forward        (sres_forward),
     .sres_join           (sres_join),
     .sres_owner          (sres_owner),
+    .victim_snoop_valid  (victim_snoop_valid),
+    .victim_snoop_forward (victim_snoop_forward),
+    .victim_snoop_hold   (victim_snoop_hold),
+    .victim_snoop_index  (victim_snoop_index),
+    .victim_resolved     (victim_resolved),
     .snoop_departed      (snoop_departed),
     .replay_busy         (replay_busy),
     .forward_queued      (forward_queued),
@@ -762,7 +851,13 @@ module dcoh
     .lres_way              (lres_way),
     .lres_tag              (lres_tag),
     .lres_owner            (lres_owner),
+    .lres_take             (lres_take),
     .lookup_hold           (lookup_hold),
+    .victim_ready          (victim_ready),
+    .victim_take_valid     (victim_take_valid),
+    .victim_take_bank      (victim_take_bank),
+    .victim_take_set       (victim_take_set),
+    .victim_take_tag       (victim_take_tag),
     .ecc_log_valid         (ecc_log_valid),
     .ecc_log_uncorrectable (ecc_log_uncorrectable),
     .ecc_log_bank          (ecc_log_bank),
@@ -773,6 +868,60 @@ module dcoh
     .ecc_inject_bank       (ecc_inject_bank),
     .ecc_inject_done       (ecc_inject_done),
     .events                (filter_events)
+  );
+
+  dcoh_victim_buffer u_victim_buffer (
+    .clk                  (clk),
+    .rst_n                (rst_sync_n),
+    .scan_en              (scan_en),
+    .enable               (victim_enable),
+    .lreq_valid           (lreq_valid),
+    .lreq_addr            (lreq_addr),
+    .r1_victim_hit        (r1_victim_hit),
+    .r1_victim_index      (r1_victim_index),
+    .s1_snoop             (s1_snoop),
+    .s1_advance           (s1_advance),
+    .s1_victim_addr       (s1_victim_addr),
+    .victim_snoop_valid   (victim_snoop_valid),
+    .victim_snoop_forward (victim_snoop_forward),
+    .victim_snoop_hold    (victim_snoop_hold),
+    .victim_snoop_index   (victim_snoop_index),
+    .victim_resolved      (victim_resolved),
+    .lookup_take          (lookup_take),
+    .lookup_addr          (lookup_addr),
+    .victim_lookup_hold   (victim_lookup_hold),
+    .victim_lookup_index  (victim_lookup_index),
+    .victim_busy          (victim_busy),
+    .victim_ready         (victim_ready),
+    .victim_take_valid    (victim_take_valid),
+    .victim_take_bank     (victim_take_bank),
+    .victim_take_set      (victim_take_set),
+    .victim_take_tag      (victim_take_tag),
+    .forward_queued       (forward_queued),
+    .forward_taken        (forward_taken),
+    .vbinv_valid          (vbinv_valid),
+    .vbinv_ready          (vbinv_ready),
+    .vbinv_line           (vbinv_line),
+    .vbinv_addr           (vbinv_addr),
+    .binv_ack_valid       (binv_ack_valid),
+    .binv_ack_line        (binv_ack_line),
+    .binv_ack_dirty       (binv_ack_dirty),
+    .vwb_valid            (vwb_valid),
+    .vwb_ready            (vwb_ready),
+    .vwb_index            (vwb_index),
+    .vwb_addr             (vwb_addr),
+    .vwb_line             (vwb_line),
+    .vwb_sent_valid       (vwb_sent_valid),
+    .vwb_sent_index       (vwb_sent_index),
+    .vack_valid           (vack_valid),
+    .vack_index           (vack_index),
+    .vic_line_req         (vic_line_req),
+    .vic_line_gnt         (vic_line_gnt),
+    .vic_line             (vic_line),
+    .vic_line_free        (vic_line_free),
+    .vic_line_free_index  (vic_line_free_index),
+    .busy_count           (victim_busy_count),
+    .events               (victim_events)
   );
 
 endmodule

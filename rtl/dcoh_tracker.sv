@@ -29,7 +29,7 @@ module dcoh_tracker
   input  logic                    snoop_departed,
   input  logic                    forward_queued,
   input  logic                    forward_taken,
-  input  logic [1:0]              answer_counted,
+  input  logic [2:0]              answer_counted,
   input  logic                    answer_sent,
 
   // S1 match
@@ -60,9 +60,17 @@ module dcoh_tracker
   input  logic [2:0]              lres_way,
   input  logic [FILTER_TAG_W-1:0] lres_tag,
   input  logic [ENTRY_W-1:0]      lres_owner,
+  input  logic                    lres_take,
   input  logic                    lost_shared_valid,
   input  logic [ENTRY_W-1:0]      lost_shared_entry,
   output logic                    lookup_hold,
+
+  // waits on victim entries
+  input  logic                    r1_victim_hit,
+  input  logic [VICTIM_W-1:0]     r1_victim_index,
+  input  logic                    victim_lookup_hold,
+  input  logic [VICTIM_W-1:0]     victim_lookup_index,
+  input  logic [VICTIM_ENTRIES-1:0] victim_busy,
 
   // installs and claims, through the snoop-class S1 slot
   output logic                    update_valid,
@@ -211,6 +219,7 @@ module dcoh_tracker
   logic [N-1:0]         order_ok_q;
   logic [N-1:0]         upgrade_ok_q;
   logic [N-1:0]         wb_ack_pending_q;
+  logic [N-1:0]         on_victim_q;
   logic [N-1:0]         forwards_ok_q;
   logic [FORWARD_W-1:0] forward_stamp_q [N];
   logic [N-1:0]         answers_ok_q;
@@ -486,11 +495,19 @@ module dcoh_tracker
   logic [N-1:0]       r1_tail_match;
   logic               r1_waits;
   logic [ENTRY_W-1:0] r1_pred;
+  logic               r1_waits_any;
+  logic               r1_victim_waits;
 
   assign alloc = r1_valid ? first_one(~valid_q) : '0;
   assign r1_tail_match = request_match & tail_q;
   assign r1_waits = |(r1_tail_match & ~retire_onehot);
   assign r1_pred = encode(r1_tail_match);
+
+  // A request that follows a live entry waits for it first and meets the
+  // victims only at its lookup, so it never passes a snoop blocked on that
+  // entry.
+  assign r1_waits_any = r1_waits || r1_victim_hit;
+  assign r1_victim_waits = r1_valid && !r1_waits && r1_victim_hit;
 
   // first lookups in allocation order
   localparam int FIFO_DEPTH = 1 << ENTRY_W;
@@ -504,7 +521,7 @@ module dcoh_tracker
   logic [N-1:0]       fifo_onehot;
 
   assign fifo_empty = fifo_head == fifo_tail;
-  assign fifo_push = r1_valid && !r1_waits;
+  assign fifo_push = r1_valid && !r1_waits_any;
   assign fifo_onehot = fifo_empty ? '0 : decode(lookup_fifo[fifo_head[ENTRY_W-1:0]]);
 
   always_ff @(posedge clk) begin
@@ -633,7 +650,7 @@ module dcoh_tracker
     victim_owner_q <= encode(first_one(victim_set_match));
   end
 
-  assign lookup_hold = victim_hold_q;
+  assign lookup_hold = victim_hold_q || victim_lookup_hold;
 
   logic [ENTRY_W-1:0] update_entry_q;
   logic [ADDR_W-1:0]  update_addr_q;
@@ -874,12 +891,20 @@ module dcoh_tracker
   logic [N-1:0] pred_retiring;
   logic         owner_retiring;
   logic         victim_owner_retiring;
+  logic         victim_lookup_busy;
 
   assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
   assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
   assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
   assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
   assign owner_retiring = retire_now && lres_owner == seq_entry;
+  assign victim_lookup_busy = victim_busy[victim_lookup_index];
+
+  // A held lookup waits for the entry owed a WB_ACK in its set, else for the
+  // victim entry that holds its line, and not at all if that one ends now.
+  logic hold_ends;
+
+  assign hold_ends = victim_hold_q ? victim_owner_retiring : !victim_lookup_busy;
   assign victim_owner_retiring = retire_now && victim_owner_q == seq_entry;
 
   always_comb begin
@@ -894,6 +919,21 @@ module dcoh_tracker
     end
   end
 
+  // Each entry waiting on a victim watches that entry's state. The index is
+  // kept in line_q, which holds no line until the entry sends a BINV, and is
+  // loaded at every allocation so that the late R1 wait decision selects
+  // nothing but the state and the flag.
+  logic [N-1:0] victim_free_at;
+
+  always_comb begin
+    for (int k = 0; k < N; k++) begin
+      victim_free_at[k] = 1'b0;
+      for (int v = 0; v < VICTIM_ENTRIES; v++) begin
+        victim_free_at[k] = victim_free_at[k] | (!victim_busy[v] && line_q[k][VICTIM_W-1:0] == VICTIM_W'(v));
+      end
+    end
+  end
+
   // entry state machines
   entry_state_e          state_d [N];
   logic [N-1:0]          valid_d;
@@ -902,6 +942,7 @@ module dcoh_tracker
   logic [N-1:0]          order_ok_d;
   logic [N-1:0]          upgrade_ok_d;
   logic [N-1:0]          wb_ack_pending_d;
+  logic [N-1:0]          on_victim_d;
   logic [N-1:0]          forwards_ok_d;
   logic [FORWARD_W-1:0]  forward_stamp_d [N];
   logic [N-1:0]          answers_ok_d;
@@ -921,6 +962,7 @@ module dcoh_tracker
       order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
       upgrade_ok_d[k] = upgrade_ok_q[k] && !lost_onehot[k];
       wb_ack_pending_d[k] = wb_ack_pending_q[k] && !wb_ack_ok[k];
+      on_victim_d[k] = on_victim_q[k];
       forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
       forward_stamp_d[k] = forward_stamp_q[k];
       answers_ok_d[k] = answers_ok_q[k] || answers_sent == answer_stamp_q[k];
@@ -934,7 +976,8 @@ module dcoh_tracker
       unique case (state_q[k])
         ST_FREE: begin
           if (alloc[k]) begin
-            state_d[k] = r1_waits ? ST_WAIT_ENTRY : ST_LOOKUP;
+            state_d[k] = r1_waits_any ? ST_WAIT_ENTRY : ST_LOOKUP;
+            on_victim_d[k] = !r1_waits;
             valid_d[k] = 1'b1;
             blocks_d[k] = 1'b0;
             tail_d[k] = 1'b1;
@@ -942,11 +985,13 @@ module dcoh_tracker
             upgrade_ok_d[k] = 1'b0;
             wb_ack_pending_d[k] = 1'b0;
             pred_d[k] = r1_pred;
+            line_d[k] = RSP_LINE_W'(r1_victim_index);
           end
         end
 
+        // on_victim_q selects a wait on a victim entry's state instead of a retire
         ST_WAIT_ENTRY: begin
-          if (pred_retiring[k]) begin
+          if (on_victim_q[k] ? victim_free_at[k] : pred_retiring[k]) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
@@ -969,9 +1014,11 @@ module dcoh_tracker
             forward_stamp_d[k] = forward_stamp_now;
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
-            if (victim_hold_q) begin
-              state_d[k] = victim_owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
+            if (lookup_hold) begin
+              state_d[k] = hold_ends ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = victim_owner_q;
+              line_d[k] = RSP_LINE_W'(victim_lookup_index);
+              on_victim_d[k] = !victim_hold_q;
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -984,6 +1031,7 @@ module dcoh_tracker
             end else if (lres_wait) begin
               state_d[k] = owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
               pred_d[k] = lres_owner;
+              on_victim_d[k] = 1'b0;
             end else if (entry_dirty[k]) begin
               state_d[k] = ST_BINV;
               blocks_d[k] = 1'b1;
@@ -1133,6 +1181,7 @@ module dcoh_tracker
   // fields that only matter while their state says so need no reset
   always_ff @(posedge clk) begin
     order_ok_q <= order_ok_d;
+    on_victim_q <= on_victim_d;
     upgrade_ok_q <= upgrade_ok_d;
     forwards_ok_q <= forwards_ok_d;
     answers_ok_q <= answers_ok_d;
@@ -1227,9 +1276,10 @@ module dcoh_tracker
     events_d[EV_UPGRADE_SENT] = own_go && own_opcode == G_UPGRADE;
     events_d[EV_UPGRADE_AS_READ] = own_go && own_kind == KIND_UPGRADE && own_opcode == G_RD_OWN;
     events_d[EV_FILL] = |fill_taken;
-    events_d[EV_WRITEBACK] = wb_go;
     events_d[EV_BINV] = binv_valid_q && binv_ready;
-    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict && !victim_hold_q;
+    events_d[EV_SET_CONFLICT] = lres_valid && (lres_conflict || lres_take) && !lookup_hold;
+    events_d[EV_VICTIM_WAIT] = r1_victim_waits
+                               || (lres_valid && !victim_hold_q && victim_lookup_hold && victim_lookup_busy);
     events_d[EV_PROTO_ERROR] = hrsp_valid && !(|answer_ok) && !(|wb_ack_ok);
   end
 

@@ -86,12 +86,14 @@ package dcoh_ref_model_pkg;
     int unsigned upgrades_as_read;
     int unsigned fills;
     int unsigned writebacks;
+    int unsigned victim_writebacks;
     int unsigned binvs;
     int unsigned set_conflicts;
   endclass
 
   class dcoh_ref_model;
     int tracker_entries;
+    int victim_entries = 0;
     line_record lines[line_addr_t];
     request_record l2_live[int];
     request_record host_reads[int];
@@ -201,9 +203,10 @@ package dcoh_ref_model_pkg;
 
     // Snoops take the lowest free snoop-response line and back-invalidates the highest, and the tracker
     // holds at most one line per entry and a spare. A snoop therefore reaches this line only when the
-    // snoop side holds every line below it, more than it ever has.
+    // snoop side holds every line below it, more than it ever has. With a victim buffer the two sides
+    // together can ask for more than the 64 lines, so the split holds only in the base revision.
     function int snoop_line_limit();
-      return RSP_LINES - tracker_entries - 1;
+      return (victim_entries == 0) ? RSP_LINES - tracker_entries - 1 : RSP_LINES;
     endfunction
 
     // data that does not match says which version it holds, if any
@@ -323,8 +326,8 @@ package dcoh_ref_model_pkg;
                          describe(addr), tag, snoop_line_limit() - 1);
       problem = decide(line, snoop, 1);
       // The back-invalidate shows that the line's lookup is done, so the snoop has to wait for the
-      // writeback and be answered RSP_I, never forwarded.
-      if (snoop.arrived_giving_up)
+      // writeback and be answered RSP_I, never forwarded. A victim entry forwards such a snoop instead.
+      if (snoop.arrived_giving_up && victim_entries == 0)
         problem = $sformatf("snoop id %0d to %s forwarded, though it arrived while the line was being given up",
                             snoop.id, describe(addr));
       snoop.forward_tag = tag;
@@ -398,6 +401,9 @@ package dcoh_ref_model_pkg;
                               describe(addr), opcode, expected);
         else if (snoop.l2_dirty && data !== snoop.l2_data)
           problem = {"snoop answer: ", data_mismatch(addr, data, snoop.l2_data)};
+        else if (!snoop.l2_dirty && line.pulled.size() != 0)
+          problem = $sformatf("snoop id %0d to %s answered without data while the L2's dirty line waits in the gateway for its writeback",
+                              id, describe(addr));
         if (snoop.l2_dirty)
           line.memory = line.latest;
       end
@@ -406,8 +412,14 @@ package dcoh_ref_model_pkg;
       return problem;
     endfunction
 
-    // A victim's line may be read again only after the entry that evicts it has retired, which is after
-    // the victim's WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
+    // A victim's line may be read again only after the tracker entry or victim entry that holds it has
+    // its WB_ACK. Writebacks of an L2 EVICT are checked with the line's other give-up states.
+    function string writer_name(int tag);
+      if (tag >= FIRST_VICTIM_TAG)
+        return $sformatf("victim entry %0d", tag - FIRST_VICTIM_TAG);
+      return $sformatf("entry %0d", tag);
+    endfunction
+
     function int victim_entry(line_record line);
       foreach (host_writebacks[tag])
         if (host_writebacks[tag] == line && !writeback_for_evict[tag])
@@ -445,8 +457,8 @@ package dcoh_ref_model_pkg;
         problem = $sformatf("request to %s left before the answer to snoop id %0d, which carries the L2's dirty line",
                             describe(addr), line.snoop.id);
       else if (victim_entry(line) >= 0)
-        problem = $sformatf("request to %s (entry %0d) left before the WB_ACK of entry %0d, which holds it as a victim",
-                            describe(addr), tag, victim_entry(line));
+        problem = $sformatf("request to %s (entry %0d) left before the WB_ACK of %s, which holds it as a victim",
+                            describe(addr), tag, writer_name(victim_entry(line)));
       request.host_tag = tag;
       request.host_opcode = opcode;
       request.sent = cycle;
@@ -480,7 +492,7 @@ package dcoh_ref_model_pkg;
       if (opcode == H_WB_ACK) begin
         line_record line;
         if (!host_writebacks.exists(tag))
-          return $sformatf("WB_ACK for entry %0d, which has no writeback out", tag);
+          return $sformatf("WB_ACK for %s, which has no writeback out", writer_name(tag));
         line = host_writebacks[tag];
         host_writebacks.delete(tag);
         line.writebacks_open--;
@@ -512,6 +524,9 @@ package dcoh_ref_model_pkg;
                          describe(request.addr));
       if (!request.answered)
         return $sformatf("fill for L2 id %0d (%s) before the host answered", id, describe(request.addr));
+      if (line.binv_tag >= 0)
+        return $sformatf("fill for L2 id %0d (%s) before the L2 answered the line's back-invalidate (tag %0d)", id,
+                         describe(request.addr), line.binv_tag);
       case (request.answer_opcode)
         H_DATA_S: expected = F_FILL_S;
         H_DATA_E: expected = F_FILL_E;
@@ -562,7 +577,7 @@ package dcoh_ref_model_pkg;
         return $sformatf("back-invalidate tag %0d is still in use", tag);
       if (line.binv_tag >= 0)
         return $sformatf("second back-invalidate of %s before the L2 answered the first", describe(addr));
-      if (tag < snoop_line_limit())
+      if (victim_entries == 0 && tag < snoop_line_limit())
         return $sformatf("back-invalidate of %s uses snoop-response line %0d, below the tracker's lines (from %0d)",
                          describe(addr), tag, snoop_line_limit());
       binvs[tag] = line;
@@ -608,13 +623,15 @@ package dcoh_ref_model_pkg;
       version = line.pulled.pop_front();
       for_evict = line.pulled_for_evict.pop_front();
       pulled_open--;
-      if (tag >= tracker_entries)
-        return $sformatf("writeback tag %0d is beyond the tracker", tag);
+      if (tag >= tracker_entries && (tag < FIRST_VICTIM_TAG || tag >= FIRST_VICTIM_TAG + victim_entries))
+        return $sformatf("writeback tag %0d is neither a tracker entry nor a victim entry", tag);
       if (host_writebacks.exists(tag))
-        return $sformatf("entry %0d sent a second writeback before the first was acknowledged", tag);
+        return $sformatf("%s sent a second writeback before the first was acknowledged", writer_name(tag));
+      if (tag >= FIRST_VICTIM_TAG)
+        counts.victim_writebacks++;
       // An entry sends its own request only after the line it gives up has been written back, so the
       // snoops that wait for that line and those that wait for its own line never share its list.
-      if (host_reads.exists(tag))
+      if (tag < tracker_entries && host_reads.exists(tag))
         return $sformatf("entry %0d wrote back %s while its own request for %s was out at the host", tag,
                          describe(addr), describe(host_reads[tag].addr));
       host_writebacks[tag] = line;
@@ -635,17 +652,19 @@ package dcoh_ref_model_pkg;
     endfunction
 
     // Every forward that the ports show holds one of the egress answer slots until its answer leaves,
-    // and every back-invalidate or pulled line belongs to one tracker entry, so these lines number at
-    // most N + EGRESS_RSP_SLOTS, short of all RSP_LINES.
+    // and every back-invalidate or pulled line belongs to one tracker or victim entry. In the base
+    // revision these number at most N + EGRESS_RSP_SLOTS, short of all RSP_LINES.
     function string lines_in_use();
       int snoop_side = forwards.size() + forwards_answered_open;
       int tracker_side = binvs.size() + pulled_open;
       if (snoop_side > EGRESS_RSP_SLOTS)
         return $sformatf("%0d forwarded snoops hold snoop-response lines, more than the %0d egress answer slots",
                          snoop_side, EGRESS_RSP_SLOTS);
-      if (tracker_side > tracker_entries)
-        return $sformatf("%0d back-invalidates and unsent writebacks hold snoop-response lines, more than the %0d tracker entries",
-                         tracker_side, tracker_entries);
+      if (tracker_side > tracker_entries + victim_entries)
+        return $sformatf("%0d back-invalidates and unsent writebacks hold snoop-response lines, more than the %0d tracker and victim entries",
+                         tracker_side, tracker_entries + victim_entries);
+      if (snoop_side + tracker_side > RSP_LINES)
+        return $sformatf("%0d snoop-response lines in use", snoop_side + tracker_side);
       return "";
     endfunction
 

@@ -14,6 +14,8 @@ module dcoh_tb;
   localparam logic [11:0] REG_ECC_CLEAR = 12'h014;
   localparam logic [11:0] REG_ECC_INJECT = 12'h018;
   localparam logic [11:0] REG_CNT_CLEAR = 12'h01C;
+  localparam logic [11:0] REG_VICTIM_STATUS = 12'h020;
+  localparam logic [11:0] REG_VICTIM_CTRL = 12'h024;
   localparam logic [11:0] REG_CNT = 12'h040;
 
   // minimum reset lengths: rst_n is the longer of 4 hclk and 12 clk cycles, hresetn 3 hclk
@@ -277,6 +279,7 @@ module dcoh_tb;
 
   // power-up from a random state, then both resets
   int params_entries = 0;
+  int params_victims = -1;
 
   task automatic start_gateway(input bit minimum);
     rst_n = 1'b1;
@@ -399,17 +402,49 @@ module dcoh_tb;
       bench_error($sformatf("ID reads 0x%08h", value));
     reg_read(REG_PARAMS, value);
     params_entries = int'(value[7:0]);
-    if (value[15:8] != value[7:0] / 2 || value[23:16] != SNOOP_QUEUE_DEPTH || value[31:24] != 0)
+    if (value[15:8] != value[7:0] / 2 || value[23:16] != SNOOP_QUEUE_DEPTH)
       bench_error($sformatf("PARAMS reads 0x%08h", value));
     if (params_entries != settings.tracker_entries)
       bench_error($sformatf("PARAMS gives %0d tracker entries, the bench was built for %0d", params_entries,
                             settings.tracker_entries));
+    choose_revision(int'(value[31:24]));
   endtask
 
-  task automatic read_counters(output logic [31:0] values[EVENTS]);
-    for (int k = 0; k < EVENTS; k++)
+  // The revision is the RTL's VICTIM_ENTRIES as PARAMS[31:24] gives it: 0 is the base, 16 the final
+  // revision. +victim_entries=N pins it, so that a wrong PARAMS cannot switch the reference model.
+  function automatic void choose_revision(int victims);
+    int pinned;
+    if ($value$plusargs("victim_entries=%d", pinned) && victims != pinned)
+      bench_error($sformatf("PARAMS gives %0d victim entries, the run was started for %0d", victims, pinned));
+    if (victims != 0 && victims != FINAL_VICTIM_ENTRIES)
+      bench_error($sformatf("PARAMS gives %0d victim entries, which is neither revision", victims));
+    if (params_victims < 0) begin
+      params_victims = victims;
+      settings.victim_entries = victims;
+      ref_model.victim_entries = victims;
+      bench_note((victims == 0) ? "base revision (no victim buffer)"
+                                : $sformatf("final revision, %0d victim entries", victims));
+    end else if (victims != params_victims)
+      bench_error($sformatf("PARAMS gives %0d victim entries after a reset, %0d before", victims, params_victims));
+  endfunction
+
+  function automatic bit final_revision();
+    return settings.victim_entries != 0;
+  endfunction
+
+  task automatic read_counters(output logic [31:0] values[FINAL_EVENTS]);
+    values = '{default: 32'h0};
+    for (int k = 0; k < event_count(); k++)
       reg_read(REG_CNT + 12'(4 * k), values[k]);
   endtask
+
+  function automatic int event_count();
+    return (settings.victim_entries != 0) ? FINAL_EVENTS : BASE_EVENTS;
+  endfunction
+
+  function automatic logic [31:0] all_counters();
+    return (32'h1 << event_count()) - 1;
+  endfunction
 
   // lines: each run takes fresh tags, so lines never meet by chance
   int unsigned next_tag = 16;
@@ -517,6 +552,13 @@ module dcoh_tb;
     settings.hold_l2_answers = 0;
     settings.hold_wb_ack_for_snoop = 0;
     settings.l2_ready_percent = 100;
+    settings.l2_answer_reorder_percent = 0;
+    u_l2.release_all(cycle);
+    u_l2.reread_after_snoop = 0;
+    u_l2.keep_shared.delete();
+    u_l2.stop_after_forward.delete();
+    u_host.release_all_wb_acks($realtime);
+    u_host.granted_while_held = '{0, 0, 0};
   endfunction
 
   task automatic drain(input real timeout_ns);
@@ -614,6 +656,15 @@ module dcoh_tb;
       bench_error($sformatf("the L2 never had %0d requests in flight", settings.tracker_entries));
     $display("FIGURE fill_gbps %.3f", gbps);
     $display("FIGURE tracker_entries %0d", params_entries);
+
+    // how often the victim buffer was full, and how many conflicts took the base path
+    if (final_revision()) begin
+      logic [31:0] counters[FINAL_EVENTS];
+      read_counters(counters);
+      bench_note($sformatf("workload: %0d victims taken, %0d of %0d set conflicts on the base path, %0d cycles with the victim buffer full",
+                           counters[CNT_VICTIMS_TAKEN], counters[EV_SET_CONFLICT] - counters[CNT_VICTIMS_TAKEN],
+                           counters[EV_SET_CONFLICT], counters[CNT_BUFFER_FULL]));
+    end
   endtask
 
   // latency of a snoop that misses, with nothing else going on
@@ -973,6 +1024,11 @@ module dcoh_tb;
         wait_settled(reads[i], 10000.0);
     end
     bench_note("evict: snoops to dirty evictions held by the back-invalidate done");
+    drain(20000.0);
+
+    // the victim cases want empty sets, so the filter and the L2 start again
+    start_gateway(0);
+    victim_cases();
   endtask
 
   // the blocked-snoop queue fills up, then drains as the host answers
@@ -1134,6 +1190,75 @@ module dcoh_tb;
     settings.hold_l2_answers = 0;
     wait_ns(1000.0);
     settings.hold_dat_credits = 0;
+    drain(20000.0);
+    start_gateway(0);
+    answer_slots_held();
+  endtask
+
+  // FR-12: with no DAT credit, snoops to eight dirty victims in WB hold every egress answer slot in the
+  // final revision, so a further snoop waits; all of it ends when the host returns DAT credits. On the
+  // base path the eight snoops wait in the blocked-snoop queue instead, and the ninth is answered.
+  task automatic answer_slots_held();
+    line_addr_t full_sets[$];
+    line_addr_t victims[$];
+    line_addr_t displacing[$];
+    line_addr_t miss;
+    int unsigned binvs;
+    real deadline;
+    for (int set = 0; set < EGRESS_RSP_SLOTS; set++) begin
+      int set_id = fresh_set(set % 2);
+      for (int way = 0; way < FILTER_WAYS; way++)
+        full_sets.push_back(fresh_line(set % 2, set_id));
+      displacing.push_back(fresh_line(set % 2, set_id));
+    end
+    make_lines(full_sets, L2_M);
+    use_up_dat_credits();
+    foreach (full_sets[i])
+      u_l2.hold_line(full_sets[i]);
+
+    // eight conflicts, one at a time so that each victim is known by its back-invalidate
+    foreach (displacing[i]) begin
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing[i]);
+      deadline = $realtime + 1000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      if (u_l2.binvs_received == binvs) begin
+        bench_error("answer_slots_held: a read into a full set sent no back-invalidate");
+        return;
+      end
+      victims.push_back(u_l2.last_binv_addr);
+    end
+
+    // the dirty answers, then a snoop to each victim and one more that misses
+    foreach (victims[i])
+      u_l2.release_line(victims[i], cycle + 1 + i);
+    wait_ns(300.0);
+    foreach (victims[i])
+      u_host.snoop(victims[i], (i % 2 != 0) ? H_SNP_DATA : H_SNP_INV);
+    wait_ns(300.0);
+    miss = fresh_line(0, fresh_set(0));
+    u_host.snoop(miss, H_SNP_DATA);
+    wait_ns(600.0);
+    foreach (victims[i])
+      if (!u_host.snoop_out(victims[i]) || host_writebacks(victims[i]) != 0)
+        bench_error($sformatf("answer_slots_held: victim %0d was written back or its snoop answered with no DAT credit", i));
+    if (final_revision() && !u_host.snoop_out(miss))
+      bench_error("answer_slots_held: a new snoop was answered while held answers had every egress answer slot");
+    if (!final_revision() && u_host.snoop_out(miss))
+      bench_error("answer_slots_held: a snoop that misses waited behind snoops blocked on base-path victims");
+
+    // the host returns its DAT credits, and every answer follows its victim's writeback
+    settings.hold_dat_credits = 0;
+    foreach (victims[i])
+      wait_snoop_done(victims[i], 5000.0);
+    wait_snoop_done(miss, 5000.0);
+    foreach (victims[i])
+      expect_answer_resolved(victims[i], 1, $sformatf("answer_slots_held victim %0d", i));
+    foreach (displacing[i])
+      wait_settled(displacing[i], 5000.0);
+    drain(20000.0);
+    bench_note("credits: answer slots held by snoops to dirty victims done");
   endtask
 
   // one bank flooded with snoop hits while the other carries the fill workload
@@ -1183,7 +1308,7 @@ module dcoh_tb;
   // single and double errors planted through ECC_INJECT
   task automatic run_ecc();
     logic [31:0] value;
-    logic [31:0] counters[EVENTS];
+    logic [31:0] counters[FINAL_EVENTS];
     line_addr_t addr;
     line_addr_t neighbour;
     line_addr_t set_lines[$];
@@ -1277,11 +1402,74 @@ module dcoh_tb;
     end
     if (ways_seen != '1)
       bench_error($sformatf("errors planted in the eight lines of a full set were logged in ways %b", ways_seen));
+    bad_way_never_victim();
+  endtask
+
+  // FR-10: a full set whose last line was installed with a two-bit error takes eight conflicts in a
+  // row, so the round-robin pointer passes the bad way at least once; every back-invalidate must name a
+  // line that a good way holds, which the bad way's flipped tag never is
+  task automatic bad_way_never_victim();
+    line_addr_t set_lines[$];
+    line_addr_t held[$];
+    line_addr_t bad;
+    line_addr_t displacing;
+    logic [31:0] value;
+    int set_id = fresh_set(1);
+    int unsigned binvs;
+    int saved_grant = settings.grant_exclusive_percent;
+    real deadline;
+    bit known;
+    for (int way = 0; way < FILTER_WAYS - 1; way++)
+      held.push_back(fresh_line(1, set_id));
+    make_lines(held, L2_S);
+
+    // the injection is armed after the lookup, so the install takes it
+    bad = fresh_line(1, set_id);
+    settings.grant_exclusive_percent = 0;
+    u_l2.request(L_RD_SHARED, bad);
+    wait_host_read(bad, 0, 2000.0);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    reg_write(REG_ECC_INJECT, 32'h7);
+    wait_state(bad, L2_S, 5000.0);
+    settings.grant_exclusive_percent = saved_grant;
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error("ecc: the injection armed for an install was not taken");
+
+    for (int i = 0; i < FILTER_WAYS; i++) begin
+      displacing = fresh_line(1, set_id);
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing);
+      deadline = $realtime + 2000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      if (u_l2.binvs_received == binvs) begin
+        bench_error($sformatf("ecc: conflict %0d in a set with an uncorrectable way sent no back-invalidate", i));
+        break;
+      end
+      known = 0;
+      foreach (held[k])
+        if (held[k] == u_l2.last_binv_addr) begin
+          known = 1;
+          held.delete(k);
+          break;
+        end
+      if (!known)
+        bench_error($sformatf("ecc: conflict %0d back-invalidated 0x%012h, which no good way of the set holds", i,
+                              u_l2.last_binv_addr));
+      wait_settled(displacing, 5000.0);
+      held.push_back(displacing);
+    end
+    reg_read(REG_ECC_LOG, value);
+    if (value[1:0] != 2'b11 || value[10:3] != 8'(set_id))
+      bench_error($sformatf("ecc: ECC_LOG reads 0x%08h after conflicts in a set with an uncorrectable way", value));
+    drain(10000.0);
+    bench_note("ecc: eight conflicts beside an uncorrectable way done");
   endtask
 
   // event counters against the messages that the ports saw since ref_model.counts was cleared
-  task automatic compare_counters(input string phase, output logic [31:0] counters[EVENTS]);
-    logic [31:0] expected[EVENTS];
+  task automatic compare_counters(input string phase, output logic [31:0] counters[FINAL_EVENTS]);
+    logic [31:0] expected[FINAL_EVENTS];
     read_counters(counters);
     expected = '{default: 32'h0};
     expected[EV_SNP_RECEIVED] = ref_model.counts.snoops_received;
@@ -1296,7 +1484,7 @@ module dcoh_tb;
     expected[EV_PROTO_ERROR] = u_scoreboard.proto_errors_sent;
     foreach (expected[k])
       if (k != EV_SNP_BLOCKED && k != EV_READ_SENT && k != EV_UPGRADE_SENT && k != EV_FILTER_STALL
-          && counters[k] != expected[k])
+          && k < BASE_EVENTS && counters[k] != expected[k])
         bench_error($sformatf("%s: CNT[%0d] reads %0d, the ports saw %0d", phase, k, counters[k], expected[k]));
     // reads and upgrades: an upgrade sent as RD_OWN may count with either
     if (!(counters[EV_READ_SENT] == ref_model.counts.reads_sent
@@ -1308,6 +1496,15 @@ module dcoh_tb;
                             ref_model.counts.upgrades_sent, ref_model.counts.upgrades_as_read));
     if (counters[EV_SNP_BLOCKED] > counters[EV_SNP_RECEIVED])
       bench_error($sformatf("%s: more snoops blocked than received", phase));
+
+    // victim counters, which the ports bound but do not give exactly
+    if (counters[CNT_VICTIMS_TAKEN] > counters[EV_SET_CONFLICT] || counters[CNT_VICTIM_SNOOPS] > counters[EV_SNP_RECEIVED]
+        || counters[CNT_VICTIM_WAITS] > counters[EV_L2_REQUEST])
+      bench_error($sformatf("%s: victims taken, snoops that met a victim or requests that waited on one outnumber their parents",
+                            phase));
+    if (final_revision())
+      bench_note($sformatf("%s: victim counters %0d %0d %0d %0d", phase, counters[16], counters[17], counters[18],
+                           counters[19]));
     bench_note($sformatf("%s: counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", phase,
                          counters[0], counters[1], counters[2], counters[3], counters[4], counters[5], counters[6],
                          counters[7], counters[8], counters[9], counters[10], counters[11], counters[12],
@@ -1339,7 +1536,7 @@ module dcoh_tb;
   // operation, with the resets released straight from their pins
   task automatic registers_scan_mode();
     logic [31:0] value;
-    logic [31:0] counters[EVENTS];
+    logic [31:0] counters[FINAL_EVENTS];
     reset_for_scan_mode(1'b1);
     reg_read(REG_CTRL, value);
     if (value != 32'h1)
@@ -1386,15 +1583,19 @@ module dcoh_tb;
   // registers and event counters against the messages seen at the ports
   task automatic run_registers();
     logic [31:0] value;
-    logic [31:0] counters[EVENTS];
-    logic [31:0] frozen[EVENTS];
+    logic [31:0] counters[FINAL_EVENTS];
+    logic [31:0] frozen[FINAL_EVENTS];
     bit okay;
     line_addr_t addr;
     line_addr_t conflict_lines[$];
-    logic [11:0] empty[4] = '{12'h020, 12'h03C, 12'h080, 12'hFFC};
+    logic [11:0] empty[4];
     test_pins_in_reset = 1;
     start_gateway(0);
     test_pins_in_reset = 0;
+    if (final_revision())
+      empty = '{12'h028, 12'h03C, 12'h090, 12'hFFC};
+    else
+      empty = '{12'h020, 12'h03C, 12'h080, 12'hFFC};
 
     // reset values, read-only and unmapped words
     reg_read(REG_CTRL, value);
@@ -1420,6 +1621,28 @@ module dcoh_tb;
     reg_read(REG_ID | 12'h003, value);
     if (value != 32'h4443_4F48)
       bench_error("haddr[1:0] is not ignored");
+
+    // victim buffer registers
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h1)
+        bench_error($sformatf("VICTIM_CTRL reads 0x%08h after reset", value));
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("VICTIM_STATUS reads 0x%08h after reset", value));
+      reg_write(REG_VICTIM_STATUS, 32'h0000_1F1F);
+      reg_write(REG_VICTIM_CTRL, 32'hFFFF_FFFE);
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h0)
+        bench_error($sformatf("VICTIM_CTRL reads 0x%08h after writing 0xFFFFFFFE", value));
+      reg_write(REG_VICTIM_CTRL, 32'h3);
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h1)
+        bench_error($sformatf("VICTIM_CTRL reads 0x%08h after writing 0x3", value));
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("VICTIM_STATUS reads 0x%08h after writes to it", value));
+    end
 
     // byte and halfword transfers still move the whole word
     u_ahb.size = 3'b000;
@@ -1459,13 +1682,18 @@ module dcoh_tb;
       conflict_lines.push_back(fresh_line(0, 240));
     make_lines(conflict_lines, L2_S);
     drain(5000.0);
-    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    reg_write(REG_CNT_CLEAR, all_counters());
     make_shared(fresh_line(0, 240));
     drain(5000.0);
     read_counters(counters);
     if (counters[EV_SET_CONFLICT] != 1 || counters[EV_BINV] != 1)
       bench_error($sformatf("one read into a full set counted %0d set conflicts and %0d back-invalidates",
                             counters[EV_SET_CONFLICT], counters[EV_BINV]));
+    if (final_revision() && (counters[CNT_VICTIMS_TAKEN] != 1 || counters[CNT_VICTIM_SNOOPS] != 0
+                             || counters[CNT_VICTIM_WAITS] != 0 || counters[CNT_BUFFER_FULL] != 0))
+      bench_error($sformatf("one read into a full set counted %0d, %0d, %0d, %0d in CNT[16] to CNT[19]",
+                            counters[CNT_VICTIMS_TAKEN], counters[CNT_VICTIM_SNOOPS], counters[CNT_VICTIM_WAITS],
+                            counters[CNT_BUFFER_FULL]));
 
     // a dirty EVICT's back-invalidate is no set conflict, also in a full set
     foreach (conflict_lines[i])
@@ -1484,7 +1712,7 @@ module dcoh_tb;
                             counters[EV_SET_CONFLICT], counters[EV_BINV], counters[EV_WRITEBACK]));
 
     // counters follow known traffic, then protocol errors
-    reg_write(REG_CNT_CLEAR, 32'hFFFF);
+    reg_write(REG_CNT_CLEAR, all_counters());
     read_counters(counters);
     foreach (counters[k])
       if (counters[k] != 0)
@@ -1524,6 +1752,1452 @@ module dcoh_tb;
     reg_write(REG_CTRL, 32'h1);
 
     registers_scan_mode();
+  endtask
+
+  // Victim buffer: lines, sets and what the ports saw of them
+
+  int last_set[2] = '{0, 0};
+
+  function automatic int fresh_set(int bank);
+    last_set[bank] = (last_set[bank] + 7) % FILTER_SETS;
+    return last_set[bank];
+  endfunction
+
+  function automatic int unsigned host_reads(line_addr_t addr);
+    return u_host.reads_of.exists(addr) ? u_host.reads_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned host_writebacks(line_addr_t addr);
+    return u_host.writebacks_of.exists(addr) ? u_host.writebacks_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned l2_binvs(line_addr_t addr);
+    return u_l2.binvs_of.exists(addr) ? u_l2.binvs_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned l2_forwards(line_addr_t addr);
+    return u_l2.forwards_of.exists(addr) ? u_l2.forwards_of[addr] : 0;
+  endfunction
+
+  function automatic int unsigned l2_fills(line_addr_t addr);
+    return u_l2.fills_of.exists(addr) ? u_l2.fills_of[addr] : 0;
+  endfunction
+
+  task automatic wait_host_read(input line_addr_t addr, input int unsigned seen, input real timeout_ns);
+    real deadline = $realtime + timeout_ns;
+    while (host_reads(addr) == seen && $realtime < deadline)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_binv(input line_addr_t addr, input int unsigned seen, input real timeout_ns, input string what);
+    real deadline = $realtime + timeout_ns;
+    while (l2_binvs(addr) == seen && $realtime < deadline)
+      @(negedge clk);
+    if (l2_binvs(addr) == seen)
+      bench_error($sformatf("%s: no back-invalidate of line 0x%012h within %.0f ns", what, addr, timeout_ns));
+  endtask
+
+  task automatic wait_writeback(input line_addr_t addr, input int unsigned seen, input real timeout_ns,
+                                input string what);
+    real deadline = $realtime + timeout_ns;
+    while (host_writebacks(addr) == seen && $realtime < deadline)
+      @(negedge clk);
+    if (host_writebacks(addr) == seen)
+      bench_error($sformatf("%s: no writeback of line 0x%012h within %.0f ns", what, addr, timeout_ns));
+  endtask
+
+  // The victim is the set's only S or E way: seven other lines of its set have reads out at the host,
+  // so their ways are reserved and the next read into the set has to take the victim.
+  task automatic reserve_set(input line_addr_t victim, output line_addr_t pending[$]);
+    real deadline;
+    pending.delete();
+    for (int i = 0; i < FILTER_WAYS - 1; i++) begin
+      pending.push_back(fresh_line(victim[0], victim[8:1]));
+      u_l2.request(L_RD_SHARED, pending[i]);
+    end
+    deadline = $realtime + 3000.0;
+    foreach (pending[i])
+      while (host_reads(pending[i]) == 0 && $realtime < deadline)
+        @(negedge clk);
+    if ($realtime >= deadline)
+      bench_error($sformatf("the reads that reserve set %0d of bank %0d did not reach the host", victim[8:1], victim[0]));
+  endtask
+
+  // The read that displaces a victim goes to the host at once on the victim path, and only after the
+  // victim is resolved on the base path; the caller holds the victim's answer.
+  task automatic expect_path(input line_addr_t displacing, input bit victim_path, input string what);
+    wait_host_read(displacing, 0, 400.0);
+    if (victim_path && host_reads(displacing) == 0)
+      bench_error($sformatf("%s: the read of 0x%012h waited for its victim, as on the base path", what, displacing));
+    if (!victim_path && host_reads(displacing) != 0)
+      bench_error($sformatf("%s: the read of 0x%012h went to the host before its victim was resolved", what,
+                            displacing));
+  endtask
+
+  // an answer that the host must see after a given cycle of the port that resolved the victim
+  function automatic void expect_answer_after(line_addr_t addr, longint unsigned resolved, string resolved_by,
+                                              string what);
+    if (!u_host.answer_cycle.exists(addr))
+      bench_error($sformatf("%s: the snoop to 0x%012h was never answered", what, addr));
+    else if (u_host.answer_cycle[addr] <= resolved)
+      bench_error($sformatf("%s: the snoop to 0x%012h was answered in cycle %0d, not after %s in cycle %0d", what, addr,
+                            u_host.answer_cycle[addr], resolved_by, resolved));
+  endfunction
+
+  function automatic void expect_answer_resolved(line_addr_t addr, bit dirty, string what);
+    if (dirty && u_host.writeback_cycle.exists(addr))
+      expect_answer_after(addr, u_host.writeback_cycle[addr], "its writeback", what);
+    else if (!dirty && u_l2.binv_ack_cycle.exists(addr))
+      expect_answer_after(addr, u_l2.binv_ack_cycle[addr], "the clean BINV_ACK", what);
+    else
+      bench_error($sformatf("%s: line 0x%012h was never resolved", what, addr));
+  endfunction
+
+  task automatic settle_lines(input line_addr_t lines[$]);
+    foreach (lines[i])
+      wait_settled(lines[i], 5000.0);
+  endtask
+
+  // The gateway spends the DAT credits it holds on writebacks of dirty evictions, one for each credit,
+  // with the host holding its returns, so that the next writeback has to wait.
+  task automatic use_up_dat_credits();
+    line_addr_t dirty_lines[$];
+    int count;
+    real deadline;
+    for (int i = 0; i < settings.host_dat_credits; i++)
+      dirty_lines.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+    make_lines(dirty_lines, L2_M);
+    settings.hold_dat_credits = 1;
+    repeat (8) @(negedge clk);
+    count = u_host.gateway_credits[2];
+    for (int i = 0; i < count && i < dirty_lines.size(); i++)
+      u_l2.request(L_EVICT, dirty_lines[i]);
+    deadline = $realtime + 3000.0;
+    while (u_host.gateway_credits[2] != 0 && $realtime < deadline)
+      @(negedge clk);
+    if (u_host.gateway_credits[2] != 0)
+      bench_error($sformatf("the gateway still holds %0d DAT credits after %0d dirty evictions", u_host.gateway_credits[2],
+                            count));
+  endtask
+
+  // snoops to a victim before the L2 has answered its back-invalidate
+  task automatic case_hit_before_ack();
+    for (int kind = 0; kind < 8; kind++) begin
+      bit dirty = kind[1];
+      bit binv_queued = kind[2];
+      logic [3:0] opcode = kind[0] ? H_SNP_INV : H_SNP_DATA;
+      int bank = kind % 2;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      int unsigned forwards;
+      string what = $sformatf("hit_before_ack %0d", kind);
+      if (dirty)
+        make_owned(victim, 1);
+      else
+        make_shared(victim);
+      reserve_set(victim, pending);
+      if (binv_queued) begin
+        // the BINV waits for the fabric egress, so the forward may reach the L2 first
+        settings.hold_l2_ready = 1;
+        u_l2.request(L_RD_SHARED, displacing);
+        if (final_revision())
+          expect_path(displacing, 1, what);
+        else
+          wait_ns(300.0);
+        forwards = l2_forwards(victim);
+        u_host.snoop(victim, opcode);
+        wait_ns(200.0);
+        if (!u_host.snoop_out(victim))
+          bench_error($sformatf("%s: snoop to a victim whose BINV has not left was answered", what));
+        settings.hold_l2_ready = 0;
+      end else begin
+        u_l2.hold_line(victim);
+        u_l2.request(L_RD_SHARED, displacing);
+        wait_binv(victim, 0, 1000.0, what);
+        expect_path(displacing, final_revision(), what);
+        forwards = l2_forwards(victim);
+        u_host.snoop(victim, opcode);
+        wait_ns(300.0);
+        if (final_revision() && l2_forwards(victim) == forwards)
+          bench_error($sformatf("%s: snoop to a victim in BINV_SENT was not forwarded", what));
+        if (!final_revision() && l2_forwards(victim) != forwards)
+          bench_error($sformatf("%s: snoop to a base-path victim was forwarded", what));
+        if (!u_host.snoop_out(victim))
+          bench_error($sformatf("%s: snoop to a victim answered before the L2 answered its BINV", what));
+        u_l2.release_line(victim, cycle + 1);
+      end
+      wait_snoop_done(victim, 5000.0);
+      expect_answer_resolved(victim, dirty, what);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim: snoops before the BINV_ACK done");
+  endtask
+
+  // snoops to a victim after the L2's answer: freed, waiting for DAT credits, and written back
+  task automatic case_hit_after_ack();
+    line_addr_t victim;
+    line_addr_t displacing;
+    line_addr_t pending[$];
+    int unsigned forwards;
+    int unsigned reads;
+    int bank;
+
+    // clean answer: the entry is free and the filter no longer has the line
+    for (int round = 0; round < 2; round++) begin
+      bank = round;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "hit_after_ack clean");
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      repeat (2 + 3 * round) @(negedge clk);
+      forwards = l2_forwards(victim);
+      u_host.snoop(victim, round ? H_SNP_INV : H_SNP_DATA);
+      wait_snoop_done(victim, 2000.0);
+      if (l2_forwards(victim) != forwards || u_host.answer_opcode[victim] != G_RSP_I)
+        bench_error("hit_after_ack: snoop to a victim freed by a clean BINV_ACK was not answered RSP_I from the filter");
+      // on the base path the ack starts the entry's own write to the set, which can stall the snoop in F1
+      if (final_revision() && u_host.latencies[u_host.latencies.size() - 1] > 8)
+        bench_error($sformatf("hit_after_ack: snoop to a freed victim took %0d cycles",
+                              u_host.latencies[u_host.latencies.size() - 1]));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+
+    // dirty answer with no DAT credit: the writeback waits, the displacing read goes on
+    victim = fresh_line(0, fresh_set(0));
+    displacing = fresh_line(0, victim[8:1]);
+    make_owned(victim, 1);
+    use_up_dat_credits();
+    reserve_set(victim, pending);
+    u_l2.request(L_RD_SHARED, displacing);
+    wait_binv(victim, 0, 1000.0, "hit_after_ack dirty");
+    if (final_revision()) begin
+      real deadline = $realtime + 2000.0;
+      while (l2_fills(displacing) == 0 && $realtime < deadline)
+        @(negedge clk);
+      if (l2_fills(displacing) == 0)
+        bench_error("hit_after_ack: the displacing read was not filled while its victim's writeback had no DAT credit");
+    end else
+      expect_path(displacing, 0, "hit_after_ack dirty");
+    if (host_writebacks(victim) != 0)
+      bench_error("hit_after_ack: a victim's writeback left with no DAT credit");
+    forwards = l2_forwards(victim);
+    u_host.snoop(victim, H_SNP_INV);
+    wait_ns(300.0);
+    if (!u_host.snoop_out(victim) || l2_forwards(victim) != forwards)
+      bench_error("hit_after_ack: snoop to a dirty victim was answered or forwarded before its writeback left");
+
+    // fault 25 of the message model: the L2 reads the line again, which the reference model fails if it
+    // reaches the host before the victim's WB_ACK
+    reads = host_reads(victim);
+    u_l2.request(L_RD_OWN, victim);
+    wait_ns(200.0);
+    if (host_reads(victim) != reads)
+      bench_error("hit_after_ack: a read of a dirty victim's line went to the host before its writeback");
+    settings.hold_dat_credits = 0;
+    wait_snoop_done(victim, 5000.0);
+    expect_answer_resolved(victim, 1, "hit_after_ack dirty");
+    wait_settled(displacing, 5000.0);
+    settle_lines(pending);
+    drain(10000.0);
+
+    // writeback on the link and WB_ACK held: the snoop is answered at once, a read waits for WB_ACK
+    for (int round = 0; round < 2; round++) begin
+      bank = round;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_writeback(victim, 0, 3000.0, "hit_after_ack WB_SENT");
+      repeat (10) @(negedge clk);
+      reg_write(REG_CNT_CLEAR, all_counters() & 32'hF_0000);
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 1000.0);
+      if (u_host.latencies[u_host.latencies.size() - 1] > 8)
+        bench_error($sformatf("hit_after_ack: snoop to a written-back victim took %0d cycles",
+                              u_host.latencies[u_host.latencies.size() - 1]));
+      if (!u_host.wb_ack_parked(victim))
+        bench_error("hit_after_ack: the host's held WB_ACK is gone");
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_ns(400.0);
+      if (host_reads(victim) != reads)
+        bench_error("hit_after_ack: a read of a victim's line went to the host before its WB_ACK");
+
+      // counter 17 counts the snoop that met the victim, and 18 the one cycle the read began to wait
+      if (final_revision()) begin
+        logic [31:0] counters[FINAL_EVENTS];
+        read_counters(counters);
+        if (counters[CNT_VICTIM_SNOOPS] != 1 || counters[CNT_VICTIM_WAITS] != 1 || counters[CNT_BUFFER_FULL] != 0)
+          bench_error($sformatf("hit_after_ack: CNT[17] to CNT[19] read %0d, %0d, %0d after one snoop and one read met a victim",
+                                counters[17], counters[18], counters[19]));
+      end
+      u_host.release_wb_ack(victim, $realtime);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads)
+        bench_error("hit_after_ack: the read of a victim's line did not go after its WB_ACK");
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim: snoops after the BINV_ACK done");
+  endtask
+
+  // FR-1: the last busy victim frees in the cycle that a request to its line starts to wait
+  task automatic case_wake_race();
+    line_addr_t victim;
+    line_addr_t displacing;
+    line_addr_t pending[$];
+    longint unsigned at;
+    int unsigned binvs;
+    int saved_delay = settings.l2_answer_delay;
+
+    // the clean BINV_ACK from 4 cycles before the request's beat to 8 after it
+    for (int offset = -8; offset <= 4; offset++) begin
+      int bank = offset & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "wake_race");
+      repeat (4) @(negedge clk);
+      at = cycle + 4;
+      u_l2.request_at((offset % 3 == 0) ? L_RD_SHARED : L_RD_OWN, victim, at);
+      u_l2.release_line(victim, longint'(at) - longint'(offset));
+      wait_settled(victim, 5000.0);
+      if (l2_fills(victim) == 0)
+        bench_error($sformatf("wake_race: the read of a victim whose BINV_ACK came %0d cycles after it never completed",
+                              -offset));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("wake_race: clean frees around R1 done");
+
+    // the host's WB_ACK from 4 cycles before the request's beat to 8 after it
+    for (int offset = -8; offset <= 4; offset++) begin
+      int bank = offset & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_writeback(victim, 0, 3000.0, "wake_race");
+      repeat (4) @(negedge clk);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_OWN, victim, at);
+      // the host sends at the first edge at or after the time, and the gateway takes it one edge later
+      u_host.release_wb_ack(victim, $realtime + (4.5 - offset) * period_ns);
+      wait_settled(victim, 5000.0);
+      if (l2_fills(victim) == 0)
+        bench_error($sformatf("wake_race: the read of a victim whose WB_ACK came about %0d cycles after it never completed",
+                              -offset));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("wake_race: WB_ACK frees around R1 done");
+
+    // a request allocated before its line became a victim meets it in its lookup, and the L2's
+    // answer frees the victim from the cycle its BINV arrives to seven cycles later
+    settings.l2_answer_delay = 0;
+    for (int round = 0; round < 16; round++) begin
+      int bank = round & 1;
+      int delay = round / 2;
+      logic [3:0] opcode = (round % 4 < 2) ? L_UPGRADE : L_EVICT;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      @(negedge clk);
+      u_l2.request(L_RD_SHARED, displacing);
+      u_l2.request(opcode, victim);
+      wait_binv(victim, 0, 1000.0, "wake_race lookup");
+      u_l2.release_line(victim, cycle + delay);
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.l2_answer_delay = saved_delay;
+    bench_note("wake_race: frees around a lookup done");
+
+    // the L2 sends UPGRADE of a shared victim, then takes its BINV and answers on the next beat, which
+    // the gateway holds back for 0 to 6 cycles after the UPGRADE
+    settings.l2_answer_delay = 0;
+    for (int delay = 0; delay <= 6; delay++) begin
+      int bank = delay & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      settings.hold_l2_ready = 1;
+      u_l2.request(L_RD_SHARED, displacing);
+      if (final_revision())
+        expect_path(displacing, 1, "wake_race upgrade");
+      else
+        wait_ns(300.0);
+      at = cycle + 2;
+      binvs = l2_binvs(victim);
+      u_l2.request_at(L_UPGRADE, victim, at);
+      while (cycle < at + delay)
+        @(negedge clk);
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, binvs, 1000.0, "wake_race upgrade");
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.l2_answer_delay = saved_delay;
+    bench_note("wake_race: UPGRADE beside the BINV_ACK done");
+  endtask
+
+  // Fault 25 of the message model: the L2 reads a dirty victim's line again as soon as it has answered
+  // the BINV, and the host holds the victim's WB_ACK for a while. The read waits until the victim
+  // entry is FREE, and a snoop in between is answered RSP_I at once, since no filter way holds the line.
+  task automatic case_victim_reread();
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      int unsigned reads;
+      string what = $sformatf("victim_reread %0d", round);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, what);
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_writeback(victim, 0, 3000.0, what);
+      repeat (10) @(negedge clk);
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 1000.0);
+      if (u_host.answer_opcode[victim] != G_RSP_I)
+        bench_error($sformatf("%s: a snoop to a victim in WB_SENT got opcode %0d", what, u_host.answer_opcode[victim]));
+      wait_ns(300.0);
+      if (host_reads(victim) != reads)
+        bench_error($sformatf("%s: the read of a victim's line went to the host before its WB_ACK", what));
+      u_host.release_wb_ack(victim, $realtime);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads)
+        bench_error($sformatf("%s: the read of a victim's line did not go after its WB_ACK", what));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim_reread: done");
+  endtask
+
+  // Fault 27 of the message model, once for each victim entry: an UPGRADE, allocated just behind the
+  // read that takes its line as a victim, meets the victim at its lookup and begins to wait exactly
+  // once (counter 18), on its own victim. The victims are then freed from the last one down, and each
+  // UPGRADE must go to the host, as RD_OWN, while the entries below its victim are still busy.
+  task automatic case_victim_upgrade_wait();
+    line_addr_t victims[$];
+    line_addr_t displacing[$];
+    line_addr_t pending[$];
+    line_addr_t more[$];
+    logic [31:0] value;
+    int saved_delay = settings.l2_answer_delay;
+    settings.l2_answer_delay = 0;
+    for (int k = 0; k < FINAL_VICTIM_ENTRIES; k++) begin
+      victims.push_back(fresh_line(k % 2, fresh_set(k % 2)));
+      displacing.push_back(fresh_line(k % 2, victims[k][8:1]));
+    end
+    make_lines(victims, L2_S);
+    foreach (victims[k]) begin
+      reserve_set(victims[k], more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(victims[k]);
+      reg_write(REG_CNT_CLEAR, all_counters() & 32'h4_0000);
+      @(negedge clk);
+      u_l2.request(L_RD_SHARED, displacing[k]);
+      u_l2.request(L_UPGRADE, victims[k]);
+      wait_binv(victims[k], 0, 1000.0, "victim_upgrade_wait");
+      wait_ns(200.0);
+      if (host_reads(victims[k]) != 1)
+        bench_error($sformatf("victim_upgrade_wait: the UPGRADE of victim %0d went to the host before the victim resolved", k));
+      if (final_revision()) begin
+        reg_read(REG_CNT + 12'(4 * CNT_VICTIM_WAITS), value);
+        if (value != 1)
+          bench_error($sformatf("victim_upgrade_wait: CNT[18] reads %0d after one lookup met victim entry %0d", value, k));
+      end
+    end
+    for (int k = FINAL_VICTIM_ENTRIES - 1; k >= 0; k--) begin
+      u_l2.release_line(victims[k], cycle + 1);
+      wait_settled(victims[k], 3000.0);
+      if (host_reads(victims[k]) != 2)
+        bench_error($sformatf("victim_upgrade_wait: the UPGRADE of victim %0d did not go once its victim freed", k));
+    end
+    foreach (displacing[k])
+      wait_settled(displacing[k], 5000.0);
+    settle_lines(pending);
+    settings.l2_answer_delay = saved_delay;
+    drain(10000.0);
+    bench_note("victim_upgrade_wait: done");
+  endtask
+
+  // FR-2: an UPGRADE behind a live entry whose line is also a busy victim waits for the entry, so the
+  // snoop blocked on that entry replays first
+  task automatic case_blocked_then_victim();
+    int saved_grant = settings.grant_exclusive_percent;
+    for (int round = 0; round < 2; round++) begin
+      int bank = round;
+      line_addr_t line = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, line[8:1]);
+      line_addr_t pending[$];
+      line_addr_t owned[$];
+      real deadline;
+      for (int i = 0; i < EGRESS_RSP_SLOTS; i++)
+        owned.push_back(fresh_line(1 - bank, fresh_set(1 - bank)));
+      make_lines(owned, L2_E);
+      settings.grant_exclusive_percent = 0;
+      u_l2.request(L_RD_SHARED, line);
+      wait_host_read(line, 0, 2000.0);
+      repeat (20) @(negedge clk);
+      u_host.snoop(line, round ? H_SNP_INV : H_SNP_DATA);
+      repeat (30) @(negedge clk);
+
+      // forwards that the L2 does not answer hold every answer slot, so the blocked snoop cannot replay
+      foreach (owned[i]) begin
+        u_l2.hold_line(owned[i]);
+        u_host.snoop(owned[i], H_SNP_INV);
+      end
+      deadline = $realtime + 3000.0;
+      while (l2_fills(line) == 0 && $realtime < deadline)
+        @(negedge clk);
+      if (l2_fills(line) == 0)
+        bench_error("blocked_then_victim: the read with a blocked snoop was never filled");
+
+      // the line becomes a victim while its entry completes, then the L2 asks to upgrade it
+      reserve_set(line, pending);
+      settings.hold_l2_ready = 1;
+      u_l2.request(L_RD_SHARED, displacing);
+      if (final_revision())
+        expect_path(displacing, 1, "blocked_then_victim");
+      else
+        wait_ns(300.0);
+      u_l2.request(L_UPGRADE, line);
+      wait_ns(100.0);
+      settings.hold_l2_ready = 0;
+      wait_ns(500.0);
+      if (!u_host.snoop_out(line))
+        bench_error("blocked_then_victim: the blocked snoop replayed with every answer slot held");
+      if (host_reads(line) > 1)
+        bench_error("blocked_then_victim: a later request went to the host ahead of the snoop blocked on its line");
+      foreach (owned[i])
+        u_l2.release_line(owned[i], cycle + 1);
+      wait_snoop_done(line, 10000.0);
+      wait_settled(line, 10000.0);
+      if (host_reads(line) < 2 || u_host.read_cycle[line] <= u_host.answer_cycle[line])
+        bench_error("blocked_then_victim: the UPGRADE did not go to the host after the blocked snoop's answer");
+      foreach (owned[i])
+        wait_snoop_done(owned[i], 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    bench_note("blocked_then_victim: done");
+  endtask
+
+  // Faults 21 to 23 of the message model: a host snoop waits in a read's list, the read installs, and
+  // a conflict takes the line as a victim before the snoop replays. The replay meets the victim in
+  // BINV_SENT and is forwarded, and a dirty victim's data comes back with the BINV_ACK, so the snoop's
+  // RSP_I leaves after the victim's writeback. In the last two rounds the L2 answers the BINV first and
+  // the writeback has no DAT credit, so the replay meets the victim in WB and its RSP_I waits.
+  task automatic case_victim_snoop_replay(input int first_round, input int last_round, input string name);
+    int saved_grant = settings.grant_exclusive_percent;
+    for (int round = first_round; round <= last_round; round++) begin
+      int bank = round % 2;
+      bit dirty = round >= 2;
+      bit in_wb = round >= 4;
+      line_addr_t line = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, line[8:1]);
+      line_addr_t pending[$];
+      line_addr_t owned[$];
+      int unsigned forwards;
+      string what = $sformatf("%s %0d", name, round);
+      for (int i = 0; i < EGRESS_RSP_SLOTS; i++)
+        owned.push_back(fresh_line(1 - bank, fresh_set(1 - bank)));
+      make_lines(owned, L2_E);
+      if (in_wb)
+        use_up_dat_credits();
+      settings.grant_exclusive_percent = dirty ? 100 : 0;
+      u_l2.request(dirty ? L_RD_OWN : L_RD_SHARED, line);
+      wait_host_read(line, 0, 2000.0);
+      repeat (20) @(negedge clk);
+      u_host.snoop(line, bank ? H_SNP_INV : H_SNP_DATA);
+      repeat (30) @(negedge clk);
+
+      // forwards that the L2 does not answer hold every answer slot, so the blocked snoop waits
+      foreach (owned[i]) begin
+        u_l2.hold_line(owned[i]);
+        u_host.snoop(owned[i], H_SNP_INV);
+      end
+      wait_state(line, dirty ? L2_E : L2_S, 3000.0);
+      if (dirty)
+        u_l2.write(line);
+
+      // the line is taken as a victim, and the L2 holds its answer to the BINV
+      reserve_set(line, pending);
+      u_l2.hold_line(line);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(line, 0, 1000.0, what);
+      forwards = l2_forwards(line);
+      if (in_wb) begin
+        u_l2.release_line(line, cycle + 1);
+        while (!u_l2.binv_ack_cycle.exists(line))
+          @(negedge clk);
+        repeat (10) @(negedge clk);
+      end
+      foreach (owned[i])
+        u_l2.release_line(owned[i], cycle + 1);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(line))
+        bench_error($sformatf("%s: the replay was answered before its victim resolved", what));
+      if (final_revision() && !in_wb && l2_forwards(line) == forwards)
+        bench_error($sformatf("%s: the replay that met a victim in BINV_SENT was not forwarded", what));
+      if (in_wb && l2_forwards(line) != forwards)
+        bench_error($sformatf("%s: the replay that met a victim in WB was forwarded", what));
+      settings.hold_dat_credits = 0;
+      u_l2.release_line(line, cycle + 1);
+      wait_snoop_done(line, 5000.0);
+      expect_answer_resolved(line, dirty, what);
+      foreach (owned[i])
+        wait_snoop_done(owned[i], 5000.0);
+      wait_settled(line, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    bench_note($sformatf("%s: done", name));
+  endtask
+
+  // FR-4: messages of the displacing line reach the L2 while the victim's BINV is unanswered
+  task automatic case_displacing_snoop();
+    int saved_grant = settings.grant_exclusive_percent;
+    settings.grant_exclusive_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      int bank = round;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      real deadline;
+      make_owned(victim, round);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "displacing_snoop");
+      if (final_revision()) begin
+        deadline = $realtime + 2000.0;
+        while (l2_fills(displacing) == 0 && $realtime < deadline)
+          @(negedge clk);
+        if (l2_fills(displacing) == 0)
+          bench_error("displacing_snoop: the displacing line was not filled while its victim's BINV was unanswered");
+        if (round == 0) begin
+          // a forwarded snoop of the displacing line
+          u_host.snoop(displacing, H_SNP_INV);
+          wait_snoop_done(displacing, 3000.0);
+          if (l2_forwards(displacing) == 0)
+            bench_error("displacing_snoop: snoop to an owned displacing line was not forwarded");
+        end else begin
+          // the displacing line's dirty EVICT, whose BINV the L2 takes first
+          u_l2.write(displacing);
+          u_l2.request(L_EVICT, displacing);
+          wait_binv(displacing, 0, 2000.0, "displacing_snoop");
+          wait_writeback(displacing, 0, 3000.0, "displacing_snoop");
+        end
+        if (!u_l2.binv_open.exists(victim))
+          bench_error("displacing_snoop: the victim's BINV was answered before the displacing line's messages");
+      end else begin
+        wait_ns(600.0);
+        if (l2_fills(displacing) != 0)
+          bench_error("displacing_snoop: a base-path conflict filled the displacing line before its victim's BINV_ACK");
+      end
+      u_l2.release_line(victim, cycle + 1);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    bench_note("displacing_snoop: done");
+  endtask
+
+  // FR-11 and the full buffer: serial set conflicts in bank 1 with every victim's answer held take
+  // victim entries until all are busy, then the base path; VICTIM_CTRL[0] = 0 forces the base path
+  task automatic case_bank1_conflicts();
+    int sets = final_revision() ? settings.victim_entries + 3 : 3;
+    int set_ids[$];
+    line_addr_t residents[$];
+    line_addr_t displacing[$];
+    line_addr_t victims[$];
+    logic [31:0] value;
+    logic [31:0] counters[FINAL_EVENTS];
+    int taken = 0;
+    int base_path = -1;
+    int unsigned binvs;
+    real deadline;
+    for (int i = 0; i < sets; i++) begin
+      set_ids.push_back(fresh_set(1));
+      for (int way = 0; way < FILTER_WAYS; way++)
+        residents.push_back(fresh_line(1, set_ids[i]));
+    end
+    make_lines(residents, L2_S);
+    foreach (residents[i])
+      u_l2.hold_line(residents[i]);
+    drain_holding();
+    reg_write(REG_CNT_CLEAR, all_counters());
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h3);
+
+    // one conflict at a time, each after the last one's back-invalidate
+    for (int i = 0; i < sets - 2; i++) begin
+      displacing.push_back(fresh_line(1, set_ids[i]));
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing[i]);
+      deadline = $realtime + 1000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      victims.push_back(u_l2.last_binv_addr);
+      wait_host_read(displacing[i], 0, 400.0);
+      if (host_reads(displacing[i]) != 0) begin
+        if (base_path >= 0)
+          bench_error($sformatf("bank1_conflicts: conflict %0d took a victim entry after conflict %0d took the base path",
+                                i, base_path));
+        else
+          taken++;
+      end else if (base_path < 0)
+        base_path = i;
+    end
+    bench_note($sformatf("bank1_conflicts: %0d conflicts in a row took victim entries, then the base path", taken));
+    if (taken != settings.victim_entries)
+      bench_error($sformatf("bank1_conflicts: %0d victim entries were taken, PARAMS gives %0d", taken,
+                            settings.victim_entries));
+    $display("FIGURE victim_entries %0d", taken);
+    if (!final_revision()) begin
+      quiet();
+      drain(20000.0);
+      return;
+    end
+
+    // registers with the buffer full
+    reg_read(REG_VICTIM_STATUS, value);
+    if (value[4:0] != 5'(taken) || value[12:8] != 5'(taken))
+      bench_error($sformatf("bank1_conflicts: VICTIM_STATUS reads 0x%08h with %0d entries busy", value, taken));
+    u_host.snoop(victims[0], H_SNP_DATA);
+    wait_ns(300.0);
+    read_counters(counters);
+    if (counters[CNT_VICTIMS_TAKEN] != taken || counters[EV_SET_CONFLICT] != taken + 1
+        || counters[CNT_VICTIM_SNOOPS] != 1 || counters[CNT_VICTIM_WAITS] != 0 || counters[CNT_BUFFER_FULL] == 0)
+      bench_error($sformatf("bank1_conflicts: counters 11, 16 to 19 read %0d, %0d, %0d, %0d, %0d", counters[11],
+                            counters[16], counters[17], counters[18], counters[19]));
+
+    // four victims free: the base-path conflict still waits for its own victim
+    for (int i = 0; i < 4; i++)
+      u_l2.release_line(victims[i], cycle + 1);
+    wait_snoop_done(victims[0], 3000.0);
+    expect_answer_resolved(victims[0], 0, "bank1_conflicts");
+    reg_read(REG_VICTIM_STATUS, value);
+    if (value[4:0] != 5'(taken - 4) || value[12:8] != 5'(taken))
+      bench_error($sformatf("bank1_conflicts: VICTIM_STATUS reads 0x%08h after four entries freed", value));
+    reg_write(REG_VICTIM_CTRL, 32'h3);
+    reg_read(REG_VICTIM_STATUS, value);
+    if (value[12:8] != 5'(taken - 4))
+      bench_error($sformatf("bank1_conflicts: VICTIM_STATUS reads 0x%08h after its clear", value));
+    if (host_reads(displacing[taken]) != 0)
+      bench_error("bank1_conflicts: the base-path conflict's read went before its own victim was resolved");
+    u_l2.release_line(victims[taken], cycle + 1);
+    wait_host_read(displacing[taken], 0, 2000.0);
+    if (host_reads(displacing[taken]) == 0)
+      bench_error("bank1_conflicts: the base-path conflict's read never went");
+
+    // VICTIM_CTRL[0] = 0: the base path with free entries; 1 again: a victim entry
+    for (int enable = 0; enable < 2; enable++) begin
+      int i = sets - 2 + enable;
+      reg_write(REG_VICTIM_CTRL, 32'(enable));
+      displacing.push_back(fresh_line(1, set_ids[i]));
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_SHARED, displacing[i]);
+      deadline = $realtime + 1000.0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(negedge clk);
+      victims.push_back(u_l2.last_binv_addr);
+      expect_path(displacing[i], enable, $sformatf("bank1_conflicts with VICTIM_CTRL[0] = %0d", enable));
+    end
+    quiet();
+    drain(20000.0);
+    read_counters(counters);
+    if (counters[CNT_VICTIMS_TAKEN] != taken + 1 || counters[EV_SET_CONFLICT] != taken + 3)
+      bench_error($sformatf("bank1_conflicts: counters 11 and 16 read %0d and %0d at the end", counters[11],
+                            counters[16]));
+    bench_note("bank1_conflicts: done");
+  endtask
+
+  // FR-3: answers join the order from every source in the same cycles (a direct answer, an L2 answer
+  // that releases a held one, a writeback that releases another), then a read of a line whose dirty
+  // answer waits for a DAT credit must stay behind that answer
+  task automatic case_answers_same_cycle();
+    for (int offset = -2; offset <= 3; offset++) begin
+      line_addr_t written = fresh_line(0, fresh_set(0));
+      line_addr_t written_displacing = fresh_line(0, written[8:1]);
+      line_addr_t held = fresh_line(1, fresh_set(1));
+      line_addr_t held_displacing = fresh_line(1, held[8:1]);
+      line_addr_t again = fresh_line(1, fresh_set(1));
+      line_addr_t pending[$];
+      line_addr_t more[$];
+      line_addr_t misses[$];
+      longint unsigned at;
+      make_owned(written, 1);
+      make_owned(again, 1);
+      make_shared(held);
+
+      // Both victims are taken while the L2 holds their answers. The dirty answer comes after both
+      // sets are reserved, because its writeback then waits at the head of link egress's request queue
+      // for a DAT credit and every later read waits behind it.
+      use_up_dat_credits();
+      reserve_set(written, pending);
+      u_l2.hold_line(written);
+      u_l2.request(L_RD_SHARED, written_displacing);
+      wait_binv(written, 0, 1000.0, "answers_same_cycle");
+      reserve_set(held, more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(held);
+      u_l2.request(L_RD_SHARED, held_displacing);
+      wait_binv(held, 0, 1000.0, "answers_same_cycle");
+
+      // a dirty victim whose writeback has no DAT credit, and a snoop whose RSP_I waits for it
+      u_l2.release_line(written, cycle + 1);
+      while (!u_l2.binv_ack_cycle.exists(written))
+        @(negedge clk);
+      repeat (20) @(negedge clk);
+      u_host.snoop(written, H_SNP_INV);
+
+      // a clean victim whose BINV_ACK and forwarded snoop's answer the L2 holds
+      u_host.snoop(held, H_SNP_DATA);
+
+      // a dirty line that the L2 gives up to a forwarded snoop and asks for again at once
+      u_l2.hold_line(again);
+      u_host.snoop(again, H_SNP_INV);
+      wait_ns(200.0);
+      if (!u_host.snoop_out(written) || host_writebacks(written) != 0)
+        bench_error($sformatf("answers_same_cycle %0d: the dirty victim's writeback or its snoop's answer left with no DAT credit",
+                              offset));
+
+      // the releases, with snoop misses answered at F4 around them
+      at = cycle + 12;
+      for (int i = 0; i < 12; i++) begin
+        misses.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+        u_host.snoop(misses[i], H_SNP_DATA);
+      end
+      u_l2.reread_after_snoop = 1;
+      u_host.grant_held(2, 1, $realtime + (12.5 + offset) * period_ns);
+      u_l2.release_line(held, at);
+      u_l2.release_line(again, at + 2);
+      wait_ns(600.0);
+      u_l2.reread_after_snoop = 0;
+      if (final_revision() && host_reads(again) > 1 && u_host.snoop_out(again))
+        bench_error($sformatf("answers_same_cycle %0d: the L2's read of a line left ahead of the dirty answer of its snoop",
+                              offset));
+      settings.hold_dat_credits = 0;
+      wait_snoop_done(written, 5000.0);
+      wait_snoop_done(held, 5000.0);
+      wait_snoop_done(again, 5000.0);
+      expect_answer_resolved(written, 1, $sformatf("answers_same_cycle %0d", offset));
+      expect_answer_resolved(held, 0, $sformatf("answers_same_cycle %0d", offset));
+      foreach (misses[i])
+        wait_snoop_done(misses[i], 5000.0);
+      wait_settled(again, 5000.0);
+      wait_settled(written_displacing, 5000.0);
+      wait_settled(held_displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("answers_same_cycle: done");
+  endtask
+
+  // The fabric egress stalls with two forwards and then a back-invalidate in it, so its round robin
+  // offers the snoop forwarded to a new victim ahead of the victim's own BINV. The lines for the stall
+  // are made before the victim's set is reserved, and the caller lets the L2 take beats again and
+  // settles them.
+  task automatic make_stall_lines(output line_addr_t others[$]);
+    others.delete();
+    for (int i = 0; i < 3; i++) begin
+      others.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+      make_owned(others[i], i == 2);
+    end
+  endtask
+
+  task automatic stall_for_forward_first(input line_addr_t victim, input line_addr_t displacing,
+                                         input logic [3:0] opcode, input string what, input line_addr_t others[$]);
+    settings.hold_l2_ready = 1;
+    for (int i = 0; i < 2; i++)
+      u_host.snoop(others[i], H_SNP_DATA);
+    wait_ns(100.0);
+    u_l2.request(L_EVICT, others[2]);
+    wait_ns(100.0);
+    u_l2.request(L_RD_SHARED, displacing);
+    if (final_revision())
+      expect_path(displacing, 1, what);
+    else
+      wait_ns(300.0);
+    u_host.snoop(victim, opcode);
+    wait_ns(100.0);
+  endtask
+
+  task automatic settle_stalled(input line_addr_t others[$]);
+    for (int i = 0; i < 2; i++)
+      wait_snoop_done(others[i], 3000.0);
+    wait_settled(others[2], 5000.0);
+  endtask
+
+  // FR-3, two releases in one cycle: a clean victim whose forwarded snoop the L2 answered before its
+  // BINV, and a dirty victim with a held RSP_I, resolve together when the BINV_ACK and the writeback's
+  // DAT credit are timed to meet
+  task automatic case_two_releases();
+    // the base path has no held answers, so one round is enough there
+    for (int offset = final_revision() ? -10 : 0; offset <= 2; offset++) begin
+      line_addr_t written = fresh_line(0, fresh_set(0));
+      line_addr_t written_displacing = fresh_line(0, written[8:1]);
+      line_addr_t misses[$];
+      line_addr_t clean = fresh_line(1, fresh_set(1));
+      line_addr_t clean_displacing = fresh_line(1, clean[8:1]);
+      line_addr_t others[$];
+      line_addr_t pending[$];
+      line_addr_t more[$];
+      longint unsigned at;
+      string what = $sformatf("two_releases %0d", offset);
+      make_stall_lines(others);
+      make_owned(written, 1);
+      make_shared(clean);
+
+      // the clean victim, whose forwarded snoop reaches the L2 ahead of its BINV
+      reserve_set(clean, pending);
+      u_l2.hold_line(clean);
+      stall_for_forward_first(clean, clean_displacing, H_SNP_DATA, what, others);
+      settings.hold_l2_ready = 0;
+      wait_binv(clean, 0, 1000.0, what);
+      if (final_revision() && !(u_l2.forward_cycle.exists(clean) && u_l2.forward_cycle[clean] < u_l2.binv_cycle[clean]))
+        bench_error($sformatf("%s: the clean victim's forwarded snoop did not reach the L2 ahead of its BINV", what));
+      settle_stalled(others);
+
+      // the dirty victim, its answer held by the L2 until the DAT credits are used up
+      use_up_dat_credits();
+      reserve_set(written, more);
+      foreach (more[i])
+        pending.push_back(more[i]);
+      u_l2.hold_line(written);
+      u_l2.request(L_RD_SHARED, written_displacing);
+      wait_binv(written, 0, 1000.0, what);
+      u_l2.release_line(written, cycle + 1);
+      while (!u_l2.binv_ack_cycle.exists(written))
+        @(negedge clk);
+      repeat (10) @(negedge clk);
+      u_host.snoop(written, H_SNP_INV);
+      wait_ns(100.0);
+
+      // the clean victim's two answers and one DAT credit around the same cycle, with snoop misses
+      // answered at F4 around them
+      at = cycle + 10;
+      u_l2.release_line(clean, at);
+      u_host.grant_held(2, 1, $realtime + (11.5 + offset) * period_ns);
+      for (int i = 0; i < 8; i++) begin
+        misses.push_back(fresh_line(i % 2, fresh_set(i % 2)));
+        u_host.snoop(misses[i], H_SNP_DATA);
+      end
+      wait_ns(300.0);
+      settings.hold_dat_credits = 0;
+      foreach (misses[i])
+        wait_snoop_done(misses[i], 5000.0);
+      wait_snoop_done(written, 5000.0);
+      wait_snoop_done(clean, 5000.0);
+      expect_answer_resolved(written, 1, what);
+      expect_answer_resolved(clean, 0, what);
+      wait_settled(written_displacing, 5000.0);
+      wait_settled(clean_displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("two_releases: done");
+  endtask
+
+  // Fault 28 of the message model: the L2 answers a snoop forwarded to victim A with the data and
+  // keeps A shared, sends UPGRADE of A, and only then answers the BINV clean. The UPGRADE waits for the
+  // victim, goes to the host as RD_OWN, and leaves after the held RSP_S_DATA.
+  task automatic case_victim_upgrade_release();
+    // the base path never forwards a snoop to a line being given up
+    if (!final_revision())
+      return;
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      line_addr_t others[$];
+      int unsigned reads;
+      int unsigned as_read;
+      real deadline;
+      string what = $sformatf("victim_upgrade_release %0d", round);
+      make_stall_lines(others);
+      make_owned(victim, 1);
+      u_l2.keep_shared[victim] = 1;
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.stop_after_forward[victim] = 1;
+      stall_for_forward_first(victim, displacing, H_SNP_DATA, what, others);
+      settings.hold_l2_ready = 0;
+
+      // the forward reaches the L2 and the L2 stops there, with the BINV still in the gateway
+      deadline = $realtime + 1000.0;
+      while (!u_l2.forward_cycle.exists(victim) && $realtime < deadline)
+        @(negedge clk);
+      if (!u_l2.forward_cycle.exists(victim) || l2_binvs(victim) != 0) begin
+        bench_error($sformatf("%s: the snoop to the victim did not reach the L2 ahead of its BINV", what));
+        u_l2.stop_after_forward.delete(victim);
+        settings.hold_l2_ready = 0;
+      end
+      u_l2.release_oldest(victim, cycle + 1);
+      wait_ns(50.0);
+      reads = host_reads(victim);
+      as_read = ref_model.counts.upgrades_as_read;
+      u_l2.request(L_UPGRADE, victim);
+      wait_ns(200.0);
+      if (host_reads(victim) != reads || !u_host.snoop_out(victim))
+        bench_error($sformatf("%s: the UPGRADE or the held answer left before the victim resolved", what));
+
+      // the BINV reaches the L2, which answers it clean
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, 0, 1000.0, what);
+      u_l2.release_line(victim, cycle + 1);
+      wait_snoop_done(victim, 3000.0);
+      wait_settled(victim, 5000.0);
+      if (host_reads(victim) == reads || u_host.read_cycle[victim] <= u_host.answer_cycle[victim])
+        bench_error($sformatf("%s: the UPGRADE did not go to the host after the held answer", what));
+      if (ref_model.counts.upgrades_as_read == as_read)
+        bench_error($sformatf("%s: the UPGRADE of a line the L2 gave up to a BINV was not sent as RD_OWN", what));
+      expect_answer_resolved(victim, 0, what);
+      settle_stalled(others);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    bench_note("victim_upgrade_release: done");
+  endtask
+
+  // Fault 24 of the message model: the L2 evicts dirty A just after a read takes A as a victim, and
+  // the host holds the victim's WB_ACK until its own snoop to A is answered. The snoop's RSP_I leaves
+  // once the WB is on the link, then the WB_ACK comes and the EVICT entry looks up and ends.
+  task automatic case_victim_wb_ack_held();
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t victim = fresh_line(round, fresh_set(round));
+      line_addr_t displacing = fresh_line(round, victim[8:1]);
+      line_addr_t pending[$];
+      string what = $sformatf("victim_wb_ack_held %0d", round);
+      make_owned(victim, 1);
+      use_up_dat_credits();
+      reserve_set(victim, pending);
+      settings.hold_l2_ready = 1;
+      u_l2.request(L_RD_SHARED, displacing);
+      if (final_revision())
+        expect_path(displacing, 1, what);
+      else
+        wait_ns(300.0);
+      u_l2.request(L_EVICT, victim);
+      wait_ns(100.0);
+      settings.hold_l2_ready = 0;
+      wait_binv(victim, 0, 1000.0, what);
+      while (!u_l2.binv_ack_cycle.exists(victim))
+        @(negedge clk);
+      settings.hold_wb_ack_for_snoop = 1;
+      u_host.snoop(victim, round ? H_SNP_DATA : H_SNP_INV);
+      wait_ns(300.0);
+      if (!u_host.snoop_out(victim) || host_writebacks(victim) != 0)
+        bench_error($sformatf("%s: the victim's writeback or its snoop's answer left with no DAT credit", what));
+      settings.hold_dat_credits = 0;
+      wait_snoop_done(victim, 5000.0);
+      expect_answer_resolved(victim, 1, what);
+      wait_settled(victim, 5000.0);
+      settings.hold_wb_ack_for_snoop = 0;
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+      drain(10000.0);
+    end
+    bench_note("victim_wb_ack_held: done");
+  endtask
+
+  // Fault 31 of the pipeline model: a snoop to A enters the pipeline in each cycle around the F4 of
+  // the lookup that takes A as a victim, and must find A in the filter or in the buffer
+  task automatic case_victim_late_write();
+    for (int offset = 0; offset < 16; offset++) begin
+      int bank = offset % 2;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      longint unsigned at;
+      if (offset % 4 < 2)
+        make_shared(victim);
+      else
+        make_owned(victim, offset % 4 == 3);
+      reserve_set(victim, pending);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_SHARED, displacing, at);
+      while (cycle < at + offset)
+        @(negedge clk);
+      u_host.snoop(victim, (offset % 3 == 0) ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    drain(10000.0);
+    bench_note("victim_late_write: done");
+  endtask
+
+  // The base path inside the final revision, with VICTIM_CTRL[0] = 0: a request to a victim way waits
+  // for the entry that evicts it, and a request into the set of an entry owed a WB_ACK waits for that
+  // entry. The WB_ACK is swept across the request's lookup, so that the lookup sees the entry owed it
+  // in the last rounds that can and no longer in the next ones.
+  task automatic case_base_path_waits();
+    line_addr_t victim;
+    line_addr_t displacing;
+    line_addr_t neighbour;
+    line_addr_t pending[$];
+    int unsigned reads;
+    longint unsigned at;
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h0);
+
+    // a read of the victim's own line while the L2 holds its answer
+    for (int round = 0; round < 2; round++) begin
+      victim = fresh_line(round, fresh_set(round));
+      displacing = fresh_line(round, victim[8:1]);
+      make_shared(victim);
+      reserve_set(victim, pending);
+      u_l2.hold_line(victim);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_binv(victim, 0, 1000.0, "base_path_waits");
+      expect_path(displacing, 0, "base_path_waits");
+      reads = host_reads(victim);
+      u_l2.request(round ? L_RD_SHARED : L_RD_OWN, victim);
+      wait_ns(300.0);
+      if (host_reads(victim) != reads)
+        bench_error("base_path_waits: a request to a line being evicted went to the host before the eviction");
+      u_l2.release_line(victim, cycle + 1);
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+
+    // a read in the set of a dirty victim whose WB_ACK the host holds
+    for (int offset = -2; offset <= 4; offset++) begin
+      int bank = offset & 1;
+      victim = fresh_line(bank, fresh_set(bank));
+      displacing = fresh_line(bank, victim[8:1]);
+      neighbour = fresh_line(bank, victim[8:1]);
+      make_owned(victim, 1);
+      u_host.hold_wb_ack(victim);
+      reserve_set(victim, pending);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_writeback(victim, 0, 3000.0, "base_path_waits");
+
+      // the owner's own fill is done first, so that the WB_ACK alone sets its retire
+      while (l2_fills(displacing) == 0 && u_l2.pending(displacing))
+        @(negedge clk);
+      repeat (20) @(negedge clk);
+      at = cycle + 4;
+      u_l2.request_at(L_RD_SHARED, neighbour, at);
+      u_host.release_wb_ack(victim, $realtime + (10.5 - offset) * period_ns);
+      while (cycle <= at)
+        @(negedge clk);
+      wait_settled(neighbour, 5000.0);
+      if (l2_fills(neighbour) == 0)
+        bench_error($sformatf("base_path_waits: the read beside a victim owed its WB_ACK never completed (offset %0d)",
+                              offset));
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h1);
+    drain(10000.0);
+    bench_note("base_path_waits: done");
+  endtask
+
+  // FR-8: victims and base-path entries whose answers the L2 holds take every snoop-response line,
+  // three more victims and snoops to their set follow, so that a victim waits in BINV for a line while
+  // the snoop forwarded to it holds one, and all completes once the L2 answers
+  task automatic case_lines_exhausted();
+    line_addr_t victim_sets[$];
+    line_addr_t base_sets[$];
+    line_addr_t last_set_lines[$];
+    line_addr_t displacing[$];
+    int victim_set_ids[2];
+    int base_set_ids[6];
+    line_addr_t last_displacing;
+    int waiting;
+    int base_before;
+    int base_after;
+    int victims_before;
+    int victims_after;
+    int freeing;
+    int last_set_id = fresh_set(0);
+    int unsigned binvs;
+    int unsigned stalled_at;
+    real quiet_since;
+    line_addr_t victim;
+    for (int i = 0; i < 2; i++) begin
+      victim_set_ids[i] = fresh_set(0);
+      for (int way = 0; way < FILTER_WAYS; way++)
+        victim_sets.push_back(fresh_line(0, victim_set_ids[i]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      base_set_ids[i] = fresh_set(1);
+      for (int way = 0; way < FILTER_WAYS; way++)
+        base_sets.push_back(fresh_line(1, base_set_ids[i]));
+    end
+    for (int way = 0; way < FILTER_WAYS; way++)
+      last_set_lines.push_back(fresh_line(0, last_set_id));
+    make_lines(victim_sets, L2_S);
+    make_lines(base_sets, L2_S);
+    make_lines(last_set_lines, L2_M);
+    foreach (victim_sets[i])
+      u_l2.hold_line(victim_sets[i]);
+    foreach (base_sets[i])
+      u_l2.hold_line(base_sets[i]);
+
+    // thirteen victims, then base-path conflicts until no further back-invalidate finds a line
+    binvs = u_l2.binvs_received;
+    for (int i = 0; i < 2 * FILTER_WAYS - 3; i++) begin
+      displacing.push_back(fresh_line(0, victim_set_ids[i / FILTER_WAYS]));
+      u_l2.request(L_RD_SHARED, displacing[i]);
+    end
+    wait_ns(600.0);
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h0);
+    for (int i = 0; i < 6 * FILTER_WAYS; i++)
+      u_l2.request(L_RD_SHARED, fresh_line(1, base_set_ids[i / FILTER_WAYS]));
+    quiet_since = $realtime;
+    stalled_at = u_l2.binvs_received;
+    while ($realtime < quiet_since + 400.0) begin
+      @(negedge clk);
+      if (u_l2.binvs_received != stalled_at) begin
+        stalled_at = u_l2.binvs_received;
+        quiet_since = $realtime;
+      end
+    end
+    bench_note($sformatf("lines_exhausted: %0d back-invalidates wait on the L2, %0d conflicts asked", stalled_at - binvs,
+                         8 * FILTER_WAYS - 3));
+
+    // three more victims, with every line in use and their answers held
+    if (final_revision())
+      reg_write(REG_VICTIM_CTRL, 32'h1);
+    foreach (last_set_lines[i])
+      u_l2.hold_line(last_set_lines[i]);
+    for (int i = 0; i < 3; i++) begin
+      last_displacing = fresh_line(0, last_set_id);
+      u_l2.request(L_RD_SHARED, last_displacing);
+      if (final_revision())
+        wait_host_read(last_displacing, 0, 1000.0);
+      else
+        repeat (12) @(negedge clk);
+    end
+    wait_ns(100.0);
+
+    // Two lines free, one at a time. The tracker and the victim buffer both ask for a line (the tracker
+    // for its spare, the victim buffer for two waiting back-invalidates), so the line allocator gives
+    // one to each and one more victim's back-invalidate goes.
+    base_before = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0)
+        base_before++;
+    victims_before = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) != 0)
+        victims_before++;
+    freeing = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0 && freeing < 2) begin
+        u_l2.release_line(base_sets[i], cycle + 1);
+        freeing++;
+        repeat (60) @(negedge clk);
+      end
+    base_after = 0;
+    foreach (base_sets[i])
+      if (l2_binvs(base_sets[i]) != 0)
+        base_after++;
+    victims_after = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) != 0)
+        victims_after++;
+    bench_note($sformatf("lines_exhausted: two freed lines gave %0d base-path and %0d victim back-invalidates",
+                         base_after - base_before, victims_after - victims_before));
+    if (final_revision() && (base_after != base_before || victims_after - victims_before != 1))
+      bench_error($sformatf("lines_exhausted: two freed lines gave %0d base-path and %0d victim back-invalidates, not 0 and 1",
+                            base_after - base_before, victims_after - victims_before));
+
+    // snoops to every line of the set at once
+    foreach (last_set_lines[i])
+      u_host.snoop(last_set_lines[i], H_SNP_INV);
+    wait_ns(300.0);
+    waiting = 0;
+    foreach (last_set_lines[i])
+      if (l2_binvs(last_set_lines[i]) == 0)
+        waiting++;
+    bench_note($sformatf("lines_exhausted: %0d back-invalidates of the last set reached the L2 within 300 ns",
+                         FILTER_WAYS - waiting));
+
+    // the L2 answers one held line every 20 cycles
+    foreach (base_sets[i]) begin
+      u_l2.release_line(base_sets[i], cycle + 1);
+      repeat (20) @(negedge clk);
+    end
+    quiet();
+    foreach (last_set_lines[i])
+      wait_snoop_done(last_set_lines[i], 10000.0);
+    // Each victim's answer follows its resolution: the L2 answers the BINV clean if the forward
+    // reached it first, and with the data if not.
+    waiting = 0;
+    foreach (last_set_lines[i]) begin
+      victim = last_set_lines[i];
+      if (final_revision() && l2_binvs(victim) != 0 && u_l2.forward_cycle.exists(victim)) begin
+        bench_note($sformatf("lines_exhausted: victim 0x%012h forwarded %0d cycles %s its BINV", victim,
+                             (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim])
+                               ? u_l2.forward_cycle[victim] - u_l2.binv_cycle[victim]
+                               : u_l2.binv_cycle[victim] - u_l2.forward_cycle[victim],
+                             (u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim]) ? "after" : "before"));
+        expect_answer_resolved(victim, u_l2.forward_cycle[victim] > u_l2.binv_cycle[victim], "lines_exhausted");
+        if (u_l2.forward_cycle[victim] < u_l2.binv_cycle[victim])
+          waiting++;
+      end
+    end
+    if (final_revision() && waiting == 0)
+      bench_error("lines_exhausted: no victim's forwarded snoop reached the L2 while the victim waited for a line");
+    drain(30000.0);
+    bench_note("lines_exhausted: done");
+  endtask
+
+  // wait until nothing is open but the answers that the L2 holds
+  task automatic drain_holding();
+    real deadline = $realtime + 10000.0;
+    while ((u_l2.id_line.size() != 0 || u_host.snoops.size() != 0 || u_host.reads_out.size() != 0)
+           && $realtime < deadline)
+      repeat (8) @(posedge clk);
+  endtask
+
+  // The victim cases end the evict run, which keeps the bench at twelve runs. They run in the base
+  // revision too, where every set conflict takes the base path. +test=victim runs them alone.
+  task automatic run_victim();
+    start_gateway(0);
+    victim_cases();
+  endtask
+
+  // +case=NAME,NAME picks cases by name
+  function automatic bit picked(string only, string name);
+    int start = 0;
+    if (only == "")
+      return 1;
+    for (int i = 0; i <= only.len(); i++)
+      if (i == only.len() || only[i] == ",") begin
+        if (only.substr(start, i - 1) == name)
+          return 1;
+        start = i + 1;
+      end
+    return 0;
+  endfunction
+
+  // Each case starts from an empty filter and L2, because later cases would otherwise find lines of
+  // earlier ones in sets that they take as their own. The caller has just started the gateway.
+  task automatic fresh_start(inout bit first);
+    if (!first) begin
+      drain(20000.0);
+      start_gateway(0);
+    end
+    first = 0;
+  endtask
+
+  task automatic victim_cases();
+    string only = "";
+    bit first = 1;
+    void'($value$plusargs("case=%s", only));
+    settings.age_limit_ns = 20000.0;
+    if (picked(only, "hit_before_ack")) begin
+      fresh_start(first);
+      case_hit_before_ack();
+    end
+    if (picked(only, "hit_after_ack")) begin
+      fresh_start(first);
+      case_hit_after_ack();
+    end
+    if (picked(only, "wake_race")) begin
+      fresh_start(first);
+      case_wake_race();
+    end
+    if (picked(only, "victim_reread")) begin
+      fresh_start(first);
+      case_victim_reread();
+    end
+    if (picked(only, "victim_upgrade_wait")) begin
+      fresh_start(first);
+      case_victim_upgrade_wait();
+    end
+    if (picked(only, "blocked_then_victim")) begin
+      fresh_start(first);
+      case_blocked_then_victim();
+    end
+    if (picked(only, "victim_snoop_binv")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(0, 1, "victim_snoop_binv");
+    end
+    if (picked(only, "victim_snoop_forward_dirty")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(2, 3, "victim_snoop_forward_dirty");
+    end
+    if (picked(only, "victim_snoop_wb")) begin
+      fresh_start(first);
+      case_victim_snoop_replay(4, 5, "victim_snoop_wb");
+    end
+    if (picked(only, "displacing_snoop")) begin
+      fresh_start(first);
+      case_displacing_snoop();
+    end
+    if (picked(only, "answers_same_cycle")) begin
+      fresh_start(first);
+      case_answers_same_cycle();
+    end
+    if (picked(only, "two_releases")) begin
+      fresh_start(first);
+      case_two_releases();
+    end
+    if (picked(only, "victim_upgrade_release")) begin
+      fresh_start(first);
+      case_victim_upgrade_release();
+    end
+    if (picked(only, "victim_wb_ack_held")) begin
+      fresh_start(first);
+      case_victim_wb_ack_held();
+    end
+    if (picked(only, "victim_late_write")) begin
+      fresh_start(first);
+      case_victim_late_write();
+    end
+    if (picked(only, "base_path_waits")) begin
+      fresh_start(first);
+      case_base_path_waits();
+    end
+    if (picked(only, "lines_exhausted")) begin
+      fresh_start(first);
+      case_lines_exhausted();
+    end
+    if (picked(only, "bank1_conflicts")) begin
+      fresh_start(first);
+      case_bank1_conflicts();
+    end
   endtask
 
   // rst_n alone in mid-traffic, at its minimum length and longer, with AHB reads running across it
@@ -1583,12 +3257,150 @@ module dcoh_tb;
       if (value > 4)
         bench_error($sformatf("CNT[0] reads %0d soon after rst_n", value));
     end
+    reset_with_victims();
+  endtask
+
+  // Victims in BINV_SENT (with a forwarded snoop that the L2 holds), in WB (with a held RSP_I) and in
+  // WB_SENT, each with its displacing read, all at once. On the base path the displacing reads wait.
+  task automatic hold_three_victims(output line_addr_t victims[3], output line_addr_t displacing[3],
+                                    output line_addr_t pending[$]);
+    line_addr_t more[$];
+    pending.delete();
+    for (int i = 0; i < 3; i++) begin
+      int bank = (i == 1) ? 1 : 0;
+      victims[i] = fresh_line(bank, fresh_set(bank));
+      displacing[i] = fresh_line(bank, victims[i][8:1]);
+    end
+    make_shared(victims[0]);
+    make_owned(victims[1], 1);
+    make_owned(victims[2], 1);
+
+    // WB_SENT: the host holds the WB_ACK
+    u_host.hold_wb_ack(victims[2]);
+    reserve_set(victims[2], more);
+    pending = more;
+    u_l2.request(L_RD_SHARED, displacing[2]);
+    wait_writeback(victims[2], 0, 3000.0, "held victims");
+
+    // WB: the dirty answer comes once the DAT credits are used up and the other set is reserved
+    use_up_dat_credits();
+    reserve_set(victims[1], more);
+    foreach (more[i])
+      pending.push_back(more[i]);
+    u_l2.hold_line(victims[1]);
+    u_l2.request(L_RD_SHARED, displacing[1]);
+    wait_binv(victims[1], 0, 1000.0, "held victims");
+
+    // BINV_SENT: the L2 holds its answers to the line
+    reserve_set(victims[0], more);
+    foreach (more[i])
+      pending.push_back(more[i]);
+    u_l2.hold_line(victims[0]);
+    u_l2.request(L_RD_SHARED, displacing[0]);
+    wait_binv(victims[0], 0, 1000.0, "held victims");
+    u_l2.release_line(victims[1], cycle + 1);
+    while (!u_l2.binv_ack_cycle.exists(victims[1]))
+      @(negedge clk);
+    repeat (10) @(negedge clk);
+    u_host.snoop(victims[0], H_SNP_DATA);
+    u_host.snoop(victims[1], H_SNP_INV);
+    wait_ns(300.0);
+    if (!u_host.snoop_out(victims[0]) || !u_host.snoop_out(victims[1]))
+      bench_error("held victims: a snoop to a victim that is not resolved was answered");
+  endtask
+
+  // FR-15: rst_n with victims in every busy state clears the buffer and its held answers, and the
+  // lines then behave as new; hresetn alone keeps victims and answers
+  task automatic reset_with_victims();
+    line_addr_t victims[3];
+    line_addr_t displacing[3];
+    line_addr_t pending[$];
+    logic [31:0] value;
+    logic [31:0] counters[FINAL_EVENTS];
+    line_addr_t victim;
+    line_addr_t other;
+    line_addr_t more[$];
+    quiet();
+    drain(20000.0);
+    reg_write(REG_CNT_CLEAR, all_counters());
+    hold_three_victims(victims, displacing, pending);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value[4:0] != 5'd3 || value[12:8] != 5'd3)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h with three victims held", value));
+      reg_read(REG_CNT + 12'(4 * CNT_VICTIMS_TAKEN), value);
+      if (value != 3)
+        bench_error($sformatf("reset_main: CNT[16] reads %0d with three victims taken", value));
+      reg_write(REG_VICTIM_CTRL, 32'h0);
+    end
+
+    // rst_n at its minimum length, the L2 agent and the link layer with it
+    main_reset(rst_min_ns, 0);
+    quiet();
+    wait_ready(3000.0);
+    read_counters(counters);
+    foreach (counters[k])
+      if (k < event_count() && counters[k] > 2)
+        bench_error($sformatf("reset_main: CNT[%0d] reads %0d just after rst_n with victims held", k, counters[k]));
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after rst_n with victims held", value));
+      reg_read(REG_VICTIM_CTRL, value);
+      if (value != 32'h1)
+        bench_error($sformatf("reset_main: VICTIM_CTRL reads 0x%08h after rst_n", value));
+    end
+
+    // the old victims' lines are new lines: snoops miss, reads go at once and displace nothing
+    foreach (victims[i]) begin
+      u_host.snoop(victims[i], (i == 1) ? H_SNP_INV : H_SNP_DATA);
+      wait_snoop_done(victims[i], 2000.0);
+      if (u_host.answer_opcode[victims[i]] != G_RSP_I || u_host.latencies[u_host.latencies.size() - 1] > 8)
+        bench_error($sformatf("reset_main: snoop to an old victim's line after rst_n got opcode %0d after %0d cycles",
+                              u_host.answer_opcode[victims[i]], u_host.latencies[u_host.latencies.size() - 1]));
+      u_l2.request(L_RD_OWN, victims[i]);
+      wait_host_read(victims[i], host_reads(victims[i]), 300.0);
+      wait_settled(victims[i], 3000.0);
+    end
+    drain(10000.0);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value != 32'h0)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after reads of the old victims' lines", value));
+    end
+
+    // hresetn alone: the victims, the forwarded snoop and the held RSP_I all complete
+    hold_three_victims(victims, displacing, pending);
+    ahb_reset(HRESETN_MIN_NS);
+    repeat (8) @(posedge hclk);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value[4:0] != 5'd3)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after hresetn with three victims held", value));
+    end
+    settings.hold_dat_credits = 0;
+    u_l2.release_line(victims[0], cycle + 1);
+    wait_snoop_done(victims[0], 5000.0);
+    wait_snoop_done(victims[1], 5000.0);
+    expect_answer_resolved(victims[0], 0, "reset_main after hresetn");
+    expect_answer_resolved(victims[1], 1, "reset_main after hresetn");
+    u_host.release_wb_ack(victims[2], $realtime);
+    foreach (displacing[i])
+      wait_settled(displacing[i], 5000.0);
+    settle_lines(pending);
+    drain(10000.0);
+    if (final_revision()) begin
+      reg_read(REG_VICTIM_STATUS, value);
+      if (value[4:0] != 5'd0)
+        bench_error($sformatf("reset_main: VICTIM_STATUS reads 0x%08h after the held victims completed", value));
+    end
+    bench_note("reset_main: rst_n and hresetn with victims held done");
   endtask
 
   // hresetn alone in mid-traffic and in every cycle of a transfer; rst_n in every cycle of a transfer
   task automatic run_reset_ahb();
-    logic [31:0] counts_before[EVENTS];
-    logic [31:0] counts_after[EVENTS];
+    logic [31:0] counts_before[FINAL_EVENTS];
+    logic [31:0] counts_after[FINAL_EVENTS];
     logic [31:0] value;
     ahb_transfer_t result;
     ahb_transfer_t results[$];
@@ -1780,14 +3592,18 @@ module dcoh_tb;
       "reset_main": run_reset_main();
       "reset_ahb": run_reset_ahb();
       "reset_skew": run_reset_skew();
+      "victim": run_victim();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
   end
 
-  // watchdog and error limit
+  // watchdog and error limit; the evict run carries the victim cases, so it gets twice as long
   initial begin
-    #(run_limit_ns);
+    #1.0;
+    if (test_name == "evict" || test_name == "victim")
+      run_limit_ns = 2.0 * run_limit_ns;
+    #(run_limit_ns - 1.0);
     bench_error($sformatf("watchdog: run %s still going after %.0f ns", test_name, run_limit_ns));
     end_bench();
   end
