@@ -2860,6 +2860,99 @@ module dcoh_tb;
     bench_note("victim_late_write: done");
   endtask
 
+  // Faults 31 and 35 of the pipeline model, as a replay: a host snoop waits in the list of the L2's
+  // read of A, and the read of B takes A as a victim around the cycles in which A installs and the
+  // snoop replays. The other ways of the set are reserved by reads sent later than A's, so A is the
+  // only way that B can take. Every replay must find A in the filter or in the buffer and be forwarded.
+  task automatic case_victim_late_replay();
+    int saved_grant = settings.grant_exclusive_percent;
+    int answer_cycles = int'(settings.host_latency_ns / period_ns);
+    int taken = 0;
+    int rounds = 0;
+    settings.grant_exclusive_percent = 0;
+    for (int offset = -4; offset <= 16; offset++) begin
+      int bank = offset & 1;
+      line_addr_t victim = fresh_line(bank, fresh_set(bank));
+      line_addr_t displacing = fresh_line(bank, victim[8:1]);
+      line_addr_t pending[$];
+      longint unsigned read_at;
+      longint unsigned at;
+      int unsigned forwards;
+      u_l2.request(L_RD_SHARED, victim);
+      wait_host_read(victim, 0, 2000.0);
+      read_at = cycle;
+      repeat (20) @(negedge clk);
+      forwards = l2_forwards(victim);
+      u_host.snoop(victim, H_SNP_INV);
+      wait_ns(60.0);
+      reserve_set(victim, pending);
+      at = longint'(read_at) + longint'(answer_cycles + offset);
+      u_l2.request_at(L_RD_SHARED, displacing, at);
+      while (cycle <= at)
+        @(negedge clk);
+      wait_snoop_done(victim, 5000.0);
+      if (final_revision() && l2_forwards(victim) == forwards)
+        bench_error($sformatf("victim_late_replay %0d: the replay of a snoop to a line taken as a victim was not forwarded",
+                              offset));
+      rounds++;
+      if (l2_binvs(victim) != 0)
+        taken++;
+      wait_settled(victim, 5000.0);
+      wait_settled(displacing, 5000.0);
+      settle_lines(pending);
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    drain(10000.0);
+    bench_note($sformatf("victim_late_replay: done, %0d of the reads took the line as a victim before the replay invalidated it",
+                         taken));
+    if (taken == 0 || taken == rounds)
+      bench_error("victim_late_replay: the reads did not straddle the replay");
+  endtask
+
+  // Faults 29 and 34 of the models: the L2 reads A and then B in a set whose every way is reserved by
+  // reads out at the host (in the second round one of them is an UPGRADE of a shared line). B's lookup
+  // must take no reserved way as its victim: it waits for a way, and no fill of A is sent while a BINV
+  // of A is unanswered, which the L2 model checks.
+  task automatic case_victim_pick_pending();
+    int saved_grant = settings.grant_exclusive_percent;
+    for (int round = 0; round < 2; round++) begin
+      int bank = round;
+      int set_id = fresh_set(bank);
+      line_addr_t lines[$];
+      line_addr_t displacing = fresh_line(bank, set_id);
+      line_addr_t upgraded = fresh_line(bank, set_id);
+      string what = $sformatf("victim_pick_pending %0d", round);
+      if (round == 1)
+        make_shared(upgraded);
+      settings.grant_exclusive_percent = 0;
+      for (int way = 0; way < FILTER_WAYS - round; way++) begin
+        lines.push_back(fresh_line(bank, set_id));
+        u_l2.request(L_RD_SHARED, lines[way]);
+      end
+      if (round == 1) begin
+        u_l2.request(L_UPGRADE, upgraded);
+        lines.push_back(upgraded);
+      end
+      foreach (lines[i])
+        wait_host_read(lines[i], (round == 1 && lines[i] == upgraded) ? 1 : 0, 2000.0);
+      u_l2.request(L_RD_SHARED, displacing);
+      wait_ns(150.0);
+      if (host_reads(displacing) != 0)
+        bench_error($sformatf("%s: a read into a set of reserved ways went on while every way was reserved", what));
+      foreach (lines[i])
+        if (l2_binvs(lines[i]) != 0)
+          bench_error($sformatf("%s: a way reserved for a read was taken as a victim", what));
+      foreach (lines[i])
+        wait_settled(lines[i], 5000.0);
+      wait_settled(displacing, 5000.0);
+      if (host_reads(displacing) == 0)
+        bench_error($sformatf("%s: the read into the reserved set never went to the host", what));
+    end
+    settings.grant_exclusive_percent = saved_grant;
+    drain(10000.0);
+    bench_note("victim_pick_pending: done");
+  endtask
+
   // The base path inside the final revision, with VICTIM_CTRL[0] = 0: a request to a victim way waits
   // for the entry that evicts it, and a request into the set of an entry owed a WB_ACK waits for that
   // entry. The WB_ACK is swept across the request's lookup, so that the lookup sees the entry owed it
@@ -3185,6 +3278,14 @@ module dcoh_tb;
     if (picked(only, "victim_late_write")) begin
       fresh_start(first);
       case_victim_late_write();
+    end
+    if (picked(only, "victim_late_replay")) begin
+      fresh_start(first);
+      case_victim_late_replay();
+    end
+    if (picked(only, "victim_pick_pending")) begin
+      fresh_start(first);
+      case_victim_pick_pending();
     end
     if (picked(only, "base_path_waits")) begin
       fresh_start(first);
