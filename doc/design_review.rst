@@ -236,8 +236,9 @@ Final revision
 The final revision's plan (the victim buffer) was reviewed the same way, by
 three readings that worked cases of ordinary operation, of limits, errors
 and resets, and of the S1 timing and area. Findings raised more than once
-are listed once. Bench cases named here belong to the final revision's
-victim bench (run ``victim``) unless another run is named.
+are listed once. Bench cases named here are victim cases, which end the
+bench's ``evict`` run (``+test=victim`` runs them alone), unless another run
+is named.
 
 .. list-table::
    :header-rows: 1

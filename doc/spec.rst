@@ -1439,8 +1439,8 @@ instead of 11,230,493. No change to the plan was needed.
 Bench scenarios
 ~~~~~~~~~~~~~~~
 
-Each counterexample of the final revision's models is a bench case of the
-victim bench. The line that is taken as a victim is A, and the line whose
+Each counterexample of the final revision's models is a victim case of the
+bench, at the end of its ``evict`` run. The line that is taken as a victim is A, and the line whose
 read takes it is B, in the same set with every other way held. Every case
 passes when no check of the bench's reference model fires.
 
