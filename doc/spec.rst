@@ -474,10 +474,13 @@ for a core of 220.30 x 176.24 um. On the site grid (0.054 um) and rows
      - 39,706.0
 
 Utilization in that core is 60.95%. The final drop must land in this
-outline with identical pins, so the floorplan, pin, macro and power grid
-scripts find everything by query and take either revision's netlist
-unchanged. From the freeze on, an RTL change needs a reason from a report,
-a review finding or a failing test.
+outline with identical pins. Its flow therefore does not build a floorplan
+of its own: it takes the base revision's saved floorplan (die, rows, pins,
+macros, taps and grid) and replaces only the standard cells and signal nets
+with those of the patched netlist, which must have the base's ports and
+macros. About 8% more logic brings the final netlist to about 66% in this
+core. The two abstracts are compared pin by pin. From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test.
 
 The core is shorter than two 84 um filter SRAMs, so the eight filter SRAMs
 stand in one row as four facing pairs (MY and R0), each pair's bank logic in

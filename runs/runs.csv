@@ -12,3 +12,4 @@ ir-4,2026-12-23,a8a2e28,signoff-ir,,,,,,,2026-12-23-freeze.rst
 place-6,2026-12-23,a8a2e28,place,0.0366,0.0,,0,,14545.4,2026-12-23-freeze.rst
 route-5,2026-12-23,a8a2e28,eco,0.0544,0.0,0.0066,0,0,,2026-12-23-freeze.rst
 signoff-3,2026-12-23,65ea751,signoff,0.0635,0.0,0.0055,0,0,16707.9,2026-12-23-signoff.rst
+final-dry-1,2026-12-23,f92e273,eco,0.0194,0.0,0.0060,0,0,,2026-12-23-final-flow.rst
