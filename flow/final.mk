@@ -94,12 +94,22 @@ $(FINAL_RESULTS)/2_floorplan.odb: $(FINAL)/sums/floorplan.sum
 
 final-floorplan: $(FINAL_RESULTS)/2_floorplan.odb
 
-# placement, clock tree and routing, with the base's hooks and settings
+# placement, clock tree and routing, with the base's hooks and settings but for the placement density
+# The final netlist fills about 77% of the area that the placer can use, above the base's 0.70, so the
+# placer would fall back to an even spread and leave no room to open up crowded places. At 0.82 it
+# keeps about five points for that.
+FINAL_PLACE_DENSITY ?= 0.82
+final_place_settings := PLACE_DENSITY=$(FINAL_PLACE_DENSITY)
+
+$(FINAL)/sums/place.settings: FORCE
+	$(file >$@.new,$(value final_place_settings) $(FINAL_PLACE_DENSITY))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(eval $(call final_sum,place,$(FINAL_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scan_stitch.tcl \
-  flow/place_repair.tcl flow/place_finish.tcl tools/tools.mk))
+  flow/place_repair.tcl flow/place_finish.tcl $(FINAL)/sums/place.settings tools/tools.mk))
 
 $(FINAL_RESULTS)/3_place.odb: $(FINAL)/sums/place.sum
-	$(final_orfs) FLOW_VARIANT=final do-place
+	$(final_orfs) FLOW_VARIANT=final $(final_place_settings) do-place
 	$(call write_def,$@,$(FINAL_RESULTS)/3_place.def)
 	cp $(FINAL_RESULTS)/3_place.def $(FINAL_LAYOUT)/placed.def
 

@@ -24,17 +24,21 @@ proc clock_port {iterm} {
   return ""
 }
 
-# The clock that launches the data of a flop, or "" when no flop or port drives it.
+# The clock that launches the data of a flop, or "" when no flop drives it. The scan flops have only
+# QN, so the flop ahead is found through the inverter (or buffers) behind it.
 proc data_clock {flop} {
   set net [[$flop findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return ""
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[$cell findITerm CLK] ne "NULL"} {
+      return [clock_port [$cell findITerm CLK]]
+    }
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} break
+    set net [[$cell findITerm A] getNet]
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
-    return ""
-  }
-  clock_port [[$driver getInst] findITerm CLK]
+  return ""
 }
 
 # scan flops by clock, with their places
@@ -69,9 +73,11 @@ dict for {clock members} $flops {
     set order [lmap member [concat $upper $lower] { lindex $member 0 }]
 
     # A chain ends on no synchronizer stage: a flop whose data comes from another clock goes inside.
+    # The flop that then takes the end can be a stage of the same synchronizer, so this repeats.
     foreach end {0 end} {
-      set flop [lindex $order $end]
-      if {[data_clock $flop] ni [list "" $clock]} {
+      for {set moved 0} {$moved < [llength $order] - 2} {incr moved} {
+        set flop [lindex $order $end]
+        if {[data_clock $flop] in [list "" $clock]} break
         set order [lreplace $order $end $end]
         set order [linsert $order 1 $flop]
       }
