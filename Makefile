@@ -208,24 +208,29 @@ include flow/final.mk
 # checks. Each part runs even after another has failed, so one run shows every failure, and a part whose
 # build failed counts as failed. Only SIGNOFF PASS passes the command's part: an open item, which CI
 # accepts, fails here.
-SIGNOFF_CONFIGS := dcoh
+SIGNOFF_CONFIGS := dcoh dcoh_final
 SIGNOFF_LOGS := $(BUILD)/signoff_all
 
 # what each configuration builds, and our checks of that build
 signoff_build.dcoh := gds bumps
 signoff_checks.dcoh := check-floorplan check-cases utilization slvt-share clock-report scan-flush equiv-final xcheck
+# The final revision starts from the base's floorplan, and its pins and abstract are compared with the
+# base's routed layout, so its build also holds both abstracts.
+signoff_build.dcoh_final := gds final-gds $(LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh.lef
+signoff_checks.dcoh_final := compare-abstracts final-check-floorplan final-check-cases final-utilization \
+  final-slvt-share final-clock-report final-scan-flush final-equiv-routed final-xcheck
 
 signoff_parts = $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix $(config)/,build signoff $(signoff_checks.$(config))))
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(addprefix $(SIGNOFF_LOGS)/,$(SIGNOFF_CONFIGS))
-	-@$(MAKE) --no-print-directory -k $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%/build.pass)
+	-@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory $(SIGNOFF_LOGS)/$$config/build.pass; done
 	-@$(MAKE) --no-print-directory -k $(patsubst %,$(SIGNOFF_LOGS)/%.pass,$(filter-out %/build,$(signoff_parts)))
 	@echo "whole sign-off:"; failed=0; \
 	for part in $(signoff_parts); do \
 	  if [ -e $(SIGNOFF_LOGS)/$$part.pass ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	  printf '%-4s  %-22s  %s\n' $$verdict $$part "$$(cat $(SIGNOFF_LOGS)/$$part.note 2>/dev/null)"; \
+	  printf '%-4s  %-32s  %s\n' $$verdict $$part "$$(cat $(SIGNOFF_LOGS)/$$part.note 2>/dev/null)"; \
 	done; \
 	exit $$failed
 
@@ -235,10 +240,13 @@ $(SIGNOFF_LOGS)/%/build.pass:
 	@$(MAKE) $(signoff_build.$*) > $(@D)/build.log 2>&1
 	@touch $@
 
+# One whole run of the sign-off command takes most of the machine's memory, so the runs take turns
+# even when make runs the other parts beside them.
 $(SIGNOFF_LOGS)/%/signoff.pass:
 	@echo "$$(date +%T) $*: signoff run signoff/$*.toml"
 	@test -e $(@D)/build.pass || { echo "not run, the build failed" > $(@D)/signoff.note; exit 1; }
-	@signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record > $(@D)/signoff.log 2>&1; \
+	@flock $(SIGNOFF_LOGS)/signoff.lock \
+	  signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record > $(@D)/signoff.log 2>&1; \
 	  status=$$?; \
 	  grep '^SIGNOFF ' $(@D)/signoff.log | tail -1 > $(@D)/signoff.note; \
 	  [ -s $(@D)/signoff.note ] || echo "no verdict, exit $$status" > $(@D)/signoff.note; \

@@ -4,7 +4,8 @@ FINAL := $(BUILD)/final
 FINAL_SRC := $(FINAL)/src
 FINAL_DESIGN := $(FINAL)/design.json
 FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
-FINAL_UTILIZATION ?= 66
+# With no patch the copy is the base design, which is held to the base's 61%.
+FINAL_UTILIZATION ?= $(if $(FINAL_PATCHES),66,61)
 
 # Read when a recipe runs, after the patched copy exists
 FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGN)"))["files"]))')
@@ -12,7 +13,7 @@ FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FI
 .PHONY: final-src final-synth final-floorplan final-place final-cts final-grt final-route final-finish \
   final-eco final-gds final-views final-equiv final-equiv-routed final-check-floorplan final-check-cases \
   final-early final-scan-flush final-ci-function final-ci-routed final-ci-layout final-ci final-clean \
-  compare-abstracts
+  compare-abstracts final-utilization final-slvt-share final-clock-report final-xcheck
 
 # Inputs by content, as the base's stages are, with the sums kept under build/final
 define final_sum
@@ -237,8 +238,23 @@ final-equiv-routed: final-gds
 
 # floorplan and scan targets of the placed final design, at the drop's utilization
 final-check-floorplan: $(FINAL_RESULTS)/3_place.odb
-	UTILIZATION_TARGET=$(FINAL_UTILIZATION) scripts/check_floorplan $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
+	UTILIZATION_TARGET=$(FINAL_UTILIZATION) $(check_floorplan) $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
 	scripts/slvt_share $(FINAL_LAYOUT)/placed.def
+
+# utilization of the netlist handed to placement, SLVT share of the routed cells, and the clock report
+# at the port registers after the ECO
+final-utilization: $(FINAL_RESULTS)/2_floorplan.odb
+	scripts/utilization --target=$(FINAL_UTILIZATION) $(FINAL_LAYOUT)/floorplan.def $(UTILIZATION_LEFS)
+
+final-slvt-share: final-gds
+	scripts/slvt_share $(FINAL_LAYOUT)/final.def
+
+final-clock-report: $(FINAL_ECO_RESULTS)/6_final.odb
+	scripts/clock_report $(FINAL_ECO_REPORTS)/6_final_clock_arrivals.tsv
+
+# four-state check of the patched RTL (its unreset stand-in runs with the base's check)
+final-xcheck: $(FINAL_DESIGN)
+	$(MAKE) -C tests/xcheck SOURCES=$(abspath $(FINAL_SRC)) BUILD=$(abspath $(FINAL))/xcheck xcheck
 
 # Each bad input must fail its check with the line that names it.
 final-check-cases: $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb

@@ -4,7 +4,9 @@ ROOT := ../..
 include $(ROOT)/tools/tools.mk
 
 BUILD ?= $(ROOT)/build/xcheck
-RTL := $(shell sed -n '/"files"/,/]/p' $(ROOT)/design.json | grep -o 'rtl/[a-z0-9_]*\.sv')
+# the design's sources, or a patched copy of them
+SOURCES ?= $(ROOT)
+RTL := $(shell sed -n '/"files"/,/]/p' $(SOURCES)/design.json | grep -o 'rtl/[a-z0-9_]*\.sv')
 MODELS := $(wildcard $(ROOT)/models/*.sv)
 
 .PHONY: xcheck xcheck-bad all
@@ -18,8 +20,8 @@ ifndef sim_4state
 	$(error tools/tools.mk defines no sim_4state, so the four-state check cannot run)
 endif
 
-$(BUILD)/rtl.f: $(ROOT)/design.json | $(BUILD)
-	printf '%s\n' $(addprefix $(abspath $(ROOT))/,$(RTL)) $(abspath $(MODELS)) $(abspath dcoh_xcheck_tb.sv) > $@
+$(BUILD)/rtl.f: $(SOURCES)/design.json | $(BUILD)
+	printf '%s\n' $(addprefix $(abspath $(SOURCES))/,$(RTL)) $(abspath $(MODELS)) $(abspath dcoh_xcheck_tb.sv) > $@
 
 $(BUILD)/bad.f: | $(BUILD)
 	printf '%s\n' $(abspath $(ROOT)/rtl/dcoh_pkg.sv) $(abspath $(ROOT)/tests/cases/xcheck_unreset_valid.sv) $(abspath dcoh_xcheck_tb.sv) > $@
