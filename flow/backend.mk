@@ -175,8 +175,6 @@ $(LAYOUT)/dcoh.lef: $(ECO_RESULTS)/6_final.odb
 	cp $(VIEWS_RESULTS)/dcoh_slow.lib $(VIEWS_RESULTS)/dcoh_fast.lib $(@D)/
 	cp $(VIEWS_RESULTS)/dcoh.lef $@
 
-views: $(LAYOUT)/dcoh.lef
-
 # Routed picture for runs/, named after its run (make layout-picture RUN=route-6): the signal layers M1
 # to M7 without the supply nets, drawn large and scaled down as the placement picture is.
 RUN ?=

@@ -13,7 +13,7 @@ FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FI
 .PHONY: final-src final-synth final-floorplan final-place final-cts final-grt final-route final-finish \
   final-eco final-gds final-views final-equiv final-equiv-routed final-check-floorplan final-check-cases \
   final-early final-scan-flush final-ci-function final-ci-routed final-ci-layout final-ci final-clean \
-  compare-abstracts final-utilization final-slvt-share final-clock-report final-xcheck
+  compare-abstracts final-utilization final-slvt-share final-clock-report final-xcheck base-views
 
 # Inputs by content, as the base's stages are, with the sums kept under build/final
 define final_sum
@@ -217,12 +217,26 @@ $(FINAL_LAYOUT)/dcoh_%.sdc: $(FINAL_ECO_RESULTS)/6_final.odb constraints/%.sdc f
 $(LAYOUT)/dcoh_%.sdc: $(ECO_RESULTS)/6_final.odb constraints/%.sdc flow/mode_sdc.tcl
 	$(call mode_sdc,$(ORFS_WORK),eco,$*,$@)
 
-FINAL_VIEWS := $(FINAL_LAYOUT)/final.gds $(FINAL_LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh_func.sdc \
-  $(FINAL_LAYOUT)/dcoh_shift.sdc
-final-views: $(FINAL_VIEWS)
+# Hand-off views of each revision, copied to a folder of their own once the routed netlist is proved
+# equal to that revision's RTL. handoff(FOLDER, LAYOUT)
+VIEWS := $(BUILD)/views
+define handoff
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2)/final.gds $(1)/dcoh.gds
+	cp $(2)/final.v $(1)/dcoh.v
+	cp $(2)/final.spef $(1)/dcoh.spef
+	cp $(2)/dcoh.lef $(2)/dcoh_slow.lib $(2)/dcoh_fast.lib $(2)/dcoh_func.sdc $(2)/dcoh_shift.sdc $(1)/
+	@ls $(1)
+endef
 
-# The base's hand-off set beside its abstract: GDS, netlist and SPEF come with the GDS.
-views: gds $(LAYOUT)/dcoh_func.sdc $(LAYOUT)/dcoh_shift.sdc
+base-views: equiv-final $(LAYOUT)/dcoh.lef $(LAYOUT)/dcoh_func.sdc $(LAYOUT)/dcoh_shift.sdc
+	$(call handoff,$(VIEWS)/base,$(LAYOUT))
+
+final-views: final-equiv-routed $(FINAL_LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh_func.sdc $(FINAL_LAYOUT)/dcoh_shift.sdc
+	$(call handoff,$(VIEWS)/final,$(FINAL_LAYOUT))
+
+views: base-views final-views
 
 # the two abstracts: outline, and every pin's name, direction, layer and shapes
 compare-abstracts: $(LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh.lef
