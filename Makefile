@@ -190,13 +190,17 @@ xcheck:
 	$(MAKE) -C tests/xcheck BUILD=$(abspath $(BUILD))/xcheck all
 
 # CI
-# The function part needs only the sources, so it runs beside synthesis and the layout, and equivalence
-# of the synthesized netlist beside the layout. Once the GDS is written, the routed part of the sign-off
-# command, the scan shift and equivalence of the routed netlist run side by side. Make starts the parts
-# in the order listed, so the layout, the longest chain after the function part, comes first. CI_JOBS
-# parts run at a time, each on THREADS threads, about 16 threads in all.
+# The function parts need only the sources, so they run beside synthesis and the layouts, and
+# equivalence of the synthesized netlists beside the layouts. Once a GDS is written, the routed part of
+# the sign-off command, the scan shift and equivalence of the routed netlist run side by side. Make
+# starts the parts in the order listed, so the layouts, the longest chains after the function parts,
+# come first, the base's ahead of the final revision's, which starts from the base's floorplan. CI_JOBS
+# parts run at a time, each on THREADS threads, about 16 threads in all. With no patch in eco/ the
+# final revision's parts run on the unpatched copy.
 CI_JOBS ?= $(shell expr 16 / $(THREADS) \| 1)
-CI_PARTS := ci-function ci-routed scan-flush equiv-final check-floorplan check-cases early equiv equiv-case xcheck
+CI_PARTS := ci-function final-ci-function ci-routed final-ci-routed scan-flush final-scan-flush equiv-final \
+  final-equiv-routed compare-abstracts check-floorplan final-check-floorplan check-cases final-check-cases \
+  early final-early equiv final-equiv equiv-case xcheck final-xcheck
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 

@@ -289,7 +289,7 @@ final-check-cases: $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb
 
 # constraints and taps of the placed final design, by the sign-off command
 final-early: $(FINAL_RESULTS)/3_place.odb
-	signoff run signoff/dcoh_final.toml --early $(FINAL_LAYOUT)/placed.def --out $(FINAL)/signoff_early
+	signoff run signoff/dcoh_final.toml --early $(FINAL_LAYOUT)/placed.def -j $(THREADS) --out $(FINAL)/signoff_early
 
 # scan shift through every chain of the final routed netlist
 final-scan-flush: final-gds
