@@ -13,3 +13,11 @@ place-6,2026-12-23,a8a2e28,place,0.0366,0.0,,0,,14545.4,2026-12-23-freeze.rst
 route-5,2026-12-23,a8a2e28,eco,0.0544,0.0,0.0066,0,0,,2026-12-23-freeze.rst
 signoff-3,2026-12-23,65ea751,signoff,0.0635,0.0,0.0055,0,0,16707.9,2026-12-23-signoff.rst
 final-dry-1,2026-12-23,f92e273,eco,0.0194,0.0,0.0060,0,0,,2026-12-23-final-flow.rst
+final-trial-d70,2026-12-24,00a1c45,grt,-0.0292,-5.240,,2815,,,2026-12-24-final-trial.rst
+final-trial-d78,2026-12-24,00a1c45,grt,-0.2860,-40.502,,3067,,,2026-12-24-final-trial.rst
+final-trial-d80,2026-12-24,00a1c45,grt,0.0031,0.0,,990,,,2026-12-24-final-trial.rst
+final-trial-d85,2026-12-24,00a1c45,grt,-0.0650,-3.995,,677,,,2026-12-24-final-trial.rst
+final-trial-d82a,2026-12-24,00a1c45,cts,,,,,,,2026-12-24-final-trial.rst
+final-trial-d82,2026-12-24,c6da536,grt,0.0159,0.0,,634,,,2026-12-24-final-trial.rst
+final-trial-route,2026-12-24,c6da536,eco,0.0275,0.0,0.0059,0,0,,2026-12-24-final-trial.rst
+final-trial-signoff,2026-12-24,c6da536,signoff,0.0363,0.0,0.0048,,0,,2026-12-24-final-trial.rst
