@@ -37,14 +37,23 @@ the same 24 macros under the same instance names. The final floorplan step
 stops on any difference, because pins and macro places are frozen.
 
 The utilization of the final netlist in the base outline is checked against
-66% by ``make final-check-floorplan`` (``FINAL_UTILIZATION`` in
-``flow/final.mk``).
+66% by ``make final-utilization`` and ``make final-check-floorplan``
+(``FINAL_UTILIZATION`` in ``flow/final.mk``). The final revision places at a
+density of 0.82 (``FINAL_PLACE_DENSITY``), because its netlist fills about
+77% of the area that the placer can use and the base's 0.70 would leave it
+an even spread with no room to relieve crowded places
+(``runs/2026-12-24-final-trial.rst``).
+
+The patched copy also needs rows in ``tb/pending`` under ``dcoh_final:`` for
+whatever it leaves open. The rows there now are for the unpatched copy, and
+each must be removed once nothing fails under it.
 
 With no patches
 ---------------
 
 While this folder holds no patch, the final flow builds the base RTL through
 the final revision's steps. That run tests the flow and nothing else: its
-results are not the final revision's. Its utilization is the base's 61%, so
-``make final-ci FINAL_UTILIZATION=61`` is the command for such a run, and
-the sign-off goal on ``victim_entries`` stays unmet.
+results are not the final revision's. Its utilization is the base's 61%,
+which is then the target of the utilization checks, so ``make ci`` passes.
+The sign-off goal on ``victim_entries`` stays unmet, and ``make signoff``
+fails on it.
