@@ -222,13 +222,32 @@ took 12 minutes 39 seconds:
 Sign-off's setup slack is +36.3 ps and its hold slack +4.8 ps, both
 estimates.
 
+Three more checks ran by hand on the same layout, with the final flow's own
+commands pointed at the provisional copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - equivalence of the routed netlist to the provisional RTL
+     - ``EQUIVALENT (exit 0)``
+     - 39 s
+   * - scan shift through the routed netlist
+     - ``SCAN PASS 16 chains, 3213 shift cycles``, and the broken copy fails
+       on chain 6
+     - 2 min 35 s
+   * - abstract at the slow corner against the base's
+     - ``PASS: outline 222.480 by 178.470 um and 2705 pins agree``
+     - about 1 min
+
 Not run or still open
 ---------------------
 
 The drop's bench was not run, so neither the bench, coverage and mutants nor
 the ``bench_victim_entries`` goal were judged. The rest of the sign-off run
-(DRC, LVS, antennas, drop, crossings, frozen pins and outline), equivalence
-of the provisional netlists, the scan shift and the abstract comparison were
-not run on this drop. The utilization of 67.31% fails the drop's 66% by
+(DRC, LVS, antennas, drop, crossings, frozen pins and outline) and the
+equivalence of the synthesized netlist were not run on this drop. The utilization of 67.31% fails the drop's 66% by
 0.31 points beyond its tolerance. The north centre reads 76.8% against the
 72% that the plan gave it, and hold at the fast corner keeps about 5 ps.
