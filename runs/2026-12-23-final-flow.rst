@@ -137,12 +137,27 @@ both equivalence proofs took 5 minutes 26 seconds.
 ``make final-ci-routed`` was not run again, so its figures in the table
 (setup +32.2 ps, hold +6.2 ps, 9.3 GB) rest on the first run alone.
 
+At the final revision's own placement density (0.82, ``c6da536``) the
+unpatched copy routes with setup +25.5 ps, hold +25.1 ps and +6.6 ps, no
+router DRC marker and a drop of 2.03% (VDD) and 1.90% (VSS) after the ECO.
+``make final-ci-routed`` on that layout passes frozen, slack and routing
+(setup +33.4 ps, hold +5.8 ps, both estimates) in 12 minutes 57 seconds on
+4 threads.
+
+The whole sign-off run of ``signoff/dcoh_final.toml`` on that layout, made
+by ``make signoff`` in a clean checkout, passed every layout and logic check
+(placement, grid, macros, frozen, routing, electrical, slack, corners,
+parasitics, power, ir, drc, lvs, equiv, rtl, structure, crossings). The
+bench, coverage and mutants are open on ``reset_ahb`` as in the base, and
+gate-level simulation fails on the same run in both netlists, which
+``tb/pending`` now lists.
+
 Not run or still open
 ---------------------
 
-The whole sign-off run of ``signoff/dcoh_final.toml`` was not made, so DRC,
-LVS, power, drop, crossings and the goals were not judged on the final flow.
-Its goal on ``bench_victim_entries`` can only pass once the patched bench
-prints that figure. The four-state check (``tests/xcheck``) reads the base's
-file list and has no final counterpart yet. The utilization check fails by
-design until the drop is in.
+The whole sign-off run at the density of this run (0.70) was not made. Its
+goal on ``bench_victim_entries`` can only pass once the patched bench prints
+that figure. At this run the four-state check had no final counterpart and
+the utilization check failed with no patch. Both have changed since: ``make
+final-xcheck`` runs the check on the patched copy, and with no patch the
+copy is held to the base's 61%.

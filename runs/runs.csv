@@ -21,3 +21,5 @@ final-trial-d82a,2026-12-24,00a1c45,cts,,,,,,,2026-12-24-final-trial.rst
 final-trial-d82,2026-12-24,c6da536,grt,0.0159,0.0,,634,,,2026-12-24-final-trial.rst
 final-trial-route,2026-12-24,c6da536,eco,0.0275,0.0,0.0059,0,0,,2026-12-24-final-trial.rst
 final-trial-signoff,2026-12-24,c6da536,signoff,0.0363,0.0,0.0048,,0,,2026-12-24-final-trial.rst
+final-dry-2,2026-12-24,c6da536,eco,0.0255,0.0,0.0066,221,0,,2026-12-23-final-flow.rst
+final-dry-2-routed,2026-12-24,c6da536,signoff,0.0334,0.0,0.0058,,0,,2026-12-23-final-flow.rst
