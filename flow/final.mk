@@ -4,7 +4,8 @@ FINAL := $(BUILD)/final
 FINAL_SRC := $(FINAL)/src
 FINAL_DESIGN := $(FINAL)/design.json
 FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
-FINAL_UTILIZATION ?= 66
+# With no patch the copy is the base design, which is held to the base's 61%.
+FINAL_UTILIZATION ?= $(if $(FINAL_PATCHES),66,61)
 
 # Read when a recipe runs, after the patched copy exists
 FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGN)"))["files"]))')
@@ -12,7 +13,7 @@ FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FI
 .PHONY: final-src final-synth final-floorplan final-place final-cts final-grt final-route final-finish \
   final-eco final-gds final-views final-equiv final-equiv-routed final-check-floorplan final-check-cases \
   final-early final-scan-flush final-ci-function final-ci-routed final-ci-layout final-ci final-clean \
-  compare-abstracts
+  compare-abstracts final-utilization final-slvt-share final-clock-report final-xcheck base-views
 
 # Inputs by content, as the base's stages are, with the sums kept under build/final
 define final_sum
@@ -94,12 +95,22 @@ $(FINAL_RESULTS)/2_floorplan.odb: $(FINAL)/sums/floorplan.sum
 
 final-floorplan: $(FINAL_RESULTS)/2_floorplan.odb
 
-# placement, clock tree and routing, with the base's hooks and settings
+# placement, clock tree and routing, with the base's hooks and settings but for the placement density
+# The final netlist fills about 77% of the area that the placer can use, above the base's 0.70, so the
+# placer would fall back to an even spread and leave no room to open up crowded places. At 0.82 it
+# keeps about five points for that.
+FINAL_PLACE_DENSITY ?= 0.82
+final_place_settings := PLACE_DENSITY=$(FINAL_PLACE_DENSITY)
+
+$(FINAL)/sums/place.settings: FORCE
+	$(file >$@.new,$(value final_place_settings) $(FINAL_PLACE_DENSITY))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(eval $(call final_sum,place,$(FINAL_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scan_stitch.tcl \
-  flow/place_repair.tcl flow/place_finish.tcl tools/tools.mk))
+  flow/place_repair.tcl flow/place_finish.tcl $(FINAL)/sums/place.settings tools/tools.mk))
 
 $(FINAL_RESULTS)/3_place.odb: $(FINAL)/sums/place.sum
-	$(final_orfs) FLOW_VARIANT=final do-place
+	$(final_orfs) FLOW_VARIANT=final $(final_place_settings) do-place
 	$(call write_def,$@,$(FINAL_RESULTS)/3_place.def)
 	cp $(FINAL_RESULTS)/3_place.def $(FINAL_LAYOUT)/placed.def
 
@@ -206,12 +217,26 @@ $(FINAL_LAYOUT)/dcoh_%.sdc: $(FINAL_ECO_RESULTS)/6_final.odb constraints/%.sdc f
 $(LAYOUT)/dcoh_%.sdc: $(ECO_RESULTS)/6_final.odb constraints/%.sdc flow/mode_sdc.tcl
 	$(call mode_sdc,$(ORFS_WORK),eco,$*,$@)
 
-FINAL_VIEWS := $(FINAL_LAYOUT)/final.gds $(FINAL_LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh_func.sdc \
-  $(FINAL_LAYOUT)/dcoh_shift.sdc
-final-views: $(FINAL_VIEWS)
+# Hand-off views of each revision, copied to a folder of their own once the routed netlist is proved
+# equal to that revision's RTL. handoff(FOLDER, LAYOUT)
+VIEWS := $(BUILD)/views
+define handoff
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(2)/final.gds $(1)/dcoh.gds
+	cp $(2)/final.v $(1)/dcoh.v
+	cp $(2)/final.spef $(1)/dcoh.spef
+	cp $(2)/dcoh.lef $(2)/dcoh_slow.lib $(2)/dcoh_fast.lib $(2)/dcoh_func.sdc $(2)/dcoh_shift.sdc $(1)/
+	@ls $(1)
+endef
 
-# The base's hand-off set beside its abstract: GDS, netlist and SPEF come with the GDS.
-views: gds $(LAYOUT)/dcoh_func.sdc $(LAYOUT)/dcoh_shift.sdc
+base-views: equiv-final $(LAYOUT)/dcoh.lef $(LAYOUT)/dcoh_func.sdc $(LAYOUT)/dcoh_shift.sdc
+	$(call handoff,$(VIEWS)/base,$(LAYOUT))
+
+final-views: final-equiv-routed $(FINAL_LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh_func.sdc $(FINAL_LAYOUT)/dcoh_shift.sdc
+	$(call handoff,$(VIEWS)/final,$(FINAL_LAYOUT))
+
+views: base-views final-views
 
 # the two abstracts: outline, and every pin's name, direction, layer and shapes
 compare-abstracts: $(LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh.lef
@@ -227,8 +252,23 @@ final-equiv-routed: final-gds
 
 # floorplan and scan targets of the placed final design, at the drop's utilization
 final-check-floorplan: $(FINAL_RESULTS)/3_place.odb
-	UTILIZATION_TARGET=$(FINAL_UTILIZATION) scripts/check_floorplan $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
+	UTILIZATION_TARGET=$(FINAL_UTILIZATION) $(check_floorplan) $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
 	scripts/slvt_share $(FINAL_LAYOUT)/placed.def
+
+# utilization of the netlist handed to placement, SLVT share of the routed cells, and the clock report
+# at the port registers after the ECO
+final-utilization: $(FINAL_RESULTS)/2_floorplan.odb
+	scripts/utilization --target=$(FINAL_UTILIZATION) $(FINAL_LAYOUT)/floorplan.def $(UTILIZATION_LEFS)
+
+final-slvt-share: final-gds
+	scripts/slvt_share $(FINAL_LAYOUT)/final.def
+
+final-clock-report: $(FINAL_ECO_RESULTS)/6_final.odb
+	scripts/clock_report $(FINAL_ECO_REPORTS)/6_final_clock_arrivals.tsv
+
+# four-state check of the patched RTL (its unreset stand-in runs with the base's check)
+final-xcheck: $(FINAL_DESIGN)
+	$(MAKE) -C tests/xcheck SOURCES=$(abspath $(FINAL_SRC)) BUILD=$(abspath $(FINAL))/xcheck xcheck
 
 # Each bad input must fail its check with the line that names it.
 final-check-cases: $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb
@@ -249,7 +289,7 @@ final-check-cases: $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb
 
 # constraints and taps of the placed final design, by the sign-off command
 final-early: $(FINAL_RESULTS)/3_place.odb
-	signoff run signoff/dcoh_final.toml --early $(FINAL_LAYOUT)/placed.def --out $(FINAL)/signoff_early
+	signoff run signoff/dcoh_final.toml --early $(FINAL_LAYOUT)/placed.def -j $(THREADS) --out $(FINAL)/signoff_early
 
 # scan shift through every chain of the final routed netlist
 final-scan-flush: final-gds

@@ -16,3 +16,14 @@ synth-fill,2026-12-24,dec603d,synth,-0.1318,-17.199,,,,13124.5,2026-12-24-fill.r
 route-6,2026-12-24,ece496c,eco,0.0229,0.0,0.0062,,0,,2026-12-24-ahb-reset.rst
 synth-drop-1,2026-12-24,86a1040,synth,-0.1587,-75.285,,,,14281.2,2026-12-24-drop-rtl.rst
 synth-drop-2,2026-12-24,38e6959,synth,-0.1567,-65.092,,,,14302.7,2026-12-24-drop-rtl.rst
+final-dry-1,2026-12-23,f92e273,eco,0.0194,0.0,0.0060,0,0,,2026-12-23-final-flow.rst
+final-trial-d70,2026-12-24,00a1c45,grt,-0.0292,-5.240,,2815,,,2026-12-24-final-trial.rst
+final-trial-d78,2026-12-24,00a1c45,grt,-0.2860,-40.502,,3067,,,2026-12-24-final-trial.rst
+final-trial-d80,2026-12-24,00a1c45,grt,0.0031,0.0,,990,,,2026-12-24-final-trial.rst
+final-trial-d85,2026-12-24,00a1c45,grt,-0.0650,-3.995,,677,,,2026-12-24-final-trial.rst
+final-trial-d82a,2026-12-24,00a1c45,cts,,,,,,,2026-12-24-final-trial.rst
+final-trial-d82,2026-12-24,c6da536,grt,0.0159,0.0,,634,,,2026-12-24-final-trial.rst
+final-trial-route,2026-12-24,c6da536,eco,0.0275,0.0,0.0059,0,0,,2026-12-24-final-trial.rst
+final-trial-signoff,2026-12-24,c6da536,signoff,0.0363,0.0,0.0048,,0,,2026-12-24-final-trial.rst
+final-dry-2,2026-12-24,c6da536,eco,0.0255,0.0,0.0066,221,0,,2026-12-23-final-flow.rst
+final-dry-2-routed,2026-12-24,c6da536,signoff,0.0334,0.0,0.0058,,0,,2026-12-23-final-flow.rst
