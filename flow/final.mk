@@ -6,6 +6,8 @@ FINAL_DESIGN := $(FINAL)/design.json
 FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
 # With no patch the copy is the base design, which is held to the base's 61%.
 FINAL_UTILIZATION ?= $(if $(FINAL_PATCHES),66,61)
+# The specification's band for the drop is 64.5 to 67.5%, which covers the spread of its area estimates.
+FINAL_UTILIZATION_TOLERANCE ?= $(if $(FINAL_PATCHES),1.5,1.0)
 
 # Read when a recipe runs, after the patched copy exists
 FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGN)"))["files"]))')
@@ -252,13 +254,13 @@ final-equiv-routed: final-gds
 
 # floorplan and scan targets of the placed final design, at the drop's utilization
 final-check-floorplan: $(FINAL_RESULTS)/3_place.odb
-	UTILIZATION_TARGET=$(FINAL_UTILIZATION) $(check_floorplan) $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
+	UTILIZATION_TARGET=$(FINAL_UTILIZATION) UTILIZATION_TOLERANCE=$(FINAL_UTILIZATION_TOLERANCE) $(check_floorplan) $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
 	scripts/slvt_share $(FINAL_LAYOUT)/placed.def
 
 # utilization of the netlist handed to placement, SLVT share of the routed cells, and the clock report
 # at the port registers after the ECO
 final-utilization: $(FINAL_RESULTS)/2_floorplan.odb
-	scripts/utilization --target=$(FINAL_UTILIZATION) $(FINAL_LAYOUT)/floorplan.def $(UTILIZATION_LEFS)
+	scripts/utilization --target=$(FINAL_UTILIZATION) --tolerance=$(FINAL_UTILIZATION_TOLERANCE) $(FINAL_LAYOUT)/floorplan.def $(UTILIZATION_LEFS)
 
 final-slvt-share: final-gds
 	scripts/slvt_share $(FINAL_LAYOUT)/final.def
