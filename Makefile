@@ -235,11 +235,20 @@ signoff_checks.dcoh_final := compare-abstracts final-check-floorplan final-check
 
 signoff_parts = $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix $(config)/,build signoff $(signoff_checks.$(config))))
 
+# The sign-off command's runs of the two configurations go side by side, since together they peak at
+# about 30 GB of the machine's 48 and each is bound by one-thread timing audits; our own checks run in
+# turn beside them. RELEASE=1 adds the release bars, under which nothing may stay open.
+signoff_runs = $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%/signoff.pass)
+signoff_checks = $(patsubst %,$(SIGNOFF_LOGS)/%.pass,$(filter-out %/build %/signoff,$(signoff_parts)))
+RELEASE ?=
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(addprefix $(SIGNOFF_LOGS)/,$(SIGNOFF_CONFIGS))
 	-@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory $(SIGNOFF_LOGS)/$$config/build.pass; done
-	-@$(MAKE) --no-print-directory -k $(patsubst %,$(SIGNOFF_LOGS)/%.pass,$(filter-out %/build,$(signoff_parts)))
+	-@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CONFIGS)) $(signoff_runs) & \
+	  $(MAKE) --no-print-directory -k $(signoff_checks); \
+	  wait
 	@echo "whole sign-off:"; failed=0; \
 	for part in $(signoff_parts); do \
 	  if [ -e $(SIGNOFF_LOGS)/$$part.pass ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
@@ -253,13 +262,11 @@ $(SIGNOFF_LOGS)/%/build.pass:
 	@$(MAKE) $(signoff_build.$*) > $(@D)/build.log 2>&1
 	@touch $@
 
-# One whole run of the sign-off command takes most of the machine's memory, so the runs take turns
-# even when make runs the other parts beside them.
 $(SIGNOFF_LOGS)/%/signoff.pass:
 	@echo "$$(date +%T) $*: signoff run signoff/$*.toml"
 	@test -e $(@D)/build.pass || { echo "not run, the build failed" > $(@D)/signoff.note; exit 1; }
-	@flock $(SIGNOFF_LOGS)/signoff.lock \
-	  signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record > $(@D)/signoff.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record $(if $(RELEASE),--release) \
+	  > $(@D)/signoff.log 2>&1; \
 	  status=$$?; \
 	  grep '^SIGNOFF ' $(@D)/signoff.log | tail -1 > $(@D)/signoff.note; \
 	  [ -s $(@D)/signoff.note ] || echo "no verdict, exit $$status" > $(@D)/signoff.note; \
