@@ -237,7 +237,8 @@ signoff_parts = $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix $(config)/,build
 
 # The sign-off command's runs of the two configurations go side by side, since together they peak at
 # about 30 GB of the machine's 48 and each is bound by one-thread timing audits; our own checks run in
-# turn beside them. RELEASE=1 adds the release bars, under which nothing may stay open.
+# turn beside them. RELEASE=1 judges against the release bars, under which nothing may stay open, and
+# compares the figures with the record in place of writing it.
 signoff_runs = $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%/signoff.pass)
 signoff_checks = $(patsubst %,$(SIGNOFF_LOGS)/%.pass,$(filter-out %/build %/signoff,$(signoff_parts)))
 RELEASE ?=
@@ -265,7 +266,7 @@ $(SIGNOFF_LOGS)/%/build.pass:
 $(SIGNOFF_LOGS)/%/signoff.pass:
 	@echo "$$(date +%T) $*: signoff run signoff/$*.toml"
 	@test -e $(@D)/build.pass || { echo "not run, the build failed" > $(@D)/signoff.note; exit 1; }
-	@signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* --record $(if $(RELEASE),--release) \
+	@signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$* $(if $(RELEASE),--release,--record) \
 	  > $(@D)/signoff.log 2>&1; \
 	  status=$$?; \
 	  grep '^SIGNOFF ' $(@D)/signoff.log | tail -1 > $(@D)/signoff.note; \
