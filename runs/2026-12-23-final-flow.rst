@@ -150,7 +150,12 @@ by ``make signoff`` in a clean checkout, passed every layout and logic check
 parasitics, power, ir, drc, lvs, equiv, rtl, structure, crossings). The
 bench, coverage and mutants are open on ``reset_ahb`` as in the base, and
 gate-level simulation fails on the same run in both netlists, which
-``tb/pending`` now lists.
+``tb/pending`` now lists. That run read ``SIGNOFF FAIL dcoh_final (not signed
+off): 24 passed; failed: gatesim; open: bench, coverage, mutants, goals``,
+and every one of our own checks of the final revision passed. The final
+revision's part of ``make signoff`` took 75 minutes 52 seconds on 4 threads.
+The base's part was stopped before its verdict, to keep the machine's memory
+free, so it was not judged again.
 
 Not run or still open
 ---------------------
