@@ -15,7 +15,7 @@ FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FI
 .PHONY: final-src final-synth final-floorplan final-place final-cts final-grt final-route final-finish \
   final-eco final-gds final-views final-equiv final-equiv-routed final-check-floorplan final-check-cases \
   final-early final-scan-flush final-ci-function final-ci-routed final-ci-layout final-ci final-clean \
-  compare-abstracts final-utilization final-slvt-share final-clock-report final-xcheck base-views
+  compare-abstracts final-layout-picture final-utilization final-slvt-share final-clock-report final-xcheck base-views
 
 # Inputs by content, as the base's stages are, with the sums kept under build/final
 define final_sum
@@ -332,3 +332,12 @@ final-ci:
 
 final-clean:
 	rm -rf $(FINAL)
+
+# Routed picture of the final revision for runs/, as the base's (make final-layout-picture RUN=NAME)
+final-layout-picture: $(FINAL_LAYOUT)/final.gds flow/picture.tcl
+	@test -n "$(RUN)" || { echo "final-layout-picture: give the run's name, as in RUN=signoff-4"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL_LAYOUT)/final.def PICTURE_FILE=$(FINAL_LAYOUT)/final_large.png \
+	PICTURE_WIDTH=2400 PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_LAYOUT)/layout_picture.log 2>&1 || \
+	  (tail -20 $(FINAL_LAYOUT)/layout_picture.log; exit 1)
+	convert $(FINAL_LAYOUT)/final_large.png -resize 600x -colors 32 PNG8:runs/$(RUN)-final-layout.png
