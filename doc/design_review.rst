@@ -6,7 +6,7 @@ and a second reading of the plan added three cases (R2-1 to R2-3). Closing
 the testbench on the frozen RTL added eight more (V-1 to V-8): four mutants
 that no test catches, the AHB-Lite reset rules, and two points that the
 interface had left open. The work on fill bandwidth after freeze added five
-(F-1 to F-5). Each row gives the failing case, its severity, the
+(F-1 to F-5), and closing the block for sign-off four more (C-1 to C-4). Each row gives the failing case, its severity, the
 fix in the design or the reason for none, and the test or run that covers
 it. Bench runs are named by their ``+test`` plusarg; the
 protocol models are run by ``make model``.
@@ -229,6 +229,94 @@ protocol models are run by ``make model``.
        Resets).
      - bench ``registers``: registers, counters and each reset with
        ``scan_mode`` high
+   * - F-1
+     - The workload fills at 0.144 GB/s per entry against 0.15. The
+       completion sequencer runs one entry's install, replays and retire at
+       a time (14.8 cycles a read), clean ``EVICT``\ s queue for it with
+       nothing to install, and the lookup register waits on a bank whose
+       port is taken by a write-back.
+     - serious
+     - Three attempts overlapped installs through S1, let the sequencer
+       serve only claims and entries with blocked snoops, retired a clean
+       ``EVICT`` with its lookup result and picked lookups per bank. They
+       reached 0.147 GB/s per entry for 4% more cells and broke ``flood``
+       at two seeds (F-4), so the base RTL stays as frozen and the goal
+       stays open in ``tb/pending`` at 0.144 (run record Fill bandwidth per
+       tracker entry).
+     - bench ``workload`` and its lifetime monitor; the goals part of the
+       sign-off command
+   * - F-2
+     - A claim passes S1 while its replays wait for the sequencer, so a
+       later request to the victim line looks up ahead of the snoop that
+       joined through the victim way.
+     - serious
+     - Found in the first attempt. There a claim took the replay sequencer
+       in the cycle its update loaded, so the claim and its replays were one
+       sequence. The frozen RTL has no such window, and the attempt was not
+       taken (F-1).
+     - bench ``evict``, which failed on the first form of the change
+   * - F-3
+     - An entry retires one cycle after its install passes F1, so a lookup
+       that read the set just before can find the way pending or the set
+       full after the owner has gone, and wait for a retire that never comes
+       once traffic stops.
+     - serious
+     - Found in the attempts' retire timing, where a lookup result that
+       names an owner or finds its set full then also counted the retire of
+       the cycle before. The frozen RTL retires through the sequencer and
+       has no such window, and the attempt was not taken (F-1).
+     - none: found by reading the retire timing; no bench run has shown it
+   * - F-4
+     - Under a snoop flood of one bank, installs that take S1 back to back
+       hold back new snoops, entries wait in ``READY`` for ordering rule 2,
+       and the other bank fills at 6.41 and 6.60 GB/s on two of eight seeds
+       against the run's floor of 6.75 GB/s.
+     - serious
+     - The attempts were not taken into the base RTL (F-1), which passes
+       ``flood`` at all eight seeds. Letting a waiting new snoop into S1
+       after each install passed all eight seeds too, but ``credits`` then
+       failed at seed 1, because the run expects a fresh line to stay in a
+       set that the filter's round-robin victim pick may evict from.
+     - bench ``flood`` at seeds 1 to 8 on the attempts' RTL (seeds 4 and 7
+       failed)
+   * - F-5
+     - A lookup in the bank and set of an entry owed a ``WB_ACK`` waits up
+       to a host round trip, also when it is for another line than the
+       victim.
+     - minor
+     - None: comparing the victim tag costs about 2,800 cells and moved the
+       workload figure by less than the spread between seeds. The final
+       drop's victim buffer takes the victim out of the set.
+     - bench ``workload``, lifetime monitor (``set hold``)
+   * - C-1
+     - The four-state check printed a note and passed when its testbench
+       Makefile was missing, so a lost file would have gone unseen.
+     - minor
+     - A missing Makefile is an error of ``make xcheck``.
+     - ``make xcheck``, in CI and ``make signoff``
+   * - C-2
+     - Nothing rebuilt the block from a clean checkout and judged it with
+       the sign-off command and our own checks in one command.
+     - serious
+     - ``make signoff`` builds both revisions to GDS with the ECO stage,
+       runs the sign-off command on each and every own check, and passes
+       only on SIGNOFF PASS.
+     - ``make signoff``
+   * - C-3
+     - Scan stitching could end a chain on a synchronizer's first stage,
+       because its test looked for a flop straight on the D pin and every
+       scan flop is followed by an inverter. The base passed by chance.
+     - serious
+     - Stitching looks through buffers and inverters and moves such a
+       stage away from a chain end until none is left.
+     - the flow's chain check at the clock tree stage, sign-off
+       ``crossings``, ``make scan-flush``
+   * - C-4
+     - The lifetime monitor took the tracker's state array on a plain logic
+       port, which the simulator refused, so the bench no longer built there.
+     - minor
+     - The port keeps the tracker's own enum type.
+     - bench ``workload`` in both simulators
 
 Final revision
 --------------
@@ -412,62 +500,3 @@ is named.
      - The plan states absolute die and core coordinates and pins placed
        by name and bit index.
      - LEF comparison of the two revisions
-   * - F-1
-     - The workload fills at 0.144 GB/s per entry against 0.15. The
-       completion sequencer runs one entry's install, replays and retire at
-       a time (14.8 cycles a read), clean ``EVICT``\ s queue for it with
-       nothing to install, and the lookup register waits on a bank whose
-       port is taken by a write-back.
-     - serious
-     - Three attempts overlapped installs through S1, let the sequencer
-       serve only claims and entries with blocked snoops, retired a clean
-       ``EVICT`` with its lookup result and picked lookups per bank. They
-       reached 0.147 GB/s per entry for 4% more cells and broke ``flood``
-       at two seeds (F-4), so the base RTL stays as frozen and the goal
-       stays open in ``tb/pending`` at 0.144 (run record Fill bandwidth per
-       tracker entry).
-     - bench ``workload`` and its lifetime monitor; the goals part of the
-       sign-off command
-   * - F-2
-     - A claim passes S1 while its replays wait for the sequencer, so a
-       later request to the victim line looks up ahead of the snoop that
-       joined through the victim way.
-     - serious
-     - Found in the first attempt. There a claim took the replay sequencer
-       in the cycle its update loaded, so the claim and its replays were one
-       sequence. The frozen RTL has no such window, and the attempt was not
-       taken (F-1).
-     - bench ``evict``, which failed on the first form of the change
-   * - F-3
-     - An entry retires one cycle after its install passes F1, so a lookup
-       that read the set just before can find the way pending or the set
-       full after the owner has gone, and wait for a retire that never comes
-       once traffic stops.
-     - serious
-     - Found in the attempts' retire timing, where a lookup result that
-       names an owner or finds its set full then also counted the retire of
-       the cycle before. The frozen RTL retires through the sequencer and
-       has no such window, and the attempt was not taken (F-1).
-     - none: found by reading the retire timing; no bench run has shown it
-   * - F-4
-     - Under a snoop flood of one bank, installs that take S1 back to back
-       hold back new snoops, entries wait in ``READY`` for ordering rule 2,
-       and the other bank fills at 6.41 and 6.60 GB/s on two of eight seeds
-       against the run's floor of 6.75 GB/s.
-     - serious
-     - The attempts were not taken into the base RTL (F-1), which passes
-       ``flood`` at all eight seeds. Letting a waiting new snoop into S1
-       after each install passed all eight seeds too, but ``credits`` then
-       failed at seed 1, because the run expects a fresh line to stay in a
-       set that the filter's round-robin victim pick may evict from.
-     - bench ``flood`` at seeds 1 to 8 on the attempts' RTL (seeds 4 and 7
-       failed)
-   * - F-5
-     - A lookup in the bank and set of an entry owed a ``WB_ACK`` waits up
-       to a host round trip, also when it is for another line than the
-       victim.
-     - minor
-     - None: comparing the victim tag costs about 2,800 cells and moved the
-       workload figure by less than the spread between seeds. The final
-       drop's victim buffer takes the victim out of the set.
-     - bench ``workload``, lifetime monitor (``set hold``)
