@@ -20,3 +20,12 @@ reason = "the final drop lands in the base outline with every pin's layer and po
 figure = "bench_victim_entries"
 min = 16
 max = 16
+
+# AHB write data above the widest register field
+[[allow]]
+what = "unread_input"
+names = [
+  "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+  "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]",
+]
+reason = "no register of the final revision has a writable field above bit 19 (CNT_CLEAR's 20 clear bits, counters 0 to 19, are the widest), so write data bits 31:20 are dropped (DCOH interface, Registers and Final revision)"
