@@ -34,6 +34,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A clock branch that routing left late: its buffers are resized (ECO_CLOCK_CELLS, instance:cell) and
+# its nets (ECO_CLOCK_NETS) routed again, since the tree itself was balanced before routing.
+foreach pair [expr {[info exists ::env(ECO_CLOCK_CELLS)] ? $::env(ECO_CLOCK_CELLS) : {}}] {
+  lassign [split $pair :] name cell
+  replace_cell [get_cells $name] [get_lib_cells */$cell]
+}
+
 repair_design_helper
 repair_timing_helper
 
@@ -68,6 +75,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach name [expr {[info exists ::env(ECO_CLOCK_NETS)] ? $::env(ECO_CLOCK_NETS) : {}}] {
+  dict set touched $name [$block findNet $name]
 }
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 foreach net [dict values $touched] {

@@ -158,11 +158,17 @@ final-finish: $(FINAL_RESULTS)/6_final.odb
 
 # ECO on the routed database, then its own final reports
 FINAL_ECO_SPEF_DIR ?=
+# The tracker's east branch of the clock tree came out 50 ps late after routing (clknet_5_31__f_clk,
+# 125 um of wire for twelve leaf buffers in the crowded east end of the filter band).
+FINAL_ECO_CLOCK_CELLS := clkbuf_5_31__f_clk:BUFx16f_ASAP7_75t_SL clkbuf_leaf_532_clk:BUFx12f_ASAP7_75t_SL \
+  clkbuf_leaf_535_clk:BUFx16f_ASAP7_75t_SL
+FINAL_ECO_CLOCK_NETS := clknet_5_31__f_clk clknet_leaf_532_clk clknet_leaf_535_clk
 final_eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(FINAL_RESULTS)/6_final.odb \
   ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final.sdc \
   ECO_SPEF=$(FINAL_RESULTS)/6_final.spef \
-  ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR)
+  ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR) \
+  ECO_CLOCK_CELLS="$(FINAL_ECO_CLOCK_CELLS)" ECO_CLOCK_NETS="$(FINAL_ECO_CLOCK_NETS)"
 
 $(shell mkdir -p $(FINAL)/sums)
 $(FINAL)/sums/eco.settings: FORCE
