@@ -36,6 +36,9 @@ proved equivalent to its own RTL. Both folders hold the same file names.
    * - constraints, by mode
      - ``dcoh_func.sdc``, ``dcoh_shift.sdc``
 
+The GDS holds the 24 SRAM macros (``fakeram_256x128`` and
+``fakeregfile_64x64``) as empty cells, because the kit gives them an
+abstract only, so the level above fills them when it merges its own GDS.
 Each netlist is proved equivalent to its own RTL (``make equiv-final`` and
 ``make final-equiv-routed``). The SRAMs have typical-only Liberty models, so every
 timing and power figure that passes through a macro is an estimate.
