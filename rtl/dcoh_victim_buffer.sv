@@ -131,13 +131,10 @@ module dcoh_victim_buffer
   assign victim_busy = busy;
   assign victim_resolved = resolved;
 
-  // R1 match, on two copies of the request address of our own, each serving
-  // half of the entries, so that no flop drives all sixteen comparators
-  localparam int R1_COPIES = 2;
-
-  logic                             r1_valid;
-  logic [R1_COPIES-1:0][ADDR_W-1:0] r1_addr;
-  logic [V-1:0]                     r1_match;
+  // R1 match, on a copy of the request address of our own
+  logic              r1_valid;
+  logic [ADDR_W-1:0] r1_addr;
+  logic [V-1:0]      r1_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,14 +145,12 @@ module dcoh_victim_buffer
   end
 
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < R1_COPIES; copy++) begin
-      r1_addr[copy] <= lreq_addr;
-    end
+    r1_addr <= lreq_addr;
   end
 
   always_comb begin
     for (int v = 0; v < V; v++) begin
-      r1_match[v] = busy[v] && entry_addr[v] == r1_addr[v / (V / R1_COPIES)];
+      r1_match[v] = busy[v] && entry_addr[v] == r1_addr;
     end
   end
 

@@ -230,10 +230,52 @@ The synthesized netlist is equivalent to the RTL (exit 0, 26 s on three
 threads), with registers free, ``scan_en`` and ``scan_mode`` held at 0, and
 glitches and crossings unchecked, as for the base.
 
+Mutants on the final RTL
+------------------------
+
+With no mutant on, nine of the twelve runs failed on the RTL as Yosys reads
+it, while all twelve passed on the source in Verilator and in the simulator.
+The workload's first error was a host request from tracker entry 14 to line 0,
+and flood answered a snoop with line 0, so entries sent addresses that their
+address registers had never loaded::
+
+  cycle 1002 ERROR request (opcode 1, entry 14) to line 0x000000000000 (bank 0 set 0) that no L2 request asked for
+
+We put the two files of the tracker change back one at a time. With the
+tracker as it stands and the victim buffer from before the change, every run
+passes on the Yosys-read model, from zeros and from all ones. The failures
+therefore come with the victim buffer's two packed R1 address copies, each
+serving eight comparators (``r1_addr[v / (V / R1_COPIES)]``). In the
+Yosys-read model those copies are correct as logic: two 46-bit registers
+loaded from ``lreq_addr`` on ``clk``, each compared with eight entry
+addresses. We have not found why the flattened model then loses addresses.
+The entry address registers are on gated clocks and sample registers written
+on the same edge, so our guess is an evaluation order that the simulator picks
+differently in the two models. That is not confirmed.
+
+The victim buffer has one R1 address register again, as before the tracker
+change. Its sixteen comparators are the load that the copies were meant to
+split, so the R1 victim path must be looked at again at placement.
+
+The synthesized netlist of this revision is equivalent to the RTL (exit 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Victim buffer R1 address
+     - Runs passing on the Yosys-read model, no mutant
+     - Bench runs in Verilator
+   * - two packed copies
+     - 3 of 12
+     - 12 of 12
+   * - one register
+     - 12 of 12 (and 12 of 12 from all ones)
+     - 12 of 12
+
 Not run
 -------
 
 Placement and the sign-off timing of the final revision, so none of the
-specification's placement budgets is measured yet. Coverage and mutants,
-which need every run to pass. The final flow (``make final-*``) and its
+specification's placement budgets is measured yet. Coverage of the final
+RTL, and its mutant count, whose run had not finished at this commit. The final flow (``make final-*``) and its
 utilization check.
