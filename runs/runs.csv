@@ -27,3 +27,5 @@ final-trial-route,2026-12-24,c6da536,eco,0.0275,0.0,0.0059,0,0,,2026-12-24-final
 final-trial-signoff,2026-12-24,c6da536,signoff,0.0363,0.0,0.0048,,0,,2026-12-24-final-trial.rst
 final-dry-2,2026-12-24,c6da536,eco,0.0255,0.0,0.0066,221,0,,2026-12-23-final-flow.rst
 final-dry-2-routed,2026-12-24,c6da536,signoff,0.0334,0.0,0.0058,,0,,2026-12-23-final-flow.rst
+signoff-4,2026-12-24,d5a8ae6,signoff,0.0308,0.0,0.0044,,0,16751.9,2026-12-24-signoff.rst
+final-route-1,2026-12-24,c61a137,eco,0.0322,0.0,0.0048,,0,,2026-12-24-signoff.rst
