@@ -235,9 +235,9 @@ signoff_checks.dcoh_final := compare-abstracts final-check-floorplan final-check
 
 signoff_parts = $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix $(config)/,build signoff $(signoff_checks.$(config))))
 
-# The sign-off command's runs of the two configurations go side by side, since together they peak at
-# about 30 GB of the machine's 48 and each is bound by one-thread timing audits; our own checks run in
-# turn beside them. RELEASE=1 judges against the release bars, under which nothing may stay open, and
+# The sign-off command's runs of the two configurations take turns, because each holds 12 to 15 GB in
+# its main process and 3 GB in each timing session, and two side by side were killed for lack of
+# memory (run signoff-4); our own checks run in turn beside them. RELEASE=1 judges against the release bars, under which nothing may stay open, and
 # compares the figures with the record in place of writing it.
 signoff_runs = $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%/signoff.pass)
 signoff_checks = $(patsubst %,$(SIGNOFF_LOGS)/%.pass,$(filter-out %/build %/signoff,$(signoff_parts)))
@@ -247,7 +247,7 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(addprefix $(SIGNOFF_LOGS)/,$(SIGNOFF_CONFIGS))
 	-@for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory $(SIGNOFF_LOGS)/$$config/build.pass; done
-	-@$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_CONFIGS)) $(signoff_runs) & \
+	-@$(MAKE) --no-print-directory -k $(signoff_runs) & \
 	  $(MAKE) --no-print-directory -k $(signoff_checks); \
 	  wait
 	@echo "whole sign-off:"; failed=0; \
