@@ -205,11 +205,15 @@ twelve leaf buffers in the crowded east end of the filter band. The ECO
 stage now gives that branch and two of its leaves larger buffers and routes
 their nets again (``FINAL_ECO_CLOCK_CELLS`` in ``flow/final.mk``).
 
-The sign-off command had passed lock, design, size, grid, structure,
-frozen, placement, lvs, equiv, crossings, rtl, macros, power, ir,
-parasitics, electrical, slack and corners when this record was written,
-and its mutants part could not start: with no mutant on, nine runs fail on
-the RTL as that part reads it (``tb/pending``).
+The sign-off run on two threads did not finish within the session, so the
+final revision has no verdict. After 110 minutes it had passed lock, design,
+size, grid, structure, frozen, placement, lvs, equiv, crossings, rtl,
+macros, power, ir, parasitics, electrical, slack, corners, bench and
+coverage. Its mutants part could not start: with no mutant on, nine runs
+fail on the RTL as that part reads it (``tb/pending``). Gate-level
+simulation, drc, routing, the four timing audits (clocks, sdc, constrained,
+exceptions), goals and the record were still running or waiting, and the
+final revision's figures are not in ``runs/signoff.csv``.
 
 What was not run
 ----------------
