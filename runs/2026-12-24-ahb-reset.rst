@@ -64,6 +64,12 @@ Results
    * - equivalence of the synthesized netlist, four-state check
      - PASS
      - PASS
+   * - ``gatesim`` (synthesized and routed netlists, four starts)
+     - PASS
+     - PASS, 24 of 24
+   * - ``lock``, ``size``, ``equiv``, ``slack``
+     - PASS
+     - PASS (``slack`` 45 of 45)
    * - synthesized cells
      - 84,440
      - 85,058
@@ -72,4 +78,6 @@ The 618 more cells are not in the bridge, which gained about 40. Synthesis
 moved the tracker's paths with the new netlist order (worst synthesis slack
 -179 ps against -111 ps), and ``route-6`` still closed at +22.9 ps setup
 (slow) and +6.2 ps hold (fast) in the flow's own report, with no router DRC.
-The whole sign-off run was not repeated on this layout.
+The whole sign-off run was not repeated on this layout. Of its checks,
+``exceptions`` and ``constrained`` were still running when this record was
+written, and the layout, power, IR, DRC and LVS checks were not run.
