@@ -44,7 +44,7 @@ Results
    :header-rows: 1
 
    * - check
-     - before (``00a1c45``)
+     - before (checks from ``signoff-3``, cells at ``00a1c45``)
      - after
    * - bench ``reset_ahb``
      - FAIL, ``hreadyout`` low in reset
