@@ -70,7 +70,8 @@ FINAL_RESULTS := $(FINAL_ORFS)/results/asap7/dcoh/final
 FINAL_REPORTS := $(FINAL_ORFS)/reports/asap7/dcoh/final
 FINAL_ECO_RESULTS := $(FINAL_ORFS)/results/asap7/dcoh/eco
 FINAL_ECO_REPORTS := $(FINAL_ORFS)/reports/asap7/dcoh/eco
-final_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+# As for the base, the flow's stages in one call have no order between them: -j1.
+final_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(FINAL_ORFS) $(ORFS_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # Floorplan: the base's floorplan stage takes the final netlist through its own netlist steps (ties,
