@@ -324,9 +324,9 @@ Final revision
 The final revision's plan (the victim buffer) was reviewed the same way, by
 three readings that worked cases of ordinary operation, of limits, errors
 and resets, and of the S1 timing and area. Findings raised more than once
-are listed once. Bench cases named here are victim cases, which end the
-bench's ``evict`` run (``+test=victim`` runs them alone), unless another run
-is named.
+are listed once. The final revision's mutants added FV-1 and FV-2. Bench
+cases named here are victim cases, which end the bench's ``evict`` run
+(``+test=victim`` runs them alone), unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +500,32 @@ is named.
      - The plan states absolute die and core coordinates and pins placed
        by name and bit index.
      - LEF comparison of the two revisions
+   * - FV-1
+     - The wake compare of one tracker entry against one victim entry
+       takes the index two away (a surviving mutant of the final
+       revision), so a read waiting on that victim never wakes and one
+       waiting on the other wakes while its own victim is busy.
+     - moderate
+     - None needed in the RTL. No bench case had made a given tracker entry
+       wait on a given victim entry, and the sign-off draws one such pair.
+     - bench case ``victim_wait_spread``: all 800 pairs of tracker entry
+       and victim entry, a time-out on every wake and counter 18 in every
+       round; it fails with the mutant made by hand for tracker and victim
+       entries 4 and 10, 0 and 0, and 49 and 5, and with an added wake of
+       entry 4 on victim 8 when victim 10 is free
+   * - FV-2
+     - The clock gate of forwarded-snoop table entry 54 is enabled in every
+       cycle but its own write (the mutant of V-1), so a snoop forwarded on
+       line 54 answers the host with another snoop's id and address. The
+       argument of V-1 does not hold here. Victims and tracker
+       back-invalidates both take lines from the top, up to 68 of them, so
+       they can hold every line down to the two that snoop control keeps,
+       and a line that one of them frees is then the lowest free line.
+     - minor
+     - None needed in the RTL. The reference model already drops the
+       base's limit on forwarded tags in this revision.
+     - bench case ``high_snoop_line``: 16 victims and 44 base-path
+       conflicts with held answers take lines 2 to 63, the answer on line
+       54 frees it, and the third of three forwarded snoops takes it and
+       must answer the host with its own id after a later snoop has
+       passed; it fails with the mutant made by hand

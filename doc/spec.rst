@@ -1520,6 +1520,32 @@ passes when no check of the bench's reference model fires.
        no fill is sent while a ``BINV`` of its line is unanswered (faults
        29 and 34)
 
+Two more cases come from the mutants of the sign-off run rather than from
+the models. In ``victim_wait_spread`` every tracker entry waits on every
+victim entry, which is 800 pairs at N = 50. Sixteen full sets each keep one
+victim whose ``BINV`` answer the L2 holds, and the L2 reads each victim's
+line again, so that the read waits on that victim entry. Reads to other
+sets go first and take the lowest tracker entries, which moves the waiting
+reads along the tracker, and the order of the reads turns the victim
+entries among them. The victims are then answered one at a time, upwards or
+downwards, and each arrangement runs both ways. Each read must reach the
+host after its own victim's answer and within 1,000 ns of it, and counter
+18 must read 16 after each round. A read that is never woken misses the
+time-out. A read that is woken by another victim's answer meets its own
+victim again at its lookup and counts twice, and that lookup can also send
+the read that was due to wake onto the base path, where it misses the
+time-out.
+
+In ``high_snoop_line`` a snoop is forwarded on a line high up in the
+snoop-response buffer, which the base revision never does. Sixteen victims
+and then 44 base-path conflicts (``VICTIM_CTRL[0]`` = 0) send their
+``BINV``\ s one at a time with the answers held, until they hold lines 2
+to 63 with the two spares. The L2 then answers the ``BINV`` on line 54, so
+that line 54 is the only free line, and three ``SNP_INV``\ s to lines that
+the L2 holds shared are forwarded on lines 0, 1 and 54. A snoop that misses
+passes once the answer on line 0 or 1 has freed it, and the snoop on line
+54 must then be answered with its own id and address.
+
 Changes by unit
 ~~~~~~~~~~~~~~~
 
