@@ -29,3 +29,4 @@ final-dry-2,2026-12-24,c6da536,eco,0.0255,0.0,0.0066,221,0,,2026-12-23-final-flo
 final-dry-2-routed,2026-12-24,c6da536,signoff,0.0334,0.0,0.0058,,0,,2026-12-23-final-flow.rst
 signoff-4,2026-12-24,d5a8ae6,signoff,0.0308,0.0,0.0044,,0,16751.9,2026-12-24-signoff.rst
 final-route-1,2026-12-24,c61a137,eco,0.0322,0.0,0.0048,,0,,2026-12-24-signoff.rst
+signoff-5,2026-12-24,9223bf5,signoff,0.0449,0.0,0.0026,,0,18520.4,2026-12-24-final-signoff.rst
