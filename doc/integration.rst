@@ -167,9 +167,12 @@ arrival at the port registers. The level above must meet them.
 
 Setup uncertainty is 27 ps on ``clk`` and 75 ps on ``hclk``, hold
 uncertainty 8 ps on both, with 5% on-chip variation and twice that on the
-SRAM macros. Hold inside the block is repaired to 6 ps, because flat timing
-at the level above reads hold inside a block a few ps worse than the block
-alone. The Liberty views are written one corner to a session (slow: SS,
+SRAM macros. Hold inside the block is repaired to 6 ps in the flow, because
+flat timing at the level above reads hold inside a block a few ps worse than
+the block alone. Sign-off reads less margin than that at the fast corner,
++4.4 ps in the base and +2.6 ps in the final revision (runs ``signoff-4``
+and ``signoff-5``), so hold inside the block must be checked flat at the
+level above, the final revision's first. The Liberty views are written one corner to a session (slow: SS,
 0.63 V, 100 C; fast: FF), since with both corners loaded the fast view took
 the slow corner's clock-to-output and hid hold misses. They are written from
 the functional constraints without ``set_driving_cell``, which would count
