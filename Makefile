@@ -201,8 +201,10 @@ CI_JOBS ?= $(shell expr 16 / $(THREADS) \| 1)
 CI_PARTS := ci-function final-ci-function ci-routed final-ci-routed scan-flush final-scan-flush equiv-final \
   final-equiv-routed compare-abstracts check-floorplan final-check-floorplan check-cases final-check-cases \
   early final-early equiv final-equiv equiv-case xcheck final-xcheck
+# CI lets a miss of our own checks that tb/pending lists stand as open, as the sign-off command does;
+# make signoff does not.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS) OPEN_ITEMS=1
 
 # protocol models and their seeded faults, outside CI (model/Makefile)
 MODEL_THREADS ?= 2

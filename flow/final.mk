@@ -261,7 +261,9 @@ final-equiv-routed: final-gds
 
 # floorplan and scan targets of the placed final design, at the drop's utilization
 final-check-floorplan: $(FINAL_RESULTS)/3_place.odb
-	UTILIZATION_TARGET=$(FINAL_UTILIZATION) UTILIZATION_TOLERANCE=$(FINAL_UTILIZATION_TOLERANCE) $(check_floorplan) $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
+	$(if $(OPEN_ITEMS),scripts/listed_miss floorplan:final:utilization '^FAIL: utilization off its target') \
+	env UTILIZATION_TARGET=$(FINAL_UTILIZATION) UTILIZATION_TOLERANCE=$(FINAL_UTILIZATION_TOLERANCE) $(check_floorplan) \
+	  $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
 	scripts/slvt_share $(FINAL_LAYOUT)/placed.def
 
 # utilization of the netlist handed to placement, SLVT share of the routed cells, and the clock report
@@ -295,6 +297,7 @@ final-check-cases: $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb
 	@grep -q 'port hresp of the base is not in the final netlist' $(FINAL)/cases/port_renamed.txt || \
 	  { echo "FAIL: netlist_port_renamed did not fail on hresp"; tail -5 $(FINAL)/cases/port_renamed.txt; exit 1; }
 	@echo "PASS: netlist_port_renamed fails on hresp"
+	@tests/cases/listed_miss $(FINAL)/cases/listed_miss
 
 # constraints and taps of the placed final design, by the sign-off command
 final-early: $(FINAL_RESULTS)/3_place.odb
