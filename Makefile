@@ -202,9 +202,11 @@ CI_PARTS := ci-function final-ci-function ci-routed final-ci-routed scan-flush f
   final-equiv-routed compare-abstracts check-floorplan final-check-floorplan check-cases final-check-cases \
   early final-early equiv final-equiv equiv-case xcheck final-xcheck
 # CI lets a miss of our own checks that tb/pending lists stand as open, as the sign-off command does;
-# make signoff does not.
+# make signoff does not. The two routed sign-off parts take turns in CI, since each holds up to 24 GB
+# (the router's rule check and four timing sessions beside its main process) and two side by side
+# were killed for lack of memory.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS) OPEN_ITEMS=1
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS) CI_RUN=1
 
 # protocol models and their seeded faults, outside CI (model/Makefile)
 MODEL_THREADS ?= 2

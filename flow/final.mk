@@ -261,7 +261,7 @@ final-equiv-routed: final-gds
 
 # floorplan and scan targets of the placed final design, at the drop's utilization
 final-check-floorplan: $(FINAL_RESULTS)/3_place.odb
-	$(if $(OPEN_ITEMS),scripts/listed_miss floorplan:final:utilization '^FAIL: utilization off its target') \
+	$(if $(CI_RUN),scripts/listed_miss floorplan:final:utilization '^FAIL: utilization off its target') \
 	env UTILIZATION_TARGET=$(FINAL_UTILIZATION) UTILIZATION_TOLERANCE=$(FINAL_UTILIZATION_TOLERANCE) $(check_floorplan) \
 	  $(FINAL_LAYOUT)/placed.def $(FINAL_LAYOUT)/floorplan.def
 	scripts/slvt_share $(FINAL_LAYOUT)/placed.def
@@ -326,6 +326,9 @@ final-ci-function: $(FINAL_DESIGN)
 # and pins against the base's routed layout
 final-ci-routed: final-gds gds
 	$(call final_signoff_part,routed,routing$(comma)slack$(comma)frozen)
+ifdef CI_RUN
+final-ci-routed: | ci-routed
+endif
 
 # The final revision's part of CI, in the order of the base's: function, synthesis and equivalence, the
 # layout with its checks, the abstracts against the base's, then equivalence of the routed netlist.
