@@ -117,5 +117,5 @@ Not checked here
 
 The hold slack of +2.6 ps at FF is below the 4 to 6 ps that flat timing
 at the level above can take from a block, so the final revision's
-placements need their own hold check there (``doc/integration.rst``). The
+placements need their own hold check there (DCOH integration notes, Port budgets and how the views were timed). The
 run's drc read 83 of the die's 414 windows, as every run does.
