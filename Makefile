@@ -204,9 +204,16 @@ CI_PARTS := ci-function final-ci-function ci-routed final-ci-routed scan-flush f
 # CI lets a miss of our own checks that tb/pending lists stand as open, as the sign-off command does;
 # make signoff does not. The two routed sign-off parts take turns in CI, since each holds up to 24 GB
 # (the router's rule check and four timing sessions beside its main process) and two side by side
-# were killed for lack of memory.
+# were killed for lack of memory. Every part runs even after another has failed, and the end of the
+# output names each target that failed, so that a short excerpt of a failed run still shows the cause.
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_PARTS) CI_RUN=1
+	@mkdir -p $(BUILD)
+	@{ $(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_PARTS) CI_RUN=1; echo $$? > $(BUILD)/ci.status; } 2>&1 \
+	  | tee $(BUILD)/ci.log
+	@status=$$(cat $(BUILD)/ci.status); \
+	  echo "CI: make ended with exit $$status"; \
+	  grep -E '^make(\[[0-9]+\])?: \*\*\* ' $(BUILD)/ci.log | sed 's/^/CI failed: /'; \
+	  [ "$$status" -eq 0 ] && ! grep -q -E '^make(\[[0-9]+\])?: \*\*\* ' $(BUILD)/ci.log
 
 # protocol models and their seeded faults, outside CI (model/Makefile)
 MODEL_THREADS ?= 2
