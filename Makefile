@@ -200,7 +200,7 @@ xcheck:
 CI_JOBS ?= $(shell expr 16 / $(THREADS) \| 1)
 CI_PARTS := ci-function final-ci-function ci-routed final-ci-routed scan-flush final-scan-flush equiv-final \
   final-equiv-routed compare-abstracts check-floorplan final-check-floorplan check-cases final-check-cases \
-  early final-early equiv final-equiv equiv-case xcheck final-xcheck
+  early final-early equiv final-equiv equiv-case xcheck final-xcheck check-views final-check-views
 # CI lets a miss of our own checks that tb/pending lists stand as open, as the sign-off command does;
 # make signoff does not. The two routed sign-off parts take turns in CI, since each holds up to 24 GB
 # (the router's rule check and four timing sessions beside its main process) and two side by side
@@ -237,12 +237,13 @@ SIGNOFF_LOGS := $(BUILD)/signoff_all
 
 # what each configuration builds, and our checks of that build
 signoff_build.dcoh := gds bumps
-signoff_checks.dcoh := check-floorplan check-cases utilization slvt-share clock-report scan-flush equiv-final xcheck
+signoff_checks.dcoh := check-floorplan check-cases utilization slvt-share clock-report scan-flush equiv-final xcheck \
+  check-views
 # The final revision starts from the base's floorplan, and its pins and abstract are compared with the
 # base's routed layout, so its build also holds both abstracts.
 signoff_build.dcoh_final := gds final-gds $(LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh.lef
 signoff_checks.dcoh_final := compare-abstracts final-check-floorplan final-check-cases final-utilization \
-  final-slvt-share final-clock-report final-scan-flush final-equiv-routed final-xcheck
+  final-slvt-share final-clock-report final-scan-flush final-equiv-routed final-xcheck final-check-views
 
 signoff_parts = $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix $(config)/,build signoff $(signoff_checks.$(config))))
 

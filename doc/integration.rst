@@ -177,7 +177,14 @@ level above, the final revision's first. The Liberty views are written one corne
 the slow corner's clock-to-output and hid hold misses. They are written from
 the functional constraints without ``set_driving_cell``, which would count
 the clock port's driver into every arc. Inputs are driven in the block's own
-timing by a ``BUFx2`` and outputs load 4 fF.
+timing by a ``BUFx2`` and outputs load 4 fF. ``make check-views`` and
+``make final-check-views`` compare each revision's two views: the same pins
+and arcs, a clock-to-output arc at each of the 1,200 driven outputs (the 140
+bits 58 to 127 of ``l2_tx_hdr`` and ``lnk_tx_hdr``, which the block always
+sends as zero and the netlist ties low, have none), and the fast view's
+clock-to-output at most 0.9 of the slow view's, table by table. On the
+layouts of CI's build at commit ``ee6c960`` the largest ratio was 0.69 in
+both revisions, at ``scan_out``; the slow view given as the fast one fails.
 
 Supply and bumps
 ----------------

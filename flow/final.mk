@@ -15,7 +15,8 @@ FINAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FI
 .PHONY: final-src final-synth final-floorplan final-place final-cts final-grt final-route final-finish \
   final-eco final-gds final-views final-equiv final-equiv-routed final-check-floorplan final-check-cases \
   final-early final-scan-flush final-ci-function final-ci-routed final-ci-layout final-ci final-clean \
-  compare-abstracts final-layout-picture final-utilization final-slvt-share final-clock-report final-xcheck base-views
+  compare-abstracts final-layout-picture final-utilization final-slvt-share final-clock-report final-xcheck base-views \
+  check-views final-check-views
 
 # Inputs by content, as the base's stages are, with the sums kept under build/final
 define final_sum
@@ -239,13 +240,24 @@ define handoff
 	@ls $(1)
 endef
 
-base-views: equiv-final $(LAYOUT)/dcoh.lef $(LAYOUT)/dcoh_func.sdc $(LAYOUT)/dcoh_shift.sdc
+base-views: equiv-final check-views $(LAYOUT)/dcoh.lef $(LAYOUT)/dcoh_func.sdc $(LAYOUT)/dcoh_shift.sdc
 	$(call handoff,$(VIEWS)/base,$(LAYOUT))
 
-final-views: final-equiv-routed $(FINAL_LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh_func.sdc $(FINAL_LAYOUT)/dcoh_shift.sdc
+final-views: final-equiv-routed final-check-views $(FINAL_LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh_func.sdc \
+  $(FINAL_LAYOUT)/dcoh_shift.sdc
 	$(call handoff,$(VIEWS)/final,$(FINAL_LAYOUT))
 
 views: base-views final-views
+
+# The slow and fast timing views of each revision against each other: the same pins and arcs, a
+# clock-to-output arc at every output that the routed netlist does not tie to a constant, and the fast
+# view's clock-to-output well below the slow one's, which a view written with both corners loaded
+# does not have.
+check-views: gds $(LAYOUT)/dcoh.lef
+	scripts/check_views $(LAYOUT)/dcoh_slow.lib $(LAYOUT)/dcoh_fast.lib $(LAYOUT)/final.v
+
+final-check-views: final-gds $(FINAL_LAYOUT)/dcoh.lef
+	scripts/check_views $(FINAL_LAYOUT)/dcoh_slow.lib $(FINAL_LAYOUT)/dcoh_fast.lib $(FINAL_LAYOUT)/final.v
 
 # the two abstracts: outline, and every pin's name, direction, layer and shapes
 compare-abstracts: $(LAYOUT)/dcoh.lef $(FINAL_LAYOUT)/dcoh.lef
@@ -282,7 +294,7 @@ final-xcheck: $(FINAL_DESIGN)
 	$(MAKE) -C tests/xcheck SOURCES=$(abspath $(FINAL_SRC)) BUILD=$(abspath $(FINAL))/xcheck xcheck
 
 # Each bad input must fail its check with the line that names it.
-final-check-cases: $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb
+final-check-cases: gds $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb
 	@mkdir -p $(FINAL)/cases
 	@tests/cases/abstract_pin_moved $(LAYOUT)/dcoh.lef $(FINAL)/cases/pin_moved.lef
 	@if scripts/compare_abstracts $(LAYOUT)/dcoh.lef $(FINAL)/cases/pin_moved.lef > $(FINAL)/cases/pin_moved.txt 2>&1; then \
@@ -298,6 +310,13 @@ final-check-cases: $(LAYOUT)/dcoh.lef $(FINAL_RESULTS)/2_floorplan.odb
 	  { echo "FAIL: netlist_port_renamed did not fail on hresp"; tail -5 $(FINAL)/cases/port_renamed.txt; exit 1; }
 	@echo "PASS: netlist_port_renamed fails on hresp"
 	@tests/cases/listed_miss $(FINAL)/cases/listed_miss
+	@cp $(LAYOUT)/dcoh_slow.lib $(FINAL)/cases/fast_is_slow.lib
+	@if scripts/check_views $(LAYOUT)/dcoh_slow.lib $(FINAL)/cases/fast_is_slow.lib $(LAYOUT)/final.v \
+	  > $(FINAL)/cases/fast_is_slow.txt 2>&1; then \
+	  echo "FAIL: views_fast_is_slow passed"; exit 1; fi
+	@grep -q '^FAIL: fast clock-to-output' $(FINAL)/cases/fast_is_slow.txt || \
+	  { echo "FAIL: views_fast_is_slow did not fail on the clock-to-output"; cat $(FINAL)/cases/fast_is_slow.txt; exit 1; }
+	@echo "PASS: views_fast_is_slow (the slow view given as the fast one) fails on the clock-to-output"
 
 # constraints and taps of the placed final design, by the sign-off command
 final-early: $(FINAL_RESULTS)/3_place.odb
