@@ -46,8 +46,9 @@ Where the time goes
 -------------------
 
 Run ``ci-3``, on 4 threads a part and four parts at a time, sampled every
-30 s (``scripts/sample_memory``; the run itself used a copy of that loop).
-Times are minutes from the start.
+30 s by the loop of ``scripts/sample_memory``, in an earlier form that
+stopped at the end line of the run's log instead of at the end of its
+process. Times are minutes from the start.
 
 .. list-table::
    :header-rows: 1
