@@ -165,16 +165,20 @@ FINAL_ECO_SPEF_DIR ?=
 FINAL_ECO_CLOCK_CELLS := clkbuf_5_31__f_clk:BUFx16f_ASAP7_75t_SL clkbuf_leaf_532_clk:BUFx12f_ASAP7_75t_SL \
   clkbuf_leaf_535_clk:BUFx16f_ASAP7_75t_SL
 FINAL_ECO_CLOCK_NETS := clknet_5_31__f_clk clknet_leaf_532_clk clknet_leaf_535_clk
+# Hold margin of the ECO's repair, in ps, as in every stage unless given (run record Whole sign-off
+# of the final revision, Hold margin trial).
+FINAL_ECO_HOLD_MARGIN ?= 6
 final_eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(FINAL_RESULTS)/6_final.odb \
   ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final.sdc \
   ECO_SPEF=$(FINAL_RESULTS)/6_final.spef \
   ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR) \
-  ECO_CLOCK_CELLS="$(FINAL_ECO_CLOCK_CELLS)" ECO_CLOCK_NETS="$(FINAL_ECO_CLOCK_NETS)"
+  ECO_CLOCK_CELLS="$(FINAL_ECO_CLOCK_CELLS)" ECO_CLOCK_NETS="$(FINAL_ECO_CLOCK_NETS)" \
+  HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN)
 
 $(shell mkdir -p $(FINAL)/sums)
 $(FINAL)/sums/eco.settings: FORCE
-	$(file >$@.new,$(value final_eco_settings)$(value final_settings))
+	$(file >$@.new,$(value final_eco_settings)$(value final_settings) FINAL_ECO_HOLD_MARGIN=$(FINAL_ECO_HOLD_MARGIN))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(call final_sum,eco,$(FINAL_RESULTS)/6_final.odb flow/eco.tcl $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv \
