@@ -172,7 +172,10 @@ flat timing at the level above reads hold inside a block a few ps worse than
 the block alone. Sign-off reads less margin than that at the fast corner,
 +4.4 ps in the base and +2.6 ps in the final revision (runs ``signoff-4``
 and ``signoff-5``), so hold inside the block must be checked flat at the
-level above, the final revision's first. The Liberty views are written one corner to a session (slow: SS,
+level above, the final revision's first. Its worst hold paths end at the
+write-data pins of the fill buffer macros, from the link ingress registers;
+a hold margin of 10 ps in its ECO gained only 1 ps there (run record Whole
+sign-off of the final revision, Hold margin trial). The Liberty views are written one corner to a session (slow: SS,
 0.63 V, 100 C; fast: FF), since with both corners loaded the fast view took
 the slow corner's clock-to-output and hid hold misses. They are written from
 the functional constraints without ``set_driving_cell``, which would count

@@ -112,10 +112,50 @@ then caught 30 of 30 mutants and 18 of 20 in control logic, with only V-3
 and V-4 left. The record holds no mutant figure, so the recorded figures
 stand.
 
+Hold margin trial
+-----------------
+
+The run's worst hold at FF (+2.6 ps) ends at a write-data pin of a fill
+buffer macro (``u_link_rx.s0_data[203]`` to
+``u_fill_buf.g_macro[3].u_rf.u_macro/wdata_in[11]``, as CI's routed part
+read it at ``ed32be5``). Run ``hold-trial-1`` built the final revision
+again with ``THREADS=8`` and the ECO stage's hold margin at 10 ps in place
+of 6 (at ``71975f9`` by a local change of that setting, which
+``FINAL_ECO_HOLD_MARGIN=10`` gives from ``2064d37`` on), then ran the sign-off
+command's slack check alone on it. Its layout before the ECO was the
+run's: the flow read the same slack there (setup +28.8 ps at SS, hold
++2.5 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - margin 6 ps (``signoff-5``)
+     - margin 10 ps (``hold-trial-1``)
+   * - endpoints under the margin before the ECO
+     - 69
+     - 1,757
+   * - hold buffers that the ECO added
+     - 2,734
+     - 4,432
+   * - flow after the ECO: setup SS, hold FF (ps)
+     - +32.2, +4.8
+     - +31.5, +5.8
+   * - sign-off: setup SS, hold FF (ps)
+     - +44.9, +2.6
+     - +45.0, +3.6
+
+The worst hold stayed at the same kind of endpoint
+(``u_link_rx.s0_data[213]`` to ``wdata_in[21]`` of the same macro). The
+flow reads these macro write-data paths about 2 ps better than sign-off
+does, so a larger margin buys about 1 ps of sign-off hold for 1,700 more
+buffers. The shipped layout keeps the 6 ps margin; the cause of the gap at
+the macro pins is not found.
+
 Not checked here
 ----------------
 
 The hold slack of +2.6 ps at FF is below the 4 to 6 ps that flat timing
 at the level above can take from a block, so the final revision's
-placements need their own hold check there (DCOH integration notes, Port budgets and how the views were timed). The
-run's drc read 83 of the die's 414 windows, as every run does.
+placements need their own hold check there (DCOH integration notes, Port
+budgets and how the views were timed). The run's drc read 83 of the die's 414 windows, as every run does.

@@ -32,3 +32,4 @@ final-route-1,2026-12-24,c61a137,eco,0.0322,0.0,0.0048,,0,,2026-12-24-signoff.rs
 signoff-5,2026-12-24,9223bf5,signoff,0.0449,0.0,0.0026,,0,18520.4,2026-12-24-final-signoff.rst
 release-1-base,2026-12-24,b495587,signoff,0.0308,0.0,0.0044,,0,16751.9,2026-12-24-release.rst
 release-1-final,2026-12-24,f68574d,signoff,0.0449,0.0,0.0026,,0,18520.4,2026-12-24-release.rst
+hold-trial-1,2026-12-24,71975f9,slack,0.0450,0.0,0.0036,,,,2026-12-24-final-signoff.rst
