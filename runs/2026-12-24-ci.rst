@@ -34,6 +34,11 @@ as CI runs it, to find the cause and to time it.
      - as ``ci-3``, with the check of the timing views added
      - passed, 42 min 6 s; routed parts 13 and 14.5 minutes, memory in
        use at most 20.8 GB
+   * - ``ci-5``
+     - ``196a4b6``
+     - as ``ci-3``, with the final revision's ECO hold margin as a setting
+       (6 ps as before)
+     - passed, 40 min 43 s
 
 None of them failed, so the cause of the failure at 670 s is not known. In
 ``ci-1`` the layouts' global routing also ended about 11 minutes in, and
