@@ -41,7 +41,17 @@ if {[info exists ::env(SYNTH_STAGES)]} {
   file delete -force $::env(SYNTH_STAGES)
   set stages [list -stages $::env(SYNTH_STAGES)]
 }
-synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
+
+# Under a goal of area a missed clock costs less, and a balanced build is made too and kept if it is
+# smaller. An aim below 1 builds for that share of each period, which keeps a margin on every path.
+set goal balanced
+if {[info exists ::env(SYNTH_GOAL)]} {
+  set goal $::env(SYNTH_GOAL)
+}
+if {[info exists ::env(SYNTH_AIM)]} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) -goal $goal {*}$stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
