@@ -38,7 +38,7 @@ $(eval $(call content_sum,synth,$(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.m
 $(NETLIST): $(OUT)/sums/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=dcoh SYNTH_OUT=$@ SYNTH_REPORTS=$(SYNTH_DIR) \
-	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium SYNTH_MACROS="fakeram_256x128 fakeregfile_64x64" \
+	SYNTH_THREADS=$(THREADS) $(synth_settings.base) SYNTH_MACROS="fakeram_256x128 fakeregfile_64x64" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	$(synth_run) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	scripts/slvt_share $@ | tee $(SYNTH_DIR)/slvt_share.txt

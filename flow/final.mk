@@ -45,7 +45,7 @@ $(FINAL_DESIGN): $(FINAL)/sums/src.sum
 
 final-src: $(FINAL_DESIGN)
 
-# synthesis, with the base's settings
+# synthesis, with the final revision's own settings (tools/tools.mk)
 FINAL_SYNTH := $(FINAL)/synth
 FINAL_NETLIST := $(FINAL_SYNTH)/dcoh.v
 
@@ -56,7 +56,7 @@ $(FINAL)/sums/synth.sum: $(FINAL_DESIGN) FORCE
 $(FINAL_NETLIST): $(FINAL)/sums/synth.sum
 	@mkdir -p $(FINAL_SYNTH)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=dcoh SYNTH_OUT=$@ SYNTH_REPORTS=$(FINAL_SYNTH) \
-	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium SYNTH_MACROS="fakeram_256x128 fakeregfile_64x64" \
+	SYNTH_THREADS=$(THREADS) $(synth_settings.final) SYNTH_MACROS="fakeram_256x128 fakeregfile_64x64" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(FINAL_RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_STAGES=$(FINAL_SYNTH)/stages \
 	$(synth_run) > $(FINAL_SYNTH)/synth.log 2>&1 || (tail -20 $(FINAL_SYNTH)/synth.log; exit 1)
