@@ -1808,6 +1808,82 @@ entry as the tracker's fields do. The final netlist should then have about
 about 91,000 (8% more). The requirements' 88,000 is 8% over their first
 estimate of 82,000, which the base itself exceeds by 3%.
 
+The delivered drop needs more than this estimate. With the base's synthesis
+settings its netlist hands 16,116 um2 of cells to placement, 1,538 um2 more
+than the base's 14,578 um2, which is 67.53% and over the band. The table
+below gives the planned size by unit as measured in run ``area-1``, and it
+replaces the estimate above. Both netlists were synthesized with the base's
+settings, so the difference is the drop's alone, and are counted as the
+utilization check counts them, scan flops included.
+
+.. list-table:: Planned size of the drop by unit, as measured
+   :header-rows: 1
+
+   * - part
+     - base (um2)
+     - final (um2)
+     - added (um2)
+     - estimate (um2)
+   * - victim buffer
+     - 0
+     - 909
+     - +909
+     - 912
+   * - tracker
+     - 5,646
+     - 5,944
+     - +298
+     - 60
+   * - snoop control
+     - 2,466
+     - 2,569
+     - +103
+     - 70
+   * - registers
+     - 422
+     - 521
+     - +100
+     - 100
+   * - filter, link and fabric ports, line buffers
+     - 4,104
+     - 4,146
+     - +42
+     - 80
+   * - cells between the units
+     - 722
+     - 811
+     - +89
+     - none
+   * - blocked-snoop queue, bridge, reset synchronizers
+     - 1,219
+     - 1,217
+     - -2
+     - none
+   * - total
+     - 14,578
+     - 16,116
+     - +1,538
+     - 1,222
+
+Synthesis optimizes across the units' borders and leaves some cells between
+them (mostly inverters on flop outputs), so the victim buffer, the tracker
+and the cells between the units are best read together: 1,295 um2 against
+972 um2 planned. The tracker's part is function that the estimate left out.
+Each of its 50 entries gained a wait on a victim entry, which picks that
+entry's busy flag out of 16 by the entry's line field, and the line field
+gained two more sources. Synthesized alone for area, the tracker grows by
+208 um2. The growth is function and not timing, because the two RTLs
+synthesized with no clock at all differ by 1,404 um2 of cells before scan
+flops, against 1,408 um2 under the clock.
+
+The final revision is therefore synthesized with settings of its own, which
+map the same logic at a higher effort for area and keep 22 ps of the clock
+in hand (Tools, Synthesis settings). Its netlist then hands 15,881 um2 to
+placement, 66.55% (run ``area-1``), which leaves 227 um2 (0.95 points) below
+the top of the band. The base keeps the settings it was signed off with. The
+same settings would take about 208 um2 off the base's netlist too, to about
+60.2%.
+
 The victim buffer goes in the north centre beside the tracker, which it
 shares the S1 and R1 addresses with. In the placement of the frozen RTL the
 north centre holds 6,403 um2 of cells in 9,405 um2 (68.1%). The buffer and
@@ -1817,6 +1893,8 @@ filter channels. Link egress (546 um2) stays in the north centre, because
 its queues sit beside the tracker's request register and the snoop
 answers; the first placement of the final revision shows the north centre's
 density and congestion, and link egress is the first to move if it crowds.
+In the placement of run ``area-1`` the north centre holds 7,181 um2 of cells
+(76.4%).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
