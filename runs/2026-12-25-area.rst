@@ -142,7 +142,7 @@ state, the update, lookup and request address registers, the lookup FIFO).
      - +9
      - 67.53%
      - +35.1 / +35.1
-   * - medium, goal area
+   * - medium, for area
      - 14,302.6 (same netlist)
      - +9
      -
@@ -152,7 +152,7 @@ state, the update, lookup and request address registers, the lookup FIFO).
      - +3 on the relaxed clock
      - 67.41%
      - +36.1 / +44.0
-   * - medium, aim 0.99
+   * - medium, for 0.99 of the period
      - 14,273.1
      - +12
      - 67.41%
@@ -172,7 +172,7 @@ state, the update, lookup and request address registers, the lookup FIFO).
      - +1
      - 66.94%
      - +27.4 / +27.4
-   * - high, 4 tries; high, more forms
+   * - high, best of four seeds; high, with extra rewrites
      - 14,144.8; 14,144.9
      - +3
      -
@@ -182,47 +182,47 @@ state, the update, lookup and request address registers, the lookup FIFO).
      - 0
      - 66.80%
      - +29.2 / +31.9
-   * - high, goal area
+   * - high, for area
      - 14,113.1
      - +3
      - 66.74%
      - +46.5 / +46.5
-   * - high, goal area, seed 1
+   * - high, for area, seed 1
      - 14,107.8
      - +2
      - 66.74%
      - +24.5 / +24.5
-   * - max, goal area
+   * - max, for area
      - 14,097.6
      - +3
      - 66.71%
      - +28.2 / +28.2
-   * - high, aim 0.99
+   * - high, for 0.99 of the period
      - 14,138.4
      - +10
      - 66.85%
      - +26.9 / +26.9
-   * - high, goal area, aim 0.99
+   * - high, for area and 0.99 of the period
      - 14,237.9
      - +10
      - 67.26%
      - +40.2 / +40.2
-   * - high, goal area, aim 0.985 (seed 0, 1)
+   * - high, for area and 0.985 of the period (seed 0, 1)
      - 14,166.3; 14,175.5
      - +15; +13
      - 66.92%; 67.02%
      - +28.6 / +28.6; +42.1 / +49.4
-   * - high, goal area, aim 0.98 (seed 0, 1)
+   * - high, for area and 0.98 of the period (seed 0, 1)
      - 14,154.3; 14,160.5
      - +20; +20
      - 66.91%; 66.94%
      - +32.4 / +47.6; +24.6 / +24.6
-   * - **high, goal area, aim 0.975 (chosen)**
+   * - **high, for area and 0.975 of the period (chosen)**
      - 14,067.4
      - +23
      - 66.55%
      - +29.7 / +32.7
-   * - high, goal area, aim 0.975, seed 1
+   * - high, for area and 0.975 of the period, seed 1
      - 14,083.9
      - +25
      -
@@ -234,10 +234,17 @@ registers into 3,600 fewer cells, with fewer buffers and more of the larger
 cells, and takes about 75 s on 4 threads against 30 s at medium. High effort
 alone brings the estimate down from +9 ps to +1 to +3 ps, with tracker paths at
 the top of the list (``state_q`` to ``own_after`` at +0.7 ps in the seed 1
-build), where the medium build's tracker paths had +12.4 ps. An aim below 1
-gives that back. At 0.975 synthesis builds for 864 ps, and the worst
+build), where the medium build's tracker paths had +12.4 ps. Building for a
+share of the period below 1 gives that back. At 0.975 synthesis builds for 864 ps, and the worst
 tracker path (``state_q`` to ``treq_addr_q``) keeps +22.9 ps by the
 estimate.
+
+The medium build's log relaxes nothing but the buffering of wide loads
+(162 nets in the base, 214 in the final revision), which it leaves to
+layout and counts as built, and it names the victim buffer's ready flag as
+its latest path. The chosen build's log shows that the build for area stood
+against the balanced one, which rated 0.5% worse (excerpt in the tools
+notes, Synthesis settings).
 
 Placement does not rank the settings as finely. The placed slack after
 repair ranged from +24.5 to +46.5 ps over eight builds at high effort for
@@ -253,8 +260,8 @@ Decision
 
 The placement at medium effort is run ``area-1-medium`` and the one with the
 chosen settings is ``area-1`` (``runs.csv``, with the cell area after
-placement and repair). The final revision is synthesized at high effort with
-area as the goal and an aim of 0.975 (``7da77e1`` for the settings in ``tools/``, ``077315a`` for
+placement and repair). The final revision is synthesized at high effort for
+area and for 0.975 of the period (``7da77e1`` for the settings in ``tools/``, ``077315a`` for
 their use). The base keeps medium effort, with which it was signed off, and
 its netlist is unchanged byte for byte.
 
@@ -309,7 +316,7 @@ as much as 235 um2.
 
    utilization 66.55% (target 66.0% +- 1.5)
    PASS
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   PASS: build/final/synth/dcoh.v is equivalent to the RTL
    build/final/synth/dcoh.v: 91233 cells, LVT 84505, RVT 0, SLVT 6728 (7.4%, limit 32.0%)
    setup WNS 29.7 ps, TNS 0.0 ps
 
