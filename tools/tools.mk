@@ -9,7 +9,7 @@ synth_run = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # Settings of each revision's synthesis. The base keeps those it was signed off with. The final
 # revision is mapped at high effort with area as the goal, which takes about 1.5% off its cell area.
-# High effort alone leaves the tracker's paths about 8 ps closer to the clock by synthesis's own
+# High effort alone leaves the tracker's paths about 10 ps closer to the clock by synthesis's own
 # estimate, so the final revision also aims at 0.975 of each period (22 ps of clk).
 synth_settings.base := SYNTH_EFFORT=medium
 synth_settings.final := SYNTH_EFFORT=high SYNTH_GOAL=area SYNTH_AIM=0.975
