@@ -91,15 +91,16 @@ um2 under the clock, and unit by unit the two differences agree within
 30 um2. Timing costs little area in this design: the final RTL without a
 clock comes to 14,284.5 um2, against 14,302.6 um2 with it. The excess over
 the plan sits in the tracker, the cells between the units and snoop
-control. The tracker alone, synthesized for area, grows by 208 um2, mostly
+control. The tracker alone, synthesized for area, grows by 208 um2 before
+scan flops, mostly
 for the wait on a victim entry that each of its 50 entries gained (a pick of
 one busy flag out of 16 by the entry's line field) and two more sources of
 that line field. Synthesis moves logic across the kept units, so the victim
 buffer, the tracker and the cells between them are best read together:
 1,295 um2 against 972 planned. With the units kept strictly apart the
-victim buffer alone takes 1,017 um2 before scan flops and the tracker 186
-um2, for 5% more area in all. The cells between the units (5,666 of their
-10,318 are inverters) grow with the 1,766 added registers.
+victim buffer alone takes 1,017 um2 before scan flops and the tracker grows
+by 186 um2, for 5% more area in all. The cells between the units (5,709 of
+their 10,545 are inverters) grow with the 1,766 added registers.
 
 What is not function is small:
 
