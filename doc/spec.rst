@@ -1811,7 +1811,7 @@ estimate of 82,000, which the base itself exceeds by 3%.
 The delivered drop needs more than this estimate. With the base's synthesis
 settings its netlist hands 16,116 um2 of cells to placement, 1,538 um2 more
 than the base's 14,578 um2, which is 67.53% and over the band. The table
-below gives the planned size by unit as measured in run ``area-1``, and it
+below gives the planned size by unit as measured in run ``area-1-medium``, and it
 replaces the estimate above. Both netlists were synthesized with the base's
 settings, so the difference is the drop's alone, and are counted as the
 utilization check counts them, scan flops included.
