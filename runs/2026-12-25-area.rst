@@ -322,8 +322,12 @@ as much as 235 um2.
    setup WNS 29.7 ps, TNS 0.0 ps
 
 ``make final-utilization``, ``make final-equiv`` and ``make
-final-check-floorplan`` pass on the chosen build, so the utilization row
-leaves ``tb/pending``.
+final-check-floorplan`` pass on the chosen build (the last also with
+``CI_RUN=1``), so the utilization row leaves ``tb/pending``. The sign-off
+command's early run on the placed design (``make final-early``) passes its
+five parts (lock, placement, exceptions, constrained, sdc) and reads
+SIGNOFF PARTIAL, as CI accepts, with the same 24 exceptions over 4,598
+endpoints as ``signoff-5``.
 
 Not run
 -------
