@@ -1017,6 +1017,12 @@ module dcoh_tb;
     line_addr_t set_lines[$];
     line_addr_t other_lines[$];
     line_addr_t dirty_set_lines[$];
+    localparam int LOW_READY_READS = 4;
+    real fall_ns;
+    real deadline_ns;
+    int unsigned requests_after_fall;
+    int directed_reads = 1;
+    void'($value$plusargs("credits_directed=%d", directed_reads));
     settings.age_limit_ns = 20000.0;
     start_gateway(0);
     settings.l2_upgrade_percent = 5;
@@ -1053,13 +1059,49 @@ module dcoh_tb;
     wait_ns(1500.0);
 
     // l2_tx_ready low: nothing reaches the L2, the host's data is still taken
+    // The host can answer in the window only requests that leave after the fall, and a gateway that
+    // has drained its entries by then sends none. Random requests and snoops therefore stop until the
+    // L2 holds credits and no snoop is out, since an older snoop that cannot reach the L2 holds back
+    // every later request (ordering rule 2). Directed reads then leave in two groups timed from the fall.
+    u_l2.enable_random = 0;
+    u_host.enable_random_snoops = 0;
+    deadline_ns = $realtime + 5000.0;
+    while ((u_l2.credits < 2 * LOW_READY_READS || u_host.snoops.size() != 0) && $realtime < deadline_ns)
+      @(posedge clk);
+    if (u_l2.credits < 2 * LOW_READY_READS || u_host.snoops.size() != 0)
+      bench_error($sformatf("before l2_tx_ready fell the L2 held %0d request credits and %0d snoops were out",
+                            u_l2.credits, u_host.snoops.size()));
     settings.hold_l2_ready = 1;
-    wait_ns(500.0);
-    host_before = u_host.answers_sent;
-    wait_ns(3000.0);
+    wait (l2_tx_ready === 1'b0);
+    fall_ns = $realtime;
+    requests_after_fall = 0;
+    fork
+      if (directed_reads != 0)
+        for (int group = 0; group < 2; group++) begin
+          wait_ns(group == 0 ? 200.0 : 1300.0);
+          for (int i = 0; i < LOW_READY_READS; i++)
+            u_l2.request(L_RD_SHARED, fresh_line(i % 2, 240 + 2 * group + i / 2));
+        end
+      begin
+        wait_ns(500.0);
+        host_before = u_host.answers_sent;
+        wait_ns(3000.0);
+      end
+      while ($realtime < fall_ns + 3500.0 - settings.host_latency_ns) begin
+        @(posedge clk);
+        if (lnk_tx_hdr_valid && lnk_tx_hdr_vc == VC_REQ && $realtime > fall_ns + 500.0 - settings.host_latency_ns)
+          requests_after_fall++;
+      end
+    join
+    bench_note($sformatf("credits: %0d requests left for the host in time to be answered while l2_tx_ready was low, %0d answers came back",
+                         requests_after_fall, u_host.answers_sent - host_before));
+    if (requests_after_fall == 0)
+      bench_error("bench: no request left for the host in time to be answered while l2_tx_ready was low");
     if (u_host.answers_sent == host_before)
       bench_error("the host could send no answer while l2_tx_ready was low");
     settings.hold_l2_ready = 0;
+    u_l2.enable_random = 1;
+    u_host.enable_random_snoops = 1;
     wait_ns(1500.0);
 
     // forwards that the L2 does not answer: each holds one of the egress answer slots, so new
