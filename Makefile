@@ -150,15 +150,23 @@ equiv-layout: $(LAYOUT)/placed.v
 equiv-final: gds
 	$(equiv_run) $(EQUIV)/final $(LAYOUT)/final.v $(SYNTH_DIR)/stages scan_out
 
-# A netlist with one gate changed must not be proved. The checker finds it different (exit 1) or, on a
-# fault this deep in free registers, ends without a proof (exit 2); a crash or a refused job fails here.
+# Two changed netlists that must not pass. An inverted output port must be proved different (exit 1),
+# which shows that the checker finds a difference. One gate changed deep in free registers is either
+# proved different or left without a proof (exit 2), so that case shows only that the check does not
+# pass; a crash or a refused job fails both.
 equiv-case: $(NETLIST)
-	@mkdir -p $(EQUIV)/case
+	@mkdir -p $(EQUIV)/case_inverted $(EQUIV)/case
+	tests/cases/equiv_output_inverted $(NETLIST) $(EQUIV)/case_inverted/output_inverted.v
+	@$(equiv_run) $(EQUIV)/case_inverted $(EQUIV)/case_inverted/output_inverted.v $(SYNTH_DIR)/stages \
+	  > $(EQUIV)/case_inverted.txt 2>&1; \
+	  status=$$?; cat $(EQUIV)/case_inverted.txt; \
+	  if [ $$status -ne 1 ]; then echo "FAIL: output_inverted ended with exit $$status, not proved different"; exit 1; fi; \
+	  echo "PASS: output_inverted proved different"
 	tests/cases/equiv_gate_changed $(NETLIST) $(EQUIV)/case/gate_changed.v
 	@$(equiv_run) $(EQUIV)/case $(EQUIV)/case/gate_changed.v $(SYNTH_DIR)/stages > $(EQUIV)/case.txt 2>&1; \
 	  status=$$?; cat $(EQUIV)/case.txt; \
 	  if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "FAIL: gate_changed ended with exit $$status"; exit 1; fi; \
-	  echo "PASS: gate_changed fails equivalence"
+	  echo "PASS: gate_changed does not pass equivalence (exit $$status)"
 
 # Parts of the sign-off run. A part passes CI on PASS, OPEN (every miss listed in tb/pending) or
 # PARTIAL; FAIL or any other verdict stops CI.
