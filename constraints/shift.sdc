@@ -22,6 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift holds scan_en on, and scan_mode drives every synchronous reset from rst_n.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets high while it shifts. With the synchronizers bypassed, every reset and
+# set of both clocks and the AHB side's flag synchronizer is then constant, and no reset path is timed.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -70,19 +74,9 @@ set sync_first [get_cells -hier *meta* -filter "full_name =~ u_ahb_bridge?*_sync
 set sync_data [get_pins -of_objects $sync_first -filter "name == D"]
 set_max_delay $shift_period -ignore_clock_latency -to $sync_data
 set_false_path -hold -to $sync_data
-# Address, write data and read data are qualified by the handshake, and the main domain's released
-# reset enters the AHB side's flag synchronizer. Both are bounded alike and have no hold check.
+# Address, write data and read data are qualified by the handshake, so they are bounded alike and
+# have no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-
-# reset inputs
-# In shift, scan_mode bypasses both reset synchronizers, so rst_n reaches every synchronous reset of
-# clk and the AHB side's flag synchronizer on hclk, and hresetn every synchronous reset of hclk and the
-# asynchronous set of hreadyout. The tester holds both high while it shifts, so each is bounded by one
-# period and its release is not checked for hold.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]

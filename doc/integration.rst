@@ -189,6 +189,21 @@ clock-to-output at most 0.9 of the slow view's, table by table. On the
 layouts of CI's build at commit ``ee6c960`` the largest ratio was 0.69 in
 both revisions, at ``scan_out``; the slow view given as the fast one fails.
 
+Scan shift
+----------
+
+The tester shifts the 16 chains with 10 ns on both clock pins, with
+``scan_en`` and ``scan_mode`` high and both resets held high. The shift
+constraints (``dcoh_shift.sdc``) state all four by case analysis. With
+``scan_mode`` high the reset synchronizers are bypassed, so holding
+``rst_n`` and ``hresetn`` high keeps every reset and set inside the block
+constant, and shift timing checks no path from either reset pin and no
+recovery or removal. The level above must hold both resets high while it
+shifts and time its own shift mode the same way. On the base revision's
+routed netlist every shift path keeps its setup and hold check, and the
+endpoints that drop out are the 18 that only a reset reaches (run record
+Credits run, equivalence cases and shift-mode resets, section Shift mode).
+
 Supply and bumps
 ----------------
 

@@ -117,12 +117,6 @@ modes = ["func"]
 reason = "outside pins, asserted asynchronously and released through reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in test"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.request", "u_ahb_bridge.acknowledge"]
 reason = "four-phase handshake of the AHB bridge"
