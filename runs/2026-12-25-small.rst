@@ -311,4 +311,8 @@ the same constraints, was not timed. The sign-off command's timing parts on
 the routed layout (``slack``, ``constrained``, ``exceptions``, ``sdc``) ran
 with the old and the new constraints, but their one-thread audits were
 stopped after ``slack`` had passed, so ``constrained``, ``exceptions`` and
-``sdc`` were judged by the early run alone, without parasitics.
+``sdc`` were judged by the early run alone, without parasitics. A run of
+``constrained`` and ``exceptions`` with ``--record`` on the new constraints
+was stopped too, with its audit of the functional mode still running after
+45 minutes, so it recorded nothing. Gate-level simulation of the changed
+bench was not run.
