@@ -230,7 +230,7 @@ Host to gateway
    * - 4
      - ``WB_ACK``
      - RSP
-     - tracker entry
+     - write-back tag
      - a ``WB`` is complete
    * - 5
      - ``DATA_S``
@@ -272,7 +272,7 @@ Gateway to host
    * - 4
      - ``WB``
      - DAT
-     - tracker entry
+     - write-back tag
      - dirty line leaving the GPU; answered by ``WB_ACK``
    * - 5
      - ``RSP_I``
@@ -345,9 +345,16 @@ cycle on each output. The link layer must not send its own first credit on
 are still held in reset. The gateway starts every gateway-to-host count at
 zero.
 
+A tracker entry's request carries the entry index (0 to N - 1) as its tag.
+A ``WB`` carries a write-back tag, 128 plus the index of the write-back slot
+that keeps it until its ``WB_ACK`` (128 to 135), so an entry can be used
+again while its ``WB`` is still unacknowledged. The host returns the tag in
+the answer.
+
 Host messages that the gateway does not expect (a ``REQ`` header, a response
-with a tag that has no request outstanding, an unknown opcode) are dropped
-and counted in the event counter ``proto_error``. Their credit is returned.
+with a tag that has no request outstanding, a ``WB_ACK`` with a tag that is
+not a write-back tag in use, an unknown opcode) are dropped and counted in
+the event counter ``proto_error``. Their credit is returned.
 
 L2 fabric port
 --------------
@@ -404,8 +411,15 @@ L2 to gateway
      - answer to a back-invalidate; ``dirty`` = 1 with the line; the L2 no longer holds the line
 
 Each request uses one credit. The L2 starts with no credits; after the sweep
-the gateway pulses ``l2_req_credit`` N times, and then once each time a
-tracker entry retires. The L2 can therefore keep N requests in flight. The
+the gateway pulses ``l2_req_credit`` N times. After that the credit of a
+request comes back when its tracker entry retires, or earlier: when the
+entry's fill or grant has been taken (for at most three entries at a time),
+or, for a clean ``EVICT`` that took an ``EVICT`` slot, when its filter
+lookup is issued. The gateway pulses ``l2_req_credit`` at most once a cycle
+and keeps count of credits owed, so a credit may come back a few cycles
+after its event. The L2 never holds more than N credits, and can therefore
+keep N requests in flight. A request that arrives while every entry is in
+use waits inside the gateway and is never refused. The
 L2 sends no second request with the same request id before the first is
 answered, and answers every forwarded snoop and back-invalidate without
 waiting for its own requests.
@@ -476,7 +490,9 @@ Requests
 ~~~~~~~~
 
 Each L2 request takes a tracker entry (the entry index is the link tag) and
-a filter lookup. The lookup decides the host request and reserves a way for
+a filter lookup. A clean ``EVICT`` to a line with no request in the tracker
+takes one of two ``EVICT`` slots instead, when one is free, and needs only
+its lookup. The lookup decides the host request and reserves a way for
 the line:
 
 .. list-table::
@@ -559,8 +575,9 @@ Where an order is not given, it is free, and a checker must accept either.
      - the request leaves on the link after that answer
    * - L2 request to a victim or evicted line
      - the request waits until the entry that holds the victim has retired,
-       which for a dirty victim is after the host's ``WB_ACK``; a request to
-       another line of the same bank and set may wait in the same way
+       and for a dirty victim or dirty ``EVICT`` until the host's ``WB_ACK``
+       of its ``WB``; a request to another line of the same bank and set may
+       wait in the same way, except a clean ``EVICT`` in an ``EVICT`` slot
    * - set conflict with every way of the set reserved by other requests
      - the request waits and looks up again when one of those entries retires
    * - blocked-snoop queue full
@@ -573,7 +590,7 @@ Where an order is not given, it is free, and a checker must accept either.
    * - no host ``REQ`` credit
      - requests wait in the tracker; snoops go on
    * - L2 uses all N request credits
-     - it can send no further request until an entry retires
+     - it can send no further request until a credit comes back
 
 Snoops to different lines and requests to different lines are answered in
 any order. Host answers and data are always taken when they arrive.

@@ -31,13 +31,15 @@ Units
        data from the snoop-response buffer, output registers
    * - ``dcoh_l2_rx``
      - fabric input register (R0), decode of requests, snoop answers and
-       back-invalidate answers, L2 data into the snoop-response buffer
+       back-invalidate answers, two-place request queue, L2 data into the
+       snoop-response buffer
    * - ``dcoh_l2_tx``
      - fabric output register and skid, fills and grants, forwarded snoops,
        back-invalidates, request credit return
    * - ``dcoh_tracker``
      - N entries in flops, match-and-allocate, entry state machines, issue
-       to the host, victims and writebacks
+       to the host, victims and writebacks, ``EVICT`` slots and write-back
+       slots
    * - ``dcoh_blocked_queue``
      - N/2 slots linked per tracker entry, replay in arrival order
    * - ``dcoh_filter``
@@ -207,7 +209,11 @@ These rules keep the host's order and make every wait finite.
    blocked-snoop queue. Each entry records the snoop arrival count when it is
    allocated, and snoop control counts snoops in order as they leave F4.
 #. A request that matches a live entry gets an entry of its own, which waits
-   until the older entry retires.
+   until the older entry retires. A clean ``EVICT`` that matches no live
+   entry takes an ``EVICT`` slot instead, when one is free (see Entry
+   lifetime). A request that finds no free entry (or slot) waits in R1,
+   matches again every cycle and acts only in the cycle in which it is
+   allocated, as a stalled S1 does.
 #. A new snoop enters S1 only with a blocked-snoop slot, a link egress answer
    slot and a snoop-response line reserved for it. The snoop-response line's
    index is also the snoop's forwarded-snoop table entry and its tag at the
@@ -224,7 +230,13 @@ These rules keep the host's order and make every wait finite.
    its list.
 #. The fabric ingress never refuses a snoop answer or a back-invalidate
    answer, because each forwarded snoop and each back-invalidate holds a
-   snoop-response line. Requests are paced by the L2's N credits.
+   snoop-response line. Requests are paced by the L2's N credits. A credit
+   goes back when an entry retires, when an ``EVICT`` slot's lookup leaves
+   for the filter, or early, when an entry's fill or grant is taken, for at
+   most three entries at a time. R0 never waits: a request that finds no
+   free entry waits in R1, and the two-place request queue behind R0 holds
+   the ones that follow it. Entry lifetime shows that no more than three
+   requests can be waiting.
 #. Host answers and data are taken without waiting for anything on the
    snoop path, and their credits are returned as they are taken. Only the
    snoop channel ever backs up.
@@ -235,30 +247,37 @@ These rules keep the host's order and make every wait finite.
    line, the entry sends it to the host as ``WB``, and the victim is resolved
    when the ``WB`` is on the link. Only then does the way become ``PEND``
    for the entry's own line and the entry's own request go to the host. The
-   entry retires only after its ``WB_ACK``. Until then every L2 request
-   (read, upgrade or ``EVICT``) whose lookup falls in the entry's bank and
-   set waits until the entry retires and then looks up again, because once
-   the way is ``PEND`` nothing names the victim line. The compare is made in
-   F3 against the sets of the entries owed a ``WB_ACK``, so S1 is untouched. The entry's own request goes
-   only after the snoops that joined it through the victim way have
-   replayed.
-#. An L2 ``EVICT`` takes an entry and looks up like a request. A clean
-   ``EVICT`` writes its way invalid and never blocks a snoop. A dirty
-   ``EVICT`` blocks snoops from its lookup, which writes the way invalid,
-   until its writeback has left on the link, and in between it sends
-   ``BINV`` as a victim does, also when the lookup finds the line gone,
+   ``WB`` leaves only with a free write-back slot, which keeps the victim's
+   bank and set and gives the ``WB`` its tag, and the entry no longer waits
+   for ``WB_ACK``. Until the ``WB_ACK`` frees the slot, every L2 request
+   (read, upgrade or an ``EVICT`` in an entry) whose lookup falls in the
+   slot's bank and set waits and then looks up again, because once the way
+   is ``PEND`` nothing names the victim line. The compare is made in F3
+   against the live write-back slots, so S1 is untouched. The entry's own
+   request goes only after the snoops that joined it through the victim way
+   have replayed.
+#. A clean ``EVICT`` in an ``EVICT`` slot looks up in allocation order
+   with the entries' first lookups and writes its way invalid (Entry
+   lifetime). Any other L2 ``EVICT`` takes an entry and looks up like a
+   request. A clean ``EVICT`` writes its way invalid and never blocks a
+   snoop. A dirty ``EVICT`` blocks snoops from its lookup, which writes the
+   way invalid, until its writeback has left on the link, and in between it
+   sends ``BINV`` as a victim does, also when the lookup finds the line gone,
    because only the L2's answer tells whether it still holds the line. It
    writes back only if that answer is dirty. Before the lookup a snoop to
    the line is handled from the filter, so a forwarded snoop takes the
-   dirty line from the L2 and ends the ``EVICT`` there.
+   dirty line from the L2 and ends the ``EVICT`` there. A dirty ``EVICT``'s
+   ``WB`` takes a write-back slot as a victim's does (rule 8), and its entry
+   completes once the ``WB`` has left.
 #. A snoop that finds a victim way (``EVICT`` at F4), or matches a
    blocking ``EVICT`` entry in S1, joins that entry's
    list and replays when the victim is resolved. It then finds the line no
    longer held and is answered ``RSP_I``. It never waits for ``WB_ACK``,
    because the host may hold ``WB_ACK`` until its own snoop to the line is
-   answered. A request that finds a victim way, or whose bank and set are
-   those of an entry still waiting for its ``WB_ACK``, waits until that
-   entry retires and then looks up again. Such a request has not been sent
+   answered. A request that finds a victim way waits until the entry that
+   owns it retires, and one whose bank and set are those of a live
+   write-back slot waits until a write-back slot frees, and each then looks
+   up again. Such a request has not been sent
    to the host and holds no snoop, so a host that holds ``WB_ACK`` behind its
    own snoop to the line cannot deadlock it.
 
@@ -280,6 +299,227 @@ the snoop to a victim waits only for the writeback to leave, not for its
 completion, so a host that holds a writeback behind its own snoop cannot
 deadlock the gateway. The host learns the line's value from the writeback,
 which the ordered link delivers before the snoop's answer.
+
+Entry lifetime
+~~~~~~~~~~~~~~
+
+The fill bandwidth is N lines per entry lifetime, so at the goal of 0.15
+GB/s per entry (7.50 GB/s at N = 50) an entry may spend 426.7 ns a fill.
+The host phase takes 403 to 405 ns of that, which leaves about 22 ns for
+everything else. The frozen RTL spent 40.6 ns, about half of it on work
+that was not the entry's own round trip: clean ``EVICT``\ s held entries
+through a lookup and a turn of the completion sequencer, dirty ``EVICT``\ s
+and victims held theirs for about 460 cycles until ``WB_ACK``, and every
+request waited for the credit loop (retire, ``l2_req_credit``, the L2, R0,
+R1, about four cycles) after its entry was already free. We take that work
+out of the entries with three small tables and an earlier credit. The
+completion sequencer stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 78
+
+   * - table
+     - size
+     - contents
+   * - ``EVICT`` slots
+     - 2
+     - line address (46 bits) and valid bit of a clean ``EVICT`` waiting
+       for its lookup; slot s has the lookup index N + s (50 and 51)
+   * - write-back slots
+     - 8
+     - bank and set (line address bits 8:0), entry index until the ``WB``
+       has left, and valid bit; slot s gives its ``WB`` the link tag 128 + s
+   * - request queue
+     - 2
+     - L2 requests (opcode, request id, address, dirty bit) behind R0,
+       in the fabric ingress
+   * - early-credit count
+     - 0 to 3
+     - entries that have already returned their credit and not retired
+
+**Clean EVICTs.** In R1 a clean ``EVICT`` that matches no live entry takes
+the lowest free ``EVICT`` slot, in the same one-cycle match-and-allocate
+step in which a request takes an entry. A clean ``EVICT`` that matches a
+live entry, or finds both slots taken, takes an entry as before. The slot's
+lookup index joins the queue of first lookups in allocation order, and the
+slot frees and returns its credit when its lookup is loaded into the lookup
+register. The slot needs no address compare in R1 and never uses the
+completion sequencer, for these reasons:
+
+* Every lookup of a request allocated after the ``EVICT`` is loaded after
+  it. First lookups leave in allocation order, and a lookup that goes
+  ahead of them (a request that waited and looks up again) belongs to an
+  entry that first looked up earlier, or chained behind one that did.
+* A lookup whose set an earlier access in F2 to F4 may write stalls in F1,
+  and the write-back goes first, so no later lookup reads the set before
+  the ``EVICT``'s write.
+* The lookup can find the line's way valid (it goes ``I``), find no way
+  (nothing is written), or find it pending. A ``PEND`` or ``PEND_S`` way of
+  the line belongs to an entry of that line, which was either live in the
+  ``EVICT``'s R1 cycle (so the ``EVICT`` took an entry) or allocated later
+  (so it looks up later). An ``EVICT`` way is a victim that an entry is
+  giving up, and that entry's claim removes the line, so the slot's
+  ``EVICT`` ends there without a write. The tracker ignores every lookup
+  result with an index of N or more.
+* The F3 compare against the write-back slots does not apply to a slot's
+  lookup: a line that the L2 still holds clean is never the victim of a
+  write-back awaiting ``WB_ACK``, and writing another line of the set
+  invalid changes nothing that the waiting write-back needs.
+* A snoop to the line is handled from the filter before and after the
+  lookup, so a clean ``EVICT`` never blocks a snoop (rule 9).
+
+**Write-backs.** A ``WB`` is picked only while a write-back slot is free.
+The lowest free slot takes the bank and set and the entry's index, and the
+``WB`` leaves with tag 128 + s. When link egress reports the ``WB`` on the
+link, a victim's entry goes on to claim its way and a dirty ``EVICT``'s
+entry completes, as before, but neither waits for ``WB_ACK`` any more. Link
+ingress takes ``WB_ACK`` only with a tag of 128 to 135, and that ``WB_ACK``
+frees its slot. A ``WB_ACK`` with any other tag is unexpected (it counts in
+``proto_error``), and so is one for a slot that is not in use. F3 compares
+the set of every lookup of an entry with the eight slots. A lookup that
+matches a live slot is dropped in F4, and its entry waits (``WAIT_ANY``)
+until an entry retires or a slot frees, and then looks up again. If a slot
+frees in the lookup's F4 cycle or the cycle before, the entry looks up
+again at once, because the compare in F3 may have seen a slot that has just
+gone. With all eight slots in use a ``WB`` waits in its entry. The
+snoop-response line of the ``WB`` goes back when its data leaves, as
+before.
+
+**Credits and the request queue.** An entry returns its credit early when
+its fill or grant is taken by the fabric egress and fewer than three
+entries hold an early credit. From then on the entry only installs its line
+and replays its blocked snoops, which takes about as long as the credit
+loop, so the next request is usually in R1 when the entry retires. It
+allocates in the cycle after the retire. A request that finds no free entry
+waits in R1, and R1 loads from the head of the request queue, or from R0
+when the queue is empty, in a cycle in which R1 is empty or allocates.
+Fabric egress adds up the credits of a cycle (a retire without an early
+credit, an early credit and an ``EVICT`` slot's lookup, so up to three) and
+pulses ``l2_req_credit`` once a cycle while any is owed.
+
+The queue never overflows. Each of the N credits is at the L2, in a request
+on its way (R0, the queue, R1), held by an entry or an ``EVICT`` slot, or
+owed by fabric egress. An entry that returned its credit early still
+occupies its place, and there are at most three of them. A request waits
+only while every entry is occupied, and then at most three credits are
+outside the entries, so at most three requests are waiting: one in R1 and
+two in the queue. R0 therefore never waits, and snoop answers and
+back-invalidate answers, which share it, pass as rule 6 requires. The L2
+still holds at most N credits.
+
+A request that waited in R1 takes its snoop arrival stamp (rule 2) when it
+is allocated. The snoops that arrived while it waited found no entry for
+it and went through the filter. The request then waits for them to leave
+F4, as a request that arrived after them would. The snoop-first order of
+S1 and R1 in one cycle is unchanged.
+
+**Phase budget.** The lifetime monitor in the testbench splits each entry's
+time into phases. The frozen column is its table for the ``workload`` run
+at seed 1 on the frozen RTL (run record Fill bandwidth per tracker entry),
+and the planned column is what the change should give. Both are in ns of
+entry time a fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - phase
+     - frozen
+     - planned
+     - reason
+   * - free
+     - 7.63
+     - 1.3
+     - The next request usually waits in R1 and allocates one cycle after
+       the retire. Entries without an early credit still wait the full
+       loop.
+   * - lookup wait
+     - 1.81
+     - 1.1
+     - Only reads wait in entries, 1.06 ns at the frozen rate. Clean
+       ``EVICT`` lookups still share the lookup register from their slots.
+   * - lookup
+     - 6.59
+     - 3.8
+     - Reads only. The ``EVICT``\ s' 2.77 ns leave the entries.
+   * - same line, victim
+     - 0.13
+     - 0.1
+     - Dirty ``EVICT``\ s and victims, as before.
+   * - issue wait
+     - 1.80
+     - 1.8
+     - Unchanged.
+   * - host
+     - 402.72
+     - 403
+     - Set by the host's round trip.
+   * - fill
+     - 1.78
+     - 1.8
+     - Unchanged.
+   * - completion
+     - 16.78
+     - 7.0
+     - The clean ``EVICT``\ s' 3.65 ns leave, and the sequencer, busy about
+       78% of cycles, is busy about half of them, so the reads' queueing
+       tail (14.8 cycles on average) shortens to about 8 cycles.
+   * - retire
+     - 3.62
+     - 0
+     - The wait for ``WB_ACK`` moves to the write-back slots.
+   * - victim set
+     - 0.60
+     - 0.6
+     - The hold now waits for a write-back slot instead of an entry.
+   * - all but host
+     - 40.6
+     - 17.5
+     -
+   * - total
+     - 443.3
+     - 420.5
+     - 7.61 GB/s, 0.152 GB/s per entry
+
+The plan leaves about 2 ns of the 20 to 22 ns budget as margin. If the run
+misses it, the next step is to overlap completion as the earlier attempts
+did, within the timing they showed.
+
+**Area.** The tables and the queue add about 370 flops and their muxes,
+and the tracker loses the N set compares against the entries owed a
+``WB_ACK``, the N ``WB_ACK`` flags and their decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - area (um2)
+   * - ``EVICT`` slots, with two more inputs to the lookup address mux
+     - +200
+     - +40
+   * - write-back slots, their set compare and tag decode
+     - +300
+     - +55
+   * - request queue, R1 enable
+     - +200
+     - +40
+   * - early-credit flags and count, wider credit count
+     - +180
+     - +25
+   * - per-entry ``WB_ACK`` flags, set compares and owner encode, two states
+     - -800
+     - -110
+   * - net
+     - +80
+     - +50
+
+The estimate is about +0.2 points of utilization in both revisions (1 point
+is 238.6 um2 of cells), so the final revision's listed utilization miss
+(67.53% against 67.5%) widens to about 67.7% if its victim buffer is
+carried over unchanged. The synthesized figures replace these once the RTL
+exists.
 
 Error correction
 ~~~~~~~~~~~~~~~~
