@@ -608,15 +608,10 @@ package dcoh_ref_model_pkg;
       version = line.pulled.pop_front();
       for_evict = line.pulled_for_evict.pop_front();
       pulled_open--;
-      if (tag >= tracker_entries)
-        return $sformatf("writeback tag %0d is beyond the tracker", tag);
+      if (tag < FIRST_WRITEBACK_TAG || tag >= FIRST_WRITEBACK_TAG + WRITEBACK_SLOTS)
+        return $sformatf("writeback tag %0d is not a write-back slot's", tag);
       if (host_writebacks.exists(tag))
-        return $sformatf("entry %0d sent a second writeback before the first was acknowledged", tag);
-      // An entry sends its own request only after the line it gives up has been written back, so the
-      // snoops that wait for that line and those that wait for its own line never share its list.
-      if (host_reads.exists(tag))
-        return $sformatf("entry %0d wrote back %s while its own request for %s was out at the host", tag,
-                         describe(addr), describe(host_reads[tag].addr));
+        return $sformatf("second writeback with tag %0d before the first was acknowledged", tag);
       host_writebacks[tag] = line;
       writeback_for_evict[tag] = for_evict;
       line.writebacks_open++;
