@@ -100,17 +100,19 @@ module dcoh
   logic                 hrsp_valid;
   logic [3:0]           hrsp_opcode;
   logic [ENTRY_W-1:0]   hrsp_entry;
+  logic                 wback_ack_valid;
+  logic [TAG_W-1:0]     wback_ack_tag;
 
   // requests and writebacks to the host
   logic                 treq_valid;
   logic                 treq_ready;
   logic                 treq_credit;
   logic [3:0]           treq_opcode;
-  logic [ENTRY_W-1:0]   treq_entry;
+  logic [TAG_W-1:0]     treq_tag;
   logic [ADDR_W-1:0]    treq_addr;
   logic [RSP_LINE_W-1:0] treq_line;
   logic                 wb_sent_valid;
-  logic [ENTRY_W-1:0]   wb_sent_entry;
+  logic [WRITEBACK_SLOT_W-1:0] wb_sent_slot;
 
   // snoop answers to the host
   logic                 srsp_valid;
@@ -122,6 +124,7 @@ module dcoh
 
   // L2 requests
   logic                 lreq_valid;
+  logic                 lreq_take;
   logic [3:0]           lreq_opcode;
   logic [TAG_W-1:0]     lreq_tag;
   logic [ADDR_W-1:0]    lreq_addr;
@@ -157,7 +160,7 @@ module dcoh
   logic [ADDR_W-1:0]    fsnp_addr;
 
   // request credit return
-  logic                 credit_return;
+  logic [1:0]           credit_return;
 
   // fill buffer ports
   logic                 fill_buf_wen;
@@ -225,6 +228,8 @@ module dcoh
     .hrsp_valid        (hrsp_valid),
     .hrsp_opcode       (hrsp_opcode),
     .hrsp_entry        (hrsp_entry),
+    .wback_ack_valid   (wback_ack_valid),
+    .wback_ack_tag     (wback_ack_tag),
     .fill_buf_wen      (fill_buf_wen),
     .fill_buf_waddr    (fill_buf_waddr),
     .fill_buf_wdata    (fill_buf_wdata),
@@ -232,7 +237,7 @@ module dcoh
   );
 
   // link egress
-  dcoh_link_tx #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_link_tx (
+  dcoh_link_tx u_link_tx (
     .clk               (clk),
     .rst_n             (rst_sync_n),
     .lnk_tx_hdr_valid  (lnk_tx_hdr_valid),
@@ -247,11 +252,11 @@ module dcoh
     .treq_ready        (treq_ready),
     .treq_credit       (treq_credit),
     .treq_opcode       (treq_opcode),
-    .treq_entry        (treq_entry),
+    .treq_tag          (treq_tag),
     .treq_addr         (treq_addr),
     .treq_line         (treq_line),
     .wb_sent_valid     (wb_sent_valid),
-    .wb_sent_entry     (wb_sent_entry),
+    .wb_sent_slot      (wb_sent_slot),
     .srsp_valid        (srsp_valid),
     .srsp_opcode       (srsp_opcode),
     .srsp_tag          (srsp_tag),
@@ -275,6 +280,7 @@ module dcoh
     .l2_rx_hdr       (l2_rx_hdr),
     .l2_rx_data      (l2_rx_data),
     .lreq_valid      (lreq_valid),
+    .lreq_take       (lreq_take),
     .lreq_opcode     (lreq_opcode),
     .lreq_tag        (lreq_tag),
     .lreq_addr       (lreq_addr),
@@ -529,6 +535,7 @@ module dcoh
     .rst_n               (rst_sync_n),
     .scan_en             (scan_en),
     .lreq_valid          (lreq_valid),
+    .lreq_take           (lreq_take),
     .lreq_opcode         (lreq_opcode),
     .lreq_tag            (lreq_tag),
     .lreq_addr           (lreq_addr),
@@ -580,15 +587,17 @@ module dcoh
     .hrsp_valid          (hrsp_valid),
     .hrsp_opcode         (hrsp_opcode),
     .hrsp_entry          (hrsp_entry),
+    .wback_ack_valid     (wback_ack_valid),
+    .wback_ack_tag       (wback_ack_tag),
     .treq_valid          (treq_valid),
     .treq_ready          (treq_ready),
     .treq_credit         (treq_credit),
     .treq_opcode         (treq_opcode),
-    .treq_entry          (treq_entry),
+    .treq_tag            (treq_tag),
     .treq_addr           (treq_addr),
     .treq_line           (treq_line),
     .wb_sent_valid       (wb_sent_valid),
-    .wb_sent_entry       (wb_sent_entry),
+    .wb_sent_slot        (wb_sent_slot),
     .fill_valid          (fill_valid),
     .fill_ready          (fill_ready),
     .fill_opcode         (fill_opcode),

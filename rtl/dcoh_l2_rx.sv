@@ -1,9 +1,10 @@
 // Fabric ingress. R0 registers every beat from the L2 with no logic in front
-// of it, and its decode goes out as strobes: requests to the tracker,
-// snoop answers to snoop control and back-invalidate answers to the tracker.
-// A dirty line in an answer is written into the snoop-response line named
-// by its tag. l2_rx_ready rises once the filter sweep is done and then stays
-// high, because requests are paced by credits and answers are never refused.
+// of it, and its decode goes out as strobes: snoop answers to snoop control
+// and back-invalidate answers to the tracker. Requests go to the tracker's
+// R1, through a short queue while R1 waits for a free entry. A dirty line in
+// an answer is written into the snoop-response line named by its tag.
+// l2_rx_ready rises once the filter sweep is done and then stays high,
+// because requests are paced by credits and answers are never refused.
 module dcoh_l2_rx
   import dcoh_pkg::*;
 (
@@ -21,6 +22,7 @@ module dcoh_l2_rx
 
   // requests to the tracker
   output logic                  lreq_valid,
+  input  logic                  lreq_take,
   output logic [3:0]            lreq_opcode,
   output logic [TAG_W-1:0]      lreq_tag,
   output logic [ADDR_W-1:0]     lreq_addr,
@@ -96,11 +98,59 @@ module dcoh_l2_rx
   assign is_snoop_answer = r0_opcode == L_SNP_RSP;
   assign is_binv_answer = r0_opcode == L_BINV_ACK;
 
-  assign lreq_valid = taken && is_request;
-  assign lreq_opcode = r0_opcode;
-  assign lreq_tag = r0_tag;
-  assign lreq_addr = r0_addr;
-  assign lreq_dirty = r0_dirty;
+  // Request queue. R1 takes the oldest request, from R0 when the queue is
+  // empty. The tracker returns at most EARLY_CREDITS credits ahead of a free
+  // entry, so no more requests than R1 and this queue hold can be waiting,
+  // and R0 never has to stop for a request.
+  localparam int QUEUE_PTR_W = $clog2(REQUEST_QUEUE_DEPTH);
+
+  logic                   r0_request;
+  logic [3:0]             queue_opcode [REQUEST_QUEUE_DEPTH];
+  logic [TAG_W-1:0]       queue_tag [REQUEST_QUEUE_DEPTH];
+  logic [ADDR_W-1:0]      queue_addr [REQUEST_QUEUE_DEPTH];
+  logic                   queue_dirty [REQUEST_QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0] queue_head;
+  logic [QUEUE_PTR_W-1:0] queue_tail;
+  logic [QUEUE_PTR_W:0]   queue_count;
+  logic                   queue_empty;
+  logic                   queue_push;
+  logic                   queue_pop;
+
+  assign r0_request = taken && is_request;
+  assign queue_empty = queue_count == '0;
+  assign queue_pop = lreq_take && !queue_empty;
+  assign queue_push = r0_request && !(lreq_take && queue_empty);
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_opcode[queue_tail] <= r0_opcode;
+      queue_tag[queue_tail] <= r0_tag;
+      queue_addr[queue_tail] <= r0_addr;
+      queue_dirty[queue_tail] <= r0_dirty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 1'b1;
+      end
+      queue_count <= queue_count + (QUEUE_PTR_W + 1)'(queue_push) - (QUEUE_PTR_W + 1)'(queue_pop);
+    end
+  end
+
+  assign lreq_valid = !queue_empty || r0_request;
+  assign lreq_opcode = queue_empty ? r0_opcode : queue_opcode[queue_head];
+  assign lreq_tag = queue_empty ? r0_tag : queue_tag[queue_head];
+  assign lreq_addr = queue_empty ? r0_addr : queue_addr[queue_head];
+  assign lreq_dirty = queue_empty ? r0_dirty : queue_dirty[queue_head];
 
   assign fsnp_rsp_valid = taken && is_snoop_answer;
   assign fsnp_rsp_line = r0_tag[RSP_LINE_W-1:0];

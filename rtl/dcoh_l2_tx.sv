@@ -3,8 +3,8 @@
 // line is read from the fill buffer at the same edge. The next edge moves
 // header and line into a two-entry skid buffer whose first entry is the
 // output register, so l2_tx_ready reaches only that register and every
-// ready towards the core comes from flops. The L2's request credits go back
-// one pulse a cycle.
+// ready towards the core comes from flops. The L2's request credits, up to
+// three a cycle from the tracker, go back one pulse a cycle.
 module dcoh_l2_tx
   import dcoh_pkg::*;
 #(
@@ -42,7 +42,7 @@ module dcoh_l2_tx
   input  logic [RSP_LINE_W-1:0] fsnp_line,
   input  logic [ADDR_W-1:0]     fsnp_addr,
 
-  input  logic                  credit_return,
+  input  logic [1:0]            credit_return,
 
   // fill buffer read port
   output logic                  fill_buf_ren,
@@ -248,7 +248,7 @@ module dcoh_l2_tx
     end
   end
 
-  assign credits_owed_total = credits_owed + credit_return
+  assign credits_owed_total = credits_owed + OWED_W'(credit_return)
                               + (sweep_done && !sweep_seen ? OWED_W'(TRACKER_ENTRIES) : '0);
   assign credit_pulse = credits_owed_total != '0;
 

@@ -38,6 +38,8 @@ module dcoh_link_rx
   output logic               hrsp_valid,
   output logic [3:0]         hrsp_opcode,
   output logic [ENTRY_W-1:0] hrsp_entry,
+  output logic               wback_ack_valid,
+  output logic [TAG_W-1:0]   wback_ack_tag,
 
   // fill buffer write port
   output logic               fill_buf_wen,
@@ -95,11 +97,12 @@ module dcoh_link_rx
 
   assign s0_snoop = s0_valid && s0_vc == VC_SNP
                     && (s0_opcode == H_SNP_INV || s0_opcode == H_SNP_DATA);
-  assign s0_grant = s0_valid && s0_vc == VC_RSP && tag_in_range
-                    && (s0_opcode == H_GO_E || s0_opcode == H_WB_ACK);
+  assign s0_grant = s0_valid && s0_vc == VC_RSP && tag_in_range && s0_opcode == H_GO_E;
+  assign wback_ack_valid = s0_valid && s0_vc == VC_RSP && s0_opcode == H_WB_ACK;
+  assign wback_ack_tag = s0_tag;
   assign s0_read_data = s0_valid && s0_vc == VC_DAT && tag_in_range && s0_data_valid
                         && (s0_opcode == H_DATA_S || s0_opcode == H_DATA_E);
-  assign s0_unexpected = s0_valid && !s0_snoop && !s0_grant && !s0_read_data;
+  assign s0_unexpected = s0_valid && !s0_snoop && !s0_grant && !wback_ack_valid && !s0_read_data;
 
   assign snp_arrived = s0_snoop;
   assign proto_error = s0_unexpected;

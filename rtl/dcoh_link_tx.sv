@@ -6,10 +6,7 @@
 // chosen carries no message without data.
 module dcoh_link_tx
   import dcoh_pkg::*;
-#(
-  parameter int TRACKER_ENTRIES = 64,
-  localparam int ENTRY_W = $clog2(TRACKER_ENTRIES)
-) (
+(
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -28,11 +25,11 @@ module dcoh_link_tx
   output logic                  treq_ready,
   output logic                  treq_credit,
   input  logic [3:0]            treq_opcode,
-  input  logic [ENTRY_W-1:0]    treq_entry,
+  input  logic [TAG_W-1:0]      treq_tag,
   input  logic [ADDR_W-1:0]     treq_addr,
   input  logic [RSP_LINE_W-1:0] treq_line,
   output logic                  wb_sent_valid,
-  output logic [ENTRY_W-1:0]    wb_sent_entry,
+  output logic [WRITEBACK_SLOT_W-1:0] wb_sent_slot,
 
   // snoop answers from snoop control
   input  logic                  srsp_valid,
@@ -111,7 +108,7 @@ module dcoh_link_tx
 
   // request queue
   logic [3:0]               request_opcode [REQUEST_SLOTS];
-  logic [ENTRY_W-1:0]       request_entry [REQUEST_SLOTS];
+  logic [TAG_W-1:0]         request_tag [REQUEST_SLOTS];
   logic [ADDR_W-1:0]        request_addr [REQUEST_SLOTS];
   logic [RSP_LINE_W-1:0]    request_line [REQUEST_SLOTS];
   logic [REQUEST_PTR_W-1:0] request_head;
@@ -126,7 +123,7 @@ module dcoh_link_tx
   always_ff @(posedge clk) begin
     if (request_push) begin
       request_opcode[request_tail] <= treq_opcode;
-      request_entry[request_tail] <= treq_entry;
+      request_tag[request_tail] <= treq_tag;
       request_addr[request_tail] <= treq_addr;
       request_line[request_tail] <= treq_line;
     end
@@ -236,7 +233,7 @@ module dcoh_link_tx
   logic                     request_next_written;
   logic [3:0]               request_head_opcode;
   logic                     request_has_data;
-  logic [ENTRY_W-1:0]       request_head_entry;
+  logic [TAG_W-1:0]         request_head_tag;
   logic [ADDR_W-1:0]        request_head_addr;
   logic [RSP_LINE_W-1:0]    request_head_line;
   logic                     answer_ready;
@@ -267,13 +264,13 @@ module dcoh_link_tx
     if (request_next_written) begin
       request_head_opcode <= treq_opcode;
       request_has_data <= treq_opcode == G_WB;
-      request_head_entry <= treq_entry;
+      request_head_tag <= treq_tag;
       request_head_addr <= treq_addr;
       request_head_line <= treq_line;
     end else begin
       request_head_opcode <= request_opcode[request_next];
       request_has_data <= request_opcode[request_next] == G_WB;
-      request_head_entry <= request_entry[request_next];
+      request_head_tag <= request_tag[request_next];
       request_head_addr <= request_addr[request_next];
       request_head_line <= request_line[request_next];
     end
@@ -337,7 +334,7 @@ module dcoh_link_tx
   logic [1:0]            chosen_vc;
 
   assign chosen_opcode = pick_request ? request_head_opcode : answer_head_opcode;
-  assign chosen_tag = pick_request ? TAG_W'(request_head_entry) : answer_head_tag;
+  assign chosen_tag = pick_request ? request_head_tag : answer_head_tag;
   assign chosen_addr = pick_request ? request_head_addr : answer_head_addr;
   assign chosen_line = pick_request ? request_head_line : answer_head_line;
   assign chosen_vc = pick_has_data ? VC_DAT : (pick_request ? VC_REQ : VC_RSP);
@@ -420,7 +417,7 @@ module dcoh_link_tx
 
   always_ff @(posedge clk) begin
     line_free_index <= chosen_line;
-    wb_sent_entry <= pending_tag[ENTRY_W-1:0];
+    wb_sent_slot <= pending_tag[WRITEBACK_SLOT_W-1:0];
   end
 
 endmodule

@@ -14,6 +14,14 @@ package dcoh_pkg;
   localparam int FILTER_WAYS = 8;
   localparam int FILTER_TAG_W = 37;
 
+  // tables beside the tracker entries
+  localparam int EVICT_SLOTS = 2;
+  localparam int WRITEBACK_SLOTS = 8;
+  localparam int WRITEBACK_SLOT_W = 3;
+  localparam logic [7:0] FIRST_WRITEBACK_TAG = 8'd128;
+  localparam int REQUEST_QUEUE_DEPTH = 2;
+  localparam int EARLY_CREDITS = 3;
+
   // header fields
   localparam int HDR_OPCODE_LSB = 0;
   localparam int HDR_TAG_LSB = 4;

@@ -3,9 +3,11 @@
 // block or hold it) and the request in R1 (to chain a second request to the
 // same line behind the first). Each entry then walks its own state machine:
 // filter lookup, back-invalidate of a victim, host request, fill to the L2,
-// install and replay of its blocked snoops, then retire. Outgoing ports are
-// loaded from registered per-entry state through find-first picks, so none of
-// them sits behind the S1 match.
+// install and replay of its blocked snoops, then retire. Clean EVICTs that
+// meet no live entry wait for their lookup in slots of their own, and sent
+// writebacks wait for WB_ACK in write-back slots, so neither holds an entry.
+// Outgoing ports are loaded from registered per-entry state through
+// find-first picks, so none of them sits behind the S1 match.
 module dcoh_tracker
   import dcoh_pkg::*;
 #(
@@ -19,6 +21,7 @@ module dcoh_tracker
 
   // L2 requests from the fabric input register
   input  logic                    lreq_valid,
+  output logic                    lreq_take,
   input  logic [3:0]              lreq_opcode,
   input  logic [TAG_W-1:0]        lreq_tag,
   input  logic [ADDR_W-1:0]       lreq_addr,
@@ -84,17 +87,19 @@ module dcoh_tracker
   input  logic                    hrsp_valid,
   input  logic [3:0]              hrsp_opcode,
   input  logic [ENTRY_W-1:0]      hrsp_entry,
+  input  logic                    wback_ack_valid,
+  input  logic [TAG_W-1:0]        wback_ack_tag,
 
   // requests and writebacks to the host
   output logic                    treq_valid,
   input  logic                    treq_ready,
   input  logic                    treq_credit,
   output logic [3:0]              treq_opcode,
-  output logic [ENTRY_W-1:0]      treq_entry,
+  output logic [TAG_W-1:0]        treq_tag,
   output logic [ADDR_W-1:0]       treq_addr,
   output logic [RSP_LINE_W-1:0]   treq_line,
   input  logic                    wb_sent_valid,
-  input  logic [ENTRY_W-1:0]      wb_sent_entry,
+  input  logic [WRITEBACK_SLOT_W-1:0] wb_sent_slot,
 
   // fills and grants to the L2
   output logic                    fill_valid,
@@ -112,7 +117,7 @@ module dcoh_tracker
   input  logic [RSP_LINE_W-1:0]   binv_ack_line,
   input  logic                    binv_ack_dirty,
 
-  output logic                    credit_return,
+  output logic [1:0]              credit_return,
 
   // snoop-response lines for back-invalidates
   output logic                    trk_line_req,
@@ -129,6 +134,8 @@ module dcoh_tracker
   localparam int FORWARD_W = $clog2(EGRESS_RSP_SLOTS) + 1;
   localparam int SET_BITS = 9;
   localparam int COPY_SHARE = (TRACKER_ENTRIES + MATCH_COPIES - 1) / MATCH_COPIES;
+  localparam int LOOKUPS = TRACKER_ENTRIES + EVICT_SLOTS;
+  localparam int LOOKUP_W = $clog2(LOOKUPS);
 
   typedef enum logic [4:0] {
     ST_FREE,
@@ -146,9 +153,7 @@ module dcoh_tracker
     ST_SENT,
     ST_FILL,
     ST_FILL_WAIT,
-    ST_COMPLETE,
-    ST_ACK_WAIT,
-    ST_RETIRE
+    ST_COMPLETE
   } entry_state_e;
 
   // L2 request kinds
@@ -210,7 +215,7 @@ module dcoh_tracker
   logic [N-1:0]         tail_q;
   logic [N-1:0]         order_ok_q;
   logic [N-1:0]         upgrade_ok_q;
-  logic [N-1:0]         wb_ack_pending_q;
+  logic [N-1:0]         early_q;
   logic [N-1:0]         forwards_ok_q;
   logic [FORWARD_W-1:0] forward_stamp_q [N];
   logic [N-1:0]         answers_ok_q;
@@ -231,8 +236,11 @@ module dcoh_tracker
   logic [ORDER_W-1:0]      entry_stamp [N];
   logic [FILTER_TAG_W-1:0] entry_victim [N];
 
-  // R1, the registered L2 request
+  // R1, the registered L2 request, held while it waits for an entry
   logic              r1_valid;
+  logic              r1_load;
+  logic              r1_take;
+  logic              r1_clk;
   logic [1:0]        r1_kind;
   logic [TAG_W-1:0]  r1_tag;
   logic [MATCH_COPIES-1:0][ADDR_W-1:0] r1_addr;
@@ -248,16 +256,25 @@ module dcoh_tracker
     endcase
   end
 
+  assign r1_load = !r1_valid || r1_take;
+  assign lreq_take = r1_load;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
-    end else begin
+    end else if (r1_load) begin
       r1_valid <= lreq_valid;
     end
   end
 
-  // the fabric register holds its fields with the strobe, so these need no enable
-  always_ff @(posedge clk) begin
+  dcoh_clock_gate u_r1_gate (
+    .clk     (clk),
+    .en      (r1_load),
+    .test_en (scan_en),
+    .gclk    (r1_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
     r1_kind <= lreq_kind;
     r1_tag <= lreq_tag;
     for (int copy = 0; copy < MATCH_COPIES; copy++) begin
@@ -355,9 +372,9 @@ module dcoh_tracker
       is_binv[k] = state_q[k] == ST_BINV;
       is_wb[k] = state_q[k] == ST_WB;
       is_fill[k] = state_q[k] == ST_FILL;
-      is_sequence[k] = state_q[k] == ST_CLAIM || state_q[k] == ST_COMPLETE || state_q[k] == ST_RETIRE;
+      is_sequence[k] = state_q[k] == ST_CLAIM || state_q[k] == ST_COMPLETE;
       needs_update[k] = state_q[k] == ST_CLAIM || (state_q[k] == ST_COMPLETE && !is_evict[k]);
-      retires_after[k] = state_q[k] == ST_RETIRE || (state_q[k] == ST_COMPLETE && !wb_ack_pending_q[k]);
+      retires_after[k] = state_q[k] == ST_COMPLETE;
     end
   end
 
@@ -481,35 +498,94 @@ module dcoh_tracker
   assign s1_blocked = s1_snoop && |block_vector;
   assign s1_block_entry = encode(block_vector);
 
-  // R1 allocation
-  logic [N-1:0]       alloc;
-  logic [N-1:0]       r1_tail_match;
-  logic               r1_waits;
-  logic [ENTRY_W-1:0] r1_pred;
+  // R1 allocation. A clean EVICT that matches no live entry takes an EVICT
+  // slot, and any other request the lowest free entry. Without either, R1
+  // waits and matches again in the next cycle.
+  logic [EVICT_SLOTS-1:0] slot_valid;
+  logic [EVICT_SLOTS-1:0] slot_free_first;
+  logic [EVICT_SLOTS-1:0] slot_alloc;
+  logic [EVICT_SLOTS-1:0] slot_release;
+  logic [ADDR_W-1:0]      slot_addr [EVICT_SLOTS];
+  logic [LOOKUP_W-1:0]    slot_index;
+  logic                   r1_to_slot;
+  logic                   r1_to_entry;
+  logic [N-1:0]           alloc;
+  logic [N-1:0]           r1_tail_match;
+  logic                   r1_waits;
+  logic [ENTRY_W-1:0]     r1_pred;
 
-  assign alloc = r1_valid ? first_one(~valid_q) : '0;
+  always_comb begin
+    slot_free_first = '0;
+    slot_index = '0;
+    for (int s = EVICT_SLOTS - 1; s >= 0; s--) begin
+      if (!slot_valid[s]) begin
+        slot_free_first = '0;
+        slot_free_first[s] = 1'b1;
+        slot_index = LOOKUP_W'(N + s);
+      end
+    end
+  end
+
+  assign r1_to_slot = r1_valid && r1_kind == KIND_EVICT && !r1_dirty && !(|request_match) && !(&slot_valid);
+  assign r1_to_entry = r1_valid && !r1_to_slot && !(&valid_q);
+  assign r1_take = r1_to_slot || r1_to_entry;
+  assign slot_alloc = r1_to_slot ? slot_free_first : '0;
+  assign alloc = r1_to_entry ? first_one(~valid_q) : '0;
   assign r1_tail_match = request_match & tail_q;
   assign r1_waits = |(r1_tail_match & ~retire_onehot);
   assign r1_pred = encode(r1_tail_match);
 
-  // first lookups in allocation order
-  localparam int FIFO_DEPTH = 1 << ENTRY_W;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid | slot_alloc) & ~slot_release;
+    end
+  end
 
-  logic [ENTRY_W-1:0] lookup_fifo [FIFO_DEPTH];
-  logic [ENTRY_W:0]   fifo_head;
-  logic [ENTRY_W:0]   fifo_tail;
-  logic               fifo_empty;
-  logic               fifo_push;
-  logic               fifo_pop;
-  logic [N-1:0]       fifo_onehot;
+  for (genvar s = 0; s < EVICT_SLOTS; s++) begin : g_slot
+    logic              slot_clk;
+    logic [ADDR_W-1:0] addr_q;
+
+    dcoh_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_alloc[s]),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      addr_q <= r1_addr[0];
+    end
+
+    assign slot_addr[s] = addr_q;
+  end
+
+  // First lookups in allocation order, entries and EVICT slots alike. A
+  // lookup index of N or more names an EVICT slot.
+  localparam int FIFO_DEPTH = 1 << LOOKUP_W;
+
+  logic [LOOKUP_W-1:0] lookup_fifo [FIFO_DEPTH];
+  logic [LOOKUP_W:0]   fifo_head;
+  logic [LOOKUP_W:0]   fifo_tail;
+  logic                fifo_empty;
+  logic                fifo_push;
+  logic                fifo_pop;
+  logic [LOOKUPS-1:0]  fifo_onehot;
 
   assign fifo_empty = fifo_head == fifo_tail;
-  assign fifo_push = r1_valid && !r1_waits;
-  assign fifo_onehot = fifo_empty ? '0 : decode(lookup_fifo[fifo_head[ENTRY_W-1:0]]);
+  assign fifo_push = r1_take && !r1_waits;
+
+  always_comb begin
+    fifo_onehot = '0;
+    if (!fifo_empty) begin
+      fifo_onehot[lookup_fifo[fifo_head[LOOKUP_W-1:0]]] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      lookup_fifo[fifo_tail[ENTRY_W-1:0]] <= encode(alloc);
+      lookup_fifo[fifo_tail[LOOKUP_W-1:0]] <= r1_to_slot ? slot_index : LOOKUP_W'(encode(alloc));
     end
   end
 
@@ -527,26 +603,29 @@ module dcoh_tracker
     end
   end
 
-  // lookup pick: woken entries first, then new ones oldest first
-  logic         lookup_valid_q;
-  logic [N-1:0] lookup_candidate;
-  logic         lookup_go;
-  logic [N-1:0] lookup_pick;
+  // Lookup pick: woken entries first, then new ones oldest first. An EVICT
+  // slot frees as its lookup loads, because every later lookup of its set
+  // is loaded after it and stalls in F1 until its write is done.
+  logic               lookup_valid_q;
+  logic [LOOKUPS-1:0] lookup_candidate;
+  logic               lookup_go;
+  logic [N-1:0]       lookup_pick;
 
-  assign lookup_candidate = |is_relookup ? first_one(is_relookup) : fifo_onehot;
+  assign lookup_candidate = |is_relookup ? LOOKUPS'(first_one(is_relookup)) : fifo_onehot;
   assign lookup_go = (!lookup_valid_q || lookup_take) && !seq_start_update && |lookup_candidate;
-  assign lookup_pick = lookup_go ? lookup_candidate : '0;
+  assign lookup_pick = lookup_go ? lookup_candidate[N-1:0] : '0;
+  assign slot_release = lookup_go ? lookup_candidate[LOOKUPS-1:N] : '0;
   assign fifo_pop = lookup_go && !(|is_relookup);
 
   // one address mux serves both lookups and installs
-  logic [N-1:0]        filter_select;
+  logic [LOOKUPS-1:0]  filter_select;
   logic [ADDR_W-1:0]   filter_addr;
   logic [1:0]          filter_kind;
   logic [2:0]          filter_way;
   logic                filter_claim;
   logic                filter_exclusive;
 
-  assign filter_select = seq_start_update ? seq_pick : lookup_candidate;
+  assign filter_select = seq_start_update ? LOOKUPS'(seq_pick) : lookup_candidate;
 
   always_comb begin
     filter_addr = '0;
@@ -561,12 +640,26 @@ module dcoh_tracker
       filter_claim = filter_claim | (filter_select[k] && state_q[k] == ST_CLAIM);
       filter_exclusive = filter_exclusive | (filter_select[k] && answer_q[k] != ANSWER_FILL_S);
     end
+    for (int s = 0; s < EVICT_SLOTS; s++) begin
+      filter_addr = filter_addr | ({ADDR_W{filter_select[N + s]}} & slot_addr[s]);
+      filter_kind = filter_kind | ({2{filter_select[N + s]}} & KIND_EVICT);
+    end
   end
+
+  function automatic logic [LOOKUP_W-1:0] encode_lookup(input logic [LOOKUPS-1:0] onehot);
+    logic [LOOKUP_W-1:0] index;
+    index = '0;
+    for (int k = 0; k < LOOKUPS; k++) begin
+      index = index | ({LOOKUP_W{onehot[k]}} & LOOKUP_W'(k));
+    end
+    return index;
+  endfunction
 
   logic [ENTRY_W-1:0] lookup_entry_q;
   logic [ADDR_W-1:0]  lookup_addr_q;
   logic               lookup_upgrade_q;
   logic               lookup_evict_q;
+  logic               lookup_slot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -580,7 +673,8 @@ module dcoh_tracker
 
   always_ff @(posedge clk) begin
     if (lookup_go) begin
-      lookup_entry_q <= encode(lookup_candidate);
+      lookup_entry_q <= ENTRY_W'(encode_lookup(lookup_candidate));
+      lookup_slot_q <= |lookup_candidate[LOOKUPS-1:N];
       lookup_addr_q <= filter_addr;
       lookup_upgrade_q <= filter_kind == KIND_UPGRADE;
       lookup_evict_q <= filter_kind == KIND_EVICT;
@@ -593,21 +687,70 @@ module dcoh_tracker
   assign lookup_upgrade = lookup_upgrade_q;
   assign lookup_evict = lookup_evict_q;
 
+  // Write-back slots. A WB leaves with tag FIRST_WRITEBACK_TAG plus its
+  // slot, and the slot keeps the victim's bank and set until WB_ACK, so the
+  // entry goes on as soon as the WB is on the link.
+  logic [WRITEBACK_SLOTS-1:0]  wback_valid;
+  logic [SET_BITS-1:0]         wback_set [WRITEBACK_SLOTS];
+  logic [ENTRY_W-1:0]          wback_entry [WRITEBACK_SLOTS];
+  logic [WRITEBACK_SLOT_W-1:0] wback_free_slot;
+  logic                        wback_room;
+  logic [WRITEBACK_SLOTS-1:0]  wback_alloc;
+  logic [WRITEBACK_SLOTS-1:0]  wback_acked;
+  logic                        wback_ack_known;
+  logic                        wback_freed;
+  logic                        wback_freed_q;
+
+  assign wback_room = !(&wback_valid);
+
+  always_comb begin
+    wback_free_slot = '0;
+    for (int s = WRITEBACK_SLOTS - 1; s >= 0; s--) begin
+      if (!wback_valid[s]) begin
+        wback_free_slot = WRITEBACK_SLOT_W'(s);
+      end
+    end
+  end
+
+  // A WB_ACK whose tag names no write-back slot in use is a protocol error.
+  always_comb begin
+    wback_acked = '0;
+    for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
+      wback_acked[s] = wback_ack_valid && wback_ack_tag == (FIRST_WRITEBACK_TAG | TAG_W'(s));
+    end
+  end
+
+  assign wback_ack_known = |(wback_acked & wback_valid);
+  assign wback_freed = wback_ack_known;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wback_valid <= '0;
+      wback_freed_q <= 1'b0;
+    end else begin
+      wback_valid <= (wback_valid | wback_alloc) & ~wback_acked;
+      wback_freed_q <= wback_freed;
+    end
+  end
+
   // Once a dirty victim's writeback has left, its way is claimed for the
   // entry's own line and nothing matches the victim any more. A lookup in
-  // the set of an entry still waiting for its WB_ACK is therefore held in
-  // F4, where the filter drops its write, and waits for that entry to
-  // retire. The victim always shares its entry's set, so bank and set are
-  // enough. The compare is taken in F3, after the set was read: a claim
-  // that comes later leaves the EVICT way for the filter to find, and an
-  // entry still owed its WB_ACK in F3 can retire in F4 at the earliest.
+  // the set of a write-back slot is therefore held in F4, where the filter
+  // drops its write, and looks up again once a slot frees. The victim
+  // always shares its entry's set, so bank and set are enough. The compare
+  // is taken in F3, after the set was read: a claim that comes later leaves
+  // the EVICT way for the filter to find. An EVICT slot's lookup is never
+  // held, because a line that the L2 holds clean is no such victim.
   logic                victim_f2_valid;
+  logic                victim_f2_slot;
   logic [SET_BITS-1:0] victim_f2_set;
   logic                victim_f3_valid;
+  logic                victim_f3_slot;
   logic [SET_BITS-1:0] victim_f3_set;
-  logic [N-1:0]        victim_set_match;
+  logic                victim_f4_slot;
+  logic [WRITEBACK_SLOTS-1:0] victim_set_match;
   logic                victim_hold_q;
-  logic [ENTRY_W-1:0]  victim_owner_q;
+  logic                lres_mine;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -617,22 +760,26 @@ module dcoh_tracker
     end else begin
       victim_f2_valid <= lookup_take;
       victim_f3_valid <= victim_f2_valid;
-      victim_hold_q <= victim_f3_valid && |victim_set_match;
+      victim_hold_q <= victim_f3_valid && !victim_f3_slot && |victim_set_match;
     end
   end
 
   always_comb begin
-    for (int k = 0; k < N; k++) begin
-      victim_set_match[k] = wb_ack_pending_q[k] && entry_addr[k][SET_BITS-1:0] == victim_f3_set;
+    for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
+      victim_set_match[s] = wback_valid[s] && wback_set[s] == victim_f3_set;
     end
   end
 
   always_ff @(posedge clk) begin
     victim_f2_set <= lookup_addr_q[SET_BITS-1:0];
     victim_f3_set <= victim_f2_set;
-    victim_owner_q <= encode(first_one(victim_set_match));
+    victim_f2_slot <= lookup_slot_q;
+    victim_f3_slot <= victim_f2_slot;
+    victim_f4_slot <= victim_f3_slot;
   end
 
+  // an EVICT slot's result needs nothing more
+  assign lres_mine = lres_valid && !victim_f4_slot;
   assign lookup_hold = victim_hold_q;
 
   logic [ENTRY_W-1:0] update_entry_q;
@@ -692,10 +839,11 @@ module dcoh_tracker
 
   // a writeback goes only when no host request wants the port
   assign wb_candidate = first_one(is_wb);
-  assign wb_go = |wb_candidate && treq_load && !own_load && !binv_go;
+  assign wb_go = |wb_candidate && treq_load && !own_load && !binv_go && wback_room;
   assign wb_pick = wb_go ? wb_candidate : '0;
 
   assign victim_select = binv_go ? binv_candidate : wb_candidate;
+  assign wback_alloc = wb_go ? WRITEBACK_SLOTS'(1) << wback_free_slot : '0;
 
   logic [ADDR_W-1:0]     victim_addr;
   logic [RSP_LINE_W-1:0] victim_line;
@@ -707,6 +855,15 @@ module dcoh_tracker
       victim_addr = victim_addr
                     | ({ADDR_W{victim_select[k]}} & {entry_victim[k], entry_addr[k][SET_BITS-1:0]});
       victim_line = victim_line | ({RSP_LINE_W{victim_select[k]}} & line_q[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
+      if (wback_alloc[s]) begin
+        wback_set[s] <= victim_addr[SET_BITS-1:0];
+        wback_entry[s] <= encode(wb_candidate);
+      end
     end
   end
 
@@ -776,7 +933,7 @@ module dcoh_tracker
   end
 
   logic [3:0]            treq_opcode_q;
-  logic [ENTRY_W-1:0]    treq_entry_q;
+  logic [TAG_W-1:0]      treq_tag_q;
   logic [ADDR_W-1:0]     treq_addr_q;
   logic [RSP_LINE_W-1:0] treq_line_q;
 
@@ -793,12 +950,12 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     if (own_load) begin
       treq_opcode_q <= own_opcode;
-      treq_entry_q <= encode(own_first);
+      treq_tag_q <= TAG_W'(encode(own_first));
       treq_addr_q <= own_addr;
       treq_line_q <= '0;
     end else if (wb_go) begin
       treq_opcode_q <= G_WB;
-      treq_entry_q <= encode(wb_pick);
+      treq_tag_q <= FIRST_WRITEBACK_TAG | TAG_W'(wback_free_slot);
       treq_addr_q <= victim_addr;
       treq_line_q <= victim_line;
     end
@@ -806,7 +963,7 @@ module dcoh_tracker
 
   assign treq_valid = treq_valid_q;
   assign treq_opcode = treq_opcode_q;
-  assign treq_entry = treq_entry_q;
+  assign treq_tag = treq_tag_q;
   assign treq_addr = treq_addr_q;
   assign treq_line = treq_line_q;
 
@@ -863,6 +1020,26 @@ module dcoh_tracker
   assign fill_tag = fill_tag_q;
   assign fill_entry = fill_entry_q;
 
+  // Credits. An entry whose fill or grant has been taken only installs and
+  // replays before it retires, so it may return its credit then, while at
+  // most EARLY_CREDITS entries hold such a credit; the request queue in
+  // fabric ingress is sized for the requests that this lets wait. An EVICT
+  // slot returns its credit as its lookup loads.
+  logic [1:0] early_count;
+  logic       early_grant;
+  logic       retire_early;
+
+  assign early_grant = |fill_taken && early_count != 2'(EARLY_CREDITS);
+  assign retire_early = retire_now && |(seq_onehot & early_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_count <= '0;
+    end else begin
+      early_count <= early_count + 2'(early_grant) - 2'(retire_early);
+    end
+  end
+
   // events on each entry
   logic [N-1:0] hrsp_onehot;
   logic [N-1:0] lres_onehot;
@@ -870,17 +1047,14 @@ module dcoh_tracker
   logic [N-1:0] wb_sent_onehot;
   logic [N-1:0] ack_match;
   logic [N-1:0] answer_ok;
-  logic [N-1:0] wb_ack_ok;
   logic [N-1:0] pred_retiring;
   logic         owner_retiring;
-  logic         victim_owner_retiring;
 
   assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
-  assign lres_onehot = lres_valid ? decode(lres_entry) : '0;
+  assign lres_onehot = lres_mine ? decode(lres_entry) : '0;
   assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
-  assign wb_sent_onehot = wb_sent_valid ? decode(wb_sent_entry) : '0;
+  assign wb_sent_onehot = wb_sent_valid ? decode(wback_entry[wb_sent_slot]) : '0;
   assign owner_retiring = retire_now && lres_owner == seq_entry;
-  assign victim_owner_retiring = retire_now && victim_owner_q == seq_entry;
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
@@ -889,7 +1063,6 @@ module dcoh_tracker
                      && ((hrsp_opcode == H_GO_E && host_op_q[k] == KIND_UPGRADE)
                          || (hrsp_opcode == H_DATA_S && host_op_q[k] == KIND_READ_SHARED)
                          || (hrsp_opcode == H_DATA_E && host_op_q[k] != KIND_UPGRADE));
-      wb_ack_ok[k] = hrsp_onehot[k] && wb_ack_pending_q[k] && hrsp_opcode == H_WB_ACK;
       pred_retiring[k] = retire_now && pred_q[k] == seq_entry;
     end
   end
@@ -901,7 +1074,7 @@ module dcoh_tracker
   logic [N-1:0]          tail_d;
   logic [N-1:0]          order_ok_d;
   logic [N-1:0]          upgrade_ok_d;
-  logic [N-1:0]          wb_ack_pending_d;
+  logic [N-1:0]          early_d;
   logic [N-1:0]          forwards_ok_d;
   logic [FORWARD_W-1:0]  forward_stamp_d [N];
   logic [N-1:0]          answers_ok_d;
@@ -917,10 +1090,10 @@ module dcoh_tracker
       state_d[k] = state_q[k];
       valid_d[k] = valid_q[k];
       blocks_d[k] = blocks_q[k];
-      tail_d[k] = tail_q[k] && !(r1_valid && request_match[k]);
+      tail_d[k] = tail_q[k] && !(r1_take && request_match[k]);
       order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
       upgrade_ok_d[k] = upgrade_ok_q[k] && !lost_onehot[k];
-      wb_ack_pending_d[k] = wb_ack_pending_q[k] && !wb_ack_ok[k];
+      early_d[k] = early_q[k] || (early_grant && fill_taken[k]);
       forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
       forward_stamp_d[k] = forward_stamp_q[k];
       answers_ok_d[k] = answers_ok_q[k] || answers_sent == answer_stamp_q[k];
@@ -940,7 +1113,7 @@ module dcoh_tracker
             tail_d[k] = 1'b1;
             order_ok_d[k] = 1'b0;
             upgrade_ok_d[k] = 1'b0;
-            wb_ack_pending_d[k] = 1'b0;
+            early_d[k] = 1'b0;
             pred_d[k] = r1_pred;
           end
         end
@@ -952,7 +1125,7 @@ module dcoh_tracker
         end
 
         ST_WAIT_ANY: begin
-          if (retire_now) begin
+          if (retire_now || wback_freed) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
@@ -970,8 +1143,7 @@ module dcoh_tracker
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
             if (victim_hold_q) begin
-              state_d[k] = victim_owner_retiring ? ST_RELOOKUP : ST_WAIT_ENTRY;
-              pred_d[k] = victim_owner_q;
+              state_d[k] = (wback_freed || wback_freed_q) ? ST_RELOOKUP : ST_WAIT_ANY;
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -1017,7 +1189,6 @@ module dcoh_tracker
         ST_WB: begin
           if (wb_pick[k]) begin
             state_d[k] = ST_WB_WAIT;
-            wb_ack_pending_d[k] = 1'b1;
           end
         end
 
@@ -1081,18 +1252,6 @@ module dcoh_tracker
 
         ST_COMPLETE: begin
           if (seq_finish && seq_onehot[k]) begin
-            state_d[k] = wb_ack_pending_q[k] ? ST_ACK_WAIT : ST_FREE;
-          end
-        end
-
-        ST_ACK_WAIT: begin
-          if (!wb_ack_pending_q[k]) begin
-            state_d[k] = ST_RETIRE;
-          end
-        end
-
-        ST_RETIRE: begin
-          if (seq_finish && seq_onehot[k]) begin
             state_d[k] = ST_FREE;
           end
         end
@@ -1118,7 +1277,6 @@ module dcoh_tracker
       valid_q <= '0;
       blocks_q <= '0;
       tail_q <= '0;
-      wb_ack_pending_q <= '0;
     end else begin
       for (int k = 0; k < N; k++) begin
         state_q[k] <= state_d[k];
@@ -1126,7 +1284,6 @@ module dcoh_tracker
       valid_q <= valid_d;
       blocks_q <= blocks_d;
       tail_q <= tail_d;
-      wb_ack_pending_q <= wb_ack_pending_d;
     end
   end
 
@@ -1134,6 +1291,7 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     order_ok_q <= order_ok_d;
     upgrade_ok_q <= upgrade_ok_d;
+    early_q <= early_d;
     forwards_ok_q <= forwards_ok_d;
     answers_ok_q <= answers_ok_d;
     for (int k = 0; k < N; k++) begin
@@ -1202,10 +1360,10 @@ module dcoh_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_return <= 1'b0;
+      credit_return <= '0;
       free_line_q <= 1'b0;
     end else begin
-      credit_return <= retire_now;
+      credit_return <= 2'(retire_now && !retire_early) + 2'(early_grant) + 2'(|slot_release);
       free_line_q <= |ack_match && !binv_ack_dirty;
     end
   end
@@ -1222,15 +1380,15 @@ module dcoh_tracker
 
   always_comb begin
     events_d = '0;
-    events_d[EV_L2_REQUEST] = r1_valid;
+    events_d[EV_L2_REQUEST] = r1_take;
     events_d[EV_READ_SENT] = own_go && own_opcode != G_UPGRADE;
     events_d[EV_UPGRADE_SENT] = own_go && own_opcode == G_UPGRADE;
     events_d[EV_UPGRADE_AS_READ] = own_go && own_kind == KIND_UPGRADE && own_opcode == G_RD_OWN;
     events_d[EV_FILL] = |fill_taken;
     events_d[EV_WRITEBACK] = wb_go;
     events_d[EV_BINV] = binv_valid_q && binv_ready;
-    events_d[EV_SET_CONFLICT] = lres_valid && lres_conflict && !victim_hold_q;
-    events_d[EV_PROTO_ERROR] = hrsp_valid && !(|answer_ok) && !(|wb_ack_ok);
+    events_d[EV_SET_CONFLICT] = lres_mine && lres_conflict && !victim_hold_q;
+    events_d[EV_PROTO_ERROR] = (hrsp_valid && !(|answer_ok)) || (wback_ack_valid && !wback_ack_known);
   end
 
   always_ff @(posedge clk) begin
