@@ -468,13 +468,30 @@ module dcoh_tb;
     end
   endtask
 
+  // The host grants shared reads exclusive only while no thread needs them shared. Two threads
+  // of a run can need that at once, so the percentage comes back when the last one is done.
+  int shared_holders = 0;
+  int exclusive_percent_saved;
+
+  task automatic hold_shared_grants();
+    if (shared_holders == 0)
+      exclusive_percent_saved = settings.grant_exclusive_percent;
+    shared_holders++;
+    settings.grant_exclusive_percent = 0;
+  endtask
+
+  task automatic release_shared_grants();
+    shared_holders--;
+    if (shared_holders == 0)
+      settings.grant_exclusive_percent = exclusive_percent_saved;
+  endtask
+
   // the L2 reads a line shared, or owns it, clean or dirty
   task automatic make_shared(input line_addr_t addr);
-    int saved = settings.grant_exclusive_percent;
-    settings.grant_exclusive_percent = 0;
+    hold_shared_grants();
     u_l2.request(L_RD_SHARED, addr);
     wait_state(addr, L2_S, 5000.0);
-    settings.grant_exclusive_percent = saved;
+    release_shared_grants();
   endtask
 
   task automatic make_owned(input line_addr_t addr, input bit dirty);
@@ -486,8 +503,7 @@ module dcoh_tb;
 
   // several lines at once
   task automatic make_lines(input line_addr_t addrs[$], input l2_state_e state);
-    int saved = settings.grant_exclusive_percent;
-    settings.grant_exclusive_percent = 0;
+    hold_shared_grants();
     foreach (addrs[i])
       u_l2.request((state == L2_S) ? L_RD_SHARED : L_RD_OWN, addrs[i]);
     foreach (addrs[i])
@@ -495,7 +511,7 @@ module dcoh_tb;
     if (state == L2_M)
       foreach (addrs[i])
         u_l2.write(addrs[i]);
-    settings.grant_exclusive_percent = saved;
+    release_shared_grants();
   endtask
 
   function automatic bit everything_idle();
@@ -760,7 +776,9 @@ module dcoh_tb;
     end
     bench_note("collide: evict and read again done");
 
-    // a set conflict: the victim is snooped and read again while it is being invalidated
+    // a set conflict: the victim is snooped and read again while it is being invalidated;
+    // these reads and the full set's below must be granted shared
+    hold_shared_grants();
     for (int round = 0; round < 2; round++) begin
       int unsigned binvs = u_l2.binvs_received;
       line_addr_t victim;
@@ -789,6 +807,7 @@ module dcoh_tb;
       u_l2.request(L_RD_SHARED, set_lines[i]);
     foreach (set_lines[i])
       wait_state(set_lines[i], L2_S, 20000.0);
+    release_shared_grants();
     bench_note("collide: full-set meeting done");
   endtask
 
