@@ -499,6 +499,9 @@ module dcoh
   logic                    forward_queued;
   logic                    forward_taken;
   logic [1:0]              answer_counted;
+  logic [EGRESS_RSP_SLOTS-1:0] forward_open;
+  logic [EGRESS_RSP_SLOTS-1:0][BANK_SET_W-1:0] forward_open_set;
+  logic                    forward_answered;
 
   // blocked-snoop slots and replays
   logic                    slot_valid;
@@ -545,6 +548,9 @@ module dcoh
     .forward_queued      (forward_queued),
     .forward_taken       (forward_taken),
     .answer_counted      (answer_counted),
+    .forward_open        (forward_open),
+    .forward_open_set    (forward_open_set),
+    .forward_answered    (forward_answered),
     .answer_sent         (rsp_slot_free),
     .s1_snoop            (s1_snoop),
     .s1_replay           (s1_replay),
@@ -710,6 +716,9 @@ module dcoh
     .forward_queued      (forward_queued),
     .forward_taken       (forward_taken),
     .answer_counted      (answer_counted),
+    .forward_open        (forward_open),
+    .forward_open_set    (forward_open_set),
+    .forward_answered    (forward_answered),
     .srsp_valid          (srsp_valid),
     .srsp_opcode         (srsp_opcode),
     .srsp_tag            (srsp_tag),

@@ -13,6 +13,7 @@ package dcoh_pkg;
   localparam int FILTER_SETS = 256;
   localparam int FILTER_WAYS = 8;
   localparam int FILTER_TAG_W = 37;
+  localparam int BANK_SET_W = 9;
 
   // tables beside the tracker entries
   localparam int EVICT_SLOTS = 2;

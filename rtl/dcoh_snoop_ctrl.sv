@@ -81,6 +81,9 @@ module dcoh_snoop_ctrl
   output logic                  forward_queued,
   output logic                  forward_taken,
   output logic [1:0]            answer_counted,
+  output logic [EGRESS_RSP_SLOTS-1:0] forward_open,
+  output logic [EGRESS_RSP_SLOTS-1:0][BANK_SET_W-1:0] forward_open_set,
+  output logic                  forward_answered,
 
   // snoop answers to the link
   output logic                  srsp_valid,
@@ -592,6 +595,44 @@ module dcoh_snoop_ctrl
       end
     end
   end
+
+  // Forwards that the L2 has not answered, with their bank and set. Each
+  // holds an egress answer slot until its answer leaves, so there are never
+  // more than EGRESS_RSP_SLOTS.
+  logic [EGRESS_RSP_SLOTS-1:0] open_pick;
+  logic [EGRESS_RSP_SLOTS-1:0] open_answered;
+  logic [RSP_LINE_W-1:0]       open_line [EGRESS_RSP_SLOTS];
+
+  always_comb begin
+    open_pick = '0;
+    for (int slot = EGRESS_RSP_SLOTS - 1; slot >= 0; slot--) begin
+      if (!forward_open[slot]) begin
+        open_pick = EGRESS_RSP_SLOTS'(1) << slot;
+      end
+    end
+    for (int slot = 0; slot < EGRESS_RSP_SLOTS; slot++) begin
+      open_answered[slot] = l2_answer && forward_open[slot] && open_line[slot] == fsnp_rsp_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_open <= '0;
+    end else begin
+      forward_open <= (forward_open & ~open_answered) | (f4_forward ? open_pick : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < EGRESS_RSP_SLOTS; slot++) begin
+      if (f4_forward && open_pick[slot]) begin
+        open_line[slot] <= f_line[2];
+        forward_open_set[slot] <= f_addr[2][BANK_SET_W-1:0];
+      end
+    end
+  end
+
+  assign forward_answered = l2_answer;
 
   // event strobes
   logic [EVENTS-1:0] events_d;

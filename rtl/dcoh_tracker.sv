@@ -83,6 +83,11 @@ module dcoh_tracker
   input  logic                    replay_pending,
   input  logic                    replay_busy,
 
+  // forwards that the L2 has not answered
+  input  logic [EGRESS_RSP_SLOTS-1:0] forward_open,
+  input  logic [EGRESS_RSP_SLOTS-1:0][BANK_SET_W-1:0] forward_open_set,
+  input  logic                    forward_answered,
+
   // host answers
   input  logic                    hrsp_valid,
   input  logic [3:0]              hrsp_opcode,
@@ -132,7 +137,7 @@ module dcoh_tracker
   localparam int N = TRACKER_ENTRIES;
   localparam int ORDER_W = 5;
   localparam int FORWARD_W = $clog2(EGRESS_RSP_SLOTS) + 1;
-  localparam int SET_BITS = 9;
+  localparam int SET_BITS = BANK_SET_W;
   localparam int COPY_SHARE = (TRACKER_ENTRIES + MATCH_COPIES - 1) / MATCH_COPIES;
   localparam int LOOKUPS = TRACKER_ENTRIES + EVICT_SLOTS;
   localparam int LOOKUP_W = $clog2(LOOKUPS);
@@ -610,10 +615,12 @@ module dcoh_tracker
   logic [LOOKUPS-1:0] lookup_candidate;
   logic               lookup_go;
   logic [N-1:0]       lookup_pick;
+  logic [N-1:0]       restamp;
 
   assign lookup_candidate = |is_relookup ? LOOKUPS'(first_one(is_relookup)) : fifo_onehot;
   assign lookup_go = (!lookup_valid_q || lookup_take) && !seq_start_update && |lookup_candidate;
   assign lookup_pick = lookup_go ? lookup_candidate[N-1:0] : '0;
+  assign restamp = lookup_pick & is_relookup;
   assign slot_release = lookup_go ? lookup_candidate[LOOKUPS-1:N] : '0;
   assign fifo_pop = lookup_go && !(|is_relookup);
 
@@ -739,8 +746,15 @@ module dcoh_tracker
   // drops its write, and looks up again once a slot frees. The victim
   // always shares its entry's set, so bank and set are enough. The compare
   // is taken in F3, after the set was read: a claim that comes later leaves
-  // the EVICT way for the filter to find. An EVICT slot's lookup is never
-  // held, because a line that the L2 holds clean is no such victim.
+  // the EVICT way for the filter to find.
+  //
+  // A lookup in the set of a forward that the L2 has not answered is held
+  // the same way until the L2's next answer, because the L2 may ask for a
+  // line again while its dirty answer is still on the way, and the request
+  // must not reach the host ahead of it.
+  //
+  // An EVICT slot's lookup is never held: a line that the L2 holds clean is
+  // neither such a victim nor a line with a dirty answer outstanding.
   logic                victim_f2_valid;
   logic                victim_f2_slot;
   logic [SET_BITS-1:0] victim_f2_set;
@@ -749,7 +763,9 @@ module dcoh_tracker
   logic [SET_BITS-1:0] victim_f3_set;
   logic                victim_f4_slot;
   logic [WRITEBACK_SLOTS-1:0] victim_set_match;
+  logic [EGRESS_RSP_SLOTS-1:0] forward_set_match;
   logic                victim_hold_q;
+  logic                forward_answered_q;
   logic                lres_mine;
 
   always_ff @(posedge clk) begin
@@ -757,16 +773,21 @@ module dcoh_tracker
       victim_f2_valid <= 1'b0;
       victim_f3_valid <= 1'b0;
       victim_hold_q <= 1'b0;
+      forward_answered_q <= 1'b0;
     end else begin
       victim_f2_valid <= lookup_take;
       victim_f3_valid <= victim_f2_valid;
-      victim_hold_q <= victim_f3_valid && !victim_f3_slot && |victim_set_match;
+      victim_hold_q <= victim_f3_valid && !victim_f3_slot && (|victim_set_match || |forward_set_match);
+      forward_answered_q <= forward_answered;
     end
   end
 
   always_comb begin
     for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
       victim_set_match[s] = wback_valid[s] && wback_set[s] == victim_f3_set;
+    end
+    for (int s = 0; s < EGRESS_RSP_SLOTS; s++) begin
+      forward_set_match[s] = forward_open[s] && forward_open_set[s] == victim_f3_set;
     end
   end
 
@@ -1023,8 +1044,9 @@ module dcoh_tracker
   // Credits. An entry whose fill or grant has been taken only installs and
   // replays before it retires, so it may return its credit then, while at
   // most EARLY_CREDITS entries hold such a credit; the request queue in
-  // fabric ingress is sized for the requests that this lets wait. An EVICT
-  // slot returns its credit as its lookup loads.
+  // fabric ingress is sized for the requests that this lets wait. A clean
+  // EVICT returns its credit as it takes an EVICT slot, because a slot is
+  // not an entry that a waiting request could need.
   logic [1:0] early_count;
   logic       early_grant;
   logic       retire_early;
@@ -1125,7 +1147,7 @@ module dcoh_tracker
         end
 
         ST_WAIT_ANY: begin
-          if (retire_now || wback_freed) begin
+          if (retire_now || wback_freed || forward_answered) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
@@ -1133,6 +1155,9 @@ module dcoh_tracker
         ST_LOOKUP, ST_RELOOKUP: begin
           if (lookup_pick[k]) begin
             state_d[k] = ST_LOOKING;
+          end
+          if (restamp[k]) begin
+            order_ok_d[k] = 1'b0;
           end
         end
 
@@ -1143,7 +1168,8 @@ module dcoh_tracker
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
             if (victim_hold_q) begin
-              state_d[k] = (wback_freed || wback_freed_q) ? ST_RELOOKUP : ST_WAIT_ANY;
+              state_d[k] = (wback_freed || wback_freed_q || forward_answered || forward_answered_q) ? ST_RELOOKUP
+                           : ST_WAIT_ANY;
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
@@ -1306,9 +1332,14 @@ module dcoh_tracker
   end
 
   // Address, tag, kind and stamp load once per allocation, and the victim
-  // tag once per lookup, so each group sits behind its own clock gate.
+  // tag once per lookup, so each group sits behind its own clock gate. The
+  // snoop stamp loads again when an entry looks up after a wait, because a
+  // snoop to its line that arrived meanwhile may still sit in the snoop
+  // queue, and the host ordered that snoop ahead of the request.
   for (genvar k = 0; k < N; k++) begin : g_entry
     logic                    request_clk;
+    logic                    stamp_clk;
+    logic                    stamp_load;
     logic                    victim_clk;
     logic                    victim_load;
     logic [ADDR_W-1:0]       addr_q;
@@ -1319,12 +1350,20 @@ module dcoh_tracker
     logic [FILTER_TAG_W-1:0] victim_q;
 
     assign victim_load = lres_onehot[k] && (lres_conflict || is_evict[k]);
+    assign stamp_load = alloc[k] || restamp[k];
 
     dcoh_clock_gate u_request_gate (
       .clk     (clk),
       .en      (alloc[k]),
       .test_en (scan_en),
       .gclk    (request_clk)
+    );
+
+    dcoh_clock_gate u_stamp_gate (
+      .clk     (clk),
+      .en      (stamp_load),
+      .test_en (scan_en),
+      .gclk    (stamp_clk)
     );
 
     dcoh_clock_gate u_victim_gate (
@@ -1339,6 +1378,9 @@ module dcoh_tracker
       tag_q <= r1_tag;
       kind_q <= r1_kind;
       dirty_q <= r1_dirty;
+    end
+
+    always_ff @(posedge stamp_clk) begin
       stamp_q <= stamp_now;
     end
 
@@ -1363,7 +1405,7 @@ module dcoh_tracker
       credit_return <= '0;
       free_line_q <= 1'b0;
     end else begin
-      credit_return <= 2'(retire_now && !retire_early) + 2'(early_grant) + 2'(|slot_release);
+      credit_return <= 2'(retire_now && !retire_early) + 2'(early_grant) + 2'(|slot_alloc);
       free_line_q <= |ack_match && !binv_ack_dirty;
     end
   end
