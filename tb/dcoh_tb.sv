@@ -1071,9 +1071,12 @@ module dcoh_tb;
     settings.hold_dat_credits = 0;
     wait_ns(1500.0);
 
-    // l2_tx_ready low: nothing reaches the L2, the host's data is still taken
+    // l2_tx_ready low: nothing reaches the L2, the host's data is still taken. The count starts
+    // 200 ns in, when the fabric egress has long been full, so that the answers to requests sent
+    // just before the stall fall in the window; a gateway that sends nothing new once its entries
+    // wait for the fabric still has those.
     settings.hold_l2_ready = 1;
-    wait_ns(500.0);
+    wait_ns(200.0);
     host_before = u_host.answers_sent;
     wait_ns(3000.0);
     if (u_host.answers_sent == host_before)
