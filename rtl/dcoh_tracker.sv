@@ -730,6 +730,11 @@ module dcoh_tracker
   assign wback_ack_known = |(wback_acked & wback_valid);
   assign wback_freed = wback_ack_known;
 
+  // Waiting entries see a free one cycle late, from a flop, to keep the link
+  // ingress tag off their next state. A lookup whose F3 compare saw the slot
+  // just before it went reaches F4 in that same late cycle and looks up
+  // again at once.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wback_valid <= '0;
@@ -1147,7 +1152,7 @@ module dcoh_tracker
         end
 
         ST_WAIT_ANY: begin
-          if (retire_now || wback_freed || forward_answered) begin
+          if (retire_now || wback_freed_q || forward_answered_q) begin
             state_d[k] = ST_RELOOKUP;
           end
         end
@@ -1168,8 +1173,7 @@ module dcoh_tracker
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
             if (victim_hold_q) begin
-              state_d[k] = (wback_freed || wback_freed_q || forward_answered || forward_answered_q) ? ST_RELOOKUP
-                           : ST_WAIT_ANY;
+              state_d[k] = (wback_freed_q || forward_answered_q) ? ST_RELOOKUP : ST_WAIT_ANY;
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
               way_d[k] = lres_way;
