@@ -414,8 +414,7 @@ Each request uses one credit. The L2 starts with no credits; after the sweep
 the gateway pulses ``l2_req_credit`` N times. After that the credit of a
 request comes back when its tracker entry retires, or earlier: when the
 entry's fill or grant has been taken (for at most three entries at a time),
-or, for a clean ``EVICT`` that took an ``EVICT`` slot, when its filter
-lookup is issued. The gateway pulses ``l2_req_credit`` at most once a cycle
+or, for a clean ``EVICT`` that took an ``EVICT`` slot, at once. The gateway pulses ``l2_req_credit`` at most once a cycle
 and keeps count of credits owed, so a credit may come back a few cycles
 after its event. The L2 never holds more than N credits, and can therefore
 keep N requests in flight. A request that arrives while every entry is in
@@ -573,6 +572,11 @@ Where an order is not given, it is free, and a checker must accept either.
    * - L2 request to a line whose snoop answer from the L2 has not yet left
        on the link
      - the request leaves on the link after that answer
+   * - L2 request to a line whose forwarded snoop the L2 has not yet
+       answered
+     - the request waits for the L2's answer and then leaves on the link
+       after it; a request to another line of the same bank and set may
+       wait in the same way
    * - L2 request to a victim or evicted line
      - the request waits until the entry that holds the victim has retired,
        and for a dirty victim or dirty ``EVICT`` until the host's ``WB_ACK``

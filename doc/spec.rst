@@ -68,10 +68,10 @@ record of the first count).
 
 Entries ready for the host are picked round-robin from the last one sent.
 With a lowest-first pick the top entries starved whenever host ``REQ``
-credits ran short. The bench's workload then measures 7.21 GB/s, or 0.144
-GB/s per entry against the goal of 0.15. The limit is the completion
-sequencer, which serves one entry at a time, and clean ``EVICT``\ s also
-hold entries and sequencer slots.
+credits ran short. The bench's workload then measures 7.605 GB/s, or 0.152
+GB/s per entry against the goal of 0.15, because clean ``EVICT``\ s and
+writebacks waiting for ``WB_ACK`` no longer hold entries and the next
+request waits close to allocation (Entry lifetime).
 
 Pipelines
 ---------
@@ -207,7 +207,11 @@ These rules keep the host's order and make every wait finite.
 #. An entry is sent to the host only after every snoop that arrived on the
    link before the entry was allocated has left F4 or joined the
    blocked-snoop queue. Each entry records the snoop arrival count when it is
-   allocated, and snoop control counts snoops in order as they leave F4.
+   allocated, and snoop control counts snoops in order as they leave F4. An
+   entry that looks up again after a wait records the count again at that
+   lookup, because a snoop to its line that arrived during the wait can
+   still be in the snoop queue, and the host ordered it ahead of the
+   request.
 #. A request that matches a live entry gets an entry of its own, which waits
    until the older entry retires. A clean ``EVICT`` that matches no live
    entry takes an ``EVICT`` slot instead, when one is free (see Entry
@@ -231,8 +235,8 @@ These rules keep the host's order and make every wait finite.
 #. The fabric ingress never refuses a snoop answer or a back-invalidate
    answer, because each forwarded snoop and each back-invalidate holds a
    snoop-response line. Requests are paced by the L2's N credits. A credit
-   goes back when an entry retires, when an ``EVICT`` slot's lookup leaves
-   for the filter, or early, when an entry's fill or grant is taken, for at
+   goes back when an entry retires, when a clean ``EVICT`` takes an
+   ``EVICT`` slot, or early, when an entry's fill or grant is taken, for at
    most three entries at a time. R0 never waits: a request that finds no
    free entry waits in R1, and the two-place request queue behind R0 holds
    the ones that follow it. Entry lifetime shows that no more than three
@@ -287,7 +291,13 @@ These rules keep the host's order and make every wait finite.
    egress. Snoop control passes answers to link egress in the order they
    were counted, so the count is exact. This keeps a read from overtaking
    the dirty answer of a snoop that the L2 answered just before asking for
-   the line again, which would let the host answer from stale memory.
+   the line again, which would let the host answer from stale memory. The
+   L2 may also ask for the line before its answer has arrived, so a lookup
+   (other than an ``EVICT`` slot's) whose bank and set are those of a
+   forward that the L2 has not answered is dropped in F4, like one held by
+   a write-back slot, and its entry looks up again after the L2's next
+   answer. Snoop control keeps the bank and set of each unanswered forward,
+   at most eight (one per egress answer slot).
 #. A fill, grant or ``BINV`` is offered to the fabric egress only after
    every forwarded snoop queued before the entry's host request (for a
    ``BINV``, before its lookup) has been taken by it. The fabric egress is
@@ -341,11 +351,12 @@ completion sequencer stays as it is.
 **Clean EVICTs.** In R1 a clean ``EVICT`` that matches no live entry takes
 the lowest free ``EVICT`` slot, in the same one-cycle match-and-allocate
 step in which a request takes an entry. A clean ``EVICT`` that matches a
-live entry, or finds both slots taken, takes an entry as before. The slot's
-lookup index joins the queue of first lookups in allocation order, and the
-slot frees and returns its credit when its lookup is loaded into the lookup
-register. The slot needs no address compare in R1 and never uses the
-completion sequencer, for these reasons:
+live entry, or finds both slots taken, takes an entry as before. The
+``EVICT`` returns its credit as it takes the slot. The slot's lookup index
+joins the queue of first lookups in allocation order, and the slot frees
+when its lookup is loaded into the lookup register. The slot needs no
+address compare in R1 and never uses the completion sequencer, for these
+reasons:
 
 * Every lookup of a request allocated after the ``EVICT`` is loaded after
   it. First lookups leave in allocation order, and a lookup that goes
@@ -362,10 +373,11 @@ completion sequencer, for these reasons:
   giving up, and that entry's claim removes the line, so the slot's
   ``EVICT`` ends there without a write. The tracker ignores every lookup
   result with an index of N or more.
-* The F3 compare against the write-back slots does not apply to a slot's
-  lookup: a line that the L2 still holds clean is never the victim of a
-  write-back awaiting ``WB_ACK``, and writing another line of the set
-  invalid changes nothing that the waiting write-back needs.
+* The F3 compares against the write-back slots and the unanswered
+  forwards (rules 8 and 11) do not apply to a slot's lookup: a line that the
+  L2 still holds clean is never the victim of a write-back awaiting
+  ``WB_ACK`` nor a line whose dirty answer is on its way, and writing
+  another line of the set invalid changes nothing that those need.
 * A snoop to the line is handled from the filter before and after the
   lookup, so a clean ``EVICT`` never blocks a snoop (rule 9).
 
@@ -374,15 +386,17 @@ The lowest free slot takes the bank and set and the entry's index, and the
 ``WB`` leaves with tag 128 + s. When link egress reports the ``WB`` on the
 link, a victim's entry goes on to claim its way and a dirty ``EVICT``'s
 entry completes, as before, but neither waits for ``WB_ACK`` any more. Link
-ingress takes ``WB_ACK`` only with a tag of 128 to 135, and that ``WB_ACK``
-frees its slot. A ``WB_ACK`` with any other tag is unexpected (it counts in
-``proto_error``), and so is one for a slot that is not in use. F3 compares
-the set of every lookup of an entry with the eight slots. A lookup that
-matches a live slot is dropped in F4, and its entry waits (``WAIT_ANY``)
-until an entry retires or a slot frees, and then looks up again. If a slot
-frees in the lookup's F4 cycle or the cycle before, the entry looks up
-again at once, because the compare in F3 may have seen a slot that has just
-gone. With all eight slots in use a ``WB`` waits in its entry. The
+ingress passes every ``WB_ACK`` to the tracker, and one whose tag is that of
+a slot in use (128 to 135) frees the slot. Any other ``WB_ACK`` is
+unexpected and counts in ``proto_error``. F3 compares the set of every
+lookup of an entry with the eight slots. A lookup that matches a live slot
+is dropped in F4, and its entry waits (``WAIT_ANY``) until an entry
+retires, a slot frees or the L2 answers a forward (rule 11), and then looks
+up again. The waiting entries see a slot free one cycle late, from a flop,
+which keeps the link ingress tag off every entry's next state. A held
+lookup that reaches F4 in that late cycle looks up again at once, because
+its F3 compare saw the slot just before it went. With all eight slots in
+use a ``WB`` waits in its entry. The
 snoop-response line of the ``WB`` goes back when its data leaves, as
 before.
 
@@ -395,12 +409,13 @@ allocates in the cycle after the retire. A request that finds no free entry
 waits in R1, and R1 loads from the head of the request queue, or from R0
 when the queue is empty, in a cycle in which R1 is empty or allocates.
 Fabric egress adds up the credits of a cycle (a retire without an early
-credit, an early credit and an ``EVICT`` slot's lookup, so up to three) and
-pulses ``l2_req_credit`` once a cycle while any is owed.
+credit, an early credit and a clean ``EVICT`` taking a slot, so up to three)
+and pulses ``l2_req_credit`` once a cycle while any is owed.
 
 The queue never overflows. Each of the N credits is at the L2, in a request
-on its way (R0, the queue, R1), held by an entry or an ``EVICT`` slot, or
-owed by fabric egress. An entry that returned its credit early still
+on its way (R0, the queue, R1), held by an entry, or owed by fabric egress.
+An ``EVICT`` slot holds no credit, and a request never waits for one, since
+a clean ``EVICT`` that finds both slots taken goes to an entry. An entry that returned its credit early still
 occupies its place, and there are at most three of them. A request waits
 only while every entry is occupied, and then at most three credits are
 outside the entries, so at most three requests are waiting: one in R1 and
@@ -417,109 +432,137 @@ S1 and R1 in one cycle is unchanged.
 **Phase budget.** The lifetime monitor in the testbench splits each entry's
 time into phases. The frozen column is its table for the ``workload`` run
 at seed 1 on the frozen RTL (run record Fill bandwidth per tracker entry),
-and the planned column is what the change should give. Both are in ns of
-entry time a fill.
+the planned column is what the change was designed to give, and the
+measured column is the same run on this RTL (run record Fill bandwidth,
+fourth attempt). All are in ns of entry time a fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 10 64
+   :widths: 16 9 9 9 57
 
    * - phase
      - frozen
      - planned
+     - measured
      - reason
    * - free
      - 7.63
      - 1.3
+     - 2.34
      - The next request usually waits in R1 and allocates one cycle after
        the retire. Entries without an early credit still wait the full
-       loop.
+       loop, and so does one whose credit the L2 spends on an ``EVICT``
+       first.
    * - lookup wait
      - 1.81
      - 1.1
+     - 1.26
      - Only reads wait in entries, 1.06 ns at the frozen rate. Clean
        ``EVICT`` lookups still share the lookup register from their slots.
    * - lookup
      - 6.59
      - 3.8
+     - 4.00
      - Reads only. The ``EVICT``\ s' 2.77 ns leave the entries.
    * - same line, victim
      - 0.13
      - 0.1
+     - 0.06
      - Dirty ``EVICT``\ s and victims, as before.
    * - issue wait
      - 1.80
      - 1.8
+     - 1.80
      - Unchanged.
    * - host
      - 402.72
      - 403
+     - 401.92
      - Set by the host's round trip.
    * - fill
      - 1.78
      - 1.8
+     - 1.78
      - Unchanged.
    * - completion
      - 16.78
      - 7.0
+     - 6.40
      - The clean ``EVICT``\ s' 3.65 ns leave, and the sequencer, busy about
        78% of cycles, is busy about half of them, so the reads' queueing
-       tail (14.8 cycles on average) shortens to about 8 cycles.
+       tail (14.8 cycles on average) shortens to 7.2 cycles.
    * - retire
      - 3.62
+     - 0
      - 0
      - The wait for ``WB_ACK`` moves to the write-back slots.
    * - victim set
      - 0.60
      - 0.6
-     - The hold now waits for a write-back slot instead of an entry.
+     - 0
+     - The hold now waits for a write-back slot instead of an entry, and
+       also for an unanswered forward (rule 11). No lookup was held in the
+       window.
    * - all but host
      - 40.6
      - 17.5
+     - 17.6
      -
    * - total
      - 443.3
      - 420.5
-     - 7.61 GB/s, 0.152 GB/s per entry
+     - 419.6
+     - 7.61 GB/s planned; the run measures 7.605 GB/s, 0.152 GB/s per
+       entry
 
-The plan leaves about 2 ns of the 20 to 22 ns budget as margin. If the run
-misses it, the next step is to overlap completion as the earlier attempts
-did, within the timing they showed.
+The rest of an entry's time is now about 17.6 ns a fill, inside the 20 to
+22 ns budget, and the completion sequencer is left as it was.
 
 **Area.** The tables and the queue add about 370 flops and their muxes,
-and the tracker loses the N set compares against the entries owed a
-``WB_ACK``, the N ``WB_ACK`` flags and their decode.
+snoop control's table of unanswered forwards adds eight banks and sets,
+and every entry gets a clock gate for its snoop stamp. The tracker loses
+the N set compares against the entries owed a ``WB_ACK``, the N ``WB_ACK``
+flags and their decode. The plan estimated +50 um2. Synthesis of the
+frozen RTL and of this one with the same synthesis settings (run record
+Fill bandwidth, fourth attempt) gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - cells
-     - area (um2)
-   * - ``EVICT`` slots, with two more inputs to the lookup address mux
-     - +200
-     - +40
-   * - write-back slots, their set compare and tag decode
-     - +300
-     - +55
-   * - request queue, R1 enable
-     - +200
-     - +40
-   * - early-credit flags and count, wider credit count
-     - +180
-     - +25
-   * - per-entry ``WB_ACK`` flags, set compares and owner encode, two states
-     - -800
-     - -110
-   * - net
-     - +80
-     - +50
+   * - figure
+     - frozen RTL
+     - this RTL
+     - change
+   * - synthesized cells
+     - 85,058
+     - 85,758
+     - +700
+   * - standard-cell area (um2)
+     - 12,894.7
+     - 13,091.1
+     - +196.4
+   * - tracker area (um2)
+     - 5,020.1
+     - 4,728.6
+     - -291.5
+   * - snoop control area (um2)
+     - 2,094.2
+     - 2,160.9
+     - +66.7
+   * - fabric ingress area (um2)
+     - 168.0
+     - 224.6
+     - +56.6
+   * - logic that synthesis placed at the top level (um2)
+     - 714.9
+     - 1,075.2
+     - +360.3
 
-The estimate is about +0.2 points of utilization in both revisions (1 point
-is 238.6 um2 of cells), so the final revision's listed utilization miss
-(67.53% against 67.5%) widens to about 67.7% if its victim buffer is
-carried over unchanged. The synthesized figures replace these once the RTL
-exists.
+The change costs about 0.8 points of utilization in both revisions (1 point
+is 238.6 um2 of cells). The final revision's listed utilization miss
+(67.53% against 67.5%) therefore widens to about 68.4% if its victim buffer
+is carried over unchanged, and the base revision's utilization rises by
+the same amount.
 
 Error correction
 ~~~~~~~~~~~~~~~~
