@@ -518,6 +518,12 @@ fourth attempt). All are in ns of entry time a fill.
 The rest of an entry's time is now about 17.6 ns a fill, inside the 20 to
 22 ns budget, and the completion sequencer is left as it was.
 
+The protocol models (Protocol models) still have the frozen rules: clean
+``EVICT``\ s take entries, writebacks hold their entries until ``WB_ACK``,
+credits come back only at retire, and nothing is stamped again. The slots,
+the early credits and the holds of rules 2 and 11 have been checked only by
+the testbench so far.
+
 **Area.** The tables and the queue add about 370 flops and their muxes,
 snoop control's table of unanswered forwards adds eight banks and sets,
 and every entry gets a clock gate for its snoop stamp. The tracker loses
@@ -1170,22 +1176,27 @@ encodings of ``dcoh_pkg``.
        control counts these for the arrival stamp of ordering rule 2.
    * - ``hrsp_*``
      - link_rx, tracker
-     - strobe: a host answer (``GO_E``, ``WB_ACK``, ``DATA_S``, ``DATA_E``)
-       for entry ``hrsp_entry``. For data, the line is written into fill
-       buffer line ``hrsp_entry`` at the same edge and can be read from the
-       next cycle on.
+     - strobe: a host answer (``GO_E``, ``DATA_S``, ``DATA_E``) for entry
+       ``hrsp_entry``. For data, the line is written into fill buffer line
+       ``hrsp_entry`` at the same edge and can be read from the next cycle
+       on.
+   * - ``wback_ack_*``
+     - link_rx, tracker
+     - strobe: a ``WB_ACK`` with link tag ``wback_ack_tag``, which frees
+       the write-back slot of that tag.
    * - ``treq_*``
      - tracker, link_tx
      - valid/ready: a request (``RD_SHARED``, ``RD_OWN``, ``UPGRADE``) or a
        writeback (``WB``, data in snoop-response line ``treq_line``) for
-       the host. link_tx sends them in the order taken. An entry counts as
+       the host, with its link tag ``treq_tag``. link_tx sends them in the
+       order taken. An entry counts as
        sent from the edge at which it is taken. ``treq_credit`` is high
        while a ``REQ`` credit is left after the requests already taken and
        the one offered, and the tracker offers a request only then.
    * - ``wb_sent_*``
      - link_tx, tracker
-     - strobe: the ``WB`` of entry ``wb_sent_entry`` is on the link this
-       cycle.
+     - strobe: the ``WB`` of write-back slot ``wb_sent_slot`` is on the link
+       this cycle.
    * - ``srsp_*``
      - snoop_ctrl, link_tx
      - strobe: a snoop answer (``RSP_I``, ``RSP_S``, ``RSP_I_DATA``,
@@ -1206,9 +1217,11 @@ encodings of ``dcoh_pkg``.
        snoop-response line, which goes back to the free list.
    * - ``lreq_*``
      - l2_rx, tracker
-     - strobe from the fabric input register (R0): an L2 request
-       (``RD_SHARED``, ``RD_OWN``, ``UPGRADE``, ``EVICT`` with
-       ``lreq_dirty``). It is never refused; credits pace them.
+     - valid/ready (``lreq_take``): the oldest L2 request (``RD_SHARED``,
+       ``RD_OWN``, ``UPGRADE``, ``EVICT`` with ``lreq_dirty``), from the
+       request queue or straight from the fabric input register (R0) when
+       the queue is empty. R1 takes it in every cycle in which R1 is empty
+       or allocates. The queue never overflows (Entry lifetime).
    * - ``fsnp_rsp_*``
      - l2_rx, snoop_ctrl
      - strobe: the L2 answered the forwarded snoop whose tag is
@@ -1233,10 +1246,16 @@ encodings of ``dcoh_pkg``.
      - valid/ready: a forwarded snoop (``SNP_INV``, ``SNP_DATA``), tagged
        with its snoop-response line. Snoop control queues them, so F4 never
        waits for the fabric.
+   * - ``forward_open*``, ``forward_answered``
+     - snoop_ctrl, tracker
+     - the bank and set of each forward that the L2 has not answered, and a
+       strobe for each L2 answer, for the hold of rule 11.
    * - ``credit_return``
      - tracker, l2_tx
-     - strobe: an entry retired. l2_tx pulses ``l2_req_credit`` once for
-       each, and N times after the sweep, one pulse per cycle.
+     - count (0 to 3) of credits returned this cycle: a retire without an
+       early credit, an early credit and a clean ``EVICT`` taking a slot.
+       l2_tx pulses ``l2_req_credit`` once for each, and N times after the
+       sweep, one pulse per cycle.
    * - ``snp_line_*``, ``trk_line_*``
      - snoop_ctrl and tracker, rsp_buf
      - line allocation: ``*_req`` asks, ``*_gnt`` in the same cycle grants
