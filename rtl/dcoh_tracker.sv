@@ -19,7 +19,7 @@ module dcoh_tracker
   input  logic                    rst_n,
   input  logic                    scan_en,
 
-  // L2 requests from the fabric input register
+  // L2 requests from fabric ingress, taken into R1
   input  logic                    lreq_valid,
   output logic                    lreq_take,
   input  logic [3:0]              lreq_opcode,

@@ -174,6 +174,24 @@ fabric egress arbitration). ``die_area_um2`` needs a layout. ``make equiv``
 proves the synthesized netlist equal to the RTL, and ``make xcheck``
 passes. All twelve runs pass at seeds 1 to 8.
 
+Beyond the sign-off's seed, the twelve runs were also run at seeds 9 to
+24 on both RTLs, ``credits`` at seeds 25 to 100, and ``evict``,
+``collide``, ``blocked``, ``flood``, ``reset_main``, ``reset_skew`` and
+``ecc`` at seeds 25 to 60. The frozen RTL fails ten of these: ``credits``
+at seeds 10, 16, 18, 21, 36, 63, 76 and 80 on the stale read that the
+unanswered-forward hold now prevents, ``credits`` at 49 and 58 and
+``reset_main`` at 24. This RTL fails two, ``credits`` at 18 and 58. Seed 58
+(``line ... did not reach L2 state L2_S (it is L2_I)``) fails on both. Seed
+18 (``snoop id 7 ... was handled while the request sent before it (entry
+48) had not completed``) is the frozen RTL's seed 49 failure. While
+``l2_tx_ready`` is held low, an entry completes when fabric egress has
+taken its fill (ordering rule 5), installs and retires, and a snoop to the
+line is then answered from the filter while the fill still waits in
+fabric egress. The interface says that such a snoop waits until the L2
+has taken the fill, and the reference model checks that. Completing an
+entry only when the L2 takes its fill at the port would close this, at
+about three cycles of completion a fill. It was not done here.
+
 Not run: layout, the routed sign-off parts, the gate-level simulation, the
 power run and the protocol models, which do not have the new slots. The
 final revision's patch in ``eco/`` was written against the frozen tracker
