@@ -177,7 +177,7 @@ passes. All twelve runs pass at seeds 1 to 8.
 Beyond the sign-off's seed, the twelve runs were also run at seeds 9 to
 24 on both RTLs, ``credits`` at seeds 25 to 100, and ``evict``,
 ``collide``, ``blocked``, ``flood``, ``reset_main``, ``reset_skew`` and
-``ecc`` at seeds 25 to 60. The frozen RTL fails ten of these: ``credits``
+``ecc`` at seeds 25 to 60. The frozen RTL fails eleven of these: ``credits``
 at seeds 10, 16, 18, 21, 36, 63, 76 and 80 on the stale read that the
 unanswered-forward hold now prevents, ``credits`` at 49 and 58 and
 ``reset_main`` at 24. This RTL fails two, ``credits`` at 18 and 58. Seed 58
