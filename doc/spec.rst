@@ -371,8 +371,8 @@ reasons:
   ``EVICT``'s R1 cycle (so the ``EVICT`` took an entry) or allocated later
   (so it looks up later). An ``EVICT`` way is a victim that an entry is
   giving up, and that entry's claim removes the line, so the slot's
-  ``EVICT`` ends there without a write. The tracker ignores every lookup
-  result with an index of N or more.
+  ``EVICT`` ends there without a write. The tracker ignores the result of
+  a slot's lookup.
 * The F3 compares against the write-back slots and the unanswered
   forwards (rules 8 and 11) do not apply to a slot's lookup: a line that the
   L2 still holds clean is never the victim of a write-back awaiting
@@ -396,9 +396,8 @@ up again. The waiting entries see a slot free one cycle late, from a flop,
 which keeps the link ingress tag off every entry's next state. A held
 lookup that reaches F4 in that late cycle looks up again at once, because
 its F3 compare saw the slot just before it went. With all eight slots in
-use a ``WB`` waits in its entry. The
-snoop-response line of the ``WB`` goes back when its data leaves, as
-before.
+use a ``WB`` waits in its entry. The snoop-response line of the ``WB`` goes
+back when its data leaves, as before.
 
 **Credits and the request queue.** An entry returns its credit early when
 its fill or grant is taken by the fabric egress and fewer than three
@@ -415,11 +414,11 @@ and pulses ``l2_req_credit`` once a cycle while any is owed.
 The queue never overflows. Each of the N credits is at the L2, in a request
 on its way (R0, the queue, R1), held by an entry, or owed by fabric egress.
 An ``EVICT`` slot holds no credit, and a request never waits for one, since
-a clean ``EVICT`` that finds both slots taken goes to an entry. An entry that returned its credit early still
-occupies its place, and there are at most three of them. A request waits
-only while every entry is occupied, and then at most three credits are
-outside the entries, so at most three requests are waiting: one in R1 and
-two in the queue. R0 therefore never waits, and snoop answers and
+a clean ``EVICT`` that finds both slots taken goes to an entry. An entry
+that returned its credit early still occupies its place, and there are at
+most three of them. A request waits only while every entry is occupied,
+and then at most three credits are outside the entries, so at most three
+requests are waiting: one in R1 and two in the queue. R0 therefore never waits, and snoop answers and
 back-invalidate answers, which share it, pass as rule 6 requires. The L2
 still holds at most N credits.
 
