@@ -790,6 +790,67 @@ module dcoh_tb;
     foreach (set_lines[i])
       wait_state(set_lines[i], L2_S, 20000.0);
     bench_note("collide: full-set meeting done");
+
+    evict_then_read();
+    evict_after_fill();
+  endtask
+
+  // A clean EVICT, a read of the same line one to three cycles later and a host snoop around the read,
+  // while a burst of other reads keeps the lookup register busy. The EVICT's lookup must write the line
+  // invalid before the read looks up, so the snoop after the fill still finds the line.
+  task automatic evict_then_read();
+    for (int gap = 1; gap <= 3; gap++)
+      for (int snoop_offset = -2; snoop_offset <= 2; snoop_offset++) begin
+        line_addr_t addr = fresh_line(gap & 1, 60 + 5 * gap + snoop_offset);
+        line_addr_t others[$];
+        make_shared(addr);
+        for (int i = 0; i < 12; i++) begin
+          others.push_back(fresh_line(i % 2, 130 + (i + 12 * (gap * 5 + snoop_offset)) % 100));
+          u_l2.request(L_RD_SHARED, others[i]);
+        end
+        u_l2.request(L_EVICT, addr);
+        while (u_l2.state_of(addr) != L2_I)
+          @(negedge clk);
+        if (snoop_offset < 0) begin
+          repeat (gap + snoop_offset) @(negedge clk);
+          u_host.snoop(addr, H_SNP_INV);
+          repeat (-snoop_offset) @(negedge clk);
+          u_l2.request(L_RD_SHARED, addr);
+        end else begin
+          repeat (gap) @(negedge clk);
+          u_l2.request(L_RD_SHARED, addr);
+          repeat (snoop_offset) @(negedge clk);
+          u_host.snoop(addr, H_SNP_INV);
+        end
+        wait_snoop_done(addr, 5000.0);
+        wait_settled(addr, 5000.0);
+        u_host.snoop(addr, (snoop_offset % 2 == 0) ? H_SNP_DATA : H_SNP_INV);
+        wait_snoop_done(addr, 5000.0);
+        foreach (others[i])
+          wait_settled(others[i], 5000.0);
+      end
+    bench_note("collide: EVICT, read and snoop to one line done");
+  endtask
+
+  // A clean EVICT of a line in the cycles after its fill reached the L2, while the read's entry still
+  // installs, then a read of it again and a snoop. The EVICT meets a live entry of its line.
+  task automatic evict_after_fill();
+    for (int delay = 0; delay < 4; delay++) begin
+      line_addr_t addr = fresh_line(delay & 1, 110 + delay);
+      int saved = settings.grant_exclusive_percent;
+      settings.grant_exclusive_percent = 0;
+      u_l2.request(L_RD_SHARED, addr);
+      while (u_l2.state_of(addr) != L2_S)
+        @(negedge clk);
+      settings.grant_exclusive_percent = saved;
+      repeat (delay) @(negedge clk);
+      u_l2.request(L_EVICT, addr);
+      u_l2.request(L_RD_SHARED, addr);
+      wait_settled(addr, 5000.0);
+      u_host.snoop(addr, (delay % 2 == 0) ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(addr, 5000.0);
+    end
+    bench_note("collide: EVICT while the read's entry installs done");
   endtask
 
   // the L2 evicts its own lines and reads them again; writebacks meet snoops
@@ -973,6 +1034,45 @@ module dcoh_tb;
         wait_settled(reads[i], 10000.0);
     end
     bench_note("evict: snoops to dirty evictions held by the back-invalidate done");
+
+    wb_ack_wake();
+  endtask
+
+  // A read of a line whose WB waits for its WB_ACK, or of another line of its bank and set, timed so
+  // that its lookup meets the WB_ACK in each cycle around its F3 and F4. Nothing else retires, so a
+  // read that misses the slot's free waits for ever; one that passes it reaches the host early.
+  task automatic wb_ack_wake();
+    real saved_latency = settings.host_latency_ns;
+    settings.host_latency_ns = 150.0;
+    for (int offset = -14; offset <= 6; offset++) begin
+      int set = 180 + offset;
+      line_addr_t addr = fresh_line(offset & 1, set);
+      line_addr_t other = fresh_line(offset & 1, set);
+      line_addr_t target = (offset % 2 == 0) ? addr : other;
+      real due_ns = -1.0;
+      real deadline;
+      make_owned(addr, 1);
+      drain(5000.0);
+      u_l2.request(L_EVICT, addr);
+      deadline = $realtime + 2000.0;
+      while (due_ns < 0.0 && $realtime < deadline) begin
+        @(negedge clk);
+        foreach (u_host.answers[i])
+          if (hdr_opcode(u_host.answers[i].hdr) == H_WB_ACK && u_host.answers[i].addr == addr)
+            due_ns = u_host.answers[i].due_ns;
+      end
+      if (due_ns < 0.0) begin
+        bench_error($sformatf("wb_ack_wake: no WB_ACK queued for the writeback of line 0x%012h", addr));
+        continue;
+      end
+      while ($realtime < due_ns + offset * period_ns)
+        @(negedge clk);
+      u_l2.request(L_RD_SHARED, target);
+      wait_settled(target, 3000.0);
+    end
+    settings.host_latency_ns = saved_latency;
+    drain(5000.0);
+    bench_note("evict: reads meeting a write-back slot's free done");
   endtask
 
   // the blocked-snoop queue fills up, then drains as the host answers
@@ -1005,6 +1105,131 @@ module dcoh_tb;
     bench_note($sformatf("blocked: CNT[%0d] reads %0d", EV_SNP_BLOCKED, blocked));
     if (blocked < settings.tracker_entries / 2)
       bench_error($sformatf("only %0d snoops joined the blocked-snoop queue", blocked));
+
+    wb_slots_full(1);
+    wb_slots_full(0);
+    fill_tables(1.0);
+    drain(20000.0);
+    bench_note("blocked: full tables and early credits done");
+  endtask
+
+  // Every table at once: dirty EVICTs whose WBs take all write-back slots and two more that wait for
+  // one, reads in every entry with their answers due together, and clean EVICTs behind the reads, which
+  // find the EVICT slots, then entries, then R1. When the answers come back, entries return early
+  // credits and the next requests wait in R1 and the request queue. The L2 model fails on a credit
+  // beyond N, and the drain on one lost. Returns once the first fills are back, plus the given time.
+  task automatic fill_tables(input real after_fills_ns);
+    line_addr_t clean_lines[$];
+    line_addr_t dirty_lines[$];
+    line_addr_t reads[$];
+    int unsigned fills;
+    real deadline;
+    for (int i = 0; i < 6; i++)
+      clean_lines.push_back(fresh_line(i % 2, 150 + i));
+    for (int i = 0; i < 10; i++)
+      dirty_lines.push_back(fresh_line(i % 2, 160 + i));
+    make_lines(clean_lines, L2_S);
+    make_lines(dirty_lines, L2_M);
+    drain(10000.0);
+    settings.host_latency_ns = 2000.0;
+    foreach (dirty_lines[i])
+      u_l2.request(L_EVICT, dirty_lines[i]);
+    for (int i = 0; i < settings.tracker_entries + 16; i++) begin
+      reads.push_back(fresh_line(i % 2, (i * 7 + 3) % FILTER_SETS));
+      u_l2.request(L_RD_SHARED, reads[i]);
+      if (i == settings.tracker_entries - 10)
+        foreach (clean_lines[j])
+          u_l2.request(L_EVICT, clean_lines[j]);
+    end
+    wait_ns(400.0);
+    u_host.snoop(dirty_lines[8], H_SNP_INV);
+    u_host.snoop(dirty_lines[9], H_SNP_DATA);
+    fills = u_l2.fills_received;
+    deadline = $realtime + 4000.0;
+    while (u_l2.fills_received == fills && $realtime < deadline)
+      @(negedge clk);
+    wait_ns(after_fills_ns);
+    settings.host_latency_ns = 400.0;
+  endtask
+
+  // Every write-back slot waits for its WB_ACK while dirty EVICTs that already block snoops wait for a
+  // slot, and their snoops fill the blocked-snoop queue. The host then snoops lines whose WBs take the
+  // next slots and holds those WB_ACKs until the snoops are answered, which needs a blocked-queue slot.
+  // Both allocation orders are run, so either pick order of the waiting WBs meets the case.
+  task automatic wb_slots_full(input bit held_first);
+    localparam int SLOTS = 8;
+    int waiting = settings.tracker_entries / 2;
+    line_addr_t first_lines[$];
+    line_addr_t held_lines[$];
+    line_addr_t blocking_lines[$];
+    line_addr_t all_lines[$];
+    int unsigned binvs;
+    real deadline;
+    for (int i = 0; i < SLOTS; i++) begin
+      first_lines.push_back(fresh_line(i % 2, 2 + i));
+      held_lines.push_back(fresh_line(i % 2, 12 + i));
+    end
+    for (int i = 0; i < waiting; i++)
+      blocking_lines.push_back(fresh_line(i % 2, 22 + i));
+    foreach (first_lines[i])
+      all_lines.push_back(first_lines[i]);
+    foreach (held_lines[i])
+      all_lines.push_back(held_lines[i]);
+    foreach (blocking_lines[i])
+      all_lines.push_back(blocking_lines[i]);
+    make_lines(all_lines, L2_M);
+    drain(10000.0);
+
+    // the first WBs take every slot, with their WB_ACKs a long round trip away
+    settings.host_latency_ns = 3000.0;
+    settings.hold_wb_ack_for_snoop = 1;
+    foreach (first_lines[i])
+      u_l2.request(L_EVICT, first_lines[i]);
+    deadline = $realtime + 2000.0;
+    while (u_host.writebacks_out.size() < SLOTS && $realtime < deadline)
+      @(negedge clk);
+    if (u_host.writebacks_out.size() < SLOTS)
+      bench_error($sformatf("wb_slots_full: only %0d of %0d writebacks reached the host", u_host.writebacks_out.size(),
+                            SLOTS));
+    repeat (40) @(negedge clk);
+
+    // dirty EVICTs that look up, block snoops and pull their lines, in the order asked for
+    binvs = u_l2.binvs_received;
+    if (held_first) begin
+      foreach (held_lines[i])
+        u_l2.request(L_EVICT, held_lines[i]);
+      foreach (blocking_lines[i])
+        u_l2.request(L_EVICT, blocking_lines[i]);
+    end else begin
+      foreach (blocking_lines[i])
+        u_l2.request(L_EVICT, blocking_lines[i]);
+      foreach (held_lines[i])
+        u_l2.request(L_EVICT, held_lines[i]);
+    end
+    deadline = $realtime + 1500.0;
+    while (u_l2.binvs_received < binvs + SLOTS + waiting && $realtime < deadline)
+      @(negedge clk);
+    repeat (40) @(negedge clk);
+
+    // snoops to the blocking lines fill the blocked-snoop queue, then the snoops that the host will hold
+    // WB_ACKs behind wait in the snoop queue
+    foreach (blocking_lines[i])
+      u_host.snoop(blocking_lines[i], H_SNP_INV);
+    deadline = $realtime + 1000.0;
+    while (u_host.directed_snoops.size() != 0 && $realtime < deadline)
+      @(negedge clk);
+    repeat (20) @(negedge clk);
+    foreach (held_lines[i])
+      u_host.snoop(held_lines[i], H_SNP_DATA);
+
+    // the first WB_ACKs free the slots; every snoop must then be answered
+    foreach (held_lines[i])
+      wait_snoop_done(held_lines[i], 15000.0);
+    foreach (blocking_lines[i])
+      wait_snoop_done(blocking_lines[i], 15000.0);
+    settings.host_latency_ns = 400.0;
+    drain(20000.0);
+    bench_note($sformatf("blocked: WBs waiting for write-back slots, held WB_ACKs first %0d, done", held_first));
   endtask
 
   // each credit pool held at zero for a long stretch
@@ -1277,6 +1502,102 @@ module dcoh_tb;
     end
     if (ways_seen != '1)
       bench_error($sformatf("errors planted in the eight lines of a full set were logged in ways %b", ways_seen));
+
+    ecc_write_back_slot();
+    ecc_pending_upgrade();
+  endtask
+
+  // A two-bit error lands on the way that an UPGRADE reserves. While the upgrade waits for a host REQ
+  // credit, an SNP_INV to its line is forwarded because of the bad way and takes the L2's shared copy,
+  // so the upgrade must go to the host as RD_OWN.
+  task automatic ecc_pending_upgrade();
+    line_addr_t addr = fresh_line(0, 230);
+    line_addr_t reads[$];
+    real saved_latency = settings.host_latency_ns;
+    real deadline;
+    make_shared(addr);
+    drain(5000.0);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+
+    // use up the host REQ credits, so the upgrade waits in the tracker after its lookup
+    settings.host_latency_ns = 1500.0;
+    settings.hold_req_credits = 1;
+    for (int i = 0; i < settings.host_req_credits; i++) begin
+      reads.push_back(fresh_line(1, 20 + i));
+      u_l2.request(L_RD_SHARED, reads[i]);
+    end
+    deadline = $realtime + 2000.0;
+    while (u_host.reads_out.size() < settings.host_req_credits && $realtime < deadline)
+      @(negedge clk);
+    reg_write(REG_ECC_INJECT, 32'h3);
+    u_l2.request(L_UPGRADE, addr);
+    wait_ns(200.0);
+    u_host.snoop(addr, H_SNP_INV);
+    wait_snoop_done(addr, 3000.0);
+    settings.hold_req_credits = 0;
+    wait_settled(addr, 5000.0);
+    settings.host_latency_ns = saved_latency;
+    drain(10000.0);
+    bench_note("ecc: invalidating snoop to a pending upgrade's bad way done");
+  endtask
+
+  // An injection armed while the only lookup in its bank is dropped for a live write-back slot's set
+  // stays armed, and lands on the write that the lookup makes when it looks up again after the WB_ACK.
+  // A second injection then leaves a bad way that stays, and clean EVICTs look up beside it.
+  task automatic ecc_write_back_slot();
+    logic [31:0] value;
+    line_addr_t addr = fresh_line(1, 220);
+    line_addr_t neighbour = fresh_line(1, 220);
+    line_addr_t clean_lines[$];
+    int unsigned forwards;
+    real deadline;
+    real saved_latency = settings.host_latency_ns;
+    for (int i = 0; i < 3; i++)
+      clean_lines.push_back(fresh_line(1, 220));
+    make_lines(clean_lines, L2_S);
+    make_owned(addr, 1);
+    drain(5000.0);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    settings.host_latency_ns = 1500.0;
+    u_l2.request(L_EVICT, addr);
+    deadline = $realtime + 2000.0;
+    while (u_host.writebacks_out.size() == 0 && $realtime < deadline)
+      @(negedge clk);
+    repeat (8) @(negedge clk);
+    reg_write(REG_ECC_INJECT, 32'h7);
+    u_l2.request(L_RD_SHARED, neighbour);
+    wait_ns(300.0);
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b1)
+      bench_error("an ECC injection was used up by a lookup that a write-back slot's set held back");
+    wait_settled(neighbour, 5000.0);
+    settings.host_latency_ns = saved_latency;
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error("an ECC injection was still armed after the held lookup looked up again");
+
+    reg_read(REG_ECC_LOG, value);
+    if (value[0] != 1'b1 || value[1] != 1'b1 || value[2] != 1'b1 || value[10:3] != 8'd220)
+      bench_error($sformatf("ECC_LOG reads 0x%08h after a double error planted by a held lookup in bank 1 set 220",
+                            value));
+
+    // a bad way that stays: an invalidating snoop takes the injection, then clean EVICTs look up beside it
+    reg_write(REG_ECC_INJECT, 32'h7);
+    u_host.snoop(clean_lines[0], H_SNP_INV);
+    wait_snoop_done(clean_lines[0], 5000.0);
+    for (int i = 1; i < clean_lines.size(); i++)
+      u_l2.request(L_EVICT, clean_lines[i]);
+    wait_ns(200.0);
+    forwards = ref_model.counts.snoops_forwarded;
+    u_host.snoop(neighbour, H_SNP_DATA);
+    wait_snoop_done(neighbour, 5000.0);
+    addr = fresh_line(1, 220);
+    u_host.snoop(addr, H_SNP_INV);
+    wait_snoop_done(addr, 5000.0);
+    drain(5000.0);
+    if (ref_model.counts.snoops_forwarded != forwards + 2)
+      bench_error("a snoop to a set with an uncorrectable way was answered from the filter after EVICTs in it");
+    bench_note("ecc: injection across a write-back slot's hold done");
   endtask
 
   // event counters against the messages that the ports saw since ref_model.counts was cleared
@@ -1582,6 +1903,24 @@ module dcoh_tb;
       reg_read(REG_CNT + 12'(4 * EV_SNP_RECEIVED), value);
       if (value > 4)
         bench_error($sformatf("CNT[0] reads %0d soon after rst_n", value));
+    end
+
+    // rst_n at its minimum length with every table full, early credits out and requests waiting in the
+    // fabric ingress, in several cycles of the fill burst
+    quiet();
+    drain(20000.0);
+    for (int round = 0; round < 3; round++) begin
+      fill_tables(3.0 * period_ns * (round * round));
+      main_reset(rst_min_ns, 0);
+      wait_ready(3000.0);
+      settings.host_latency_ns = 400.0;
+      repeat (4) @(posedge clk);
+      start_traffic(256, -1, 20);
+      settings.l2_evict_percent = 30;
+      wait_ns(1500.0);
+      drain(20000.0);
+      settings.l2_evict_percent = 10;
+      bench_note($sformatf("reset_main: rst_n with full tables, round %0d, done", round));
     end
   endtask
 
