@@ -1036,6 +1036,95 @@ module dcoh_tb;
     bench_note("evict: snoops to dirty evictions held by the back-invalidate done");
 
     wb_ack_wake();
+    snoop_around_wb();
+    conflict_without_slot();
+  endtask
+
+  // A set conflict with a dirty victim while every write-back slot waits for its WB_ACK: the allocating
+  // read is held with its victim, a snoop to the victim joins it, a second read into the set takes
+  // another victim, and the L2 reads the first victim again. The host holds each WB_ACK while its snoop
+  // to the line is out.
+  task automatic conflict_without_slot();
+    line_addr_t first_lines[$];
+    line_addr_t set_lines[$];
+    line_addr_t allocating = fresh_line(0, 240);
+    line_addr_t second = fresh_line(0, 240);
+    line_addr_t victim;
+    int unsigned binvs;
+    real deadline;
+    for (int i = 0; i < 8; i++)
+      first_lines.push_back(fresh_line(1, 241 + i));
+    for (int way = 0; way < FILTER_WAYS; way++)
+      set_lines.push_back(fresh_line(0, 240));
+    make_lines(first_lines, L2_M);
+    make_lines(set_lines, L2_M);
+    drain(10000.0);
+    settings.host_latency_ns = 1500.0;
+    settings.hold_wb_ack_for_snoop = 1;
+    foreach (first_lines[i])
+      u_l2.request(L_EVICT, first_lines[i]);
+    deadline = $realtime + 2000.0;
+    while (u_host.writebacks_out.size() < first_lines.size() && $realtime < deadline)
+      @(negedge clk);
+    settings.host_latency_ns = 400.0;
+    binvs = u_l2.binvs_received;
+    u_l2.request(L_RD_SHARED, allocating);
+    while (u_l2.binvs_received == binvs && $realtime < deadline + 2000.0)
+      @(negedge clk);
+    victim = u_l2.last_binv_addr;
+    repeat (30) @(negedge clk);
+    u_host.snoop(victim, H_SNP_INV);
+    u_l2.request(L_RD_SHARED, second);
+    wait_ns(300.0);
+    u_l2.request(L_RD_SHARED, victim);
+    wait_snoop_done(victim, 5000.0);
+    wait_settled(allocating, 5000.0);
+    wait_settled(second, 5000.0);
+    wait_settled(victim, 5000.0);
+    settings.hold_wb_ack_for_snoop = 0;
+    drain(10000.0);
+    bench_note("evict: set conflict with every write-back slot busy done");
+  endtask
+
+  // A snoop to a dirty EVICT's line in each cycle around the DAT credit that lets its WB leave. The
+  // gateway's DAT credits are used up first and then given back one at a time.
+  task automatic snoop_around_wb();
+    line_addr_t spent[$];
+    for (int i = 0; i < settings.host_dat_credits; i++)
+      spent.push_back(fresh_line(i % 2, 200 + i));
+    make_lines(spent, L2_M);
+    drain(5000.0);
+    settings.hold_dat_credits = 1;
+    foreach (spent[i])
+      u_l2.request(L_EVICT, spent[i]);
+    while (u_host.gateway_credits[2] != 0)
+      @(negedge clk);
+    for (int offset = -8; offset <= 6; offset++) begin
+      line_addr_t addr = fresh_line(offset & 1, 210 + offset);
+      longint unsigned released;
+      make_owned(addr, 1);
+      wait_settled(addr, 5000.0);
+      u_l2.request(L_EVICT, addr);
+      wait_ns(150.0);
+      released = cycle + 8;
+      while (cycle < released + longint'(offset < 0 ? offset : 0))
+        @(negedge clk);
+      if (offset < 0)
+        u_host.snoop(addr, (offset % 3 == 0) ? H_SNP_DATA : H_SNP_INV);
+      while (cycle < released)
+        @(negedge clk);
+      settings.hold_dat_credits = 0;
+      @(negedge clk);
+      settings.hold_dat_credits = 1;
+      repeat (offset) @(negedge clk);
+      if (offset >= 0)
+        u_host.snoop(addr, (offset % 3 == 0) ? H_SNP_DATA : H_SNP_INV);
+      wait_snoop_done(addr, 5000.0);
+      wait_settled(addr, 5000.0);
+    end
+    settings.hold_dat_credits = 0;
+    drain(10000.0);
+    bench_note("evict: snoops around a WB's departure done");
   endtask
 
   // A read of a line whose WB waits for its WB_ACK, or of another line of its bank and set, timed so
@@ -1824,6 +1913,8 @@ module dcoh_tb;
     u_host.inject(VC_RSP, 4'd9, 0);
     u_host.inject(VC_RSP, H_GO_E, 5);
     u_host.inject(VC_RSP, H_WB_ACK, 7);
+    u_host.inject(VC_RSP, H_WB_ACK, 130);
+    u_host.inject(VC_RSP, H_WB_ACK, 136);
     u_host.inject(VC_DAT, H_DATA_S, 9);
     drain(5000.0);
     compare_counters("registers", counters);
