@@ -468,13 +468,30 @@ module dcoh_tb;
     end
   endtask
 
+  // The host grants shared only while some task waits for shared lines. Branches of a fork may wait at
+  // once, so the setting is saved by the first and put back by the last.
+  int shared_waits = 0;
+  int saved_grant_percent;
+
+  task automatic grant_shared_only(input bit start);
+    if (start) begin
+      if (shared_waits == 0)
+        saved_grant_percent = settings.grant_exclusive_percent;
+      shared_waits++;
+      settings.grant_exclusive_percent = 0;
+    end else begin
+      shared_waits--;
+      if (shared_waits == 0)
+        settings.grant_exclusive_percent = saved_grant_percent;
+    end
+  endtask
+
   // the L2 reads a line shared, or owns it, clean or dirty
   task automatic make_shared(input line_addr_t addr);
-    int saved = settings.grant_exclusive_percent;
-    settings.grant_exclusive_percent = 0;
+    grant_shared_only(1);
     u_l2.request(L_RD_SHARED, addr);
     wait_state(addr, L2_S, 5000.0);
-    settings.grant_exclusive_percent = saved;
+    grant_shared_only(0);
   endtask
 
   task automatic make_owned(input line_addr_t addr, input bit dirty);
@@ -486,8 +503,7 @@ module dcoh_tb;
 
   // several lines at once
   task automatic make_lines(input line_addr_t addrs[$], input l2_state_e state);
-    int saved = settings.grant_exclusive_percent;
-    settings.grant_exclusive_percent = 0;
+    grant_shared_only(1);
     foreach (addrs[i])
       u_l2.request((state == L2_S) ? L_RD_SHARED : L_RD_OWN, addrs[i]);
     foreach (addrs[i])
@@ -495,7 +511,7 @@ module dcoh_tb;
     if (state == L2_M)
       foreach (addrs[i])
         u_l2.write(addrs[i]);
-    settings.grant_exclusive_percent = saved;
+    grant_shared_only(0);
   endtask
 
   function automatic bit everything_idle();
@@ -776,7 +792,7 @@ module dcoh_tb;
       u_host.snoop(victim, H_SNP_DATA);
       u_l2.request(L_RD_SHARED, victim);
       wait_snoop_done(victim, 10000.0);
-      wait_state(victim, L2_S, 10000.0);
+      wait_settled(victim, 10000.0);
       settings.l2_answer_delay = 3;
     end
     bench_note("collide: victim meetings done");
@@ -788,7 +804,7 @@ module dcoh_tb;
     foreach (set_lines[i])
       u_l2.request(L_RD_SHARED, set_lines[i]);
     foreach (set_lines[i])
-      wait_state(set_lines[i], L2_S, 20000.0);
+      wait_settled(set_lines[i], 20000.0);
     bench_note("collide: full-set meeting done");
 
     evict_then_read();
@@ -837,12 +853,11 @@ module dcoh_tb;
   task automatic evict_after_fill();
     for (int delay = 0; delay < 4; delay++) begin
       line_addr_t addr = fresh_line(delay & 1, 110 + delay);
-      int saved = settings.grant_exclusive_percent;
-      settings.grant_exclusive_percent = 0;
+      grant_shared_only(1);
       u_l2.request(L_RD_SHARED, addr);
       while (u_l2.state_of(addr) != L2_S)
         @(negedge clk);
-      settings.grant_exclusive_percent = saved;
+      grant_shared_only(0);
       repeat (delay) @(negedge clk);
       u_l2.request(L_EVICT, addr);
       u_l2.request(L_RD_SHARED, addr);
