@@ -1087,8 +1087,27 @@ module dcoh_tb;
     while (u_l2.binvs_received == binvs && $realtime < deadline + 2000.0)
       @(negedge clk);
     victim = u_l2.last_binv_addr;
+
+    // the allocating read leaves only after its victim's WB (rule 8), so its list never holds snoops
+    // to two lines
+    fork
+      begin
+        bit victim_written = 0;
+        real watch_end = $realtime + 6000.0;
+        while (!u_host.read_out_for(allocating) && $realtime < watch_end) begin
+          foreach (u_host.writebacks_out[tag])
+            if (u_host.writebacks_out[tag] == victim)
+              victim_written = 1;
+          @(negedge clk);
+        end
+        if (u_host.read_out_for(allocating) && !victim_written)
+          bench_error($sformatf("read of line 0x%012h reached the host before the WB of its victim 0x%012h",
+                                allocating, victim));
+      end
+    join_none
     repeat (30) @(negedge clk);
     u_host.snoop(victim, H_SNP_INV);
+    u_host.snoop(allocating, H_SNP_DATA);
     u_l2.request(L_RD_SHARED, second);
     wait_ns(300.0);
     u_l2.request(L_RD_SHARED, victim);
