@@ -468,30 +468,30 @@ module dcoh_tb;
     end
   endtask
 
-  // The host grants shared only while some task waits for shared lines. Branches of a fork may wait at
-  // once, so the setting is saved by the first and put back by the last.
-  int shared_waits = 0;
-  int saved_grant_percent;
+  // The host grants shared reads exclusive only while no thread needs them shared. Two threads
+  // of a run can need that at once, so the percentage comes back when the last one is done.
+  int shared_holders = 0;
+  int exclusive_percent_saved;
 
-  task automatic grant_shared_only(input bit start);
-    if (start) begin
-      if (shared_waits == 0)
-        saved_grant_percent = settings.grant_exclusive_percent;
-      shared_waits++;
-      settings.grant_exclusive_percent = 0;
-    end else begin
-      shared_waits--;
-      if (shared_waits == 0)
-        settings.grant_exclusive_percent = saved_grant_percent;
-    end
+  task automatic hold_shared_grants();
+    if (shared_holders == 0)
+      exclusive_percent_saved = settings.grant_exclusive_percent;
+    shared_holders++;
+    settings.grant_exclusive_percent = 0;
+  endtask
+
+  task automatic release_shared_grants();
+    shared_holders--;
+    if (shared_holders == 0)
+      settings.grant_exclusive_percent = exclusive_percent_saved;
   endtask
 
   // the L2 reads a line shared, or owns it, clean or dirty
   task automatic make_shared(input line_addr_t addr);
-    grant_shared_only(1);
+    hold_shared_grants();
     u_l2.request(L_RD_SHARED, addr);
     wait_state(addr, L2_S, 5000.0);
-    grant_shared_only(0);
+    release_shared_grants();
   endtask
 
   task automatic make_owned(input line_addr_t addr, input bit dirty);
@@ -503,7 +503,7 @@ module dcoh_tb;
 
   // several lines at once
   task automatic make_lines(input line_addr_t addrs[$], input l2_state_e state);
-    grant_shared_only(1);
+    hold_shared_grants();
     foreach (addrs[i])
       u_l2.request((state == L2_S) ? L_RD_SHARED : L_RD_OWN, addrs[i]);
     foreach (addrs[i])
@@ -511,7 +511,7 @@ module dcoh_tb;
     if (state == L2_M)
       foreach (addrs[i])
         u_l2.write(addrs[i]);
-    grant_shared_only(0);
+    release_shared_grants();
   endtask
 
   function automatic bit everything_idle();
@@ -776,7 +776,9 @@ module dcoh_tb;
     end
     bench_note("collide: evict and read again done");
 
-    // a set conflict: the victim is snooped and read again while it is being invalidated
+    // a set conflict: the victim is snooped and read again while it is being invalidated;
+    // these reads and the full set's below must be granted shared
+    hold_shared_grants();
     for (int round = 0; round < 2; round++) begin
       int unsigned binvs = u_l2.binvs_received;
       line_addr_t victim;
@@ -792,7 +794,7 @@ module dcoh_tb;
       u_host.snoop(victim, H_SNP_DATA);
       u_l2.request(L_RD_SHARED, victim);
       wait_snoop_done(victim, 10000.0);
-      wait_settled(victim, 10000.0);
+      wait_state(victim, L2_S, 10000.0);
       settings.l2_answer_delay = 3;
     end
     bench_note("collide: victim meetings done");
@@ -804,7 +806,8 @@ module dcoh_tb;
     foreach (set_lines[i])
       u_l2.request(L_RD_SHARED, set_lines[i]);
     foreach (set_lines[i])
-      wait_settled(set_lines[i], 20000.0);
+      wait_state(set_lines[i], L2_S, 20000.0);
+    release_shared_grants();
     bench_note("collide: full-set meeting done");
 
     evict_then_read();
@@ -853,11 +856,11 @@ module dcoh_tb;
   task automatic evict_after_fill();
     for (int delay = 0; delay < 4; delay++) begin
       line_addr_t addr = fresh_line(delay & 1, 110 + delay);
-      grant_shared_only(1);
+      hold_shared_grants();
       u_l2.request(L_RD_SHARED, addr);
       while (u_l2.state_of(addr) != L2_S)
         @(negedge clk);
-      grant_shared_only(0);
+      release_shared_grants();
       repeat (delay) @(negedge clk);
       u_l2.request(L_EVICT, addr);
       u_l2.request(L_RD_SHARED, addr);
@@ -1400,9 +1403,12 @@ module dcoh_tb;
     settings.hold_dat_credits = 0;
     wait_ns(1500.0);
 
-    // l2_tx_ready low: nothing reaches the L2, the host's data is still taken
+    // l2_tx_ready low: nothing reaches the L2, the host's data is still taken. The count starts
+    // 200 ns in, when the fabric egress has long been full, so that the answers to requests sent
+    // just before the stall fall in the window; a gateway that sends nothing new once its entries
+    // wait for the fabric still has those.
     settings.hold_l2_ready = 1;
-    wait_ns(500.0);
+    wait_ns(200.0);
     host_before = u_host.answers_sent;
     wait_ns(3000.0);
     if (u_host.answers_sent == host_before)
