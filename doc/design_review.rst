@@ -1,15 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began,
-and a second reading of the plan added three cases (R2-1 to R2-3). Closing
-the testbench on the frozen RTL added eight more (V-1 to V-8): four mutants
-that no test catches, the AHB-Lite reset rules, and two points that the
-interface had left open. The work on fill bandwidth after freeze added five
-(F-1 to F-5), and closing the block for sign-off four more (C-1 to C-4). Each row gives the failing case, its severity, the
-fix in the design or the reason for none, and the test or run that covers
-it. Bench runs are named by their ``+test`` plusarg; the
-protocol models are run by ``make model``.
+The plan was reviewed against the requirements before design work began, and
+a second reading of the plan added three cases (R2-1 to R2-3). Closing the
+testbench on the frozen RTL added eight more (V-1 to V-8): four mutants that
+no test catches, the AHB-Lite reset rules, and two points that the interface
+had left open. The work on fill bandwidth after freeze added five (F-1 to
+F-5), and closing the block for sign-off four more (C-1 to C-4). The entry
+lifetime design of the fourth attempt at the fill goal added F4-1 to F4-5,
+in a section of their own. Each row gives the failing case, its severity,
+the fix in the design or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` plusarg; the protocol
+models are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +319,92 @@ protocol models are run by ``make model``.
      - minor
      - The port keeps the tracker's own enum type.
      - bench ``workload`` in both simulators
+
+Entry lifetime
+--------------
+
+The entry lifetime design for the fill goal (``EVICT`` slots, write-back
+slots, early credits and the request queue behind R0) was reviewed the same
+way, by working through the cases where its tables meet snoops, requests,
+full tables, resets and ECC errors. Each bench case named below ends the
+named run. The cases were written from the specification and first run on
+the tracker of commit ``c0dec88``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F4-1
+     - A ``WB`` that finds all eight write-back slots waiting for their
+       ``WB_ACK`` waits in its entry, and snoops to its line wait for the
+       ``WB`` (rules 9 and 10), so they wait for the ``WB_ACK`` of other
+       lines. Eight ``WB``\ s fill the slots with their ``WB_ACK``\ s due
+       3 us later. Eight dirty ``EVICT``\ s of lines X and then 25 of lines
+       W look up and wait for a slot, and the host's snoops to W fill the
+       blocked-snoop queue. The host then snoops X, and those snoops wait
+       before S1 for a blocked-queue slot. When the slots free, the
+       lowest entries' ``WB``\ s (X) take them and reach the host while its
+       snoops to X are out, so it holds their ``WB_ACK``\ s. Nothing moves
+       again.
+     - serious
+     - Open. Either an entry takes its write-back slot before it starts to
+       block snoops (a dirty ``EVICT`` at its lookup, a set conflict when
+       it writes the victim way), and a lookup that finds none free waits
+       unsent, or a ``WB`` that finds no free slot leaves under its
+       entry's tag and the entry waits for its own ``WB_ACK`` as in the
+       frozen tracker.
+     - bench ``blocked`` (``wb_slots_full``, in both allocation orders);
+       it hangs on ``c0dec88`` at seeds 1 to 8
+   * - F4-2
+     - An ``UPGRADE``'s reservation takes a two-bit error, so its
+       ``PEND_S`` way can no longer be read. An ``SNP_INV`` while the
+       upgrade waits for a host ``REQ`` credit is forwarded because of the
+       bad way and takes the L2's shared copy, but only a readable
+       ``PEND_S`` way turns the upgrade into ``RD_OWN``. The upgrade leaves
+       as ``UPGRADE`` and the L2 gets ``GRANT_E`` without a copy. Both
+       revisions have done this since the freeze.
+     - moderate
+     - Open. A forwarded ``SNP_INV`` can clear the upgrade flag of every
+       unsent entry that it holds under rule 1, whatever the way showed,
+       since ``RD_OWN`` is always safe.
+     - bench ``ecc`` (``ecc_pending_upgrade``); it fails on the frozen RTL
+       and on ``c0dec88``
+   * - F4-3
+     - The specification says that a bad way's half is written back
+       unchanged by every write, so only the sweep clears it. An install
+       whose own reserved way took a two-bit error rewrites that way
+       whole, with its tag and state, and snoops to the set are then
+       answered from the filter again. Both revisions do this.
+     - minor
+     - None needed in the RTL, because the install knows the way's whole
+       content. The specification (Error correction) should say that an
+       install rewrites its own way.
+     - none; seen when ``ecc_write_back_slot`` expected the way to stay bad
+   * - F4-4
+     - With a ``WB``'s tag naming a write-back slot, the reference model
+       dropped its check that an entry never writes back while its own
+       request is out. That check was the cover of V-4, whose argument
+       (one snoop per list) rests on rule 8's order.
+     - minor
+     - None needed in the RTL. The argument of V-4 still holds, because a
+       victim's entry still sends its request only after the ``WB``.
+     - bench ``evict`` (``conflict_without_slot``): the allocating read
+       must reach the host after its victim's ``WB``
+   * - F4-5
+     - Parts of the specification still describe the frozen tracker. The
+       unit interfaces give ``WB_ACK`` and ``wb_sent`` per entry and one
+       credit per retire, and the final revision keeps the F3 set compare
+       against entries owed a ``WB_ACK`` and its own ``WB_ACK`` tags 64 to
+       79, which the base now counts as unexpected.
+     - minor
+     - Open. Restate both where the base changed, the final revision when
+       its patch is rewritten on this base.
+     - none (document)
 
 Final revision
 --------------
