@@ -812,6 +812,36 @@ module dcoh_tb;
 
     evict_then_read();
     evict_after_fill();
+    r1_wait_stamp();
+  endtask
+
+  // Every entry is taken when the L2's UPGRADE goes out on the first early credit, so it waits in R1,
+  // and a host SNP_INV of its line arrives some cycles later, around the cycle in which the upgrade
+  // allocates. The upgrade must leave after the snoop has left F4, and as RD_OWN if the snoop was
+  // forwarded.
+  task automatic r1_wait_stamp();
+    for (int delay = 0; delay < 8; delay++) begin
+      line_addr_t addr = fresh_line(delay & 1, 30 + delay);
+      line_addr_t reads[$];
+      make_shared(addr);
+      drain(5000.0);
+      settings.host_latency_ns = 600.0;
+      for (int i = 0; i < settings.tracker_entries; i++) begin
+        reads.push_back(fresh_line(i % 2, (i * 5 + 1 + 7 * delay) % FILTER_SETS));
+        u_l2.request(L_RD_SHARED, reads[i]);
+      end
+      u_l2.request(L_UPGRADE, addr);
+      while (!u_l2.pending(addr))
+        @(negedge clk);
+      repeat (delay) @(negedge clk);
+      u_host.snoop(addr, H_SNP_INV);
+      wait_snoop_done(addr, 5000.0);
+      wait_settled(addr, 5000.0);
+      settings.host_latency_ns = 400.0;
+      foreach (reads[i])
+        wait_settled(reads[i], 5000.0);
+    end
+    bench_note("collide: upgrade waiting in R1 against a snoop to its line done");
   endtask
 
   // A clean EVICT, a read of the same line one to three cycles later and a host snoop around the read,
@@ -1056,6 +1086,42 @@ module dcoh_tb;
     wb_ack_wake();
     snoop_around_wb();
     conflict_without_slot();
+    wb_set_compare();
+  endtask
+
+  // The WB of a dirty EVICT leaves and the host answers it 2 us later. The L2 then reads the line and
+  // another line of its bank and set. Neither read may reach the host before the WB_ACK (rule 8), and
+  // both must go soon after it, with nothing else retiring in between.
+  task automatic wb_set_compare();
+    line_addr_t addr = fresh_line(1, 252);
+    line_addr_t other = fresh_line(1, 252);
+    bit acked = 0;
+    real ack_ns;
+    real deadline;
+    make_owned(addr, 1);
+    drain(5000.0);
+    settings.host_latency_ns = 2000.0;
+    u_l2.request(L_EVICT, addr);
+    deadline = $realtime + 2000.0;
+    while (u_host.writebacks_out.size() == 0 && $realtime < deadline)
+      @(negedge clk);
+    settings.host_latency_ns = 400.0;
+    u_l2.request(L_RD_SHARED, addr);
+    u_l2.request(L_RD_SHARED, other);
+    deadline = $realtime + 3000.0;
+    while (u_host.writebacks_out.size() != 0 && $realtime < deadline) begin
+      if (u_host.read_out_for(addr) || u_host.read_out_for(other))
+        bench_error("wb_set_compare: a read of the WB's bank and set reached the host before its WB_ACK");
+      @(negedge clk);
+    end
+    ack_ns = $realtime;
+    while (!(u_host.read_out_for(addr) && u_host.read_out_for(other)) && $realtime < ack_ns + 200.0)
+      @(negedge clk);
+    if (!(u_host.read_out_for(addr) && u_host.read_out_for(other)))
+      bench_error("wb_set_compare: the reads held by a write-back slot did not go within 200 ns of its WB_ACK");
+    wait_settled(addr, 5000.0);
+    wait_settled(other, 5000.0);
+    bench_note("evict: reads held by a write-back slot until its WB_ACK done");
   endtask
 
   // A set conflict with a dirty victim while every write-back slot waits for its WB_ACK: the allocating
@@ -1232,30 +1298,35 @@ module dcoh_tb;
     if (blocked < settings.tracker_entries / 2)
       bench_error($sformatf("only %0d snoops joined the blocked-snoop queue", blocked));
 
-    wb_slots_full(1);
-    wb_slots_full(0);
     fill_tables(1.0);
     drain(20000.0);
     bench_note("blocked: full tables and early credits done");
+    wb_slots_full(1);
+    wb_slots_full(0);
   endtask
 
   // Every table at once: dirty EVICTs whose WBs take all write-back slots and two more that wait for
   // one, reads in every entry with their answers due together, and clean EVICTs behind the reads, which
   // find the EVICT slots, then entries, then R1. When the answers come back, entries return early
-  // credits and the next requests wait in R1 and the request queue. The L2 model fails on a credit
-  // beyond N, and the drain on one lost. Returns once the first fills are back, plus the given time.
+  // credits and the next requests wait in R1 and the request queue, while forwarded snoops bring the
+  // L2's answers through R0, which must never wait. The L2 model fails on a credit beyond N, and the
+  // drain on one lost. Returns once the first fills are back, plus the given time.
   task automatic fill_tables(input real after_fills_ns);
     line_addr_t clean_lines[$];
     line_addr_t dirty_lines[$];
     line_addr_t reads[$];
+    line_addr_t forwarded_lines[$];
     int unsigned fills;
     real deadline;
     for (int i = 0; i < 6; i++)
       clean_lines.push_back(fresh_line(i % 2, 150 + i));
     for (int i = 0; i < 10; i++)
       dirty_lines.push_back(fresh_line(i % 2, 160 + i));
+    for (int i = 0; i < 4; i++)
+      forwarded_lines.push_back(fresh_line(i % 2, 172 + i));
     make_lines(clean_lines, L2_S);
     make_lines(dirty_lines, L2_M);
+    make_lines(forwarded_lines, L2_S);
     drain(10000.0);
     settings.host_latency_ns = 2000.0;
     foreach (dirty_lines[i])
@@ -1274,6 +1345,10 @@ module dcoh_tb;
     deadline = $realtime + 4000.0;
     while (u_l2.fills_received == fills && $realtime < deadline)
       @(negedge clk);
+
+    // snoop answers from the L2 reach fabric ingress while requests wait behind R0
+    foreach (forwarded_lines[i])
+      u_host.snoop(forwarded_lines[i], H_SNP_INV);
     wait_ns(after_fills_ns);
     settings.host_latency_ns = 400.0;
   endtask
