@@ -7,7 +7,7 @@ testbench on the frozen RTL added eight more (V-1 to V-8): four mutants that
 no test catches, the AHB-Lite reset rules, and two points that the interface
 had left open. The work on fill bandwidth after freeze added five (F-1 to
 F-5), and closing the block for sign-off four more (C-1 to C-4). The entry
-lifetime design of the fourth attempt at the fill goal added F4-1 to F4-5,
+lifetime design of the fourth attempt at the fill goal added F4-1 to F4-6,
 in a section of their own. Each row gives the failing case, its severity,
 the fix in the design or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` plusarg; the protocol
@@ -328,7 +328,8 @@ slots, early credits and the request queue behind R0) was reviewed the same
 way, by working through the cases where its tables meet snoops, requests,
 full tables, resets and ECC errors. Each bench case named below ends the
 named run. The cases were written from the specification and first run on
-the tracker of commit ``c0dec88``.
+the tracker of commit ``c0dec88``. Two findings were also reached by the
+protocol models' entry lifetime runs, which are named with them.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +359,9 @@ the tracker of commit ``c0dec88``.
        unsent, or a ``WB`` that finds no free slot leaves under its
        entry's tag and the entry waits for its own ``WB_ACK`` as in the
        frozen tracker.
-     - bench ``blocked`` (``wb_slots_full``, in both allocation orders);
-       it hangs on ``c0dec88`` at seeds 1 to 8
+     - message model (finding 3 of the entry lifetime runs, seeded fault
+       46); bench ``blocked`` (``wb_slots_full``, in both allocation
+       orders), which hangs on ``c0dec88`` and ``a07dcdf`` at seeds 1 to 8
    * - F4-2
      - An ``UPGRADE``'s reservation takes a two-bit error, so its
        ``PEND_S`` way can no longer be read. An ``SNP_INV`` while the
@@ -399,12 +401,23 @@ the tracker of commit ``c0dec88``.
      - Parts of the specification still describe the frozen tracker. The
        unit interfaces give ``WB_ACK`` and ``wb_sent`` per entry and one
        credit per retire, and the final revision keeps the F3 set compare
-       against entries owed a ``WB_ACK`` and its own ``WB_ACK`` tags 64 to
-       79, which the base now counts as unexpected.
+       against entries owed a ``WB_ACK``.
      - minor
-     - Open. Restate both where the base changed, the final revision when
-       its patch is rewritten on this base.
+     - Open. Restate them where the base changed, and the final revision
+       when its patch is rewritten on this base.
      - none (document)
+   * - F4-6
+     - Link ingress takes ``WB_ACK`` only with a write-back slot's tag (128
+       to 135) and counts any other as unexpected, while a victim entry of
+       the final revision sends its ``WB`` with tag 64 plus its index and
+       frees only at that ``WB_ACK``. Carried over as written, the victim
+       entry stays busy and a request to its line waits for ever.
+     - serious (final revision)
+     - Open. Link ingress also takes the tags 64 to 79 of busy victim
+       entries in the final revision.
+     - message model, victim run (finding 4, seeded fault 47); the final
+       revision's bench case ``victim_wb_ack_tag``, not yet written, since
+       the final revision's bench is a patch in ``eco/``
 
 Final revision
 --------------
