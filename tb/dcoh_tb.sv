@@ -881,24 +881,32 @@ module dcoh_tb;
     bench_note("collide: EVICT, read and snoop to one line done");
   endtask
 
-  // A clean EVICT of a line in the cycles after its fill reached the L2, while the read's entry still
-  // installs, then a read of it again and a snoop. The EVICT meets a live entry of its line.
+  // A clean EVICT of a line in the cycles after its fill or grant reached the L2, while the read's or
+  // upgrade's entry still installs, then a read of it again and a snoop. The EVICT meets a live entry
+  // of its line.
   task automatic evict_after_fill();
-    for (int delay = 0; delay < 4; delay++) begin
+    for (int delay = 0; delay < 8; delay++) begin
       line_addr_t addr = fresh_line(delay & 1, 110 + delay);
-      hold_shared_grants();
-      u_l2.request(L_RD_SHARED, addr);
-      while (u_l2.state_of(addr) != L2_S)
-        @(negedge clk);
-      release_shared_grants();
-      repeat (delay) @(negedge clk);
+      if (delay >= 4) begin
+        make_shared(addr);
+        u_l2.request(L_UPGRADE, addr);
+        while (u_l2.pending(addr))
+          @(negedge clk);
+      end else begin
+        hold_shared_grants();
+        u_l2.request(L_RD_SHARED, addr);
+        while (u_l2.state_of(addr) != L2_S)
+          @(negedge clk);
+        release_shared_grants();
+      end
+      repeat (delay % 4) @(negedge clk);
       u_l2.request(L_EVICT, addr);
       u_l2.request(L_RD_SHARED, addr);
       wait_settled(addr, 5000.0);
       u_host.snoop(addr, (delay % 2 == 0) ? H_SNP_DATA : H_SNP_INV);
       wait_snoop_done(addr, 5000.0);
     end
-    bench_note("collide: EVICT while the read's entry installs done");
+    bench_note("collide: EVICT while the read's or upgrade's entry installs done");
   endtask
 
   // the L2 evicts its own lines and reads them again; writebacks meet snoops
@@ -1087,6 +1095,37 @@ module dcoh_tb;
     snoop_around_wb();
     conflict_without_slot();
     wb_set_compare();
+    forward_answer_wake();
+  endtask
+
+  // The L2 holds a line dirty, a host SNP_INV is forwarded and the L2 keeps its answer, then reads the
+  // line, or another line of its bank and set, again. The answer is let go in each cycle around the
+  // read's lookup. The read must leave after the snoop's answer with the dirty line, and never wait for
+  // ever.
+  task automatic forward_answer_wake();
+    for (int offset = 0; offset <= 12; offset++) begin
+      line_addr_t addr = fresh_line(offset & 1, 100 + offset);
+      line_addr_t other = fresh_line(offset & 1, 100 + offset);
+      line_addr_t target = (offset % 3 == 2) ? other : addr;
+      int unsigned forwards = u_l2.forwards_received;
+      real deadline;
+      make_owned(addr, 1);
+      drain(5000.0);
+      settings.hold_l2_answers = 1;
+      u_host.snoop(addr, H_SNP_INV);
+      deadline = $realtime + 1000.0;
+      while (u_l2.forwards_received == forwards && $realtime < deadline)
+        @(negedge clk);
+      u_l2.request(L_RD_SHARED, target);
+      while (!u_l2.pending(target) && $realtime < deadline + 1000.0)
+        @(negedge clk);
+      repeat (offset) @(negedge clk);
+      settings.hold_l2_answers = 0;
+      wait_snoop_done(addr, 3000.0);
+      wait_settled(target, 3000.0);
+    end
+    drain(5000.0);
+    bench_note("evict: reads meeting the L2's answer to a forwarded snoop done");
   endtask
 
   // The WB of a dirty EVICT leaves and the host answers it 2 us later. The L2 then reads the line and
