@@ -368,8 +368,9 @@ protocol models' entry lifetime runs, which are named with them.
        upgrade waits for a host ``REQ`` credit is forwarded because of the
        bad way and takes the L2's shared copy, but only a readable
        ``PEND_S`` way turns the upgrade into ``RD_OWN``. The upgrade leaves
-       as ``UPGRADE`` and the L2 gets ``GRANT_E`` without a copy. Both
-       revisions have done this since the freeze.
+       as ``UPGRADE`` and the L2 gets ``GRANT_E`` without a copy. The
+       frozen RTL does the same, and the final revision keeps its
+       tracker and filter here.
      - moderate
      - Open. A forwarded ``SNP_INV`` can clear the upgrade flag of every
        unsent entry that it holds under rule 1, whatever the way showed,
@@ -381,7 +382,8 @@ protocol models' entry lifetime runs, which are named with them.
        unchanged by every write, so only the sweep clears it. An install
        whose own reserved way took a two-bit error rewrites that way
        whole, with its tag and state, and snoops to the set are then
-       answered from the filter again. Both revisions do this.
+       answered from the filter again. The frozen RTL and the new
+       tracker both do this.
      - minor
      - None needed in the RTL, because the install knows the way's whole
        content. The specification (Error correction) should say that an
