@@ -485,8 +485,7 @@ module dcoh
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
   logic                    lookup_hold;
-  logic                    lost_shared_valid;
-  logic [ENTRY_W-1:0]      lost_shared_entry;
+  logic                    forward_inv;
 
   // snoop results
   logic                    sres_blocked;
@@ -576,8 +575,7 @@ module dcoh
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
     .lookup_hold         (lookup_hold),
-    .lost_shared_valid   (lost_shared_valid),
-    .lost_shared_entry   (lost_shared_entry),
+    .forward_inv         (forward_inv),
     .update_valid        (update_valid),
     .update_entry        (update_entry),
     .update_addr         (update_addr),
@@ -768,8 +766,7 @@ module dcoh
     .sres_forward          (sres_forward),
     .sres_join             (sres_join),
     .sres_owner            (sres_owner),
-    .lost_shared_valid     (lost_shared_valid),
-    .lost_shared_entry     (lost_shared_entry),
+    .forward_inv           (forward_inv),
     .lres_valid            (lres_valid),
     .lres_entry            (lres_entry),
     .lres_reserve          (lres_reserve),

@@ -42,8 +42,7 @@ module dcoh_filter
   output logic                    sres_forward,
   output logic                    sres_join,
   output logic [ENTRY_W-1:0]      sres_owner,
-  output logic                    lost_shared_valid,
-  output logic [ENTRY_W-1:0]      lost_shared_entry,
+  output logic                    forward_inv,
 
   // lookup result at F4
   output logic                    lres_valid,
@@ -228,7 +227,7 @@ module dcoh_filter
   logic [BANKS-1:0]       f4_shared;
   logic [BANKS-1:0]       f4_forward;
   logic [BANKS-1:0]       f4_join;
-  logic [BANKS-1:0]       f4_lost;
+  logic [BANKS-1:0]       f4_forward_inv;
   logic [BANKS-1:0]       f4_reserve;
   logic [BANKS-1:0]       f4_conflict;
   logic [BANKS-1:0]       f4_full;
@@ -552,7 +551,6 @@ module dcoh_filter
     logic             d_shared;
     logic             d_forward;
     logic             d_join;
-    logic             d_lost;
     logic             d_reserve;
     logic             d_conflict;
     logic             d_full;
@@ -571,7 +569,6 @@ module dcoh_filter
       d_shared = 1'b0;
       d_forward = 1'b0;
       d_join = 1'b0;
-      d_lost = 1'b0;
       d_reserve = 1'b0;
       d_conflict = 1'b0;
       d_full = 1'b0;
@@ -604,7 +601,6 @@ module dcoh_filter
         end else if (hit_any && (hit_state == ST_S || hit_state == ST_PEND_S) && f3_inv) begin
           d_forward = 1'b1;
           d_write = 1'b1;
-          d_lost = hit_state == ST_PEND_S;
           d_state = hit_state == ST_PEND_S ? ST_PEND : ST_I;
           d_field_entry = hit_entry;
         end else if (hit_any && (hit_state == ST_S || hit_state == ST_PEND_S)) begin
@@ -706,7 +702,7 @@ module dcoh_filter
       f4_shared[b] <= d_shared;
       f4_forward[b] <= d_forward;
       f4_join[b] <= d_join;
-      f4_lost[b] <= d_lost;
+      f4_forward_inv[b] <= d_forward && f3_inv;
       f4_reserve[b] <= d_reserve;
       f4_conflict[b] <= d_conflict;
       f4_full[b] <= d_full;
@@ -772,8 +768,7 @@ module dcoh_filter
   assign sres_forward = f4_forward[snoop_bank];
   assign sres_join = f4_join[snoop_bank];
   assign sres_owner = f4_owner[snoop_bank];
-  assign lost_shared_valid = sres_valid && f4_lost[snoop_bank];
-  assign lost_shared_entry = f4_owner[snoop_bank];
+  assign forward_inv = sres_valid && f4_forward_inv[snoop_bank];
 
   assign lres_valid = |f4_lookup_valid;
   assign lres_entry = f4_entry[lookup_bank];

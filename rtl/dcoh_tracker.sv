@@ -63,8 +63,7 @@ module dcoh_tracker
   input  logic [2:0]              lres_way,
   input  logic [FILTER_TAG_W-1:0] lres_tag,
   input  logic [ENTRY_W-1:0]      lres_owner,
-  input  logic                    lost_shared_valid,
-  input  logic [ENTRY_W-1:0]      lost_shared_entry,
+  input  logic                    forward_inv,
   output logic                    lookup_hold,
 
   // installs and claims, through the snoop-class S1 slot
@@ -240,6 +239,7 @@ module dcoh_tracker
   logic                    entry_dirty [N];
   logic [ORDER_W-1:0]      entry_stamp [N];
   logic [FILTER_TAG_W-1:0] entry_victim [N];
+  logic [WRITEBACK_SLOT_W-1:0] entry_slot [N];
 
   // R1, the registered L2 request, held while it waits for an entry
   logic              r1_valid;
@@ -628,6 +628,7 @@ module dcoh_tracker
   logic [LOOKUPS-1:0]  filter_select;
   logic [ADDR_W-1:0]   filter_addr;
   logic [1:0]          filter_kind;
+  logic                filter_dirty;
   logic [2:0]          filter_way;
   logic                filter_claim;
   logic                filter_exclusive;
@@ -637,12 +638,14 @@ module dcoh_tracker
   always_comb begin
     filter_addr = '0;
     filter_kind = '0;
+    filter_dirty = 1'b0;
     filter_way = '0;
     filter_claim = 1'b0;
     filter_exclusive = 1'b0;
     for (int k = 0; k < N; k++) begin
       filter_addr = filter_addr | ({ADDR_W{filter_select[k]}} & entry_addr[k]);
       filter_kind = filter_kind | ({2{filter_select[k]}} & entry_kind[k]);
+      filter_dirty = filter_dirty | (filter_select[k] && entry_dirty[k]);
       filter_way = filter_way | ({3{filter_select[k]}} & way_q[k]);
       filter_claim = filter_claim | (filter_select[k] && state_q[k] == ST_CLAIM);
       filter_exclusive = filter_exclusive | (filter_select[k] && answer_q[k] != ANSWER_FILL_S);
@@ -666,6 +669,7 @@ module dcoh_tracker
   logic [ADDR_W-1:0]  lookup_addr_q;
   logic               lookup_upgrade_q;
   logic               lookup_evict_q;
+  logic               lookup_dirty_q;
   logic               lookup_slot_q;
 
   always_ff @(posedge clk) begin
@@ -685,6 +689,7 @@ module dcoh_tracker
       lookup_addr_q <= filter_addr;
       lookup_upgrade_q <= filter_kind == KIND_UPGRADE;
       lookup_evict_q <= filter_kind == KIND_EVICT;
+      lookup_dirty_q <= filter_kind == KIND_EVICT && filter_dirty;
     end
   end
 
@@ -694,19 +699,29 @@ module dcoh_tracker
   assign lookup_upgrade = lookup_upgrade_q;
   assign lookup_evict = lookup_evict_q;
 
-  // Write-back slots. A WB leaves with tag FIRST_WRITEBACK_TAG plus its
-  // slot, and the slot keeps the victim's bank and set until WB_ACK, so the
-  // entry goes on as soon as the WB is on the link.
+  // Write-back slots. The lookup that sends a BINV (a set conflict or a
+  // dirty EVICT) takes a slot in F4, and a lookup that finds none free is
+  // dropped there and waits, before its entry blocks any snoop. A WB
+  // therefore never waits for a slot, so no snoop waits behind the WB_ACK
+  // of another line. The WB leaves with tag FIRST_WRITEBACK_TAG plus its
+  // slot, and the slot keeps the victim's bank and set until WB_ACK, or
+  // frees at a clean BINV_ACK.
   logic [WRITEBACK_SLOTS-1:0]  wback_valid;
+  logic [WRITEBACK_SLOTS-1:0]  wback_sent;
   logic [SET_BITS-1:0]         wback_set [WRITEBACK_SLOTS];
   logic [ENTRY_W-1:0]          wback_entry [WRITEBACK_SLOTS];
   logic [WRITEBACK_SLOT_W-1:0] wback_free_slot;
   logic                        wback_room;
   logic [WRITEBACK_SLOTS-1:0]  wback_alloc;
+  logic [WRITEBACK_SLOTS-1:0]  wback_departs;
   logic [WRITEBACK_SLOTS-1:0]  wback_acked;
+  logic [WRITEBACK_SLOTS-1:0]  wback_clean;
   logic                        wback_ack_known;
   logic                        wback_freed;
   logic                        wback_freed_q;
+  logic                        slot_needed;
+  logic                        slot_wait;
+  logic                        slot_take;
 
   assign wback_room = !(&wback_valid);
 
@@ -727,8 +742,8 @@ module dcoh_tracker
     end
   end
 
-  assign wback_ack_known = |(wback_acked & wback_valid);
-  assign wback_freed = wback_ack_known;
+  assign wback_ack_known = |(wback_acked & wback_sent);
+  assign wback_freed = wback_ack_known || |wback_clean;
 
   // Waiting entries see a free one cycle late, from a flop, to keep the link
   // ingress tag off their next state. A lookup whose F3 compare saw the slot
@@ -738,17 +753,20 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wback_valid <= '0;
+      wback_sent <= '0;
       wback_freed_q <= 1'b0;
     end else begin
-      wback_valid <= (wback_valid | wback_alloc) & ~wback_acked;
+      wback_valid <= (wback_valid | wback_alloc) & ~(wback_acked & wback_sent) & ~wback_clean;
+      wback_sent <= (wback_sent | wback_departs) & ~wback_acked;
       wback_freed_q <= wback_freed;
     end
   end
 
   // Once a dirty victim's writeback has left, its way is claimed for the
   // entry's own line and nothing matches the victim any more. A lookup in
-  // the set of a write-back slot is therefore held in F4, where the filter
-  // drops its write, and looks up again once a slot frees. The victim
+  // the set of a slot whose WB has left is therefore held in F4, where the
+  // filter drops its write, and looks up again once a slot frees. Before
+  // that the victim way is still EVICT and names its entry. The victim
   // always shares its entry's set, so bank and set are enough. The compare
   // is taken in F3, after the set was read: a claim that comes later leaves
   // the EVICT way for the filter to find.
@@ -763,10 +781,14 @@ module dcoh_tracker
   logic                victim_f2_valid;
   logic                victim_f2_slot;
   logic [SET_BITS-1:0] victim_f2_set;
+  logic                victim_f2_dirty;
   logic                victim_f3_valid;
   logic                victim_f3_slot;
   logic [SET_BITS-1:0] victim_f3_set;
+  logic                victim_f3_dirty;
   logic                victim_f4_slot;
+  logic [SET_BITS-1:0] victim_f4_set;
+  logic                victim_f4_dirty;
   logic [WRITEBACK_SLOTS-1:0] victim_set_match;
   logic [EGRESS_RSP_SLOTS-1:0] forward_set_match;
   logic                victim_hold_q;
@@ -789,7 +811,7 @@ module dcoh_tracker
 
   always_comb begin
     for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
-      victim_set_match[s] = wback_valid[s] && wback_set[s] == victim_f3_set;
+      victim_set_match[s] = wback_sent[s] && wback_set[s] == victim_f3_set;
     end
     for (int s = 0; s < EGRESS_RSP_SLOTS; s++) begin
       forward_set_match[s] = forward_open[s] && forward_open_set[s] == victim_f3_set;
@@ -799,14 +821,33 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     victim_f2_set <= lookup_addr_q[SET_BITS-1:0];
     victim_f3_set <= victim_f2_set;
+    victim_f4_set <= victim_f3_set;
     victim_f2_slot <= lookup_slot_q;
     victim_f3_slot <= victim_f2_slot;
     victim_f4_slot <= victim_f3_slot;
+    victim_f2_dirty <= lookup_dirty_q;
+    victim_f3_dirty <= victim_f2_dirty;
+    victim_f4_dirty <= victim_f3_dirty;
   end
 
   // an EVICT slot's result needs nothing more
   assign lres_mine = lres_valid && !victim_f4_slot;
-  assign lookup_hold = victim_hold_q;
+
+  // write-back slot for a lookup that sends a BINV
+  assign slot_needed = lres_mine && !victim_hold_q && (lres_conflict || (victim_f4_dirty && !lres_wait));
+  assign slot_wait = slot_needed && !wback_room;
+  assign slot_take = slot_needed && wback_room;
+  assign wback_alloc = slot_take ? WRITEBACK_SLOTS'(1) << wback_free_slot : '0;
+  assign lookup_hold = victim_hold_q || slot_wait;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
+      if (wback_alloc[s]) begin
+        wback_set[s] <= victim_f4_set;
+        wback_entry[s] <= lres_entry;
+      end
+    end
+  end
 
   logic [ENTRY_W-1:0] update_entry_q;
   logic [ADDR_W-1:0]  update_addr_q;
@@ -865,33 +906,28 @@ module dcoh_tracker
 
   // a writeback goes only when no host request wants the port
   assign wb_candidate = first_one(is_wb);
-  assign wb_go = |wb_candidate && treq_load && !own_load && !binv_go && wback_room;
+  assign wb_go = |wb_candidate && treq_load && !own_load && !binv_go;
   assign wb_pick = wb_go ? wb_candidate : '0;
 
   assign victim_select = binv_go ? binv_candidate : wb_candidate;
-  assign wback_alloc = wb_go ? WRITEBACK_SLOTS'(1) << wback_free_slot : '0;
 
-  logic [ADDR_W-1:0]     victim_addr;
-  logic [RSP_LINE_W-1:0] victim_line;
+  logic [ADDR_W-1:0]           victim_addr;
+  logic [RSP_LINE_W-1:0]       victim_line;
+  logic [WRITEBACK_SLOT_W-1:0] victim_slot;
 
   always_comb begin
     victim_addr = '0;
     victim_line = '0;
+    victim_slot = '0;
     for (int k = 0; k < N; k++) begin
       victim_addr = victim_addr
                     | ({ADDR_W{victim_select[k]}} & {entry_victim[k], entry_addr[k][SET_BITS-1:0]});
       victim_line = victim_line | ({RSP_LINE_W{victim_select[k]}} & line_q[k]);
+      victim_slot = victim_slot | ({WRITEBACK_SLOT_W{victim_select[k]}} & entry_slot[k]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
-      if (wback_alloc[s]) begin
-        wback_set[s] <= victim_addr[SET_BITS-1:0];
-        wback_entry[s] <= encode(wb_candidate);
-      end
-    end
-  end
+  assign wback_departs = wb_go ? WRITEBACK_SLOTS'(1) << victim_slot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -981,7 +1017,7 @@ module dcoh_tracker
       treq_line_q <= '0;
     end else if (wb_go) begin
       treq_opcode_q <= G_WB;
-      treq_tag_q <= FIRST_WRITEBACK_TAG | TAG_W'(wback_free_slot);
+      treq_tag_q <= FIRST_WRITEBACK_TAG | TAG_W'(victim_slot);
       treq_addr_q <= victim_addr;
       treq_line_q <= victim_line;
     end
@@ -1070,7 +1106,6 @@ module dcoh_tracker
   // events on each entry
   logic [N-1:0] hrsp_onehot;
   logic [N-1:0] lres_onehot;
-  logic [N-1:0] lost_onehot;
   logic [N-1:0] wb_sent_onehot;
   logic [N-1:0] ack_match;
   logic [N-1:0] answer_ok;
@@ -1079,7 +1114,6 @@ module dcoh_tracker
 
   assign hrsp_onehot = hrsp_valid ? decode(hrsp_entry) : '0;
   assign lres_onehot = lres_mine ? decode(lres_entry) : '0;
-  assign lost_onehot = lost_shared_valid ? decode(lost_shared_entry) : '0;
   assign wb_sent_onehot = wb_sent_valid ? decode(wback_entry[wb_sent_slot]) : '0;
   assign owner_retiring = retire_now && lres_owner == seq_entry;
 
@@ -1093,6 +1127,18 @@ module dcoh_tracker
       pred_retiring[k] = retire_now && pred_q[k] == seq_entry;
     end
   end
+
+  // a clean BINV_ACK returns its entry's write-back slot
+  logic [WRITEBACK_SLOT_W-1:0] clean_slot;
+
+  always_comb begin
+    clean_slot = '0;
+    for (int k = 0; k < N; k++) begin
+      clean_slot = clean_slot | ({WRITEBACK_SLOT_W{ack_match[k]}} & entry_slot[k]);
+    end
+  end
+
+  assign wback_clean = (|ack_match && !binv_ack_dirty) ? WRITEBACK_SLOTS'(1) << clean_slot : '0;
 
   // entry state machines
   entry_state_e          state_d [N];
@@ -1119,7 +1165,7 @@ module dcoh_tracker
       blocks_d[k] = blocks_q[k];
       tail_d[k] = tail_q[k] && !(r1_take && request_match[k]);
       order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
-      upgrade_ok_d[k] = upgrade_ok_q[k] && !lost_onehot[k];
+      upgrade_ok_d[k] = upgrade_ok_q[k];
       early_d[k] = early_q[k] || (early_grant && fill_taken[k]);
       forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
       forward_stamp_d[k] = forward_stamp_q[k];
@@ -1172,7 +1218,7 @@ module dcoh_tracker
             forward_stamp_d[k] = forward_stamp_now;
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
-            if (victim_hold_q) begin
+            if (lookup_hold) begin
               state_d[k] = (wback_freed_q || forward_answered_q) ? ST_RELOOKUP : ST_WAIT_ANY;
             end else if (lres_reserve) begin
               state_d[k] = ST_READY;
@@ -1291,6 +1337,12 @@ module dcoh_tracker
         end
       endcase
 
+      // A forwarded SNP_INV may have taken the L2's shared copy even where
+      // a bad way hid it, so every unsent entry that it held goes as RD_OWN.
+      if (forward_inv && hold_f4[k]) begin
+        upgrade_ok_d[k] = 1'b0;
+      end
+
       if (retire_onehot[k]) begin
         valid_d[k] = 1'b0;
         blocks_d[k] = 1'b0;
@@ -1336,7 +1388,8 @@ module dcoh_tracker
   end
 
   // Address, tag, kind and stamp load once per allocation, and the victim
-  // tag once per lookup, so each group sits behind its own clock gate. The
+  // tag and write-back slot once per lookup, so each group sits behind its
+  // own clock gate. The
   // snoop stamp loads again when an entry looks up after a wait, because a
   // snoop to its line that arrived meanwhile may still sit in the snoop
   // queue, and the host ordered that snoop ahead of the request.
@@ -1352,6 +1405,7 @@ module dcoh_tracker
     logic                    dirty_q;
     logic [ORDER_W-1:0]      stamp_q;
     logic [FILTER_TAG_W-1:0] victim_q;
+    logic [WRITEBACK_SLOT_W-1:0] slot_q;
 
     assign victim_load = lres_onehot[k] && (lres_conflict || is_evict[k]);
     assign stamp_load = alloc[k] || restamp[k];
@@ -1390,6 +1444,7 @@ module dcoh_tracker
 
     always_ff @(posedge victim_clk) begin
       victim_q <= lres_tag;
+      slot_q <= wback_free_slot;
     end
 
     assign entry_addr[k] = addr_q;
@@ -1398,6 +1453,7 @@ module dcoh_tracker
     assign entry_dirty[k] = dirty_q;
     assign entry_stamp[k] = stamp_q;
     assign entry_victim[k] = victim_q;
+    assign entry_slot[k] = slot_q;
   end
 
   // retire and line release
@@ -1433,7 +1489,7 @@ module dcoh_tracker
     events_d[EV_FILL] = |fill_taken;
     events_d[EV_WRITEBACK] = wb_go;
     events_d[EV_BINV] = binv_valid_q && binv_ready;
-    events_d[EV_SET_CONFLICT] = lres_mine && lres_conflict && !victim_hold_q;
+    events_d[EV_SET_CONFLICT] = lres_mine && lres_conflict && !lookup_hold;
     events_d[EV_PROTO_ERROR] = (hrsp_valid && !(|answer_ok)) || (wback_ack_valid && !wback_ack_known);
   end
 
