@@ -202,8 +202,10 @@ These rules keep the host's order and make every wait finite.
    earlier request holds, so with no credit a request waits in the tracker
    and snoops to its line go on. A snoop that finds a ``PEND_S`` way treats
    it as a shared copy: ``SNP_DATA`` is answered ``RSP_S``, and ``SNP_INV``
-   is forwarded, the way becomes ``PEND`` and the upgrade is sent as a read
-   for ownership.
+   is forwarded and the way becomes ``PEND``. Every unsent upgrade that a
+   forwarded ``SNP_INV`` holds is then sent as a read for ownership, whatever
+   its way showed, because a snoop forwarded for a bad way in the set may
+   also have taken the L2's shared copy. ``RD_OWN`` is always safe.
 #. An entry is sent to the host only after every snoop that arrived on the
    link before the entry was allocated has left F4 or joined the
    blocked-snoop queue. Each entry records the snoop arrival count when it is
@@ -251,9 +253,13 @@ These rules keep the host's order and make every wait finite.
    line, the entry sends it to the host as ``WB``, and the victim is resolved
    when the ``WB`` is on the link. Only then does the way become ``PEND``
    for the entry's own line and the entry's own request go to the host. The
-   ``WB`` leaves only with a free write-back slot, which keeps the victim's
-   bank and set and gives the ``WB`` its tag, and the entry no longer waits
-   for ``WB_ACK``. Until the ``WB_ACK`` frees the slot, every L2 request
+   lookup that finds the conflict also takes a write-back slot in F4, which
+   keeps the victim's bank and set and gives the ``WB`` its tag, so the
+   ``WB`` never waits and the entry does not wait for ``WB_ACK``. A lookup
+   that finds all eight slots in use is dropped in F4 before it writes the
+   victim way, and its entry waits unsent, holding no snoop, until a slot
+   frees (rule 10). A clean answer to the ``BINV`` frees the slot at once.
+   Until the ``WB_ACK`` frees the slot, every L2 request
    (read, upgrade or an ``EVICT`` in an entry) whose lookup falls in the
    slot's bank and set waits and then looks up again, because once the way
    is ``PEND`` nothing names the victim line. The compare is made in F3
@@ -270,9 +276,9 @@ These rules keep the host's order and make every wait finite.
    because only the L2's answer tells whether it still holds the line. It
    writes back only if that answer is dirty. Before the lookup a snoop to
    the line is handled from the filter, so a forwarded snoop takes the
-   dirty line from the L2 and ends the ``EVICT`` there. A dirty ``EVICT``'s
-   ``WB`` takes a write-back slot as a victim's does (rule 8), and its entry
-   completes once the ``WB`` has left.
+   dirty line from the L2 and ends the ``EVICT`` there. A dirty ``EVICT``
+   takes its write-back slot at its lookup as a victim's entry does (rule
+   8), and its entry completes once the ``WB`` has left.
 #. A snoop that finds a victim way (``EVICT`` at F4), or matches a
    blocking ``EVICT`` entry in S1, joins that entry's
    list and replays when the victim is resolved. It then finds the line no
@@ -280,8 +286,8 @@ These rules keep the host's order and make every wait finite.
    because the host may hold ``WB_ACK`` until its own snoop to the line is
    answered. A request that finds a victim way waits until the entry that
    owns it retires, and one whose bank and set are those of a live
-   write-back slot waits until a write-back slot frees, and each then looks
-   up again. Such a request has not been sent
+   write-back slot, or that needs a slot and finds none, waits until a
+   write-back slot frees, and each then looks up again. Such a request has not been sent
    to the host and holds no snoop, so a host that holds ``WB_ACK`` behind its
    own snoop to the line cannot deadlock it.
 
@@ -339,7 +345,8 @@ completion sequencer stays as it is.
    * - write-back slots
      - 8
      - bank and set (line address bits 8:0), entry index until the ``WB``
-       has left, and valid bit; slot s gives its ``WB`` the link tag 128 + s
+       has left, valid bit and sent bit; slot s gives its ``WB`` the link
+       tag 128 + s
    * - request queue
      - 2
      - L2 requests (opcode, request id, address, dirty bit) behind R0,
@@ -381,23 +388,43 @@ reasons:
 * A snoop to the line is handled from the filter before and after the
   lookup, so a clean ``EVICT`` never blocks a snoop (rule 9).
 
-**Write-backs.** A ``WB`` is picked only while a write-back slot is free.
-The lowest free slot takes the bank and set and the entry's index, and the
-``WB`` leaves with tag 128 + s. When link egress reports the ``WB`` on the
-link, a victim's entry goes on to claim its way and a dirty ``EVICT``'s
-entry completes, as before, but neither waits for ``WB_ACK`` any more. Link
-ingress passes every ``WB_ACK`` to the tracker, and one whose tag is that of
-a slot in use (128 to 135) frees the slot. Any other ``WB_ACK`` is
-unexpected and counts in ``proto_error``. F3 compares the set of every
+**Write-backs.** An entry takes its write-back slot in F4 of the lookup
+that will send a ``BINV``: a set conflict, or a dirty ``EVICT`` that does
+not wait for a pending way of its line. The lowest free slot takes the bank
+and set and the entry's index, and the entry keeps the slot number with
+its victim tag. With no slot free the lookup is dropped like a held one
+(below), so the victim way is not written and no snoop joins the entry.
+The ``WB`` leaves with tag 128 + s as soon as the L2's dirty answer is in,
+and a clean answer frees the slot instead. When link egress reports the
+``WB`` on the link, a victim's entry goes on to claim its way and a dirty
+``EVICT``'s entry completes, as before, but neither waits for ``WB_ACK``.
+Link ingress passes every ``WB_ACK`` to the tracker, and one whose tag is
+that of a slot whose ``WB`` has left (128 to 135) frees the slot. Any other
+``WB_ACK`` is unexpected and counts in ``proto_error``.
+
+We first let the ``WB`` take its slot when it was ready to leave, and let it
+wait in its entry while all eight were in use. That entry already blocked
+snoops to its line (rules 9 and 10), so those snoops waited for the
+``WB_ACK``\ s of other lines, which the host may hold until its own snoops
+are answered: with the blocked-snoop queue full of such snoops nothing
+moved again. The message model with the entry lifetime tables found the
+same deadlock. Taking the slot at the lookup leaves every wait for a slot in
+an entry that has not been sent and blocks nothing.
+
+F3 compares the set of every
 lookup of an entry with the eight slots. A lookup that matches a live slot
 is dropped in F4, and its entry waits (``WAIT_ANY``) until an entry
 retires, a slot frees or the L2 answers a forward (rule 11), and then looks
 up again. The waiting entries see a slot free one cycle late, from a flop,
 which keeps the link ingress tag off every entry's next state. A held
 lookup that reaches F4 in that late cycle looks up again at once, because
-its F3 compare saw the slot just before it went. With all eight slots in
-use a ``WB`` waits in its entry. The snoop-response line of the ``WB`` goes
-back when its data leaves, as before.
+its F3 compare saw the slot just before it went. The compare takes only
+slots whose ``WB`` has left, as before: until then the victim way is still
+``EVICT`` and names its entry, so a lookup of the victim line waits for
+that entry, and one of another line of the set may reserve a way. The
+protocol models hold the set from the lookup that takes the slot, which
+is stricter. The snoop-response line of the ``WB`` goes back when its data
+leaves, as before.
 
 **Credits and the request queue.** An entry returns its credit early when
 its fill or grant is taken by the fabric egress and fewer than three
@@ -517,11 +544,10 @@ fourth attempt). All are in ns of entry time a fill.
 The rest of an entry's time is now about 17.6 ns a fill, inside the 20 to
 22 ns budget, and the completion sequencer is left as it was.
 
-The protocol models (Protocol models) still have the frozen rules: clean
-``EVICT``\ s take entries, writebacks hold their entries until ``WB_ACK``,
-credits come back only at retire, and nothing is stamped again. The slots,
-the early credits and the holds of rules 2 and 11 have been checked only by
-the testbench so far.
+The protocol models check these tables in their entry lifetime runs, with
+one ``EVICT`` slot, one write-back slot and one early credit, and take the
+write-back slot at the lookup as above. The new stamps of rule 2 and the
+hold of rule 11 are checked only by the testbench.
 
 **Area.** The tables and the queue add about 370 flops and their muxes,
 snoop control's table of unanswered forwards adds eight banks and sets,
@@ -578,7 +604,11 @@ one, a snoop that would be answered directly is forwarded to the L2 instead,
 and the error log records bank, set and way. Such a way is also never a hit,
 a free way or a victim, and every write to its word (an install, a lookup's
 reservation or victim, a snoop's update, an ``EVICT``) writes that half back
-unchanged, so only the sweep after the next ``rst_n`` clears it. A request
+unchanged. The one exception is an install or claim of the way itself:
+it knows the way's whole contents and rewrites it, tag and state, so a
+two-bit error in an entry's own reserved way is gone once the entry
+installs, and snoops to the set are answered from the filter again.
+Otherwise only the sweep after the next ``rst_n`` clears a bad way. A request
 whose set holds nothing but bad and reserved ways waits as when every way is
 reserved. A corrected word is written back with the next update of its set.
 
