@@ -1590,11 +1590,11 @@ module dcoh_tb;
       if (u_host.snp_credits < lowest)
         lowest = u_host.snp_credits;
     end
-    // with N + EGRESS_RSP_SLOTS below RSP_LINES the lines cannot all be taken; every
-    // back-invalidate asked for must still hold its own line
+    // Each back-invalidate holds a write-back slot from its lookup, so at most WRITEBACK_SLOTS of them
+    // and EGRESS_RSP_SLOTS forwards hold lines at a time, well below RSP_LINES; both must be reached
     bench_note($sformatf("credits: %0d snoop-response lines held by back-invalidates and forwards at most (of %0d)",
                          peak, RSP_LINES));
-    if (peak <= settings.tracker_entries - 4)
+    if (peak < WRITEBACK_SLOTS + EGRESS_RSP_SLOTS)
       bench_error($sformatf("only %0d snoop-response lines were in use", peak));
 
     // the answers go with no DAT credit, so the writebacks queue up in link egress
