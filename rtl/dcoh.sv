@@ -145,6 +145,8 @@ module dcoh
   logic [3:0]           fill_opcode;
   logic [TAG_W-1:0]     fill_tag;
   logic [ENTRY_W-1:0]   fill_entry;
+  logic                 fill_done;
+  logic [ENTRY_W-1:0]   fill_done_entry;
 
   // back-invalidates to the L2
   logic                 binv_valid;
@@ -312,6 +314,8 @@ module dcoh
     .fill_opcode    (fill_opcode),
     .fill_tag       (fill_tag),
     .fill_entry     (fill_entry),
+    .fill_done      (fill_done),
+    .fill_done_entry (fill_done_entry),
     .binv_valid     (binv_valid),
     .binv_ready     (binv_ready),
     .binv_line      (binv_line),
@@ -607,6 +611,8 @@ module dcoh
     .fill_opcode         (fill_opcode),
     .fill_tag            (fill_tag),
     .fill_entry          (fill_entry),
+    .fill_done           (fill_done),
+    .fill_done_entry     (fill_done_entry),
     .binv_valid          (binv_valid),
     .binv_ready          (binv_ready),
     .binv_line           (binv_line),

@@ -28,6 +28,8 @@ module dcoh_l2_tx
   input  logic [3:0]            fill_opcode,
   input  logic [TAG_W-1:0]      fill_tag,
   input  logic [ENTRY_W-1:0]    fill_entry,
+  output logic                  fill_done,
+  output logic [ENTRY_W-1:0]    fill_done_entry,
 
   // back-invalidates from the tracker
   input  logic                  binv_valid,
@@ -147,6 +149,7 @@ module dcoh_l2_tx
   logic [3:0]        stage_opcode;
   logic [TAG_W-1:0]  stage_tag;
   logic [ADDR_W-1:0] stage_addr;
+  logic [ENTRY_W-1:0] stage_entry;
   logic              skid_valid;
   logic              stage_moves;
 
@@ -168,6 +171,7 @@ module dcoh_l2_tx
       stage_opcode <= grant_opcode;
       stage_tag <= grant_tag;
       stage_addr <= grant_addr;
+      stage_entry <= fill_entry;
     end
   end
 
@@ -176,9 +180,11 @@ module dcoh_l2_tx
   logic [TAG_W-1:0]  skid_tag;
   logic [ADDR_W-1:0] skid_addr;
   logic [LINE_W-1:0] skid_data;
+  logic [ENTRY_W-1:0] skid_entry;
   logic [3:0]        out_opcode;
   logic [TAG_W-1:0]  out_tag;
   logic [ADDR_W-1:0] out_addr;
+  logic [ENTRY_W-1:0] out_entry;
   logic              out_advance;
 
   // l2_tx_ready reaches only the output register and the skid entry's
@@ -203,6 +209,7 @@ module dcoh_l2_tx
       skid_tag <= stage_tag;
       skid_addr <= stage_addr;
       skid_data <= fill_buf_rdata;
+      skid_entry <= stage_entry;
     end
   end
 
@@ -222,17 +229,35 @@ module dcoh_l2_tx
         out_opcode <= skid_opcode;
         out_tag <= skid_tag;
         out_addr <= skid_addr;
+        out_entry <= skid_entry;
         l2_tx_data <= skid_data;
       end else begin
         out_opcode <= stage_opcode;
         out_tag <= stage_tag;
         out_addr <= stage_addr;
+        out_entry <= stage_entry;
         l2_tx_data <= fill_buf_rdata;
       end
     end
   end
 
   assign l2_tx_hdr = make_hdr(out_opcode, out_tag, out_addr, 1'b0, 1'b0);
+
+  // A fill or grant counts as taken once the L2 has it at the port, because
+  // a snoop to the line must not be answered before then. The strobe is
+  // registered to keep l2_tx_ready off the tracker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_done <= 1'b0;
+    end else begin
+      fill_done <= l2_tx_valid && l2_tx_ready
+                   && (out_opcode == F_FILL_S || out_opcode == F_FILL_E || out_opcode == F_GRANT_E);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_done_entry <= out_entry;
+  end
 
   // request credits owed to the L2
   logic               sweep_seen;

@@ -111,6 +111,8 @@ module dcoh_tracker
   output logic [3:0]              fill_opcode,
   output logic [TAG_W-1:0]        fill_tag,
   output logic [ENTRY_W-1:0]      fill_entry,
+  input  logic                    fill_done,
+  input  logic [ENTRY_W-1:0]      fill_done_entry,
 
   // back-invalidates
   output logic                    binv_valid,
@@ -1035,6 +1037,7 @@ module dcoh_tracker
   logic [N-1:0]       fill_candidate;
   logic               fill_go;
   logic [N-1:0]       fill_taken;
+  logic [N-1:0]       fill_accepted;
   logic [TAG_W-1:0]   fill_tag_mux;
   logic [1:0]         fill_answer_mux;
   logic [3:0]         fill_opcode_q;
@@ -1044,7 +1047,8 @@ module dcoh_tracker
   assign fill_load = !fill_valid_q || fill_ready;
   assign fill_candidate = first_one(is_fill & forwards_ok_q);
   assign fill_go = |fill_candidate && fill_load;
-  assign fill_taken = (fill_valid_q && fill_ready) ? decode(fill_entry_q) : '0;
+  assign fill_taken = fill_done ? decode(fill_done_entry) : '0;
+  assign fill_accepted = (fill_valid_q && fill_ready) ? decode(fill_entry_q) : '0;
 
   always_comb begin
     fill_tag_mux = '0;
@@ -1082,8 +1086,9 @@ module dcoh_tracker
   assign fill_tag = fill_tag_q;
   assign fill_entry = fill_entry_q;
 
-  // Credits. An entry whose fill or grant has been taken only installs and
-  // replays before it retires, so it may return its credit then, while at
+  // Credits. An entry whose fill or grant the fabric egress has accepted
+  // only waits for the L2 to take it, installs and replays before it
+  // retires, so it may return its credit then, while at
   // most EARLY_CREDITS entries hold such a credit; the request queue in
   // fabric ingress is sized for the requests that this lets wait. A clean
   // EVICT returns its credit as it takes an EVICT slot, because a slot is
@@ -1092,7 +1097,7 @@ module dcoh_tracker
   logic       early_grant;
   logic       retire_early;
 
-  assign early_grant = |fill_taken && early_count != 2'(EARLY_CREDITS);
+  assign early_grant = |fill_accepted && early_count != 2'(EARLY_CREDITS);
   assign retire_early = retire_now && |(seq_onehot & early_q);
 
   always_ff @(posedge clk) begin
@@ -1166,7 +1171,7 @@ module dcoh_tracker
       tail_d[k] = tail_q[k] && !(r1_take && request_match[k]);
       order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
       upgrade_ok_d[k] = upgrade_ok_q[k];
-      early_d[k] = early_q[k] || (early_grant && fill_taken[k]);
+      early_d[k] = early_q[k] || (early_grant && fill_accepted[k]);
       forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
       forward_stamp_d[k] = forward_stamp_q[k];
       answers_ok_d[k] = answers_ok_q[k] || answers_sent == answer_stamp_q[k];
