@@ -584,6 +584,11 @@ Where an order is not given, it is free, and a checker must accept either.
        wait in the same way, except a clean ``EVICT`` in an ``EVICT`` slot
    * - set conflict with every way of the set reserved by other requests
      - the request waits and looks up again when one of those entries retires
+   * - set conflict, or dirty ``EVICT``, while all eight write-back slots
+       are in use (each from its lookup until its ``WB_ACK``, or until a
+       clean answer to its ``BINV``)
+     - no ``BINV`` is sent; the request holds no snoop, waits, and looks up
+       again when a slot frees
    * - blocked-snoop queue full
      - new snoops wait in the snoop queue, which holds back the host's snoop
        credits; replays always go ahead

@@ -228,7 +228,9 @@ These rules keep the host's order and make every wait finite.
    other two. A snoop without its reservations waits before S1, so a full
    blocked-snoop queue never occupies S1 and replays can always pass.
 #. An entry completes when its host answer (and data, for a read) has
-   arrived and its fill or grant has been taken by the fabric egress. Its
+   arrived and the L2 has taken its fill or grant at the fabric port, so a
+   snoop to the line is never answered while the fill still waits in the
+   fabric egress. Its
    install (the pending way made valid) then goes through the filter first,
    at replay priority, followed by its blocked snoops in arrival order. A
    replayed snoop does not block on its own entry. The entry retires after
@@ -238,11 +240,11 @@ These rules keep the host's order and make every wait finite.
    answer, because each forwarded snoop and each back-invalidate holds a
    snoop-response line. Requests are paced by the L2's N credits. A credit
    goes back when an entry retires, when a clean ``EVICT`` takes an
-   ``EVICT`` slot, or early, when an entry's fill or grant is taken, for at
-   most three entries at a time. R0 never waits: a request that finds no
-   free entry waits in R1, and the two-place request queue behind R0 holds
-   the ones that follow it. Entry lifetime shows that no more than three
-   requests can be waiting.
+   ``EVICT`` slot, or early, when the fabric egress accepts an entry's fill
+   or grant, for at most three entries at a time. R0 never waits: a
+   request that finds no free entry waits in R1, and the two-place request
+   queue behind R0 holds the ones that follow it. Entry lifetime shows that
+   no more than three requests can be waiting.
 #. Host answers and data are taken without waiting for anything on the
    snoop path, and their credits are returned as they are taken. Only the
    snoop channel ever backs up.
@@ -427,7 +429,7 @@ is stricter. The snoop-response line of the ``WB`` goes back when its data
 leaves, as before.
 
 **Credits and the request queue.** An entry returns its credit early when
-its fill or grant is taken by the fabric egress and fewer than three
+the fabric egress accepts its fill or grant and fewer than three
 entries hold an early credit. From then on the entry only installs its line
 and replays its blocked snoops, which takes about as long as the credit
 loop, so the next request is usually in R1 when the entry retires. It
@@ -645,8 +647,9 @@ gives a new snoop or a replay one of them together with an egress answer slot.
 A forwarded or parked snoop keeps its line, which is also its
 forwarded-snoop table entry, until its answer leaves, and a line that comes
 back waits in a release queue that frees one line a cycle. The tracker holds
-at most one line per entry, for a back-invalidate and its writeback, and one
-spare, so N + 1 = 51 lines.
+a line for each back-invalidate and its writeback, each of which also holds
+one of the eight write-back slots, and one spare, so at most nine lines.
+The argument below allows for N + 1 = 51, as before the slots.
 
 The two ends therefore never meet. The tracker takes a line only when every
 line above it is in use, so while snoops keep below line 13 (64 - 51) the
@@ -1265,7 +1268,13 @@ encodings of ``dcoh_pkg``.
      - tracker, l2_tx
      - valid/ready: a fill (``FILL_S``, ``FILL_E``, data from fill buffer
        line ``fill_entry``) or a grant (``GRANT_E``) with the L2 request id.
-       Taken means accepted by the fabric egress (ordering rule 5).
+       The entry's early credit (ordering rule 6) goes back when it is
+       taken here.
+   * - ``fill_done*``
+     - l2_tx, tracker
+     - strobe, one cycle after the L2 took a fill or grant at the port,
+       with its entry ``fill_done_entry``. The entry completes then
+       (ordering rule 5).
    * - ``binv_*``
      - tracker, l2_tx
      - valid/ready: a back-invalidate of ``binv_addr``, tagged with its
