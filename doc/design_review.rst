@@ -353,15 +353,15 @@ protocol models' entry lifetime runs, which are named with them.
        snoops to X are out, so it holds their ``WB_ACK``\ s. Nothing moves
        again.
      - serious
-     - Open. Either an entry takes its write-back slot before it starts to
-       block snoops (a dirty ``EVICT`` at its lookup, a set conflict when
-       it writes the victim way), and a lookup that finds none free waits
-       unsent, or a ``WB`` that finds no free slot leaves under its
-       entry's tag and the entry waits for its own ``WB_ACK`` as in the
-       frozen tracker.
+     - The lookup that sends a ``BINV`` (a dirty ``EVICT``, or a set
+       conflict as it writes the victim way) takes the write-back slot in
+       F4. A lookup that finds none free is dropped there and its entry
+       waits unsent, holding no snoop, and a clean ``BINV_ACK`` returns the
+       slot (rules 8 to 10), as in the protocol models.
      - message model (finding 3 of the entry lifetime runs, seeded fault
        46); bench ``blocked`` (``wb_slots_full``, in both allocation
        orders), which hangs on ``c0dec88`` and ``a07dcdf`` at seeds 1 to 8
+       and passes from ``2d0bc90``
    * - F4-2
      - An ``UPGRADE``'s reservation takes a two-bit error, so its
        ``PEND_S`` way can no longer be read. An ``SNP_INV`` while the
@@ -372,11 +372,11 @@ protocol models' entry lifetime runs, which are named with them.
        frozen RTL does the same, and the final revision keeps its
        tracker and filter here.
      - moderate
-     - Open. A forwarded ``SNP_INV`` can clear the upgrade flag of every
-       unsent entry that it holds under rule 1, whatever the way showed,
-       since ``RD_OWN`` is always safe.
+     - A forwarded ``SNP_INV`` clears the upgrade flag of every unsent
+       entry that it holds under rule 1, whatever the way showed, since
+       ``RD_OWN`` is always safe.
      - bench ``ecc`` (``ecc_pending_upgrade``); it fails on the frozen RTL
-       and on ``c0dec88``
+       and on ``c0dec88``, and passes from ``2d0bc90``
    * - F4-3
      - The specification says that a bad way's half is written back
        unchanged by every write, so only the sweep clears it. An install
@@ -386,8 +386,8 @@ protocol models' entry lifetime runs, which are named with them.
        tracker both do this.
      - minor
      - None needed in the RTL, because the install knows the way's whole
-       content. The specification (Error correction) should say that an
-       install rewrites its own way.
+       content. The specification (Error correction) now says that an
+       install or claim rewrites its own way.
      - none; seen when ``ecc_write_back_slot`` expected the way to stay bad
    * - F4-4
      - With a ``WB``'s tag naming a write-back slot, the reference model
@@ -405,8 +405,9 @@ protocol models' entry lifetime runs, which are named with them.
        credit per retire, and the final revision keeps the F3 set compare
        against entries owed a ``WB_ACK``.
      - minor
-     - Open. Restate them where the base changed, and the final revision
-       when its patch is rewritten on this base.
+     - The base's unit interfaces and rules give the write-back slots,
+       ``fill_done`` and the credits per cycle. The final revision's text
+       is restated when its patch is rewritten on this base.
      - none (document)
    * - F4-6
      - Link ingress takes ``WB_ACK`` only with a write-back slot's tag (128

@@ -68,7 +68,7 @@ record of the first count).
 
 Entries ready for the host are picked round-robin from the last one sent.
 With a lowest-first pick the top entries starved whenever host ``REQ``
-credits ran short. The bench's workload then measures 7.605 GB/s, or 0.152
+credits ran short. The bench's workload then measures 7.589 GB/s, or 0.152
 GB/s per entry against the goal of 0.15, because clean ``EVICT``\ s and
 writebacks waiting for ``WB_ACK`` no longer hold entries and the next
 request waits close to allocation (Entry lifetime).
@@ -476,49 +476,51 @@ fourth attempt). All are in ns of entry time a fill.
    * - free
      - 7.63
      - 1.3
-     - 2.34
+     - 1.38
      - The next request usually waits in R1 and allocates one cycle after
        the retire. Entries without an early credit still wait the full
        loop, and so does one whose credit the L2 spends on an ``EVICT``
-       first.
+       first. The early credit goes back three cycles before the fill
+       reaches the L2, which leaves the loop more time.
    * - lookup wait
      - 1.81
      - 1.1
-     - 1.26
+     - 1.18
      - Only reads wait in entries, 1.06 ns at the frozen rate. Clean
        ``EVICT`` lookups still share the lookup register from their slots.
    * - lookup
      - 6.59
      - 3.8
-     - 4.00
+     - 3.95
      - Reads only. The ``EVICT``\ s' 2.77 ns leave the entries.
    * - same line, victim
      - 0.13
      - 0.1
-     - 0.06
+     - 0.11
      - Dirty ``EVICT``\ s and victims, as before.
    * - issue wait
      - 1.80
      - 1.8
-     - 1.80
+     - 1.79
      - Unchanged.
    * - host
      - 402.72
      - 403
-     - 401.92
+     - 402.44
      - Set by the host's round trip.
    * - fill
      - 1.78
      - 1.8
-     - 1.78
-     - Unchanged.
+     - 4.45
+     - The fill now counts until the L2 takes it at the port (rule 5),
+       three cycles after fabric egress accepts it.
    * - completion
      - 16.78
      - 7.0
-     - 6.40
+     - 5.75
      - The clean ``EVICT``\ s' 3.65 ns leave, and the sequencer, busy about
        78% of cycles, is busy about half of them, so the reads' queueing
-       tail (14.8 cycles on average) shortens to 7.2 cycles.
+       tail (14.8 cycles on average) shortens to 6.4 cycles.
    * - retire
      - 3.62
      - 0
@@ -534,16 +536,16 @@ fourth attempt). All are in ns of entry time a fill.
    * - all but host
      - 40.6
      - 17.5
-     - 17.6
+     - 18.6
      -
    * - total
      - 443.3
      - 420.5
-     - 419.6
-     - 7.61 GB/s planned; the run measures 7.605 GB/s, 0.152 GB/s per
+     - 421.1
+     - 7.61 GB/s planned; the run measures 7.589 GB/s, 0.152 GB/s per
        entry
 
-The rest of an entry's time is now about 17.6 ns a fill, inside the 20 to
+The rest of an entry's time is now about 18.6 ns a fill, inside the 20 to
 22 ns budget, and the completion sequencer is left as it was.
 
 The protocol models check these tables in their entry lifetime runs, with
