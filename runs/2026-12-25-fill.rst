@@ -198,3 +198,128 @@ final revision's patch in ``eco/`` was written against the frozen tracker
 and no longer applies, so the final revision was not built. The goal's row
 in ``tb/pending`` still lists the frozen RTL's 0.144 and must go once this
 RTL is taken.
+
+Review fixes
+------------
+
+The review of this design (design review F4-1 to F4-6) and the protocol
+models' entry lifetime runs found two faults in the tracker, and the
+review's bench cases showed both: ``blocked`` hung in ``wb_slots_full`` and
+``ecc`` failed in ``ecc_pending_upgrade`` at seed 1 on ``a07dcdf`` with the
+review's bench merged::
+
+   ERROR snoop id 43 to line 0x3ae53eb6422c (bank 0 set 22) open since 10057.4 ns (forwarded 0, L2 answered 0)
+   BENCH FAIL blocked: 33 errors
+   ERROR L2 request 3 to line 0x099f80cb0bcc (bank 0 set 230) sent to the host as opcode 3, expected 2
+   BENCH FAIL ecc: 3 errors
+
+A ``WB`` that found all eight write-back slots busy waited in an entry that
+already blocked snoops to its line, so those snoops waited for the
+``WB_ACK``\ s of other lines, which the host holds behind its own snoops.
+The lookup that sends a ``BINV`` (a set conflict or a dirty ``EVICT``) now
+takes the slot in F4, as the models do. With none free the lookup is
+dropped and the entry waits unsent, and a clean ``BINV_ACK`` returns the
+slot. The F3 set hold still starts when the ``WB`` leaves: the models hold
+the set from the lookup, but with that the ``credits`` run's
+``make_lines`` found two freshly filled lines chosen as victims at seed 1.
+A forwarded ``SNP_INV`` now clears the upgrade flag of every unsent entry
+that it holds, so an upgrade whose shared copy a bad way hid goes as
+``RD_OWN``.
+
+The snoop answered before the L2 had the fill (``credits`` seed 18) is
+closed too. The interface's outcome for a snoop to a completing request
+(fill or grant taken by the L2) is the one the reference model checks, so
+the RTL was wrong. Fabric egress now reports each fill or grant that the L2
+takes at the port, a cycle later from a flop, and the entry completes
+then. The early credit still goes back when fabric egress accepts the fill.
+With the early credit also moved to the port the workload dropped to 7.515
+GB/s at seed 1 (mean 7.512, 7.493 at seeds 6 and 7), and the completion
+phase grew from 7.2 to 8.8 cycles.
+
+Every write-back slot now holds a line from its lookup, so at most eight
+back-invalidates are out at a time. The ``credits`` run's snoop-response
+line case required more than N - 4 lines in use, which can no longer
+happen; it now requires the eight write-back slots and the eight egress
+answer slots to hold lines together (``b1050a7``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``a07dcdf``
+     - ``28343df``
+   * - ``fill_gbps``, seed 1 (GB/s)
+     - 7.605
+     - 7.589
+   * - mean over seeds 1 to 8 (GB/s)
+     - 7.603
+     - 7.585
+   * - per entry, seed 1 (GB/s)
+     - 0.1521
+     - 0.1518
+   * - entry time outside the host phase (ns a fill)
+     - 17.64
+     - 18.61
+   * - synthesized cells
+     - 85,758
+     - 85,608
+   * - standard-cell area (um2)
+     - 13,091.1
+     - 13,122.8
+   * - synthesis worst slack (ps)
+     - -107.0
+     - -88.3
+   * - synthesis total negative slack (ns)
+     - -29.5
+     - -24.8
+   * - SLVT share of cells
+     - 11.8%
+     - 9.4%
+
+``fill_gbps`` at seeds 1 to 8 was 7.589, 7.579, 7.584, 7.605, 7.579, 7.579,
+7.589 and 7.573 GB/s. The lifetime monitor for ``workload`` at seed 1::
+
+   lifetime: 13544 cycles of 0.886 ns from 3391 ns, 50 entries, 1425 fills and grants, 14 EVICT lookups
+   lifetime: phase          reads  mean cyc  evicts  mean cyc   entries  ns a fill
+   lifetime: free               0       0.0       0       0.0      0.16       1.38
+   lifetime: lookup wait     1424       1.3      14       1.1      0.14       1.18
+   lifetime: lookup          1423       4.4      14       4.4      0.47       3.95
+   lifetime: same line          0       0.0       1       3.0      0.00       0.00
+   lifetime: victim             0       0.0      13      13.4      0.01       0.11
+   lifetime: issue wait      1423       2.0       0       0.0      0.21       1.79
+   lifetime: host            1425     457.0       0       0.0     47.79     402.44
+   lifetime: fill            1425       5.0       0       0.0      0.53       4.45
+   lifetime: completion      1424       6.4      14       4.1      0.68       5.75
+
+The fill phase grows by three cycles, and the free and completion phases
+shrink because the early credit now arrives three cycles ahead of the
+completion. The worst synthesized path is still the link ingress tag into
+an entry's next state.
+
+``signoff run signoff/dcoh.toml --only bench,goals,coverage,mutants -j 4
+--out build/so_fix`` on ``28343df``::
+
+   PASS  bench        16 of 16 items passed, 392 s
+   PASS  coverage     3 of 3 items passed, 395 s
+   PASS  mutants      2 of 2 items passed, 1098 s
+   ERROR goals        4 of 5 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2
+   figures: bench_fill_gbps=7.589 bench_tracker_entries=50 bench_snoop_miss_cycles=6 fill_gbps_per_entry=0.15178
+
+Coverage reaches 99.6% of lines and 99.1% of branches. The mutants part
+catches 27 of 30 mutants and 17 of 20 in control logic. Of the six
+survivors, five sit in logic that this change did not touch (the
+snoop-response free list, a forwarded-snoop table clock gate, link
+ingress, the blocked-snoop queue and fabric egress arbitration). The sixth,
+bit 5 of the tracker's writeback line index stuck at 1, follows from the
+write-back slots: the tracker takes lines from the top of the free list
+and now holds at most nine, so that bit is always 1 in every run.
+``die_area_um2`` needs a layout. ``make equiv`` proves the synthesized
+netlist equal to the RTL, and ``make xcheck`` passes. All twelve runs pass
+at seeds 1 to 8, and at seeds 9 to 24 (``credits`` 18 included).
+
+Not run on this RTL: layout, the routed sign-off parts, the gate-level
+simulation, the power run and the protocol models. The models' entry
+lifetime runs hold the set of a write-back slot from its lookup, which the
+RTL does from the ``WB``'s departure, and no model was run against that
+difference.

@@ -35,3 +35,4 @@ release-1-final,2026-12-24,f68574d,signoff,0.0449,0.0,0.0026,,0,18520.4,2026-12-
 hold-trial-1,2026-12-24,71975f9,slack,0.0450,0.0,0.0036,,,,2026-12-24-final-signoff.rst
 synth-frozen-2,2026-12-25,65f5954,synth,-0.1795,-86.266,,,,12894.7,2026-12-25-fill.rst
 synth-fill4,2026-12-25,a07dcdf,synth,-0.1070,-29.535,,,,13091.1,2026-12-25-fill.rst
+synth-fill4-review,2026-12-25,28343df,synth,-0.0883,-24.754,,,,13122.8,2026-12-25-fill.rst
