@@ -317,6 +317,12 @@ and now holds at most nine, so that bit is always 1 in every run.
 ``die_area_um2`` needs a layout. ``make equiv`` proves the synthesized
 netlist equal to the RTL, and ``make xcheck`` passes. All twelve runs pass
 at seeds 1 to 8, and at seeds 9 to 24 (``credits`` 18 included).
+``credits`` at seeds 25 to 100 and ``evict``, ``collide``, ``blocked``,
+``flood``, ``reset_main``, ``reset_skew`` and ``ecc`` at seeds 25 to 60
+all pass but ``credits`` 58, which fails as on the frozen RTL and
+``a07dcdf`` (``line ... did not reach L2 state L2_S (it is L2_I)``): the
+run's setup fills a set with eight fresh lines and a set conflict picks
+one of them as its victim.
 
 Not run on this RTL: layout, the routed sign-off parts, the gate-level
 simulation, the power run and the protocol models. The models' entry
