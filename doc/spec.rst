@@ -31,13 +31,15 @@ Units
        data from the snoop-response buffer, output registers
    * - ``dcoh_l2_rx``
      - fabric input register (R0), decode of requests, snoop answers and
-       back-invalidate answers, L2 data into the snoop-response buffer
+       back-invalidate answers, two-place request queue, L2 data into the
+       snoop-response buffer
    * - ``dcoh_l2_tx``
      - fabric output register and skid, fills and grants, forwarded snoops,
        back-invalidates, request credit return
    * - ``dcoh_tracker``
      - N entries in flops, match-and-allocate, entry state machines, issue
-       to the host, victims and writebacks
+       to the host, victims and writebacks, ``EVICT`` slots and write-back
+       slots
    * - ``dcoh_blocked_queue``
      - N/2 slots linked per tracker entry, replay in arrival order
    * - ``dcoh_filter``
@@ -66,10 +68,10 @@ record of the first count).
 
 Entries ready for the host are picked round-robin from the last one sent.
 With a lowest-first pick the top entries starved whenever host ``REQ``
-credits ran short. The bench's workload then measures 7.21 GB/s, or 0.144
-GB/s per entry against the goal of 0.15. The limit is the completion
-sequencer, which serves one entry at a time, and clean ``EVICT``\ s also
-hold entries and sequencer slots.
+credits ran short. The bench's workload then measures 7.589 GB/s, or 0.152
+GB/s per entry against the goal of 0.15, because clean ``EVICT``\ s and
+writebacks waiting for ``WB_ACK`` no longer hold entries and the next
+request waits close to allocation (Entry lifetime).
 
 Pipelines
 ---------
@@ -200,14 +202,24 @@ These rules keep the host's order and make every wait finite.
    earlier request holds, so with no credit a request waits in the tracker
    and snoops to its line go on. A snoop that finds a ``PEND_S`` way treats
    it as a shared copy: ``SNP_DATA`` is answered ``RSP_S``, and ``SNP_INV``
-   is forwarded, the way becomes ``PEND`` and the upgrade is sent as a read
-   for ownership.
+   is forwarded and the way becomes ``PEND``. Every unsent upgrade that a
+   forwarded ``SNP_INV`` holds is then sent as a read for ownership, whatever
+   its way showed, because a snoop forwarded for a bad way in the set may
+   also have taken the L2's shared copy. ``RD_OWN`` is always safe.
 #. An entry is sent to the host only after every snoop that arrived on the
    link before the entry was allocated has left F4 or joined the
    blocked-snoop queue. Each entry records the snoop arrival count when it is
-   allocated, and snoop control counts snoops in order as they leave F4.
+   allocated, and snoop control counts snoops in order as they leave F4. An
+   entry that looks up again after a wait records the count again at that
+   lookup, because a snoop to its line that arrived during the wait can
+   still be in the snoop queue, and the host ordered it ahead of the
+   request.
 #. A request that matches a live entry gets an entry of its own, which waits
-   until the older entry retires.
+   until the older entry retires. A clean ``EVICT`` that matches no live
+   entry takes an ``EVICT`` slot instead, when one is free (see Entry
+   lifetime). A request that finds no free entry (or slot) waits in R1,
+   matches again every cycle and acts only in the cycle in which it is
+   allocated, as a stalled S1 does.
 #. A new snoop enters S1 only with a blocked-snoop slot, a link egress answer
    slot and a snoop-response line reserved for it. The snoop-response line's
    index is also the snoop's forwarded-snoop table entry and its tag at the
@@ -216,7 +228,9 @@ These rules keep the host's order and make every wait finite.
    other two. A snoop without its reservations waits before S1, so a full
    blocked-snoop queue never occupies S1 and replays can always pass.
 #. An entry completes when its host answer (and data, for a read) has
-   arrived and its fill or grant has been taken by the fabric egress. Its
+   arrived and the L2 has taken its fill or grant at the fabric port, so a
+   snoop to the line is never answered while the fill still waits in the
+   fabric egress. Its
    install (the pending way made valid) then goes through the filter first,
    at replay priority, followed by its blocked snoops in arrival order. A
    replayed snoop does not block on its own entry. The entry retires after
@@ -224,7 +238,13 @@ These rules keep the host's order and make every wait finite.
    its list.
 #. The fabric ingress never refuses a snoop answer or a back-invalidate
    answer, because each forwarded snoop and each back-invalidate holds a
-   snoop-response line. Requests are paced by the L2's N credits.
+   snoop-response line. Requests are paced by the L2's N credits. A credit
+   goes back when an entry retires, when a clean ``EVICT`` takes an
+   ``EVICT`` slot, or early, when the fabric egress accepts an entry's fill
+   or grant, for at most three entries at a time. R0 never waits: a
+   request that finds no free entry waits in R1, and the two-place request
+   queue behind R0 holds the ones that follow it. Entry lifetime shows that
+   no more than three requests can be waiting.
 #. Host answers and data are taken without waiting for anything on the
    snoop path, and their credits are returned as they are taken. Only the
    snoop channel ever backs up.
@@ -235,30 +255,41 @@ These rules keep the host's order and make every wait finite.
    line, the entry sends it to the host as ``WB``, and the victim is resolved
    when the ``WB`` is on the link. Only then does the way become ``PEND``
    for the entry's own line and the entry's own request go to the host. The
-   entry retires only after its ``WB_ACK``. Until then every L2 request
-   (read, upgrade or ``EVICT``) whose lookup falls in the entry's bank and
-   set waits until the entry retires and then looks up again, because once
-   the way is ``PEND`` nothing names the victim line. The compare is made in
-   F3 against the sets of the entries owed a ``WB_ACK``, so S1 is untouched. The entry's own request goes
-   only after the snoops that joined it through the victim way have
-   replayed.
-#. An L2 ``EVICT`` takes an entry and looks up like a request. A clean
-   ``EVICT`` writes its way invalid and never blocks a snoop. A dirty
-   ``EVICT`` blocks snoops from its lookup, which writes the way invalid,
-   until its writeback has left on the link, and in between it sends
-   ``BINV`` as a victim does, also when the lookup finds the line gone,
+   lookup that finds the conflict also takes a write-back slot in F4, which
+   keeps the victim's bank and set and gives the ``WB`` its tag, so the
+   ``WB`` never waits and the entry does not wait for ``WB_ACK``. A lookup
+   that finds all eight slots in use is dropped in F4 before it writes the
+   victim way, and its entry waits unsent, holding no snoop, until a slot
+   frees (rule 10). A clean answer to the ``BINV`` frees the slot at once.
+   Until the ``WB_ACK`` frees the slot, every L2 request
+   (read, upgrade or an ``EVICT`` in an entry) whose lookup falls in the
+   slot's bank and set waits and then looks up again, because once the way
+   is ``PEND`` nothing names the victim line. The compare is made in F3
+   against the live write-back slots, so S1 is untouched. The entry's own
+   request goes only after the snoops that joined it through the victim way
+   have replayed.
+#. A clean ``EVICT`` in an ``EVICT`` slot looks up in allocation order
+   with the entries' first lookups and writes its way invalid (Entry
+   lifetime). Any other L2 ``EVICT`` takes an entry and looks up like a
+   request. A clean ``EVICT`` writes its way invalid and never blocks a
+   snoop. A dirty ``EVICT`` blocks snoops from its lookup, which writes the
+   way invalid, until its writeback has left on the link, and in between it
+   sends ``BINV`` as a victim does, also when the lookup finds the line gone,
    because only the L2's answer tells whether it still holds the line. It
    writes back only if that answer is dirty. Before the lookup a snoop to
    the line is handled from the filter, so a forwarded snoop takes the
-   dirty line from the L2 and ends the ``EVICT`` there.
+   dirty line from the L2 and ends the ``EVICT`` there. A dirty ``EVICT``
+   takes its write-back slot at its lookup as a victim's entry does (rule
+   8), and its entry completes once the ``WB`` has left.
 #. A snoop that finds a victim way (``EVICT`` at F4), or matches a
    blocking ``EVICT`` entry in S1, joins that entry's
    list and replays when the victim is resolved. It then finds the line no
    longer held and is answered ``RSP_I``. It never waits for ``WB_ACK``,
    because the host may hold ``WB_ACK`` until its own snoop to the line is
-   answered. A request that finds a victim way, or whose bank and set are
-   those of an entry still waiting for its ``WB_ACK``, waits until that
-   entry retires and then looks up again. Such a request has not been sent
+   answered. A request that finds a victim way waits until the entry that
+   owns it retires, and one whose bank and set are those of a live
+   write-back slot, or that needs a slot and finds none, waits until a
+   write-back slot frees, and each then looks up again. Such a request has not been sent
    to the host and holds no snoop, so a host that holds ``WB_ACK`` behind its
    own snoop to the line cannot deadlock it.
 
@@ -268,7 +299,13 @@ These rules keep the host's order and make every wait finite.
    egress. Snoop control passes answers to link egress in the order they
    were counted, so the count is exact. This keeps a read from overtaking
    the dirty answer of a snoop that the L2 answered just before asking for
-   the line again, which would let the host answer from stale memory.
+   the line again, which would let the host answer from stale memory. The
+   L2 may also ask for the line before its answer has arrived, so a lookup
+   (other than an ``EVICT`` slot's) whose bank and set are those of a
+   forward that the L2 has not answered is dropped in F4, like one held by
+   a write-back slot, and its entry looks up again after the L2's next
+   answer. Snoop control keeps the bank and set of each unanswered forward,
+   at most eight (one per egress answer slot).
 #. A fill, grant or ``BINV`` is offered to the fabric egress only after
    every forwarded snoop queued before the entry's host request (for a
    ``BINV``, before its lookup) has been taken by it. The fabric egress is
@@ -281,6 +318,287 @@ completion, so a host that holds a writeback behind its own snoop cannot
 deadlock the gateway. The host learns the line's value from the writeback,
 which the ordered link delivers before the snoop's answer.
 
+Entry lifetime
+~~~~~~~~~~~~~~
+
+The fill bandwidth is N lines per entry lifetime, so at the goal of 0.15
+GB/s per entry (7.50 GB/s at N = 50) an entry may spend 426.7 ns a fill.
+The host phase takes 403 to 405 ns of that, which leaves about 22 ns for
+everything else. The frozen RTL spent 40.6 ns, about half of it on work
+that was not the entry's own round trip: clean ``EVICT``\ s held entries
+through a lookup and a turn of the completion sequencer, dirty ``EVICT``\ s
+and victims held theirs for about 460 cycles until ``WB_ACK``, and every
+request waited for the credit loop (retire, ``l2_req_credit``, the L2, R0,
+R1, about four cycles) after its entry was already free. We take that work
+out of the entries with three small tables and an earlier credit. The
+completion sequencer stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 78
+
+   * - table
+     - size
+     - contents
+   * - ``EVICT`` slots
+     - 2
+     - line address (46 bits) and valid bit of a clean ``EVICT`` waiting
+       for its lookup; slot s has the lookup index N + s (50 and 51)
+   * - write-back slots
+     - 8
+     - bank and set (line address bits 8:0), entry index until the ``WB``
+       has left, valid bit and sent bit; slot s gives its ``WB`` the link
+       tag 128 + s
+   * - request queue
+     - 2
+     - L2 requests (opcode, request id, address, dirty bit) behind R0,
+       in the fabric ingress
+   * - early-credit count
+     - 0 to 3
+     - entries that have already returned their credit and not retired
+
+**Clean EVICTs.** In R1 a clean ``EVICT`` that matches no live entry takes
+the lowest free ``EVICT`` slot, in the same one-cycle match-and-allocate
+step in which a request takes an entry. A clean ``EVICT`` that matches a
+live entry, or finds both slots taken, takes an entry as before. The
+``EVICT`` returns its credit as it takes the slot. The slot's lookup index
+joins the queue of first lookups in allocation order, and the slot frees
+when its lookup is loaded into the lookup register. The slot needs no
+address compare in R1 and never uses the completion sequencer, for these
+reasons:
+
+* Every lookup of a request allocated after the ``EVICT`` is loaded after
+  it. First lookups leave in allocation order, and a lookup that goes
+  ahead of them (a request that waited and looks up again) belongs to an
+  entry that first looked up earlier, or chained behind one that did.
+* A lookup whose set an earlier access in F2 to F4 may write stalls in F1,
+  and the write-back goes first, so no later lookup reads the set before
+  the ``EVICT``'s write.
+* The lookup can find the line's way valid (it goes ``I``), find no way
+  (nothing is written), or find it pending. A ``PEND`` or ``PEND_S`` way of
+  the line belongs to an entry of that line, which was either live in the
+  ``EVICT``'s R1 cycle (so the ``EVICT`` took an entry) or allocated later
+  (so it looks up later). An ``EVICT`` way is a victim that an entry is
+  giving up, and that entry's claim removes the line, so the slot's
+  ``EVICT`` ends there without a write. The tracker ignores the result of
+  a slot's lookup.
+* The F3 compares against the write-back slots and the unanswered
+  forwards (rules 8 and 11) do not apply to a slot's lookup: a line that the
+  L2 still holds clean is never the victim of a write-back awaiting
+  ``WB_ACK`` nor a line whose dirty answer is on its way, and writing
+  another line of the set invalid changes nothing that those need.
+* A snoop to the line is handled from the filter before and after the
+  lookup, so a clean ``EVICT`` never blocks a snoop (rule 9).
+
+**Write-backs.** An entry takes its write-back slot in F4 of the lookup
+that will send a ``BINV``: a set conflict, or a dirty ``EVICT`` that does
+not wait for a pending way of its line. The lowest free slot takes the bank
+and set and the entry's index, and the entry keeps the slot number with
+its victim tag. With no slot free the lookup is dropped like a held one
+(below), so the victim way is not written and no snoop joins the entry.
+The ``WB`` leaves with tag 128 + s as soon as the L2's dirty answer is in,
+and a clean answer frees the slot instead. When link egress reports the
+``WB`` on the link, a victim's entry goes on to claim its way and a dirty
+``EVICT``'s entry completes, as before, but neither waits for ``WB_ACK``.
+Link ingress passes every ``WB_ACK`` to the tracker, and one whose tag is
+that of a slot whose ``WB`` has left (128 to 135) frees the slot. Any other
+``WB_ACK`` is unexpected and counts in ``proto_error``.
+
+We first let the ``WB`` take its slot when it was ready to leave, and let it
+wait in its entry while all eight were in use. That entry already blocked
+snoops to its line (rules 9 and 10), so those snoops waited for the
+``WB_ACK``\ s of other lines, which the host may hold until its own snoops
+are answered: with the blocked-snoop queue full of such snoops nothing
+moved again. The message model with the entry lifetime tables found the
+same deadlock. Taking the slot at the lookup leaves every wait for a slot in
+an entry that has not been sent and blocks nothing.
+
+F3 compares the set of every
+lookup of an entry with the eight slots. A lookup that matches a live slot
+is dropped in F4, and its entry waits (``WAIT_ANY``) until an entry
+retires, a slot frees or the L2 answers a forward (rule 11), and then looks
+up again. The waiting entries see a slot free one cycle late, from a flop,
+which keeps the link ingress tag off every entry's next state. A held
+lookup that reaches F4 in that late cycle looks up again at once, because
+its F3 compare saw the slot just before it went. The compare takes only
+slots whose ``WB`` has left, as before: until then the victim way is still
+``EVICT`` and names its entry, so a lookup of the victim line waits for
+that entry, and one of another line of the set may reserve a way. The
+protocol models hold the set from the lookup that takes the slot, which
+is stricter. The snoop-response line of the ``WB`` goes back when its data
+leaves, as before.
+
+**Credits and the request queue.** An entry returns its credit early when
+the fabric egress accepts its fill or grant and fewer than three
+entries hold an early credit. From then on the entry only installs its line
+and replays its blocked snoops, which takes about as long as the credit
+loop, so the next request is usually in R1 when the entry retires. It
+allocates in the cycle after the retire. A request that finds no free entry
+waits in R1, and R1 loads from the head of the request queue, or from R0
+when the queue is empty, in a cycle in which R1 is empty or allocates.
+Fabric egress adds up the credits of a cycle (a retire without an early
+credit, an early credit and a clean ``EVICT`` taking a slot, so up to three)
+and pulses ``l2_req_credit`` once a cycle while any is owed.
+
+The queue never overflows. Each of the N credits is at the L2, in a request
+on its way (R0, the queue, R1), held by an entry, or owed by fabric egress.
+An ``EVICT`` slot holds no credit, and a request never waits for one, since
+a clean ``EVICT`` that finds both slots taken goes to an entry. An entry
+that returned its credit early still occupies its place, and there are at
+most three of them. A request waits only while every entry is occupied,
+and then at most three credits are outside the entries, so at most three
+requests are waiting: one in R1 and two in the queue. R0 therefore never waits, and snoop answers and
+back-invalidate answers, which share it, pass as rule 6 requires. The L2
+still holds at most N credits.
+
+A request that waited in R1 takes its snoop arrival stamp (rule 2) when it
+is allocated. The snoops that arrived while it waited found no entry for
+it and went through the filter. The request then waits for them to leave
+F4, as a request that arrived after them would. The snoop-first order of
+S1 and R1 in one cycle is unchanged.
+
+**Phase budget.** The lifetime monitor in the testbench splits each entry's
+time into phases. The frozen column is its table for the ``workload`` run
+at seed 1 on the frozen RTL (run record Fill bandwidth per tracker entry),
+the planned column is what the change was designed to give, and the
+measured column is the same run on this RTL (run record Fill bandwidth,
+fourth attempt). All are in ns of entry time a fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 9 57
+
+   * - phase
+     - frozen
+     - planned
+     - measured
+     - reason
+   * - free
+     - 7.63
+     - 1.3
+     - 1.38
+     - The next request usually waits in R1 and allocates one cycle after
+       the retire. Entries without an early credit still wait the full
+       loop, and so does one whose credit the L2 spends on an ``EVICT``
+       first. The early credit goes back three cycles before the fill
+       reaches the L2, which leaves the loop more time.
+   * - lookup wait
+     - 1.81
+     - 1.1
+     - 1.18
+     - Only reads wait in entries, 1.06 ns at the frozen rate. Clean
+       ``EVICT`` lookups still share the lookup register from their slots.
+   * - lookup
+     - 6.59
+     - 3.8
+     - 3.95
+     - Reads only. The ``EVICT``\ s' 2.77 ns leave the entries.
+   * - same line, victim
+     - 0.13
+     - 0.1
+     - 0.11
+     - Dirty ``EVICT``\ s and victims, as before.
+   * - issue wait
+     - 1.80
+     - 1.8
+     - 1.79
+     - Unchanged.
+   * - host
+     - 402.72
+     - 403
+     - 402.44
+     - Set by the host's round trip.
+   * - fill
+     - 1.78
+     - 1.8
+     - 4.45
+     - The fill now counts until the L2 takes it at the port (rule 5),
+       three cycles after fabric egress accepts it.
+   * - completion
+     - 16.78
+     - 7.0
+     - 5.75
+     - The clean ``EVICT``\ s' 3.65 ns leave, and the sequencer, busy about
+       78% of cycles, is busy about half of them, so the reads' queueing
+       tail (14.8 cycles on average) shortens to 6.4 cycles.
+   * - retire
+     - 3.62
+     - 0
+     - 0
+     - The wait for ``WB_ACK`` moves to the write-back slots.
+   * - victim set
+     - 0.60
+     - 0.6
+     - 0
+     - The hold now waits for a write-back slot instead of an entry, and
+       also for an unanswered forward (rule 11). No lookup was held in the
+       window.
+   * - all but host
+     - 40.6
+     - 17.5
+     - 18.6
+     -
+   * - total
+     - 443.3
+     - 420.5
+     - 421.1
+     - 7.61 GB/s planned; the run measures 7.589 GB/s, 0.152 GB/s per
+       entry
+
+The rest of an entry's time is now about 18.6 ns a fill, inside the 20 to
+22 ns budget, and the completion sequencer is left as it was.
+
+The protocol models check these tables in their entry lifetime runs, with
+one ``EVICT`` slot, one write-back slot and one early credit, and take the
+write-back slot at the lookup as above. The new stamps of rule 2 and the
+hold of rule 11 are checked only by the testbench.
+
+**Area.** The tables and the queue add about 370 flops and their muxes,
+snoop control's table of unanswered forwards adds eight banks and sets,
+and every entry gets a clock gate for its snoop stamp. The tracker loses
+the N set compares against the entries owed a ``WB_ACK``, the N ``WB_ACK``
+flags and their decode. The plan estimated +50 um2. Synthesis of the
+frozen RTL and of this one with the same synthesis settings (run record
+Fill bandwidth, fourth attempt) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen RTL
+     - this RTL
+     - change
+   * - synthesized cells
+     - 85,058
+     - 85,758
+     - +700
+   * - standard-cell area (um2)
+     - 12,894.7
+     - 13,091.1
+     - +196.4
+   * - tracker area (um2)
+     - 5,020.1
+     - 4,728.6
+     - -291.5
+   * - snoop control area (um2)
+     - 2,094.2
+     - 2,160.9
+     - +66.7
+   * - fabric ingress area (um2)
+     - 168.0
+     - 224.6
+     - +56.6
+   * - logic that synthesis placed at the top level (um2)
+     - 714.9
+     - 1,075.2
+     - +360.3
+
+The change costs about 0.8 points of utilization in both revisions (1 point
+is 238.6 um2 of cells). The final revision's listed utilization miss
+(67.53% against 67.5%) therefore widens to about 68.4% if its victim buffer
+is carried over unchanged, and the base revision's utilization rises by
+the same amount.
+
 Error correction
 ~~~~~~~~~~~~~~~~
 
@@ -290,7 +608,11 @@ one, a snoop that would be answered directly is forwarded to the L2 instead,
 and the error log records bank, set and way. Such a way is also never a hit,
 a free way or a victim, and every write to its word (an install, a lookup's
 reservation or victim, a snoop's update, an ``EVICT``) writes that half back
-unchanged, so only the sweep after the next ``rst_n`` clears it. A request
+unchanged. The one exception is an install or claim of the way itself:
+it knows the way's whole contents and rewrites it, tag and state, so a
+two-bit error in an entry's own reserved way is gone once the entry
+installs, and snoops to the set are answered from the filter again.
+Otherwise only the sweep after the next ``rst_n`` clears a bad way. A request
 whose set holds nothing but bad and reserved ways waits as when every way is
 reserved. A corrected word is written back with the next update of its set.
 
@@ -327,8 +649,9 @@ gives a new snoop or a replay one of them together with an egress answer slot.
 A forwarded or parked snoop keeps its line, which is also its
 forwarded-snoop table entry, until its answer leaves, and a line that comes
 back waits in a release queue that frees one line a cycle. The tracker holds
-at most one line per entry, for a back-invalidate and its writeback, and one
-spare, so N + 1 = 51 lines.
+a line for each back-invalidate and its writeback, each of which also holds
+one of the eight write-back slots, and one spare, so at most nine lines.
+The argument below allows for N + 1 = 51, as before the slots.
 
 The two ends therefore never meet. The tracker takes a line only when every
 line above it is in use, so while snoops keep below line 13 (64 - 51) the
@@ -887,22 +1210,27 @@ encodings of ``dcoh_pkg``.
        control counts these for the arrival stamp of ordering rule 2.
    * - ``hrsp_*``
      - link_rx, tracker
-     - strobe: a host answer (``GO_E``, ``WB_ACK``, ``DATA_S``, ``DATA_E``)
-       for entry ``hrsp_entry``. For data, the line is written into fill
-       buffer line ``hrsp_entry`` at the same edge and can be read from the
-       next cycle on.
+     - strobe: a host answer (``GO_E``, ``DATA_S``, ``DATA_E``) for entry
+       ``hrsp_entry``. For data, the line is written into fill buffer line
+       ``hrsp_entry`` at the same edge and can be read from the next cycle
+       on.
+   * - ``wback_ack_*``
+     - link_rx, tracker
+     - strobe: a ``WB_ACK`` with link tag ``wback_ack_tag``, which frees
+       the write-back slot of that tag.
    * - ``treq_*``
      - tracker, link_tx
      - valid/ready: a request (``RD_SHARED``, ``RD_OWN``, ``UPGRADE``) or a
        writeback (``WB``, data in snoop-response line ``treq_line``) for
-       the host. link_tx sends them in the order taken. An entry counts as
+       the host, with its link tag ``treq_tag``. link_tx sends them in the
+       order taken. An entry counts as
        sent from the edge at which it is taken. ``treq_credit`` is high
        while a ``REQ`` credit is left after the requests already taken and
        the one offered, and the tracker offers a request only then.
    * - ``wb_sent_*``
      - link_tx, tracker
-     - strobe: the ``WB`` of entry ``wb_sent_entry`` is on the link this
-       cycle.
+     - strobe: the ``WB`` of write-back slot ``wb_sent_slot`` is on the link
+       this cycle.
    * - ``srsp_*``
      - snoop_ctrl, link_tx
      - strobe: a snoop answer (``RSP_I``, ``RSP_S``, ``RSP_I_DATA``,
@@ -923,9 +1251,11 @@ encodings of ``dcoh_pkg``.
        snoop-response line, which goes back to the free list.
    * - ``lreq_*``
      - l2_rx, tracker
-     - strobe from the fabric input register (R0): an L2 request
-       (``RD_SHARED``, ``RD_OWN``, ``UPGRADE``, ``EVICT`` with
-       ``lreq_dirty``). It is never refused; credits pace them.
+     - valid/ready (``lreq_take``): the oldest L2 request (``RD_SHARED``,
+       ``RD_OWN``, ``UPGRADE``, ``EVICT`` with ``lreq_dirty``), from the
+       request queue or straight from the fabric input register (R0) when
+       the queue is empty. R1 takes it in every cycle in which R1 is empty
+       or allocates. The queue never overflows (Entry lifetime).
    * - ``fsnp_rsp_*``
      - l2_rx, snoop_ctrl
      - strobe: the L2 answered the forwarded snoop whose tag is
@@ -940,7 +1270,13 @@ encodings of ``dcoh_pkg``.
      - tracker, l2_tx
      - valid/ready: a fill (``FILL_S``, ``FILL_E``, data from fill buffer
        line ``fill_entry``) or a grant (``GRANT_E``) with the L2 request id.
-       Taken means accepted by the fabric egress (ordering rule 5).
+       The entry's early credit (ordering rule 6) goes back when it is
+       taken here.
+   * - ``fill_done*``
+     - l2_tx, tracker
+     - strobe, one cycle after the L2 took a fill or grant at the port,
+       with its entry ``fill_done_entry``. The entry completes then
+       (ordering rule 5).
    * - ``binv_*``
      - tracker, l2_tx
      - valid/ready: a back-invalidate of ``binv_addr``, tagged with its
@@ -950,10 +1286,16 @@ encodings of ``dcoh_pkg``.
      - valid/ready: a forwarded snoop (``SNP_INV``, ``SNP_DATA``), tagged
        with its snoop-response line. Snoop control queues them, so F4 never
        waits for the fabric.
+   * - ``forward_open*``, ``forward_answered``
+     - snoop_ctrl, tracker
+     - the bank and set of each forward that the L2 has not answered, and a
+       strobe for each L2 answer, for the hold of rule 11.
    * - ``credit_return``
      - tracker, l2_tx
-     - strobe: an entry retired. l2_tx pulses ``l2_req_credit`` once for
-       each, and N times after the sweep, one pulse per cycle.
+     - count (0 to 3) of credits returned this cycle: a retire without an
+       early credit, an early credit and a clean ``EVICT`` taking a slot.
+       l2_tx pulses ``l2_req_credit`` once for each, and N times after the
+       sweep, one pulse per cycle.
    * - ``snp_line_*``, ``trk_line_*``
      - snoop_ctrl and tracker, rsp_buf
      - line allocation: ``*_req`` asks, ``*_gnt`` in the same cycle grants

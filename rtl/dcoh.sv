@@ -100,17 +100,19 @@ module dcoh
   logic                 hrsp_valid;
   logic [3:0]           hrsp_opcode;
   logic [ENTRY_W-1:0]   hrsp_entry;
+  logic                 wback_ack_valid;
+  logic [TAG_W-1:0]     wback_ack_tag;
 
   // requests and writebacks to the host
   logic                 treq_valid;
   logic                 treq_ready;
   logic                 treq_credit;
   logic [3:0]           treq_opcode;
-  logic [ENTRY_W-1:0]   treq_entry;
+  logic [TAG_W-1:0]     treq_tag;
   logic [ADDR_W-1:0]    treq_addr;
   logic [RSP_LINE_W-1:0] treq_line;
   logic                 wb_sent_valid;
-  logic [ENTRY_W-1:0]   wb_sent_entry;
+  logic [WRITEBACK_SLOT_W-1:0] wb_sent_slot;
 
   // snoop answers to the host
   logic                 srsp_valid;
@@ -122,6 +124,7 @@ module dcoh
 
   // L2 requests
   logic                 lreq_valid;
+  logic                 lreq_take;
   logic [3:0]           lreq_opcode;
   logic [TAG_W-1:0]     lreq_tag;
   logic [ADDR_W-1:0]    lreq_addr;
@@ -142,6 +145,8 @@ module dcoh
   logic [3:0]           fill_opcode;
   logic [TAG_W-1:0]     fill_tag;
   logic [ENTRY_W-1:0]   fill_entry;
+  logic                 fill_done;
+  logic [ENTRY_W-1:0]   fill_done_entry;
 
   // back-invalidates to the L2
   logic                 binv_valid;
@@ -157,7 +162,7 @@ module dcoh
   logic [ADDR_W-1:0]    fsnp_addr;
 
   // request credit return
-  logic                 credit_return;
+  logic [1:0]           credit_return;
 
   // fill buffer ports
   logic                 fill_buf_wen;
@@ -225,6 +230,8 @@ module dcoh
     .hrsp_valid        (hrsp_valid),
     .hrsp_opcode       (hrsp_opcode),
     .hrsp_entry        (hrsp_entry),
+    .wback_ack_valid   (wback_ack_valid),
+    .wback_ack_tag     (wback_ack_tag),
     .fill_buf_wen      (fill_buf_wen),
     .fill_buf_waddr    (fill_buf_waddr),
     .fill_buf_wdata    (fill_buf_wdata),
@@ -232,7 +239,7 @@ module dcoh
   );
 
   // link egress
-  dcoh_link_tx #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_link_tx (
+  dcoh_link_tx u_link_tx (
     .clk               (clk),
     .rst_n             (rst_sync_n),
     .lnk_tx_hdr_valid  (lnk_tx_hdr_valid),
@@ -247,11 +254,11 @@ module dcoh
     .treq_ready        (treq_ready),
     .treq_credit       (treq_credit),
     .treq_opcode       (treq_opcode),
-    .treq_entry        (treq_entry),
+    .treq_tag          (treq_tag),
     .treq_addr         (treq_addr),
     .treq_line         (treq_line),
     .wb_sent_valid     (wb_sent_valid),
-    .wb_sent_entry     (wb_sent_entry),
+    .wb_sent_slot      (wb_sent_slot),
     .srsp_valid        (srsp_valid),
     .srsp_opcode       (srsp_opcode),
     .srsp_tag          (srsp_tag),
@@ -275,6 +282,7 @@ module dcoh
     .l2_rx_hdr       (l2_rx_hdr),
     .l2_rx_data      (l2_rx_data),
     .lreq_valid      (lreq_valid),
+    .lreq_take       (lreq_take),
     .lreq_opcode     (lreq_opcode),
     .lreq_tag        (lreq_tag),
     .lreq_addr       (lreq_addr),
@@ -306,6 +314,8 @@ module dcoh
     .fill_opcode    (fill_opcode),
     .fill_tag       (fill_tag),
     .fill_entry     (fill_entry),
+    .fill_done      (fill_done),
+    .fill_done_entry (fill_done_entry),
     .binv_valid     (binv_valid),
     .binv_ready     (binv_ready),
     .binv_line      (binv_line),
@@ -479,8 +489,7 @@ module dcoh
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
   logic                    lookup_hold;
-  logic                    lost_shared_valid;
-  logic [ENTRY_W-1:0]      lost_shared_entry;
+  logic                    forward_inv;
 
   // snoop results
   logic                    sres_blocked;
@@ -493,6 +502,9 @@ module dcoh
   logic                    forward_queued;
   logic                    forward_taken;
   logic [1:0]              answer_counted;
+  logic [EGRESS_RSP_SLOTS-1:0] forward_open;
+  logic [EGRESS_RSP_SLOTS-1:0][BANK_SET_W-1:0] forward_open_set;
+  logic                    forward_answered;
 
   // blocked-snoop slots and replays
   logic                    slot_valid;
@@ -529,6 +541,7 @@ module dcoh
     .rst_n               (rst_sync_n),
     .scan_en             (scan_en),
     .lreq_valid          (lreq_valid),
+    .lreq_take           (lreq_take),
     .lreq_opcode         (lreq_opcode),
     .lreq_tag            (lreq_tag),
     .lreq_addr           (lreq_addr),
@@ -538,6 +551,9 @@ module dcoh
     .forward_queued      (forward_queued),
     .forward_taken       (forward_taken),
     .answer_counted      (answer_counted),
+    .forward_open        (forward_open),
+    .forward_open_set    (forward_open_set),
+    .forward_answered    (forward_answered),
     .answer_sent         (rsp_slot_free),
     .s1_snoop            (s1_snoop),
     .s1_replay           (s1_replay),
@@ -563,8 +579,7 @@ module dcoh
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
     .lookup_hold         (lookup_hold),
-    .lost_shared_valid   (lost_shared_valid),
-    .lost_shared_entry   (lost_shared_entry),
+    .forward_inv         (forward_inv),
     .update_valid        (update_valid),
     .update_entry        (update_entry),
     .update_addr         (update_addr),
@@ -580,20 +595,24 @@ module dcoh
     .hrsp_valid          (hrsp_valid),
     .hrsp_opcode         (hrsp_opcode),
     .hrsp_entry          (hrsp_entry),
+    .wback_ack_valid     (wback_ack_valid),
+    .wback_ack_tag       (wback_ack_tag),
     .treq_valid          (treq_valid),
     .treq_ready          (treq_ready),
     .treq_credit         (treq_credit),
     .treq_opcode         (treq_opcode),
-    .treq_entry          (treq_entry),
+    .treq_tag            (treq_tag),
     .treq_addr           (treq_addr),
     .treq_line           (treq_line),
     .wb_sent_valid       (wb_sent_valid),
-    .wb_sent_entry       (wb_sent_entry),
+    .wb_sent_slot        (wb_sent_slot),
     .fill_valid          (fill_valid),
     .fill_ready          (fill_ready),
     .fill_opcode         (fill_opcode),
     .fill_tag            (fill_tag),
     .fill_entry          (fill_entry),
+    .fill_done           (fill_done),
+    .fill_done_entry     (fill_done_entry),
     .binv_valid          (binv_valid),
     .binv_ready          (binv_ready),
     .binv_line           (binv_line),
@@ -701,6 +720,9 @@ module dcoh
     .forward_queued      (forward_queued),
     .forward_taken       (forward_taken),
     .answer_counted      (answer_counted),
+    .forward_open        (forward_open),
+    .forward_open_set    (forward_open_set),
+    .forward_answered    (forward_answered),
     .srsp_valid          (srsp_valid),
     .srsp_opcode         (srsp_opcode),
     .srsp_tag            (srsp_tag),
@@ -750,8 +772,7 @@ module dcoh
     .sres_forward          (sres_forward),
     .sres_join             (sres_join),
     .sres_owner            (sres_owner),
-    .lost_shared_valid     (lost_shared_valid),
-    .lost_shared_entry     (lost_shared_entry),
+    .forward_inv           (forward_inv),
     .lres_valid            (lres_valid),
     .lres_entry            (lres_entry),
     .lres_reserve          (lres_reserve),

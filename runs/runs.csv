@@ -35,3 +35,6 @@ release-1-final,2026-12-24,f68574d,signoff,0.0449,0.0,0.0026,,0,18520.4,2026-12-
 hold-trial-1,2026-12-24,71975f9,slack,0.0450,0.0,0.0036,,,,2026-12-24-final-signoff.rst
 area-1-medium,2026-12-25,65f5954,place,0.0351,0.0,,,,16877.0,2026-12-25-area.rst
 area-1,2026-12-25,077315a,place,0.0297,0.0,,,,16622.9,2026-12-25-area.rst
+synth-frozen-2,2026-12-25,65f5954,synth,-0.1795,-86.266,,,,12894.7,2026-12-25-fill.rst
+synth-fill4,2026-12-25,a07dcdf,synth,-0.1070,-29.535,,,,13091.1,2026-12-25-fill.rst
+synth-fill4-review,2026-12-25,28343df,synth,-0.0883,-24.754,,,,13122.8,2026-12-25-fill.rst
