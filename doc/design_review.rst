@@ -7,7 +7,7 @@ testbench on the frozen RTL added eight more (V-1 to V-8): four mutants that
 no test catches, the AHB-Lite reset rules, and two points that the interface
 had left open. The work on fill bandwidth after freeze added five (F-1 to
 F-5), and closing the block for sign-off four more (C-1 to C-4). The entry
-lifetime design of the fourth attempt at the fill goal added F4-1 to F4-6,
+lifetime design of the fourth attempt at the fill goal added F4-1 to F4-7,
 in a section of their own. Each row gives the failing case, its severity,
 the fix in the design or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` plusarg; the protocol
@@ -331,6 +331,15 @@ named run. The cases were written from the specification and first run on
 the tracker of commit ``c0dec88``. Two findings were also reached by the
 protocol models' entry lifetime runs, which are named with them.
 
+The sign-off mutants of the new tracker (bench, coverage and mutants passing
+with the two failing cases left out) kept the base's four survivors and
+added one (F4-7). The arguments of V-1 to V-4 still hold. The tracker
+still holds at most one snoop-response line per entry and a spare, because
+an entry's writeback line goes back when its data leaves, before the entry
+can take another, so forwards stay below line 13 (V-1, V-2). A victim's
+entry still sends its own request only after the ``WB`` (V-4, now checked
+in ``evict`` as F4-4 gives).
+
 .. list-table::
    :header-rows: 1
    :widths: 7 31 8 30 24
@@ -400,13 +409,14 @@ protocol models' entry lifetime runs, which are named with them.
      - bench ``evict`` (``conflict_without_slot``): the allocating read
        must reach the host after its victim's ``WB``
    * - F4-5
-     - Parts of the specification still describe the frozen tracker. The
-       unit interfaces give ``WB_ACK`` and ``wb_sent`` per entry and one
+     - Parts of the specification still described the frozen tracker. The
+       unit interfaces gave ``WB_ACK`` and ``wb_sent`` per entry and one
        credit per retire, and the final revision keeps the F3 set compare
        against entries owed a ``WB_ACK``.
      - minor
-     - Open. Restate them where the base changed, and the final revision
-       when its patch is rewritten on this base.
+     - The unit interfaces are restated (``3159651``). The final
+       revision's sections are still open, for when its patch is rewritten
+       on this base.
      - none (document)
    * - F4-6
      - Link ingress takes ``WB_ACK`` only with a write-back slot's tag (128
@@ -420,6 +430,19 @@ protocol models' entry lifetime runs, which are named with them.
      - message model, victim run (finding 4, seeded fault 47); the final
        revision's bench case ``victim_wb_ack_tag``, not yet written, since
        the final revision's bench is a patch in ``eco/``
+   * - F4-7
+     - The fabric egress's last-source flop has bit 1 inverted (a
+       surviving mutant), so after a fill it offers fills first again and
+       a forwarded snoop waits until no fill or ``BINV`` is ready.
+     - minor
+     - None. The interface leaves free the order in which a fill, a
+       ``BINV`` and a forward that are ready together leave, and rule 12
+       offers a fill or ``BINV`` only once the forwards queued before its
+       request or lookup have been taken. A forward therefore waits at
+       most for the fills and ``BINV``\ s already due when it was queued,
+       fewer than N each, and no run can tell the mutant by its outcome.
+       The mutant stays a survivor.
+     - none; the reference model checks rule 12's order in every run
 
 Final revision
 --------------
