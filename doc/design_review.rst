@@ -7,7 +7,7 @@ testbench on the frozen RTL added eight more (V-1 to V-8): four mutants that
 no test catches, the AHB-Lite reset rules, and two points that the interface
 had left open. The work on fill bandwidth after freeze added five (F-1 to
 F-5), and closing the block for sign-off four more (C-1 to C-4). The entry
-lifetime design of the fourth attempt at the fill goal added F4-1 to F4-7,
+lifetime design of the fourth attempt at the fill goal added F4-1 to F4-8,
 in a section of their own. Each row gives the failing case, its severity,
 the fix in the design or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` plusarg; the protocol
@@ -443,6 +443,23 @@ in ``evict`` as F4-4 gives).
        fewer than N each, and no run can tell the mutant by its outcome.
        The mutant stays a survivor.
      - none; the reference model checks rule 12's order in every run
+   * - F4-8
+     - The L2 reads A shared and holds ``l2_tx_ready`` low when the host's
+       ``DATA_S`` arrives, so the fill waits in fabric egress. The entry
+       completes (ordering rule 5: fill taken by the fabric egress),
+       installs and retires, and a host ``SNP_DATA`` of A is answered
+       ``RSP_S`` from the filter while the L2 has not taken the fill. The
+       interface gives the completion as the fill taken by the L2, and the
+       snoop waits until then. The frozen RTL does the same (the run
+       record of the fourth attempt saw it at random seeds).
+     - minor
+     - Open. Coherence holds, because the L2 gets the shared copy that the
+       answer reports and every forward to A follows the fill through the
+       in-order fabric egress. Either the interface and the reference
+       model take completion at the fabric egress, as rule 5 does, or the
+       entry completes when the L2 takes the fill, at about three cycles a
+       fill.
+     - bench ``collide`` (``fill_in_egress``); it fails on ``621c5e5``
 
 Final revision
 --------------

@@ -813,6 +813,31 @@ module dcoh_tb;
     evict_then_read();
     evict_after_fill();
     r1_wait_stamp();
+    fill_in_egress();
+  endtask
+
+  // A read's fill waits in fabric egress with l2_tx_ready low while the host snoops the line. The
+  // interface lets the snoop go only once the L2 has taken the fill (the request's completion).
+  task automatic fill_in_egress();
+    for (int round = 0; round < 2; round++) begin
+      line_addr_t addr = fresh_line(round, 60 + round);
+      real deadline = $realtime + 3000.0;
+      hold_shared_grants();
+      u_l2.request(L_RD_SHARED, addr);
+      while (!u_host.read_out_for(addr) && $realtime < deadline)
+        @(negedge clk);
+      while (u_host.read_out_for(addr) && $realtime < deadline)
+        @(negedge clk);
+      settings.hold_l2_ready = 1;
+      release_shared_grants();
+      repeat (60) @(negedge clk);
+      u_host.snoop(addr, (round == 0) ? H_SNP_DATA : H_SNP_INV);
+      repeat (200) @(negedge clk);
+      settings.hold_l2_ready = 0;
+      wait_snoop_done(addr, 3000.0);
+      wait_settled(addr, 3000.0);
+    end
+    bench_note("collide: snoops while a fill waits in fabric egress done");
   endtask
 
   // Every entry is taken when the L2's UPGRADE goes out on the first early credit, so it waits in R1,
