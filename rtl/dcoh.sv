@@ -145,6 +145,8 @@ module dcoh
   logic [3:0]           fill_opcode;
   logic [TAG_W-1:0]     fill_tag;
   logic [ENTRY_W-1:0]   fill_entry;
+  logic                 fill_done;
+  logic [ENTRY_W-1:0]   fill_done_entry;
 
   // back-invalidates to the L2
   logic                 binv_valid;
@@ -312,6 +314,8 @@ module dcoh
     .fill_opcode    (fill_opcode),
     .fill_tag       (fill_tag),
     .fill_entry     (fill_entry),
+    .fill_done      (fill_done),
+    .fill_done_entry (fill_done_entry),
     .binv_valid     (binv_valid),
     .binv_ready     (binv_ready),
     .binv_line      (binv_line),
@@ -485,8 +489,7 @@ module dcoh
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
   logic                    lookup_hold;
-  logic                    lost_shared_valid;
-  logic [ENTRY_W-1:0]      lost_shared_entry;
+  logic                    forward_inv;
 
   // snoop results
   logic                    sres_blocked;
@@ -576,8 +579,7 @@ module dcoh
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
     .lookup_hold         (lookup_hold),
-    .lost_shared_valid   (lost_shared_valid),
-    .lost_shared_entry   (lost_shared_entry),
+    .forward_inv         (forward_inv),
     .update_valid        (update_valid),
     .update_entry        (update_entry),
     .update_addr         (update_addr),
@@ -609,6 +611,8 @@ module dcoh
     .fill_opcode         (fill_opcode),
     .fill_tag            (fill_tag),
     .fill_entry          (fill_entry),
+    .fill_done           (fill_done),
+    .fill_done_entry     (fill_done_entry),
     .binv_valid          (binv_valid),
     .binv_ready          (binv_ready),
     .binv_line           (binv_line),
@@ -768,8 +772,7 @@ module dcoh
     .sres_forward          (sres_forward),
     .sres_join             (sres_join),
     .sres_owner            (sres_owner),
-    .lost_shared_valid     (lost_shared_valid),
-    .lost_shared_entry     (lost_shared_entry),
+    .forward_inv           (forward_inv),
     .lres_valid            (lres_valid),
     .lres_entry            (lres_entry),
     .lres_reserve          (lres_reserve),
