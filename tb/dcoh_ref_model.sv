@@ -565,6 +565,11 @@ package dcoh_ref_model_pkg;
       if (tag < snoop_line_limit())
         return $sformatf("back-invalidate of %s uses snoop-response line %0d, below the tracker's lines (from %0d)",
                          describe(addr), tag, snoop_line_limit());
+      // each back-invalidate and its writeback also hold a write-back slot, so the tracker's lines are the
+      // top WRITEBACK_SLOTS and its spare
+      if (tag < RSP_LINES - WRITEBACK_SLOTS - 1)
+        return $sformatf("back-invalidate of %s uses snoop-response line %0d, below the %0d lines that the write-back slots and the spare allow",
+                         describe(addr), tag, WRITEBACK_SLOTS + 1);
       binvs[tag] = line;
       line.binv_tag = tag;
       counts.binvs++;
@@ -641,6 +646,9 @@ package dcoh_ref_model_pkg;
       if (tracker_side > tracker_entries)
         return $sformatf("%0d back-invalidates and unsent writebacks hold snoop-response lines, more than the %0d tracker entries",
                          tracker_side, tracker_entries);
+      if (tracker_side > WRITEBACK_SLOTS)
+        return $sformatf("%0d back-invalidates and unsent writebacks hold snoop-response lines, more than the %0d write-back slots",
+                         tracker_side, WRITEBACK_SLOTS);
       return "";
     endfunction
 
