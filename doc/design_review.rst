@@ -7,7 +7,7 @@ testbench on the frozen RTL added eight more (V-1 to V-8): four mutants that
 no test catches, the AHB-Lite reset rules, and two points that the interface
 had left open. The work on fill bandwidth after freeze added five (F-1 to
 F-5), and closing the block for sign-off four more (C-1 to C-4). The entry
-lifetime design of the fourth attempt at the fill goal added F4-1 to F4-8,
+lifetime design of the fourth attempt at the fill goal added F4-1 to F4-10,
 in a section of their own. Each row gives the failing case, its severity,
 the fix in the design or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` plusarg; the protocol
@@ -331,14 +331,13 @@ named run. The cases were written from the specification and first run on
 the tracker of commit ``c0dec88``. Two findings were also reached by the
 protocol models' entry lifetime runs, which are named with them.
 
-The sign-off mutants of the new tracker (bench, coverage and mutants passing
-with the two failing cases left out) kept the base's four survivors and
-added one (F4-7). The arguments of V-1 to V-4 still hold. The tracker
-still holds at most one snoop-response line per entry and a spare, because
-an entry's writeback line goes back when its data leaves, before the entry
-can take another, so forwards stay below line 13 (V-1, V-2). A victim's
-entry still sends its own request only after the ``WB`` (V-4, now checked
-in ``evict`` as F4-4 gives).
+The sign-off mutants of the new tracker (``3639dbd`` with every case below,
+bench, coverage and mutants passing) kept the base's four survivors and
+added two (F4-7, F4-10). The arguments of V-1 to V-4 still hold. The
+tracker holds at most nine snoop-response lines, the highest free ones, so
+forwards stay below line 13 (V-1, V-2). A victim's entry still sends its own
+request only after the ``WB`` (V-4, now checked in ``evict`` as F4-4
+gives).
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +460,37 @@ in ``evict`` as F4-4 gives).
        in-order fabric egress.
      - bench ``collide`` (``fill_in_egress``); it fails on ``621c5e5`` and
        passes from ``28343df``
+   * - F4-9
+     - Every ``WB`` holds one of the eight write-back slots from its lookup
+       to its ``WB_ACK``, about a ``BINV`` round trip and a host round trip
+       (some 490 cycles), so writebacks leave at most eight per 0.45 us. An
+       L2 that streams writes (reads for ownership, writes, dirty
+       ``EVICT``\ s of its 48 lines, over 256 lines) got 1.47 GB/s of fills
+       and 384 writebacks in 20 us on ``3639dbd``, against 4.04 GB/s and
+       951 on the frozen RTL, whose entries each held their own
+       ``WB_ACK``. With the mix that the final revision is sized for (every
+       fill displacing a victim, a quarter of them dirty), slot demand is
+       about 152 cycles a fill, so eight slots stop fills near 0.053 a
+       cycle (3.8 GB/s) on the base path.
+     - moderate
+     - Open. Size the write-back slots from the writeback rate (16 to 24
+       slots with tags 128 to 151 cost a few hundred flops), or let a
+       lookup that finds no free slot go on with its entry holding its own
+       ``WB_ACK`` under its entry's tag and the frozen set compare.
+     - none in the bench, whose runs measure no writeback rate; the
+       figures come from a probe run outside it
+   * - F4-10
+     - Bit 5 of a writeback's snoop-response line stuck at 1 in link
+       egress's request queue (a surviving mutant of the RTL with the
+       slots taken at the lookup).
+     - minor
+     - None. Back-invalidates and their writebacks now hold write-back
+       slots, so the tracker holds at most nine lines, always the highest
+       free ones (55 to 63), and bit 5 of a writeback's line is always 1.
+       The mutant stays a survivor.
+     - reference model, every run: each back-invalidate's tag is 55 or
+       more, and back-invalidates with unsent writebacks number at most
+       eight
 
 Final revision
 --------------
