@@ -7,11 +7,12 @@ PNR_EXE := /usr/local/bin/laypnr
 SYNTH_SCRIPT := tools/synth.tcl
 synth_run = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
-# Settings of each revision's synthesis. The base keeps those it was signed off with. The final
-# revision is mapped at high effort with area as the goal, which takes about 1.5% off its cell area.
-# High effort alone leaves the tracker's paths about 10 ps closer to the clock by synthesis's own
-# estimate, so the final revision also aims at 0.975 of each period (22 ps of clk).
-synth_settings.base := SYNTH_EFFORT=medium
+# Settings of each revision's synthesis. Both revisions are mapped at high effort with area as the
+# goal, which takes about 1.5% off the cell area. High effort alone leaves the tracker's paths about
+# 10 ps closer to the clock by synthesis's own estimate, so synthesis also aims at 0.975 of each
+# period (22 ps of clk). The base took these settings with the entry lifetime tables, which put it
+# at 62.06% utilization at medium effort, over its band of 61 +- 1.
+synth_settings.base := SYNTH_EFFORT=high SYNTH_GOAL=area SYNTH_AIM=0.975
 synth_settings.final := SYNTH_EFFORT=high SYNTH_GOAL=area SYNTH_AIM=0.975
 
 # layout: ORFS drives the place-and-route tool in place of openroad
