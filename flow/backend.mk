@@ -53,13 +53,13 @@ final_settings := $(corner_settings) \
   MACRO_POWER_W=0.003 \
   DCOH_BUMPS=$(abspath $(LAYOUT))/bumps.tsv
 
-# ECO on the routed design, timed on the flow's extraction unless ECO_SPEF_DIR names a folder of
-# CORNER.spef files from the same layout
+# ECO on the routed design, timed on parasitics extracted as sign-off extracts them, unless
+# ECO_SPEF_DIR names a folder of CORNER.spef files from the same layout
 ECO_SPEF_DIR ?=
 eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(RESULTS)/6_final.odb \
   ECO_INPUT_SDC=$(RESULTS)/6_final.sdc \
-  ECO_SPEF=$(RESULTS)/6_final.spef \
+  ECO_SPEF=$(RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # A stage's settings are part of its inputs: each list is kept, as written here, in a file that
@@ -129,9 +129,21 @@ $(RESULTS)/6_final.odb: $(OUT)/sums/finish.sum
 
 finish: $(RESULTS)/6_final.odb
 
+# Parasitics of the routed layout for the ECO's timing, from the final report's DEF by OpenROAD's
+# extractor with the kit's via resistance, which is how sign-off extracts them. The router's own
+# extraction gives about 13% more capacitance, so the ECO read hold about 2 ps better than sign-off
+# (run record Physical items of release 1.1).
+EXTRACT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(UTILIZATION_LEFS)
+extract = PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_LEFS="$(EXTRACT_LEFS)" \
+  EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(2).log 2>&1 \
+  || (tail -20 $(2).log; exit 1)
+
+$(RESULTS)/6_final_extracted.spef: $(RESULTS)/6_final.odb flow/extract.tcl
+	$(call extract,$(RESULTS)/6_final.def,$@)
+
 # ECO on the routed database, then its own final reports
-$(eval $(call content_sum,eco,$(RESULTS)/6_final.odb flow/eco.tcl $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv \
-  $(OUT)/sums/eco.settings tools/tools.mk))
+$(eval $(call content_sum,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final_extracted.spef flow/eco.tcl $(FINAL_SCRIPTS) \
+  $(LAYOUT)/bumps.tsv $(OUT)/sums/eco.settings tools/tools.mk))
 
 $(ECO_RESULTS)/6_final.odb: $(OUT)/sums/eco.sum
 	$(orfs) $(eco_settings) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run

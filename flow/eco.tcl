@@ -12,8 +12,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Parasitics of the routed design for each corner: the flow's extraction, or files of the same
-# layout (sign-off's, say) named by corner in ECO_SPEF_DIR.
+# Parasitics of the routed design for each corner: ECO_SPEF, extracted as sign-off extracts, or
+# files of the same layout named by corner in ECO_SPEF_DIR.
 foreach corner $::env(CORNERS) {
   set spef $::env(ECO_SPEF)
   if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {

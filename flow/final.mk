@@ -171,7 +171,7 @@ FINAL_ECO_HOLD_MARGIN ?= 6
 final_eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(FINAL_RESULTS)/6_final.odb \
   ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final.sdc \
-  ECO_SPEF=$(FINAL_RESULTS)/6_final.spef \
+  ECO_SPEF=$(FINAL_RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR) \
   ECO_CLOCK_CELLS="$(FINAL_ECO_CLOCK_CELLS)" ECO_CLOCK_NETS="$(FINAL_ECO_CLOCK_NETS)" \
   HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN)
@@ -181,8 +181,11 @@ $(FINAL)/sums/eco.settings: FORCE
 	$(file >$@.new,$(value final_eco_settings)$(value final_settings) FINAL_ECO_HOLD_MARGIN=$(FINAL_ECO_HOLD_MARGIN))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call final_sum,eco,$(FINAL_RESULTS)/6_final.odb flow/eco.tcl $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv \
-  $(FINAL)/sums/eco.settings tools/tools.mk))
+$(FINAL_RESULTS)/6_final_extracted.spef: $(FINAL_RESULTS)/6_final.odb flow/extract.tcl
+	$(call extract,$(FINAL_RESULTS)/6_final.def,$@)
+
+$(eval $(call final_sum,eco,$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final_extracted.spef flow/eco.tcl \
+  $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv $(FINAL)/sums/eco.settings tools/tools.mk))
 
 $(FINAL_ECO_RESULTS)/6_final.odb: $(FINAL)/sums/eco.sum
 	$(final_orfs) $(final_eco_settings) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run
