@@ -22,15 +22,18 @@ corner_settings := CORNERS='slow fast' \
 # reset's assertion bound loses all of it too. LVT buffers gave 348 ps at the slow corner, SLVT 275.
 # The scan_en check stops a placement that left the enable unbuffered. Slew on its nets is held by the
 # repairs, and it switches only between shift and capture, so a net of 100 loads is acceptable.
-cts_settings := $(corner_settings) \
+# tree_settings(BUFFERS) gives the stage's settings with the tree built of BUFFERS.
+CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+tree_settings = $(corner_settings) \
   PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
   SKIP_CTS_REPAIR_TIMING=1 \
-  CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}' \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {$(1)}' \
   CTS_WIRE_LAYER=M5 \
   CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_SL \
   SCAN_ENABLE_MAX_FANOUT=100 \
   PORT_BUFFER=BUFx2_ASAP7_75t_L
+cts_settings := $(call tree_settings,$(CTS_BUFFERS))
 
 # global and detailed routing, filler cells
 route_settings := $(corner_settings) \

@@ -34,13 +34,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A clock branch that routing left late: its buffers are resized (ECO_CLOCK_CELLS, instance:cell) and
-# its nets (ECO_CLOCK_NETS) routed again, since the tree itself was balanced before routing.
-foreach pair [expr {[info exists ::env(ECO_CLOCK_CELLS)] ? $::env(ECO_CLOCK_CELLS) : {}}] {
-  lassign [split $pair :] name cell
-  replace_cell [get_cells $name] [get_lib_cells */$cell]
-}
-
 repair_design_helper
 repair_timing_helper
 
@@ -76,10 +69,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [expr {[info exists ::env(ECO_CLOCK_NETS)] ? $::env(ECO_CLOCK_NETS) : {}}] {
-  dict set touched $name [$block findNet $name]
-}
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+# A clock net routed again after the repair moves the arrivals that the repair judged hold by.
+set clock_nets [lmap net [dict values $touched] {
+  expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}
+}]
+puts "eco: [llength $clock_nets] clock nets to route again: [lsort $clock_nets]"
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

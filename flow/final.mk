@@ -120,11 +120,24 @@ $(FINAL_RESULTS)/3_place.odb: $(FINAL)/sums/place.sum
 
 final-place: $(FINAL_RESULTS)/3_place.odb
 
+# Clock tree
+# The tree may also use BUFx16f. With the base's three sizes, the east branch over the tracker
+# (clkbuf_4_7_0_clk, clkbuf_5_31__f_clk) came out of routing up to 41 ps later than the tree had
+# planned, on a level-5 net routed a third longer than its spanning tree, and the port registers
+# under it lay 55 ps from the mean. With BUFx16f the tree covers the east end with fewer and shorter
+# nets, and no leaf comes out more than 16 ps late (run record Physical items of release 1.1).
+FINAL_CTS_BUFFERS := $(CTS_BUFFERS) BUFx16f_ASAP7_75t_SL
+final_cts_settings := $(call tree_settings,$(FINAL_CTS_BUFFERS))
+
+$(FINAL)/sums/cts.settings: FORCE
+	$(file >$@.new,$(value final_cts_settings))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(eval $(call final_sum,cts,$(FINAL_RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(CTS_SCRIPTS) \
-  $(OUT)/sums/cts.settings tools/tools.mk tools/layout.mk))
+  $(FINAL)/sums/cts.settings tools/tools.mk tools/layout.mk))
 
 $(FINAL_RESULTS)/4_cts.odb: $(FINAL)/sums/cts.sum
-	$(final_orfs) FLOW_VARIANT=final $(cts_settings) do-cts
+	$(final_orfs) FLOW_VARIANT=final $(final_cts_settings) do-cts
 	$(call write_def,$@,$(FINAL_RESULTS)/4_cts.def)
 
 $(FINAL_LAYOUT)/4_cts_clock_report.txt: $(FINAL_RESULTS)/4_cts.odb scripts/clock_report
@@ -160,11 +173,6 @@ final-finish: $(FINAL_RESULTS)/6_final.odb
 
 # ECO on the routed database, then its own final reports
 FINAL_ECO_SPEF_DIR ?=
-# The tracker's east branch of the clock tree came out 50 ps late after routing (clknet_5_31__f_clk,
-# 125 um of wire for twelve leaf buffers in the crowded east end of the filter band).
-FINAL_ECO_CLOCK_CELLS := clkbuf_5_31__f_clk:BUFx16f_ASAP7_75t_SL clkbuf_leaf_532_clk:BUFx12f_ASAP7_75t_SL \
-  clkbuf_leaf_535_clk:BUFx16f_ASAP7_75t_SL
-FINAL_ECO_CLOCK_NETS := clknet_5_31__f_clk clknet_leaf_532_clk clknet_leaf_535_clk
 # Hold margin of the ECO's repair, in ps, as in every stage unless given (run record Whole sign-off
 # of the final revision, Hold margin trial).
 FINAL_ECO_HOLD_MARGIN ?= 6
@@ -173,7 +181,6 @@ final_eco_settings := $(route_settings) \
   ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final.sdc \
   ECO_SPEF=$(FINAL_RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR) \
-  ECO_CLOCK_CELLS="$(FINAL_ECO_CLOCK_CELLS)" ECO_CLOCK_NETS="$(FINAL_ECO_CLOCK_NETS)" \
   HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN)
 
 $(shell mkdir -p $(FINAL)/sums)
