@@ -7,21 +7,30 @@ source [file join [file dirname [info script]] reports.tcl]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_DB)
-read_sdc $::env(ECO_INPUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics of the routed design for each corner: ECO_SPEF, extracted as sign-off extracts, or
 # files of the same layout named by corner in ECO_SPEF_DIR.
-foreach corner $::env(CORNERS) {
-  set spef $::env(ECO_SPEF)
-  if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-    set spef $::env(ECO_SPEF_DIR)/$corner.spef
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_SPEF)
+    if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+      set spef $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+    puts "eco: $corner parasitics from $spef"
+    read_spef -corner $corner $spef
   }
-  puts "eco: $corner parasitics from $spef"
-  read_spef -corner $corner $spef
 }
+read_parasitics
+
+# Port delays count from the clock's mean arrival at the registers. The constraints that the stages
+# wrote keep the reference register that the tree stage picked, so the committed ones are read again
+# on the extracted layout, as sign-off reads them, and the parasitics after them, since their loads
+# are set later.
+set ::clock_tree_built 1
+read_sdc $::env(DCOH_SDC)
+read_parasitics
 write_corner_slack $::env(REPORTS_DIR)/7_eco_before_slack.tsv
 
 # cells as they stand
@@ -34,22 +43,40 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Registers, clock gates and clock buffers are locked through the repair. It would otherwise move or
+# resize some of them to make room, and their clock nets, routed again after it, would move the
+# arrivals that it had judged hold by.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+      break
+    }
+  }
+}
+
 repair_design_helper
 repair_timing_helper
 
-# Only new and resized cells may move: the rest are locked around legalization.
-set locked {}
+# Only new and resized cells may move in legalization.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked $name
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
