@@ -61,6 +61,7 @@ final_settings := $(corner_settings) \
 ECO_SPEF_DIR ?=
 eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(RESULTS)/6_final.odb \
+  ECO_INPUT_SDC=$(RESULTS)/6_final.sdc \
   ECO_SPEF=$(RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 

@@ -7,30 +7,21 @@ source [file join [file dirname [info script]] reports.tcl]
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_DB)
+read_sdc $::env(ECO_INPUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics of the routed design for each corner: ECO_SPEF, extracted as sign-off extracts, or
 # files of the same layout named by corner in ECO_SPEF_DIR.
-proc read_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    set spef $::env(ECO_SPEF)
-    if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
-      set spef $::env(ECO_SPEF_DIR)/$corner.spef
-    }
-    puts "eco: $corner parasitics from $spef"
-    read_spef -corner $corner $spef
+foreach corner $::env(CORNERS) {
+  set spef $::env(ECO_SPEF)
+  if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+    set spef $::env(ECO_SPEF_DIR)/$corner.spef
   }
+  puts "eco: $corner parasitics from $spef"
+  read_spef -corner $corner $spef
 }
-read_parasitics
-
-# Port delays count from the clock's mean arrival at the registers. The constraints that the stages
-# wrote keep the reference register that the tree stage picked, so the committed ones are read again
-# on the extracted layout, as sign-off reads them, and the parasitics after them, since their loads
-# are set later.
-set ::clock_tree_built 1
-read_sdc $::env(DCOH_SDC)
-read_parasitics
 write_corner_slack $::env(REPORTS_DIR)/7_eco_before_slack.tsv
 
 # cells as they stand

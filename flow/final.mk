@@ -178,6 +178,7 @@ FINAL_ECO_SPEF_DIR ?=
 FINAL_ECO_HOLD_MARGIN ?= 6
 final_eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(FINAL_RESULTS)/6_final.odb \
+  ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final.sdc \
   ECO_SPEF=$(FINAL_RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR) \
   HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN)
