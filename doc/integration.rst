@@ -169,13 +169,18 @@ Setup uncertainty is 27 ps on ``clk`` and 75 ps on ``hclk``, hold
 uncertainty 8 ps on both, with 5% on-chip variation and twice that on the
 SRAM macros. Hold inside the block is repaired to 6 ps in the flow, because
 flat timing at the level above reads hold inside a block a few ps worse than
-the block alone. Sign-off reads less margin than that at the fast corner,
-+4.4 ps in the base and +2.6 ps in the final revision (runs ``signoff-4``
-and ``signoff-5``), so hold inside the block must be checked flat at the
-level above, the final revision's first. Its worst hold paths end at the
-write-data pins of the fill buffer macros, from the link ingress registers;
-a hold margin of 10 ps in its ECO gained only 1 ps there (run record Whole
-sign-off of the final revision, Hold margin trial). The Liberty views are written one corner to a session (slow: SS,
+the block alone. The ECO times hold on parasitics extracted as sign-off
+extracts them, and keeps the registers and the clock tree in place, so
+sign-off reads about that margin at the fast corner: +5.1 ps in the base
+and +6.1 ps in the final revision (runs ``phys-8`` and ``phys-7``, run
+record Physical items of release 1.1). That is the hold margin each
+revision leaves for flat timing at the level above. The base's worst hold
+paths are its L2 data inputs (``l2_rx_data`` to ``u_l2_rx.r0_data``),
+which the flow counts from another reference register for the mean arrival
+than sign-off does, and the final revision's worst is a scan path inside
+the tracker.
+
+The Liberty views are written one corner to a session (slow: SS,
 0.63 V, 100 C; fast: FF), since with both corners loaded the fast view took
 the slow corner's clock-to-output and hid hold misses. They are written from
 the functional constraints without ``set_driving_cell``, which would count

@@ -33,3 +33,19 @@ signoff-5,2026-12-24,9223bf5,signoff,0.0449,0.0,0.0026,,0,18520.4,2026-12-24-fin
 release-1-base,2026-12-24,b495587,signoff,0.0308,0.0,0.0044,,0,16751.9,2026-12-24-release.rst
 release-1-final,2026-12-24,f68574d,signoff,0.0449,0.0,0.0026,,0,18520.4,2026-12-24-release.rst
 hold-trial-1,2026-12-24,71975f9,slack,0.0450,0.0,0.0036,,,,2026-12-24-final-signoff.rst
+phys-1,2026-12-25,65f5954,slack,0.0449,0.0,0.0026,,,,2026-12-25-physical.rst
+phys-2,2026-12-25,09462f3,slack,0.0449,0.0,0.0036,,,,2026-12-25-physical.rst
+cts-ndr-none,2026-12-25,09462f3,finish,0.0036,0.0,0.0001,,,,2026-12-25-physical.rst
+cts-dist30,2026-12-25,09462f3,finish,-0.0866,-3.488,-0.0057,,,,2026-12-25-physical.rst
+cts-buf16,2026-12-25,09462f3,finish,0.0141,0.0,0.0043,,,,2026-12-25-physical.rst
+phys-3,2026-12-25,f3da32a,slack,0.0276,0.0,0.0061,,,,2026-12-25-physical.rst
+phys-4,2026-12-25,f3da32a,slack,0.0308,0.0,0.0056,,,,2026-12-25-physical.rst
+threads-base-8,2026-12-25,65f5954,eco,0.0229,0.0,0.0062,,,,2026-12-25-physical.rst
+threads-base-4,2026-12-25,65f5954,eco,0.0229,0.0,0.0062,,,,2026-12-25-physical.rst
+threads-final-4,2026-12-25,f3da32a,eco,0.0140,0.0,0.0062,,,,2026-12-25-physical.rst
+phys-5,2026-12-25,f3da32a,slack,0.0280,0.0,0.0079,,,,2026-12-25-physical.rst
+phys-6,2026-12-25,f3da32a,slack,0.0273,0.0,0.0098,,,,2026-12-25-physical.rst
+sdc-final,2026-12-25,722bd63,slack,0.0277,0.0,0.0062,,,,2026-12-25-physical.rst
+sdc-base,2026-12-25,722bd63,slack,0.0308,0.0,0.0050,,,,2026-12-25-physical.rst
+phys-7,2026-12-25,6ce1f71,slack,0.0277,0.0,0.0061,,,,2026-12-25-physical.rst
+phys-8,2026-12-25,6ce1f71,slack,0.0308,0.0,0.0051,,,,2026-12-25-physical.rst
