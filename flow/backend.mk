@@ -22,15 +22,18 @@ corner_settings := CORNERS='slow fast' \
 # reset's assertion bound loses all of it too. LVT buffers gave 348 ps at the slow corner, SLVT 275.
 # The scan_en check stops a placement that left the enable unbuffered. Slew on its nets is held by the
 # repairs, and it switches only between shift and capture, so a net of 100 loads is acceptable.
-cts_settings := $(corner_settings) \
+# tree_settings(BUFFERS) gives the stage's settings with the tree built of BUFFERS.
+CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+tree_settings = $(corner_settings) \
   PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
   SKIP_CTS_REPAIR_TIMING=1 \
-  CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}' \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) -buf_list {$(1)}' \
   CTS_WIRE_LAYER=M5 \
   CTS_MACRO_BUFFER=BUFx8_ASAP7_75t_SL \
   SCAN_ENABLE_MAX_FANOUT=100 \
   PORT_BUFFER=BUFx2_ASAP7_75t_L
+cts_settings := $(call tree_settings,$(CTS_BUFFERS))
 
 # global and detailed routing, filler cells
 route_settings := $(corner_settings) \
@@ -53,13 +56,13 @@ final_settings := $(corner_settings) \
   MACRO_POWER_W=0.003 \
   DCOH_BUMPS=$(abspath $(LAYOUT))/bumps.tsv
 
-# ECO on the routed design, timed on the flow's extraction unless ECO_SPEF_DIR names a folder of
-# CORNER.spef files from the same layout
+# ECO on the routed design, timed on parasitics extracted as sign-off extracts them, unless
+# ECO_SPEF_DIR names a folder of CORNER.spef files from the same layout
 ECO_SPEF_DIR ?=
 eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(RESULTS)/6_final.odb \
   ECO_INPUT_SDC=$(RESULTS)/6_final.sdc \
-  ECO_SPEF=$(RESULTS)/6_final.spef \
+  ECO_SPEF=$(RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # A stage's settings are part of its inputs: each list is kept, as written here, in a file that
@@ -129,9 +132,21 @@ $(RESULTS)/6_final.odb: $(OUT)/sums/finish.sum
 
 finish: $(RESULTS)/6_final.odb
 
+# Parasitics of the routed layout for the ECO's timing, from the final report's DEF by OpenROAD's
+# extractor with the kit's via resistance, which is how sign-off extracts them. The router's own
+# extraction gives about 13% more capacitance, so the ECO read hold about 2 ps better than sign-off
+# (run record Physical items of release 1.1).
+EXTRACT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(UTILIZATION_LEFS)
+extract = PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_LEFS="$(EXTRACT_LEFS)" \
+  EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(2).log 2>&1 \
+  || (tail -20 $(2).log; exit 1)
+
+$(RESULTS)/6_final_extracted.spef: $(RESULTS)/6_final.odb flow/extract.tcl
+	$(call extract,$(RESULTS)/6_final.def,$@)
+
 # ECO on the routed database, then its own final reports
-$(eval $(call content_sum,eco,$(RESULTS)/6_final.odb flow/eco.tcl $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv \
-  $(OUT)/sums/eco.settings tools/tools.mk))
+$(eval $(call content_sum,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final_extracted.spef flow/eco.tcl $(FINAL_SCRIPTS) \
+  $(LAYOUT)/bumps.tsv $(OUT)/sums/eco.settings tools/tools.mk))
 
 $(ECO_RESULTS)/6_final.odb: $(OUT)/sums/eco.sum
 	$(orfs) $(eco_settings) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run

@@ -12,8 +12,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Parasitics of the routed design for each corner: the flow's extraction, or files of the same
-# layout (sign-off's, say) named by corner in ECO_SPEF_DIR.
+# Parasitics of the routed design for each corner: ECO_SPEF, extracted as sign-off extracts, or
+# files of the same layout named by corner in ECO_SPEF_DIR.
 foreach corner $::env(CORNERS) {
   set spef $::env(ECO_SPEF)
   if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
@@ -34,29 +34,40 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A clock branch that routing left late: its buffers are resized (ECO_CLOCK_CELLS, instance:cell) and
-# its nets (ECO_CLOCK_NETS) routed again, since the tree itself was balanced before routing.
-foreach pair [expr {[info exists ::env(ECO_CLOCK_CELLS)] ? $::env(ECO_CLOCK_CELLS) : {}}] {
-  lassign [split $pair :] name cell
-  replace_cell [get_cells $name] [get_lib_cells */$cell]
+# Registers, clock gates and clock buffers are locked through the repair. It would otherwise move or
+# resize some of them to make room, and their clock nets, routed again after it, would move the
+# arrivals that it had judged hold by.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+      break
+    }
+  }
 }
 
 repair_design_helper
 repair_timing_helper
 
-# Only new and resized cells may move: the rest are locked around legalization.
-set locked {}
+# Only new and resized cells may move in legalization.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked $name
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
@@ -76,10 +87,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [expr {[info exists ::env(ECO_CLOCK_NETS)] ? $::env(ECO_CLOCK_NETS) : {}}] {
-  dict set touched $name [$block findNet $name]
-}
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+# A clock net routed again after the repair moves the arrivals that the repair judged hold by.
+set clock_nets [lmap net [dict values $touched] {
+  expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}
+}]
+puts "eco: [llength $clock_nets] clock nets to route again: [lsort $clock_nets]"
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
