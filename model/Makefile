@@ -24,6 +24,15 @@ FULL_MESSAGES := VICTIM_ENABLE=1 LINES=3 REQUEST_BUDGET=3 SNOOP_BUDGET=1
 VICTIM_PIPELINE := WAYS=1
 FULL_PIPELINE := WAYS=1 LINES=3 SNOOP_BUDGET=2
 
+# The entry lifetime runs have one EVICT slot, one write-back slot, one early
+# credit and R1 alone in front of allocation, and the pipeline model has one
+# way and no victim buffer, so that every set conflict takes the base path
+# through a write-back slot. The victim runs add the final revision's buffer.
+LIFETIME_MESSAGES := LIFETIME=1 SNOOP_BUDGET=2
+LIFETIME_PIPELINE := LIFETIME=1 WAYS=1 VICTIM_ENABLE=0
+LIFETIME_VICTIM_MESSAGES := LIFETIME=1 VICTIM_ENABLE=1 REQUEST_BUDGET=3
+LIFETIME_VICTIM_PIPELINE := LIFETIME=1 WAYS=1
+
 # Seeded faults, each expected to be found. 1 to 10 belong to the message
 # model and 11 to 20 to the pipeline model (base revision), 21 to 29 to the
 # message model and 31 to 39 to the pipeline model (final revision). Faults
@@ -31,13 +40,19 @@ FULL_PIPELINE := WAYS=1 LINES=3 SNOOP_BUDGET=2
 # one of each the snoop that holds an issue can never be in flight when the
 # entry becomes ready. Fault 36 needs a busy victim entry at a set conflict.
 # Faults 11 and 26 are not found at these sizes and are left out (see the
-# specification's findings).
+# specification's findings). 41 to 49 belong to the message model and 51 to
+# 59 to the pipeline model with the entry lifetime tables. Fault 46 is the
+# write-back slot taken as the design first stated it, which deadlocks, and
+# fault 47 needs the victim buffer. Fault 56 is not found at these sizes.
 MESSAGE_FAULTS := 1 2 3 4 5 6 7 8 9 10
 PIPELINE_FAULTS := 12 14 15 16 17 19 20
 WIDE_FAULTS := 13 18
 VICTIM_MESSAGE_FAULTS := 21 22 23 24 25 27 28 29
 VICTIM_PIPELINE_FAULTS := 31 32 33 34 35
 FULL_PIPELINE_FAULTS := 36
+LIFETIME_MESSAGE_FAULTS := 41 42 43 44 45 46
+LIFETIME_VICTIM_MESSAGE_FAULTS := 47
+LIFETIME_PIPELINE_FAULTS := 51 52 54 55
 
 ifeq ($(FAULT),0)
 OUT := $(BUILD)/$(CONFIG)
@@ -45,10 +60,10 @@ else
 OUT := $(BUILD)/fault$(FAULT)
 endif
 
-.PHONY: all messages pipeline base wide victim full toggle faults clean
+.PHONY: all messages pipeline base wide victim full toggle lifetime lifetime-victim faults clean
 .SECONDARY:
 
-all: base wide victim full toggle
+all: base wide victim full toggle lifetime lifetime-victim
 
 messages: $(OUT)/dcoh_messages.log
 
@@ -71,6 +86,14 @@ full:
 
 toggle:
 	$(MAKE) --no-print-directory CONFIG=toggle CONSTANTS="$(TOGGLE_MESSAGES)" messages
+
+lifetime:
+	$(MAKE) --no-print-directory CONFIG=lifetime CONSTANTS="$(LIFETIME_MESSAGES)" messages
+	$(MAKE) --no-print-directory CONFIG=lifetime CONSTANTS="$(LIFETIME_PIPELINE)" pipeline
+
+lifetime-victim:
+	$(MAKE) --no-print-directory CONFIG=lifetime-victim CONSTANTS="$(LIFETIME_VICTIM_MESSAGES)" messages
+	$(MAKE) --no-print-directory CONFIG=lifetime-victim CONSTANTS="$(LIFETIME_VICTIM_PIPELINE)" pipeline
 
 $(OUT):
 	mkdir -p $@
@@ -124,6 +147,10 @@ faults:
 	$(call find,dcoh_messages,$(VICTIM_MESSAGE_FAULTS),$(VICTIM_MESSAGES))
 	$(call find,dcoh_pipeline,$(VICTIM_PIPELINE_FAULTS),$(VICTIM_PIPELINE))
 	$(call find,dcoh_pipeline,$(FULL_PIPELINE_FAULTS),$(FULL_PIPELINE))
+	$(call find,dcoh_messages,$(LIFETIME_MESSAGE_FAULTS),$(LIFETIME_MESSAGES))
+	$(call find,dcoh_messages,$(LIFETIME_VICTIM_MESSAGE_FAULTS),$(LIFETIME_VICTIM_MESSAGES))
+	$(call find,dcoh_pipeline,$(LIFETIME_PIPELINE_FAULTS),$(LIFETIME_PIPELINE))
 
 clean:
-	rm -rf $(BUILD)/base $(BUILD)/wide $(BUILD)/victim $(BUILD)/full $(BUILD)/toggle $(BUILD)/fault*
+	rm -rf $(BUILD)/base $(BUILD)/wide $(BUILD)/victim $(BUILD)/full $(BUILD)/toggle $(BUILD)/lifetime \
+	  $(BUILD)/lifetime-victim $(BUILD)/fault*

@@ -20,6 +20,14 @@ const
   DAT_CREDITS : 1;
   WIRE_DEPTH : 4;
 
+  -- entry lifetime design (0 or 1): EVICT slots, write-back slots, early
+  -- credits and requests that wait in R1 and the request queue
+  LIFETIME : 0;
+  EVICT_SLOTS : 1;
+  WB_SLOTS : 1;
+  EARLY_CREDITS : 1;
+  REQUEST_QUEUE : 0;
+
   -- Every run has at most this many L2 requests and host snoops, so every run
   -- ends, and a run that ends with work outstanding is a deadlock.
   REQUEST_BUDGET : 4;
@@ -32,6 +40,7 @@ type
   Way : 0..WAYS-1;
   Buffer : 0..RSP_LINES-1;
   Victim : scalarset(VICTIM_ENTRIES);
+  WbSlot : scalarset(WB_SLOTS);
 
   Copy : enum { COPY_I, COPY_S, COPY_E };
   L2Copy : enum { L2_I, L2_S, L2_E, L2_EVICTING };
@@ -40,12 +49,13 @@ type
   SnoopKind : enum { SNOOP_INV, SNOOP_DATA };
 
   -- host to gateway
-  HostOp : enum { H_SNP_INV, H_SNP_DATA, H_GO_E, H_WB_ACK, H_VWB_ACK, H_DATA_S, H_DATA_E };
+  HostOp : enum { H_SNP_INV, H_SNP_DATA, H_GO_E, H_WB_ACK, H_VWB_ACK, H_SWB_ACK, H_DATA_S, H_DATA_E };
   HostMsg : record
     op : HostOp;
     line : Line;
     entry : Entry;
     victim : Victim;
+    slot : WbSlot;
     fresh : boolean;
   end;
   HostWire : record
@@ -53,13 +63,15 @@ type
     slot : array [0..WIRE_DEPTH-1] of HostMsg;
   end;
 
-  -- gateway to host; G_VWB is the writeback of a victim entry (link tag 64 plus its index)
-  GwOp : enum { G_RD_SHARED, G_RD_OWN, G_UPGRADE, G_WB, G_VWB, G_RSP_I, G_RSP_S, G_RSP_I_DATA, G_RSP_S_DATA };
+  -- gateway to host; G_VWB is the writeback of a victim entry (link tag 64
+  -- plus its index), G_SWB one that holds a write-back slot (128 plus its index)
+  GwOp : enum { G_RD_SHARED, G_RD_OWN, G_UPGRADE, G_WB, G_VWB, G_SWB, G_RSP_I, G_RSP_S, G_RSP_I_DATA, G_RSP_S_DATA };
   GwMsg : record
     op : GwOp;
     line : Line;
     entry : Entry;
     victim : Victim;
+    slot : WbSlot;
     buffer : Buffer;
     fresh : boolean;
     waits : boolean;
@@ -140,6 +152,9 @@ type
     installed : boolean;
     grant : Copy;
     fill_fresh : boolean;
+    early : boolean;
+    evicts_ahead : 0..EVICT_SLOTS;
+    wb_slot : WbSlot;
     blocked_count : 0..BLOCKED_SLOTS;
     blocked : array [0..BLOCKED_SLOTS-1] of Snoop;
   end;
@@ -170,6 +185,9 @@ var
   vack_due : array [Victim] of boolean;
   vack_line : array [Victim] of Line;
   vack_hold : array [Victim] of boolean;
+  sack_due : array [WbSlot] of boolean;
+  sack_line : array [WbSlot] of Line;
+  sack_hold : array [WbSlot] of boolean;
   deferred_valid : array [Line] of boolean;
   deferred : array [Line] of GwMsg;
 
@@ -192,6 +210,15 @@ var
   forward : array [Buffer] of Snoop;
   victim : array [Victim] of VictimEntry;
   victim_enable : boolean;
+
+  -- entry lifetime tables: clean EVICTs waiting for their lookup (in
+  -- allocation order), write-back slots, requests in R1 and the request queue
+  evict_count : 0..EVICT_SLOTS;
+  evict_line : array [0..EVICT_SLOTS-1] of Line;
+  wb_slot_used : array [WbSlot] of boolean;
+  early_count : 0..ENTRIES;
+  waiting_count : 0..REQUEST_QUEUE+1;
+  waiting : array [0..REQUEST_QUEUE] of UpMsg;
 
   -- forwarded snoops whose answers wait for their victim (rule 15)
   wait_victim : array [Buffer] of boolean;
@@ -331,7 +358,7 @@ end;
 
 function is_data(op : GwOp) : boolean;
 begin
-  return op = G_WB | op = G_VWB | op = G_RSP_I_DATA | op = G_RSP_S_DATA;
+  return op = G_WB | op = G_VWB | op = G_SWB | op = G_RSP_I_DATA | op = G_RSP_S_DATA;
 end;
 
 function is_request(op : GwOp) : boolean;
@@ -752,11 +779,26 @@ begin
   end;
 end;
 
+procedure wake_any();
+begin
+  for f : Entry do
+    if tracker[f].phase = P_WAIT then
+      if isundefined(tracker[f].wait_for) then
+        tracker[f].phase := P_LOOKUP;
+      end;
+    end;
+  end;
+end;
+
 procedure retire(e : Entry);
 begin
+  if LIFETIME = 1 & tracker[e].early then
+    early_count := early_count - 1;
+  else
+    l2_credits := l2_credits + 1;
+  end;
   undefine tracker[e];
   tracker[e].phase := P_FREE;
-  l2_credits := l2_credits + 1;
   for f : Entry do
     if tracker[f].phase = P_WAIT then
       if isundefined(tracker[f].wait_for) then
@@ -800,14 +842,41 @@ begin
   error "back-invalidate answer with no owner";
 end;
 
+function wb_slot_free() : boolean;
+begin
+  return exists s : WbSlot do !wb_slot_used[s] end;
+end;
+
+-- A lookup that sends a BINV takes a write-back slot with its
+-- snoop-response line, so that no entry that blocks snoops ever waits for a
+-- WB_ACK. Seeded fault 46 takes the slot only when the WB is ready to leave.
+procedure take_wb_slot(e : Entry);
+var found : boolean;
+begin
+  if LIFETIME = 0 | FAULT = 46 then return; end;
+  found := false;
+  for s : WbSlot do
+    if !found & !wb_slot_used[s] then
+      found := true;
+      wb_slot_used[s] := true;
+      tracker[e].wb_slot := s;
+    end;
+  end;
+  assert found "BINV sent without a write-back slot";
+end;
+
 function victim_ready() : boolean;
 begin
   return victim_enable & exists v : Victim do !busy(v) end;
 end;
 
--- entries owed a WB_ACK in the one set, for the base path's set wait
+-- entries owed a WB_ACK in the one set, for the base path's set wait; with
+-- the entry lifetime tables, the live write-back slots
 function owes_ack(e : Entry) : boolean;
 begin
+  if LIFETIME = 1 then
+    return exists s : WbSlot do wb_slot_used[s] end;
+  end;
   return exists f : Entry do f != e & live(f) & tracker[f].writeback = WB_ACK_WAIT end;
 end;
 
@@ -829,7 +898,7 @@ begin
   end;
   if evicting then return false; end;
   if request_victim(tracker[e].line) & FAULT != 27 then return false; end;
-  if owes_ack(e) & FAULT != 10 then return false; end;
+  if owes_ack(e) & FAULT != 10 & FAULT != 43 then return false; end;
   if tracker[e].kind = K_EVICT then return tracker[e].dirty; end;
   if hit then return false; end;
   if exists u : Way do way[u].state = F_INVALID end then return false; end;
@@ -854,6 +923,10 @@ begin
   undefine vack_line;
   undefine vack_hold;
   undefine victim;
+  undefine sack_line;
+  undefine sack_hold;
+  undefine evict_line;
+  undefine waiting;
   undefine host_wire;
   undefine request_queue;
   undefine answer_queue;
@@ -888,6 +961,13 @@ begin
     victim[v].state := V_FREE;
     vack_due[v] := false;
   end;
+  for w : WbSlot do
+    wb_slot_used[w] := false;
+    sack_due[w] := false;
+  end;
+  evict_count := 0;
+  early_count := 0;
+  waiting_count := 0;
   victim_enable := VICTIM_ENABLE = 1;
   snoop_credits := SNOOP_CREDITS;
   snoop_budget := SNOOP_BUDGET;
@@ -1008,7 +1088,7 @@ ruleset choice : boolean do
   rule "host takes a message from the link"
     gw_wire.count > 0 & host_wire.count < WIRE_DEPTH
     & (choice -> (gw_wire.slot[0].op = G_RD_SHARED
-                  | ((gw_wire.slot[0].op = G_WB | gw_wire.slot[0].op = G_VWB)
+                  | ((gw_wire.slot[0].op = G_WB | gw_wire.slot[0].op = G_VWB | gw_wire.slot[0].op = G_SWB)
                      & host_snoop[gw_wire.slot[0].line] != NO_SNOOP)))
   ==>
   var m : GwMsg;
@@ -1021,7 +1101,8 @@ ruleset choice : boolean do
     case G_RD_SHARED, G_RD_OWN, G_UPGRADE:
       -- DR-4: no request for a line until the host has completed its writeback
       if exists f : Entry do ack_due[f] & ack_line[f] = x end
-         | exists v : Victim do vack_due[v] & vack_line[v] = x end then
+         | exists v : Victim do vack_due[v] & vack_line[v] = x end
+         | exists w : WbSlot do sack_due[w] & sack_line[w] = x end then
         error "request for a line whose writeback the host has not completed";
       end;
       -- Seeded fault 6 is a host that holds a request behind its own snoop.
@@ -1039,6 +1120,13 @@ ruleset choice : boolean do
       ack_due[m.entry] := true;
       ack_line[m.entry] := x;
       ack_hold[m.entry] := choice;
+    case G_SWB:
+      memory_fresh[x] := m.fresh;
+      host_dir[x] := COPY_I;
+      assert !sack_due[m.slot] "second writeback on one write-back tag";
+      sack_due[m.slot] := true;
+      sack_line[m.slot] := x;
+      sack_hold[m.slot] := choice;
     case G_VWB:
       memory_fresh[x] := m.fresh;
       host_dir[x] := COPY_I;
@@ -1103,6 +1191,24 @@ ruleset e : Entry do
     ack_due[e] := false;
     undefine ack_line[e];
     undefine ack_hold[e];
+  end;
+end;
+
+ruleset w : WbSlot do
+  rule "host acknowledges a write-back slot's writeback"
+    sack_due[w] & host_wire.count < WIRE_DEPTH
+    & (!sack_hold[w] | host_snoop[sack_line[w]] = NO_SNOOP)
+  ==>
+  var m : HostMsg;
+  begin
+    undefine m;
+    m.op := H_SWB_ACK;
+    m.line := sack_line[w];
+    m.slot := w;
+    push_host(host_wire, m);
+    sack_due[w] := false;
+    undefine sack_line[w];
+    undefine sack_hold[w];
   end;
 end;
 
@@ -1299,7 +1405,17 @@ begin
     if FAULT = 1 & !tracker[m.entry].resolved then
       resolve(m.entry);
     end;
+  case H_SWB_ACK:
+    if !wb_slot_used[m.slot] then
+      error "WB_ACK for a write-back slot that is not in use";
+    end;
+    wb_slot_used[m.slot] := false;
+    if FAULT != 44 then
+      wake_any();
+    end;
   case H_VWB_ACK:
+    -- seeded fault 47: link ingress takes WB_ACK only with a write-back slot's tag
+    if FAULT = 47 then return; end;
     if victim[m.victim].state != V_WB_SENT then
       error "WB_ACK for a victim entry with no writeback on the link";
     end;
@@ -1373,8 +1489,136 @@ end;
 
 -- gateway: fabric ingress
 
+-- R1: the request takes an entry, or a clean EVICT an EVICT slot
+function allocatable(m : UpMsg) : boolean;
+begin
+  if exists f : Entry do tracker[f].phase = P_FREE end then return true; end;
+  return m.op = L_EVICT & !m.dirty & evict_count < EVICT_SLOTS
+         & (FAULT = 41 | !exists f : Entry do live(f) & tracker[f].line = m.line end);
+end;
+
+function r1_can_allocate() : boolean;
+begin
+  if LIFETIME = 0 | waiting_count = 0 then return false; end;
+  return allocatable(waiting[0]);
+end;
+
+procedure allocate(m : UpMsg);
+var e : Entry;
+    found : boolean;
+begin
+  if LIFETIME = 1 & m.op = L_EVICT & !m.dirty & evict_count < EVICT_SLOTS
+     & (FAULT = 41 | !exists f : Entry do live(f) & tracker[f].line = m.line end) then
+    evict_line[evict_count] := m.line;
+    evict_count := evict_count + 1;
+    return;
+  end;
+  found := false;
+  for f : Entry do
+    if !found & tracker[f].phase = P_FREE then
+      found := true;
+      e := f;
+    end;
+  end;
+  assert found "request without a credit";
+  alias t : tracker[e] do
+    undefine t;
+    switch m.op
+    case L_RD_SHARED: t.kind := K_RD_SHARED;
+    case L_RD_OWN: t.kind := K_RD_OWN;
+    case L_UPGRADE: t.kind := K_UPGRADE;
+    else t.kind := K_EVICT;
+    end;
+    t.line := m.line;
+    if m.op = L_EVICT then
+      t.dirty := m.dirty;
+    end;
+    t.ahead := snoop_queue.count;
+    t.older_snoop := exists i : 0..SNOOP_CREDITS-1 do
+      i < snoop_queue.count & snoop_queue.slot[i].line = m.line end;
+    t.writeback := WB_IDLE;
+    t.resolved := false;
+    t.installed := false;
+    t.early := false;
+    t.evicts_ahead := evict_count;
+    t.blocked_count := 0;
+    t.phase := P_LOOKUP;
+    for f : Entry do
+      if f != e & live(f) & tracker[f].line = m.line then
+        t.phase := P_WAIT;
+        t.wait_for := f;
+      end;
+    end;
+    -- rule 16: rule 3 first, and seeded fault 26 tests the victim first
+    if (t.phase = P_LOOKUP | FAULT = 26) & request_victim(m.line) then
+      t.phase := P_WAIT_VICTIM;
+      undefine t.wait_for;
+    end;
+  end;
+end;
+
+-- The head of the request queue (or R0) waits in R1 until it finds a free
+-- entry, or for a clean EVICT with no live entry of its line a free slot.
+-- R1 allocates in the cycle after an entry frees, long before a credit
+-- returned then can bring another request to R0, so the fabric ingress
+-- takes nothing while R1 can allocate.
+rule "R1 allocates"
+  r1_can_allocate()
+==>
+begin
+  allocate(waiting[0]);
+  for i : 0..REQUEST_QUEUE do
+    if i + 1 < waiting_count then
+      waiting[i] := waiting[i+1];
+    end;
+  end;
+  waiting_count := waiting_count - 1;
+  undefine waiting[waiting_count];
+end;
+
+-- A clean EVICT in a slot looks up ahead of every entry allocated after it,
+-- and returns its credit as it does.
+rule "EVICT slot looks up the filter"
+  LIFETIME = 1 & evict_count > 0
+==>
+var x : Line;
+begin
+  x := evict_line[0];
+  for i : 0..EVICT_SLOTS-1 do
+    if i + 1 < evict_count then
+      evict_line[i] := evict_line[i+1];
+    end;
+  end;
+  evict_count := evict_count - 1;
+  undefine evict_line[evict_count];
+  for e : Entry do
+    if live(e) then
+      if tracker[e].evicts_ahead > 0 then
+        tracker[e].evicts_ahead := tracker[e].evicts_ahead - 1;
+      end;
+    end;
+  end;
+  l2_credits := l2_credits + 1;
+  for u : Way do
+    if way[u].state != F_INVALID then
+      if way[u].line = x then
+        switch way[u].state
+        case F_SHARED, F_EXCL:
+          way[u].state := F_INVALID;
+          undefine way[u].line;
+          undefine way[u].owner;
+        case F_PEND:
+          error "an EVICT slot's lookup found its line pending";
+        else
+          -- a victim way: its entry's claim removes the line
+        end;
+      end;
+    end;
+  end;
+end;
+
 rule "gateway takes a message from the L2"
-  up.count > 0
+  up.count > 0 & !r1_can_allocate()
 ==>
 var m : UpMsg;
     e : Entry;
@@ -1385,45 +1629,18 @@ begin
   pop_up();
   switch m.op
   case L_RD_SHARED, L_RD_OWN, L_UPGRADE, L_EVICT:
-    found := false;
-    for f : Entry do
-      if !found & tracker[f].phase = P_FREE then
-        found := true;
-        e := f;
+    if LIFETIME = 1 then
+      -- R0 never waits: the request goes to R1 or the request queue
+      if waiting_count = 0 & allocatable(m) then
+        allocate(m);
+      elsif waiting_count > REQUEST_QUEUE then
+        error "R0 holds a request with R1 and the request queue full";
+      else
+        waiting[waiting_count] := m;
+        waiting_count := waiting_count + 1;
       end;
-    end;
-    assert found "request without a credit";
-    alias t : tracker[e] do
-      undefine t;
-      switch m.op
-      case L_RD_SHARED: t.kind := K_RD_SHARED;
-      case L_RD_OWN: t.kind := K_RD_OWN;
-      case L_UPGRADE: t.kind := K_UPGRADE;
-      else t.kind := K_EVICT;
-      end;
-      t.line := m.line;
-      if m.op = L_EVICT then
-        t.dirty := m.dirty;
-      end;
-      t.ahead := snoop_queue.count;
-      t.older_snoop := exists i : 0..SNOOP_CREDITS-1 do
-        i < snoop_queue.count & snoop_queue.slot[i].line = m.line end;
-      t.writeback := WB_IDLE;
-      t.resolved := false;
-      t.installed := false;
-      t.blocked_count := 0;
-      t.phase := P_LOOKUP;
-      for f : Entry do
-        if f != e & live(f) & tracker[f].line = m.line then
-          t.phase := P_WAIT;
-          t.wait_for := f;
-        end;
-      end;
-      -- rule 16: rule 3 first, and seeded fault 26 tests the victim first
-      if (t.phase = P_LOOKUP | FAULT = 26) & request_victim(m.line) then
-        t.phase := P_WAIT_VICTIM;
-        undefine t.wait_for;
-      end;
+    else
+      allocate(m);
     end;
   case L_SNP_RSP:
     if !forward_valid[m.buffer] then
@@ -1492,6 +1709,11 @@ begin
         t.writeback := WB_IDLE;
         buffer_used[t.buffer] := false;
         undefine t.buffer;
+        if LIFETIME = 1 & FAULT != 46 then
+          wb_slot_used[t.wb_slot] := false;
+          undefine t.wb_slot;
+          wake_any();
+        end;
         resolve(e);
       end;
     end;
@@ -1513,6 +1735,8 @@ ruleset e : Entry do
 
   rule "entry looks up the filter"
     tracker[e].phase = P_LOOKUP & (buffer_free() | !lookup_needs_buffer(e))
+    & (LIFETIME = 0 | FAULT = 42 | tracker[e].evicts_ahead = 0)
+    & (LIFETIME = 0 | FAULT = 46 | wb_slot_free() | !lookup_needs_buffer(e))
   ==>
   var hit : boolean;
       w : Way;
@@ -1542,7 +1766,13 @@ ruleset e : Entry do
       end;
 
       -- rule 8: a victim of the base path is named by nothing once its way is claimed
-      if owes_ack(e) & FAULT != 10 then
+      if owes_ack(e) & FAULT != 10 & FAULT != 43 & LIFETIME = 1 then
+        -- waits until an entry retires or a write-back slot frees
+        t.phase := P_WAIT;
+        undefine t.wait_for;
+        return;
+      end;
+      if owes_ack(e) & FAULT != 10 & LIFETIME = 0 then
         for f : Entry do
           if f != e & live(f) & tracker[f].writeback = WB_ACK_WAIT then
             t.phase := P_WAIT;
@@ -1580,6 +1810,7 @@ ruleset e : Entry do
         else
           t.buffer := first_free_buffer();
           buffer_used[t.buffer] := true;
+          take_wb_slot(e);
           t.victim := t.line;
           t.writeback := WB_BINV;
           t.phase := P_VICTIM;
@@ -1645,6 +1876,7 @@ ruleset e : Entry do
           way[v].owner := e;
           t.buffer := first_free_buffer();
           buffer_used[t.buffer] := true;
+          take_wb_slot(e);
           t.writeback := WB_BINV;
           t.phase := P_VICTIM;
           send_down(F_BINV, t.victim, t.buffer, false, true, false);
@@ -1657,12 +1889,43 @@ ruleset e : Entry do
   end;
 
   rule "entry queues its writeback"
-    live(e) & tracker[e].writeback = WB_PENDING & request_queue.count < WIRE_DEPTH
+    LIFETIME = 0 & live(e) & tracker[e].writeback = WB_PENDING & request_queue.count < WIRE_DEPTH
   ==>
   var m : GwMsg;
   begin
     undefine m;
     m.op := G_WB;
+    m.line := tracker[e].victim;
+    m.entry := e;
+    m.buffer := tracker[e].buffer;
+    m.fresh := tracker[e].wb_fresh;
+    undefine tracker[e].wb_fresh;
+    push_gw(request_queue, m);
+    tracker[e].writeback := WB_QUEUED;
+  end;
+
+  rule "entry queues its writeback with its write-back slot"
+    LIFETIME = 1 & live(e) & tracker[e].writeback = WB_PENDING & request_queue.count < WIRE_DEPTH
+    & (FAULT != 46 | wb_slot_free())
+  ==>
+  var m : GwMsg;
+      found : boolean;
+  begin
+    undefine m;
+    m.op := G_SWB;
+    if FAULT = 46 then
+      found := false;
+      for s : WbSlot do
+        if !found & !wb_slot_used[s] then
+          found := true;
+          m.slot := s;
+          wb_slot_used[s] := true;
+        end;
+      end;
+    else
+      m.slot := tracker[e].wb_slot;
+      undefine tracker[e].wb_slot;
+    end;
     m.line := tracker[e].victim;
     m.entry := e;
     m.buffer := tracker[e].buffer;
@@ -1715,6 +1978,11 @@ ruleset e : Entry do
       end;
       undefine t.fill_fresh;
       t.phase := (FAULT = 7) ? P_REPLAY : P_INSTALL;
+      if LIFETIME = 1 & (early_count < EARLY_CREDITS | FAULT = 45) then
+        t.early := true;
+        early_count := early_count + 1;
+        l2_credits := l2_credits + 1;
+      end;
     end;
   end;
 
@@ -1822,6 +2090,15 @@ begin
       end;
     end;
   end;
+  if m.op = G_SWB then
+    -- the entry goes on without waiting for WB_ACK
+    alias t : tracker[m.entry] do
+      buffer_used[m.buffer] := false;
+      undefine t.buffer;
+      t.writeback := WB_IDLE;
+      resolve(m.entry);
+    end;
+  end;
   if m.op = G_VWB then
     buffer_used[m.buffer] := false;
     undefine victim[m.victim].buffer;
@@ -1883,6 +2160,8 @@ rule "every snoop and request is answered"
   & forall e : Entry do tracker[e].phase = P_FREE & !ack_due[e] end
   & forall v : Victim do !busy(v) & !vack_due[v] end
   & forall b : Buffer do !held_valid[b] end
+  & forall w : WbSlot do !wb_slot_used[w] & !sack_due[w] end
+  & evict_count = 0 & waiting_count = 0
 
 ==>
 begin

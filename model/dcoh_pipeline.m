@@ -13,6 +13,16 @@ const
   RSP_LINES : 1;
   -- victim buffer of the final revision; with two ways there are no set conflicts
   VICTIM_ENTRIES : 1;
+  -- VICTIM_CTRL[0] (0 or 1); with 0 every set conflict takes the base path
+  VICTIM_ENABLE : 1;
+
+  -- entry lifetime design (0 or 1): EVICT slots, write-back slots, early
+  -- credits and requests that wait in R1 and the request queue
+  LIFETIME : 0;
+  EVICT_SLOTS : 1;
+  WB_SLOTS : 1;
+  EARLY_CREDITS : 1;
+  REQUEST_QUEUE : 0;
   REQUEST_BUDGET : 3;
   SNOOP_BUDGET : 3;
 
@@ -21,10 +31,14 @@ type
   Entry : 0..ENTRIES-1;
   Way : 0..WAYS-1;
   Victim : 0..VICTIM_ENTRIES-1;
+  EvictSlot : 0..EVICT_SLOTS-1;
+  WbSlot : 0..WB_SLOTS-1;
+  -- a first lookup in allocation order: an entry, or ENTRIES plus an EVICT slot
+  LookupIndex : 0..ENTRIES+EVICT_SLOTS-1;
 
   Copy : enum { COPY_I, COPY_S, COPY_E };
   SnoopKind : enum { SNOOP_INV, SNOOP_DATA };
-  RequestKind : enum { REQ_RD_SHARED, REQ_RD_OWN, REQ_UPGRADE };
+  RequestKind : enum { REQ_RD_SHARED, REQ_RD_OWN, REQ_UPGRADE, REQ_EVICT };
 
   -- one bank, one set: both lines meet in every filter access
   FilterState : enum { F_INVALID, F_SHARED, F_EXCL, F_PEND, F_EVICT };
@@ -52,6 +66,8 @@ type
     held : Entry;
     victim_hit : boolean;
     victim : Victim;
+    evict_slot : boolean;
+    wb_match : boolean;
     word : Word;
   end;
   Stage : record
@@ -77,6 +93,9 @@ type
     victim_line : Line;
     wait_victim : Victim;
     owes_ack : boolean;
+    again : boolean;
+    early : boolean;
+    wb_slot : WbSlot;
     blocked_count : 0..BLOCKED_SLOTS;
     blocked : array [0..BLOCKED_SLOTS-1] of Snoop;
   end;
@@ -140,6 +159,27 @@ type
     -- seeded fault 33: a free seen only as a strobe, against matches made before it
     freed : array [Victim] of boolean;
     freed_line : array [Victim] of Line;
+
+    -- entry lifetime tables: R0 and the request queue ahead of R1, the
+    -- stamp that R1 took when it loaded (seeded fault 55), EVICT slots,
+    -- first lookups in allocation order, write-back slots, early credits,
+    -- and the cycles since a write-back slot last freed
+    r0_valid : boolean;
+    r0_line : Line;
+    r0_kind : RequestKind;
+    request_count : 0..REQUEST_QUEUE;
+    request_line : array [0..REQUEST_QUEUE] of Line;
+    request_kind : array [0..REQUEST_QUEUE] of RequestKind;
+    r1_ahead : 0..SNOOP_QUEUE+4;
+    evict_valid : array [EvictSlot] of boolean;
+    evict_line : array [EvictSlot] of Line;
+    first_count : 0..ENTRIES+EVICT_SLOTS;
+    first : array [0..ENTRIES+EVICT_SLOTS-1] of LookupIndex;
+    wb_slot_used : array [WbSlot] of boolean;
+    wb_slot_line : array [WbSlot] of Line;
+    wb_slot_hold : array [WbSlot] of boolean;
+    early_count : 0..ENTRIES;
+    since_free : 0..2;
   end;
 
 var
@@ -306,6 +346,60 @@ begin
   if FAULT = 33 then
     s.freed[v] := true;
     s.freed_line[v] := old_line;
+  end;
+end;
+
+-- An entry that waited looks up again. With the entry lifetime tables its
+-- lookup then goes ahead of the first lookups.
+procedure look_again(var t : TrackerEntry);
+begin
+  t.phase := P_LOOKUP;
+  if LIFETIME = 1 then
+    t.again := true;
+  end;
+end;
+
+-- A write-back slot frees: entries waiting for any retire or free look up again.
+procedure free_wb_slot(var s : State; w : WbSlot);
+begin
+  s.wb_slot_used[w] := false;
+  undefine s.wb_slot_line[w];
+  undefine s.wb_slot_hold[w];
+  s.since_free := 0;
+  for f : Entry do
+    if s.tracker[f].phase = P_WAIT then
+      if isundefined(s.tracker[f].wait_for) then
+        look_again(s.tracker[f]);
+      end;
+    end;
+  end;
+end;
+
+-- A clean EVICT's lookup from its slot writes its line's way invalid. The
+-- tracker ignores the result.
+procedure decide_evict_slot(var s : State; op : Op);
+var word : Word;
+begin
+  word := op.word;
+  for v : Way do
+    if word[v].state != F_INVALID then
+      if word[v].line = op.line then
+        switch word[v].state
+        case F_SHARED, F_EXCL:
+          word[v].state := F_INVALID;
+          undefine word[v].line;
+          undefine word[v].owner;
+        case F_PEND:
+          error "an EVICT slot's lookup found its line pending";
+        else
+          -- a victim way: its entry's claim removes the line
+        end;
+      end;
+    end;
+  end;
+  if word != op.word then
+    s.wb_valid := true;
+    s.wb_word := word;
   end;
 end;
 
@@ -532,6 +626,18 @@ begin
       return;
     end;
 
+    -- rule 8: the F3 compare against the live write-back slots drops the
+    -- lookup, and a slot that freed since then sends it round at once
+    if LIFETIME = 1 & op.wb_match then
+      if s.since_free = 0 & FAULT != 51 then
+        look_again(t);
+      else
+        t.phase := P_WAIT;
+        undefine t.wait_for;
+      end;
+      return;
+    end;
+
     -- rule 8: the set of an entry still owed its WB_ACK
     for f : Entry do
       if f != op.entry & s.tracker[f].phase != P_FREE & s.tracker[f].owes_ack then
@@ -560,9 +666,23 @@ begin
         t.wait_for := word[w].owner;
         return;
       end;
+      if t.kind = REQ_EVICT then
+        word[w].state := F_INVALID;
+        undefine word[w].line;
+        undefine word[w].owner;
+        t.phase := P_REPLAY;
+        s.wb_valid := true;
+        s.wb_word := word;
+        return;
+      end;
       t.looked_upgrade := t.kind = REQ_UPGRADE & word[w].state = F_SHARED;
       t.held := t.looked_upgrade;
     else
+      if t.kind = REQ_EVICT then
+        -- the line is gone already
+        t.phase := P_REPLAY;
+        return;
+      end;
       t.looked_upgrade := false;
       t.held := false;
       free := false;
@@ -592,7 +712,7 @@ begin
         -- set conflict: a victim entry if one is free, else the base path
         taken := false;
         for v : Victim do
-          if !taken & (!busy(s, v) | FAULT = 36) then
+          if !taken & VICTIM_ENABLE = 1 & (!busy(s, v) | FAULT = 36) then
             taken := true;
             if FAULT = 31 then
               s.late_valid := true;
@@ -604,6 +724,24 @@ begin
               s.victim[v].line := word[w].line;
             end;
           end;
+        end;
+        if !taken & LIFETIME = 1 then
+          -- the BINV takes a write-back slot, which its WB keeps until WB_ACK
+          if !exists u : WbSlot do !s.wb_slot_used[u] end then
+            t.phase := P_WAIT;
+            undefine t.wait_for;
+            return;
+          end;
+          taken := false;
+          for u : WbSlot do
+            if !taken & !s.wb_slot_used[u] then
+              taken := true;
+              s.wb_slot_used[u] := true;
+              s.wb_slot_line[u] := word[w].line;
+              t.wb_slot := u;
+            end;
+          end;
+          taken := false;
         end;
         if !taken then
           t.victim_line := word[w].line;
@@ -674,6 +812,43 @@ begin
   s.wb_word := word;
 end;
 
+procedure push_first(var s : State; i : LookupIndex);
+begin
+  assert s.first_count < ENTRIES + EVICT_SLOTS "first lookup queue overflow";
+  s.first[s.first_count] := i;
+  s.first_count := s.first_count + 1;
+end;
+
+procedure pop_first(var s : State);
+begin
+  for i : 0..ENTRIES+EVICT_SLOTS-2 do
+    if i + 1 < s.first_count then
+      s.first[i] := s.first[i+1];
+    end;
+  end;
+  s.first_count := s.first_count - 1;
+  undefine s.first[s.first_count];
+end;
+
+-- seeded fault 52: an entry's first lookup leaves ahead of older ones
+procedure remove_first(var s : State; e : Entry);
+var found : boolean;
+begin
+  found := false;
+  for i : 0..ENTRIES+EVICT_SLOTS-2 do
+    if i < s.first_count then
+      if s.first[i] = e then found := true; end;
+    end;
+    if found & i + 1 < s.first_count then
+      s.first[i] := s.first[i+1];
+    end;
+  end;
+  if found | (s.first_count > 0 & s.first[s.first_count-1] = e) then
+    s.first_count := s.first_count - 1;
+    undefine s.first[s.first_count];
+  end;
+end;
+
 -- one clock cycle of the gateway
 procedure clock(var s : State);
 var old : State;
@@ -688,6 +863,11 @@ var old : State;
     lookup_wants : boolean;
     lookup_entry : Entry;
     grant_snoop_class : boolean;
+    from_first : boolean;
+    slot_lookup : boolean;
+    lookup_slot : EvictSlot;
+    allocated : boolean;
+    moved : boolean;
     appended : array [Entry] of boolean;
     s1_hold : boolean;
     s1_held : Entry;
@@ -737,7 +917,11 @@ begin
         s.lines_used := s.lines_used - 1;
       end;
     case OP_LOOKUP:
-      decide_lookup(s, op);
+      if LIFETIME = 1 & op.evict_slot then
+        decide_evict_slot(s, op);
+      else
+        decide_lookup(s, op);
+      end;
     case OP_INSTALL:
       decide_install(s, op);
     case OP_CLAIM:
@@ -757,8 +941,13 @@ begin
     end;
   end;
 
-  -- F3 to F4, F2 to F3
+  -- F3 to F4, F2 to F3; F3 compares an entry's lookup with the write-back slots
   s.f4 := s.f3;
+  if LIFETIME = 1 & s.f4.valid then
+    if s.f4.op.kind = OP_LOOKUP & !s.f4.op.evict_slot then
+      s.f4.op.wb_match := exists u : WbSlot do old.wb_slot_used[u] end;
+    end;
+  end;
   s.f3 := s.f2;
   undefine s.f2;
   s.f2.valid := false;
@@ -826,9 +1015,25 @@ begin
       install_entry := f;
       claim := old.tracker[f].phase = P_CLAIM;
     end;
-    if old.tracker[f].phase = P_LOOKUP & !lookup_wants then
+    if old.tracker[f].phase = P_LOOKUP & !lookup_wants
+       & (LIFETIME = 0 | FAULT = 52 | old.tracker[f].again) then
       lookup_wants := true;
       lookup_entry := f;
+    end;
+  end;
+
+  -- with the entry lifetime tables, lookups again go first, then the first
+  -- lookups of entries and EVICT slots in allocation order
+  from_first := false;
+  slot_lookup := false;
+  if LIFETIME = 1 & !lookup_wants & old.first_count > 0 then
+    lookup_wants := true;
+    from_first := true;
+    if old.first[0] < ENTRIES then
+      lookup_entry := old.first[0];
+    else
+      slot_lookup := true;
+      lookup_slot := old.first[0] - ENTRIES;
     end;
   end;
   if FAULT = 15 & install_wants then
@@ -870,11 +1075,32 @@ begin
       s.f2.valid := true;
       s.f2.op := op;
       s1_moves := true;
+    elsif slot_lookup then
+      -- the slot frees and returns its credit as its lookup is loaded
+      op.kind := OP_LOOKUP;
+      op.evict_slot := true;
+      op.line := old.evict_line[lookup_slot];
+      op.replay := false;
+      s.evict_valid[lookup_slot] := false;
+      undefine s.evict_line[lookup_slot];
+      s.l2_credits := s.l2_credits + 1;
+      pop_first(s);
+      s.f2.valid := true;
+      s.f2.op := op;
     else
       op.kind := OP_LOOKUP;
       op.entry := lookup_entry;
       op.line := old.tracker[lookup_entry].line;
       op.replay := false;
+      if LIFETIME = 1 then
+        op.evict_slot := false;
+        s.tracker[lookup_entry].again := false;
+        if FAULT = 52 then
+          remove_first(s, lookup_entry);
+        elsif from_first then
+          pop_first(s);
+        end;
+      end;
       if s.tracker[lookup_entry].phase = P_FILLED then
         s.tracker[lookup_entry].phase := P_INSTALLING;
         op.kind := OP_INSTALL;
@@ -989,7 +1215,7 @@ begin
           undefine s.tracker[f].wait_victim;
         end;
       elsif !busy(old, old.tracker[f].wait_victim) then
-        s.tracker[f].phase := P_LOOKUP;
+        look_again(s.tracker[f]);
         undefine s.tracker[f].wait_victim;
       end;
     end;
@@ -1003,15 +1229,19 @@ begin
       if appended[f] then
         s.blocked_used := s.blocked_used - s.tracker[f].blocked_count;
       end;
+      if LIFETIME = 1 & s.tracker[f].early then
+        s.early_count := s.early_count - 1;
+      else
+        s.l2_credits := s.l2_credits + 1;
+      end;
       undefine s.tracker[f];
       s.tracker[f].phase := P_FREE;
-      s.l2_credits := s.l2_credits + 1;
       for g : Entry do
         if s.tracker[g].phase = P_WAIT then
           if isundefined(s.tracker[g].wait_for) then
-            s.tracker[g].phase := P_LOOKUP;
+            look_again(s.tracker[g]);
           elsif s.tracker[g].wait_for = f then
-            s.tracker[g].phase := P_LOOKUP;
+            look_again(s.tracker[g]);
             undefine s.tracker[g].wait_for;
           end;
         end;
@@ -1019,8 +1249,109 @@ begin
     end;
   end;
 
+  -- R1 with the entry lifetime tables: a request waits there for an entry
+  -- that is free at the start of the cycle, a clean EVICT with no live entry
+  -- of its line takes an EVICT slot instead, and R1 then loads from the
+  -- request queue or R0
+  if LIFETIME = 1 then
+    allocated := false;
+    if old.r1_valid then
+      if old.r1_kind = REQ_EVICT & exists u : EvictSlot do !old.evict_valid[u] end
+         & (FAULT = 54 | !exists f : Entry do live(s, f) & s.tracker[f].line = old.r1_line end) then
+        for u : EvictSlot do
+          if !allocated & !old.evict_valid[u] then
+            allocated := true;
+            s.evict_valid[u] := true;
+            s.evict_line[u] := old.r1_line;
+            push_first(s, ENTRIES + u);
+          end;
+        end;
+      else
+        for f : Entry do
+          if !allocated & old.tracker[f].phase = P_FREE & s.tracker[f].phase = P_FREE then
+            allocated := true;
+            e := f;
+          end;
+        end;
+        if allocated then
+          alias t : s.tracker[e] do
+            undefine t;
+            t.kind := old.r1_kind;
+            t.line := old.r1_line;
+            t.ahead := (FAULT = 55) ? old.r1_ahead : snoops_in_flight(s);
+            t.older_snoop := older_snoop_to(s, t.line);
+            t.installed := false;
+            t.owes_ack := false;
+            t.again := false;
+            t.early := false;
+            t.blocked_count := 0;
+            t.phase := P_LOOKUP;
+            for f : Entry do
+              if f != e & live(s, f) & s.tracker[f].line = t.line then
+                t.phase := P_WAIT;
+                t.wait_for := f;
+              end;
+            end;
+            if t.phase = P_LOOKUP & meets_victim(s, t.line) then
+              wait_on_victim(s, t);
+            end;
+            if t.phase = P_LOOKUP then
+              push_first(s, e);
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    moved := false;
+    if !old.r1_valid | allocated then
+      undefine s.r1_line;
+      undefine s.r1_kind;
+      undefine s.r1_ahead;
+      s.r1_valid := false;
+      if old.request_count > 0 then
+        s.r1_valid := true;
+        s.r1_line := old.request_line[0];
+        s.r1_kind := old.request_kind[0];
+        for i : 0..REQUEST_QUEUE do
+          if i + 1 < old.request_count then
+            s.request_line[i] := old.request_line[i+1];
+            s.request_kind[i] := old.request_kind[i+1];
+          end;
+        end;
+        s.request_count := old.request_count - 1;
+        undefine s.request_line[s.request_count];
+        undefine s.request_kind[s.request_count];
+      elsif old.r0_valid then
+        moved := true;
+        s.r1_valid := true;
+        s.r1_line := old.r0_line;
+        s.r1_kind := old.r0_kind;
+      end;
+      if s.r1_valid then
+        s.r1_ahead := snoops_in_flight(s);
+      end;
+    end;
+    if old.r0_valid & !moved then
+      if s.request_count >= REQUEST_QUEUE then
+        error "R0 holds a request with R1 and the request queue full";
+      end;
+      s.request_line[s.request_count] := old.r0_line;
+      s.request_kind[s.request_count] := old.r0_kind;
+      s.request_count := s.request_count + 1;
+    end;
+    if old.r0_valid then
+      s.r0_valid := false;
+      undefine s.r0_line;
+      undefine s.r0_kind;
+    end;
+    if s.since_free < 2 then
+      s.since_free := s.since_free + 1;
+    end;
+  end;
+
   -- R1: the request is allocated after the snoop of the same cycle
-  if old.r1_valid then
+  if LIFETIME = 0 & old.r1_valid then
     found := false;
     for f : Entry do
       if !found & s.tracker[f].phase = P_FREE then
@@ -1063,7 +1394,10 @@ end;
 
 function quiescent(s : State) : boolean;
 begin
-  return !s.r1_valid & s.queue_count = 0 & !s.s1.valid & !s.f2.valid & !s.f3.valid & !s.f4.valid
+  return (LIFETIME = 1 -> (!s.r0_valid & s.request_count = 0 & s.first_count = 0
+                           & forall u : EvictSlot do !s.evict_valid[u] end
+                           & forall u : WbSlot do !s.wb_slot_used[u] end))
+       & !s.r1_valid & s.queue_count = 0 & !s.s1.valid & !s.f2.valid & !s.f3.valid & !s.f4.valid
        & !s.wb_valid & s.forward_count = 0 & s.answer_count = 0
        & forall e : Entry do s.tracker[e].phase = P_FREE end
        & forall v : Victim do !busy(s, v) end & !s.late_valid
@@ -1128,6 +1462,19 @@ begin
   st.late_valid := false;
   for v : Victim do
     st.freed[v] := false;
+  end;
+  if LIFETIME = 1 then
+    st.r0_valid := false;
+    st.request_count := 0;
+    st.first_count := 0;
+    for u : EvictSlot do
+      st.evict_valid[u] := false;
+    end;
+    for u : WbSlot do
+      st.wb_slot_used[u] := false;
+    end;
+    st.early_count := 0;
+    st.since_free := 2;
   end;
 end;
 
@@ -1199,17 +1546,30 @@ end;
 
 ruleset x : Line; kind : RequestKind do
   rule "L2 sends a request"
-    !st.r1_valid & st.l2_credits > 0 & st.request_budget > 0 & !st.l2_pending[x]
+    (LIFETIME = 0 -> !st.r1_valid) & (LIFETIME = 1 -> !st.r0_valid)
+    & st.l2_credits > 0 & st.request_budget > 0 & !st.l2_pending[x]
     & (kind = REQ_UPGRADE -> st.l2_copy[x] = COPY_S)
-    & (kind != REQ_UPGRADE -> st.l2_copy[x] = COPY_I)
+    & ((kind = REQ_RD_SHARED | kind = REQ_RD_OWN) -> st.l2_copy[x] = COPY_I)
+    & (kind = REQ_EVICT -> (LIFETIME = 1 & st.l2_copy[x] != COPY_I))
   ==>
   begin
     st.l2_credits := st.l2_credits - 1;
     st.request_budget := st.request_budget - 1;
-    st.l2_pending[x] := true;
-    st.r1_valid := true;
-    st.r1_line := x;
-    st.r1_kind := kind;
+    if kind = REQ_EVICT then
+      -- a clean EVICT drops the copy at once and has no answer
+      st.l2_copy[x] := COPY_I;
+    else
+      st.l2_pending[x] := true;
+    end;
+    if LIFETIME = 1 then
+      st.r0_valid := true;
+      st.r0_line := x;
+      st.r0_kind := kind;
+    else
+      st.r1_valid := true;
+      st.r1_line := x;
+      st.r1_kind := kind;
+    end;
   end;
 end;
 
@@ -1233,6 +1593,11 @@ ruleset e : Entry do
     st.l2_copy[x] := st.tracker[e].grant;
     st.l2_pending[x] := false;
     st.tracker[e].phase := P_FILLED;
+    if LIFETIME = 1 & (st.early_count < EARLY_CREDITS | FAULT = 56) then
+      st.tracker[e].early := true;
+      st.early_count := st.early_count + 1;
+      st.l2_credits := st.l2_credits + 1;
+    end;
   end;
 end;
 
@@ -1319,18 +1684,40 @@ ruleset e : Entry; dirty : boolean do
   begin
     st.l2_copy[st.tracker[e].victim_line] := COPY_I;
     st.tracker[e].phase := dirty ? P_EVICT_WB : P_CLAIM;
+    if LIFETIME = 1 & !dirty then
+      free_wb_slot(st, st.tracker[e].wb_slot);
+      undefine st.tracker[e].wb_slot;
+    end;
+  end;
+end;
+
+-- The host may hold a WB_ACK until its own snoop to the line is answered.
+ruleset e : Entry; hold : boolean do
+  rule "entry's writeback leaves on the link"
+    st.tracker[e].phase = P_EVICT_WB & (hold -> LIFETIME = 1)
+  ==>
+  begin
+    if LIFETIME = 1 then
+      st.wb_slot_hold[st.tracker[e].wb_slot] := hold;
+      undefine st.tracker[e].wb_slot;
+    else
+      st.tracker[e].owes_ack := true;
+    end;
+    st.tracker[e].phase := P_CLAIM;
+  end;
+end;
+
+ruleset w : WbSlot do
+  rule "host completes a write-back slot's writeback"
+    LIFETIME = 1 & st.wb_slot_used[w] & !isundefined(st.wb_slot_hold[w])
+    & (st.wb_slot_hold[w] -> !st.host_snoop[st.wb_slot_line[w]])
+  ==>
+  begin
+    free_wb_slot(st, w);
   end;
 end;
 
 ruleset e : Entry do
-  rule "entry's writeback leaves on the link"
-    st.tracker[e].phase = P_EVICT_WB
-  ==>
-  begin
-    st.tracker[e].owes_ack := true;
-    st.tracker[e].phase := P_CLAIM;
-  end;
-
   rule "host completes an entry's writeback"
     st.tracker[e].phase != P_FREE & st.tracker[e].owes_ack
   ==>
