@@ -551,7 +551,8 @@ checkers and the logs to a build folder (``make -C model BUILD=dir``).
 ``make model-faults`` runs every seeded fault below and fails if one is not
 found. A run passes only when the checker ends with its own verdict of no
 error. Both models also hold the final revision's victim buffer, which is
-off in the runs below (see the final revision's protocol models).
+off in the runs below (see the final revision's protocol models), and the
+tables of Entry lifetime, which are off unless a run says otherwise.
 
 Each model is small enough to be explored completely. A run is bounded by a
 budget of L2 requests and host snoops, so every run ends, and the checker
@@ -670,10 +671,88 @@ values, the second bank, ECC, and host ``REQ`` credits. Request lookups are
 granted lowest entry first rather than oldest first, which matters for
 starvation only.
 
+Entry lifetime tables in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both models hold the ``EVICT`` slots, the write-back slots, the early
+credits and the waiting requests of Entry lifetime, switched on by their
+constant ``LIFETIME``, so the runs above still check the frozen tracker.
+
+In the message model an L2 request that finds no free entry waits in R1 and
+then in the request queue, in arrival order, while the fabric ingress takes
+snoop answers and back-invalidate answers past it. A request that arrives
+with R1 and the queue full is an error, because R0 would have to wait. R1
+allocates before the fabric ingress takes its next message, which stands
+for the cycle after a retire in which the RTL allocates. A clean ``EVICT``
+with no live entry of its line takes an ``EVICT`` slot. Slots look up in
+allocation order, an entry allocated after a slot looks up only after it,
+and a slot returns its credit as it looks up. An entry takes a write-back
+slot with the ``BINV`` that it sends (finding 3), its ``WB`` carries the
+slot's tag, the entry goes on once the ``WB`` is on the link, and the
+``WB_ACK`` (or a clean ``BINV_ACK``) frees the slot. The host may hold that ``WB_ACK`` until its
+own snoop to the line is answered, and it fails any request for the line
+that reaches it first.
+
+In the pipeline model R0, the request queue and R1 come before allocation.
+R1 matches rule 3 in every cycle, allocates into an entry that was ``FREE``
+at the start of the cycle, and takes its arrival stamp when it allocates.
+The L2 also sends clean ``EVICT``\ s, which the pipeline model had not done
+before. First lookups, of entries and ``EVICT`` slots, are granted from one
+queue in allocation order, and an entry that looks up again after a wait
+goes ahead of them. F3 compares each entry lookup with the live write-back
+slots, F4 drops a lookup that matched, and the entry waits for a retire or a
+slot to free, or looks up again at once if a slot freed after the compare.
+With one way and the victim buffer off, every set conflict takes the base
+path and a write-back slot with its ``BINV``, and the host may hold the
+``WB_ACK`` until its snoop to the line is answered, which the pipeline
+model's host had not done before.
+
+.. list-table:: Sizes of the entry lifetime runs
+   :header-rows: 1
+
+   * - item
+     - message model
+     - pipeline model
+   * - lines, ways, tracker entries
+     - 2, 1, 2
+     - 2, 1, 2
+   * - ``EVICT`` slots, write-back slots
+     - 1, 1
+     - 1, 1
+   * - early credits, queue places behind R1
+     - 1, 0
+     - 1, 0
+   * - blocked-snoop slots, egress answer slots, snoop-response lines
+     - 1, 1, 2
+     - 1, 1, 1
+   * - victim entries
+     - 0 (1 in the victim run)
+     - 0 (1 in the victim run)
+   * - budget: L2 requests, host snoops
+     - 4, 2 (3, 3 in the victim run)
+     - 3, 3
+
+The design's 2 ``EVICT`` slots, 8 write-back slots and 3 early credits are
+each cut to one, and the queue behind R1 to none, which keeps the count
+that sizes the queue (one place in R1 or the queue for each early credit).
+The message model ran 305 s with three host snoops, so it has two, which
+is the least that finding 3 needs. The pipeline model has no dirty
+``EVICT`` (the message model covers it), and both models return a credit
+to the L2 at once rather than through the owed count and one pulse a cycle,
+which can only bring a request sooner. With all lines in one set, a live
+write-back slot always matches, so the wait of a set conflict for a free
+slot in another set is not reached.
+
+These checks are added: R0 never waits, an ``EVICT`` slot's lookup never
+finds its line pending, the host's writeback check covers the write-back
+slots, a ``WB_ACK`` for a slot that is not in use is an error, and the
+deadlock check also requires every slot free and no request waiting.
+
 Results
 ~~~~~~~
 
-The run times are for two threads.
+The run times are for two threads, from the ``make model`` run of the
+entry lifetime tables on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -683,17 +762,23 @@ The run times are for two threads.
      - time
      - result
    * - message model
-     - 8,344,273
-     - 87 s
+     - 8,344,310
+     - 102 s
      - no error
    * - pipeline model
      - 1,777,044
-     - 29 s
+     - 36 s
      - no error
    * - pipeline model, two answer slots and lines (``make -C model wide``)
      - 2,569,606
-     - 51 s
+     - 59 s
      - no error
+
+The entry lifetime tables lengthened the message model's state record, and
+rumur's symmetry reduction, which sorts the state data, now merges a few
+symmetric states less often. The message model's counts therefore differ
+from the earlier runs by less than 0.01% (8,344,273 before), with the same
+behaviour. The pipeline model has no scalarsets and gives the same counts.
 
 Every seeded fault is found, except fault 11 (see the findings). The make
 variable ``FAULT`` selects one, and 0 is the real design.
@@ -766,6 +851,88 @@ variable ``FAULT`` selects one, and 0 is the real design.
      - an install writes an exclusive grant's way shared
      - ``RSP_S`` while the L2 owns the line
 
+The entry lifetime runs (``make -C model lifetime`` and ``make -C model
+lifetime-victim``, two threads) pass with the fix of finding 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+     - result
+   * - message model, entry lifetime tables
+     - 13,791,926
+     - 185 s
+     - no error
+   * - pipeline model, entry lifetime tables
+     - 4,899,045
+     - 104 s
+     - no error
+   * - message model, entry lifetime tables and one victim entry
+     - 10,997,947
+     - 149 s
+     - no error
+   * - pipeline model, entry lifetime tables and one victim entry
+     - 4,395,369
+     - 100 s
+     - no error
+
+Their seeded faults are found, except fault 56.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - fault
+     - change
+     - found
+   * - 41
+     - a clean ``EVICT`` takes a slot although an entry of its line is live
+     - an ``EVICT`` slot finds its line pending
+   * - 42
+     - an entry allocated after an ``EVICT`` slot may look up before it
+     - an ``EVICT`` slot finds its line pending
+   * - 43
+     - no set compare against the live write-back slots (rule 8)
+     - the host gets a request for a line before its ``WB_ACK``
+   * - 44
+     - a ``WB_ACK`` frees its slot but wakes no waiting lookup
+     - deadlock
+   * - 45
+     - every entry returns its credit early, without the limit of three
+     - R0 finds R1 and the request queue full
+   * - 46
+     - a ``WB`` takes its write-back slot only when it is ready to leave,
+       as first written (finding 3)
+     - deadlock
+   * - 47
+     - link ingress takes ``WB_ACK`` only with a write-back slot's tag
+       (finding 4, victim run)
+     - deadlock
+   * - 51
+     - a lookup whose slot frees after the F3 compare waits for another
+       retire or free instead of looking up again at once
+     - deadlock
+   * - 52
+     - first lookups are granted lowest entry first, ahead of an older
+       ``EVICT`` slot
+     - an ``EVICT`` slot finds its line pending
+   * - 54
+     - a clean ``EVICT`` takes a slot although an entry of its line is live
+     - an ``EVICT`` slot finds its line pending
+   * - 55
+     - a request that waits in R1 keeps the arrival stamp of the cycle it
+       loaded into R1
+     - order assertion
+   * - 56
+     - every entry returns its credit early, without the limit
+     - not found
+
+Fault 56 needs a fourth L2 request, two to fill the entries and two more on
+their early credits, and the pipeline model's budget is three. The message
+model's fault 45 covers the same rule.
+
 Findings
 ~~~~~~~~
 
@@ -833,6 +1000,150 @@ F2 to F4. With one egress answer slot the race cannot happen, because the
 snoop that would hold the entry cannot be in flight when the entry becomes
 ready, so faults 13 and 18 are run with two answer slots and two lines.
 
+The entry lifetime runs found two faults in the design as first written.
+
+3. A writeback that waits for a write-back slot deadlocks. As written, a
+   ``WB`` takes its slot only when it is ready to leave, and with every slot
+   in use it waits in its entry. That entry still blocks snoops to its line
+   (a dirty ``EVICT`` from its lookup, a victim through its ``EVICT`` way),
+   so the snoops it holds keep their blocked-queue slots. A slot frees only
+   at a ``WB_ACK``, which the host may hold until its own snoop to the line
+   is answered, and that snoop cannot enter S1 without a blocked-queue slot
+   (rule 4). The message model reaches it with one slot of each kind, in
+   these steps, with lines A and B in one set of one way:
+
+   a. The L2 reads A, is granted ``DATA_E``, writes A and sends a dirty
+      ``EVICT`` of A. Entry 1 looks it up, sends ``BINV`` of A and from
+      then on blocks snoops to A.
+   b. The host, which has A recorded as the GPU's, reads A and sends
+      ``SNP_DATA`` of A. It joins entry 1's list and holds the only
+      blocked-queue slot.
+   c. The L2 answers the ``BINV`` with the dirty line, so entry 1 has a
+      ``WB`` of A to send and needs a write-back slot.
+   d. Meanwhile the L2 reads B with ``RD_OWN`` (the host owned B and sends
+      ``SNP_DATA`` of B after answering), writes B and sends a dirty
+      ``EVICT`` of B. Entry 0 sends ``BINV`` of B, gets the dirty line, and
+      its ``WB`` of B takes the only write-back slot and leaves. The host
+      takes the ``WB`` while its snoop of B is out and holds the
+      ``WB_ACK``.
+   e. The ``SNP_DATA`` of B waits before S1 for a blocked-queue slot, the
+      ``WB`` of A waits for a write-back slot, the slot waits for the
+      ``WB_ACK`` of B, and the host waits for the answer to its snoop of B.
+
+   At full size the case needs all 8 write-back slots held by ``WB_ACK``\ s
+   that the host holds, and all 25 blocked-queue slots held by snoops to
+   lines whose writebacks wait for a slot. The models carry the fix below
+   (seeded fault 46 is the design as first written), and the bench case
+   ``wb_slot_blocked_queue`` checks it.
+
+4. In the final revision a victim's ``WB_ACK`` would be dropped. Entry
+   lifetime lets link ingress take a ``WB_ACK`` only with a tag of 128 to
+   135 and counts any other tag as unexpected, while a victim entry's
+   ``WB`` carries tag 64 plus its index and the entry frees only at that
+   ``WB_ACK``. Read as written, the victim entry stays in ``WB_SENT``, a
+   request to its line waits for it for ever (rule 16), and the message
+   model's victim run deadlocks (seeded fault 47). Link ingress must also
+   take ``WB_ACK`` with the tags 64 to 79 of busy victim entries in the
+   final revision, as the model does.
+
+.. list-table:: Findings of the entry lifetime runs
+   :header-rows: 1
+   :widths: 10 30 40 20
+
+   * - finding
+     - failing case
+     - what the design must decide
+     - bench case
+   * - 3 (serious, deadlock)
+     - a ``WB`` waits for a write-back slot while its entry holds a snoop in
+       the blocked queue, and every slot waits for a ``WB_ACK`` that the
+       host holds behind a snoop with no blocked-queue slot
+     - No entry that blocks snoops may wait for a ``WB_ACK``. The models
+       take the write-back slot at the lookup that sends ``BINV`` (a set
+       conflict on the base path or a dirty ``EVICT``), together with its
+       snoop-response line. A lookup that finds no free slot waits for a
+       retire or a free slot, as after the set compare (and looks up again
+       at once if a slot frees after its check), and blocks nothing while
+       it waits. A clean ``BINV_ACK`` frees the slot. The other way
+       out is to let a ``WB`` leave with its entry's tag when every slot is
+       in use, with that entry waiting for its ``WB_ACK`` and taking part in
+       the set compare as in the frozen design.
+     - ``wb_slot_blocked_queue``
+   * - 4 (serious in the final revision, deadlock)
+     - the L2 holds A dirty, a read of B takes A into the victim buffer, the
+       ``WB`` of A leaves with tag 64 and the host's ``WB_ACK`` with tag 64
+       is dropped; the L2 then reads A again
+     - Link ingress takes ``WB_ACK`` with tags 128 to 135 for the
+       write-back slots and, in the final revision, 64 to 79 for busy
+       victim entries. Only other tags count in ``proto_error``.
+     - ``victim_wb_ack_tag``
+
+Each counterexample and seeded fault of these runs is a bench case. In
+every case the bench passes when no check of its reference model fires and
+no request or snoop times out.
+
+.. list-table:: Bench cases of the entry lifetime runs
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - sequence
+     - expected
+   * - ``wb_slot_blocked_queue``
+     - The L2 holds 33 lines dirty, each in its own bank and set: B1 to B25
+       and A1 to A8. It sends a dirty ``EVICT`` of each of B1 to B25 and
+       holds its answers to their ``BINV``\ s. The host sends ``SNP_INV`` of
+       B1 to B25. The L2 then sends a dirty ``EVICT`` of each of A1 to A8
+       and answers those ``BINV``\ s at once with the data. The host sends
+       ``SNP_INV`` of A1 to A8 before their ``WB``\ s reach it and holds
+       each ``WB_ACK`` until the snoop of its line is answered. Last, the L2
+       answers the ``BINV``\ s of B1 to B25 with the data.
+     - Every snoop is answered and every ``WB_ACK`` comes back. As first
+       written, the ``WB``\ s of B1 to B25 wait for a write-back slot for
+       ever (finding 3, fault 46).
+   * - ``victim_wb_ack_tag``
+     - Final revision. The L2 holds A dirty and a read of B in A's full set
+       takes A into victim entry 0. The L2 answers the ``BINV`` with the
+       data, the ``WB`` of A leaves with tag 64 and the host answers
+       ``WB_ACK`` with tag 64. The L2 then reads A.
+     - Victim entry 0 frees at the ``WB_ACK``, the read of A reaches the
+       host after it, and ``proto_error`` stays 0 (finding 4, fault 47).
+   * - ``wb_slot_free_at_f4``
+     - A dirty victim A of set X has its ``WB`` on the link and its slot
+       waiting for ``WB_ACK``. The L2 reads C in set X, and the host sends
+       the ``WB_ACK`` so that the slot frees in the cycle the read's lookup
+       is in F4, then in the cycle before. Nothing else retires and no
+       other slot frees.
+     - The read looks up again at once and reaches the host within the
+       usual lookup time (fault 51).
+   * - ``evict_slot_reread``
+     - The L2 sends a clean ``EVICT`` of X, which takes a slot, and the
+       ``RD_SHARED`` of X in the next cycle, while earlier lookups keep the
+       lookup register busy. Then the same with the ``EVICT`` sent one
+       cycle after the L2 takes the fill of an earlier read of X, so that
+       the ``EVICT`` finds that entry live and takes an entry.
+     - The ``EVICT``'s lookup comes before the read's; the read's way is
+       the only ``PEND`` way of X and its install finds it (faults 41, 42,
+       52 and 54).
+   * - ``r1_wait_stamp``
+     - Every entry is occupied. The L2 sends ``UPGRADE`` of X, which waits
+       in R1. A host ``SNP_INV`` of X arrives, and an entry retires so that
+       the ``UPGRADE`` allocates while the snoop is in F2 to F4.
+     - The ``UPGRADE`` goes to the host after the snoop has left F4, as
+       ``RD_OWN`` (fault 55).
+   * - ``early_credit_queue``
+     - Every entry is occupied and three of them have returned their
+       credits early. The L2 sends three requests at once, followed by a
+       snoop answer and a ``BINV_ACK``.
+     - The requests wait in R1 and the two places of the queue, and the
+       answers are taken at once (fault 45).
+   * - ``wb_set_compare``
+     - The ``WB`` of a dirty victim A leaves and the host holds its
+       ``WB_ACK`` for 2 us. The L2 reads A, and then another line of A's
+       set, with no other traffic.
+     - Neither read reaches the host before the ``WB_ACK``, and both go
+       right after it (faults 43 and 44).
+
 Decisions in the models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -857,6 +1168,29 @@ room. The RTL and the bench should make the same ones.
   F3 and F4 write only if their decision does.
 * A forwarded snoop reaches the L2 after any fill that the fabric egress
   took before it, because that egress is in order.
+
+The entry lifetime runs add these.
+
+* The write-back slot is taken at the lookup that sends ``BINV`` and kept
+  until a clean ``BINV_ACK`` or the ``WB_ACK`` (finding 3). The set compare
+  of rule 8 therefore also stops lookups in the set while a victim's
+  ``BINV`` is out, which its ``EVICT`` way did already for the victim's own
+  line.
+* An entry that looks up again after a wait goes ahead of the queue of
+  first lookups. Entry lifetime allows that, and the argument for the
+  ``EVICT`` slots holds in either order.
+* R1 allocates only an entry that was ``FREE`` at the start of the cycle,
+  so a request waiting in R1 allocates in the cycle after the retire, and it
+  matches rule 3 against the tracker after that cycle's retires, as before.
+* A slot that frees between cycles is seen by the next F3 compare, so in the
+  pipeline model the case "a slot frees in the lookup's F4 cycle or the
+  cycle before" is the one in which it frees after the F3 compare.
+* In the final revision a clean ``EVICT`` that takes a slot is not tested
+  against the victim buffer. A victim's line is in no filter way, so the
+  slot's lookup finds nothing to write.
+* With ``LIFETIME`` on, a clean ``EVICT`` drops the L2's copy as it is
+  sent, and the L2 may read the line again at once, so a read meets a live
+  ``EVICT`` slot of its own line.
 
 Unit interfaces
 ---------------
@@ -1334,26 +1668,37 @@ Both models add these checks to those of the base runs:
      - time
      - result
    * - message model, one victim entry (``make -C model victim``)
-     - 6,279,906
-     - 76 s
+     - 6,280,511
+     - 87 s
      - no error
    * - pipeline model, one victim entry
      - 2,279,933
-     - 37 s
+     - 47 s
      - no error
    * - message model, three lines (``make -C model full``)
-     - 10,565,255
-     - 181 s
+     - 10,564,725
+     - 210 s
      - no error
    * - pipeline model, three lines
      - 13,831,515
-     - 253 s
+     - 335 s
      - no error
    * - message model, one victim entry, ``VICTIM_CTRL[0]`` written at any
-       time (``make -C model toggle``, one thread)
-     - 17,393,144
-     - 449 s
+       time (``make -C model toggle``)
+     - 17,394,936
+     - 248 s
      - no error
+
+The pipeline model's full run took 282 s earlier on the same day and 335 s
+in this run, with the machine's other jobs keeping 13 of its 15 cores busy,
+so on a loaded machine it passes the five minutes that a run may take.
+
+The victim runs of the entry lifetime tables (``make -C model
+lifetime-victim``) check the final revision with the ``EVICT`` slots,
+write-back slots and early credits of Entry lifetime, at the sizes and with
+the results given with the base revision's protocol models. There a set
+conflict takes the victim entry when it is free and the base path through a
+write-back slot when it is busy.
 
 Every seeded fault of the final revision is found except fault 26.
 
