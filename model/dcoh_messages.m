@@ -1511,6 +1511,7 @@ begin
      & (FAULT = 41 | !exists f : Entry do live(f) & tracker[f].line = m.line end) then
     evict_line[evict_count] := m.line;
     evict_count := evict_count + 1;
+    l2_credits := l2_credits + 1;
     return;
   end;
   found := false;
@@ -1576,8 +1577,8 @@ begin
   undefine waiting[waiting_count];
 end;
 
--- A clean EVICT in a slot looks up ahead of every entry allocated after it,
--- and returns its credit as it does.
+-- A clean EVICT in a slot looks up ahead of every entry allocated after it.
+-- Its credit went back when it took the slot.
 rule "EVICT slot looks up the filter"
   LIFETIME = 1 & evict_count > 0
 ==>
@@ -1598,7 +1599,6 @@ begin
       end;
     end;
   end;
-  l2_credits := l2_credits + 1;
   for u : Way do
     if way[u].state != F_INVALID then
       if way[u].line = x then

@@ -1076,14 +1076,13 @@ begin
       s.f2.op := op;
       s1_moves := true;
     elsif slot_lookup then
-      -- the slot frees and returns its credit as its lookup is loaded
+      -- the slot frees as its lookup is loaded
       op.kind := OP_LOOKUP;
       op.evict_slot := true;
       op.line := old.evict_line[lookup_slot];
       op.replay := false;
       s.evict_valid[lookup_slot] := false;
       undefine s.evict_line[lookup_slot];
-      s.l2_credits := s.l2_credits + 1;
       pop_first(s);
       s.f2.valid := true;
       s.f2.op := op;
@@ -1263,6 +1262,7 @@ begin
             allocated := true;
             s.evict_valid[u] := true;
             s.evict_line[u] := old.r1_line;
+            s.l2_credits := s.l2_credits + 1;
             push_first(s, ENTRIES + u);
           end;
         end;
