@@ -686,7 +686,7 @@ allocates before the fabric ingress takes its next message, which stands
 for the cycle after a retire in which the RTL allocates. A clean ``EVICT``
 with no live entry of its line takes an ``EVICT`` slot. Slots look up in
 allocation order, an entry allocated after a slot looks up only after it,
-and a slot returns its credit as it looks up. An entry takes a write-back
+and a slot's credit goes back as the ``EVICT`` takes the slot. An entry takes a write-back
 slot with the ``BINV`` that it sends (finding 3), its ``WB`` carries the
 slot's tag, the entry goes on once the ``WB`` is on the link, and the
 ``WB_ACK`` (or a clean ``BINV_ACK``) frees the slot. The host may hold that ``WB_ACK`` until its
@@ -742,6 +742,19 @@ to the L2 at once rather than through the owed count and one pulse a cycle,
 which can only bring a request sooner. With all lines in one set, a live
 write-back slot always matches, so the wait of a set conflict for a free
 slot in another set is not reached.
+
+The models follow the design as it stood after finding 3: the write-back
+slot is taken at the lookup that sends ``BINV``, and a clean ``EVICT``'s
+credit goes back when it takes its slot. Entry lifetime compares a lookup
+only with slots whose ``WB`` has left, and the models hold the set from the
+lookup, which is stricter. These later parts are not in the models and are
+checked by the testbench alone: the new snoop stamp of an entry that looks
+up again (rule 2), the hold of rule 11 on a lookup in the set of an
+unanswered forward, the waiting entries' view of a slot free one cycle
+late, and an entry's completion when the L2 takes its fill at the port. The
+message model's L2 answers a forwarded snoop in the same step in which it
+takes it, so it never asks for the line again while it still holds a dirty
+answer, which is the case behind that hold of rule 11.
 
 These checks are added: R0 never waits, an ``EVICT`` slot's lookup never
 finds its line pending, the host's writeback check covers the write-back
@@ -862,20 +875,20 @@ lifetime-victim``, two threads) pass with the fix of finding 3.
      - time
      - result
    * - message model, entry lifetime tables
-     - 13,791,926
-     - 185 s
+     - 13,861,546
+     - 182 s
      - no error
    * - pipeline model, entry lifetime tables
      - 4,899,045
-     - 104 s
+     - 97 s
      - no error
    * - message model, entry lifetime tables and one victim entry
      - 10,997,947
-     - 149 s
+     - 151 s
      - no error
    * - pipeline model, entry lifetime tables and one victim entry
      - 4,395,369
-     - 100 s
+     - 88 s
      - no error
 
 Their seeded faults are found, except fault 56.
@@ -1033,7 +1046,8 @@ The entry lifetime runs found two faults in the design as first written.
    At full size the case needs all 8 write-back slots held by ``WB_ACK``\ s
    that the host holds, and all 25 blocked-queue slots held by snoops to
    lines whose writebacks wait for a slot. The models carry the fix below
-   (seeded fault 46 is the design as first written), and the bench case
+   (seeded fault 46 is the design as first written), Entry lifetime now
+   takes the slot at the lookup in the same way, and the bench case
    ``wb_slot_blocked_queue`` checks it.
 
 4. In the final revision a victim's ``WB_ACK`` would be dropped. Entry

@@ -47,7 +47,8 @@ victim's line.
 Results
 -------
 
-``make model`` passed all twelve runs in 36 min 34 s of wall time, each
+``make model`` at c6d0727 passed all twelve runs in 36 min 34 s of wall
+time, each
 log ending with the checker's verdict ``No error found``. The machine's
 other jobs kept 13 of its 15 cores busy during the run.
 
@@ -168,6 +169,11 @@ deadlock above needs.
      - 13,791,926
      - 185 s
      - no error
+   * - with the ``BINV``, ``EVICT`` credit at the slot
+     - 2
+     - 13,861,546
+     - 182 s
+     - no error
    * - when the ``WB`` is ready (fault 46, one thread)
      - 2
      - 8,420,157 when stopped
@@ -203,6 +209,65 @@ pending (41, 42, 52, 54), the host's writeback check on the slots (43),
 R0 in the message model (45), the order assertion for a request that waited
 in R1 (55), and deadlock (44, 46, 47, 51). A ``WB_ACK`` for a slot that is
 not in use has no fault of its own.
+
+Later changes of the design
+---------------------------
+
+While these runs were made, Entry lifetime took up the fix of the deadlock
+(the write-back slot taken at the lookup) and moved a clean ``EVICT``'s
+credit from its lookup to the cycle it takes its slot. The models were
+changed to return that credit at the slot, and the ``lifetime`` and
+``lifetime-victim`` runs were made again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - lifetime
+     - message
+     - 13,861,546
+     - 57,263,503
+     - 182 s
+     - no error
+   * - lifetime
+     - pipeline
+     - 4,899,045
+     - 10,454,133
+     - 97 s
+     - no error
+   * - lifetime-victim
+     - message
+     - 10,997,947
+     - 45,900,022
+     - 151 s
+     - no error
+   * - lifetime-victim
+     - pipeline
+     - 4,395,369
+     - 11,295,267
+     - 88 s
+     - no error
+
+Faults 41, 42, 45, 52 and 54, which touch the ``EVICT`` slots and the
+credits, were run again on the changed models (one thread) and each was
+found as before, the ``EVICT`` slot finding its line pending (41, 42, 52,
+54) and R0 finding R1 and the queue full (45). The other faults of the
+whole ``make model-faults`` run were not run again after this change.
+
+The design's other changes since are not in the models: the new snoop
+stamp of an entry that looks up again, the hold of rule 11 on a lookup in
+the set of an unanswered forward, the waiting entries' view of a slot free
+one cycle late, and completion when the L2 takes the fill at the port. The
+message model's L2 answers a forwarded snoop in the step in which it takes
+it, so it cannot ask for the line again while it still holds a dirty
+answer, which is the stale read that the testbench found and rule 11's hold
+now prevents. Extending the L2 so that it can do that is the next change
+of the message model.
 
 Not checked
 -----------
