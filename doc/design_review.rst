@@ -415,7 +415,8 @@ gives).
      - minor
      - The base's unit interfaces and rules give the write-back slots,
        ``fill_done`` and the credits per cycle. The final revision's text
-       is restated when its patch is rewritten on this base.
+       is restated with its patch on this base (specification, Final
+       revision, Victims and the entry lifetime tables).
      - none (document)
    * - F4-6
      - Link ingress takes ``WB_ACK`` only with a write-back slot's tag (128
@@ -424,11 +425,14 @@ gives).
        frees only at that ``WB_ACK``. Carried over as written, the victim
        entry stays busy and a request to its line waits for ever.
      - serious (final revision)
-     - Open. Link ingress also takes the tags 64 to 79 of busy victim
-       entries in the final revision.
+     - Link ingress of the final revision passes a ``WB_ACK`` with a tag
+       from 64 to 79 to the victim buffer and every other one to the
+       write-back slots. Victim entries keep their own tags and take no
+       write-back slot (specification, Final revision, Victim entries).
      - message model, victim run (finding 4, seeded fault 47); the final
-       revision's bench case ``victim_wb_ack_tag``, not yet written, since
-       the final revision's bench is a patch in ``eco/``
+       revision's victim cases in which a request waits for a dirty
+       victim's ``WB_ACK`` (``victim_reread``, ``victim_wb_ack_held``),
+       which would time out without it
    * - F4-7
      - The fabric egress's last-source flop has bit 1 inverted (a
        surviving mutant), so after a fill it offers fills first again and
@@ -586,7 +590,10 @@ cases named here are victim cases, which end the bench's ``evict`` run
      - The argument is restated (at most eight such snoops, every other
        holder moves on), and port b alternates between the tracker and the
        victim buffer.
-     - bench case ``lines_exhausted``
+     - bench case ``lines_exhausted``, on the frozen base. On the entry
+       lifetime base at most 36 lines are in use, so no victim waits for a
+       line, and the case checks that the base-path back-invalidates stop
+       at the eight write-back slots and that the last victims go at once
    * - FR-9
      - Counters 11, 17 and 18 and ``VICTIM_STATUS[12:8]`` had no exact
        definition, and "11 less 16" counted retries.
@@ -698,8 +705,10 @@ cases named here are victim cases, which end the bench's ``evict`` run
      - minor
      - None needed in the RTL. The reference model already drops the
        base's limit on forwarded tags in this revision.
-     - bench case ``high_snoop_line``: 16 victims and 44 base-path
-       conflicts with held answers take lines 2 to 63, the answer on line
-       54 frees it, and the third of three forwarded snoops takes it and
-       must answer the host with its own id after a later snoop has
-       passed; it fails with the mutant made by hand
+     - bench case ``high_snoop_line``, on the frozen base: 16 victims and
+       44 base-path conflicts with held answers took lines 2 to 63, and a
+       snoop forwarded on line 54 had to answer with its own id; it failed
+       with the mutant made by hand. On the entry lifetime base the
+       base-path conflicts stop at the eight write-back slots, at most 36
+       lines are in use and no snoop reaches line 54, so the mutant is
+       unobservable again and the case checks that bound instead

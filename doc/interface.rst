@@ -825,6 +825,8 @@ Host link
 
 A ``WB`` of a victim entry carries the tag 64 plus the entry's index (64 to
 79), and the host returns that tag in its ``WB_ACK`` as for any writeback.
+A ``WB_ACK`` with a tag from 64 to 79 whose victim entry has no ``WB`` on
+the link is unexpected, as one with an unused write-back tag is.
 The ``WB`` of a victim and the host request for the line that displaced it
 go to the host in either order. The host rules above are unchanged: it may
 still hold a ``WB_ACK`` until its own snoop to the line is answered, and

@@ -1749,7 +1749,20 @@ An entry is busy in every state but ``FREE``. We call it resolved in
 the line's value, or will have it before anything sent later on the link.
 A ``WB`` from a victim entry carries the link tag 64 plus the entry's index,
 so its ``WB_ACK`` comes back to the victim buffer and never to a tracker
-entry.
+entry. Link ingress passes a ``WB_ACK`` with a tag from 64 to 79 to the
+victim buffer and every other ``WB_ACK`` to the write-back slots (Entry
+lifetime). A victim ``WB_ACK`` whose entry is not in ``WB_SENT`` is
+unexpected and counts in ``proto_error``, as a slot tag not in use does.
+
+Victim entries do not use the write-back slots. A victim entry already does
+what a slot does for a tracker entry's victim, and more exactly: it keeps
+the whole line address until the ``WB_ACK``, and every snoop and lookup
+matches it, so only requests to the victim's own line wait and not the rest
+of its set. Its ``WB`` never waits for a slot either, because the entry is
+taken at the lookup and the ``WB`` needs only a ``DAT`` credit, so the
+deadlock of design review F4-1 (a ``WB`` waiting for a slot while snoops
+wait for the ``WB``) cannot form around a victim. Sharing the eight slots
+would also cap the background writebacks at eight of the sixteen entries.
 
 Taking and freeing a victim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1768,10 +1781,11 @@ count as its stamp. The allocating entry goes to ``READY`` with that way,
 as after a free way, and an upgrade that took a victim goes to the host as
 ``RD_OWN``.
 
-A lookup that is held at F4, because its own line is a busy victim (rule
-16) or because the base's set compare finds an entry owed a ``WB_ACK`` in
-its set, takes no victim entry, writes nothing to the filter and leaves the
-round-robin pointer where it was. The pointer therefore moves at F4, once
+A lookup that is held at F4 takes no victim entry, writes nothing to the
+filter and leaves the round-robin pointer where it was. It is held when its
+own line is a busy victim (rule 16), when its bank and set are those of a
+write-back slot whose ``WB`` has left or of an unanswered forward (rules 8
+and 11), or when it needs a write-back slot and none is free. The pointer therefore moves at F4, once
 the write is known to go ahead.
 
 The ready flag is a register. It is high in a cycle when
@@ -1789,8 +1803,7 @@ write-back has the port), so an op that leaves F1 finds the victim either
 in the filter or in the buffer, never in neither.
 
 An entry frees at the clean ``BINV_ACK`` or at the host's ``WB_ACK``. Until
-then its address is matched by every snoop, every request and every lookup
-(rule 13). This is ordering rule 8 and DR-4 for the final revision: the
+then its address is matched by every snoop and every lookup (rule 13). This is ordering rule 8 and DR-4 for the final revision: the
 victim stays visible until the host has completed a dirty victim's
 writeback, and a clean one until the L2's answer. A take at F4 picks from
 the entries that were ``FREE`` at the start of the cycle, so an entry stays
@@ -1800,10 +1813,12 @@ Full buffer
 ~~~~~~~~~~~
 
 A set conflict whose lookup finds the ready flag low in F3 takes the base
-path: ordering rule 8 applies unchanged, the way goes to ``EVICT`` naming
-the allocating entry, that entry sends the ``BINV`` and any ``WB``, and it
-waits. The F3 set compare against entries owed a ``WB_ACK`` also stays, for
-these entries. The two paths never share a line, because a line is taken as
+path: ordering rule 8 applies unchanged. The lookup takes a write-back slot
+(or, with none free, is held and waits), the way goes to ``EVICT`` naming
+the allocating entry, and that entry sends the ``BINV`` and any ``WB`` under
+the slot's tag. The F3 set compare against write-back slots whose ``WB``
+has left applies to every lookup, as in the base, and keeps requests off
+such a victim's set until its ``WB_ACK``. The two paths never share a line, because a line is taken as
 a victim only from the filter, a victim line is not in the filter, and a
 held lookup takes nothing. Writing 0 to ``VICTIM_CTRL[0]`` lowers the flag,
 so every set conflict takes the base path while the busy entries drain.
@@ -1816,9 +1831,10 @@ Ordering rules of the final revision
 Rules 1 to 12 stay. Rule 8 applies only when the ready flag is low, and
 these rules are added.
 
-13. A busy victim entry's address is matched in S1 against the snoop and in
-    R1 against the request (the same one-cycle step as the tracker match),
-    and against the lookup, whose match is registered into F3. At most one
+13. A busy victim entry's address is matched in S1 against the snoop (the
+    same one-cycle step as the tracker match) and against the lookup, whose
+    match is registered into F3. R1 does not match the victims, so a request
+    meets a victim only at its lookup (rule 16). At most one
     entry holds a line, so the match needs no priority among the entries.
     The S1 and lookup matches travel with their op to F3, and a match bit
     drops in any cycle in which its entry is ``FREE``, so an entry that
@@ -1841,14 +1857,14 @@ these rules are added.
     cycle in which its answer is present (a held ``RSP_I`` from F4, a
     forward's answer when the fabric ingress takes it) and its victim is
     seen resolved. It never waits for a ``WB_ACK``.
-16. A request that matches a live tracker entry at R1 waits for that entry
-    (rule 3) and is not tested against the victims there. Otherwise a
-    request that meets a busy victim at R1, or a lookup that meets one at
-    F3, waits on that victim entry, and its write is dropped in F4. The
-    tracker entry records the victim's index and leaves the wait in any
-    cycle in which that victim entry is ``FREE``, including the cycle in
-    which the wait begins (R1, or F4 for a lookup). It then looks up again,
-    and a lookup that still meets a victim waits again.
+16. A lookup that meets a busy victim at F3 waits on that victim entry
+    (state ``WAIT_VICTIM``), and its write is dropped in F4. The tracker
+    entry records the victim's index and leaves the wait in any cycle in
+    which that victim entry is ``FREE``, including its F4 cycle. It then
+    looks up again, and a lookup that still meets a victim waits again. A
+    request that matches a live tracker entry at R1 waits for that entry
+    first (rule 3), so it meets the victim only at the lookup that follows
+    the older entry's retire.
 17. A victim's ``BINV`` is offered to the fabric egress only after every
     forwarded snoop queued before the victim was taken has been taken (rule
     12 with the victim's stamp). A forwarded snoop queued after it may reach
@@ -1857,18 +1873,17 @@ these rules are added.
 The wait of rule 16 is on a level, the victim entry's state, and not on the
 event of its freeing. Because an entry stays ``FREE`` for a cycle before it
 can be taken again, a waiting entry always sees the free, and it tests the
-state in the cycle it starts waiting, so a free in the cycle of its R1
-match or its F4 is not lost. If the victim entry has already been taken
-again for another line, the request waits for that one too, which only
-delays it: a victim entry never waits on a tracker entry. The base
-revision's waits on a tracker entry (rules 3, 8 and 9) keep their strobe.
-Each tests the retire in the cycle it begins (R1 leaves out an entry that
-retires in the same cycle, and F4 compares the owner with the entry that
-retires in that cycle), and no owner can retire between the F3 read and F4,
-because its install or its ``WB_ACK`` comes later.
+state in its F4 cycle, so a free in that cycle is not lost. If the victim
+entry has already been taken again for another line, the request waits for
+that one too, which only delays it: a victim entry never waits on a tracker
+entry. The base revision's waits keep their strobes: rules 3 and 10 wait
+for an entry's retire, which each tests in the cycle it begins (R1 leaves
+out an entry that retires in the same cycle, and F4 compares the owner with
+the entry that retires in that cycle), and ``WAIT_ANY`` takes the flopped
+strobes of Entry lifetime.
 
-Rule 16's order (rule 3 first) keeps a blocked snoop ahead of a later
-request to its line. Take a sent read E of line A with a host snoop S in
+Rule 3 coming first keeps a blocked snoop ahead of a later request to its
+line. Take a sent read E of line A with a host snoop S in
 its list, while A is also a busy victim. An ``UPGRADE`` of A from the L2
 takes entry E2, which waits for E to retire. E retires only after S has
 replayed, so E2 looks up after S has left F4, finds A gone and goes to the
@@ -1939,6 +1954,44 @@ control has two release ports, and the answer order takes four entries a
 cycle. A held answer also keeps its egress answer slot and snoop-response
 line, so at most ``EGRESS_RSP_SLOTS`` = 8 answers are held, and snoop
 control's wait list has that many entries.
+
+Victims and the entry lifetime tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's ``EVICT`` slots, write-back slots and early credits (Entry
+lifetime) stay as they are, and meet the victim buffer in these places.
+
+**Write-back slots.** Victim entries never take one (Victim entries). A set
+conflict on the full-buffer path and a dirty ``EVICT`` take theirs at the
+lookup (rule 8). Every lookup is compared in F3 with the write-back slots
+whose ``WB`` has left and with the unanswered forwards (rules 8 and 11), and
+also with the busy victims (rule 16). A lookup held by the slots or forwards
+waits in ``WAIT_ANY``, and one held by a victim alone waits in
+``WAIT_VICTIM`` and takes no write-back slot. When both hold, ``WAIT_ANY``
+comes first and the lookup that follows meets the victim again.
+
+**EVICT slots.** A clean ``EVICT`` whose line is a busy victim still takes
+an ``EVICT`` slot, because R1 does not match the victims. Its lookup meets
+the victim in F3 and is dropped, which ends the ``EVICT``: the line is no
+longer in the filter, the slot has already freed at its lookup, and the L2
+answers the victim's ``BINV`` with whatever it still holds. A slot's lookup
+that finds a victim way of the full-buffer path ends there as in the base.
+
+**Requests and EVICT slots of one line.** R1 does not match the victims so
+that every lookup of a request allocated after an ``EVICT`` slot is loaded
+after the slot's lookup, which the slot's missing R1 compare relies on.
+Take a clean ``EVICT`` of line A in a slot, and a read of B in A's set that
+looks up again after a wait, which goes ahead of the first lookups and
+takes A as a victim before the slot's lookup has gone. The L2 then reads A
+again. With an R1 match the read would wait at R1 outside the queue of
+first lookups, look up ahead of the slot once the clean ``BINV_ACK`` freed
+A's victim entry, and reserve a way for A, which the slot's stale
+``EVICT`` would then meet. Meeting the victim at its first lookup instead
+costs the read one lookup.
+
+**Credits.** A victim entry holds no L2 credit. The entry that took the
+victim goes on as after a free way and returns its credit early or at its
+retire like any other, so the bound of three waiting requests holds.
 
 Protocol models of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2237,15 +2290,18 @@ victim again at its lookup and counts twice, and that lookup can also send
 the read that was due to wake onto the base path, where it misses the
 time-out.
 
-In ``high_snoop_line`` a snoop is forwarded on a line high up in the
-snoop-response buffer, which the base revision never does. Sixteen victims
-and then 44 base-path conflicts (``VICTIM_CTRL[0]`` = 0) send their
-``BINV``\ s one at a time with the answers held, until they hold lines 2
-to 63 with the two spares. The L2 then answers the ``BINV`` on line 54, so
-that line 54 is the only free line, and three ``SNP_INV``\ s to lines that
-the L2 holds shared are forwarded on lines 0, 1 and 54. A snoop that misses
-passes once the answer on line 0 or 1 has freed it, and the snoop on line
-54 must then be answered with its own id and address.
+In ``high_snoop_line`` sixteen victims and then base-path conflicts
+(``VICTIM_CTRL[0]`` = 0) send their ``BINV``\ s one at a time with the
+answers held. Each base-path conflict holds a write-back slot, so the eight
+slots take eight of them, and the ninth is held for a slot and sends no
+``BINV``. The 24 ``BINV``\ s hold 24 lines from the top, line 54 among
+them. The L2 then answers the ``BINV`` on line 54, and three ``SNP_INV``\ s
+to lines that the L2 holds shared must be forwarded on lines 0, 1 and 2 and
+answered with their own ids. With at most 36 lines in use (Sizes and
+margins) line 54 is never the lowest free line, so a snoop is never
+forwarded on it. The frozen base let tracker back-invalidates take up to
+N + 1 lines, and there the case filled lines 2 to 63 and forwarded a snoop
+on line 54.
 
 Changes by unit
 ~~~~~~~~~~~~~~~
@@ -2257,24 +2313,24 @@ Changes by unit
    * - module
      - change
    * - ``dcoh_victim_buffer`` (new)
-     - 16 entries, the S1, R1 and lookup matches, the ready flag, the
+     - 16 entries, the S1 and lookup matches, the ready flag, the
        ``BINV`` and ``WB`` sources, the busy and resolved levels
    * - ``dcoh_filter``
      - a set conflict with the ready flag high writes the way ``PEND`` and
        reports the victim's tag at F4; a held lookup takes nothing; the
        round-robin pointer moves at F4
    * - ``dcoh_tracker``
-     - a wait on a victim entry (R1 after rule 3, or a held lookup) that
-       ends on the entry's state; a lookup that meets a victim is held like
-       one that meets the set of an entry owed a ``WB_ACK``
+     - a held lookup that meets a victim waits in ``WAIT_VICTIM``, which
+       ends on the victim entry's state, and takes no write-back slot
    * - ``dcoh_snoop_ctrl``
      - a fifth register copy of the S1 address for the victim match; the
        victim's outcome replaces the filter's at F4; a wait list of
        ``EGRESS_RSP_SLOTS`` entries for answers held by rule 15, with two
        release ports, and an answer order that takes four a cycle
    * - ``dcoh_link_rx``, ``dcoh_link_tx``
-     - ``WB_ACK`` tags 64 to 79 go to the victim buffer; a second writeback
-       source, taken round-robin with the tracker's
+     - ``WB_ACK`` tags 64 to 79 go to the victim buffer and the rest to the
+       write-back slots; a second writeback source, taken round-robin with
+       the tracker's, whose ``WB`` is told from a slot's by its tag
    * - ``dcoh_l2_tx``
      - a second back-invalidate source, taken round-robin with the
        tracker's; ``BINV_ACK`` goes to both the tracker and the victim
@@ -2287,8 +2343,7 @@ Changes by unit
        counters 16 to 19; ``EVENTS`` = 20
 
 The victim buffer's match copies keep all added load off the tracker's own
-address copies, which carry the S1 and R1 critical paths. Its R1 copy is
-loaded from the fabric ingress register, as the tracker's copies are.
+address copies, which carry the S1 and R1 critical paths.
 
 .. list-table:: New nets between units
    :header-rows: 1
@@ -2307,9 +2362,6 @@ loaded from the fabric ingress register, as the tracker's copies are.
    * - ``victim_resolved``
      - victim_buffer, snoop_ctrl
      - level, one bit per entry: the entry is resolved
-   * - ``r1_victim_hit``, ``r1_victim_index``
-     - victim_buffer, tracker
-     - the R1 request meets a busy victim, and which
    * - ``victim_lookup_hold``, ``victim_lookup_index``
      - victim_buffer, tracker
      - at F4: the lookup met a busy victim in F3, and which
@@ -2373,11 +2425,13 @@ and counter 11 less counter 16 (conflicts on the base path).
 
 The snoop-response lines are shared by snoop reservations (at most
 ``EGRESS_RSP_SLOTS`` = 8 hold a line and an answer slot, and snoop control
-keeps two more in reserve), tracker back-invalidates (at most N = 50, and a
-spare), and victims (16, and a spare), more than the 64 lines. A
-back-invalidate that finds no line waits in ``BINV``. A snoop forwarded to
-a victim in ``BINV`` holds a line while it waits for that victim, which may
-itself be waiting for a line, so the argument for liveness is this. At most
+keeps two more in reserve), tracker back-invalidates (at most eight, one per
+write-back slot, and a spare), and victims (16, and a spare). That is 36
+lines at most, so a line is always free in the final revision. Should the
+count grow again, a back-invalidate that finds no line waits in ``BINV``. A
+snoop forwarded to a victim in ``BINV`` holds a line while it waits for that
+victim, which may itself be waiting for a line, so the argument for
+liveness is this. At most
 8 such snoops exist, one per answer slot. Every other holder (a tracker
 entry or victim past its ``BINV``, a snoop not held) moves on without any
 snoop, because the L2 answers every ``BINV`` without waiting and the host
@@ -2399,11 +2453,12 @@ Timing of the added matches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each match is 16 comparators of 46 bits, fed by the victim buffer's own
-copies of the S1, R1 and lookup addresses. No priority is needed among
-them. The S1 and lookup results are registered before they act (F2 and F3),
-so only the R1 hit joins an existing path, as one more term of the wait
-decision beside the tracker's own match. Without it the F3 match would still
-catch such a request, one wasted lookup later.
+copies of the S1 and lookup addresses. No priority is needed among them.
+Both results are registered before they act (F2 and F3), so neither joins
+an existing path. The drop as first planned also matched R1, as one more
+term of the R1 wait decision. That match is gone (Victims and the entry
+lifetime tables), so the R1 path is the base's, and the figures below for
+it are those of the earlier plan.
 
 The base figures are from the placement of the frozen RTL (``make place``,
 slow corner, placement wires, ideal clocks, 27 ps uncertainty). The victim
@@ -2436,9 +2491,9 @@ skew. All are estimates.
      - arrival 600 ps or earlier
    * - R1 match to the entry state and the lookup FIFO
      - +82.0
-     - 20, one more term beside ``r1_waits``
-     - +24 after the drop
-     - +60 or better; the victim hit arrives by 520 ps (560 ps at most)
+     - 0 (20 with the former R1 victim match)
+     - +24 with that match
+     - unchanged
    * - F3 set compare to the lookup hold
      - +222.7
      - 20, the victim's registered hold ORed in
@@ -2454,15 +2509,6 @@ skew. All are estimates.
      - 30, the victim's outcome selected over the filter's
      - +65 after the drop
      - +100 or better
-
-The tracker's R1 match resolves about 454 ps after the clock and its wait
-decision about 540 ps after it, 208 ps before the R1 endpoint. The victim
-hit arrives at about 500 ps (compare, then a 16-input OR), so it joins the
-wait decision before the tracker's own term. It stays off the critical input
-while it arrives by 520 ps, and the R1 path keeps positive derated slack
-while (t + 20 + 208) x 1.05 is at most 830 ps, that is t up to 560 ps. The
-first placement of the final revision reports the arrival of
-``r1_victim_hit``.
 
 Area
 ~~~~
@@ -2480,14 +2526,14 @@ below.
    * - part
      - cells (estimate)
      - area (um2, with scan flops)
-   * - victim buffer: 16 entries of 59 flops, three compare ports, select
-       and copies
+   * - victim buffer: 16 entries of 59 flops, three compare ports (two
+       since the R1 match went), select and copies
      - 6,000
      - 912
    * - snoop control: wait list, release ports and outcome select
      - 500
      - 70
-   * - tracker: wait state, R1 term, lookup hold
+   * - tracker: wait state, lookup hold
      - 400
      - 60
    * - registers: four 32-bit counters, status and control

@@ -54,3 +54,5 @@ sdc-final,2026-12-25,722bd63,slack,0.0277,0.0,0.0062,,,,2026-12-25-physical.rst
 sdc-base,2026-12-25,722bd63,slack,0.0308,0.0,0.0050,,,,2026-12-25-physical.rst
 phys-7,2026-12-25,6ce1f71,slack,0.0277,0.0,0.0061,,,,2026-12-25-physical.rst
 phys-8,2026-12-25,6ce1f71,slack,0.0308,0.0,0.0051,,,,2026-12-25-physical.rst
+synth-final-drop2,2026-12-25,36ca828,synth,-0.1805,-105.548,,,,14406.7,2026-12-25-drop.rst
+synth-final-drop2-area,2026-12-25,36ca828,synth,-0.1796,-38.845,,,,14195.3,2026-12-25-drop.rst
