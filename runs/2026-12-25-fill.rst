@@ -52,7 +52,12 @@ request to leave more than 100 ns into the stall, which a gateway that
 drains quickly never sends. It failed at seeds 6 to 8 on the frozen RTL and
 at seeds 1, 3, 4, 7 and 8 on this one. The count now starts 200 ns into the stall. With both
 changes every run passes at seeds 1 to 8 on the frozen RTL and on this one.
-The reference model takes writeback tags in the write-back range.
+The reference model takes writeback tags in the write-back range. The
+release keeps another change of the ``credits`` run in place of ``46ac87c``:
+directed reads leave after ``l2_tx_ready`` falls, and the run fails when
+none left in time (run record Credits run, equivalence cases and shift-mode
+resets). With it every run passes at seeds 1 to 8 on this RTL, and
+``credits`` at seeds 9 to 60 fails only at 58.
 
 Results
 -------

@@ -56,3 +56,6 @@ phys-7,2026-12-25,6ce1f71,slack,0.0277,0.0,0.0061,,,,2026-12-25-physical.rst
 phys-8,2026-12-25,6ce1f71,slack,0.0308,0.0,0.0051,,,,2026-12-25-physical.rst
 synth-final-drop2,2026-12-25,36ca828,synth,-0.1805,-105.548,,,,14406.7,2026-12-25-drop.rst
 synth-final-drop2-area,2026-12-25,36ca828,synth,-0.1796,-38.845,,,,14195.3,2026-12-25-drop.rst
+signoff-6,2026-12-25,92a3eb5,signoff,0.0552,0.0,0.0063,,0,17016.6,2026-12-25-release.rst
+final-timing-1,2026-12-25,c8d7f5e,slack,0.0441,0.0,-0.0010,,0,,2026-12-25-release.rst
+final-hold-10,2026-12-25,c8d7f5e,slack,0.0441,0.0,-0.0046,,,,2026-12-25-release.rst

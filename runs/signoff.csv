@@ -1,21 +1,21 @@
 name,figure,value
-dcoh,bench_fill_gbps,7.211
+dcoh,bench_fill_gbps,7.589
 dcoh,bench_snoop_miss_cycles,6
 dcoh,bench_tracker_entries,50
-dcoh,cell_area_um2,16751.9
+dcoh,cell_area_um2,17016.6
 dcoh,core_area_um2,38844.6
 dcoh,die_area_um2,39706
-dcoh,excepted_endpoints,4002
-dcoh,exceptions,24
-dcoh,fill_gbps_per_entry,0.14422
-dcoh,hold_slack_ns,0.004361
+dcoh,excepted_endpoints,426
+dcoh,exceptions,22
+dcoh,fill_gbps_per_entry,0.15178
+dcoh,hold_slack_ns,0.006321
 dcoh,max_delays_ns,13.386
 dcoh,period_ns,0.886
-dcoh,power_mw,227.586
-dcoh,setup_slack_ns,0.030837
-dcoh,synth_cells,85034
-dcoh,timed_endpoints,96887
-dcoh,wire_length_um,1.0067e+06
+dcoh,power_mw,229.526
+dcoh,setup_slack_ns,0.055243
+dcoh,synth_cells,82872
+dcoh,timed_endpoints,99679
+dcoh,wire_length_um,1.00615e+06
 dcoh_final,bench_fill_gbps,7.211
 dcoh_final,bench_snoop_miss_cycles,6
 dcoh_final,bench_tracker_entries,50
