@@ -24,6 +24,7 @@ module dcoh_tb;
   real period_ns = 0.886;
   real rst_min_ns;
   string test_name = "workload";
+  bit setup_done = 0;
   real run_limit_ns = 200000.0;
 
   // clocks and resets
@@ -2415,22 +2416,110 @@ module dcoh_tb;
     join_none
     bench_note($sformatf("run %s, seed %0d, clk %.3f ns, hclk %.3f ns", test_name, seed, period_ns,
                          HCLK_PERIOD_NS));
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "collide": run_collide();
-      "evict": run_evict();
-      "blocked": run_blocked();
-      "credits": run_credits();
-      "flood": run_flood();
-      "ecc": run_ecc();
-      "registers": run_registers();
-      "reset_main": run_reset_main();
-      "reset_ahb": run_reset_ahb();
-      "reset_skew": run_reset_skew();
-      default: bench_error($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "latency", "collide", "evict", "blocked", "credits", "flood", "ecc", "registers",
+                            "reset_main", "reset_ahb", "reset_skew"})) begin
+      bench_error($sformatf("no run named %s", test_name));
+      finish_run();
+    end
+    setup_done = 1;
+  end
+
+  // Each run has a process of its own, so that the simulator builds twelve
+  // smaller routines instead of one that holds every run's inlined tasks.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "collide") begin
+      run_collide();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "evict") begin
+      run_evict();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "blocked") begin
+      run_blocked();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "credits") begin
+      run_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "flood") begin
+      run_flood();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "ecc") begin
+      run_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_main") begin
+      run_reset_main();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_ahb") begin
+      run_reset_ahb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_skew") begin
+      run_reset_skew();
+      finish_run();
+    end
   end
 
   // watchdog and error limit
