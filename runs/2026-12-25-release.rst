@@ -138,11 +138,20 @@ The margin moves the miss to other port paths instead of removing it, so
 it was not taken, and the miss stands in ``tb/pending`` with this cause.
 
 Run ``final-parts-1`` (every group but the exception audits and the record)
-had passed ``lock``, ``placement``, ``size``, ``structure``, ``grid``,
-``crossings``, ``design`` and ``frozen`` when this record was written, and
-was still building its coverage bench: the final revision's bench module
-now compiles to a 41 MB C++ file (the base's is 10 MB), which took over 80
-minutes with coverage.
+passed ``lock``, ``placement``, ``size``, ``structure``, ``grid``,
+``crossings``, ``design`` and ``frozen`` and then spent over two hours in
+one compile of its coverage bench, so it was stopped. The final revision's
+bench module had compiled to a 41 MB C++ file (the base's is 10 MB) in
+which one routine of 561,000 lines held every run's inlined tasks. From
+``d72dcd2`` each run starts in a process of its own, and in the final
+revision the victim cases, which the ``evict`` and ``victim`` runs both
+used to inline, run in one process that either starts. The largest routine
+then has 42,000 lines and compiled in 46 s with the same options (a first
+split with the victim cases still inlined twice left 216,000 lines and took
+15 minutes). Every base run still passes at seeds 1 to 8 and every final
+run, ``victim`` included, at seeds 1 to 8 (104 of 104). Run
+``final-parts-2`` repeats ``final-parts-1`` on the same layout with this
+bench.
 
 Not run
 -------
