@@ -39,6 +39,13 @@ as CI runs it, to find the cause and to time it.
      - as ``ci-3``, with the final revision's ECO hold margin as a setting
        (6 ps as before)
      - passed, 40 min 43 s
+   * - ``ci-6``
+     - ``c65ae6b``
+     - as ``ci-3``, on the release 1.1 sources (the entry lifetime
+       tracker, the final drop written again, one bench process a run),
+       beside a sign-off run of the final revision
+     - passed, 44 min 27 s; the final revision's routed part open on its
+       listed hold miss
 
 None of them failed, so the cause of the failure at 670 s is not known. In
 ``ci-1`` the layouts' global routing also ended about 11 minutes in, and

@@ -61,8 +61,11 @@ Run ``signoff-6`` ended::
 Every check passed, the fill goal among them (0.15178 against 0.15). The
 one failure is the rule that a pending row under which nothing fails must
 go: the command read ``tb/pending`` when the run began, before the goal's
-row was removed. Run ``signoff-7`` repeats the run at ``c8d7f5e`` on a
-layout built again from that commit.
+row was removed. Its repeat at ``c8d7f5e`` on a layout built again from
+that commit (``signoff-7``) was killed by the kernel for lack of memory
+after ten minutes, while the final revision's layout trial and two of its
+sign-off runs were going, and was not started again because a whole run
+takes nearly two hours here.
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +153,28 @@ then has 42,000 lines and compiled in 46 s with the same options (a first
 split with the victim cases still inlined twice left 216,000 lines and took
 15 minutes). Every base run still passes at seeds 1 to 8 and every final
 run, ``victim`` included, at seeds 1 to 8 (104 of 104). Run
-``final-parts-2`` repeats ``final-parts-1`` on the same layout with this
-bench.
+``final-parts-2`` repeated ``final-parts-1`` on the same layout with this
+bench. When this record was last written it had passed every group but
+``slack``, which reads OPEN on the listed hold miss above, and was still
+running ``mutants``, ``clocks`` and ``goals``::
+
+   OPEN  slack        40 of 42 items passed, 869 s
+   PASS  corners      11 of 11 items passed, 869 s
+   PASS  power        4 of 4 items passed, 1624 s
+   PASS  coverage     3 of 3 items passed, 1627 s
+   PASS  bench        16 of 16 items passed, 1704 s
+   PASS  ir           2 of 2 items passed, 2417 s
+   PASS  routing      6 of 6 items passed, 3020 s
+   PASS  gatesim      24 of 24 items passed, 4257 s
+   PASS  drc          3 of 3 items passed, 4553 s
+
+Its static drop is 2.84% on VDD and 2.25% on VSS. The function part of CI
+in a fresh clone of ``c65ae6b`` (run ``ci-6``, the same final RTL and
+bench) measured coverage of 99.5% of lines and 98.8% of branches and caught
+27 of 30 mutants and 18 of 20 in control logic. Its survivors are the
+snoop-response free list's turn bit, the clock gate of forwarded-snoop
+table line 54 (FV-2, which this base makes unreachable), bit 5 of a
+writeback's line in link egress (F4-10), and V-3 and V-4.
 
 Not run
 -------

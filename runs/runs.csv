@@ -59,3 +59,6 @@ synth-final-drop2-area,2026-12-25,36ca828,synth,-0.1796,-38.845,,,,14195.3,2026-
 signoff-6,2026-12-25,92a3eb5,signoff,0.0552,0.0,0.0063,,0,17016.6,2026-12-25-release.rst
 final-timing-1,2026-12-25,c8d7f5e,slack,0.0441,0.0,-0.0010,,0,,2026-12-25-release.rst
 final-hold-10,2026-12-25,c8d7f5e,slack,0.0441,0.0,-0.0046,,,,2026-12-25-release.rst
+signoff-7,2026-12-25,c8d7f5e,signoff,,,,,,,2026-12-25-release.rst
+ci-6,2026-12-25,c65ae6b,ci,,,,,,,2026-12-24-ci.rst
+final-parts-2,2026-12-25,c8d7f5e,signoff,0.0441,0.0,-0.0010,,0,,2026-12-25-release.rst
