@@ -154,9 +154,8 @@ split with the victim cases still inlined twice left 216,000 lines and took
 15 minutes). Every base run still passes at seeds 1 to 8 and every final
 run, ``victim`` included, at seeds 1 to 8 (104 of 104). Run
 ``final-parts-2`` repeated ``final-parts-1`` on the same layout with this
-bench. When this record was last written it had passed every group but
-``slack``, which reads OPEN on the listed hold miss above, and was still
-running ``mutants``, ``clocks`` and ``goals``::
+bench, and read SIGNOFF PARTIAL with 25 groups passing and ``slack`` open
+on the listed hold miss above::
 
    OPEN  slack        40 of 42 items passed, 869 s
    PASS  corners      11 of 11 items passed, 869 s
@@ -167,10 +166,15 @@ running ``mutants``, ``clocks`` and ``goals``::
    PASS  routing      6 of 6 items passed, 3020 s
    PASS  gatesim      24 of 24 items passed, 4257 s
    PASS  drc          3 of 3 items passed, 4553 s
+   PASS  clocks       16 of 16 items passed, 5308 s
+   PASS  mutants      2 of 2 items passed, 5431 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PARTIAL dcoh_final (not signed off): 25 passed; open: slack; not applicable: antenna, levels, faults; not run: sdc, constrained, exceptions, rebuilt, record
 
-Its static drop is 2.84% on VDD and 2.25% on VSS. The function part of CI
-in a fresh clone of ``c65ae6b`` (run ``ci-6``, the same final RTL and
-bench) measured coverage of 99.5% of lines and 98.8% of branches and caught
+Its static drop is 2.84% on VDD and 2.25% on VSS, its power 231.1 mW, and
+its fill goal 0.15178 per entry. It and the function part of CI in a fresh
+clone of ``c65ae6b`` (run ``ci-6``, the same final RTL and bench) measured
+coverage of 99.5% of lines and 98.8% of branches and caught
 27 of 30 mutants and 18 of 20 in control logic. Its survivors are the
 snoop-response free list's turn bit, the clock gate of forwarded-snoop
 table line 54 (FV-2, which this base makes unreachable), bit 5 of a
