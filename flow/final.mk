@@ -176,22 +176,41 @@ FINAL_ECO_SPEF_DIR ?=
 # Hold margin of the ECO's repair, in ps, as in every stage unless given (run record Whole sign-off
 # of the final revision, Hold margin trial).
 FINAL_ECO_HOLD_MARGIN ?= 6
+# Hold margin of the ECO's repair at the input ports, in ps (flow/eco_sdc.tcl). With the port delays
+# counted from sign-off's own reference register, a 6 ps repair took 2,932 hold buffers, most on the
+# link's inputs in the crowded north-east corner, and the router left 3,266 violations there. With
+# 3 ps at the inputs and 6 ps elsewhere the ECO routed clean and sign-off read +2.4 ps at FF, on
+# those inputs (run record Input-port hold of the final revision).
+FINAL_ECO_PORT_HOLD_MARGIN ?= 3
 final_eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(FINAL_RESULTS)/6_final.odb \
-  ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final.sdc \
+  ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final_eco.sdc \
   ECO_SPEF=$(FINAL_RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR) \
   HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN)
 
 $(shell mkdir -p $(FINAL)/sums)
 $(FINAL)/sums/eco.settings: FORCE
-	$(file >$@.new,$(value final_eco_settings)$(value final_settings) FINAL_ECO_HOLD_MARGIN=$(FINAL_ECO_HOLD_MARGIN))
+	$(file >$@.new,$(value final_eco_settings)$(value final_settings) FINAL_ECO_HOLD_MARGIN=$(FINAL_ECO_HOLD_MARGIN) \
+	  FINAL_ECO_PORT_HOLD_MARGIN=$(FINAL_ECO_PORT_HOLD_MARGIN))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FINAL_RESULTS)/6_final_extracted.spef: $(FINAL_RESULTS)/6_final.odb flow/extract.tcl
 	$(call extract,$(FINAL_RESULTS)/6_final.def,$@)
 
-$(eval $(call final_sum,eco,$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final_extracted.spef flow/eco.tcl \
+# The ECO's constraints name the reference registers of the port delays as sign-off chooses them at
+# the fast corner, where hold binds (flow/eco_sdc.tcl).
+$(eval $(call final_sum,eco_sdc,$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final_extracted.spef \
+  flow/eco_sdc.tcl constraints/func.sdc $(FINAL)/sums/eco.settings tools/tools.mk))
+
+$(FINAL_RESULTS)/6_final_eco.sdc: $(FINAL)/sums/eco_sdc.sum
+	$(final_orfs) FLOW_VARIANT=final CORNERS=fast FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  ECO_SDC_DB=$(FINAL_RESULTS)/6_final.odb ECO_SDC_SPEF=$(FINAL_RESULTS)/6_final_extracted.spef ECO_SDC_OUT=$@ \
+	  HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN) ECO_SDC_PORT_MARGIN=$(FINAL_ECO_PORT_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_sdc.tcl RUN_LOG_NAME_STEM=6_eco_sdc run
+
+$(eval $(call final_sum,eco,$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final_extracted.spef \
+  $(FINAL_RESULTS)/6_final_eco.sdc flow/eco.tcl \
   $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv $(FINAL)/sums/eco.settings tools/tools.mk))
 
 $(FINAL_ECO_RESULTS)/6_final.odb: $(FINAL)/sums/eco.sum
