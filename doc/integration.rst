@@ -170,15 +170,20 @@ uncertainty 8 ps on both, with 5% on-chip variation and twice that on the
 SRAM macros. Hold inside the block is repaired to 6 ps in the flow, because
 flat timing at the level above reads hold inside a block a few ps worse than
 the block alone. The ECO times hold on parasitics extracted as sign-off
-extracts them, and keeps the registers and the clock tree in place, so
-sign-off reads about that margin at the fast corner: +5.1 ps in the base
-and +6.1 ps in the final revision (runs ``phys-8`` and ``phys-7``, run
-record Physical items of release 1.1). That is the hold margin each
-revision leaves for flat timing at the level above. The base's worst hold
+extracts them, and keeps the registers and the clock tree in place. In the
+base, sign-off reads +6.3 ps at FF (run ``signoff-6``); its worst hold
 paths are its L2 data inputs (``l2_rx_data`` to ``u_l2_rx.r0_data``),
 which the flow counts from another reference register for the mean arrival
-than sign-off does, and the final revision's worst is a scan path inside
-the tracker.
+than sign-off does, so the base leaves at least 6.3 ps everywhere. In the final revision the ECO counts the port delays
+from the register that sign-off picks at the fast corner on the routed
+layout, and repairs the input ports to 3 ps and every other path to 6 ps
+(run record Input-port hold of the final revision): sign-off reads +2.4 ps
+at FF on the link inputs (``lnk_rx_data``), and on the same layout
+register-to-register hold is +6.9 ps and the AHB inputs +5.2 ps at FF (run
+``final-port-3``). So the final revision leaves about 6.9 ps of hold inside
+the block for flat timing at the level above, and its link inputs hold
+against the port budget (earliest arrival at the mean clock arrival) with
+2.4 ps to spare.
 
 The Liberty views are written one corner to a session (slow: SS,
 0.63 V, 100 C; fast: FF), since with both corners loaded the fast view took

@@ -62,3 +62,7 @@ final-hold-10,2026-12-25,c8d7f5e,slack,0.0441,0.0,-0.0046,,,,2026-12-25-release.
 signoff-7,2026-12-25,c8d7f5e,signoff,,,,,,,2026-12-25-release.rst
 ci-6,2026-12-25,c65ae6b,ci,,,,,,,2026-12-24-ci.rst
 final-parts-2,2026-12-25,c8d7f5e,signoff,0.0441,0.0,-0.0010,,0,,2026-12-25-release.rst
+final-eco-ref-6,2026-12-25,d47a2f0,eco,,,,,3266,,2026-12-25-porthold.rst
+final-grt-ref,2026-12-25,d47a2f0,grt,,,,,,,2026-12-25-porthold.rst
+final-eco-3,2026-12-25,d47a2f0,slack,0.0441,0.0,0.0014,,0,,2026-12-25-porthold.rst
+final-port-3,2026-12-25,eb49a0c,slack,0.0437,0.0,0.0024,,0,,2026-12-25-porthold.rst
