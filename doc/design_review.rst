@@ -502,7 +502,9 @@ Final revision
 The final revision's plan (the victim buffer) was reviewed the same way, by
 three readings that worked cases of ordinary operation, of limits, errors
 and resets, and of the S1 timing and area. Findings raised more than once
-are listed once. The final revision's mutants added FV-1 and FV-2. Bench
+are listed once. The final revision's mutants added FV-1 and FV-2, and a
+later reading of the request's match against the victims at its filter
+lookup, which replaced the match in R1, added FV-10 to FV-12. Bench
 cases named here are victim cases, which end the bench's ``evict`` run
 (``+test=victim`` runs them alone), unless another run is named.
 
@@ -712,3 +714,71 @@ cases named here are victim cases, which end the bench's ``evict`` run
        base-path conflicts stop at the eight write-back slots, at most 36
        lines are in use and no snoop reaches line 54, so the mutant is
        unobservable again and the case checks that bound instead
+   * - FV-10
+     - A request no longer meets the victims in R1, in the same one-cycle
+       step as the tracker, as the requirements' final drop asks. It meets
+       them at its filter lookup (compared in F2, held at F4, state
+       ``WAIT_VICTIM``). We worked these cases through the ordering rules:
+       a request to a victim's line in ``BINV``, ``BINV_SENT``, ``WB`` and
+       ``WB_SENT`` and in each cycle around the free, a request and a snoop
+       to the line in the same and nearby cycles, a woken lookup that goes
+       ahead of queued ``EVICT`` lookups of its set, a lookup held by a
+       write-back slot and a victim at once, a wait on a full buffer with a
+       base-path conflict behind it, ``rst_n`` in mid-wait, and a held
+       answer against a lookup in flight. None fails. A busy victim's line
+       is in no filter way, the take stalls F1 of its set for two cycles so
+       every later lookup of the line is compared in F2, and a lookup that
+       writes the filter, takes a victim or lets its request go to the host
+       found the victim entry ``FREE`` in F3, after the clean ``BINV_ACK``
+       or the host's ``WB_ACK``. No request was answered with stale data or
+       reached the host ahead of its victim's writeback, and no L2 credit
+       was lost or returned twice. The order that the one-cycle step
+       protects, a snoop and a request to one line in one cycle, is still
+       settled in S1 and R1 by the tracker match and the arrival stamp,
+       because a request does nothing outside the gateway before its
+       lookup.
+     - moderate (the requirements' wording is not met; no fault found)
+     - None in the RTL. The intent of the requirement is met and its
+       wording is not, so the departure stays listed as open. The protocol
+       models still wait at R1 (Protocol models of the final revision) and
+       do not check this path, and FR-19's R1 victim hit no longer exists.
+     - bench cases ``lookup_free_sweep``, ``request_snoop_victim``,
+       ``evict_slot_victim``, ``victim_and_slot``, ``full_buffer_wait``,
+       ``reset_in_wait`` and ``held_answer_lookup``, with ``wake_race``,
+       ``victim_reread``, ``victim_upgrade_wait`` and
+       ``blocked_then_victim``; every final run at seeds 1 to 8, and the
+       ``evict`` and ``victim`` runs at seeds 9 to 40
+   * - FV-11
+     - Rule 15's argument said that a request's lookup reaches F4 at least
+       four cycles after its victim entry frees. With the match at the
+       lookup, a lookup that is in F2 in the entry's last busy cycle is not
+       held and reaches F4 one cycle after the entry first reads ``FREE``
+       (``held_answer_lookup`` at seed 1 with the ``BINV`` let go one cycle
+       after the ``UPGRADE``'s beat, seen by a probe of the tracker's lookup
+       result outside the bench). The count of rule 11 still holds, because
+       a held answer joins the order in the first cycle in which its victim
+       is seen resolved and the lookup reads the count at F4, but with no
+       cycle to spare.
+     - minor
+     - The specification's argument is restated with the one-cycle margin,
+       and says that a held answer must join the order in the first cycle
+       in which its victim is seen resolved.
+     - bench case ``held_answer_lookup``: with the free in R1 and in each
+       stage of the first lookup, the ``UPGRADE`` must wait while the
+       released answer has no DAT credit, and reach the host as ``RD_OWN``
+       after it. A lookup that goes on in that cycle finds its set full of
+       reserved ways and looks up again, because the bench holds the fabric
+       egress so that the forward reaches the L2 first. A release made one
+       cycle late by hand therefore still passes, and the margin rests on
+       the argument
+   * - FV-12
+     - The interface's row for counter 18 still said that a request can
+       begin to wait on a victim at R1, and that two can begin in one
+       cycle. A request now begins to wait only at its lookup, and one
+       lookup reaches F4 a cycle, so a checker written from the row
+       expects starts that never come.
+     - minor
+     - The row says that a request begins to wait after its lookup, at
+       most one a cycle.
+     - bench case ``full_buffer_wait`` (counter 18 reads 1 for one waiting
+       read), with ``victim_upgrade_wait``

@@ -971,10 +971,9 @@ leaves empty.
        counts again); a snoop that joins a tracker entry's list, or whose
        victim freed before its decision, does not count
    * - 18
-     - cycles in which at least one L2 request begins to wait on a victim
-       entry, at R1 or after its lookup; two can begin in one cycle, one
-       at each, and a request that meets a victim again after it wakes
-       counts again
+     - cycles in which an L2 request begins to wait on a victim entry
+       after its lookup, which is at most one a cycle; a request that
+       meets a victim again after it wakes counts again
    * - 19
      - cycles with all 16 victim entries busy
 

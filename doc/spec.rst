@@ -1889,12 +1889,15 @@ takes entry E2, which waits for E to retire. E retires only after S has
 replayed, so E2 looks up after S has left F4, finds A gone and goes to the
 host as ``RD_OWN`` behind S's answer.
 
-Rule 15 keeps rule 11's count exact. A request to a victim's line waits
-until the victim entry is ``FREE``, and its lookup reaches F4 at least four
-cycles after that. A held answer has joined the answer order by the cycle in
-which its victim is first seen resolved, which is no later than the cycle in
-which it is first ``FREE``. The count therefore includes every held answer
-to the line before any request to the line records its stamp.
+Rule 15 keeps rule 11's count exact. A held answer has joined the answer
+order by the cycle in which its victim is first seen resolved, which is no
+later than the first cycle in which the entry is ``FREE``. A lookup of the
+victim's line goes on only if its F3 cycle finds the entry ``FREE``, so the
+earliest one to go on is a lookup that was in F2 in the entry's last busy
+cycle, and it reaches F4 one cycle after the entry first reads ``FREE``. It
+records its stamp from the answer count at F4, which by then includes every
+held answer to the line. There is no cycle to spare, so a held answer must
+join the order in the first cycle in which its victim is seen resolved.
 
 Snoops and requests that meet a victim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2302,6 +2305,20 @@ margins) line 54 is never the lowest free line, so a snoop is never
 forwarded on it. The frozen base let tracker back-invalidates take up to
 N + 1 lines, and there the case filled lines 2 to 63 and forwarded a snoop
 on line 54.
+
+Seven more cases check a request's match against the victims at its lookup
+(rule 16). ``lookup_free_sweep`` frees a clean or a dirty victim in each
+cycle from one before a read's beat to twelve after it.
+``request_snoop_victim`` sends a request and a host snoop to the victim's
+line within two cycles of each other, with the victim in each busy state.
+``held_answer_lookup`` frees a victim whose forwarded snoop's answer is held
+while an ``UPGRADE`` of the line is in R1 or in its first lookup.
+``victim_and_slot`` holds one lookup by a victim and a write-back slot at
+once, ``evict_slot_victim`` wakes a read whose lookup goes ahead of queued
+``EVICT`` lookups of its set, ``full_buffer_wait`` keeps a read waiting while
+a conflict takes the base path, and ``reset_in_wait`` asserts ``rst_n``
+while reads wait. In each, the request must reach the host once and after
+its victim is ``FREE``, and where the case sends a snoop, after its answer.
 
 Changes by unit
 ~~~~~~~~~~~~~~~
