@@ -46,6 +46,13 @@ as CI runs it, to find the cause and to time it.
        beside a sign-off run of the final revision
      - passed, 44 min 27 s; the final revision's routed part open on its
        listed hold miss
+   * - ``ci-7``
+     - ``14f9a66``
+     - as ``ci-3``, with the final revision's ECO counting the port delays
+       from sign-off's reference register and the pending list empty,
+       beside a whole sign-off run of the base
+     - passed, 50 min 0 s; the final revision's routed part passes
+       (routing 6 of 6, slack with no pending row)
 
 None of them failed, so the cause of the failure at 670 s is not known. In
 ``ci-1`` the layouts' global routing also ended about 11 minutes in, and

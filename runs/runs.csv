@@ -66,3 +66,4 @@ final-eco-ref-6,2026-12-25,d47a2f0,eco,,,,,3266,,2026-12-25-porthold.rst
 final-grt-ref,2026-12-25,d47a2f0,grt,,,,,,,2026-12-25-porthold.rst
 final-eco-3,2026-12-25,d47a2f0,slack,0.0441,0.0,0.0014,,0,,2026-12-25-porthold.rst
 final-port-3,2026-12-25,eb49a0c,slack,0.0437,0.0,0.0024,,0,,2026-12-25-porthold.rst
+ci-7,2026-12-25,14f9a66,ci,,,,,,,2026-12-24-ci.rst
