@@ -16,21 +16,21 @@ dcoh,setup_slack_ns,0.055243
 dcoh,synth_cells,82872
 dcoh,timed_endpoints,99679
 dcoh,wire_length_um,1.00615e+06
-dcoh_final,bench_fill_gbps,7.211
+dcoh_final,bench_fill_gbps,7.589
 dcoh_final,bench_snoop_miss_cycles,6
 dcoh_final,bench_tracker_entries,50
 dcoh_final,bench_victim_entries,16
-dcoh_final,cell_area_um2,18520.4
+dcoh_final,cell_area_um2,18506.2
 dcoh_final,core_area_um2,38844.6
 dcoh_final,die_area_um2,39706
-dcoh_final,excepted_endpoints,4598
-dcoh_final,exceptions,24
-dcoh_final,fill_gbps_per_entry,0.14422
-dcoh_final,hold_slack_ns,0.0026
+dcoh_final,excepted_endpoints,466
+dcoh_final,exceptions,22
+dcoh_final,fill_gbps_per_entry,0.15178
+dcoh_final,hold_slack_ns,0.002416
 dcoh_final,max_delays_ns,13.386
 dcoh_final,period_ns,0.886
-dcoh_final,power_mw,230.794
-dcoh_final,setup_slack_ns,0.04495
-dcoh_final,synth_cells,94843
-dcoh_final,timed_endpoints,103929
-dcoh_final,wire_length_um,1.12281e+06
+dcoh_final,power_mw,231.094
+dcoh_final,setup_slack_ns,0.043688
+dcoh_final,synth_cells,91547
+dcoh_final,timed_endpoints,106125
+dcoh_final,wire_length_um,1.12905e+06
