@@ -23,6 +23,11 @@ layout, ECO and GDS), runs the sign-off command's whole run with
      - ``d47a2f0``
      - 123 min
      - base: SIGNOFF PASS, 28 groups passing, and every own check passing
+   * - ``signoff-9``
+     - ``288a988``
+     - 109 min
+     - final revision: SIGNOFF PASS, 29 groups passing, and every own
+       check passing
 
 Base revision
 -------------
@@ -64,3 +69,58 @@ that bound what it checked: the DRC deck ran on 83 of the die's 414
 windows, 122 of 73,875 compare points of the RTL check rest on 20,000 random
 cycles, there is no LVS deck for the kit (wires traced to the cells' pins),
 and the SRAMs' power and timing come from typical views.
+
+Final revision
+--------------
+
+Run ``signoff-9`` was made at ``288a988``, with the ECO that counts the
+port delays from sign-off's own reference register (run record Input-port
+hold of the final revision) and the seven victim cases of design review
+FV-10 in the bench. Its build, both revisions' layouts from the RTL, took
+14 minutes, the sign-off command 95::
+
+   PASS  frozen       3 of 3 items passed, 371 s
+   PASS  slack        42 of 42 items passed, 1356 s
+   PASS  bench        16 of 16 items passed, 1556 s
+   PASS  coverage     3 of 3 items passed, 1568 s
+   PASS  ir           2 of 2 items passed, 3683 s
+   PASS  drc          3 of 3 items passed, 4773 s
+   PASS  sdc          21 of 21 items passed, 5602 s
+   PASS  mutants      2 of 2 items passed, 5665 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_fill_gbps=7.589 ... bench_victim_entries=16 synth_cells=91547 ... power_mw=231.09 period_ns=0.886 setup_slack_ns=0.043688 hold_slack_ns=0.002416 ... exceptions=22 excepted_endpoints=466 ... fill_gbps_per_entry=0.15178
+   SIGNOFF PASS dcoh_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   whole sign-off:
+   PASS  dcoh_final/build
+   PASS  dcoh_final/signoff                SIGNOFF PASS dcoh_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  dcoh_final/compare-abstracts
+   PASS  dcoh_final/final-check-floorplan
+   PASS  dcoh_final/final-check-cases
+   PASS  dcoh_final/final-utilization
+   PASS  dcoh_final/final-slvt-share
+   PASS  dcoh_final/final-clock-report
+   PASS  dcoh_final/final-scan-flush
+   PASS  dcoh_final/final-equiv-routed
+   PASS  dcoh_final/final-xcheck
+   PASS  dcoh_final/final-check-views
+
+Its timing equals run ``final-port-3`` (setup +43.7 ps at SS, hold +2.4 ps
+at FF), so the layout came out as in that run. The record's final figures
+in ``runs/signoff.csv`` are this run's; against ``signoff-5`` (release 1.0)
+the final revision has 91,547 synthesized cells for 94,843, a fill of
+0.15178 per entry for 0.14422, and 22 exceptions over 466 endpoints for 24
+over 4,598 (the shift mode's resets now held by case analysis). The drop
+reads 2.84% on VDD and 2.25% on VSS, power 231.1 mW, coverage 99.5% of
+lines and 98.8% of branches, and 27 of 30 and 18 of 20 mutants caught; the
+survivors are those of design review (the snoop-response free list's turn
+bit, FV-2 at line 54, F4-10, V-3 and V-4). Our own checks read utilization
+67.25% (band 64.5 to 67.5%), SLVT 16.3% of the routed cells, the port
+registers 17.0 ps (slow) and 14.1 ps (fast) from the mean, and the two
+revisions' outlines and 2,705 pins the same.
+
+The sign-off command's notes for this run bound it as for the base: 123 of
+78,726 compare points of the RTL check rest on random cycles, the DRC deck
+ran on a sample of the die's windows, there is no LVS deck for the kit, and
+the SRAMs' timing and power come from typical views.
