@@ -1550,8 +1550,9 @@ begin
         t.wait_for := f;
       end;
     end;
-    -- rule 16: rule 3 first, and seeded fault 26 tests the victim first
-    if (t.phase = P_LOOKUP | FAULT = 26) & request_victim(m.line) then
+    -- R1 does not match the victims, so a request meets one at its lookup
+    -- (rule 16). Seeded fault 26 matches them here, ahead of rule 3.
+    if FAULT = 26 & request_victim(m.line) then
       t.phase := P_WAIT_VICTIM;
       undefine t.wait_for;
     end;

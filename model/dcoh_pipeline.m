@@ -15,6 +15,9 @@ const
   VICTIM_ENTRIES : 1;
   -- VICTIM_CTRL[0] (0 or 1); with 0 every set conflict takes the base path
   VICTIM_ENABLE : 1;
+  -- rule 11's answer count, and the hold of a lookup behind an unanswered
+  -- forward (0 or 1)
+  ANSWER_ORDER : 0;
 
   -- entry lifetime design (0 or 1): EVICT slots, write-back slots, early
   -- credits and requests that wait in R1 and the request queue
@@ -66,13 +69,36 @@ type
     held : Entry;
     victim_hit : boolean;
     victim : Victim;
+    victim_dropped : boolean;
     evict_slot : boolean;
     wb_match : boolean;
+    forward_match : boolean;
     word : Word;
   end;
   Stage : record
     valid : boolean;
     op : Op;
+  end;
+
+  -- A forward waits at the L2 and an answer in snoop control or link
+  -- egress; either may be held for a victim (rule 15). Joined answers stand
+  -- ahead of held ones, in the order they joined (rule 11). An older answer
+  -- was made before a lookup of its line went on, a met one answers a snoop
+  -- that met a victim, and a seen one has been seen resolved once (fault 38).
+  Forward : record
+    line : Line;
+    waits : boolean;
+    victim : Victim;
+    older : boolean;
+  end;
+  Answer : record
+    line : Line;
+    with_line : boolean;
+    waits : boolean;
+    victim : Victim;
+    older : boolean;
+    met : boolean;
+    seen : boolean;
   end;
 
   Phase : enum { P_FREE, P_WAIT, P_WAIT_VICTIM, P_LOOKUP, P_LOOKING, P_READY, P_SENT, P_ANSWERED,
@@ -96,6 +122,7 @@ type
     again : boolean;
     early : boolean;
     wb_slot : WbSlot;
+    answers_ahead : 0..ANSWER_SLOTS;
     blocked_count : 0..BLOCKED_SLOTS;
     blocked : array [0..BLOCKED_SLOTS-1] of Snoop;
   end;
@@ -138,17 +165,13 @@ type
     answer_used : 0..ANSWER_SLOTS;
     lines_used : 0..RSP_LINES;
 
-    -- forwarded snoops at the L2, and answers in the link egress; an answer
-    -- that met a victim waits for it (rule 15)
+    -- forwarded snoops at the L2, answers in snoop control and link
+    -- egress, and whether the L2 answered a forward in the last cycle
     forward_count : 0..RSP_LINES;
-    forward : array [0..RSP_LINES-1] of Line;
-    forward_waits : array [0..RSP_LINES-1] of boolean;
-    forward_victim : array [0..RSP_LINES-1] of Victim;
+    forward : array [0..RSP_LINES-1] of Forward;
     answer_count : 0..ANSWER_SLOTS;
-    answer : array [0..ANSWER_SLOTS-1] of Line;
-    answer_line : array [0..ANSWER_SLOTS-1] of boolean;
-    answer_waits : array [0..ANSWER_SLOTS-1] of boolean;
-    answer_victim : array [0..ANSWER_SLOTS-1] of Victim;
+    answer : array [0..ANSWER_SLOTS-1] of Answer;
+    since_answer : 0..1;
 
     -- victim buffer, and a victim written late (seeded fault 31)
     victim : array [Victim] of VictimEntry;
@@ -230,6 +253,13 @@ begin
        | (s.f4.valid & s.f4.op.kind = OP_SNOOP & !s.f4.op.replay & s.f4.op.line = x);
 end;
 
+-- an answer or forward to the line that was made before a lookup of the line went on
+function older_answer_to(s : State; x : Line) : boolean;
+begin
+  return exists i : 0..ANSWER_SLOTS-1 do i < s.answer_count & s.answer[i].line = x & s.answer[i].older end
+       | exists i : 0..RSP_LINES-1 do i < s.forward_count & s.forward[i].line = x & s.forward[i].older end;
+end;
+
 function holds_entry(g : Stage; e : Entry) : boolean;
 begin
   return g.valid & g.op.kind = OP_SNOOP & g.op.holds & g.op.held = e;
@@ -257,16 +287,12 @@ begin
   return exists v : Victim do busy(s, v) & s.victim[v].line = x end;
 end;
 
--- The R1 or F3 match; under fault 33 it still shows a victim freed in this cycle.
-function meets_victim(s : State; x : Line) : boolean;
-begin
-  return is_victim(s, x) | (FAULT = 33 & exists v : Victim do s.freed[v] & s.freed_line[v] = x end);
-end;
-
-procedure wait_on_victim(s : State; var t : TrackerEntry);
+-- R1's match against the victims as the design first stood, kept for seeded
+-- fault 57
+procedure wait_at_r1(s : State; var t : TrackerEntry);
 begin
   for v : Victim do
-    if (busy(s, v) & s.victim[v].line = t.line) | (FAULT = 33 & s.freed[v] & s.freed_line[v] = t.line) then
+    if busy(s, v) & s.victim[v].line = t.line then
       t.phase := P_WAIT_VICTIM;
       t.wait_victim := v;
     end;
@@ -295,38 +321,19 @@ begin
   end;
 end;
 
--- Answers watch their victim's resolution from the snoop's F4 on.
-procedure release_waits(var s : State; v : Victim);
-begin
-  for i : 0..RSP_LINES-1 do
-    if i < s.forward_count then
-      if s.forward_waits[i] then
-        if s.forward_victim[i] = v then
-          s.forward_waits[i] := false;
-          undefine s.forward_victim[i];
-        end;
-      end;
-    end;
-  end;
-  for i : 0..ANSWER_SLOTS-1 do
-    if i < s.answer_count then
-      if s.answer_waits[i] then
-        if s.answer_victim[i] = v then
-          s.answer_waits[i] := false;
-          undefine s.answer_victim[i];
-        end;
-      end;
-    end;
-  end;
-end;
-
-procedure drop_hit(var g : Stage; v : Victim);
+-- A snoop's match drops in a cycle in which its victim entry is FREE, and
+-- so does a lookup's until it leaves F3.
+procedure drop_hit(var g : Stage; v : Victim; lookups : boolean);
 begin
   if g.valid then
-    if g.op.kind = OP_SNOOP & g.op.victim_hit then
+    if (g.op.kind = OP_SNOOP | (lookups & g.op.kind = OP_LOOKUP)) & !isundefined(g.op.victim_hit) then
+      if !g.op.victim_hit then return; end;
       if g.op.victim = v then
         g.op.victim_hit := false;
         undefine g.op.victim;
+        if g.op.kind = OP_LOOKUP then
+          g.op.victim_dropped := true;
+        end;
       end;
     end;
   end;
@@ -338,14 +345,82 @@ begin
   old_line := s.victim[v].line;
   undefine s.victim[v];
   s.victim[v].state := V_FREE;
-  release_waits(s, v);
-  drop_hit(s.s1, v);
-  drop_hit(s.f2, v);
-  drop_hit(s.f3, v);
-  drop_hit(s.f4, v);
+  drop_hit(s.s1, v, false);
+  drop_hit(s.f2, v, false);
+  drop_hit(s.f3, v, true);
+  drop_hit(s.f4, v, false);
   if FAULT = 33 then
     s.freed[v] := true;
     s.freed_line[v] := old_line;
+  end;
+end;
+
+-- answer queue
+
+function joined_count(s : State) : 0..ANSWER_SLOTS;
+var n : 0..ANSWER_SLOTS;
+begin
+  n := 0;
+  for i : 0..ANSWER_SLOTS-1 do
+    if i < s.answer_count then
+      if !s.answer[i].waits then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Answer i joins the answer order behind every answer that joined before it.
+procedure join_answer(var s : State; i : 0..ANSWER_SLOTS-1);
+var a : Answer;
+    place : 0..ANSWER_SLOTS;
+begin
+  place := joined_count(s);
+  a := s.answer[i];
+  a.waits := false;
+  undefine a.victim;
+  undefine a.seen;
+  for j : 0..ANSWER_SLOTS-1 do
+    if ANSWER_SLOTS-1-j > place & ANSWER_SLOTS-1-j <= i then
+      s.answer[ANSWER_SLOTS-1-j] := s.answer[ANSWER_SLOTS-2-j];
+    end;
+  end;
+  s.answer[place] := a;
+end;
+
+-- A held answer joins in the first cycle in which its victim is seen
+-- resolved (rule 15), and a forward still at the L2 latches the resolution.
+procedure release_waits(var s : State; old : State);
+var again : boolean;
+begin
+  for i : 0..RSP_LINES-1 do
+    if i < s.forward_count then
+      if s.forward[i].waits then
+        if resolved(old, s.forward[i].victim) then
+          s.forward[i].waits := false;
+          undefine s.forward[i].victim;
+        end;
+      end;
+    end;
+  end;
+  again := true;
+  while again do
+    again := false;
+    for i : 0..ANSWER_SLOTS-1 do
+      if !again & i < s.answer_count then
+        if s.answer[i].waits then
+          if resolved(old, s.answer[i].victim) then
+            if FAULT = 38 & !s.answer[i].seen then
+              s.answer[i].seen := true;
+            else
+              join_answer(s, i);
+              again := true;
+            end;
+          end;
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -444,29 +519,52 @@ begin
   return (s.f2.valid & s.f2.op.kind != OP_BLOCKED) | will_write(s, s.f3) | will_write(s, s.f4);
 end;
 
-procedure push_answer_after(var s : State; x : Line; with_line : boolean; waits : boolean; v : Victim);
+-- A joined answer goes in behind the joined ones and a held answer at the end.
+procedure insert_answer(var s : State; a : Answer);
+var place : 0..ANSWER_SLOTS;
 begin
   if s.answer_count >= ANSWER_SLOTS then
     error "F4 has no answer slot for a snoop answer";
   end;
-  s.answer[s.answer_count] := x;
-  s.answer_line[s.answer_count] := with_line;
-  s.answer_waits[s.answer_count] := waits;
-  if waits then
-    s.answer_victim[s.answer_count] := v;
+  place := a.waits ? s.answer_count : joined_count(s);
+  for j : 0..ANSWER_SLOTS-1 do
+    if ANSWER_SLOTS-1-j > place & ANSWER_SLOTS-1-j <= s.answer_count then
+      s.answer[ANSWER_SLOTS-1-j] := s.answer[ANSWER_SLOTS-2-j];
+    end;
   end;
+  s.answer[place] := a;
   s.answer_count := s.answer_count + 1;
 end;
 
-procedure push_answer(var s : State; x : Line; with_line : boolean);
+-- an answer held until victim v has resolved (rule 15)
+procedure push_answer_after(var s : State; x : Line; with_line : boolean; v : Victim; older : boolean);
+var a : Answer;
 begin
-  if s.answer_count >= ANSWER_SLOTS then
-    error "F4 has no answer slot for a snoop answer";
+  undefine a;
+  a.line := x;
+  a.with_line := with_line;
+  a.waits := true;
+  a.victim := v;
+  a.seen := false;
+  if ANSWER_ORDER = 1 then
+    a.older := older;
+    a.met := true;
   end;
-  s.answer[s.answer_count] := x;
-  s.answer_line[s.answer_count] := with_line;
-  s.answer_waits[s.answer_count] := false;
-  s.answer_count := s.answer_count + 1;
+  insert_answer(s, a);
+end;
+
+procedure push_answer(var s : State; x : Line; with_line : boolean; older : boolean);
+var a : Answer;
+begin
+  undefine a;
+  a.line := x;
+  a.with_line := with_line;
+  a.waits := false;
+  if ANSWER_ORDER = 1 then
+    a.older := older;
+    a.met := false;
+  end;
+  insert_answer(s, a);
 end;
 
 procedure append_blocked(var s : State; e : Entry; n : Snoop);
@@ -495,9 +593,13 @@ begin
       if s.forward_count >= RSP_LINES then
         error "F4 has no snoop-response line for a forwarded snoop";
       end;
-      s.forward[s.forward_count] := op.line;
-      s.forward_waits[s.forward_count] := true;
-      s.forward_victim[s.forward_count] := op.victim;
+      undefine s.forward[s.forward_count];
+      s.forward[s.forward_count].line := op.line;
+      s.forward[s.forward_count].waits := true;
+      s.forward[s.forward_count].victim := op.victim;
+      if ANSWER_ORDER = 1 then
+        s.forward[s.forward_count].older := false;
+      end;
       s.forward_count := s.forward_count + 1;
       if op.snoop = SNOOP_INV then
         s.l2_copy[op.line] := COPY_I;
@@ -508,12 +610,12 @@ begin
       if s.l2_copy[op.line] != COPY_I then
         error "RSP_I while the L2 holds the line";
       end;
-      push_answer_after(s, op.line, true, true, op.victim);
+      push_answer_after(s, op.line, true, op.victim, false);
     else
       if s.l2_copy[op.line] != COPY_I then
         error "RSP_I while the L2 holds the line";
       end;
-      push_answer(s, op.line, false);
+      push_answer(s, op.line, false, false);
       s.lines_used := s.lines_used - 1;
     end;
     return;
@@ -545,14 +647,14 @@ begin
     if s.l2_copy[op.line] != COPY_I then
       error "RSP_I while the L2 holds the line";
     end;
-    push_answer(s, op.line, false);
+    push_answer(s, op.line, false, false);
   else
     switch word[w].state
     case F_PEND:
       o := word[w].owner;
       if s.tracker[o].phase != P_FREE & s.tracker[o].kind = REQ_UPGRADE & s.tracker[o].held then
         if op.snoop = SNOOP_DATA then
-          push_answer(s, op.line, false);
+          push_answer(s, op.line, false, false);
         else
           s.tracker[o].held := false;
           forward := true;
@@ -561,14 +663,14 @@ begin
         if s.l2_copy[op.line] != COPY_I then
           error "RSP_I while the L2 holds the line";
         end;
-        push_answer(s, op.line, false);
+        push_answer(s, op.line, false, false);
       end;
     case F_SHARED:
       if op.snoop = SNOOP_DATA then
         if s.l2_copy[op.line] = COPY_E then
           error "RSP_S while the L2 owns the line";
         end;
-        push_answer(s, op.line, false);
+        push_answer(s, op.line, false, false);
       else
         word[w].state := F_INVALID;
         undefine word[w].line;
@@ -589,8 +691,12 @@ begin
     if s.forward_count >= RSP_LINES then
       error "F4 has no snoop-response line for a forwarded snoop";
     end;
-    s.forward[s.forward_count] := op.line;
-    s.forward_waits[s.forward_count] := false;
+    undefine s.forward[s.forward_count];
+    s.forward[s.forward_count].line := op.line;
+    s.forward[s.forward_count].waits := false;
+    if ANSWER_ORDER = 1 then
+      s.forward[s.forward_count].older := false;
+    end;
     s.forward_count := s.forward_count + 1;
     -- the L2 takes the forwarded snoop after any fill already taken
     if op.snoop = SNOOP_INV then
@@ -610,6 +716,30 @@ begin
   end;
 end;
 
+-- The lookup that lets an entry go on takes the answer stamp of rule 11
+-- from the count at the start of its F4 cycle. The answers and forwards to
+-- its line that exist now are older than its request.
+procedure lookup_goes_on(var s : State; e : Entry);
+begin
+  if ANSWER_ORDER = 1 then
+    s.tracker[e].answers_ahead := joined_count(s);
+    for i : 0..ANSWER_SLOTS-1 do
+      if i < s.answer_count then
+        if s.answer[i].line = s.tracker[e].line then
+          s.answer[i].older := true;
+        end;
+      end;
+    end;
+    for i : 0..RSP_LINES-1 do
+      if i < s.forward_count then
+        if s.forward[i].line = s.tracker[e].line then
+          s.forward[i].older := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
 procedure decide_lookup(var s : State; op : Op);
 var hit : boolean;
     w : Way;
@@ -620,22 +750,30 @@ var hit : boolean;
 begin
   word := op.word;
   alias t : s.tracker[op.entry] do
-    -- rule 16: the lookup meets a victim, so its write is dropped and it waits
-    if meets_victim(s, t.line) & FAULT != 32 then
-      wait_on_victim(s, t);
-      return;
-    end;
-
-    -- rule 8: the F3 compare against the live write-back slots drops the
-    -- lookup, and a slot that freed since then sends it round at once
-    if LIFETIME = 1 & op.wb_match then
-      if s.since_free = 0 & FAULT != 51 then
+    -- rules 8 and 11: the F3 compare against the live write-back slots and
+    -- the unanswered forwards drops the lookup, and a slot that freed or an
+    -- answer taken since then sends it round at once
+    if (LIFETIME = 1 & op.wb_match) | (ANSWER_ORDER = 1 & op.forward_match) then
+      if (LIFETIME = 1 & s.since_free = 0 & FAULT != 51) | (ANSWER_ORDER = 1 & s.since_answer = 0) then
         look_again(t);
       else
         t.phase := P_WAIT;
         undefine t.wait_for;
       end;
       return;
+    end;
+
+    -- rule 16: a lookup that met a busy victim in F3 is dropped here, and
+    -- waits unless that entry has freed since
+    if op.victim_hit & FAULT != 37 then
+      if busy(s, op.victim) | FAULT = 33 then
+        t.phase := P_WAIT_VICTIM;
+        t.wait_victim := op.victim;
+        return;
+      elsif FAULT != 39 then
+        look_again(t);
+        return;
+      end;
     end;
 
     -- rule 8: the set of an entry still owed its WB_ACK
@@ -748,6 +886,7 @@ begin
           word[w].state := F_EVICT;
           word[w].owner := op.entry;
           t.phase := P_EVICTING;
+          lookup_goes_on(s, op.entry);
           s.wb_valid := true;
           s.wb_word := word;
           return;
@@ -758,6 +897,7 @@ begin
     word[w].state := F_PEND;
     word[w].owner := op.entry;
     t.phase := P_READY;
+    lookup_goes_on(s, op.entry);
   end;
   s.wb_valid := true;
   s.wb_word := word;
@@ -941,14 +1081,32 @@ begin
     end;
   end;
 
-  -- F3 to F4, F2 to F3; F3 compares an entry's lookup with the write-back slots
+  -- F3 to F4, F2 to F3. F3 compares an entry's lookup with the write-back
+  -- slots and the unanswered forwards, and F2 with the busy victims.
   s.f4 := s.f3;
   if LIFETIME = 1 & s.f4.valid then
     if s.f4.op.kind = OP_LOOKUP & !s.f4.op.evict_slot then
       s.f4.op.wb_match := exists u : WbSlot do old.wb_slot_used[u] end;
     end;
   end;
+  if ANSWER_ORDER = 1 & s.f4.valid then
+    if s.f4.op.kind = OP_LOOKUP & !(LIFETIME = 1 & s.f4.op.evict_slot) then
+      s.f4.op.forward_match := old.forward_count > 0 & FAULT != 58;
+    end;
+  end;
   s.f3 := s.f2;
+  if s.f3.valid then
+    if s.f3.op.kind = OP_LOOKUP & !(LIFETIME = 1 & s.f3.op.evict_slot) then
+      if FAULT != 32 then
+        match_victim(old, s.f3.op);
+      else
+        s.f3.op.victim_hit := false;
+      end;
+      if s.f3.op.victim_hit then
+        s.f3.op.victim_dropped := false;
+      end;
+    end;
+  end;
   undefine s.f2;
   s.f2.valid := false;
 
@@ -1181,10 +1339,14 @@ begin
   for f : Entry do
     if old.tracker[f].phase = P_READY
        & (old.tracker[f].ahead = 0 | FAULT = 16)
+       & (ANSWER_ORDER = 0 | old.tracker[f].answers_ahead = 0)
        & (FAULT = 18 | !((FAULT != 13 & s1_hold & s1_held = f)
                          | holds_entry(old.f2, f) | holds_entry(old.f3, f) | holds_entry(old.f4, f))) then
       alias t : s.tracker[f] do
         assert !t.older_snoop "request sent ahead of an older snoop to its line";
+        if ANSWER_ORDER = 1 & older_answer_to(s, t.line) then
+          error "request sent ahead of an older snoop answer to its line";
+        end;
         if t.kind = REQ_UPGRADE then
           t.request := (t.looked_upgrade & (t.held | FAULT = 19)) ? REQ_UPGRADE : REQ_RD_OWN;
         else
@@ -1210,7 +1372,7 @@ begin
     if old.tracker[f].phase = P_WAIT_VICTIM & s.tracker[f].phase = P_WAIT_VICTIM then
       if FAULT = 33 then
         if old.freed[old.tracker[f].wait_victim] then
-          s.tracker[f].phase := P_LOOKUP;
+          look_again(s.tracker[f]);
           undefine s.tracker[f].wait_victim;
         end;
       elsif !busy(old, old.tracker[f].wait_victim) then
@@ -1292,8 +1454,10 @@ begin
                 t.wait_for := f;
               end;
             end;
-            if t.phase = P_LOOKUP & meets_victim(s, t.line) then
-              wait_on_victim(s, t);
+            -- R1 does not match the victims (rule 13); seeded fault 57
+            -- waits here, outside the queue of first lookups
+            if FAULT = 57 & t.phase = P_LOOKUP then
+              wait_at_r1(s, t);
             end;
             if t.phase = P_LOOKUP then
               push_first(s, e);
@@ -1376,13 +1540,16 @@ begin
           t.wait_for := f;
         end;
       end;
-      if t.phase = P_LOOKUP & meets_victim(s, t.line) then
-        wait_on_victim(s, t);
-      end;
     end;
     s.r1_valid := false;
     undefine s.r1_line;
     undefine s.r1_kind;
+  end;
+
+  -- held answers whose victim is seen resolved in this cycle join
+  release_waits(s, old);
+  if ANSWER_ORDER = 1 then
+    s.since_answer := 1;
   end;
 
   -- the strobes of fault 33 last one cycle
@@ -1422,8 +1589,8 @@ begin
        | (s.f4.valid & s.f4.op.line = x & (s.f4.op.kind = OP_SNOOP))
        | (exists e : Entry do exists i : 0..BLOCKED_SLOTS-1 do
             live(s, e) & i < s.tracker[e].blocked_count & s.tracker[e].blocked[i].line = x end end)
-       | (exists i : 0..RSP_LINES-1 do i < s.forward_count & s.forward[i] = x end)
-       | (exists i : 0..ANSWER_SLOTS-1 do i < s.answer_count & s.answer[i] = x end);
+       | (exists i : 0..RSP_LINES-1 do i < s.forward_count & s.forward[i].line = x end)
+       | (exists i : 0..ANSWER_SLOTS-1 do i < s.answer_count & s.answer[i].line = x end);
 end;
 
 startstate
@@ -1462,6 +1629,9 @@ begin
   st.late_valid := false;
   for v : Victim do
     st.freed[v] := false;
+  end;
+  if ANSWER_ORDER = 1 then
+    st.since_answer := 1;
   end;
   if LIFETIME = 1 then
     st.r0_valid := false;
@@ -1511,35 +1681,36 @@ ruleset e : Entry; exclusive : boolean do
 end;
 
 rule "snoop answer leaves on the link"
-  st.answer_count > 0 & !st.answer_waits[0]
+  st.answer_count > 0 & !st.answer[0].waits
 ==>
 var x : Line;
 begin
-  x := st.answer[0];
-  if st.answer_line[0] & FAULT != 12 then
+  x := st.answer[0].line;
+  if st.answer[0].with_line & FAULT != 12 then
     st.lines_used := st.lines_used - 1;
   end;
   for i : 0..ANSWER_SLOTS-1 do
     if i + 1 < st.answer_count then
       st.answer[i] := st.answer[i+1];
-      st.answer_line[i] := st.answer_line[i+1];
-      st.answer_waits[i] := st.answer_waits[i+1];
-      if st.answer_waits[i+1] then
-        st.answer_victim[i] := st.answer_victim[i+1];
-      else
-        undefine st.answer_victim[i];
-      end;
     end;
   end;
   st.answer_count := st.answer_count - 1;
   undefine st.answer[st.answer_count];
-  undefine st.answer_line[st.answer_count];
-  undefine st.answer_waits[st.answer_count];
-  undefine st.answer_victim[st.answer_count];
   if FAULT != 12 then
     st.answer_used := st.answer_used - 1;
   end;
   st.host_snoop[x] := false;
+  if ANSWER_ORDER = 1 then
+    for e : Entry do
+      if st.tracker[e].phase != P_FREE then
+        if !isundefined(st.tracker[e].answers_ahead) then
+          if st.tracker[e].answers_ahead > 0 then
+            st.tracker[e].answers_ahead := st.tracker[e].answers_ahead - 1;
+          end;
+        end;
+      end;
+    end;
+  end;
 end;
 
 -- L2
@@ -1604,34 +1775,34 @@ end;
 rule "L2 answers a forwarded snoop"
   st.forward_count > 0 & st.answer_count < ANSWER_SLOTS
 ==>
-var x : Line;
-    waits : boolean;
-    v : Victim;
+var f : Forward;
 begin
-  x := st.forward[0];
-  waits := st.forward_waits[0];
-  if waits then
-    v := st.forward_victim[0];
-  end;
+  f := st.forward[0];
   for i : 0..RSP_LINES-1 do
     if i + 1 < st.forward_count then
       st.forward[i] := st.forward[i+1];
-      st.forward_waits[i] := st.forward_waits[i+1];
-      if st.forward_waits[i+1] then
-        st.forward_victim[i] := st.forward_victim[i+1];
-      else
-        undefine st.forward_victim[i];
-      end;
     end;
   end;
   st.forward_count := st.forward_count - 1;
   undefine st.forward[st.forward_count];
-  undefine st.forward_waits[st.forward_count];
-  undefine st.forward_victim[st.forward_count];
-  if waits then
-    push_answer_after(st, x, true, true, v);
+  if f.waits then
+    push_answer_after(st, f.line, true, f.victim, f.older);
+  elsif ANSWER_ORDER = 1 then
+    push_answer(st, f.line, true, f.older);
   else
-    push_answer(st, x, true);
+    push_answer(st, f.line, true, false);
+  end;
+
+  -- rule 11: lookups held by an unanswered forward look up again
+  if ANSWER_ORDER = 1 then
+    st.since_answer := 0;
+    for e : Entry do
+      if st.tracker[e].phase = P_WAIT then
+        if isundefined(st.tracker[e].wait_for) then
+          look_again(st.tracker[e]);
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -1666,7 +1837,6 @@ ruleset v : Victim do
   ==>
   begin
     st.victim[v].state := V_WB_SENT;
-    release_waits(st, v);
   end;
 
   rule "host completes a victim's writeback"
@@ -1757,3 +1927,22 @@ invariant "a victim line is in no filter way"
          & ((!st.wb_valid & st.filter[w].state != F_INVALID) -> st.filter[w].line != st.victim[v].line)
        end
   end;
+
+-- The case of rule 15's margin: a lookup whose victim entry was busy in its
+-- F2 cycle and FREE in its F3 cycle reaches F4, and an answer held for that
+-- victim has joined the count that F4 reads.
+function margin_case(s : State) : boolean;
+begin
+  if !s.f4.valid then return false; end;
+  if s.f4.op.kind != OP_LOOKUP then return false; end;
+  if isundefined(s.f4.op.victim_dropped) then return false; end;
+  if !s.f4.op.victim_dropped then return false; end;
+  return exists i : 0..ANSWER_SLOTS-1 do
+           i < s.answer_count & !s.answer[i].waits & s.answer[i].line = s.f4.op.line
+           & s.answer[i].met end;
+end;
+
+-- rumur fails a run whose cover is never hit, so a run without the answer
+-- count meets it trivially and every run with it must reach the case.
+cover "a lookup reaches F4 a cycle after its victim frees, behind a held answer"
+  ANSWER_ORDER = 0 | margin_case(st);
