@@ -872,8 +872,9 @@ and the rule 4 reservations as stalls. Both run under rumur: ``make model``
 generates, compiles (``-O2 -mcx16``) and runs them, and writes the C, the
 checkers and the logs to a build folder (``make -C model BUILD=dir``).
 ``make model-faults`` runs every seeded fault below and fails if one is not
-found. A run passes only when the checker ends with its own verdict of no
-error. Both models also hold the final revision's victim buffer, which is
+found with an error trace, and ``make -j2 model-faults`` runs two groups of
+them at a time. A run passes only when the checker ends with its own
+verdict of no error. Both models also hold the final revision's victim buffer, which is
 off in the runs below (see the final revision's protocol models), and the
 tables of Entry lifetime, which are off unless a run says otherwise.
 
@@ -1072,12 +1073,15 @@ credit goes back when it takes its slot. Entry lifetime compares a lookup
 only with slots whose ``WB`` has left, and the models hold the set from the
 lookup, which is stricter. These later parts are not in the models and are
 checked by the testbench alone: the new snoop stamp of an entry that looks
-up again (rule 2), the hold of rule 11 on a lookup in the set of an
-unanswered forward, the waiting entries' view of a slot free one cycle
+up again (rule 2), the waiting entries' view of a slot free one cycle
 late, and an entry's completion when the L2 takes its fill at the port. The
 message model's L2 answers a forwarded snoop in the same step in which it
 takes it, so it never asks for the line again while it still holds a dirty
-answer, which is the case behind that hold of rule 11.
+answer, which is the case behind the hold of rule 11 on a lookup in the
+set of an unanswered forward. The pipeline model's L2 can, and its
+``victim``, ``full`` and ``lifetime-victim`` runs hold that lookup together
+with the answer count (see the final revision's protocol models). Its other
+runs have neither.
 
 These checks are added: R0 never waits, an ``EVICT`` slot's lookup never
 finds its line pending, the host's writeback check covers the write-back
@@ -1187,8 +1191,8 @@ variable ``FAULT`` selects one, and 0 is the real design.
      - an install writes an exclusive grant's way shared
      - ``RSP_S`` while the L2 owns the line
 
-The entry lifetime runs (``make -C model lifetime`` and ``make -C model
-lifetime-victim``, two threads) pass with the fix of finding 3.
+The entry lifetime runs (``make -C model lifetime``, ``lifetime-victim``
+and ``lifetime-requests``, two threads) pass with the fix of finding 3.
 
 .. list-table::
    :header-rows: 1
@@ -1206,13 +1210,23 @@ lifetime-victim``, two threads) pass with the fix of finding 3.
      - 97 s
      - no error
    * - message model, entry lifetime tables and one victim entry
-     - 10,997,947
-     - 151 s
+     - 11,204,362
+     - 154 s
      - no error
    * - pipeline model, entry lifetime tables and one victim entry
-     - 4,395,369
-     - 88 s
+     - 5,229,380
+     - 111 s
      - no error
+   * - pipeline model, entry lifetime tables, one victim entry, four L2
+       requests and no host snoops (``make -C model lifetime-requests``)
+     - 56,738
+     - 2 s
+     - no error
+
+The victim rows are from the run of the lookup-time victim match (see the
+final revision's protocol models). The ``lifetime-requests`` run is there
+for fault 57, which needs a fourth request. With no host snoops it has no
+answers to count.
 
 Their seeded faults are found, except fault 56.
 
@@ -1264,6 +1278,15 @@ Their seeded faults are found, except fault 56.
    * - 56
      - every entry returns its credit early, without the limit
      - not found
+   * - 57
+     - R1 matches the victims, as the final revision first did, so a read
+       that waits there looks up again ahead of an older ``EVICT`` slot of
+       its line (``lifetime-requests`` run)
+     - an ``EVICT`` slot finds its line pending
+   * - 58
+     - a lookup is not held by an unanswered forward in its set (rule 11,
+       victim run)
+     - a request sent ahead of an older snoop answer to its line
 
 Fault 56 needs a fourth L2 request, two to fill the entries and two more on
 their early credits, and the pipeline model's budget is three. The message
@@ -1528,6 +1551,30 @@ The entry lifetime runs add these.
 * With ``LIFETIME`` on, a clean ``EVICT`` drops the L2's copy as it is
   sent, and the L2 may read the line again at once, so a read meets a live
   ``EVICT`` slot of its own line.
+
+The lookup-time victim match of the final revision adds these. The
+documents leave the exact cycle open in two places, which we took from the
+final revision's RTL.
+
+* A lookup is compared with the victim entries busy in its F2 cycle, and
+  the hit is registered into F3, where it is dropped if the entry reads
+  ``FREE``. A hit that stands in F3 holds the lookup at F4 even if the
+  entry frees in between, and the entry then looks up again at once instead
+  of going on. The lookup that goes on therefore always found the entry
+  ``FREE`` in F3, which is what rule 15's margin counts on.
+* The answer stamp of rule 11 is the count register at the start of the
+  F4 cycle, so an answer that joins in the F4 cycle itself is not in it.
+  This is from the RTL. It is why a held answer must join no later than the
+  lookup's F3 cycle.
+* The hold of rule 11 compares the lookup in F3 with the forwards open at
+  the start of that cycle, and an entry whose forward was answered during
+  its F3 cycle looks up again at once, as after a write-back slot that
+  frees after the compare. This is also from the RTL.
+* A lookup held by a write-back slot or a forward waits in ``WAIT_ANY`` even
+  if it also met a victim, as the final revision states.
+* A held answer waits apart from the answers that have joined the count,
+  and joins behind them, so answers leave in the order of the count. With
+  one answer slot in the final runs the two orders cannot differ.
 
 Unit interfaces
 ---------------
@@ -2021,18 +2068,49 @@ victim gets the outcome of rule 14's table. A held answer takes its place
 in the answer order when it is made and leaves once its victim has
 resolved. The cycle count behind rule 15 does not exist in this model, so
 this is the form in which the count of rule 11 stays exact here (fault 28
-shows what happens otherwise). A request tests rule 3 before the victims,
-and a request or lookup that meets a victim waits until the entry is
-``FREE``.
+shows what happens otherwise). R1 does not look at the victims, so a
+request meets one only at its lookup, which then waits until the entry is
+``FREE`` and looks up again.
 
 In the pipeline model a victim entry is written at the F4 of the lookup
 that takes it, a cycle before the filter word. A snoop is matched against
-the victim as it leaves S1, and the match drops when the entry frees. A
-lookup that meets a victim at F4 writes nothing and waits, and so does a
-request at R1 after rule 3. Such a wait ends in any cycle that starts with
-the entry ``FREE``. The L2 answers a ``BINV`` clean or dirty at any time,
-and the ``WB`` and its ``WB_ACK`` come between cycles. The answer count of
-rule 11 is not in this model, which has no data values.
+the victims as it leaves S1, and a lookup in its F2 cycle against the
+entries busy in that cycle. Either match drops in any cycle in which its
+entry is ``FREE``, and R1 does not match the victims at all. A lookup whose
+match still stands in F3 is held: at F4 it writes nothing and its entry
+waits in ``WAIT_VICTIM``, or looks up again at once if the victim entry is
+``FREE`` by then. A wait ends in any cycle that starts with the entry
+``FREE``. The L2 answers a ``BINV`` clean or dirty at any time, and the
+``WB`` and its ``WB_ACK`` come between cycles.
+
+The pipeline model's final runs also keep the answer count of rule 11, so
+that the margin of rule 15 is checked cycle by cycle. A direct answer joins
+the count at F4, an L2 answer when the fabric ingress takes it, and a held
+answer in the first cycle in which its victim is seen resolved. Answers
+leave for the host in the order they joined. A lookup that goes on takes
+the count as it stood at the start of its F4 cycle as its stamp, and its
+entry is sent only after that many answers have left. The same runs hold a
+lookup whose set has an unanswered forward at F3 (rule 11), and its entry
+looks up again after the L2's next answer, or at once if that answer came
+after the compare. With no data values in this model, the order is checked
+directly: a request is never sent while an answer or forward to its line
+that existed when its lookup went on is still in the gateway.
+
+Every final run of the pipeline model that has host snoops must reach the
+case of FV-11 in the design review, which rumur checks as a cover and fails
+the run if it is never met: a lookup that was in F2 in its victim entry's last busy cycle
+reaches F4 one cycle after the entry first reads ``FREE``, behind an
+answer that was held for that victim and has joined the count. Take lines
+A and B, one way and one victim entry. A read of B takes A as a victim while
+a host ``SNP_INV`` of A waits to replay. The snoop then meets the victim in
+``BINV`` and is forwarded, and its answer is held. The L2 reads A again, and
+that lookup is in F2 while the victim is still busy. Before the next cycle
+the L2 answers the forward and the ``BINV`` (clean), so the entry reads
+``FREE`` in the lookup's F3 cycle, the match drops and the held answer
+joins the count in that same cycle. At F4 a cycle later the lookup goes on
+with a stamp of one, takes B as the next victim, and the read of A leaves
+only after the ``RSP_I`` of A. Released a cycle later, the answer would miss
+the stamp and the read would overtake it (fault 38).
 
 .. list-table:: Sizes of the final revision's runs
    :header-rows: 1
@@ -2057,7 +2135,7 @@ rule 11 is not in this model, which has no data values.
      - 1, 1, 1
    * - budget: L2 requests, host snoops
      - 3, 3 (3, 1 in the full run)
-     - 3, 3 (3, 2 in the full run)
+     - 3, 3 (3, 1 in the full run)
 
 Both models add these checks to those of the base runs:
 
@@ -2071,6 +2149,17 @@ Both models add these checks to those of the base runs:
   victim entry or base-path entry whose ``BINV`` the L2 has not answered.
 * In the message model the host's writeback check (DR-4) covers the
   victim's writebacks as well.
+* In the pipeline model a request is never sent while an answer or forward
+  to its line that existed when its lookup went on is still in the gateway
+  (rule 11), and the case of FV-11 is reached.
+
+The pipeline model's full run had two host snoops until the answer count
+came in. With it the run explored 15,212,217 states in 356 s, past the five
+minutes, so it now has one. That leaves out two host snoops in flight
+while a set conflict finds the victim entry busy and takes the base path,
+such as one answer held for the victim while another snoop waits in the
+base-path entry's list. The ``victim`` run keeps three snoops with two
+lines. Fault 36 and the case of FV-11 are still reached with one snoop.
 
 .. list-table:: Results of the final revision's runs (two threads)
    :header-rows: 1
@@ -2080,30 +2169,34 @@ Both models add these checks to those of the base runs:
      - time
      - result
    * - message model, one victim entry (``make -C model victim``)
-     - 6,280,511
-     - 87 s
+     - 6,279,473
+     - 81 s
      - no error
    * - pipeline model, one victim entry
-     - 2,279,933
-     - 47 s
+     - 2,806,136
+     - 63 s
      - no error
    * - message model, three lines (``make -C model full``)
-     - 10,564,725
-     - 210 s
+     - 10,545,573
+     - 194 s
      - no error
-   * - pipeline model, three lines
-     - 13,831,515
-     - 335 s
+   * - pipeline model, three lines, one host snoop
+     - 1,931,105
+     - 41 s
      - no error
    * - message model, one victim entry, ``VICTIM_CTRL[0]`` written at any
        time (``make -C model toggle``)
-     - 17,394,936
-     - 248 s
+     - 17,392,860
+     - 246 s
      - no error
 
-The pipeline model's full run took 282 s earlier on the same day and 335 s
-in this run, with the machine's other jobs keeping 13 of its 15 cores busy,
-so on a loaded machine it passes the five minutes that a run may take.
+These are the runs of the lookup-time victim match, on a machine shared
+with other jobs. The message model explores a few states fewer than
+with the match at R1 (6,280,511, 10,564,725 and 17,394,936 before),
+because a request no longer waits on a victim before its lookup. The pipeline model's victim
+run grew from 2,279,933 states with the answer count. The case of FV-11 was
+reached in 1,476 states of the ``victim`` run, 360 of the ``full`` run and
+1,584 of the ``lifetime-victim`` run.
 
 The victim runs of the entry lifetime tables (``make -C model
 lifetime-victim``) check the final revision with the ``EVICT`` slots,
@@ -2140,7 +2233,7 @@ Every seeded fault of the final revision is found except fault 26.
        ``FREE``
      - a victim line in a filter way
    * - 26
-     - R1 tests the victims before rule 3 (FR-2)
+     - R1 matches the victims, ahead of rule 3 (FR-2)
      - not found
    * - 27
      - a lookup is not tested against the victims (rule 16)
@@ -2156,7 +2249,7 @@ Every seeded fault of the final revision is found except fault 26.
      - the victim entry is written two cycles after F4
      - the filter and the victim buffer miss an L2 copy
    * - 32
-     - the lookup at F4 is not tested against the victims
+     - the lookup is not matched against the victims in F2 (rule 16)
      - a victim line in a filter way
    * - 33
      - a wait on a victim ends on the free strobe, not on the level (FR-1)
@@ -2171,21 +2264,36 @@ Every seeded fault of the final revision is found except fault 26.
      - a set conflict takes the victim entry even when it is busy (full
        run)
      - the filter and the victim buffer miss an L2 copy
+   * - 37
+     - a lookup whose victim match stands in F3 is not held, and writes its
+       way at F4
+     - a victim line in a filter way
+   * - 38
+     - a held answer joins the count a cycle after its victim is first seen
+       resolved (rule 15)
+     - a request sent ahead of an older snoop answer to its line
+   * - 39
+     - a lookup held in F3 goes on at F4 if its victim entry has freed in
+       between
+     - a request sent ahead of an older snoop answer to its line
 
-Fault 26 needs three tracker entries: the read whose list holds a host
-snoop, the lookup that takes the read's installed line as a victim while
-the snoop waits to replay, and the ``UPGRADE`` that meets both at R1. The
-message model has two, and its order property looks at the snoop queue
-only, while the snoop in this case waits in a blocked list. The rule stays
+Fault 26 puts back the match at R1 that the final revision first had, and
+makes it ahead of rule 3. It needs three tracker entries: the read whose
+list holds a host snoop, the lookup that takes the read's installed line as
+a victim while the snoop waits to replay, and the ``UPGRADE`` that meets
+both at R1. The message model has two, and its order property looks at the
+snoop queue only, while the snoop in this case waits in a blocked list. The rule stays
 as FR-2 gives it, and the bench case ``blocked_then_victim`` covers it.
 
 Fault 28 is the rule as first read. The held answer of a forwarded
 ``SNP_DATA`` waits for a victim in ``BINV_SENT``, the L2 answers the
 ``BINV`` clean, the victim frees, and a read of the line looks up at once
 with a stamp that leaves the held answer out. In the RTL the held answer
-joins the order in the cycle the victim is first seen resolved, and the
-lookup comes at least four cycles after the entry is ``FREE`` (rule 15), so
-the count holds. The bench case ``answers_same_cycle`` must reach exactly
+joins the order in the first cycle in which the victim is seen resolved,
+and the earliest lookup to go on reaches F4 one cycle after the entry first
+reads ``FREE`` (rule 15), so the count holds with no cycle to spare. The
+pipeline model checks that margin cycle by cycle (faults 38 and 39). The
+bench case ``answers_same_cycle`` must reach exactly
 this order, with the read's lookup as early as the pipeline allows.
 
 The models also brought the base model into line with the plan. The base

@@ -280,3 +280,256 @@ while every slot serves another set is not reached. The pipeline model has
 no dirty ``EVICT``, and fault 56 (no limit on early credits) needs a fourth
 L2 request, which its budget does not allow, so the request queue check
 has been seen to fail only in the message model (fault 45).
+
+The lookup-time victim match
+----------------------------
+
+The final revision no longer matches a request against the victim entries
+in R1. The request meets them at its filter lookup, compared in F2 and held
+at F4, and its entry waits in ``WAIT_VICTIM`` until the victim entry frees.
+Both models still waited at R1, so they did not check this path, and rule
+15 now rests on an argument with one cycle to spare (design review FV-10
+and FV-11). The models now follow the final revision. R1 matches no victim
+in either model. In the pipeline model a lookup is compared in its F2 cycle
+with the busy victim entries, the hit drops in any cycle in which its entry
+is ``FREE``, and a hit that stands in F3 holds the lookup at F4. The
+pipeline model had no answer count, so it could not see the margin of rule
+15 at all. Its final runs now keep rule 11's count, in which a held answer
+joins in the first cycle in which its victim is seen resolved, and the hold
+of a lookup behind an unanswered forward, which the RTL has had since the
+entry lifetime change. They check the order itself: no request is sent
+while an answer to its line that existed when its lookup went on is still
+in the gateway.
+
+The case of FV-11
+-----------------
+
+Every final run of the pipeline model with host snoops must now reach the
+case of FV-11, which rumur checks as a cover. Seeded fault 38 (a held answer joins a cycle
+late) shows it as a counterexample, with lines A (0) and B (1), one way and
+one victim entry:
+
+#. The L2 reads A, which is sent. The host sends ``SNP_INV`` of A, which
+   joins the read's list, and the L2 reads B.
+#. A is installed shared and the snoop replays, but waits in S1 while the
+   lookup of B finds the set full and takes A into victim entry 0
+   (``BINV``).
+#. The replayed snoop meets the victim in ``BINV`` and is forwarded to the
+   L2, and its answer will be held (rule 15). The read of B completes and
+   retires.
+#. The L2 reads A again. Its lookup is in F2 while victim entry 0 is still
+   busy, so it enters F3 with a hit.
+#. Before the next cycle the L2 answers the forward (``RSP_I``, held) and
+   the ``BINV`` (clean), so victim entry 0 reads ``FREE`` in the lookup's
+   F3 cycle and the hit drops.
+#. In that cycle the held answer must join the count. Under the fault it
+   only notes the resolution.
+#. One cycle later the lookup is at F4. It takes B as the next victim,
+   goes on with a stamp of 0, and the read of A is sent in the next cycle
+   while the answer of A has not left::
+
+      request sent ahead of an older snoop answer to its line
+      ...
+      Rule "L2 answers a victim's back-invalidate", v: 0, dirty: false fired.
+      st.f3.op.victim_hit:false
+      st.f3.op.victim_dropped:true
+      st.victim[0].state:V_FREE
+      ...
+      st.tracker[0].answers_ahead:0
+      st.tracker[0].phase:P_READY
+      st.answer[0].waits:false
+      st.answer[0].older:true
+
+Without the fault the answer joins in step 6, the stamp is 1, and the read
+of A leaves after the ``RSP_I``. Fault 39, in which a lookup held in F3
+goes on at F4 if its victim has freed in between, lets the lookup read the
+count in the cycle in which the entry first reads ``FREE`` and fails the
+same check. Neither the release nor the hold has a cycle to spare.
+
+Runs of the lookup-time match
+-----------------------------
+
+Every run of ``make model`` was made again at 91fc297, two at a time with
+two threads each, on a machine shared with other jobs, and each log ends
+with the checker's verdict ``No error found``. No run of the unseeded
+models found a counterexample, so the findings are unchanged. The runs
+were made target by target (``make -C model BUILD=build/model THREADS=2
+victim``, and so on) rather than as one ``make model``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model
+     - states before
+     - states
+     - rules fired
+     - time
+   * - base
+     - message
+     - 8,344,310
+     - 8,344,310
+     - 30,272,055
+     - 92 s
+   * - base
+     - pipeline
+     - 1,777,044
+     - 1,777,044
+     - 4,108,538
+     - 40 s
+   * - wide
+     - pipeline
+     - 2,569,606
+     - 2,569,606
+     - 6,254,034
+     - 60 s
+   * - victim
+     - message
+     - 6,280,511
+     - 6,279,473
+     - 25,291,971
+     - 81 s
+   * - victim
+     - pipeline
+     - 2,279,933
+     - 2,806,136
+     - 7,302,075
+     - 63 s
+   * - full
+     - message
+     - 10,564,725
+     - 10,545,573
+     - 53,396,436
+     - 194 s
+   * - full, two host snoops
+     - pipeline
+     - 13,831,515
+     - 15,212,217
+     - 45,384,126
+     - 356 s
+   * - full, one host snoop
+     - pipeline
+     - 1,794,035
+     - 1,931,105
+     - 5,095,250
+     - 41 s
+   * - toggle
+     - message
+     - 17,394,936
+     - 17,392,860
+     - 87,500,668
+     - 246 s
+   * - lifetime
+     - message
+     - 13,861,546
+     - 13,861,546
+     - 57,263,503
+     - 178 s
+   * - lifetime
+     - pipeline
+     - 4,899,045
+     - 4,899,045
+     - 10,454,133
+     - 104 s
+   * - lifetime-victim
+     - message
+     - 10,997,947
+     - 11,204,362
+     - 46,953,787
+     - 154 s
+   * - lifetime-victim
+     - pipeline
+     - 4,395,369
+     - 5,229,380
+     - 13,202,207
+     - 111 s
+   * - lifetime-requests (new)
+     - pipeline
+     -
+     - 56,738
+     - 119,172
+     - 2 s
+
+The base, wide and lifetime runs do not meet a victim and give the same
+counts as before, so the new answer queue and the other changes leave the
+runs without victims as they were. The message model explores a few states
+fewer in its victim, full and toggle runs and 2% more in its
+lifetime-victim run, since a request that met a victim at R1 now goes on to
+its lookup first. The pipeline model's final runs grew with the answer
+count and the forward hold. The full run of the pipeline model with
+two host snoops took 356 s, past the five minutes, so the ``full`` run now
+has one (the count of 1,794,035 before is the earlier trial at that size,
+on one thread). The case of FV-11 was reached in 1,476 states of the
+``victim`` run, 360 of the ``full`` run (3,906 with two snoops) and 1,584 of
+the ``lifetime-victim`` run. The largest run, the pipeline model's full run
+with two snoops, peaked at 1.2 GB.
+
+Seeded faults
+-------------
+
+``make -j2 model-faults`` at 91fc297 (one thread a run, two groups at a
+time) found all 49 listed faults, the 44 of before and the five new ones,
+in 31 min 18 s. The find step now needs an error trace, since rumur fails a
+run whose cover is never met without giving one. The new and changed
+faults read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - found as
+   * - 32
+     - the lookup is not matched against the victims in F2
+     - a victim line in a filter way
+   * - 33
+     - a wait on a victim ends on the free strobe, which now also loses a
+       victim that frees between the lookup's F3 and F4
+     - deadlock
+   * - 37
+     - a lookup whose hit stands in F3 is not held
+     - a victim line in a filter way
+   * - 38
+     - a held answer joins the count a cycle late
+     - request sent ahead of an older snoop answer to its line
+   * - 39
+     - a lookup held in F3 goes on at F4 if its victim has freed
+     - request sent ahead of an older snoop answer to its line
+   * - 57
+     - R1 matches the victims, so a read that waited there looks up again
+       ahead of an older ``EVICT`` slot of its line (``lifetime-requests``)
+     - an ``EVICT`` slot's lookup found its line pending
+   * - 58
+     - no hold of a lookup behind an unanswered forward
+       (``lifetime-victim``)
+     - request sent ahead of an older snoop answer to its line
+
+Fault 57 is the case that Victims and the entry lifetime tables in the
+specification gives for leaving R1 without a victim match: a clean
+``EVICT`` of A waits in its slot while the read of B takes A as a victim,
+the L2 reads A again, and with an R1 match that read waits outside the
+queue of first lookups, looks up ahead of the slot once the clean
+``BINV_ACK`` frees the victim entry, and reserves a way for A that the
+slot's lookup then finds. It needs four L2 requests, so it has a run of its
+own with no host snoops. The unseeded model passes at that size. The
+order check of the final runs has been seen to fail on faults 38, 39 and
+58, and the cover's case appears in the trace of fault 38.
+
+Not checked
+-----------
+
+The pipeline model's full run has one host snoop, so two snoops in flight
+while a set conflict takes the base path are not explored with the answer
+count. The answer count and the hold behind an unanswered forward are only
+in the final runs of the pipeline model. Its base and ``lifetime`` runs
+still leave out rule 11, and the message model keeps its own form of the
+count. With one answer slot, joined and held answers can never stand in
+the queue together, and with one victim entry no two victims resolve in one
+cycle, so the four answers a cycle of Answers per cycle are not reached.
+The new snoop stamp of an entry that looks up again (rule 2) is still not
+in the models, and it matters more now that every wait on a victim begins
+after a lookup. Fault 26 (R1's match ahead of rule 3) was run again on one
+thread and is still not found (7,210,719 states in 175 s), for the reason
+given in the specification. The design
+review's FV-10 row still says that the models wait at R1, and the README's
+open points still give the full run's 335 s, so both need these figures.
