@@ -739,9 +739,10 @@ cases named here are victim cases, which end the bench's ``evict`` run
        lookup.
      - moderate (the requirements' wording is not met; no fault found)
      - None in the RTL. The intent of the requirement is met and its
-       wording is not, so the departure stays listed as open. The protocol
-       models still wait at R1 (Protocol models of the final revision) and
-       do not check this path, and FR-19's R1 victim hit no longer exists.
+       wording is not, so the departure stays listed as open. Both
+       protocol models now match at the lookup and pass, the pipeline
+       model reaching FV-11's case (Protocol models of the final
+       revision), and FR-19's R1 victim hit no longer exists.
      - bench cases ``lookup_free_sweep``, ``request_snoop_victim``,
        ``evict_slot_victim``, ``victim_and_slot``, ``full_buffer_wait``,
        ``reset_in_wait`` and ``held_answer_lookup``, with ``wake_race``,
