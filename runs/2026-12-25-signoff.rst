@@ -28,6 +28,16 @@ layout, ECO and GDS), runs the sign-off command's whole run with
      - 109 min
      - final revision: SIGNOFF PASS, 29 groups passing, and every own
        check passing
+   * - ``release-final``
+     - ``1c96f6d``
+     - 108 min
+     - final revision, ``make signoff RELEASE=1``: SIGNOFF PASS, 30 groups
+       passing with the record, and every own check passing
+   * - ``release-base``
+     - ``1c96f6d``
+     - not ended when this was written
+     - base, ``make signoff RELEASE=1`` at 2 threads beside
+       ``release-final``; every group that had ended by then passed
 
 Base revision
 -------------
@@ -124,3 +134,24 @@ The sign-off command's notes for this run bound it as for the base: 123 of
 78,726 compare points of the RTL check rest on random cycles, the DRC deck
 ran on a sample of the die's windows, there is no LVS deck for the kit, and
 the SRAMs' timing and power come from typical views.
+
+Release bars
+------------
+
+``make signoff RELEASE=1`` runs the sign-off command with ``--release``,
+under which nothing may stay open, and compares its figures with
+``runs/signoff.csv`` in place of writing them. It ran in two fresh checkouts
+of ``1c96f6d``, the commit that holds both runs' record, one invocation a
+revision and both at once: the final revision at 4 threads
+(``release-final``) and the base at 2 (``release-base``), so that the two
+fitted in memory together (at most 45 of 47 GB in use, no process killed).
+The final revision's run ended::
+
+   PASS  sdc          21 of 21 items passed, 5607 s
+   PASS  mutants      2 of 2 items passed, 5641 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dcoh_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with every own check passing and the same figures as ``signoff-9``, so its
+layout came out as in that run.
