@@ -35,9 +35,10 @@ layout, ECO and GDS), runs the sign-off command's whole run with
        passing with the record, and every own check passing
    * - ``release-base``
      - ``1c96f6d``
-     - not ended when this was written
+     - stopped at 116 min
      - base, ``make signoff RELEASE=1`` at 2 threads beside
-       ``release-final``; every group that had ended by then passed
+       ``release-final``; stopped by hand before its exception audits and
+       mutants ended, with every part that had ended passing; no verdict
 
 Base revision
 -------------
@@ -155,3 +156,16 @@ The final revision's run ended::
 
 with every own check passing and the same figures as ``signoff-9``, so its
 layout came out as in that run.
+
+The base's release run (``release-base``) was stopped by hand after 116
+minutes, because at 2 threads its second one-thread exception audit could
+not start before the mutants ended and would have run for about two hours
+more. By then 22 groups of the command had passed (``lock``, ``size``,
+``placement``, ``structure``, ``design``, ``grid``, ``crossings``, ``lvs``,
+``equiv``, ``parasitics``, ``electrical``, ``slack``, ``corners``, ``rtl``,
+``power``, ``macros``, ``coverage``, ``ir``, ``routing``, ``bench``,
+``gatesim``, ``drc``) and every own check had passed; ``mutants``,
+``exceptions``, ``constrained``, ``clocks``, ``sdc``, ``goals`` and the
+record comparison had not ended, so the base has no verdict under the
+release bars. Its ``make signoff`` (``signoff-8``) passed every one of
+them, with the figures now in the record.
