@@ -166,6 +166,9 @@ are sent as zero and ignored on receipt.
 The filter splits the line address into bank (bit 0), set (bits 8:1) and tag
 (bits 45:9).
 
+Answers (``GO_E``, ``DATA_S``, ``DATA_E``, ``WB_ACK``, ``SNP_RSP``,
+``BINV_ACK``) are matched by their tag, and their address field is not read.
+
 Host link
 ---------
 
@@ -329,10 +332,13 @@ credit; a channel never carries more messages than it holds credits.
      - the snoop leaves the snoop queue for the filter pipeline
    * - host to gateway ``RSP``
      - 4
-     - the message is taken, one cycle after it arrives
+     - the message is taken: the pulse is driven from the clock edge after
+       the one at which the ingress register captures the message
    * - host to gateway ``DAT``
      - 4
-     - the line is written to the fill buffer, one cycle after it arrives
+     - the line is written to the fill buffer: the pulse is driven from the
+       clock edge after the one at which the ingress register captures the
+       message
    * - gateway to host ``REQ``, ``RSP``, ``DAT``
      - set by the host
      - (the gateway counts up to 63 credits on each)
@@ -354,7 +360,9 @@ the answer.
 Host messages that the gateway does not expect (a ``REQ`` header, a response
 with a tag that has no request outstanding, a ``WB_ACK`` with a tag that is
 not a write-back tag in use, an unknown opcode) are dropped and counted in
-the event counter ``proto_error``. Their credit is returned.
+the event counter ``proto_error``. Their credit is returned. A message with
+an unknown opcode on ``SNP`` is not counted in counter 0, and its credit
+comes back as on ``RSP`` and ``DAT``.
 
 L2 fabric port
 --------------
@@ -424,7 +432,8 @@ answered, and answers every forwarded snoop and back-invalidate without
 waiting for its own requests.
 
 The request id is returned in the answer. An ``EVICT`` has no answer beyond
-its credit.
+its credit. An ``EVICT``'s request id may be used again as soon as the
+``EVICT`` has been sent.
 
 Gateway to L2
 ~~~~~~~~~~~~~
@@ -460,6 +469,9 @@ Gateway to L2
      - ``BINV``
      - back-invalidate tag
      - give up the line, with dirty data
+
+``FILL_S``, ``FILL_E`` and ``GRANT_E`` carry no address (zero), and the L2
+matches them by request id.
 
 An ``UPGRADE`` is answered by ``GRANT_E`` when the L2 still holds its shared
 copy when the gateway sends the request to the host, and by ``FILL_E``
@@ -616,7 +628,10 @@ every write to its word writes the bad half back unchanged, so it stays until
 the sweep after the next ``rst_n``. A request whose set holds only bad and
 reserved ways waits as when every way is reserved. Each corrected or
 uncorrectable error is counted, and the first one since the log was cleared
-is logged with bank, set and way.
+is logged with bank, set and way. Counters 12 and 13 count each filter
+access that finds such an error in its set, so an error counts again at
+every use until the set's next update writes it back (single-bit), or until
+an install of its own way or the sweep rewrites it (two-bit).
 
 Registers
 ---------
@@ -624,6 +639,8 @@ Registers
 The registers are 32 bits wide at word addresses; ``haddr[1:0]`` and
 ``hsize`` are ignored, so every access reads or writes the whole word. An
 address that holds no register reads as zero and ignores writes.
+``ECC_CLEAR``, ``CNT_CLEAR`` and the unused bits of every register read as
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +708,9 @@ address that holds no register reads as zero and ignores writes.
    * - 0
      - snoops received
    * - 1
-     - snoops answered from the filter
+     - snoops answered without a forward (from the filter, or in the final
+       revision from a victim entry), so counter 1 plus counter 2 equals
+       counter 0 once every snoop is answered
    * - 2
      - snoops forwarded to the L2
    * - 3
@@ -703,7 +722,9 @@ address that holds no register reads as zero and ignores writes.
    * - 6
      - upgrades sent to the host
    * - 7
-     - upgrades sent as ``RD_OWN``
+     - upgrades sent as ``RD_OWN``. Counters 5 and 6 count the messages on
+       the link, so an upgrade sent as ``RD_OWN`` counts in 5 and 7, not in
+       6
    * - 8
      - fills and grants delivered to the L2
    * - 9
