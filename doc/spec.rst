@@ -73,6 +73,14 @@ GB/s per entry against the goal of 0.15, because clean ``EVICT``\ s and
 writebacks waiting for ``WB_ACK`` no longer hold entries and the next
 request waits close to allocation (Entry lifetime).
 
+In that run the L2 keeps every request credit in use on a pool of 4,096
+distinct lines spread over both banks and all sets. It reads a line that it
+does not hold (80% ``RD_SHARED``, 20% ``RD_OWN``) and, once it holds 640
+lines, evicts one instead, nearly always clean (1,019 clean and 13 dirty
+``EVICT``\ s in the window at seed 1), so evicted lines are read again. The
+host answers each read 400 ns after it leaves and sends a light stream of
+snoops (118 in the window).
+
 Pipelines
 ---------
 
@@ -150,6 +158,13 @@ The fill workload needs about 0.14 requests per cycle (10 GB/s of 64-byte
 lines at 1.13 GHz), well inside these rates, so a flood of one bank cannot
 stop the other bank's fills and still leaves the flooded bank 0.125 requests
 per cycle.
+
+The rows are the filter's capacity. The block as a whole sustains 0.18
+requests per cycle over both banks and 0.17 into one bank, with a host that
+answers in one cycle and every credit in use (run record Request rate with
+a one-cycle host). The completion sequencer sets that rate: it installs and
+retires one entry at a time, in 5.5 cycles (6 when every install waits for
+the same bank).
 
 Filter entries
 ~~~~~~~~~~~~~~
