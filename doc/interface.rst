@@ -722,6 +722,9 @@ address that holds no register reads as zero and ignores writes.
    * - 15
      - ``proto_error``: unexpected host messages
 
+Every unexpected host message adds exactly one to counter 15, also when
+such messages arrive in consecutive cycles.
+
 Counter 10 counts every back-invalidate and counter 11 only those that a set
 conflict sends. A read or upgrade whose set is full counts once in each when
 it takes its victim (a lookup that waits for a victim's entry and looks up

@@ -1706,7 +1706,9 @@ encodings of ``dcoh_pkg``.
        cycle it is written returns the old line.
    * - ``core_events``, ``edge_events``
      - units, csr
-     - one strobe per event counter (``EV_*`` in ``dcoh_pkg``).
+     - one strobe per event counter (``EV_*`` in ``dcoh_pkg``), ORed at the
+       top, so two units never strobe one counter in the same cycle (see
+       below).
    * - ``ecc_log_*``
      - filter, csr
      - strobe with the bank, set and way of a corrected or uncorrectable
@@ -1718,6 +1720,18 @@ encodings of ``dcoh_pkg``.
    * - ``sweep_done``
      - filter, all
      - level: the filter sweep after reset has finished.
+
+The counters take the OR of the units' strobes, so a counter that two units
+drive must never see both in one cycle. Counter 15 (``proto_error``) is the
+one such counter. Link ingress, the tracker and, in the final revision, the
+victim buffer each judge a different kind of host header, and every header
+is judged by exactly one of them. The tracker judges grants, read data and
+``WB_ACK``\ s of write-back slots, the victim buffer the ``WB_ACK``\ s of
+victim entries, and link ingress every other header. Each registers its
+strobe once after the header's S0 cycle, and S0 holds one header a cycle,
+so their strobes never coincide. For example, a ``WB_ACK`` of an idle slot
+followed in the next cycle by a ``GO_E`` with tag 100 gives two strobes in
+consecutive cycles, and counter 15 rises by 2.
 
 Final revision
 --------------

@@ -105,7 +105,17 @@ module dcoh_link_rx
   assign s0_unexpected = s0_valid && !s0_snoop && !s0_grant && !wback_ack_valid && !s0_read_data;
 
   assign snp_arrived = s0_snoop;
-  assign proto_error = s0_unexpected;
+
+  // The tracker registers its own checks of a header once after S0, so this
+  // strobe is registered too. Each S0 header then has exactly one unit that
+  // may flag it, one cycle later, and two flags never share a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      proto_error <= 1'b0;
+    end else begin
+      proto_error <= s0_unexpected;
+    end
+  end
 
   // host answers and read data
   assign hrsp_valid = s0_grant || s0_read_data;
