@@ -93,7 +93,8 @@ if {$scan_free} {
 }
 
 # AHB bridge crossing
-# The request and acknowledge of the four-phase handshake each enter a two-flop synchronizer. Their paths
+# The request and acknowledge of the four-phase handshake each enter a two-flop synchronizer, and so does
+# the main domain's synchronized reset, which the AHB side keeps as its main-in-reset flag. Their paths
 # are bounded by one clk period, so a new level reaches the first stage within the cycle of its
 # destination, and hold does not apply between asynchronous clocks.
 set sync_first [get_cells -hier *meta* -filter "full_name =~ u_ahb_bridge?*_sync?meta*"]
@@ -102,8 +103,7 @@ set_max_delay $clk_period -ignore_clock_latency -to $sync_data
 set_false_path -hold -to $sync_data
 # Address, write data and read data are held stable from before the request toggles until after the
 # acknowledge returns, two synchronizer stages later. One clk period bounds them so they settle before
-# the synchronized request or acknowledge loads them. The main domain's released reset, which enters
-# the AHB side's flag synchronizer, is bounded alike. The two clocks have no fixed phase, so none of
+# the synchronized request or acknowledge loads them. The two clocks have no fixed phase, so none of
 # these crossings has a hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]

@@ -636,8 +636,9 @@ cases named here are victim cases, which end the bench's ``evict`` run
      - The two documents gave different times for the AHB side's
        main-in-reset flag.
      - moderate
-     - Both say that it sets with ``rst_n`` and is acted on at the next
-       ``hclk`` edge; a transfer whose acknowledge came earlier ends OKAY.
+     - Both give its set and clear in ``hclk`` edges from ``rst_n``; a
+       transfer whose acknowledge came before the first edge that acts on
+       it ends OKAY.
      - bench ``reset_main``
    * - FR-15
      - The ``rst_n`` row did not list the victim buffer.

@@ -774,11 +774,13 @@ accepts or offers a transfer in reset. After release, the gateway sweeps the
 filter for 256 cycles and then raises ``l2_rx_ready``, returns the host
 credits and pulses ``l2_req_credit`` N times. ``STATUS[0]`` then reads 1.
 
-AHB error window: the AHB side holds a flag, main-in-reset, that sets as
-soon as ``rst_n`` asserts, so the first ``hclk`` edge after the assertion
-acts on it, and that clears at the second ``hclk`` edge after the main
-domain's reset synchronizer releases. A transfer whose data phase meets the
-flag set ends with ERROR. A transfer in the crossing ends OKAY, with its
+AHB error window: the AHB side holds a flag, main-in-reset, that it takes
+from the main domain's synchronized reset through a two-flop synchronizer
+on ``hclk``. The flag sets at the second ``hclk`` edge after ``rst_n``
+asserts, so the third edge is the first that acts on it. It clears at the
+second ``hclk`` edge after the main domain's reset synchronizer releases.
+Either may come one ``hclk`` edge later when the reset changes close to an
+edge. A transfer whose data phase meets the flag set ends with ERROR. A transfer in the crossing ends OKAY, with its
 access done, if the AHB side saw its acknowledge at an ``hclk`` edge before
 the first one that acts on the flag; any other transfer in the crossing ends
 with ERROR, and its write may or may not have been done. A transfer whose
@@ -811,7 +813,7 @@ table says. The only change is that both resets skip their synchronizers.
 Each still asserts at once, but releases at the first edge of its clock after
 the pin rises, and that release is then not synchronized to the clock. The
 AHB error window still covers the main domain's reset, because the
-main-in-reset flag keeps its own synchronizer.
+main-in-reset flag samples the reset through its own synchronizer.
 
 Final revision
 --------------

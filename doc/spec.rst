@@ -703,15 +703,37 @@ Reset lengths
 The minimum low time of ``rst_n`` follows from what it must clear. The main
 domain resets at the first ``clk`` edge, because every internal reset is
 synchronous to the synchronizer's output, which asserts at once. The AHB
-side must see the main domain in reset before ``rst_n`` releases, so that it
-ends a transfer already in the crossing. Its flag (main-in-reset) comes from
-a reset synchronizer on ``hclk`` that the main domain's synchronized reset
-clears, so the flag sets as soon as ``rst_n`` asserts and the first ``hclk``
-edge after that acts on it; it clears two ``hclk`` edges after the main
-domain's synchronizer releases. The bridge's request must then fall, which
-takes one more edge. Two ``hclk`` cycles are therefore enough, and we
-specify 4 ``hclk`` cycles (10 ns), which is also more than 11 ``clk``
-cycles, so the requirement is at least 10 ns and 12 ``clk`` cycles.
+side must end a transfer already in the crossing, and lower the bridge's
+request, early enough that the main side sees the request low when it
+leaves reset. Otherwise it would make an access with the crossing's
+registers and wait forever for the request to fall.
+
+The AHB side takes the main domain's synchronized reset as data, through a
+two-flop synchronizer on ``hclk``, and keeps the result as its
+main-in-reset flag. The flag therefore changes only at ``hclk`` edges, and
+every AHB-side flop sees it change at the same edge. We count the edges in
+the worst case, with one edge lost to metastability at each synchronizer:
+
+#. ``rst_n`` falls just too late for an ``hclk`` edge. The next edge
+   samples it and the one after sets the flag.
+#. The third edge after the first missed one acts on the flag and lowers
+   the request, at most 3 ``hclk`` cycles after ``rst_n`` falls.
+#. The request synchronizer on ``clk`` passes the fall on within
+   2 ``clk`` cycles, again losing one edge.
+#. The main domain's synchronizer releases at the second ``clk`` edge after
+   ``rst_n`` rises, which can come about 1 ``clk`` cycle after the rise.
+   The main side first reads the synchronized request at the next edge, so
+   it must have fallen by that second edge.
+
+The request is seen low in time when ``rst_n`` is low for at least
+3 ``hclk`` cycles and 1 ``clk`` cycle (8.4 ns with the 2.5 ns and 0.886 ns
+clocks). We specify 4 ``hclk`` cycles (10 ns) and at least 12 ``clk``
+cycles. The larger of the two exceeds the bound by at least 2 ``clk``
+cycles at any ratio of the clocks, and by 2.2 ns at the target clocks,
+where 12 ``clk`` cycles (10.6 ns) is the larger. With ``scan_mode`` left at
+1 the main domain leaves reset at the first ``clk`` edge after the rise, and
+the bound grows to 3 ``hclk`` and 3 ``clk`` cycles (10.2 ns), which the
+minimum still covers at the target clocks.
 
 ``hresetn`` must clear the AHB slave and the AHB side of the crossing. Its
 synchronizer takes two ``hclk`` edges, and every AHB-side flop then resets

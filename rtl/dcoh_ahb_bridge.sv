@@ -11,10 +11,7 @@ module dcoh_ahb_bridge (
   // raw pin, the asynchronous set of hreadyout
   input  logic        hresetn_pin,
   input  logic        clk,
-  // The main reset is also the asynchronous reset of the flag synchronizer.
-  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
-  // verilator lint_on SYNCASYNCNET
 
   // AHB-Lite slave
   input  logic        hsel,
@@ -45,13 +42,14 @@ module dcoh_ahb_bridge (
   logic main_running;
   logic main_in_reset;
 
-  // The flag is data to the AHB side, not a reset, so the synchronizer's
-  // scan bypass stays off.
-  dcoh_reset_sync u_main_reset_flag (
-    .clk       (hclk),
-    .rst_n     (rst_n),
-    .scan_mode (1'b0),
-    .rst_out_n (main_running)
+  // The main domain's reset enters as data through a plain synchronizer, so
+  // the flag changes only at an hclk edge and every AHB-side flop sees it
+  // change at the same edge. Its assertion reaches the state machine up to
+  // three hclk edges late, which the minimum low time of rst_n allows for.
+  dcoh_sync u_main_reset_sync (
+    .clk (hclk),
+    .d   (rst_n),
+    .q   (main_running)
   );
 
   assign main_in_reset = !main_running;

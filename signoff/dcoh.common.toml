@@ -127,6 +127,6 @@ from = ["u_ahb_bridge.cross_addr", "u_ahb_bridge.cross_write", "u_ahb_bridge.cro
 reason = "held stable from before the request rises until after the acknowledge is seen"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_rst_sync.held_n"]
-reason = "the main domain's released reset is the asynchronous clear of the AHB side's main-in-reset synchronizer, which releases after two hclk edges"
+reason = "the main domain's synchronized reset is data to the AHB side, which takes it through a two-flop synchronizer as its main-in-reset flag, so every hclk flop sees the flag change at the same hclk edge; the minimum low time of rst_n allows for the synchronizer's edges (DCOH specification, Reset lengths)"
