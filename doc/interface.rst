@@ -947,8 +947,9 @@ leaves empty.
      - RO
      - 0
      - [4:0] victim entries busy now, [12:8] most entries busy at once since
-       reset or the last clear; a clear loads the busy count of the cycle
-       it is written in, and the field then follows the count upward
+       reset or the last clear, never less than [4:0] in the same read; a
+       clear loads the busy count of the cycle it is written in, and the
+       field then follows the count upward
    * - 0x024
      - ``VICTIM_CTRL``
      - RW
