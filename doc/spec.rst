@@ -1744,16 +1744,20 @@ encodings of ``dcoh_pkg``.
      - level: the filter sweep after reset has finished.
 
 The counters take the OR of the units' strobes, so a counter that two units
-drive must never see both in one cycle. Counter 15 (``proto_error``) is the
-one such counter. Link ingress, the tracker and, in the final revision, the
-victim buffer each judge a different kind of host header, and every header
-is judged by exactly one of them. The tracker judges grants, read data and
+drive must never see both in one cycle. Two counters are driven so: counter
+15 (``proto_error``), and in the final revision counter 10
+(back-invalidates). For counter 15, link ingress, the tracker and, in the
+final revision, the victim buffer each judge a different kind of host
+header, and every header is judged by exactly one of them. The tracker judges grants, read data and
 ``WB_ACK``\ s of write-back slots, the victim buffer the ``WB_ACK``\ s of
 victim entries, and link ingress every other header. Each registers its
 strobe once after the header's S0 cycle, and S0 holds one header a cycle,
 so their strobes never coincide. For example, a ``WB_ACK`` of an idle slot
 followed in the next cycle by a ``GO_E`` with tag 100 gives two strobes in
-consecutive cycles, and counter 15 rises by 2.
+consecutive cycles, and counter 15 rises by 2. For counter 10, the L2 port
+takes at most one back-invalidate a cycle, from the tracker or from the
+victim buffer, and each of the two registers its strobe once after the
+handshake.
 
 Final revision
 --------------
@@ -2501,7 +2505,9 @@ Changes by unit
        between the tracker and the victim buffer
    * - ``dcoh_csr``, ``dcoh_pkg``
      - ``VICTIM_STATUS``, ``VICTIM_CTRL``, ``PARAMS[31:24]`` and event
-       counters 16 to 19; ``EVENTS`` = 20
+       counters 16 to 19; ``EVENTS`` = 20. ``VICTIM_STATUS[12:8]`` reads
+       the larger of its register and the busy count, because the register
+       follows a rise one cycle late
 
 The victim buffer's match copies keep all added load off the tracker's own
 address copies, which carry the S1 and R1 critical paths.
