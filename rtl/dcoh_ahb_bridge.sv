@@ -44,8 +44,9 @@ module dcoh_ahb_bridge (
 
   // The main domain's reset enters as data through a plain synchronizer, so
   // the flag changes only at an hclk edge and every AHB-side flop sees it
-  // change at the same edge. Its assertion reaches the state machine up to
-  // three hclk edges late, which the minimum low time of rst_n allows for.
+  // change at the same edge. The state machine acts on an assertion up to
+  // three hclk cycles after rst_n falls, which the minimum low time of rst_n
+  // allows for.
   dcoh_sync u_main_reset_sync (
     .clk (hclk),
     .d   (rst_n),
