@@ -780,10 +780,11 @@ on ``hclk``. The flag sets at the second ``hclk`` edge after ``rst_n``
 asserts, so the third edge is the first that acts on it. It clears at the
 second ``hclk`` edge after the main domain's reset synchronizer releases.
 Either may come one ``hclk`` edge later when the reset changes close to an
-edge. A transfer whose data phase meets the flag set ends with ERROR. A transfer in the crossing ends OKAY, with its
-access done, if the AHB side saw its acknowledge at an ``hclk`` edge before
-the first one that acts on the flag; any other transfer in the crossing ends
-with ERROR, and its write may or may not have been done. A transfer whose
+edge. A transfer whose data phase meets the flag set ends with ERROR. A
+transfer in the crossing ends OKAY, with its access done, if the AHB side
+saw its acknowledge at an ``hclk`` edge before the first one that acts on
+the flag; any other transfer in the crossing ends with ERROR, and its write
+may or may not have been done. A transfer whose
 data phase starts after the flag clears is done normally.
 No transfer is accepted while the main domain is in reset, so every other
 write that ends with ERROR is not done.
