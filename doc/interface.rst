@@ -743,6 +743,9 @@ zero.
    * - 15
      - ``proto_error``: unexpected host messages
 
+Every unexpected host message adds exactly one to counter 15, also when
+such messages arrive in consecutive cycles.
+
 Counter 10 counts every back-invalidate and counter 11 only those that a set
 conflict sends. A read or upgrade whose set is full counts once in each when
 it takes its victim (a lookup that waits for a victim's entry and looks up
@@ -792,14 +795,17 @@ accepts or offers a transfer in reset. After release, the gateway sweeps the
 filter for 256 cycles and then raises ``l2_rx_ready``, returns the host
 credits and pulses ``l2_req_credit`` N times. ``STATUS[0]`` then reads 1.
 
-AHB error window: the AHB side holds a flag, main-in-reset, that sets as
-soon as ``rst_n`` asserts, so the first ``hclk`` edge after the assertion
-acts on it, and that clears at the second ``hclk`` edge after the main
-domain's reset synchronizer releases. A transfer whose data phase meets the
-flag set ends with ERROR. A transfer in the crossing ends OKAY, with its
-access done, if the AHB side saw its acknowledge at an ``hclk`` edge before
-the first one that acts on the flag; any other transfer in the crossing ends
-with ERROR, and its write may or may not have been done. A transfer whose
+AHB error window: the AHB side holds a flag, main-in-reset, that it takes
+from the main domain's synchronized reset through a two-flop synchronizer
+on ``hclk``. The flag sets at the second ``hclk`` edge after ``rst_n``
+asserts, so the third edge is the first that acts on it. It clears at the
+second ``hclk`` edge after the main domain's reset synchronizer releases.
+Either may come one ``hclk`` edge later when the reset changes close to an
+edge. A transfer whose data phase meets the flag set ends with ERROR. A
+transfer in the crossing ends OKAY, with its access done, if the AHB side
+saw its acknowledge at an ``hclk`` edge before the first one that acts on
+the flag; any other transfer in the crossing ends with ERROR, and its write
+may or may not have been done. A transfer whose
 data phase starts after the flag clears is done normally.
 No transfer is accepted while the main domain is in reset, so every other
 write that ends with ERROR is not done.
@@ -829,7 +835,7 @@ table says. The only change is that both resets skip their synchronizers.
 Each still asserts at once, but releases at the first edge of its clock after
 the pin rises, and that release is then not synchronized to the clock. The
 AHB error window still covers the main domain's reset, because the
-main-in-reset flag keeps its own synchronizer.
+main-in-reset flag samples the reset through its own synchronizer.
 
 Final revision
 --------------
@@ -963,8 +969,9 @@ leaves empty.
      - RO
      - 0
      - [4:0] victim entries busy now, [12:8] most entries busy at once since
-       reset or the last clear; a clear loads the busy count of the cycle
-       it is written in, and the field then follows the count upward
+       reset or the last clear, never less than [4:0] in the same read; a
+       clear loads the busy count of the cycle it is written in, and the
+       field then follows the count upward
    * - 0x024
      - ``VICTIM_CTRL``
      - RW

@@ -718,15 +718,37 @@ Reset lengths
 The minimum low time of ``rst_n`` follows from what it must clear. The main
 domain resets at the first ``clk`` edge, because every internal reset is
 synchronous to the synchronizer's output, which asserts at once. The AHB
-side must see the main domain in reset before ``rst_n`` releases, so that it
-ends a transfer already in the crossing. Its flag (main-in-reset) comes from
-a reset synchronizer on ``hclk`` that the main domain's synchronized reset
-clears, so the flag sets as soon as ``rst_n`` asserts and the first ``hclk``
-edge after that acts on it; it clears two ``hclk`` edges after the main
-domain's synchronizer releases. The bridge's request must then fall, which
-takes one more edge. Two ``hclk`` cycles are therefore enough, and we
-specify 4 ``hclk`` cycles (10 ns), which is also more than 11 ``clk``
-cycles, so the requirement is at least 10 ns and 12 ``clk`` cycles.
+side must end a transfer already in the crossing, and lower the bridge's
+request, early enough that the main side sees the request low when it
+leaves reset. Otherwise it would make an access with the crossing's
+registers and wait forever for the request to fall.
+
+The AHB side takes the main domain's synchronized reset as data, through a
+two-flop synchronizer on ``hclk``, and keeps the result as its
+main-in-reset flag. The flag therefore changes only at ``hclk`` edges, and
+every AHB-side flop sees it change at the same edge. We count the edges in
+the worst case, with one edge lost to metastability at each synchronizer:
+
+#. ``rst_n`` falls just too late for an ``hclk`` edge. The next edge
+   samples it and the one after sets the flag.
+#. The third edge after the first missed one acts on the flag and lowers
+   the request, at most 3 ``hclk`` cycles after ``rst_n`` falls.
+#. The request synchronizer on ``clk`` passes the fall on within
+   2 ``clk`` cycles, again losing one edge.
+#. The main domain's synchronizer releases at the second ``clk`` edge after
+   ``rst_n`` rises, which can come about 1 ``clk`` cycle after the rise.
+   The main side first reads the synchronized request at the next edge, so
+   it must have fallen by that second edge.
+
+The request is seen low in time when ``rst_n`` is low for at least
+3 ``hclk`` cycles and 1 ``clk`` cycle (8.4 ns with the 2.5 ns and 0.886 ns
+clocks). We specify 4 ``hclk`` cycles (10 ns) and at least 12 ``clk``
+cycles. The larger of the two exceeds the bound by at least 2 ``clk``
+cycles at any ratio of the clocks, and by 2.2 ns at the target clocks,
+where 12 ``clk`` cycles (10.6 ns) is the larger. With ``scan_mode`` left at
+1 the main domain leaves reset at the first ``clk`` edge after the rise, and
+the bound grows to 3 ``hclk`` and 3 ``clk`` cycles (10.2 ns), which the
+minimum still covers at the target clocks.
 
 ``hresetn`` must clear the AHB slave and the AHB side of the crossing. Its
 synchronizer takes two ``hclk`` edges, and every AHB-side flop then resets
@@ -1721,7 +1743,9 @@ encodings of ``dcoh_pkg``.
        cycle it is written returns the old line.
    * - ``core_events``, ``edge_events``
      - units, csr
-     - one strobe per event counter (``EV_*`` in ``dcoh_pkg``).
+     - one strobe per event counter (``EV_*`` in ``dcoh_pkg``), ORed at the
+       top, so two units never strobe one counter in the same cycle (see
+       below).
    * - ``ecc_log_*``
      - filter, csr
      - strobe with the bank, set and way of a corrected or uncorrectable
@@ -1733,6 +1757,22 @@ encodings of ``dcoh_pkg``.
    * - ``sweep_done``
      - filter, all
      - level: the filter sweep after reset has finished.
+
+The counters take the OR of the units' strobes, so a counter that two units
+drive must never see both in one cycle. Two counters are driven so: counter
+15 (``proto_error``), and in the final revision counter 10
+(back-invalidates). For counter 15, link ingress, the tracker and, in the
+final revision, the victim buffer each judge a different kind of host
+header, and every header is judged by exactly one of them. The tracker judges grants, read data and
+``WB_ACK``\ s of write-back slots, the victim buffer the ``WB_ACK``\ s of
+victim entries, and link ingress every other header. Each registers its
+strobe once after the header's S0 cycle, and S0 holds one header a cycle,
+so their strobes never coincide. For example, a ``WB_ACK`` of an idle slot
+followed in the next cycle by a ``GO_E`` with tag 100 gives two strobes in
+consecutive cycles, and counter 15 rises by 2. For counter 10, the L2 port
+takes at most one back-invalidate a cycle, from the tracker or from the
+victim buffer, and each of the two registers its strobe once after the
+handshake.
 
 Final revision
 --------------
@@ -2480,7 +2520,9 @@ Changes by unit
        between the tracker and the victim buffer
    * - ``dcoh_csr``, ``dcoh_pkg``
      - ``VICTIM_STATUS``, ``VICTIM_CTRL``, ``PARAMS[31:24]`` and event
-       counters 16 to 19; ``EVENTS`` = 20
+       counters 16 to 19; ``EVENTS`` = 20. ``VICTIM_STATUS[12:8]`` reads
+       the larger of its register and the busy count, because the register
+       follows a rise one cycle late
 
 The victim buffer's match copies keep all added load off the tracker's own
 address copies, which carry the S1 and R1 critical paths.
