@@ -489,7 +489,6 @@ module dcoh
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
   logic                    lookup_hold;
-  logic                    forward_inv;
 
   // snoop results
   logic                    sres_blocked;
@@ -579,7 +578,6 @@ module dcoh
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
     .lookup_hold         (lookup_hold),
-    .forward_inv         (forward_inv),
     .update_valid        (update_valid),
     .update_entry        (update_entry),
     .update_addr         (update_addr),
@@ -772,7 +770,6 @@ module dcoh
     .sres_forward          (sres_forward),
     .sres_join             (sres_join),
     .sres_owner            (sres_owner),
-    .forward_inv           (forward_inv),
     .lres_valid            (lres_valid),
     .lres_entry            (lres_entry),
     .lres_reserve          (lres_reserve),

@@ -42,7 +42,6 @@ module dcoh_filter
   output logic                    sres_forward,
   output logic                    sres_join,
   output logic [ENTRY_W-1:0]      sres_owner,
-  output logic                    forward_inv,
 
   // lookup result at F4
   output logic                    lres_valid,
@@ -86,13 +85,16 @@ module dcoh_filter
   localparam int ENTRY_FIELD_W = 7;
   localparam int FIELD_W = FILTER_TAG_W + 3 + ENTRY_FIELD_W;
 
-  // way states; PEND_S is a pending upgrade of a line that the L2 still holds shared
+  // Way states. PEND_S is a pending upgrade of a line that the L2 still holds
+  // shared. S_FORWARDED is a shared line whose copy a forwarded SNP_DATA may
+  // have taken, so an upgrade that finds it goes to the host as RD_OWN.
   localparam logic [2:0] ST_I = 3'd0;
   localparam logic [2:0] ST_S = 3'd1;
   localparam logic [2:0] ST_E = 3'd2;
   localparam logic [2:0] ST_PEND = 3'd3;
   localparam logic [2:0] ST_PEND_S = 3'd4;
   localparam logic [2:0] ST_EVICT = 3'd5;
+  localparam logic [2:0] ST_S_FORWARDED = 3'd6;
 
   // SEC-DED (64,57), Hsiao code: every data column has odd weight of three or
   // more, so each odd syndrome names one bit and each even one is a double error
@@ -227,7 +229,6 @@ module dcoh_filter
   logic [BANKS-1:0]       f4_shared;
   logic [BANKS-1:0]       f4_forward;
   logic [BANKS-1:0]       f4_join;
-  logic [BANKS-1:0]       f4_forward_inv;
   logic [BANKS-1:0]       f4_reserve;
   logic [BANKS-1:0]       f4_conflict;
   logic [BANKS-1:0]       f4_full;
@@ -494,7 +495,7 @@ module dcoh_filter
       for (int w = 0; w < WAYS; w++) begin
         hit[w] = !bad[w] && way_state[w] != ST_I && way_tag[w] == f3_tag;
         invalid[w] = !bad[w] && way_state[w] == ST_I;
-        victim_ok[w] = !bad[w] && (way_state[w] == ST_S || way_state[w] == ST_E);
+        victim_ok[w] = !bad[w] && (way_state[w] == ST_S || way_state[w] == ST_S_FORWARDED || way_state[w] == ST_E);
       end
     end
 
@@ -546,6 +547,7 @@ module dcoh_filter
 
     // decision
     logic             hit_pending;
+    logic             hit_shared;
     logic             d_blocked;
     logic             d_answer;
     logic             d_shared;
@@ -562,6 +564,7 @@ module dcoh_filter
     logic [FILTER_TAG_W-1:0] d_field_tag;
 
     assign hit_pending = hit_state == ST_PEND || hit_state == ST_PEND_S || hit_state == ST_EVICT;
+    assign hit_shared = hit_state == ST_S || hit_state == ST_S_FORWARDED || hit_state == ST_PEND_S;
 
     always_comb begin
       d_blocked = 1'b0;
@@ -598,15 +601,19 @@ module dcoh_filter
           d_forward = 1'b1;
           d_write = 1'b1;
           d_state = f3_inv ? ST_I : ST_S;
-        end else if (hit_any && (hit_state == ST_S || hit_state == ST_PEND_S) && f3_inv) begin
+        end else if (hit_any && hit_shared && f3_inv) begin
           d_forward = 1'b1;
           d_write = 1'b1;
           d_state = hit_state == ST_PEND_S ? ST_PEND : ST_I;
           d_field_entry = hit_entry;
-        end else if (hit_any && (hit_state == ST_S || hit_state == ST_PEND_S)) begin
+        end else if (hit_any && hit_shared) begin
+          // The L2 may give up its copy to a forwarded SNP_DATA, so the line
+          // is marked for the next upgrade's lookup.
           d_forward = any_bad;
           d_answer = !any_bad;
           d_shared = 1'b1;
+          d_write = any_bad && hit_state == ST_S;
+          d_state = ST_S_FORWARDED;
         end else begin
           d_forward = any_bad;
           d_answer = !any_bad;
@@ -702,7 +709,6 @@ module dcoh_filter
       f4_shared[b] <= d_shared;
       f4_forward[b] <= d_forward;
       f4_join[b] <= d_join;
-      f4_forward_inv[b] <= d_forward && f3_inv;
       f4_reserve[b] <= d_reserve;
       f4_conflict[b] <= d_conflict;
       f4_full[b] <= d_full;
@@ -759,16 +765,12 @@ module dcoh_filter
   assign snoop_bank = f4_snoop_valid[1];
   assign lookup_bank = f4_lookup_valid[1];
 
-  logic sres_valid;
-
-  assign sres_valid = |f4_snoop_valid;
   assign sres_blocked = f4_blocked[snoop_bank];
   assign sres_answer = f4_answer[snoop_bank];
   assign sres_shared = f4_shared[snoop_bank];
   assign sres_forward = f4_forward[snoop_bank];
   assign sres_join = f4_join[snoop_bank];
   assign sres_owner = f4_owner[snoop_bank];
-  assign forward_inv = sres_valid && f4_forward_inv[snoop_bank];
 
   assign lres_valid = |f4_lookup_valid;
   assign lres_entry = f4_entry[lookup_bank];

@@ -63,7 +63,6 @@ module dcoh_tracker
   input  logic [2:0]              lres_way,
   input  logic [FILTER_TAG_W-1:0] lres_tag,
   input  logic [ENTRY_W-1:0]      lres_owner,
-  input  logic                    forward_inv,
   output logic                    lookup_hold,
 
   // installs and claims, through the snoop-class S1 slot
@@ -1342,9 +1341,10 @@ module dcoh_tracker
         end
       endcase
 
-      // A forwarded SNP_INV may have taken the L2's shared copy even where
-      // a bad way hid it, so every unsent entry that it held goes as RD_OWN.
-      if (forward_inv && hold_f4[k]) begin
+      // Any forwarded snoop may have taken the L2's shared copy, even one
+      // forwarded only for a bad way in the set, so every unsent entry that
+      // it held goes as RD_OWN.
+      if (forward_queued && hold_f4[k]) begin
         upgrade_ok_d[k] = 1'b0;
       end
 
