@@ -461,10 +461,22 @@ Gateway to L2
      - back-invalidate tag
      - give up the line, with dirty data
 
-An ``UPGRADE`` is answered by ``GRANT_E`` when the L2 still holds its shared
-copy when the gateway sends the request to the host, and by ``FILL_E``
-otherwise: a snoop that took the copy turns the upgrade into a read for
-ownership. The L2 must accept either.
+An ``UPGRADE`` is answered by ``GRANT_E`` when the gateway can show that the
+L2 still holds its shared copy when the gateway sends the request to the
+host, and by ``FILL_E`` otherwise, because the request then goes to the host
+as a read for ownership. The L2 must accept either. The gateway sends
+``RD_OWN`` and the L2 gets ``FILL_E`` in each of these cases:
+
+* the filter does not show the line held shared at the upgrade's lookup,
+  which includes a line in a set whose eight ways all hold two-bit errors;
+* the gateway forwards a snoop of the line (``SNP_INV`` or ``SNP_DATA``)
+  after the ``UPGRADE`` has arrived and before the request is sent;
+* since the L2's last fill or grant of the line, the gateway has forwarded
+  a ``SNP_DATA`` of it while the L2 held it shared, which happens only when
+  a two-bit error hides the set (Error correction).
+
+In the last two cases the L2 gets ``FILL_E`` also when its answer kept the
+copy (``shared`` = 1).
 
 A dirty ``EVICT`` ends at the first ``BINV`` or forwarded snoop of that line
 that the L2 receives after sending it: the L2 answers that message with the
@@ -549,8 +561,8 @@ Where an order is not given, it is free, and a checker must accept either.
        leaves it
    * - snoop to a line whose request is allocated but not yet sent to the host
      - the snoop is handled at once from the filter; the request is sent only
-       after the snoop has left the filter pipeline, and an ``UPGRADE`` whose
-       shared copy the snoop removed is sent as ``RD_OWN``
+       after the snoop has left the filter pipeline, and an ``UPGRADE`` is
+       sent as ``RD_OWN`` if the snoop was forwarded to the L2
    * - snoop to a line whose request has been sent, or is completing
      - the snoop waits in the blocked-snoop queue; when the request completes
        (fill or grant taken by the L2, new state written to the filter) the
@@ -613,8 +625,12 @@ of that set. A way with a two-bit error is never taken as a miss: a snoop to
 its set that would be answered ``RSP_I`` or ``RSP_S`` is forwarded to the L2
 instead. Such a way is never a hit, a free way or a victim either, and
 every write to its word writes the bad half back unchanged, so it stays until
-the sweep after the next ``rst_n``. A request whose set holds only bad and
-reserved ways waits as when every way is reserved. Each corrected or
+the sweep after the next ``rst_n``. A request whose set has no free way and
+no victim waits while any way of the set that holds no error is still
+reserved, as when every way is reserved. A request whose set holds eight
+ways with two-bit errors goes to the host at once: a read is answered as
+usual, an ``UPGRADE`` is answered ``FILL_E``, and snoops to the line go on
+being forwarded to the L2 as for every line of that set. Each corrected or
 uncorrectable error is counted, and the first one since the log was cleared
 is logged with bank, set and way.
 

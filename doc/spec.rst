@@ -173,7 +173,9 @@ for an even way and 127:64 for an odd one.
      - ``I``, ``S`` (L2 holds it shared), ``E`` (L2 owns it, perhaps dirty),
        ``PEND`` (way reserved for an entry's line), ``PEND_S`` (way reserved
        for an upgrade whose line the L2 still holds shared), ``EVICT`` (way
-       holds a victim that an entry is evicting)
+       holds a victim that an entry is evicting), ``S_FORWARDED`` (L2 held it
+       shared when a ``SNP_DATA`` of it was forwarded, and may have given up
+       the copy)
    * - entry
      - 46:40
      - the tracker entry that a ``PEND`` or ``EVICT`` way belongs to
@@ -203,9 +205,11 @@ These rules keep the host's order and make every wait finite.
    and snoops to its line go on. A snoop that finds a ``PEND_S`` way treats
    it as a shared copy: ``SNP_DATA`` is answered ``RSP_S``, and ``SNP_INV``
    is forwarded and the way becomes ``PEND``. Every unsent upgrade that a
-   forwarded ``SNP_INV`` holds is then sent as a read for ownership, whatever
-   its way showed, because a snoop forwarded for a bad way in the set may
-   also have taken the L2's shared copy. ``RD_OWN`` is always safe.
+   forwarded snoop holds is then sent as a read for ownership, whatever its
+   way showed, because any forwarded snoop may have taken the L2's shared
+   copy. That includes a ``SNP_DATA`` forwarded only because a bad way hides
+   the set, which the L2 may answer with ``shared`` = 0. ``RD_OWN`` is
+   always safe.
 #. An entry is sent to the host only after every snoop that arrived on the
    link before the entry was allocated has left F4 or joined the
    blocked-snoop queue. Each entry records the snoop arrival count when it is
@@ -317,6 +321,32 @@ the snoop to a victim waits only for the writeback to leave, not for its
 completion, so a host that holds a writeback behind its own snoop cannot
 deadlock the gateway. The host learns the line's value from the writeback,
 which the ordered link delivers before the snoop's answer.
+
+Rule 1 covers the upgrades whose entries exist when the snoop passes S1.
+The L2 can also send an ``UPGRADE`` after the gateway has forwarded a snoop
+of the line but before that snoop reaches the L2. Such a request meets no
+hold. It may wait in R1, wait behind an older entry of its line, or be held
+by rule 11 until the L2's answer, and so look up after the L2 has given up
+its copy. The filter settles these orders, because the forward has already
+written the line's way when the upgrade looks up: F1 stalls every later
+lookup of the set until that write is done. A forwarded ``SNP_INV`` leaves
+the way ``I`` (or ``PEND``), and a forwarded ``SNP_DATA`` of a line that the
+filter shows shared writes it ``S_FORWARDED``. An upgrade whose lookup finds
+either reserves ``PEND`` and goes to the host as ``RD_OWN``. A forwarded
+``SNP_DATA`` of a line in ``E`` leaves it ``S``, which is safe for upgrades:
+the L2 owned the line when the snoop was forwarded, so none of its
+``UPGRADE``\ s was on the way, and one that it sends after its answer holds
+the copy that the answer kept. The cost is that the first upgrade after a
+forwarded ``SNP_DATA`` of a shared line goes as ``RD_OWN`` even when the L2
+kept its copy. The way stays ``S_FORWARDED`` until the next install, claim,
+``EVICT`` or ``SNP_INV`` of the line rewrites it.
+
+For example, the L2 holds X shared, and a bad way in X's set makes the
+filter forward every snoop to it. The L2 sends ``UPGRADE`` X while the
+host's ``SNP_DATA`` X is on its way to the L2, and answers the snoop with
+``shared`` = 0. The upgrade's lookup finds ``S_FORWARDED`` (or its entry was
+held by the snoop), so the host gets ``RD_OWN`` X and the L2 gets
+``FILL_E``.
 
 Entry lifetime
 ~~~~~~~~~~~~~~
@@ -612,9 +642,28 @@ unchanged. The one exception is an install or claim of the way itself:
 it knows the way's whole contents and rewrites it, tag and state, so a
 two-bit error in an entry's own reserved way is gone once the entry
 installs, and snoops to the set are answered from the filter again.
-Otherwise only the sweep after the next ``rst_n`` clears a bad way. A request
-whose set holds nothing but bad and reserved ways waits as when every way is
-reserved. A corrected word is written back with the next update of its set.
+Otherwise only the sweep after the next ``rst_n`` clears a bad way. A
+``SNP_DATA`` that is forwarded for a bad way to a line that the filter shows
+``S`` writes the line's way ``S_FORWARDED``, because the L2 may answer that
+it kept no copy (ordering rules). A corrected word is written back with the
+next update of its set.
+
+A request whose set has no free way and no victim waits while any good way
+of the set is reserved (``PEND``, ``PEND_S`` or ``EVICT``), as when every
+way is reserved, because that way will become valid or free. When all eight
+ways are bad, nothing can free before the sweep, so the lookup reserves no
+way and the request goes to the host at once. An upgrade is sent as
+``RD_OWN``, because its line cannot be found. The entry completes as usual
+but writes nothing into the filter: there is no install, and its blocked
+snoops replay and then it retires. The L2's copy stays covered, because
+every snoop to the set is forwarded for as long as the bad ways stay. For
+example, after eight reads of X1 to X8 in one set have each left their own
+way with a two-bit error, a read of X9 in that set goes to the host, its
+fill reaches the L2, and a later ``SNP_DATA`` of X9 is forwarded to the L2
+as for every line of the set. An ``EVICT`` of such a line finds nothing to
+write, and a dirty one still sends its ``BINV`` (rule 9). In the final
+revision such a set has no victim to take either. The protocol models leave
+ECC out, so neither case is model-checked.
 
 Memories
 --------
@@ -1517,7 +1566,11 @@ room. The RTL and the bench should make the same ones.
   line gone, and writes back only if the ``BINV_ACK`` is dirty.
 * After a forwarded ``SNP_DATA`` the filter shows the line shared even when
   the L2 answers that it kept no copy. A read that finds such a stale way
-  reuses it.
+  reuses it. The filter stays a superset of the L2, so a snoop that finds
+  the way is still handled safely. In the RTL a line that was already
+  shared, whose ``SNP_DATA`` was forwarded for a bad way, is written
+  ``S_FORWARDED`` instead, so that an upgrade of it goes as ``RD_OWN``
+  (ordering rules). The models leave ECC out.
 * The arrival stamp counts every new snoop that has arrived, including
   snoops to other lines, and a blocked snoop counts when its no-access op
   leaves F4.
