@@ -484,12 +484,12 @@ module dcoh
   logic                    lres_shared;
   logic                    lres_conflict;
   logic                    lres_full;
+  logic                    lres_no_way;
   logic                    lres_wait;
   logic [2:0]              lres_way;
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
   logic                    lookup_hold;
-  logic                    forward_inv;
 
   // snoop results
   logic                    sres_blocked;
@@ -574,12 +574,12 @@ module dcoh
     .lres_shared         (lres_shared),
     .lres_conflict       (lres_conflict),
     .lres_full           (lres_full),
+    .lres_no_way         (lres_no_way),
     .lres_wait           (lres_wait),
     .lres_way            (lres_way),
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
     .lookup_hold         (lookup_hold),
-    .forward_inv         (forward_inv),
     .update_valid        (update_valid),
     .update_entry        (update_entry),
     .update_addr         (update_addr),
@@ -772,13 +772,13 @@ module dcoh
     .sres_forward          (sres_forward),
     .sres_join             (sres_join),
     .sres_owner            (sres_owner),
-    .forward_inv           (forward_inv),
     .lres_valid            (lres_valid),
     .lres_entry            (lres_entry),
     .lres_reserve          (lres_reserve),
     .lres_shared           (lres_shared),
     .lres_conflict         (lres_conflict),
     .lres_full             (lres_full),
+    .lres_no_way           (lres_no_way),
     .lres_wait             (lres_wait),
     .lres_way              (lres_way),
     .lres_tag              (lres_tag),
