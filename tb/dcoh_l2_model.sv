@@ -64,6 +64,9 @@ module dcoh_l2_model
   int unsigned binvs_received = 0;
   int unsigned forwards_received = 0;
 
+  // lines whose copy a forwarded SNP_DATA always takes
+  bit drop_shared[line_addr_t];
+
   dcoh_random random;
 
   initial begin
@@ -113,6 +116,7 @@ module dcoh_l2_model
     forward_tags.delete();
     answers.delete();
     directed.delete();
+    drop_shared.delete();
     have_beat = 0;
     credits = 0;
     credits_seen = 0;
@@ -262,13 +266,14 @@ module dcoh_l2_model
     if (line.state == L2_M || line.state == L2_EVICTING)
       dirty = 1;
     if (opcode == F_SNP_DATA && line.state != L2_I && line.state != L2_EVICTING)
-      shared = (line.state == L2_S) || random.percent(50);
+      shared = !drop_shared.exists(addr) && ((line.state == L2_S) || random.percent(50));
     item.data = dirty ? line_data(addr, line.version) : '0;
     if (!shared && line.state != L2_I && line.state != L2_EVICTING)
       held--;
     line.state = shared ? L2_S : L2_I;
     lines[addr] = line;
-    item.due = cycle + longint'(random.below(settings.l2_answer_delay + 1));
+    item.due = cycle + longint'(settings.l2_answer_delay_min)
+               + longint'(random.below(settings.l2_answer_delay - settings.l2_answer_delay_min + 1));
     item.addr = addr;
     item.hdr = header((opcode == F_BINV) ? L_BINV_ACK : L_SNP_RSP, tag, '0, dirty, shared);
     answers.push_back(item);

@@ -327,6 +327,10 @@ package dcoh_ref_model_pkg;
       if (snoop.arrived_giving_up)
         problem = $sformatf("snoop id %0d to %s forwarded, though it arrived while the line was being given up",
                             snoop.id, describe(addr));
+      // once a line's BINV is out, the L2 sees nothing more of the line until it has answered it
+      if (line.binv_tag >= 0)
+        problem = $sformatf("snoop id %0d to %s forwarded behind the line's BINV (tag %0d), which the L2 has not answered",
+                            snoop.id, describe(addr), line.binv_tag);
       snoop.forward_tag = tag;
       forwards[tag] = snoop;
       counts.snoops_forwarded++;
@@ -341,6 +345,7 @@ package dcoh_ref_model_pkg;
     function string l2_snoop_answer(int tag, bit dirty, bit shared, line_t data);
       snoop_record snoop;
       line_record line;
+      string problem = "";
       if (!forwards.exists(tag))
         return $sformatf("L2 answered forwarded snoop tag %0d, which is not outstanding", tag);
       snoop = forwards[tag];
@@ -355,9 +360,16 @@ package dcoh_ref_model_pkg;
         return {"L2 answer: ", data_mismatch(snoop.addr, data, line_data(snoop.addr, line.latest))};
       if (dirty)
         line.evicted_dirty = 0;
+      // an upgrade already on its way to the host has lost the copy that it upgrades
+      if (!shared && !snoop.evicted_meanwhile && line.hold == HOLD_S)
+        foreach (line.requests[i])
+          if (line.requests[i].l2_opcode == L_UPGRADE && !line.requests[i].delivered
+              && line.requests[i].host_tag >= 0 && line.requests[i].host_opcode == G_UPGRADE)
+            problem = $sformatf("UPGRADE of %s (entry %0d) was sent, then the L2 gave up its shared copy to forwarded snoop id %0d",
+                                describe(snoop.addr), line.requests[i].host_tag, snoop.id);
       if (!snoop.evicted_meanwhile)
         set_hold(line, shared ? HOLD_S : HOLD_I);
-      return "";
+      return problem;
     endfunction
 
     // gateway to host: snoop answers
@@ -398,6 +410,12 @@ package dcoh_ref_model_pkg;
                               describe(addr), opcode, expected);
         else if (snoop.l2_dirty && data !== snoop.l2_data)
           problem = {"snoop answer: ", data_mismatch(addr, data, snoop.l2_data)};
+        else if (!snoop.l2_dirty && line.pulled.size() != 0)
+          problem = $sformatf("snoop id %0d to %s answered without data while the L2's dirty line waits in the gateway for its writeback",
+                              id, describe(addr));
+        else if (!snoop.l2_dirty && line.evicted_dirty)
+          problem = $sformatf("snoop id %0d to %s answered without data while the L2's dirty EVICT of the line has not been pulled",
+                              id, describe(addr));
         if (snoop.l2_dirty)
           line.memory = line.latest;
       end

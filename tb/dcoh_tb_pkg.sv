@@ -56,6 +56,7 @@ package dcoh_tb_pkg;
     int l2_ready_percent = 100;
     bit hold_l2_ready = 0;
     int l2_answer_delay = 3;
+    int l2_answer_delay_min = 0;
     bit hold_l2_answers = 0;
     int l2_footprint = 2048;
 
