@@ -1813,6 +1813,12 @@ module dcoh_tb;
 
     ecc_write_back_slot();
     ecc_pending_upgrade();
+    ecc_upgrade_credit_wait(0, 40, 30);
+    ecc_upgrade_credit_wait(0, 41, 4);
+    for (int delay = 0; delay < 9; delay += 3)
+      ecc_upgrade_after_fill(1, 42 + delay, delay);
+    ecc_evict_window();
+    ecc_all_ways_bad();
   endtask
 
   // A two-bit error lands on the way that an UPGRADE reserves. While the upgrade waits for a host REQ
@@ -1906,6 +1912,267 @@ module dcoh_tb;
     if (ref_model.counts.snoops_forwarded != forwards + 2)
       bench_error("a snoop to a set with an uncorrectable way was answered from the filter after EVICTs in it");
     bench_note("ecc: injection across a write-back slot's hold done");
+  endtask
+
+  // The L2 reads or upgrades a line, and the install of the answer writes the line's own way with a
+  // two-bit error. The injection is armed once the request is at the host, and the installs of earlier
+  // fills, which follow the L2's taking of the fill, are waited out first, so that no other write takes it.
+  task automatic plant_bad_way(input line_addr_t addr, input logic [3:0] opcode);
+    logic [31:0] value;
+    real deadline;
+    drain(5000.0);
+    repeat (64) @(posedge clk);
+    deadline = $realtime + 3000.0;
+    hold_shared_grants();
+    u_l2.request(opcode, addr);
+    while (!u_host.read_out_for(addr) && $realtime < deadline)
+      @(negedge clk);
+    reg_write(REG_ECC_INJECT, {29'd0, addr[0], 2'b11});
+    wait_settled(addr, 5000.0);
+    release_shared_grants();
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error($sformatf("ECC_INJECT still armed after the install of line 0x%012h", addr));
+  endtask
+
+  function automatic int unsigned host_requests_sent();
+    return ref_model.counts.reads_sent + ref_model.counts.upgrades_sent;
+  endfunction
+
+  // An UPGRADE looks up and waits for a REQ credit. A SNP_DATA to its line is forwarded for a bad way
+  // in the set, and the L2 keeps no copy, so the upgrade must go to the host as RD_OWN.
+  task automatic ecc_upgrade_credit_wait(input int bank, input int set, input int snoop_cycle);
+    line_addr_t addr = fresh_line(bank, set);
+    line_addr_t reads[$];
+    int count;
+    int unsigned grants;
+    int unsigned forwards;
+    int unsigned as_read;
+    plant_bad_way(fresh_line(bank, set), L_RD_SHARED);
+    make_shared(addr);
+    drain(5000.0);
+
+    // reads in the other bank use up the gateway's REQ credits, and the host returns none
+    settings.hold_req_credits = 1;
+    count = u_host.gateway_credits[0];
+    for (int i = 0; i < count; i++) begin
+      reads.push_back(fresh_line(1 - bank, (set + 1 + i) % FILTER_SETS));
+      u_l2.request(L_RD_SHARED, reads[i]);
+    end
+    foreach (reads[i])
+      wait_settled(reads[i], 5000.0);
+
+    grants = u_l2.grants_received;
+    forwards = ref_model.counts.snoops_forwarded;
+    as_read = ref_model.counts.upgrades_as_read;
+    u_l2.drop_shared[addr] = 1;
+    u_l2.request(L_UPGRADE, addr);
+    while (!u_l2.pending(addr))
+      @(posedge clk);
+    repeat (snoop_cycle) @(posedge clk);
+    u_host.snoop(addr, H_SNP_DATA);
+    wait_snoop_done(addr, 3000.0);
+    settings.hold_req_credits = 0;
+    wait_settled(addr, 5000.0);
+    u_l2.drop_shared.delete(addr);
+    if (ref_model.counts.snoops_forwarded != forwards + 1)
+      bench_error($sformatf("SNP_DATA to line 0x%012h, in a set with an uncorrectable way, was not forwarded", addr));
+    else if (u_l2.grants_received != grants || ref_model.counts.upgrades_as_read != as_read + 1)
+      bench_error($sformatf("UPGRADE of line 0x%012h (bank %0d set %0d) waited for a REQ credit while a forwarded SNP_DATA took the L2's copy, and went to the host as UPGRADE with GRANT_E to the L2, expected RD_OWN and FILL_E",
+                            addr, bank, set));
+    drain(10000.0);
+    bench_note($sformatf("ecc: UPGRADE waiting for a REQ credit, SNP_DATA forwarded %0d cycles after it, done",
+                         snoop_cycle));
+  endtask
+
+  // The L2 reads a line and upgrades it at once. A SNP_DATA that arrives meanwhile waits for the read,
+  // replays, is forwarded for a bad way in the set, and the L2 keeps no copy. An upgrade that had not
+  // reached the host by the snoop's answer must go as RD_OWN.
+  task automatic ecc_upgrade_after_fill(input int bank, input int set, input int snoop_cycle);
+    line_addr_t addr = fresh_line(bank, set);
+    int unsigned grants;
+    int unsigned fills;
+    int unsigned forwards;
+    int unsigned as_read;
+    int unsigned requests;
+    bit sent_first;
+    string order;
+    plant_bad_way(fresh_line(bank, set), L_RD_SHARED);
+    drain(5000.0);
+
+    grants = u_l2.grants_received;
+    fills = u_l2.fills_received;
+    forwards = ref_model.counts.snoops_forwarded;
+    as_read = ref_model.counts.upgrades_as_read;
+    u_l2.drop_shared[addr] = 1;
+    hold_shared_grants();
+    u_l2.upgrade_after_fill = 1;
+    u_l2.request(L_RD_SHARED, addr);
+    while (u_l2.fills_received == fills)
+      @(posedge clk);
+    u_l2.upgrade_after_fill = 0;
+    release_shared_grants();
+    requests = host_requests_sent();
+    repeat (snoop_cycle) @(posedge clk);
+    u_host.snoop(addr, H_SNP_DATA);
+    while (!u_host.snoop_out(addr))
+      @(posedge clk);
+    sent_first = host_requests_sent() != requests;
+    wait_snoop_done(addr, 3000.0);
+    wait_settled(addr, 5000.0);
+    u_l2.drop_shared.delete(addr);
+    if (ref_model.counts.snoops_forwarded != forwards + 1)
+      bench_error($sformatf("SNP_DATA to line 0x%012h, in a set with an uncorrectable way, was not forwarded", addr));
+    else if (!sent_first && (u_l2.grants_received != grants || ref_model.counts.upgrades_as_read != as_read + 1))
+      bench_error($sformatf("UPGRADE of line 0x%012h (bank %0d set %0d) left after a forwarded SNP_DATA took the L2's copy, and went to the host as UPGRADE with GRANT_E to the L2, expected RD_OWN and FILL_E",
+                            addr, bank, set));
+    drain(10000.0);
+    order = sent_first ? "the upgrade reached the host first" : "the snoop left the host first";
+    bench_note($sformatf("ecc: UPGRADE after a fill, SNP_DATA %0d cycles after the fill (%s), done", snoop_cycle, order));
+  endtask
+
+  // one line's messages at both ports: a forward behind its unanswered BINV, and a snoop answer without
+  // data while the L2's dirty EVICT of the line has not yet reached the host
+  line_addr_t watch_addr = '0;
+  bit watch_on = 0;
+  int watch_binv_tag = -1;
+  bit watch_dirty_out = 0;
+  bit watch_binv_seen = 0;
+  int watch_forward = 0;
+
+  always @(posedge clk)
+    if (watch_on && rst_n) begin
+      if (l2_rx_valid && l2_rx_ready && hdr_addr(l2_rx_hdr) == watch_addr && hdr_opcode(l2_rx_hdr) == L_EVICT)
+        watch_dirty_out = l2_rx_hdr[HDR_DIRTY_BIT];
+      if (l2_rx_valid && l2_rx_ready && hdr_opcode(l2_rx_hdr) == L_BINV_ACK && hdr_tag(l2_rx_hdr) == watch_binv_tag)
+        watch_binv_tag = -1;
+      if (l2_tx_valid && l2_tx_ready && hdr_addr(l2_tx_hdr) == watch_addr) begin
+        if (hdr_opcode(l2_tx_hdr) == F_BINV) begin
+          watch_binv_tag = hdr_tag(l2_tx_hdr);
+          watch_binv_seen = 1;
+        end else if (hdr_opcode(l2_tx_hdr) == F_SNP_INV || hdr_opcode(l2_tx_hdr) == F_SNP_DATA) begin
+          watch_forward = watch_binv_seen ? 2 : 1;
+          if (watch_binv_tag >= 0)
+            bench_error($sformatf("forwarded snoop of line 0x%012h reached the L2 behind the BINV of its dirty EVICT (tag %0d), before the L2 answered it",
+                                  watch_addr, watch_binv_tag));
+        end
+      end
+      if (lnk_tx_hdr_valid && hdr_addr(lnk_tx_hdr) == watch_addr) begin
+        if (lnk_tx_hdr_vc == VC_DAT)
+          watch_dirty_out = 0;
+        else if (lnk_tx_hdr_vc == VC_RSP && watch_dirty_out)
+          bench_error($sformatf("snoop answer %0d without data for line 0x%012h reached the host ahead of the WB of its dirty EVICT",
+                                hdr_opcode(lnk_tx_hdr), watch_addr));
+      end
+    end
+
+  // The L2 owns a line whose way holds a two-bit error, so the filter does not show it. A SNP_DATA to
+  // it waits in a backed-up snoop queue while the L2 sends a dirty EVICT of the line, at offsets around
+  // the EVICT's lookup. The host must get the WB ahead of an RSP_I, and the L2 no forward behind the
+  // EVICT's unanswered BINV.
+  task automatic ecc_evict_window();
+    localparam int ALONE = 7;
+    localparam int TRIALS = ALONE + 20;
+    localparam int BANK = 0;
+    line_addr_t lines[$];
+    line_addr_t owned[$];
+    int saved_delay = settings.l2_answer_delay;
+    int saved_delay_min = settings.l2_answer_delay_min;
+    int depth;
+    int offset;
+    int unsigned outcomes[3] = '{0, 0, 0};
+    bit trace_trials = $test$plusargs("trace");
+    for (int trial = 0; trial < TRIALS; trial++)
+      lines.push_back(fresh_line(BANK, 100 + trial));
+    make_lines(lines, L2_S);
+    foreach (lines[trial])
+      plant_bad_way(lines[trial], L_UPGRADE);
+    foreach (lines[trial])
+      u_l2.write(lines[trial]);
+    drain(5000.0);
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      // first alone with quick L2 answers, then behind forwards that the L2 answers 5 to 35 cycles later
+      depth = (trial < ALONE) ? 0 : 8;
+      offset = (trial < ALONE) ? trial - ALONE : 2 * (trial - ALONE) + 1;
+      settings.l2_answer_delay_min = (depth == 0) ? saved_delay_min : 5;
+      settings.l2_answer_delay = (depth == 0) ? saved_delay : 35;
+      owned.delete();
+      for (int i = 0; i < depth; i++)
+        owned.push_back(fresh_line(1 - BANK, 120 + i));
+      make_lines(owned, L2_M);
+      foreach (owned[i])
+        u_host.snoop(owned[i], H_SNP_INV);
+      watch_addr = lines[trial];
+      watch_binv_tag = -1;
+      watch_dirty_out = 0;
+      watch_binv_seen = 0;
+      watch_forward = 0;
+      watch_on = 1;
+      if (offset < 0) begin
+        u_l2.request(L_EVICT, lines[trial]);
+        while (u_l2.state_of(lines[trial]) != L2_EVICTING)
+          @(posedge clk);
+        repeat (-offset) @(posedge clk);
+        u_host.snoop(lines[trial], H_SNP_DATA);
+      end else begin
+        u_host.snoop(lines[trial], H_SNP_DATA);
+        while (!u_host.snoop_out(lines[trial]))
+          @(posedge clk);
+        repeat (offset) @(posedge clk);
+        u_l2.request(L_EVICT, lines[trial]);
+      end
+      wait_snoop_done(lines[trial], 5000.0);
+      wait_settled(lines[trial], 5000.0);
+      drain(10000.0);
+      watch_on = 0;
+      outcomes[watch_forward]++;
+      if (trace_trials)
+        bench_note($sformatf("ecc: EVICT trial %0d, %0d snoops ahead, EVICT %0d cycles after the snoop, outcome %0d",
+                             trial, depth, offset, watch_forward));
+    end
+    settings.l2_answer_delay = saved_delay;
+    settings.l2_answer_delay_min = saved_delay_min;
+    bench_note($sformatf("ecc: dirty EVICTs of hidden lines beside a SNP_DATA done: %0d snoops not forwarded, %0d forwarded ahead of the BINV, %0d behind it",
+                         outcomes[0], outcomes[1], outcomes[2]));
+  endtask
+
+  // Eight reads fill one set with ways that hold two-bit errors. A ninth read into the set must still
+  // be answered and its credit returned.
+  task automatic ecc_all_ways_bad();
+    localparam real ANSWER_NS = 2000.0;
+    localparam int BANK = 1;
+    localparam int SET = 200;
+    line_addr_t addr;
+    real deadline;
+    int unsigned forwards;
+    for (int way = 0; way < FILTER_WAYS; way++)
+      plant_bad_way(fresh_line(BANK, SET), L_RD_SHARED);
+    drain(5000.0);
+
+    addr = fresh_line(BANK, SET);
+    deadline = $realtime + ANSWER_NS;
+    u_l2.request(L_RD_SHARED, addr);
+    while ((u_l2.state_of(addr) == L2_I || u_l2.pending(addr) || u_l2.credits != settings.tracker_entries)
+           && $realtime < deadline)
+      @(posedge clk);
+    if (u_l2.state_of(addr) == L2_I || u_l2.pending(addr)) begin
+      bench_error($sformatf("RD_SHARED of line 0x%012h into bank %0d set %0d, whose eight ways all hold two-bit errors, got no fill within %.0f ns",
+                            addr, BANK, SET, ANSWER_NS));
+      return;
+    end
+    if (u_l2.credits != settings.tracker_entries)
+      bench_error($sformatf("the credit of RD_SHARED of line 0x%012h into a set of eight bad ways was not back within %.0f ns",
+                            addr, ANSWER_NS));
+
+    // the L2 holds the line, and a snoop to a set with bad ways is forwarded
+    forwards = ref_model.counts.snoops_forwarded;
+    u_host.snoop(addr, H_SNP_INV);
+    wait_snoop_done(addr, 3000.0);
+    if (ref_model.counts.snoops_forwarded != forwards + 1)
+      bench_error($sformatf("SNP_INV to line 0x%012h, filled into a set of eight bad ways, was not forwarded", addr));
+    drain(10000.0);
+    bench_note("ecc: read into a set of eight bad ways done");
   endtask
 
   // event counters against the messages that the ports saw since ref_model.counts was cleared
