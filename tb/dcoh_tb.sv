@@ -1711,6 +1711,60 @@ module dcoh_tb;
       bench_error($sformatf("requests on the flooded bank waited %.1f ns, beyond %.1f ns", ref_model.longest_wait_ns[0],
                             bound_ns));
     settings.snoop_bank = -1;
+    flood_miss_rate();
+  endtask
+
+  // Snoop misses that the L2 never asked for, sent back to back to one bank with 63 host credits
+  // returned at once. A miss writes nothing, so no lookup may stall on it in F1, and the answers
+  // leave at one a cycle. The window runs from the first answer to the last, so the pipeline's fill
+  // and drain fall outside it, and two cycles of slack cover a one-time shift inside it (such as the
+  // snoop queue's bypass ending after the first snoop).
+  localparam int MISS_BURST = 512;
+
+  task automatic miss_burst(input int sets, input string what);
+    logic [31:0] stalls;
+    int answers = 0;
+    int edges = 0;
+    int first_answer = 0;
+    int last_answer = 0;
+    real rate;
+    reg_write(REG_CNT_CLEAR, 32'h1 << EV_FILTER_STALL);
+    for (int i = 0; i < MISS_BURST; i++)
+      u_host.snoop(fresh_line(0, 100 + i % sets), H_SNP_DATA);
+    while (answers < MISS_BURST && edges < 20 * MISS_BURST) begin
+      @(negedge clk);
+      edges++;
+      if (lnk_tx_hdr_valid && lnk_tx_hdr_vc == VC_RSP) begin
+        if (answers == 0)
+          first_answer = edges;
+        last_answer = edges;
+        answers++;
+      end
+    end
+    reg_read(REG_CNT + 12'(4 * EV_FILTER_STALL), stalls);
+    rate = real'(answers - 1) / real'(last_answer - first_answer);
+    bench_note($sformatf("flood: %s, %0d misses answered at %.3f a cycle, CNT[%0d] counts %0d stall cycles", what,
+                         answers, rate, EV_FILTER_STALL, stalls));
+    if (answers != MISS_BURST)
+      bench_error($sformatf("flood: %s, only %0d of %0d misses answered", what, answers, MISS_BURST));
+    else if (last_answer - first_answer > MISS_BURST + 1)
+      bench_error($sformatf("flood: %s, misses answered at %.3f a cycle (%0d answers in %0d cycles), expected 1",
+                            what, rate, answers, last_answer - first_answer + 1));
+    if (stalls != 0)
+      bench_error($sformatf("flood: %s, CNT[%0d] counts %0d filter stall cycles for misses, expected 0", what,
+                            EV_FILTER_STALL, stalls));
+  endtask
+
+  task automatic flood_miss_rate();
+    quiet();
+    drain(20000.0);
+    settings.host_req_credits = 63;
+    settings.host_rsp_credits = 63;
+    settings.host_dat_credits = 63;
+    settings.host_credit_delay = 0;
+    start_gateway(0);
+    miss_burst(1, "one set of bank 0");
+    miss_burst(2, "two sets of bank 0 in turn");
   endtask
 
   // single and double errors planted through ECC_INJECT
