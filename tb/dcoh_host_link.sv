@@ -447,7 +447,9 @@ module dcoh_host_link
       sending = 0;
       if (injected.size() != 0) begin
         message = injected[0];
-        if ((message.vc == VC_RSP && rsp_credits > 0) || (message.vc == VC_DAT && dat_credits > 0)) begin
+        // a REQ header needs no credit, because the host never has one for that channel
+        if ((message.vc == VC_SNP && snp_credits > 0) || message.vc == VC_REQ
+            || (message.vc == VC_RSP && rsp_credits > 0) || (message.vc == VC_DAT && dat_credits > 0)) begin
           void'(injected.pop_front());
           sending = 1;
           dcoh_tb_pkg::injected_edges.push_back(cycle + 1);
@@ -499,7 +501,7 @@ module dcoh_host_link
           snp_credits--;
         else if (message.vc == VC_RSP)
           rsp_credits--;
-        else
+        else if (message.vc == VC_DAT)
           dat_credits--;
         lnk_rx_hdr_valid <= #(DRIVE_DELAY_NS) 1'b1;
         lnk_rx_hdr_vc <= #(DRIVE_DELAY_NS) message.vc;

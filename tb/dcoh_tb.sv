@@ -2066,6 +2066,69 @@ module dcoh_tb;
     bench_note("registers: scan_mode high outside test done");
   endtask
 
+  // unexpected host messages for counter 15
+  typedef struct {
+    logic [1:0] vc;
+    logic [3:0] opcode;
+    int tag;
+    string name;
+  } unexpected_t;
+
+  function automatic unexpected_t unexpected_message(logic [1:0] vc, logic [3:0] opcode, int tag, string name);
+    unexpected_t message;
+    message.vc = vc;
+    message.opcode = opcode;
+    message.tag = tag;
+    message.name = name;
+    return message;
+  endfunction
+
+  // Every ordered pair of unexpected messages, sent from idle in consecutive cycles, counts two in
+  // counter 15. Link ingress and the write-back slots find their kinds a cycle apart, so a pair of
+  // different kinds can reach the counters in one cycle.
+  task automatic registers_proto_pairs();
+    unexpected_t messages[$];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int edges;
+    int sent[$];
+    int misses = 0;
+    messages.push_back(unexpected_message(VC_RSP, H_WB_ACK, 130, "WB_ACK 130 (slot 2 idle)"));
+    messages.push_back(unexpected_message(VC_RSP, H_WB_ACK, 8, "WB_ACK 8"));
+    messages.push_back(unexpected_message(VC_REQ, G_RD_SHARED, 0, "REQ header"));
+    messages.push_back(unexpected_message(VC_RSP, H_GO_E, 100, "GO_E 100"));
+    messages.push_back(unexpected_message(VC_DAT, H_DATA_E, 100, "DATA_E 100"));
+    messages.push_back(unexpected_message(VC_SNP, 4'd9, 0, "opcode 9 on SNP"));
+    messages.push_back(unexpected_message(VC_RSP, 4'd10, 0, "opcode 10 on RSP"));
+    messages.push_back(unexpected_message(VC_DAT, 4'd11, 0, "opcode 11 on DAT"));
+    drain(5000.0);
+    foreach (messages[first])
+      foreach (messages[second]) begin
+        reg_read(REG_CNT + 12'(4 * EV_PROTO_ERROR), count_before);
+        u_host.inject(messages[first].vc, messages[first].opcode, messages[first].tag);
+        u_host.inject(messages[second].vc, messages[second].opcode, messages[second].tag);
+        sent.delete();
+        for (edges = 0; edges < 16; edges++) begin
+          @(negedge clk);
+          if (lnk_rx_hdr_valid)
+            sent.push_back(edges);
+        end
+        if (sent.size() != 2 || sent[1] != sent[0] + 1)
+          bench_error($sformatf("proto_pairs: %s then %s did not go in consecutive cycles", messages[first].name,
+                                messages[second].name));
+        reg_read(REG_CNT + 12'(4 * EV_PROTO_ERROR), count_after);
+        if (count_after - count_before != 2) begin
+          misses++;
+          bench_error($sformatf("proto_pairs: %s then %s in consecutive cycles counted %0d in CNT[%0d], expected 2",
+                                messages[first].name, messages[second].name, count_after - count_before,
+                                EV_PROTO_ERROR));
+        end
+      end
+    drain(5000.0);
+    bench_note($sformatf("registers: %0d of %0d ordered pairs of unexpected messages counted 2",
+                         messages.size() * messages.size() - misses, messages.size() * messages.size()));
+  endtask
+
   // registers and event counters against the messages seen at the ports
   task automatic run_registers();
     logic [31:0] value;
@@ -2208,6 +2271,7 @@ module dcoh_tb;
         bench_error($sformatf("CNT[%0d] reads %0d after clearing counters 0, 2, 8 and 10", k, frozen[k]));
     reg_write(REG_CTRL, 32'h1);
 
+    registers_proto_pairs();
     registers_scan_mode();
   endtask
 
