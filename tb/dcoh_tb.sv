@@ -1080,15 +1080,17 @@ module dcoh_tb;
     bench_note("evict: snoops to dirty evictions held by the writeback done");
 
     // a snoop to a line whose dirty EVICT has sent its back-invalidate, while the L2 holds every answer;
-    // slow host reads keep the lower tracker entries busy, so the EVICT lands at a different entry each round
+    // slow host reads keep the lower tracker entries busy, so the EVICT lands at entry 0, then about
+    // 0.4 N and 0.8 N
     for (int round = 0; round < 3; round++) begin
       line_addr_t addr = fresh_line(round % 2, 130 + round);
       line_addr_t reads[$];
+      int step = (settings.tracker_entries - 1) * 2 / 5;
       real saved_latency = settings.host_latency_ns;
       real deadline;
       make_owned(addr, 1);
       settings.host_latency_ns = 3000.0;
-      for (int i = 0; i < 19 * round; i++) begin
+      for (int i = 0; i < step * round; i++) begin
         reads.push_back(fresh_line(i % 2, 140 + i));
         u_l2.request(L_RD_SHARED, reads[i]);
       end
@@ -1332,9 +1334,13 @@ module dcoh_tb;
     bench_note("evict: reads meeting a write-back slot's free done");
   endtask
 
-  // the blocked-snoop queue fills up, then drains as the host answers
+  // The blocked-snoop queue fills up, then drains as the host answers. Four snoops more than the
+  // queue and the host's credits hold are sent. At small N there are fewer read lines than that, so
+  // the last snoops go to lines with no request and wait in the snoop queue behind the full queue.
   task automatic run_blocked();
     line_addr_t lines[$];
+    line_addr_t idle_lines[$];
+    int snoops = settings.tracker_entries / 2 + HOST_SNP_CREDITS + 4;
     int lowest_credits = HOST_SNP_CREDITS;
     logic [31:0] blocked;
     start_gateway(0);
@@ -1343,10 +1349,13 @@ module dcoh_tb;
       lines.push_back(fresh_line(i % 2, (i * 5) % FILTER_SETS));
       u_l2.request(L_RD_SHARED, lines[i]);
     end
+    for (int i = settings.tracker_entries; i < snoops; i++)
+      idle_lines.push_back(fresh_line(i % 2, (i * 5) % FILTER_SETS));
     while (u_host.reads_out.size() < settings.tracker_entries)
       @(posedge clk);
-    for (int i = 0; i < settings.tracker_entries * 3 / 4; i++)
-      u_host.snoop(lines[i], (i % 2 == 0) ? H_SNP_DATA : H_SNP_INV);
+    for (int i = 0; i < snoops; i++)
+      u_host.snoop((i < lines.size()) ? lines[i] : idle_lines[i - lines.size()],
+                   (i % 2 == 0) ? H_SNP_DATA : H_SNP_INV);
     while (u_host.reads_out.size() != 0) begin
       @(posedge clk);
       if (u_host.snp_credits < lowest_credits)
@@ -1357,6 +1366,8 @@ module dcoh_tb;
       bench_error("the snoop queue never held back the host's snoop credits");
     foreach (lines[i])
       wait_snoop_done(lines[i], 20000.0);
+    foreach (idle_lines[i])
+      wait_snoop_done(idle_lines[i], 20000.0);
     settings.host_latency_ns = 400.0;
     reg_read(REG_CNT + 12'(4 * EV_SNP_BLOCKED), blocked);
     bench_note($sformatf("blocked: CNT[%0d] reads %0d", EV_SNP_BLOCKED, blocked));
