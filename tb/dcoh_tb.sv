@@ -1340,10 +1340,11 @@ module dcoh_tb;
   task automatic run_blocked();
     line_addr_t lines[$];
     line_addr_t idle_lines[$];
-    int snoops = settings.tracker_entries / 2 + HOST_SNP_CREDITS + 4;
+    int snoops;
     int lowest_credits = HOST_SNP_CREDITS;
     logic [31:0] blocked;
     start_gateway(0);
+    snoops = settings.tracker_entries / 2 + HOST_SNP_CREDITS + 4;
     settings.host_latency_ns = 3000.0;
     for (int i = 0; i < settings.tracker_entries; i++) begin
       lines.push_back(fresh_line(i % 2, (i * 5) % FILTER_SETS));
