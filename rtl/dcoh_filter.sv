@@ -261,7 +261,7 @@ module dcoh_filter
     logic             f2_update;
     logic             f2_blocked;
     logic             f2_inv;
-    logic             f2_writes;
+    logic             f2_holds;
     logic [FILTER_TAG_W-1:0] f2_tag;
     logic [SET_W-1:0] f2_set;
     logic [ENTRY_W-1:0] f2_entry;
@@ -276,7 +276,7 @@ module dcoh_filter
     logic             f3_update;
     logic             f3_blocked;
     logic             f3_inv;
-    logic             f3_writes;
+    logic             f3_holds;
     logic [FILTER_TAG_W-1:0] f3_tag;
     logic [SET_W-1:0] f3_set;
     logic [ENTRY_W-1:0] f3_entry;
@@ -289,13 +289,18 @@ module dcoh_filter
 
     logic             f4_valid;
     logic             f4_write;
+    logic             f4_holds;
     logic [FIELD_W-1:0] f4_new_fields;
     logic [FIELD_W-1:0] f4_partner_fields;
     logic [CODE_W-1:0] f4_partner_raw;
     logic             f4_partner_bad;
+    logic             f4_partner_injected;
 
     logic             wb_valid;
     logic [1:0]       wb_sram;
+    logic             wb_half;
+    logic             wb_inject;
+    logic             wb_inject_double;
     logic [SET_W-1:0] wb_set;
     logic [WORD_W-1:0] wb_word;
 
@@ -304,15 +309,19 @@ module dcoh_filter
     assign snoop_set = s1_addr[SET_W:1];
     assign lookup_set = lookup_addr[SET_W:1];
 
-    // A lookup waits while an earlier access to its set may still write,
-    // because the write-back is not bypassed to a later read. F2 and F3 are
-    // taken as writing unless the op is known not to; F4 knows.
-    assign snoop_conflict = (f2_valid && f2_writes && f2_set == snoop_set)
-                            || (f3_valid && f3_writes && f3_set == snoop_set)
-                            || (f4_valid && f4_write && f4_set[b] == snoop_set);
-    assign lookup_conflict = (f2_valid && f2_writes && f2_set == lookup_set)
-                             || (f3_valid && f3_writes && f3_set == lookup_set)
-                             || (f4_valid && f4_write && f4_set[b] == lookup_set);
+    // An access waits in F1 while a request lookup, install or claim of its
+    // set is in F2 to F4, or while the op in F4 will write its set. A snoop's
+    // write in F2 or F3 holds nothing back, because F3 takes it through the
+    // bypass below. Holding for a lookup in F4 whatever it decides also keeps
+    // a snoop from passing the tracker in the cycle that the lookup's entry
+    // starts to block snoops.
+    assign f4_holds = f4_write || f4_lookup_valid[b];
+    assign snoop_conflict = (f2_valid && f2_holds && f2_set == snoop_set)
+                            || (f3_valid && f3_holds && f3_set == snoop_set)
+                            || (f4_holds && f4_set[b] == snoop_set);
+    assign lookup_conflict = (f2_valid && f2_holds && f2_set == lookup_set)
+                             || (f3_valid && f3_holds && f3_set == lookup_set)
+                             || (f4_holds && f4_set[b] == lookup_set);
 
     assign snoop_ok = snoop_here && !snoop_conflict;
     assign lookup_ok = lookup_here && !lookup_conflict;
@@ -383,7 +392,7 @@ module dcoh_filter
         f2_update <= s1_update;
         f2_blocked <= s1_blocked;
         f2_inv <= s1_snp_inv;
-        f2_writes <= s1_update || !s1_blocked;
+        f2_holds <= s1_update;
         f2_tag <= s1_addr[ADDR_W-1:SET_W+1];
         f2_set <= snoop_set;
         f2_entry <= s1_entry;
@@ -397,7 +406,7 @@ module dcoh_filter
         f2_update <= 1'b0;
         f2_blocked <= 1'b0;
         f2_inv <= 1'b0;
-        f2_writes <= 1'b1;
+        f2_holds <= 1'b1;
         f2_tag <= lookup_addr[ADDR_W-1:SET_W+1];
         f2_set <= lookup_set;
         f2_entry <= lookup_entry;
@@ -423,7 +432,7 @@ module dcoh_filter
       f3_update <= f2_update;
       f3_blocked <= f2_blocked;
       f3_inv <= f2_inv;
-      f3_writes <= f2_writes;
+      f3_holds <= f2_holds;
       f3_tag <= f2_tag;
       f3_set <= f2_set;
       f3_entry <= f2_entry;
@@ -459,12 +468,40 @@ module dcoh_filter
       end
     end
 
-    // F3: correct and check the eight ways
+    // F3 bypass sources: the snoop write in F4 (newer) and the one in the
+    // write-back cycle (older). Lookups, installs and claims of the set hold
+    // F1 instead, so a bypassed write never changes a tag and always hits a
+    // way that read clean or corrected.
+    logic               newer_valid;
+    logic [2:0]         newer_way;
+    logic [2:0]         newer_state;
+    logic [ENTRY_W-1:0] newer_entry;
+    logic               newer_inject;
+    logic               older_valid;
+    logic [2:0]         older_way;
+    logic [CODE_W-1:0]  older_code;
+    logic [2:0]         older_state;
+    logic [ENTRY_W-1:0] older_entry;
+
+    assign newer_valid = f4_write && f4_set[b] == f3_set;
+    assign newer_way = f4_way[b];
+    assign newer_state = f4_new_fields[STATE_LSB +: 3];
+    assign newer_entry = f4_new_fields[ENTRY_LSB +: ENTRY_W];
+    assign newer_inject = f4_write && ecc_inject_armed && !inject_used && ecc_inject_bank == 1'(b);
+
+    assign older_valid = wb_valid && wb_set == f3_set;
+    assign older_way = {wb_sram, wb_half};
+    assign older_code = wb_half ? wb_word[WORD_W-1:CODE_W] : wb_word[CODE_W-1:0];
+    assign older_state = older_code[STATE_LSB +: 3];
+    assign older_entry = older_code[ENTRY_LSB +: ENTRY_W];
+
+    // F3: correct and check the eight ways, then apply the bypass
     logic [CODE_W-1:0]  raw [WAYS];
     logic [CHECK_W-1:0] syndrome [WAYS];
     logic [FIELD_W-1:0] fields [WAYS];
     logic [WAYS-1:0]    single;
     logic [WAYS-1:0]    bad;
+    logic [WAYS-1:0]    injected;
     logic [2:0]         way_state [WAYS];
     logic [FILTER_TAG_W-1:0] way_tag [WAYS];
     logic [ENTRY_W-1:0] way_entry [WAYS];
@@ -475,9 +512,33 @@ module dcoh_filter
         syndrome[w] = f3_syndrome[w];
         single[w] = ^syndrome[w];
         bad[w] = syndrome[w] != '0 && !(^syndrome[w]);
+        injected[w] = 1'b0;
         for (int i = 0; i < FIELD_W; i++) begin
           fields[w][i] = raw[w][i] ^ (syndrome[w] == COLUMN[i]);
         end
+
+        // a write re-encodes its partner half, so a corrected error there is gone
+        if (older_valid && older_way == 3'(w ^ 1)) begin
+          single[w] = 1'b0;
+        end
+        if (older_valid && older_way == 3'(w)) begin
+          fields[w][STATE_LSB +: 3] = older_state;
+          fields[w][ENTRY_LSB +: ENTRY_W] = older_entry;
+          single[w] = wb_inject && !wb_inject_double;
+          bad[w] = wb_inject && wb_inject_double;
+          injected[w] = wb_inject && wb_inject_double;
+        end
+        if (newer_valid && newer_way == 3'(w ^ 1)) begin
+          single[w] = 1'b0;
+        end
+        if (newer_valid && newer_way == 3'(w)) begin
+          fields[w][STATE_LSB +: 3] = newer_state;
+          fields[w][ENTRY_LSB +: ENTRY_W] = newer_entry;
+          single[w] = newer_inject && !ecc_inject_double;
+          bad[w] = newer_inject && ecc_inject_double;
+          injected[w] = newer_inject && ecc_inject_double;
+        end
+
         way_tag[w] = fields[w][FILTER_TAG_W-1:0];
         way_state[w] = fields[w][STATE_LSB +: 3];
         way_entry[w] = fields[w][ENTRY_LSB +: ENTRY_W];
@@ -656,11 +717,14 @@ module dcoh_filter
       end
     end
 
-    // partner half of the written word: corrected fields, or raw if uncorrectable
+    // Partner half of the written word: corrected fields, or raw if
+    // uncorrectable. A two-bit error that came through the bypass is not in
+    // the raw word read, so it is encoded again from the bypassed fields.
     logic [WAYS-1:0]    partner_onehot;
     logic [FIELD_W-1:0] partner_fields;
     logic [CODE_W-1:0]  partner_raw;
     logic               partner_bad;
+    logic               partner_injected;
 
     always_comb begin
       for (int w = 0; w < WAYS; w++) begin
@@ -672,10 +736,12 @@ module dcoh_filter
       partner_fields = '0;
       partner_raw = '0;
       partner_bad = 1'b0;
+      partner_injected = 1'b0;
       for (int w = 0; w < WAYS; w++) begin
         partner_fields = partner_fields | ({FIELD_W{partner_onehot[w]}} & fields[w]);
         partner_raw = partner_raw | ({CODE_W{partner_onehot[w]}} & raw[w]);
         partner_bad = partner_bad | (partner_onehot[w] && bad[w]);
+        partner_injected = partner_injected | (partner_onehot[w] && injected[w]);
       end
     end
 
@@ -716,6 +782,7 @@ module dcoh_filter
       f4_partner_fields <= partner_fields;
       f4_partner_raw <= partner_raw;
       f4_partner_bad <= partner_bad;
+      f4_partner_injected <= partner_injected;
       f4_single[b] <= f3_valid && |single;
       f4_double[b] <= f3_valid && |bad;
       f4_error_way[b] <= error_way;
@@ -732,7 +799,8 @@ module dcoh_filter
                              && ecc_inject_bank == 1'(b);
     assign inject_mask = inject_apply[b] ? {62'd0, ecc_inject_double, 1'b1} : '0;
     assign new_code = encode(f4_new_fields) ^ inject_mask;
-    assign partner_code = f4_partner_bad ? f4_partner_raw : encode(f4_partner_fields);
+    assign partner_code = (f4_partner_bad && !f4_partner_injected) ? f4_partner_raw
+                          : encode(f4_partner_fields) ^ {62'd0, f4_partner_injected, f4_partner_injected};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -744,6 +812,9 @@ module dcoh_filter
 
     always_ff @(posedge clk) begin
       wb_sram <= f4_way[b][2:1];
+      wb_half <= f4_way[b][0];
+      wb_inject <= inject_apply[b];
+      wb_inject_double <= ecc_inject_double;
       wb_set <= f4_set[b];
       wb_word <= f4_way[b][0] ? {new_code, partner_code} : {partner_code, new_code};
     end
