@@ -502,6 +502,8 @@ module dcoh_filter
     logic [WAYS-1:0]    single;
     logic [WAYS-1:0]    bad;
     logic [WAYS-1:0]    injected;
+    logic [WAYS-1:0]    older_here;
+    logic [WAYS-1:0]    newer_here;
     logic [2:0]         way_state [WAYS];
     logic [FILTER_TAG_W-1:0] way_tag [WAYS];
     logic [ENTRY_W-1:0] way_entry [WAYS];
@@ -513,17 +515,19 @@ module dcoh_filter
         single[w] = ^syndrome[w];
         bad[w] = syndrome[w] != '0 && !(^syndrome[w]);
         injected[w] = 1'b0;
+        older_here[w] = older_valid && older_way == 3'(w);
+        newer_here[w] = newer_valid && newer_way == 3'(w);
         for (int i = 0; i < FIELD_W; i++) begin
           fields[w][i] = raw[w][i] ^ (syndrome[w] == COLUMN[i]);
         end
 
-        // a write re-encodes its partner half, so a corrected error there is gone
+        // A write re-encodes its partner half, so a corrected error there is
+        // gone. The entry field is bypassed only where it is selected, below.
         if (older_valid && older_way == 3'(w ^ 1)) begin
           single[w] = 1'b0;
         end
-        if (older_valid && older_way == 3'(w)) begin
+        if (older_here[w]) begin
           fields[w][STATE_LSB +: 3] = older_state;
-          fields[w][ENTRY_LSB +: ENTRY_W] = older_entry;
           single[w] = wb_inject && !wb_inject_double;
           bad[w] = wb_inject && wb_inject_double;
           injected[w] = wb_inject && wb_inject_double;
@@ -531,9 +535,8 @@ module dcoh_filter
         if (newer_valid && newer_way == 3'(w ^ 1)) begin
           single[w] = 1'b0;
         end
-        if (newer_valid && newer_way == 3'(w)) begin
+        if (newer_here[w]) begin
           fields[w][STATE_LSB +: 3] = newer_state;
-          fields[w][ENTRY_LSB +: ENTRY_W] = newer_entry;
           single[w] = newer_inject && !ecc_inject_double;
           bad[w] = newer_inject && ecc_inject_double;
           injected[w] = newer_inject && ecc_inject_double;
@@ -581,6 +584,12 @@ module dcoh_filter
       for (int w = 0; w < WAYS; w++) begin
         hit_state = hit_state | ({3{hit_onehot[w]}} & way_state[w]);
         hit_entry = hit_entry | ({ENTRY_W{hit_onehot[w]}} & way_entry[w]);
+      end
+      if (|(hit_onehot & older_here)) begin
+        hit_entry = older_entry;
+      end
+      if (|(hit_onehot & newer_here)) begin
+        hit_entry = newer_entry;
       end
     end
 
@@ -742,6 +751,12 @@ module dcoh_filter
         partner_raw = partner_raw | ({CODE_W{partner_onehot[w]}} & raw[w]);
         partner_bad = partner_bad | (partner_onehot[w] && bad[w]);
         partner_injected = partner_injected | (partner_onehot[w] && injected[w]);
+      end
+      if (|(partner_onehot & older_here)) begin
+        partner_fields[ENTRY_LSB +: ENTRY_W] = older_entry;
+      end
+      if (|(partner_onehot & newer_here)) begin
+        partner_fields[ENTRY_LSB +: ENTRY_W] = newer_entry;
       end
     end
 
