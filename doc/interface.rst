@@ -718,7 +718,8 @@ address that holds no register reads as zero and ignores writes.
    * - 13
      - uncorrectable ECC errors
    * - 14
-     - cycles in which the filter stalled a lookup
+     - cycles in which the filter held an access (a snoop, install, claim
+       or request lookup) in F1 for its set
    * - 15
      - ``proto_error``: unexpected host messages
 

@@ -111,10 +111,30 @@ the F4 cycle.
 Each filter bank is four single-port SRAMs read together, so a bank does one
 read or one write per cycle. The SRAM has no write mask and a word holds two
 ways, so every update is a read-modify-write through F1 to F4, and the write
-goes back in a later F1 with priority over everything else. A lookup whose
-bank and set match an operation in F2 to F4 that will write stalls in F1.
-That is the only stall. A stalled S1 matches the tracker again every cycle
-and acts only in the cycle in which it advances.
+goes back in the cycle after F4 with priority over everything else. An access
+stalls in F1 when its bank and set match a request lookup, an install or a
+claim in F2 to F4, or an op in F4 that will write. That is the only stall. A
+stalled S1 matches the tracker again every cycle and acts only in the cycle
+in which it advances. A lookup in F4 holds its set whatever it decides,
+because a dirty ``EVICT``'s entry starts to block snoops at its lookup's F4.
+A snoop that left S1 in that cycle would otherwise pass the filter after the
+lookup, neither blocked nor stalled, and could be answered ``RSP_I`` ahead
+of the ``EVICT``'s writeback.
+
+A snoop that writes (a hit that updates) holds nothing while it is in F2 or
+F3. An access to its set that leaves F1 one or two cycles later reads the
+word before the write lands, so F3 takes the write through a bypass from F4
+and from the write-back cycle, the newer first. Each write replaces the state
+and entry fields of the way that it changes, sets that way's error flags as
+the ECC injection left the write, and clears the corrected-error flag of the
+other way in the word, which the write encoded again. A snoop's write never
+changes a tag and only changes a way that read clean or corrected, so tags
+need no bypass. An install or claim can rewrite a tag or a way with a two-bit
+error, so it holds its set as a lookup does. The error log and counters 12
+and 13 take the flags after the bypass, so an access counts what it would
+have read after the write. For example, snoop misses to one set run at one
+per cycle with no stall, and a read lookup that leaves F1 one cycle behind a
+``SNP_INV`` hit to its set finds that way invalid in F3 and can reserve it.
 
 After write-backs, each bank alternates between the snoop class (an entry's
 install, then replays, then new snoops) and request lookups (oldest first),
@@ -135,12 +155,15 @@ cycle.
      - sustained rate
    * - snoop misses spread over both banks, no requests
      - 1 per cycle (the S1 limit)
-   * - snoop misses to one bank, no requests
+   * - snoop misses to one bank, no requests, also all to one set
      - 1 per cycle
    * - snoop hits that update, spread over both banks
      - 1 per cycle
    * - snoop hits that update, all to one bank
      - 0.5 per cycle
+   * - snoop hits that update, all to one set
+     - 3 in 7 cycles (the fourth waits for the first one's F4 write and
+       then for three write-backs)
    * - requests, each a lookup and an install (4 accesses)
      - 0.5 per cycle over both banks, 0.25 per bank
    * - requests to one bank during a snoop flood of that bank
@@ -371,9 +394,9 @@ reasons:
   it. First lookups leave in allocation order, and a lookup that goes
   ahead of them (a request that waited and looks up again) belongs to an
   entry that first looked up earlier, or chained behind one that did.
-* A lookup whose set an earlier access in F2 to F4 may write stalls in F1,
-  and the write-back goes first, so no later lookup reads the set before
-  the ``EVICT``'s write.
+* A lookup holds every later access to its set in F1 until it has left
+  F4, and the write-back goes first, so no later lookup reads the set
+  before the ``EVICT``'s write.
 * The lookup can find the line's way valid (it goes ``I``), find no way
   (nothing is written), or find it pending. A ``PEND`` or ``PEND_S`` way of
   the line belongs to an entry of that line, which was either live in the
@@ -867,10 +890,10 @@ We checked the protocol with two Murphi models.
 The message model has the host, the gateway and the L2 as processes that
 exchange the messages of the interface specification over ordered channels.
 The pipeline model runs S1 to F4 cycle by cycle with the tracker, the
-blocked-snoop queue and the filter word, and only the F1 set-conflict stall
-and the rule 4 reservations as stalls. Both run under rumur: ``make model``
-generates, compiles (``-O2 -mcx16``) and runs them, and writes the C, the
-checkers and the logs to a build folder (``make -C model BUILD=dir``).
+blocked-snoop queue and the filter word, the F3 bypass of snoop writes,
+and only the F1 set-conflict stall and the rule 4 reservations as stalls.
+Both run under rumur: ``make model`` generates, compiles (``-O2 -mcx16``)
+and runs them, and writes the C, the checkers and the logs to a build folder (``make -C model BUILD=dir``).
 ``make model-faults`` runs every seeded fault below and fails if one is not
 found with an error trace, and ``make -j2 model-faults`` runs two groups of
 them at a time. A run passes only when the checker ends with its own
@@ -1091,8 +1114,10 @@ deadlock check also requires every slot free and no request waiting.
 Results
 ~~~~~~~
 
-The run times are for two threads, from the ``make model`` run of the
-entry lifetime tables on a shared machine.
+The message model's run time is for two threads, from the ``make model``
+run of the entry lifetime tables on a shared machine. The pipeline model's
+rows come from its ``base`` and ``wide`` runs after the F3 bypass was added,
+at one thread.
 
 .. list-table::
    :header-rows: 1
@@ -1106,19 +1131,20 @@ entry lifetime tables on a shared machine.
      - 102 s
      - no error
    * - pipeline model
-     - 1,777,044
-     - 36 s
+     - 1,874,432
+     - 78 s
      - no error
    * - pipeline model, two answer slots and lines (``make -C model wide``)
-     - 2,569,606
-     - 59 s
+     - 2,739,154
+     - 124 s
      - no error
 
 The entry lifetime tables lengthened the message model's state record, and
 rumur's symmetry reduction, which sorts the state data, now merges a few
 symmetric states less often. The message model's counts therefore differ
 from the earlier runs by less than 0.01% (8,344,273 before), with the same
-behaviour. The pipeline model has no scalarsets and gives the same counts.
+behaviour. The pipeline model has no scalarsets, and its counts moved only with the
+F3 bypass, which lets an op follow a snoop's write more closely.
 
 Every seeded fault is found, except fault 11 (see the findings). The make
 variable ``FAULT`` selects one, and 0 is the real design.
@@ -1524,8 +1550,10 @@ room. The RTL and the bench should make the same ones.
 * A snoop's reservations come back at F4. A replay keeps its blocked-queue
   slot until it leaves F4, and a replay that blocks on another entry keeps
   it.
-* In F1 an op in F2 may write (its tags are not compared yet), while ops in
-  F3 and F4 write only if their decision does.
+* In F1 a request lookup, install or claim holds its set from F2 to F4, and
+  any other op holds it only in F4 and only if it writes there. A snoop's
+  write that is in F4 or in the write-back cycle reaches the op in F3
+  through the bypass.
 * A forwarded snoop reaches the L2 after any fill that the fabric egress
   took before it, because that egress is in order.
 
@@ -1845,7 +1873,7 @@ address, and that no busy entry's address is valid in the filter.
 
 A victim entry is written at the end of the lookup's F4, one cycle before
 the filter word is written back. A snoop or lookup in the victim's set
-stalls in F1 during both cycles (the lookup in F4 will write, then the
+stalls in F1 during both cycles (a lookup in F4 holds its set, then the
 write-back has the port), so an op that leaves F1 finds the victim either
 in the filter or in the buffer, never in neither.
 

@@ -478,8 +478,7 @@ begin
   end;
 end;
 
--- An op in F2 has not compared its tags yet, so it may write. In F3 and F4
--- the outcome is known.
+-- whether an op writes the set, from its decision
 function will_write(s : State; g : Stage) : boolean;
 var hit : boolean;
     w : Way;
@@ -513,10 +512,33 @@ begin
   end;
 end;
 
+-- request lookups, installs and claims hold their set from F2 to F4
+function holds_set(g : Stage) : boolean;
+begin
+  if !g.valid then return false; end;
+  return g.op.kind = OP_LOOKUP | g.op.kind = OP_INSTALL | g.op.kind = OP_CLAIM;
+end;
+
 function set_busy(s : State) : boolean;
 begin
   if FAULT = 17 then return false; end;
-  return (s.f2.valid & s.f2.op.kind != OP_BLOCKED) | will_write(s, s.f3) | will_write(s, s.f4);
+  return holds_set(s.f2) | holds_set(s.f3) | holds_set(s.f4) | will_write(s, s.f4);
+end;
+
+-- The ops in F2 and F3 read the word before a snoop's write lands, and F3
+-- takes the ways that it changes through the bypass.
+procedure bypass_write(var s : State; old_word : Word; new_word : Word);
+begin
+  for v : Way do
+    if new_word[v] != old_word[v] then
+      if s.f3.valid & s.f3.op.kind != OP_BLOCKED then
+        s.f3.op.word[v] := new_word[v];
+      end;
+      if s.f2.valid & s.f2.op.kind != OP_BLOCKED then
+        s.f2.op.word[v] := new_word[v];
+      end;
+    end;
+  end;
 end;
 
 -- A joined answer goes in behind the joined ones and a held answer at the end.
@@ -713,6 +735,7 @@ begin
   if word != op.word then
     s.wb_valid := true;
     s.wb_word := word;
+    bypass_write(s, op.word, word);
   end;
 end;
 
