@@ -250,8 +250,10 @@ module dcoh_filter
     logic [SET_W-1:0] lookup_set;
     logic             snoop_conflict;
     logic             lookup_conflict;
+    logic             lookup_behind_forward;
     logic             snoop_ok;
     logic             lookup_ok;
+    logic             lookup_ready;
     logic             port_free;
     logic             snoop_turn;
 
@@ -262,6 +264,7 @@ module dcoh_filter
     logic             f2_blocked;
     logic             f2_inv;
     logic             f2_holds;
+    logic             f2_forwards;
     logic [FILTER_TAG_W-1:0] f2_tag;
     logic [SET_W-1:0] f2_set;
     logic [ENTRY_W-1:0] f2_entry;
@@ -323,12 +326,20 @@ module dcoh_filter
                              || (f3_valid && f3_holds && f3_set == lookup_set)
                              || (f4_holds && f4_set[b] == lookup_set);
 
+    // A lookup also waits while a snoop to its set that may forward is in
+    // F2. Its F3 compare against unanswered forwards would otherwise run in
+    // the snoop's F4 cycle and miss that forward. On the lookup's turn the
+    // snoop class waits for that cycle as well, so that a stream of snoops
+    // to one set cannot keep the lookup out.
+    assign lookup_behind_forward = f2_valid && f2_forwards && f2_set == lookup_set;
+
     assign snoop_ok = snoop_here && !snoop_conflict;
-    assign lookup_ok = lookup_here && !lookup_conflict;
+    assign lookup_ready = lookup_here && !lookup_conflict;
+    assign lookup_ok = lookup_ready && !lookup_behind_forward;
     assign port_free = !sweeping && !wb_valid;
-    assign grant_snoop[b] = port_free && snoop_ok && (!lookup_ok || snoop_turn);
+    assign grant_snoop[b] = port_free && snoop_ok && (!lookup_ready || snoop_turn);
     assign grant_lookup[b] = port_free && lookup_ok && (!snoop_ok || !snoop_turn);
-    assign stalled[b] = (snoop_here && snoop_conflict) || (lookup_here && lookup_conflict);
+    assign stalled[b] = (snoop_here && snoop_conflict) || (lookup_here && (lookup_conflict || lookup_behind_forward));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -393,6 +404,7 @@ module dcoh_filter
         f2_blocked <= s1_blocked;
         f2_inv <= s1_snp_inv;
         f2_holds <= s1_update;
+        f2_forwards <= !s1_update && !s1_blocked;
         f2_tag <= s1_addr[ADDR_W-1:SET_W+1];
         f2_set <= snoop_set;
         f2_entry <= s1_entry;
@@ -407,6 +419,7 @@ module dcoh_filter
         f2_blocked <= 1'b0;
         f2_inv <= 1'b0;
         f2_holds <= 1'b1;
+        f2_forwards <= 1'b0;
         f2_tag <= lookup_addr[ADDR_W-1:SET_W+1];
         f2_set <= lookup_set;
         f2_entry <= lookup_entry;
