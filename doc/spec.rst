@@ -113,13 +113,21 @@ read or one write per cycle. The SRAM has no write mask and a word holds two
 ways, so every update is a read-modify-write through F1 to F4, and the write
 goes back in the cycle after F4 with priority over everything else. An access
 stalls in F1 when its bank and set match a request lookup, an install or a
-claim in F2 to F4, or an op in F4 that will write. That is the only stall. A
-stalled S1 matches the tracker again every cycle and acts only in the cycle
-in which it advances. A lookup in F4 holds its set whatever it decides,
-because a dirty ``EVICT``'s entry starts to block snoops at its lookup's F4.
-A snoop that left S1 in that cycle would otherwise pass the filter after the
-lookup, neither blocked nor stalled, and could be answered ``RSP_I`` ahead
-of the ``EVICT``'s writeback.
+claim in F2 to F4, or an op in F4 that will write. A request lookup also
+stalls while a snoop to its set that may forward (one that is neither blocked
+nor an install or claim) is in F2. That is the only stall. A stalled S1
+matches the tracker again every cycle and acts only in the cycle in which it
+advances.
+
+A lookup in F4 holds its set whatever it decides, because a dirty
+``EVICT``'s entry starts to block snoops at its lookup's F4. A snoop that
+left S1 in that cycle would otherwise pass the filter after the lookup,
+neither blocked nor stalled, and could be answered ``RSP_I`` ahead of the
+``EVICT``'s writeback. A lookup waits behind a snoop in F2 because rule 11
+compares the lookup's set with the unanswered forwards in the lookup's F3,
+and a forward queued at the snoop's F4 in that same cycle would be missed.
+When the bank's turn is the lookup's, the snoop class waits for that cycle
+too, so a stream of snoops to one set cannot keep a lookup out.
 
 A snoop that writes (a hit that updates) holds nothing while it is in F2 or
 F3. An access to its set that leaves F1 one or two cycles later reads the
@@ -1553,7 +1561,8 @@ room. The RTL and the bench should make the same ones.
 * In F1 a request lookup, install or claim holds its set from F2 to F4, and
   any other op holds it only in F4 and only if it writes there. A snoop's
   write that is in F4 or in the write-back cycle reaches the op in F3
-  through the bypass.
+  through the bypass. A lookup also waits one cycle behind a snoop that may
+  forward, and on the lookup's turn the snoop class waits with it.
 * A forwarded snoop reaches the L2 after any fill that the fabric egress
   took before it, because that egress is in order.
 

@@ -1022,6 +1022,7 @@ var old : State;
     s1_moves : boolean;
     s1_wants_port : boolean;
     install_wants : boolean;
+    lookup_held : boolean;
     install_entry : Entry;
     lookup_wants : boolean;
     lookup_entry : Entry;
@@ -1227,7 +1228,11 @@ begin
   end;
 
   -- a blocked snoop takes the F2 slot as a no-access op
-  if !s1_blocks & !old.wb_valid & !set_busy(old) & (s1_wants_port | install_wants | lookup_wants) then
+  -- A lookup waits while a snoop that may forward is in F2, and on its turn
+  -- the snoop class waits with it (rule 11's compare runs in the lookup's F3).
+  lookup_held := lookup_wants & old.f2.valid & old.f2.op.kind = OP_SNOOP;
+  if !s1_blocks & !old.wb_valid & !set_busy(old) & (s1_wants_port | install_wants | lookup_wants)
+     & !(lookup_held & (!(s1_wants_port | install_wants) | old.snoop_class_last)) then
     if (s1_wants_port | install_wants) & lookup_wants then
       grant_snoop_class := !old.snoop_class_last;
     else
