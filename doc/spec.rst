@@ -1124,8 +1124,8 @@ Results
 
 The message model's run time is for two threads, from the ``make model``
 run of the entry lifetime tables on a shared machine. The pipeline model's
-rows come from its ``base`` and ``wide`` runs after the F3 bypass was added,
-at one thread.
+rows come from its ``base`` and ``wide`` runs after the F3 bypass and the
+lookup's wait behind a snoop in F2 were added, at one thread.
 
 .. list-table::
    :header-rows: 1
@@ -1139,12 +1139,12 @@ at one thread.
      - 102 s
      - no error
    * - pipeline model
-     - 1,874,432
-     - 78 s
+     - 1,839,050
+     - 75 s
      - no error
    * - pipeline model, two answer slots and lines (``make -C model wide``)
-     - 2,739,154
-     - 124 s
+     - 2,677,904
+     - 117 s
      - no error
 
 The entry lifetime tables lengthened the message model's state record, and
@@ -1226,7 +1226,9 @@ variable ``FAULT`` selects one, and 0 is the real design.
      - ``RSP_S`` while the L2 owns the line
 
 The entry lifetime runs (``make -C model lifetime``, ``lifetime-victim``
-and ``lifetime-requests``, two threads) pass with the fix of finding 3.
+and ``lifetime-requests``) pass with the fix of finding 3. The message
+models ran at two threads, and the pipeline models again at one thread after
+the F3 bypass and the lookup's wait behind a snoop in F2 were added.
 
 .. list-table::
    :header-rows: 1
@@ -1240,16 +1242,16 @@ and ``lifetime-requests``, two threads) pass with the fix of finding 3.
      - 182 s
      - no error
    * - pipeline model, entry lifetime tables
-     - 4,899,045
-     - 97 s
+     - 5,066,203
+     - 211 s
      - no error
    * - message model, entry lifetime tables and one victim entry
      - 11,204,362
      - 154 s
      - no error
    * - pipeline model, entry lifetime tables and one victim entry
-     - 5,229,380
-     - 111 s
+     - 5,336,424
+     - 239 s
      - no error
    * - pipeline model, entry lifetime tables, one victim entry, four L2
        requests and no host snoops (``make -C model lifetime-requests``)
@@ -2210,16 +2212,16 @@ lines. Fault 36 and the case of FV-11 are still reached with one snoop.
      - 81 s
      - no error
    * - pipeline model, one victim entry
-     - 2,806,136
-     - 63 s
+     - 2,863,342
+     - 116 s
      - no error
    * - message model, three lines (``make -C model full``)
      - 10,545,573
      - 194 s
      - no error
    * - pipeline model, three lines, one host snoop
-     - 1,931,105
-     - 41 s
+     - 1,988,555
+     - 79 s
      - no error
    * - message model, one victim entry, ``VICTIM_CTRL[0]`` written at any
        time (``make -C model toggle``)
@@ -2228,7 +2230,8 @@ lines. Fault 36 and the case of FV-11 are still reached with one snoop.
      - no error
 
 These are the runs of the lookup-time victim match, on a machine shared
-with other jobs. The message model explores a few states fewer than
+with other jobs. The two pipeline rows were run again at one thread after
+the F3 bypass and the lookup's wait behind a snoop in F2 were added. The message model explores a few states fewer than
 with the match at R1 (6,280,511, 10,564,725 and 17,394,936 before),
 because a request no longer waits on a victim before its lookup. The pipeline model's victim
 run grew from 2,279,933 states with the answer count. The case of FV-11 was
