@@ -39,6 +39,12 @@ layout, ECO and GDS), runs the sign-off command's whole run with
      - base, ``make signoff RELEASE=1`` at 2 threads beside
        ``release-final``; stopped by hand before its exception audits and
        mutants ended, with every part that had ended passing; no verdict
+   * - ``release-base-2``
+     - ``993a532``
+     - 104 min
+     - base, ``make signoff RELEASE=1`` at 4 threads on a machine to
+       itself: SIGNOFF PASS, 29 groups passing with the record, and every
+       own check passing
 
 Base revision
 -------------
@@ -169,3 +175,25 @@ more. By then 22 groups of the command had passed (``lock``, ``size``,
 record comparison had not ended, so the base has no verdict under the
 release bars. Its ``make signoff`` (``signoff-8``) passed every one of
 them, with the figures now in the record.
+
+The base then ran again alone, in a fresh checkout of ``993a532``, whose
+base RTL, flow and settings are those of ``1c96f6d``
+(``make signoff RELEASE=1 SIGNOFF_CONFIGS=dcoh THREADS=4``, run
+``release-base-2``, 1 h 44 min, at most 14.7 GB in the make process). It
+ended::
+
+   PASS  mutants      2 of 2 items passed, 4158 s
+   PASS  exceptions   3 of 3 items passed, 5911 s
+   PASS  clocks       16 of 16 items passed, 5912 s
+   PASS  constrained  19 of 19 items passed, 5912 s
+   PASS  sdc          21 of 21 items passed, 5914 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dcoh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every own check passing (floorplan and its cases, utilization, SLVT
+share, clock report, scan shift, equivalence of the routed netlist,
+four-state check, timing views). Its 19 recorded figures compared equal
+with ``runs/signoff.csv``, so the base layout came out as in
+``signoff-8``. Both revisions of release 1.1 therefore pass the release
+bars.
