@@ -632,22 +632,23 @@ Error correction
 ~~~~~~~~~~~~~~~~
 
 Every filter entry carries (64,57) SEC-DED check bits. A single-bit error is
-corrected on use and the corrected word is written back with the next update
-of that set. A way with a two-bit error is never taken as a miss: a snoop to
+corrected on use and the corrected word is written back with the next write
+to that word. A way with a two-bit error is never taken as a miss: a snoop to
 its set that would be answered ``RSP_I`` or ``RSP_S`` is forwarded to the L2
-instead. Such a way is never a hit, a free way or a victim either, and
-every write to its word writes the bad half back unchanged, so it stays until
-the sweep after the next ``rst_n``. A request whose set has no free way and
+instead. Such a way is never a hit, a free way or a victim either, and no
+write changes it: a write to its word writes the bad half back unchanged,
+and the install of a request whose reserved way has gone bad writes nothing,
+so the way stays until the sweep after the next ``rst_n``. A request whose set has no free way and
 no victim waits while any way of the set that holds no error is still
 reserved, as when every way is reserved. A request whose set holds eight
 ways with two-bit errors goes to the host at once: a read is answered as
 usual, an ``UPGRADE`` is answered ``FILL_E``, and snoops to the line go on
 being forwarded to the L2 as for every line of that set. Each corrected or
 uncorrectable error is counted, and the first one since the log was cleared
-is logged with bank, set and way. Counters 12 and 13 count each filter
-access that finds such an error in its set, so an error counts again at
-every use until the set's next update writes it back (single-bit), or until
-an install of its own way or the sweep rewrites it (two-bit).
+is logged with bank, set and way. Counters 12 and 13 count the cycles in
+which a filter access of either bank finds such an error in its set, so an
+error counts again at every use until the next write to its word writes it
+back (single-bit), or until the sweep rewrites it (two-bit).
 
 Registers
 ---------
@@ -751,9 +752,9 @@ zero.
      - set conflicts: reads and upgrades whose lookup takes a victim way,
        counted at F4 and not when the lookup is held
    * - 12
-     - corrected ECC errors
+     - cycles in which a filter access finds a corrected ECC error
    * - 13
-     - uncorrectable ECC errors
+     - cycles in which a filter access finds an uncorrectable ECC error
    * - 14
      - cycles in which the filter held an access (a snoop, install, claim
        or request lookup) in F1 for its set

@@ -145,8 +145,8 @@ and entry fields of the way that it changes, sets that way's error flags as
 the ECC injection left the write, and clears the corrected-error flag of the
 other way in the word, which the write encoded again. A snoop's write never
 changes a tag and only changes a way that read clean or corrected, so tags
-need no bypass. An install or claim can rewrite a tag or a way with a two-bit
-error, so it holds its set as a lookup does. The error log and counters 12
+need no bypass. An install or claim can rewrite a tag, so it holds its set
+as a lookup does. The error log and counters 12
 and 13 take the flags after the bypass, so an access counts what it would
 have read after the write. For example, snoop misses to one set run at one
 per cycle with no stall, and a read lookup that leaves F1 one cycle behind a
@@ -684,15 +684,16 @@ one, a snoop that would be answered directly is forwarded to the L2 instead,
 and the error log records bank, set and way. Such a way is also never a hit,
 a free way or a victim, and every write to its word (an install, a lookup's
 reservation or victim, a snoop's update, an ``EVICT``) writes that half back
-unchanged. The one exception is an install or claim of the way itself:
-it knows the way's whole contents and rewrites it, tag and state, so a
-two-bit error in an entry's own reserved way is gone once the entry
-installs, and snoops to the set are answered from the filter again.
-Otherwise only the sweep after the next ``rst_n`` clears a bad way. A
+unchanged. An install or claim of the way itself writes nothing: the entry's
+line is then not in the filter, but every snoop to the set is forwarded for
+as long as the bad way stays. Only the sweep after the next ``rst_n`` clears
+a bad way, so a bad way never turns good while the L2 may hold a line that
+the filter does not show (the case below relies on this). A
 ``SNP_DATA`` that is forwarded for a bad way to a line that the filter shows
 ``S`` writes the line's way ``S_FORWARDED``, because the L2 may answer that
 it kept no copy (ordering rules). A corrected word is written back with the
-next update of its set.
+next write to that word, so a single-bit error elsewhere in the set is
+counted again at each access until its own word is written.
 
 A request whose set has no free way and no victim waits while any good way
 of the set is reserved (``PEND``, ``PEND_S`` or ``EVICT``), as when every
@@ -704,7 +705,8 @@ but writes nothing into the filter: there is no install, and its blocked
 snoops replay and then it retires. The L2's copy stays covered, because
 every snoop to the set is forwarded for as long as the bad ways stay. For
 example, after eight reads of X1 to X8 in one set have each left their own
-way with a two-bit error, a read of X9 in that set goes to the host, its
+way with a two-bit error (at the reservation or at the install), a read of
+X9 in that set goes to the host, its
 fill reaches the L2, and a later ``SNP_DATA`` of X9 is forwarded to the L2
 as for every line of the set. An ``EVICT`` of such a line finds nothing to
 write, and a dirty one still sends its ``BINV`` (rule 9). In the final

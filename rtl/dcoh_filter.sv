@@ -670,8 +670,10 @@ module dcoh_filter
       d_field_tag = f3_tag;
 
       if (f3_snoop && f3_update) begin
-        // install or claim of the entry's own way
-        d_write = 1'b1;
+        // Install or claim of the entry's own way. A way that has gone bad is
+        // left as it is: every snoop to its set stays forwarded until the sweep,
+        // which a request that found all eight ways bad relies on.
+        d_write = !(|(bad & update_onehot));
         d_target = update_onehot;
         if (f3_claim) begin
           d_state = ST_PEND;
