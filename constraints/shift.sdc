@@ -19,8 +19,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Shift holds scan_en on, and scan_mode drives every synchronous reset from rst_n.
-set_case_analysis 1 [get_ports scan_en]
+# The tester switches scan_en between shift and capture, so it is left free here and its paths to the
+# scan flops' SE pins and the clock gates' test enables are timed at the shift period.
+# scan_mode drives every synchronous reset from rst_n.
 set_case_analysis 1 [get_ports scan_mode]
 # The tester holds both resets high while it shifts. With the synchronizers bypassed, every reset and
 # set of both clocks and the AHB side's flag synchronizer is then constant, and no reset path is timed.
