@@ -20,7 +20,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls are held off in functional mode. The layout flow sets DCOH_SCAN_FREE so that scan_en
-# stays free there and the shift paths get hold repair. The shift mode holds it on.
+# stays free there, and the repairs see the hold of scan_en and of the shift paths.
 set scan_free [expr {[info exists ::env(DCOH_SCAN_FREE)] && $::env(DCOH_SCAN_FREE)}]
 if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
@@ -86,8 +86,8 @@ set_input_delay {*}$hclk_outside -max [expr {0.2 * $hclk_period}] -add_delay [ge
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$hclk_outside -max [expr {0.2 * $hclk_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[15]}]
-# Where the flow leaves scan_en free, it does so for the hold repair of the shift paths. Their setup
-# belongs to the shift mode's 10 ns period, so scan_en is not held to the functional clock there.
+# Where the flow leaves scan_en free, only its hold is repaired, a check that does not depend on the
+# period. Its setup is timed in the shift mode, at the 10 ns period at which the tester switches it.
 if {$scan_free} {
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -13,7 +13,7 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(DCOH_ROOT)/constraints/func.sdc
 # the stages unset SDC_FILE, and the hooks read the constraints again under this name
 export DCOH_SDC = $(SDC_FILE)
-# scan_en stays free in the flow's timing (see constraints/func.sdc)
+# scan_en stays free in the flow's timing, so that its hold is repaired (setup is timed in shift mode)
 export DCOH_SCAN_FREE = 1
 
 # LVT first: flops, clock buffers, taps and ties come from it

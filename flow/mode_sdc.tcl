@@ -6,8 +6,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# The flow leaves scan_en free in the functional constraints, for the hold repair of the shift paths.
-# The hand-off's functional mode holds it at 0, as sign-off does.
+# The flow leaves scan_en free in the functional constraints, so that its own hold and that of the shift
+# paths are repaired. The hand-off's functional mode holds it at 0, as sign-off does, and its shift
+# mode times it at 10 ns.
 unset -nocomplain ::env(DCOH_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
