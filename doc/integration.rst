@@ -161,7 +161,8 @@ arrival at the port registers. The level above must meet them.
      - 1.25 ns
      - 1.175 ns
    * - ``rst_n``, scan ports
-     - ``clk`` (``scan_in[15]``, ``scan_out[15]`` on ``hclk``)
+     - ``clk`` (``scan_in[15]``, ``scan_out[15]`` on ``hclk``, ``scan_en``
+       on both)
      - 20% of the period
      - about 80% of the period
 
@@ -203,16 +204,29 @@ Scan shift
 ----------
 
 The tester shifts the 16 chains with 10 ns on both clock pins, with
-``scan_en`` and ``scan_mode`` high and both resets held high. The shift
-constraints (``dcoh_shift.sdc``) state all four by case analysis. With
-``scan_mode`` high the reset synchronizers are bypassed, so holding
+``scan_mode`` high and both resets held high, and switches ``scan_en``
+between shift (high) and capture (low). The shift constraints
+(``dcoh_shift.sdc``) hold ``scan_mode`` and both resets by case analysis.
+With ``scan_mode`` high the reset synchronizers are bypassed, so holding
 ``rst_n`` and ``hresetn`` high keeps every reset and set inside the block
 constant, and shift timing checks no path from either reset pin and no
 recovery or removal. The level above must hold both resets high while it
-shifts and time its own shift mode the same way. On the base revision's
-routed netlist every shift path keeps its setup and hold check, and the
-endpoints that drop out are the 18 that only a reset reaches (run record
-Credits run, equivalence cases and shift-mode resets, section Shift mode).
+shifts. When the resets were first held, on the base revision's routed
+netlist, every shift path kept its setup and hold check and the endpoints
+that dropped out were the 18 that only a reset reaches (run record Credits
+run, equivalence cases and shift-mode resets, section Shift mode).
+
+``scan_en`` is not held in shift. It is timed like the other scan inputs,
+with 20% of the 10 ns period outside the block against both ``clk`` and
+``hclk``, into every scan flop's ``SE`` pin and every clock gate's test
+enable. Its hold counts from the clock's mean arrival at the port
+registers, as every port budget does, so the level above must deliver
+``scan_en`` no earlier than the clock edge that launches it and must time
+it in its own shift mode the same way, from its tester pin to both
+gateways. Only the functional mode holds ``scan_en`` at 0. On the routed
+layouts its worst hold is +42.4 ps at FF in the base and +27.7 ps in the
+final revision, and its worst setup +5.86 ns and +5.55 ns at SS (runs
+``scan-base-2`` and ``scan-final-2``).
 
 Supply and bumps
 ----------------

@@ -724,8 +724,11 @@ Sixteen chains, fifteen on ``clk`` and one on ``hclk``, so that no chain
 crosses clocks and no lockup latch is needed. They are balanced by length
 and stitched by location after the first global placement. ``scan_mode``
 bypasses the reset synchronizers. The clock gates are ICG cells whose test
-enable is ``scan_en``. ASAP7 scan flops have only an inverted output, so the
-chains invert. No chain ends on a synchronizer's first stage.
+enable is ``scan_en``. The functional mode holds ``scan_en`` at 0, and the
+shift mode times it at 10 ns into every scan flop and clock gate, since the
+tester switches it between shift and capture. ASAP7 scan flops have only an
+inverted output, so the chains invert. No chain ends on a synchronizer's
+first stage.
 
 The bypass in each reset synchronizer is an inverter and an AND-OR cell
 instantiated in the RTL and kept through synthesis. A plain mux was mapped to
