@@ -219,11 +219,10 @@ run, equivalence cases and shift-mode resets, section Shift mode).
 ``scan_en`` is not held in shift. It is timed like the other scan inputs,
 with 20% of the 10 ns period outside the block against both ``clk`` and
 ``hclk``, into every scan flop's ``SE`` pin and every clock gate's test
-enable. Its hold counts from the clock's mean arrival at the port
-registers, as every port budget does, so the level above must deliver
-``scan_en`` no earlier than the clock edge that launches it and must time
-it in its own shift mode the same way, from its tester pin to both
-gateways. Only the functional mode holds ``scan_en`` at 0. On the routed
+enable. As at every port, its earliest arrival is the clock's mean arrival
+at the port registers, so the level above must not let ``scan_en`` change
+at the pin before that, and must time it in its own shift mode the same
+way, from its tester pin to both gateways. Only the functional mode holds ``scan_en`` at 0. On the routed
 layouts its worst hold is +42.4 ps at FF in the base and +27.7 ps in the
 final revision, and its worst setup +5.86 ns and +5.55 ns at SS (runs
 ``scan-base-2`` and ``scan-final-2``).

@@ -71,3 +71,7 @@ signoff-8,2026-12-25,d47a2f0,signoff,0.0552,0.0,0.0063,,0,17016.6,2026-12-25-sig
 signoff-9,2026-12-25,288a988,signoff,0.0437,0.0,0.0024,,0,18506.2,2026-12-25-signoff.rst
 release-final,2026-12-25,1c96f6d,signoff,0.0437,0.0,0.0024,,0,18506.2,2026-12-25-signoff.rst
 release-base,2026-12-25,1c96f6d,signoff,,,,,,,2026-12-25-signoff.rst
+scan-base-1,2026-12-26,993a532,slack,0.0552,0.0,0.0063,,,,2026-12-26-scan-enable.rst
+scan-final-1,2026-12-26,993a532,slack,0.0437,0.0,0.0024,,,,2026-12-26-scan-enable.rst
+scan-base-2,2026-12-26,720e508,slack,0.0552,0.0,0.0063,,,,2026-12-26-scan-enable.rst
+scan-final-2,2026-12-26,720e508,slack,0.0437,0.0,0.0024,,,,2026-12-26-scan-enable.rst
