@@ -32,8 +32,8 @@ slack -j 4`` with the old shift constraints (``scan-base-1``,
                   setup/shift/SS 5.5537 ns, scan_en to u_l2_tx.skid_data[157]$_DFFE_PP_/SE
 
 Both read SIGNOFF PARTIAL, as every ``--only`` run does. The runs before
-the change read the same lines with 42 of 42 items passed. Their
-functional figures equal those of ``signoff-8`` and ``signoff-9``.
+the change read the same PASS and figures lines. These figures equal those
+of ``signoff-8`` and ``signoff-9``.
 
 Before the change no endpoint in either mode started at ``scan_en``. After
 it, shift mode has 23,272 such endpoints in the base (23,030 scan flops and
@@ -95,10 +95,18 @@ Not run
 -------
 
 ``scan-base-2`` was first started as ``--only slack,clocks``. Its slack
-part passed all 42 items, and the run was then stopped by hand after 19
-minutes in the clocks check, so the slack part was run again alone. The
+part passed all 42 items, and the run was then stopped by hand 19 minutes
+in, during the clocks check, so the slack part was run again alone. The
 clocks, electrical and exceptions checks were not run on the new shift
 constraints. After the run the comments in ``constraints/func.sdc`` and
 ``flow/config.mk`` were corrected, which changes no command but does change
 the stages' input sums. The layouts judged here were built before that
 edit.
+
+The record of figures (``runs/signoff.csv``) was not renewed. Shift mode
+now has a timed endpoint at every ``SE`` pin and one case analysis fewer,
+so the ``timed_endpoints`` row (99,679 in the base, 106,125 in the final
+revision) and probably ``exceptions`` and ``excepted_endpoints`` will move
+by more than 2%. The next ``make signoff`` writes them again, since it runs
+with ``--record``, and its file must be committed. A release run
+(``RELEASE=1``) before that would fail the record check.
