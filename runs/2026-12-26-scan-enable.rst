@@ -98,7 +98,9 @@ Not run
 part passed all 42 items, and the run was then stopped by hand 19 minutes
 in, during the clocks check, so the slack part was run again alone. The
 clocks, electrical and exceptions checks were not run on the new shift
-constraints. After the run the comments in ``constraints/func.sdc`` and
+constraints. A run of ``--only sdc,constrained`` on the base was stopped
+by hand after 24 minutes, still in its audit sessions, with no verdict.
+After the run the comments in ``constraints/func.sdc`` and
 ``flow/config.mk`` were corrected, which changes no command but does change
 the stages' input sums. The layouts judged here were built before that
 edit.
