@@ -784,3 +784,133 @@ cases named here are victim cases, which end the bench's ``evict`` run
        most one a cycle.
      - bench case ``full_buffer_wait`` (counter 18 reads 1 for one waiting
        read), with ``victim_upgrade_wait``
+
+Release 1.2
+-----------
+
+Eight faults of the signed-off release 1.1 (RF-1 to RF-8) were mended
+together in both revisions, and the mends, which change the filter's stall
+rule, were then reviewed by a reading outside their design that worked
+every order of writes and accesses to one set through the RTL and ran the
+filter alone under random traffic against the SRAM's contents (R12-1 to
+R12-3). The cases are in the bench's ``ecc``, ``flood`` and ``registers``
+runs, and ``status_most_busy`` is a victim case. Each RF case fails on the
+RTL of release 1.1 in both revisions at N = 50 and 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF-1
+     - An ``UPGRADE`` waits for a ``REQ`` credit, or for an older entry
+       and rule 11, while a ``SNP_DATA`` of its line is forwarded for a
+       bad way in the set and the L2 answers ``shared`` = 0. The upgrade
+       still leaves as ``UPGRADE`` and the L2 gets ``GRANT_E`` for a line
+       that it no longer holds, because only a forwarded ``SNP_INV``
+       cleared the upgrade, and the filter kept the line ``S``.
+     - serious
+     - Every forwarded snoop turns the unsent upgrades that it holds into
+       ``RD_OWN``, and a ``SNP_DATA`` forwarded for a bad way writes the
+       line ``S_FORWARDED``, which a later upgrade's lookup takes as not
+       held shared (ordering rule 1, Error correction).
+     - ``ecc_upgrade_credit_wait``, ``ecc_upgrade_after_fill``
+   * - RF-2
+     - A dirty ``EVICT`` whose lookup finds no way of its line (hidden by
+       a bad way) writes nothing, so a snoop that enters F1 in the
+       lookup's F4 cycle is neither stalled nor blocked, is forwarded
+       behind the ``EVICT``'s ``BINV`` and is answered ``RSP_I`` ahead of
+       the ``WB``.
+     - serious
+     - A request lookup holds its set in F1 through F4 whatever it
+       decides, so the snoop meets the entry's block in S1 (Pipelines).
+       The victim take of the final revision is held the same way.
+     - ``ecc_evict_window`` (27 timings of the ``EVICT`` against the
+       snoop)
+   * - RF-3
+     - A read into a set whose eight ways all hold two-bit errors looks
+       up as full at every retire and is never answered.
+     - moderate
+     - With eight bad ways the lookup reserves no way, the request goes
+       to the host and completes without an install, and snoops to the
+       set stay forwarded for the bad ways (Error correction).
+     - ``ecc_all_ways_bad``
+   * - RF-4
+     - Snoop misses to one set run at 0.333 a cycle (0.667 for two sets
+       of a bank), because F1 took every operation in F2 and F3 as
+       writing.
+     - moderate
+     - F1 holds only for a lookup, install or claim of the set in F2 to
+       F4 or a write in F4, and F3 takes a snoop's write that it has not
+       seen through a bypass from F4 and the write-back cycle. A lookup
+       also waits one cycle behind a snoop that may forward (Pipelines).
+     - ``flood_miss_rate`` (512 misses at one a cycle, no stall in
+       counter 14), with the ``flood`` run's bypass cases
+   * - RF-5
+     - A ``WB_ACK`` with an unused tag and an unexpected message in the
+       next cycle count one in counter 15, because link ingress gave its
+       strobe a cycle before the tracker's and the victim buffer's.
+     - minor
+     - Link ingress registers its strobe, so the three units' strobes,
+       each for one header, never share a cycle.
+     - ``registers_proto_pairs`` (64 ordered pairs, 81 in the final
+       revision)
+   * - RF-6
+     - ``VICTIM_STATUS[12:8]`` reads one below ``[4:0]`` when the read
+       samples the cycle in which the busy count rises.
+     - minor
+     - The field reads the larger of the stored maximum and the count.
+     - ``status_most_busy``
+   * - RF-7
+     - The AHB side's main-in-reset flag changed at any point of an
+       ``hclk`` cycle and fed the state machine, ``request`` and the load
+       enables without a synchronizer, so a write's data phase at the
+       assertion could leave ``request`` set and hang the bus.
+     - serious
+     - The flag is a two-flop synchronizer on ``hclk`` of the main
+       domain's reset state, and the crossing entry for it is a
+       synchronizer's. The minimum ``rst_n`` of 4 ``hclk`` and 12 ``clk``
+       cycles covers the added edges (Reset lengths).
+     - the sign-off command's crossing check, which fails the old bridge
+       under the narrowed entry; the reset-length derivation
+   * - RF-8
+     - ``scan_en`` was timed in no mode: shift mode held it at 1 by case
+       analysis and the functional mode at 0.
+     - moderate
+     - Shift mode times ``scan_en`` to every SE pin and clock-gate test
+       enable at the 10 ns period, with ``scan_mode`` and the resets held.
+     - runs ``scan-base-2``, ``scan-final-2`` and the sign-off command's
+       slack check (run record Scan enable in shift mode)
+   * - R12-1
+     - A read that finds eight bad ways goes without a way, but a bad way
+       can be one that an entry has reserved, and that entry's install
+       rewrote it clean. After eight reservations that each took a
+       two-bit error and a ninth read that went without a way, the eight
+       installs left the set with no bad way and no ninth line, so a
+       snoop of it was answered ``RSP_I`` while the L2 held it.
+     - serious
+     - An install or claim leaves its own way alone once it has gone bad,
+       so a bad way stays until the sweep and the set stays forwarded.
+     - bench ``ecc`` case for the sequence, which fails on RTL whose
+       install rewrites a bad way
+   * - R12-2
+     - Counters 12 and 13 take one strobe a cycle for both banks, where
+       the interface specification counted each access.
+     - minor
+     - The interface specification counts cycles in which an access of
+       either bank finds such an error.
+     - bench ``ecc`` or ``registers`` case with both banks in one cycle
+   * - R12-3
+     - A write-back rewrites only its own SRAM word, so a one-bit error in
+       another word of the set is counted at every access after an update
+       of the set, where the documents said that the update wrote it
+       back.
+     - minor
+     - The documents say that a corrected error is written back by the
+       next write to its own word.
+     - bench ``ecc`` case: an update of another word leaves the count
+       going
