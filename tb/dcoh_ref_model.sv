@@ -73,6 +73,9 @@ package dcoh_ref_model_pkg;
     int evict_writebacks_open = 0;
     int binv_tag = -1;
     int evict_binvs_owed = 0;
+    // a SNP_DATA was forwarded while the L2 held the line shared, which only a two-bit error in
+    // the set allows; the next upgrade then goes to the host as RD_OWN
+    bit data_forwarded_shared = 0;
   endclass
 
   // message counts, compared with the event counters
@@ -100,6 +103,9 @@ package dcoh_ref_model_pkg;
     snoop_record host_snoops[int];
     snoop_record forwards[int];
     line_record binvs[int];
+    // last answer to a snoop of each line, and whether it was forwarded
+    logic [3:0] last_answer[line_addr_t];
+    bit last_forwarded[line_addr_t];
     event_counts counts;
     int unsigned serial = 0;
     longint unsigned latency_cycles[$];
@@ -176,6 +182,8 @@ package dcoh_ref_model_pkg;
       host_writebacks.delete();
       host_snoops.delete();
       forwards.delete();
+      last_answer.delete();
+      last_forwarded.delete();
       binvs.delete();
     endfunction
 
@@ -334,6 +342,8 @@ package dcoh_ref_model_pkg;
       snoop.forward_tag = tag;
       forwards[tag] = snoop;
       counts.snoops_forwarded++;
+      if (opcode == F_SNP_DATA && line.hold == HOLD_S)
+        line.data_forwarded_shared = 1;
       if (opcode == F_SNP_INV)
         set_hold(line, (line.hold == HOLD_I) ? HOLD_I : HOLD_PULLING);
       else if (line.hold == HOLD_O || line.hold == HOLD_EVICTING)
@@ -419,6 +429,8 @@ package dcoh_ref_model_pkg;
         if (snoop.l2_dirty)
           line.memory = line.latest;
       end
+      last_answer[snoop.addr] = opcode;
+      last_forwarded[snoop.addr] = snoop.forwarded;
       host_snoops.delete(id);
       line.snoop = null;
       return problem;
@@ -473,7 +485,7 @@ package dcoh_ref_model_pkg;
         L_RD_SHARED: expected = G_RD_SHARED;
         L_RD_OWN: expected = G_RD_OWN;
         default: begin
-          if (request.must_read_own || line.hold == HOLD_I)
+          if (request.must_read_own || line.hold == HOLD_I || line.data_forwarded_shared)
             expected = G_RD_OWN;
           else if (line.snoop != null && (opcode == G_RD_OWN || opcode == G_UPGRADE))
             expected = opcode;
@@ -551,6 +563,7 @@ package dcoh_ref_model_pkg;
         if (request.delivered_ns - request.accepted_ns > longest_wait_ns[request.addr[0]])
           longest_wait_ns[request.addr[0]] = request.delivered_ns - request.accepted_ns;
       end
+      line.data_forwarded_shared = 0;
       set_hold(line, (opcode == F_FILL_S) ? HOLD_S : HOLD_O);
       // a snoop ordered before this request is judged on what the L2 held before the fill
       if (line.snoop != null && !line.snoop.decided) begin

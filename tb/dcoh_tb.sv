@@ -1724,6 +1724,7 @@ module dcoh_tb;
                             bound_ns));
     settings.snoop_bank = -1;
     flood_miss_rate();
+    flood_bypass();
   endtask
 
   // Snoop misses that the L2 never asked for, sent back to back to one bank with 63 host credits
@@ -1777,6 +1778,217 @@ module dcoh_tb;
     start_gateway(0);
     miss_burst(1, "one set of bank 0");
     miss_burst(2, "two sets of bank 0 in turn");
+  endtask
+
+  // Snoop writes back to back in one set, or in two sets in turn, so that the op in F3 depends on
+  // the writes still in F4 and in the write-back cycle. The bench keeps the filter state of every
+  // line and predicts each snoop: a stale view forwards a line that should be answered or the
+  // reverse, either in the burst or in the next one, when a write that carried a stale partner
+  // half has brought back an old state.
+  typedef enum int {FILTER_I, FILTER_S, FILTER_E} filter_view_e;
+
+  dcoh_random burst_random;
+  filter_view_e expected_view[line_addr_t];
+  bit set_has_bad_way[int];
+
+  task automatic refill_lines(input line_addr_t lines[$]);
+    line_addr_t shared_lines[$];
+    line_addr_t owned_lines[$];
+    foreach (lines[i])
+      if (expected_view[lines[i]] == FILTER_I && u_l2.state_of(lines[i]) == L2_I) begin
+        if (burst_random.percent(50)) begin
+          shared_lines.push_back(lines[i]);
+          expected_view[lines[i]] = FILTER_S;
+        end else begin
+          owned_lines.push_back(lines[i]);
+          expected_view[lines[i]] = FILTER_E;
+        end
+      end
+    make_lines(shared_lines, L2_S);
+    make_lines(owned_lines, L2_M);
+  endtask
+
+  // One burst of eight snoops, at most one per line. The first writing snoop of a burst with
+  // inject set takes the injected error. Counter 13 counts every later access to a set with a
+  // two-bit error, and with a one-bit error counter 12 counts the accesses after it as long as no
+  // snoop writes that set again.
+  task automatic snoop_burst(input line_addr_t addrs[$], input logic [3:0] opcodes[$], input logic [31:0] inject,
+                             input string what);
+    logic [31:0] counts_before[5];
+    logic [31:0] counts_after[5];
+    int counter_index[5] = '{EV_SNP_ANSWERED, EV_SNP_FORWARDED, EV_ECC_CORRECTED, EV_ECC_UNCORRECTABLE,
+                             EV_FILTER_STALL};
+    bit forward[$];
+    logic [3:0] answer[$];
+    int answered = 0;
+    int forwarded = 0;
+    int single_errors = 0;
+    int double_errors = 0;
+    int writes = 0;
+    bit injected = (inject == 0);
+    bit single_open = 0;
+    int single_set = -1;
+    bit single_rewritten = 0;
+    for (int k = 0; k < 5; k++)
+      reg_read(REG_CNT + 12'(4 * counter_index[k]), counts_before[k]);
+    if (inject != 0)
+      reg_write(REG_ECC_INJECT, inject);
+
+    foreach (addrs[i]) begin
+      int set = int'(addrs[i][8:1]);
+      filter_view_e view = expected_view.exists(addrs[i]) ? expected_view[addrs[i]] : FILTER_I;
+      bit bad = set_has_bad_way.exists(set);
+      bit writes_way = view == FILTER_E || (view == FILTER_S && (opcodes[i] == H_SNP_INV || bad));
+      if (bad)
+        double_errors++;
+      if (single_open && set == single_set && !single_rewritten)
+        single_errors++;
+      forward.push_back(bad || writes_way);
+      answer.push_back((view == FILTER_S && opcodes[i] == H_SNP_DATA) ? G_RSP_S : G_RSP_I);
+      if (bad || writes_way)
+        forwarded++;
+      else
+        answered++;
+      if (writes_way) begin
+        writes++;
+        if (single_open && set == single_set)
+          single_rewritten = 1;
+        expected_view[addrs[i]] = (opcodes[i] == H_SNP_DATA) ? FILTER_S : FILTER_I;
+        if (!injected) begin
+          injected = 1;
+          if (inject[1]) begin
+            set_has_bad_way[set] = 1;
+            expected_view[addrs[i]] = FILTER_I;
+          end else begin
+            single_open = 1;
+            single_set = set;
+          end
+        end
+      end
+      u_host.snoop(addrs[i], opcodes[i]);
+    end
+    foreach (addrs[i])
+      wait_snoop_done(addrs[i], 10000.0);
+    for (int k = 0; k < 5; k++)
+      reg_read(REG_CNT + 12'(4 * counter_index[k]), counts_after[k]);
+
+    foreach (addrs[i])
+      if (!ref_model.last_forwarded.exists(addrs[i]))
+        bench_error($sformatf("flood: %s, snoop %0d to 0x%012h has no answer", what, i, addrs[i]));
+      else if (ref_model.last_forwarded[addrs[i]] != forward[i])
+        bench_error($sformatf("flood: %s, snoop %0d (opcode %0d) to 0x%012h was %s, the filter state gives %s", what, i,
+                              opcodes[i], addrs[i], ref_model.last_forwarded[addrs[i]] ? "forwarded" : "answered",
+                              forward[i] ? "a forward" : "an answer"));
+      else if (!forward[i] && ref_model.last_answer[addrs[i]] != answer[i])
+        bench_error($sformatf("flood: %s, snoop %0d to 0x%012h answered with opcode %0d, expected %0d", what, i,
+                              addrs[i], ref_model.last_answer[addrs[i]], answer[i]));
+    if (counts_after[0] - counts_before[0] != answered || counts_after[1] - counts_before[1] != forwarded)
+      bench_error($sformatf("flood: %s, CNT[%0d] and CNT[%0d] count %0d answered and %0d forwarded, expected %0d and %0d",
+                            what, EV_SNP_ANSWERED, EV_SNP_FORWARDED, counts_after[0] - counts_before[0], counts_after[1] - counts_before[1],
+                            answered, forwarded));
+    if (single_open && counts_after[2] - counts_before[2] != single_errors)
+      bench_error($sformatf("flood: %s, CNT[%0d] counts %0d corrected errors, expected %0d", what, EV_ECC_CORRECTED,
+                            counts_after[2] - counts_before[2], single_errors));
+    if (counts_after[3] - counts_before[3] != double_errors)
+      bench_error($sformatf("flood: %s, CNT[%0d] counts %0d uncorrectable errors, expected %0d", what,
+                            EV_ECC_UNCORRECTABLE, counts_after[3] - counts_before[3], double_errors));
+    // A snoop waits in F1 only for a write of its set in F4, one cycle for each write.
+    if (counts_after[4] - counts_before[4] > writes)
+      bench_error($sformatf("flood: %s, CNT[%0d] counts %0d stall cycles for %0d snoop writes", what, EV_FILTER_STALL,
+                            counts_after[4] - counts_before[4], writes));
+  endtask
+
+  // Each burst takes the held lines of its sets in order, those of two sets in turn, with one
+  // miss placed at a different point each round. An injected error goes to the first write.
+  task automatic burst_rounds(input int sets[$], input int rounds, input logic [31:0] inject, input string what);
+    line_addr_t held[2][$];
+    line_addr_t all_held[$];
+    foreach (sets[s])
+      for (int i = 0; i < FILTER_WAYS - 1; i++) begin
+        line_addr_t addr = fresh_line(0, sets[s]);
+        held[s].push_back(addr);
+        all_held.push_back(addr);
+        expected_view[addr] = FILTER_I;
+      end
+    refill_lines(all_held);
+    for (int round = 0; round < rounds; round++) begin
+      line_addr_t addrs[$];
+      logic [3:0] opcodes[$];
+      int miss_at = (3 * round + 1) % 8;
+      for (int k = 0; addrs.size() < 8; k++) begin
+        int s = k % sets.size();
+        bit taken = 0;
+        line_addr_t addr;
+        if (addrs.size() == miss_at) begin
+          addrs.push_back(fresh_line(0, sets[s]));
+          opcodes.push_back(burst_random.percent(50) ? H_SNP_INV : H_SNP_DATA);
+          continue;
+        end
+        addr = held[s][(round + k / sets.size()) % held[s].size()];
+        foreach (addrs[j])
+          taken |= addrs[j] == addr;
+        if (taken)
+          continue;
+        addrs.push_back(addr);
+        // SNP_INV to lines the L2 holds shared, SNP_DATA to lines it owns, and a few the other way
+        if (expected_view[addr] == FILTER_E)
+          opcodes.push_back(burst_random.percent(80) ? H_SNP_DATA : H_SNP_INV);
+        else
+          opcodes.push_back(burst_random.percent(80) ? H_SNP_INV : H_SNP_DATA);
+      end
+      // With a one-bit error, the snoops after the first write write nothing, so every one of
+      // them counts it.
+      if (round == 0 && inject == 32'h1)
+        for (int i = 1; i < 8; i++)
+          if (expected_view.exists(addrs[i]) && expected_view[addrs[i]] == FILTER_E)
+            addrs[i] = fresh_line(0, sets[0]);
+          else
+            opcodes[i] = H_SNP_DATA;
+      if (round == 0 && inject != 0)
+        opcodes[0] = H_SNP_INV;
+      snoop_burst(addrs, opcodes, (round == 0) ? inject : 32'h0, $sformatf("%s, round %0d", what, round));
+      refill_lines(all_held);
+    end
+  endtask
+
+  // then requests, installs and snoops at random on the same sets, with errors injected; the
+  // reference model checks each outcome
+  task automatic mixed_on_sets(input int sets[$], input real time_ns);
+    u_l2.clear_pool();
+    for (int i = 0; i < 24; i++)
+      u_l2.add_pool(fresh_line(0, sets[i % sets.size()]));
+    settings.l2_read_own_percent = 30;
+    settings.l2_upgrade_percent = 20;
+    settings.l2_evict_percent = 20;
+    settings.l2_request_permille = 1000;
+    settings.snoop_bank = 0;
+    settings.snoop_hit_percent = 90;
+    settings.snoop_inv_percent = 40;
+    settings.snoop_permille = 1000;
+    u_l2.enable_random = 1;
+    u_host.enable_random_snoops = 1;
+    for (real spent = 0.0; spent < time_ns; spent += 500.0) begin
+      reg_write(REG_ECC_INJECT, burst_random.percent(50) ? 32'h1 : 32'h3);
+      wait_ns(500.0);
+    end
+    settings.snoop_bank = -1;
+    quiet();
+    drain(20000.0);
+  endtask
+
+  task automatic flood_bypass();
+    real saved_latency = settings.host_latency_ns;
+    burst_random = new(seed, 32'hB7A5);
+    expected_view.delete();
+    set_has_bad_way.delete();
+    settings.host_latency_ns = 100.0;
+    start_gateway(0);
+    burst_rounds('{40}, 6, 32'h0, "bursts to one set");
+    burst_rounds('{41}, 4, 32'h1, "bursts to one set with a one-bit error");
+    burst_rounds('{42, 43}, 6, 32'h3, "bursts to two sets in turn with a two-bit error");
+    burst_rounds('{44}, 3, 32'h3, "bursts to one set with a two-bit error");
+    mixed_on_sets('{40, 41, 42, 43}, 3000.0);
+    settings.host_latency_ns = saved_latency;
   endtask
 
   // single and double errors planted through ECC_INJECT
