@@ -29,3 +29,4 @@ tb/dcoh_ahb_master.sv
 tb/dcoh_scoreboard.sv
 tb/dcoh_tb.sv
 tb/dcoh_lifetime_monitor.sv
+tb/dcoh_filter_monitor.sv
