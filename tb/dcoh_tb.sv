@@ -1951,8 +1951,10 @@ module dcoh_tb;
     end
   endtask
 
-  // then requests, installs and snoops at random on the same sets, with errors injected; the
-  // reference model checks each outcome
+  // Requests, installs, replays and snoops at random on sets that hold no two-bit error, with
+  // one-bit errors injected, each outcome checked by the reference model. A two-bit error in the
+  // entry of an upgrading line or a victim changes outcomes that the model cannot see from the
+  // ports, so those stay with the directed bursts.
   task automatic mixed_on_sets(input int sets[$], input real time_ns);
     u_l2.clear_pool();
     for (int i = 0; i < 24; i++)
@@ -1968,7 +1970,7 @@ module dcoh_tb;
     u_l2.enable_random = 1;
     u_host.enable_random_snoops = 1;
     for (real spent = 0.0; spent < time_ns; spent += 500.0) begin
-      reg_write(REG_ECC_INJECT, burst_random.percent(50) ? 32'h1 : 32'h3);
+      reg_write(REG_ECC_INJECT, 32'h1);
       wait_ns(500.0);
     end
     settings.snoop_bank = -1;
@@ -1987,7 +1989,7 @@ module dcoh_tb;
     burst_rounds('{41}, 4, 32'h1, "bursts to one set with a one-bit error");
     burst_rounds('{42, 43}, 6, 32'h3, "bursts to two sets in turn with a two-bit error");
     burst_rounds('{44}, 3, 32'h3, "bursts to one set with a two-bit error");
-    mixed_on_sets('{40, 41, 42, 43}, 3000.0);
+    mixed_on_sets('{40, 41}, 3000.0);
     settings.host_latency_ns = saved_latency;
   endtask
 
