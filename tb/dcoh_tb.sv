@@ -1789,23 +1789,31 @@ module dcoh_tb;
 
   dcoh_random burst_random;
   filter_view_e expected_view[line_addr_t];
+  int expected_way[line_addr_t];
+  logic [FILTER_WAYS-1:0] ways_free[int];
   bit set_has_bad_way[int];
 
+  // One line at a time, so that each takes the lowest free way of its set and the bursts can
+  // reach partner ways in turn.
   task automatic refill_lines(input line_addr_t lines[$]);
-    line_addr_t shared_lines[$];
-    line_addr_t owned_lines[$];
-    foreach (lines[i])
-      if (expected_view[lines[i]] == FILTER_I && u_l2.state_of(lines[i]) == L2_I) begin
+    foreach (lines[i]) begin
+      int set = int'(lines[i][8:1]);
+      if (!ways_free.exists(set))
+        ways_free[set] = '1;
+      if (expected_view[lines[i]] == FILTER_I && u_l2.state_of(lines[i]) == L2_I && ways_free[set] != 0) begin
+        for (int w = FILTER_WAYS - 1; w >= 0; w--)
+          if (ways_free[set][w])
+            expected_way[lines[i]] = w;
+        ways_free[set][expected_way[lines[i]]] = 1'b0;
         if (burst_random.percent(50)) begin
-          shared_lines.push_back(lines[i]);
+          make_shared(lines[i]);
           expected_view[lines[i]] = FILTER_S;
         end else begin
-          owned_lines.push_back(lines[i]);
+          make_owned(lines[i], 1);
           expected_view[lines[i]] = FILTER_E;
         end
       end
-    make_lines(shared_lines, L2_S);
-    make_lines(owned_lines, L2_M);
+    end
   endtask
 
   // One burst of eight snoops, at most one per line. The first writing snoop of a burst with
@@ -1854,11 +1862,14 @@ module dcoh_tb;
         if (single_open && set == single_set)
           single_rewritten = 1;
         expected_view[addrs[i]] = (opcodes[i] == H_SNP_DATA) ? FILTER_S : FILTER_I;
+        if (expected_view[addrs[i]] == FILTER_I)
+          ways_free[set][expected_way[addrs[i]]] = 1'b1;
         if (!injected) begin
           injected = 1;
           if (inject[1]) begin
             set_has_bad_way[set] = 1;
             expected_view[addrs[i]] = FILTER_I;
+            ways_free[set][expected_way[addrs[i]]] = 1'b0;
           end else begin
             single_open = 1;
             single_set = set;
@@ -1925,6 +1936,10 @@ module dcoh_tb;
           continue;
         end
         addr = held[s][(round + k / sets.size()) % held[s].size()];
+        foreach (held[s][j])
+          if (expected_way.exists(held[s][j]) && expected_way[held[s][j]] == (round + k / sets.size()) % FILTER_WAYS
+              && expected_view[held[s][j]] != FILTER_I)
+            addr = held[s][j];
         foreach (addrs[j])
           taken |= addrs[j] == addr;
         if (taken)
@@ -1947,6 +1962,17 @@ module dcoh_tb;
       if (round == 0 && inject != 0)
         opcodes[0] = H_SNP_INV;
       snoop_burst(addrs, opcodes, (round == 0) ? inject : 32'h0, $sformatf("%s, round %0d", what, round));
+
+      // SNP_DATA to the lines that the filter must show invalid or shared finds any state that a
+      // write with a stale partner half brought back, before the installs write over it
+      addrs.delete();
+      opcodes.delete();
+      foreach (all_held[i])
+        if (expected_view[all_held[i]] != FILTER_E && addrs.size() < 8) begin
+          addrs.push_back(all_held[i]);
+          opcodes.push_back(H_SNP_DATA);
+        end
+      snoop_burst(addrs, opcodes, 32'h0, $sformatf("%s, round %0d, states left", what, round));
       refill_lines(all_held);
     end
   endtask
@@ -1982,6 +2008,8 @@ module dcoh_tb;
     real saved_latency = settings.host_latency_ns;
     burst_random = new(seed, 32'hB7A5);
     expected_view.delete();
+    expected_way.delete();
+    ways_free.delete();
     set_has_bad_way.delete();
     settings.host_latency_ns = 100.0;
     start_gateway(0);
