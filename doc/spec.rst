@@ -152,6 +152,15 @@ have read after the write. For example, snoop misses to one set run at one
 per cycle with no stall, and a read lookup that leaves F1 one cycle behind a
 ``SNP_INV`` hit to its set finds that way invalid in F3 and can reserve it.
 
+The testbench checks these rules in two ways. Its ``flood`` run sends
+bursts of snoop hits that write one set, or two sets in turn, with one- and
+two-bit injected errors, and predicts every answer and counters 1, 2, 12 and
+13 from the filter state that the bursts must leave. A monitor in the
+simulator's file list also compares each F3 view with the set as the SRAM
+holds it once the writes in F4 and the write-back cycle have landed, and
+fails a lookup that leaves F1 while a snoop to its set that may forward is
+in F2.
+
 After write-backs, each bank alternates between the snoop class (an entry's
 install, then replays, then new snoops) and request lookups (oldest first),
 so neither class waits more than one grant while the other has work.
