@@ -884,7 +884,7 @@ RTL of release 1.1 in both revisions at N = 50 and 16.
      - Shift mode times ``scan_en`` to every SE pin and clock-gate test
        enable at the 10 ns period, with ``scan_mode`` and the resets held.
      - runs ``scan-base-2``, ``scan-final-2`` and the sign-off command's
-       slack check (run record Scan enable in shift mode)
+       slack check (run record scan_en in shift mode)
    * - R12-1
      - A read that finds eight bad ways goes without a way, but a bad way
        can be one that an entry has reserved, and that entry's install
