@@ -1885,6 +1885,9 @@ module dcoh_tb;
       ecc_upgrade_after_fill(1, 42 + delay, delay);
     ecc_evict_window();
     ecc_all_ways_bad();
+    ecc_bad_before_install();
+    ecc_corrected_until_write();
+    ecc_corrected_both_banks();
   endtask
 
   // A two-bit error lands on the way that an UPGRADE reserves. While the upgrade waits for a host REQ
@@ -2239,6 +2242,242 @@ module dcoh_tb;
       bench_error($sformatf("SNP_INV to line 0x%012h, filled into a set of eight bad ways, was not forwarded", addr));
     drain(10000.0);
     bench_note("ecc: read into a set of eight bad ways done");
+  endtask
+
+  // Eight reads into one set each leave their reserved way with a two-bit error, and the host holds
+  // their answers. A ninth read into the set goes to the host without a way and completes first. The
+  // installs of the eight that follow must leave the bad ways as they are, so that snoops to the ninth
+  // line, which the L2 holds, are still forwarded.
+  task automatic ecc_bad_before_install();
+    localparam int BANK = 0;
+    localparam int SET = 180;
+    localparam real HELD_NS = 3000.0;
+    logic [31:0] value;
+    line_addr_t reads[$];
+    line_addr_t addr;
+    real deadline;
+    real saved_latency = settings.host_latency_ns;
+    int unsigned forwards;
+    int unsigned answered;
+    int held;
+    drain(5000.0);
+    repeat (64) @(posedge clk);
+
+    // each reservation write takes its own injection, armed before the read is sent
+    settings.host_latency_ns = HELD_NS;
+    for (int way = 0; way < FILTER_WAYS; way++) begin
+      reads.push_back(fresh_line(BANK, SET));
+      reg_write(REG_ECC_INJECT, {29'd0, 1'(BANK), 2'b11});
+      repeat (8) @(posedge clk);
+      u_l2.request(L_RD_SHARED, reads[way]);
+      deadline = $realtime + 2000.0;
+      while (!u_host.read_out_for(reads[way]) && $realtime < deadline)
+        @(negedge clk);
+      reg_read(REG_ECC_INJECT, value);
+      if (value[0] != 1'b0)
+        bench_error($sformatf("ECC_INJECT still armed after the lookup of read %0d into bank %0d set %0d", way,
+                              BANK, SET));
+    end
+
+    // the ninth read finds eight bad ways while the eight answers are still held
+    settings.host_latency_ns = saved_latency;
+    addr = fresh_line(BANK, SET);
+    u_l2.request(L_RD_SHARED, addr);
+    deadline = $realtime + 2000.0;
+    while (!u_host.read_out_for(addr) && $realtime < deadline)
+      @(negedge clk);
+    held = 0;
+    foreach (reads[way])
+      held += u_host.read_out_for(reads[way]);
+    if (!u_host.read_out_for(addr) || held != FILTER_WAYS)
+      bench_error($sformatf("read into bank %0d set %0d of eight bad ways: at the host %0d, with %0d of the eight held reads",
+                            BANK, SET, u_host.read_out_for(addr), held));
+    wait_settled(addr, 5000.0);
+    foreach (reads[way])
+      wait_settled(reads[way], 2.0 * HELD_NS);
+
+    // the L2 holds the ninth line, and every snoop to it goes to the L2
+    forwards = ref_model.counts.snoops_forwarded;
+    answered = ref_model.counts.snoops_answered;
+    u_host.snoop(addr, H_SNP_DATA);
+    wait_snoop_done(addr, 3000.0);
+    if (ref_model.counts.snoops_forwarded != forwards + 1 || ref_model.counts.snoops_answered != answered)
+      bench_error($sformatf("SNP_DATA to line 0x%012h, read while its set held eight bad ways and installed ahead of their own reads, was answered from the filter",
+                            addr));
+    u_host.snoop(addr, H_SNP_INV);
+    wait_snoop_done(addr, 3000.0);
+    if (ref_model.counts.snoops_forwarded != forwards + 2 || ref_model.counts.snoops_answered != answered)
+      bench_error($sformatf("SNP_INV to line 0x%012h, read while its set held eight bad ways and installed ahead of their own reads, was answered from the filter",
+                            addr));
+    drain(10000.0);
+    bench_note("ecc: installs into a set of eight bad ways behind a read without a way done");
+  endtask
+
+  // A one-bit error in way 0 of a set: the line there is owned, and a SNP_DATA writes it back shared
+  // with the injection. Way 1 holds a second owned line, so the word stays in use.
+  task automatic plant_corrected_way(input int bank, input int set, output line_addr_t lines[2]);
+    logic [31:0] value;
+    foreach (lines[i]) begin
+      lines[i] = fresh_line(bank, set);
+      make_owned(lines[i], 0);
+    end
+    drain(5000.0);
+    reg_write(REG_ECC_INJECT, {29'd0, 1'(bank), 2'b01});
+    u_host.snoop(lines[0], H_SNP_DATA);
+    wait_snoop_done(lines[0], 3000.0);
+    drain(5000.0);
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error($sformatf("ECC_INJECT still armed after the SNP_DATA that plants a one-bit error in bank %0d set %0d",
+                            bank, set));
+  endtask
+
+  task automatic clear_ecc_counts();
+    reg_write(REG_CNT_CLEAR, 32'h1 << EV_ECC_CORRECTED | 32'h1 << EV_ECC_UNCORRECTABLE);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic expect_corrected(input string what, input int unsigned expected);
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    reg_read(REG_CNT + 12'(4 * EV_ECC_CORRECTED), corrected);
+    reg_read(REG_CNT + 12'(4 * EV_ECC_UNCORRECTABLE), uncorrectable);
+    if (corrected != expected || uncorrectable != 0)
+      bench_error($sformatf("%s: CNT[12], CNT[13] read %0d, %0d, expected %0d, 0", what, corrected, uncorrectable,
+                            expected));
+  endtask
+
+  // A one-bit error counts at every access of its set until a write to its own word. Way 2 is in
+  // another word, so its reservation and install leave the error, and each finds it.
+  task automatic ecc_corrected_until_write();
+    localparam int BANK = 1;
+    localparam int SET = 182;
+    logic [31:0] value;
+    line_addr_t lines[2];
+    line_addr_t addr;
+    plant_corrected_way(BANK, SET, lines);
+    clear_ecc_counts();
+
+    make_shared(fresh_line(BANK, SET));
+    drain(5000.0);
+    expect_corrected("read into way 2 beside a one-bit error in way 0", 2);
+    reg_read(REG_ECC_LOG, value);
+    if (value[2:0] != {1'(BANK), 2'b01} || value[10:3] != 8'(SET) || value[13:11] != 3'd0)
+      bench_error($sformatf("ECC_LOG reads 0x%08h after a one-bit error in way 0 of bank %0d set %0d", value, BANK,
+                            SET));
+
+    for (int i = 1; i <= 2; i++) begin
+      addr = fresh_line(BANK, SET);
+      u_host.snoop(addr, H_SNP_INV);
+      wait_snoop_done(addr, 3000.0);
+      expect_corrected($sformatf("snoop miss %0d after the write to way 2", i), 2 + i);
+    end
+
+    // an SNP_INV of way 1 writes the word back, with way 0 corrected
+    u_host.snoop(lines[1], H_SNP_INV);
+    wait_snoop_done(lines[1], 3000.0);
+    drain(5000.0);
+    expect_corrected("SNP_INV of way 1, the error's own word", 5);
+    for (int i = 1; i <= 2; i++) begin
+      addr = fresh_line(BANK, SET);
+      u_host.snoop(addr, H_SNP_DATA);
+      wait_snoop_done(addr, 3000.0);
+      expect_corrected($sformatf("snoop miss %0d after the write to way 0's word", i), 5);
+    end
+    drain(5000.0);
+    bench_note("ecc: one-bit error counted at each access until its word was written");
+  endtask
+
+  // A snoop miss in one bank and a read's lookup in the other, each in a set with a one-bit error, at
+  // a range of offsets. Counter 12 counts one cycle where both find their error together and two
+  // otherwise. ECC_LOG shows which bank found its error first, so the count of one must fall exactly
+  // between the offsets where the lookup's bank came first and those where the snoop's did.
+  task automatic ecc_corrected_both_banks();
+    localparam int SNOOP_BANK = 1;
+    localparam int LOOKUP_BANK = 0;
+    localparam int FIRST = -6;
+    localparam int TRIALS = 12;
+    localparam int READS_PER_SET = FILTER_WAYS - 2;
+    logic [31:0] corrected[TRIALS];
+    logic [31:0] uncorrectable[TRIALS];
+    logic [31:0] log_value[TRIALS];
+    line_addr_t lines[2];
+    line_addr_t snoop_addr;
+    line_addr_t read_addr;
+    int lookup_set;
+    int offset;
+    int together;
+    int count_one;
+    real saved_latency = settings.host_latency_ns;
+    plant_corrected_way(SNOOP_BANK, 181, lines);
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      if (trial % READS_PER_SET == 0) begin
+        lookup_set = 181 + trial / READS_PER_SET;
+        plant_corrected_way(LOOKUP_BANK, lookup_set, lines);
+      end
+      snoop_addr = fresh_line(SNOOP_BANK, 181);
+      read_addr = fresh_line(LOOKUP_BANK, lookup_set);
+      offset = FIRST + trial;
+      settings.host_latency_ns = 1000.0;
+      clear_ecc_counts();
+
+      // the read is sent offset cycles after the snoop
+      @(posedge clk);
+      if (offset < 0) begin
+        u_l2.request(L_RD_SHARED, read_addr);
+        repeat (-offset) @(posedge clk);
+        u_host.snoop(snoop_addr, H_SNP_DATA);
+      end else begin
+        u_host.snoop(snoop_addr, H_SNP_DATA);
+        repeat (offset) @(posedge clk);
+        u_l2.request(L_RD_SHARED, read_addr);
+      end
+      wait_snoop_done(snoop_addr, 3000.0);
+      while (!u_host.read_out_for(read_addr))
+        @(posedge clk);
+      repeat (16) @(posedge clk);
+      reg_read(REG_CNT + 12'(4 * EV_ECC_CORRECTED), corrected[trial]);
+      reg_read(REG_CNT + 12'(4 * EV_ECC_UNCORRECTABLE), uncorrectable[trial]);
+      reg_read(REG_ECC_LOG, log_value[trial]);
+      settings.host_latency_ns = saved_latency;
+      wait_settled(read_addr, 5000.0);
+      drain(5000.0);
+      if ($test$plusargs("trace"))
+        bench_note($sformatf("ecc: read %0d cycles after the snoop, CNT[12] %0d, ECC_LOG 0x%08h", offset,
+                             corrected[trial], log_value[trial]));
+    end
+
+    together = -1;
+    count_one = 0;
+    for (int trial = 0; trial < TRIALS; trial++)
+      if (corrected[trial] == 1) begin
+        together = trial;
+        count_one++;
+      end
+    if (count_one != 1)
+      bench_error($sformatf("CNT[12] read 1 at %0d of %0d offsets between a snoop and a lookup in the two banks, expected exactly one",
+                            count_one, TRIALS));
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      offset = FIRST + trial;
+      if (uncorrectable[trial] != 0 || log_value[trial][1:0] != 2'b01)
+        bench_error($sformatf("read %0d cycles after the snoop: CNT[13] %0d, ECC_LOG 0x%08h, expected 0 and a corrected error",
+                              offset, uncorrectable[trial], log_value[trial]));
+      else if (trial != together && corrected[trial] != 2)
+        bench_error($sformatf("read %0d cycles after the snoop: CNT[12] reads %0d for two errors found in different cycles",
+                              offset, corrected[trial]));
+      else if (together >= 0 && trial < together && log_value[trial][2] != 1'(LOOKUP_BANK))
+        bench_error($sformatf("read %0d cycles after the snoop, earlier than the offset counted once: ECC_LOG names bank %0d",
+                              offset, log_value[trial][2]));
+      else if (together >= 0 && trial > together && log_value[trial][2] != 1'(SNOOP_BANK))
+        bench_error($sformatf("read %0d cycles after the snoop, later than the offset counted once: ECC_LOG names bank %0d",
+                              offset, log_value[trial][2]));
+    end
+    if (count_one == 1 && (together == 0 || together == TRIALS - 1))
+      bench_error("the offset counted once is at the end of the range, so neither side of it was seen");
+    bench_note($sformatf("ecc: snoop and lookup found one-bit errors in both banks in one cycle with the read %0d cycles after the snoop",
+                         FIRST + together));
   endtask
 
   // event counters against the messages that the ports saw since ref_model.counts was cleared
