@@ -76,7 +76,9 @@ set sync_data [get_pins -of_objects $sync_first -filter "name == D"]
 set_max_delay $shift_period -ignore_clock_latency -to $sync_data
 set_false_path -hold -to $sync_data
 # Address, write data and read data are qualified by the handshake, so they are bounded alike and
-# have no hold check.
+# have no hold check. scan_en has input delays against both clocks, so its paths into the other
+# clock's flops fall under these bounds too; every SE pin and clock-gate enable is still timed for
+# setup and hold against the input delay of its own clock.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
