@@ -77,3 +77,8 @@ scan-base-1,2026-12-26,993a532,slack,0.0552,0.0,0.0063,,,,2026-12-26-scan-enable
 scan-final-1,2026-12-26,993a532,slack,0.0437,0.0,0.0024,,,,2026-12-26-scan-enable.rst
 scan-base-2,2026-12-26,720e508,slack,0.0552,0.0,0.0063,,,,2026-12-26-scan-enable.rst
 scan-final-2,2026-12-26,720e508,slack,0.0437,0.0,0.0024,,,,2026-12-26-scan-enable.rst
+trial12-base,2026-12-26,59b5f9b,slack,0.0199,0.0,0.0066,,0,,2026-12-26-release12.rst
+trial12-final,2026-12-26,59b5f9b,slack,0.0020,0.0,0.0039,,0,,2026-12-26-release12.rst
+signoff-10,2026-12-26,fa5196f,signoff,0.0193,0.0,0.0057,,0,17175.4,2026-12-26-release12.rst
+signoff-11,2026-12-26,57a2853,signoff,0.0350,0.0,0.0025,,0,18485,2026-12-26-release12.rst
+ci-8,2026-12-26,6d770c1,ci,,,,,,,2026-12-26-release12.rst
