@@ -895,15 +895,16 @@ RTL of release 1.1 in both revisions at N = 50 and 16.
      - serious
      - An install or claim leaves its own way alone once it has gone bad,
        so a bad way stays until the sweep and the set stays forwarded.
-     - bench ``ecc`` case for the sequence, which fails on RTL whose
-       install rewrites a bad way
+     - ``ecc_bad_before_install``, which fails on RTL whose install
+       rewrites a bad way
    * - R12-2
      - Counters 12 and 13 take one strobe a cycle for both banks, where
        the interface specification counted each access.
      - minor
      - The interface specification counts cycles in which an access of
        either bank finds such an error.
-     - bench ``ecc`` or ``registers`` case with both banks in one cycle
+     - ``ecc_corrected_both_banks`` (a snoop and a lookup at twelve
+       offsets, one of which counts once)
    * - R12-3
      - A write-back rewrites only its own SRAM word, so a one-bit error in
        another word of the set is counted at every access after an update
@@ -912,5 +913,5 @@ RTL of release 1.1 in both revisions at N = 50 and 16.
      - minor
      - The documents say that a corrected error is written back by the
        next write to its own word.
-     - bench ``ecc`` case: an update of another word leaves the count
-       going
+     - ``ecc_corrected_until_write``: an update of another word leaves
+       the count going, and a write to the error's own word stops it
