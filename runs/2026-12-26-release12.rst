@@ -282,3 +282,31 @@ Not run, and weaknesses
 * The rate of updating snoop hits to one set (3 in 7 cycles) and the cost
   of a lookup's wait behind a forwarding snoop during a one-set flood are
   derived, not measured.
+
+A trial without the no-way flag
+-------------------------------
+
+After R12-1 an install never writes a way that has gone bad, so the
+tracker's flag that kept a request into a set of eight bad ways from
+installing is redundant: the request can take way 0 unwritten and run its
+install, which finds way 0 bad and writes nothing. A trial of that change
+(the flag's 50 flops and logic and the filter's no-way result removed, on
+this tree) took 30 um2 off the final netlist and read 67.44% at the final
+revision's floorplan, inside the band. Every bench run passed at N = 50
+and 16 in both revisions. Both revisions were then built and judged by
+``make signoff`` in fresh checkouts, side by side at 4 threads. The base
+(``signoff-12``, 1 h 57 min) read SIGNOFF PASS with 28 groups and every own
+check passing, at +30.7 ps setup (SS) and +5.6 ps hold (FF). The final
+revision's run (``signoff-13``) passed every own check, utilization 67.44%
+included, and 17 groups of the sign-off command, slack among them at
++4.0 ps setup and +3.4 ps hold, before the kernel killed its main process
+for memory beside the base's run::
+
+   Out of memory: Killed process 18220 (python3) total-vm:19760568kB, anon-rss:15648760kB
+   FAIL  dcoh_final/signoff                no verdict, exit 137
+
+So that run gives no verdict, and the change is not in this tree. Its port
+registers read 34.0 ps (slow) and 29.1 ps (fast) from the clock's mean
+against the limit of 44.3, and its setup margin is thin. The change, with
+a whole sign-off of the final revision run alone, is the next work.
+

@@ -83,3 +83,5 @@ signoff-10,2026-12-26,fa5196f,signoff,0.0193,0.0,0.0057,,0,17175.4,2026-12-26-re
 signoff-11,2026-12-26,57a2853,signoff,0.0350,0.0,0.0025,,0,18485,2026-12-26-release12.rst
 ci-8,2026-12-26,6d770c1,ci,,,,,,,2026-12-26-release12.rst
 model-12,2026-12-26,a91c224,model,,,,,,,2026-12-26-release12.rst
+signoff-12,2026-12-26,,signoff,0.0307,0.0,0.0056,,0,,2026-12-26-release12.rst
+signoff-13,2026-12-26,,signoff,0.0040,0.0,0.0034,,,,2026-12-26-release12.rst
