@@ -707,16 +707,16 @@ counted again at each access until its own word is written.
 A request whose set has no free way and no victim waits while any good way
 of the set is reserved (``PEND``, ``PEND_S`` or ``EVICT``), as when every
 way is reserved, because that way will become valid or free. When all eight
-ways are bad, nothing can free before the sweep, so the lookup reserves no
-way and the request goes to the host at once. An upgrade is sent as
-``RD_OWN``, because its line cannot be found. The entry completes as usual
-but writes nothing into the filter: there is no install, and its blocked
-snoops replay and then it retires. The L2's copy stays covered, because
-every snoop to the set is forwarded for as long as the bad ways stay. For
-example, after eight reads of X1 to X8 in one set have each left their own
-way with a two-bit error (at the reservation or at the install), a read of
-X9 in that set goes to the host, its
-fill reaches the L2, and a later ``SNP_DATA`` of X9 is forwarded to the L2
+ways are bad, nothing can free before the sweep, so the lookup gives the
+request way 0 without writing it and the request goes to the host at once.
+An upgrade is sent as ``RD_OWN``, because its line cannot be found. The
+entry completes as usual, but its install finds way 0 bad and writes
+nothing, so the filter does not show the line. Its blocked snoops replay and
+then it retires. The L2's copy stays covered, because every snoop to the
+set is forwarded for as long as the bad ways stay. For example, after eight
+reads of X1 to X8 in one set have each left their own way with a two-bit
+error (at the reservation or at the install), a read of X9 in that set goes
+to the host, its fill reaches the L2, and a later ``SNP_DATA`` of X9 is forwarded to the L2
 as for every line of the set. An ``EVICT`` of such a line finds nothing to
 write, and a dirty one still sends its ``BINV`` (rule 9). In the final
 revision such a set has no victim to take either. The protocol models leave

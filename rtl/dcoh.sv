@@ -484,7 +484,6 @@ module dcoh
   logic                    lres_shared;
   logic                    lres_conflict;
   logic                    lres_full;
-  logic                    lres_no_way;
   logic                    lres_wait;
   logic [2:0]              lres_way;
   logic [FILTER_TAG_W-1:0] lres_tag;
@@ -574,7 +573,6 @@ module dcoh
     .lres_shared         (lres_shared),
     .lres_conflict       (lres_conflict),
     .lres_full           (lres_full),
-    .lres_no_way         (lres_no_way),
     .lres_wait           (lres_wait),
     .lres_way            (lres_way),
     .lres_tag            (lres_tag),
@@ -778,7 +776,6 @@ module dcoh
     .lres_shared           (lres_shared),
     .lres_conflict         (lres_conflict),
     .lres_full             (lres_full),
-    .lres_no_way           (lres_no_way),
     .lres_wait             (lres_wait),
     .lres_way              (lres_way),
     .lres_tag              (lres_tag),

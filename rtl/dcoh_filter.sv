@@ -50,7 +50,6 @@ module dcoh_filter
   output logic                    lres_shared,
   output logic                    lres_conflict,
   output logic                    lres_full,
-  output logic                    lres_no_way,
   output logic                    lres_wait,
   output logic [2:0]              lres_way,
   output logic [FILTER_TAG_W-1:0] lres_tag,
@@ -233,7 +232,6 @@ module dcoh_filter
   logic [BANKS-1:0]       f4_reserve;
   logic [BANKS-1:0]       f4_conflict;
   logic [BANKS-1:0]       f4_full;
-  logic [BANKS-1:0]       f4_no_way;
   logic [BANKS-1:0]       f4_wait;
   logic [ENTRY_W-1:0]     f4_entry [BANKS];
   logic [ENTRY_W-1:0]     f4_owner [BANKS];
@@ -641,7 +639,6 @@ module dcoh_filter
     logic             d_reserve;
     logic             d_conflict;
     logic             d_full;
-    logic             d_no_way;
     logic             d_wait;
     logic             d_write;
     logic [WAYS-1:0]  d_target;
@@ -661,7 +658,6 @@ module dcoh_filter
       d_reserve = 1'b0;
       d_conflict = 1'b0;
       d_full = 1'b0;
-      d_no_way = 1'b0;
       d_wait = 1'b0;
       d_write = 1'b0;
       d_target = hit_onehot;
@@ -740,9 +736,10 @@ module dcoh_filter
           d_field_tag = victim_tag;
         end else if (&bad) begin
           // Nothing in the set can free before the sweep, and every snoop to it
-          // is forwarded, so the request goes to the host without a way.
+          // is forwarded, so the request goes to the host at once. It is given
+          // way 0 unwritten, and its install finds that way bad and writes nothing.
           d_reserve = 1'b1;
-          d_no_way = 1'b1;
+          d_target = WAYS'(1);
         end else begin
           d_full = 1'b1;
         end
@@ -817,7 +814,6 @@ module dcoh_filter
       f4_reserve[b] <= d_reserve;
       f4_conflict[b] <= d_conflict;
       f4_full[b] <= d_full;
-      f4_no_way[b] <= d_no_way;
       f4_wait[b] <= d_wait;
       f4_entry[b] <= f3_entry;
       f4_owner[b] <= hit_entry;
@@ -889,7 +885,6 @@ module dcoh_filter
   assign lres_shared = f4_shared[lookup_bank];
   assign lres_conflict = f4_conflict[lookup_bank];
   assign lres_full = f4_full[lookup_bank];
-  assign lres_no_way = f4_no_way[lookup_bank];
   assign lres_wait = f4_wait[lookup_bank];
   assign lres_way = f4_way[lookup_bank];
   assign lres_tag = f4_victim_tag[lookup_bank];

@@ -59,7 +59,6 @@ module dcoh_tracker
   input  logic                    lres_shared,
   input  logic                    lres_conflict,
   input  logic                    lres_full,
-  input  logic                    lres_no_way,
   input  logic                    lres_wait,
   input  logic [2:0]              lres_way,
   input  logic [FILTER_TAG_W-1:0] lres_tag,
@@ -221,7 +220,6 @@ module dcoh_tracker
   logic [N-1:0]         tail_q;
   logic [N-1:0]         order_ok_q;
   logic [N-1:0]         upgrade_ok_q;
-  logic [N-1:0]         no_way_q;
   logic [N-1:0]         early_q;
   logic [N-1:0]         forwards_ok_q;
   logic [FORWARD_W-1:0] forward_stamp_q [N];
@@ -381,7 +379,7 @@ module dcoh_tracker
       is_wb[k] = state_q[k] == ST_WB;
       is_fill[k] = state_q[k] == ST_FILL;
       is_sequence[k] = state_q[k] == ST_CLAIM || state_q[k] == ST_COMPLETE;
-      needs_update[k] = state_q[k] == ST_CLAIM || (state_q[k] == ST_COMPLETE && !is_evict[k] && !no_way_q[k]);
+      needs_update[k] = state_q[k] == ST_CLAIM || (state_q[k] == ST_COMPLETE && !is_evict[k]);
       retires_after[k] = state_q[k] == ST_COMPLETE;
     end
   end
@@ -1153,7 +1151,6 @@ module dcoh_tracker
   logic [N-1:0]          tail_d;
   logic [N-1:0]          order_ok_d;
   logic [N-1:0]          upgrade_ok_d;
-  logic [N-1:0]          no_way_d;
   logic [N-1:0]          early_d;
   logic [N-1:0]          forwards_ok_d;
   logic [FORWARD_W-1:0]  forward_stamp_d [N];
@@ -1173,7 +1170,6 @@ module dcoh_tracker
       tail_d[k] = tail_q[k] && !(r1_take && request_match[k]);
       order_ok_d[k] = order_ok_q[k] || departed_count == entry_stamp[k];
       upgrade_ok_d[k] = upgrade_ok_q[k];
-      no_way_d[k] = no_way_q[k];
       early_d[k] = early_q[k] || (early_grant && fill_accepted[k]);
       forwards_ok_d[k] = forwards_ok_q[k] || forwards_taken == forward_stamp_q[k];
       forward_stamp_d[k] = forward_stamp_q[k];
@@ -1226,7 +1222,6 @@ module dcoh_tracker
             forward_stamp_d[k] = forward_stamp_now;
             answers_ok_d[k] = 1'b0;
             answer_stamp_d[k] = answers_counted;
-            no_way_d[k] = lres_no_way;
             if (lookup_hold) begin
               state_d[k] = (wback_freed_q || forward_answered_q) ? ST_RELOOKUP : ST_WAIT_ANY;
             end else if (lres_reserve) begin
@@ -1383,7 +1378,6 @@ module dcoh_tracker
   always_ff @(posedge clk) begin
     order_ok_q <= order_ok_d;
     upgrade_ok_q <= upgrade_ok_d;
-    no_way_q <= no_way_d;
     early_q <= early_d;
     forwards_ok_q <= forwards_ok_d;
     answers_ok_q <= answers_ok_d;
