@@ -835,9 +835,10 @@ RTL of release 1.1 in both revisions at N = 50 and 16.
      - A read into a set whose eight ways all hold two-bit errors looks
        up as full at every retire and is never answered.
      - moderate
-     - With eight bad ways the lookup reserves no way, the request goes
-       to the host and completes without an install, and snoops to the
-       set stay forwarded for the bad ways (Error correction).
+     - With eight bad ways the lookup gives the request way 0 unwritten,
+       the request goes to the host, and its install finds the way bad
+       and writes nothing; snoops to the set stay forwarded for the bad
+       ways (Error correction).
      - ``ecc_all_ways_bad``
    * - RF-4
      - Snoop misses to one set run at 0.333 a cycle (0.667 for two sets

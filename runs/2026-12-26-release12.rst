@@ -45,12 +45,15 @@ snoop, and its summary line shows how many reached the window.
 
 **Eight bad ways (RF-3, R12-1).** A read into a set whose eight ways all
 held two-bit errors looked up as full at every retire and was never
-answered (``got no fill within 2000 ns``). Such a lookup now reserves no
-way, the request goes to the host and completes without an install. The
-first mend let an entry's install rewrite its own way once it had gone bad,
-which the review showed could leave the set with no bad way while the L2
-held a line that took no way; an install now leaves a bad way alone, so a
-bad way stays until the sweep and every snoop to the set stays forwarded.
+answered (``got no fill within 2000 ns``). Such a lookup now lets the
+request go to the host at once. The first mend marked the entry so that it
+completed without an install, and let an entry's install rewrite its own
+way once it had gone bad, which the review showed could leave the set with
+no bad way while the L2 held a line that took no way. An install now leaves
+a bad way alone, so a bad way stays until the sweep and every snoop to the
+set stays forwarded. That made the entry's mark redundant: the lookup gives
+the request way 0 without writing it, and its install finds the way bad and
+writes nothing (``3970b12``, see Area and timing).
 
 **Snoop misses to one set (RF-4).** F1 took every snoop and lookup in F2
 and F3 as writing, so misses to one set ran at 0.333 a cycle and to two
