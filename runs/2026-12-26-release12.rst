@@ -277,8 +277,11 @@ Not run, and weaknesses
 * At its saturation rate the completion sequencer's lowest-first pick
   leaves high-numbered entries waiting in ``COMPLETE`` while traffic lasts
   (run record Request rate with a one-cycle host).
-* The message model was not run again; neither protocol model has bad
-  ways, so RF-1 to RF-3 and R12-1 rest on the bench and the review.
+* ``make model`` (2 threads) passed all thirteen runs, message and
+  pipeline models of both revisions, each under five minutes (the longest
+  the message model's ``toggle`` run, 17.4 million states in 231 s; run
+  ``model-12``). Neither model has bad ways, so RF-1 to RF-3 and R12-1 rest
+  on the bench and the review.
 * The rate of updating snoop hits to one set (3 in 7 cycles) and the cost
   of a lookup's wait behind a forwarding snoop during a one-set flood are
   derived, not measured.

@@ -82,3 +82,4 @@ trial12-final,2026-12-26,59b5f9b,slack,0.0020,0.0,0.0039,,0,,2026-12-26-release1
 signoff-10,2026-12-26,fa5196f,signoff,0.0193,0.0,0.0057,,0,17175.4,2026-12-26-release12.rst
 signoff-11,2026-12-26,57a2853,signoff,0.0350,0.0,0.0025,,0,18485,2026-12-26-release12.rst
 ci-8,2026-12-26,6d770c1,ci,,,,,,,2026-12-26-release12.rst
+model-12,2026-12-26,a91c224,model,,,,,,,2026-12-26-release12.rst
