@@ -2,35 +2,35 @@ name,figure,value
 dcoh,bench_fill_gbps,7.589
 dcoh,bench_snoop_miss_cycles,6
 dcoh,bench_tracker_entries,50
-dcoh,cell_area_um2,17175.4
+dcoh,cell_area_um2,16737.5
 dcoh,core_area_um2,38844.6
 dcoh,die_area_um2,39706
-dcoh,excepted_endpoints,47094
+dcoh,excepted_endpoints,46990
 dcoh,exceptions,21
 dcoh,fill_gbps_per_entry,0.15178
-dcoh,hold_slack_ns,0.005698
+dcoh,hold_slack_ns,0.005638
 dcoh,max_delays_ns,13.386
 dcoh,period_ns,0.886
-dcoh,power_mw,229.742
-dcoh,setup_slack_ns,0.019286
-dcoh,synth_cells,83224
-dcoh,timed_endpoints,123256
-dcoh,wire_length_um,990628
+dcoh,power_mw,229.47
+dcoh,setup_slack_ns,0.030736
+dcoh,synth_cells,83749
+dcoh,timed_endpoints,122990
+dcoh,wire_length_um,997916
 dcoh_final,bench_fill_gbps,7.589
 dcoh_final,bench_snoop_miss_cycles,6
 dcoh_final,bench_tracker_entries,50
 dcoh_final,bench_victim_entries,16
-dcoh_final,cell_area_um2,18485.2
+dcoh_final,cell_area_um2,18612.9
 dcoh_final,core_area_um2,38844.6
 dcoh_final,die_area_um2,39706
-dcoh_final,excepted_endpoints,50400
+dcoh_final,excepted_endpoints,50296
 dcoh_final,exceptions,21
 dcoh_final,fill_gbps_per_entry,0.15178
-dcoh_final,hold_slack_ns,0.002496
+dcoh_final,hold_slack_ns,0.00342
 dcoh_final,max_delays_ns,13.386
 dcoh_final,period_ns,0.886
-dcoh_final,power_mw,231.577
-dcoh_final,setup_slack_ns,0.03504
-dcoh_final,synth_cells,92076
-dcoh_final,timed_endpoints,131335
-dcoh_final,wire_length_um,1.08796e+06
+dcoh_final,power_mw,231.693
+dcoh_final,setup_slack_ns,0.003971
+dcoh_final,synth_cells,91896
+dcoh_final,timed_endpoints,131075
+dcoh_final,wire_length_um,1.13368e+06
