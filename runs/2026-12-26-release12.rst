@@ -115,8 +115,9 @@ behind a forwarding snoop is seen only by the bench's filter monitor.
 Area and timing
 ---------------
 
-The mends cost area mostly in the filter (the bypass) and the tracker
-(a flag per entry for a request that took no way). Synthesized cells, as
+The mends cost area mostly in the filter (the bypass) and, until it went
+(Without the no-way flag), the tracker (a flag per entry for a request
+that took no way). Synthesized cells, as
 ``scripts/unit_area`` counts them, against release 1.1:
 
 .. list-table::
@@ -135,8 +136,9 @@ The mends cost area mostly in the filter (the bypass) and the tracker
      - 14,256.3, 92,076 (``signoff-11``)
      - 67.25% to 67.59% (band 64.5 to 67.5%)
 
-The final revision's utilization is 21 um2 over its band, a miss of our
-own check that ``tb/pending`` lists and ``make signoff`` fails on. Synthesis
+With the flag, the final revision's utilization was 21 um2 over its band,
+a miss of our own check that ``make signoff`` failed on in ``signoff-11``;
+without it the final revision reads 67.44% (``signoff-14``). Synthesis
 varies by about 40 um2 between RTLs that differ in a line: a trial of the
 same mends before the last filter change read 67.86%. Synthesis for the
 whole clock (an aim of 1.0 for the final revision's 0.975) gave 14,297 um2,
@@ -155,8 +157,10 @@ room.
 Sign-off
 --------
 
-Both revisions were built and judged by ``make signoff`` in fresh
-checkouts, side by side at 4 threads each: the base at ``fa5196f``
+With the tracker's no-way flag still in the RTL, both revisions were built
+and judged by ``make signoff`` in fresh checkouts, side by side at 4
+threads each (the sign-off of the RTL without it is in Without the no-way
+flag): the base at ``fa5196f``
 (``signoff-10``, 93 minutes) and the final revision at ``57a2853``
 (``signoff-11``, 145 minutes), which differ only in the ``eco/``
 patches. The base ended::
@@ -286,30 +290,105 @@ Not run, and weaknesses
   of a lookup's wait behind a forwarding snoop during a one-set flood are
   derived, not measured.
 
-A trial without the no-way flag
--------------------------------
+Without the no-way flag
+-----------------------
 
 After R12-1 an install never writes a way that has gone bad, so the
 tracker's flag that kept a request into a set of eight bad ways from
-installing is redundant: the request can take way 0 unwritten and run its
-install, which finds way 0 bad and writes nothing. A trial of that change
-(the flag's 50 flops and logic and the filter's no-way result removed, on
-this tree) took 30 um2 off the final netlist and read 67.44% at the final
-revision's floorplan, inside the band. Every bench run passed at N = 50
-and 16 in both revisions. Both revisions were then built and judged by
-``make signoff`` in fresh checkouts, side by side at 4 threads. The base
+installing was redundant: the request can take way 0 unwritten and run its
+install, which finds way 0 bad and writes nothing. The flag's 50 flops and
+logic and the filter's no-way result are gone (``f444d29``; the trial's
+commits ``b67b3b5`` and ``3970b12`` hold the same change). That took
+30 um2 off the final netlist in a trial and put the final revision's
+floorplan at 67.44%, inside the band. Every bench run passed at N = 50 and
+16 in both revisions.
+
+Both revisions were first built and judged by ``make signoff`` in fresh
+checkouts of ``3970b12``, side by side at 4 threads. The base
 (``signoff-12``, 1 h 57 min) read SIGNOFF PASS with 28 groups and every own
 check passing, at +30.7 ps setup (SS) and +5.6 ps hold (FF). The final
 revision's run (``signoff-13``) passed every own check, utilization 67.44%
-included, and 17 groups of the sign-off command, slack among them at
-+4.0 ps setup and +3.4 ps hold, before the kernel killed its main process
-for memory beside the base's run::
+included, and 17 groups of the sign-off command, slack among them, before
+the kernel killed its main process for memory beside the base's run::
 
    Out of memory: Killed process 18220 (python3) total-vm:19760568kB, anon-rss:15648760kB
    FAIL  dcoh_final/signoff                no verdict, exit 137
 
-So that run gives no verdict, and the change is not in this tree. Its port
-registers read 34.0 ps (slow) and 29.1 ps (fast) from the clock's mean
-against the limit of 44.3, and its setup margin is thin. The change, with
-a whole sign-off of the final revision run alone, is the next work.
+Two whole runs at 4 threads each do not fit in this machine's 47 GB, so
+the final revision was run again alone, in a fresh checkout of ``d52f8da``,
+whose design files equal ``3970b12``'s (run ``signoff-14``, 126 min;
+its peak memory was not measured). Its build made the same layouts as the earlier
+pair: both revisions' DEFs equal those of ``signoff-12`` and ``signoff-13``
+byte for byte. It ended::
 
+   PASS  slack        42 of 42 items passed, 1323 s
+   PASS  bench        16 of 16 items passed, 3726 s
+   PASS  mutants      2 of 2 items passed, 6168 s
+   PASS  sdc          21 of 21 items passed, 6524 s
+   figures: ... bench_victim_entries=16 synth_cells=91896 ... power_mw=231.69 period_ns=0.886 setup_slack_ns=0.003971 hold_slack_ns=0.00342 timed_endpoints=1.3108e+05 exceptions=21 excepted_endpoints=50296 ...
+   SIGNOFF PASS dcoh_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with every own check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``signoff-10``)
+     - base (``signoff-12``)
+     - final (``signoff-11``)
+     - final (``signoff-14``)
+   * - setup at SS / hold at FF (ps)
+     - +19.3 / +5.7
+     - +30.7 / +5.6
+     - +35.0 / +2.5
+     - +4.0 / +3.4
+   * - synthesized cells
+     - 83,224
+     - 83,749
+     - 92,076
+     - 91,896
+   * - utilization (own check)
+     - 61.84%
+     - 61.91%
+     - 67.59% (miss)
+     - 67.44%
+   * - SLVT share (own check)
+     - 8.4%
+     - 7.0%
+     - 16.6%
+     - 17.7%
+   * - port registers from the mean, slow / fast (ps)
+     - 20.2 / 16.3
+     - 12.7 / 10.3
+     - 16.6 / 12.4
+     - 34.0 / 29.1
+   * - static drop VDD / VSS, power
+     - 1.81% / 2.25%, 229.7 mW
+     - 1.97% / 2.25%, 229.5 mW
+     - 1.94% / 2.25%, 231.6 mW
+     - 1.93% / 2.24%, 231.7 mW
+   * - coverage (lines, branches), mutants (all, control)
+     - 99.7%, 99.1%; 27/30, 17/20
+     - 99.7%, 99.1%; 27/30, 17/20
+     - 99.5%, 98.9%; 27/30, 18/20
+     - 99.5%, 98.9%; 27/30, 18/20
+   * - timed endpoints, excepted endpoints
+     - 123,256, 47,094
+     - 122,990, 46,990
+     - 131,335, 50,400
+     - 131,075, 50,296
+
+The final revision's setup margin is thin, +4.0 ps at SS. Its five worst
+paths (+4.0 to +11.1 ps) are inside the tracker, from an entry's state
+into the completion sequencer's update registers (``update_way_q``,
+``update_exclusive_q``) and from the request register into an entry's
+state; the next worst, +160.7 ps, are register reads. The same layout
+built in ``signoff-13`` read the same slack. The flag's removal does not
+touch those paths' logic.
+The final revision's port registers read 34.0 ps (slow) and 29.1 ps (fast)
+from the clock's mean against the limit of 44.3, against 16.6 and 12.4 in
+``signoff-11``. The base's setup margin rose from +19.3 to +30.7 ps; its
+worst paths in ``signoff-12`` are still the event counters' increments
+(counters 5 and 1, +30.7 and +30.9 ps), then the tracker, the response
+buffer's free list and the filter's F3-to-F4 step, within 5.4 ps of them.
