@@ -172,19 +172,22 @@ SRAM macros. Hold inside the block is repaired to 6 ps in the flow, because
 flat timing at the level above reads hold inside a block a few ps worse than
 the block alone. The ECO times hold on parasitics extracted as sign-off
 extracts them, and keeps the registers and the clock tree in place. In the
-base, sign-off reads +6.3 ps at FF (run ``signoff-6``); its worst hold
-paths are its L2 data inputs (``l2_rx_data`` to ``u_l2_rx.r0_data``),
-which the flow counts from another reference register for the mean arrival
-than sign-off does, so the base leaves at least 6.3 ps everywhere. In the final revision the ECO counts the port delays
+base, sign-off reads +5.6 ps at FF (run ``signoff-12``); its worst hold
+paths are its L2 data inputs (``l2_rx_data`` to ``u_l2_rx.r0_data``,
++5.6 to +6.2 ps), which the flow counts from another reference register
+for the mean arrival than sign-off does, and then register-to-register
+paths in the snoop table at +6.3 ps, so the base leaves at least 6.3 ps
+inside the block. In the final revision the ECO counts the port delays
 from the register that sign-off picks at the fast corner on the routed
 layout, and repairs the input ports to 3 ps and every other path to 6 ps
-(run record Input-port hold of the final revision): sign-off reads +2.4 ps
-at FF on the link inputs (``lnk_rx_data``), and on the same layout
-register-to-register hold is +6.9 ps and the AHB inputs +5.2 ps at FF (run
-``final-port-3``). So the final revision leaves about 6.9 ps of hold inside
-the block for flat timing at the level above, and its link inputs hold
-against the port budget (earliest arrival at the mean clock arrival) with
-2.4 ps to spare.
+(run record Input-port hold of the final revision): sign-off reads +3.4 ps
+at FF on the L2 data inputs (run ``signoff-14``). The five worst hold
+paths of ``clk`` in that run are all such inputs (+3.4 to +5.1 ps), and
+the AHB inputs read +5.9 ps, so the final revision leaves at least 5.1 ps
+of hold inside the block for flat timing at the level above (sign-off's
+report lists no register-to-register path), and its inputs hold against
+the port budget (earliest arrival at the mean clock arrival) with 3.4 ps
+to spare.
 
 The Liberty views are written one corner to a session (slow: SS,
 0.63 V, 100 C; fast: FF), since with both corners loaded the fast view took
