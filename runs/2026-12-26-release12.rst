@@ -379,6 +379,23 @@ with every own check passing.
      - 131,335, 50,400
      - 131,075, 50,296
 
+The base was then run under the release bars alone, ``make signoff
+RELEASE=1 SIGNOFF_CONFIGS=dcoh THREADS=4`` in a fresh checkout of
+``e0fe647``, whose design files equal ``3970b12``'s and whose
+``runs/signoff.csv`` holds the figures of ``signoff-12`` and ``signoff-14``
+(run ``release12-base``, 1 h 56 min, 12.3 GB for its largest process). Its
+DEF equals that of ``signoff-12``, and it ended::
+
+   PASS  mutants      2 of 2 items passed, 4698 s
+   PASS  sdc          21 of 21 items passed, 6617 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dcoh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every own check passing. The final revision's release run was not
+made: it takes about two hours alone, and two whole runs do not fit side
+by side.
+
 The final revision's setup margin is thin, +4.0 ps at SS. Its five worst
 paths (+4.0 to +11.1 ps) are inside the tracker, from an entry's state
 into the completion sequencer's update registers (``update_way_q``,
