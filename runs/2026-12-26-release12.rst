@@ -396,6 +396,12 @@ with every own check passing. The final revision's release run was not
 made: it takes about two hours alone, and two whole runs do not fit side
 by side.
 
+CI ran on ``861b432``, after those runs, in a fresh clone with an empty
+``HOME`` and the locked limits beside it, alone on the machine (run
+``ci-9``): ``make ci`` ended with exit 0 in 40 min 51 s with every part
+passing and nothing open; its routed parts read the same slack as
+``signoff-12`` and ``signoff-14`` (utilization 61.91% and 67.44%).
+
 The final revision's setup margin is thin, +4.0 ps at SS. Its five worst
 paths (+4.0 to +11.1 ps) are inside the tracker, from an entry's state
 into the completion sequencer's update registers (``update_way_q``,

@@ -87,3 +87,4 @@ signoff-12,2026-12-26,3970b12,signoff,0.0307,0.0,0.0056,,0,16737,2026-12-26-rele
 signoff-13,2026-12-26,3970b12,signoff,0.0040,0.0,0.0034,,,,2026-12-26-release12.rst
 signoff-14,2026-12-26,d52f8da,signoff,0.0040,0.0,0.0034,,0,18613,2026-12-26-release12.rst
 release12-base,2026-12-26,e0fe647,signoff,0.0307,0.0,0.0056,,0,16737,2026-12-26-release12.rst
+ci-9,2026-12-26,861b432,ci,,,,,,,2026-12-26-release12.rst
