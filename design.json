@@ -18,7 +18,8 @@
     "rtl/dcoh_snoop_ctrl.sv",
     "rtl/dcoh_sram_256x128.sv",
     "rtl/dcoh_sync.sv",
-    "rtl/dcoh_tracker.sv"
+    "rtl/dcoh_tracker.sv",
+    "rtl/dcoh_turn.sv"
   ],
   "inc": [],
   "clocks": [

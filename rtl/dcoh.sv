@@ -459,6 +459,8 @@ module dcoh
   logic [SLOT_W-1:0]       s1_slot;
   logic                    s1_advance;
   logic                    s1_blocked;
+  logic                    s1_victim;
+  logic [ENTRY_W-1:0]      s1_victim_entry;
   logic [ENTRY_W-1:0]      s1_block_entry;
   logic                    s1_update_pending;
 
@@ -488,6 +490,7 @@ module dcoh
   logic [2:0]              lres_way;
   logic [FILTER_TAG_W-1:0] lres_tag;
   logic [ENTRY_W-1:0]      lres_owner;
+  logic                    lres_bad;
   logic                    lookup_hold;
 
   // snoop results
@@ -561,6 +564,8 @@ module dcoh
     .s1_advance          (s1_advance),
     .s1_blocked          (s1_blocked),
     .s1_block_entry      (s1_block_entry),
+    .s1_victim           (s1_victim),
+    .s1_victim_entry     (s1_victim_entry),
     .lookup_valid        (lookup_valid),
     .lookup_entry        (lookup_entry),
     .lookup_addr         (lookup_addr),
@@ -577,6 +582,7 @@ module dcoh
     .lres_way            (lres_way),
     .lres_tag            (lres_tag),
     .lres_owner          (lres_owner),
+    .lres_bad            (lres_bad),
     .lookup_hold         (lookup_hold),
     .update_valid        (update_valid),
     .update_entry        (update_entry),
@@ -757,6 +763,8 @@ module dcoh
     .s1_claim              (s1_claim),
     .s1_exclusive          (s1_exclusive),
     .s1_blocked            (s1_blocked),
+    .s1_victim             (s1_victim),
+    .s1_victim_entry       (s1_victim_entry),
     .s1_advance            (s1_advance),
     .lookup_valid          (lookup_valid),
     .lookup_entry          (lookup_entry),
@@ -780,6 +788,7 @@ module dcoh
     .lres_way              (lres_way),
     .lres_tag              (lres_tag),
     .lres_owner            (lres_owner),
+    .lres_bad              (lres_bad),
     .lookup_hold           (lookup_hold),
     .ecc_log_valid         (ecc_log_valid),
     .ecc_log_uncorrectable (ecc_log_uncorrectable),

@@ -25,6 +25,8 @@ module dcoh_filter
   input  logic                    s1_claim,
   input  logic                    s1_exclusive,
   input  logic                    s1_blocked,
+  input  logic                    s1_victim,
+  input  logic [ENTRY_W-1:0]      s1_victim_entry,
   output logic                    s1_advance,
 
   // request lookups from the tracker
@@ -54,6 +56,7 @@ module dcoh_filter
   output logic [2:0]              lres_way,
   output logic [FILTER_TAG_W-1:0] lres_tag,
   output logic [ENTRY_W-1:0]      lres_owner,
+  output logic                    lres_bad,
   input  logic                    lookup_hold,
 
   // error log and injection
@@ -266,6 +269,7 @@ module dcoh_filter
     logic             f2_inv;
     logic             f2_holds;
     logic             f2_forwards;
+    logic             f2_victim;
     logic [FILTER_TAG_W-1:0] f2_tag;
     logic [SET_W-1:0] f2_set;
     logic [ENTRY_W-1:0] f2_entry;
@@ -281,6 +285,7 @@ module dcoh_filter
     logic             f3_blocked;
     logic             f3_inv;
     logic             f3_holds;
+    logic             f3_victim;
     logic [FILTER_TAG_W-1:0] f3_tag;
     logic [SET_W-1:0] f3_set;
     logic [ENTRY_W-1:0] f3_entry;
@@ -406,9 +411,10 @@ module dcoh_filter
         f2_inv <= s1_snp_inv;
         f2_holds <= s1_update;
         f2_forwards <= !s1_update && !s1_blocked;
+        f2_victim <= s1_victim;
         f2_tag <= s1_addr[ADDR_W-1:SET_W+1];
         f2_set <= snoop_set;
-        f2_entry <= s1_entry;
+        f2_entry <= s1_update ? s1_entry : s1_victim_entry;
         f2_way <= s1_way;
         f2_claim <= s1_claim;
         f2_exclusive <= s1_exclusive;
@@ -421,6 +427,7 @@ module dcoh_filter
         f2_inv <= 1'b0;
         f2_holds <= 1'b1;
         f2_forwards <= 1'b0;
+        f2_victim <= 1'b0;
         f2_tag <= lookup_addr[ADDR_W-1:SET_W+1];
         f2_set <= lookup_set;
         f2_entry <= lookup_entry;
@@ -447,6 +454,7 @@ module dcoh_filter
       f3_blocked <= f2_blocked;
       f3_inv <= f2_inv;
       f3_holds <= f2_holds;
+      f3_victim <= f2_victim;
       f3_tag <= f2_tag;
       f3_set <= f2_set;
       f3_entry <= f2_entry;
@@ -636,6 +644,7 @@ module dcoh_filter
     logic             d_shared;
     logic             d_forward;
     logic             d_join;
+    logic [ENTRY_W-1:0] d_owner;
     logic             d_reserve;
     logic             d_conflict;
     logic             d_full;
@@ -655,6 +664,7 @@ module dcoh_filter
       d_shared = 1'b0;
       d_forward = 1'b0;
       d_join = 1'b0;
+      d_owner = hit_entry;
       d_reserve = 1'b0;
       d_conflict = 1'b0;
       d_full = 1'b0;
@@ -699,6 +709,10 @@ module dcoh_filter
           d_shared = 1'b1;
           d_write = any_bad && hit_state == ST_S;
           d_state = ST_S_FORWARDED;
+        end else if (any_bad && f3_victim) begin
+          // the bad way may be the EVICT way of a victim out in this set
+          d_join = 1'b1;
+          d_owner = f3_entry;
         end else begin
           d_forward = any_bad;
           d_answer = !any_bad;
@@ -816,7 +830,7 @@ module dcoh_filter
       f4_full[b] <= d_full;
       f4_wait[b] <= d_wait;
       f4_entry[b] <= f3_entry;
-      f4_owner[b] <= hit_entry;
+      f4_owner[b] <= d_owner;
       f4_way[b] <= way_index(d_target);
       f4_victim_tag[b] <= d_field_tag;
       f4_set[b] <= f3_set;
@@ -889,6 +903,7 @@ module dcoh_filter
   assign lres_way = f4_way[lookup_bank];
   assign lres_tag = f4_victim_tag[lookup_bank];
   assign lres_owner = f4_owner[lookup_bank];
+  assign lres_bad = f4_double[lookup_bank];
 
   // error log, bank 0 first when both see one
   logic log_bank;

@@ -43,6 +43,8 @@ module dcoh_tracker
   input  logic                    s1_advance,
   output logic                    s1_blocked,
   output logic [ENTRY_W-1:0]      s1_block_entry,
+  output logic                    s1_victim,
+  output logic [ENTRY_W-1:0]      s1_victim_entry,
 
   // filter lookups
   output logic                    lookup_valid,
@@ -63,6 +65,7 @@ module dcoh_tracker
   input  logic [2:0]              lres_way,
   input  logic [FILTER_TAG_W-1:0] lres_tag,
   input  logic [ENTRY_W-1:0]      lres_owner,
+  input  logic                    lres_bad,
   output logic                    lookup_hold,
 
   // installs and claims, through the snoop-class S1 slot
@@ -397,9 +400,44 @@ module dcoh_tracker
   logic [N-1:0]       retire_onehot;
   logic               update_valid_q;
 
-  assign seq_pick = first_one(is_sequence);
-  assign seq_start = !seq_running && |is_sequence;
-  assign seq_start_update = seq_start && |(seq_pick & needs_update);
+  // Host answers can bring low entries back faster than the sequencer
+  // retires them, so the lowest-first pick takes turns (dcoh_turn). The next
+  // entry is picked a cycle ahead, leaving out the running one, so that the
+  // start and the filter address mux see only registers.
+  logic [N-1:0] seq_ready;
+  logic [N-1:0] seq_next;
+  logic         seq_next_valid;
+  logic         seq_next_update;
+  logic [N-1:0] seq_choice;
+
+  dcoh_turn #(.ENTRIES(N)) u_seq_turn (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .waiting    (is_sequence),
+    .busy_valid (seq_running),
+    .busy_index (seq_entry),
+    .taken      (seq_start),
+    .eligible   (seq_ready)
+  );
+
+  assign seq_choice = first_one(seq_ready & ~(seq_running ? seq_onehot : '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_next_valid <= 1'b0;
+    end else begin
+      seq_next_valid <= |seq_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_next <= seq_choice;
+    seq_next_update <= |(seq_choice & needs_update);
+  end
+
+  assign seq_pick = seq_next;
+  assign seq_start = !seq_running && seq_next_valid;
+  assign seq_start_update = seq_start && seq_next_update;
 
   // The sequence ends a cycle after it is seen drained, if no snoop has
   // joined the list since. Nothing else can start in between, because a
@@ -469,6 +507,7 @@ module dcoh_tracker
   logic [N-1:0] own_pick;
   logic         own_go;
   logic [N-1:0] own_after;
+  logic         wb_turn;
 
   // A snoop in S1 that matches the first eligible entry holds it in this
   // cycle as well, so the entry never leaves ahead of a snoop that the host
@@ -480,7 +519,7 @@ module dcoh_tracker
   assign own_eligible = is_ready & order_ok_q & answers_ok_q & ~held;
   assign treq_load = !treq_valid_q || treq_ready;
   assign own_first = next_one(own_eligible, own_after);
-  assign own_load = treq_load && treq_credit && |own_first;
+  assign own_load = treq_load && treq_credit && |own_first && !(wb_turn && |is_wb);
   assign own_pick = own_load ? own_first & ~(s1_snoop ? snoop_match : '0) : '0;
   assign own_go = |own_pick;
 
@@ -609,21 +648,51 @@ module dcoh_tracker
     end
   end
 
-  // Lookup pick: woken entries first, then new ones oldest first. An EVICT
-  // slot frees as its lookup loads, because every later lookup of its set
-  // is loaded after it and stalls in F1 until its write is done.
+  // Lookup pick: woken entries and new ones oldest first take turns while
+  // both wait, and woken entries go lowest first with turns, because held
+  // lookups woken again and again could otherwise keep the rest out. Whether
+  // woken entries wait is taken from a flop, which costs at most a cycle. An
+  // EVICT slot frees as its lookup loads, because every later lookup of its
+  // set is loaded after it and stalls in F1 until its write is done.
   logic               lookup_valid_q;
   logic [LOOKUPS-1:0] lookup_candidate;
   logic               lookup_go;
   logic [N-1:0]       lookup_pick;
   logic [N-1:0]       restamp;
+  logic [N-1:0]       relookup_ready;
+  logic               fifo_first;
+  logic               fifo_turn;
+  logic               relookup_waits;
 
-  assign lookup_candidate = |is_relookup ? LOOKUPS'(first_one(is_relookup)) : fifo_onehot;
+  dcoh_turn #(.ENTRIES(N)) u_relookup_turn (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .waiting    (is_relookup),
+    .busy_valid (1'b0),
+    .busy_index ('0),
+    .taken      (1'b0),
+    .eligible   (relookup_ready)
+  );
+
+  assign fifo_first = !fifo_empty && (fifo_turn || !relookup_waits);
+  assign lookup_candidate = fifo_first ? fifo_onehot : LOOKUPS'(first_one(relookup_ready));
   assign lookup_go = (!lookup_valid_q || lookup_take) && !seq_start_update && |lookup_candidate;
   assign lookup_pick = lookup_go ? lookup_candidate[N-1:0] : '0;
   assign restamp = lookup_pick & is_relookup;
   assign slot_release = lookup_go ? lookup_candidate[LOOKUPS-1:N] : '0;
-  assign fifo_pop = lookup_go && !(|is_relookup);
+  assign fifo_pop = lookup_go && fifo_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_turn <= 1'b0;
+      relookup_waits <= 1'b0;
+    end else begin
+      if (lookup_go) begin
+        fifo_turn <= !fifo_first;
+      end
+      relookup_waits <= |is_relookup;
+    end
+  end
 
   // one address mux serves both lookups and installs
   logic [LOOKUPS-1:0]  filter_select;
@@ -723,6 +792,8 @@ module dcoh_tracker
   logic                        slot_needed;
   logic                        slot_wait;
   logic                        slot_take;
+  logic [WRITEBACK_SLOTS-1:0]  wback_out;
+  logic [WRITEBACK_SLOTS-1:0]  wback_left;
 
   assign wback_room = !(&wback_valid);
 
@@ -745,6 +816,7 @@ module dcoh_tracker
 
   assign wback_ack_known = |(wback_acked & wback_sent);
   assign wback_freed = wback_ack_known || |wback_clean;
+  assign wback_left = wb_sent_valid ? WRITEBACK_SLOTS'(1) << wb_sent_slot : '0;
 
   // Waiting entries see a free one cycle late, from a flop, to keep the link
   // ingress tag off their next state. A lookup whose F3 compare saw the slot
@@ -755,13 +827,40 @@ module dcoh_tracker
     if (!rst_n) begin
       wback_valid <= '0;
       wback_sent <= '0;
+      wback_out <= '0;
       wback_freed_q <= 1'b0;
     end else begin
       wback_valid <= (wback_valid | wback_alloc) & ~(wback_acked & wback_sent) & ~wback_clean;
       wback_sent <= (wback_sent | wback_departs) & ~wback_acked;
+      wback_out <= (wback_out | wback_alloc) & ~wback_left & ~wback_clean;
       wback_freed_q <= wback_freed;
     end
   end
+
+  // Victims out. From its lookup until the L2 has answered its BINV clean, or
+  // until its writeback has left on the link, a victim's line is held only by
+  // its EVICT way, and a way with a two-bit error matches nothing. So while a
+  // victim of a set is out, a snoop that misses in that set beside a bad way
+  // joins the victim's entry (the filter decides from this S1 flag) and a
+  // lookup that would go on waits. A snoop to the set waits in F1 while the
+  // victim's lookup is in F2 to F4, so its flag is never taken before the
+  // slot. A replay is not flagged: its victim is resolved, and the host will
+  // not hand out the line again before the snoop is answered.
+  logic [WRITEBACK_SLOTS-1:0] s1_victim_match;
+  logic [ENTRY_W-1:0]         s1_victim_owner;
+
+  always_comb begin
+    s1_victim_owner = '0;
+    for (int s = WRITEBACK_SLOTS - 1; s >= 0; s--) begin
+      s1_victim_match[s] = wback_out[s] && wback_set[s] == s1_match_addr[0][SET_BITS-1:0];
+      if (s1_victim_match[s]) begin
+        s1_victim_owner = wback_entry[s];
+      end
+    end
+  end
+
+  assign s1_victim = s1_snoop && !s1_replay && |s1_victim_match;
+  assign s1_victim_entry = s1_victim_owner;
 
   // Once a dirty victim's writeback has left, its way is claimed for the
   // entry's own line and nothing matches the victim any more. A lookup in
@@ -790,9 +889,12 @@ module dcoh_tracker
   logic                victim_f4_slot;
   logic [SET_BITS-1:0] victim_f4_set;
   logic                victim_f4_dirty;
+  logic [WRITEBACK_SLOTS-1:0] victim_set_same;
   logic [WRITEBACK_SLOTS-1:0] victim_set_match;
   logic [EGRESS_RSP_SLOTS-1:0] forward_set_match;
   logic                victim_hold_q;
+  logic                victim_out_q;
+  logic                victim_bad_hold;
   logic                forward_answered_q;
   logic                lres_mine;
 
@@ -801,18 +903,21 @@ module dcoh_tracker
       victim_f2_valid <= 1'b0;
       victim_f3_valid <= 1'b0;
       victim_hold_q <= 1'b0;
+      victim_out_q <= 1'b0;
       forward_answered_q <= 1'b0;
     end else begin
       victim_f2_valid <= lookup_take;
       victim_f3_valid <= victim_f2_valid;
       victim_hold_q <= victim_f3_valid && !victim_f3_slot && (|victim_set_match || |forward_set_match);
+      victim_out_q <= victim_f3_valid && !victim_f3_slot && |(wback_out & victim_set_same);
       forward_answered_q <= forward_answered;
     end
   end
 
   always_comb begin
     for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
-      victim_set_match[s] = wback_sent[s] && wback_set[s] == victim_f3_set;
+      victim_set_same[s] = wback_set[s] == victim_f3_set;
+      victim_set_match[s] = wback_sent[s] && victim_set_same[s];
     end
     for (int s = 0; s < EGRESS_RSP_SLOTS; s++) begin
       forward_set_match[s] = forward_open[s] && forward_open_set[s] == victim_f3_set;
@@ -834,12 +939,18 @@ module dcoh_tracker
   // an EVICT slot's result needs nothing more
   assign lres_mine = lres_valid && !victim_f4_slot;
 
+  // A lookup that found no pending way of its line in a set with a bad way
+  // waits while a victim of the set is out, as it would behind that victim's
+  // EVICT way.
+  assign victim_bad_hold = victim_out_q && lres_bad && !lres_wait;
+
   // write-back slot for a lookup that sends a BINV
-  assign slot_needed = lres_mine && !victim_hold_q && (lres_conflict || (victim_f4_dirty && !lres_wait));
+  assign slot_needed = lres_mine && !victim_hold_q && !victim_bad_hold
+                       && (lres_conflict || (victim_f4_dirty && !lres_wait));
   assign slot_wait = slot_needed && !wback_room;
   assign slot_take = slot_needed && wback_room;
   assign wback_alloc = slot_take ? WRITEBACK_SLOTS'(1) << wback_free_slot : '0;
-  assign lookup_hold = victim_hold_q || slot_wait;
+  assign lookup_hold = victim_hold_q || victim_bad_hold || slot_wait;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < WRITEBACK_SLOTS; s++) begin
@@ -900,15 +1011,49 @@ module dcoh_tracker
   logic [N-1:0] wb_pick;
   logic [N-1:0] victim_select;
 
+  logic [N-1:0] binv_ready_entries;
+  logic [N-1:0] wb_ready_entries;
+
+  dcoh_turn #(.ENTRIES(N)) u_binv_turn (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .waiting    (is_binv & forwards_ok_q),
+    .busy_valid (1'b0),
+    .busy_index ('0),
+    .taken      (binv_go),
+    .eligible   (binv_ready_entries)
+  );
+
   assign binv_load = !binv_valid_q || binv_ready;
-  assign binv_candidate = first_one(is_binv & forwards_ok_q);
+  assign binv_candidate = first_one(binv_ready_entries);
   assign binv_go = |binv_candidate && spare_line_valid && binv_load;
   assign binv_pick = binv_go ? binv_candidate : '0;
 
-  // a writeback goes only when no host request wants the port
-  assign wb_candidate = first_one(is_wb);
+  // A writeback goes when no host request wants the port, and after each
+  // request that went while a writeback waited it has the port first.
+  dcoh_turn #(.ENTRIES(N)) u_wb_turn (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .waiting    (is_wb),
+    .busy_valid (1'b0),
+    .busy_index ('0),
+    .taken      (wb_go),
+    .eligible   (wb_ready_entries)
+  );
+
+  assign wb_candidate = first_one(wb_ready_entries);
   assign wb_go = |wb_candidate && treq_load && !own_load && !binv_go;
   assign wb_pick = wb_go ? wb_candidate : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_turn <= 1'b0;
+    end else if (wb_go) begin
+      wb_turn <= 1'b0;
+    end else if (own_go && |is_wb) begin
+      wb_turn <= 1'b1;
+    end
+  end
 
   assign victim_select = binv_go ? binv_candidate : wb_candidate;
 
@@ -1043,8 +1188,20 @@ module dcoh_tracker
   logic [TAG_W-1:0]   fill_tag_q;
   logic [ENTRY_W-1:0] fill_entry_q;
 
+  logic [N-1:0]       fill_ready_entries;
+
+  dcoh_turn #(.ENTRIES(N)) u_fill_turn (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .waiting    (is_fill & forwards_ok_q),
+    .busy_valid (1'b0),
+    .busy_index ('0),
+    .taken      (fill_go),
+    .eligible   (fill_ready_entries)
+  );
+
   assign fill_load = !fill_valid_q || fill_ready;
-  assign fill_candidate = first_one(is_fill & forwards_ok_q);
+  assign fill_candidate = first_one(fill_ready_entries);
   assign fill_go = |fill_candidate && fill_load;
   assign fill_taken = fill_done ? decode(fill_done_entry) : '0;
   assign fill_accepted = (fill_valid_q && fill_ready) ? decode(fill_entry_q) : '0;

@@ -16,6 +16,7 @@ rtl/dcoh_snoop_ctrl.sv
 rtl/dcoh_sram_256x128.sv
 rtl/dcoh_sync.sv
 rtl/dcoh_tracker.sv
+rtl/dcoh_turn.sv
 models/ICGx2_ASAP7_75t_L.sv
 models/INVx1_ASAP7_75t_L.sv
 models/AO22x1_ASAP7_75t_L.sv
