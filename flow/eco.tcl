@@ -107,6 +107,23 @@ if {[dict size $touched]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   detailed_route {*}$route_args
+
+  # A route that stops with violations left goes on from its own wires when called again.
+  proc route_violations {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+  }
+  set calls 1
+  while {[set left [route_violations $::env(REPORTS_DIR)/7_eco_route_drc.rpt]] > 0 && $calls < 4} {
+    puts "eco: $left violations left after routing call $calls, calling again"
+    detailed_route {*}$route_args
+    incr calls
+  }
+  if {$left > 0} {
+    utl::error FLW 81 "eco: $left router violations left after $calls calls"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
