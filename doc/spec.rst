@@ -54,6 +54,9 @@ Units
    * - ``dcoh_csr``, ``dcoh_ahb_bridge``
      - AHB-Lite slave, handshake crossing into the main domain, registers,
        ECC log and 16 event counters
+   * - ``dcoh_turn``
+     - the turn that bounds the wait of a lowest-first pick, one for each of
+       the tracker's sequencer, lookup, fill, ``BINV`` and writeback picks
    * - ``dcoh_sram_256x128``, ``dcoh_rf_64x64``, ``dcoh_clock_gate``,
        ``dcoh_sync``, ``dcoh_reset_sync``
      - wrappers, the only modules that name kit cells or macros
@@ -350,7 +353,8 @@ These rules keep the host's order and make every wait finite.
    write-back slot, or that needs a slot and finds none, waits until a
    write-back slot frees, and each then looks up again. Such a request has not been sent
    to the host and holds no snoop, so a host that holds ``WB_ACK`` behind its
-   own snoop to the line cannot deadlock it.
+   own snoop to the line cannot deadlock it. A victim way with a two-bit
+   error is met the same way (Error correction).
 
 #. An entry records at its lookup how many snoop answers are owed to the
    link (an L2 answer counts from the cycle the fabric ingress takes it, a
@@ -370,6 +374,52 @@ These rules keep the host's order and make every wait finite.
    ``BINV``, before its lookup) has been taken by it. The fabric egress is
    in order, so the L2 always sees a forwarded snoop ahead of a later fill
    or back-invalidate of the same line.
+
+Waits are bounded as well as ordered. Every pick among waiting entries
+either goes round-robin (host requests), takes turns between two sources, or
+takes the lowest entry but gives each waiting entry a turn. For the last
+kind a turn pointer walks the entries, one a cycle, and stops at one that is
+waiting; from the next cycle the pick may take only that entry, and once it
+has the pointer walks on (``dcoh_turn``). An entry that starts to wait is
+therefore picked before its pick has served 2N others. Without the turns,
+host answers and L2 traffic can bring low entries back faster than a pick
+serves them, and a high entry waits for as long as that traffic lasts. The
+table gives each pick and its bound. Each pick in turn waits only for its
+port (a host credit, the fabric egress, the L2's ``ready`` or a snoop-response
+line), and the waits of rules 1, 8, 9 and 11 come on top and last as long as
+the partner's answer.
+
+.. list-table:: Picks among waiting entries
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - pick
+     - rule
+     - an entry waits at most
+   * - host request
+     - round-robin from the last one sent
+     - N - 1 requests
+   * - completion sequencer (install, replays, retire)
+     - lowest entry with turns; the running entry does not wait
+     - 2N sequences
+   * - filter lookup
+     - first lookups (oldest first) and woken entries alternate while both
+       wait; woken entries lowest first with turns
+     - 4N lookups (woken entry), 1 lookup (first lookup at the head)
+   * - fill or grant, ``BINV``
+     - lowest entry with turns
+     - 2N of that kind
+   * - writeback
+     - lowest entry with turns; after each host request that leaves while
+       a writeback waits, the writeback has the port first
+     - 2N writebacks, each behind at most one request
+
+For example, with a host that answers each read one cycle after it arrives
+and an L2 that sends a read whenever it has a credit, the sequencer retires
+an entry every 5.5 cycles and N entries come back to it; a snoop that joins
+entry 49 at N = 50 replays within 2N = 100 sequences, about 550 cycles, where
+the lowest-first pick alone left it waiting for as long as the traffic
+lasted.
 
 Rules 8 to 10 settle the question that the plan left to the message model:
 the snoop to a victim waits only for the writeback to leave, not for its
@@ -703,6 +753,22 @@ the filter does not show (the case below relies on this). A
 it kept no copy (ordering rules). A corrected word is written back with the
 next write to that word, so a single-bit error elsewhere in the set is
 counted again at each access until its own word is written.
+
+A victim needs more than that. From the lookup that takes it until the L2
+has answered its ``BINV`` clean, or until its writeback has left on the link,
+the victim's line is held only by its ``EVICT`` way. If that way takes a
+two-bit error (at the lookup's own write or later), no snoop or request can
+find the line, although the L2 has not given it up. So while a victim of a
+set is out, which its write-back slot records, a snoop that finds no hit in
+that set beside a bad way joins the victim's entry as if it had found the
+``EVICT`` way (rule 9). It replays after the entry's claim, is forwarded for
+the bad way, and the L2, which has answered the ``BINV``, answers that it
+holds nothing, so the host gets ``RSP_I``. A lookup that finds no pending
+way of its line beside a bad way waits in the same case and looks up again
+when a slot frees or an entry retires. A snoop or request to another line of
+the set is held as well, for as long as the victim is out. A replayed snoop
+is not held again, because its victim is resolved and the host does not
+hand the line out again before the snoop is answered.
 
 A request whose set has no free way and no victim waits while any good way
 of the set is reserved (``PEND``, ``PEND_S`` or ``EVICT``), as when every
