@@ -2667,7 +2667,9 @@ Changes by unit
      - change
    * - ``dcoh_victim_buffer`` (new)
      - 16 entries, the S1 and lookup matches, the ready flag, the
-       ``BINV`` and ``WB`` sources, the busy and resolved levels
+       ``BINV`` and ``WB`` sources, the busy and resolved levels; the
+       ``BINV`` and ``WB`` picks take the lowest entry with turns
+       (``dcoh_turn``), so a victim waits for at most 32 of either
    * - ``dcoh_filter``
      - a set conflict with the ready flag high writes the way ``PEND`` and
        reports the victim's tag at F4; a held lookup takes nothing; the
