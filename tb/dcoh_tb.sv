@@ -2130,6 +2130,7 @@ module dcoh_tb;
     ecc_bad_before_install();
     ecc_corrected_until_write();
     ecc_corrected_both_banks();
+    ecc_bad_victim();
   endtask
 
   // A two-bit error lands on the way that an UPGRADE reserves. While the upgrade waits for a host REQ
@@ -2342,38 +2343,98 @@ module dcoh_tb;
     bench_note($sformatf("ecc: UPGRADE after a fill, SNP_DATA %0d cycles after the fill (%s), done", snoop_cycle, order));
   endtask
 
-  // one line's messages at both ports: a forward behind its unanswered BINV, and a snoop answer without
-  // data while the L2's dirty EVICT of the line has not yet reached the host
+  // One line's messages at both ports. Nothing of the line may reach the L2 behind its unanswered BINV,
+  // and while the line's only dirty copy is on its way out (a dirty EVICT not yet pulled, or a dirty
+  // BINV answer not yet written back) the host may get neither a snoop answer without data nor a read
+  // of the line. A snoop to a victim must also be answered RSP_I, and only after the BINV's answer.
   line_addr_t watch_addr = '0;
   bit watch_on = 0;
+  bit watch_victim = 0;
+  string watch_cause = "dirty EVICT";
   int watch_binv_tag = -1;
   bit watch_dirty_out = 0;
   bit watch_binv_seen = 0;
   int watch_forward = 0;
+  longint unsigned watch_snoop_cycle = 0;
+  longint unsigned watch_binv_cycle = 0;
+  longint unsigned watch_ack_cycle = 0;
+  longint unsigned watch_forward_cycle = 0;
+  longint unsigned watch_wb_cycle = 0;
+  longint unsigned watch_answer_cycle = 0;
+  longint unsigned watch_read_cycle = 0;
+  logic [3:0] watch_answer = '0;
+
+  function automatic void watch_line(input line_addr_t addr, input bit victim, input string cause);
+    watch_addr = addr;
+    watch_victim = victim;
+    watch_cause = cause;
+    watch_binv_tag = -1;
+    watch_dirty_out = 0;
+    watch_binv_seen = 0;
+    watch_forward = 0;
+    watch_snoop_cycle = 0;
+    watch_binv_cycle = 0;
+    watch_ack_cycle = 0;
+    watch_forward_cycle = 0;
+    watch_wb_cycle = 0;
+    watch_answer_cycle = 0;
+    watch_read_cycle = 0;
+    watch_answer = '0;
+    watch_on = 1;
+  endfunction
 
   always @(posedge clk)
     if (watch_on && rst_n) begin
+      if (lnk_rx_hdr_valid && lnk_rx_hdr_vc == VC_SNP && hdr_addr(lnk_rx_hdr) == watch_addr)
+        watch_snoop_cycle = cycle;
       if (l2_rx_valid && l2_rx_ready && hdr_addr(l2_rx_hdr) == watch_addr && hdr_opcode(l2_rx_hdr) == L_EVICT)
         watch_dirty_out = l2_rx_hdr[HDR_DIRTY_BIT];
-      if (l2_rx_valid && l2_rx_ready && hdr_opcode(l2_rx_hdr) == L_BINV_ACK && hdr_tag(l2_rx_hdr) == watch_binv_tag)
+      if (l2_rx_valid && l2_rx_ready && hdr_opcode(l2_rx_hdr) == L_BINV_ACK && hdr_tag(l2_rx_hdr) == watch_binv_tag) begin
         watch_binv_tag = -1;
+        watch_ack_cycle = cycle;
+        if (l2_rx_hdr[HDR_DIRTY_BIT])
+          watch_dirty_out = 1;
+      end
       if (l2_tx_valid && l2_tx_ready && hdr_addr(l2_tx_hdr) == watch_addr) begin
+        if (watch_binv_tag >= 0 && hdr_opcode(l2_tx_hdr) == F_BINV)
+          bench_error($sformatf("second BINV of line 0x%012h reached the L2 behind the BINV of its %s (tag %0d), before the L2 answered it",
+                                watch_addr, watch_cause, watch_binv_tag));
+        else if (watch_binv_tag >= 0)
+          bench_error($sformatf("forwarded snoop of line 0x%012h reached the L2 behind the BINV of its %s (tag %0d), before the L2 answered it",
+                                watch_addr, watch_cause, watch_binv_tag));
         if (hdr_opcode(l2_tx_hdr) == F_BINV) begin
           watch_binv_tag = hdr_tag(l2_tx_hdr);
           watch_binv_seen = 1;
+          watch_binv_cycle = cycle;
         end else if (hdr_opcode(l2_tx_hdr) == F_SNP_INV || hdr_opcode(l2_tx_hdr) == F_SNP_DATA) begin
           watch_forward = watch_binv_seen ? 2 : 1;
-          if (watch_binv_tag >= 0)
-            bench_error($sformatf("forwarded snoop of line 0x%012h reached the L2 behind the BINV of its dirty EVICT (tag %0d), before the L2 answered it",
-                                  watch_addr, watch_binv_tag));
+          watch_forward_cycle = cycle;
         end
       end
       if (lnk_tx_hdr_valid && hdr_addr(lnk_tx_hdr) == watch_addr) begin
-        if (lnk_tx_hdr_vc == VC_DAT)
+        if (lnk_tx_hdr_vc == VC_REQ) begin
+          watch_read_cycle = cycle;
+          if (watch_dirty_out)
+            bench_error($sformatf("request %0d for line 0x%012h reached the host ahead of the WB of its %s",
+                                  hdr_opcode(lnk_tx_hdr), watch_addr, watch_cause));
+        end else if (hdr_opcode(lnk_tx_hdr) == G_WB) begin
+          watch_wb_cycle = cycle;
           watch_dirty_out = 0;
-        else if (lnk_tx_hdr_vc == VC_RSP && watch_dirty_out)
-          bench_error($sformatf("snoop answer %0d without data for line 0x%012h reached the host ahead of the WB of its dirty EVICT",
-                                hdr_opcode(lnk_tx_hdr), watch_addr));
+        end else begin
+          watch_answer = hdr_opcode(lnk_tx_hdr);
+          watch_answer_cycle = cycle;
+          if (lnk_tx_hdr_vc == VC_RSP && watch_dirty_out)
+            bench_error($sformatf("snoop answer %0d without data for line 0x%012h reached the host ahead of the WB of its %s",
+                                  hdr_opcode(lnk_tx_hdr), watch_addr, watch_cause));
+          if (watch_victim && watch_ack_cycle == 0)
+            bench_error($sformatf("snoop answer %0d for line 0x%012h left before the L2 answered the BINV of its %s",
+                                  hdr_opcode(lnk_tx_hdr), watch_addr, watch_cause));
+          if (watch_victim && hdr_opcode(lnk_tx_hdr) != G_RSP_I)
+            bench_error($sformatf("snoop to line 0x%012h, a %s, answered with opcode %0d, expected RSP_I",
+                                  watch_addr, watch_cause, hdr_opcode(lnk_tx_hdr)));
+          if (lnk_tx_hdr_vc == VC_DAT)
+            watch_dirty_out = 0;
+        end
       end
     end
 
@@ -2414,12 +2475,7 @@ module dcoh_tb;
       make_lines(owned, L2_M);
       foreach (owned[i])
         u_host.snoop(owned[i], H_SNP_INV);
-      watch_addr = lines[trial];
-      watch_binv_tag = -1;
-      watch_dirty_out = 0;
-      watch_binv_seen = 0;
-      watch_forward = 0;
-      watch_on = 1;
+      watch_line(lines[trial], 0, "dirty EVICT");
       if (offset < 0) begin
         u_l2.request(L_EVICT, lines[trial]);
         while (u_l2.state_of(lines[trial]) != L2_EVICTING)
@@ -2446,6 +2502,195 @@ module dcoh_tb;
     settings.l2_answer_delay_min = saved_delay_min;
     bench_note($sformatf("ecc: dirty EVICTs of hidden lines beside a SNP_DATA done: %0d snoops not forwarded, %0d forwarded ahead of the BINV, %0d behind it",
                          outcomes[0], outcomes[1], outcomes[2]));
+  endtask
+
+  // A full set of owned lines, then a ninth RD_OWN into it. Its lookup writes the victim's way EVICT,
+  // and an injection armed for that bank turns the write into a two-bit error, so the filter no longer
+  // shows the victim and forwards every snoop to the set. The L2 holds its port until the BINV is
+  // offered, so that the bench learns the victim and can write it first for a dirty case. The caller
+  // waits out the installs of earlier fills first, so that no other write takes the injection.
+  task automatic take_bad_victim(input int bank, input int set, input line_addr_t set_lines[$],
+                                 input line_addr_t displacing, input bit dirty, output line_addr_t victim);
+    real deadline;
+    bit known = 0;
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    reg_write(REG_ECC_INJECT, {29'd0, 1'(bank), 2'b11});
+    settings.hold_l2_ready = 1;
+    u_l2.request(L_RD_OWN, displacing);
+    deadline = $realtime + 2000.0;
+    while (!(l2_tx_valid === 1'b1 && hdr_opcode(l2_tx_hdr) == F_BINV) && $realtime < deadline)
+      @(negedge clk);
+    victim = hdr_addr(l2_tx_hdr);
+    foreach (set_lines[i])
+      known |= (set_lines[i] == victim);
+    if (!(l2_tx_valid === 1'b1 && hdr_opcode(l2_tx_hdr) == F_BINV) || !known)
+      bench_error($sformatf("ecc: RD_OWN into the full bank %0d set %0d offered no BINV of a line of the set", bank,
+                            set));
+    if (dirty) begin
+      u_l2.write(victim);
+      watch_line(victim, 1, "dirty victim");
+    end else
+      watch_line(victim, 1, "clean victim");
+  endtask
+
+  // the injection must have gone to the victim's way and nowhere else
+  task automatic expect_bad_victim_way(input int bank, input int set);
+    logic [31:0] value;
+    reg_read(REG_ECC_INJECT, value);
+    if (value[0] != 1'b0)
+      bench_error($sformatf("ecc: ECC_INJECT still armed after the conflict in bank %0d set %0d", bank, set));
+    reg_read(REG_ECC_LOG, value);
+    if (value[1:0] != 2'b11 || value[2] != 1'(bank) || value[10:3] != 8'(set))
+      bench_error($sformatf("ecc: ECC_LOG reads 0x%08h after a two-bit error in the victim way of bank %0d set %0d",
+                            value, bank, set));
+  endtask
+
+  // A host snoop to a victim whose way went bad, sent snoop_cycle cycles after the L2 took the BINV, or
+  // with a negative count that many cycles before, while the BINV waits at the port. The L2 answers
+  // the BINV answer_cycles after taking it. The snoop must wait for that answer, and for a dirty victim
+  // for its WB, and is then answered RSP_I. The L2 must see nothing of the line until it has answered
+  // the BINV.
+  task automatic ecc_victim_snoop(input int bank, input int set, input bit dirty, input logic [3:0] opcode,
+                                  input int snoop_cycle, input int answer_cycles);
+    line_addr_t set_lines[$];
+    line_addr_t displacing = fresh_line(bank, set);
+    line_addr_t victim;
+    int saved_delay = settings.l2_answer_delay;
+    int saved_delay_min = settings.l2_answer_delay_min;
+    real deadline;
+    string forward;
+    string answer;
+    string kind = dirty ? "dirty" : "clean";
+    string snoop_name = (opcode == H_SNP_INV) ? "SNP_INV" : "SNP_DATA";
+    string side = (snoop_cycle < 0) ? "before" : "after";
+    for (int way = 0; way < FILTER_WAYS; way++)
+      set_lines.push_back(fresh_line(bank, set));
+    make_lines(set_lines, L2_E);
+    drain(5000.0);
+    repeat (64) @(posedge clk);
+    settings.l2_answer_delay_min = answer_cycles;
+    settings.l2_answer_delay = answer_cycles;
+    take_bad_victim(bank, set, set_lines, displacing, dirty, victim);
+
+    if (snoop_cycle < 0) begin
+      u_host.snoop(victim, opcode);
+      while (!u_host.snoop_out(victim))
+        @(posedge clk);
+      repeat (-snoop_cycle) @(posedge clk);
+      settings.hold_l2_ready = 0;
+    end else begin
+      settings.hold_l2_ready = 0;
+      deadline = $realtime + 1000.0;
+      while (!watch_binv_seen && $realtime < deadline)
+        @(posedge clk);
+      repeat (snoop_cycle) @(posedge clk);
+      u_host.snoop(victim, opcode);
+    end
+    wait_snoop_done(victim, 5000.0);
+    wait_settled(displacing, 5000.0);
+    drain(10000.0);
+    watch_on = 0;
+    settings.l2_answer_delay = saved_delay;
+    settings.l2_answer_delay_min = saved_delay_min;
+    expect_bad_victim_way(bank, set);
+    if (watch_snoop_cycle == 0 || watch_ack_cycle == 0 || watch_snoop_cycle > watch_ack_cycle)
+      bench_error($sformatf("bench: the snoop to victim 0x%012h did not arrive while its BINV was out", victim));
+
+    if (watch_forward_cycle == 0)
+      forward = "not forwarded";
+    else if (watch_forward_cycle < watch_ack_cycle)
+      forward = $sformatf("forwarded %0d cycles after the BINV, before its answer", watch_forward_cycle - watch_binv_cycle);
+    else
+      forward = "forwarded after the BINV's answer";
+    if (watch_answer_cycle == 0)
+      answer = "never answered";
+    else
+      answer = $sformatf("answered %s %0d cycles after the BINV's answer",
+                         (watch_answer == G_RSP_I) ? "RSP_I" : $sformatf("with opcode %0d", watch_answer),
+                         longint'(watch_answer_cycle) - longint'(watch_ack_cycle));
+    if (dirty && watch_answer_cycle != 0 && watch_wb_cycle != 0)
+      answer = {answer, $sformatf(", %0d after the WB", longint'(watch_answer_cycle) - longint'(watch_wb_cycle))};
+    bench_note($sformatf("ecc: %s victim in bank %0d set %0d, %s %0d cycles %s the BINV, L2 answers in %0d: %s, %s",
+                         kind, bank, set, snoop_name, (snoop_cycle < 0) ? -snoop_cycle : snoop_cycle, side,
+                         answer_cycles, forward, answer));
+  endtask
+
+  // The request side of the same case. The gateway has no DAT credit, so the WB of a dirty victim waits
+  // after the L2 has answered its BINV. The L2 then reads the victim again, and the read must not reach
+  // the host ahead of that WB, or the host would answer from stale memory. Dirty EVICTs in the other
+  // bank use up the gateway's DAT credits first, and their WB_ACKs free every write-back slot.
+  task automatic ecc_victim_read(input int bank, input int set, input logic [3:0] read_opcode);
+    line_addr_t set_lines[$];
+    line_addr_t spent[$];
+    line_addr_t displacing = fresh_line(bank, set);
+    line_addr_t victim;
+    int saved_delay = settings.l2_answer_delay;
+    int saved_delay_min = settings.l2_answer_delay_min;
+    real deadline;
+    string order;
+    string read_name = (read_opcode == L_RD_OWN) ? "RD_OWN" : "RD_SHARED";
+    for (int way = 0; way < FILTER_WAYS; way++)
+      set_lines.push_back(fresh_line(bank, set));
+    for (int i = 0; i < u_host.gateway_credits[2]; i++)
+      spent.push_back(fresh_line(1 - bank, 240 + i));
+    make_lines(set_lines, L2_E);
+    make_lines(spent, L2_M);
+    drain(5000.0);
+    settings.hold_dat_credits = 1;
+    foreach (spent[i])
+      u_l2.request(L_EVICT, spent[i]);
+    deadline = $realtime + 3000.0;
+    while ((u_host.gateway_credits[2] != 0 || u_host.writebacks_out.size() != 0) && $realtime < deadline)
+      @(negedge clk);
+    if (u_host.gateway_credits[2] != 0)
+      bench_error($sformatf("bench: the gateway still holds %0d DAT credits", u_host.gateway_credits[2]));
+    repeat (64) @(posedge clk);
+
+    settings.l2_answer_delay_min = 40;
+    settings.l2_answer_delay = 40;
+    take_bad_victim(bank, set, set_lines, displacing, 1, victim);
+    settings.hold_l2_ready = 0;
+    deadline = $realtime + 1000.0;
+    while (watch_ack_cycle == 0 && $realtime < deadline)
+      @(posedge clk);
+    u_l2.request(read_opcode, victim);
+    wait_ns(1500.0);
+    if (watch_wb_cycle != 0)
+      bench_error($sformatf("bench: the WB of victim 0x%012h left while the gateway had no DAT credit", victim));
+    settings.hold_dat_credits = 0;
+    wait_settled(victim, 5000.0);
+    wait_settled(displacing, 5000.0);
+    drain(10000.0);
+    watch_on = 0;
+    settings.l2_answer_delay = saved_delay;
+    settings.l2_answer_delay_min = saved_delay_min;
+    expect_bad_victim_way(bank, set);
+
+    if (watch_read_cycle == 0 || watch_wb_cycle == 0)
+      order = $sformatf("read on the link %0d, WB on the link %0d", watch_read_cycle != 0, watch_wb_cycle != 0);
+    else if (watch_read_cycle < watch_wb_cycle)
+      order = $sformatf("the read reached the host %0d cycles ahead of the WB", watch_wb_cycle - watch_read_cycle);
+    else
+      order = $sformatf("the read reached the host %0d cycles after the WB", watch_read_cycle - watch_wb_cycle);
+    bench_note($sformatf("ecc: %s of a dirty victim in bank %0d set %0d while its WB waited for a DAT credit: %s",
+                         read_name, bank, set, order));
+  endtask
+
+  // Both sides of a victim whose way took a two-bit error, in both banks. In the final revision
+  // VICTIM_CTRL[0] = 0 sends every set conflict down the base path, which these rules bind. The base
+  // has no register at that address and ignores the writes.
+  task automatic ecc_bad_victim();
+    localparam logic [11:0] VICTIM_CTRL = 12'h024;
+    int snoop_cycles[16] = '{0, 1, 2, 4, 8, 12, 20, 30, -6, 3, 6, 16, 25, 40, 60, 90};
+    int answer_cycles[16] = '{30, 40, 50, 60, 30, 120, 60, 90, 40, 30, 80, 70, 100, 60, 120, 120};
+    reg_write(VICTIM_CTRL, 32'h0);
+    for (int trial = 0; trial < 16; trial++)
+      ecc_victim_snoop(trial % 2, 2 + trial, (trial / 2) % 2 != 0, ((trial / 4) % 2 != 0) ? H_SNP_INV : H_SNP_DATA,
+                       snoop_cycles[trial], answer_cycles[trial]);
+    ecc_victim_read(0, 18, L_RD_SHARED);
+    ecc_victim_read(1, 19, L_RD_OWN);
+    reg_write(VICTIM_CTRL, 32'h1);
+    reg_write(REG_ECC_CLEAR, 32'h1);
   endtask
 
   // Eight reads fill one set with ways that hold two-bit errors. A ninth read into the set must still
