@@ -1725,6 +1725,8 @@ module dcoh_tb;
     settings.snoop_bank = -1;
     flood_miss_rate();
     flood_bypass();
+    flood_busy_l2(1);
+    flood_busy_l2(200);
   endtask
 
   // Snoop misses that the L2 never asked for, sent back to back to one bank with 63 host credits
@@ -2019,6 +2021,161 @@ module dcoh_tb;
     burst_rounds('{44}, 3, 32'h3, "bursts to one set with a two-bit error");
     mixed_on_sets('{40, 41}, 3000.0);
     settings.host_latency_ns = saved_latency;
+  endtask
+
+  // Waits at the ports, each snoop from its arrival on the link to its answer and each L2 read or
+  // upgrade from the fabric port to the host. Every wait must be finite, and the bench holds each to
+  // WAIT_BOUND cycles while it watches.
+  localparam int WAIT_BOUND = 2000;
+  bit bound_on = 0;
+  longint unsigned bound_snoop_cycle[int];
+  line_addr_t bound_snoop_line[int];
+  longint unsigned bound_request_cycle[line_addr_t];
+  longint unsigned bound_snoop_worst = 0;
+  longint unsigned bound_request_worst = 0;
+  int unsigned bound_snoops = 0;
+  int unsigned bound_requests = 0;
+  int unsigned bound_late = 0;
+
+  function automatic void clear_bounds();
+    bound_snoop_cycle.delete();
+    bound_snoop_line.delete();
+    bound_request_cycle.delete();
+    bound_snoop_worst = 0;
+    bound_request_worst = 0;
+    bound_snoops = 0;
+    bound_requests = 0;
+    bound_late = 0;
+  endfunction
+
+  function automatic void check_bounds();
+    int late_snoops[$];
+    line_addr_t late_requests[$];
+    foreach (bound_snoop_cycle[id])
+      if (cycle - bound_snoop_cycle[id] > WAIT_BOUND)
+        late_snoops.push_back(id);
+    foreach (bound_request_cycle[addr])
+      if (cycle - bound_request_cycle[addr] > WAIT_BOUND)
+        late_requests.push_back(addr);
+    foreach (late_snoops[i]) begin
+      bench_error($sformatf("snoop id %0d to line 0x%012h not answered within %0d cycles of its arrival",
+                            late_snoops[i], bound_snoop_line[late_snoops[i]], WAIT_BOUND));
+      bound_snoop_cycle.delete(late_snoops[i]);
+      bound_late++;
+    end
+    foreach (late_requests[i]) begin
+      bench_error($sformatf("L2 request to line 0x%012h not sent to the host within %0d cycles of its arrival",
+                            late_requests[i], WAIT_BOUND));
+      bound_request_cycle.delete(late_requests[i]);
+      bound_late++;
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (bound_on && rst_n) begin
+      if (lnk_rx_hdr_valid && lnk_rx_hdr_vc == VC_SNP) begin
+        bound_snoop_cycle[hdr_tag(lnk_rx_hdr)] = cycle;
+        bound_snoop_line[hdr_tag(lnk_rx_hdr)] = hdr_addr(lnk_rx_hdr);
+      end
+      if (l2_rx_valid && l2_rx_ready && hdr_opcode(l2_rx_hdr) inside {L_RD_SHARED, L_RD_OWN, L_UPGRADE})
+        bound_request_cycle[hdr_addr(l2_rx_hdr)] = cycle;
+      if (lnk_tx_hdr_valid && lnk_tx_hdr_vc == VC_REQ && bound_request_cycle.exists(hdr_addr(lnk_tx_hdr))) begin
+        if (cycle - bound_request_cycle[hdr_addr(lnk_tx_hdr)] > bound_request_worst)
+          bound_request_worst = cycle - bound_request_cycle[hdr_addr(lnk_tx_hdr)];
+        bound_request_cycle.delete(hdr_addr(lnk_tx_hdr));
+        bound_requests++;
+      end
+      if (lnk_tx_hdr_valid && (lnk_tx_hdr_vc == VC_RSP || (lnk_tx_hdr_vc == VC_DAT && hdr_opcode(lnk_tx_hdr) != G_WB))
+          && bound_snoop_cycle.exists(hdr_tag(lnk_tx_hdr))) begin
+        if (cycle - bound_snoop_cycle[hdr_tag(lnk_tx_hdr)] > bound_snoop_worst)
+          bound_snoop_worst = cycle - bound_snoop_cycle[hdr_tag(lnk_tx_hdr)];
+        bound_snoop_cycle.delete(hdr_tag(lnk_tx_hdr));
+        bound_snoops++;
+      end
+      if (cycle % 16 == 0)
+        check_bounds();
+    end
+
+  // The host answers each read host_cycles after it arrives and returns every credit at once, and the
+  // L2 reads a new line whenever it has a credit, over both banks and all sets in turn. Among the first
+  // reads is X, which the L2 gets shared. About 2,000 cycles later the host snoops X, and then every 50
+  // cycles the oldest line that the L2 still holds, for 6,000 cycles while the reads go on. Every snoop
+  // must be answered and every read sent within the bound, though the L2 never leaves a credit unused.
+  task automatic flood_busy_l2(input int host_cycles);
+    localparam int X_READ = 40;
+    localparam int FIRST_SNOOP = 2028;
+    localparam int SNOOP_SPACING = 50;
+    localparam int SNOOP_CYCLES = 6000;
+    line_addr_t x = fresh_line(1, 77);
+    line_addr_t reads[$];
+    longint unsigned x_out = 0;
+    longint unsigned x_answered = 0;
+    bit shared_only;
+    int next_pick = 0;
+    int creditless = 0;
+    int edges = 0;
+    quiet();
+    drain(20000.0);
+    settings.host_latency_ns = host_cycles * period_ns;
+    settings.host_req_credits = 63;
+    settings.host_rsp_credits = 63;
+    settings.host_dat_credits = 63;
+    settings.host_credit_delay = 0;
+    settings.l2_answer_delay_min = 0;
+    settings.l2_answer_delay = 3;
+    start_gateway(0);
+    clear_bounds();
+    bound_on = 1;
+    hold_shared_grants();
+    shared_only = 1;
+
+    while (edges < FIRST_SNOOP + SNOOP_CYCLES) begin
+      while (u_l2.directed.size() < 2) begin
+        reads.push_back(fresh_line(reads.size() % 2, (reads.size() / 2) % FILTER_SETS));
+        u_l2.request(L_RD_SHARED, reads[$]);
+      end
+      if (edges == X_READ)
+        u_l2.request(L_RD_SHARED, x);
+      @(posedge clk);
+      edges++;
+      creditless += (u_l2.credits == 0);
+      if (shared_only && u_l2.state_of(x) == L2_S && !u_l2.pending(x)) begin
+        release_shared_grants();
+        shared_only = 0;
+      end
+
+      // X first, then the oldest lines that the L2 holds
+      if (edges == FIRST_SNOOP)
+        u_host.snoop(x, H_SNP_DATA);
+      else if (edges > FIRST_SNOOP && edges % SNOOP_SPACING == 0)
+        for (int tries = 0; tries < reads.size(); tries++) begin
+          line_addr_t addr = reads[next_pick];
+          next_pick = (next_pick + 1) % reads.size();
+          if (u_l2.state_of(addr) != L2_I && !u_l2.pending(addr) && !u_host.snoop_out(addr)) begin
+            u_host.snoop(addr, H_SNP_DATA);
+            break;
+          end
+        end
+      if (x_out == 0 && u_host.snoop_out(x))
+        x_out = cycle;
+      if (x_out != 0 && x_answered == 0 && !u_host.snoop_out(x))
+        x_answered = cycle;
+    end
+    if (shared_only)
+      release_shared_grants();
+    drain(30000.0);
+    if (x_out != 0 && x_answered == 0 && !u_host.snoop_out(x))
+      x_answered = cycle;
+    check_bounds();
+    bound_on = 0;
+    foreach (bound_snoop_cycle[id])
+      bench_error($sformatf("snoop id %0d to line 0x%012h never answered", id, bound_snoop_line[id]));
+    foreach (bound_request_cycle[addr])
+      bench_error($sformatf("L2 request to line 0x%012h never sent to the host", addr));
+    bench_note($sformatf("flood: host answering in %0d cycles, the L2 held no credit in %0d%% of %0d cycles; %0d reads sent, the longest after %0d cycles; %0d snoops answered, the longest after %0d cycles; the snoop to X answered after %0d cycles; %0d waits beyond %0d cycles",
+                         host_cycles, creditless * 100 / edges, edges, bound_requests, bound_request_worst,
+                         bound_snoops, bound_snoop_worst, x_answered - x_out, bound_late, WAIT_BOUND));
+    settings.host_latency_ns = 400.0;
   endtask
 
   // single and double errors planted through ECC_INJECT
