@@ -614,6 +614,14 @@ package dcoh_ref_model_pkg;
       return "";
     endfunction
 
+    // A snoop that arrived while its line was being given up may reach the L2 once the L2 has answered
+    // the BINV and any dirty line has left as a WB. Beside a two-bit error in the set it then does, and
+    // the L2 answers that it holds nothing.
+    function void give_up_done(line_record line);
+      if (line.snoop != null && line.binv_tag < 0 && line.pulled.size() == 0)
+        line.snoop.arrived_giving_up = 0;
+    endfunction
+
     // L2 to gateway: back-invalidate answers
     function string l2_binv_ack(int tag, bit dirty, line_t data);
       line_record line;
@@ -631,6 +639,7 @@ package dcoh_ref_model_pkg;
       end
       line.evicted_dirty = 0;
       set_hold(line, HOLD_I);
+      give_up_done(line);
       return "";
     endfunction
 
@@ -655,6 +664,7 @@ package dcoh_ref_model_pkg;
         line.evict_writebacks_open++;
       line.memory = version;
       counts.writebacks++;
+      give_up_done(line);
       if (data !== line_data(addr, version))
         return {"writeback: ", data_mismatch(addr, data, line_data(addr, version))};
       return "";
