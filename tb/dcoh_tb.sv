@@ -2982,11 +2982,19 @@ module dcoh_tb;
     repeat (8) @(posedge clk);
   endtask
 
+  // An entry can return its L2 credit before its install reaches the array, so idle does not mean
+  // the install was counted. Read again until the count is reached, for at most 400 cycles.
   task automatic expect_corrected(input string what, input int unsigned expected);
     logic [31:0] corrected;
     logic [31:0] uncorrectable;
-    reg_read(REG_CNT + 12'(4 * EV_ECC_CORRECTED), corrected);
-    reg_read(REG_CNT + 12'(4 * EV_ECC_UNCORRECTABLE), uncorrectable);
+    real deadline = $realtime + 400 * period_ns;
+    forever begin
+      reg_read(REG_CNT + 12'(4 * EV_ECC_CORRECTED), corrected);
+      reg_read(REG_CNT + 12'(4 * EV_ECC_UNCORRECTABLE), uncorrectable);
+      if (corrected >= expected || uncorrectable != 0 || $realtime > deadline)
+        break;
+      repeat (4) @(posedge clk);
+    end
     if (corrected != expected || uncorrectable != 0)
       bench_error($sformatf("%s: CNT[12], CNT[13] read %0d, %0d, expected %0d, 0", what, corrected, uncorrectable,
                             expected));
