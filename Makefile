@@ -91,7 +91,7 @@ place-report: $(LAYOUT)/place_report.txt
 check_floorplan = LAYOUT_TCL="$(pnr_run)" scripts/check_floorplan
 check-floorplan: $(RESULTS)/3_place.odb
 	$(if $(CI_RUN),scripts/listed_miss floorplan:base:utilization '^FAIL: utilization off its target') \
-	$(check_floorplan) $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
+	env $(check_floorplan) $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 	scripts/slvt_share $(LAYOUT)/placed.def
 
 # Each bad input must fail its check with the line that names it.
