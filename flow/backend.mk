@@ -38,6 +38,7 @@ cts_settings := $(call tree_settings,$(CTS_BUFFERS))
 # global and detailed routing, filler cells
 route_settings := $(corner_settings) \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_post.tcl \
   MIN_CLK_ROUTING_LAYER=M4 \
   ROUTE_LAYER_ADJUSTMENTS='M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15' \
   DETAILED_ROUTE_END_ITERATION=64
@@ -105,7 +106,8 @@ $(RESULTS)/5_1_grt.odb: $(OUT)/sums/grt.sum
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(eval $(call content_sum,route,$(RESULTS)/5_1_grt.odb $(OUT)/sums/route.settings tools/tools.mk))
+$(eval $(call content_sum,route,$(RESULTS)/5_1_grt.odb flow/route_post.tcl flow/route_clean.tcl $(OUT)/sums/route.settings \
+  tools/tools.mk))
 
 $(RESULTS)/5_route.odb: $(OUT)/sums/route.sum
 	$(orfs) $(route_settings) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -145,7 +147,7 @@ $(RESULTS)/6_final_extracted.spef: $(RESULTS)/6_final.odb flow/extract.tcl
 	$(call extract,$(RESULTS)/6_final.def,$@)
 
 # ECO on the routed database, then its own final reports
-$(eval $(call content_sum,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final_extracted.spef flow/eco.tcl $(FINAL_SCRIPTS) \
+$(eval $(call content_sum,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final_extracted.spef flow/eco.tcl flow/route_clean.tcl $(FINAL_SCRIPTS) \
   $(LAYOUT)/bumps.tsv $(OUT)/sums/eco.settings tools/tools.mk))
 
 $(ECO_RESULTS)/6_final.odb: $(OUT)/sums/eco.sum

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] route_clean.tcl]
 
 # routed design, both corners
 source_env_var_if_exists PLATFORM_TCL
@@ -108,22 +109,7 @@ if {[dict size $touched]} {
   }
   detailed_route {*}$route_args
 
-  # A route that stops with violations left goes on from its own wires when called again.
-  proc route_violations {report} {
-    set channel [open $report]
-    set count [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    return $count
-  }
-  set calls 1
-  while {[set left [route_violations $::env(REPORTS_DIR)/7_eco_route_drc.rpt]] > 0 && $calls < 4} {
-    puts "eco: $left violations left after routing call $calls, calling again"
-    detailed_route {*}$route_args
-    incr calls
-  }
-  if {$left > 0} {
-    utl::error FLW 81 "eco: $left router violations left after $calls calls"
-  }
+  route_until_clean $::env(REPORTS_DIR)/7_eco_route_drc.rpt $route_args eco
 }
 
 filler_placement $::env(FILL_CELLS)

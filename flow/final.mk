@@ -154,7 +154,8 @@ $(FINAL_RESULTS)/5_1_grt.odb: $(FINAL)/sums/grt.sum
 
 final-grt: $(FINAL_RESULTS)/5_1_grt.odb
 
-$(eval $(call final_sum,route,$(FINAL_RESULTS)/5_1_grt.odb $(OUT)/sums/route.settings tools/tools.mk))
+$(eval $(call final_sum,route,$(FINAL_RESULTS)/5_1_grt.odb flow/route_post.tcl flow/route_clean.tcl \
+  $(OUT)/sums/route.settings tools/tools.mk))
 
 $(FINAL_RESULTS)/5_route.odb: $(FINAL)/sums/route.sum
 	$(final_orfs) FLOW_VARIANT=final $(route_settings) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -210,7 +211,7 @@ $(FINAL_RESULTS)/6_final_eco.sdc: $(FINAL)/sums/eco_sdc.sum
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_sdc.tcl RUN_LOG_NAME_STEM=6_eco_sdc run
 
 $(eval $(call final_sum,eco,$(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final_extracted.spef \
-  $(FINAL_RESULTS)/6_final_eco.sdc flow/eco.tcl \
+  $(FINAL_RESULTS)/6_final_eco.sdc flow/eco.tcl flow/route_clean.tcl \
   $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv $(FINAL)/sums/eco.settings tools/tools.mk))
 
 $(FINAL_ECO_RESULTS)/6_final.odb: $(FINAL)/sums/eco.sum
