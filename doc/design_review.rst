@@ -916,3 +916,59 @@ RTL of release 1.1 in both revisions at N = 50 and 16.
        next write to its own word.
      - ``ecc_corrected_until_write``: an update of another word leaves
        the count going, and a write to the error's own word stops it
+
+Release 1.3
+-----------
+
+Two faults of the signed-off release 1.2 were mended together in both
+revisions. Each has a bench case that fails on the RTL of release 1.2 and
+passes on the mended RTL, in both revisions at N = 50 and 16: the victim
+cases are in the ``ecc`` run (the final revision runs them with
+``VICTIM_CTRL[0]`` = 0, on the base path), and the sustained-traffic case is
+in the ``flood`` run. The second fault led to a reading of every pick among
+waiting entries in both revisions, which found the lookup, fill,
+back-invalidate and writeback picks open to the same starvation (R13-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13-1
+     - A set conflict takes a victim whose ``EVICT`` way takes a two-bit
+       error as it is written. A snoop to the victim then misses in the
+       filter, is forwarded for the bad way and reaches the L2 while the
+       victim's ``BINV`` is unanswered; a read of a dirty victim whose
+       ``WB`` waits can likewise go to the host first. The victim's line
+       is held only by its way, and the tracker matched snoops and
+       requests against its entries' own lines only.
+     - serious
+     - While a victim of a set is out (its write-back slot, until a clean
+       answer or the ``WB`` has left), a snoop that misses beside a bad way
+       joins the victim's entry and a lookup that would go on waits
+       (Error correction, ordering rule 9).
+     - ``ecc`` run, victim cases (clean and dirty victims, ``SNP_DATA``
+       and ``SNP_INV``, both banks, snoops before and inside the ``BINV``
+       window, and reads of a dirty victim whose ``WB`` waits)
+   * - R13-2
+     - With a host that answers in a cycle and an L2 that keeps every
+       credit in use, the completion sequencer's lowest-first pick serves
+       low entries as fast as they come back, and a high entry waits in
+       ``COMPLETE`` with its credit and its joined snoops for as long as
+       the traffic lasts. The lookup pick (woken entries always ahead of
+       first lookups, then lowest first), the fill and ``BINV`` picks
+       against an L2 that takes beats slowly, the writeback pick (behind
+       every host request, then lowest first) and the victim buffer's
+       ``BINV`` and writeback picks have the same form.
+     - serious
+     - Each lowest-first pick takes turns (``dcoh_turn``), first lookups
+       and woken entries alternate, and a writeback has the port after
+       each request that left while it waited; the specification states
+       each pick's bound (Ordering and flow control).
+     - ``flood`` run, sustained-traffic case with a one-cycle and a
+       200-cycle host (every snoop answered and every read sent within
+       2,000 cycles)

@@ -400,11 +400,13 @@ the partner's answer.
      - round-robin from the last one sent
      - N - 1 requests
    * - completion sequencer (install, replays, retire)
-     - lowest entry with turns; the running entry does not wait
+     - lowest entry with turns, picked a cycle ahead; the running entry
+       does not wait
      - 2N sequences
    * - filter lookup
      - first lookups (oldest first) and woken entries alternate while both
-       wait; woken entries lowest first with turns
+       wait (whether woken entries wait is taken from a flop); woken
+       entries lowest first with turns
      - 4N lookups (woken entry), 1 lookup (first lookup at the head)
    * - fill or grant, ``BINV``
      - lowest entry with turns
