@@ -1748,7 +1748,9 @@ The entry lifetime runs add these.
   ``BINV`` is out, which its ``EVICT`` way did already for the victim's own
   line.
 * An entry that looks up again after a wait goes ahead of the queue of
-  first lookups. Entry lifetime allows that, and the argument for the
+  first lookups. The RTL alternates the two while both wait (Ordering and
+  flow control), so the models cover the order that gives first lookups
+  the least room. Entry lifetime allows either, and the argument for the
   ``EVICT`` slots holds in either order.
 * R1 allocates only an entry that was ``FREE`` at the start of the cycle,
   so a request waiting in R1 allocates in the cycle after the retire, and it
@@ -2260,7 +2262,7 @@ that finds a victim way of the full-buffer path ends there as in the base.
 that every lookup of a request allocated after an ``EVICT`` slot is loaded
 after the slot's lookup, which the slot's missing R1 compare relies on.
 Take a clean ``EVICT`` of line A in a slot, and a read of B in A's set that
-looks up again after a wait, which goes ahead of the first lookups and
+looks up again after a wait, which can go ahead of the first lookups and
 takes A as a victim before the slot's lookup has gone. The L2 then reads A
 again. With an R1 match the read would wait at R1 outside the queue of
 first lookups, look up ahead of the slot once the clean ``BINV_ACK`` freed
