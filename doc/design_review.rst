@@ -951,9 +951,10 @@ back-invalidate and writeback picks open to the same starvation (R13-2).
        answer or the ``WB`` has left), a snoop that misses beside a bad way
        joins the victim's entry and a lookup that would go on waits
        (Error correction, ordering rule 9).
-     - ``ecc`` run, victim cases (clean and dirty victims, ``SNP_DATA``
-       and ``SNP_INV``, both banks, snoops before and inside the ``BINV``
-       window, and reads of a dirty victim whose ``WB`` waits)
+     - ``ecc_victim_snoop`` (clean and dirty victims, ``SNP_DATA`` and
+       ``SNP_INV``, both banks, snoops before and inside the ``BINV``
+       window) and ``ecc_victim_read`` (reads of a dirty victim whose
+       ``WB`` waits, which pass on release 1.2 too)
    * - R13-2
      - With a host that answers in a cycle and an L2 that keeps every
        credit in use, the completion sequencer's lowest-first pick serves
@@ -969,6 +970,5 @@ back-invalidate and writeback picks open to the same starvation (R13-2).
        and woken entries alternate, and a writeback has the port after
        each request that left while it waited; the specification states
        each pick's bound (Ordering and flow control).
-     - ``flood`` run, sustained-traffic case with a one-cycle and a
-       200-cycle host (every snoop answered and every read sent within
-       2,000 cycles)
+     - ``flood_busy_l2`` with a one-cycle and a 200-cycle host (every
+       snoop answered and every read sent within 2,000 cycles)

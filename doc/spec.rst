@@ -1749,9 +1749,9 @@ The entry lifetime runs add these.
   line.
 * An entry that looks up again after a wait goes ahead of the queue of
   first lookups. The RTL alternates the two while both wait (Ordering and
-  flow control), so the models cover the order that gives first lookups
-  the least room. Entry lifetime allows either, and the argument for the
-  ``EVICT`` slots holds in either order.
+  flow control), so a first lookup that goes ahead of a waiting entry is an
+  order that the models do not have. Entry lifetime allows either, and the
+  argument for the ``EVICT`` slots holds in either order.
 * R1 allocates only an entry that was ``FREE`` at the start of the cycle,
   so a request waiting in R1 allocates in the cycle after the retire, and it
   matches rule 3 against the tracker after that cycle's retires, as before.
