@@ -183,23 +183,17 @@ FINAL_ECO_HOLD_MARGIN ?= 6
 # 3 ps at the inputs and 6 ps elsewhere the ECO routed clean and sign-off read +2.4 ps at FF, on
 # those inputs (run record Input-port hold of the final revision).
 FINAL_ECO_PORT_HOLD_MARGIN ?= 3
-# Setup margin of the ECO's repair, in ps. Routing the final revision's hold buffers again takes up to
-# about 15 ps from the worst setup paths (release 1.3: -3.2 ps before the ECO, repaired to 0, -9.9 ps
-# after its route; repaired to 12 ps, +1.9 ps after it), so the repair leaves room for that; at 20 ps
-# the routed ECO reads +3.0 ps.
-FINAL_ECO_SETUP_MARGIN ?= 20
 final_eco_settings := $(route_settings) \
   ECO_INPUT_DB=$(FINAL_RESULTS)/6_final.odb \
   ECO_INPUT_SDC=$(FINAL_RESULTS)/6_final_eco.sdc \
   ECO_SPEF=$(FINAL_RESULTS)/6_final_extracted.spef \
   ECO_SPEF_DIR=$(FINAL_ECO_SPEF_DIR) \
-  HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN) \
-  SETUP_SLACK_MARGIN=$(FINAL_ECO_SETUP_MARGIN)
+  HOLD_SLACK_MARGIN=$(FINAL_ECO_HOLD_MARGIN)
 
 $(shell mkdir -p $(FINAL)/sums)
 $(FINAL)/sums/eco.settings: FORCE
 	$(file >$@.new,$(value final_eco_settings)$(value final_settings) FINAL_ECO_HOLD_MARGIN=$(FINAL_ECO_HOLD_MARGIN) \
-	  FINAL_ECO_PORT_HOLD_MARGIN=$(FINAL_ECO_PORT_HOLD_MARGIN) FINAL_ECO_SETUP_MARGIN=$(FINAL_ECO_SETUP_MARGIN))
+	  FINAL_ECO_PORT_HOLD_MARGIN=$(FINAL_ECO_PORT_HOLD_MARGIN))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FINAL_RESULTS)/6_final_extracted.spef: $(FINAL_RESULTS)/6_final.odb flow/extract.tcl
