@@ -2399,7 +2399,16 @@ module dcoh_tb;
     reg_write(REG_ECC_INJECT, {29'd0, addr[0], 2'b11});
     wait_settled(addr, 5000.0);
     release_shared_grants();
-    reg_read(REG_ECC_INJECT, value);
+
+    // The install follows the fill by a few cycles, and may come after the entry has returned its
+    // credit, so read again until the injection is used, for at most 400 cycles.
+    deadline = $realtime + 400 * period_ns;
+    forever begin
+      reg_read(REG_ECC_INJECT, value);
+      if (value[0] == 1'b0 || $realtime > deadline)
+        break;
+      repeat (4) @(posedge clk);
+    end
     if (value[0] != 1'b0)
       bench_error($sformatf("ECC_INJECT still armed after the install of line 0x%012h", addr));
   endtask
