@@ -88,3 +88,10 @@ signoff-13,2026-12-26,3970b12,signoff,0.0040,0.0,0.0034,,,,2026-12-26-release12.
 signoff-14,2026-12-26,d52f8da,signoff,0.0040,0.0,0.0034,,0,18613,2026-12-26-release12.rst
 release12-base,2026-12-26,e0fe647,signoff,0.0307,0.0,0.0056,,0,16737,2026-12-26-release12.rst
 ci-9,2026-12-26,861b432,ci,,,,,,,2026-12-26-release12.rst
+trial13-1,2026-12-26,,route,-0.1225,-3.8615,,,,,2026-12-26-release13.rst
+trial13-2,2026-12-26,,eco,0.0067,0.0,0.0063,,0,,2026-12-26-release13.rst
+signoff-15,2026-12-26,948bb6a,signoff,,,,,55,,2026-12-26-release13.rst
+trial13-3,2026-12-26,f380313,eco,-0.0099,-0.0185,0.0031,,0,,2026-12-26-release13.rst
+ci-10,2026-12-26,f380313,ci,0.0048,0.0,0.0010,,0,,2026-12-26-release13.rst
+trial13-4,2026-12-26,f380313,eco,0.0019,0.0,0.0039,,0,,2026-12-26-release13.rst
+trial13-5,2026-12-26,e6cb2d9,eco,0.0030,0.0,0.0036,,0,,2026-12-26-release13.rst
