@@ -180,14 +180,14 @@ paths in the snoop table at +6.3 ps, so the base leaves at least 6.3 ps
 inside the block. In the final revision the ECO counts the port delays
 from the register that sign-off picks at the fast corner on the routed
 layout, and repairs the input ports to 3 ps and every other path to 6 ps
-(run record Input-port hold of the final revision): sign-off reads +3.4 ps
-at FF on the L2 data inputs (run ``signoff-14``). The five worst hold
-paths of ``clk`` in that run are all such inputs (+3.4 to +5.1 ps), and
-the AHB inputs read +5.9 ps, so the final revision leaves at least 5.1 ps
-of hold inside the block for flat timing at the level above (sign-off's
-report lists no register-to-register path), and its inputs hold against
-the port budget (earliest arrival at the mean clock arrival) with 3.4 ps
-to spare.
+(run record Input-port hold of the final revision): sign-off reads +1.0 ps
+at FF on the link data inputs (run ``signoff-17``, release 1.3). The five
+worst hold paths of ``clk`` in that run are all such inputs (+1.0 to
++1.5 ps), and the AHB inputs read +6.0 ps, so the final revision leaves at
+least 1.5 ps of hold inside the block for flat timing at the level above
+(sign-off's report lists no register-to-register path among them), and its
+inputs hold against the port budget (earliest arrival at the mean clock
+arrival) with 1.0 ps to spare.
 
 The Liberty views are written one corner to a session (slow: SS,
 0.63 V, 100 C; fast: FF), since with both corners loaded the fast view took

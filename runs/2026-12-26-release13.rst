@@ -182,3 +182,38 @@ at the RTL freeze (base) and from the drop's estimates (final); nothing is
 padded or cut to meet them, and the layouts route and close timing. Both
 misses are listed as open (``tb/pending``); CI leaves them open and
 ``make signoff`` fails them.
+
+Whole sign-off
+--------------
+
+``make signoff`` in a fresh checkout of ``265b0b9`` (run ``signoff-16``)
+stopped when the disk filled: every part after the builds failed on an I/O
+error, and the final revision's build with them. It has no verdict. The
+working folders of earlier runs were removed, and ``make signoff THREADS=4
+SIGNOFF_CONFIGS="dcoh_final dcoh"`` ran again in a fresh checkout of
+``19f5d35`` (run ``signoff-17``), the final revision first. Both builds
+passed, and every own check passed but the two utilization checks of each
+revision (listed open). So that the base would end in time, the sign-off
+command's base run was started by hand in the same checkout, with the same
+arguments and its own output folder, while the final revision's run was
+ending, and the make was stopped before it started a second one.
+
+The final revision read SIGNOFF FAIL with 28 groups passing and one
+failing, ``electrical``: four pins over the slew limit of 0.32 ns in every
+mode and corner, the worst two the inputs of hold buffers that the ECO
+added (``hold65709/A`` 0.565 ns and ``hold28440/A`` 0.503 ns at SS)::
+
+   fail slew/func/SS: 4 pins over; worst hold65709/A 0.5646 ns (at most 0.32), hold28440/A 0.5027 ns (at most 0.32)
+
+Its slack, routing, DRC, LVS, IR, power, bench, coverage and mutant groups
+passed: setup +4.8 ps at SS, hold +1.0 ps at FF (link data inputs),
+93,630 cells, SLVT 21.1%, port registers 44.1 ps (slow) and 34.7 ps (fast)
+from the clock's mean against 44.3, IR 1.80% and 2.25%, 233.1 mW, coverage
+99.5% and 99.0%, mutants 26 of 30 and 17 of 20. The ECO repairs slew and
+load before its timing repair and not after it, so nothing looked at the
+buffers' input nets once the hold buffers were in. A second slew repair
+after the timing repair (run ``trial13-6``, ``eco.tcl`` of ``19f5d35`` with
+that one step added) mended the four pins in the flow but left setup at
+-52 ps in the flow's report, and there was no time left for a whole
+sign-off of a changed layout, so the committed flow is the one that
+``signoff-17`` judged and the failure stays open.

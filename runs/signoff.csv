@@ -16,21 +16,21 @@ dcoh,setup_slack_ns,0.030736
 dcoh,synth_cells,83749
 dcoh,timed_endpoints,122990
 dcoh,wire_length_um,997916
-dcoh_final,bench_fill_gbps,7.589
+dcoh_final,bench_fill_gbps,7.552
 dcoh_final,bench_snoop_miss_cycles,6
 dcoh_final,bench_tracker_entries,50
 dcoh_final,bench_victim_entries,16
-dcoh_final,cell_area_um2,18612.9
+dcoh_final,cell_area_um2,18535.8
 dcoh_final,core_area_um2,38844.6
 dcoh_final,die_area_um2,39706
-dcoh_final,excepted_endpoints,50296
+dcoh_final,excepted_endpoints,50522
 dcoh_final,exceptions,21
-dcoh_final,fill_gbps_per_entry,0.15178
-dcoh_final,hold_slack_ns,0.00342
+dcoh_final,fill_gbps_per_entry,0.15104
+dcoh_final,hold_slack_ns,0.001047
 dcoh_final,max_delays_ns,13.386
 dcoh_final,period_ns,0.886
-dcoh_final,power_mw,231.693
-dcoh_final,setup_slack_ns,0.003971
-dcoh_final,synth_cells,91896
-dcoh_final,timed_endpoints,131075
-dcoh_final,wire_length_um,1.13368e+06
+dcoh_final,power_mw,233.128
+dcoh_final,setup_slack_ns,0.004837
+dcoh_final,synth_cells,93630
+dcoh_final,timed_endpoints,131640
+dcoh_final,wire_length_um,1.19916e+06
