@@ -213,7 +213,12 @@ from the clock's mean against 44.3, IR 1.80% and 2.25%, 233.1 mW, coverage
 load before its timing repair and not after it, so nothing looked at the
 buffers' input nets once the hold buffers were in. A second slew repair
 after the timing repair (run ``trial13-6``, ``eco.tcl`` of ``19f5d35`` with
-that one step added) mended the four pins in the flow but left setup at
--52 ps in the flow's report, and there was no time left for a whole
-sign-off of a changed layout, so the committed flow is the one that
-``signoff-17`` judged and the failure stays open.
+that one step added) found four slew violations on the placed, unrouted
+ECO and mended them, but the sign-off command's slack and electrical checks
+of its routed layout still found the same two pins worst (12 pins over at
+SS, ``hold65709/A`` 0.568 ns) and setup at -21 ps (``u_tracker.seq_entry``
+to ``u_blocked_queue.head_q``), with the flow's report at -52 ps. The slow
+edges therefore come from the routed wires of those nets, which the ECO's
+estimate does not see, and the mend is a slew repair on the routed
+database, which was not tried. The committed flow is the one that
+``signoff-17`` judged, and the failure stays open.
