@@ -222,3 +222,10 @@ edges therefore come from the routed wires of those nets, which the ECO's
 estimate does not see, and the mend is a slew repair on the routed
 database, which was not tried. The committed flow is the one that
 ``signoff-17`` judged, and the failure stays open.
+
+The base read SIGNOFF PASS with 28 groups passing: setup +30.1 ps at SS, hold
++6.3 ps at FF, 84,183 cells, SLVT 12.1%, port registers
+24.6 and 21.7 ps, IR 1.95% and 2.24%, 230.3 mW, coverage
+99.7% and 99.1%, mutants 26 of 30 and 16 of 20, fill
+7.552 GB/s. Its layout is the one that ``ci-10`` and every trial since
+``signoff-15`` made, DEF for DEF.

@@ -98,3 +98,4 @@ trial13-5,2026-12-26,e6cb2d9,eco,0.0030,0.0,0.0036,,0,,2026-12-26-release13.rst
 signoff-16,2026-12-26,265b0b9,signoff,,,,,,,2026-12-26-release13.rst
 signoff-17,2026-12-26,19f5d35,signoff,0.0048,0.0,0.0010,,0,18535.8,2026-12-26-release13.rst
 trial13-6,2026-12-26,19f5d35,slack,-0.0211,-0.0211,-0.00004,,0,,2026-12-26-release13.rst
+signoff-17-base,2026-12-26,19f5d35,signoff,0.0301,0.0,0.0063,,0,17331.6834,2026-12-26-release13.rst

@@ -1,21 +1,21 @@
 name,figure,value
-dcoh,bench_fill_gbps,7.589
+dcoh,bench_fill_gbps,7.552
 dcoh,bench_snoop_miss_cycles,6
 dcoh,bench_tracker_entries,50
-dcoh,cell_area_um2,16737.5
+dcoh,cell_area_um2,17331.7
 dcoh,core_area_um2,38844.6
 dcoh,die_area_um2,39706
-dcoh,excepted_endpoints,46990
+dcoh,excepted_endpoints,47196
 dcoh,exceptions,21
-dcoh,fill_gbps_per_entry,0.15178
-dcoh,hold_slack_ns,0.005638
+dcoh,fill_gbps_per_entry,0.15104
+dcoh,hold_slack_ns,0.006314
 dcoh,max_delays_ns,13.386
 dcoh,period_ns,0.886
-dcoh,power_mw,229.47
-dcoh,setup_slack_ns,0.030736
-dcoh,synth_cells,83749
-dcoh,timed_endpoints,122990
-dcoh,wire_length_um,997916
+dcoh,power_mw,230.268
+dcoh,setup_slack_ns,0.030108
+dcoh,synth_cells,84183
+dcoh,timed_endpoints,123511
+dcoh,wire_length_um,1.03773e+06
 dcoh_final,bench_fill_gbps,7.552
 dcoh_final,bench_snoop_miss_cycles,6
 dcoh_final,bench_tracker_entries,50
