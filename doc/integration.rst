@@ -172,11 +172,10 @@ SRAM macros. Hold inside the block is repaired to 6 ps in the flow, because
 flat timing at the level above reads hold inside a block a few ps worse than
 the block alone. The ECO times hold on parasitics extracted as sign-off
 extracts them, and keeps the registers and the clock tree in place. In the
-base, sign-off reads +5.6 ps at FF (run ``signoff-12``); its worst hold
-paths are its L2 data inputs (``l2_rx_data`` to ``u_l2_rx.r0_data``,
-+5.6 to +6.2 ps), which the flow counts from another reference register
-for the mean arrival than sign-off does, and then register-to-register
-paths in the snoop table at +6.3 ps, so the base leaves at least 6.3 ps
+base, sign-off reads +6.3 ps at FF (run ``signoff-17``, release 1.3); its
+five worst hold paths of ``clk`` are register to register (snoop table,
+L2 data input register, tracker fields, +6.3 to +6.7 ps) and its AHB inputs
+read +7.8 ps, so the base leaves at least 6.3 ps
 inside the block. In the final revision the ECO counts the port delays
 from the register that sign-off picks at the fast corner on the routed
 layout, and repairs the input ports to 3 ps and every other path to 6 ps
