@@ -416,7 +416,7 @@ module dcoh_tracker
     .waiting    (is_sequence),
     .busy_valid (seq_running),
     .busy_index (seq_entry),
-    .taken      (seq_start),
+    .taken      (seq_start ? seq_next : '0),
     .eligible   (seq_ready)
   );
 
@@ -670,7 +670,7 @@ module dcoh_tracker
     .waiting    (is_relookup),
     .busy_valid (1'b0),
     .busy_index ('0),
-    .taken      (1'b0),
+    .taken      (restamp),
     .eligible   (relookup_ready)
   );
 
@@ -844,8 +844,9 @@ module dcoh_tracker
   // joins the victim's entry (the filter decides from this S1 flag) and a
   // lookup that would go on waits. A snoop to the set waits in F1 while the
   // victim's lookup is in F2 to F4, so its flag is never taken before the
-  // slot. A replay is not flagged: its victim is resolved, and the host will
-  // not hand out the line again before the snoop is answered.
+  // slot. A snoop that misses beside a bad way cannot tell which of the set's
+  // victims it is to, so a replay is flagged too and joins the entry of a
+  // victim still out. The replaying entry's own victim is resolved by then.
   logic [WRITEBACK_SLOTS-1:0] s1_victim_match;
   logic [ENTRY_W-1:0]         s1_victim_owner;
 
@@ -859,7 +860,7 @@ module dcoh_tracker
     end
   end
 
-  assign s1_victim = s1_snoop && !s1_replay && |s1_victim_match;
+  assign s1_victim = s1_snoop && |s1_victim_match;
   assign s1_victim_entry = s1_victim_owner;
 
   // Once a dirty victim's writeback has left, its way is claimed for the
@@ -1020,7 +1021,7 @@ module dcoh_tracker
     .waiting    (is_binv & forwards_ok_q),
     .busy_valid (1'b0),
     .busy_index ('0),
-    .taken      (binv_go),
+    .taken      (binv_pick),
     .eligible   (binv_ready_entries)
   );
 
@@ -1037,7 +1038,7 @@ module dcoh_tracker
     .waiting    (is_wb),
     .busy_valid (1'b0),
     .busy_index ('0),
-    .taken      (wb_go),
+    .taken      (wb_pick),
     .eligible   (wb_ready_entries)
   );
 
@@ -1196,7 +1197,7 @@ module dcoh_tracker
     .waiting    (is_fill & forwards_ok_q),
     .busy_valid (1'b0),
     .busy_index ('0),
-    .taken      (fill_go),
+    .taken      (fill_go ? fill_candidate : '0),
     .eligible   (fill_ready_entries)
   );
 

@@ -1,9 +1,9 @@
 // Turn for a lowest-first pick. A pointer walks the entries one a cycle and
-// stops at one that is waiting; from the next cycle the pick may take only
-// that entry, and once it does the pointer walks on. The lowest-first pick
-// keeps its shallow logic, and no waiting entry sees more than ENTRIES - 1
-// others picked before its turn comes. An entry that is busy (in the pick's
-// own work) is not waiting.
+// stops at one that is waiting; while that entry still waits, the pick may
+// take only it, and once the pick takes it the pointer walks on. The
+// lowest-first pick keeps its shallow logic, and no waiting entry sees more
+// than ENTRIES - 1 others picked before its turn comes. An entry that is busy
+// (in the pick's own work) is not waiting.
 module dcoh_turn #(
   parameter int ENTRIES = 64,
   localparam int INDEX_W = $clog2(ENTRIES)
@@ -13,7 +13,7 @@ module dcoh_turn #(
   input  logic [ENTRIES-1:0] waiting,
   input  logic               busy_valid,
   input  logic [INDEX_W-1:0] busy_index,
-  input  logic               taken,
+  input  logic [ENTRIES-1:0] taken,
   output logic [ENTRIES-1:0] eligible
 );
 
@@ -21,22 +21,26 @@ module dcoh_turn #(
   logic               held;
   logic [ENTRIES-1:0] turn_onehot;
   logic               turn_waits;
+  logic               turn_taken;
 
   always_comb begin
     turn_onehot = '0;
     turn_onehot[turn] = 1'b1;
   end
 
+  // The hold lapses in the cycle its entry stops waiting, so that no cycle
+  // goes unused, and only a pick of the turn's own entry ends the turn.
   assign turn_waits = |(waiting & turn_onehot) && !(busy_valid && busy_index == turn);
-  assign eligible = held ? waiting & turn_onehot : waiting;
+  assign turn_taken = |(taken & turn_onehot);
+  assign eligible = (held && turn_waits) ? waiting & turn_onehot : waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
       held <= 1'b0;
     end else begin
-      held <= turn_waits && !(held && taken);
-      if (!turn_waits || (held && taken)) begin
+      held <= turn_waits && !turn_taken;
+      if (!turn_waits || turn_taken) begin
         turn <= (turn == INDEX_W'(ENTRIES - 1)) ? '0 : turn + 1'b1;
       end
     end
