@@ -379,9 +379,12 @@ Waits are bounded as well as ordered. Every pick among waiting entries
 either goes round-robin (host requests), takes turns between two sources, or
 takes the lowest entry but gives each waiting entry a turn. For the last
 kind a turn pointer walks the entries, one a cycle, and stops at one that is
-waiting; from the next cycle the pick may take only that entry, and once it
-has the pointer walks on (``dcoh_turn``). An entry that starts to wait is
-therefore picked before its pick has served 2N others. Without the turns,
+waiting. From the next cycle, and for as long as that entry still waits, the
+pick may take only that entry, and once the pick takes it the pointer walks
+on (``dcoh_turn``). A pick of another entry never ends the turn, and the
+pick is never left idle by a turn whose entry has stopped waiting. An entry
+that starts to wait is therefore picked before its pick has served 2N
+others. Without the turns,
 host answers and L2 traffic can bring low entries back faster than a pick
 serves them, and a high entry waits for as long as that traffic lasts. The
 table gives each pick and its bound. Each pick in turn waits only for its
@@ -768,9 +771,13 @@ the bad way, and the L2, which has answered the ``BINV``, answers that it
 holds nothing, so the host gets ``RSP_I``. A lookup that finds no pending
 way of its line beside a bad way waits in the same case and looks up again
 when a slot frees or an entry retires. A snoop or request to another line of
-the set is held as well, for as long as the victim is out. A replayed snoop
-is not held again, because its victim is resolved and the host does not
-hand the line out again before the snoop is answered.
+the set is held as well, for as long as the victim is out. Such a snoop
+cannot tell which of the set's victims it is to, so a replay is held the
+same way. When two victims of a set are out, a snoop to either joins the
+entry of the first, and on its replay, once that victim is resolved, it
+joins the entry of the other. The replaying entry's own victim is resolved
+by then, and the host does not hand a line out again before its snoop is
+answered.
 
 A request whose set has no free way and no victim waits while any good way
 of the set is reserved (``PEND``, ``PEND_S`` or ``EVICT``), as when every
