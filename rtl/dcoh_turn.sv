@@ -1,6 +1,6 @@
 // Turn for a lowest-first pick. A pointer walks the entries one a cycle and
-// stops at one that is waiting; while that entry still waits, the pick may
-// take only it, and once the pick takes it the pointer walks on. The
+// stops at one that is waiting; from the next cycle the pick may take only
+// that entry, and once the pick takes it the pointer walks on. The
 // lowest-first pick keeps its shallow logic, and no waiting entry sees more
 // than ENTRIES - 1 others picked before its turn comes. An entry that is busy
 // (in the pick's own work) is not waiting.
@@ -28,11 +28,12 @@ module dcoh_turn #(
     turn_onehot[turn] = 1'b1;
   end
 
-  // The hold lapses in the cycle its entry stops waiting, so that no cycle
-  // goes unused, and only a pick of the turn's own entry ends the turn.
+  // Only a pick of the turn's own entry ends the turn, and a pick that takes
+  // it as the pointer arrives leaves no hold behind. Every instance's entries
+  // stop waiting only by being picked, so a hold never leaves the pick idle.
   assign turn_waits = |(waiting & turn_onehot) && !(busy_valid && busy_index == turn);
   assign turn_taken = |(taken & turn_onehot);
-  assign eligible = (held && turn_waits) ? waiting & turn_onehot : waiting;
+  assign eligible = held ? waiting & turn_onehot : waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
