@@ -31,3 +31,4 @@ tb/dcoh_scoreboard.sv
 tb/dcoh_tb.sv
 tb/dcoh_lifetime_monitor.sv
 tb/dcoh_filter_monitor.sv
+tb/dcoh_pick_monitor.sv
