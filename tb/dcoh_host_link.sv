@@ -372,6 +372,24 @@ module dcoh_host_link
     return 0;
   endfunction
 
+  // The answer to a read of addr falls due at once, behind the answers already due, so that answers
+  // released in one step leave one a cycle in the order released.
+  function automatic bit answer_now(line_addr_t addr);
+    message_t message;
+    int place = 0;
+    while (place < answers.size() && answers[place].due_ns <= last_edge_ns)
+      place++;
+    for (int i = place; i < answers.size(); i++)
+      if (answers[i].addr == addr && answers[i].vc != VC_SNP) begin
+        message = answers[i];
+        answers.delete(i);
+        message.due_ns = 0.0;
+        answers.insert(place, message);
+        return 1;
+      end
+    return 0;
+  endfunction
+
   // drive and sample on every edge
   always @(posedge clk) begin
     message_t message;

@@ -385,4 +385,18 @@ module dcoh_l2_model
                             settings.tracker_entries));
     return open;
   endfunction
+
+  // The held answer for line first goes next, due now, and the one for line second gap cycles later
+  function automatic void order_answers(line_addr_t first, line_addr_t second, int gap);
+    beat_t item;
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < answers.size(); i++)
+        if (answers[i].addr == ((pass == 0) ? second : first)) begin
+          item = answers[i];
+          answers.delete(i);
+          item.due = cycle + longint'((pass == 0) ? gap : 0);
+          answers.push_front(item);
+          break;
+        end
+  endfunction
 endmodule

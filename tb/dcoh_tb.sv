@@ -1727,6 +1727,8 @@ module dcoh_tb;
     flood_bypass();
     flood_busy_l2(1);
     flood_busy_l2(200);
+    fast_host_traffic(64, 1000, 20000);
+    fill_rate_cases();
   endtask
 
   // Snoop misses that the L2 never asked for, sent back to back to one bank with 63 host credits
@@ -2178,6 +2180,120 @@ module dcoh_tb;
     settings.host_latency_ns = 400.0;
   endtask
 
+  // Reads of lines in different sets all wait at the host, which then sends their DATA_E one a cycle in
+  // a random order. The L2 stays ready, so from the first FILL_E on the fills must reach the L2 one a
+  // cycle until the last, because each DATA_E makes its fill ready a cycle after the one before.
+  task automatic fill_rate(input int reads, input dcoh_random picks);
+    line_addr_t lines[$];
+    line_addr_t order[$];
+    bit [8:0] used[$];
+    bit [8:0] place;
+    int slot;
+    real deadline;
+    int data_first = -1;
+    int data_last = -1;
+    int data_count = 0;
+    int fill_first = -1;
+    int fill_last = -1;
+    int fill_count = 0;
+    int gaps = 0;
+    string gap_list = "";
+    quiet();
+    drain(20000.0);
+    settings.host_latency_ns = 1000000.0;
+    while (lines.size() < reads) begin
+      place = 9'(picks.below(2 * FILTER_SETS));
+      if (!(place inside {used})) begin
+        used.push_back(place);
+        lines.push_back(fresh_line(place[0], place[8:1]));
+        u_l2.request(L_RD_OWN, lines[$]);
+      end
+    end
+    deadline = $realtime + 5000.0;
+    while (u_host.reads_out.size() < reads && $realtime < deadline)
+      @(posedge clk);
+    if (u_host.reads_out.size() < reads)
+      bench_error($sformatf("fill rate: %0d of %0d reads reached the host", u_host.reads_out.size(), reads));
+
+    // shuffled answers, all due at once
+    order = lines;
+    for (int i = order.size() - 1; i > 0; i--) begin
+      slot = int'(picks.below(i + 1));
+      {order[i], order[slot]} = {order[slot], order[i]};
+    end
+    @(negedge clk);
+    foreach (order[i])
+      if (!u_host.answer_now(order[i]))
+        bench_error($sformatf("fill rate: the host holds no answer for line 0x%012h", order[i]));
+
+    deadline = $realtime + 5000.0;
+    while (fill_count < reads && $realtime < deadline) begin
+      @(posedge clk);
+      if (lnk_rx_data_valid) begin
+        if (data_first < 0)
+          data_first = int'(cycle);
+        data_last = int'(cycle);
+        data_count++;
+      end
+      if (l2_tx_valid && l2_tx_ready && hdr_opcode(l2_tx_hdr) inside {F_FILL_S, F_FILL_E, F_GRANT_E}) begin
+        if (fill_first < 0)
+          fill_first = int'(cycle);
+        else if (int'(cycle) != fill_last + 1) begin
+          gaps += int'(cycle) - fill_last - 1;
+          gap_list = {gap_list, $sformatf(" %0d", fill_last + 1 - fill_first)};
+        end
+        fill_last = int'(cycle);
+        fill_count++;
+      end
+    end
+    settings.host_latency_ns = 400.0;
+    drain(20000.0);
+    if (data_count != reads || data_last - data_first + 1 != reads)
+      bench_error($sformatf("bench: the host sent %0d DATA_E over %0d cycles, expected %0d one a cycle", data_count,
+                            data_last - data_first + 1, reads));
+    if (fill_count != reads)
+      bench_error($sformatf("fill rate: %0d of %0d fills reached the L2", fill_count, reads));
+    else if (gaps != 0)
+      bench_error($sformatf("fill rate: %0d fills took %0d cycles at a ready L2 while fills waited; empty cycles at%s (from the first fill)",
+                            reads, fill_last - fill_first + 1, gaps, gap_list));
+    bench_note($sformatf("fill rate: %0d reads in one burst of DATA_E, first fill %0d cycles after the first DATA_E, %0d fills in %0d cycles",
+                         reads, fill_first - data_first, fill_count, fill_last - fill_first + 1));
+  endtask
+
+  // Random traffic against a host that answers every read a cycle after it arrives, so that entries come
+  // back to the completion sequencer faster than it retires them, with snoops that join their lists.
+  task automatic fast_host_traffic(input int pool_size, input int snoop_permille, input int cycles);
+    quiet();
+    drain(20000.0);
+    settings.host_latency_ns = period_ns;
+    settings.host_req_credits = 63;
+    settings.host_rsp_credits = 63;
+    settings.host_dat_credits = 63;
+    settings.host_credit_delay = 0;
+    settings.l2_answer_delay_min = 0;
+    settings.l2_answer_delay = 3;
+    settings.l2_read_own_percent = 20;
+    settings.l2_upgrade_percent = 10;
+    settings.l2_evict_percent = 5;
+    settings.snoop_hit_percent = 80;
+    start_gateway(0);
+    start_traffic(pool_size, -1, snoop_permille);
+    repeat (cycles) @(posedge clk);
+    drain(30000.0);
+    bench_note($sformatf("flood: random traffic with a host answering in a cycle, %0d lines, %0d snoops a thousand cycles, %0d cycles",
+                         pool_size, snoop_permille, cycles));
+    settings.host_latency_ns = 400.0;
+  endtask
+
+  // The largest burst that the L2's credits allow, up to 40, then smaller ones
+  task automatic fill_rate_cases();
+    dcoh_random picks = new(seed, 32'hF111);
+    int most = (params_entries < 40) ? params_entries : 40;
+    fill_rate(most, picks);
+    for (int trial = 0; trial < 3; trial++)
+      fill_rate(4 + int'(picks.below(most - 3)), picks);
+  endtask
+
   // single and double errors planted through ECC_INJECT
   task automatic run_ecc();
     logic [31:0] value;
@@ -2288,6 +2404,7 @@ module dcoh_tb;
     ecc_corrected_until_write();
     ecc_corrected_both_banks();
     ecc_bad_victim();
+    ecc_two_victims_cases();
   endtask
 
   // A two-bit error lands on the way that an UPGRADE reserves. While the upgrade waits for a host REQ
@@ -2856,6 +2973,103 @@ module dcoh_tb;
     ecc_victim_read(0, 18, L_RD_SHARED);
     ecc_victim_read(1, 19, L_RD_OWN);
     reg_write(VICTIM_CTRL, 32'h1);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+  endtask
+
+  // Two victims of one set are out, and the lookup of the second writes its way EVICT with a two-bit
+  // error, so the filter no longer shows that line. A snoop to the second victim then misses beside the
+  // bad way and joins a victim's entry. Whichever victim is resolved first, the snoop must wait until
+  // the L2 has answered the second victim's BINV (and, dirty, until its WB has left) and is answered
+  // RSP_I, and the L2 must see nothing of that line before it has answered the BINV. The L2 holds both
+  // answers and then gives them gap cycles apart in the order asked for.
+  task automatic ecc_two_victims(input int bank, input int set, input bit first_dirty, input bit second_dirty,
+                                 input logic [3:0] opcode, input bit second_first);
+    localparam int GAP = 300;
+    line_addr_t set_lines[$];
+    line_addr_t displacing[2];
+    line_addr_t victim[2];
+    bit dirty[2] = '{first_dirty, second_dirty};
+    bit known;
+    int unsigned binvs;
+    real deadline;
+    string answer;
+    string snoop_name = (opcode == H_SNP_INV) ? "SNP_INV" : "SNP_DATA";
+    for (int way = 0; way < FILTER_WAYS; way++)
+      set_lines.push_back(fresh_line(bank, set));
+    make_lines(set_lines, L2_E);
+    drain(5000.0);
+    repeat (64) @(posedge clk);
+    reg_write(REG_ECC_CLEAR, 32'h1);
+    settings.hold_l2_answers = 1;
+
+    // each RD_OWN takes a victim; the L2 port waits until the bench has seen which
+    for (int v = 0; v < 2; v++) begin
+      displacing[v] = fresh_line(bank, set);
+      settings.hold_l2_ready = 1;
+      if (v == 1)
+        reg_write(REG_ECC_INJECT, {29'd0, 1'(bank), 2'b11});
+      binvs = u_l2.binvs_received;
+      u_l2.request(L_RD_OWN, displacing[v]);
+      deadline = $realtime + 2000.0;
+      while (!(l2_tx_valid === 1'b1 && hdr_opcode(l2_tx_hdr) == F_BINV) && $realtime < deadline)
+        @(negedge clk);
+      victim[v] = hdr_addr(l2_tx_hdr);
+      known = 0;
+      foreach (set_lines[i])
+        known |= (set_lines[i] == victim[v]);
+      if (!(l2_tx_valid === 1'b1 && hdr_opcode(l2_tx_hdr) == F_BINV) || !known || (v == 1 && victim[1] == victim[0]))
+        bench_error($sformatf("ecc: RD_OWN %0d into the full bank %0d set %0d offered no BINV of a new line of the set",
+                              v, bank, set));
+      if (dirty[v])
+        u_l2.write(victim[v]);
+      if (v == 1)
+        watch_line(victim[1], 1, dirty[1] ? "dirty victim" : "clean victim");
+      settings.hold_l2_ready = 0;
+      while (u_l2.binvs_received == binvs && $realtime < deadline)
+        @(posedge clk);
+    end
+
+    // the snoop passes the filter while both BINVs are unanswered
+    u_host.snoop(victim[1], opcode);
+    deadline = $realtime + 1000.0;
+    while (!u_host.snoop_out(victim[1]) && $realtime < deadline)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    if (watch_answer_cycle != 0)
+      bench_error($sformatf("ecc: snoop to victim 0x%012h answered while both BINVs of its set were unanswered",
+                            victim[1]));
+    u_l2.order_answers(victim[second_first ? 1 : 0], victim[second_first ? 0 : 1], GAP);
+    settings.hold_l2_answers = 0;
+
+    wait_snoop_done(victim[1], 5000.0);
+    wait_settled(displacing[0], 5000.0);
+    wait_settled(displacing[1], 5000.0);
+    drain(10000.0);
+    watch_on = 0;
+    expect_bad_victim_way(bank, set);
+    if (watch_ack_cycle == 0 || watch_answer_cycle == 0)
+      bench_error($sformatf("ecc: snoop to victim 0x%012h or the BINV of it never answered", victim[1]));
+    if (dirty[1] && (watch_wb_cycle == 0 || watch_answer_cycle < watch_wb_cycle))
+      bench_error($sformatf("ecc: snoop to dirty victim 0x%012h answered before its WB left", victim[1]));
+    answer = (watch_answer_cycle == 0) ? "never answered"
+             : $sformatf("answered %0d cycles after the L2 answered its BINV", longint'(watch_answer_cycle)
+                         - longint'(watch_ack_cycle));
+    bench_note($sformatf("ecc: two victims in bank %0d set %0d (%s, then %s and hidden), %s to the second, %s resolved first: %s, %s",
+                         bank, set, dirty[0] ? "dirty" : "clean", dirty[1] ? "dirty" : "clean", snoop_name,
+                         second_first ? "second" : "first",
+                         (watch_forward == 0) ? "not forwarded" : (watch_forward == 1) ? "forwarded before the BINV"
+                         : "forwarded after the BINV", answer));
+  endtask
+
+  // Every mix of snoop, second victim clean or dirty and order of resolution, each in a set of its own.
+  // The final revision runs them with VICTIM_CTRL[0] = 0, which the base ignores.
+  task automatic ecc_two_victims_cases();
+    localparam logic [11:0] VICTIM_CONTROL = 12'h024;
+    reg_write(VICTIM_CONTROL, 32'h0);
+    for (int trial = 0; trial < 8; trial++)
+      ecc_two_victims(trial % 2, 170 + trial, trial % 3 != 1, (trial / 2) % 2 != 0,
+                      ((trial / 4) % 2 != 0) ? H_SNP_DATA : H_SNP_INV, trial % 2 != 0);
+    reg_write(VICTIM_CONTROL, 32'h1);
     reg_write(REG_ECC_CLEAR, 32'h1);
   endtask
 
