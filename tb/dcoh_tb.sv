@@ -2290,7 +2290,7 @@ module dcoh_tb;
     dcoh_random picks = new(seed, 32'hF111);
     int most = (params_entries < 40) ? params_entries : 40;
     fill_rate(most, picks);
-    for (int trial = 0; trial < 3; trial++)
+    for (int trial = 0; trial < 12; trial++)
       fill_rate(4 + int'(picks.below(most - 3)), picks);
   endtask
 
