@@ -928,6 +928,13 @@ cases are in the ``ecc`` run (the final revision runs them with
 in the ``flood`` run. The second fault led to a reading of every pick among
 waiting entries in both revisions, which found the lookup, fill,
 back-invalidate and writeback picks open to the same starvation (R13-2).
+Two faults in those mends were then mended before the layout was made
+again (R13-3 and R13-4). Their cases fail on the first RTL of release 1.3
+in the simulator and pass on the mended RTL; the fill-rate case does not
+show its fault in the sign-off command's simulator, where the fill pick's
+pointer stands elsewhere when a burst starts, and the pick monitor runs
+only in the simulator, because the sign-off command's bench also runs on
+the routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -972,3 +979,30 @@ back-invalidate and writeback picks open to the same starvation (R13-2).
        each pick's bound (Ordering and flow control).
      - ``flood_busy_l2`` with a one-cycle and a 200-cycle host (every
        snoop answered and every read sent within 2,000 cycles)
+   * - R13-3
+     - Two victims of one set are out and the second one's ``EVICT`` way
+       takes a two-bit error. A snoop to the second joins the first
+       victim's entry, and when that victim is resolved its replay was not
+       flagged, so the filter forwarded it for the bad way while the
+       second ``BINV`` was still unanswered.
+     - serious
+     - A replay is flagged as a first pass is, and joins the entry of a
+       victim of its set that is still out (Error correction).
+     - ``ecc_two_victims`` in the ``ecc`` run (``SNP_INV`` and
+       ``SNP_DATA``, clean and dirty second victim, both orders of
+       resolution); the four cases in which the first victim resolves
+       first fail on the earlier RTL
+   * - R13-4
+     - A turn whose pointer reached an entry in the cycle that the
+       lowest-first pick took it held the next cycle for an entry that no
+       longer waited, so the pick took nothing (sixteen fills in 20
+       cycles). The sequencer's turn was ended by any start, so a start
+       of the entry that it had chosen a cycle earlier passed over the
+       turn's entry (101 sequences against the bound of 100 at N = 50).
+     - not serious
+     - Each pick passes the one-hot of the entry it took, and only a pick
+       of the turn's own entry ends the turn (Ordering and flow control).
+     - ``fill_rate`` in the ``flood`` run (one fill a cycle while fills
+       wait), ``fast_host_traffic`` with the bench's pick monitor, which
+       fails a run when any pick of the specification's table passes its
+       bound
