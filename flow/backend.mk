@@ -79,7 +79,7 @@ $(eval $(call settings_file,route,route_settings))
 $(eval $(call settings_file,final,final_settings))
 $(eval $(call settings_file,eco,eco_settings final_settings))
 
-.PHONY: cts grt route finish eco clock-report gds bumps views layout-picture drop-maps
+.PHONY: cts grt route finish eco slew clock-report gds bumps views layout-picture drop-maps
 
 # clock tree
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/reports.tcl
@@ -155,27 +155,55 @@ $(ECO_RESULTS)/6_final.odb: $(OUT)/sums/eco.sum
 	$(orfs) $(final_settings) FLOW_VARIANT=eco do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-$(LAYOUT)/6_final_clock_report.txt: $(ECO_RESULTS)/6_final.odb scripts/clock_report
+# Slew repair on the ECO's routed database, timed on parasitics extracted from the ECO's own wires.
+# The ECO routes its hold buffers after its repair has judged them, and a net that the router takes
+# round congestion can come out several times its bounding box, too long for a weak driver. Where
+# nothing is over its limit the stage changes no cell and routes nothing.
+SLEW_RESULTS := $(ORFS_WORK)/results/asap7/dcoh/slew
+SLEW_REPORTS := $(ORFS_WORK)/reports/asap7/dcoh/slew
+SLEW_SPEF_DIR ?=
+slew_settings := $(route_settings) \
+  SLEW_INPUT_DB=$(ECO_RESULTS)/6_final.odb \
+  SLEW_INPUT_SDC=$(ECO_RESULTS)/6_final.sdc \
+  SLEW_SPEF=$(ECO_RESULTS)/6_final_extracted.spef \
+  SLEW_SPEF_DIR=$(SLEW_SPEF_DIR) \
+  SLEW_DRIVER_BUFFER=BUFx4_ASAP7_75t_L
+$(eval $(call settings_file,slew,slew_settings final_settings))
+
+$(ECO_RESULTS)/6_final_extracted.spef: $(ECO_RESULTS)/6_final.odb flow/extract.tcl
+	$(call extract,$(ECO_RESULTS)/6_final.def,$@)
+
+$(eval $(call content_sum,slew,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_extracted.spef flow/slew_repair.tcl \
+  flow/route_clean.tcl $(FINAL_SCRIPTS) $(LAYOUT)/bumps.tsv $(OUT)/sums/slew.settings tools/tools.mk))
+
+$(SLEW_RESULTS)/6_final.odb: $(OUT)/sums/slew.sum
+	$(orfs) $(slew_settings) FLOW_VARIANT=slew RUN_SCRIPT=$(CURDIR)/flow/slew_repair.tcl RUN_LOG_NAME_STEM=8_slew run
+	$(orfs) $(final_settings) FLOW_VARIANT=slew do-6_report
+	cp $(SLEW_RESULTS)/6_1_fill.sdc $(SLEW_RESULTS)/6_final.sdc
+
+slew: $(SLEW_RESULTS)/6_final.odb
+
+$(LAYOUT)/6_final_clock_report.txt: $(SLEW_RESULTS)/6_final.odb scripts/clock_report
 	@mkdir -p $(@D)
-	scripts/clock_report $(ECO_REPORTS)/6_final_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
+	scripts/clock_report $(SLEW_REPORTS)/6_final_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 	cat $@
 
 eco: $(LAYOUT)/6_final_clock_report.txt
 
 # the same report, run afresh
-clock-report: $(ECO_RESULTS)/6_final.odb
-	scripts/clock_report $(ECO_REPORTS)/6_final_clock_arrivals.tsv
+clock-report: $(SLEW_RESULTS)/6_final.odb
+	scripts/clock_report $(SLEW_REPORTS)/6_final_clock_arrivals.tsv
 
-# GDS streamed from the ECO's own results folder, where the technology file finds its LEFs
-$(LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.odb
+# GDS streamed from the slew repair's own results folder, where the technology file finds its LEFs
+$(LAYOUT)/final.gds: $(SLEW_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	$(orfs) FLOW_VARIANT=eco do-gds
-	cp $(ECO_RESULTS)/6_final.def $(LAYOUT)/final.def
-	cp $(ECO_RESULTS)/6_final.v $(LAYOUT)/final.v
-	cp $(ECO_RESULTS)/6_final.spef $(LAYOUT)/final.spef
-	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT)/final.sdc
-	cp $(ECO_RESULTS)/6_final.gds $@
+	$(orfs) FLOW_VARIANT=slew do-gds
+	cp $(SLEW_RESULTS)/6_final.def $(LAYOUT)/final.def
+	cp $(SLEW_RESULTS)/6_final.v $(LAYOUT)/final.v
+	cp $(SLEW_RESULTS)/6_final.spef $(LAYOUT)/final.spef
+	cp $(SLEW_RESULTS)/6_final.sdc $(LAYOUT)/final.sdc
+	cp $(SLEW_RESULTS)/6_final.gds $@
 
 gds: $(LAYOUT)/final.gds
 
@@ -183,10 +211,10 @@ gds: $(LAYOUT)/final.gds
 # own: with both loaded, the fast view takes the slow corner's clock-to-output. The views' constraints
 # drop set_driving_cell, which would count the clock port's driver into every arc.
 VIEWS_RESULTS := $(ORFS_WORK)/results/asap7/dcoh/views
-$(LAYOUT)/dcoh.lef: $(ECO_RESULTS)/6_final.odb
+$(LAYOUT)/dcoh.lef: $(SLEW_RESULTS)/6_final.odb
 	@mkdir -p $(VIEWS_RESULTS) $(@D)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	cp $(SLEW_RESULTS)/6_final.odb $(SLEW_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
+	grep -v '^set_driving_cell' $(SLEW_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
 	$(orfs) FLOW_VARIANT=views CORNERS=slow SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	$(orfs) FLOW_VARIANT=views CORNERS=fast FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	cp $(VIEWS_RESULTS)/dcoh_slow.lib $(VIEWS_RESULTS)/dcoh_fast.lib $(@D)/
@@ -205,7 +233,7 @@ layout-picture: $(LAYOUT)/final.gds flow/picture.tcl
 
 # static drop maps of the final layout, red at the specification's 3%
 DROP_MAPS := $(LAYOUT)/drop_VDD.png $(LAYOUT)/drop_VSS.png
-$(LAYOUT)/drop_%.png: $(ECO_RESULTS)/6_final.odb scripts/drop_map
-	scripts/drop_map $* $(SUPPLY_VOLTAGE) $(ECO_REPORTS)/6_final_$*.voltage.csv $(LAYOUT)/bumps.tsv $@
+$(LAYOUT)/drop_%.png: $(SLEW_RESULTS)/6_final.odb scripts/drop_map
+	scripts/drop_map $* $(SUPPLY_VOLTAGE) $(SLEW_REPORTS)/6_final_$*.voltage.csv $(LAYOUT)/bumps.tsv $@
 
 drop-maps: $(DROP_MAPS)
