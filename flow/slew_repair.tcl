@@ -105,26 +105,30 @@ while {[llength $over] && $rounds < 3} {
     }
   }
 
-  # A locked register that drives a slow net gets a buffer beside it. The repair would otherwise
-  # buffer along its own straight estimate of the wire, near the loads, and leave the register on
-  # the long routed wire.
-  set buffered [dict create]
+  # The driver of a slow net gets a buffer beside it. The repair would otherwise buffer along its
+  # own straight estimate of the wire, near the loads, and leave the driver on the long routed wire
+  # (a register, which is locked, cannot grow either).
+  set slow [dict create]
   foreach name $over {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {$pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict exists $buffered [get_full_name $net]]} continue
+    if {$net eq ""} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
     set inst [sta::sta_to_db_inst [$driver instance]]
-    if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] isBlock]} continue
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict set slow [get_full_name $net] [list $net $inst]
+  }
+  dict for {name found} $slow {
+    lassign $found net inst
     set box [$inst getBBox]
     set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-    dict set buffered [get_full_name $net] 1
-    insert_buffer -net $net -buffer_cell $::env(SLEW_DRIVER_BUFFER) -location $location \
-      -buffer_name slew_driver -net_name slew_driver
-    puts "slew: $name, buffer beside [$inst getName]"
+    set buffer [sta::sta_to_db_inst [insert_buffer -net $net -buffer_cell $::env(SLEW_DRIVER_BUFFER) \
+      -location $location -buffer_name slew_driver -net_name slew_driver]]
+    puts "slew: $name, [$buffer getName] beside [$inst getName] at\
+      [lmap dbu [$buffer getLocation] {ord::dbu_to_microns $dbu}]"
   }
 
   repair_design_helper
