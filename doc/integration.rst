@@ -14,7 +14,7 @@ Views
 -----
 
 ``make views`` builds both revisions' views from the routed databases after
-the ECO stage and its slew repair, and copies them to ``build/views/base`` and
+the ECO stage and copies them to ``build/views/base`` and
 ``build/views/final``, each set only after its routed netlist has been
 proved equivalent to its own RTL. Both folders hold the same file names.
 

@@ -158,7 +158,9 @@ $(ECO_RESULTS)/6_final.odb: $(OUT)/sums/eco.sum
 # Slew repair on the ECO's routed database, timed on parasitics extracted from the ECO's own wires.
 # The ECO routes its hold buffers after its repair has judged them, and a net that the router takes
 # round congestion can come out several times its bounding box, too long for a weak driver. Where
-# nothing is over its limit the stage changes no cell and routes nothing.
+# nothing is over its limit the stage changes no cell and routes nothing. The stage stands outside
+# the build: the layouts of release 1.3's second RTL have no pin over the limit, and GDS, netlist and
+# views take the ECO's database (run record Slew repair after the ECO).
 SLEW_RESULTS := $(ORFS_WORK)/results/asap7/dcoh/slew
 SLEW_REPORTS := $(ORFS_WORK)/reports/asap7/dcoh/slew
 SLEW_SPEF_DIR ?=
@@ -183,27 +185,27 @@ $(SLEW_RESULTS)/6_final.odb: $(OUT)/sums/slew.sum
 
 slew: $(SLEW_RESULTS)/6_final.odb
 
-$(LAYOUT)/6_final_clock_report.txt: $(SLEW_RESULTS)/6_final.odb scripts/clock_report
+$(LAYOUT)/6_final_clock_report.txt: $(ECO_RESULTS)/6_final.odb scripts/clock_report
 	@mkdir -p $(@D)
-	scripts/clock_report $(SLEW_REPORTS)/6_final_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
+	scripts/clock_report $(ECO_REPORTS)/6_final_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 	cat $@
 
 eco: $(LAYOUT)/6_final_clock_report.txt
 
 # the same report, run afresh
-clock-report: $(SLEW_RESULTS)/6_final.odb
-	scripts/clock_report $(SLEW_REPORTS)/6_final_clock_arrivals.tsv
+clock-report: $(ECO_RESULTS)/6_final.odb
+	scripts/clock_report $(ECO_REPORTS)/6_final_clock_arrivals.tsv
 
-# GDS streamed from the slew repair's own results folder, where the technology file finds its LEFs
-$(LAYOUT)/final.gds: $(SLEW_RESULTS)/6_final.odb
+# GDS streamed from the ECO's own results folder, where the technology file finds its LEFs
+$(LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	$(orfs) FLOW_VARIANT=slew do-gds
-	cp $(SLEW_RESULTS)/6_final.def $(LAYOUT)/final.def
-	cp $(SLEW_RESULTS)/6_final.v $(LAYOUT)/final.v
-	cp $(SLEW_RESULTS)/6_final.spef $(LAYOUT)/final.spef
-	cp $(SLEW_RESULTS)/6_final.sdc $(LAYOUT)/final.sdc
-	cp $(SLEW_RESULTS)/6_final.gds $@
+	$(orfs) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT)/final.def
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT)/final.v
+	cp $(ECO_RESULTS)/6_final.spef $(LAYOUT)/final.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT)/final.sdc
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 gds: $(LAYOUT)/final.gds
 
@@ -211,10 +213,10 @@ gds: $(LAYOUT)/final.gds
 # own: with both loaded, the fast view takes the slow corner's clock-to-output. The views' constraints
 # drop set_driving_cell, which would count the clock port's driver into every arc.
 VIEWS_RESULTS := $(ORFS_WORK)/results/asap7/dcoh/views
-$(LAYOUT)/dcoh.lef: $(SLEW_RESULTS)/6_final.odb
+$(LAYOUT)/dcoh.lef: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(VIEWS_RESULTS) $(@D)
-	cp $(SLEW_RESULTS)/6_final.odb $(SLEW_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
-	grep -v '^set_driving_cell' $(SLEW_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(VIEWS_RESULTS)/
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(VIEWS_RESULTS)/6_final.sdc
 	$(orfs) FLOW_VARIANT=views CORNERS=slow SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	$(orfs) FLOW_VARIANT=views CORNERS=fast FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	cp $(VIEWS_RESULTS)/dcoh_slow.lib $(VIEWS_RESULTS)/dcoh_fast.lib $(@D)/
@@ -233,7 +235,7 @@ layout-picture: $(LAYOUT)/final.gds flow/picture.tcl
 
 # static drop maps of the final layout, red at the specification's 3%
 DROP_MAPS := $(LAYOUT)/drop_VDD.png $(LAYOUT)/drop_VSS.png
-$(LAYOUT)/drop_%.png: $(SLEW_RESULTS)/6_final.odb scripts/drop_map
-	scripts/drop_map $* $(SUPPLY_VOLTAGE) $(SLEW_REPORTS)/6_final_$*.voltage.csv $(LAYOUT)/bumps.tsv $@
+$(LAYOUT)/drop_%.png: $(ECO_RESULTS)/6_final.odb scripts/drop_map
+	scripts/drop_map $* $(SUPPLY_VOLTAGE) $(ECO_REPORTS)/6_final_$*.voltage.csv $(LAYOUT)/bumps.tsv $@
 
 drop-maps: $(DROP_MAPS)

@@ -219,7 +219,7 @@ $(FINAL_ECO_RESULTS)/6_final.odb: $(FINAL)/sums/eco.sum
 	$(final_orfs) $(final_settings) FLOW_VARIANT=eco do-6_report
 	cp $(FINAL_ECO_RESULTS)/6_1_fill.sdc $(FINAL_ECO_RESULTS)/6_final.sdc
 
-# Slew repair on the ECO's routed database, as for the base
+# Slew repair on the ECO's routed database, outside the build as for the base
 FINAL_SLEW_RESULTS := $(FINAL_ORFS)/results/asap7/dcoh/slew
 FINAL_SLEW_REPORTS := $(FINAL_ORFS)/reports/asap7/dcoh/slew
 FINAL_SLEW_SPEF_DIR ?=
@@ -249,30 +249,30 @@ $(FINAL_SLEW_RESULTS)/6_final.odb: $(FINAL)/sums/slew.sum
 
 final-slew: $(FINAL_SLEW_RESULTS)/6_final.odb
 
-$(FINAL_LAYOUT)/6_final_clock_report.txt: $(FINAL_SLEW_RESULTS)/6_final.odb scripts/clock_report
-	scripts/clock_report $(FINAL_SLEW_REPORTS)/6_final_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
+$(FINAL_LAYOUT)/6_final_clock_report.txt: $(FINAL_ECO_RESULTS)/6_final.odb scripts/clock_report
+	scripts/clock_report $(FINAL_ECO_REPORTS)/6_final_clock_arrivals.tsv > $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 	cat $@
 
 final-eco: $(FINAL_LAYOUT)/6_final_clock_report.txt
 
-# GDS streamed from the slew repair's results folder, as for the base
-$(FINAL_LAYOUT)/final.gds: $(FINAL_SLEW_RESULTS)/6_final.odb
-	$(final_orfs) FLOW_VARIANT=slew do-gds
-	cp $(FINAL_SLEW_RESULTS)/6_final.def $(FINAL_LAYOUT)/final.def
-	cp $(FINAL_SLEW_RESULTS)/6_final.v $(FINAL_LAYOUT)/final.v
-	cp $(FINAL_SLEW_RESULTS)/6_final.spef $(FINAL_LAYOUT)/final.spef
-	cp $(FINAL_SLEW_RESULTS)/6_final.sdc $(FINAL_LAYOUT)/final.sdc
-	cp $(FINAL_SLEW_RESULTS)/6_final.gds $@
+# GDS streamed from the ECO's results folder, as for the base
+$(FINAL_LAYOUT)/final.gds: $(FINAL_ECO_RESULTS)/6_final.odb
+	$(final_orfs) FLOW_VARIANT=eco do-gds
+	cp $(FINAL_ECO_RESULTS)/6_final.def $(FINAL_LAYOUT)/final.def
+	cp $(FINAL_ECO_RESULTS)/6_final.v $(FINAL_LAYOUT)/final.v
+	cp $(FINAL_ECO_RESULTS)/6_final.spef $(FINAL_LAYOUT)/final.spef
+	cp $(FINAL_ECO_RESULTS)/6_final.sdc $(FINAL_LAYOUT)/final.sdc
+	cp $(FINAL_ECO_RESULTS)/6_final.gds $@
 
 final-gds: $(FINAL_LAYOUT)/final.gds
 
 # Abstract and timing views, each corner in a session of its own as for the base
 FINAL_VIEWS_RESULTS := $(FINAL_ORFS)/results/asap7/dcoh/views
-$(FINAL_LAYOUT)/dcoh.lef: $(FINAL_SLEW_RESULTS)/6_final.odb
+$(FINAL_LAYOUT)/dcoh.lef: $(FINAL_ECO_RESULTS)/6_final.odb
 	@mkdir -p $(FINAL_VIEWS_RESULTS)
-	cp $(FINAL_SLEW_RESULTS)/6_final.odb $(FINAL_SLEW_RESULTS)/6_final.spef $(FINAL_VIEWS_RESULTS)/
-	grep -v '^set_driving_cell' $(FINAL_SLEW_RESULTS)/6_final.sdc > $(FINAL_VIEWS_RESULTS)/6_final.sdc
+	cp $(FINAL_ECO_RESULTS)/6_final.odb $(FINAL_ECO_RESULTS)/6_final.spef $(FINAL_VIEWS_RESULTS)/
+	grep -v '^set_driving_cell' $(FINAL_ECO_RESULTS)/6_final.sdc > $(FINAL_VIEWS_RESULTS)/6_final.sdc
 	$(final_orfs) FLOW_VARIANT=views CORNERS=slow SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	$(final_orfs) FLOW_VARIANT=views CORNERS=fast FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	cp $(FINAL_VIEWS_RESULTS)/dcoh_slow.lib $(FINAL_VIEWS_RESULTS)/dcoh_fast.lib $(@D)/
@@ -285,11 +285,11 @@ mode_sdc = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   MODE_SDC_OUT=$(abspath $(4)) RUN_SCRIPT=$(CURDIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=8_sdc_$(3) run > $(4).log 2>&1 \
   || (tail -20 $(4).log; exit 1)
 
-$(FINAL_LAYOUT)/dcoh_%.sdc: $(FINAL_SLEW_RESULTS)/6_final.odb constraints/%.sdc flow/mode_sdc.tcl
-	$(call mode_sdc,$(FINAL_ORFS),slew,$*,$@)
+$(FINAL_LAYOUT)/dcoh_%.sdc: $(FINAL_ECO_RESULTS)/6_final.odb constraints/%.sdc flow/mode_sdc.tcl
+	$(call mode_sdc,$(FINAL_ORFS),eco,$*,$@)
 
-$(LAYOUT)/dcoh_%.sdc: $(SLEW_RESULTS)/6_final.odb constraints/%.sdc flow/mode_sdc.tcl
-	$(call mode_sdc,$(ORFS_WORK),slew,$*,$@)
+$(LAYOUT)/dcoh_%.sdc: $(ECO_RESULTS)/6_final.odb constraints/%.sdc flow/mode_sdc.tcl
+	$(call mode_sdc,$(ORFS_WORK),eco,$*,$@)
 
 # Hand-off views of each revision, copied to a folder of their own once the routed netlist is proved
 # equal to that revision's RTL. handoff(FOLDER, LAYOUT)
@@ -350,8 +350,8 @@ final-utilization: $(FINAL_RESULTS)/2_floorplan.odb
 final-slvt-share: final-gds
 	scripts/slvt_share $(FINAL_LAYOUT)/final.def
 
-final-clock-report: $(FINAL_SLEW_RESULTS)/6_final.odb
-	scripts/clock_report $(FINAL_SLEW_REPORTS)/6_final_clock_arrivals.tsv
+final-clock-report: $(FINAL_ECO_RESULTS)/6_final.odb
+	scripts/clock_report $(FINAL_ECO_REPORTS)/6_final_clock_arrivals.tsv
 
 # four-state check of the patched RTL (its unreset stand-in runs with the base's check)
 final-xcheck: $(FINAL_DESIGN)

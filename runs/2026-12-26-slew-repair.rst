@@ -69,20 +69,20 @@ the layout unchanged, DEF for DEF.
 
 Three earlier versions fell short:
 
-* repair_design alone (``trial14-1``) buffers along its straight estimate,
+* repair_design alone (``slew14-1``) buffers along its straight estimate,
   so it put its buffer near the far load and left the flop on a 159 um
   wire (0.48 ns at its QN, 0.54 ns at the buffer). Repeating it for three
-  rounds on fresh extraction (``trial14-4``, judged by the flow's own report
+  rounds on fresh extraction (``slew14-4``, judged by the flow's own report
   only) placed a new buffer at the far end each round, never converged and
   cost 93 ps of setup.
 * With the buffer beside the driver, the global route cleared its overflow
   by taking the wires off nets around the congestion, among them
   ``clknet_4_1__f_clk`` (54 to 62 fF at FF in the flow's report). The link
   registers under it were clocked later and hold at FF failed by 2.6 ps on
-  30 input paths (``trial14-2``). The global route of the stage now leaves
+  30 input paths (``slew14-2``). The global route of the stage now leaves
   its overflow to the detailed router, and no clock net above the leaves is
   routed again.
-* The first committed stage (``trial14-3``, ``e734a3e``) buffered only
+* The first committed stage (``slew14-3``, ``e734a3e``) buffered only
   locked drivers, and chose each slow net again after every insertion, so
   one flop got two buffers in a row. It passed sign-off, but the same code
   with the duplicate removed left the scan input over its limit after three
@@ -94,17 +94,17 @@ Results
 The sign-off command's slack and electrical groups (``signoff run
 signoff/dcoh_final.toml --only slack,electrical``) on the final revision of
 ``19f5d35``, before the stage (``signoff-17``), with each failed try, and with
-the stage as committed (``trial14-5``). Both modes read the same figures.
+the stage as committed (``slew14-5``). Both modes read the same figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``signoff-17``
-     - ``trial14-1``
-     - ``trial14-2``
-     - ``trial14-3``
-     - ``trial14-5``
+     - ``slew14-1``
+     - ``slew14-2``
+     - ``slew14-3``
+     - ``slew14-5``
    * - setup, SS (ps)
      - +4.8
      - +4.3
@@ -155,3 +155,15 @@ its final report or GDS), the other sign-off groups of
 the new layout (routing, antennas, DRC, LVS, IR drop, frozen pins and
 placement among them), equivalence of the routed netlist, the scan shift
 simulation, and the coming RTL change.
+
+Outside the build
+-----------------
+
+The layouts of release 1.3's second RTL have no pin over the limit without
+the stage: the sign-off command's electrical group passes on both revisions
+of ``trial14-1`` (run record Release 1.3, second layout). The stage
+therefore stands outside the build. GDS, netlist, views and mode
+constraints take the ECO's database, and ``make slew`` or ``make
+final-slew`` runs the stage on it by hand. It was proved at ``bf141cc`` on
+the layout of ``19f5d35``, and a later layout that shows slow pins at ECO
+hold buffers needs it wired in again.

@@ -99,8 +99,8 @@ signoff-16,2026-12-26,265b0b9,signoff,,,,,,,2026-12-26-release13.rst
 signoff-17,2026-12-26,19f5d35,signoff,0.0048,0.0,0.0010,,0,18535.8,2026-12-26-release13.rst
 trial13-6,2026-12-26,19f5d35,slack,-0.0211,-0.0211,-0.00004,,0,,2026-12-26-release13.rst
 signoff-17-base,2026-12-26,19f5d35,signoff,0.0301,0.0,0.0063,,0,17331.6834,2026-12-26-release13.rst
-trial14-1,2026-12-26,5bd1e43,slack,0.0043,0.0,0.0002,,0,,2026-12-26-slew-repair.rst
-trial14-2,2026-12-26,5bd1e43,slack,0.0043,0.0,-0.0026,,0,,2026-12-26-slew-repair.rst
-trial14-3,2026-12-26,e734a3e,slack,0.0049,0.0,0.0004,,0,,2026-12-26-slew-repair.rst
-trial14-4,2026-12-26,5bd1e43,slew,-0.0932,-0.1117,0.0029,,0,,2026-12-26-slew-repair.rst
-trial14-5,2026-12-26,bf141cc,slack,0.0050,0.0,0.0016,,0,,2026-12-26-slew-repair.rst
+slew14-1,2026-12-26,5bd1e43,slack,0.0043,0.0,0.0002,,0,,2026-12-26-slew-repair.rst
+slew14-2,2026-12-26,5bd1e43,slack,0.0043,0.0,-0.0026,,0,,2026-12-26-slew-repair.rst
+slew14-3,2026-12-26,e734a3e,slack,0.0049,0.0,0.0004,,0,,2026-12-26-slew-repair.rst
+slew14-4,2026-12-26,5bd1e43,slew,-0.0932,-0.1117,0.0029,,0,,2026-12-26-slew-repair.rst
+slew14-5,2026-12-26,bf141cc,slack,0.0050,0.0,0.0016,,0,,2026-12-26-slew-repair.rst
