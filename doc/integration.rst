@@ -172,21 +172,19 @@ SRAM macros. Hold inside the block is repaired to 6 ps in the flow, because
 flat timing at the level above reads hold inside a block a few ps worse than
 the block alone. The ECO times hold on parasitics extracted as sign-off
 extracts them, and keeps the registers and the clock tree in place. In the
-base, sign-off reads +6.3 ps at FF (run ``signoff-17``, release 1.3); its
-five worst hold paths of ``clk`` are register to register (snoop table,
-L2 data input register, tracker fields, +6.3 to +6.7 ps) and its AHB inputs
-read +7.8 ps, so the base leaves at least 6.3 ps
-inside the block. In the final revision the ECO counts the port delays
-from the register that sign-off picks at the fast corner on the routed
-layout, and repairs the input ports to 3 ps and every other path to 6 ps
-(run record Input-port hold of the final revision): sign-off reads +1.0 ps
-at FF on the link data inputs (run ``signoff-17``, release 1.3). The five
-worst hold paths of ``clk`` in that run are all such inputs (+1.0 to
-+1.5 ps), and the AHB inputs read +6.0 ps, so the final revision leaves at
-least 1.5 ps of hold inside the block for flat timing at the level above
-(sign-off's report lists no register-to-register path among them), and its
-inputs hold against the port budget (earliest arrival at the mean clock
-arrival) with 1.0 ps to spare.
+base, sign-off reads +7.1 ps at FF (run ``signoff-18``, release 1.3); its
+worst hold paths of ``clk`` are register to register (snoop table and
+tracker fields, from +7.1 ps) and its AHB inputs read +7.9 ps, so the base
+leaves at least 7.1 ps inside the block. In the final revision the ECO
+counts the port delays from the register that sign-off picks at the fast
+corner on the routed layout, and repairs the input ports to 3 ps and every
+other path to 6 ps (run record Input-port hold of the final revision):
+sign-off reads +6.2 ps at FF (run ``signoff-18``, release 1.3), on register
+to register paths in the tracker, the L2 data input register and the
+snoop table (+6.2 to +6.4 ps for the five worst), and the AHB inputs read +6.8 ps. No input port of the link
+is among the paths that sign-off's report lists, so the final revision
+leaves at least 6.2 ps of hold inside the block for flat timing at the
+level above.
 
 The Liberty views are written one corner to a session (slow: SS,
 0.63 V, 100 C; fast: FF), since with both corners loaded the fast view took

@@ -104,3 +104,7 @@ slew14-2,2026-12-26,5bd1e43,slack,0.0043,0.0,-0.0026,,0,,2026-12-26-slew-repair.
 slew14-3,2026-12-26,e734a3e,slack,0.0049,0.0,0.0004,,0,,2026-12-26-slew-repair.rst
 slew14-4,2026-12-26,5bd1e43,slew,-0.0932,-0.1117,0.0029,,0,,2026-12-26-slew-repair.rst
 slew14-5,2026-12-26,bf141cc,slack,0.0050,0.0,0.0016,,0,,2026-12-26-slew-repair.rst
+trial14-1,2026-12-26,980612d,slack,0.02121,0.0,0.006192,,0,,2026-12-26-release13-second.rst
+trial14-1-base,2026-12-26,980612d,slack,0.019699,0.0,0.00713,,0,,2026-12-26-release13-second.rst
+signoff-18,2026-12-26,33da844,signoff,0.02121,0.0,0.006192,,0,18757.6,2026-12-26-release13-second.rst
+signoff-18-base,2026-12-26,33da844,signoff,0.019699,0.0,0.00713,,0,17024.1,2026-12-26-release13-second.rst
